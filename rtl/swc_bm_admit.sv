@@ -1,0 +1,309 @@
+// TLP admission by dynamic thresholds for posted traffic and per-port pools for the other classes.
+module swc_bm_admit
+  import swc_pkg::*;
+#(
+  parameter int NUM_BANKS = 8
+) (
+  input  logic                                clk,
+  input  logic                                rst_q,             // registered reset of the buffer manager, active low
+  input  logic [NUM_PORTS-1:0]                cell_valid,
+  input  logic [NUM_PORTS-1:0]                cell_first,
+  input  logic [NUM_PORTS-1:0]                cell_replaced,
+  input  logic [NUM_PORTS-1:0][2:0]           cell_egress,
+  input  logic [NUM_PORTS-1:0][1:0]           cell_class,
+  input  logic [NUM_PORTS-1:0][CELLS_W-1:0]   cell_cells,
+  input  logic [NUM_PORTS-1:0]                first_written,
+  input  logic [2:0]                          alpha,
+  input  logic [NUM_PORTS-1:0][7:0]           np_pool,
+  input  logic [NUM_PORTS-1:0][7:0]           cpl_pool,
+  input  logic [NUM_PORTS-1:0]                done_valid,
+  input  logic [NUM_PORTS-1:0][2:0]           done_src,
+  input  logic [NUM_PORTS-1:0][1:0]           done_pool,
+  input  logic [NUM_PORTS-1:0][CELLS_W-1:0]   done_cells,
+  input  logic [NUM_PORTS-1:0][1:0]           done_queue_class,
+  output logic [NUM_PORTS-1:0]                admitted
+);
+
+  // The last cell of every queue stays allocated until the queue's next TLP names it.
+  localparam int CAPACITY = NUM_BANKS * ROWS - NUM_QUEUES;
+  localparam int USED_W = 10;
+  localparam int POOL_W = 9;
+  localparam int ROOM_W = 14;
+  localparam int SCALED_MAX = 4095;   // above any room << 2
+
+  typedef logic signed [ROOM_W-1:0] room_t;
+
+  logic rst;
+  assign rst = !rst_q;
+
+  // STATE
+  logic [NUM_PORTS-1:0]               admitted_q;
+  logic [NUM_PORTS-1:0]               pending_q;          // admitted at the last edge, not yet counted
+  logic [NUM_PORTS-1:0]               pending_posted_q;
+  logic [NUM_PORTS-1:0][1:0]          pending_pool_q;
+  logic [NUM_PORTS-1:0][4:0]          pending_queue_q;
+  logic [NUM_PORTS-1:0][CELLS_W-1:0]  pending_cells_q;
+  logic [2:0]                         pointer_q;
+  logic [USED_W-1:0]                  posted_used_q;
+  logic [NUM_PORTS-1:0][POOL_W-1:0]   np_used_q;
+  logic [NUM_PORTS-1:0][POOL_W-1:0]   cpl_used_q;
+  logic [NUM_PORTS-1:0][USED_W-1:0]   posted_length_q;    // cells of the posted queue of each egress
+  logic [NUM_PORTS-1:0][ROOM_W-1:0]   scaled_length_q;    // posted_length shifted by need_shift
+  logic [NUM_PORTS-1:0]               posted_empty_q;
+  logic [2:0]                         need_shift_q;       // 2 - log2(alpha), plus 2
+  room_t                              shared_base_q;      // CAPACITY - pool cells - posted_used
+  logic [NUM_PORTS-1:0]               done_q;
+  logic [NUM_PORTS-1:0][2:0]          done_src_q;
+  logic [NUM_PORTS-1:0][1:0]          done_pool_q;
+  logic [NUM_PORTS-1:0][CELLS_W-1:0]  done_cells_q;
+  logic [NUM_PORTS-1:0][1:0]          done_queue_class_q;
+
+  assign admitted = admitted_q;
+
+  // REQUEST REGISTER
+  // A first cell is judged one cycle after it reaches the FIFO head, from registered fields, which
+  // keeps the ingress outputs off the threshold adders. An unadmitted head cannot move meanwhile.
+  logic [NUM_PORTS-1:0]              head_q;
+  logic [NUM_PORTS-1:0]              head_replaced_q;
+  logic [NUM_PORTS-1:0][2:0]         head_egress_q;
+  logic [NUM_PORTS-1:0][1:0]         head_class_q;
+  logic [NUM_PORTS-1:0][CELLS_W-1:0] head_cells_q;
+
+  // REQUESTS
+  logic [NUM_PORTS-1:0]              request;
+  logic [NUM_PORTS-1:0]              posted;
+  logic [NUM_PORTS-1:0][1:0]         pool_class;
+  logic [NUM_PORTS-1:0][4:0]         queue;
+  logic [NUM_PORTS-1:0][CELLS_W-1:0] weight;
+  room_t                             weight_total;
+  room_t                             pending_total;
+
+  always_comb begin
+    weight_total = '0;
+    pending_total = '0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      request[port] = head_q[port];
+      pool_class[port] = head_replaced_q[port] ? CLASS_NP : head_class_q[port];
+      posted[port] = (pool_class[port] == CLASS_P);
+      queue[port] = {head_egress_q[port], head_class_q[port]};
+      weight[port] = (request[port] && posted[port]) ? head_cells_q[port] : '0;
+      if (pending_q[port] && pending_posted_q[port])
+        weight[port] = pending_cells_q[port];
+      weight_total = weight_total + room_t'(weight[port]);
+      if (pending_q[port] && pending_posted_q[port])
+        pending_total = pending_total + room_t'(pending_cells_q[port]);
+    end
+  end
+
+  // ROUND-ROBIN ORDER
+  function automatic logic [2:0] distance(input logic [2:0] port, input logic [2:0] origin);
+    return (port >= origin) ? port - origin : port + 3'(NUM_PORTS) - origin;
+  endfunction
+
+  logic [NUM_PORTS-1:0] favored;
+
+  always_comb begin
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      favored[port] = request[port] && posted[port];
+      for (int other = 0; other < NUM_PORTS; other++) begin
+        if (other != port && request[other] && posted[other]
+            && distance(3'(other), pointer_q) < distance(3'(port), pointer_q))
+          favored[port] = 1'b0;
+      end
+    end
+  end
+
+  // DECISIONS
+  // The threshold test len + n <= alpha * room is scaled by four, (len + n) << shift <= room << 2 with
+  // shift = 2 - log2(alpha), so that 1/4 and 1/2 stay exact. The queue lengths are kept pre-shifted.
+  // For a posted request that is not favored, room = base - total + n, and both tests are rearranged
+  // so that the only wide operand shared by all ports is base - total. A posted TLP must also fit in
+  // the room itself, because alpha above 1 would otherwise admit more cells than are free.
+  logic [NUM_PORTS-1:0] fits;
+  logic [NUM_PORTS-1:0] blocked;
+  logic [NUM_PORTS-1:0] admit;
+  room_t                room_others;
+  room_t                room_favored;
+
+  assign room_others = shared_base_q - weight_total;
+  assign room_favored = shared_base_q - pending_total;
+
+  always_comb begin
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      room_t scaled_length;
+      room_t scaled_cells;
+      room_t cells;
+      logic empty;
+      logic posted_fits;
+      logic signed [POOL_W+1:0] np_left;
+      logic signed [POOL_W+1:0] cpl_left;
+
+      scaled_length = '0;
+      empty = 1'b0;
+      for (int egress = 0; egress < NUM_PORTS; egress++) begin
+        if (head_egress_q[port] == 3'(egress)) begin
+          scaled_length = scaled_length_q[egress];
+          empty = posted_empty_q[egress];
+        end
+      end
+      cells = room_t'(head_cells_q[port]);
+      scaled_cells = cells <<< need_shift_q;
+
+      if (favored[port])
+        posted_fits = cells <= room_favored
+                      && (empty || scaled_length + scaled_cells <= (room_favored <<< 2));
+      else
+        posted_fits = room_others >= 0
+                      && (empty || scaled_length + scaled_cells - (cells <<< 2) <= (room_others <<< 2));
+
+      np_left = $signed({2'b00, np_pool[port]}) - $signed({2'b00, np_used_q[port]});
+      cpl_left = $signed({2'b00, cpl_pool[port]}) - $signed({2'b00, cpl_used_q[port]});
+
+      case (pool_class[port])
+        CLASS_P:
+          fits[port] = posted_fits;
+        CLASS_NP:
+          fits[port] = np_left >= $signed({6'b0, head_cells_q[port]});
+        default:
+          fits[port] = cpl_left >= $signed({6'b0, head_cells_q[port]});
+      endcase
+
+      // One admission per queue per cycle, and none while the queue's last admission is uncounted.
+      blocked[port] = 1'b0;
+      for (int other = 0; other < NUM_PORTS; other++) begin
+        if (other != port && queue[other] == queue[port]) begin
+          if (request[other] && distance(3'(other), pointer_q) < distance(3'(port), pointer_q))
+            blocked[port] = 1'b1;
+        end
+        if (other != port && pending_q[other] && pending_queue_q[other] == queue[port])
+          blocked[port] = 1'b1;
+      end
+
+      admit[port] = request[port] && fits[port] && !blocked[port];
+    end
+  end
+
+  // COUNTERS
+  logic [USED_W-1:0]                posted_used_next;
+  logic [NUM_PORTS-1:0][POOL_W-1:0] np_used_next;
+  logic [NUM_PORTS-1:0][POOL_W-1:0] cpl_used_next;
+  logic [NUM_PORTS-1:0][USED_W-1:0] posted_length_next;
+  logic [12:0]                      pool_total;
+  logic [12:0]                      pool_total_q;
+  logic [2:0]                       need_shift_next;
+
+  always_comb begin
+    posted_used_next = posted_used_q;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (pending_q[port] && pending_posted_q[port])
+        posted_used_next = posted_used_next + USED_W'(pending_cells_q[port]);
+      if (done_q[port] && done_pool_q[port] == CLASS_P)
+        posted_used_next = posted_used_next - USED_W'(done_cells_q[port]);
+    end
+
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      np_used_next[port] = np_used_q[port];
+      cpl_used_next[port] = cpl_used_q[port];
+      if (pending_q[port] && pending_pool_q[port] == CLASS_NP)
+        np_used_next[port] = np_used_next[port] + POOL_W'(pending_cells_q[port]);
+      if (pending_q[port] && pending_pool_q[port] == CLASS_CPL)
+        cpl_used_next[port] = cpl_used_next[port] + POOL_W'(pending_cells_q[port]);
+      for (int egress = 0; egress < NUM_PORTS; egress++) begin
+        if (done_q[egress] && done_src_q[egress] == 3'(port) && done_pool_q[egress] == CLASS_NP)
+          np_used_next[port] = np_used_next[port] - POOL_W'(done_cells_q[egress]);
+        if (done_q[egress] && done_src_q[egress] == 3'(port) && done_pool_q[egress] == CLASS_CPL)
+          cpl_used_next[port] = cpl_used_next[port] - POOL_W'(done_cells_q[egress]);
+      end
+    end
+
+    for (int egress = 0; egress < NUM_PORTS; egress++) begin
+      posted_length_next[egress] = posted_length_q[egress];
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (pending_q[port] && pending_queue_q[port] == {3'(egress), CLASS_P})
+          posted_length_next[egress] = posted_length_next[egress] + USED_W'(pending_cells_q[port]);
+      end
+      if (done_q[egress] && done_queue_class_q[egress] == CLASS_P)
+        posted_length_next[egress] = posted_length_next[egress] - USED_W'(done_cells_q[egress]);
+    end
+
+    need_shift_next = (alpha > 3'd4) ? 3'd0 : 3'd4 - alpha;
+
+    // A pool lowered below its use keeps the use counted until it drains. The total is registered
+    // before it enters the shared room, so a pool change counts one cycle late.
+    pool_total = '0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      pool_total = pool_total + 13'((np_used_q[port] > POOL_W'(np_pool[port])) ? np_used_q[port] : POOL_W'(np_pool[port]));
+      pool_total = pool_total + 13'((cpl_used_q[port] > POOL_W'(cpl_pool[port])) ? cpl_used_q[port] : POOL_W'(cpl_pool[port]));
+    end
+  end
+
+  // Negative room admits nothing, and lengths past SCALED_MAX never fit, so both are clamped
+  // to keep the adders of the decision short.
+  function automatic room_t base_clamp(input room_t value);
+    return (value < 0) ? '0 : value;
+  endfunction
+
+  function automatic logic [ROOM_W-1:0] scale_length(input logic [USED_W-1:0] length, input logic [2:0] shift);
+    logic [USED_W+4:0] scaled;
+    scaled = (USED_W+5)'(length) << shift;
+    return (scaled > (USED_W+5)'(SCALED_MAX)) ? ROOM_W'(SCALED_MAX) : ROOM_W'(scaled);
+  endfunction
+
+  // REGISTERS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      admitted_q <= '0;
+      head_q <= '0;
+      pending_q <= '0;
+      pointer_q <= '0;
+      posted_used_q <= '0;
+      np_used_q <= '0;
+      cpl_used_q <= '0;
+      posted_length_q <= '0;
+      scaled_length_q <= '0;
+      posted_empty_q <= '1;
+      need_shift_q <= need_shift_next;
+      pool_total_q <= pool_total;
+      shared_base_q <= base_clamp(room_t'(CAPACITY) - room_t'(pool_total_q));
+      done_q <= '0;
+    end else begin
+      admitted_q <= (admitted_q & ~first_written) | admit;
+      head_q <= cell_valid & cell_first & ~admitted_q & ~admit;
+      pending_q <= admit;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (favored[port])
+          pointer_q <= admit[port] ? 3'((port + 1) % NUM_PORTS) : 3'(port);
+      end
+      posted_used_q <= posted_used_next;
+      np_used_q <= np_used_next;
+      cpl_used_q <= cpl_used_next;
+      posted_length_q <= posted_length_next;
+      for (int egress = 0; egress < NUM_PORTS; egress++) begin
+        scaled_length_q[egress] <= scale_length(posted_length_next[egress], need_shift_next);
+        posted_empty_q[egress] <= (posted_length_next[egress] == '0);
+      end
+      need_shift_q <= need_shift_next;
+      pool_total_q <= pool_total;
+      shared_base_q <= base_clamp(room_t'(CAPACITY) - room_t'(pool_total_q) - room_t'(posted_used_next));
+      done_q <= done_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_replaced_q <= cell_replaced;
+    head_egress_q <= cell_egress;
+    head_class_q <= cell_class;
+    head_cells_q <= cell_cells;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      pending_posted_q[port] <= posted[port];
+      pending_pool_q[port] <= pool_class[port];
+      pending_queue_q[port] <= queue[port];
+      pending_cells_q[port] <= head_cells_q[port];
+    end
+    done_src_q <= done_src;
+    done_pool_q <= done_pool;
+    done_cells_q <= done_cells;
+    done_queue_class_q <= done_queue_class;
+  end
+
+endmodule
