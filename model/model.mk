@@ -1,0 +1,51 @@
+# MURPHI MODELS
+
+MODEL_BUILD ?= build/model
+MODEL_TIMEOUT ?= 300
+RUMUR_FLAGS = --threads 2 --value-type int32_t
+MODEL_CFLAGS = -std=gnu11 -O2 -mcx16
+MESSAGE_FAULTS = 1 2 3 4
+PIPELINE_FAULTS = 1 2 3
+
+# Each model must pass as written, and each broken copy (FAULT set to N) must report an error.
+# A time-out counts as a failure either way.
+define verify_model
+	rumur $(RUMUR_FLAGS) --output $(MODEL_BUILD)/$(2).c $(1)
+	cc $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$(2) $(MODEL_BUILD)/$(2).c -lpthread
+	timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$(2) > $(MODEL_BUILD)/$(2).log 2>&1 || true
+endef
+
+.PHONY: model check-model
+
+model:
+	mkdir -p $(MODEL_BUILD)
+	$(call verify_model,model/swc_messages.m,swc_messages)
+	grep -q "No error found" $(MODEL_BUILD)/swc_messages.log
+	grep "states," $(MODEL_BUILD)/swc_messages.log
+	$(call verify_model,model/swc_pipeline.m,swc_pipeline)
+	grep -q "No error found" $(MODEL_BUILD)/swc_pipeline.log
+	grep "states," $(MODEL_BUILD)/swc_pipeline.log
+	for fault in $(MESSAGE_FAULTS); do \
+	  sed "s/^  FAULT: 0;/  FAULT: $$fault;/" model/swc_messages.m > $(MODEL_BUILD)/swc_messages_fault$$fault.m || exit 1; \
+	done
+	for fault in $(PIPELINE_FAULTS); do \
+	  sed "s/^  FAULT: 0;/  FAULT: $$fault;/" model/swc_pipeline.m > $(MODEL_BUILD)/swc_pipeline_fault$$fault.m || exit 1; \
+	done
+	for model in $(addprefix swc_messages_fault,$(MESSAGE_FAULTS)) $(addprefix swc_pipeline_fault,$(PIPELINE_FAULTS)); do \
+	  rumur $(RUMUR_FLAGS) --output $(MODEL_BUILD)/$$model.c $(MODEL_BUILD)/$$model.m || exit 1; \
+	  cc $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$$model $(MODEL_BUILD)/$$model.c -lpthread || exit 1; \
+	  timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$$model > $(MODEL_BUILD)/$$model.log 2>&1; \
+	  grep -q "error trace for the error" $(MODEL_BUILD)/$$model.log || { echo "$$model: broken copy passed"; exit 1; }; \
+	  echo "$$model: $$(grep -A2 'error trace for the error' $(MODEL_BUILD)/$$model.log | tail -1)"; \
+	done
+
+# TRACE CHECK
+
+BENCH_TRACE ?= tests/cases/routing_trace.log
+BAD_TRACES = tests/cases/routing_trace_read_passes_write.log
+
+check-model:
+	python3 model/check_trace.py $(BENCH_TRACE)
+	for trace in $(BAD_TRACES); do \
+	  if python3 model/check_trace.py $$trace; then echo "$$trace: bad trace accepted"; exit 1; fi; \
+	done
