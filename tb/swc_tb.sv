@@ -1,0 +1,1764 @@
+`timescale 1ns/1ps
+
+module swc_tb;
+  import swc_tb_pkg::*;
+
+  localparam int TX_GAP_BOUND = 8;
+  localparam int MAX_ERRORS = 20;
+  localparam int BUFFER_CELLS = 512;              // 64 cells per bank, NUM_BANKS of the core
+
+  localparam int INGRESS_HEADER_CREDITS[3] = '{32, 6, 8};
+  localparam int INGRESS_DATA_CREDITS[3] = '{256, 6, 32};
+
+  localparam real SHIFT_PERIOD_NS = 2.5;
+
+  typedef enum int {GEN_OFF, GEN_WORKLOAD, GEN_PERMUTE, GEN_SINGLE, GEN_PAIRS, GEN_BACKGROUND} generator_t;
+
+  // CLOCKS AND RESET
+  real period_ns;
+  logic core_clk;
+  logic test_clk;
+  logic core_rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+  bit core_clock_on;
+  bit test_clock_on;
+  int cycle;
+
+  initial begin
+    period_ns = 1.176;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = core_clock_on ? ~core_clk : 1'b0;
+    end
+  end
+
+  initial begin
+    test_clk = 1'b0;
+    forever begin
+      #(SHIFT_PERIOD_NS / 2.0);
+      test_clk = test_clock_on ? ~test_clk : 1'b0;
+    end
+  end
+
+  // PORT SIGNALS
+  logic rx_valid[6];
+  logic rx_ready[6];
+  logic rx_sop[6];
+  logic rx_eop[6];
+  beat_t rx_data[6];
+  logic tx_valid[6];
+  logic tx_ready[6];
+  logic tx_sop[6];
+  logic tx_eop[6];
+  beat_t tx_data[6];
+  logic cr_valid[6];
+  logic [1:0] cr_class[6];
+  logic [3:0] cr_hdr[6];
+  logic [7:0] cr_data[6];
+  logic rel_valid[6];
+  logic [1:0] rel_class[6];
+  logic [3:0] rel_hdr[6];
+  logic [7:0] rel_data[6];
+  logic [255:0] pt_w_in;
+  logic [255:0] pt_e_in;
+  logic [255:0] pt_e_out;
+  logic [255:0] pt_w_out;
+
+  swc_core dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .test_clk   (test_clk),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .p0_rx_valid  (rx_valid[0]),
+    .p0_rx_sop    (rx_sop[0]),
+    .p0_rx_eop    (rx_eop[0]),
+    .p0_rx_data   (rx_data[0]),
+    .p0_tx_ready  (tx_ready[0]),
+    .p0_cr_valid  (cr_valid[0]),
+    .p0_cr_class  (cr_class[0]),
+    .p0_cr_hdr    (cr_hdr[0]),
+    .p0_cr_data   (cr_data[0]),
+    .p0_rx_ready  (rx_ready[0]),
+    .p0_tx_valid  (tx_valid[0]),
+    .p0_tx_sop    (tx_sop[0]),
+    .p0_tx_eop    (tx_eop[0]),
+    .p0_tx_data   (tx_data[0]),
+    .p0_rel_valid (rel_valid[0]),
+    .p0_rel_class (rel_class[0]),
+    .p0_rel_hdr   (rel_hdr[0]),
+    .p0_rel_data  (rel_data[0]),
+    .p1_rx_valid  (rx_valid[1]),
+    .p1_rx_sop    (rx_sop[1]),
+    .p1_rx_eop    (rx_eop[1]),
+    .p1_rx_data   (rx_data[1]),
+    .p1_tx_ready  (tx_ready[1]),
+    .p1_cr_valid  (cr_valid[1]),
+    .p1_cr_class  (cr_class[1]),
+    .p1_cr_hdr    (cr_hdr[1]),
+    .p1_cr_data   (cr_data[1]),
+    .p1_rx_ready  (rx_ready[1]),
+    .p1_tx_valid  (tx_valid[1]),
+    .p1_tx_sop    (tx_sop[1]),
+    .p1_tx_eop    (tx_eop[1]),
+    .p1_tx_data   (tx_data[1]),
+    .p1_rel_valid (rel_valid[1]),
+    .p1_rel_class (rel_class[1]),
+    .p1_rel_hdr   (rel_hdr[1]),
+    .p1_rel_data  (rel_data[1]),
+    .p2_rx_valid  (rx_valid[2]),
+    .p2_rx_sop    (rx_sop[2]),
+    .p2_rx_eop    (rx_eop[2]),
+    .p2_rx_data   (rx_data[2]),
+    .p2_tx_ready  (tx_ready[2]),
+    .p2_cr_valid  (cr_valid[2]),
+    .p2_cr_class  (cr_class[2]),
+    .p2_cr_hdr    (cr_hdr[2]),
+    .p2_cr_data   (cr_data[2]),
+    .p2_rx_ready  (rx_ready[2]),
+    .p2_tx_valid  (tx_valid[2]),
+    .p2_tx_sop    (tx_sop[2]),
+    .p2_tx_eop    (tx_eop[2]),
+    .p2_tx_data   (tx_data[2]),
+    .p2_rel_valid (rel_valid[2]),
+    .p2_rel_class (rel_class[2]),
+    .p2_rel_hdr   (rel_hdr[2]),
+    .p2_rel_data  (rel_data[2]),
+    .p3_rx_valid  (rx_valid[3]),
+    .p3_rx_sop    (rx_sop[3]),
+    .p3_rx_eop    (rx_eop[3]),
+    .p3_rx_data   (rx_data[3]),
+    .p3_tx_ready  (tx_ready[3]),
+    .p3_cr_valid  (cr_valid[3]),
+    .p3_cr_class  (cr_class[3]),
+    .p3_cr_hdr    (cr_hdr[3]),
+    .p3_cr_data   (cr_data[3]),
+    .p3_rx_ready  (rx_ready[3]),
+    .p3_tx_valid  (tx_valid[3]),
+    .p3_tx_sop    (tx_sop[3]),
+    .p3_tx_eop    (tx_eop[3]),
+    .p3_tx_data   (tx_data[3]),
+    .p3_rel_valid (rel_valid[3]),
+    .p3_rel_class (rel_class[3]),
+    .p3_rel_hdr   (rel_hdr[3]),
+    .p3_rel_data  (rel_data[3]),
+    .p4_rx_valid  (rx_valid[4]),
+    .p4_rx_sop    (rx_sop[4]),
+    .p4_rx_eop    (rx_eop[4]),
+    .p4_rx_data   (rx_data[4]),
+    .p4_tx_ready  (tx_ready[4]),
+    .p4_cr_valid  (cr_valid[4]),
+    .p4_cr_class  (cr_class[4]),
+    .p4_cr_hdr    (cr_hdr[4]),
+    .p4_cr_data   (cr_data[4]),
+    .p4_rx_ready  (rx_ready[4]),
+    .p4_tx_valid  (tx_valid[4]),
+    .p4_tx_sop    (tx_sop[4]),
+    .p4_tx_eop    (tx_eop[4]),
+    .p4_tx_data   (tx_data[4]),
+    .p4_rel_valid (rel_valid[4]),
+    .p4_rel_class (rel_class[4]),
+    .p4_rel_hdr   (rel_hdr[4]),
+    .p4_rel_data  (rel_data[4]),
+    .p5_rx_valid  (rx_valid[5]),
+    .p5_rx_sop    (rx_sop[5]),
+    .p5_rx_eop    (rx_eop[5]),
+    .p5_rx_data   (rx_data[5]),
+    .p5_tx_ready  (tx_ready[5]),
+    .p5_cr_valid  (cr_valid[5]),
+    .p5_cr_class  (cr_class[5]),
+    .p5_cr_hdr    (cr_hdr[5]),
+    .p5_cr_data   (cr_data[5]),
+    .p5_rx_ready  (rx_ready[5]),
+    .p5_tx_valid  (tx_valid[5]),
+    .p5_tx_sop    (tx_sop[5]),
+    .p5_tx_eop    (tx_eop[5]),
+    .p5_tx_data   (tx_data[5]),
+    .p5_rel_valid (rel_valid[5]),
+    .p5_rel_class (rel_class[5]),
+    .p5_rel_hdr   (rel_hdr[5]),
+    .p5_rel_data  (rel_data[5]),
+    .pt_w_in    (pt_w_in),
+    .pt_e_out   (pt_e_out),
+    .pt_e_in    (pt_e_in),
+    .pt_w_out   (pt_w_out)
+  );
+
+  // BENCH STATE
+  string test_name;
+  switch_model model;
+  int errors;
+  string first_error;
+  bit bench_live;
+  bit trace_on;
+  bit verbose;
+  bit gap_check_on;
+  bit concluded;
+
+  // link layer toward the rx pins
+  tlp_queue send_q[6];
+  tlp_item rx_current[6];
+  int rx_beat[6];
+  bit rx_presenting[6];
+  int rx_header_credits[6][3];
+  int rx_data_credits[6][3];
+  int rx_seq[6];
+  int rx_gap_pct[6];
+  int rx_tlps[6];
+  int rx_beats[6];
+  int rx_not_ready[6];
+  int rx_no_credit[6];
+  int tx_waiting_idle[6];
+
+  // link partner behind the tx pins
+  tlp_queue expect_q[6][6][3];
+  tlp_item tx_current[6];
+  int tx_expected_beats[6];
+  int tx_beats[6];
+  int tx_tlps[6];
+  int tx_ready_pct[6];
+  bit tx_sop_seen[6];
+  int tx_present_cycle[6];
+  bit tx_stalled[6];
+  beat_t tx_held_data[6];
+  logic tx_held_sop[6];
+  logic tx_held_eop[6];
+  int tx_gap[6];
+  int tx_gap_max;
+  int tx_idle_inside[6];
+  int partner_header[6][3];
+  int partner_data[6][3];
+  int partner_init_header[6][3];
+  int partner_init_data[6][3];
+  bit partner_hold[6][3];
+  int held_header[6][3];
+  int held_data[6][3];
+  int credit_delay[6];
+  int credit_start_delay;
+  credit_queue credit_q[6];
+  int credit_sample_cycle[6];
+
+  // reset tracking
+  bit port_up[6];
+  int port_up_cycle[6];
+  int reset_fall_cycle;
+  int reset_release_cycle;
+  bit in_reset;
+
+  // traffic generation
+  generator_t generator;
+  bit generate_on[6];
+  int generate_step[6];
+  int generate_size;
+  int generated[6];
+  logic [7:0] tag_next[6];
+  logic [7:0] config_tag[6];
+
+  // pass-through history, indexed by the edge that sampled the input
+  logic [255:0] west_history[4];
+  logic [255:0] east_history[4];
+  int passthru_valid_from;
+
+  // REPORTING
+  // Static, because a large bench split into many files fails to compile an automatic one
+  function static void fail(string message);
+    errors++;
+    if (errors == 1)
+      first_error = message;
+    if (errors <= MAX_ERRORS)
+      $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors == MAX_ERRORS)
+      conclude();
+  endfunction
+
+  function automatic void figure(string name, real value);
+    if (value == $floor(value))
+      $display("FIGURE %s %0d", name, int'(value));
+    else
+      $display("FIGURE %s %0.1f", name, value);
+  endfunction
+
+  function automatic void conclude();
+    if (concluded)
+      return;
+    concluded = 1;
+    $display("INFO run %s ended at cycle %0d, longest tx gap inside a TLP %0d cycles", test_name, cycle, tx_gap_max);
+    if (gap_check_on)
+      for (int p = 0; p < 6; p++)
+        if (tx_beats[p] != 0 && 100 * tx_idle_inside[p] >= tx_beats[p])
+          fail($sformatf("port %0d tx idle inside TLPs for %0d cycles against %0d beats, 1%% allowed", p,
+                         tx_idle_inside[p], tx_beats[p]));
+    if (errors != 0)
+      $display("BENCH FAIL %s: %0d errors, first: %s", test_name, errors, first_error);
+    else
+      $display("BENCH PASS");
+    $finish;
+  endfunction
+
+  // HELPERS
+  function automatic logic [15:0] drive_id(int port);
+    return (port == 1 || port == 4) ? 16'h0200 : 16'h0300;
+  endfunction
+
+  function automatic int peer_of(int port);
+    case (port)
+      1: return 2;
+      2: return 1;
+      4: return 5;
+      default: return 4;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] requester_of(int port);
+    return switch_model::is_drive(port) ? drive_id(port) : HOST_ID;
+  endfunction
+
+  function automatic logic [63:0] window_address(int drive, bit prefetch, int offset);
+    logic [63:0] base;
+    if (drive == 1 || drive == 4)
+      base = prefetch ? 64'h10_0000_0000 : 64'h8000_0000;
+    else
+      base = prefetch ? 64'h10_1000_0000 : 64'h8100_0000;
+    return base + 64'(offset % 32'h10_0000);
+  endfunction
+
+  function automatic logic [63:0] host_address(bit wide, int offset);
+    return (wide ? 64'h20_0000_0000 : 64'h4000_0000) + 64'(offset % 32'h10_0000);
+  endfunction
+
+  function automatic logic [7:0] next_tag(int port);
+    logic [7:0] tag;
+    tag = tag_next[port];
+    tag_next[port] = tag == 8'hBF ? 8'h00 : tag + 8'h01;
+    return tag;
+  endfunction
+
+  function automatic logic [31:0] signature(int port);
+    generated[port]++;
+    return {4'(port), 28'(generated[port])};
+  endfunction
+
+  function automatic tlp_item memory_write(int port, logic [63:0] address, int length, bit ro = 0);
+    return make_memory(requester_of(port), next_tag(port), 1, address, length, ro, signature(port));
+  endfunction
+
+  function automatic tlp_item memory_read(int port, logic [63:0] address, int length, bit ro = 0);
+    return make_memory(requester_of(port), next_tag(port), 0, address, length, ro, signature(port));
+  endfunction
+
+  function automatic tlp_item completion(int port, logic [15:0] requester, int length, bit ro = 0);
+    return make_completion(requester_of(port), requester, next_tag(port), length, ro, signature(port));
+  endfunction
+
+  function automatic tlp_item message(int port, logic [4:0] kind, logic [15:0] target, int length = 0);
+    return make_message(requester_of(port), next_tag(port), kind, target, length, signature(port));
+  endfunction
+
+  // FetchAdd with a 64-bit address, or CAS when the operands exceed 2 DW
+  function automatic tlp_item atomic(int port, logic [63:0] address, int length);
+    tlp_item item;
+    item = make_memory(requester_of(port), next_tag(port), 1, address, length, 0, signature(port));
+    item.beats[0][28:24] = length > 2 ? 5'b01110 : TYPE_FETCH_ADD;
+    return item;
+  endfunction
+
+  function automatic void send(int port, tlp_item item);
+    send_q[port].push(item);
+  endfunction
+
+  // CREDITS AT THE LINK PARTNERS
+  function automatic void grant_credits(int port, int klass, int header, int data, int due = 0);
+    credit_t beat;
+    int header_left;
+    int data_left;
+    header_left = header;
+    data_left = data;
+    while (header_left > 0 || data_left > 0) begin
+      beat.due = due;
+      beat.klass = klass;
+      beat.header = header_left > 15 ? 15 : header_left;
+      beat.data = data_left > 255 ? 255 : data_left;
+      header_left = header_left - beat.header;
+      data_left = data_left - beat.data;
+      credit_q[port].push(beat);
+    end
+  endfunction
+
+  function automatic void return_credits(int port, int klass, int header, int data);
+    credit_t beat;
+    if (partner_hold[port][klass]) begin
+      held_header[port][klass] += header;
+      held_data[port][klass] += data;
+      return;
+    end
+    beat.due = cycle + credit_delay[port];
+    beat.klass = klass;
+    beat.header = header;
+    beat.data = data;
+    credit_q[port].push(beat);
+  endfunction
+
+  function automatic void hold_credits(int port, int klass);
+    partner_hold[port][klass] = 1;
+  endfunction
+
+  function automatic void release_credits(int port, int klass);
+    partner_hold[port][klass] = 0;
+    grant_credits(port, klass, held_header[port][klass], held_data[port][klass]);
+    held_header[port][klass] = 0;
+    held_data[port][klass] = 0;
+  endfunction
+
+  function automatic void set_partner_credits(int port, int header_p, int data_p, int header_np,
+                                              int data_np, int header_cpl, int data_cpl);
+    partner_init_header[port] = '{header_p, header_np, header_cpl};
+    partner_init_data[port] = '{data_p, data_np, data_cpl};
+  endfunction
+
+  // BENCH RESET
+  function automatic void clear_traffic();
+    for (int p = 0; p < 6; p++) begin
+      send_q[p].clear();
+      rx_current[p] = null;
+      rx_beat[p] = 0;
+      rx_presenting[p] = 0;
+      tx_current[p] = null;
+      tx_sop_seen[p] = 0;
+      tx_stalled[p] = 0;
+      tx_gap[p] = 0;
+      credit_q[p].clear();
+      port_up[p] = 0;
+      generate_on[p] = 0;
+      for (int c = 0; c < 3; c++) begin
+        rx_header_credits[p][c] = INGRESS_HEADER_CREDITS[c];
+        rx_data_credits[p][c] = INGRESS_DATA_CREDITS[c];
+        partner_header[p][c] = 0;
+        partner_data[p][c] = 0;
+        held_header[p][c] = 0;
+        held_data[p][c] = 0;
+        for (int e = 0; e < 6; e++)
+          expect_q[p][e][c].clear();
+      end
+    end
+    model.reset();
+  endfunction
+
+  task automatic init_bench();
+    model = new();
+    for (int p = 0; p < 6; p++) begin
+      send_q[p] = new();
+      credit_q[p] = new();
+      for (int e = 0; e < 6; e++)
+        for (int c = 0; c < 3; c++)
+          expect_q[p][e][c] = new();
+    end
+    errors = 0;
+    first_error = "";
+    concluded = 0;
+    trace_on = 0;
+    gap_check_on = 0;
+    cycle = 0;
+    tx_gap_max = 0;
+    credit_start_delay = 4;
+    generator = GEN_OFF;
+    generate_size = 17;
+    passthru_valid_from = 3;
+    reset_fall_cycle = 0;
+    reset_release_cycle = 1 << 30;
+    in_reset = 1;
+    core_clock_on = 1;
+    test_clock_on = 0;
+    core_rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    pt_w_in = '0;
+    pt_e_in = '0;
+    for (int k = 0; k < 4; k++) begin
+      west_history[k] = '0;
+      east_history[k] = '0;
+    end
+    for (int p = 0; p < 6; p++) begin
+      rx_valid[p] = 1'b0;
+      rx_sop[p] = 1'b0;
+      rx_eop[p] = 1'b0;
+      rx_data[p] = '0;
+      tx_ready[p] = 1'b1;
+      cr_valid[p] = 1'b0;
+      cr_class[p] = 2'd0;
+      cr_hdr[p] = 4'd0;
+      cr_data[p] = 8'd0;
+      rx_seq[p] = 0;
+      rx_gap_pct[p] = 0;
+      rx_tlps[p] = 0;
+      rx_beats[p] = 0;
+      rx_not_ready[p] = 0;
+      rx_no_credit[p] = 0;
+      tx_waiting_idle[p] = 0;
+      tx_beats[p] = 0;
+      tx_tlps[p] = 0;
+      tx_ready_pct[p] = 100;
+      tx_present_cycle[p] = 0;
+      tx_idle_inside[p] = 0;
+      credit_delay[p] = 2;
+      credit_sample_cycle[p] = 0;
+      port_up_cycle[p] = 0;
+      generate_step[p] = 0;
+      generated[p] = 0;
+      tag_next[p] = 8'h00;
+      config_tag[p] = 8'hC0;
+      set_partner_credits(p, 24, 192, 12, 24, 24, 192);
+      for (int c = 0; c < 3; c++)
+        partner_hold[p][c] = 0;
+    end
+    clear_traffic();
+    bench_live = 1;
+  endtask
+
+  // Both edges of core_rst_n fall between clock edges.
+  task automatic assert_reset();
+    #(period_ns * 0.3);
+    core_rst_n = 1'b0;
+    reset_fall_cycle = cycle;
+    reset_release_cycle = 1 << 30;
+    in_reset = 1;
+    generator = GEN_OFF;
+    clear_traffic();
+  endtask
+
+  task automatic release_reset();
+    #(period_ns * 0.4);
+    core_rst_n = 1'b1;
+    reset_release_cycle = cycle;
+    wait_ports_up(64);
+  endtask
+
+  task automatic reset_core(int hold_cycles);
+    assert_reset();
+    repeat (hold_cycles) @(posedge core_clk);
+    release_reset();
+  endtask
+
+  // rx_ready rises after edge R3, R1 being the first edge that samples core_rst_n high.
+  task automatic wait_ports_up(int limit);
+    bit all_up;
+    for (int k = 0; k < limit; k++) begin
+      @(posedge core_clk);
+      all_up = 1;
+      for (int p = 0; p < 6; p++)
+        all_up &= port_up[p];
+      if (all_up) begin
+        in_reset = 0;
+        for (int p = 0; p < 6; p++)
+          if (port_up_cycle[p] != reset_release_cycle + 4)
+            fail($sformatf("port %0d takes its first rx beat at R%0d, not R4", p,
+                           port_up_cycle[p] - reset_release_cycle));
+        return;
+      end
+    end
+    fail("ports did not leave reset");
+    conclude();
+  endtask
+
+  // SAMPLING AT THE CLOCK EDGE
+  always @(posedge core_clk) begin
+    cycle = cycle + 1;
+    if (bench_live && !test_mode) begin
+      for (int p = 0; p < 6; p++)
+        sample_port(p);
+      sample_passthru();
+    end
+  end
+
+  // rx_ready is low after edge A1 until R3, tx_valid and rel_valid after A2 until R4. The samples
+  // here see the values left by the previous edge.
+  function automatic void sample_reset(int p);
+    int since_fall;
+    since_fall = cycle - reset_fall_cycle;
+    if (since_fall >= 2 && cycle <= reset_release_cycle + 3 && rx_ready[p] !== 1'b0)
+      fail($sformatf("port %0d rx_ready is %b in reset (edge A%0d)", p, rx_ready[p], since_fall - 1));
+    if (since_fall >= 3 && cycle <= reset_release_cycle + 4) begin
+      if (tx_valid[p] !== 1'b0)
+        fail($sformatf("port %0d tx_valid is %b in reset (edge A%0d)", p, tx_valid[p], since_fall - 1));
+      if (rel_valid[p] !== 1'b0)
+        fail($sformatf("port %0d rel_valid is %b in reset (edge A%0d)", p, rel_valid[p], since_fall - 1));
+    end
+  endfunction
+
+  function automatic void sample_port(int p);
+    if (in_reset && !port_up[p]) begin
+      sample_reset(p);
+      return;
+    end
+    if (in_reset && cycle <= reset_release_cycle + 4)
+      sample_reset(p);
+    if ($isunknown({rx_ready[p], tx_valid[p], rel_valid[p]}))
+      fail($sformatf("port %0d control output unknown", p));
+    if (rel_valid[p])
+      sample_release(p);
+    if (rx_valid[p] && rx_ready[p])
+      sample_rx(p);
+    if (rx_valid[p] && !rx_ready[p])
+      rx_not_ready[p]++;
+    sample_tx(p);
+    if (cr_valid[p]) begin
+      credit_sample_cycle[p] = cycle;
+      if (verbose)
+        $display("DEBUG %0d cr %0d class %0d header %0d data %0d", cycle, p, cr_class[p], cr_hdr[p], cr_data[p]);
+    end
+  endfunction
+
+  function automatic void sample_release(int p);
+    int klass;
+    klass = int'(rel_class[p]);
+    if (trace_on)
+      $display("TRACE REL %0d %0d %0d %0d", p, klass, rel_hdr[p], rel_data[p]);
+    if (verbose)
+      $display("DEBUG %0d rel %0d class %0d header %0d data %0d", cycle, p, klass, rel_hdr[p], rel_data[p]);
+    if (klass > 2) begin
+      fail($sformatf("port %0d released credits of class 3", p));
+      return;
+    end
+    rx_header_credits[p][klass] += int'(rel_hdr[p]);
+    rx_data_credits[p][klass] += int'(rel_data[p]);
+    if (rx_header_credits[p][klass] > INGRESS_HEADER_CREDITS[klass] ||
+        rx_data_credits[p][klass] > INGRESS_DATA_CREDITS[klass])
+      fail($sformatf("port %0d released more %s credits than were used (header %0d of %0d, data %0d of %0d)",
+                     p, class_name(klass), rx_header_credits[p][klass], INGRESS_HEADER_CREDITS[klass],
+                     rx_data_credits[p][klass], INGRESS_DATA_CREDITS[klass]));
+  endfunction
+
+  function automatic void sample_rx(int p);
+    tlp_item item;
+    tlp_item expected;
+    item = rx_current[p];
+    if (item == null || !rx_presenting[p]) begin
+      fail($sformatf("port %0d took a beat that was not offered", p));
+      return;
+    end
+    if (rx_beat[p] == 0) begin
+      item.seq = rx_seq[p]++;
+      item.rx_cycle = cycle;
+      item.ingress = p;
+      item.accepted = 1;
+      rx_tlps[p]++;
+      if (trace_on)
+        $display("TRACE IN %0d %0d %032h", p, cycle, item.beats[0]);
+      expected = model.route(p, item);
+      if (expected != null)
+        expect_q[p][expected.egress][expected.klass()].push(expected);
+    end
+    if (verbose)
+      $display("DEBUG %0d rx %0d sop %b eop %b %032h", cycle, p, rx_sop[p], rx_eop[p], rx_data[p]);
+    item.beats_in++;
+    rx_beats[p]++;
+    rx_presenting[p] = 0;
+    rx_beat[p]++;
+    if (rx_beat[p] == item.beats.size()) begin
+      item.rx_end_cycle = cycle;
+      rx_current[p] = null;
+      rx_beat[p] = 0;
+    end
+  endfunction
+
+  function automatic void sample_tx(int p);
+    beat_t beat;
+    int klass;
+    tlp_item item;
+    if (tx_stalled[p]) begin
+      if (tx_valid[p] !== 1'b1 || tx_data[p] !== tx_held_data[p] || tx_sop[p] !== tx_held_sop[p] ||
+          tx_eop[p] !== tx_held_eop[p])
+        fail($sformatf("port %0d tx beat changed while tx_ready was low", p));
+    end
+    tx_stalled[p] = tx_valid[p] && !tx_ready[p];
+    tx_held_data[p] = tx_data[p];
+    tx_held_sop[p] = tx_sop[p];
+    tx_held_eop[p] = tx_eop[p];
+
+    if (tx_valid[p] && tx_sop[p] && !tx_sop_seen[p]) begin
+      tx_sop_seen[p] = 1;
+      tx_present_cycle[p] = cycle - 1;
+    end
+
+    if (tx_current[p] != null && !tx_valid[p]) begin
+      tx_gap[p]++;
+      tx_idle_inside[p]++;
+      if (tx_gap[p] > tx_gap_max)
+        tx_gap_max = tx_gap[p];
+      if (gap_check_on && tx_gap[p] == TX_GAP_BOUND + 1)
+        fail($sformatf("port %0d tx idle for more than %0d cycles inside a TLP", p, TX_GAP_BOUND));
+    end
+
+    if (!tx_valid[p] && tx_current[p] == null && stored_waiting(p))
+      tx_waiting_idle[p]++;
+    if (!(tx_valid[p] && tx_ready[p]))
+      return;
+    beat = tx_data[p];
+    if (verbose)
+      $display("DEBUG %0d tx %0d sop %b eop %b %032h", cycle, p, tx_sop[p], tx_eop[p], beat);
+    tx_beats[p]++;
+    tx_gap[p] = 0;
+    if (tx_current[p] == null) begin
+      if (!tx_sop[p])
+        fail($sformatf("port %0d tx beat without sop outside a TLP: %032h", p, beat));
+      item = new();
+      item.tx_cycle = tx_present_cycle[p];
+      item.egress = p;
+      tx_current[p] = item;
+      tx_expected_beats[p] = tlp_beats(beat);
+      tx_sop_seen[p] = 0;
+      if (trace_on)
+        $display("TRACE OUT %0d %0d %032h", p, cycle, beat);
+      klass = tlp_class(beat);
+      partner_header[p][klass] -= 1;
+      partner_data[p][klass] -= tlp_data_credits(beat);
+      if (partner_header[p][klass] < 0 || partner_data[p][klass] < 0)
+        fail($sformatf("port %0d sent a %s TLP without credits (header %0d, data %0d after it)", p,
+                       class_name(klass), partner_header[p][klass], partner_data[p][klass]));
+    end else if (tx_sop[p]) begin
+      fail($sformatf("port %0d tx sop inside a TLP", p));
+    end
+    item = tx_current[p];
+    item.beats.push_back(beat);
+    if (item.beats.size() == tx_expected_beats[p] + 1)
+      fail($sformatf("port %0d tx TLP runs past its %0d beats without eop", p, tx_expected_beats[p]));
+    if (tx_eop[p]) begin
+      if (item.beats.size() != tx_expected_beats[p])
+        fail($sformatf("port %0d tx eop after %0d beats, header gives %0d: %032h", p, item.beats.size(),
+                       tx_expected_beats[p], item.beats[0]));
+      klass = tlp_class(item.beats[0]);
+      return_credits(p, klass, 1, tlp_data_credits(item.beats[0]));
+      tx_tlps[p]++;
+      tx_current[p] = null;
+      match_tx(p, item);
+    end
+  endfunction
+
+  // A TLP that came in whole more than 20 cycles ago, has credits and still waits for this egress
+  function automatic bit stored_waiting(int p);
+    tlp_item item;
+    for (int i = 0; i < 6; i++)
+      for (int c = 0; c < 3; c++)
+        if (expect_q[i][p][c].size() != 0) begin
+          item = expect_q[i][p][c].at(0);
+          if (item.source != null && item.source.rx_end_cycle >= 0 && cycle - item.source.rx_end_cycle > 20 &&
+              partner_header[p][c] >= 1 && partner_data[p][c] >= item.data_credits())
+            return 1;
+        end
+    return 0;
+  endfunction
+
+  // SCOREBOARD
+  function automatic void match_tx(int p, tlp_item got);
+    int klass;
+    int hit;
+    tlp_item expected;
+    klass = got.klass();
+    hit = -1;
+    for (int i = 0; i < 6 && hit < 0; i++)
+      if (expect_q[i][p][klass].size() != 0 && expect_q[i][p][klass].at(0).same_as(got))
+        hit = i;
+
+    if (hit < 0) begin
+      for (int i = 0; i < 6; i++)
+        for (int n = 1; n < expect_q[i][p][klass].size(); n++)
+          if (hit < 0 && expect_q[i][p][klass].at(n).same_as(got)) begin
+            fail($sformatf("port %0d TLP from port %0d left ahead of %0d older %s TLPs of its class: %s",
+                           p, i, n, class_name(klass), got.describe()));
+            expect_q[i][p][klass].remove(n);
+            hit = i;
+          end
+      if (hit < 0) begin
+        for (int i = 0; i < 6; i++)
+          for (int e = 0; e < 6; e++)
+            for (int n = 0; n < expect_q[i][e][klass].size(); n++)
+              if (hit < 0 && expect_q[i][e][klass].at(n).same_as(got)) begin
+                fail($sformatf("port %0d got a TLP from port %0d that belongs on port %0d: %s", p, i, e,
+                               got.describe()));
+                expect_q[i][e][klass].remove(n);
+                hit = i;
+              end
+      end
+      if (hit < 0)
+        fail($sformatf("port %0d sent a TLP that was never sent in or was changed: %s", p, got.describe()));
+      return;
+    end
+
+    expected = expect_q[hit][p][klass].pop();
+    if (klass != POSTED && !tlp_may_pass_posted(got.beats[0]) && expect_q[hit][p][POSTED].size() != 0 &&
+        expect_q[hit][p][POSTED].at(0).seq < expected.seq)
+      fail($sformatf("port %0d %s TLP passed an older posted TLP from port %0d: %s", p, class_name(klass), hit,
+                     got.describe()));
+    if (expected.source != null) begin
+      expected.source.delivered = 1;
+      expected.source.tx_cycle = got.tx_cycle;
+      expected.source.response = got;
+    end
+  endfunction
+
+  // DRIVING BETWEEN EDGES
+  // The link partner sends its initial credits once it has seen rx_ready high.
+  function automatic void bring_up(int p);
+    port_up[p] = 1;
+    port_up_cycle[p] = cycle + 1;
+    for (int klass = 0; klass < 3; klass++)
+      grant_credits(p, klass, partner_init_header[p][klass], partner_init_data[p][klass],
+                    cycle + 1 + credit_start_delay);
+  endfunction
+
+
+  always @(negedge core_clk) begin
+    if (bench_live && !test_mode) begin
+      for (int p = 0; p < 6; p++) begin
+        if (!port_up[p] && core_rst_n && rx_ready[p] === 1'b1)
+          bring_up(p);
+        refill(p);
+        drive_rx(p);
+        drive_credit(p);
+        tx_ready[p] = tx_ready_pct[p] >= 100 || $urandom_range(0, 99) < tx_ready_pct[p];
+      end
+      drive_passthru();
+    end
+  end
+
+  // A TLP may leave the link layer ahead of older ones that lack credits, as ordering allows: posted
+  // past non-posted and completions, and non-posted and completions past each other.
+  function automatic int pick_next(int p);
+    bit skipped[3];
+    tlp_item item;
+    int klass;
+    skipped = '{0, 0, 0};
+    for (int n = 0; n < send_q[p].size() && n < 8; n++) begin
+      item = send_q[p].at(n);
+      klass = item.klass();
+      if (!skipped[klass] && (klass == POSTED || !skipped[POSTED]) &&
+          rx_header_credits[p][klass] >= 1 && rx_data_credits[p][klass] >= item.data_credits())
+        return n;
+      skipped[klass] = 1;
+    end
+    return -1;
+  endfunction
+
+  function automatic void drive_rx(int p);
+    int n;
+    int klass;
+    tlp_item item;
+    if (!core_rst_n) begin
+      rx_valid[p] = 1'b1;
+      rx_sop[p] = 1'b1;
+      rx_eop[p] = 1'b1;
+      rx_data[p] = {64'h0, HOST_ID, 8'hEE, 8'h0F, dword0(3'b000, TYPE_MEM, 1'b0, 1)};
+      rx_presenting[p] = 0;
+      return;
+    end
+    if (rx_presenting[p])
+      return;
+    rx_valid[p] = 1'b0;
+    rx_sop[p] = 1'b0;
+    rx_eop[p] = 1'b0;
+    if (!port_up[p])
+      return;
+    if (rx_gap_pct[p] != 0 && $urandom_range(0, 99) < rx_gap_pct[p])
+      return;
+    if (rx_current[p] == null) begin
+      n = pick_next(p);
+      if (n < 0) begin
+        if (send_q[p].size() != 0)
+          rx_no_credit[p]++;
+        return;
+      end
+      item = send_q[p].at(n);
+      send_q[p].remove(n);
+      klass = item.klass();
+      rx_header_credits[p][klass] -= 1;
+      rx_data_credits[p][klass] -= item.data_credits();
+      rx_current[p] = item;
+      rx_beat[p] = 0;
+    end
+    item = rx_current[p];
+    rx_valid[p] = 1'b1;
+    rx_sop[p] = rx_beat[p] == 0;
+    rx_eop[p] = rx_beat[p] == item.beats.size() - 1;
+    rx_data[p] = item.beats[rx_beat[p]];
+    rx_presenting[p] = 1;
+  endfunction
+
+  function automatic void drive_credit(int p);
+    credit_t beat;
+    cr_valid[p] = 1'b0;
+    if (!port_up[p] || !core_rst_n)
+      return;
+    if (credit_q[p].first_due() > cycle + 1)
+      return;
+    beat = credit_q[p].pop();
+    cr_valid[p] = 1'b1;
+    cr_class[p] = 2'(beat.klass);
+    cr_hdr[p] = 4'(beat.header);
+    cr_data[p] = 8'(beat.data);
+    partner_header[p][beat.klass] += beat.header;
+    partner_data[p][beat.klass] += beat.data;
+  endfunction
+
+  // PASS-THROUGH
+  function automatic void drive_passthru();
+    for (int k = 0; k < 8; k++) begin
+      pt_w_in[32 * k +: 32] = $urandom();
+      pt_e_in[32 * k +: 32] = $urandom();
+    end
+    west_history[(cycle + 1) % 4] = pt_w_in;
+    east_history[(cycle + 1) % 4] = pt_e_in;
+  endfunction
+
+  // The pass-through has no reset and keeps forwarding through a reset of the core.
+  function automatic void sample_passthru();
+    if (cycle < passthru_valid_from)
+      return;
+    if (pt_e_out !== west_history[(cycle + 2) % 4])
+      fail($sformatf("pt_e_out %064h, expected %064h", pt_e_out, west_history[(cycle + 2) % 4]));
+    if (pt_w_out !== east_history[(cycle + 2) % 4])
+      fail($sformatf("pt_w_out %064h, expected %064h", pt_w_out, east_history[(cycle + 2) % 4]));
+  endfunction
+
+  // TRAFFIC PATTERNS
+  function automatic void refill(int p);
+    if (generator == GEN_OFF || !generate_on[p])
+      return;
+    while (send_q[p].size() < 3) begin
+      send_q[p].push(next_generated(p, generate_step[p]));
+      generate_step[p]++;
+    end
+  endfunction
+
+  // Within each virtual switch: host to its first drive, first drive to second, second to host.
+  function automatic int permute_target(int p);
+    case (p)
+      0: return 1;
+      1: return 2;
+      2: return 0;
+      3: return 4;
+      4: return 5;
+      default: return 3;
+    endcase
+  endfunction
+
+  function automatic tlp_item sized_tlp(int p, int target, int beats, int step);
+    int length;
+    if (beats == 1) begin
+      if (switch_model::is_drive(target))
+        return message(p, TYPE_MSG_ID, drive_id(target));
+      return message(p, TYPE_MSG_RC, 16'h0000);
+    end
+    length = beats == 33 ? 128 : 4 * (beats - 1);
+    if (switch_model::is_drive(target))
+      return memory_write(p, window_address(target, step[0], step * 512), length);
+    return memory_write(p, host_address(step[0], step * 512), length);
+  endfunction
+
+  function automatic tlp_item next_generated(int p, int step);
+    int host;
+    int first;
+    host = switch_model::is_drive(p) ? model.host_of(p) : p;
+    first = host + 1;
+    case (generator)
+      GEN_WORKLOAD: begin
+        if (!switch_model::is_drive(p)) begin
+          case (step % 4)
+            0: return memory_write(p, window_address(first, step[2], step * 256), 64);
+            1: return memory_read(p, window_address(first, step[2], step * 256), 64);
+            2: return memory_write(p, window_address(first + 1, step[2], step * 256), 64);
+            default: return memory_read(p, window_address(first + 1, step[2], step * 256), 64);
+          endcase
+        end
+        case (step % 4)
+          0: return completion(p, HOST_ID, 64);
+          1: return memory_write(p, window_address(peer_of(p), step[2], step * 256), 64);
+          2: return memory_write(p, host_address(step[2], step * 256), 64);
+          default: return memory_write(p, window_address(peer_of(p), step[2], step * 256), 64);
+        endcase
+      end
+      GEN_PERMUTE:
+        return sized_tlp(p, permute_target(p), generate_size, step);
+      GEN_SINGLE:
+        return sized_tlp(p, 1, generate_size, step);
+      GEN_PAIRS: begin
+        if (!switch_model::is_drive(p))
+          return sized_tlp(p, step[0] ? first + 1 : first, generate_size, step);
+        return sized_tlp(p, step[0] ? host : peer_of(p), generate_size, step);
+      end
+      default: begin
+        if (!switch_model::is_drive(p)) begin
+          if (step % 3 == 2)
+            return memory_read(p, window_address(step[0] ? first : first + 1, 0, step * 64), 16);
+          return memory_write(p, window_address(step[0] ? first : first + 1, step[1], step * 64), 16);
+        end
+        if (step % 3 == 2)
+          return completion(p, HOST_ID, 8);
+        return memory_write(p, host_address(step[1], step * 64), 16);
+      end
+    endcase
+  endfunction
+
+  function automatic void start_generator(generator_t kind, int beats, bit [5:0] ports);
+    generator = kind;
+    generate_size = beats;
+    for (int p = 0; p < 6; p++)
+      generate_on[p] = ports[p];
+  endfunction
+
+  function automatic void stop_generator();
+    for (int p = 0; p < 6; p++)
+      generate_on[p] = 0;
+  endfunction
+
+  // WAITING
+  function automatic bit traffic_idle();
+    for (int p = 0; p < 6; p++) begin
+      if (send_q[p].size() != 0 || rx_current[p] != null || tx_current[p] != null)
+        return 0;
+      for (int e = 0; e < 6; e++)
+        for (int c = 0; c < 3; c++)
+          if (expect_q[p][e][c].size() != 0)
+            return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void report_outstanding();
+    for (int p = 0; p < 6; p++) begin
+      if (send_q[p].size() != 0 || rx_current[p] != null)
+        $display("INFO port %0d still has %0d TLPs to send in", p, send_q[p].size() + (rx_current[p] != null));
+      for (int e = 0; e < 6; e++)
+        for (int c = 0; c < 3; c++)
+          if (expect_q[p][e][c].size() != 0)
+            $display("INFO %0d %s TLPs from port %0d never left port %0d, first %s", expect_q[p][e][c].size(),
+                     class_name(c), p, e, expect_q[p][e][c].at(0).describe());
+    end
+  endfunction
+
+  task automatic wait_idle(int limit, string what);
+    for (int k = 0; k < limit; k++) begin
+      if (traffic_idle())
+        return;
+      @(posedge core_clk);
+    end
+    fail($sformatf("traffic did not drain within %0d cycles (%s)", limit, what));
+    report_outstanding();
+  endtask
+
+  task automatic wait_delivered(tlp_item item, int limit, string what);
+    for (int k = 0; k < limit; k++) begin
+      if (item.delivered)
+        return;
+      @(posedge core_clk);
+    end
+    fail($sformatf("%s not delivered within %0d cycles: %s", what, limit, item.describe()));
+  endtask
+
+  task automatic expect_held(tlp_item item, string what);
+    if (item.delivered)
+      fail($sformatf("%s left although it had to wait: %s", what, item.describe()));
+  endtask
+
+  // Credits come home once all TLPs are freed; the ingress may still be summing them.
+  task automatic wait_credits_home(int limit);
+    bit home;
+    for (int k = 0; k < limit; k++) begin
+      home = 1;
+      for (int p = 0; p < 6; p++)
+        for (int c = 0; c < 3; c++)
+          home &= rx_header_credits[p][c] == INGRESS_HEADER_CREDITS[c] &&
+                  rx_data_credits[p][c] == INGRESS_DATA_CREDITS[c];
+      if (home)
+        return;
+      @(posedge core_clk);
+    end
+    for (int p = 0; p < 6; p++)
+      for (int c = 0; c < 3; c++)
+        if (rx_header_credits[p][c] != INGRESS_HEADER_CREDITS[c] || rx_data_credits[p][c] != INGRESS_DATA_CREDITS[c])
+          fail($sformatf("port %0d %s credits not all released: header %0d of %0d, data %0d of %0d", p,
+                         class_name(c), rx_header_credits[p][c], INGRESS_HEADER_CREDITS[c], rx_data_credits[p][c],
+                         INGRESS_DATA_CREDITS[c]));
+  endtask
+
+  task automatic finish_traffic(int limit, string what);
+    stop_generator();
+    wait_idle(limit, what);
+    wait_credits_home(200);
+  endtask
+
+  // CONFIGURATION
+  task automatic config_access(int host, bit type1, bit write, logic [7:0] bus, logic [4:0] device,
+                               logic [11:0] offset, logic [31:0] value, output logic [31:0] data);
+    tlp_item item;
+    item = make_config(HOST_ID, config_tag[host], type1, write, bus, device, 3'd0, offset, value);
+    config_tag[host] = config_tag[host] == 8'hFF ? 8'hC0 : config_tag[host] + 8'h01;
+    item.note = "configuration";
+    send(host, item);
+    wait_delivered(item, 400, $sformatf("configuration completion for port %0d", host));
+    data = 0;
+    if (item.response != null && item.response.beats.size() > 1)
+      data = config_payload(item.response.beats[1][31:0]);
+  endtask
+
+  task automatic config_write(int host, int bridge, logic [11:0] offset, logic [31:0] value);
+    logic [31:0] unused;
+    if (bridge == host)
+      config_access(host, 0, 1, 8'd0, 5'd0, offset, value, unused);
+    else
+      config_access(host, 1, 1, 8'd1, 5'(bridge), offset, value, unused);
+  endtask
+
+  task automatic config_read(int host, int bridge, logic [11:0] offset, output logic [31:0] value);
+    if (bridge == host)
+      config_access(host, 0, 0, 8'd0, 5'd0, offset, 0, value);
+    else
+      config_access(host, 1, 0, 8'd1, 5'(bridge), offset, 0, value);
+  endtask
+
+  // Both hosts enumerate alike: upstream bus 1, first drive bus 2, second drive buses 3 to 5.
+  task automatic configure_host(int host);
+    int first;
+    int second;
+    first = host + 1;
+    second = host + 2;
+    config_write(host, host, 12'h018, 32'h0005_0100);
+    config_write(host, host, 12'h020, 32'h81F0_8000);
+    config_write(host, host, 12'h024, 32'h1FF0_0000);
+    config_write(host, host, 12'h028, 32'h0000_0010);
+    config_write(host, host, 12'h02C, 32'h0000_0010);
+    config_write(host, host, 12'h004, 32'h0000_0006);
+    config_write(host, first, 12'h018, 32'h0002_0201);
+    config_write(host, first, 12'h020, 32'h80F0_8000);
+    config_write(host, first, 12'h024, 32'h0FF0_0000);
+    config_write(host, first, 12'h028, 32'h0000_0010);
+    config_write(host, first, 12'h02C, 32'h0000_0010);
+    config_write(host, first, 12'h004, 32'h0000_0006);
+    config_write(host, second, 12'h018, 32'h0005_0301);
+    config_write(host, second, 12'h020, 32'h81F0_8100);
+    config_write(host, second, 12'h024, 32'h1FF0_1000);
+    config_write(host, second, 12'h028, 32'h0000_0010);
+    config_write(host, second, 12'h02C, 32'h0000_0010);
+    config_write(host, second, 12'h004, 32'h0000_0006);
+  endtask
+
+  task automatic configure_switch();
+    fork
+      configure_host(0);
+      configure_host(3);
+    join
+  endtask
+
+  task automatic start_core();
+    repeat (8) @(posedge core_clk);
+    release_reset();
+  endtask
+
+  // RATE WINDOW
+  task automatic measure_rate(int settle, int window, output real lowest, output int lowest_port);
+    int start[6];
+    int start_rx[6];
+    int start_ready[6];
+    int start_credit[6];
+    int start_idle[6];
+    int start_inside[6];
+    real rate;
+    repeat (settle) @(posedge core_clk);
+    for (int p = 0; p < 6; p++) begin
+      start[p] = tx_beats[p];
+      start_rx[p] = rx_beats[p];
+      start_ready[p] = rx_not_ready[p];
+      start_credit[p] = rx_no_credit[p];
+      start_idle[p] = tx_waiting_idle[p];
+      start_inside[p] = tx_idle_inside[p];
+    end
+    repeat (window) @(posedge core_clk);
+    for (int p = 0; p < 6; p++)
+      $display("INFO port %0d ingress rate %0.1f%%, rx_ready low %0d cycles, waiting for credits %0d cycles", p,
+               100.0 * real'(rx_beats[p] - start_rx[p]) / real'(window), rx_not_ready[p] - start_ready[p],
+               rx_no_credit[p] - start_credit[p]);
+    lowest = 1000.0;
+    lowest_port = -1;
+    for (int p = 0; p < 6; p++) begin
+      rate = 100.0 * real'(tx_beats[p] - start[p]) / real'(window);
+      $display("INFO port %0d egress rate %0.1f%%, idle between TLPs with a stored TLP waiting %0d cycles, idle inside TLPs %0d cycles",
+               p, rate, tx_waiting_idle[p] - start_idle[p], tx_idle_inside[p] - start_inside[p]);
+      if (rate < lowest) begin
+        lowest = rate;
+        lowest_port = p;
+      end
+    end
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    real lowest;
+    int port;
+    gap_check_on = 1;
+    start_core();
+    configure_switch();
+    start_generator(GEN_WORKLOAD, 17, 6'b111111);
+    measure_rate(400, 2000, lowest, port);
+    lowest = $floor(lowest * 10.0) / 10.0;
+    figure("port_rate_pct", lowest);
+    figure("cycles", real'(cycle));
+    if (lowest < 99.0)
+      fail($sformatf("port %0d egress rate %0.1f%% under the 99%% goal", port, lowest));
+    finish_traffic(3000, "workload");
+  endtask
+
+  task automatic test_latency();
+    tlp_item cases[$];
+    tlp_item item;
+    int sources[$];
+    int worst;
+    int klass;
+    // Port 1 starts without credits, for the credit-to-start cases.
+    set_partner_credits(1, 0, 0, 0, 0, 0, 0);
+    start_core();
+    configure_switch();
+    repeat (20) @(posedge core_clk);
+
+    sources = {0, 0, 3, 1, 2, 4, 5};
+    cases.push_back(memory_read(0, window_address(2, 0, 64), 1));
+    cases.push_back(memory_write(0, window_address(2, 1, 128), 4));
+    cases.push_back(memory_write(3, window_address(5, 0, 256), 64));
+    cases.push_back(completion(1, HOST_ID, 16));
+    cases.push_back(memory_write(2, host_address(1, 512), 8));
+    cases.push_back(memory_write(4, host_address(0, 1024), 128));
+    cases.push_back(message(5, TYPE_MSG_ID, drive_id(4)));
+    worst = 0;
+    foreach (cases[n]) begin
+      send(sources[n], cases[n]);
+      wait_delivered(cases[n], 200, "latency TLP");
+      wait_idle(100, "latency");
+      $display("INFO cut-through from port %0d, %0d beats: %0d cycles", sources[n], cases[n].beats.size(),
+               cases[n].tx_cycle - cases[n].rx_cycle);
+      if (cases[n].tx_cycle - cases[n].rx_cycle > worst)
+        worst = cases[n].tx_cycle - cases[n].rx_cycle;
+      if (cases[n].beats.size() > 13 && cases[n].tx_cycle >= cases[n].rx_end_cycle)
+        fail("a long TLP did not start before its last beat came in");
+    end
+    figure("cut_through_cycles", worst);
+    if (worst > 13)
+      fail($sformatf("cut-through latency %0d cycles over 13", worst));
+
+    worst = 0;
+    for (klass = 0; klass < 3; klass++) begin
+      case (klass)
+        POSTED: item = memory_write(0, window_address(1, 0, 32), 4);
+        NONPOSTED: item = memory_read(0, window_address(1, 0, 32), 1);
+        default: item = completion(0, drive_id(1), 4);
+      endcase
+      send(0, item);
+      repeat (40) @(posedge core_clk);
+      expect_held(item, "TLP without credits");
+      grant_credits(1, klass, 1, item.data_credits());
+      wait_delivered(item, 100, "credit-start TLP");
+      $display("INFO credit to start, %s: %0d cycles", class_name(klass), item.tx_cycle - credit_sample_cycle[1]);
+      if (item.tx_cycle - credit_sample_cycle[1] > worst)
+        worst = item.tx_cycle - credit_sample_cycle[1];
+    end
+    figure("credit_start_cycles", worst);
+    if (worst > 2)
+      fail($sformatf("credit to start %0d cycles over 2", worst));
+    finish_traffic(200, "latency");
+  endtask
+
+  task automatic test_ordering();
+    tlp_item write_blocked;
+    tlp_item read_ro;
+    tlp_item completion_plain;
+    tlp_item completion_ro;
+    tlp_item reads[$];
+    tlp_item passing[$];
+    tlp_item item;
+    set_partner_credits(1, 0, 0, 12, 24, 24, 192);
+    set_partner_credits(0, 0, 0, 12, 24, 24, 192);
+    start_core();
+    configure_switch();
+
+    // read with RO behind a posted write that lacks credits
+    completion_ro = completion(0, drive_id(1), 4, 1);
+    write_blocked = memory_write(0, window_address(1, 0, 0), 8);
+    read_ro = memory_read(0, window_address(1, 0, 0), 1, 1);
+    completion_plain = completion(0, drive_id(1), 4, 0);
+    send(0, write_blocked);
+    send(0, read_ro);
+    send(0, completion_ro);
+    send(0, completion_plain);
+    wait_delivered(completion_ro, 100, "completion with RO behind a blocked posted write");
+    repeat (60) @(posedge core_clk);
+    expect_held(read_ro, "read with RO behind a blocked posted write");
+    expect_held(completion_plain, "completion without RO behind a blocked posted write");
+    grant_credits(1, POSTED, 24, 192);
+    wait_idle(200, "blocked posted write");
+
+    // the same toward a host
+    completion_ro = completion(1, HOST_ID, 8, 1);
+    write_blocked = memory_write(1, host_address(0, 64), 16);
+    read_ro = memory_read(1, host_address(1, 64), 4, 1);
+    completion_plain = completion(1, HOST_ID, 8, 0);
+    send(1, write_blocked);
+    send(1, read_ro);
+    send(1, completion_ro);
+    send(1, completion_plain);
+    wait_delivered(completion_ro, 100, "completion with RO behind a blocked posted write");
+    repeat (60) @(posedge core_clk);
+    expect_held(read_ro, "read with RO behind a blocked posted write");
+    expect_held(completion_plain, "completion without RO behind a blocked posted write");
+    grant_credits(0, POSTED, 24, 192);
+    wait_idle(200, "blocked posted write toward host");
+
+    // posted writes and completions pass blocked reads; the first 12 reads use up the drive's credits
+    hold_credits(1, NONPOSTED);
+    for (int n = 0; n < 20; n++) begin
+      item = memory_read(0, window_address(1, 1, 64 * n), 1);
+      reads.push_back(item);
+      send(0, item);
+    end
+    repeat (80) @(posedge core_clk);
+    for (int n = 0; n < 4; n++) begin
+      item = memory_write(0, window_address(1, 0, 256 * n), n == 0 ? 64 : 4);
+      passing.push_back(item);
+      send(0, item);
+      item = completion(0, drive_id(1), 4);
+      passing.push_back(item);
+      send(0, item);
+    end
+    foreach (passing[n])
+      wait_delivered(passing[n], 200, "TLP passing blocked reads");
+    expect_held(reads[12], "read without non-posted credits");
+    release_credits(1, NONPOSTED);
+    wait_idle(400, "blocked reads");
+
+    // mixed classes with and without RO, slow credits and a slow link partner
+    for (int p = 0; p < 6; p++) begin
+      credit_delay[p] = 24;
+      tx_ready_pct[p] = 60;
+    end
+    for (int n = 0; n < 60; n++) begin
+      case ($urandom_range(0, 4))
+        0: send(0, memory_read(0, window_address(1 + n % 2, 0, 64 * n), 1, $urandom_range(0, 1)));
+        1: send(0, completion(0, drive_id(1 + n % 2), 4, $urandom_range(0, 1)));
+        default: send(0, memory_write(0, window_address(1 + n % 2, 1, 64 * n), 1 + $urandom_range(0, 15),
+                                      $urandom_range(0, 1)));
+      endcase
+      for (int d = 1; d < 3; d++)
+        case ($urandom_range(0, 4))
+          0: send(d, memory_read(d, host_address(0, 64 * n), 1, $urandom_range(0, 1)));
+          1: send(d, completion(d, HOST_ID, 1 + $urandom_range(0, 15), $urandom_range(0, 1)));
+          2: send(d, memory_write(d, window_address(peer_of(d), 0, 64 * n), 8, $urandom_range(0, 1)));
+          default: send(d, memory_write(d, host_address(1, 64 * n), 1 + $urandom_range(0, 31), $urandom_range(0, 1)));
+        endcase
+    end
+    finish_traffic(3000, "mixed classes");
+  endtask
+
+  task automatic test_bankstress();
+    real lowest;
+    int port;
+    gap_check_on = 1;
+    for (int p = 0; p < 6; p++)
+      set_partner_credits(p, 0, 0, 12, 24, 24, 192);
+    start_core();
+    configure_switch();
+
+    // Fill the buffer while no egress may send, then release every egress in one cycle.
+    start_generator(GEN_PAIRS, 17, 6'b111111);
+    repeat (400) @(posedge core_clk);
+    for (int p = 0; p < 6; p++)
+      grant_credits(p, POSTED, 32, 255);
+    measure_rate(50, 1200, lowest, port);
+    figure("bankstress_rate_pct", $floor(lowest * 10.0) / 10.0);
+    figure("tx_gap_max_cycles", tx_gap_max);
+    finish_traffic(3000, "bank stress");
+  endtask
+
+  task automatic test_sizes();
+    int sizes[4];
+    real stated[4];
+    real lowest;
+    int port;
+    gap_check_on = 1;
+    sizes = '{1, 2, 3, 17};
+    // 99% of the rate held per port: 3.25 cell writes and reads a cycle shared by six ports
+    stated = '{53.5, 99.0, 80.2, 99.0};
+    start_core();
+    configure_switch();
+    foreach (sizes[k]) begin
+      start_generator(GEN_PERMUTE, sizes[k], 6'b111111);
+      measure_rate(200, 600, lowest, port);
+      lowest = $floor(lowest * 10.0) / 10.0;
+      figure($sformatf("rate_%0dbeat_pct", sizes[k]), lowest);
+      if (lowest < stated[k])
+        fail($sformatf("%0d-beat TLPs: port %0d at %0.1f%%, under the stated %0.0f%%", sizes[k], port, lowest,
+                       stated[k]));
+      finish_traffic(2000, $sformatf("%0d-beat streams", sizes[k]));
+    end
+  endtask
+
+  task automatic test_smalltlp();
+    int sizes[2];
+    int start;
+    real rate;
+    gap_check_on = 1;
+    sizes = '{1, 2};
+    start_core();
+    configure_switch();
+    foreach (sizes[k]) begin
+      start_generator(GEN_SINGLE, sizes[k], 6'b000001);
+      repeat (150) @(posedge core_clk);
+      start = tx_beats[1];
+      repeat (500) @(posedge core_clk);
+      rate = $floor(1000.0 * real'(tx_beats[1] - start) / 500.0) / 10.0;
+      figure($sformatf("back_to_back_%0dbeat_pct", sizes[k]), rate);
+      if (rate < 99.0)
+        fail($sformatf("back-to-back %0d-beat TLPs of one class at %0.1f%% of port rate", sizes[k], rate));
+      finish_traffic(500, "back-to-back small TLPs");
+    end
+  endtask
+
+  task automatic test_npblock();
+    tlp_item reads[$];
+    tlp_item writes[$];
+    tlp_item completions[$];
+    tlp_item item;
+    set_partner_credits(1, 24, 192, 1, 1, 24, 192);
+    start_core();
+    configure_switch();
+    hold_credits(1, NONPOSTED);
+
+    for (int n = 0; n < 8; n++) begin
+      item = memory_read(0, window_address(1, 0, 64 * n), 1);
+      reads.push_back(item);
+      send(0, item);
+    end
+    repeat (60) @(posedge core_clk);
+    for (int n = 0; n < 10; n++) begin
+      item = memory_write(0, window_address(n < 7 ? 1 : 2, n[0], 512 * n), n % 3 == 2 ? 4 : 64);
+      writes.push_back(item);
+      send(0, item);
+      item = completion(1, HOST_ID, 64);
+      completions.push_back(item);
+      send(1, item);
+    end
+    foreach (writes[n])
+      wait_delivered(writes[n], 400, "posted write behind blocked reads");
+    foreach (completions[n])
+      wait_delivered(completions[n], 400, "completion while reads are blocked");
+    for (int n = 1; n < reads.size(); n++)
+      expect_held(reads[n], "read without non-posted credits");
+    if (!reads[0].delivered)
+      fail("the read covered by the one non-posted credit did not leave");
+
+    // The drive returns non-posted credits only after it has the posted writes.
+    release_credits(1, NONPOSTED);
+    grant_credits(1, NONPOSTED, 12, 24);
+    foreach (reads[n])
+      wait_delivered(reads[n], 400, "read after credits return");
+    finish_traffic(1000, "non-posted block");
+  endtask
+
+  task automatic test_threshold();
+    tlp_item first;
+    tlp_item second;
+    logic [31:0] value;
+    int pool;
+    set_partner_credits(1, 0, 0, 12, 24, 24, 192);
+    start_core();
+    configure_switch();
+
+    // Alpha 1/4, and completion pools that leave 17 to 67 shared cells: a threshold below one
+    // maximum-size TLP of 17 cells, which only the empty-queue rule admits.
+    pool = (BUFFER_CELLS - 24 - 32) / 6 - 6;
+    config_write(0, 0, 12'h104, 32'h0);
+    config_read(0, 0, 12'h104, value);
+    for (int p = 0; p < 6; p++)
+      config_write(0, 0, 12'h108 + 12'(4 * p), {16'h0, 8'(pool), 8'd6});
+    config_read(3, 3, 12'h108, value);
+    wait_idle(100, "threshold set-up");
+
+    first = memory_write(0, window_address(1, 0, 0), 128);
+    second = memory_write(0, window_address(1, 0, 4096), 128);
+    send(0, first);
+    send(0, second);
+    repeat (150) @(posedge core_clk);
+    if (first.rx_end_cycle < 0)
+      fail("a maximum-size posted TLP was not admitted into an empty queue");
+    if (second.rx_end_cycle >= 0)
+      fail($sformatf("a second maximum-size posted TLP was admitted above the threshold (%0d beats in)",
+                     second.beats_in));
+    $display("INFO second TLP waits at the ingress after %0d beats", second.beats_in);
+    grant_credits(1, POSTED, 24, 192);
+    wait_delivered(first, 200, "first maximum-size TLP");
+    wait_delivered(second, 300, "second maximum-size TLP");
+
+    start_generator(GEN_PERMUTE, 33, 6'b111111);
+    repeat (600) @(posedge core_clk);
+    figure("threshold_tlps", real'(tx_tlps[0] + tx_tlps[1] + tx_tlps[2] + tx_tlps[3] + tx_tlps[4] + tx_tlps[5]));
+    finish_traffic(3000, "maximum-size TLPs at alpha 1/4");
+  endtask
+
+  task automatic send_routing_case(int port, tlp_item item, string note);
+    item.note = note;
+    send(port, item);
+  endtask
+
+  task automatic test_routing();
+    logic [31:0] value;
+    tlp_item item;
+    int host;
+    int first;
+    int second;
+    trace_on = 1;
+    start_core();
+    configure_switch();
+
+    for (int k = 0; k < 2; k++) begin
+      host = 3 * k;
+      first = host + 1;
+      second = host + 2;
+
+      // host memory routing, window edges
+      send(host, memory_write(host, 64'h8000_0000, 4));
+      send(host, memory_write(host, 64'h80FF_FFF0, 4));
+      send(host, memory_write(host, 64'h8100_0000, 4));
+      send(host, memory_read(host, 64'h81FF_FFFC, 1));
+      send(host, memory_write(host, 64'h10_0000_0000, 8));
+      send(host, memory_read(host, 64'h10_0FFF_FFFC, 1));
+      send(host, memory_write(host, 64'h10_1000_0000, 8));
+      send(host, memory_read(host, 64'h10_1FFF_FFF0, 4));
+
+      // host ID routing
+      send(host, make_completion(HOST_ID, 16'h0200, 8'h11, 4, 0, 32'h5100 + host));
+      send(host, make_completion(HOST_ID, 16'h0500, 8'h12, 0, 0, 0));
+      send(host, message(host, TYPE_MSG_ID, 16'h0300));
+      send(host, make_config(HOST_ID, 8'h20, 1, 0, 8'd2, 5'd0, 3'd0, 12'h000, 0));
+      send(host, make_config(HOST_ID, 8'h21, 1, 1, 8'd4, 5'd0, 3'd0, 12'h010, 32'hFFFF_FFFF));
+
+      // unmatched from the host
+      send(host, memory_read(host, 64'h8200_0000, 1));
+      send(host, memory_read(host, 64'h7FFF_FFFC, 1));
+      send(host, memory_read(host, 64'h10_2000_0000, 1));
+      send(host, make_config(HOST_ID, 8'h22, 1, 0, 8'd1, 5'(k == 0 ? 4 : 1), 3'd0, 12'h000, 0));
+      send(host, make_config(HOST_ID, 8'h23, 1, 0, 8'd9, 5'd0, 3'd0, 12'h000, 0));
+      send(host, make_io(HOST_ID, 8'h24, 0, 32'h1000, 0));
+      send(host, make_completion(HOST_ID, 16'h0900, 8'h13, 1, 0, 32'h5200 + host));
+      send(host, message(host, TYPE_MSG_ID, 16'h0800));
+      send(host, memory_write(host, 64'h10_2000_0000, 2));
+      send(host, message(host, TYPE_MSG_RC, 16'h0000));
+      send(host, make_config(HOST_ID, 8'h25, 0, 0, 8'd0, 5'd0, 3'd1, 12'h000, 0));
+      send(host, make_io(HOST_ID, 8'h26, 1, 32'h2000, 32'h1234_5678));
+      send(host, atomic(host, 64'h8300_0000, 8));
+      item = memory_read(host, 64'h8400_0000, 1);
+      item.beats[0][23:18] = 6'b110111;
+      item.beats[0][13:12] = 2'b11;
+      send(host, item);
+
+      // address-routed message and AtomicOps to the drives
+      send(host, message(host, TYPE_MSG_ADDRESS, 16'h0000));
+      item = make_memory(HOST_ID, 8'h27, 0, 64'h10_0000_3000, 1, 0, 0);
+      item.beats[0][28:24] = TYPE_MSG_ADDRESS;
+      item.beats[0][9:0] = 10'd0;
+      send(host, item);
+      send(host, atomic(host, 64'h8000_1000, 2));
+      send(host, atomic(host, 64'h10_1000_2000, 4));
+
+      // drives: peer, up to the host, and configuration requests
+      send(first, memory_write(first, 64'h8100_0040, 4));
+      send(first, memory_write(first, 64'h8000_0040, 4));
+      send(first, memory_read(first, 64'h10_1000_0100, 2));
+      send(first, completion(first, 16'h0300, 4));
+      send(first, completion(first, HOST_ID, 4));
+      send(first, message(first, TYPE_MSG_ID, 16'h0400));
+      send(first, message(first, TYPE_MSG_RC, 16'h0000));
+      send(first, make_config(drive_id(first), 8'h30, 0, 0, 8'd0, 5'd0, 3'd0, 12'h000, 0));
+      send(first, message(first, TYPE_MSG_RC, 16'h0000, 4));
+      send(first, make_io(drive_id(first), 8'h32, 0, 32'h3000, 0));
+      send(second, memory_write(second, 64'h10_0000_0080, 16));
+      send(second, memory_read(second, host_address(1, 4096), 16));
+      send(second, completion(second, 16'h0200, 8));
+      send(second, make_config(drive_id(second), 8'h31, 1, 1, 8'd2, 5'd0, 3'd0, 12'h004, 32'h6));
+    end
+    wait_idle(1000, "routing cases");
+
+    // More drops and unsupported requests than the host was given credits for
+    for (int n = 0; n < 40; n++) begin
+      send(0, memory_write(0, 64'h9000_0000 + 64'(16 * n), 2));
+      send(0, message(0, TYPE_MSG_ID, 16'h0700));
+      send(3, make_completion(HOST_ID, 16'h0700, 8'(n), 0, 0, 0));
+      if (n < 12)
+        send(3, memory_read(3, 64'h0000_1000 + 64'(64 * n), 1));
+    end
+    wait_idle(2000, "drops");
+
+    // configuration from both hosts during traffic
+    start_generator(GEN_BACKGROUND, 0, 6'b111111);
+    for (int n = 0; n < 6; n++)
+      rx_gap_pct[n] = 40;
+    fork
+      begin
+        config_read(0, 0, 12'h008, value);
+        item = make_config(HOST_ID, 8'hF0, 1, 1, 8'd1, 5'd2, 3'd0, 12'h004, 32'h0000_0006);
+        item.beats[0][35:32] = 4'b0001;
+        send(0, item);
+        wait_delivered(item, 400, "configuration write with one byte enabled");
+        item = make_config(HOST_ID, 8'hF1, 1, 1, 8'd1, 5'd2, 3'd0, 12'h004, 32'h0);
+        item.beats[0][35:32] = 4'b0010;
+        send(0, item);
+        wait_delivered(item, 400, "configuration write with one byte enabled");
+        config_read(0, 2, 12'h004, value);
+        config_read(0, 1, 12'h00C, value);
+        config_read(0, 2, 12'h018, value);
+        config_write(0, 1, 12'h004, 32'h0000_0002);
+        config_read(0, 1, 12'h004, value);
+        config_read(0, 0, 12'h120, value);
+        config_read(0, 0, 12'h12C, value);
+        config_read(0, 2, 12'h024, value);
+      end
+      begin
+        config_read(3, 3, 12'h000, value);
+        config_read(3, 4, 12'h020, value);
+        config_read(3, 5, 12'h02C, value);
+        config_write(3, 5, 12'h004, 32'h0000_0004);
+        config_read(3, 5, 12'h004, value);
+        config_read(3, 3, 12'h12C, value);
+        config_read(3, 3, 12'h120, value);
+        config_read(3, 3, 12'h100, value);
+      end
+    join
+    finish_traffic(2000, "configuration during traffic");
+    config_read(0, 0, 12'h120, value);
+    config_read(0, 0, 12'h12C, value);
+    for (int p = 0; p < 6; p++)
+      $display("INFO port %0d drops expected %0d", p, model.drops[p]);
+  endtask
+
+  task automatic test_reset();
+    logic [31:0] value;
+    tlp_item first_read;
+    tlp_item first_write;
+    start_core();
+    configure_switch();
+    start_generator(GEN_WORKLOAD, 17, 6'b111111);
+    repeat (300) @(posedge core_clk);
+
+    // Reset in mid-traffic. Credits and a request from each host come in the first cycle out of reset.
+    credit_start_delay = 0;
+    assert_reset();
+    first_read = make_config(HOST_ID, 8'hC0, 0, 0, 8'd0, 5'd0, 3'd0, 12'h018, 0);
+    first_write = make_config(HOST_ID, 8'hC0, 0, 1, 8'd0, 5'd0, 3'd0, 12'h004, 32'h2);
+    send(0, first_read);
+    send(3, first_write);
+    repeat (12) @(posedge core_clk);
+    release_reset();
+    figure("reset_release_cycles", real'(port_up_cycle[0] - reset_release_cycle));
+    wait_delivered(first_read, 200, "request in the first cycle after reset");
+    wait_delivered(first_write, 200, "request in the first cycle after reset");
+    if (first_read.rx_cycle != port_up_cycle[0] || first_write.rx_cycle != port_up_cycle[3])
+      fail($sformatf("first requests taken at cycles %0d and %0d, ports out of reset at %0d",
+                     first_read.rx_cycle, first_write.rx_cycle, port_up_cycle[0]));
+    wait_idle(200, "first requests after reset");
+    config_tag[0] = 8'hC1;
+    config_tag[3] = 8'hC1;
+    configure_switch();
+    start_generator(GEN_WORKLOAD, 17, 6'b111111);
+    repeat (400) @(posedge core_clk);
+    finish_traffic(3000, "traffic after reset");
+
+    // The shortest reset while idle: configuration returns to its reset values.
+    credit_start_delay = 4;
+    reset_core(2);
+    config_read(0, 1, 12'h018, value);
+    config_read(3, 3, 12'h104, value);
+    configure_switch();
+    start_generator(GEN_PAIRS, 3, 6'b111111);
+    repeat (200) @(posedge core_clk);
+    finish_traffic(2000, "traffic after the second reset");
+  endtask
+
+  task automatic test_passthru();
+    start_core();
+    repeat (1500) @(posedge core_clk);
+    reset_core(4);
+    repeat (1500) @(posedge core_clk);
+    if (cycle < passthru_valid_from + 1000)
+      fail("pass-through checked for too few cycles");
+  endtask
+
+  task automatic test_shift();
+    start_core();
+    repeat (10) @(posedge core_clk);
+    // Scan shift runs on the test clock alone; the functional clock stops low.
+    bench_live = 0;
+    core_clock_on = 0;
+    for (int p = 0; p < 6; p++) begin
+      rx_valid[p] = 1'b0;
+      cr_valid[p] = 1'b0;
+      tx_ready[p] = 1'b1;
+    end
+    #(period_ns * 2);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #12.0;
+    test_clock_on = 1;
+    for (int n = 0; n < 400; n++) begin
+      @(negedge test_clk);
+      scan_in = 16'($urandom());
+      for (int k = 0; k < 8; k++) begin
+        pt_w_in[32 * k +: 32] = $urandom();
+        pt_e_in[32 * k +: 32] = $urandom();
+      end
+      if (n > 0 && $isunknown({scan_out, pt_e_out, pt_w_out}))
+        fail($sformatf("outputs unknown in shift after %0d test clocks", n));
+      for (int p = 0; p < 6; p++)
+        if (n > 0 && $isunknown({rx_ready[p], tx_valid[p], tx_sop[p], tx_eop[p], rel_valid[p]}))
+          fail($sformatf("port %0d control outputs unknown in shift after %0d test clocks", p, n));
+    end
+    test_clock_on = 0;
+    figure("shift_cycles", 400);
+  endtask
+
+  // MAIN
+  localparam int WATCHDOG_CYCLES = 60000;
+
+  initial begin
+    bench_live = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($urandom(32'h5A17));
+    verbose = $test$plusargs("verbose");
+    init_bench();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "ordering": test_ordering();
+      "bankstress": test_bankstress();
+      "sizes": test_sizes();
+      "smalltlp": test_smalltlp();
+      "npblock": test_npblock();
+      "threshold": test_threshold();
+      "routing": test_routing();
+      "reset": test_reset();
+      "passthru": test_passthru();
+      "shift": test_shift();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    conclude();
+  end
+
+  initial begin
+    #1;
+    #(period_ns * WATCHDOG_CYCLES);
+    fail($sformatf("watchdog after %0d cycles", WATCHDOG_CYCLES));
+    conclude();
+  end
+
+endmodule
