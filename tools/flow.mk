@@ -1,0 +1,5 @@
+# The router runs every place and route stage of the flow. It reads the
+# flow's scripts as they are, but its databases are its own, so layouts go to
+# the open tools as DEF.
+export OPENROAD_EXE := /usr/local/bin/laypnr
+ROUTER_CMD = $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS)
