@@ -267,8 +267,7 @@ module swc_tb;
   int passthru_valid_from;
 
   // REPORTING
-  // Static, because a large bench split into many files fails to compile an automatic one
-  function static void fail(string message);
+  function automatic void fail(string message);
     errors++;
     if (errors == 1)
       first_error = message;
@@ -292,9 +291,15 @@ module swc_tb;
     $display("INFO run %s ended at cycle %0d, longest tx gap inside a TLP %0d cycles", test_name, cycle, tx_gap_max);
     if (gap_check_on)
       for (int p = 0; p < 6; p++)
-        if (tx_beats[p] != 0 && 100 * tx_idle_inside[p] >= tx_beats[p])
-          fail($sformatf("port %0d tx idle inside TLPs for %0d cycles against %0d beats, 1%% allowed", p,
-                         tx_idle_inside[p], tx_beats[p]));
+        if (tx_beats[p] != 0 && 100 * tx_idle_inside[p] >= tx_beats[p]) begin
+          // counted here rather than through fail(), which calls this function
+          errors++;
+          if (errors == 1)
+            first_error = $sformatf("port %0d tx idle inside TLPs for %0d cycles against %0d beats, 1%% allowed",
+                                    p, tx_idle_inside[p], tx_beats[p]);
+          $display("ERROR cycle %0d: port %0d tx idle inside TLPs for %0d cycles against %0d beats, 1%% allowed",
+                   cycle, p, tx_idle_inside[p], tx_beats[p]);
+        end
     if (errors != 0)
       $display("BENCH FAIL %s: %0d errors, first: %s", test_name, errors, first_error);
     else
@@ -1161,7 +1166,7 @@ module swc_tb;
   endtask
 
   // RATE WINDOW
-  task automatic measure_rate(int settle, int window, output real lowest, output int lowest_port);
+  task automatic measure_rate(int settle, int window, bit [5:0] egresses, output real lowest, output int lowest_port);
     int start[6];
     int start_rx[6];
     int start_ready[6];
@@ -1180,12 +1185,15 @@ module swc_tb;
     end
     repeat (window) @(posedge core_clk);
     for (int p = 0; p < 6; p++)
-      $display("INFO port %0d ingress rate %0.1f%%, rx_ready low %0d cycles, waiting for credits %0d cycles", p,
+      if (rx_beats[p] != start_rx[p] || rx_not_ready[p] != start_ready[p])
+        $display("INFO port %0d ingress rate %0.1f%%, rx_ready low %0d cycles, waiting for credits %0d cycles", p,
                100.0 * real'(rx_beats[p] - start_rx[p]) / real'(window), rx_not_ready[p] - start_ready[p],
                rx_no_credit[p] - start_credit[p]);
     lowest = 1000.0;
     lowest_port = -1;
     for (int p = 0; p < 6; p++) begin
+      if (!egresses[p])
+        continue;
       rate = 100.0 * real'(tx_beats[p] - start[p]) / real'(window);
       $display("INFO port %0d egress rate %0.1f%%, idle between TLPs with a stored TLP waiting %0d cycles, idle inside TLPs %0d cycles",
                p, rate, tx_waiting_idle[p] - start_idle[p], tx_idle_inside[p] - start_inside[p]);
@@ -1204,7 +1212,7 @@ module swc_tb;
     start_core();
     configure_switch();
     start_generator(GEN_WORKLOAD, 17, 6'b111111);
-    measure_rate(400, 2000, lowest, port);
+    measure_rate(400, 2000, 6'b111111, lowest, port);
     lowest = $floor(lowest * 10.0) / 10.0;
     figure("port_rate_pct", lowest);
     figure("cycles", real'(cycle));
@@ -1375,7 +1383,7 @@ module swc_tb;
     repeat (400) @(posedge core_clk);
     for (int p = 0; p < 6; p++)
       grant_credits(p, POSTED, 32, 255);
-    measure_rate(50, 1200, lowest, port);
+    measure_rate(50, 1200, 6'b111111, lowest, port);
     figure("bankstress_rate_pct", $floor(lowest * 10.0) / 10.0);
     figure("tx_gap_max_cycles", tx_gap_max);
     finish_traffic(3000, "bank stress");
@@ -1394,7 +1402,7 @@ module swc_tb;
     configure_switch();
     foreach (sizes[k]) begin
       start_generator(GEN_PERMUTE, sizes[k], 6'b111111);
-      measure_rate(200, 600, lowest, port);
+      measure_rate(200, 600, 6'b111111, lowest, port);
       lowest = $floor(lowest * 10.0) / 10.0;
       figure($sformatf("rate_%0dbeat_pct", sizes[k]), lowest);
       if (lowest < stated[k])
@@ -1406,7 +1414,7 @@ module swc_tb;
 
   task automatic test_smalltlp();
     int sizes[2];
-    int start;
+    int port;
     real rate;
     gap_check_on = 1;
     sizes = '{1, 2};
@@ -1414,10 +1422,8 @@ module swc_tb;
     configure_switch();
     foreach (sizes[k]) begin
       start_generator(GEN_SINGLE, sizes[k], 6'b000001);
-      repeat (150) @(posedge core_clk);
-      start = tx_beats[1];
-      repeat (500) @(posedge core_clk);
-      rate = $floor(1000.0 * real'(tx_beats[1] - start) / 500.0) / 10.0;
+      measure_rate(150, 500, 6'b000010, rate, port);
+      rate = $floor(rate * 10.0) / 10.0;
       figure($sformatf("back_to_back_%0dbeat_pct", sizes[k]), rate);
       if (rate < 99.0)
         fail($sformatf("back-to-back %0d-beat TLPs of one class at %0.1f%% of port rate", sizes[k], rate));
