@@ -4,19 +4,25 @@ swc_core design review
 
 The plan was reviewed before design work by reviewers who had no part in it. They worked concrete
 cases through it by hand, and each finding below is a case that failed. The rows DR-1 to DR-11
-come from the first review and R2-1 to R2-6 from a second reading of the plan. The fixes are part
-of the design specification. The last column names the testbench run (``+test=...``), model or
-report that covers each case. Results are recorded with the runs.
+come from the first review and R2-1 to R2-6 from a second reading of the plan. Row CM-1 was found
+later by a cycle model of the buffer, and its fix is revision B of the buffer manager and egress,
+the current design. The fixes are part of the design specification.
+
+The column "covered by" names the testbench run (``+test=...``), model or report that covers each
+case. The column "state" gives the result on the current RTL: fixed, already handled, or open. An
+open case is also listed as a miss in the design specification. Run results are from the
+core-level testbench in the simulator.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 8 33 30 22
+   :widths: 6 7 25 25 17 20
 
    * - id
      - severity
      - failing case
      - fix, or reason for none
      - covered by
+     - state
    * - DR-1
      - serious
      - Each cell's bank was fixed one cell ahead but checked against the reads of its own write
@@ -24,45 +30,58 @@ report that covers each case. Results are recorded with the runs.
        40% of cycles, so writes failed often, the ingress FIFO filled, rx_ready dropped inside a
        TLP and a cut-through egress ran dry. Placing writes after the reads of the same cycle also
        missed the period by about 180 ps.
-     - The bank is chosen when the cell is allocated, against the write-slot table of pairs
-       claimed for its write cycle. Writes come before reads, and the one-cycle chase with the
-       staging cells makes up a read that waited.
-     - ``model/swc_pipeline.m``, ``workload`` (port_rate_pct at least 99), ``bankstress`` (gap
-       bound), placed-timing report of the allocation path
+     - The first fix (a write-slot table, writes before reads) fell short of rate, see CM-1. Reads
+       now go first, and each cell's bank is chosen in its write cycle among the banks that no
+       read uses. Only the bank within the pair waits for the read grants, which keeps the rest
+       of the placement off the read path.
+     - ``workload`` (port_rate_pct at least 99), ``bankstress`` (idle bound), placed-timing
+       report of the write placement path
+     - Open. ``workload`` 89.8. ``bankstress`` 93%, with idle cycles inside TLPs over 1% on
+       ports 1, 2, 4 and 5. Placed timing of revision B is not yet reported.
    * - DR-2
      - serious
      - Every TLP starts a new cell. 1-beat TLPs at full rate need six writes and six reads per
        cycle against four, and 3-beat TLPs need exactly four. The budget held only for whole
        cells.
-     - The specification states the rate held for each TLP size. It is full rate for even sizes
-       and from 13 beats, and at least the Gen4 x4 link rate for every size.
+     - The specification states the target rate for each TLP size. It is full rate for even sizes
+       and from 13 beats. Revision B adds a second link write for every first cell, which caps 1-
+       to 3-beat TLPs below the target and below the Gen4 x4 link rate.
      - ``sizes`` (1, 2, 3 and 17 beats against the table)
+     - Open. 27%, 53.1%, 54% and 94.1% for 1, 2, 3 and 17 beats, against 53.5%, 99%, 80.2% and
+       99%. The 3-beat stream also has a 9-cycle gap inside a TLP.
    * - DR-3
      - serious
      - With one head register per class and nothing behind it, back-to-back 2-beat TLPs of one
        class reached 67% of port rate and 1-beat TLPs 33%.
      - The next TLP is picked as soon as the committed TLP is fully read into staging. A one-cell
-       head's link drives the next head refill in the cycle it arrives.
+       head's next field drives the next head refill in the cycle it arrives, when it is valid.
      - ``smalltlp`` (no idle cycle on tx between back-to-back 1- and 2-beat TLPs)
+     - Open. 32.4% at 1 beat and 65% at 2 beats. The late next is rarely written when the head
+       arrives, so the class chain waits for the broadcast.
    * - DR-4
      - serious
      - The fallback of two next-cell addresses per link entry could not be filled with
        allocation one cell ahead and one reserve per queue. A two-cycle chase moves exactly one
        cell every two cycles, so a lost read is never made up.
-     - The one-cycle chase is the design and is timed at the first placement. If it misses,
-       allocation moves two cells ahead with two reserves per queue (36 cells).
+     - The one-cycle chase stays, and the fallback is withdrawn, because revision B allocates no
+       cell ahead. A read lost to another egress is made up through six staging cells, and a
+       next field that is not yet written comes from the broadcast.
      - placed-timing report of the chase path, ``workload``
+     - Fallback withdrawn. The chase timing is open, since placed timing of revision B is not yet
+       reported.
+       ``workload`` 89.8, open with DR-1.
    * - DR-5
      - serious
      - A host sends one-cell reads to a drive that holds its non-posted credits at zero. Reads
        were admitted while any cell was free and credits were returned on entry, so the reads
        filled the buffer, a read at the host ingress head blocked a posted write, and the drive's
        completions could not enter. The switch deadlocked.
-     - Credits are released when a TLP's cells are freed. Non-posted and completion TLPs have
-       per-port pools that match the advertised credits, so they never wait for room. Posted
-       TLPs share the rest by dynamic thresholds and may wait.
+     - Credits are released when a TLP's last cell has been read at its egress. Non-posted and
+       completion TLPs have per-port pools that match the advertised credits, so they never wait
+       for room. Posted TLPs share the rest by dynamic thresholds and may wait.
      - ``model/swc_messages.m`` (deadlock), ``npblock`` (posted writes and completions keep
        flowing while a drive withholds non-posted credits)
+     - Fixed. ``npblock`` passes.
    * - DR-6
      - serious
      - With scan_en constant at 0 every group gate enable is constant, and the timer then passes
@@ -71,14 +90,18 @@ report that covers each case. Results are recorded with the runs.
        analysis.
      - CI placed run, which fails on an unclocked register or unconstrained endpoint, and the
        first placed-timing report, which must show register endpoints
+     - Fix in the constraints. The placed run of revision B is not yet reported.
    * - DR-7
      - serious
      - A north-south cut through a middle bank column had to carry every ingress bus, every
        pair read bus and the pass-through, 3,072 wires against about 2,950 usable east-west
        tracks.
      - One central channel holds both crossbars and the cell-wide logic, and the ports run
-       beat-wide buses to it. The worst cut now carries 1,732 wires against 3,328 usable tracks.
+       beat-wide buses to it. The worst cut now carries 1,772 wires, the link write port
+       included, against 3,328 usable tracks.
      - global-route congestion of the first placement, track table in the specification
+     - Open until a placement of revision B is reported. The track table still rests on the first
+       area estimate.
    * - DR-8
      - minor
      - Every macro input needs about 50 ps of hold (up to 13,000 hold buffers), and about 15,000
@@ -86,6 +109,8 @@ report that covers each case. Results are recorded with the runs.
      - Wide enabled registers are clock-gated, the SRAM clock latency is planned, and channel
        area is kept beside the macro input pins.
      - cell count of the first synthesis, hold buffers counted after the first clock tree
+     - Open. Synthesis gives about 134,000 cells and 33,405 flops, over the ceiling of 104,000
+       cells. Every ASAP7 scan-capable flop has only a QN output, so most flops bring an inverter.
    * - DR-9
      - minor
      - At alpha = 1/4 a posted TLP of many cells could never be admitted, because the threshold
@@ -93,6 +118,7 @@ report that covers each case. Results are recorded with the runs.
      - The maximum payload is 512 bytes (17 cells), and a TLP into an empty queue is admitted
        whenever it fits in the free shared cells.
      - ``threshold`` (alpha 1/4, maximum-size posted TLPs)
+     - Fixed. ``threshold`` passes.
    * - DR-10
      - minor
      - scan_en is constant in every sign-off mode, so no mode times it, yet the shift order
@@ -101,6 +127,7 @@ report that covers each case. Results are recorded with the runs.
        bounds it over four test-clock periods.
      - ``shift``, scan shift simulation on the routed netlist (protocol asserted, each group
        changing only on its own edge)
+     - ``shift`` passes on the RTL. The routed-netlist simulation is not yet reported.
    * - DR-11
      - minor
      - A host TLP outside its drives' windows went back up to the same host, and with both hosts
@@ -108,6 +135,7 @@ report that covers each case. Results are recorded with the runs.
      - Every lookup is limited to the ingress port's virtual switch. An unmatched host request
        gets an Unsupported Request, and an unmatched posted TLP is dropped and counted.
      - ``routing`` (both hosts on the same bus numbers, unmatched requests from each host)
+     - Fixed. ``routing`` passes.
    * - R2-1
      - serious
      - Reads R2 to R4 followed a read R1 that used the last non-posted credit and were read ahead
@@ -115,20 +143,23 @@ report that covers each case. Results are recorded with the runs.
        pass them, but no staging room. If the link partner returns non-posted credits only after
        it receives posted writes, the port deadlocks.
      - Staging holds only cells of TLPs that the scheduler has picked, with their credits taken.
-       A TLP not yet picked keeps only its first cell, in its class's head register.
+       A TLP not yet picked keeps only its first cell, in its class's head register. Revision B
+       keeps this rule with six staging cells.
      - ``npblock`` (reads queued behind exhausted non-posted credits, then a maximum-size posted
        write), ``model/swc_messages.m``
+     - Already handled. ``npblock`` passes.
    * - R2-2
      - serious
      - With 17-beat TLPs at full rate on six ports each pair is written in 79% of cycles. If every
        egress asks for one random bank per cycle, a pair serves a read with probability about
        0.61, which gives 2.4 reads per cycle against the 3.2 needed.
-     - Open. Each egress offers two candidates (continuation and head refill), and a
-       refused read is asked again the next cycle while staging covers three cells. Whether that
-       holds 99% is measured. If it misses, allocation will also spread the cells of each queue
-       over the pairs by expected read cycle, and egresses will offer more than one next-cell
-       address.
-     - ``workload`` and ``sizes`` (17 beats on every port), at 8 banks and at 7
+     - The cycle model confirmed the case (CM-1). Reads now go first and writes avoid the banks
+       being read. Each egress still offers two candidates, and six staging cells cover a read
+       that is refused.
+     - ``sizes`` (17 beats) and ``workload``, unit testbench of the buffer manager at 7, 8 and 9
+       banks
+     - Open. 94.1% at 17 beats and ``workload`` 89.8 with 8 banks. The buffer manager alone
+       reaches 93%, 96% and 100% with 7, 8 and 9 banks.
    * - R2-3
      - serious
      - The plan had a register after the pick in the central egress and another at the pins, so a
@@ -138,23 +169,31 @@ report that covers each case. Results are recorded with the runs.
        within the 500 ps output budget.
      - ``latency`` (credit_start_cycles at most 2), placed-timing report of the credit path and
        the tx outputs
+     - Fixed. credit_start_cycles is 2. Placed timing of the credit path is not yet reported.
    * - R2-4
      - serious
      - The plan let any non-posted or completion TLP pass an older posted TLP when RO was set. A
        host that writes a drive register and reads it back with RO could then read the old value.
-     - The rule is stated by TLP type. RO lets completions and non-posted requests with data pass
-       posted TLPs, and never read requests.
-     - ``ordering`` (a read with RO held behind a posted write without credits, a completion and
-       a request with data with RO passing it), ``model/swc_messages.m``, the reference model
+     - The rule is stated by TLP type, as the PCIe Base Specification orders them (section on
+       transaction ordering, ordering rules summary). RO lets a completion pass older posted TLPs.
+       A non-posted request, with data or not, passes them only under ID-based ordering, which the
+       switch does not take, so it never passes. The suggested rule also let non-posted requests
+       with data and RO pass; we did not take that part, since PCIe does not allow it.
+     - ``ordering`` (a read with RO held behind a posted write without credits, a completion with
+       RO passing it), ``model/swc_messages.m``, the reference model
+     - Fixed. ``ordering`` passes.
    * - R2-5
      - serious
      - The two banks of a pair keep their link entries in the two halves of one link-memory row.
        A write to bank 0 row 5 with a read of bank 1 row 5 in the same cycle gives a masked write
        and a read of one address, whose read data is undefined. A wrong next address loses the
        rest of a queue.
-     - A read waits when its row equals the row written in its pair that cycle. The link memory
-       model returns unknown data and flags the collision.
-     - ``bankstress`` with the link memory model's check, ``model/swc_pipeline.m``
+     - Reads go first. A cell write that carries a link entry is cancelled, and a late next waits
+       in its slot, when its row equals the row read in its pair. The link memory model returns
+       unknown data and flags the collision.
+     - ``bankstress`` and ``workload`` with the link memory model's check
+     - Already handled. Neither run flags a collision. Their failures are the rate and idle
+       bounds. The pipeline model still checks revision A only.
    * - R2-6
      - serious
      - A dropped posted TLP never had cells, so nothing released its credits, and after as many
@@ -164,3 +203,18 @@ report that covers each case. Results are recorded with the runs.
        non-posted credits of its original size.
      - ``routing`` (more unmatched posted writes than advertised posted credits, then traffic
        still flows, and credits checked per class)
+     - Fixed. ``routing`` passes.
+   * - CM-1
+     - serious
+     - Revision A placed each cell one cell ahead against a write-slot table, put writes before
+       reads, and had three staging cells and a three-cell ingress FIFO. A cycle model of the
+       buffer with 17-beat TLPs on all six ports gave about 68% of port rate per egress (61% with
+       7 banks). A read lost to a write in its bank in about 40% of cycles, and a pair serves one
+       read per cycle.
+     - Revision B: reads first in two rounds, each write in a bank that no read uses, late next
+       links with a broadcast to the egresses, six staging cells per egress and a four-cell
+       ingress FIFO. Queue reserves, the write-slot table and the written-cell map are gone. The
+       same model gives about 99% (97% with 7 banks).
+     - unit testbench of the buffer manager, ``sizes`` (17 beats), ``workload``
+     - Fixed at unit level: 93%, 96% and 100% with 7, 8 and 9 banks. Open on the whole core:
+       94.1% at 17 beats and ``workload`` 89.8. The fix brings DR-2 and DR-3 back open.

@@ -71,7 +71,8 @@ Pins and floorplan
 ==================
 
 * The outline is a rectangle 1.6:1, long east-west, fixed at RTL freeze. Its size is given in the
-  design specification.
+  design specification. The synthesized cell area is over three times the first estimate, so
+  the outline given there is provisional and will grow.
 * Ports 0, 1 and 2 are on the south edge and ports 3, 4 and 5 on the north, west to east, each
   over its third of the edge. Ports 0 and 3 are the host ports.
 * The pass-through is on the west (``pt_w_in``, ``pt_w_out``) and east (``pt_e_in``,
@@ -91,11 +92,12 @@ belongs to the chip.
 Scan
 ====
 
-The block has 16 scan chains in four shift groups, four chains per group. Chain k of group g
-runs from ``scan_in[4g+k]`` to ``scan_out[4g+k]``. The chain lengths, groups and register order
-are in the scan report delivered with the netlist. Every register is scanned except the reset
-synchronizer and the shift phase counter. The chains are balanced to within one register inside a
-group.
+The block has 16 scan chains in four shift groups, four chains per group. Chain k of group g runs
+from ``scan_in[4g+k]`` to ``scan_out[4g+k]``. The chain lengths, groups and register order are in
+the scan report delivered with the netlist. Synthesis gives 33,405 flops, so a chain holds about
+2,090 registers and a full load takes about 8,360 test-clock edges (20.9 us). Every register is
+scanned except the reset synchronizer and the shift phase counter. The chains are balanced to within
+one register inside a group.
 
 Shift protocol:
 

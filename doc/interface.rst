@@ -147,10 +147,14 @@ leaves DW3 zero. The payload starts in beat 1. A TLP with data (fmt[1] = 1) has
   ingress cannot take a beat (cell FIFO full, including beats in flight), while a host port waits
   for the completion of a configuration request, and during reset.
 * The core holds ``pN_tx_valid``, sop, eop and data unchanged while tx_valid is high and
-  ``pN_tx_ready`` is low. tx_valid drops inside a TLP only when a cut-through TLP's next cell is
-  not yet stored.
+  ``pN_tx_ready`` is low. tx_valid can drop inside a TLP when its next cell is not yet stored or
+  its read in the buffer is delayed, within the idle bound of the design specification.
 * Back-to-back TLPs of any size leave no idle cycle on tx when their cells are stored and the
   credits allow.
+
+Note that the design as built misses the last two rules. The idle bound fails in the sustained
+and bank-stress runs, and back-to-back TLPs of one class reach only 32.4% of port rate at 1 beat
+and 65% at 2 beats. The causes are given in the design specification.
 
 The link partner must not send a payload of more than 128 DW (512 bytes), and the number of beats
 must match the length field. The core checks neither, and its behaviour on such a TLP is
@@ -255,11 +259,11 @@ The core releases the credits of TLPs received on port N on ``pN_rel_*``. The li
 them to the limits it advertises to its partner. Per class the ingress accumulates:
 
 * one header credit and ceil(length/4) data credits of the TLP's class when a forwarded TLP's
-  last cell leaves the buffer
+  last cell has been read out of the buffer by its egress
 * the same amounts when a dropped TLP's last beat is discarded
 * for a configuration request or a request answered with Unsupported Request, one non-posted
   header credit and one non-posted data credit if the request carried data, when its completion
-  leaves the buffer, and any further data credits of the request at its last beat
+  has been read out of the buffer, and any further data credits of the request at its last beat
 
 A release beat carries one class, chosen round robin among classes with anything accumulated,
 with min(accumulated, 15) header credits and min(accumulated, 255) data credits. Either amount
@@ -624,12 +628,13 @@ Requests that meet
    * - TLPs from different ingress ports to one egress
      - order free, apart from the ordering rules between classes
    * - a read and a write to one bank in the same cycle
-     - the write goes first and the read waits at least one cycle. Nothing is lost, and tx may
-       pause inside a TLP.
-   * - a read and a write to one link-memory row (the two banks of a pair, same row)
-     - never issued. The read waits at least one cycle.
-   * - a read of a cell that is allocated but not yet written
-     - the egress discards the data and reads again. tx may pause inside the TLP.
+     - never issued. The read goes first, and the write takes the other bank of the pair or waits
+       in the ingress cell FIFO. Nothing is lost, and rx_ready may drop when the FIFO fills.
+   * - a read and a link write to one link-memory row (the two banks of a pair, same row)
+     - never issued. The read goes first, and the link write waits at least one cycle.
+   * - a TLP sent cut-through while its later cells are still arriving
+     - its beats leave in order. tx may pause inside the TLP while a later cell, or the link to
+       it, is not yet written.
    * - a credit return in the cycle of a pick of the same class
      - both count. The counter becomes its value plus the return minus the pick. A return sampled
        at edge n is already counted by a pick at edge n+1.

@@ -6,8 +6,9 @@ swc_core is the whole switching fabric of a six-port PCIe Gen4 drive-shelf switc
 ports (0 and 3) and four x4 NVMe drive ports (1, 2, 4, 5) exchange TLPs through a 16 KB shared cell
 buffer held in eight single-port 64 x 256 SRAM banks. A 256-bit pass-through between the upstream
 PCS on the west and the non-transparent bridge on the east crosses the block. The block is one
-flat level in ASAP7 at 850 MHz (1.176 ns), about 52,000 standard cells and 12 SRAM macros, with
-full scan in 16 chains that shift in four staggered groups.
+flat level in ASAP7 at 850 MHz (1.176 ns) with 12 SRAM macros and full scan in 16 chains that
+shift in four staggered groups. It was planned at about 52,000 standard cells, and synthesis now
+gives about 134,000 (see Cell count).
 
 The ports, header fields and registers as seen from outside are specified in the interface
 document. This document covers how the core works, its budgets and its physical plan.
@@ -36,7 +37,7 @@ as soon as its first cell is stored and the credits cover its whole length. The 
      - 6
      - 0
      - rx edge register, header decode, routing within the port's virtual switch, Unsupported
-       Request completions, drops, cell FIFO of three cells, credit release (``swc_ig_release``)
+       Request completions, drops, cell FIFO of four cells, credit release (``swc_ig_release``)
    * - ``swc_bridge_cfg``
      - 1
      - 0
@@ -44,8 +45,9 @@ as soon as its first cell is stored and the credits cover its whole length. The 
    * - ``swc_buffer_mgr``
      - 1
      - 1
-     - free-cell map and allocation (``swc_bm_alloc``), admission (``swc_bm_admit``), queue
-       reserves, write-slot table, write and read arbitration (``swc_bm_read_arb``), stamps
+     - free-cell map and pair ranking (``swc_bm_alloc``), read arbitration (``swc_bm_read_arb``),
+       write placement (``swc_bm_place``), link writes (``swc_bm_link_write``), next-valid map
+       (``swc_bm_next_map``), admission (``swc_bm_admit``), queue tails, stamps
    * - ``swc_write_xbar``
      - 1
      - 1
@@ -53,7 +55,8 @@ as soon as its first cell is stored and the credits cover its whole length. The 
    * - ``swc_bank_pair``
      - 4
      - 1
-     - two ``swc_bank_ram`` and one ``swc_link_ram``, one write port and one read port
+     - two ``swc_bank_ram`` and one ``swc_link_ram``, a cell write port, a link write port and a
+       read port
    * - ``swc_read_xbar``
      - 1
      - 1
@@ -61,7 +64,8 @@ as soon as its first cell is stored and the credits cover its whole length. The 
    * - ``swc_egress``
      - 6
      - 2 (ports 0 to 2), 3 (ports 3 to 5)
-     - credit counters, class head registers, ordering scheduler, staging cells, tx register
+     - credit counters, class head registers and chain pointers, ordering scheduler, six staging
+       cells, free queue, tx register
    * - ``swc_passthru``
      - 2
      - by slice
@@ -114,7 +118,9 @@ every figure in this document that rests on them is an estimate. We derate the m
 Link entry
 ----------
 
-The link entry is written in the same cycle as its cell.
+Every cell has a 32-bit link entry. A first cell's own fields are written together with the cell.
+The next field of a cell is written later, once its successor has been placed (see Cell placement
+and links).
 
 .. list-table::
    :header-rows: 1
@@ -127,171 +133,249 @@ The link entry is written in the same cycle as its cell.
      - next
      - next cell of the queue: the TLP's next cell, or after its last cell the first cell of the
        queue's next TLP
-   * - [10]
-     - last
-     - the TLP's last cell
-   * - [11]
-     - two_beats
-     - both beats of the cell are valid (clear only in a last cell of one beat)
-   * - [12]
-     - first
-     - the TLP's first cell
+   * - [12:10]
+     - src
+     - first cell only: ingress port
    * - [13]
      - replaced
      - first cell only: a completion written in place of a request (configuration or UR)
    * - [14]
      - replaced_data
      - first cell only: the replaced request carried data
-   * - [17:15]
-     - src
-     - first cell only: ingress port
-   * - [31:18]
+   * - [15]
+     - zero
+     - always 0
+   * - [31:16]
      - stamp
      - first cell of a non-posted or completion TLP: posted TLPs whose first cell was written to
-       the same egress in earlier cycles, modulo 2^14
+       the same egress in earlier cycles, modulo 2^16
+
+The entry has no last-cell or beat flags. The egress takes the TLP's cell count and the beats of
+its last cell from the length field of the header.
 
 Pair ports and the same-row rule
 --------------------------------
 
-A pair performs one cell write and one cell read per cycle, in different banks, because its link
-memory has one port of each. We treat each pair as one write port and one read port. The write
+A pair performs one cell write and one cell read per cycle, in different banks, and one masked
+write of its link memory. The link memory has one read port and one write port, so the link write
+of a cycle is either the own entry of a cell written in that cycle or a late next field. The write
 crossbar joins six ingress cell buses to the pair write ports and the read crossbar joins the pair
 read ports to six egress units, each 256 bits wide.
 
 The link memory of a pair is shared by both banks, and a row holds the entries of both banks. A
 read and a write of the same link row in one cycle is never issued, because the register file
-gives no defined read data for it even when the written half is masked. The read arbitration
-therefore holds back any read (continuation or head refill) whose row equals the row written in
-its pair that cycle, or whose bank is the one being written. The link memory model returns
-unknown data and flags an error if the rule is ever broken.
+gives no defined read data for it even when the written half is masked. Reads have priority, so
+the write gives way. A cell write that carries a link entry is cancelled when its row equals the
+row read in its pair, and the cell stays at the head of its ingress FIFO. A late next whose row is
+read stays in its pending slot for another cycle. The link memory model returns unknown data and
+flags an error if the rule is ever broken.
 
 Access budget and rate held
 ---------------------------
 
-With four pairs the buffer takes at most four cell writes and four cell reads per cycle. At one
-beat per cycle on all six ports a TLP of b beats needs 6 x ceil(b/2) / b cell writes per cycle,
-and the same number of reads. Odd sizes waste half a cell, and 1-beat TLPs waste half of every
-cell.
+With four pairs the buffer takes at most four cell writes, four cell reads and four link writes
+per cycle. Take one beat per cycle on all six ports and TLPs of b beats, each with n = ceil(b/2)
+cells. Such traffic needs 6n/b cell writes per cycle and as many reads. It also needs 6(n+1)/b
+link writes, because every cell gets its next field written into its predecessor and every first
+cell writes its own entry as well. Odd sizes waste half a cell, and short TLPs pay the second link
+write on every cell.
 
-The buffer must sustain 3.25 cell writes and 3.25 cell reads per cycle (81% of the pair ports).
-The rest covers writes that wait for a claimed pair and reads that meet a write in their pair.
-When every port carries TLPs of b beats, each port must then hold min(1, 3.25 b / (6 ceil(b/2)))
-beats per cycle. This is full rate for every even size and for every odd size from 13 beats. The Gen4 x4
-link delivers at most 63 Gb/s, or 9.26 bytes per core cycle. A TLP costs at least its header (12
-bytes), its payload and 8 bytes of framing (STP token and LCRC). The link rate below is the rate
-of the smallest TLP that occupies b beats at the pins.
+The buffer is planned to sustain 3.25 cell writes and 3.25 cell reads per cycle (81% of the pair
+ports). The rest covers writes that find no usable bank in a cycle and reads that lose to another
+read of their pair. Each port must then hold min(1, 3.25 b / (6n)) beats per cycle, which is the
+target below. This is full rate for every even size and for every odd size from 13 beats. The Gen4
+x4 link delivers at most 63 Gb/s, or 9.26 bytes per core cycle. A TLP costs at least its header
+(12 bytes), its payload and 8 bytes of framing (STP token and LCRC), and the link rate below is
+the rate of the smallest TLP that occupies b beats at the pins.
+
+The link write ports have no such margin. Four link writes per cycle cap each port at
+4b / (6(n+1)) beats per cycle, and for TLPs of one to three beats this cap lies below both the
+target and the Gen4 x4 link rate. The ``sizes`` run measures the rate held. Every port carries
+one size (1, 2, 3 and 17 beats in turn) at one beat per cycle, each ingress feeding one egress of
+its virtual switch, and every egress must reach 99% of the target over the measured window.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 10 22 22 18 18
+   :widths: 9 9 16 16 16 17 17
 
    * - beats b
-     - cells
-     - cells per cycle at full rate on six ports
-     - rate to hold per port (beats per cycle)
+     - cells n
+     - cell writes per cycle at full rate
+     - target per port (beats per cycle)
      - Gen4 x4 link rate (beats per cycle)
-     - cells per cycle at link rate
+     - link write cap (beats per cycle)
+     - ``sizes`` run, lowest port (% of port rate)
    * - 1
      - 1
      - 6.00
-     - 0.54
+     - 54
      - 0.46
-     - 2.78
+     - 0.33
+     - 27
    * - 2
      - 1
      - 3.00
      - 1.00
      - 0.77
-     - 2.31
+     - 0.67
+     - 53.1
    * - 3
      - 2
      - 4.00
      - 0.81
      - 0.69
-     - 2.78
+     - 0.67
+     - 54
    * - 4
      - 2
      - 3.00
      - 1.00
      - 0.66
-     - 1.98
+     - 0.89
+     -
    * - 5
      - 3
      - 3.60
      - 0.90
      - 0.64
-     - 2.31
+     - 0.83
+     -
    * - 17
      - 9
      - 3.18
      - 1.00
      - 0.60
-     - 1.89
+     - 1.00
+     - 94.1
    * - 33
      - 17
      - 3.09
      - 1.00
      - 0.59
-     - 1.82
+     - 1.00
+     -
 
-Every size is then held at or above the Gen4 x4 link rate. The drive-shelf mix (256-byte writes and
-completions of 17 beats with the 1-beat reads that go with them) needs about 3.23 cells per cycle
-at full rate, within the 3.25 held. With 7 banks the single-bank pair gives one access per cycle,
-so the buffer has 7 accesses per cycle against the 6.5 needed. With 9 banks it has 9.
+Every measured size misses its target, and 1-, 2- and 3-beat TLPs also fall below the Gen4 x4 link
+rate. The short sizes are held back by the link write cap above, which is a property of the late
+next links and not of the RTL alone. The cycle model of the change gives about 0.31, 0.62 and 0.61
+for 1, 2 and 3 beats, close to the cap. The 3-beat stream also showed a gap of 9 cycles inside a TLP
+on port 0, over the bound of 8. At 17 beats the limit is reads that lose to another read of their
+pair, since a pair serves one read per cycle. In its unit testbench the buffer manager sustains 93%,
+96% and 100% of port rate with 7, 8 and 9 banks and 17-beat TLPs on all six ports, and the whole
+core reaches 94.1% with 8 banks. We keep 8 banks. The 9-bank build has not been run on the whole
+core. With 7 banks the last pair holds a single bank, so the buffer has 7 cell accesses per cycle
+against the 6.5 planned. With 9 banks a fifth pair adds a fifth link write port, which raises the
+link write cap by a quarter (0.42, 0.83 and 0.83 beats per cycle at 1, 2 and 3 beats), still short
+of the target at 1 and 2 beats.
 
-The sustained workload (``workload`` run) offers one beat per cycle on every ingress, spread so
-that every egress is offered one beat per cycle, with 256-byte memory writes, 256-byte completions
-and 1-beat memory reads and ample credits. It prints ``port_rate_pct``, the lowest egress port's
-beats per cycle over the window after warm-up, which must be at least 99.
+The drive-shelf mix (256-byte writes and completions of 17 beats with the 1-beat reads that go
+with them) needs about 3.23 cells per cycle at full rate, within the 3.25 planned. The sustained
+workload (``workload`` run) offers one beat per cycle on every ingress, spread so that every
+egress is offered one beat per cycle, with 256-byte memory writes, 256-byte completions and
+1-beat memory reads and ample credits. It prints ``port_rate_pct``, the lowest egress port's beats
+per cycle over the window after warm-up, which must be at least 99.
 
-The ``sizes`` run checks these figures. Every port carries one size (1, 2, 3 and 17 beats in turn)
-at one beat per cycle, each ingress feeding one egress of its virtual switch, and every egress
-must reach 99% of the rate in the table over the measured window.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
 
-Cell allocation and the write-slot table
-----------------------------------------
+   * - egress port
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - ``workload`` rate (%)
+     - 97.3
+     - 92.0
+     - 89.8
+     - 96.5
+     - 92.3
+     - 91.4
 
-Placement follows the memory assignment scheme of the sliding-window switch, in which a table of
-the modules claimed for each write cycle keeps the writes of one cycle in distinct modules
-("Switch Architecture for Efficient Transfer of High-Volume Data in Distributed Computing
-Environment", Section III.A, the Temp array). We apply it when a cell is allocated, one cell
-ahead of its write.
+``port_rate_pct`` is 89.8 against the target of 99, a miss. We attribute it to the two limits
+above: the 1-beat reads pay the second link write on every cell, and the 17-beat TLPs meet the
+read limit of the pairs. The same run also
+counts 26 idle cycles inside TLPs against 2,306 beats on port 4, over the 1% bound.
 
-* Every cell write allocates exactly one cell. A write that is not a TLP's last cell allocates the
-  TLP's next cell, whose address goes into the link entry written with it. A last cell allocates
-  the ingress's spare cell, which the queue takes as its next reserve when this ingress next
-  writes a first cell.
-* The allocator ranks the pairs every cycle by the free count of their better bank, with ties going
-  to the lower pair, and offers one candidate row per pair. Pairs that write this cycle take the
-  candidates in a rotating pair order, so the cells allocated in one cycle lie in distinct pairs.
-  A pair that finds no candidate left does not write this cycle.
-* A next cell allocated at the write in cycle t is due two cycles later, so its pair is claimed in
-  the write-slot table for cycle t+2. In that cycle the claiming ingress has the pair first.
-  Otherwise the ingresses requesting a pair take turns (round robin per pair).
-* A cell that is not ready in its slot, because rx paused, takes the next cycle in which its pair
-  is free. A write that waits stays in the ingress cell FIFO.
-* Writes come before reads. A read that meets a write in its bank or its link row waits a cycle,
-  and the egress makes it up through its staging cells and the one-cycle chase.
+Cell placement and links
+------------------------
 
-The allocation path is timed at the first placement.
+Placement keeps the writes of one cycle in distinct banks and link memories, after the memory
+assignment of the sliding-window switch ("Switch Architecture for Efficient Transfer of
+High-Volume Data in Distributed Computing Environment", Section III.A, the Temp array). We choose
+each cell's bank in the cycle it is written, among the banks that no read of that cycle uses.
 
-Queue reserves
---------------
+* ``swc_bm_alloc`` keeps one free row ready in every bank and ranks the pairs by the free count of
+  their better bank, ties going to the lower pair. The ranking is registered, so placement uses a
+  one-cycle-old ranking.
+* Reads are granted first (see Read arbitration).
+* The ingress FIFO head cells are matched to pairs from registers and the head fields alone.
+  Cells that write a link entry go first and take pairs whose link port is free, and among each
+  group the ingresses take turns in a rotating order. The pairs are offered in rank order.
+* The bank within the pair is settled after the read grants. If the pair is read, the write takes
+  the other bank. If that bank has no free row, or the cell writes a link entry and its row equals
+  the read row, the write is cancelled late and the cell stays in the FIFO. If the pair is not
+  read, the bank with more free cells is written.
+* At most one first cell per queue is written per cycle. A first cell also waits while the last
+  cell of the queue's open TLP is at the head of its ingress FIFO, so that the tail never closes
+  in the cycle that names its successor.
 
-Each queue keeps one allocated cell as the first cell of its next TLP. A TLP's first cell is
-written into its queue's reserve, and the queue takes the writing ingress's spare as its new
-reserve. The TLP's last cell links to that new reserve, so the queue stays one chain across TLPs
-written by different ingresses. While a first cell waits at an ingress its address follows its
-queue's reserve, which another ingress may take meanwhile. Queue (e, c) starts with the reserve
-``initial_reserve(e, c)`` from ``swc_pkg`` (cell index 3e + c spread across the banks) and ingress
-p with the spare of index 18 + p. The 18 reserves and 6 spares hold 24 cells, so 488 of the 512
-cells carry TLPs.
+Link entries are written in two ways.
+
+* Own entry. A first cell writes src, replaced, replaced_data and the stamp into its own pair in
+  the cycle of the cell write. A last cell whose successor is already known (below) writes its
+  next field in the same way.
+* Late next. Every other next field is written into the predecessor's pair from a pending slot of
+  the writing ingress. The predecessor is the ingress's previous cell of the same TLP, or for a
+  first cell the last cell of the queue's previous TLP. Each ingress has two slots. A late next
+  waits at least one cycle in its slot, so it is written at least one cycle after its successor's
+  cell. One slot per pair is scheduled per cycle from registers alone, and it holds that pair's
+  link port ahead of the cells of the cycle. An ingress writes a cell only when one of its slots
+  is empty or empties in the same cycle.
+
+When a first cell is written while the queue's previous TLP is still open at another ingress, its
+address is kept with that ingress (``successor``) and written as the next field of the open TLP's
+last cell, together with that cell.
+
+Every next field that is written is broadcast to all six egresses one cycle after the link write,
+on ``lw_valid``, ``lw_cell`` and ``lw_next`` per pair. The buffer manager also keeps a next-valid
+map of one bit per cell, set from the broadcast and cleared when the cell is freed. It is looked
+up at the registered read row and returned as ``rd_next_valid`` with the read data. A read and a
+link write of one row never share a cycle, so the lookup covers every link write up to the read,
+and the broadcast covers every later one. ``rd_written`` is tied to 1, because an egress only asks
+for a cell that it learned from ``tlp_new_addr``, from a valid next field or from the broadcast,
+all of which come after the cell's write.
+
+Queue tails
+-----------
+
+An egress frees a cell only when it holds both the cell's data and its next field, so that no late
+next can land in a cell that has been given out again. The last cell of a queue therefore stays
+allocated until the queue's next TLP arrives and names it. Admission keeps 18 cells out of the
+shared count for these tails, one per queue. After reset every queue is empty and every cell is
+free, and each egress class learns its first cell from ``tlp_new_addr``.
+
+Why the design moved away from allocation ahead
+------------------------------------------------
+
+Revision A of this design fixed each cell's bank one cell ahead, against a write-slot table of
+the pairs claimed for each write cycle, gave writes priority over reads, and kept one reserve cell
+per queue so that every link entry could be written complete with its cell. A written-cell map
+guarded reads that overtook their ingress. A cycle model of the buffer showed that this reached
+only about 68% of port rate per egress with 17-beat TLPs on all six ports (61% with 7 banks),
+because a read lost to a write in its bank in about 40% of cycles while a pair serves one read per
+cycle. Revision B, the current design, chooses the bank at write time among the banks that no
+read uses, with reads first, six staging cells per egress and a four-cell ingress FIFO. It
+reached about 99% in the same model (97% with 7 banks). The cost is the late next field with its
+broadcast, a second link write for every first cell, and the 18 cells held at the queue tails.
 
 Admission, credit pools and dynamic thresholds
 ----------------------------------------------
 
 Ingress flow control toward each link partner uses PCIe credits, which the core releases on
-``pN_rel_*`` as the TLP's cells are freed. Each port has a pool of cells for non-posted TLPs and
+``pN_rel_*`` as the TLPs leave the buffer. Each port has a pool of cells for non-posted TLPs and
 one for completions, set by registers to cover the credits that its link layer advertises
 (defaults 6 and 24 cells). A non-posted or completion TLP is admitted while its port's pool has
 room for its cells. Since the link partner stays within the advertised credits, such a TLP never
@@ -307,79 +391,140 @@ credits with 32 data credits.
 Posted TLPs share the rest of the buffer by dynamic thresholds, after Choudhury and Hahne
 ("Dynamic Queue Length Thresholds for Shared-Memory Packet Switches"). Let
 
-   free_shared = 64 x NUM_BANKS - 24 - sum over ports of max(np_pool, np_used) - sum over ports
+   free_shared = 64 x NUM_BANKS - 18 - sum over ports of max(np_pool, np_used) - sum over ports
    of max(cpl_pool, cpl_used) - posted cells in use.
+
+The 18 cells are the queue tails.
 
 A posted TLP of n cells to queue q is admitted when len(q) + n <= alpha x free_shared, or when q
 is empty and n <= free_shared. Alpha is a power of two from 1/4 to 4 (default 1), compared
-exactly. The cells count as used from admission until the TLP's last cell is freed, so an
-admitted TLP always finishes. A posted TLP that is refused waits at the head of its ingress FIFO
-(and the TLPs behind it wait too), which PCIe allows.
+exactly. The cells count as used from admission until the egress has read the TLP's last cell,
+so an admitted TLP always finishes. A posted TLP that is refused waits at the head of its
+ingress FIFO (and the TLPs behind it wait too), which PCIe allows.
 
-Admission runs one cycle before the first cell's write. Several requests in one cycle are judged
-together. The posted request nearest the round-robin pointer is judged against free_shared less
-the cells admitted in the previous cycle that are not yet counted. Every other posted request is
-judged against free_shared less the cells of all other posted requests of the cycle. At most one
+A first cell is judged one cycle after it reaches the head of its ingress FIFO, from registered
+head fields, and can be written in the cycle after the decision. Several requests in one cycle
+are judged together. The posted request nearest the round-robin pointer is judged against
+free_shared less the cells admitted in the previous cycle that are not yet counted. Every other
+posted request is judged against free_shared less the cells of all other posted requests of the
+cycle. At most one
 TLP per queue is admitted per cycle, and none while the queue's previous admission is not yet
-counted. With the defaults and 8 banks, free_shared is 488 - 180 = 308 cells when the buffer is
-empty. At alpha = 1/4 one queue may then hold 77 posted cells, more than a maximum-size TLP of 17.
+counted. With the defaults and 8 banks, free_shared is 494 - 180 = 314 cells when the buffer is
+empty. At alpha = 1/4 one queue may then hold 78 posted cells, more than a maximum-size TLP of 17.
 
 Credit release
 --------------
 
-* A forwarded TLP releases one header credit and ceil(length/4) data credits of its class when its
-  last cell is freed at the egress.
+* A forwarded TLP releases one header credit and ceil(length/4) data credits of its class when the
+  egress has read its last cell. The release does not wait for the free of that cell, which is
+  held until the queue's next TLP arrives.
 * A dropped TLP releases its own credits when its last beat is discarded at the ingress.
 * A request replaced by a completion (configuration request or Unsupported Request) keeps its
-  non-posted credits until its completion's cell is freed. It then releases one non-posted header
-  credit and one data credit if it carried data. Data credits beyond one (a compare-and-swap
-  AtomicOp) are released when the request's last beat is discarded.
+  non-posted credits until the egress has read its completion's cell. It then releases one
+  non-posted header credit and one data credit if it carried data. Data credits beyond one (a
+  compare-and-swap AtomicOp) are released when the request's last beat is discarded.
 
 Releases accumulate per class at the ingress and leave on ``pN_rel_*``, one class per cycle.
 
 Egress
 ======
 
-Head registers, staging cells and the chase
--------------------------------------------
+Head registers and staging cells
+--------------------------------
 
 Each egress keeps, per class, the first cell of the class's next TLP in a head register, together
-with its link entry. A returned credit can then start a waiting TLP two cycles later. A TLP is
-picked when its head register is full, its credits cover one header credit and ceil(length/4) data
-credits, and the ordering rules allow it. Among eligible classes the pick is round robin. The
-pick takes the credits from the counters and moves the head cell to the staging cells, three cells
-that hold only cells of TLPs the scheduler has committed to send. The next cells of the picked TLP
-are read into staging as room allows, and tx streams beats from the staging front.
+with the src, replaced and stamp fields of its link entry. A returned credit can then start a
+waiting TLP two cycles later. A TLP is picked when its head register is full, its credits cover
+one header credit and ceil(length/4) data credits, and the ordering rules allow it. Among
+eligible classes the pick is round robin. The pick takes the credits from the counters and moves
+the head cell into the staging cells, six cells that hold only cells of TLPs the scheduler has
+committed to send. The TLP's cell count and the beats of its last cell come from the header
+length. Its other cells are read into staging as room allows, and tx streams beats from the
+staging front.
 
 A following TLP is never read ahead into staging. A blocked read request therefore cannot hold
-staging room that a posted TLP needs to pass it. A class refills its head register from the
-class chain pointer while TLPs are waiting, and reads the next head ahead of time when its head
-is likely to leave. The link entry of a one-cell head feeds the next refill address in the same
-cycle as it arrives, so one-cell TLPs of one class can leave on every cycle.
+staging room that a posted TLP needs to pass it. The next TLP is picked once every cell of the
+committed TLP has been read into staging. Beat 0 of a TLP of several cells stays in staging until
+its second cell is staged or arriving, so that a late continuation read idles tx between TLPs
+rather than inside one.
 
-The next-cell chase is one cycle: the link read out at edge n drives the read address for the
-arbitration that reads at edge n+1. An egress can therefore read one cell per cycle, twice what
-one port needs, and a read lost to a write or to another egress is made up. If placed timing
-shows that this path cannot close, the fallback is allocation two cells ahead with two reserves
-per queue (36 cells), with each link entry naming the next two cells.
+Class chains
+------------
 
-A cell returns to the free map once its data and link are registered at the egress. A read of a
-cell that is allocated but not yet written (a cut-through TLP overtaking its ingress) returns
-``rd_written`` low and the egress asks again. tx_valid may then drop between two beats of a TLP,
-and it may also drop when reads wait behind writes. With rx free of gaps, idle cycles inside
-TLPs must stay below 1% of the beats sent on every port, and no single gap may exceed 8 cycles.
-The ``bankstress`` run, in which every ingress writes at full rate while all egresses read,
-checks this bound.
+Each class follows its queue through a chain pointer and a count of waiting TLPs, which
+``tlp_new`` raises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - state
+     - meaning
+   * - EMPTY
+     - after reset, until the class's first ``tlp_new``, whose ``tlp_new_addr`` it takes
+   * - KNOWN
+     - the address of the class's next first cell
+   * - AWAIT
+     - the address of a cell whose next field was not valid when it was read. The egress watches
+       the broadcast from the cycle of ``rd_valid`` on and takes ``lw_next`` when ``lw_cell``
+       matches.
+
+A held flag marks a pointer that lies inside the head TLP, at its second cell. It passes to the
+continuation at the pick and comes back with the next field of the TLP's last cell. The
+broadcast is registered on entry, because it is decided after the reads of its cycle and would
+otherwise close a loop through the read address.
+
+A class refills its head register from its pointer while TLPs are waiting. When a head cell that
+ends a TLP arrives with a valid next field, that field drives the refill read of the class's next
+head in the same cycle (the head chase). The header decode is too slow for this path, so each
+class keeps a one-cell guess, set when its last head fitted in one cell. A wrong guess reads the
+head's second cell, which is dropped. The continuation chase works the same way: the next field
+read at edge n drives the read address for edge n+1, so an egress can read one cell per cycle,
+twice what one port needs, and a read lost to another egress is made up. When the next field is
+not yet valid, the chase waits for the broadcast.
+
+Frees and done
+--------------
+
+A cell is freed only when the egress holds both its data and its next field, from the read or from
+the broadcast. Frees pass through a free queue of six entries and leave one per cycle. The done
+event (``done_*``) and the credit release of a TLP follow the data of its last cell, not its
+free, because the free of a last cell waits for the queue's next TLP.
+
+tx_valid may drop inside a TLP when a continuation read waits for its next field or loses its
+pair to another egress. With rx free of gaps, idle cycles inside TLPs must stay below 1% of the
+beats sent on every port, and no single gap may exceed 8 cycles. The ``bankstress`` run fills the
+buffer from every ingress while no egress may send, then releases every egress in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``bankstress``
+     - target
+     - measured
+   * - lowest egress rate
+     - no bound
+     - 93%
+   * - idle cycles inside TLPs
+     - below 1% of beats on every port
+     - over 1% on ports 1, 2, 4 and 5 (16 to 20 cycles against about 1,310 beats)
+   * - longest gap inside a TLP
+     - 8 cycles
+     - 3 cycles
+
+The idle bound is missed. The idle cycles come from continuation reads that lose their pair to
+another egress, and from reads of cells still being written, whose next field is pending.
 
 Read arbitration
 ----------------
 
 Each egress offers up to two reads per cycle: candidate 0 continues the TLP it is sending and
-candidate 1 refills a class head. The arbitration runs per pair after the writes of the cycle are
-known. First, round robin among candidate-0 requests to the pair that clear the same-row rule.
-Second, for pairs still free, round robin among candidate-1 requests of egresses that won nothing
-in the first round. An egress is granted at most one read per cycle, and its data and link arrive
-one cycle after the grant.
+candidate 1 refills a class head. Reads are arbitrated per pair before any write of the cycle, so
+a request depends only on its own address. First, round robin among candidate-0 requests to the
+pair. Second, for pairs still free, round robin among candidate-1 requests of egresses that won
+nothing in the first round. An egress is granted at most one read per cycle, and its data, link
+and ``rd_next_valid`` arrive one cycle after the grant.
 
 Ordering
 --------
@@ -391,15 +536,16 @@ Express Base Specification, Section 2.4 (Transaction Ordering), by TLP type:
   already been picked.
 * A memory read, I/O read or configuration read request never passes an older posted TLP,
   whatever its attributes.
-* A completion with RO set, and a non-posted request with data (fmt[1] = 1) with RO set, may pass
-  an older posted TLP. Without RO they wait.
+* A completion with RO set may pass an older posted TLP. A non-posted request, with data or
+  not, never passes one, because PCIe allows that only under ID-based ordering, which the switch
+  does not take.
 * Completions and non-posted requests may pass each other in either direction.
 * IDO is carried but not used. It only permits passing, so ignoring it is always correct.
 
 "Older" is counted per egress by the order in which first cells are written. Each non-posted and
 completion first cell carries a stamp, the count of posted TLPs written earlier to its egress. The
 egress counts posted picks, and a non-posted or completion TLP without a pass right may be picked
-only when the posted pick count has reached its stamp (modulo 2^14, compared by the sign of the
+only when the posted pick count has reached its stamp (modulo 2^16, compared by the sign of the
 difference). TLPs from one ingress keep their arrival order, because the cell FIFO is in order.
 TLPs from different ingresses have no defined order among themselves. All traffic classes share
 one virtual channel.
@@ -413,10 +559,17 @@ starts a waiting TLP two cycles after it is presented, provided the TLP's head r
 and tx was idle. The credit counters, the pick, the head registers, the staging cells and the tx
 register are one unit (``swc_egress``) placed as one block, with no register between the pick and
 the tx register. The tx register drives the pins directly, and the port's output budget covers the
-route.
+route. While no TLP is being read, the second cell of the head most likely to be picked is read
+one cycle early, so the two cycles also hold for TLPs of several cells. The ``latency`` run
+measures ``credit_start_cycles`` at 2 for every class.
 
-The next TLP of a class is picked as soon as every cell of the committed TLP has been read into
-staging. Back-to-back TLPs thus leave no idle cycle on tx when their cells and credits allow.
+Back-to-back TLPs of one class must leave no idle cycle on tx when their cells and credits allow.
+The design misses this for one-cell TLPs. The ``smalltlp`` run sends back-to-back TLPs of one
+class on one port and measures 32.4% of port rate for 1-beat TLPs and 65% for 2-beat TLPs,
+against 99%. A one-cell head arrives with a valid next field only if the next TLP's first cell was
+named more than a cycle before the read. The late next is written at least one cycle after the
+successor's cell and reaches the egress one cycle later through the broadcast, so a class read
+close behind its writer waits in AWAIT and gets about one TLP every three cycles.
 
 Routing and virtual switches
 ============================
@@ -466,7 +619,7 @@ Latency budget
 ==============
 
 Edge 0 is the core_clk edge at which beat 0 of a TLP transfers at the rx pins. The table gives
-the uncontended path of a TLP with payload to an idle egress with credits.
+the uncontended path of a 1-beat TLP into an empty queue, to an idle egress with credits.
 
 .. list-table::
    :header-rows: 1
@@ -480,28 +633,28 @@ the uncontended path of a TLP with payload to an idle egress with credits.
      - beat 0 in the rx edge register
    * - 1
      - ingress
-     - header decoded, window and bus compares registered, beat 1 in the rx edge register
+     - header decoded, window and bus compares registered
    * - 2
      - ingress
-     - route resolved, beat 0 in its cell FIFO slot
+     - route resolved, the cell in its FIFO slot and valid at the FIFO head
    * - 3
-     - ingress
-     - beat 1 in the slot, the first cell valid at the FIFO head
+     - buffer manager
+     - admission request registered from the head fields
    * - 4
      - buffer manager
-     - admission registered
+     - admission decision registered
    * - 5
      - buffer manager, bank pair
-     - write granted and cell with link entry written into the reserve, FIFO pops
+     - cell and own link entry written, FIFO pops, ``tlp_new`` and ``tlp_new_addr`` registered
    * - 6
-     - buffer manager, egress
-     - ``tlp_new`` pulse registered
+     - egress
+     - waiting count and chain pointer registered
    * - 7
      - egress, buffer manager
-     - waiting count non-zero, head refill granted, bank and link memory read
+     - head refill granted, bank and link memory read
    * - 8
      - egress
-     - cell and link in the class head register
+     - cell and link fields in the class head register
    * - 9
      - egress
      - pick registered, head cell in staging
@@ -509,12 +662,38 @@ the uncontended path of a TLP with payload to an idle egress with credits.
      - egress
      - beat 0 in the tx register, tx_valid and tx_sop at the pins
 
-First beat in to first beat out is therefore 10 cycles against the 13 allowed, leaving three
-stages for placement to add (a register after the write crossbar, in the route compare, or after
-the read crossbar). A 1-beat TLP completes its cell one edge earlier and takes 9 cycles. The
-second cell of a TLP is written by edge 7 and read into staging by edge 11, in time for beat 2
-at edge 12. The ``latency`` run prints the figure as ``cut_through_cycles`` and the credit path
-as ``credit_start_cycles``.
+A 2-beat TLP completes its cell one edge later and takes 11 cycles. A TLP of several cells takes
+13, because its beat 0 waits until the second cell is staged or arriving, and the address of the
+second cell reaches the egress through a late next field. The ``latency`` run prints the worst case
+as ``cut_through_cycles`` and the credit path as ``credit_start_cycles``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``latency`` run
+     - beats
+     - measured (cycles)
+     - limit (cycles)
+   * - cut-through, one cell
+     - 1
+     - 10
+     - 13
+   * - cut-through, one cell
+     - 2
+     - 11
+     - 13
+   * - cut-through, several cells
+     - 3, 5, 17, 33
+     - 13
+     - 13
+   * - credit to start, every class
+     -
+     - 2
+     - 2
+
+Both figures pass, but TLPs of several cells now use the whole budget. No stage is left for
+placement to add a register in the route compare or after either crossbar.
 
 Reset
 =====
@@ -528,15 +707,18 @@ in reset from the second edge. tx_valid and rel_valid are then low, and returned
 ignored. A reset discards everything in flight, with no completion for requests that were inside
 the core:
 
-* every queue, the cell FIFOs, head registers and staging cells, and the written-cell map
-* the free map, which restarts with only the 18 reserves and 6 spares held
+* every queue, the cell FIFOs, head registers, staging cells, class chains and free queues, and
+  the pending late nexts
+* the free map, which restarts with every cell free, and the next-valid map, which restarts clear
 * egress credit counters, which restart at zero
 * release accumulators, so unreleased credits are lost
 * pool and threshold use counts, posted stamps and pick counts
 * bridge registers, switch registers and drop counters, which return to their reset values
 
-Bank and link memory contents are not cleared, since the written-cell map guards them. The
-pass-through has no reset. It keeps forwarding during and after a reset of the core.
+Bank and link memory contents are not cleared. After reset an egress reads only cells announced
+by ``tlp_new_addr``, and it uses a next field only when the next-valid map or the broadcast shows
+that it was written since reset. The pass-through has no reset. It keeps forwarding during and
+after a reset of the core.
 
 Let edge R1 be the first core_clk edge at which core_rst_n is sampled high. rx_ready rises after
 edge R3 and the units leave reset at edge R4, the first edge at which a transfer can be taken.
@@ -544,7 +726,9 @@ A credit beat is counted from edge R4, and one presented earlier is lost. rx_rea
 throughout, so no port accepts a transfer while the logic behind it is in reset. The link layer
 must therefore return its partner's initial credits only after it has seen rx_ready high. While
 test_mode is high the synchronizer output is forced inactive, so core_rst_n has no effect in the
-test modes. core_rst_n must stay low for at least two core_clk edges, with core_clk running.
+test modes. core_rst_n must stay low for at least two core_clk edges, with core_clk running. The
+``reset`` run asserts core_rst_n in mid-traffic, checks an access in the first cycle after
+release, and passes.
 
 Clocks, modes and scan groups
 =============================
@@ -600,10 +784,48 @@ Chains are stitched by location after the first global placement. Chain k of gro
 modes. The main test-mode risk is hold between groups fed from one test-clock tree, which shows in
 capture and at group boundaries.
 
-One full load takes L group edges of 10 ns each, L being the longest chain. We estimate about
-26,000 scan registers from the RTL, most of them in the cell FIFOs, head registers and staging
-cells. That gives chains of about 1,630 and a load of about 16.3 us. The synthesized count
-replaces this estimate.
+One full load takes L group edges of 10 ns each, L being the longest chain. Synthesis gives
+33,405 flops, all of them scan registers except the four of the reset synchronizer and the phase
+counter. That gives chains of about 2,090 and a load of about 20.9 us.
+
+Cell count
+==========
+
+Synthesis of the whole core gives about 134,000 cells and 33,405 flops. The plan assumed about
+52,000 cells and 18,000 flops, and the ceiling is 104,000 cells, so the core misses its cell count
+by about 30,000 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 28 28
+
+   * - unit, synthesized alone
+     - count
+     - cells
+     - flops
+   * - ``swc_buffer_mgr``
+     - 1
+     - 27,827
+     - 2,776
+   * - ``swc_egress``
+     - 6
+     - 7,432 each (44,592)
+     - 2,960 each (17,760)
+   * - rest of the core, by difference
+     -
+     - about 62,000
+     - about 12,900
+   * - whole core
+     -
+     - about 134,000
+     - 33,405
+
+The flops come mostly from cell-wide registers. Each egress holds nine 256-bit cells (six staging
+and three head cells) and each ingress a FIFO of four, about 20,000 flops in cell registers alone.
+The larger staging and FIFO depths of the placement change add 6,144 of them. Every ASAP7
+scan-capable flop has only a QN output, so most flops also bring an inverter, which the plan did
+not count. The bank count does not help, since 7, 8 and 9 banks give about the same cell count.
+We keep NUM_BANKS at 8. The count is an open miss, and no fix has been chosen yet.
 
 Floorplan
 =========
@@ -617,6 +839,11 @@ cells and 13,385 um2 of macros (eight banks of 1,556 um2 and four link memories 
 the core needs about 48,700 um2. With a core margin of 5 um on every side that gives a die of
 about 292 x 183 um and a core of about 282 x 173 um. The outline is recomputed from the
 synthesized area and fixed at RTL freeze.
+
+The first synthesis of the whole core reports 33,819 um2 of cells before repair, more than three
+times the estimate. At 48% that needs about 98,300 um2 of core, about 397 x 248 um. The outline,
+the trial positions and the track count below still use the first estimate, and they will be
+redone with the cell count (see Cell count).
 
 Macro placement
 ---------------
@@ -728,16 +955,17 @@ worst cut, through an inner bank column (pair 0 or pair 1), is:
      - count
    * - two ports' pins to the centre (ports 0 and 3, or 2 and 5): 294 each
      - 588
-   * - outer pair's write port (256 data, 32 link, 8 control) and read port (256, 32, 8)
-     - 592
+   * - outer pair's cell write port (256 data, 8 control), link write port (32 data, 32 mask,
+       8 control) and read port (256 data, 32 link, 8 control)
+     - 632
    * - pass-through, 256 each way
      - 512
    * - scan, clocks, reset and test control
      - 40
    * - total
-     - 1,732
+     - 1,772
 
-The worst cut uses 52% of its usable tracks, which leaves room for detours and buffering. A cut
+The worst cut uses 53% of its usable tracks, which leaves room for detours and buffering. A cut
 through an outer column carries only the pass-through, the test pins and at most the two corner
 ports' pins, about 1,140 wires. Cuts through the channels have every layer and are not limiting.
 Global-route congestion of the first placement checks this table.
@@ -767,15 +995,18 @@ Timing plan
 The expected critical paths, each with its budget at SS after the 35 ps uncertainty:
 
 * Next-cell chase: link memory clock to output (240 ps with the 10% derate), pair half select,
-  read crossbar, egress address select, read arbitration, macro address setup (50 ps). About
-  850 ps remains for logic and wire.
-* Allocation and write: cell FIFO head, admission state, write arbitration, write crossbar and
-  macro data setup (50 ps), about 1,040 ps after the register clock to output.
+  read crossbar, egress address select, both read arbitration rounds, then the bank choice, late
+  cancel and same-row compare of the pair's write, and macro address and enable setup (50 ps).
+  About 850 ps remains for logic and wire.
+* Write placement: the pair match runs from registers and the FIFO head fields, so that only the
+  bank choice and the late cancel wait for the read grants. The write crossbar select and macro
+  data setup (50 ps) follow, about 1,040 ps after the register clock to output.
+* Late next scheduling, from registers only, and its same-row check against the read grants.
 * Credit to start: credit register, counter sum and compare, round robin, head-cell select into
   staging.
 * Read crossbar: bank clock to output (240 ps derated), pair select, crossbar into the head and
   staging registers.
-* Free-cell ranking, registered so that the allocation uses a one-cycle-old ranking.
+* Pair ranking, registered so that placement uses a one-cycle-old ranking.
 * Synchronous reset fan-out, one register stage per unit.
 
 LVT is the main flavour, with SLVT at most 28% of the cells. The placed-timing target before
@@ -789,7 +1020,13 @@ Protocol models
 The ordering, credit-pool and buffer protocol is model-checked in Murphi at the smallest size at
 which requests collide. ``model/swc_messages.m`` checks the messages (ordering, credit pools,
 thresholds, deadlock), and any message that a state does not expect is an error.
-``model/swc_pipeline.m`` checks the buffer manager pipeline cycle by cycle with the free map,
-write-slot table, reserves and chase, and only the stalls and bypasses stated here. ``make model``
-runs both outside CI. What each model leaves out to stay under five minutes is listed in the
-model file.
+``model/swc_pipeline.m`` checks the buffer manager pipeline cycle by cycle, with only the stalls
+and bypasses stated here. ``make model`` runs both outside CI. What each model leaves out to stay
+under five minutes is listed in the model file.
+
+Both models still describe revision A of the buffer manager. The pipeline model has the
+write-slot table, queue reserves, a three-cell FIFO and three staging cells, and the message
+model counts queue reserves. Placement at write time, the late next fields with their pending
+slots, the broadcast and the held queue tails are not model-checked yet. Until the models follow
+this specification, the testbench runs are the only check of these rules.
+
