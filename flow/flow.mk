@@ -1,0 +1,95 @@
+FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_ROOT    := $(abspath $(FLOW_DIR)/..)
+FLOW_WORK    := $(FLOW_ROOT)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/swc_core/base
+FLOW_DEF     := $(FLOW_WORK)/def
+SYNTH_NETLIST ?= $(FLOW_ROOT)/build/synth/swc_core.v
+FLOW_SDC     ?= $(FLOW_ROOT)/constraints/swc_core_flow.sdc
+FLOW_THREADS := 6
+
+include $(FLOW_ROOT)/tools/flow.mk
+
+# The netlist comes from our own synthesis step, so the stock flow is told
+# that its synthesis outputs are up to date. It does not see changes to this
+# directory either, so each target below removes the first database that it
+# must rebuild.
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) \
+	SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) SDC_FILE=$(FLOW_SDC) NUM_CORES=$(FLOW_THREADS) \
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+FLOW_LEFS = $(shell MAKEFLAGS= $(ORFS_MAKE) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed "s/^[A-Z_]*: //")
+FLOW_LIBS = $(shell MAKEFLAGS= $(ORFS_MAKE) -s print-SLOW_LIB_FILES | sed "s/^[A-Z_]*: //")
+FLOW_OPENROAD = openroad -exit -no_init -no_splash
+
+.PHONY: floorplan place image outline floorplan-check floorplan-check-bad flow-early
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+
+# OUTLINE
+outline: $(SYNTH_NETLIST)
+	NETLIST=$< LEF_FILES="$(FLOW_LEFS)" $(FLOW_OPENROAD) $(FLOW_DIR)/outline.tcl
+
+# FLOORPLAN
+floorplan: $(FLOW_DEF)/2_floorplan.def
+
+$(FLOW_DEF)/2_floorplan.def: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc \
+		$(FLOW_DIR)/config.mk $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/floorplan.tcl \
+		$(FLOW_DIR)/tapcell.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan_swap.tcl \
+		$(FLOW_DIR)/scan_groups.tcl
+	rm -f $(FLOW_RESULTS)/1_synth.odb
+	$(ORFS_MAKE) floorplan
+	mkdir -p $(@D)
+	DB=$(FLOW_RESULTS)/2_floorplan.odb DEF=$@ $(ROUTER_CMD) $(FLOW_DIR)/write_def.tcl
+
+# PLACEMENT
+# Global placement, scan stitching by location, repair and legalization.
+# The timing repair after placement is kept beside the placed database, as a
+# measure of what placement can reach. The clock tree starts from 3_place.
+place: $(FLOW_DEF)/3_place.def
+
+$(FLOW_DEF)/3_place.def: $(FLOW_DEF)/2_floorplan.def $(FLOW_DIR)/scan_stitch.tcl
+	rm -f $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_RESULTS)/3_6_place_repair_timing.odb
+	$(ORFS_MAKE) place place_repair_timing
+	DB=$(FLOW_RESULTS)/3_3_place_gp.odb DEF=$(FLOW_DEF)/3_3_place_gp.def $(ROUTER_CMD) $(FLOW_DIR)/write_def.tcl
+	DB=$(FLOW_RESULTS)/3_6_place_repair_timing.odb DEF=$(FLOW_DEF)/3_6_place_repair_timing.def \
+	$(ROUTER_CMD) $(FLOW_DIR)/write_def.tcl
+	DB=$(FLOW_RESULTS)/3_place.odb DEF=$@ $(ROUTER_CMD) $(FLOW_DIR)/write_def.tcl
+	DB=$(FLOW_RESULTS)/3_place.odb PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	REPORT=$(FLOW_WORK)/congestion.rpt $(ROUTER_CMD) $(FLOW_DIR)/route_trial.tcl \
+	> $(FLOW_WORK)/route_trial.log
+
+# CHECKS
+FLOW_CHECK = LEF_FILES="$(FLOW_LEFS)" LIB_FILES="$(FLOW_LIBS)" $(FLOW_OPENROAD) $(FLOW_DIR)/floorplan_check.tcl
+
+floorplan-check: $(FLOW_DEF)/2_floorplan.def $(FLOW_DEF)/3_place.def
+	DEF=$(FLOW_DEF)/2_floorplan.def STAGE=floorplan FLOW_CONFIG=$(FLOW_DIR)/config.mk $(FLOW_CHECK)
+	DEF=$(FLOW_DEF)/3_place.def STAGE=placed FLOW_CONFIG=$(FLOW_DIR)/config.mk $(FLOW_CHECK)
+
+# The check must fail on a layout with a flipped bank and a misplaced pin,
+# under settings that allow signals on M9.
+FLOW_BAD_CASE = $(FLOW_ROOT)/tests/cases/floorplan_check
+floorplan-check-bad: $(FLOW_DEF)/3_place.def
+	mkdir -p $(FLOW_WORK)/bad
+	sed -f $(FLOW_BAD_CASE)/bad_layout.sed $< > $(FLOW_WORK)/bad/3_place.def
+	! DEF=$(FLOW_WORK)/bad/3_place.def STAGE=placed FLOW_CONFIG=$(FLOW_BAD_CASE)/bad_config.mk $(FLOW_CHECK) \
+		> $(FLOW_WORK)/bad/check.log 2>&1
+	grep "^FAIL" $(FLOW_WORK)/bad/check.log
+	for rule in routing_layers bank_orientation pin_sides; do \
+		grep -q "^FAIL  $$rule " $(FLOW_WORK)/bad/check.log || { echo "$$rule was not caught"; exit 1; }; \
+	done
+
+flow-early: $(FLOW_DEF)/3_place.def
+	signoff run $(FLOW_ROOT)/signoff/swc_core.toml --early $< --out $(FLOW_ROOT)/build/early
+
+# PICTURE
+image: $(FLOW_ROOT)/doc/layout.png
+
+$(FLOW_ROOT)/doc/layout.png: $(FLOW_DEF)/3_place.def $(FLOW_DIR)/save_image.tcl
+	DEF=$< IMAGE=$@ LEF_FILES="$(FLOW_LEFS)" QT_QPA_PLATFORM=offscreen \
+	openroad -gui -no_splash $(FLOW_DIR)/save_image.tcl
