@@ -18,6 +18,33 @@ foreach group {0 1 2 3} {
         -edges [list $first [expr {$first + 1}] [expr {$first + 8}]] $gate
 }
 
+# CELL REGISTER CLOCKS
+# The cell-wide registers of each ingress and egress sit behind unit gates on the root clock whose
+# enables fold in one group's shift enable, so those gate outputs carry that group's clock too. The
+# group of each unit's cell registers is read from the tables in swc_core.sv.
+set rtl_handle [open rtl/swc_core.sv]
+set rtl_text [read $rtl_handle]
+close $rtl_handle
+set cell_gates {0 {} 1 {} 2 {} 3 {}}
+foreach {unit table} {ingress INGRESS_CELLS_GROUP egress EGRESS_CELLS_GROUP} {
+    # the list between the braces after the table's name, braces written as \x7b and \x7d
+    regexp "$table = \\x7b(\[^\\x7d\]*)\\x7d" $rtl_text -> entries
+    set port 5
+    foreach entry [split $entries ,] {
+        regexp {'d([0-3])} $entry -> group
+        foreach pin [get_pins -hierarchical "*g_${unit}?${port}?.u_${unit}*u_icg/GCLK"] {
+            dict lappend cell_gates $group [get_full_name $pin]
+        }
+        incr port -1
+    }
+}
+foreach group {0 1 2 3} {
+    set first [expr {1 + 2 * $group}]
+    # Generated on the unit gate outputs, inner pins, because the group's shift enable picks their edges.
+    create_generated_clock -name test_clk_g${group}_cells -source [get_ports test_clk] -master_clock test_clk \
+        -edges [list $first [expr {$first + 1}] [expr {$first + 8}]] [get_pins [dict get $cell_gates $group]]
+}
+
 set_clock_uncertainty -setup 75 [get_clocks {test_clk test_clk_g*}]
 set_clock_uncertainty -hold 10 [get_clocks {test_clk test_clk_g*}]
 
@@ -45,7 +72,7 @@ source /opt/signoff/sdc.tcl
 # chain n belongs to group n / 4.
 set group_of_cell {}
 foreach group {0 1 2 3} {
-    foreach cell [all_registers -cells -clock test_clk_g$group] {
+    foreach cell [all_registers -cells -clock [get_clocks "test_clk_g$group test_clk_g${group}_cells"]] {
         dict set group_of_cell [get_full_name $cell] $group
     }
 }
