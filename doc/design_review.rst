@@ -6,7 +6,9 @@ The plan was reviewed before design work by reviewers who had no part in it. The
 cases through it by hand, and each finding below is a case that failed. The rows DR-1 to DR-11
 come from the first review and R2-1 to R2-6 from a second reading of the plan. Row CM-1 was found
 later by a cycle model of the buffer, and its fix is revision B of the buffer manager and egress,
-the current design. The fixes are part of the design specification.
+the current design. Revision B was reviewed the same way, from the requirements and this
+specification alone, and its findings are rows RB-1 to RB-7. The fixes are part of the design
+specification.
 
 The column "covered by" names the testbench run (``+test=...``), model or report that covers each
 case. The column "state" gives the result on the current RTL: fixed, already handled, or open. An
@@ -36,7 +38,7 @@ core-level testbench in the simulator.
        of the placement off the read path.
      - ``workload`` (port_rate_pct at least 99), ``bankstress`` (idle bound), placed-timing
        report of the write placement path
-     - Open. ``workload`` 89.8. ``bankstress`` 93%, with idle cycles inside TLPs over 1% on
+     - Open. ``workload`` 91.1. ``bankstress`` 93.8%, with idle cycles inside TLPs over 1% on
        ports 1, 2, 4 and 5. Placed timing of revision B is not yet reported.
    * - DR-2
      - serious
@@ -47,7 +49,7 @@ core-level testbench in the simulator.
        and from 13 beats. Revision B adds a second link write for every first cell, which caps 1-
        to 3-beat TLPs below the target and below the Gen4 x4 link rate.
      - ``sizes`` (1, 2, 3 and 17 beats against the table)
-     - Open. 27%, 53.1%, 54% and 94.1% for 1, 2, 3 and 17 beats, against 53.5%, 99%, 80.2% and
+     - Open. 27.5%, 55.3%, 55% and 93.6% for 1, 2, 3 and 17 beats, against 53.5%, 99%, 80.2% and
        99%. The 3-beat stream also has a 9-cycle gap inside a TLP.
    * - DR-3
      - serious
@@ -69,7 +71,7 @@ core-level testbench in the simulator.
      - placed-timing report of the chase path, ``workload``
      - Fallback withdrawn. The chase timing is open, since placed timing of revision B is not yet
        reported.
-       ``workload`` 89.8, open with DR-1.
+       ``workload`` 91.1, open with DR-1.
    * - DR-5
      - serious
      - A host sends one-cell reads to a drive that holds its non-posted credits at zero. Reads
@@ -158,7 +160,7 @@ core-level testbench in the simulator.
        that is refused.
      - ``sizes`` (17 beats) and ``workload``, unit testbench of the buffer manager at 7, 8 and 9
        banks
-     - Open. 94.1% at 17 beats and ``workload`` 89.8 with 8 banks. The buffer manager alone
+     - Open. 93.6% at 17 beats and ``workload`` 91.1 with 8 banks. The buffer manager alone
        reaches 93%, 96% and 100% with 7, 8 and 9 banks.
    * - R2-3
      - serious
@@ -217,4 +219,68 @@ core-level testbench in the simulator.
        same model gives about 99% (97% with 7 banks).
      - unit testbench of the buffer manager, ``sizes`` (17 beats), ``workload``
      - Fixed at unit level: 93%, 96% and 100% with 7, 8 and 9 banks. Open on the whole core:
-       94.1% at 17 beats and ``workload`` 89.8. The fix brings DR-2 and DR-3 back open.
+       93.6% at 17 beats and ``workload`` 91.1. The fix brings DR-2 and DR-3 back open.
+   * - RB-1
+     - serious
+     - Admission is judged one cycle after a first cell reaches the FIFO head, so a TLP of n cells
+       holds the head for n + 2 cycles. Back-to-back 1-, 2- and 3-beat TLPs on one ingress are
+       then capped at 0.33, 0.67 and 0.75 beats per cycle, under the stated rates, and one queue
+       admits a TLP only every second cycle.
+     - None yet. The fix is to judge the FIFO entry behind the head from registered fields, so
+       that a first cell is admitted when it reaches the head.
+     - ``smalltlp``, ``sizes``
+     - Open. ``smalltlp`` measures 32.4% and 65%, which are the caps.
+   * - RB-2
+     - serious
+     - An egress that waits for credits reads the second cell of its likely head every cycle.
+       Reads come first and a link read and write of one row never share a cycle, so a late next
+       to the same row of that pair (another TLP's cell in the other bank) never goes, its egress
+       waits in the middle of a TLP for as long as the credits are held, and a second such case
+       stops the ingress.
+     - A late next that has waited four cycles takes its row for one cycle: the row is
+       registered per pair, a read of it gets no grant in that cycle, and the late next is
+       written. A late next goes within 17 cycles of entering its slot.
+     - unit testbench of the buffer manager (a row read every cycle against another ingress's
+       late next), with a watchdog on the pending slot
+     - Fixed at unit level: before the fix the late next never went, after it goes in 6 cycles.
+       The bound of 17 cycles is worked out, not proved.
+   * - RB-3
+     - serious
+     - The posted-order stamp was compared by the sign of a 16-bit difference. After 32,768 posted
+       TLPs pass a read held for credits, the read looks younger than every posted TLP and stays
+       blocked after its credit returns, for good if the host waits for its completion.
+     - Each egress counts the posted TLPs announced to it and those announced but not yet picked.
+       A head waits only while fewer posted TLPs were announced after its stamp than are still
+       pending. Both counts stay within the posted TLPs held, so the compare never wraps.
+     - unit testbench of the egress (33,000 posted TLPs pass a held read, then its credit returns)
+     - Fixed at unit level: the read was never sent before the fix and goes after it.
+   * - RB-4
+     - minor
+     - A TLP's pool and shared cells count as free at its last cell's read, while its other cells
+       still wait in the egress free queue (up to 36 cells), so a non-posted TLP admitted within
+       its pool can wait a few cycles for a free row.
+     - None yet. Count a cell until it leaves the free queue, or keep 36 more cells aside.
+     - not covered by a run
+     - Open.
+   * - RB-5
+     - minor
+     - The drive-shelf mix figure rests on a ratio of writes to completions and reads that the
+       specification did not state.
+     - The workload run sets the mix, and the specification gives its load.
+     - ``workload``
+     - Open in the documents.
+   * - RB-6
+     - minor
+     - The rate table gave a per-port target of 54 in a beats-per-cycle column.
+     - Corrected to 0.54.
+     - none (documents)
+     - Fixed.
+   * - RB-7
+     - minor
+     - The documents did not say how one late next is chosen per pair among up to twelve pending
+       slots, nor how a bank's ready free row is replaced in the cycle after a write to it.
+     - Aged slots go in rotating ingress order, oldest slot of an ingress first. The ready-row
+       update is not yet described.
+     - unit testbench of the buffer manager (every cell allocated once until freed)
+     - Open in the documents.
+

@@ -208,24 +208,24 @@ its virtual switch, and every egress must reach 99% of the target over the measu
    * - 1
      - 1
      - 6.00
-     - 54
+     - 0.54
      - 0.46
      - 0.33
-     - 27
+     - 27.5
    * - 2
      - 1
      - 3.00
      - 1.00
      - 0.77
      - 0.67
-     - 53.1
+     - 55.3
    * - 3
      - 2
      - 4.00
      - 0.81
      - 0.69
      - 0.67
-     - 54
+     - 55
    * - 4
      - 2
      - 3.00
@@ -246,7 +246,7 @@ its virtual switch, and every egress must reach 99% of the target over the measu
      - 1.00
      - 0.60
      - 1.00
-     - 94.1
+     - 93.6
    * - 33
      - 17
      - 3.09
@@ -262,7 +262,7 @@ for 1, 2 and 3 beats, close to the cap. The 3-beat stream also showed a gap of 9
 on port 0, over the bound of 8. At 17 beats the limit is reads that lose to another read of their
 pair, since a pair serves one read per cycle. In its unit testbench the buffer manager sustains 93%,
 96% and 100% of port rate with 7, 8 and 9 banks and 17-beat TLPs on all six ports, and the whole
-core reaches 94.1% with 8 banks. We keep 8 banks. The 9-bank build has not been run on the whole
+core reaches 93.6% with 8 banks. We keep 8 banks. The 9-bank build has not been run on the whole
 core. With 7 banks the last pair holds a single bank, so the buffer has 7 cell accesses per cycle
 against the 6.5 planned. With 9 banks a fifth pair adds a fifth link write port, which raises the
 link write cap by a quarter (0.42, 0.83 and 0.83 beats per cycle at 1, 2 and 3 beats), still short
@@ -287,17 +287,17 @@ per cycle over the window after warm-up, which must be at least 99.
      - 4
      - 5
    * - ``workload`` rate (%)
-     - 97.3
-     - 92.0
-     - 89.8
-     - 96.5
-     - 92.3
-     - 91.4
+     - 98.3
+     - 93.1
+     - 91.9
+     - 97.8
+     - 93.8
+     - 91.1
 
-``port_rate_pct`` is 89.8 against the target of 99, a miss. We attribute it to the two limits
+``port_rate_pct`` is 91.1 against the target of 99, a miss. We attribute it to the two limits
 above: the 1-beat reads pay the second link write on every cell, and the 17-beat TLPs meet the
 read limit of the pairs. The same run also
-counts 26 idle cycles inside TLPs against 2,306 beats on port 4, over the 1% bound.
+counts 24 idle cycles inside TLPs on port 5, over the 1% bound.
 
 Cell placement and links
 ------------------------
