@@ -854,22 +854,26 @@ Macro placement
     +----+---------------------------------------------------------------------------+----+
     |    | p3 edge logic                 p4 edge logic                 p5 edge logic |    |
     | pt | [B5 MY]  g2  [B1 MY]    central channel:           [B3 R0]  g3  [B7 R0]   | pt |
-    | W  |          L2             crossbars, buffer                   L3            | E  |
+    | W  |                         crossbars, buffer                                 | E  |
     |    |                         manager, cell FIFOs,                              |    |
-    |    |                         egress units, L0, L1                              |    |
+    |    |                         egress units, L0 to L3                            |    |
     |    | [B4 R180] g2 [B0 R180]                             [B2 MX]  g3  [B6 MX]   |    |
     |    | p0 edge logic                 p1 edge logic                 p2 edge logic |    |
     +----+---------------------------------------------------------------------------+----+
       west: test pins, clocks, reset               south edge: ports 0, 1, 2
 
 * Each pair is one column, one bank north and one south. Pairs 0 and 1 are the inner columns,
-  facing the central channel. Pairs 2 and 3 are the outer columns, facing the side channels g2 and
-  g3, which also hold their link memories.
+  facing the central channel. Pairs 2 and 3 are the outer columns, against the core edge, facing
+  the side channels g2 and g3.
+* All four link memories sit in the middle of the central channel. A link memory talks only to
+  the buffer manager and the egress chase logic, and with the outer two in the side channels
+  those paths were the worst of the first placement (run R1 in ``runs/``: moving them took placed
+  TNS from -32.8 ns to -7.3 ns and WNS from -124 ps to -86 ps on the same netlist).
 * Every macro has its pins on one long edge (the west edge in R0). West columns are mirrored (MY)
   so that their pins face east. South banks are flipped (MX), so that the read-data pins of both
   banks of a column face mid-height, where the pair's read select sits.
 * The central channel, about 90 um wide, holds both crossbars, the buffer manager, the cell-wide
-  parts of every ingress (cell FIFOs), the six egress units and the link memories of pairs 0 and 1.
+  parts of every ingress (cell FIFOs), the six egress units and the four link memories.
 * Each port keeps its rx edge register and header decode near its pins and runs a beat-wide bus to
   the centre. The egress units sit in the central channel on the side of their port, and their tx
   registers drive the pins directly.

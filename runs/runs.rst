@@ -1,0 +1,83 @@
+Runs
+====
+
+One row per run that reached a stage or decided something. Timing is setup at the slow corner in
+func mode with 5% OCV and 35 ps uncertainty, before the clock tree (ideal clocks); hold is the
+count of endpoints under 0 at the fast corner with ideal clocks. Overflow is the trial global
+route's count of grid edges over the derated capacity. The records beside this table give the
+cause and the fix of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 14 14 9 9 9 10 7 11 10
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - M1
+     - (before the RTL)
+     - cycle model
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``M1_buffer_rate.rst``
+   * - R0
+     - (uncommitted RTL)
+     - synthesis
+     - -245 (estimate)
+     -
+     -
+     -
+     -
+     - 33,819 (cells and macros)
+     - ``R0_bank_count.rst``
+   * - R1
+     - (uncommitted RTL)
+     - placement
+     - -86
+     - -7.3
+     -
+     -
+     -
+     - 74,277 (die)
+     - ``R1_first_placement.rst``
+   * - M2
+     - (uncommitted RTL)
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``M2_gated_clocks.rst``
+   * - R2
+     - (uncommitted RTL)
+     - placement
+     - -36.8
+     - -0.53
+     - 419
+     - 1,680
+     - not run
+     - 74,650 (die)
+     - ``R2_placement.rst``
+   * - R3
+     - d409a3d
+     - placement, early sign-off
+     - -187 (0 after repair)
+     - -155 (0 after repair)
+     - 409 (0 after repair)
+     - 820
+     - not run
+     - 74,650 (die)
+     - ``R3_ci_build.rst``
