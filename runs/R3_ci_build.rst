@@ -20,6 +20,9 @@ setup after detailed placement (SS)      WNS -187 ps, TNS -155 ns
 setup after the repair that follows it   WNS 0, TNS 0
 hold endpoints under 0 (ideal clocks)    409 after placement, 0 after the repair
 trial global route                       820 grid edges over the derated capacity
+early sign-off on the placed DEF         PARTIAL: sdc, constrained, exceptions and
+                                         placement (taps) pass in every mode and corner
+wall time of make ci                     50 minutes, with other runs on the machine
 =======================================  ==========================================
 
 The worst path after detailed placement starts at a read-valid register of the buffer manager
@@ -30,4 +33,6 @@ subtraction to the egress pick, and the whole placement moved with the new netli
 after placement closes it, so the first clock tree can start from the repaired placement, but the
 path is the first to shorten in the RTL.
 
-Not run: clock tree, routing, the whole sign-off, mutants and coverage.
+A mutant run outside CI stopped before drawing any mutant, because the mutant check needs every
+bench run to pass with no mutant on, and four runs fail. Not run: clock tree, routing, the whole
+sign-off, mutants and coverage.
