@@ -3,9 +3,13 @@ create_clock -name core_clk -period 1176 [get_ports core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
-# No case analysis here: with scan_en held at 0 every group gate would be held
-# open, the timer would pass no edge through it and the flow would leave the
-# registers behind it untimed. The sign-off modes set test_mode and scan_en.
+# MODE
+# The clock mux is held on core_clk, as test_mode changes only with both
+# clocks stopped; the flow would otherwise repair a gating check on the mux
+# that no mode has. scan_en stays free: held at 0 it would hold every group
+# gate open, the timer would pass no edge through the gates and the flow
+# would leave the registers behind them untimed. The sign-off modes set both.
+set_case_analysis 0 [get_ports test_mode]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -55,8 +59,8 @@ set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # TEST CONTROLS
-# scan_en and test_mode are clocked on core_clk so that the scan flops and
-# clock gates they reach count as constrained. Their hold checks stay.
-set_input_delay {*}$core_edge 0 [get_ports {scan_en test_mode}]
+# scan_en is clocked on core_clk so that the scan flops and clock gates it
+# reaches count as constrained. Its hold checks stay.
+set_input_delay {*}$core_edge 0 [get_ports scan_en]
 # scan_en changes only with test_clk stopped, one group period (four test-clock periods) before the next edge, as the scan shift simulation asserts.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]

@@ -40,9 +40,24 @@ export PLACE_DENSITY    = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_REPORT      = $(PROJECT_DIR)/build/flow/scan_chains.rpt
 
+# CLOCK TREE
+# The root cells are placed and the SRAM clock pins taken off before the tree
+# is built, and hung on the register tree after it. Timing is repaired only
+# once the constraints have been read again with the tree in place.
+export PRE_CTS_TCL      = $(FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL     = $(FLOW_DIR)/clock_tree_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE    = $(SDC_FILE)
+CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS         = -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_L \
+                          -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+                          -max_sink_slew 60 -max_skew 30 -no_inverters -repair_clock_nets
+export SRAM_CLOCK_LEAD  = 0
+
 # TIMING REPAIR
-export HOLD_SLACK_MARGIN  = 0.02
-export SETUP_SLACK_MARGIN = 0.0
+# Margins in ps.
+export HOLD_SLACK_MARGIN  = 5
+export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

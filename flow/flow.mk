@@ -5,7 +5,7 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/swc_core/base
 FLOW_DEF     := $(FLOW_WORK)/def
 SYNTH_NETLIST ?= $(FLOW_ROOT)/build/synth/swc_core.v
 FLOW_SDC     ?= $(FLOW_ROOT)/constraints/swc_core_flow.sdc
-FLOW_THREADS := 6
+FLOW_THREADS ?= 8
 
 include $(FLOW_ROOT)/tools/flow.mk
 
@@ -21,7 +21,7 @@ FLOW_LEFS = $(shell MAKEFLAGS= $(ORFS_MAKE) -s print-TECH_LEF print-SC_LEF print
 FLOW_LIBS = $(shell MAKEFLAGS= $(ORFS_MAKE) -s print-SLOW_LIB_FILES | sed "s/^[A-Z_]*: //")
 FLOW_OPENROAD = openroad -exit -no_init -no_splash
 
-.PHONY: floorplan place image outline floorplan-check floorplan-check-bad flow-early
+.PHONY: floorplan place cts grt route finish image outline floorplan-check floorplan-check-bad flow-early
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(@D)
@@ -63,6 +63,41 @@ $(FLOW_DEF)/3_place.def: $(FLOW_DEF)/2_floorplan.def $(FLOW_DIR)/scan_stitch.tcl
 	DB=$(FLOW_RESULTS)/3_place.odb PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	REPORT=$(FLOW_WORK)/congestion.rpt $(ROUTER_CMD) $(FLOW_DIR)/route_trial.tcl \
 	> $(FLOW_WORK)/route_trial.log
+
+# CLOCK TREE
+# Root placement, the trees, SRAM clock hook-up and the first timing repair
+# with propagated clocks.
+cts: $(FLOW_DEF)/4_cts.def
+
+$(FLOW_DEF)/4_cts.def: $(FLOW_DEF)/3_place.def $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_tree_post.tcl
+	rm -f $(FLOW_RESULTS)/4_1_cts.odb
+	$(ORFS_MAKE) do-cts
+	DB=$(FLOW_RESULTS)/4_cts.odb DEF=$@ $(ROUTER_CMD) $(FLOW_DIR)/write_def.tcl
+
+# ROUTING
+# Global routing with timing repair on its parasitics, then detailed routing.
+grt: $(FLOW_DEF)/5_1_grt.def
+
+$(FLOW_DEF)/5_1_grt.def: $(FLOW_DEF)/4_cts.def
+	rm -f $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS_MAKE) do-5_1_grt
+	DB=$(FLOW_RESULTS)/5_1_grt.odb DEF=$@ $(ROUTER_CMD) $(FLOW_DIR)/write_def.tcl
+
+route: $(FLOW_DEF)/5_route.def
+
+$(FLOW_DEF)/5_route.def: $(FLOW_DEF)/5_1_grt.def
+	rm -f $(FLOW_RESULTS)/5_2_route.odb
+	$(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	DB=$(FLOW_RESULTS)/5_route.odb DEF=$@ $(ROUTER_CMD) $(FLOW_DIR)/write_def.tcl
+
+# FINISH
+# Fill, final reports and the merged GDS.
+finish: $(FLOW_DEF)/6_final.def
+
+$(FLOW_DEF)/6_final.def: $(FLOW_DEF)/5_route.def
+	rm -f $(FLOW_RESULTS)/6_final.odb
+	$(ORFS_MAKE) do-finish do-gds
+	DB=$(FLOW_RESULTS)/6_final.odb DEF=$@ $(ROUTER_CMD) $(FLOW_DIR)/write_def.tcl
 
 # CHECKS
 FLOW_CHECK = LEF_FILES="$(FLOW_LEFS)" LIB_FILES="$(FLOW_LIBS)" $(FLOW_OPENROAD) $(FLOW_DIR)/floorplan_check.tcl

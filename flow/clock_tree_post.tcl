@@ -1,0 +1,127 @@
+# SRAM CLOCK LATENCY
+# Each SRAM gets a clock buffer of its own, a sibling of the leaf buffer of
+# the buffer-group tree nearest to its clock pins, so that the macro is
+# clocked with the registers around it and its pin load stays off their
+# leaves. SRAM_CLOCK_LEAD hangs that buffer so many levels further up the
+# tree: each level gains hold at the macro inputs and costs as much setup
+# into the macro.
+set block [ord::get_db_block]
+set sram_clock_lead [expr {[info exists ::env(SRAM_CLOCK_LEAD)] ? $::env(SRAM_CLOCK_LEAD) : 0}]
+set sram_clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+proc clock_sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc is_tree_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match BUF* $master] || [string match CKBUF* $master]}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Walk the buffer-group tree from its gate to the buffers that drive registers.
+set gate [$block findInst u_clock_ctrl.u_gate_g0.u_icg]
+set pending [list [[$gate findITerm GCLK] getNet]]
+set leaf_buffers {}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![is_tree_buffer $inst]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    lappend pending $output
+    if {[clock_sink_count $output] > 0} {
+      lappend leaf_buffers $inst
+    }
+  }
+}
+if {![llength $leaf_buffers]} {
+  utl::error FLW 954 "no leaf buffers found under the buffer-group gate"
+}
+utl::info FLW 955 "[llength $leaf_buffers] leaf buffers under the buffer-group gate"
+
+# Clock pins of one SRAM share its buffer.
+set sram_pins [dict create]
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name old_net
+  dict lappend sram_pins $inst_name $pin_name
+}
+
+dict for {inst_name pin_names} $sram_pins {
+  set inst [$block findInst $inst_name]
+  set box [[$inst findITerm [lindex $pin_names 0]] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach buffer $leaf_buffers {
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  set sibling $best
+  for {set level 0} {$level < $sram_clock_lead} {incr level} {
+    set parent [net_driver [[$sibling findITerm A] getNet]]
+    if {$parent eq "" || ![is_tree_buffer $parent]} {
+      break
+    }
+    set sibling $parent
+  }
+  set source_net [[$sibling findITerm A] getNet]
+  set name [string map {\\ "" [ _ ] _ . _} $inst_name]
+  set buffer [odb::dbInst_create $block $sram_clock_master "clkbuf_sram_$name"]
+  set clock_net [odb::dbNet_create $block "clknet_sram_$name"]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm Y] connect $clock_net
+  foreach pin_name $pin_names {
+    [$inst findITerm $pin_name] connect $clock_net
+  }
+  set side [expr {$pin_x < [lindex [$inst getLocation] 0] + [[$inst getMaster] getWidth] / 2 ? -1 : 1}]
+  $buffer setLocation [expr {$pin_x + $side * 2000}] $pin_y
+  $buffer setPlacementStatus PLACED
+  $buffer setSourceType TIMING
+  utl::info FLW 956 [format "%s (%s) on its own buffer beside %s, %.1f um from its pins" $inst_name \
+    [join $pin_names /] [$sibling getName] [expr {$best_distance / 1000.0}]]
+}
+global_connect
+detailed_placement
+
+# TIMING REPAIR
+# Input and output budgets count from the mean clock arrival, which exists
+# only once the tree is built, so the constraints are read again here.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
