@@ -1,4 +1,3 @@
-include = "signoff/swc_core.limits.toml"
 design = "design.json"
 
 [files]
