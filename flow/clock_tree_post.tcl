@@ -1,12 +1,18 @@
 # SRAM CLOCK LATENCY
-# Each SRAM gets a clock buffer of its own, a sibling of the leaf buffer of
-# the buffer-group tree nearest to its clock pins, so that the macro is
-# clocked with the registers around it and its pin load stays off their
-# leaves. SRAM_CLOCK_LEAD hangs that buffer so many levels further up the
-# tree: each level gains hold at the macro inputs and costs as much setup
-# into the macro.
+# Each SRAM gets a clock buffer of its own beside the leaf buffer of the
+# buffer-group tree nearest to its clock pins, which keeps the macro's pin
+# load off the register leaves. A link memory's buffer hangs beside the leaf.
+# A bank gets two buffers in a row on the leaf's output, so it is clocked two
+# stages after the registers around it: its read data had about 180 ps to
+# spare at global route, while the paths into it (write placement, and the
+# next-cell chase from the link memories) are the longest in the design.
+# The lag also adds to the hold margin of the bank inputs, which other macro
+# inputs get from hold repair. BANK_CLOCK_LEAD and LINK_CLOCK_LEAD count
+# buffer levels up the tree from the leaf's input; -N hangs a chain of N
+# buffers on the leaf's output.
 set block [ord::get_db_block]
-set sram_clock_lead [expr {[info exists ::env(SRAM_CLOCK_LEAD)] ? $::env(SRAM_CLOCK_LEAD) : 0}]
+set bank_clock_lead [expr {[info exists ::env(BANK_CLOCK_LEAD)] ? $::env(BANK_CLOCK_LEAD) : -1}]
+set link_clock_lead [expr {[info exists ::env(LINK_CLOCK_LEAD)] ? $::env(LINK_CLOCK_LEAD) : 0}]
 set sram_clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
 proc clock_sink_count {net} {
@@ -82,30 +88,39 @@ dict for {inst_name pin_names} $sram_pins {
       set best_distance $distance
     }
   }
+  set lead [expr {[string match fakeram* [[$inst getMaster] getName]] ? $bank_clock_lead : $link_clock_lead}]
   set sibling $best
-  for {set level 0} {$level < $sram_clock_lead} {incr level} {
+  for {set level 0} {$level < $lead} {incr level} {
     set parent [net_driver [[$sibling findITerm A] getNet]]
     if {$parent eq "" || ![is_tree_buffer $parent]} {
       break
     }
     set sibling $parent
   }
-  set source_net [[$sibling findITerm A] getNet]
+  if {$lead < 0} {
+    set source_net [[$sibling findITerm Y] getNet]
+  } else {
+    set source_net [[$sibling findITerm A] getNet]
+  }
   set name [string map {\\ "" [ _ ] _ . _} $inst_name]
-  set buffer [odb::dbInst_create $block $sram_clock_master "clkbuf_sram_$name"]
-  set clock_net [odb::dbNet_create $block "clknet_sram_$name"]
-  $clock_net setSigType CLOCK
-  [$buffer findITerm A] connect $source_net
-  [$buffer findITerm Y] connect $clock_net
+  set stages [expr {$lead < 0 ? -$lead : 1}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set suffix [expr {$stage == $stages ? "" : "_$stage"}]
+    set buffer [odb::dbInst_create $block $sram_clock_master "clkbuf_sram_$name$suffix"]
+    set clock_net [odb::dbNet_create $block "clknet_sram_$name$suffix"]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm Y] connect $clock_net
+    set side [expr {$pin_x < [lindex [$inst getLocation] 0] + [[$inst getMaster] getWidth] / 2 ? -1 : 1}]
+    $buffer setLocation [expr {$pin_x + $side * 2000 * $stage}] $pin_y
+    $buffer setPlacementStatus PLACED
+    set source_net $clock_net
+  }
   foreach pin_name $pin_names {
     [$inst findITerm $pin_name] connect $clock_net
   }
-  set side [expr {$pin_x < [lindex [$inst getLocation] 0] + [[$inst getMaster] getWidth] / 2 ? -1 : 1}]
-  $buffer setLocation [expr {$pin_x + $side * 2000}] $pin_y
-  $buffer setPlacementStatus PLACED
-  $buffer setSourceType TIMING
-  utl::info FLW 956 [format "%s (%s) on its own buffer beside %s, %.1f um from its pins" $inst_name \
-    [join $pin_names /] [$sibling getName] [expr {$best_distance / 1000.0}]]
+  utl::info FLW 956 [format "%s (%s) behind %d buffers of its own at lead %d beside %s, %.1f um away" \
+    $inst_name [join $pin_names /] $stages $lead [$sibling getName] [expr {$best_distance / 1000.0}]]
 }
 global_connect
 detailed_placement

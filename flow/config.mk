@@ -52,7 +52,8 @@ CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ARGS         = -buf_list {$(CLOCK_BUFFERS)} -root_buf BUFx16f_ASAP7_75t_L \
                           -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
                           -max_sink_slew 60 -max_skew 30 -no_inverters -repair_clock_nets
-export SRAM_CLOCK_LEAD  = 0
+export BANK_CLOCK_LEAD  = -2
+export LINK_CLOCK_LEAD  = 0
 
 # TIMING REPAIR
 # Margins in ps.
@@ -62,5 +63,8 @@ export SETUP_SLACK_MARGIN = 0
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 
 export NUM_CORES = 6

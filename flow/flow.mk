@@ -75,7 +75,8 @@ $(FLOW_DEF)/4_cts.def: $(FLOW_DEF)/3_place.def $(FLOW_DIR)/clock_tree.tcl $(FLOW
 	DB=$(FLOW_RESULTS)/4_cts.odb DEF=$@ $(ROUTER_CMD) $(FLOW_DIR)/write_def.tcl
 
 # ROUTING
-# Global routing with timing repair on its parasitics, then detailed routing.
+# Global routing with timing repair on its parasitics, then detailed routing
+# and an ECO round on the routed design.
 grt: $(FLOW_DEF)/5_1_grt.def
 
 $(FLOW_DEF)/5_1_grt.def: $(FLOW_DEF)/4_cts.def
@@ -85,9 +86,14 @@ $(FLOW_DEF)/5_1_grt.def: $(FLOW_DEF)/4_cts.def
 
 route: $(FLOW_DEF)/5_route.def
 
-$(FLOW_DEF)/5_route.def: $(FLOW_DEF)/5_1_grt.def
+# The last setup and hold misses are repaired on the routed design, with
+# extracted parasitics, before the filler cells go in.
+$(FLOW_DEF)/5_route.def: $(FLOW_DEF)/5_1_grt.def $(ECO_SCRIPT)
 	rm -f $(FLOW_RESULTS)/5_2_route.odb
-	$(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_MAKE) do-5_2_route
+	mv $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_unrepaired.odb
+	$(ORFS_MAKE) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_2_eco
+	$(ORFS_MAKE) do-5_3_fillcell do-5_route do-5_route.sdc
 	DB=$(FLOW_RESULTS)/5_route.odb DEF=$@ $(ROUTER_CMD) $(FLOW_DIR)/write_def.tcl
 
 # FINISH
