@@ -3,3 +3,6 @@
 # the open tools as DEF.
 export OPENROAD_EXE := /usr/local/bin/laypnr
 ROUTER_CMD = $(OPENROAD_EXE) -exit -no_init -threads $(FLOW_THREADS)
+
+# The ECO stage on the routed design uses the router's own repair command.
+ECO_SCRIPT = $(FLOW_ROOT)/tools/eco.tcl
