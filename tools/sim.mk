@@ -1,0 +1,92 @@
+POPPY ?= poppy
+VERILATOR ?= verilator
+VERILATOR_COVERAGE ?= verilator_coverage
+SIM_DIR ?= build/sim
+SIM_THREADS ?= 4
+
+SIM_MODELS = $(sort $(wildcard tb/models/*.sv))
+BENCH_FILES = tb/swc_tb_pkg.sv tb/swc_tb.sv
+
+# The bench runs and the core clock period as the sign-off bench takes them
+BENCH_TESTS := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); \
+	print(" ".join(a.split("=", 1)[1] for a in d["bench"]["plusargs"]))' 2>/dev/null)
+CORE_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
+
+.PHONY: sim reset-check reset-check-bad coverage
+
+# BENCH RUNS
+# One log per run in four states. A run passes when its log ends in BENCH PASS.
+sim:
+	test -n "$(BENCH_TESTS)" -a -n "$(CORE_PERIOD_NS)" || { echo "sim: no runs or clock in design.json"; exit 1; }
+	rm -rf $(SIM_DIR)/bench
+	mkdir -p $(SIM_DIR)/bench
+	status=0; \
+	for test in $(BENCH_TESTS); do \
+	  $(POPPY) sim $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) --top swc_tb --threads $(SIM_THREADS) \
+	    +test=$$test +period_ns=$(CORE_PERIOD_NS) > $(SIM_DIR)/bench/$$test.log 2>&1; \
+	  if [ $$? -eq 0 ] && [ "$$(tail -1 $(SIM_DIR)/bench/$$test.log)" = "BENCH PASS" ]; then \
+	    echo "PASS $$test"; \
+	  else \
+	    echo "FAIL $$test: $$(grep -m1 '^BENCH FAIL\|ERROR' $(SIM_DIR)/bench/$$test.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# FOUR-STATE RESET CHECK
+RESET_RTL ?= $(RTL_FILES)
+RESET_DIR ?= $(SIM_DIR)/reset
+RESET_BAD_DIR = $(SIM_DIR)/reset_bad
+RESET_BAD_SED = tests/cases/reset_check/lost_reset.sed
+
+reset-check:
+	test -n "$(CORE_PERIOD_NS)" || { echo "reset-check: no clock in design.json"; exit 1; }
+	rm -rf $(RESET_DIR)
+	mkdir -p $(RESET_DIR)
+	$(POPPY) sim $(RESET_RTL) $(SIM_MODELS) tb/swc_reset_tb.sv --top swc_reset_tb --threads $(SIM_THREADS) \
+		+period_ns=$(CORE_PERIOD_NS) > $(RESET_DIR)/reset.log 2>&1 || { grep -m 20 "ERROR\|FAIL" $(RESET_DIR)/reset.log; exit 1; }
+	grep "^INFO\|^RESET CHECK" $(RESET_DIR)/reset.log
+	grep -q "^RESET CHECK PASS" $(RESET_DIR)/reset.log
+
+# The check runs on a copy of the RTL in which one register has lost its reset, and this target
+# passes only when the check reports an unknown control output there.
+reset-check-bad:
+	rm -rf $(RESET_BAD_DIR)
+	mkdir -p $(RESET_BAD_DIR)/rtl
+	for file in $(RTL_FILES); do sed -f $(RESET_BAD_SED) $$file > $(RESET_BAD_DIR)/$$file || exit 1; done
+	if diff -rq rtl $(RESET_BAD_DIR)/rtl > /dev/null; then echo "reset-check-bad: $(RESET_BAD_SED) changed no line"; exit 1; fi
+	if $(MAKE) --no-print-directory reset-check RESET_RTL="$(addprefix $(RESET_BAD_DIR)/,$(RTL_FILES))" \
+		RESET_DIR=$(RESET_BAD_DIR)/run > /dev/null 2>&1; then \
+	  echo "reset-check-bad: the check passed on the broken RTL"; exit 1; \
+	fi
+	grep -q "^RESET CHECK FAIL" $(RESET_BAD_DIR)/run/reset.log
+	grep -m 1 "control output unknown" $(RESET_BAD_DIR)/run/reset.log
+
+# COVERAGE
+# The simulator's Verilator interface builds no coverage counts (warning PVCOVER), so the bench is
+# built for coverage by Verilator itself. Every run must conclude and write its counts, whether it
+# passes or not. The summary gives line and branch points of rtl/ by module, instances merged.
+COVERAGE_DIR ?= $(SIM_DIR)/coverage
+
+coverage:
+	test -n "$(BENCH_TESTS)" -a -n "$(CORE_PERIOD_NS)" || { echo "coverage: no runs or clock in design.json"; exit 1; }
+	rm -rf $(COVERAGE_DIR)
+	mkdir -p $(COVERAGE_DIR)/runs
+	$(VERILATOR) --binary --timing --coverage-line --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		--x-initial unique --x-assign unique --top-module swc_tb --Mdir $(COVERAGE_DIR)/obj -o bench \
+		-j $(SIM_THREADS) $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(COVERAGE_DIR)/build.log 2>&1 \
+		|| { tail -20 $(COVERAGE_DIR)/build.log; exit 1; }
+	echo $(BENCH_TESTS) | tr ' ' '\n' | xargs -P $(SIM_THREADS) -I{} sh -c \
+		'$(COVERAGE_DIR)/obj/bench +test={} +period_ns=$(CORE_PERIOD_NS) \
+		 +verilator+coverage+file+$(COVERAGE_DIR)/runs/{}.dat > $(COVERAGE_DIR)/runs/{}.log 2>&1; true'
+	for test in $(BENCH_TESTS); do \
+	  grep -q "^BENCH \(PASS\|FAIL\)" $(COVERAGE_DIR)/runs/$$test.log \
+	    || { echo "coverage: run $$test did not conclude"; exit 1; }; \
+	  test -s $(COVERAGE_DIR)/runs/$$test.dat || { echo "coverage: run $$test wrote no counts"; exit 1; }; \
+	done
+	$(VERILATOR_COVERAGE) --write $(COVERAGE_DIR)/coverage.dat $(addprefix $(COVERAGE_DIR)/runs/,$(addsuffix .dat,$(BENCH_TESTS))) \
+		> $(COVERAGE_DIR)/merge.log 2>&1 || { cat $(COVERAGE_DIR)/merge.log; exit 1; }
+	$(VERILATOR_COVERAGE) --annotate $(COVERAGE_DIR)/annotated --annotate-min 1 $(COVERAGE_DIR)/coverage.dat \
+		> $(COVERAGE_DIR)/annotate.log 2>&1 || { cat $(COVERAGE_DIR)/annotate.log; exit 1; }
+	$(PYTHON) tb/coverage_summary.py $(COVERAGE_DIR)/coverage.dat rtl --uncovered $(COVERAGE_DIR)/uncovered.txt \
+		> $(COVERAGE_DIR)/summary.txt
+	cat $(COVERAGE_DIR)/summary.txt
