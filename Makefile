@@ -7,7 +7,9 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 
 include tools/tools.mk
+include tools/sim.mk
 include flow/flow.mk
+include tools/scan.mk
 -include model/model.mk
 
 .PHONY: help lock bench mutants early ci ci-checks signoff
@@ -16,10 +18,13 @@ help:
 	@echo "make ci          lock and bench, synthesis, placement, equivalence, floorplan rules, early sign-off"
 	@echo "make bench       the testbench runs through the sign-off command"
 	@echo "make mutants     the bench and the mutant runs (not in CI until every bench run passes)"
+	@echo "make reset-check four-state check that no control output is unknown after reset (also sim, coverage)"
 	@echo "make synth       synthesis into build/synth"
 	@echo "make place       floorplan, power grid, scan and placement into build/flow"
 	@echo "make equiv       equivalence of the synthesized netlist with the RTL"
 	@echo "make image       doc/layout.png from the placed design"
+	@echo "make scan-report doc/scan_chains.rpt from a stage's database (SCAN_STAGE=6_final)"
+	@echo "make scan-shift  scan shift simulation of NETLIST (default the routed one) against that report"
 	@echo "make model       the Murphi models (outside CI)"
 	@echo "make signoff     every check on the routed design"
 

@@ -199,6 +199,7 @@ module swc_tb;
   bit bench_live;
   bit trace_on;
   bit verbose;
+  bit credits_in_reset;
   bit gap_check_on;
   bit concluded;
 
@@ -226,6 +227,7 @@ module swc_tb;
   int tx_ready_pct[6];
   bit tx_sop_seen[6];
   int tx_present_cycle[6];
+  int tx_sop_cycle[6];
   bit tx_stalled[6];
   beat_t tx_held_data[6];
   logic tx_held_sop[6];
@@ -468,6 +470,7 @@ module swc_tb;
     first_error = "";
     concluded = 0;
     trace_on = 0;
+    credits_in_reset = 0;
     gap_check_on = 0;
     cycle = 0;
     tx_gap_max = 0;
@@ -511,6 +514,7 @@ module swc_tb;
       tx_tlps[p] = 0;
       tx_ready_pct[p] = 100;
       tx_present_cycle[p] = 0;
+      tx_sop_cycle[p] = 0;
       tx_idle_inside[p] = 0;
       credit_delay[p] = 2;
       credit_sample_cycle[p] = 0;
@@ -620,6 +624,14 @@ module swc_tb;
     end
   endfunction
 
+  // The reference model takes the header beat and the first payload beat, which carries the
+  // data of configuration writes and read completions. The OUT line is printed at eop.
+  function automatic string trace_beats(tlp_item item);
+    if (item.beats.size() > 1)
+      return $sformatf("%032h %032h", item.beats[0], item.beats[1]);
+    return $sformatf("%032h", item.beats[0]);
+  endfunction
+
   function automatic void sample_release(int p);
     int klass;
     klass = int'(rel_class[p]);
@@ -655,7 +667,7 @@ module swc_tb;
       item.accepted = 1;
       rx_tlps[p]++;
       if (trace_on)
-        $display("TRACE IN %0d %0d %032h", p, cycle, item.beats[0]);
+        $display("TRACE IN %0d %0d %s", p, cycle, trace_beats(item));
       expected = model.route(p, item);
       if (expected != null)
         expect_q[p][expected.egress][expected.klass()].push(expected);
@@ -719,8 +731,7 @@ module swc_tb;
       tx_current[p] = item;
       tx_expected_beats[p] = tlp_beats(beat);
       tx_sop_seen[p] = 0;
-      if (trace_on)
-        $display("TRACE OUT %0d %0d %032h", p, cycle, beat);
+      tx_sop_cycle[p] = cycle;
       klass = tlp_class(beat);
       partner_header[p][klass] -= 1;
       partner_data[p][klass] -= tlp_data_credits(beat);
@@ -738,6 +749,8 @@ module swc_tb;
       if (item.beats.size() != tx_expected_beats[p])
         fail($sformatf("port %0d tx eop after %0d beats, header gives %0d: %032h", p, item.beats.size(),
                        tx_expected_beats[p], item.beats[0]));
+      if (trace_on)
+        $display("TRACE OUT %0d %0d %s", p, tx_sop_cycle[p], trace_beats(item));
       klass = tlp_class(item.beats[0]);
       return_credits(p, klass, 1, tlp_data_credits(item.beats[0]));
       tx_tlps[p]++;
@@ -761,6 +774,20 @@ module swc_tb;
   endfunction
 
   // SCOREBOARD
+  function automatic void describe_difference(tlp_item expected, tlp_item got);
+    if (expected.beats.size() != got.beats.size()) begin
+      $display("INFO   head from port %0d has %0d beats: %s", expected.ingress, expected.beats.size(),
+               expected.describe());
+      return;
+    end
+    for (int k = 0; k < got.beats.size(); k++)
+      if (((got.beats[k] ^ expected.beats[k]) & expected.masks[k]) != '0) begin
+        $display("INFO   head from port %0d differs in beat %0d: expected %032h, got %032h", expected.ingress, k,
+                 expected.beats[k], got.beats[k]);
+        return;
+      end
+  endfunction
+
   function automatic void match_tx(int p, tlp_item got);
     int klass;
     int hit;
@@ -791,8 +818,12 @@ module swc_tb;
                 hit = i;
               end
       end
-      if (hit < 0)
+      if (hit < 0) begin
         fail($sformatf("port %0d sent a TLP that was never sent in or was changed: %s", p, got.describe()));
+        for (int i = 0; i < 6; i++)
+          if (expect_q[i][p][klass].size() != 0)
+            describe_difference(expect_q[i][p][klass].at(0), got);
+      end
       return;
     end
 
@@ -895,9 +926,17 @@ module swc_tb;
     rx_presenting[p] = 1;
   endfunction
 
+  // Credit beats offered while the port is in reset must be ignored, so the partner offers large
+  // ones of every class in turn and never counts them.
   function automatic void drive_credit(int p);
     credit_t beat;
     cr_valid[p] = 1'b0;
+    if (!port_up[p] && in_reset && credits_in_reset) begin
+      cr_valid[p] = 1'b1;
+      cr_class[p] = 2'(cycle % 3);
+      cr_hdr[p] = 4'd15;
+      cr_data[p] = 8'd255;
+    end
     if (!port_up[p] || !core_rst_n)
       return;
     if (credit_q[p].first_due() > cycle + 1)
@@ -1212,7 +1251,10 @@ module swc_tb;
     start_core();
     configure_switch();
     start_generator(GEN_WORKLOAD, 17, 6'b111111);
-    measure_rate(400, 2000, 6'b111111, lowest, port);
+    repeat (400) @(posedge core_clk);
+    figure("window_start_ns", $floor($realtime));
+    measure_rate(0, 2000, 6'b111111, lowest, port);
+    figure("window_end_ns", $floor($realtime));
     lowest = $floor(lowest * 10.0) / 10.0;
     figure("port_rate_pct", lowest);
     figure("cycles", real'(cycle));
@@ -1389,6 +1431,12 @@ module swc_tb;
     finish_traffic(3000, "bank stress");
   endtask
 
+  function automatic real held_rate(int beats);
+    real rate;
+    rate = 3.25 * real'(beats) / (6.0 * real'((beats + 1) / 2));
+    return rate > 1.0 ? 1.0 : rate;
+  endfunction
+
   task automatic test_sizes();
     int sizes[4];
     real stated[4];
@@ -1396,8 +1444,9 @@ module swc_tb;
     int port;
     gap_check_on = 1;
     sizes = '{1, 2, 3, 17};
-    // 99% of the rate held per port: 3.25 cell writes and reads a cycle shared by six ports
-    stated = '{53.5, 99.0, 80.2, 99.0};
+    // 99% of min(1, 3.25 b / 6n): 3.25 cell writes and reads a cycle shared by six ports
+    foreach (sizes[k])
+      stated[k] = 99.0 * held_rate(sizes[k]);
     start_core();
     configure_switch();
     foreach (sizes[k]) begin
@@ -1406,20 +1455,64 @@ module swc_tb;
       lowest = $floor(lowest * 10.0) / 10.0;
       figure($sformatf("rate_%0dbeat_pct", sizes[k]), lowest);
       if (lowest < stated[k])
-        fail($sformatf("%0d-beat TLPs: port %0d at %0.1f%%, under the stated %0.0f%%", sizes[k], port, lowest,
+        fail($sformatf("%0d-beat TLPs: port %0d at %0.1f%%, under the stated %0.1f%%", sizes[k], port, lowest,
                        stated[k]));
       finish_traffic(2000, $sformatf("%0d-beat streams", sizes[k]));
     end
   endtask
 
+  // Stored TLPs leave back to back: the beats sent against the cycles from the first beat to the last
+  task automatic burst_rate(int p, int tlps, output real rate);
+    int first_beat;
+    int beats;
+    int span;
+    int target;
+    first_beat = tx_beats[p];
+    target = tx_tlps[p] + tlps;
+    span = 0;
+    for (int k = 0; k < 2000 && tx_tlps[p] < target; k++) begin
+      @(negedge core_clk);
+      if (tx_beats[p] != first_beat)
+        span++;
+    end
+    beats = tx_beats[p] - first_beat;
+    rate = span == 0 ? 0.0 : $floor(1000.0 * real'(beats) / real'(span)) / 10.0;
+    $display("INFO port %0d sent %0d beats in %0d cycles", p, beats, span);
+  endtask
+
   task automatic test_smalltlp();
     int sizes[2];
+    tlp_item item;
     int port;
     real rate;
     gap_check_on = 1;
     sizes = '{1, 2};
+    set_partner_credits(1, 0, 0, 12, 24, 24, 192);
     start_core();
     configure_switch();
+    hold_credits(1, POSTED);
+
+    // 30 TLPs stored while the drive gives no posted credits, then credits for all of them at once
+    foreach (sizes[k]) begin
+      for (int n = 0; n < 30; n++) begin
+        item = sized_tlp(0, 1, sizes[k], n);
+        send(0, item);
+      end
+      repeat (120) @(posedge core_clk);
+      if (item.rx_end_cycle < 0)
+        fail($sformatf("%0d-beat TLPs were not all taken in while the egress had no credits", sizes[k]));
+      grant_credits(1, POSTED, 30, 30 * (sizes[k] - 1));
+      burst_rate(1, 30, rate);
+      figure($sformatf("stored_back_to_back_%0dbeat_pct", sizes[k]), rate);
+      if (rate < 99.0)
+        fail($sformatf("stored back-to-back %0d-beat TLPs of one class left at %0.1f%% of port rate", sizes[k], rate));
+      wait_idle(200, "stored small TLPs");
+    end
+
+    // Streams from one host to one drive. One port alone is within every buffer budget, so the
+    // back-to-back rule holds here too.
+    release_credits(1, POSTED);
+    grant_credits(1, POSTED, 24, 192);
     foreach (sizes[k]) begin
       start_generator(GEN_SINGLE, sizes[k], 6'b000001);
       measure_rate(150, 500, 6'b000010, rate, port);
@@ -1524,6 +1617,11 @@ module swc_tb;
     int first;
     int second;
     trace_on = 1;
+    // Few credits and slow returns, so that every egress works at its credit limits
+    for (int p = 0; p < 6; p++) begin
+      set_partner_credits(p, 2, 16, 2, 2, 2, 16);
+      credit_delay[p] = 40;
+    end
     start_core();
     configure_switch();
 
@@ -1605,7 +1703,12 @@ module swc_tb;
     end
     wait_idle(2000, "drops");
 
-    // configuration from both hosts during traffic
+    // Configuration from both hosts during traffic. The hosts' partners widen their credits so that
+    // the configuration completions do not queue behind a long completion backlog.
+    for (int c = 0; c < 3; c++) begin
+      grant_credits(0, c, 20, 200);
+      grant_credits(3, c, 20, 200);
+    end
     start_generator(GEN_BACKGROUND, 0, 6'b111111);
     for (int n = 0; n < 6; n++)
       rx_gap_pct[n] = 40;
@@ -1641,8 +1744,37 @@ module swc_tb;
       end
     join
     finish_traffic(2000, "configuration during traffic");
+    for (int n = 0; n < 6; n++)
+      rx_gap_pct[n] = 0;
+
+    // Drive 1 moves to host 3, whose drive 4 has the same window: the lower port wins.
+    config_write(0, 0, 12'h100, 32'h0000_000D);
+    send(3, memory_write(3, 64'h8000_0010, 4));
+    send(0, memory_write(0, 64'h8000_0020, 4));
+    send(1, memory_write(1, host_address(0, 128), 4));
+    send(1, completion(1, HOST_ID, 2));
+    send(2, memory_write(2, 64'h8000_0030, 4));
+    wait_idle(400, "ownership change");
+    config_read(3, 1, 12'h018, value);
+    config_read(0, 1, 12'h018, value);
+    config_write(3, 3, 12'h100, 32'h0000_000C);
+    send(0, memory_write(0, 64'h8000_0040, 4));
+    wait_idle(400, "ownership restored");
+
     config_read(0, 0, 12'h120, value);
     config_read(0, 0, 12'h12C, value);
+
+    // A TLP behind a window write on the same rx is decoded with the new window.
+    send(0, make_config(HOST_ID, 8'hE0, 1, 1, 8'd1, 5'd2, 3'd0, 12'h020, 32'h82F0_8200));
+    send(0, memory_write(0, 64'h8200_0100, 4));
+    send(0, memory_write(0, 64'h8100_0100, 4));
+    send(0, make_config(HOST_ID, 8'hE1, 1, 1, 8'd1, 5'd2, 3'd0, 12'h020, 32'h81F0_8100));
+    send(0, memory_write(0, 64'h8100_0200, 4));
+    wait_idle(400, "window write");
+    config_read(3, 3, 12'h120, value);
+
+    // The trace must hold every release.
+    wait_credits_home(200);
     for (int p = 0; p < 6; p++)
       $display("INFO port %0d drops expected %0d", p, model.drops[p]);
   endtask
@@ -1651,6 +1783,7 @@ module swc_tb;
     logic [31:0] value;
     tlp_item first_read;
     tlp_item first_write;
+    tlp_item writes[4];
     start_core();
     configure_switch();
     start_generator(GEN_WORKLOAD, 17, 6'b111111);
@@ -1679,12 +1812,28 @@ module swc_tb;
     repeat (400) @(posedge core_clk);
     finish_traffic(3000, "traffic after reset");
 
-    // The shortest reset while idle: configuration returns to its reset values.
+    // The shortest reset while idle: configuration returns to its reset values, and credits offered
+    // during reset are lost. Port 1 then has two posted credits, and exactly two writes may leave.
     credit_start_delay = 4;
+    credits_in_reset = 1;
+    set_partner_credits(1, 2, 16, 12, 24, 24, 192);
     reset_core(2);
+    credits_in_reset = 0;
     config_read(0, 1, 12'h018, value);
     config_read(3, 3, 12'h104, value);
     configure_switch();
+    hold_credits(1, POSTED);
+    for (int n = 0; n < 4; n++) begin
+      writes[n] = memory_write(0, window_address(1, 0, 64 * n), 4);
+      send(0, writes[n]);
+    end
+    repeat (80) @(posedge core_clk);
+    if (!writes[0].delivered || !writes[1].delivered)
+      fail("posted writes covered by credits did not leave after reset");
+    expect_held(writes[2], "posted write beyond the credits given after reset");
+    release_credits(1, POSTED);
+    grant_credits(1, POSTED, 22, 176);
+    wait_idle(200, "writes after credits return");
     start_generator(GEN_PAIRS, 3, 6'b111111);
     repeat (200) @(posedge core_clk);
     finish_traffic(2000, "traffic after the second reset");
