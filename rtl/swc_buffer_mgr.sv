@@ -371,9 +371,22 @@ module swc_buffer_mgr
       pair_lw_row[pair*ROW_W +: ROW_W] = lw_row[pair];
       pair_lw_data[pair*LINK_W +: LINK_W] = lw_data[pair];
       pair_lw_mask[pair*LINK_W +: LINK_W] = lw_mask[pair];
-      lw_valid[pair] = next_written[pair];
-      lw_cell[pair*ADDR_W +: ADDR_W] = next_written_cell[pair];
-      lw_next[pair*ADDR_W +: ADDR_W] = next_written_addr[pair];
+    end
+  end
+
+  // BROADCAST TO THE EGRESSES
+  // Second register stage of the late nexts, shared by all six egresses.
+  always_ff @(posedge clk) begin
+    if (rst)
+      lw_valid <= '0;
+    else
+      lw_valid <= next_written;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < NUM_PAIRS; pair++) begin
+      lw_cell[pair*ADDR_W +: ADDR_W] <= next_written_cell[pair];
+      lw_next[pair*ADDR_W +: ADDR_W] <= next_written_addr[pair];
     end
   end
 

@@ -47,7 +47,7 @@ module swc_egress
 
   output logic                                 rel_valid,
   output logic [2:0]                           rel_src,
-  output logic [1:0]                           rel_class,
+  output logic [1:0]                           rel_class,     // one cycle after rel_valid
   output logic [5:0]                           rel_data
 );
 
@@ -117,24 +117,15 @@ module swc_egress
   end
 
   // LATE NEXT BROADCAST
-  // The broadcast is registered before any compare. It is decided in the buffer manager after this
-  // cycle's reads, so using it at once would close a loop through the read address.
-  logic [PAIRS-1:0]  lw_valid_q;
-  logic [ADDR_W-1:0] lw_cell_q [PAIRS];
-  logic [ADDR_W-1:0] lw_next_q [PAIRS];
-
-  always_ff @(posedge clk) begin
-    if (!rst_q)
-      lw_valid_q <= '0;
-    else
-      lw_valid_q <= lw_valid;
-  end
+  // The buffer manager registers the broadcast twice before it gets here, and the six egresses share
+  // the second register. It is decided after the reads of its cycle, so comparing it at once would
+  // close a loop through the read address.
+  logic [ADDR_W-1:0] late_cell [PAIRS];
+  logic [ADDR_W-1:0] late_next [PAIRS];
 
   for (genvar p = 0; p < PAIRS; p++) begin : g_late_next
-    always_ff @(posedge clk) begin
-      lw_cell_q[p] <= lw_cell[p*ADDR_W +: ADDR_W];
-      lw_next_q[p] <= lw_next[p*ADDR_W +: ADDR_W];
-    end
+    assign late_cell[p] = lw_cell[p*ADDR_W +: ADDR_W];
+    assign late_next[p] = lw_next[p*ADDR_W +: ADDR_W];
   end
 
   // STATE DECLARATIONS
@@ -195,7 +186,7 @@ module swc_egress
   logic                     tx_valid_q;
   logic                     tx_sop_q;
   logic                     tx_eop_q;
-  logic [BEAT_W-1:0]        tx_data_q;
+  logic [BEAT_W-1:0]        tx_data_n;           // inverted
 
   // HEAD DECODE
   logic [NUM_CLASSES-1:0]   head_has_data;
@@ -354,13 +345,13 @@ module swc_egress
     logic [PAIRS-1:0] pair_match;
 
     for (genvar p = 0; p < PAIRS; p++) begin : g_pair
-      assign pair_match[p] = lw_valid_q[p] && (lw_cell_q[p] == watch_cell[w]);
+      assign pair_match[p] = lw_valid[p] && (late_cell[p] == watch_cell[w]);
     end
 
     always_comb begin
       watch_next[w] = '0;
       for (int p = 0; p < PAIRS; p++)
-        watch_next[w] = watch_next[w] | (lw_next_q[p] & {ADDR_W{pair_match[p]}});
+        watch_next[w] = watch_next[w] | (late_next[p] & {ADDR_W{pair_match[p]}});
     end
 
     assign watch_match[w] = pair_match != '0;
@@ -592,7 +583,7 @@ module swc_egress
     end
 
     logic              head_clk;
-    logic [CELL_W-1:0] cell_q;
+    logic [CELL_W-1:0] cell_n;                   // inverted
     logic [INFO_W-1:0] info_q;
 
     swc_clock_gate u_head_gate (
@@ -602,12 +593,14 @@ module swc_egress
       .gated_clk   (head_clk)
     );
 
+    // The head cell and the tx beat are held inverted. The scan flop has only an inverted output,
+    // and in this polarity synthesis needs no inverter behind the 768 head bits and the 128 tx bits.
     always_ff @(posedge head_clk) begin
-      cell_q <= rd_data;
+      cell_n <= ~rd_data;
       info_q <= rd_link[LINK_W-1:LINK_SOURCE_LSB];
     end
 
-    assign head_cell[c] = cell_q;
+    assign head_cell[c] = ~cell_n;
     assign head_info[c] = info_q;
   end
 
@@ -696,7 +689,6 @@ module swc_egress
   logic                   front_first;
   logic                   front_last;
   logic                   front_two;
-  logic [CELL_W-1:0]      front_cell;
   logic                   hold_start;
   logic                   tx_advance;
   logic                   tx_load;
@@ -708,10 +700,13 @@ module swc_egress
   assign front_last = (stage_last_q & stage_read_q) != '0;
   assign front_two = (stage_two_q & stage_read_q) != '0;
 
+  // One select among the twelve staged beats, decoded from registers.
   always_comb begin
-    front_cell = '0;
-    for (int k = 0; k < STAGE_CELLS; k++)
-      front_cell = front_cell | (stage_cell[k] & {CELL_W{stage_read_q[k]}});
+    front_beat = '0;
+    for (int k = 0; k < STAGE_CELLS; k++) begin
+      front_beat = front_beat | (stage_cell[k][BEAT_W-1:0] & {BEAT_W{stage_read_q[k] && !stage_beat_q}});
+      front_beat = front_beat | (stage_cell[k][CELL_W-1:BEAT_W] & {BEAT_W{stage_read_q[k] && stage_beat_q}});
+    end
   end
 
   // The first beat of a TLP of several cells waits until its second cell is staged or arriving, so
@@ -721,7 +716,6 @@ module swc_egress
   assign tx_advance = !tx_valid_q || tx_ready;
   assign tx_load = tx_advance && (stage_count_q != '0) && !hold_start;
   assign front_done = stage_beat_q || !front_two;
-  assign front_beat = stage_beat_q ? front_cell[CELL_W-1:BEAT_W] : front_cell[BEAT_W-1:0];
   assign stage_pop = tx_load && front_done;
 
   always_ff @(posedge clk) begin
@@ -749,7 +743,7 @@ module swc_egress
   );
 
   always_ff @(posedge tx_clk)
-    tx_data_q <= front_beat;
+    tx_data_n <= ~front_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -766,7 +760,7 @@ module swc_egress
   assign tx_valid = tx_valid_q;
   assign tx_sop = tx_sop_q;
   assign tx_eop = tx_eop_q;
-  assign tx_data = tx_data_q;
+  assign tx_data = ~tx_data_n;
 
   // FREE QUEUE
   // A cell is freed once its data and its next field are both held, so that no late next write can
@@ -857,6 +851,7 @@ module swc_egress
   logic [4:0] done_cells_d;
   logic [1:0] done_class_d;
   logic [1:0] release_class_d;
+  logic [5:0] release_data_q;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -912,23 +907,27 @@ module swc_egress
       done_pool <= '0;
       done_cells <= '0;
       done_queue_class <= '0;
-      rel_valid <= 1'b0;
-      rel_src <= '0;
-      rel_class <= '0;
-      rel_data <= '0;
+      release_data_q <= '0;
     end else begin
       done_valid <= done_head_q || done_cont_q;
-      rel_valid <= done_head_q || done_cont_q;
       if (done_head_q || done_cont_q) begin
         done_src <= done_src_d;
         done_pool <= release_class_d;
         done_cells <= done_cells_d;
         done_queue_class <= done_class_d;
-        rel_src <= done_src_d;
-        rel_class <= release_class_d;
-        rel_data <= done_replaced_d ? {5'b00000, done_replaced_data_d} : done_credits_d;
+        release_data_q <= done_replaced_d ? {5'b00000, done_replaced_data_d} : done_credits_d;
       end
     end
+  end
+
+  // The release goes to every ingress, which registers only whether it matches. Its amounts are
+  // registered once more here, so that they arrive with that match.
+  assign rel_valid = done_valid;
+  assign rel_src = done_src;
+
+  always_ff @(posedge clk) begin
+    rel_class <= done_pool;
+    rel_data <= release_data_q;
   end
 
   // ASSERTIONS

@@ -14,7 +14,7 @@ module swc_ig_release
 
   input  logic [5:0]  free_valid,
   input  logic [17:0] free_src,
-  input  logic [11:0] free_class,
+  input  logic [11:0] free_class,         // one cycle after free_valid
   input  logic [35:0] free_data,
 
   output logic        rel_valid,
@@ -25,10 +25,11 @@ module swc_ig_release
 
   // EVENT REGISTERS
   // Freed and own events are registered before they are summed, since the free buses come from
-  // egresses across the core.
+  // egresses across the core. Each egress registers the amounts of its release a second time, so
+  // that they line up with the match registered here.
   logic [NUM_PORTS-1:0] match_q;
-  logic [1:0]           match_class_q [NUM_PORTS];
-  logic [5:0]           match_data_q [NUM_PORTS];
+  logic [1:0]           match_class [NUM_PORTS];
+  logic [5:0]           match_data [NUM_PORTS];
   logic                 own_valid_q;
   logic [1:0]           own_class_q;
   logic                 own_hdr_q;
@@ -45,11 +46,12 @@ module swc_ig_release
     end
   end
 
+  for (genvar e = 0; e < NUM_PORTS; e++) begin : g_event
+    assign match_class[e] = free_class[2*e +: 2];
+    assign match_data[e] = free_data[6*e +: 6];
+  end
+
   always_ff @(posedge clk) begin
-    for (int e = 0; e < NUM_PORTS; e++) begin
-      match_class_q[e] <= free_class[2*e +: 2];
-      match_data_q[e] <= free_data[6*e +: 6];
-    end
     own_class_q <= own_class;
     own_hdr_q <= own_hdr;
     own_data_q <= own_data;
@@ -67,8 +69,8 @@ module swc_ig_release
       logic [NUM_PORTS-1:0] hit;
       logic own_here;
       for (int e = 0; e < NUM_PORTS; e++) begin
-        hit[e] = match_q[e] && match_class_q[e] == 2'(c);
-        data[e] = hit[e] ? match_data_q[e] : 6'd0;
+        hit[e] = match_q[e] && match_class[e] == 2'(c);
+        data[e] = hit[e] ? match_data[e] : 6'd0;
       end
       own_here = own_valid_q && own_class_q == 2'(c);
       sum_hdr[c] = 3'($countones(hit)) + 3'(own_here && own_hdr_q);

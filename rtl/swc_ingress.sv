@@ -59,7 +59,7 @@ module swc_ingress
 
   input  logic [5:0]   free_valid,
   input  logic [17:0]  free_src,
-  input  logic [11:0]  free_class,
+  input  logic [11:0]  free_class,           // one cycle after free_valid
   input  logic [35:0]  free_data
 );
 
@@ -193,6 +193,16 @@ module swc_ingress
   logic [3:0] sec_equal;
   logic [3:0] device_hit;
 
+  // The address is formed once from either header form and then compared with every window. A
+  // 4 DW address above 4 GB is in no memory window.
+  logic [11:0] mem_address;
+  logic        mem_reach;
+  logic [43:0] pref_address;
+
+  assign mem_address = four_dw ? dw3_top : dw2[31:20];
+  assign mem_reach = !four_dw || dw2 == 32'd0;
+  assign pref_address = four_dw ? {dw2, dw3_top} : {32'd0, dw2[31:20]};
+
   for (genvar k = 0; k < 4; k++) begin : g_drive
     localparam int P = (k < 2) ? k + 1 : k + 2;
     logic [11:0] mem_base;
@@ -209,12 +219,8 @@ module swc_ingress
     assign sec_bus = br_sec_bus[8*P +: 8];
     assign sub_bus = br_sub_bus[8*P +: 8];
 
-    // Both header forms are compared, and the format only picks the result.
-    assign mem_hit[k] = four_dw ? (dw2 == 32'd0 && dw3_top >= mem_base && dw3_top <= mem_limit)
-                                : (dw2[31:20] >= mem_base && dw2[31:20] <= mem_limit);
-    assign pref_hit[k] = four_dw ? ({dw2, dw3_top} >= pref_base && {dw2, dw3_top} <= pref_limit)
-                                 : (pref_base[43:12] == 32'd0 && dw2[31:20] >= pref_base[11:0]
-                                    && (pref_limit[43:12] != 32'd0 || dw2[31:20] <= pref_limit[11:0]));
+    assign mem_hit[k] = mem_reach && mem_address >= mem_base && mem_address <= mem_limit;
+    assign pref_hit[k] = pref_address >= pref_base && pref_address <= pref_limit;
     assign bus_hit[k] = (bus >= sec_bus) && (bus <= sub_bus);
     assign sec_equal[k] = bus == sec_bus;
     assign device_hit[k] = device == 5'(P);
@@ -226,7 +232,7 @@ module swc_ingress
   logic         d_eop;
   logic         d_odd;
   logic         d_first;
-  logic [127:0] d_data;
+  logic [127:0] d_data_n;                 // inverted
   logic [3:0]   d_addr_hit;
   logic [3:0]   d_id_hit;
   logic         d_addr_any;
@@ -258,7 +264,7 @@ module swc_ingress
     d_eop <= rx_q_eop;
     d_odd <= beat_odd;
     d_first <= beat_first;
-    d_data <= rx_q_data;
+    d_data_n <= ~rx_q_data;
     d_addr_hit <= in_switch & (mem_hit | pref_hit);
     d_id_hit <= in_switch & bus_hit;
     d_addr_any <= |(in_switch & (mem_hit | pref_hit));
@@ -278,6 +284,12 @@ module swc_ingress
     d_owner_host <= owner_host;
     d_pri_bus <= br_pri_bus[8*PORT +: 8];
   end
+
+  // The beat and the cell slots are held inverted. The scan flop has only an inverted output, and
+  // in this polarity synthesis needs no inverter between the slots and the write crossbar.
+  logic [127:0] d_data;
+
+  assign d_data = ~d_data_n;
 
   // ROUTE
   logic [1:0] route_action;
@@ -577,19 +589,19 @@ module swc_ingress
       .gated_clk  (high_clk)
     );
 
-    logic [127:0] low_q;
-    logic [127:0] high_q;
+    logic [127:0] low_n;
+    logic [127:0] high_n;
 
     always_ff @(posedge low_clk) begin
-      low_q <= low_in;
+      low_n <= ~low_in;
     end
 
     always_ff @(posedge high_clk) begin
-      high_q <= high_in;
+      high_n <= ~high_in;
     end
 
-    assign slot_low[i] = low_q;
-    assign slot_high[i] = high_q;
+    assign slot_low[i] = ~low_n;
+    assign slot_high[i] = ~high_n;
   end
 
   // FIFO HEAD
@@ -627,6 +639,9 @@ module swc_ingress
     logic cfg_tlp_q;
     logic rx_is_cfg;
     logic hold_set;
+    logic pin_cfg_tlp_q;
+    logic pin_is_cfg;
+    logic pin_hold;
     logic sent_q;
 
     // Oldest pending slot, counted from the head.
@@ -665,18 +680,26 @@ module swc_ingress
     end
 
     // A configuration request closes rx after its last beat until its completion is in the FIFO,
-    // so the completion never meets a beat write in the same cycle.
+    // so the completion never meets a beat write in the same cycle, and the next TLP is decoded
+    // with the bridge registers that the request wrote. rx_ready is registered, so the request's
+    // last beat must close it while still at the pins: judged from the edge register, rx would
+    // take one more beat.
+    assign pin_is_cfg = rx_sop ? (hdr_type(rx_data) inside {5'b00100, 5'b00101}) : pin_cfg_tlp_q;
+    assign pin_hold = rx_valid && ready_q && rx_eop && pin_is_cfg;
     assign rx_is_cfg = rx_q_sop ? (is_cfg0 || is_cfg1) : cfg_tlp_q;
-    assign hold_set = rx_q_valid && rx_q_eop && rx_is_cfg;
+    assign hold_set = pin_hold || (rx_q_valid && rx_q_eop && rx_is_cfg);
     assign hold_next = hold_set || (hold_q && !(!rx_q_valid && !d_valid && !any_pending));
 
     always_ff @(posedge clk) begin
       if (!rst_q) begin
         cfg_tlp_q <= 1'b0;
+        pin_cfg_tlp_q <= 1'b0;
         hold_q <= 1'b0;
       end else begin
         if (rx_q_valid && rx_q_sop)
           cfg_tlp_q <= is_cfg0 || is_cfg1;
+        if (rx_valid && ready_q && rx_sop)
+          pin_cfg_tlp_q <= pin_is_cfg;
         hold_q <= hold_next;
       end
     end

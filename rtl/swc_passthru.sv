@@ -9,18 +9,20 @@ module swc_passthru #(
 );
 
   logic [SLICES*64-1:0] stage_entry;   // placed at the entry edge
-  logic [SLICES*64-1:0] stage_exit;    // placed at the exit edge
+  logic [SLICES*64-1:0] stage_exit_n;  // placed at the exit edge, inverted
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
     always_ff @(posedge clk_entry[slice]) begin
       stage_entry[slice*64 +: 64] <= data_in[slice*64 +: 64];
     end
 
+    // The exit stage holds the inverse, which the inverted output of each scan flop turns back, so
+    // neither stage needs an inverter.
     always_ff @(posedge clk_exit[slice]) begin
-      stage_exit[slice*64 +: 64] <= stage_entry[slice*64 +: 64];
+      stage_exit_n[slice*64 +: 64] <= ~stage_entry[slice*64 +: 64];
     end
   end
 
-  assign data_out = stage_exit;
+  assign data_out = ~stage_exit_n;
 
 endmodule
