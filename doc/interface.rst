@@ -337,6 +337,9 @@ the host bridges and the port number for a drive bridge. An Unsupported Request 
 answered by that host's bridge, and at a drive port by that drive's bridge. Unused DWs of a
 generated completion are zero.
 
+A configuration write completes with the completer ID that the target bridge had when the request
+arrived, so a write that changes the primary bus number is answered with the old number.
+
 Routing
 =======
 

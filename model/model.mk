@@ -42,10 +42,14 @@ model:
 # TRACE CHECK
 
 BENCH_TRACE ?= tests/cases/routing_trace.log
-BAD_TRACES = tests/cases/routing_trace_read_passes_write.log
+BAD_TRACES = tests/cases/routing_trace_read_passes_write.log tests/cases/routing_trace_completer_new_bus.log
 
+# A bad trace counts only when the check reads it and reports a mismatch. A missing file or a
+# crash is an error of its own.
 check-model:
 	python3 model/check_trace.py $(BENCH_TRACE)
 	for trace in $(BAD_TRACES); do \
-	  if python3 model/check_trace.py $$trace; then echo "$$trace: bad trace accepted"; exit 1; fi; \
+	  result=$$(python3 model/check_trace.py $$trace); status=$$?; echo "$$result"; \
+	  if [ $$status -eq 0 ]; then echo "$$trace: bad trace accepted"; exit 1; fi; \
+	  case "$$result" in "check_trace: FAIL $$trace: "*) ;; *) echo "$$trace: the check did not run"; exit 1;; esac; \
 	done

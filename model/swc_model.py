@@ -10,10 +10,12 @@ COMPLETION = 2
 CLASS_NAMES = {POSTED: "P", NONPOSTED: "NP", COMPLETION: "CPL"}
 
 TYPE_MEM = 0b00000
+TYPE_MEM_LOCKED = 0b00001
 TYPE_IO = 0b00010
 TYPE_CFG0 = 0b00100
 TYPE_CFG1 = 0b00101
 TYPE_CPL = 0b01010
+TYPE_ATOMICS = (0b01100, 0b01101, 0b01110)
 
 STATUS_SC = 0b000
 STATUS_UR = 0b001
@@ -59,6 +61,14 @@ class Header:
     @property
     def tc(self):
         return bits(self.dw0, 22, 20)
+
+    @property
+    def t9(self):
+        return bits(self.dw0, 23, 23)
+
+    @property
+    def t8(self):
+        return bits(self.dw0, 19, 19)
 
     @property
     def attr(self):
@@ -133,7 +143,19 @@ class Header:
 
     @property
     def is_completion(self):
-        return self.type == TYPE_CPL
+        return bits(self.type, 4, 1) == bits(TYPE_CPL, 4, 1)
+
+    @property
+    def address_routed(self):
+        if self.is_message:
+            return self.message_routing == 0b001
+        return self.type in (TYPE_MEM, TYPE_MEM_LOCKED) or self.type in TYPE_ATOMICS
+
+    @property
+    def id_routed(self):
+        if self.is_message:
+            return self.message_routing == 0b010
+        return self.is_completion
 
     @property
     def tlp_class(self):
@@ -328,13 +350,15 @@ class Switch:
         _, drives = self.virtual_switch(host)
         bridges = [self.bridges[d] for d in drives]
 
-        if header.is_memory:
+        if header.address_routed:
             for bridge in bridges:
                 if bridge.claims_address(header.address):
                     return Outcome.forward(header, bridge.port)
             return self._unmatched(host, header)
 
         if header.type == TYPE_CFG0:
+            if header.target_function != 0:
+                return Outcome.unsupported(header, self.bridges[host], host)
             return self._configure(host, host, header, data_beat)
 
         if header.type == TYPE_CFG1:
@@ -352,7 +376,7 @@ class Switch:
                     return Outcome.forward(Header(beat), bridge.port, original=header)
             return self._unmatched(host, header)
 
-        if header.is_completion or (header.is_message and header.message_routing == 0b010):
+        if header.id_routed:
             for bridge in bridges:
                 if bridge.claims_bus(header.target_bus):
                     return Outcome.forward(header, bridge.port)
@@ -366,11 +390,11 @@ class Switch:
 
         if header.is_config:
             return Outcome.unsupported(header, self.bridges[drive], drive)
-        if header.is_memory:
+        if header.address_routed:
             for bridge in others:
                 if bridge.claims_address(header.address):
                     return Outcome.forward(header, bridge.port)
-        elif header.is_completion or (header.is_message and header.message_routing == 0b010):
+        elif header.id_routed:
             for bridge in others:
                 if bridge.claims_bus(header.target_bus):
                     return Outcome.forward(header, bridge.port)
@@ -383,14 +407,15 @@ class Switch:
         return Outcome.drop(header)
 
     def _configure(self, port, bridge_port, header, data_beat):
-        bridge = self.bridges[bridge_port]
+        # A write to the primary bus completes with the number the bridge had when it arrived.
+        completer = self.bridges[bridge_port].completer_id()
         if header.has_data:
             if data_beat is None:
                 raise ValueError("configuration write without its data beat")
             self.write_register(bridge_port, header.register, byte_swap(dword(data_beat, 0)), header.first_be)
-            return Outcome.completion(header, bridge, port, STATUS_SC, None)
+            return Outcome.completion(header, completer, port, STATUS_SC, None)
         value = self.read_register(bridge_port, header.register)
-        return Outcome.completion(header, bridge, port, STATUS_SC, value)
+        return Outcome.completion(header, completer, port, STATUS_SC, value)
 
 
 def byte_swap(value):
@@ -406,7 +431,7 @@ class Outcome:
     egress: int = None
     beat: int = None
     data_beat: int = None
-    release_class: int = None  # credits released to the ingress when the TLP is freed or dropped
+    release_class: int = None  # credits the ingress releases for the TLP
     release_hdr: int = 1
     release_data: int = 0
     header: Header = None      # the TLP as it leaves, for the order check
@@ -424,18 +449,18 @@ class Outcome:
 
     @staticmethod
     def unsupported(header, bridge, port):
-        return Outcome.completion(header, bridge, port, STATUS_UR, None)
+        return Outcome.completion(header, bridge.completer_id(), port, STATUS_UR, None)
 
     @staticmethod
-    def completion(request, bridge, port, status, value):
+    def completion(request, completer, port, status, value):
         with_value = value is not None
         fmt = 0b010 if with_value else 0b000
-        dw0 = (fmt << 29) | (TYPE_CPL << 24) | (request.tc << 20)
+        dw0 = (fmt << 29) | (TYPE_CPL << 24) | (request.t9 << 23) | (request.tc << 20) | (request.t8 << 19)
         dw0 |= (bits(request.attr, 2, 2) << 18) | (bits(request.attr, 1, 0) << 12)
         dw0 |= 1 if with_value else 0
-        dw1 = (bridge.completer_id() << 16) | (status << 13) | 4
+        dw1 = (completer << 16) | (status << 13) | 4
         dw2 = (request.requester << 16) | (request.tag << 8)
         beat = dw0 | (dw1 << 32) | (dw2 << 64)
         data_beat = byte_swap(value) if with_value else None
         return Outcome("completion", port, beat, data_beat, NONPOSTED, 1,
-                       1 if request.has_data else 0, Header(beat), request)
+                       request.data_credits, Header(beat), request)
