@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 CONFIG := signoff/swc_core.toml
 SIGNOFF ?= signoff
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 4
 
 include tools/tools.mk
 include tools/sim.mk
@@ -12,7 +12,7 @@ include flow/flow.mk
 include tools/scan.mk
 -include model/model.mk
 
-.PHONY: help lock bench mutants early ci ci-checks signoff
+.PHONY: help lock bench mutants early ci ci-checks layout signoff signoff-shift-power bumps all
 
 help:
 	@echo "make ci          lock and bench, synthesis, placement, equivalence, floorplan rules, early sign-off"
@@ -22,11 +22,13 @@ help:
 	@echo "make synth       synthesis into build/synth"
 	@echo "make place       floorplan, power grid, scan and placement into build/flow"
 	@echo "make equiv       equivalence of the synthesized netlist with the RTL"
-	@echo "make image       doc/layout.png from the placed design"
+	@echo "make image       doc/layout.png from the routed design"
 	@echo "make scan-report doc/scan_chains.rpt from a stage's database (SCAN_STAGE=6_final)"
 	@echo "make scan-shift  scan shift simulation of NETLIST (default the routed one) against that report"
 	@echo "make model       the Murphi models (outside CI)"
-	@echo "make signoff     every check on the routed design"
+	@echo "make layout      clock tree, routing, ECO, GDS, picture, chain report and shift test"
+	@echo "make signoff     every check on the routed design (signoff-shift-power: shift IR)"
+	@echo "make all         every result from the committed files"
 
 # FUNCTION
 lock:
@@ -44,7 +46,10 @@ early: $(FLOW_DEF)/3_place.def
 
 # CONTINUOUS INTEGRATION
 # The project's own checks pass while they pass, or while their key stands in signoff/pending.
+# The scan checks run on the placed design against a chain report written from it, since the
+# chains are stitched at placement and later stages keep their order.
 OWN_CHECK = scripts/own_check.sh
+CI_SCAN = SCAN_STAGE=3_place SCAN_REPORT=build/scan/scan_chains_3_place.rpt
 
 ci: bench synth place ci-checks early
 
@@ -53,7 +58,32 @@ ci-checks: $(FLOW_DEF)/3_place.def
 	$(OWN_CHECK) floorplan $(MAKE) --no-print-directory floorplan-check
 	$(OWN_CHECK) floorplan_check_bad_input $(MAKE) --no-print-directory floorplan-check-bad
 	$(OWN_CHECK) trace $(MAKE) --no-print-directory check-model BENCH_TRACE="build/signoff/bench/bench/run.test=routing.log"
+	$(OWN_CHECK) reset_check $(MAKE) --no-print-directory reset-check
+	$(OWN_CHECK) reset_check_bad_input $(MAKE) --no-print-directory reset-check-bad
+	$(OWN_CHECK) scan_report $(MAKE) --no-print-directory scan-report $(CI_SCAN)
+	$(OWN_CHECK) scan_report_bad_input $(MAKE) --no-print-directory scan-report-bad $(CI_SCAN)
+	$(OWN_CHECK) scan_shift $(MAKE) --no-print-directory scan-shift $(CI_SCAN)
+	$(OWN_CHECK) scan_shift_bad_input $(MAKE) --no-print-directory scan-shift-bad $(CI_SCAN)
+	$(OWN_CHECK) coverage $(MAKE) --no-print-directory coverage
+
+# LAYOUT
+# Clock tree, routing, the routed-design ECO, fill and GDS, then the picture, the chain report and
+# the shift test on the routed netlist.
+layout: finish image scan-report scan-shift
 
 # SIGN-OFF
-signoff:
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
+# The main run judges every check on the routed design, with power on the functional workload. A
+# second run judges power and IR drop on the shift workload.
+signoff: $(FLOW_DEF)/6_final.def
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
+
+signoff-shift-power: $(FLOW_DEF)/6_final.def
+	$(SIGNOFF) run signoff/swc_core_shift.toml --only lock,power,ir -j $(SIGNOFF_JOBS) --out build/signoff/shift_power
+
+# Bump feed points for the IR checks, from the routed design's supply straps.
+bumps: $(FLOW_DEF)/6_final.def
+	$(PYTHON) scripts/power_sources.py $< signoff/swc_core.bumps.toml
+
+# EVERYTHING
+# Every result from the committed files: the CI steps, the layout and both sign-off runs.
+all: ci layout signoff signoff-shift-power

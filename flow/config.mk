@@ -24,8 +24,8 @@ export GDS_ALLOW_EMPTY  = fake.*
 # Outline at 1.6:1 with 48% of the core taken by cells, taps and macros,
 # every register counted as its scan flop. 'make outline' derives it from the
 # netlist. Margins of 32 sites and 4 rows keep the die at 1.6:1 as well.
-export DIE_AREA         = 0 0 345.600 216.000
-export CORE_AREA        = 1.728 1.080 343.872 214.920
+export DIE_AREA         = 0 0 342.576 214.110
+export CORE_AREA        = 1.728 1.080 340.848 213.030
 export FOOTPRINT_TCL    = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl

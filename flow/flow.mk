@@ -23,6 +23,11 @@ FLOW_OPENROAD = openroad -exit -no_init -no_splash
 
 .PHONY: floorplan place cts grt route finish image outline floorplan-check floorplan-check-bad flow-early
 
+# The default netlist is the one that synthesis writes.
+ifeq ($(SYNTH_NETLIST),$(FLOW_ROOT)/build/synth/swc_core.v)
+$(SYNTH_NETLIST): $(SYNTH_DIR)/swc_core.v ;
+endif
+
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(@D)
 	cp $< $@
@@ -131,6 +136,89 @@ flow-early: $(FLOW_DEF)/3_place.def
 # PICTURE
 image: $(FLOW_ROOT)/doc/layout.png
 
-$(FLOW_ROOT)/doc/layout.png: $(FLOW_DEF)/3_place.def $(FLOW_DIR)/save_image.tcl
+$(FLOW_ROOT)/doc/layout.png: $(FLOW_DEF)/6_final.def $(FLOW_DIR)/save_image.tcl
 	DEF=$< IMAGE=$@ LEF_FILES="$(FLOW_LEFS)" QT_QPA_PLATFORM=offscreen \
 	openroad -gui -no_splash $(FLOW_DIR)/save_image.tcl
+
+# MEASUREMENT
+# The layout is read as it stands. Nothing is rebuilt for it, so a missing
+# DEF or SPEF fails the measurement.
+MEASURE_DEF     ?= $(FLOW_DEF)/6_final.def
+MEASURE_SPEF    ?= $(if $(filter %/6_final.def,$(MEASURE_DEF)),$(FLOW_RESULTS)/6_final.spef)
+MEASURE_DIR     ?= $(FLOW_WORK)/measure
+MEASURE_THREADS ?= 2
+MEASURE_FAST_LIBS = $(shell MAKEFLAGS= $(ORFS_MAKE) -s print-FAST_LIB_FILES | sed "s/^[A-Z_]*: //")
+MEASURE_RC        = $(shell MAKEFLAGS= $(ORFS_MAKE) -s print-SET_RC_TCL | sed "s/^[A-Z_]*: //")
+
+MEASURE_SLVT_MAX_PCT ?= 28
+# The floorplan starts at 48%, and repair, the clock tree and hold buffers add to it.
+MEASURE_UTIL_MAX_PCT ?= 70
+
+# Clock limits in ps. At 5% OCV the launch and capture branches of a 500 ps
+# tree cost up to 50 ps a path. The skew limit is 5% of the core period, the
+# margin that placed timing is given as well. An SRAM that leads the
+# registers by 50 ps covers the hold of its inputs, and any further lead
+# only takes time from the write path. One that trails them adds to that hold.
+MEASURE_LATENCY_MAX_PS    ?= 500
+MEASURE_SKEW_MAX_PS       ?= 59
+MEASURE_SRAM_EARLY_MAX_PS ?= 50
+MEASURE_SRAM_LATE_MAX_PS  ?= 0
+
+.PHONY: measure measure-vt measure-util measure-clock measure-clock-slow measure-clock-fast measure-bad
+
+# A measurement passes only if its script exits cleanly and its report ends in PASS.
+define measure_run
+	mkdir -p $(MEASURE_DIR)
+	rm -f $(MEASURE_DIR)/$(1).rpt
+	$(3) REPORT=$(MEASURE_DIR)/$(1).rpt $(FLOW_OPENROAD) -threads $(MEASURE_THREADS) $(FLOW_DIR)/$(2) \
+		> $(MEASURE_DIR)/$(1).log 2>&1; status=$$?; \
+	cat $(MEASURE_DIR)/$(1).rpt 2> /dev/null; \
+	[ $$status -eq 0 ] || grep -h "^FAIL\|^Error\|ERROR" $(MEASURE_DIR)/$(1).log | tail -n 3; \
+	[ $$status -eq 0 ] && tail -n 1 $(MEASURE_DIR)/$(1).rpt | grep -q "^PASS"
+endef
+
+measure:
+	$(MAKE) --no-print-directory -k measure-vt measure-util measure-clock
+
+measure-vt:
+	$(call measure_run,vt,measure_vt.tcl,DEF=$(MEASURE_DEF) LEF_FILES="$(FLOW_LEFS)" \
+		SLVT_MAX_PCT=$(MEASURE_SLVT_MAX_PCT))
+
+measure-util:
+	$(call measure_run,util,measure_util.tcl,DEF=$(MEASURE_DEF) LEF_FILES="$(FLOW_LEFS)" \
+		UTIL_MAX_PCT=$(MEASURE_UTIL_MAX_PCT))
+
+MEASURE_CLOCK_ENV = DEF=$(MEASURE_DEF) SPEF=$(MEASURE_SPEF) LEF_FILES="$(FLOW_LEFS)" RC_FILE=$(MEASURE_RC) \
+	LATENCY_MAX_PS=$(MEASURE_LATENCY_MAX_PS) SKEW_MAX_PS=$(MEASURE_SKEW_MAX_PS) \
+	SRAM_EARLY_MAX_PS=$(MEASURE_SRAM_EARLY_MAX_PS) SRAM_LATE_MAX_PS=$(MEASURE_SRAM_LATE_MAX_PS)
+
+measure-clock: measure-clock-slow measure-clock-fast
+
+measure-clock-slow:
+	$(call measure_run,clock_slow,measure_clock.tcl,$(MEASURE_CLOCK_ENV) CORNER=slow LIB_FILES="$(FLOW_LIBS)")
+
+measure-clock-fast:
+	$(call measure_run,clock_fast,measure_clock.tcl,$(MEASURE_CLOCK_ENV) CORNER=fast LIB_FILES="$(MEASURE_FAST_LIBS)")
+
+# Each measurement must fail on its own bad layout, made from MEASURE_DEF.
+# The clock case runs without SPEF and under loose limits, so that only the
+# two shortcuts in it can fail it.
+MEASURE_BAD_CASE = $(FLOW_ROOT)/tests/cases/measure
+MEASURE_BAD_DIR  = $(MEASURE_DIR)/bad
+measure-bad:
+	mkdir -p $(MEASURE_BAD_DIR)
+	for case in slvt_swap north_rows clock_shortcut truncated; do \
+		sed -f $(MEASURE_BAD_CASE)/$$case.sed $(MEASURE_DEF) > $(MEASURE_BAD_DIR)/$$case.def || exit 1; \
+	done
+	! $(MAKE) --no-print-directory measure-vt MEASURE_DIR=$(MEASURE_BAD_DIR) MEASURE_DEF=$(MEASURE_BAD_DIR)/slvt_swap.def
+	grep -q "^FAIL  slvt_share" $(MEASURE_BAD_DIR)/vt.rpt
+	! $(MAKE) --no-print-directory measure-vt MEASURE_DIR=$(MEASURE_BAD_DIR) MEASURE_DEF=$(MEASURE_BAD_DIR)/truncated.def
+	grep -q "ODB-0421" $(MEASURE_BAD_DIR)/vt.log
+	! $(MAKE) --no-print-directory measure-util MEASURE_DIR=$(MEASURE_BAD_DIR) MEASURE_DEF=$(MEASURE_BAD_DIR)/north_rows.def
+	grep -q "^FAIL  utilization" $(MEASURE_BAD_DIR)/util.rpt
+	! $(MAKE) --no-print-directory measure-clock-slow MEASURE_DIR=$(MEASURE_BAD_DIR) \
+		MEASURE_DEF=$(MEASURE_BAD_DIR)/clock_shortcut.def MEASURE_SPEF= \
+		MEASURE_LATENCY_MAX_PS=1000 MEASURE_SKEW_MAX_PS=200 MEASURE_SRAM_EARLY_MAX_PS=200 MEASURE_SRAM_LATE_MAX_PS=100
+	grep -q "^FAIL  skew_core_clk" $(MEASURE_BAD_DIR)/clock_slow.rpt
+	grep -q "^FAIL  sram_core_clk" $(MEASURE_BAD_DIR)/clock_slow.rpt
+	@echo "measure-bad: every measurement failed on its bad layout"

@@ -7,6 +7,10 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/names" visible false
+# Signal wiring covers the whole core: the picture shows cell density and
+# the clock nets.
+gui::set_display_controls "Nets/Signal" visible false
+gui::set_display_controls "Nets/Clock" visible true
 
 # Without an area the offscreen view has no size and nothing is written.
 set die [[ord::get_db_block] getDieArea]
