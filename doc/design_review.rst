@@ -2,13 +2,14 @@
 swc_core design review
 ======================
 
-The plan was reviewed before design work by reviewers who had no part in it. They worked concrete
-cases through it by hand, and each finding below is a case that failed. The rows DR-1 to DR-11
+The plan was reviewed before design work, from the requirements and the plan alone. Concrete
+cases were worked through it by hand, and each finding below is a case that failed. The rows DR-1 to DR-11
 come from the first review and R2-1 to R2-6 from a second reading of the plan. Row CM-1 was found
 later by a cycle model of the buffer, and its fix is revision B of the buffer manager and egress,
 the current design. Revision B was reviewed the same way, from the requirements and this
-specification alone, and its findings are rows RB-1 to RB-7. The fixes are part of the design
-specification.
+specification alone, and its findings are rows RB-1 to RB-7. Row TB-1 was found by the
+testbench once its routing run wrote a window ahead of a TLP on the same rx. The fixes are part of
+the design specification.
 
 The column "covered by" names the testbench run (``+test=...``), model or report that covers each
 case. The column "state" gives the result on the current RTL: fixed, already handled, or open. An
@@ -227,7 +228,11 @@ core-level testbench in the simulator.
        then capped at 0.33, 0.67 and 0.75 beats per cycle, under the stated rates, and one queue
        admits a TLP only every second cycle.
      - None yet. The fix is to judge the FIFO entry behind the head from registered fields, so
-       that a first cell is admitted when it reaches the head.
+       that a first cell is admitted when it reaches the head. A trial RTL that offers admission
+       the oldest first cell not yet admitted, ahead of the head, lifted the 1- and 2-beat streams
+       of ``smalltlp`` to 75.4% and 100%, but lowered the 17-beat rate of ``sizes`` from 93.6% to
+       89.8% for a cause not found, and added about 1,750 cells and eight cells of depth to the
+       admission path. It was not taken.
      - ``smalltlp``, ``sizes``
      - Open. ``smalltlp`` measures 32.4% and 65%, which are the caps.
    * - RB-2
@@ -283,4 +288,13 @@ core-level testbench in the simulator.
        update is not yet described.
      - unit testbench of the buffer manager (every cell allocated once until freed)
      - Open in the documents.
+   * - TB-1
+     - serious
+     - rx_ready is registered, and a configuration request closed rx only once its last beat was
+       in the rx edge register. The beat offered in the next cycle was still taken, so a TLP right
+       behind a window write was decoded with the old window, against the interface's rule that
+       TLPs after a configuration write use the new value.
+     - The request's last beat closes rx while it is still at the pins.
+     - ``routing`` (window write, then a TLP to the new window on the same rx)
+     - Fixed.
 

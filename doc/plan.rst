@@ -765,8 +765,9 @@ and every register takes the same test-clock edge.
 Hold uncertainty is 10 ps in every mode, checked at SS and FF. core_clk is defined only in func
 and test_clk only in the test modes. With scan_en held at 0 every gate enable is constant, and the
 flow's timer would then pass no clock edge through the ASAP7 gate. The flow's own SDC therefore
-leaves scan_en and test_mode free and bounds scan_en to the phase counter and gate latches over
-four test-clock periods. The case analyses above are for sign-off only.
+leaves scan_en free and bounds it to the phase counter and gate latches over four test-clock
+periods. It holds test_mode at 0, which keeps the clock mux on core_clk, so that the flow does not
+repair a gating check on the mux that no mode has.
 
 scan_en changes only while test_clk is stopped, at least one group period (10 ns) before the next
 test-clock edge. test_mode changes only with both clocks stopped, because the clock mux has no
@@ -992,6 +993,52 @@ otherwise, and at leakage when deselected. These macro figures are estimates. St
 stay within 3% of the 0.7 V supply per rail at 1.25 times each workload's power. Static drop
 scales with current, so we hold it to 2.4% (16.8 mV) per rail at the workload's own power. Drop
 above the bumps belongs to the chip level, and the two add.
+
+Clock tree
+==========
+
+The clock mux and the four group gates are placed together at the middle of the core before the
+tree is built. The tree builder buffers core_clk from its west-edge pin to the mux and builds one
+tree below each gate. The unit gates of the ingress cell slots and of the egress staging, head and
+tx registers hang on the mux output beside the group gates, so every register is one gate below
+the mux. The tree uses LVT BUFx4, BUFx8 and BUFx12 with a BUFx16f root and no inverters, in sink
+clusters of at most 24 within 40 um. It aims at 60 ps of slew at the register pins at SS and at
+most 30 ps of skew of its own. Clock wires are estimated with the resistance of M5, since the
+platform's average is nearly three times higher, and routed on M4 to M7.
+
+SRAM clock latency
+------------------
+
+The tree builder would put every SRAM on one early tree of its own. The SRAM clock pins are
+therefore taken off before the tree is built and hung on the buffer-group tree after it, each
+SRAM through a BUFx12 of its own beside the leaf buffer nearest to its clock pins. That keeps the
+macro's pin load (25 fF a pin) off the register leaves. A link memory is clocked with the
+registers around it, and its inputs get their hold margin from the flow's repair.
+
+A bank is clocked two buffer stages after the registers around it, about 80 ps at SS. At global
+route the paths into the banks were the longest in the design (write placement and pending cells
+into the bank address, enable and data, and the next-cell chase from the link memories), 65 ps
+short, while bank read data had about 180 ps to spare. The lag also widens the hold margin of the
+bank inputs. The flow variables ``BANK_CLOCK_LEAD`` (-2) and ``LINK_CLOCK_LEAD`` (0) set these
+offsets in buffer stages.
+
+scan_en tree
+------------
+
+Repair after placement builds scan_en as a chain of slew buffers about 25 deep. It is replaced
+before the clock tree by a balanced tree: the 33,000 scan-enable pins are split by location
+(bisection along the longer side) into clusters of at most 24 under BUFx4 leaves, and those into
+clusters of at most 8 under BUFx8 buffers, up to one BUFx12 at the port. That gives 2,048 leaves
+under four levels.
+
+Closure steps
+-------------
+
+After the tree the constraints are read again, since port budgets count from the mean clock
+arrival, and setup and hold are repaired with propagated clocks. Global routing repairs again on
+its own parasitics, and after detailed routing an ECO round repairs the last setup and hold misses
+on extracted parasitics before the filler cells go in. Hold repair aims at 5 ps of margin at the
+fast corner.
 
 Timing plan
 ===========

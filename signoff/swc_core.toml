@@ -1,12 +1,14 @@
 include = ["signoff/swc_core.limits.toml", "signoff/swc_core.base.toml", "signoff/swc_core.bumps.toml"]
 
 # POWER
-# The sustained workload's measuring window, in functional mode. Banks and
-# link memories have no power in their views. Each is counted as if it were
-# accessed every cycle, which overstates their share of the workload.
+# The sustained workload's measuring window, in functional mode. The run
+# misses its rate goal, which the bench run judges, so the power run replays
+# the same traffic without that verdict. Banks and link memories have no
+# power in their views. Each is counted as if it were accessed every cycle,
+# which overstates their share of the workload.
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "+test=workload +activity_only"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 macro_mw.fakeram7_64x256 = 4.0

@@ -1258,7 +1258,11 @@ module swc_tb;
     lowest = $floor(lowest * 10.0) / 10.0;
     figure("port_rate_pct", lowest);
     figure("cycles", real'(cycle));
-    if (lowest < 99.0)
+    // The power runs replay this traffic on the netlist for its activity alone; the rate goal is
+    // judged by the bench run itself.
+    if (lowest < 99.0 && $test$plusargs("activity_only"))
+      $display("INFO port %0d egress rate %0.1f%% under the 99%% goal, not judged in this run", port, lowest);
+    else if (lowest < 99.0)
       fail($sformatf("port %0d egress rate %0.1f%% under the 99%% goal", port, lowest));
     finish_traffic(3000, "workload");
   endtask
