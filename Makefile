@@ -26,7 +26,8 @@ help:
 	@echo "make scan-report doc/scan_chains.rpt from a stage's database (SCAN_STAGE=6_final)"
 	@echo "make scan-shift  scan shift simulation of NETLIST (default the routed one) against that report"
 	@echo "make model       the Murphi models (outside CI)"
-	@echo "make layout      clock tree, routing, ECO, GDS, picture, chain report and shift test"
+	@echo "make layout      clock tree, routing, ECO, GDS, picture, chain report, shift test, measurements"
+	@echo "make measure     SLVT share, utilization, clock skew and insertion of the routed design"
 	@echo "make signoff     every check on the routed design (signoff-shift-power: shift IR)"
 	@echo "make all         every result from the committed files"
 
@@ -67,9 +68,9 @@ ci-checks: $(FLOW_DEF)/3_place.def
 	$(OWN_CHECK) coverage $(MAKE) --no-print-directory coverage
 
 # LAYOUT
-# Clock tree, routing, the routed-design ECO, fill and GDS, then the picture, the chain report and
-# the shift test on the routed netlist.
-layout: finish image scan-report scan-shift
+# Clock tree, routing, the routed-design ECO, fill and GDS, then the picture, the chain report, the
+# shift test on the routed netlist and the SLVT, utilization and clock measurements.
+layout: finish image scan-report scan-shift measure
 
 # SIGN-OFF
 # The main run judges every check on the routed design, with power on the functional workload. A

@@ -781,52 +781,84 @@ by the group clock of each unit instance. Units are grouped along the data flow 
 stay inside a group, and the 64-bit pass-through slices are assigned to even out the counts.
 Groups must be within 2% of each other, and the four chains of a group within one register.
 Chains are stitched by location after the first global placement. Chain k of group g uses
-``scan_in[4g+k]`` and ``scan_out[4g+k]``. SRAMs are deselected (chip enables low) in both test
+``scan_in[4g+k]`` and ``scan_out[4g+k]``. Each chain stays inside its group and so on one gated
+clock, so no chain needs a lockup latch. ``doc/scan_chains.rpt`` lists every chain with its
+registers in order, generated from the routed design by ``flow/scan_report.tcl``. SRAMs are deselected (chip enables low) in both test
 modes. The main test-mode risk is hold between groups fed from one test-clock tree, which shows in
 capture and at group boundaries.
 
-One full load takes L group edges of 10 ns each, L being the longest chain. Synthesis gives
-33,405 flops, all of them scan registers except the four of the reset synchronizer and the phase
-counter. That gives chains of about 2,090 and a load of about 20.9 us.
+One full load takes L group edges of 10 ns each, L being the longest chain. The frozen RTL has
+32,619 flops, all of them scan registers except the four of the reset synchronizer and the phase
+counter. The groups hold 8,139, 8,236, 8,101 and 8,139 registers (within 1.7%), in chains of
+2,025 to 2,059, so a load takes about 20.6 us.
 
 Cell count
 ==========
 
-Synthesis of the whole core gives about 134,000 cells and 33,405 flops. The plan assumed about
-52,000 cells and 18,000 flops, and the ceiling is 104,000 cells, so the core misses its cell count
-by about 30,000 cells.
+Synthesis of the frozen RTL gives 112,357 cells, 111,700 without buffers and ties, and 32,619
+flops. The plan assumed about 52,000 cells and 18,000 flops, and the ceiling is 104,000 cells,
+so the core misses its cell count by about 7,700 cells. The table gives the units before the
+trim described below, from a synthesis that keeps the hierarchy.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 10 28 28
+   :widths: 40 10 16 14 20
 
-   * - unit, synthesized alone
+   * - unit
      - count
      - cells
      - flops
-   * - ``swc_buffer_mgr``
-     - 1
-     - 27,827
-     - 2,776
-   * - ``swc_egress``
+     - inverters
+   * - egress
      - 6
-     - 7,432 each (44,592)
-     - 2,960 each (17,760)
-   * - rest of the core, by difference
-     -
-     - about 62,000
-     - about 12,900
-   * - whole core
-     -
-     - about 134,000
-     - 33,405
+     - 44,310
+     - 17,862
+     - 6,948
+   * - crossbars (core level)
+     - 1
+     - 20,883
+     - 0
+     - 4,802
+   * - ingress, without credit release
+     - 6
+     - 17,023
+     - 8,622
+     - 1,939
+   * - credit release
+     - 6
+     - 6,652
+     - 1,566
+     - 1,143
+   * - buffer manager (all parts)
+     - 1
+     - 20,243
+     - 3,035
+     - 3,842
+   * - bridge registers
+     - 1
+     - 4,214
+     - 1,196
+     - 722
+   * - bank pair read select
+     - 4
+     - 3,748
+     - 4
+     - 102
+   * - pass-through
+     - 2
+     - 1,536
+     - 1,024
+     - 512
 
 The flops come mostly from cell-wide registers. Each egress holds nine 256-bit cells (six staging
 and three head cells) and each ingress a FIFO of four, about 20,000 flops in cell registers alone.
-The larger staging and FIFO depths of the placement change add 6,144 of them. Every ASAP7
-scan-capable flop has only a QN output, so most flops also bring an inverter, which the plan did
-not count. The bank count does not help, since 7, 8 and 9 banks give about the same cell count.
-We keep NUM_BANKS at 8. The count is an open miss, and no fix has been chosen yet.
+Every ASAP7 scan-capable flop has only a QN output, so a flop whose output feeds true logic brings
+an inverter. The trim holds such registers inverted where the next stage can read QN directly,
+picks the egress tx beat with one 12-way select, compares each ingress address once per window,
+and registers the late-next broadcast and the release amounts once in the buffer manager. It
+saved about 7,000 cells with the same bench results. Fewer staging cells or FIFO entries lose
+rate (a workload rate of 90.5% with five staging cells and 87.1% with three FIFO entries), and
+the bank count does not move the count. The remaining miss is open.
 
 Floorplan
 =========
@@ -835,16 +867,32 @@ Outline
 -------
 
 The outline is a rectangle 1.6:1, long east-west, at 48% starting utilization (standard cells,
-tap cells and macros over the core area). The plan's first estimate is about 10,000 um2 of
-cells and 13,385 um2 of macros (eight banks of 1,556 um2 and four link memories of 234 um2), so
-the core needs about 48,700 um2. With a core margin of 5 um on every side that gives a die of
-about 292 x 183 um and a core of about 282 x 173 um. The outline is recomputed from the
-synthesized area and fixed at RTL freeze.
+tap cells and macros over the core area). It was fixed at RTL freeze from the synthesized area
+of the frozen RTL, with every register counted as the scan flop that replaces it, and it stays
+fixed from then on. ``make outline`` derives it from the netlist.
 
-The first synthesis of the whole core reports 33,819 um2 of cells before repair, more than three
-times the estimate. At 48% that needs about 98,300 um2 of core, about 397 x 248 um. The outline,
-the trial positions and the track count below still use the first estimate, and they will be
-redone with the cell count (see Cell count).
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - value
+   * - standard cells (synthesized)
+     - 18,331 um2
+   * - scan flops over plain flops
+     - 2,378 um2
+   * - tap cells
+     - 356 um2
+   * - macros (eight banks of 1,556 um2, four link memories of 234 um2)
+     - 13,385 um2
+   * - total
+     - 34,450 um2
+   * - core, 785 rows
+     - 339.120 x 211.950 um (71,877 um2)
+   * - die, with margins of 32 sites and 4 rows
+     - 342.576 x 214.110 um (73,349 um2)
+   * - utilization at the floorplan
+     - 47.9%
 
 Macro placement
 ---------------

@@ -154,15 +154,16 @@ MEASURE_SLVT_MAX_PCT ?= 28
 # The floorplan starts at 48%, and repair, the clock tree and hold buffers add to it.
 MEASURE_UTIL_MAX_PCT ?= 70
 
-# Clock limits in ps. At 5% OCV the launch and capture branches of a 500 ps
-# tree cost up to 50 ps a path. The skew limit is 5% of the core period, the
-# margin that placed timing is given as well. An SRAM that leads the
-# registers by 50 ps covers the hold of its inputs, and any further lead
-# only takes time from the write path. One that trails them adds to that hold.
-MEASURE_LATENCY_MAX_PS    ?= 500
+# Clock limits in ps, from the plan's clock tree section. Insertion is held to
+# half the core period, so that 5% OCV on the unshared branches stays within
+# the setup uncertainty. Skew over the four groups is held to 5% of the core
+# period. Banks trail the registers by two buffer stages, and link memories
+# are clocked with them.
+MEASURE_LATENCY_MAX_PS    ?= 588
 MEASURE_SKEW_MAX_PS       ?= 59
-MEASURE_SRAM_EARLY_MAX_PS ?= 50
-MEASURE_SRAM_LATE_MAX_PS  ?= 0
+MEASURE_BANK_LAG_MIN_PS   ?= 10
+MEASURE_BANK_LAG_MAX_PS   ?= 120
+MEASURE_LINK_OFFSET_MAX_PS ?= 40
 
 .PHONY: measure measure-vt measure-util measure-clock measure-clock-slow measure-clock-fast measure-bad
 
@@ -190,7 +191,8 @@ measure-util:
 
 MEASURE_CLOCK_ENV = DEF=$(MEASURE_DEF) SPEF=$(MEASURE_SPEF) LEF_FILES="$(FLOW_LEFS)" RC_FILE=$(MEASURE_RC) \
 	LATENCY_MAX_PS=$(MEASURE_LATENCY_MAX_PS) SKEW_MAX_PS=$(MEASURE_SKEW_MAX_PS) \
-	SRAM_EARLY_MAX_PS=$(MEASURE_SRAM_EARLY_MAX_PS) SRAM_LATE_MAX_PS=$(MEASURE_SRAM_LATE_MAX_PS)
+	BANK_LAG_MIN_PS=$(MEASURE_BANK_LAG_MIN_PS) BANK_LAG_MAX_PS=$(MEASURE_BANK_LAG_MAX_PS) \
+	LINK_OFFSET_MAX_PS=$(MEASURE_LINK_OFFSET_MAX_PS)
 
 measure-clock: measure-clock-slow measure-clock-fast
 
@@ -218,7 +220,8 @@ measure-bad:
 	grep -q "^FAIL  utilization" $(MEASURE_BAD_DIR)/util.rpt
 	! $(MAKE) --no-print-directory measure-clock-slow MEASURE_DIR=$(MEASURE_BAD_DIR) \
 		MEASURE_DEF=$(MEASURE_BAD_DIR)/clock_shortcut.def MEASURE_SPEF= \
-		MEASURE_LATENCY_MAX_PS=1000 MEASURE_SKEW_MAX_PS=200 MEASURE_SRAM_EARLY_MAX_PS=200 MEASURE_SRAM_LATE_MAX_PS=100
+		MEASURE_LATENCY_MAX_PS=1000 MEASURE_SKEW_MAX_PS=200 \
+		MEASURE_BANK_LAG_MIN_PS=-200 MEASURE_BANK_LAG_MAX_PS=200 MEASURE_LINK_OFFSET_MAX_PS=200
 	grep -q "^FAIL  skew_core_clk" $(MEASURE_BAD_DIR)/clock_slow.rpt
 	grep -q "^FAIL  sram_core_clk" $(MEASURE_BAD_DIR)/clock_slow.rpt
 	@echo "measure-bad: every measurement failed on its bad layout"
