@@ -1070,6 +1070,16 @@ short, while bank read data had about 180 ps to spare. The lag also widens the h
 bank inputs. The flow variables ``BANK_CLOCK_LEAD`` (-2) and ``LINK_CLOCK_LEAD`` (0) set these
 offsets in buffer stages.
 
+Clock limits
+------------
+
+``make measure`` holds the routed tree to these limits at SS and at FF, with one corner loaded
+and no derate. Insertion to the latest register is at most half the clock's period (588 ps for
+core_clk, 1,250 ps for test_clk), so that 5% OCV on the unshared branches stays within the setup
+uncertainty. The registers of the four shift groups spread over at most 59 ps, 5% of the core
+period. Bank clock pins trail the register mean by 10 to 120 ps, and link memory clock pins lie
+within 40 ps of it.
+
 scan_en tree
 ------------
 

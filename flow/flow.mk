@@ -155,11 +155,13 @@ MEASURE_SLVT_MAX_PCT ?= 28
 MEASURE_UTIL_MAX_PCT ?= 70
 
 # Clock limits in ps, from the plan's clock tree section. Insertion is held to
-# half the core period, so that 5% OCV on the unshared branches stays within
-# the setup uncertainty. Skew over the four groups is held to 5% of the core
+# half the clock's period, so that 5% OCV on the unshared branches stays
+# within the setup uncertainty: 588 ps for core_clk, 1,250 ps for test_clk,
+# whose wire from its pin to the clock mux has no tree of its own. Skew over the four groups is held to 5% of the core
 # period. Banks trail the registers by two buffer stages, and link memories
 # are clocked with them.
 MEASURE_LATENCY_MAX_PS    ?= 588
+MEASURE_TEST_LATENCY_MAX_PS ?= 1250
 MEASURE_SKEW_MAX_PS       ?= 59
 MEASURE_BANK_LAG_MIN_PS   ?= 10
 MEASURE_BANK_LAG_MAX_PS   ?= 120
@@ -190,7 +192,8 @@ measure-util:
 		UTIL_MAX_PCT=$(MEASURE_UTIL_MAX_PCT))
 
 MEASURE_CLOCK_ENV = DEF=$(MEASURE_DEF) SPEF=$(MEASURE_SPEF) LEF_FILES="$(FLOW_LEFS)" RC_FILE=$(MEASURE_RC) \
-	LATENCY_MAX_PS=$(MEASURE_LATENCY_MAX_PS) SKEW_MAX_PS=$(MEASURE_SKEW_MAX_PS) \
+	LATENCY_MAX_PS=$(MEASURE_LATENCY_MAX_PS) TEST_LATENCY_MAX_PS=$(MEASURE_TEST_LATENCY_MAX_PS) \
+	SKEW_MAX_PS=$(MEASURE_SKEW_MAX_PS) \
 	BANK_LAG_MIN_PS=$(MEASURE_BANK_LAG_MIN_PS) BANK_LAG_MAX_PS=$(MEASURE_BANK_LAG_MAX_PS) \
 	LINK_OFFSET_MAX_PS=$(MEASURE_LINK_OFFSET_MAX_PS)
 
@@ -220,7 +223,7 @@ measure-bad:
 	grep -q "^FAIL  utilization" $(MEASURE_BAD_DIR)/util.rpt
 	! $(MAKE) --no-print-directory measure-clock-slow MEASURE_DIR=$(MEASURE_BAD_DIR) \
 		MEASURE_DEF=$(MEASURE_BAD_DIR)/clock_shortcut.def MEASURE_SPEF= \
-		MEASURE_LATENCY_MAX_PS=1000 MEASURE_SKEW_MAX_PS=200 \
+		MEASURE_LATENCY_MAX_PS=1000 MEASURE_TEST_LATENCY_MAX_PS=1250 MEASURE_SKEW_MAX_PS=200 \
 		MEASURE_BANK_LAG_MIN_PS=-200 MEASURE_BANK_LAG_MAX_PS=200 MEASURE_LINK_OFFSET_MAX_PS=200
 	grep -q "^FAIL  skew_core_clk" $(MEASURE_BAD_DIR)/clock_slow.rpt
 	grep -q "^FAIL  sram_core_clk" $(MEASURE_BAD_DIR)/clock_slow.rpt

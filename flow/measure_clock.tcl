@@ -1,5 +1,5 @@
 foreach variable {DEF LEF_FILES LIB_FILES CORNER RC_FILE REPORT \
-    LATENCY_MAX_PS SKEW_MAX_PS BANK_LAG_MIN_PS BANK_LAG_MAX_PS LINK_OFFSET_MAX_PS} {
+    LATENCY_MAX_PS TEST_LATENCY_MAX_PS SKEW_MAX_PS BANK_LAG_MIN_PS BANK_LAG_MAX_PS LINK_OFFSET_MAX_PS} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     puts "FAIL  setup                  $variable is not set"
     exit 1
@@ -174,8 +174,9 @@ foreach {port test_mode} {core_clk 0 test_clk 1} {
   }
   line ""
 
-  result "latency_$port" [expr {$high <= $::env(LATENCY_MAX_PS)}] \
-    [format "latest register %.1f ps (at most %s)" $high $::env(LATENCY_MAX_PS)]
+  set latency_max [expr {$port eq "test_clk" ? $::env(TEST_LATENCY_MAX_PS) : $::env(LATENCY_MAX_PS)}]
+  result "latency_$port" [expr {$high <= $latency_max}] \
+    [format "latest register %.1f ps (at most %s)" $high $latency_max]
   result "skew_$port" [expr {$high - $low <= $::env(SKEW_MAX_PS)}] \
     [format "registers of the four groups spread over %.1f ps (at most %s)" [expr {$high - $low}] $::env(SKEW_MAX_PS)]
   if {[llength $offsets] > 0} {
