@@ -1247,7 +1247,9 @@ module swc_tb;
   task automatic test_workload();
     real lowest;
     int port;
-    gap_check_on = 1;
+    // The power runs replay this traffic on the netlist for its activity alone; the rate goal and
+    // the gap bound are judged by the bench run itself.
+    gap_check_on = !$test$plusargs("activity_only");
     start_core();
     configure_switch();
     start_generator(GEN_WORKLOAD, 17, 6'b111111);
@@ -1258,8 +1260,6 @@ module swc_tb;
     lowest = $floor(lowest * 10.0) / 10.0;
     figure("port_rate_pct", lowest);
     figure("cycles", real'(cycle));
-    // The power runs replay this traffic on the netlist for its activity alone; the rate goal is
-    // judged by the bench run itself.
     if (lowest < 99.0 && $test$plusargs("activity_only"))
       $display("INFO port %0d egress rate %0.1f%% under the 99%% goal, not judged in this run", port, lowest);
     else if (lowest < 99.0)
