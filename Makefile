@@ -68,9 +68,10 @@ ci-checks: $(FLOW_DEF)/3_place.def
 	$(OWN_CHECK) coverage $(MAKE) --no-print-directory coverage
 
 # LAYOUT
-# Clock tree, routing, the routed-design ECO, fill and GDS, then the picture, the chain report, the
-# shift test on the routed netlist and the SLVT, utilization and clock measurements.
-layout: finish image scan-report scan-shift measure
+# Clock tree, routing, the routed-design ECO, fill and GDS, the hand-off views, then the picture,
+# the chain report, the shift test on the routed netlist and the SLVT, utilization and clock
+# measurements.
+layout: finish views image scan-report scan-shift measure
 
 # SIGN-OFF
 # The main run judges every check on the routed design, with power on the functional workload. A

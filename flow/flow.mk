@@ -21,7 +21,7 @@ FLOW_LEFS = $(shell MAKEFLAGS= $(ORFS_MAKE) -s print-TECH_LEF print-SC_LEF print
 FLOW_LIBS = $(shell MAKEFLAGS= $(ORFS_MAKE) -s print-SLOW_LIB_FILES | sed "s/^[A-Z_]*: //")
 FLOW_OPENROAD = openroad -exit -no_init -no_splash
 
-.PHONY: floorplan place cts grt route finish image outline floorplan-check floorplan-check-bad flow-early
+.PHONY: floorplan place cts grt route finish views image outline floorplan-check floorplan-check-bad flow-early
 
 # The default netlist is the one that synthesis writes.
 ifeq ($(SYNTH_NETLIST),$(FLOW_ROOT)/build/synth/swc_core.v)
@@ -109,6 +109,30 @@ $(FLOW_DEF)/6_final.def: $(FLOW_DEF)/5_route.def
 	rm -f $(FLOW_RESULTS)/6_final.odb
 	$(ORFS_MAKE) do-finish do-gds
 	DB=$(FLOW_RESULTS)/6_final.odb DEF=$@ $(ROUTER_CMD) $(FLOW_DIR)/write_def.tcl
+
+# HAND-OFF VIEWS
+# GDS, netlist, LEF abstract, Liberty models at SS and FF, SPEF and the mode
+# SDCs, gathered in build/views. The models are timed in func mode.
+VIEW_DIR = $(FLOW_ROOT)/build/views
+VIEW_FAST_LIBS = $(shell MAKEFLAGS= $(ORFS_MAKE) -s print-FAST_LIB_FILES | sed "s/^[A-Z_]*: //")
+
+views: $(FLOW_DEF)/6_final.def $(FLOW_DIR)/write_views.tcl
+	rm -rf $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR)
+	grep -v "^set_driving_cell" $(FLOW_ROOT)/constraints/swc_core_func.sdc > $(VIEW_DIR)/model.sdc
+	for corner in slow fast; do \
+	  libs="$(FLOW_LIBS)"; [ $$corner = fast ] && libs="$(VIEW_FAST_LIBS)"; \
+	  CORNER=$$corner LIB_FILES="$$libs" DB=$(FLOW_RESULTS)/6_final.odb SDC=$(VIEW_DIR)/model.sdc \
+	    SPEF=$(FLOW_RESULTS)/6_final.spef VIEW_DIR=$(VIEW_DIR) \
+	    $(ROUTER_CMD) $(FLOW_DIR)/write_views.tcl > $(VIEW_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
+	done
+	rm $(VIEW_DIR)/model.sdc
+	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/swc_core.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEW_DIR)/swc_core.spef
+	cp $(FLOW_ROOT)/constraints/swc_core_func.sdc $(FLOW_ROOT)/constraints/swc_core_shift.sdc \
+		$(FLOW_ROOT)/constraints/swc_core_capture.sdc $(FLOW_ROOT)/doc/scan_chains.rpt $(VIEW_DIR)/
+	ls $(VIEW_DIR)
 
 # CHECKS
 FLOW_CHECK = LEF_FILES="$(FLOW_LEFS)" LIB_FILES="$(FLOW_LIBS)" $(FLOW_OPENROAD) $(FLOW_DIR)/floorplan_check.tcl
