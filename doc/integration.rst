@@ -155,5 +155,8 @@ Hand-off views
    * - reports
      - timing per mode and corner, static IR drop in functional and shift modes
 
-The Makefile builds every view from a clean checkout with the installed tools. Whether the block
-is signed off, and which checks are still open, is stated in the README.
+The Makefile builds every view from a clean checkout with the installed tools: ``make layout``
+routes the block and gathers the views in ``build/views``. The Liberty models are written one
+corner a session, from the func constraints without their driving cell, so that the fast model
+keeps the fast clock-to-output. Whether the block is signed off, and which checks are still open,
+is stated in the README.
