@@ -769,6 +769,12 @@ leaves scan_en free and bounds it to the phase counter and gate latches over fou
 periods. It holds test_mode at 0, which keeps the clock mux on core_clk, so that the flow does not
 repair a gating check on the mux that no mode has.
 
+The unit gates of the ingress and egress cell registers run on the ungated mux output, with
+enable ``x && cells_enable`` and test enable ``test_mode && cells_enable``. In the test modes the
+gate therefore opens on cells_enable alone. The shift SDC declares the paths from the tx_ready
+inputs to the enables of the egress tx gates false on that ground, since they would otherwise be
+timed against every test-clock edge.
+
 scan_en changes only while test_clk is stopped, at least one group period (10 ns) before the next
 test-clock edge. test_mode changes only with both clocks stopped, because the clock mux has no
 glitch filter.

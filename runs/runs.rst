@@ -2,9 +2,9 @@ Runs
 ====
 
 One row per run that reached a stage or decided something. Timing is setup at the slow corner in
-func mode with 5% OCV and 35 ps uncertainty, before the clock tree (ideal clocks); hold is the
-count of endpoints under 0 at the fast corner with ideal clocks. Overflow is the trial global
-route's count of grid edges over the derated capacity. The records beside this table give the
+func mode with 5% OCV and 35 ps uncertainty, with ideal clocks up to R3 and from the routed design
+from R4 on (the flow's own timing in R4, sign-off's in R5); hold is the count of endpoints under 0
+at the fast corner. Overflow is the global route's count of grid edges over the derated capacity. The records beside this table give the
 cause and the fix of each.
 
 .. list-table::
@@ -81,3 +81,23 @@ cause and the fix of each.
      - not run
      - 74,650 (die)
      - ``R3_ci_build.rst``
+   * - R4
+     - 0082be7
+     - routed, partial sign-off
+     - 0 (-15.6 before the ECO)
+     - 0 (-0.032 before the ECO)
+     - 0
+     - 1,669
+     - 0 (router)
+     - 74,650 (die)
+     - ``R4_first_route.rst``
+   * - R5
+     - a9dbe0f
+     - routed, GDS, sign-off
+     - +34.2 (sign-off, func SS)
+     - 0
+     - 0
+     - 1,589
+     - 0 (sign-off drc)
+     - 73,349 (die)
+     - ``R5_frozen_rtl.rst``
