@@ -15,7 +15,7 @@ define verify_model
 	timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$(2) > $(MODEL_BUILD)/$(2).log 2>&1 || true
 endef
 
-.PHONY: model check-model
+.PHONY: model check-model buffer-model
 
 model:
 	mkdir -p $(MODEL_BUILD)
@@ -53,3 +53,10 @@ check-model:
 	  if [ $$status -eq 0 ]; then echo "$$trace: bad trace accepted"; exit 1; fi; \
 	  case "$$result" in "check_trace: FAIL $$trace: "*) ;; *) echo "$$trace: the check did not run"; exit 1;; esac; \
 	done
+
+# BUFFER CYCLE MODEL
+
+# Prints every run at 7, 8 and 9 banks. With --judge the model also fails on a missed target.
+buffer-model:
+	python3 model/buffer_cycle.py --revision B
+	python3 model/buffer_cycle.py --revision C

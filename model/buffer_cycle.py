@@ -1,0 +1,657 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+from collections import deque
+
+PORTS = 6
+POSTED, NONPOSTED, COMPLETION = 0, 1, 2
+FIFO_SLOTS = 4
+STAGE_CELLS = 6
+PENDING_SLOTS = 2
+ROWS = 64
+
+# Credits the core advertises to each link partner, and the partner's own, per class
+INGRESS_HEADER = (32, 6, 8)
+INGRESS_DATA = (256, 6, 32)
+PARTNER_HEADER = (24, 12, 24)
+PARTNER_DATA = (192, 24, 192)
+RELEASE_DELAY = 5
+RETURN_DELAY = 3
+
+REVISIONS = {
+    "B": dict(own_entry=True, admit_ahead=False, queue_gap=True, chains=1, spread=False),
+    "C": dict(own_entry=False, admit_ahead=True, queue_gap=False, chains=2, spread=True, book=1,
+              fifo=6),
+}
+
+
+def host_of(port):
+    return 0 if port in (0, 1, 2) else 3
+
+
+def peer_of(port):
+    return {1: 2, 2: 1, 4: 5, 5: 4}[port]
+
+
+def is_drive(port):
+    return port not in (0, 3)
+
+
+class Tlp:
+    def __init__(self, src, egress, klass, beats, data_credits):
+        self.src = src
+        self.egress = egress
+        self.klass = klass
+        self.beats = beats
+        self.cells = [Cell(self, n) for n in range((beats + 1) // 2)]
+        self.data_credits = data_credits
+
+
+class Cell:
+    def __init__(self, tlp, index):
+        self.tlp = tlp
+        self.index = index
+        self.pair = self.bank = self.row = None
+        self.written = None
+        self.entered = None
+        self.head_since = None
+        self.pred = None           # cell whose link entry names this one
+        self.announce = None       # cycle from which tlp_new_addr names this cell
+        self.link_cycle = None     # cycle in which the entry naming this cell was written
+        self.grant = None
+        self.named = []            # cells written earlier that this cell's own entry names
+
+    @property
+    def first(self):
+        return self.index == 0
+
+    @property
+    def last(self):
+        return self.index == len(self.tlp.cells) - 1
+
+
+# TRAFFIC
+
+class Generator:
+    def __init__(self, kind, size, ports):
+        self.kind = kind
+        self.size = size
+        self.ports = ports
+        self.step = [0] * PORTS
+
+    def make(self, port):
+        step = self.step[port]
+        self.step[port] += 1
+        host = host_of(port)
+        first = host + 1
+        if self.kind == "workload":
+            if not is_drive(port):
+                target = first if step % 4 < 2 else first + 1
+                if step % 2 == 0:
+                    return Tlp(port, target, POSTED, 17, 16)
+                return Tlp(port, target, NONPOSTED, 1, 0)
+            if step % 4 == 0:
+                return Tlp(port, host, COMPLETION, 17, 16)
+            if step % 4 == 2:
+                return Tlp(port, host, POSTED, 17, 16)
+            return Tlp(port, peer_of(port), POSTED, 17, 16)
+        if self.kind == "permute":
+            target = {0: 1, 1: 2, 2: 0, 3: 4, 4: 5, 5: 3}[port]
+        elif self.kind == "single":
+            target = 1
+        elif not is_drive(port):
+            target = first + 1 if step % 2 else first
+        else:
+            target = host if step % 2 else peer_of(port)
+        return Tlp(port, target, POSTED, self.size, self.size - 1)
+
+
+class Ingress:
+    def __init__(self, port):
+        self.port = port
+        self.send = deque()
+        self.current = None
+        self.beat = 0
+        self.fifo = deque()
+        self.decode = deque()
+        self.used = 0
+        self.header = list(INGRESS_HEADER)
+        self.data = list(INGRESS_DATA)
+        self.pending = []          # late link writes: [first cycle, target cell, named cell]
+        self.rx_beats = 0
+
+
+class Egress:
+    def __init__(self, port):
+        self.port = port
+        self.header = list(PARTNER_HEADER)
+        self.data = list(PARTNER_DATA)
+        self.returns = []
+        self.head = [None, None, None]       # [tlp, cycle valid]
+        self.waiting = [deque(), deque(), deque()]
+        self.cont = None
+        self.cont_read = set()
+        self.flight = []                     # cycles at which granted cells reach staging
+        self.staging = deque()               # [cell, beats left, first pins cycle]
+        self.sending = False
+        self.tx_beats = 0
+        self.idle_inside = 0
+        self.gap = 0
+        self.gap_max = 0
+        self.pick_rr = 0
+        self.refill_rr = 0
+        self.incoming = None
+        self.next_read = 0                   # cycle at which placement expects the next read
+
+
+class Model:
+    def __init__(self, revision, banks):
+        self.rev = REVISIONS[revision] if isinstance(revision, str) else revision
+        self.banks = banks
+        self.pairs = (banks + 1) // 2
+        self.cycle = 0
+        self.ingress = [Ingress(p) for p in range(PORTS)]
+        self.egress = [Egress(p) for p in range(PORTS)]
+        self.free = [set(range(ROWS)) for _ in range(banks)]
+        self.queue_last = {}       # last TLP of each queue, in first-cell order
+        self.queue_tlps = {}
+        self.last_admit = {}
+        self.booked = {}
+        self.generator = None
+        self.rotation = 0
+        self.releases = []
+        self.frees = []
+        self.link_writes = 0
+        self.cell_writes = 0
+
+    def pair_banks(self, pair):
+        return [b for b in (2 * pair, 2 * pair + 1) if b < self.banks]
+
+    # INGRESS
+
+    def refill(self):
+        if self.generator is None:
+            return
+        for p in self.generator.ports:
+            while len(self.ingress[p].send) < 3:
+                self.ingress[p].send.append(self.generator.make(p))
+
+    def pick_next(self, ig):
+        skipped = [False] * 3
+        for n, tlp in enumerate(ig.send):
+            k = tlp.klass
+            if not skipped[k] and (k == POSTED or not skipped[POSTED]) and ig.header[k] >= 1 \
+                    and ig.data[k] >= tlp.data_credits:
+                return n
+            skipped[k] = True
+        return -1
+
+    def rx(self, ig):
+        t = self.cycle
+        while ig.decode and ig.decode[0][0] <= t:
+            cell = ig.decode.popleft()[1]
+            cell.entered = t
+            ig.fifo.append(cell)
+        if ig.current is None:
+            n = self.pick_next(ig)
+            if n < 0:
+                return
+            tlp = ig.send[n]
+            del ig.send[n]
+            ig.header[tlp.klass] -= 1
+            ig.data[tlp.klass] -= tlp.data_credits
+            ig.current = tlp
+            ig.beat = 0
+        tlp = ig.current
+        if ig.beat % 2 == 0:
+            if ig.used >= self.rev.get("fifo", FIFO_SLOTS):
+                return
+            ig.used += 1
+        ig.rx_beats += 1
+        ig.beat += 1
+        if ig.beat % 2 == 0 or ig.beat == tlp.beats:
+            ig.decode.append((t + 2, tlp.cells[(ig.beat - 1) // 2]))
+        if ig.beat == tlp.beats:
+            ig.current = None
+
+    def head_cell(self, ig):
+        t = self.cycle
+        if not ig.fifo:
+            return None
+        cell = ig.fifo[0]
+        if cell.head_since is None:
+            cell.head_since = t
+        if not cell.first:
+            return cell
+        if self.rev["admit_ahead"]:
+            if t < cell.entered + 2:
+                return None
+        elif t < cell.head_since + 2:
+            return None
+        queue = (cell.tlp.egress, cell.tlp.klass)
+        if self.rev["queue_gap"] and self.last_admit.get(queue, -9) >= t - 1:
+            return None
+        return cell
+
+    # ONE CYCLE
+
+    def step(self):
+        t = self.cycle
+        self.refill()
+        for ig in self.ingress:
+            self.rx(ig)
+        for e in self.egress:
+            for r in [r for r in e.returns if r[0] <= t]:
+                e.returns.remove(r)
+                e.header[r[1]] += r[2]
+                e.data[r[1]] += r[3]
+        for r in [r for r in self.releases if r[0] <= t]:
+            self.releases.remove(r)
+            self.ingress[r[1]].header[r[2]] += r[3]
+            self.ingress[r[1]].data[r[2]] += r[4]
+        self.booked.pop(t - 1, None)
+        for r in [r for r in self.frees if r[0] <= t]:
+            self.frees.remove(r)
+            self.free[r[1]].add(r[2])
+
+        # reads first, continuations in round 0, head refills in round 1
+        requests = [self.egress_requests(e) for e in self.egress]
+        read_pair = {}
+        granted = {}
+        for round_ in (0, 1):
+            for pair in range(self.pairs):
+                if pair in read_pair:
+                    continue
+                for d in range(PORTS):
+                    p = (self.rotation + d) % PORTS
+                    if p in granted:
+                        continue
+                    hit = [r for r in requests[p] if r[0] == round_ and r[2].pair == pair]
+                    if hit:
+                        read_pair[pair] = hit[0][2]
+                        granted[p] = hit[0]
+                        break
+
+        # late link writes, one per pair from registers, cancelled by a read of the same row
+        link_busy = set()
+        order = []
+        for d in range(PORTS):
+            ig = self.ingress[(self.rotation + d) % PORTS]
+            for slot in ig.pending:
+                order.append((ig, slot))
+        for ig, slot in order:
+            target = slot[1]
+            if slot[0] > t or target.pair in link_busy:
+                continue
+            link_busy.add(target.pair)
+            read = read_pair.get(target.pair)
+            if read is not None and read.row == target.row:
+                continue
+            slot[2].link_cycle = t
+            ig.pending.remove(slot)
+            self.link_writes += 1
+
+        # cell writes, link-writing cells first, ingresses in rotating order
+        wants = []
+        for d in range(PORTS):
+            ig = self.ingress[(self.rotation + d) % PORTS]
+            cell = self.head_cell(ig)
+            if cell is None or len(ig.pending) >= PENDING_SLOTS:
+                continue
+            own = (self.rev["own_entry"] and cell.first) or bool(cell.named)
+            wants.append((not own, d, ig, cell, own))
+        wants.sort(key=lambda w: (w[0], w[1]))
+        used_pairs = set()
+        first_queues = set()
+        for _, _, ig, cell, own in wants:
+            queue = (cell.tlp.egress, cell.tlp.klass)
+            if cell.first and queue in first_queues:
+                continue
+            pair, bank = self.place(cell, own, used_pairs, link_busy, read_pair)
+            if pair is None:
+                continue
+            used_pairs.add(pair)
+            if own:
+                link_busy.add(pair)
+            if cell.first:
+                first_queues.add(queue)
+            self.write_cell(ig, cell, pair, bank, own)
+
+        for p, request in granted.items():
+            self.granted(self.egress[p], request)
+        for e in self.egress:
+            self.egress_cycle(e)
+        self.rotation = (self.rotation + 1) % PORTS
+        self.cycle += 1
+
+    # PLACEMENT
+
+    def place(self, cell, own, used_pairs, link_busy, read_pair):
+        avoid = set()
+        if self.rev["spread"]:
+            if cell.index > 0:
+                avoid.add(cell.tlp.cells[cell.index - 1].pair)
+        booked = None
+        if self.rev.get("book"):
+            e = self.egress[cell.tlp.egress]
+            due = max(self.cycle + 3, e.next_read)
+            booked = self.booked.setdefault(due, set())
+        ranked = []
+        for pair in range(self.pairs):
+            if pair in used_pairs or (own and pair in link_busy):
+                continue
+            counts = [len(self.free[b]) for b in self.pair_banks(pair)]
+            if max(counts) == 0:
+                continue
+            clash = booked is not None and pair in booked
+            ranked.append((clash, pair in avoid, -max(counts), pair))
+        if not ranked:
+            return None, None
+        pair = sorted(ranked)[0][-1]
+        if booked is not None:
+            booked.add(pair)
+            e.next_read = max(self.cycle + 3, e.next_read) + self.beats_of(cell)
+        read = read_pair.get(pair)
+        if read is not None:
+            banks = [b for b in self.pair_banks(pair) if b != read.bank and self.free[b]]
+            if not banks:
+                return None, None
+            bank = banks[0]
+            if own and min(self.free[bank]) == read.row:
+                return None, None
+        else:
+            bank = max(self.pair_banks(pair), key=lambda b: len(self.free[b]))
+        return pair, bank
+
+    def write_cell(self, ig, cell, pair, bank, own):
+        t = self.cycle
+        tlp = cell.tlp
+        queue = (tlp.egress, tlp.klass)
+        row = min(self.free[bank])
+        self.free[bank].discard(row)
+        cell.pair, cell.bank, cell.row, cell.written = pair, bank, row, t
+        ig.fifo.popleft()
+        ig.used -= 1
+        self.cell_writes += 1
+        if own:
+            self.link_writes += 1
+        if cell.first:
+            self.last_admit[queue] = t
+            self.queue_tlps.setdefault(queue, []).append(tlp)
+            self.egress[tlp.egress].waiting[tlp.klass].append((t + 2, tlp))
+        pred = self.pred_of(queue, cell)
+        if pred is None:
+            cell.announce = t + 2
+        elif pred.written is None:
+            pred.named.append(cell)
+            cell.pred = pred
+        else:
+            self.link(ig, pred, cell)
+        for named in cell.named:
+            named.link_cycle = t
+
+    def pred_of(self, queue, cell):
+        # The entry of a cell names the cell one (or with two chains, two) further along the
+        # queue, which runs TLP by TLP in the order of their first cells.
+        tlps = self.queue_tlps[queue]
+        position = len(tlps) - 1
+        while tlps[position] is not cell.tlp:
+            position -= 1
+        index = cell.index
+        for _ in range(self.rev["chains"]):
+            index -= 1
+            if index < 0:
+                position -= 1
+                if position < 0:
+                    return None
+                index = len(tlps[position].cells) - 1
+        if position < len(tlps) - 8:
+            del tlps[:position]
+        return tlps[position].cells[index]
+
+    def link(self, ig, pred, cell):
+        cell.pred = pred
+        ig.pending.append([self.cycle + 1, pred, cell])
+
+    # EGRESS
+
+    def known(self, cell):
+        """Cycle from which the egress may read cell, or None while its address is unknown."""
+        if cell.written is None:
+            return None
+        if cell.announce is not None:
+            return cell.announce
+        pred = cell.pred
+        if pred is None or pred.grant is None or cell.link_cycle is None:
+            return None
+        arrival = pred.grant + 1
+        if cell.link_cycle < pred.grant:
+            return arrival
+        return max(arrival, cell.link_cycle + 3)
+
+    def egress_requests(self, e):
+        t = self.cycle
+        requests = []
+        if e.cont is not None:
+            room = len(e.staging) + len(e.flight) < STAGE_CELLS
+            if room:
+                unread = [c for c in e.cont.cells if c.grant is None]
+                for cell in unread[:self.rev["chains"]]:
+                    k = self.known(cell)
+                    if k is not None and k <= t:
+                        requests.append((0, "cont", cell))
+        for d in range(3):
+            k = (e.refill_rr + d) % 3
+            if not e.waiting[k]:
+                continue
+            # A full head is refilled in the cycle of its pick, so one-cell TLPs of one class can
+            # leave every cycle. The read is dropped if the pick does not come.
+            head = e.head[k]
+            if head is not None and not (head[1] <= t and e.cont is None and self.may_pick(e, head[0])):
+                continue
+            announced, tlp = e.waiting[k][0]
+            if announced > t:
+                continue
+            ready = self.known(tlp.cells[0])
+            if ready is not None and ready <= t:
+                requests.append((1, k, tlp.cells[0]))
+                break
+        return requests
+
+    def granted(self, e, request):
+        t = self.cycle
+        _, kind, cell = request
+        cell.grant = t
+        if kind == "cont":
+            self.frees.append((t + 3, cell.bank, cell.row))
+            e.flight.append((t + 2, cell))
+            if all(c.grant is not None for c in e.cont.cells):
+                self.release(e.cont)
+        else:
+            e.incoming = (kind, cell)
+
+    def release(self, tlp):
+        self.releases.append((self.cycle + RELEASE_DELAY, tlp.src, tlp.klass, 1, tlp.data_credits))
+
+    def egress_cycle(self, e):
+        t = self.cycle
+        for item in [f for f in e.flight if f[0] <= t]:
+            e.flight.remove(item)
+            e.staging.append([item[1], self.beats_of(item[1]), item[0] + 1])
+        if e.cont is not None and all(c.grant is not None and c.grant + 1 <= t for c in e.cont.cells):
+            e.cont = None
+
+        # pick
+        if e.cont is None and len(e.staging) + len(e.flight) < STAGE_CELLS:
+            for d in range(3):
+                k = (e.pick_rr + d) % 3
+                head = e.head[k]
+                if head is None or head[1] > t:
+                    continue
+                tlp = head[0]
+                if not self.may_pick(e, tlp):
+                    continue
+                e.header[k] -= 1
+                e.data[k] -= tlp.data_credits
+                e.head[k] = None
+                e.pick_rr = (k + 1) % 3
+                e.staging.append([tlp.cells[0], self.beats_of(tlp.cells[0]), t + 2])
+                if len(tlp.cells) > 1:
+                    e.cont = tlp
+                break
+
+        if e.incoming is not None:
+            k, cell = e.incoming
+            e.incoming = None
+            if e.head[k] is None:
+                e.head[k] = [cell.tlp, t + 1]
+                e.waiting[k].popleft()
+                e.refill_rr = (k + 1) % 3
+                self.frees.append((t + 2, cell.bank, cell.row))
+                if len(cell.tlp.cells) == 1:
+                    self.release(cell.tlp)
+            else:
+                cell.grant = None
+
+        # tx
+        sent = False
+        if e.staging:
+            entry = e.staging[0]
+            cell = entry[0]
+            ready = entry[2] <= t
+            if ready and cell.index == 0 and entry[1] == self.beats_of(cell) and len(cell.tlp.cells) > 1:
+                second = cell.tlp.cells[1]
+                ready = second.grant is not None and second.grant + 2 <= t
+            if ready and cell.index > 0:
+                ready = True
+            if ready:
+                sent = True
+                entry[1] -= 1
+                e.tx_beats += 1
+                e.sending = True
+                if entry[1] == 0:
+                    e.staging.popleft()
+                    if cell.last:
+                        e.sending = False
+                        tlp = cell.tlp
+                        e.returns.append((t + RETURN_DELAY, tlp.klass, 1, tlp.data_credits))
+        if not sent and e.sending:
+            e.idle_inside += 1
+            e.gap += 1
+            e.gap_max = max(e.gap_max, e.gap)
+        elif sent:
+            e.gap = 0
+
+    def may_pick(self, e, tlp):
+        return e.header[tlp.klass] >= 1 and e.data[tlp.klass] >= tlp.data_credits \
+            and len(e.staging) + len(e.flight) < STAGE_CELLS
+
+    def beats_of(self, cell):
+        if not cell.last:
+            return 2
+        return 2 - (cell.tlp.beats % 2 == 1) if cell.tlp.beats > 1 else 1
+
+    def run(self, cycles):
+        for _ in range(cycles):
+            self.step()
+
+
+# BENCH RUNS
+
+def window(model, settle, length, ports):
+    model.run(settle)
+    start = [e.tx_beats for e in model.egress]
+    idle = [e.idle_inside for e in model.egress]
+    gap = [0] * PORTS
+    for e in model.egress:
+        e.gap_max = 0
+    model.run(length)
+    rates = {p: 100.0 * (model.egress[p].tx_beats - start[p]) / length for p in ports}
+    inside = {p: model.egress[p].idle_inside - idle[p] for p in ports}
+    beats = {p: model.egress[p].tx_beats - start[p] for p in ports}
+    gaps = {p: model.egress[p].gap_max for p in ports}
+    return rates, inside, beats, gaps
+
+
+def run_workload(revision, banks):
+    model = Model(revision, banks)
+    model.generator = Generator("workload", 17, range(PORTS))
+    model.run(400)
+    rates, inside, beats, gaps = window(model, 0, 2000, range(PORTS))
+    low = min(rates, key=rates.get)
+    worst = max(range(PORTS), key=lambda p: inside[p] / max(beats[p], 1))
+    return dict(rate=rates[low], port=low, rates=rates, idle=inside[worst], idle_port=worst,
+                beats=beats[worst], gap=max(gaps.values()))
+
+
+def run_size(revision, banks, size):
+    model = Model(revision, banks)
+    model.generator = Generator("permute", size, range(PORTS))
+    rates, inside, beats, gaps = window(model, 200, 600, range(PORTS))
+    return dict(rate=min(rates.values()), idle=max(inside.values()), gap=max(gaps.values()))
+
+
+def run_smalltlp(revision, banks, size):
+    model = Model(revision, banks)
+    model.generator = Generator("single", size, [0])
+    rates, _, _, _ = window(model, 150, 500, [1])
+    return dict(rate=rates[1])
+
+
+def run_bankstress(revision, banks):
+    model = Model(revision, banks)
+    for e in model.egress:
+        e.header[POSTED] = 0
+        e.data[POSTED] = 0
+    model.generator = Generator("pairs", 17, range(PORTS))
+    model.run(400)
+    for e in model.egress:
+        e.header[POSTED] += 32
+        e.data[POSTED] += 255
+    rates, inside, beats, gaps = window(model, 50, 1200, range(PORTS))
+    over = [p for p in range(PORTS) if 100 * inside[p] >= beats[p]]
+    return dict(rate=min(rates.values()), over=over, idle=inside, gap=max(gaps.values()))
+
+
+def held_target(beats):
+    cells = (beats + 1) // 2
+    return 99.0 * min(1.0, 3.25 * beats / (6 * cells))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--revision", default="B", choices=sorted(REVISIONS))
+    parser.add_argument("--banks", type=int, nargs="+", default=[7, 8, 9])
+    parser.add_argument("--set", nargs="*", default=[], help="override a revision field, NAME=VALUE")
+    parser.add_argument("--judge", action="store_true", help="exit 1 when a run misses its target")
+    args = parser.parse_args()
+    revision = dict(REVISIONS[args.revision])
+    for item in args.set:
+        name, value = item.split("=")
+        revision[name] = int(value)
+    failed = False
+    for banks in args.banks:
+        work = run_workload(revision, banks)
+        print(f"{args.revision} {banks} banks workload: lowest egress {work['rate']:.1f}% (port {work['port']}), "
+              f"idle inside TLPs {work['idle']} against {work['beats']} beats on port {work['idle_port']}, "
+              f"longest gap {work['gap']}")
+        failed |= work["rate"] < 99.0 or 100 * work["idle"] >= work["beats"] or work["gap"] > 8
+        for size in (1, 2, 3, 17):
+            result = run_size(revision, banks, size)
+            target = held_target(size)
+            print(f"{args.revision} {banks} banks sizes {size:2d} beats: {result['rate']:.1f}% "
+                  f"(target {target:.1f}%), longest gap {result['gap']}")
+            failed |= result["rate"] < target or result["gap"] > 8
+        for size in (1, 2):
+            result = run_smalltlp(revision, banks, size)
+            print(f"{args.revision} {banks} banks smalltlp {size} beat: {result['rate']:.1f}%")
+        stress = run_bankstress(revision, banks)
+        print(f"{args.revision} {banks} banks bankstress: lowest {stress['rate']:.1f}%, idle inside TLPs "
+              f"{[stress['idle'][p] for p in range(PORTS)]}, over 1% on ports {stress['over']}, "
+              f"longest gap {stress['gap']}")
+        failed |= bool(stress["over"]) or stress["gap"] > 8
+    return 1 if failed and args.judge else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
