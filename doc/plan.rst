@@ -196,7 +196,7 @@ its virtual switch, and every egress must reach 99% of the target over the measu
 
 .. list-table::
    :header-rows: 1
-   :widths: 9 9 16 16 16 17 17
+   :widths: 8 8 14 14 14 14 14 14
 
    * - beats b
      - cells n
@@ -205,6 +205,7 @@ its virtual switch, and every egress must reach 99% of the target over the measu
      - Gen4 x4 link rate (beats per cycle)
      - link write cap (beats per cycle)
      - ``sizes`` run, lowest port (% of port rate)
+     - revision C, model, 8 banks (% of port rate)
    * - 1
      - 1
      - 6.00
@@ -212,6 +213,7 @@ its virtual switch, and every egress must reach 99% of the target over the measu
      - 0.46
      - 0.33
      - 27.5
+     - 49.0
    * - 2
      - 1
      - 3.00
@@ -219,6 +221,7 @@ its virtual switch, and every egress must reach 99% of the target over the measu
      - 0.77
      - 0.67
      - 55.3
+     - 100
    * - 3
      - 2
      - 4.00
@@ -226,12 +229,14 @@ its virtual switch, and every egress must reach 99% of the target over the measu
      - 0.69
      - 0.67
      - 55
+     - 74.5
    * - 4
      - 2
      - 3.00
      - 1.00
      - 0.66
      - 0.89
+     -
      -
    * - 5
      - 3
@@ -240,6 +245,7 @@ its virtual switch, and every egress must reach 99% of the target over the measu
      - 0.64
      - 0.83
      -
+     -
    * - 17
      - 9
      - 3.18
@@ -247,12 +253,14 @@ its virtual switch, and every egress must reach 99% of the target over the measu
      - 0.60
      - 1.00
      - 93.6
+     - 96.8
    * - 33
      - 17
      - 3.09
      - 1.00
      - 0.59
      - 1.00
+     -
      -
 
 Every measured size misses its target, and 1-, 2- and 3-beat TLPs also fall below the Gen4 x4 link
@@ -293,6 +301,13 @@ per cycle over the window after warm-up, which must be at least 99.
      - 97.8
      - 93.8
      - 91.1
+   * - revision C, model, 8 banks (%)
+     - 97.5
+     - 95.8
+     - 96.0
+     - 98.8
+     - 94.7
+     - 95.9
 
 ``port_rate_pct`` is 91.1 against the target of 99, a miss. We attribute it to the two limits
 above: the 1-beat reads pay the second link write on every cell, and the 17-beat TLPs meet the
@@ -370,6 +385,304 @@ cycle. Revision B, the current design, chooses the bank at write time among the 
 read uses, with reads first, six staging cells per egress and a four-cell ingress FIFO. It
 reached about 99% in the same model (97% with 7 banks). The cost is the late next field with its
 broadcast, a second link write for every first cell, and the 18 cells held at the queue tails.
+
+Revision C
+----------
+
+Revision C is the next buffer design. The frozen RTL is revision B, and everything above
+describes it. Revision C keeps the memories, the pair ports, the same-row rule, reads ahead of
+writes, the bank choice at the write, the broadcast and the queue tails. It changes five things:
+
+* Every cell costs exactly one link write. A link entry describes the cell that its next field
+  names, so a first cell writes no entry of its own.
+* Each queue is two interleaved chains. The entry of cell k of a queue names cell k+2 of the
+  same queue, counted across TLP boundaries in queue order.
+* Admission judges a first cell when it enters the ingress FIFO, not when it reaches the head.
+* Placement books the pair that each cell's read is expected to use, after the Temp array of
+  the sliding-window switch, applied to read cycles.
+* The ingress FIFO holds six cells instead of four.
+
+Link entry (revision C)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - bits
+     - field
+     - meaning
+   * - [9:0]
+     - next
+     - cell k+2 of the queue (the named cell)
+   * - [12:10]
+     - src
+     - named cell is a first cell: ingress port of its TLP
+   * - [13]
+     - replaced
+     - named cell is a first cell: a completion written in place of a request
+   * - [14]
+     - replaced_data
+     - named cell is a first cell: the replaced request carried data
+   * - [15]
+     - first
+     - the named cell is the first cell of a TLP
+   * - [31:16]
+     - stamp
+     - named cell is the first cell of a non-posted or completion TLP: its posted-order stamp
+
+Bits [31:10] of an entry whose named cell is not a first cell are zero. The length of a TLP is
+taken from its header in the first cell, as before.
+
+Link writes (revision C)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer manager keeps, per queue, the last two cells in queue order (``tail_0`` and
+``tail_1``, ``tail_1`` the newer) and the open TLP (first cell written, last not yet). When a cell
+c of queue q is written, its entry goes into the cell two places before it in queue order, the
+predecessor p:
+
+* For a cell other than the first two of its TLP, p is cell index-2 of the same TLP.
+* For the first two cells of a TLP, p is ``tail_0`` or ``tail_1`` of the queue's previous TLP
+  (cell 0 takes the older, cell 1 the newer). After reset the first two cells of a queue have no
+  predecessor and are announced on ``chain_new``.
+
+If p is written, the entry goes into a pending slot of the writing ingress and is written into
+p's pair at least one cycle later, exactly as a late next of revision B (two slots per ingress,
+one slot per pair per cycle from registers, aged slots after RB-2). If p is a cell of a TLP that
+is still open at another ingress, the entry is handed to that ingress (``successor_0`` and
+``successor_1``, matched to its TLP's last two cells) and written as the own entry of p in p's
+own pair in the cycle p is written. Such a cell takes a pair whose link port is free, like a
+first cell of revision B. An open TLP can owe at most two such entries, because only its last two
+cells can be predecessors of a later TLP. In steady traffic a pair therefore takes one link
+write per cell written, and the link write cap of revision B (4b / (6(n+1))) becomes the cell
+write cap 4b / (6n).
+
+Each link write is broadcast as before, one cycle after the write, now with the entry's upper
+fields (``lw_info``). The next-valid map is unchanged.
+
+Placement (revision C)
+~~~~~~~~~~~~~~~~~~~~~~
+
+For every ingress head cell the buffer manager computes from registers the cycle in which the
+cell is expected to be read, ``due = max(now + 3, next_read[e])`` for its egress e, and looks up
+the booking table, one NUM_PAIRS-bit word for each of the next 16 cycles. Pairs are offered in
+this order: not booked at ``due``, then not the pair of the previous cell of the same TLP, then by
+the free count of the better bank as in revision B. The chosen pair is set in the word of
+``due``, and ``next_read[e]`` advances by the beats of the cell (2, or 1 for a one-beat last cell).
+A ``due`` more than 15 cycles ahead is clamped to 15. The booking is only a preference, so a
+wrong prediction costs rate but never correctness. The bank within the pair is still settled
+after the read grants, and a write never waits for the booking.
+
+Admission (revision C)
+~~~~~~~~~~~~~~~~~~~~~~
+
+The admission request of a first cell is registered in the cycle it enters the ingress FIFO,
+from the route and length fields that the ingress registers with the entry. The decision is
+registered one cycle later, and the cell can be written from the cycle after that, or as soon as
+it reaches the head if that is later. Each ingress has at most one undecided first cell, the
+oldest one in its FIFO that is not yet admitted. A queue may admit one TLP in every cycle,
+because the cells admitted in the previous cycle are subtracted from free_shared through the
+registered term that revision B already has for the request nearest the round-robin pointer.
+A refused posted TLP stays undecided and is judged again each cycle, and the cells behind it
+wait, as before.
+
+Interfaces between buffer manager and egress (revision C)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals are per egress unless marked per pair. Cycle n is the cycle of the cell write or of the
+read grant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 12 61
+
+   * - signal
+     - bits
+     - direction
+     - meaning and timing
+   * - ``tlp_new``
+     - 1
+     - to egress
+     - a first cell of this egress was written in cycle n, valid in cycle n+1
+   * - ``tlp_new_class``
+     - 2
+     - to egress
+     - its class, with ``tlp_new``
+   * - ``chain_new``
+     - 1
+     - to egress
+     - the written cell is one of the first two of its queue since reset, valid in cycle n+1
+   * - ``chain_new_addr``
+     - 10
+     - to egress
+     - its address, with ``chain_new``
+   * - ``chain_new_info``
+     - 22
+     - to egress
+     - first, src, replaced, replaced_data and stamp of that cell, as in the link entry
+   * - ``rd_req``
+     - 3
+     - to manager
+     - bit 0 continuation A, bit 1 continuation B, bit 2 head refill, combinational in cycle n
+   * - ``rd_addr``
+     - 3 x 10
+     - to manager
+     - one address per request bit
+   * - ``rd_valid``
+     - 1
+     - to egress
+     - a request was granted in cycle n, valid in cycle n+1
+   * - ``rd_which``
+     - 2
+     - to egress
+     - which request bit was granted (0, 1 or 2), with ``rd_valid``
+   * - ``rd_data``
+     - 256
+     - to egress
+     - the cell, with ``rd_valid``
+   * - ``rd_link``
+     - 32
+     - to egress
+     - the cell's link entry, with ``rd_valid``
+   * - ``rd_next_valid``
+     - 1
+     - to egress
+     - the entry was written in a cycle before n, with ``rd_valid``
+   * - ``lw_valid``, ``lw_cell``, ``lw_next``
+     - 1, 10, 10 per pair
+     - to egress
+     - link write of cycle n, valid in cycle n+1, as in revision B
+   * - ``lw_info``
+     - 22 per pair
+     - to egress
+     - bits [31:10] of that entry, with ``lw_valid``
+   * - ``free_valid``, ``free_addr``
+     - 1, 10
+     - to manager
+     - unchanged
+
+The manager grants at most one request per egress per cycle. Round 1 takes continuation A and
+B of every egress (A ahead of B within an egress), round 2 takes head refills of egresses that
+won nothing, both in rotating order as in revision B.
+
+Model figures (revision C)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``model/buffer_cycle.py`` is a cycle model of the buffer and the egress with the testbench's
+traffic for ``workload``, ``sizes``, ``smalltlp`` (streams) and ``bankstress``. ``make
+buffer-model`` runs it. Revision B in the model lands within about four points of the RTL. The
+model differs from the RTL in these points: cells are freed a fixed three cycles after their read,
+the egress credit and ordering checks are reduced to credits, the early read of a likely head and
+the one-cell guess of the head chase are left out, a late next is not aged (RB-2), and the ready
+free row of a bank is its lowest free row. All figures are model figures, in % of port rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 10 10 12 12 12
+
+   * - run
+     - RTL, B, 8 banks
+     - model B, 7
+     - model B, 8
+     - model B, 9
+     - model C, 7
+     - model C, 8
+     - model C, 9
+   * - ``workload`` lowest egress
+     - 91.1
+     - 85.2
+     - 89.7
+     - 97.7
+     - 90.5
+     - 94.7
+     - 99.2
+   * - ``sizes`` 1 beat (target 53.6)
+     - 27.5
+     - 25.0
+     - 25.7
+     - 30.0
+     - 42.8
+     - 49.0
+     - 53.8
+   * - ``sizes`` 2 beats (target 99)
+     - 55.3
+     - 49.8
+     - 51.8
+     - 59.3
+     - 95.2
+     - 100
+     - 98.3
+   * - ``sizes`` 3 beats (target 80.4)
+     - 55
+     - 50.0
+     - 52.7
+     - 61.0
+     - 69.2
+     - 74.5
+     - 80.0
+   * - ``sizes`` 17 beats (target 99)
+     - 93.6
+     - 86.2
+     - 92.7
+     - 99.3
+     - 91.8
+     - 96.8
+     - 98.7
+   * - ``smalltlp`` 1-beat stream
+     - 32.4
+     - 33.4
+     - 33.4
+     - 33.4
+     - 100
+     - 100
+     - 100
+   * - ``smalltlp`` 2-beat stream
+     - 65
+     - 66.6
+     - 66.6
+     - 66.6
+     - 100
+     - 100
+     - 100
+   * - ``bankstress`` ports over 1% idle
+     - 1, 2, 4, 5
+     - all
+     - 0, 1, 5
+     - none
+     - all
+     - 0, 2, 4, 5
+     - 2
+   * - longest gap inside a TLP (cycles, any run)
+     - 9
+     - 10
+     - 4
+     - 3
+     - 16
+     - 13
+     - 15
+
+With 8 banks revision C lifts every size above the Gen4 x4 link rate and the one-class streams
+to full rate, but it does not reach the workload target (94.7 against 99), the 1- and 3-beat
+targets (49.0 and 74.5 against 53.6 and 80.4), the idle bound of ``bankstress``, or the gap bound
+of 8 cycles. With 9 banks it reaches ``workload`` (99.2) and the 1-beat target, and comes within
+one point of the 2-, 3- and 17-beat targets. The gaps of 13 to 16 cycles are longer than in
+revision B, and we have not yet found whether the booking or the model's handling of the second
+chain causes them.
+
+Why revision C
+~~~~~~~~~~~~~~
+
+Revision B pays a second link write for every first cell, which caps 1- to 3-beat TLPs below
+the Gen4 x4 link rate. Its admission holds a first cell for two cycles at the head (RB-1), and
+each egress knows only one next cell, so a continuation read that loses its pair waits, and a
+cut-through egress often waits for a late next (AWAIT). Revision C removes the second link write,
+takes admission off the head, and gives each egress two known next cells, so the read arbiter can
+serve the one whose pair is free. The next field read now names a cell that is needed two cells
+later, so the chase from link memory output to read address no longer has to close in one cycle
+and can be registered. Booking the expected read pair at placement cuts collisions between the
+reads of different egresses, which limit 17-beat TLPs. The cost is the six-cell FIFO, the second
+chain pointer per class and continuation, the successor registers, and the booking table.
 
 Admission, credit pools and dynamic thresholds
 ----------------------------------------------
@@ -525,6 +838,33 @@ a request depends only on its own address. First, round robin among candidate-0 
 pair. Second, for pairs still free, round robin among candidate-1 requests of egresses that won
 nothing in the first round. An egress is granted at most one read per cycle, and its data, link
 and ``rd_next_valid`` arrive one cycle after the grant.
+
+Revision C egress
+-----------------
+
+Each class keeps two chain pointers, A and B, for the two interleaved chains of its queue, and
+the continuation keeps two as well. Each pointer is EMPTY, KNOWN or AWAIT as in revision B, and a
+KNOWN pointer also holds the link fields of the cell it names (first, src, replaced,
+replaced_data, stamp), because these now come with the entry of the cell two places before. After
+reset the two pointers of a class take ``chain_new_addr`` and ``chain_new_info`` in turn.
+
+* When a cell arrives with a valid entry, the entry names the cell two places further on, and the
+  pointer that read the cell takes it. An entry that is not valid sets the pointer to AWAIT on the
+  arriving cell, and the broadcast (``lw_valid``, ``lw_cell``, ``lw_next``, ``lw_info``) resolves
+  it.
+* Pointers are registered before they drive ``rd_addr``. The chase from link data to read address
+  therefore has a full cycle to itself, because the cell named now is read two cells later.
+* A class's next first cell is the pointer whose held fields have ``first`` set. The head refill
+  (request bit 2) reads it as soon as the head register is empty or its head is picked in the
+  same cycle. A refill granted for a head that is then not picked is dropped on arrival.
+* The continuation offers the next unread cell of the committed TLP on request bit 0 and the one
+  after it on bit 1, when both are KNOWN, so the arbiter can serve whichever pair is free.
+* Staging gives cell k of the committed TLP the slot (base + k) mod 6, so a cell read out of order
+  waits in its slot. tx still streams beats in order, and a request is made only while its slot is
+  free.
+
+Picks, credits, ordering, the staging count, beat 0 of a TLP of several cells, frees and done are
+as in revision B.
 
 Ordering
 --------
