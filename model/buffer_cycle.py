@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import sys
-from collections import deque
+from collections import Counter, deque
 
 PORTS = 6
 POSTED, NONPOSTED, COMPLETION = 0, 1, 2
@@ -9,6 +9,7 @@ FIFO_SLOTS = 4
 STAGE_CELLS = 6
 PENDING_SLOTS = 2
 ROWS = 64
+REASONS = False
 
 # Credits the core advertises to each link partner, and the partner's own, per class
 INGRESS_HEADER = (32, 6, 8)
@@ -21,7 +22,7 @@ RETURN_DELAY = 3
 REVISIONS = {
     "B": dict(own_entry=True, admit_ahead=False, queue_gap=True, chains=1, spread=False),
     "C": dict(own_entry=False, admit_ahead=True, queue_gap=False, chains=2, spread=True, book=1,
-              fifo=6),
+              fifo=6, chase=2),
 }
 
 
@@ -45,6 +46,7 @@ class Tlp:
         self.beats = beats
         self.cells = [Cell(self, n) for n in range((beats + 1) // 2)]
         self.data_credits = data_credits
+        self.seq = None
 
 
 class Cell:
@@ -60,6 +62,9 @@ class Cell:
         self.link_cycle = None     # cycle in which the entry naming this cell was written
         self.grant = None
         self.named = []            # cells written earlier that this cell's own entry names
+        self.why = None
+        self.succ = None           # cell that this cell's entry names
+        self.link_read = True
 
     @property
     def first(self):
@@ -119,6 +124,7 @@ class Ingress:
         self.data = list(INGRESS_DATA)
         self.pending = []          # late link writes: [first cycle, target cell, named cell]
         self.rx_beats = 0
+        self.start = 0
 
 
 class Egress:
@@ -141,28 +147,41 @@ class Egress:
         self.pick_rr = 0
         self.refill_rr = 0
         self.incoming = None
+        self.early = None
+        self.pick_notes = {}
         self.next_read = 0                   # cycle at which placement expects the next read
+        self.picks = 0
+        self.expect = (0, 0)
+        self.tx_tlp = None
 
 
 class Model:
-    def __init__(self, revision, banks):
+    def __init__(self, revision, banks, phase=0):
         self.rev = REVISIONS[revision] if isinstance(revision, str) else revision
         self.banks = banks
         self.pairs = (banks + 1) // 2
         self.cycle = 0
         self.ingress = [Ingress(p) for p in range(PORTS)]
         self.egress = [Egress(p) for p in range(PORTS)]
+        for ig in self.ingress:
+            ig.start = phase * (3 * ig.port + 1) % 11
         self.free = [set(range(ROWS)) for _ in range(banks)]
         self.queue_last = {}       # last TLP of each queue, in first-cell order
         self.queue_tlps = {}
         self.last_admit = {}
         self.booked = {}
         self.generator = None
-        self.rotation = 0
+        self.rotation = phase % PORTS
         self.releases = []
         self.frees = []
         self.link_writes = 0
         self.cell_writes = 0
+        self.diag = None
+        self.diag_ports = set()
+        self.write_note = {}
+        self.read_note = {}
+        self.rx_note = {}
+        self.slot_note = {}
 
     def pair_banks(self, pair):
         return [b for b in (2 * pair, 2 * pair + 1) if b < self.banks]
@@ -188,6 +207,8 @@ class Model:
 
     def rx(self, ig):
         t = self.cycle
+        if t < ig.start:
+            return
         while ig.decode and ig.decode[0][0] <= t:
             cell = ig.decode.popleft()[1]
             cell.entered = t
@@ -195,6 +216,9 @@ class Model:
         if ig.current is None:
             n = self.pick_next(ig)
             if n < 0:
+                if self.diag is not None and ig.send:
+                    self.diag["rx stall: ingress credits"] += 1
+                    self.rx_note[ig.port] = "rx stall: ingress credits"
                 return
             tlp = ig.send[n]
             del ig.send[n]
@@ -205,6 +229,10 @@ class Model:
         tlp = ig.current
         if ig.beat % 2 == 0:
             if ig.used >= self.rev.get("fifo", FIFO_SLOTS):
+                if self.diag is not None:
+                    note = "rx stall: FIFO full, " + self.write_note.get(ig.port, "write: ?")
+                    self.diag[note] += 1
+                    self.rx_note[ig.port] = note
                 return
             ig.used += 1
         ig.rx_beats += 1
@@ -256,21 +284,49 @@ class Model:
 
         # reads first, continuations in round 0, head refills in round 1
         requests = [self.egress_requests(e) for e in self.egress]
-        read_pair = {}
+        bank_read = {}
+        link_read = {}
         granted = {}
+        dual = self.rev.get("dual", 0)
         for round_ in (0, 1):
             for pair in range(self.pairs):
-                if pair in read_pair:
-                    continue
                 for d in range(PORTS):
                     p = (self.rotation + d) % PORTS
                     if p in granted:
                         continue
-                    hit = [r for r in requests[p] if r[0] == round_ and r[2].pair == pair]
-                    if hit:
-                        read_pair[pair] = hit[0][2]
-                        granted[p] = hit[0]
+                    for r in requests[p]:
+                        cell = r[2]
+                        if r[0] != round_ or cell.pair != pair:
+                            continue
+                        if not dual:
+                            if pair in link_read:
+                                break
+                            need = True
+                        else:
+                            need = self.needs_link(self.egress[p], cell)
+                            if cell.bank in bank_read or (need and pair in link_read):
+                                continue
+                        bank_read[cell.bank] = cell
+                        if need:
+                            link_read[pair] = cell
+                        cell.link_read = need
+                        granted[p] = r
                         break
+        read_pair = link_read
+        if self.diag is not None:
+            self.read_note = {}
+            for p in range(PORTS):
+                for r in requests[p]:
+                    if p in granted and granted[p] is r:
+                        continue
+                    other = bank_read.get(r[2].bank) or link_read.get(r[2].pair)
+                    if p in granted and (other is None or other is not granted[p][2]):
+                        self.read_note[id(r[2])] = "read: egress took another read"
+                    elif other is not None and other.tlp.egress == p:
+                        self.read_note[id(r[2])] = "read: egress took another read"
+                    else:
+                        self.read_note[id(r[2])] = "read: pair read by another egress"
+                    r[2].why = self.read_note[id(r[2])]
 
         # late link writes, one per pair from registers, cancelled by a read of the same row
         link_busy = set()
@@ -279,13 +335,19 @@ class Model:
             ig = self.ingress[(self.rotation + d) % PORTS]
             for slot in ig.pending:
                 order.append((ig, slot))
+        self.slot_note = {}
         for ig, slot in order:
             target = slot[1]
-            if slot[0] > t or target.pair in link_busy:
+            if slot[0] > t:
+                self.slot_note[id(slot[2])] = "link: entry waits a cycle in its slot"
+                continue
+            if target.pair in link_busy:
+                self.slot_note[id(slot[2])] = "link: pair link port taken by another slot"
                 continue
             link_busy.add(target.pair)
             read = read_pair.get(target.pair)
             if read is not None and read.row == target.row:
+                self.slot_note[id(slot[2])] = "link: same row read"
                 continue
             slot[2].link_cycle = t
             ig.pending.remove(slot)
@@ -293,10 +355,15 @@ class Model:
 
         # cell writes, link-writing cells first, ingresses in rotating order
         wants = []
+        self.write_note = {}
         for d in range(PORTS):
             ig = self.ingress[(self.rotation + d) % PORTS]
             cell = self.head_cell(ig)
-            if cell is None or len(ig.pending) >= PENDING_SLOTS:
+            if cell is None:
+                self.write_note[ig.port] = "write: admission"
+                continue
+            if len(ig.pending) >= PENDING_SLOTS:
+                self.write_note[ig.port] = "write: link slots full"
                 continue
             own = (self.rev["own_entry"] and cell.first) or bool(cell.named)
             wants.append((not own, d, ig, cell, own))
@@ -306,9 +373,11 @@ class Model:
         for _, _, ig, cell, own in wants:
             queue = (cell.tlp.egress, cell.tlp.klass)
             if cell.first and queue in first_queues:
+                self.write_note[ig.port] = "write: queue took a first cell"
                 continue
-            pair, bank = self.place(cell, own, used_pairs, link_busy, read_pair)
+            pair, bank = self.place(cell, own, used_pairs, link_busy, read_pair, bank_read)
             if pair is None:
+                self.write_note[ig.port] = "write: " + self.place_note
                 continue
             used_pairs.add(pair)
             if own:
@@ -326,7 +395,7 @@ class Model:
 
     # PLACEMENT
 
-    def place(self, cell, own, used_pairs, link_busy, read_pair):
+    def place(self, cell, own, used_pairs, link_busy, read_pair, bank_read):
         avoid = set()
         if self.rev["spread"]:
             if cell.index > 0:
@@ -346,21 +415,21 @@ class Model:
             clash = booked is not None and pair in booked
             ranked.append((clash, pair in avoid, -max(counts), pair))
         if not ranked:
+            self.place_note = "no pair left"
             return None, None
         pair = sorted(ranked)[0][-1]
         if booked is not None:
             booked.add(pair)
             e.next_read = max(self.cycle + 3, e.next_read) + self.beats_of(cell)
+        banks = [b for b in self.pair_banks(pair) if b not in bank_read and self.free[b]]
+        if not banks:
+            self.place_note = "read bank only free bank"
+            return None, None
+        bank = max(banks, key=lambda b: len(self.free[b]))
         read = read_pair.get(pair)
-        if read is not None:
-            banks = [b for b in self.pair_banks(pair) if b != read.bank and self.free[b]]
-            if not banks:
-                return None, None
-            bank = banks[0]
-            if own and min(self.free[bank]) == read.row:
-                return None, None
-        else:
-            bank = max(self.pair_banks(pair), key=lambda b: len(self.free[b]))
+        if own and read is not None and min(self.free[bank]) == read.row:
+            self.place_note = "own entry same row as read"
+            return None, None
         return pair, bank
 
     def write_cell(self, ig, cell, pair, bank, own):
@@ -384,6 +453,7 @@ class Model:
             cell.announce = t + 2
         elif pred.written is None:
             pred.named.append(cell)
+            pred.succ = cell
             cell.pred = pred
         else:
             self.link(ig, pred, cell)
@@ -405,15 +475,25 @@ class Model:
                 if position < 0:
                     return None
                 index = len(tlps[position].cells) - 1
-        if position < len(tlps) - 8:
-            del tlps[:position]
-        return tlps[position].cells[index]
+        pred = tlps[position].cells[index]
+        if position > 8:
+            del tlps[:position - 1]
+        return pred
 
     def link(self, ig, pred, cell):
         cell.pred = pred
+        pred.succ = cell
         ig.pending.append([self.cycle + 1, pred, cell])
 
     # EGRESS
+
+    def needs_link(self, e, cell):
+        """A read uses the link memory unless the entry is not yet written or the egress holds it."""
+        named = cell.succ
+        if named is None or named.link_cycle is None or named.link_cycle >= self.cycle:
+            return False
+        learned = self.known(cell)
+        return learned is None or named.link_cycle + 2 < learned
 
     def known(self, cell):
         """Cycle from which the egress may read cell, or None while its address is unknown."""
@@ -424,8 +504,8 @@ class Model:
         pred = cell.pred
         if pred is None or pred.grant is None or cell.link_cycle is None:
             return None
-        arrival = pred.grant + 1
-        if cell.link_cycle < pred.grant:
+        arrival = pred.grant + self.rev.get("chase", 1)
+        if cell.link_cycle < pred.grant and pred.link_read:
             return arrival
         return max(arrival, cell.link_cycle + 3)
 
@@ -440,6 +520,19 @@ class Model:
                     k = self.known(cell)
                     if k is not None and k <= t:
                         requests.append((0, "cont", cell))
+        idle = e.cont is None or all(c.grant is not None and c.grant + 1 <= t for c in e.cont.cells)
+        if idle and self.rev.get("early", 1) and len(e.staging) + len(e.flight) < STAGE_CELLS:
+            # The head that the pick is about to take has its next cells read in the pick cycle.
+            for d in range(3):
+                k = (e.pick_rr + d) % 3
+                head = e.head[k]
+                if head is None or head[1] > t or not self.may_pick(e, head[0]):
+                    continue
+                for cell in head[0].cells[1:1 + self.rev["chains"]]:
+                    ready = self.known(cell)
+                    if ready is not None and ready <= t:
+                        requests.append((0, "early", cell))
+                break
         for d in range(3):
             k = (e.refill_rr + d) % 3
             if not e.waiting[k]:
@@ -462,7 +555,9 @@ class Model:
         t = self.cycle
         _, kind, cell = request
         cell.grant = t
-        if kind == "cont":
+        if kind == "early":
+            e.early = cell
+        elif kind == "cont":
             self.frees.append((t + 3, cell.bank, cell.row))
             e.flight.append((t + 2, cell))
             if all(c.grant is not None for c in e.cont.cells):
@@ -482,6 +577,7 @@ class Model:
             e.cont = None
 
         # pick
+        picks = e.picks
         if e.cont is None and len(e.staging) + len(e.flight) < STAGE_CELLS:
             for d in range(3):
                 k = (e.pick_rr + d) % 3
@@ -495,10 +591,25 @@ class Model:
                 e.data[k] -= tlp.data_credits
                 e.head[k] = None
                 e.pick_rr = (k + 1) % 3
+                tlp.seq = e.picks
+                e.picks += 1
                 e.staging.append([tlp.cells[0], self.beats_of(tlp.cells[0]), t + 2])
                 if len(tlp.cells) > 1:
                     e.cont = tlp
                 break
+        if self.diag is not None:
+            e.pick_notes[t] = None if e.picks != picks else self.why_no_pick(e)
+            e.pick_notes.pop(t - 4, None)
+        if e.early is not None:
+            cell = e.early
+            e.early = None
+            if e.cont is cell.tlp:
+                self.frees.append((t + 3, cell.bank, cell.row))
+                e.flight.append((t + 2, cell))
+                if all(c.grant is not None for c in e.cont.cells):
+                    self.release(e.cont)
+            else:
+                cell.grant = None
 
         if e.incoming is not None:
             k, cell = e.incoming
@@ -513,34 +624,113 @@ class Model:
             else:
                 cell.grant = None
 
-        # tx
+        # tx, in cell order
         sent = False
+        e.staging = deque(sorted(e.staging, key=lambda entry: (entry[0].tlp.seq, entry[0].index)))
         if e.staging:
             entry = e.staging[0]
             cell = entry[0]
-            ready = entry[2] <= t
+            ready = entry[2] <= t and (cell.tlp.seq, cell.index) == e.expect
             if ready and cell.index == 0 and entry[1] == self.beats_of(cell) and len(cell.tlp.cells) > 1:
                 second = cell.tlp.cells[1]
                 ready = second.grant is not None and second.grant + 2 <= t
-            if ready and cell.index > 0:
-                ready = True
             if ready:
                 sent = True
                 entry[1] -= 1
                 e.tx_beats += 1
                 e.sending = True
+                e.tx_tlp = cell.tlp
                 if entry[1] == 0:
                     e.staging.popleft()
+                    e.expect = (cell.tlp.seq + 1, 0) if cell.last else (cell.tlp.seq, cell.index + 1)
                     if cell.last:
                         e.sending = False
                         tlp = cell.tlp
                         e.returns.append((t + RETURN_DELAY, tlp.klass, 1, tlp.data_credits))
+        counted = self.diag is not None and e.port in self.diag_ports
         if not sent and e.sending:
             e.idle_inside += 1
             e.gap += 1
             e.gap_max = max(e.gap_max, e.gap)
+            if counted:
+                self.diag["tx idle inside TLP, " + self.why_cell(e, e.tx_tlp.cells[e.expect[1]])] += 1
+        elif not sent and counted:
+            self.diag["tx idle " + self.why_between(e)] += 1
         elif sent:
             e.gap = 0
+
+    def why_cell(self, e, cell):
+        t = self.cycle
+        if cell.written is None:
+            if cell.entered is None:
+                ig = self.ingress[cell.tlp.src]
+                return "unwritten: not yet in ingress FIFO (" + self.rx_note.get(ig.port, "rx") + ")"
+            ig = self.ingress[cell.tlp.src]
+            if ig.fifo and ig.fifo[0] is cell:
+                return "unwritten: " + self.write_note.get(ig.port, "write: ?")
+            return "unwritten: behind in ingress FIFO"
+        if cell.grant is None:
+            k = self.known(cell)
+            if k is None:
+                pred = cell.pred
+                if pred is None:
+                    return "unknown: no predecessor"
+                if pred.grant is None:
+                    return "unknown: predecessor not read"
+                if cell.link_cycle is None:
+                    cell.why = "unknown: " + self.slot_note.get(id(cell), "link: entry owed by unwritten cell")
+                return cell.why
+            if k > t:
+                cell.why = "unknown: link on its way"
+                return cell.why
+            if id(cell) in self.read_note:
+                return "known: " + self.read_note[id(cell)]
+            if len(e.staging) + len(e.flight) >= STAGE_CELLS:
+                return "known: staging full"
+            return "known: not offered"
+        if cell.grant + 3 > t:
+            return "late, " + (cell.why or "read latency")
+        return "staged: held"
+
+    def why_between(self, e):
+        t = self.cycle
+        staged = [entry for entry in e.staging if entry[0].tlp.seq == e.expect[0]]
+        if staged:
+            cell = staged[0][0]
+            if cell.index == 0 and len(cell.tlp.cells) > 1:
+                second = cell.tlp.cells[1]
+                if second.grant is None:
+                    return "second cell " + self.why_cell(e, second)
+                if second.grant + 2 > t:
+                    return "second cell late, " + (second.why or "read latency")
+            return "late pick, " + e.pick_notes.get(t - 2, "pick latency")
+        return e.pick_notes.get(t, "?")
+
+    def why_no_pick(self, e):
+        t = self.cycle
+        if e.cont is not None:
+            rest = [c for c in e.cont.cells if c.grant is None]
+            if rest:
+                return "previous TLP unread, " + self.why_cell(e, rest[0])
+            return "previous TLP, last read latency"
+        if len(e.staging) + len(e.flight) >= STAGE_CELLS:
+            return "staging full"
+        heads = [h for h in e.head if h is not None]
+        if any(h[1] <= t for h in heads):
+            return "credits"
+        if heads:
+            return "head late, " + (heads[0][0].cells[0].why or "read latency")
+        waiting = [w[0] for w in e.waiting if w]
+        if waiting:
+            announced, tlp = min(waiting, key=lambda w: w[1].cells[0].written)
+            if announced > t:
+                return "head: first cell announced"
+            return "head " + self.why_cell(e, tlp.cells[0])
+        for ig in self.ingress:
+            for cell in list(ig.fifo) + [d[1] for d in ig.decode]:
+                if cell.tlp.egress == e.port and cell.first:
+                    return "no TLP stored, " + self.why_cell(e, cell)
+        return "no TLP offered"
 
     def may_pick(self, e, tlp):
         return e.header[tlp.klass] >= 1 and e.data[tlp.klass] >= tlp.data_credits \
@@ -560,6 +750,9 @@ class Model:
 
 def window(model, settle, length, ports):
     model.run(settle)
+    if REASONS:
+        model.diag = Counter()
+        model.diag_ports = set(ports)
     start = [e.tx_beats for e in model.egress]
     idle = [e.idle_inside for e in model.egress]
     gap = [0] * PORTS
@@ -573,33 +766,34 @@ def window(model, settle, length, ports):
     return rates, inside, beats, gaps
 
 
-def run_workload(revision, banks):
-    model = Model(revision, banks)
+def run_workload(revision, banks, phase=0):
+    model = Model(revision, banks, phase)
     model.generator = Generator("workload", 17, range(PORTS))
     model.run(400)
     rates, inside, beats, gaps = window(model, 0, 2000, range(PORTS))
     low = min(rates, key=rates.get)
     worst = max(range(PORTS), key=lambda p: inside[p] / max(beats[p], 1))
     return dict(rate=rates[low], port=low, rates=rates, idle=inside[worst], idle_port=worst,
-                beats=beats[worst], gap=max(gaps.values()))
+                beats=beats[worst], gap=max(gaps.values()), reasons=model.diag)
 
 
-def run_size(revision, banks, size):
-    model = Model(revision, banks)
+def run_size(revision, banks, size, phase=0):
+    model = Model(revision, banks, phase)
     model.generator = Generator("permute", size, range(PORTS))
     rates, inside, beats, gaps = window(model, 200, 600, range(PORTS))
-    return dict(rate=min(rates.values()), idle=max(inside.values()), gap=max(gaps.values()))
+    return dict(rate=min(rates.values()), idle=max(inside.values()), gap=max(gaps.values()),
+                reasons=model.diag)
 
 
-def run_smalltlp(revision, banks, size):
-    model = Model(revision, banks)
+def run_smalltlp(revision, banks, size, phase=0):
+    model = Model(revision, banks, phase)
     model.generator = Generator("single", size, [0])
     rates, _, _, _ = window(model, 150, 500, [1])
-    return dict(rate=rates[1])
+    return dict(rate=rates[1], reasons=model.diag)
 
 
-def run_bankstress(revision, banks):
-    model = Model(revision, banks)
+def run_bankstress(revision, banks, phase=0):
+    model = Model(revision, banks, phase)
     for e in model.egress:
         e.header[POSTED] = 0
         e.data[POSTED] = 0
@@ -610,12 +804,23 @@ def run_bankstress(revision, banks):
         e.data[POSTED] += 255
     rates, inside, beats, gaps = window(model, 50, 1200, range(PORTS))
     over = [p for p in range(PORTS) if 100 * inside[p] >= beats[p]]
-    return dict(rate=min(rates.values()), over=over, idle=inside, gap=max(gaps.values()))
+    return dict(rate=min(rates.values()), over=over, idle=inside, gap=max(gaps.values()),
+                reasons=model.diag)
+
+
+# Gen4 x4 link rate in % of port rate for TLPs of 1 and 2 beats
+LINK_RATE = {1: 46, 2: 77}
 
 
 def held_target(beats):
     cells = (beats + 1) // 2
     return 99.0 * min(1.0, 3.25 * beats / (6 * cells))
+
+
+def show_reasons(result, count):
+    if count:
+        for reason, cycles in result["reasons"].most_common(count):
+            print(f"    {cycles:6d}  {reason}")
 
 
 def main():
@@ -624,7 +829,11 @@ def main():
     parser.add_argument("--banks", type=int, nargs="+", default=[7, 8, 9])
     parser.add_argument("--set", nargs="*", default=[], help="override a revision field, NAME=VALUE")
     parser.add_argument("--judge", action="store_true", help="exit 1 when a run misses its target")
+    parser.add_argument("--reasons", type=int, default=0, metavar="N",
+                        help="print the N most frequent reasons for idle tx and stalled rx cycles")
     args = parser.parse_args()
+    global REASONS
+    REASONS = args.reasons > 0
     revision = dict(REVISIONS[args.revision])
     for item in args.set:
         name, value = item.split("=")
@@ -636,20 +845,26 @@ def main():
               f"idle inside TLPs {work['idle']} against {work['beats']} beats on port {work['idle_port']}, "
               f"longest gap {work['gap']}")
         failed |= work["rate"] < 99.0 or 100 * work["idle"] >= work["beats"] or work["gap"] > 8
+        show_reasons(work, args.reasons)
         for size in (1, 2, 3, 17):
             result = run_size(revision, banks, size)
             target = held_target(size)
             print(f"{args.revision} {banks} banks sizes {size:2d} beats: {result['rate']:.1f}% "
                   f"(target {target:.1f}%), longest gap {result['gap']}")
             failed |= result["rate"] < target or result["gap"] > 8
+            show_reasons(result, args.reasons)
         for size in (1, 2):
             result = run_smalltlp(revision, banks, size)
-            print(f"{args.revision} {banks} banks smalltlp {size} beat: {result['rate']:.1f}%")
+            print(f"{args.revision} {banks} banks smalltlp {size} beat: {result['rate']:.1f}% "
+                  f"(link rate {LINK_RATE[size]:.0f}%)")
+            failed |= result["rate"] < LINK_RATE[size]
+            show_reasons(result, args.reasons)
         stress = run_bankstress(revision, banks)
         print(f"{args.revision} {banks} banks bankstress: lowest {stress['rate']:.1f}%, idle inside TLPs "
               f"{[stress['idle'][p] for p in range(PORTS)]}, over 1% on ports {stress['over']}, "
               f"longest gap {stress['gap']}")
         failed |= bool(stress["over"]) or stress["gap"] > 8
+        show_reasons(stress, args.reasons)
     return 1 if failed and args.judge else 0
 
 
