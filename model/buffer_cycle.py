@@ -5,11 +5,9 @@ from collections import Counter, deque
 
 PORTS = 6
 POSTED, NONPOSTED, COMPLETION = 0, 1, 2
-FIFO_SLOTS = 4
 STAGE_CELLS = 6
 PENDING_SLOTS = 2
 ROWS = 64
-REASONS = False
 
 # Credits the core advertises to each link partner, and the partner's own, per class
 INGRESS_HEADER = (32, 6, 8)
@@ -19,10 +17,36 @@ PARTNER_DATA = (192, 24, 192)
 RELEASE_DELAY = 5
 RETURN_DELAY = 3
 
+# Gen4 x4 link rate in % of port rate for TLPs of 1 and 2 beats
+LINK_RATE = {1: 46, 2: 77}
+
+# Scheme options, each one can be overridden with --set NAME=VALUE:
+#   own_entry    a first cell writes its own link entry (revision B)
+#   admit_ahead  a first cell is judged when it enters the FIFO, not at its head
+#   queue_gap    a queue admits no first cell in the cycle after its last one
+#   chains       interleaved chains per queue (entry of cell k names cell k + chains)
+#   spread       a cell avoids the pair of the previous cell of its TLP
+#   book         placement books the pair of the expected read cycle
+#   fifo         ingress FIFO cells
+#   chase        cycles from a read grant to the read of the cell its entry names
+#   link_skip    0: a pair serves one read, always with its link entry
+#                1: a pair serves one read per bank, of which at most one reads the link
+#                   memory. A read skips the link memory when the egress holds the entry
+#                   from the broadcast, or when the entry was not yet written when the
+#                   egress learned the cell.
+#                2: as 1, but a read skips the link memory only while the entry is unwritten
+#                3: as 1, but a read skips the link memory only when the entry is held
+#                4: as 1, but a cell learned from a held entry always reads the link memory
+#   urgency      reads rank by the beats staged at their egress (0: continuations first)
+#   iterations   grant-accept iterations of the read matching (0: one pass in pair order)
+#   write_first  a pair that takes a write serves at most one read
+#   head_first   head refills rank with continuations
+#   offer        unread cells of the TLP being read that an egress offers per cycle
 REVISIONS = {
-    "B": dict(own_entry=True, admit_ahead=False, queue_gap=True, chains=1, spread=False),
-    "C": dict(own_entry=False, admit_ahead=True, queue_gap=False, chains=2, spread=True, book=1,
-              fifo=6, chase=2),
+    "B": dict(own_entry=1, admit_ahead=0, queue_gap=1, chains=1, spread=0, book=0, fifo=4,
+              chase=1, link_skip=0, urgency=0, iterations=0),
+    "C": dict(own_entry=0, admit_ahead=1, queue_gap=0, chains=2, spread=1, book=1, fifo=6,
+              chase=2, link_skip=1, urgency=0, iterations=0),
 }
 
 
@@ -46,7 +70,7 @@ class Tlp:
         self.beats = beats
         self.cells = [Cell(self, n) for n in range((beats + 1) // 2)]
         self.data_credits = data_credits
-        self.seq = None
+        self.seq = None            # pick order at the egress
 
 
 class Cell:
@@ -58,13 +82,13 @@ class Cell:
         self.entered = None
         self.head_since = None
         self.pred = None           # cell whose link entry names this one
-        self.announce = None       # cycle from which tlp_new_addr names this cell
+        self.succ = None           # cell that this cell's link entry names
+        self.announce = None       # cycle from which chain_new names this cell
         self.link_cycle = None     # cycle in which the entry naming this cell was written
         self.grant = None
+        self.link_read = True      # the granted read also read the link entry
         self.named = []            # cells written earlier that this cell's own entry names
-        self.why = None
-        self.succ = None           # cell that this cell's entry names
-        self.link_read = True
+        self.lost = None           # why its last request was not granted
 
     @property
     def first(self):
@@ -112,8 +136,9 @@ class Generator:
 
 
 class Ingress:
-    def __init__(self, port):
+    def __init__(self, port, start):
         self.port = port
+        self.start = start
         self.send = deque()
         self.current = None
         self.beat = 0
@@ -122,9 +147,9 @@ class Ingress:
         self.used = 0
         self.header = list(INGRESS_HEADER)
         self.data = list(INGRESS_DATA)
-        self.pending = []          # late link writes: [first cycle, target cell, named cell]
-        self.rx_beats = 0
-        self.start = 0
+        self.pending = []          # link writes: [first cycle, target cell, named cell]
+        self.stall = None
+        self.blocked = None
 
 
 class Egress:
@@ -136,37 +161,33 @@ class Egress:
         self.head = [None, None, None]       # [tlp, cycle valid]
         self.waiting = [deque(), deque(), deque()]
         self.cont = None
-        self.cont_read = set()
-        self.flight = []                     # cycles at which granted cells reach staging
+        self.flight = []                     # [cycle the cell reaches staging, cell]
         self.staging = deque()               # [cell, beats left, first pins cycle]
         self.sending = False
+        self.expect = (0, 0)                 # pick order and index of the next cell on tx
+        self.tx_tlp = None
         self.tx_beats = 0
         self.idle_inside = 0
         self.gap = 0
         self.gap_max = 0
+        self.picks = 0
         self.pick_rr = 0
         self.refill_rr = 0
         self.incoming = None
         self.early = None
-        self.pick_notes = {}
         self.next_read = 0                   # cycle at which placement expects the next read
-        self.picks = 0
-        self.expect = (0, 0)
-        self.tx_tlp = None
+        self.no_pick = {}
 
 
 class Model:
     def __init__(self, revision, banks, phase=0):
-        self.rev = REVISIONS[revision] if isinstance(revision, str) else revision
+        self.rev = dict(REVISIONS[revision]) if isinstance(revision, str) else revision
         self.banks = banks
         self.pairs = (banks + 1) // 2
         self.cycle = 0
-        self.ingress = [Ingress(p) for p in range(PORTS)]
+        self.ingress = [Ingress(p, phase * (3 * p + 1) % 11) for p in range(PORTS)]
         self.egress = [Egress(p) for p in range(PORTS)]
-        for ig in self.ingress:
-            ig.start = phase * (3 * ig.port + 1) % 11
         self.free = [set(range(ROWS)) for _ in range(banks)]
-        self.queue_last = {}       # last TLP of each queue, in first-cell order
         self.queue_tlps = {}
         self.last_admit = {}
         self.booked = {}
@@ -174,14 +195,9 @@ class Model:
         self.rotation = phase % PORTS
         self.releases = []
         self.frees = []
-        self.link_writes = 0
-        self.cell_writes = 0
-        self.diag = None
-        self.diag_ports = set()
-        self.write_note = {}
-        self.read_note = {}
-        self.rx_note = {}
-        self.slot_note = {}
+        self.reasons = None
+        self.counted = set()
+        self.slot_wait = {}
 
     def pair_banks(self, pair):
         return [b for b in (2 * pair, 2 * pair + 1) if b < self.banks]
@@ -207,6 +223,7 @@ class Model:
 
     def rx(self, ig):
         t = self.cycle
+        ig.stall = None
         if t < ig.start:
             return
         while ig.decode and ig.decode[0][0] <= t:
@@ -216,9 +233,9 @@ class Model:
         if ig.current is None:
             n = self.pick_next(ig)
             if n < 0:
-                if self.diag is not None and ig.send:
-                    self.diag["rx stall: ingress credits"] += 1
-                    self.rx_note[ig.port] = "rx stall: ingress credits"
+                if ig.send:
+                    ig.stall = "ingress credits"
+                    self.count("rx stalled", ig.stall)
                 return
             tlp = ig.send[n]
             del ig.send[n]
@@ -228,14 +245,11 @@ class Model:
             ig.beat = 0
         tlp = ig.current
         if ig.beat % 2 == 0:
-            if ig.used >= self.rev.get("fifo", FIFO_SLOTS):
-                if self.diag is not None:
-                    note = "rx stall: FIFO full, " + self.write_note.get(ig.port, "write: ?")
-                    self.diag[note] += 1
-                    self.rx_note[ig.port] = note
+            if ig.used >= self.rev["fifo"]:
+                ig.stall = "FIFO full, " + (ig.blocked or "?")
+                self.count("rx stalled", ig.stall)
                 return
             ig.used += 1
-        ig.rx_beats += 1
         ig.beat += 1
         if ig.beat % 2 == 0 or ig.beat == tlp.beats:
             ig.decode.append((t + 2, tlp.cells[(ig.beat - 1) // 2]))
@@ -282,108 +296,97 @@ class Model:
             self.frees.remove(r)
             self.free[r[1]].add(r[2])
 
-        # reads first, continuations in round 0, head refills in round 1
-        requests = [self.egress_requests(e) for e in self.egress]
-        bank_read = {}
-        link_read = {}
-        granted = {}
-        dual = self.rev.get("dual", 0)
-        for round_ in (0, 1):
-            for pair in range(self.pairs):
-                for d in range(PORTS):
-                    p = (self.rotation + d) % PORTS
-                    if p in granted:
-                        continue
-                    for r in requests[p]:
-                        cell = r[2]
-                        if r[0] != round_ or cell.pair != pair:
-                            continue
-                        if not dual:
-                            if pair in link_read:
-                                break
-                            need = True
-                        else:
-                            need = self.needs_link(self.egress[p], cell)
-                            if cell.bank in bank_read or (need and pair in link_read):
-                                continue
-                        bank_read[cell.bank] = cell
-                        if need:
-                            link_read[pair] = cell
-                        cell.link_read = need
-                        granted[p] = r
-                        break
-        read_pair = link_read
-        if self.diag is not None:
-            self.read_note = {}
-            for p in range(PORTS):
-                for r in requests[p]:
-                    if p in granted and granted[p] is r:
-                        continue
-                    other = bank_read.get(r[2].bank) or link_read.get(r[2].pair)
-                    if p in granted and (other is None or other is not granted[p][2]):
-                        self.read_note[id(r[2])] = "read: egress took another read"
-                    elif other is not None and other.tlp.egress == p:
-                        self.read_note[id(r[2])] = "read: egress took another read"
-                    else:
-                        self.read_note[id(r[2])] = "read: pair read by another egress"
-                    r[2].why = self.read_note[id(r[2])]
-
-        # late link writes, one per pair from registers, cancelled by a read of the same row
+        # link slots, one per pair, scheduled from registers
         link_busy = set()
-        order = []
+        slots = []
+        self.slot_wait = {}
         for d in range(PORTS):
             ig = self.ingress[(self.rotation + d) % PORTS]
             for slot in ig.pending:
-                order.append((ig, slot))
-        self.slot_note = {}
-        for ig, slot in order:
-            target = slot[1]
-            if slot[0] > t:
-                self.slot_note[id(slot[2])] = "link: entry waits a cycle in its slot"
-                continue
-            if target.pair in link_busy:
-                self.slot_note[id(slot[2])] = "link: pair link port taken by another slot"
-                continue
-            link_busy.add(target.pair)
-            read = read_pair.get(target.pair)
-            if read is not None and read.row == target.row:
-                self.slot_note[id(slot[2])] = "link: same row read"
-                continue
-            slot[2].link_cycle = t
-            ig.pending.remove(slot)
-            self.link_writes += 1
+                if slot[0] > t:
+                    self.slot_wait[id(slot[2])] = "entry waits a cycle in its slot"
+                elif slot[1].pair in link_busy:
+                    self.slot_wait[id(slot[2])] = "link write port taken"
+                else:
+                    link_busy.add(slot[1].pair)
+                    slots.append((ig, slot))
 
-        # cell writes, link-writing cells first, ingresses in rotating order
+        # write pairs, from registers: link-writing cells first, ingresses in rotating order
         wants = []
-        self.write_note = {}
         for d in range(PORTS):
             ig = self.ingress[(self.rotation + d) % PORTS]
+            ig.blocked = None
             cell = self.head_cell(ig)
             if cell is None:
-                self.write_note[ig.port] = "write: admission"
+                ig.blocked = "admission"
                 continue
-            if len(ig.pending) >= PENDING_SLOTS:
-                self.write_note[ig.port] = "write: link slots full"
+            if len(ig.pending) - sum(1 for slot in slots if slot[0] is ig) >= PENDING_SLOTS:
+                ig.blocked = "link slots full"
                 continue
             own = (self.rev["own_entry"] and cell.first) or bool(cell.named)
             wants.append((not own, d, ig, cell, own))
         wants.sort(key=lambda w: (w[0], w[1]))
         used_pairs = set()
         first_queues = set()
+        writes = []
         for _, _, ig, cell, own in wants:
             queue = (cell.tlp.egress, cell.tlp.klass)
             if cell.first and queue in first_queues:
-                self.write_note[ig.port] = "write: queue took a first cell"
+                ig.blocked = "first cell of the queue taken"
                 continue
-            pair, bank = self.place(cell, own, used_pairs, link_busy, read_pair, bank_read)
+            pair = self.place(cell, own, used_pairs, link_busy)
             if pair is None:
-                self.write_note[ig.port] = "write: " + self.place_note
+                ig.blocked = "no write pair"
                 continue
             used_pairs.add(pair)
             if own:
                 link_busy.add(pair)
             if cell.first:
                 first_queues.add(queue)
+            writes.append((ig, cell, pair, own))
+
+        # reads
+        requests = [self.egress_requests(e) for e in self.egress]
+        bank_read = {}
+        link_read = {}
+        granted = {}
+        write_pairs = used_pairs if self.rev.get("write_first") else set()
+        if self.rev["iterations"]:
+            self.match_reads(requests, bank_read, link_read, granted, write_pairs)
+        else:
+            self.scan_reads(requests, bank_read, link_read, granted, write_pairs)
+        for p in range(PORTS):
+            for request in requests[p]:
+                if granted.get(p) is request:
+                    continue
+                cell = request[2]
+                other = bank_read.get(cell.bank) or link_read.get(cell.pair)
+                if other is not None and other.tlp.egress != p:
+                    cell.lost = "read lost to another egress"
+                else:
+                    cell.lost = "read lost to another read of the egress"
+
+        # link writes give way to a read of the same row
+        for ig, slot in slots:
+            target = slot[1]
+            read = link_read.get(target.pair)
+            if read is not None and read.row == target.row:
+                self.slot_wait[id(slot[2])] = "same row read"
+                continue
+            slot[2].link_cycle = t
+            ig.pending.remove(slot)
+
+        # cell writes take a bank that no read uses
+        for ig, cell, pair, own in writes:
+            banks = [b for b in self.pair_banks(pair) if b not in bank_read and self.free[b]]
+            if not banks:
+                ig.blocked = "bank of the write pair read"
+                continue
+            bank = max(banks, key=lambda b: len(self.free[b]))
+            read = link_read.get(pair)
+            if own and read is not None and min(self.free[bank]) == read.row:
+                ig.blocked = "own entry row read"
+                continue
             self.write_cell(ig, cell, pair, bank, own)
 
         for p, request in granted.items():
@@ -393,15 +396,83 @@ class Model:
         self.rotation = (self.rotation + 1) % PORTS
         self.cycle += 1
 
+    # READ ARBITRATION
+
+    def bank_free(self, cell, need, bank_read, link_read, write_pairs):
+        if not self.rev["link_skip"]:
+            return cell.pair not in link_read
+        if cell.bank in bank_read or (need and cell.pair in link_read):
+            return False
+        return not (cell.pair in write_pairs and any(b in bank_read for b in self.pair_banks(cell.pair)))
+
+    def grant(self, p, request, need, bank_read, link_read, granted):
+        cell = request[2]
+        bank_read[cell.bank] = cell
+        if need:
+            link_read[cell.pair] = cell
+        cell.link_read = need
+        granted[p] = request
+
+    def scan_reads(self, requests, bank_read, link_read, granted, write_pairs):
+        """One pass per rank and pair, egresses in rotating order."""
+        for rank in range(4):
+            for pair in range(self.pairs):
+                for d in range(PORTS):
+                    p = (self.rotation + d) % PORTS
+                    if p in granted:
+                        continue
+                    for request in requests[p]:
+                        cell = request[2]
+                        if request[0] != rank or cell.pair != pair:
+                            continue
+                        need = self.needs_link(cell)
+                        if not self.bank_free(cell, need, bank_read, link_read, write_pairs):
+                            if not self.rev["link_skip"]:
+                                break
+                            continue
+                        self.grant(p, request, need, bank_read, link_read, granted)
+                        break
+
+    def match_reads(self, requests, bank_read, link_read, granted, write_pairs):
+        """Separable matching: every pair grants its best requests, at most one per bank and
+        one link read, then every egress accepts its best grant. Requests rank by their rank,
+        then by rotating egress order."""
+        need = {id(r): self.needs_link(r[2]) for p in range(PORTS) for r in requests[p]}
+        for _ in range(self.rev["iterations"]):
+            offers = {}
+            for pair in range(self.pairs):
+                candidates = []
+                for d in range(PORTS):
+                    p = (self.rotation + d) % PORTS
+                    if p in granted:
+                        continue
+                    for order, r in enumerate(requests[p]):
+                        if r[2].pair == pair:
+                            candidates.append(((r[0], d, order), p, r))
+                candidates.sort(key=lambda c: c[0])
+                banks = {b: c for b, c in bank_read.items() if b // 2 == pair}
+                links = {pair: link_read[pair]} if pair in link_read else {}
+                offered = set()
+                for _, p, r in candidates:
+                    if p in offered or not self.bank_free(r[2], need[id(r)], banks, links, write_pairs):
+                        continue
+                    banks[r[2].bank] = r[2]
+                    if need[id(r)]:
+                        links[pair] = r[2]
+                    offered.add(p)
+                    offers.setdefault(p, []).append(r)
+            for p, offered in offers.items():
+                best = min(offered, key=lambda r: (r[0], requests[p].index(r)))
+                self.grant(p, best, need[id(best)], bank_read, link_read, granted)
+
     # PLACEMENT
 
-    def place(self, cell, own, used_pairs, link_busy, read_pair, bank_read):
+    def place(self, cell, own, used_pairs, link_busy):
         avoid = set()
-        if self.rev["spread"]:
-            if cell.index > 0:
-                avoid.add(cell.tlp.cells[cell.index - 1].pair)
+        if self.rev["spread"] and cell.index > 0:
+            avoid.add(cell.tlp.cells[cell.index - 1].pair)
         booked = None
-        if self.rev.get("book"):
+        if self.rev["book"]:
             e = self.egress[cell.tlp.egress]
             due = max(self.cycle + 3, e.next_read)
             booked = self.booked.setdefault(due, set())
@@ -415,22 +486,12 @@ class Model:
             clash = booked is not None and pair in booked
             ranked.append((clash, pair in avoid, -max(counts), pair))
         if not ranked:
-            self.place_note = "no pair left"
-            return None, None
+            return None
         pair = sorted(ranked)[0][-1]
         if booked is not None:
             booked.add(pair)
             e.next_read = max(self.cycle + 3, e.next_read) + self.beats_of(cell)
-        banks = [b for b in self.pair_banks(pair) if b not in bank_read and self.free[b]]
-        if not banks:
-            self.place_note = "read bank only free bank"
-            return None, None
-        bank = max(banks, key=lambda b: len(self.free[b]))
-        read = read_pair.get(pair)
-        if own and read is not None and min(self.free[bank]) == read.row:
-            self.place_note = "own entry same row as read"
-            return None, None
-        return pair, bank
+        return pair
 
     def write_cell(self, ig, cell, pair, bank, own):
         t = self.cycle
@@ -441,9 +502,6 @@ class Model:
         cell.pair, cell.bank, cell.row, cell.written = pair, bank, row, t
         ig.fifo.popleft()
         ig.used -= 1
-        self.cell_writes += 1
-        if own:
-            self.link_writes += 1
         if cell.first:
             self.last_admit[queue] = t
             self.queue_tlps.setdefault(queue, []).append(tlp)
@@ -451,12 +509,13 @@ class Model:
         pred = self.pred_of(queue, cell)
         if pred is None:
             cell.announce = t + 2
-        elif pred.written is None:
-            pred.named.append(cell)
-            pred.succ = cell
-            cell.pred = pred
         else:
-            self.link(ig, pred, cell)
+            cell.pred = pred
+            pred.succ = cell
+            if pred.written is None:
+                pred.named.append(cell)
+            else:
+                ig.pending.append([t + 1, pred, cell])
         for named in cell.named:
             named.link_cycle = t
 
@@ -480,20 +539,7 @@ class Model:
             del tlps[:position - 1]
         return pred
 
-    def link(self, ig, pred, cell):
-        cell.pred = pred
-        pred.succ = cell
-        ig.pending.append([self.cycle + 1, pred, cell])
-
     # EGRESS
-
-    def needs_link(self, e, cell):
-        """A read uses the link memory unless the entry is not yet written or the egress holds it."""
-        named = cell.succ
-        if named is None or named.link_cycle is None or named.link_cycle >= self.cycle:
-            return False
-        learned = self.known(cell)
-        return learned is None or named.link_cycle + 2 < learned
 
     def known(self, cell):
         """Cycle from which the egress may read cell, or None while its address is unknown."""
@@ -504,25 +550,52 @@ class Model:
         pred = cell.pred
         if pred is None or pred.grant is None or cell.link_cycle is None:
             return None
-        arrival = pred.grant + self.rev.get("chase", 1)
+        arrival = pred.grant + self.rev["chase"]
         if cell.link_cycle < pred.grant and pred.link_read:
             return arrival
         return max(arrival, cell.link_cycle + 3)
 
+    def needs_link(self, cell):
+        """Whether a read of cell must also read its link entry."""
+        mode = self.rev["link_skip"]
+        if not mode:
+            return True
+        named = cell.succ
+        written = named is not None and named.link_cycle is not None and named.link_cycle < self.cycle
+        learned = self.known(cell)
+        held = written and learned is not None and named.link_cycle + 2 >= learned
+        if mode == 2:
+            return written
+        if mode == 3:
+            return not held
+        pred = cell.pred
+        from_entry = pred is not None and pred.grant is not None and cell.link_cycle is not None \
+            and cell.link_cycle < pred.grant
+        if from_entry and (pred.link_read or mode == 4):
+            return not held
+        return written and not held
+
     def egress_requests(self, e):
         t = self.cycle
         requests = []
-        if e.cont is not None:
-            room = len(e.staging) + len(e.flight) < STAGE_CELLS
-            if room:
-                unread = [c for c in e.cont.cells if c.grant is None]
-                for cell in unread[:self.rev["chains"]]:
-                    k = self.known(cell)
-                    if k is not None and k <= t:
-                        requests.append((0, "cont", cell))
-        idle = e.cont is None or all(c.grant is not None and c.grant + 1 <= t for c in e.cont.cells)
-        if idle and self.rev.get("early", 1) and len(e.staging) + len(e.flight) < STAGE_CELLS:
-            # The head that the pick is about to take has its next cells read in the pick cycle.
+        cont_rank, head_rank = 0, 1
+        if self.rev["urgency"]:
+            staged = sum(entry[1] for entry in e.staging) + 2 * len(e.flight)
+            cont_rank = 0 if staged <= self.rev["urgency"] else 2
+            head_rank = 1 if staged == 0 else 3
+        elif self.rev.get("head_first"):
+            head_rank = 0
+        room = len(e.staging) + len(e.flight) < STAGE_CELLS
+        if e.cont is not None and room:
+            unread = [c for c in e.cont.cells if c.grant is None]
+            for cell in unread[:self.rev.get("offer", self.rev["chains"])]:
+                ready = self.known(cell)
+                if ready is not None and ready <= t:
+                    requests.append((cont_rank, "cont", cell))
+
+        # The head that the pick is about to take has its next cells read in the pick cycle.
+        done = e.cont is None or all(c.grant is not None and c.grant + 1 <= t for c in e.cont.cells)
+        if done and room:
             for d in range(3):
                 k = (e.pick_rr + d) % 3
                 head = e.head[k]
@@ -531,14 +604,15 @@ class Model:
                 for cell in head[0].cells[1:1 + self.rev["chains"]]:
                     ready = self.known(cell)
                     if ready is not None and ready <= t:
-                        requests.append((0, "early", cell))
+                        requests.append((cont_rank, "early", cell))
                 break
+
+        # A full head is refilled in the cycle of its pick, so one-cell TLPs of one class can
+        # leave every cycle. The read is dropped if the pick does not come.
         for d in range(3):
             k = (e.refill_rr + d) % 3
             if not e.waiting[k]:
                 continue
-            # A full head is refilled in the cycle of its pick, so one-cell TLPs of one class can
-            # leave every cycle. The read is dropped if the pick does not come.
             head = e.head[k]
             if head is not None and not (head[1] <= t and e.cont is None and self.may_pick(e, head[0])):
                 continue
@@ -547,7 +621,7 @@ class Model:
                 continue
             ready = self.known(tlp.cells[0])
             if ready is not None and ready <= t:
-                requests.append((1, k, tlp.cells[0]))
+                requests.append((head_rank, k, tlp.cells[0]))
                 break
         return requests
 
@@ -558,12 +632,15 @@ class Model:
         if kind == "early":
             e.early = cell
         elif kind == "cont":
-            self.frees.append((t + 3, cell.bank, cell.row))
-            e.flight.append((t + 2, cell))
-            if all(c.grant is not None for c in e.cont.cells):
-                self.release(e.cont)
+            self.stage(e, cell)
         else:
             e.incoming = (kind, cell)
+
+    def stage(self, e, cell):
+        self.frees.append((self.cycle + 3, cell.bank, cell.row))
+        e.flight.append((self.cycle + 2, cell))
+        if all(c.grant is not None for c in e.cont.cells):
+            self.release(e.cont)
 
     def release(self, tlp):
         self.releases.append((self.cycle + RELEASE_DELAY, tlp.src, tlp.klass, 1, tlp.data_credits))
@@ -597,17 +674,14 @@ class Model:
                 if len(tlp.cells) > 1:
                     e.cont = tlp
                 break
-        if self.diag is not None:
-            e.pick_notes[t] = None if e.picks != picks else self.why_no_pick(e)
-            e.pick_notes.pop(t - 4, None)
+        if self.reasons is not None:
+            e.no_pick[t] = None if e.picks != picks else self.why_no_pick(e)
+            e.no_pick.pop(t - 4, None)
         if e.early is not None:
             cell = e.early
             e.early = None
             if e.cont is cell.tlp:
-                self.frees.append((t + 3, cell.bank, cell.row))
-                e.flight.append((t + 2, cell))
-                if all(c.grant is not None for c in e.cont.cells):
-                    self.release(e.cont)
+                self.stage(e, cell)
             else:
                 cell.grant = None
 
@@ -647,90 +721,17 @@ class Model:
                         e.sending = False
                         tlp = cell.tlp
                         e.returns.append((t + RETURN_DELAY, tlp.klass, 1, tlp.data_credits))
-        counted = self.diag is not None and e.port in self.diag_ports
+        counted = self.reasons is not None and e.port in self.counted
         if not sent and e.sending:
             e.idle_inside += 1
             e.gap += 1
             e.gap_max = max(e.gap_max, e.gap)
             if counted:
-                self.diag["tx idle inside TLP, " + self.why_cell(e, e.tx_tlp.cells[e.expect[1]])] += 1
+                self.count("tx idle inside a TLP", self.why_waiting(e, e.tx_tlp.cells[e.expect[1]]))
         elif not sent and counted:
-            self.diag["tx idle " + self.why_between(e)] += 1
+            self.count("tx idle between TLPs", self.why_between(e))
         elif sent:
             e.gap = 0
-
-    def why_cell(self, e, cell):
-        t = self.cycle
-        if cell.written is None:
-            if cell.entered is None:
-                ig = self.ingress[cell.tlp.src]
-                return "unwritten: not yet in ingress FIFO (" + self.rx_note.get(ig.port, "rx") + ")"
-            ig = self.ingress[cell.tlp.src]
-            if ig.fifo and ig.fifo[0] is cell:
-                return "unwritten: " + self.write_note.get(ig.port, "write: ?")
-            return "unwritten: behind in ingress FIFO"
-        if cell.grant is None:
-            k = self.known(cell)
-            if k is None:
-                pred = cell.pred
-                if pred is None:
-                    return "unknown: no predecessor"
-                if pred.grant is None:
-                    return "unknown: predecessor not read"
-                if cell.link_cycle is None:
-                    cell.why = "unknown: " + self.slot_note.get(id(cell), "link: entry owed by unwritten cell")
-                return cell.why
-            if k > t:
-                cell.why = "unknown: link on its way"
-                return cell.why
-            if id(cell) in self.read_note:
-                return "known: " + self.read_note[id(cell)]
-            if len(e.staging) + len(e.flight) >= STAGE_CELLS:
-                return "known: staging full"
-            return "known: not offered"
-        if cell.grant + 3 > t:
-            return "late, " + (cell.why or "read latency")
-        return "staged: held"
-
-    def why_between(self, e):
-        t = self.cycle
-        staged = [entry for entry in e.staging if entry[0].tlp.seq == e.expect[0]]
-        if staged:
-            cell = staged[0][0]
-            if cell.index == 0 and len(cell.tlp.cells) > 1:
-                second = cell.tlp.cells[1]
-                if second.grant is None:
-                    return "second cell " + self.why_cell(e, second)
-                if second.grant + 2 > t:
-                    return "second cell late, " + (second.why or "read latency")
-            return "late pick, " + e.pick_notes.get(t - 2, "pick latency")
-        return e.pick_notes.get(t, "?")
-
-    def why_no_pick(self, e):
-        t = self.cycle
-        if e.cont is not None:
-            rest = [c for c in e.cont.cells if c.grant is None]
-            if rest:
-                return "previous TLP unread, " + self.why_cell(e, rest[0])
-            return "previous TLP, last read latency"
-        if len(e.staging) + len(e.flight) >= STAGE_CELLS:
-            return "staging full"
-        heads = [h for h in e.head if h is not None]
-        if any(h[1] <= t for h in heads):
-            return "credits"
-        if heads:
-            return "head late, " + (heads[0][0].cells[0].why or "read latency")
-        waiting = [w[0] for w in e.waiting if w]
-        if waiting:
-            announced, tlp = min(waiting, key=lambda w: w[1].cells[0].written)
-            if announced > t:
-                return "head: first cell announced"
-            return "head " + self.why_cell(e, tlp.cells[0])
-        for ig in self.ingress:
-            for cell in list(ig.fifo) + [d[1] for d in ig.decode]:
-                if cell.tlp.egress == e.port and cell.first:
-                    return "no TLP stored, " + self.why_cell(e, cell)
-        return "no TLP offered"
 
     def may_pick(self, e, tlp):
         return e.header[tlp.klass] >= 1 and e.data[tlp.klass] >= tlp.data_credits \
@@ -745,17 +746,84 @@ class Model:
         for _ in range(cycles):
             self.step()
 
+    # LOST CYCLES
+
+    def count(self, where, cause):
+        if self.reasons is not None:
+            self.reasons[f"{where}: {cause}"] += 1
+
+    def why_waiting(self, e, cell):
+        """Why cell is not yet in staging."""
+        t = self.cycle
+        if cell.written is None:
+            ig = self.ingress[cell.tlp.src]
+            if cell.entered is None:
+                return "cell not in the FIFO, rx " + (ig.stall or "late")
+            if ig.fifo and ig.fifo[0] is cell:
+                return "cell not written, " + (ig.blocked or "?")
+            return "cell not written, behind in the FIFO"
+        if cell.grant is None:
+            ready = self.known(cell)
+            if ready is None:
+                if cell.link_cycle is None:
+                    cell.lost = "entry not written, " + self.slot_wait.get(id(cell), "owed by an unwritten cell")
+                else:
+                    cell.lost = "address not known, previous cell of its chain unread"
+                return cell.lost
+            if ready > t:
+                cell.lost = "address not known, broadcast on its way"
+                return cell.lost
+            if len(e.staging) + len(e.flight) >= STAGE_CELLS:
+                return "staging full"
+            return cell.lost or "read not offered"
+        return cell.lost or "read latency"
+
+    def why_between(self, e):
+        t = self.cycle
+        staged = [entry for entry in e.staging if entry[0].tlp.seq == e.expect[0]]
+        if not staged:
+            return e.no_pick.get(t, "?")
+        cell = staged[0][0]
+        if cell.index == 0 and len(cell.tlp.cells) > 1:
+            second = cell.tlp.cells[1]
+            if second.grant is None or second.grant + 2 > t:
+                return self.why_waiting(e, second)
+        return e.no_pick.get(t - 2) or "read latency"
+
+    def why_no_pick(self, e):
+        t = self.cycle
+        if e.cont is not None:
+            rest = [c for c in e.cont.cells if c.grant is None]
+            return self.why_waiting(e, rest[0]) if rest else "read latency"
+        if len(e.staging) + len(e.flight) >= STAGE_CELLS:
+            return "staging full"
+        heads = [h for h in e.head if h is not None]
+        if any(h[1] <= t for h in heads):
+            return "credits"
+        if heads:
+            return self.why_waiting(e, heads[0][0].cells[0])
+        waiting = [w[0] for w in e.waiting if w]
+        if waiting:
+            announced, tlp = min(waiting, key=lambda w: w[1].cells[0].written)
+            if announced > t:
+                return "head announced"
+            return self.why_waiting(e, tlp.cells[0])
+        for ig in self.ingress:
+            for cell in list(ig.fifo) + [d[1] for d in ig.decode]:
+                if cell.tlp.egress == e.port and cell.first:
+                    return self.why_waiting(e, cell)
+        return "no TLP offered"
+
 
 # BENCH RUNS
 
-def window(model, settle, length, ports):
+def window(model, settle, length, ports, reasons):
     model.run(settle)
-    if REASONS:
-        model.diag = Counter()
-        model.diag_ports = set(ports)
+    if reasons:
+        model.reasons = Counter()
+        model.counted = set(ports)
     start = [e.tx_beats for e in model.egress]
     idle = [e.idle_inside for e in model.egress]
-    gap = [0] * PORTS
     for e in model.egress:
         e.gap_max = 0
     model.run(length)
@@ -766,33 +834,33 @@ def window(model, settle, length, ports):
     return rates, inside, beats, gaps
 
 
-def run_workload(revision, banks, phase=0):
+def run_workload(revision, banks, phase=0, reasons=False):
     model = Model(revision, banks, phase)
     model.generator = Generator("workload", 17, range(PORTS))
     model.run(400)
-    rates, inside, beats, gaps = window(model, 0, 2000, range(PORTS))
+    rates, inside, beats, gaps = window(model, 0, 2000, range(PORTS), reasons)
     low = min(rates, key=rates.get)
     worst = max(range(PORTS), key=lambda p: inside[p] / max(beats[p], 1))
     return dict(rate=rates[low], port=low, rates=rates, idle=inside[worst], idle_port=worst,
-                beats=beats[worst], gap=max(gaps.values()), reasons=model.diag)
+                beats=beats[worst], gap=max(gaps.values()), reasons=model.reasons)
 
 
-def run_size(revision, banks, size, phase=0):
+def run_size(revision, banks, size, phase=0, reasons=False):
     model = Model(revision, banks, phase)
     model.generator = Generator("permute", size, range(PORTS))
-    rates, inside, beats, gaps = window(model, 200, 600, range(PORTS))
+    rates, inside, beats, gaps = window(model, 200, 600, range(PORTS), reasons)
     return dict(rate=min(rates.values()), idle=max(inside.values()), gap=max(gaps.values()),
-                reasons=model.diag)
+                reasons=model.reasons)
 
 
-def run_smalltlp(revision, banks, size, phase=0):
+def run_smalltlp(revision, banks, size, phase=0, reasons=False):
     model = Model(revision, banks, phase)
     model.generator = Generator("single", size, [0])
-    rates, _, _, _ = window(model, 150, 500, [1])
-    return dict(rate=rates[1], reasons=model.diag)
+    rates, _, _, gaps = window(model, 150, 500, [1], reasons)
+    return dict(rate=rates[1], gap=gaps[1], reasons=model.reasons)
 
 
-def run_bankstress(revision, banks, phase=0):
+def run_bankstress(revision, banks, phase=0, reasons=False):
     model = Model(revision, banks, phase)
     for e in model.egress:
         e.header[POSTED] = 0
@@ -802,14 +870,10 @@ def run_bankstress(revision, banks, phase=0):
     for e in model.egress:
         e.header[POSTED] += 32
         e.data[POSTED] += 255
-    rates, inside, beats, gaps = window(model, 50, 1200, range(PORTS))
+    rates, inside, beats, gaps = window(model, 50, 1200, range(PORTS), reasons)
     over = [p for p in range(PORTS) if 100 * inside[p] >= beats[p]]
-    return dict(rate=min(rates.values()), over=over, idle=inside, gap=max(gaps.values()),
-                reasons=model.diag)
-
-
-# Gen4 x4 link rate in % of port rate for TLPs of 1 and 2 beats
-LINK_RATE = {1: 46, 2: 77}
+    return dict(rate=min(rates.values()), over=over, idle=inside, beats=beats, gap=max(gaps.values()),
+                reasons=model.reasons)
 
 
 def held_target(beats):
@@ -818,53 +882,58 @@ def held_target(beats):
 
 
 def show_reasons(result, count):
-    if count:
-        for reason, cycles in result["reasons"].most_common(count):
-            print(f"    {cycles:6d}  {reason}")
+    for reason, cycles in result["reasons"].most_common(count):
+        print(f"    {cycles:6d}  {reason}")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--revision", default="B", choices=sorted(REVISIONS))
     parser.add_argument("--banks", type=int, nargs="+", default=[7, 8, 9])
-    parser.add_argument("--set", nargs="*", default=[], help="override a revision field, NAME=VALUE")
+    parser.add_argument("--set", nargs="*", default=[], help="override a scheme option, NAME=VALUE")
+    parser.add_argument("--phase", type=int, default=0, help="start offset of ports and arbiters")
     parser.add_argument("--judge", action="store_true", help="exit 1 when a run misses its target")
     parser.add_argument("--reasons", type=int, default=0, metavar="N",
-                        help="print the N most frequent reasons for idle tx and stalled rx cycles")
+                        help="print the N most frequent causes of idle tx and stalled rx cycles")
     args = parser.parse_args()
-    global REASONS
-    REASONS = args.reasons > 0
     revision = dict(REVISIONS[args.revision])
     for item in args.set:
         name, value = item.split("=")
         revision[name] = int(value)
+    phase = args.phase
+    reasons = args.reasons > 0
+    name = args.revision
     failed = False
     for banks in args.banks:
-        work = run_workload(revision, banks)
-        print(f"{args.revision} {banks} banks workload: lowest egress {work['rate']:.1f}% (port {work['port']}), "
+        work = run_workload(revision, banks, phase, reasons)
+        print(f"{name} {banks} banks workload: lowest egress {work['rate']:.1f}% (port {work['port']}), "
               f"idle inside TLPs {work['idle']} against {work['beats']} beats on port {work['idle_port']}, "
               f"longest gap {work['gap']}")
         failed |= work["rate"] < 99.0 or 100 * work["idle"] >= work["beats"] or work["gap"] > 8
-        show_reasons(work, args.reasons)
+        if reasons:
+            show_reasons(work, args.reasons)
         for size in (1, 2, 3, 17):
-            result = run_size(revision, banks, size)
+            result = run_size(revision, banks, size, phase, reasons)
             target = held_target(size)
-            print(f"{args.revision} {banks} banks sizes {size:2d} beats: {result['rate']:.1f}% "
+            print(f"{name} {banks} banks sizes {size:2d} beats: {result['rate']:.1f}% "
                   f"(target {target:.1f}%), longest gap {result['gap']}")
             failed |= result["rate"] < target or result["gap"] > 8
-            show_reasons(result, args.reasons)
+            if reasons:
+                show_reasons(result, args.reasons)
         for size in (1, 2):
-            result = run_smalltlp(revision, banks, size)
-            print(f"{args.revision} {banks} banks smalltlp {size} beat: {result['rate']:.1f}% "
-                  f"(link rate {LINK_RATE[size]:.0f}%)")
-            failed |= result["rate"] < LINK_RATE[size]
-            show_reasons(result, args.reasons)
-        stress = run_bankstress(revision, banks)
-        print(f"{args.revision} {banks} banks bankstress: lowest {stress['rate']:.1f}%, idle inside TLPs "
+            result = run_smalltlp(revision, banks, size, phase, reasons)
+            print(f"{name} {banks} banks smalltlp {size} beat: {result['rate']:.1f}% "
+                  f"(link rate {LINK_RATE[size]}%)")
+            failed |= result["rate"] < LINK_RATE[size] or result["gap"] > 8
+            if reasons:
+                show_reasons(result, args.reasons)
+        stress = run_bankstress(revision, banks, phase, reasons)
+        print(f"{name} {banks} banks bankstress: lowest {stress['rate']:.1f}%, idle inside TLPs "
               f"{[stress['idle'][p] for p in range(PORTS)]}, over 1% on ports {stress['over']}, "
               f"longest gap {stress['gap']}")
         failed |= bool(stress["over"]) or stress["gap"] > 8
-        show_reasons(stress, args.reasons)
+        if reasons:
+            show_reasons(stress, args.reasons)
     return 1 if failed and args.judge else 0
 
 
