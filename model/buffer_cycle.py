@@ -45,8 +45,8 @@ LINK_RATE = {1: 46, 2: 77}
 REVISIONS = {
     "B": dict(own_entry=1, admit_ahead=0, queue_gap=1, chains=1, spread=0, book=0, fifo=4,
               chase=1, link_skip=0, urgency=0, iterations=0),
-    "C": dict(own_entry=0, admit_ahead=1, queue_gap=0, chains=2, spread=1, book=1, fifo=6,
-              chase=2, link_skip=1, urgency=0, iterations=0),
+    "C": dict(own_entry=0, admit_ahead=1, queue_gap=0, chains=2, spread=1, book=0, fifo=6,
+              chase=2, link_skip=1, urgency=4, iterations=2),
 }
 
 
