@@ -29,6 +29,7 @@ LINK_RATE = {1: 46, 2: 77}
 #   book         placement books the pair of the expected read cycle
 #   fifo         ingress FIFO cells
 #   chase        cycles from a read grant to the read of the cell its entry names
+#   broadcast    cycles from a link write to the read of the cell it names
 #   link_skip    0: a pair serves one read, always with its link entry
 #                1: a pair serves one read per bank, of which at most one reads the link
 #                   memory. A read skips the link memory when the egress holds the entry
@@ -44,9 +45,9 @@ LINK_RATE = {1: 46, 2: 77}
 #   offer        unread cells of the TLP being read that an egress offers per cycle
 REVISIONS = {
     "B": dict(own_entry=1, admit_ahead=0, queue_gap=1, chains=1, spread=0, book=0, fifo=4,
-              chase=1, link_skip=0, urgency=0, iterations=0),
+              chase=1, broadcast=3, link_skip=0, urgency=0, iterations=0),
     "C": dict(own_entry=0, admit_ahead=1, queue_gap=0, chains=2, spread=1, book=0, fifo=6,
-              chase=2, link_skip=1, urgency=4, iterations=2),
+              chase=2, broadcast=2, link_skip=1, urgency=4, iterations=2),
 }
 
 
@@ -553,7 +554,7 @@ class Model:
         arrival = pred.grant + self.rev["chase"]
         if cell.link_cycle < pred.grant and pred.link_read:
             return arrival
-        return max(arrival, cell.link_cycle + 3)
+        return max(arrival, cell.link_cycle + self.rev["broadcast"])
 
     def needs_link(self, cell):
         """Whether a read of cell must also read its link entry."""
@@ -563,7 +564,7 @@ class Model:
         named = cell.succ
         written = named is not None and named.link_cycle is not None and named.link_cycle < self.cycle
         learned = self.known(cell)
-        held = written and learned is not None and named.link_cycle + 2 >= learned
+        held = written and learned is not None and named.link_cycle + self.rev["broadcast"] - 1 >= learned
         if mode == 2:
             return written
         if mode == 3:
@@ -876,6 +877,27 @@ def run_bankstress(revision, banks, phase=0, reasons=False):
                 reasons=model.reasons)
 
 
+def run_latency(revision, banks, beats, warm):
+    """Cycles from beat 0 at rx to beat 0 at tx, uncontended, into an idle queue."""
+    model = Model(revision, banks)
+    ingress = model.ingress[0]
+    egress = model.egress[1]
+    if warm:
+        ingress.send.extend(Tlp(0, 1, POSTED, 17, 16) for _ in range(3))
+        model.run(150)
+    tlp = Tlp(0, 1, POSTED, beats, beats - 1)
+    ingress.send.append(tlp)
+    start = None
+    beats_before = egress.tx_beats
+    for _ in range(100):
+        model.step()
+        if start is None and tlp not in ingress.send:
+            start = model.cycle - 1
+        if egress.tx_beats > beats_before and egress.tx_tlp is tlp:
+            return model.cycle - 1 - start
+    return None
+
+
 def held_target(beats):
     cells = (beats + 1) // 2
     return 99.0 * min(1.0, 3.25 * beats / (6 * cells))
@@ -904,6 +926,10 @@ def main():
     reasons = args.reasons > 0
     name = args.revision
     failed = False
+    for warm in (False, True):
+        cycles = [run_latency(revision, args.banks[0], size, warm) for size in (1, 2, 3, 17)]
+        print(f"{name} latency {'after traffic' if warm else 'after reset'}: "
+              f"{' / '.join(str(c) for c in cycles)} cycles for 1 / 2 / 3 / 17 beats")
     for banks in args.banks:
         work = run_workload(revision, banks, phase, reasons)
         print(f"{name} {banks} banks workload: lowest egress {work['rate']:.1f}% (port {work['port']}), "

@@ -56,7 +56,16 @@ check-model:
 
 # BUFFER CYCLE MODEL
 
-# Prints every run at 7, 8 and 9 banks. With --judge the model also fails on a missed target.
+# Prints every run at 7, 8 and 9 banks. Revision C must meet every target with 8 banks, and
+# revision B must be judged a miss, so that a judgement that passes everything is caught. A
+# crash also exits 1, so the miss only counts when the model got to the last run.
 buffer-model:
+	mkdir -p $(MODEL_BUILD)
 	python3 model/buffer_cycle.py --revision B
 	python3 model/buffer_cycle.py --revision C
+	python3 model/buffer_cycle.py --revision C --banks 8 --judge > $(MODEL_BUILD)/buffer_judge_c.log
+	python3 model/buffer_cycle.py --revision B --banks 8 --judge > $(MODEL_BUILD)/buffer_judge_b.log; \
+	  status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q "bankstress" $(MODEL_BUILD)/buffer_judge_b.log; then \
+	    echo "buffer-model: revision B was not judged a miss"; exit 1; \
+	  fi
