@@ -24,6 +24,7 @@ LINK_RATE = {1: 46, 2: 77}
 #   own_entry    a first cell writes its own link entry (revision B)
 #   admit_ahead  a first cell is judged when it enters the FIFO, not at its head
 #   queue_gap    a queue admits no first cell in the cycle after its last one
+#   tail_wait    a cell waits while its unwritten predecessor is at another FIFO head
 #   chains       interleaved chains per queue (entry of cell k names cell k + chains)
 #   spread       a cell avoids the pair of the previous cell of its TLP
 #   book         placement books the pair of the expected read cycle
@@ -44,10 +45,10 @@ LINK_RATE = {1: 46, 2: 77}
 #   head_first   head refills rank with continuations
 #   offer        unread cells of the TLP being read that an egress offers per cycle
 REVISIONS = {
-    "B": dict(own_entry=1, admit_ahead=0, queue_gap=1, chains=1, spread=0, book=0, fifo=4,
-              chase=1, broadcast=3, link_skip=0, urgency=0, iterations=0),
-    "C": dict(own_entry=0, admit_ahead=1, queue_gap=0, chains=2, spread=1, book=0, fifo=6,
-              chase=2, broadcast=2, link_skip=1, urgency=4, iterations=2),
+    "B": dict(own_entry=1, admit_ahead=0, queue_gap=1, tail_wait=1, chains=1, spread=0, book=0,
+              fifo=4, chase=1, broadcast=3, link_skip=0, urgency=0, iterations=0),
+    "C": dict(own_entry=0, admit_ahead=1, queue_gap=0, tail_wait=1, chains=2, spread=1, book=0,
+              fifo=6, chase=2, broadcast=2, link_skip=1, urgency=4, iterations=2),
 }
 
 
@@ -324,6 +325,11 @@ class Model:
             if len(ig.pending) - sum(1 for slot in slots if slot[0] is ig) >= PENDING_SLOTS:
                 ig.blocked = "link slots full"
                 continue
+            pred = self.coming_pred(cell) if self.rev["tail_wait"] else None
+            if pred is not None and pred.written is None and any(
+                    other is not ig and other.fifo and other.fifo[0] is pred for other in self.ingress):
+                ig.blocked = "predecessor at another FIFO head"
+                continue
             own = (self.rev["own_entry"] and cell.first) or bool(cell.named)
             wants.append((not own, d, ig, cell, own))
         wants.sort(key=lambda w: (w[0], w[1]))
@@ -519,6 +525,21 @@ class Model:
                 ig.pending.append([t + 1, pred, cell])
         for named in cell.named:
             named.link_cycle = t
+
+    def coming_pred(self, cell):
+        """The predecessor that cell will have when it is written, None after reset."""
+        queue = (cell.tlp.egress, cell.tlp.klass)
+        tlps = self.queue_tlps.get(queue, [])
+        if cell.index >= self.rev["chains"]:
+            return cell.tlp.cells[cell.index - self.rev["chains"]]
+        if cell.first:
+            tail = [c for tlp in tlps[-self.rev["chains"]:] for c in tlp.cells]
+            back = self.rev["chains"]
+        else:
+            position = next(n for n in range(len(tlps) - 1, -1, -1) if tlps[n] is cell.tlp)
+            tail = [c for tlp in tlps[max(0, position - self.rev["chains"]):position] for c in tlp.cells]
+            back = self.rev["chains"] - cell.index
+        return tail[-back] if len(tail) >= back else None
 
     def pred_of(self, queue, cell):
         # The entry of a cell names the cell one (or with two chains, two) further along the
