@@ -1351,6 +1351,9 @@ States and loads
     held_named_written,
   * otherwise to AWAIT on the cell read.
 
+  A broadcast lane that shows the entry of the cell in the cycle of ``rd_valid`` counts as held
+  for this move, so the pointer takes ``lw_next`` at once instead of waiting in AWAIT.
+
 * An AWAIT pointer loads from a broadcast lane whose ``lw_cell`` equals addr, at the end of the
   cycle in which ``lw_valid`` is seen, so the named cell can be requested in the next cycle. It
   takes ``lw_next`` and ``lw_info``, with need equal to ``lw_named_written``.
