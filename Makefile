@@ -58,6 +58,8 @@ ci-checks: $(FLOW_DEF)/3_place.def
 	$(OWN_CHECK) equiv $(MAKE) --no-print-directory equiv
 	$(OWN_CHECK) floorplan $(MAKE) --no-print-directory floorplan-check
 	$(OWN_CHECK) floorplan_check_bad_input $(MAKE) --no-print-directory floorplan-check-bad
+	$(OWN_CHECK) shift_pins $(MAKE) --no-print-directory shift-pins-check
+	$(OWN_CHECK) shift_pins_bad_input $(MAKE) --no-print-directory shift-pins-check-bad
 	$(OWN_CHECK) trace $(MAKE) --no-print-directory check-model BENCH_TRACE="build/signoff/bench/bench/run.test=routing.log"
 	$(OWN_CHECK) reset_check $(MAKE) --no-print-directory reset-check
 	$(OWN_CHECK) reset_check_bad_input $(MAKE) --no-print-directory reset-check-bad

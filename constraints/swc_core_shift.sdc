@@ -20,29 +20,15 @@ foreach group {0 1 2 3} {
 
 # CELL REGISTER CLOCKS
 # The cell-wide registers of each ingress and egress sit behind unit gates on the root clock whose
-# enables fold in one group's shift enable, so those gate outputs carry that group's clock too. The
-# group of each unit's cell registers is read from the tables in swc_core.sv.
-set rtl_handle [open rtl/swc_core.sv]
-set rtl_text [read $rtl_handle]
-close $rtl_handle
-set cell_gates {0 {} 1 {} 2 {} 3 {}}
-foreach {unit table} {ingress INGRESS_CELLS_GROUP egress EGRESS_CELLS_GROUP} {
-    # the list between the braces after the table's name, braces written as \x7b and \x7d
-    regexp "$table = \\x7b(\[^\\x7d\]*)\\x7d" $rtl_text -> entries
-    set port 5
-    foreach entry [split $entries ,] {
-        regexp {'d([0-3])} $entry -> group
-        foreach pin [get_pins -hierarchical "*g_${unit}?${port}?.u_${unit}*u_icg/GCLK"] {
-            dict lappend cell_gates $group [get_full_name $pin]
-        }
-        incr port -1
-    }
-}
+# test enables fold in one group's shift enable, so those gate outputs carry that group's clock
+# too. The gates of each group, and the tester pins below, are listed in a file written from the
+# floorplan database (make shift-pins).
+source constraints/swc_core_shift_pins.tcl
 foreach group {0 1 2 3} {
     set first [expr {1 + 2 * $group}]
     # Generated on the unit gate outputs, inner pins, because the group's shift enable picks their edges.
     create_generated_clock -name test_clk_g${group}_cells -source [get_ports test_clk] -master_clock test_clk \
-        -edges [list $first [expr {$first + 1}] [expr {$first + 8}]] [get_pins [dict get $cell_gates $group]]
+        -edges [list $first [expr {$first + 1}] [expr {$first + 8}]] [get_pins $shift_gate_pins($group)]
 }
 
 set_clock_uncertainty -setup 75 [get_clocks {test_clk test_clk_g*}]
@@ -67,47 +53,11 @@ source /opt/signoff/sdc.tcl
 
 # TESTER PINS
 # The tester drives and strobes each pin 4 ns into the period of the group
-# whose registers the pin reaches, found here from the netlist. A scan pin
-# that reaches no register yet (before stitching) goes with its chain, and
-# chain n belongs to group n / 4.
-set group_of_cell {}
-foreach group {0 1 2 3} {
-    foreach cell [all_registers -cells -clock [get_clocks "test_clk_g$group test_clk_g${group}_cells"]] {
-        dict set group_of_cell [get_full_name $cell] $group
-    }
-}
-
-proc pin_groups {port direction} {
-    global group_of_cell
-    if {$direction eq "input"} {
-        set cells [get_fanout -from $port -endpoints_only -only_cells -flat]
-    } else {
-        set cells [get_fanin -to $port -startpoints_only -only_cells -flat]
-    }
-    set groups {}
-    foreach cell $cells {
-        set name [get_full_name $cell]
-        if {[dict exists $group_of_cell $name]} {
-            lappend groups [dict get $group_of_cell $name]
-        }
-    }
-    return [lsort -unique $groups]
-}
-
-set pin_patterns {p0_* p1_* p2_* p3_* p4_* p5_* pt_* scan_in* scan_out*}
+# whose registers the pin reaches. A scan pin goes with its chain, and chain n
+# belongs to group n / 4.
 foreach direction {input output} {
-    foreach group {0 1 2 3} { set tester_pins($direction,$group) {} }
-    foreach port [get_ports -filter "direction == $direction" $pin_patterns] {
-        set groups [pin_groups $port $direction]
-        if {[llength $groups] == 0 && [regexp {^scan_(in|out)\[(\d+)\]$} [get_full_name $port] -> kind chain]} {
-            set groups [expr {$chain / 4}]
-        }
-        if {[llength $groups] > 1} {
-            puts "Warning: [get_full_name $port] reaches groups $groups, timed with group [lindex $groups 0]"
-        }
-        if {[llength $groups] > 0} {
-            lappend tester_pins($direction,[lindex $groups 0]) $port
-        }
+    foreach group {0 1 2 3} {
+        set tester_pins($direction,$group) [get_ports $shift_tester_pins($direction,$group)]
     }
 }
 

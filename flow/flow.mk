@@ -52,6 +52,31 @@ $(FLOW_DEF)/2_floorplan.def: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yos
 	mkdir -p $(@D)
 	DB=$(FLOW_RESULTS)/2_floorplan.odb DEF=$@ $(ROUTER_CMD) $(FLOW_DIR)/write_def.tcl
 
+# SHIFT GROUPS OF THE PINS
+# The shift constraints read the groups of the tester pins and unit gates from
+# a committed file, written from the floorplan database. shift-pins-check
+# fails when the committed file differs from one written afresh.
+SHIFT_PINS = $(FLOW_ROOT)/constraints/swc_core_shift_pins.tcl
+
+.PHONY: shift-pins shift-pins-check shift-pins-check-bad
+
+$(FLOW_WORK)/swc_core_shift_pins.tcl: $(FLOW_DEF)/2_floorplan.def $(FLOW_DIR)/shift_pin_groups.tcl
+	DB=$(FLOW_RESULTS)/2_floorplan.odb OUT=$@ LIB_FILES="$(FLOW_LIBS)" $(ROUTER_CMD) \
+		$(FLOW_DIR)/shift_pin_groups.tcl > $(FLOW_WORK)/shift_pins.log 2>&1 \
+		|| { tail -5 $(FLOW_WORK)/shift_pins.log; exit 1; }
+
+shift-pins: $(FLOW_WORK)/swc_core_shift_pins.tcl
+	cp $< $(SHIFT_PINS)
+
+shift-pins-check: $(FLOW_WORK)/swc_core_shift_pins.tcl
+	diff -u $(SHIFT_PINS) $< || { echo "$(SHIFT_PINS) is out of date: make shift-pins"; exit 1; }
+
+# The check must fail on a copy with the port 0 rx pins moved to group 0.
+shift-pins-check-bad: $(FLOW_WORK)/swc_core_shift_pins.tcl
+	sed -f $(FLOW_ROOT)/tests/cases/shift_pins/moved_port.sed $(SHIFT_PINS) > $(FLOW_WORK)/shift_pins_moved.tcl
+	! diff -q $(FLOW_WORK)/shift_pins_moved.tcl $< > /dev/null || { echo "the moved pins were not caught"; exit 1; }
+	echo "moved pins caught"
+
 # PLACEMENT
 # Global placement, scan stitching by location, repair and legalization.
 # The timing repair after placement is kept beside the placed database, as a
