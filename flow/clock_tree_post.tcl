@@ -132,6 +132,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
