@@ -1607,6 +1607,76 @@ module swc_tb;
     repeat (600) @(posedge core_clk);
     figure("threshold_tlps", real'(tx_tlps[0] + tx_tlps[1] + tx_tlps[2] + tx_tlps[3] + tx_tlps[4] + tx_tlps[5]));
     finish_traffic(3000, "maximum-size TLPs at alpha 1/4");
+
+    // Egresses 1 and 2 get no posted credits, so that admitted cells stay counted.
+    set_partner_credits(1, 0, 0, 12, 24, 24, 192);
+    set_partner_credits(2, 0, 0, 12, 24, 24, 192);
+    reset_core(8);
+    hold_credits(1, POSTED);
+    hold_credits(2, POSTED);
+    configure_switch();
+    threshold_pair(3, 30);
+    threshold_pair(4, 24);
+  endtask
+
+  // The specification's rule for a posted TLP of n cells into a queue of length cells, alpha being
+  // 2^(code - 2): len + n <= alpha x free or an empty queue, and in both cases n <= free.
+  function automatic bit posted_fits(int length, int cells, int free, int alpha_code);
+    if (cells > free)
+      return 0;
+    return length == 0 || 4 * (length + cells) <= (1 << alpha_code) * free;
+  endfunction
+
+  // Drives 1 and 2 start a maximum-size posted write to each other in the same cycle, into two
+  // empty queues. The second request of the cycle is judged against the free shared cells less
+  // the first one's, and with alpha above 1 only the n <= free term can refuse it.
+  task automatic threshold_pair(int alpha_code, int free);
+    localparam int CELLS = 17;
+    localparam int QUEUE_TAILS = 18;
+    tlp_item writes[2];
+    int completion_cells;
+    int admitted;
+    int expected;
+    string setting;
+
+    setting = $sformatf("alpha code %0d, %0d free shared cells", alpha_code, free);
+    if (!posted_fits(0, CELLS, free, alpha_code) || 4 * CELLS > (1 << alpha_code) * (free - CELLS))
+      fail($sformatf("%s: the pair case needs one TLP to fit and the alpha term to take the second", setting));
+    expected = posted_fits(0, CELLS, free - CELLS, alpha_code) ? 2 : 1;
+
+    // The completion pools take all but the wanted number of free shared cells.
+    completion_cells = BUFFER_CELLS - QUEUE_TAILS - 6 * 6 - free;
+    config_write(0, 0, 12'h104, 32'(alpha_code));
+    for (int p = 0; p < 6; p++)
+      config_write(0, 0, 12'h108 + 12'(4 * p),
+                   {16'h0, 8'(completion_cells / 6 + (p < completion_cells % 6)), 8'd6});
+    wait_idle(100, "threshold pair set-up");
+    wait_credits_home(200);
+
+    writes[0] = memory_write(1, window_address(2, 0, 0), 128);
+    writes[1] = memory_write(2, window_address(1, 0, 0), 128);
+    send(1, writes[0]);
+    send(2, writes[1]);
+    repeat (150) @(posedge core_clk);
+
+    // A TLP of more cells than the ingress FIFO holds comes in whole only once it is admitted.
+    if (writes[0].rx_cycle != writes[1].rx_cycle)
+      fail($sformatf("%s: the pair started at cycles %0d and %0d, not together", setting, writes[0].rx_cycle,
+                     writes[1].rx_cycle));
+    admitted = int'(writes[0].rx_end_cycle >= 0) + int'(writes[1].rx_end_cycle >= 0);
+    if (admitted != expected)
+      fail($sformatf("%s: %0d of two %0d-cell posted TLPs started in one cycle were admitted, expected %0d",
+                     setting, admitted, CELLS, expected));
+    $display("INFO %s: %0d of the pair admitted, beats in %0d and %0d", setting, admitted,
+             writes[0].beats_in, writes[1].beats_in);
+    foreach (writes[n])
+      expect_held(writes[n], "posted TLP without posted credits");
+
+    grant_credits(1, POSTED, 1, 32);
+    grant_credits(2, POSTED, 1, 32);
+    foreach (writes[n])
+      wait_delivered(writes[n], 400, $sformatf("%s, posted TLP of the pair", setting));
+    wait_credits_home(200);
   endtask
 
   task automatic send_routing_case(int port, tlp_item item, string note);

@@ -50,6 +50,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", type=pathlib.Path)
     parser.add_argument("output", type=pathlib.Path)
+    parser.add_argument("--data", action="store_true", help="also tap each register's D pin, as chain_data")
     args = parser.parse_args()
 
     chains = read_report(args.report)
@@ -74,16 +75,18 @@ def main():
     lines.append(",\n".join(polarity_rows))
     lines.append("};")
     lines.append("")
-    lines.append("logic [MAX_LENGTH-1:0] chain_state [CHAINS];")
-    for index in range(CHAINS):
-        chain = chains[index]
-        taps = [f"dut.\\{name} .QN" for name in reversed(chain["registers"])]
-        padding = widest - chain["length"]
-        if padding:
-            taps.insert(0, f"{padding}'b0")
-        lines.append(f"assign chain_state[{index}] = {{")
-        lines.append(",\n".join(f"  {tap}" for tap in taps))
-        lines.append("};")
+    vectors = [("chain_state", "QN")] + ([("chain_data", "D")] if args.data else [])
+    for vector, pin in vectors:
+        lines.append(f"logic [MAX_LENGTH-1:0] {vector} [CHAINS];")
+        for index in range(CHAINS):
+            chain = chains[index]
+            taps = [f"dut.\\{name} .{pin}" for name in reversed(chain["registers"])]
+            padding = widest - chain["length"]
+            if padding:
+                taps.insert(0, f"{padding}'b0")
+            lines.append(f"assign {vector}[{index}] = {{")
+            lines.append(",\n".join(f"  {tap}" for tap in taps))
+            lines.append("};")
     args.output.write_text("\n".join(lines) + "\n")
     total = sum(chain["length"] for chain in chains.values())
     print(f"{args.output}: {CHAINS} chains, {total} registers, longest {widest}")

@@ -9,6 +9,11 @@ import sys
 SWAPPED = ((1, 500), (6, 900))
 MOVED = (5, 700)
 CLOCK_DONOR = (0, 0)
+STUCK_SHIFT = (12, 1200)
+
+SELECTED_BANK = "g_pair[1].u_bank_pair.g_bank[0].u_bank.u_ram"
+CLOSED_GATE = "u_clock_ctrl.u_gate_g3.u_icg"
+PHASE = ("u_clock_ctrl.phase[0]$_DFF_P_", "u_clock_ctrl.phase[1]$_DFF_P_")
 
 
 def report_chains(path):
@@ -49,7 +54,7 @@ def set_pin(text, name, pin, net):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["swap_scan_in", "wrong_group"])
+    parser.add_argument("fault", choices=["swap_scan_in", "wrong_group", "sram_select", "stuck_shift", "closed_gate"])
     parser.add_argument("report", type=pathlib.Path)
     parser.add_argument("netlist", type=pathlib.Path)
     parser.add_argument("output", type=pathlib.Path)
@@ -68,11 +73,31 @@ def main():
         text = set_pin(text, first, "SI", second_net)
         text = set_pin(text, second, "SI", first_net)
         print(f"scan inputs of {first} and {second} swapped")
-    else:
+    elif args.fault == "wrong_group":
         moved = register(*MOVED)
         donor = register(*CLOCK_DONOR)
         text = set_pin(text, moved, "CLK", pin_net(text, donor, "CLK"))
         print(f"{moved} moved to the clock of {donor}")
+    elif args.fault == "sram_select":
+        text = set_pin(text, SELECTED_BANK, "ce_in", "1'b1")
+        print(f"ce_in of {SELECTED_BANK} tied high")
+    elif args.fault == "stuck_shift":
+        stuck = register(*STUCK_SHIFT)
+        text = set_pin(text, stuck, "SE", "1'b1")
+        print(f"scan enable of {stuck} tied high")
+    else:
+        # The gate keeps its shift phase, phase == 3, which NOR of the two inverted phase bits
+        # gives, and loses the open state that scan_en low gives it in capture.
+        phase_low, phase_high = (pin_net(text, name, "QN") for name in PHASE)
+        enable = "closed_gate_enable"
+        text = set_pin(text, CLOSED_GATE, "ENA", enable)
+        cell = (f" NOR2xp33_ASAP7_75t_L closed_gate_nor (.A({phase_low}),\n    .B({phase_high}),\n"
+                f"    .Y({enable}));\n")
+        header = text.index(");", text.index("module swc_core")) + 3
+        text = text[:header] + f" wire {enable};\n" + text[header:]
+        end = text.rindex("endmodule")
+        text = text[:end] + cell + text[end:]
+        print(f"{CLOSED_GATE} opens on shift phase 3 alone")
     args.output.write_text(text)
 
 
