@@ -14,7 +14,7 @@ NETLIST ?= $(SCAN_DIR)/$(SCAN_STAGE).v
 SCAN_ROUTER = $(OPENROAD_EXE) -exit -no_init -threads $(SCAN_THREADS)
 SCAN_BAD_CASE = tests/cases/scan_shift
 
-.PHONY: scan-report scan-report-bad scan-shift scan-shift-bad
+.PHONY: scan-report scan-report-bad scan-shift scan-shift-bad scan-capture scan-capture-bad
 
 scan-report: $(FLOW_RESULTS)/$(SCAN_STAGE).odb
 	mkdir -p $(SCAN_DIR)
@@ -47,14 +47,14 @@ SCAN_SHIFT = POPPY=$(POPPY) PYTHON=$(PYTHON) SCAN_THREADS=$(SCAN_THREADS) SCAN_S
 scan-shift: $(NETLIST) $(SCAN_REPORT)
 	$(SCAN_SHIFT) $(SCAN_DIR)/shift $(NETLIST) $(SCAN_REPORT)
 
-# Each fault must make the shift test fail with its own kind of error: two
+# Each fault must make the shift test fail with its own kind of error: three
 # netlist faults, and a scan_en change 2.5 ns ahead of the next edge.
 scan-shift-bad: $(NETLIST) $(SCAN_REPORT)
 	mkdir -p $(SCAN_DIR)/bad
 	! $(SCAN_SHIFT) $(SCAN_DIR)/bad/enable_setup $(NETLIST) $(SCAN_REPORT) +enable_setup=1.25 \
 		> $(SCAN_DIR)/bad/enable_setup.log || { echo "enable_setup was not caught"; exit 1; }
 	grep -q "^SCAN SHIFT FAIL" $(SCAN_DIR)/bad/enable_setup/shift.log
-	for fault in swap_scan_in wrong_group; do \
+	for fault in swap_scan_in wrong_group sram_select; do \
 		$(PYTHON) $(SCAN_BAD_CASE)/corrupt_netlist.py $$fault $(SCAN_REPORT) $(NETLIST) $(SCAN_DIR)/bad/$$fault.v \
 			|| exit 1; \
 		! $(SCAN_SHIFT) $(SCAN_DIR)/bad/$$fault $(SCAN_DIR)/bad/$$fault.v $(SCAN_REPORT) \
@@ -64,3 +64,28 @@ scan-shift-bad: $(NETLIST) $(SCAN_REPORT)
 	grep -m2 "scan_out\[1\] is\|scan_out\[6\] is" $(SCAN_DIR)/bad/swap_scan_in/shift.log
 	grep -m1 "chain 5 (group 1) changed on edge 0" $(SCAN_DIR)/bad/wrong_group/shift.log
 	grep -m1 "after scan_en changed" $(SCAN_DIR)/bad/enable_setup/shift.log
+	grep -m1 "bank g_pair\[1\].u_bank_pair.g_bank\[0\].u_bank.u_ram selected at" $(SCAN_DIR)/bad/sram_select/shift.log
+
+# CAPTURE
+# A pattern is shifted in, taken by one 10 ns capture period and shifted out,
+# and every register must unload the value of its own D pin before the edge.
+SCAN_CAPTURE = POPPY=$(POPPY) PYTHON=$(PYTHON) SCAN_THREADS=$(SCAN_THREADS) SCAN_SEED=$(SCAN_SEED) \
+	tools/scan_capture.sh
+
+scan-capture: $(NETLIST) $(SCAN_REPORT)
+	$(SCAN_CAPTURE) $(SCAN_DIR)/capture $(NETLIST) $(SCAN_REPORT)
+
+# Two netlist faults: one register that stays in shift, and the gate of group 3
+# shut in capture while it still opens on its shift edge. A swap of two data
+# inputs cannot fail here, because each register is held to its own D pin.
+scan-capture-bad: $(NETLIST) $(SCAN_REPORT)
+	mkdir -p $(SCAN_DIR)/capture_bad
+	for fault in stuck_shift closed_gate; do \
+		$(PYTHON) $(SCAN_BAD_CASE)/corrupt_netlist.py $$fault $(SCAN_REPORT) $(NETLIST) $(SCAN_DIR)/capture_bad/$$fault.v \
+			|| exit 1; \
+		! $(SCAN_CAPTURE) $(SCAN_DIR)/capture_bad/$$fault $(SCAN_DIR)/capture_bad/$$fault.v $(SCAN_REPORT) \
+			> $(SCAN_DIR)/capture_bad/$$fault.log || { echo "$$fault was not caught"; exit 1; }; \
+		grep -q "^SCAN CAPTURE FAIL" $(SCAN_DIR)/capture_bad/$$fault/capture.log || { echo "$$fault: no result"; exit 1; }; \
+	done
+	grep -m1 "chain 12 register 1200 unloads" $(SCAN_DIR)/capture_bad/stuck_shift/capture.log
+	grep -m1 "group 3 missed the capture edge" $(SCAN_DIR)/capture_bad/closed_gate/capture.log

@@ -12,7 +12,7 @@ BENCH_TESTS := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.jso
 	print(" ".join(a.split("=", 1)[1] for a in d["bench"]["plusargs"]))' 2>/dev/null)
 CORE_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
 
-.PHONY: sim reset-check reset-check-bad coverage
+.PHONY: sim threshold-bad reset-check reset-check-bad coverage
 
 # BENCH RUNS
 # One log per run in four states. A run passes when its log ends in BENCH PASS.
@@ -31,6 +31,24 @@ sim:
 	  fi; \
 	done; \
 	exit $$status
+
+# The threshold run must fail on a copy of the RTL in which the second posted request of a cycle
+# is admitted by the alpha term alone, without the room check.
+THRESHOLD_BAD_DIR = $(SIM_DIR)/threshold_bad
+THRESHOLD_BAD_PATCH = tests/cases/threshold/pair_without_room.patch
+
+threshold-bad:
+	test -n "$(CORE_PERIOD_NS)" || { echo "threshold-bad: no clock in design.json"; exit 1; }
+	rm -rf $(THRESHOLD_BAD_DIR)
+	mkdir -p $(THRESHOLD_BAD_DIR)
+	cp -r rtl $(THRESHOLD_BAD_DIR)/
+	patch -s -p1 -d $(THRESHOLD_BAD_DIR) < $(THRESHOLD_BAD_PATCH)
+	$(POPPY) sim $(addprefix $(THRESHOLD_BAD_DIR)/,$(RTL_FILES)) $(SIM_MODELS) $(BENCH_FILES) --top swc_tb \
+		--threads $(SIM_THREADS) +test=threshold +period_ns=$(CORE_PERIOD_NS) > $(THRESHOLD_BAD_DIR)/threshold.log 2>&1; true
+	if [ "$$(tail -1 $(THRESHOLD_BAD_DIR)/threshold.log)" = "BENCH PASS" ]; then \
+	  echo "threshold-bad: the threshold run passed on the broken RTL"; exit 1; \
+	fi
+	grep -m 2 "posted TLPs started in one cycle were admitted" $(THRESHOLD_BAD_DIR)/threshold.log
 
 # FOUR-STATE RESET CHECK
 RESET_RTL ?= $(RTL_FILES)
