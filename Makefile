@@ -63,17 +63,20 @@ ci-checks: $(FLOW_DEF)/3_place.def
 	$(OWN_CHECK) trace $(MAKE) --no-print-directory check-model BENCH_TRACE="build/signoff/bench/bench/run.test=routing.log"
 	$(OWN_CHECK) reset_check $(MAKE) --no-print-directory reset-check
 	$(OWN_CHECK) reset_check_bad_input $(MAKE) --no-print-directory reset-check-bad
+	$(OWN_CHECK) threshold_bad_input $(MAKE) --no-print-directory threshold-bad
 	$(OWN_CHECK) scan_report $(MAKE) --no-print-directory scan-report $(CI_SCAN)
 	$(OWN_CHECK) scan_report_bad_input $(MAKE) --no-print-directory scan-report-bad $(CI_SCAN)
 	$(OWN_CHECK) scan_shift $(MAKE) --no-print-directory scan-shift $(CI_SCAN)
 	$(OWN_CHECK) scan_shift_bad_input $(MAKE) --no-print-directory scan-shift-bad $(CI_SCAN)
+	$(OWN_CHECK) scan_capture $(MAKE) --no-print-directory scan-capture $(CI_SCAN)
+	$(OWN_CHECK) scan_capture_bad_input $(MAKE) --no-print-directory scan-capture-bad $(CI_SCAN)
 	$(OWN_CHECK) coverage $(MAKE) --no-print-directory coverage
 
 # LAYOUT
 # Clock tree, routing, the routed-design ECO, fill and GDS, the hand-off views, then the picture,
-# the chain report, the shift test on the routed netlist and the SLVT, utilization and clock
+# the chain report, the shift and capture tests on the routed netlist and the SLVT, utilization and clock
 # measurements.
-layout: finish views image scan-report scan-shift measure
+layout: finish views image scan-report scan-shift scan-capture measure
 
 # SIGN-OFF
 # The main run judges every check on the routed design, with power on the functional workload. A
