@@ -7,7 +7,8 @@ cases were worked through it by hand, and each finding below is a case that fail
 come from the first review and R2-1 to R2-6 from a second reading of the plan. Row CM-1 was found
 later by a cycle model of the buffer, and its fix is revision B of the buffer manager and egress,
 the current design. Revision B was reviewed the same way, from the requirements and this
-specification alone, and its findings are rows RB-1 to RB-7. Row TB-1 was found by the
+specification alone, and its findings are rows RB-1 to RB-7. Row MC-1 is a counterexample of the
+Murphi message model. Row TB-1 was found by the
 testbench once its routing run wrote a window ahead of a TLP on the same rx. The fixes are part of
 the design specification.
 
@@ -288,6 +289,15 @@ core-level testbench in the simulator.
        update is not yet described.
      - unit testbench of the buffer manager (every cell allocated once until freed)
      - Open in the documents.
+   * - MC-1
+     - serious
+     - With alpha 2 or 4, two posted TLPs to different queues judged in one cycle each passed
+       len(q) + n <= alpha x free_shared, although the shared room held only one of them.
+     - A posted TLP also needs n <= free_shared, judged against the room left by the other
+       requests of the cycle.
+     - ``threshold`` (two 17-cell posted writes in one cycle at alpha 2 and 4 with room for one),
+       ``model/swc_messages.m``
+     - Fixed.
    * - TB-1
      - serious
      - rx_ready is registered, and a configuration request closed rx only once its last beat was

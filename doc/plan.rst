@@ -396,8 +396,10 @@ Posted TLPs share the rest of the buffer by dynamic thresholds, after Choudhury 
 
 The 18 cells are the queue tails.
 
-A posted TLP of n cells to queue q is admitted when len(q) + n <= alpha x free_shared, or when q
-is empty and n <= free_shared. Alpha is a power of two from 1/4 to 4 (default 1), compared
+A posted TLP of n cells to queue q is admitted when n <= free_shared and either
+len(q) + n <= alpha x free_shared or q is empty. The first term matters for alpha above 1: two
+posted requests judged in one cycle could otherwise each pass the alpha term against room for
+only one (a counterexample of the message model, covered by the ``threshold`` run). Alpha is a power of two from 1/4 to 4 (default 1), compared
 exactly. The cells count as used from admission until the egress has read the TLP's last cell,
 so an admitted TLP always finishes. A posted TLP that is refused waits at the head of its
 ingress FIFO (and the TLPs behind it wait too), which PCIe allows.
