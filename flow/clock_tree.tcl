@@ -64,6 +64,7 @@ foreach port {core_clk test_clk} {
     set port_buffer [lindex $loads 0]
     $port_buffer setLocation [expr {max(int($pin_x), [$core xMin])}] [expr {int($pin_y)}]
     $port_buffer setPlacementStatus PLACED
+    $port_buffer setDoNotTouch 1
     set port_net [[$port_buffer findITerm Y] getNet]
   }
   set sinks {}
@@ -97,6 +98,8 @@ foreach port {core_clk test_clk} {
     [$buffer findITerm Y] connect $net
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
+    # test_clk is no clock in the flow's constraints, so repair would take its trunk for data buffers.
+    $buffer setDoNotTouch 1
     set driver_net $net
   }
   foreach iterm $sinks {
