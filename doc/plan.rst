@@ -908,52 +908,120 @@ Macro placement
 
 ::
 
-                                 north edge: ports 3, 4, 5
-    +----+---------------------------------------------------------------------------+----+
-    |    | p3 edge logic                 p4 edge logic                 p5 edge logic |    |
-    | pt | [B5 MY]  g2  [B1 MY]    central channel:           [B3 R0]  g3  [B7 R0]   | pt |
-    | W  |                         crossbars, buffer                                 | E  |
-    |    |                         manager, cell FIFOs,                              |    |
-    |    |                         egress units, L0 to L3                            |    |
-    |    | [B4 R180] g2 [B0 R180]                             [B2 MX]  g3  [B6 MX]   |    |
-    |    | p0 edge logic                 p1 edge logic                 p2 edge logic |    |
-    +----+---------------------------------------------------------------------------+----+
-      west: test pins, clocks, reset               south edge: ports 0, 1, 2
+                                     north edge: ports 3, 4, 5 (M5)
+    +---------------------------------------------------------------------------------------------+
+    |                                          north band                                         |
+    +---------+     +---------+                                         +---------+     +---------+
+    |  B5 MY  |     |  B1 MY  |              [L2 R0][L3 MY]             |  B3 R0  |     |  B7 R0  |
+    |         |  g2 |         |                                         |         |  g3 |         |
+    +---------+     +---------+             central channel             +---------+     +---------+
+    | B4 R180 |     | B0 R180 |              [L0 R0][L1 MY]             |  B2 MX  |     |  B6 MX  |
+    |         |     |         |                                         |         |     |         |
+    +---------+     +---------+                                         +---------+     +---------+
+    |                                          south band                                         |
+    +---------------------------------------------------------------------------------------------+
+       pair 2    20    pair 0                   166.1 um                   pair 1    20    pair 3
+                                     south edge: ports 0, 1, 2 (M5)
 
-* Each pair is one column, one bank north and one south. Pairs 0 and 1 are the inner columns,
-  facing the central channel. Pairs 2 and 3 are the outer columns, against the core edge, facing
-  the side channels g2 and g3.
-* All four link memories sit in the middle of the central channel. A link memory talks only to
-  the buffer manager and the egress chase logic, and with the outer two in the side channels
-  those paths were the worst of the first placement (run R1 in ``runs/``: moving them took placed
-  TNS from -32.8 ns to -7.3 ns and WNS from -124 ps to -86 ps on the same netlist).
+* Each pair is one column, its odd bank north of mid-height and its even bank south, 3.96 um
+  apart. Pairs 0 and 1 are the inner columns, facing the central channel. Pairs 2 and 3 stand on
+  the west and east core edges with their backs to them, facing the side channels g2 and g3. A
+  strip of rows between an outer column and the edge would be too narrow for taps and the grid.
+* All four link memories sit back to back in the middle of the central channel, the inner pairs'
+  below mid-height and the outer pairs' above it. A link memory talks only to the buffer manager
+  and the egress chase logic, and with the outer two in the side channels those paths were the
+  worst of the first placement (run R1 in ``runs/``: moving them took placed TNS from -32.8 ns
+  to -7.3 ns and WNS from -124 ps to -86 ps on the same netlist).
 * Every macro has its pins on one long edge (the west edge in R0). West columns are mirrored (MY)
-  so that their pins face east. South banks are flipped (MX), so that the read-data pins of both
-  banks of a column face mid-height, where the pair's read select sits.
-* The central channel, about 90 um wide, holds both crossbars, the buffer manager, the cell-wide
-  parts of every ingress (cell FIFOs), the six egress units and the four link memories.
-* Each port keeps its rx edge register and header decode near its pins and runs a beat-wide bus to
-  the centre. The egress units sit in the central channel on the side of their port, and their tx
-  registers drive the pins directly.
-* The pass-through stages sit at the west and east edges. Stage 1 is placed at the entry edge and
-  stage 2 at the exit edge, so the one flop-to-flop path crosses the die in a full cycle.
-* Macros keep a 2 um halo, and channel area is kept beside each macro's input pins for hold
-  buffers.
+  so that their pins face east. South banks are flipped again about x (R180 in the west, MX in
+  the east), so that the read-data pins of both banks of a column meet at mid-height.
+* The central channel holds both crossbars, the buffer manager, the cell-wide parts of every
+  ingress (cell FIFOs) and egress (head and staging cells) and the four link memories. The side
+  channels hold the outer pairs' read select and the hold buffers of their bank inputs.
+* Each port is meant to keep its rx edge register and header decode near its pins and to run a
+  beat-wide bus to the centre, with its tx register at its pins. The pass-through is meant to have
+  stage 1 at the entry edge and stage 2 at the exit edge, so that the one flop-to-flop path
+  crosses the die in a full cycle. The flow does not place either yet, and R5 follows neither
+  (see Placed density).
+* Macros keep a 2 um halo, and the rows are cut back by the same distance.
 
-Trial positions across the core width (282 um) are: west pass-through strip 8 um, pair 2
-column 33.25 um, g2 channel 20 um, pair 0 column 33.25 um, central channel 90 um, pair 1 column
-33.25 um, g3 channel 20 um, pair 3 column 33.25 um, east strip 11 um. Down the core height
-(173 um) they are: south band 37.7 um, south bank 46.8 um, a 4 um gap, north bank 46.8 um, north
-band 37.7 um.
+``flow/floorplan.tcl`` places the macros from the core and the macro sizes: the side channels are
+20 um and the central channel takes the rest. R5 has them at these positions (core from x =
+1.728 um and y = 1.080 um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 32 24
+
+   * - west to east
+     - x (um)
+     - width (um)
+   * - pair 2 column (banks 4 and 5)
+     - 1.728 to 34.978
+     - 33.25
+   * - side channel g2
+     - 34.978 to 54.978
+     - 20.00
+   * - pair 0 column (banks 0 and 1)
+     - 54.978 to 88.228
+     - 33.25
+   * - central channel
+     - 88.228 to 254.348
+     - 166.12
+   * - pair 1 column (banks 2 and 3)
+     - 254.348 to 287.598
+     - 33.25
+   * - side channel g3
+     - 287.598 to 307.598
+     - 20.00
+   * - pair 3 column (banks 6 and 7)
+     - 307.598 to 340.848
+     - 33.25
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 32 24
+
+   * - south to north
+     - y (um)
+     - height (um)
+   * - south band
+     - 1.080 to 58.296
+     - 57.216
+   * - south banks (0, 2, 4, 6)
+     - 58.296 to 105.096
+     - 46.80
+   * - gap at mid-height (107.055 um)
+     - 105.096 to 109.056
+     - 3.96
+   * - north banks (1, 3, 5, 7)
+     - 109.056 to 155.856
+     - 46.80
+   * - north band
+     - 155.856 to 213.030
+     - 57.174
+
+The link memories are 8.36 x 28 um. L0 and L2 (R0) lie from x = 162.928 to 171.288 um and L1 and
+L3 (MY) from 171.288 to 179.648 um, with L0 and L1 from y = 77.088 to 105.088 um and L2 and L3
+from 109.056 to 137.056 um.
 
 Pins
 ----
 
 Ports 0 to 2 sit along the south edge and ports 3 to 5 along the north, west to east, each over
-its third of the edge. Each port has 294 pins, so an edge carries 882 pins over 282 um, one per
-0.32 um, on the vertical layers M3 and M5 (pitch 0.036 and 0.048 um). The pass-through uses 512
-pins on each of the west and east edges, one per 0.34 um of the 173 um edge, on M4 and M6. The
-test pins, both clocks and the reset (37 pins) sit on the west edge. Signals use M1 to M7.
+its third of the edge less 4 um at the corners: ports 0 and 3 from x = 5.1 to 114.3 um, ports 1
+and 4 from 116.7 to 225.9 um and ports 2 and 5 from 228.2 to 337.4 um. Each port has 294 pins on
+M5, spread evenly over the M5 tracks (pitch 0.048 um) of its 109.2 um, one per 0.373 um. Rx and tx
+data pins alternate. An edge carries 882 pins over 332.3 um.
+
+The pass-through has 512 pins on each of the west and east edges, on M6 (pitch 0.064 um), one per
+0.370 um in two spans of 94.3 um below and above the test pins (y = 4.2 to 98.5 um and 115.6 to
+209.9 um). Bit i of each direction sits at the same height on both edges, so that the crossing
+wires run straight. The test pins, both clocks and the reset (37 pins) take the middle of the
+west edge on M6, one per 0.4 um from y = 99.9 to 114.3 um. The side pins are on M6 because the
+outer bank columns stand on the core edge and block M1 to M4 behind most of them.
+
+The router uses M2 to M7 for signals, with M1 left to the cells, and M8 and M9 carry power.
 
 East-west tracks per cut
 ------------------------
@@ -961,8 +1029,9 @@ East-west tracks per cut
 The banks block M1 to M4, so over a bank only M6 carries signals east-west. Track counts come
 from the pitches of the ASAP7 technology LEF: M2 0.036 um, M4 0.048 um and M6 0.064 um for the
 horizontal layers (M3, M5 and M7 are vertical at 0.036, 0.048 and 0.064 um). For a north-south
-cut through a bank column the core height of 173 um splits into 93.6 um over the two banks and
-79.4 um of open bands.
+cut through a bank column the core height of 211.95 um splits into 93.6 um over the two banks and
+118.35 um of open bands (the south and north bands and the gap between the banks). The cut crosses
+408 rows.
 
 .. list-table::
    :header-rows: 1
@@ -977,33 +1046,33 @@ cut through a bank column the core height of 173 um splits into 93.6 um over the
    * - over banks, M6
      - 93.6
      - 1,462
-     - 65 (M6 straps every 17.28 um)
+     - 120 (10 M6 pairs, every 10.8 um)
      - 70%
-     - 978
+     - 939
    * - bands, M2
-     - 79.4
-     - 2,205
-     - 294 (followpin rails)
+     - 118.35
+     - 3,287
+     - 409 (followpin rails)
      - 25%
-     - 478
+     - 720
    * - bands, M4
-     - 79.4
-     - 1,654
+     - 118.35
+     - 2,465
      - 0
      - 70%
-     - 1,158
+     - 1,726
    * - bands, M6
-     - 79.4
-     - 1,240
-     - 220 (M6 straps every 4.32 um)
+     - 118.35
+     - 1,849
+     - 264 (22 M6 pairs, every 5.4 um)
      - 70%
-     - 714
+     - 1,110
    * - total
      -
-     - 6,561
+     - 9,063
      -
      -
-     - 3,328
+     - 4,495
 
 M2 in placed rows is mostly taken by cell pins, so only a quarter of it counts. A power strap pair
 of 2 x 0.288 um with 0.096 um between costs 12 M6 tracks with its spacing. Demand across the
@@ -1015,33 +1084,269 @@ worst cut, through an inner bank column (pair 0 or pair 1), is:
 
    * - wires crossing
      - count
-   * - two ports' pins to the centre (ports 0 and 3, or 2 and 5): 294 each
-     - 588
-   * - outer pair's cell write port (256 data, 8 control), link write port (32 data, 32 mask,
-       8 control) and read port (256 data, 32 link, 8 control)
-     - 632
+   * - pins of ports 0 and 3 (or 2 and 5) outside the central channel, 223 each
+     - 446
+   * - outer pair's bank write port (256 data, 8 control) and read port (256 data after the read
+       select in the side channel, 8 control)
+     - 528
    * - pass-through, 256 each way
      - 512
    * - scan, clocks, reset and test control
-     - 40
+     - 37
    * - total
-     - 1,772
+     - 1,523
 
-The worst cut uses 53% of its usable tracks, which leaves room for detours and buffering. A cut
-through an outer column carries only the pass-through, the test pins and at most the two corner
-ports' pins, about 1,140 wires. Cuts through the channels have every layer and are not limiting.
-Global-route congestion of the first placement checks this table.
+The worst cut needs 34% of its usable tracks. The link memories sit in the central channel, so
+their ports cross no bank column. A cut through an outer column carries the pass-through, the test
+pins and at most 162 pins of the two corner ports, about 711 wires. Cuts through the channels have
+every layer and are not limiting.
+
+The routed R5 design crosses the middle of the pair 0 column with 2,445 nets in 2,714 wire
+segments: 588 on M2, 931 on M4 and 563 on M6 in the bands, and 632 on M6 over the banks. That is
+60% of the usable tracks, and 67% over the banks. The middle of the pair 1 column carries 2,091
+segments. Beyond the wires of the table, the west cut carries 532 nets of the buffer manager,
+which the placer spread along the south band under the bank columns, and wiring of egress units 0
+and 3, which it placed partly in the g2 channel and over the pair 0 column. Global routing of R5
+had 1,589 grid edges over the derated capacity and none over the raw capacity.
+
+Placed density
+--------------
+
+The README picture (``make image``) shows OpenROAD's placement density heat map of R5: the share
+of each 10 x 10 um square covered by standard cells, taps and macros, with fillers and decaps left
+out, on a fixed scale from 0% (blue) to 100% (red). Banks therefore show at 100%, and a square of
+cells at 75% is orange-red next to yellow-green at 60%. In the picture the north half of the
+central channel looks like the densest part of the core. Yet R5 has as much standard cell area in
+the north half of the core as in the south: 13,143 and 13,210 um2, with fillers, taps and macros
+aside and each cell counted where its centre lies.
+
+``flow/placement_map.tcl`` (``make placement-map``) measures where each unit's cells sit.
+Registers and the other named cells carry their unit in the instance name. Every unnamed cell
+takes the unit that most of its neighbours on its nets already have, one level of logic per pass,
+with clock, scan-in and scan-enable pins and nets of more than 64 pins left out. Unnamed cells up
+to two levels from a bank data pin or a link read-data pin count as crossbars. In R5, 80% of the
+137,888 unnamed cells are attributed within two levels and all but 93 within eleven. Cell area of
+the routed design, in um2, with the channel taken between the inner bank columns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 12 12 16 16
+
+   * - unit
+     - total
+     - north
+     - south
+     - channel north
+     - channel south
+   * - ingress, ports 0 to 2
+     - 2,873
+     - 1,530
+     - 1,342
+     - 1,416
+     - 817
+   * - ingress, ports 3 to 5
+     - 2,756
+     - 1,663
+     - 1,093
+     - 1,575
+     - 734
+   * - egress, ports 0 to 2
+     - 4,816
+     - 2,477
+     - 2,339
+     - 2,237
+     - 1,873
+   * - egress, ports 3 to 5
+     - 4,754
+     - 3,331
+     - 1,424
+     - 2,768
+     - 1,418
+   * - buffer manager
+     - 4,438
+     - 6
+     - 4,432
+     - 4
+     - 2,846
+   * - bridge registers
+     - 1,180
+     - 177
+     - 1,003
+     - 177
+     - 927
+   * - crossbars
+     - 916
+     - 708
+     - 207
+     - 620
+     - 175
+   * - pass-through
+     - 545
+     - 268
+     - 278
+     - 117
+     - 84
+   * - clock and scan_en trees
+     - 737
+     - 474
+     - 264
+     - 421
+     - 196
+   * - hold buffers
+     - 3,325
+     - 2,506
+     - 819
+     - 2,111
+     - 555
+   * - clock control, bank pairs, unattributed
+     - 13
+     - 3
+     - 10
+     - 3
+     - 9
+   * - total
+     - 26,353
+     - 13,143
+     - 13,210
+     - 11,448
+     - 9,636
+
+The same script gives the density as cell area over free site area (rows less taps, so that
+macros, halos and fillers drop out), by halves and in bins of 42.39 um square:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - cell area over free sites
+     - north
+     - south
+     - channel north
+     - channel south
+   * - placed (R5, ``3_place``)
+     - 36.5%
+     - 43.0%
+     - 53.4%
+     - 52.1%
+   * - routed (R5, ``6_final``)
+     - 47.3%
+     - 47.6%
+     - 68.6%
+     - 57.8%
+
+.. list-table:: Routed R5, north at the top, columns from the x given (um)
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y from (um)
+     - 1.7
+     - 44.1
+     - 86.5
+     - 128.9
+     - 171.3
+     - 213.7
+     - 256.1
+     - 298.5
+   * - 170.6
+     - 1%
+     - 29%
+     - 70%
+     - 70%
+     - 64%
+     - 52%
+     - 9%
+     - 2%
+   * - 128.2
+     - 2%
+     - 34%
+     - 74%
+     - 72%
+     - 68%
+     - 81%
+     - 24%
+     - 9%
+   * - 85.9
+     - 56%
+     - 80%
+     - 66%
+     - 62%
+     - 65%
+     - 64%
+     - 18%
+     - 21%
+   * - 43.5
+     - 7%
+     - 55%
+     - 63%
+     - 52%
+     - 57%
+     - 63%
+     - 54%
+     - 26%
+   * - 1.1
+     - 1%
+     - 41%
+     - 57%
+     - 57%
+     - 61%
+     - 45%
+     - 56%
+     - 18%
+
+At placement the central channel is even (53% north, 52% south) and the north half of the core is
+the lighter one. The cell storage of every port (ingress cell FIFOs, egress head and staging cells:
+20,352 registers, 7,408 um2) sits 83% in the north half of the channel beside the crossbars. The
+buffer manager and the bridge registers take the south half of the channel, and the buffer
+manager also fills the south band across its whole width. The north band keeps its two ends over
+the outer columns nearly empty. The clock tree and the repair then add 2,506 um2 of hold buffers
+in the north half against 819 um2 in the south, and 474 against 264 um2 of tree buffers. Of the
+hold buffers, 2,291 um2 drive scan-in pins, each between two neighbouring registers on different
+clock leaves, and they land where the cell storage is. That lifts the north half of the channel
+from 53% to 69% of its free sites, against 52% to 58% in the south, and it is the red in the
+picture. Egress units 3 to 5 do sit north with their ports, but they were there at placement too,
+when the channel halves were even.
+
+Part of this follows from the data flow. The cell storage talks only to the crossbars and the
+bank data pins, which face the channel at mid-height. The buffer manager talks to the link
+memories, the bank control pins and the control logic of every port, but to no pin, so it can
+take whatever room is left. The rest has no reason in the data flow:
+
+* Every ingress and every egress reaches all four pairs alike, yet the egress units are grouped in
+  the west half of the channel and the ingress units in the east half, whatever their port. The
+  units of ports 0 to 2 sit at mid-height rather than at their pins. The tx data pins of port 2
+  are driven from cells about 200 um away (median over the bits), and those of ports 1 and 5 from
+  about 100 um.
+* Pin, stage 1, stage 2 and pin give the same wire length wherever the two pass-through stages go.
+  The placer put 745 of the 1,024 pass-through registers in the east third of the core and 41 in
+  the west third, so the west inputs cross the die before their first register.
+
+We would change flow/floorplan.tcl as follows. Neither change has been made or run.
+
+* After the macros, place the pass-through registers beside their pins and fix them: stage 1
+  (``stage_entry``) at the entry edge and stage 2 (``stage_exit_n``) at the exit edge, bit i at
+  the height of its pins, in the bands and the side channels next to the outer columns.
+* Place each port's rx edge register (``rx_q_data``, ``rx_q_valid``, ``rx_q_sop``, ``rx_q_eop``)
+  and tx register (``tx_data_n``, ``tx_valid_q``, ``tx_sop_q``, ``tx_eop_q``) in a strip along its
+  third of the edge, and fix them. Global placement should then draw each port's header decode and
+  beat buses to its own side, and the port logic, rather than the buffer manager, should fill the
+  bands.
+
+The chains are now stitched again by clock leaf after the tree (``flow/scan_reorder.tcl``), which
+is aimed at the hold buffers on scan-in pins. R5 was built before that change, and it has not been
+through routing yet.
 
 Power plan
 ==========
 
 * M1 and M2 followpin rails in every standard cell row.
-* M5 straps (0.12 um, pairs at 2.16 um) and M6 straps (0.288 um, pairs at 4.32 um) over the
-  standard cell areas. Over the bank columns the M6 pairs are four times sparser (17.28 um) to keep east-west
-  tracks.
-* Each macro has its own grid from M5 down to its M4 supply pins.
-* M7 straps join M6 to M8 where the north-south signal tracks allow.
-* M8 and M9 straps under the VDD and VSS bumps, which sit at 50 um pitch per rail over the block.
+* M5 straps (0.12 um) and M6 straps (0.288 um) in VDD and VSS pairs every 5.4 um. Over the bank
+  columns the banks' own grid replaces the M6 pairs with pairs every 10.8 um, half as dense, to
+  keep east-west tracks, and joins them to the banks' M4 supply pins through M5.
+* The link memories have no straps of their own. Their M4 supply pins join the core's M5 straps.
+* M7 straps (0.544 um) every 6.25 um, VDD and VSS in turn, over the whole core.
+* M8 and M9 straps (2 um) every 25 um, VDD and VSS in turn, centred on the core, so that each
+  bump (50 um pitch per rail, the two rails offset by 25 um) sits where two straps of its rail
+  cross.
 
 Functional power comes from the testbench's sustained workload (``workload`` run) and shift power
 from random data shifted through every chain (``shift`` run). For IR each bank is modelled at

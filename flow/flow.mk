@@ -278,3 +278,13 @@ measure-bad:
 	grep -q "^FAIL  skew_core_clk" $(MEASURE_BAD_DIR)/clock_slow.rpt
 	grep -q "^FAIL  sram_core_clk" $(MEASURE_BAD_DIR)/clock_slow.rpt
 	@echo "measure-bad: every measurement failed on its bad layout"
+
+# PLACEMENT MAP
+# Cell area by unit and region, and the density map, of MEASURE_DEF.
+.PHONY: placement-map
+placement-map:
+	mkdir -p $(MEASURE_DIR)
+	DEF=$(MEASURE_DEF) LEF_FILES="$(FLOW_LEFS)" REPORT=$(MEASURE_DIR)/placement_map.rpt \
+		$(FLOW_OPENROAD) -threads $(MEASURE_THREADS) $(FLOW_DIR)/placement_map.tcl \
+		> $(MEASURE_DIR)/placement_map.log 2>&1 || { tail -n 3 $(MEASURE_DIR)/placement_map.log; exit 1; }
+	cat $(MEASURE_DIR)/placement_map.rpt
