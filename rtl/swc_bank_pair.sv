@@ -1,4 +1,4 @@
-// Two cell banks sharing one link memory, with one write port and one read port.
+// Two cell banks that share one link memory, each bank with its own read.
 module swc_bank_pair #(
   parameter int BANKS = 2
 ) (
@@ -12,28 +12,28 @@ module swc_bank_pair #(
   input  logic         link_wr_half,
   input  logic [5:0]   link_wr_row,
   input  logic [31:0]  link_wr_data,
-  input  logic [31:0]  link_wr_mask,
-  input  logic         rd_en,
-  input  logic         rd_half,
-  input  logic [5:0]   rd_row,
-  output logic [255:0] rd_data,
+  input  logic [1:0]   rd_en,
+  input  logic [11:0]  rd_row,
+  input  logic         link_rd_en,
+  input  logic         link_rd_half,
+  input  logic [5:0]   link_rd_row,
+  output logic [511:0] rd_data,
   output logic [31:0]  rd_link
 );
 
   logic [1:0] bank_enable;
   logic [1:0] bank_write;
   logic [5:0] bank_row [2];
-  logic [255:0] bank_data [2];
   logic [63:0] link_data;
-  logic read_half_q;
+  logic link_half_q;
 
   // BANK CONTROL
-  // The buffer manager never reads the bank that it writes in the same cycle.
+  // The buffer manager never reads a bank that it writes in the same cycle.
   always_comb begin
     for (int half = 0; half < 2; half++) begin
       bank_write[half] = wr_en && (wr_half == 1'(half));
-      bank_enable[half] = bank_write[half] || (rd_en && (rd_half == 1'(half)));
-      bank_row[half] = bank_write[half] ? wr_row : rd_row;
+      bank_enable[half] = bank_write[half] || rd_en[half];
+      bank_row[half] = bank_write[half] ? wr_row : rd_row[half*6 +: 6];
     end
   end
 
@@ -45,35 +45,32 @@ module swc_bank_pair #(
       .write      (bank_write[half]),
       .row        (bank_row[half]),
       .write_data (wr_data),
-      .read_data  (bank_data[half])
+      .read_data  (rd_data[half*256 +: 256])
     );
   end
 
   if (BANKS < 2) begin : g_single
-    assign bank_data[1] = '0;
+    assign rd_data[511:256] = '0;
   end
 
   // LINK MEMORY
-  // Link writes have their own port: a cell's next address is written when its successor is placed.
   swc_link_ram u_link (
     .clk          (clk),
     .test_mode    (test_mode),
-    .read_enable  (rd_en),
-    .read_row     (rd_row),
+    .read_enable  (link_rd_en),
+    .read_row     (link_rd_row),
     .read_data    (link_data),
     .write_enable (link_wr_en),
     .write_row    (link_wr_row),
     .write_data   ({link_wr_data, link_wr_data}),
-    .write_mask   (link_wr_half ? {link_wr_mask, 32'd0} : {32'd0, link_wr_mask})
+    .write_mask   (link_wr_half ? {32'hffff_ffff, 32'd0} : {32'd0, 32'hffff_ffff})
   );
 
-  // READ SELECT
   always_ff @(posedge clk) begin
-    if (rd_en)
-      read_half_q <= rd_half;
+    if (link_rd_en)
+      link_half_q <= link_rd_half;
   end
 
-  assign rd_data = read_half_q ? bank_data[1] : bank_data[0];
-  assign rd_link = read_half_q ? link_data[63:32] : link_data[31:0];
+  assign rd_link = link_half_q ? link_data[63:32] : link_data[31:0];
 
 endmodule

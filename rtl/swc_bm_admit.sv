@@ -2,16 +2,16 @@
 module swc_bm_admit
   import swc_pkg::*;
 #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = 8,
+  parameter int TAIL_CELLS = 2 * NUM_QUEUES
 ) (
   input  logic                                clk,
   input  logic                                rst_q,             // registered reset of the buffer manager, active low
-  input  logic [NUM_PORTS-1:0]                cell_valid,
-  input  logic [NUM_PORTS-1:0]                cell_first,
-  input  logic [NUM_PORTS-1:0]                cell_replaced,
-  input  logic [NUM_PORTS-1:0][2:0]           cell_egress,
-  input  logic [NUM_PORTS-1:0][1:0]           cell_class,
-  input  logic [NUM_PORTS-1:0][CELLS_W-1:0]   cell_cells,
+  input  logic [NUM_PORTS-1:0]                adm_valid,
+  input  logic [NUM_PORTS-1:0][2:0]           adm_egress,
+  input  logic [NUM_PORTS-1:0][1:0]           adm_class,
+  input  logic [NUM_PORTS-1:0][CELLS_W-1:0]   adm_cells,
+  input  logic [NUM_PORTS-1:0]                adm_replaced,
   input  logic [NUM_PORTS-1:0]                first_written,
   input  logic [2:0]                          alpha,
   input  logic [NUM_PORTS-1:0][7:0]           np_pool,
@@ -21,11 +21,13 @@ module swc_bm_admit
   input  logic [NUM_PORTS-1:0][1:0]           done_pool,
   input  logic [NUM_PORTS-1:0][CELLS_W-1:0]   done_cells,
   input  logic [NUM_PORTS-1:0][1:0]           done_queue_class,
-  output logic [NUM_PORTS-1:0]                admitted
+  output logic [NUM_PORTS-1:0]                admitted          // the oldest first cell in the FIFO may be written
 );
 
-  // The last cell of every queue stays allocated until the queue's next TLP names it.
-  localparam int CAPACITY = NUM_BANKS * ROWS - NUM_QUEUES;
+  // Cells that are neither in a pool nor shared: the last two cells of every queue stay allocated
+  // until the next two cells of the queue name them.
+  localparam int CAPACITY = NUM_BANKS * ROWS - TAIL_CELLS;
+  localparam int DEPTH = 6;           // requests per ingress, one per FIFO cell
   localparam int USED_W = 10;
   localparam int POOL_W = 9;
   localparam int ROOM_W = 14;
@@ -36,8 +38,17 @@ module swc_bm_admit
   logic rst;
   assign rst = !rst_q;
 
+  // REQUEST QUEUES
+  // Each ingress keeps its undecided requests in arrival order, the oldest in entry 0. A decided
+  // request leaves the queue and is counted in admitted_count_q until its first cell is written.
+  logic [NUM_PORTS-1:0][DEPTH-1:0]              entry_valid_q;
+  logic [NUM_PORTS-1:0][DEPTH-1:0][2:0]         entry_egress_q;
+  logic [NUM_PORTS-1:0][DEPTH-1:0][1:0]         entry_class_q;
+  logic [NUM_PORTS-1:0][DEPTH-1:0][CELLS_W-1:0] entry_cells_q;
+  logic [NUM_PORTS-1:0][DEPTH-1:0]              entry_replaced_q;
+  logic [NUM_PORTS-1:0][2:0]                    admitted_count_q;
+
   // STATE
-  logic [NUM_PORTS-1:0]               admitted_q;
   logic [NUM_PORTS-1:0]               pending_q;          // admitted at the last edge, not yet counted
   logic [NUM_PORTS-1:0]               pending_posted_q;
   logic [NUM_PORTS-1:0][1:0]          pending_pool_q;
@@ -58,22 +69,18 @@ module swc_bm_admit
   logic [NUM_PORTS-1:0][CELLS_W-1:0]  done_cells_q;
   logic [NUM_PORTS-1:0][1:0]          done_queue_class_q;
 
-  assign admitted = admitted_q;
-
-  // REQUEST REGISTER
-  // A first cell is judged one cycle after it reaches the FIFO head, from registered fields, which
-  // keeps the ingress outputs off the threshold adders. An unadmitted head cannot move meanwhile.
-  logic [NUM_PORTS-1:0]              head_q;
-  logic [NUM_PORTS-1:0]              head_replaced_q;
-  logic [NUM_PORTS-1:0][2:0]         head_egress_q;
-  logic [NUM_PORTS-1:0][1:0]         head_class_q;
-  logic [NUM_PORTS-1:0][CELLS_W-1:0] head_cells_q;
+  always_comb begin
+    for (int port = 0; port < NUM_PORTS; port++)
+      admitted[port] = admitted_count_q[port] != '0;
+  end
 
   // REQUESTS
   logic [NUM_PORTS-1:0]              request;
   logic [NUM_PORTS-1:0]              posted;
   logic [NUM_PORTS-1:0][1:0]         pool_class;
+  logic [NUM_PORTS-1:0][2:0]         request_egress;
   logic [NUM_PORTS-1:0][4:0]         queue;
+  logic [NUM_PORTS-1:0][CELLS_W-1:0] request_cells;
   logic [NUM_PORTS-1:0][CELLS_W-1:0] weight;
   room_t                             weight_total;
   room_t                             pending_total;
@@ -82,16 +89,47 @@ module swc_bm_admit
     weight_total = '0;
     pending_total = '0;
     for (int port = 0; port < NUM_PORTS; port++) begin
-      request[port] = head_q[port];
-      pool_class[port] = head_replaced_q[port] ? CLASS_NP : head_class_q[port];
+      request[port] = entry_valid_q[port][0];
+      request_egress[port] = entry_egress_q[port][0];
+      request_cells[port] = entry_cells_q[port][0];
+      pool_class[port] = entry_replaced_q[port][0] ? CLASS_NP : entry_class_q[port][0];
       posted[port] = (pool_class[port] == CLASS_P);
-      queue[port] = {head_egress_q[port], head_class_q[port]};
-      weight[port] = (request[port] && posted[port]) ? head_cells_q[port] : '0;
+      queue[port] = {entry_egress_q[port][0], entry_class_q[port][0]};
+      weight[port] = (request[port] && posted[port]) ? request_cells[port] : '0;
       if (pending_q[port] && pending_posted_q[port])
         weight[port] = pending_cells_q[port];
       weight_total = weight_total + room_t'(weight[port]);
       if (pending_q[port] && pending_posted_q[port])
         pending_total = pending_total + room_t'(pending_cells_q[port]);
+    end
+  end
+
+  // CELLS ADMITTED LAST CYCLE
+  // A queue may admit a TLP in every cycle, so its length is taken with the cells that it admitted
+  // at the last edge, which the registered length does not count yet.
+  logic [NUM_PORTS-1:0][ROOM_W-1:0] length_now;
+  logic [NUM_PORTS-1:0]             empty_now;
+  logic [NUM_PORTS-1:0][POOL_W:0]   np_pending;
+  logic [NUM_PORTS-1:0][POOL_W:0]   cpl_pending;
+
+  always_comb begin
+    for (int egress = 0; egress < NUM_PORTS; egress++) begin
+      logic [ROOM_W-1:0] added;
+      logic              any;
+      added = '0;
+      any = 1'b0;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (pending_q[port] && pending_queue_q[port] == {3'(egress), CLASS_P}) begin
+          added = added | (ROOM_W'(pending_cells_q[port]) << need_shift_q);
+          any = 1'b1;
+        end
+      end
+      length_now[egress] = scaled_length_q[egress] + added;
+      empty_now[egress] = posted_empty_q[egress] && !any;
+    end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      np_pending[port] = (pending_q[port] && pending_pool_q[port] == CLASS_NP) ? (POOL_W+1)'(pending_cells_q[port]) : '0;
+      cpl_pending[port] = (pending_q[port] && pending_pool_q[port] == CLASS_CPL) ? (POOL_W+1)'(pending_cells_q[port]) : '0;
     end
   end
 
@@ -135,18 +173,18 @@ module swc_bm_admit
       room_t cells;
       logic empty;
       logic posted_fits;
-      logic signed [POOL_W+1:0] np_left;
-      logic signed [POOL_W+1:0] cpl_left;
+      logic signed [POOL_W+2:0] np_left;
+      logic signed [POOL_W+2:0] cpl_left;
 
       scaled_length = '0;
       empty = 1'b0;
       for (int egress = 0; egress < NUM_PORTS; egress++) begin
-        if (head_egress_q[port] == 3'(egress)) begin
-          scaled_length = scaled_length_q[egress];
-          empty = posted_empty_q[egress];
+        if (request_egress[port] == 3'(egress)) begin
+          scaled_length = length_now[egress];
+          empty = empty_now[egress];
         end
       end
-      cells = room_t'(head_cells_q[port]);
+      cells = room_t'(request_cells[port]);
       scaled_cells = cells <<< need_shift_q;
 
       if (favored[port])
@@ -156,30 +194,68 @@ module swc_bm_admit
         posted_fits = room_others >= 0
                       && (empty || scaled_length + scaled_cells - (cells <<< 2) <= (room_others <<< 2));
 
-      np_left = $signed({2'b00, np_pool[port]}) - $signed({2'b00, np_used_q[port]});
-      cpl_left = $signed({2'b00, cpl_pool[port]}) - $signed({2'b00, cpl_used_q[port]});
+      np_left = $signed({3'b000, np_pool[port]}) - $signed({2'b00, np_used_q[port]}) - $signed({2'b00, np_pending[port]});
+      cpl_left = $signed({3'b000, cpl_pool[port]}) - $signed({2'b00, cpl_used_q[port]}) - $signed({2'b00, cpl_pending[port]});
 
       case (pool_class[port])
         CLASS_P:
           fits[port] = posted_fits;
         CLASS_NP:
-          fits[port] = np_left >= $signed({6'b0, head_cells_q[port]});
+          fits[port] = np_left >= $signed({7'b0, request_cells[port]});
         default:
-          fits[port] = cpl_left >= $signed({6'b0, head_cells_q[port]});
+          fits[port] = cpl_left >= $signed({7'b0, request_cells[port]});
       endcase
 
-      // One admission per queue per cycle, and none while the queue's last admission is uncounted.
+      // One admission per queue per cycle.
       blocked[port] = 1'b0;
       for (int other = 0; other < NUM_PORTS; other++) begin
-        if (other != port && queue[other] == queue[port]) begin
-          if (request[other] && distance(3'(other), pointer_q) < distance(3'(port), pointer_q))
-            blocked[port] = 1'b1;
-        end
-        if (other != port && pending_q[other] && pending_queue_q[other] == queue[port])
+        if (other != port && queue[other] == queue[port] && request[other]
+            && distance(3'(other), pointer_q) < distance(3'(port), pointer_q))
           blocked[port] = 1'b1;
       end
 
       admit[port] = request[port] && fits[port] && !blocked[port];
+    end
+  end
+
+  // QUEUE UPDATES
+  // An admitted request shifts its queue down by one, and a new request goes behind the last valid
+  // entry that remains.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid_q <= '0;
+      admitted_count_q <= '0;
+    end else begin
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        logic [DEPTH-1:0] kept;
+        kept = admit[port] ? (entry_valid_q[port] >> 1) : entry_valid_q[port];
+        for (int k = 0; k < DEPTH; k++) begin
+          logic fill;
+          fill = adm_valid[port] && !kept[k] && (k == 0 || kept[k-1]);
+          entry_valid_q[port][k] <= kept[k] || fill;
+        end
+        admitted_count_q[port] <= admitted_count_q[port] + 3'(admit[port]) - 3'(first_written[port]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      logic [DEPTH-1:0] kept;
+      kept = admit[port] ? (entry_valid_q[port] >> 1) : entry_valid_q[port];
+      for (int k = 0; k < DEPTH; k++) begin
+        if (adm_valid[port] && !kept[k] && (k == 0 || kept[k-1])) begin
+          entry_egress_q[port][k] <= adm_egress[port];
+          entry_class_q[port][k] <= adm_class[port];
+          entry_cells_q[port][k] <= adm_cells[port];
+          entry_replaced_q[port][k] <= adm_replaced[port];
+        end else if (admit[port] && k < DEPTH - 1) begin
+          entry_egress_q[port][k] <= entry_egress_q[port][k+1];
+          entry_class_q[port][k] <= entry_class_q[port][k+1];
+          entry_cells_q[port][k] <= entry_cells_q[port][k+1];
+          entry_replaced_q[port][k] <= entry_replaced_q[port][k+1];
+        end
+      end
     end
   end
 
@@ -252,8 +328,6 @@ module swc_bm_admit
   // REGISTERS
   always_ff @(posedge clk) begin
     if (rst) begin
-      admitted_q <= '0;
-      head_q <= '0;
       pending_q <= '0;
       pointer_q <= '0;
       posted_used_q <= '0;
@@ -267,8 +341,6 @@ module swc_bm_admit
       shared_base_q <= base_clamp(room_t'(CAPACITY) - room_t'(pool_total_q));
       done_q <= '0;
     end else begin
-      admitted_q <= (admitted_q & ~first_written) | admit;
-      head_q <= cell_valid & cell_first & ~admitted_q & ~admit;
       pending_q <= admit;
       for (int port = 0; port < NUM_PORTS; port++) begin
         if (favored[port])
@@ -290,15 +362,11 @@ module swc_bm_admit
   end
 
   always_ff @(posedge clk) begin
-    head_replaced_q <= cell_replaced;
-    head_egress_q <= cell_egress;
-    head_class_q <= cell_class;
-    head_cells_q <= cell_cells;
     for (int port = 0; port < NUM_PORTS; port++) begin
       pending_posted_q[port] <= posted[port];
       pending_pool_q[port] <= pool_class[port];
       pending_queue_q[port] <= queue[port];
-      pending_cells_q[port] <= head_cells_q[port];
+      pending_cells_q[port] <= request_cells[port];
     end
     done_src_q <= done_src;
     done_pool_q <= done_pool;

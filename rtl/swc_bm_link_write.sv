@@ -1,39 +1,63 @@
-// Link-memory writes: own entries of the cells written now and the pending late next of each ingress.
+// Link entries: predecessor of every cell written, link slots, successor hand-off and the link-write broadcast.
 module swc_bm_link_write
   import swc_pkg::*;
 #(
   parameter int NUM_PAIRS = 4
 ) (
-  input  logic                                 clk,
-  input  logic                                 rst_q,          // registered reset of the buffer manager, active low
-  input  logic [2:0]                           rotation,
-  input  logic [NUM_PORTS-1:0]                 next_valid,     // the ingress writes a cell that has a predecessor
-  input  logic [NUM_PORTS-1:0][ADDR_W-1:0]     next_cell,      // predecessor
-  input  logic [NUM_PORTS-1:0][2:0]            next_pair,      // pair of the cell written this cycle
-  input  logic [NUM_PAIRS-1:0][ADDR_W-1:0]     written_addr,   // cell written in each pair in the previous cycle
-  input  logic [NUM_PAIRS-1:0]                 own_en,
-  input  logic [NUM_PAIRS-1:0]                 own_half,
-  input  logic [NUM_PAIRS-1:0][ROW_W-1:0]      own_row,
-  input  logic [NUM_PAIRS-1:0][LINK_W-1:0]     own_data,
-  input  logic [NUM_PAIRS-1:0][LINK_W-1:0]     own_mask,
-  input  logic [NUM_PORTS-1:0][1:0][ADDR_W-1:0]      rd_addr,
-  input  logic [NUM_PORTS-1:0][1:0][NUM_PAIRS-1:0]   read_grant,
-  output logic [NUM_PAIRS-1:0]                 link_busy,      // a pending late next holds the pair's link port
-  output logic [NUM_PAIRS-1:0]                 block_en,       // registered: reads of block_row lose in this pair
-  output logic [NUM_PAIRS-1:0][ROW_W-1:0]      block_row,
-  output logic [NUM_PORTS-1:0]                 pending_stall,  // the pending late next may not go this cycle
-  output logic [NUM_PORTS-1:0]                 pending_clear,  // late: the ingress may write a cell
-  output logic [NUM_PAIRS-1:0]                 lw_en,
-  output logic [NUM_PAIRS-1:0]                 lw_half,
-  output logic [NUM_PAIRS-1:0][ROW_W-1:0]      lw_row,
-  output logic [NUM_PAIRS-1:0][LINK_W-1:0]     lw_data,
-  output logic [NUM_PAIRS-1:0][LINK_W-1:0]     lw_mask,
-  output logic [NUM_PAIRS-1:0]                 next_written,   // registered: a next field was written in the previous cycle
-  output logic [NUM_PAIRS-1:0][ADDR_W-1:0]     next_written_cell,
-  output logic [NUM_PAIRS-1:0][ADDR_W-1:0]     next_written_addr
+  input  logic                                  clk,
+  input  logic                                  rst_q,          // registered reset of the buffer manager, active low
+  input  logic [2:0]                            rotation,
+
+  input  logic [NUM_PORTS-1:0]                  cell_valid,
+  input  logic [NUM_PORTS-1:0]                  cell_first,
+  input  logic [NUM_PORTS-1:0]                  cell_last,
+  input  logic [NUM_PORTS-1:0][CELLS_W-1:0]     cell_cells,
+  input  logic [NUM_PORTS-1:0][4:0]             cell_queue,
+  input  logic [NUM_PORTS-1:0][INFO_W-1:0]      cell_info,      // info of the head cell for the entry that names it
+  output logic [NUM_PORTS-1:0]                  cell_wait,      // the predecessor is at the head of another FIFO
+  output logic [NUM_PORTS-1:0]                  cell_own,       // the head cell writes its own entry
+  output logic [NUM_PORTS-1:0]                  cell_announce,  // the head cell has no predecessor
+  output logic [NUM_PORTS-1:0][2:0]             cell_avoid,     // pair of the previous cell of the TLP
+  output logic [NUM_PORTS-1:0]                  cell_avoid_valid,
+
+  input  logic [NUM_PORTS-1:0]                  pop,            // late: the head cell is written
+  input  logic [NUM_PORTS-1:0][2:0]             write_pair,     // pair matched to each head cell
+  input  logic [NUM_PAIRS-1:0][ADDR_W-1:0]      written_addr,   // cell written in each pair in the previous cycle
+  input  logic [NUM_PAIRS-1:0]                  write_en,       // late: cell write of each pair
+  input  logic [NUM_PAIRS-1:0]                  write_half,
+  input  logic [NUM_PAIRS-1:0][ROW_W-1:0]       write_row,
+  input  logic [NUM_PAIRS-1:0][2:0]             write_port,
+
+  input  logic [NUM_PORTS*3-1:0]                read_granted,   // late: read grants and what they read
+  input  logic [NUM_PORTS*3-1:0]                read_need,
+  input  logic [NUM_PORTS*3-1:0][BANK_W-1:0]    read_bank,
+  input  logic [NUM_PORTS*3-1:0][ROW_W-1:0]     read_row,
+
+  output logic [NUM_PAIRS-1:0]                  link_busy,      // a slot holds the pair's link write port
+  output logic [NUM_PAIRS-1:0]                  link_block,     // an aged slot holds the pair's link read port
+  output logic [NUM_PORTS-1:0]                  pending_stall,  // both slots full and neither goes
+  output logic [NUM_PORTS-1:0]                  pending_clear,  // late: the ingress may write a cell
+
+  output logic [NUM_PAIRS-1:0]                  lw_en,
+  output logic [NUM_PAIRS-1:0]                  lw_half,
+  output logic [NUM_PAIRS-1:0][ROW_W-1:0]       lw_row,
+  output logic [NUM_PAIRS-1:0][LINK_W-1:0]      lw_data,
+  output logic [NUM_PAIRS-1:0][ADDR_W-1:0]      named_cell,     // cell named by each pair's link write, for the map
+  input  logic [NUM_PAIRS-1:0]                  named_written,  // its entry was written before this cycle
+
+  output logic [NUM_PAIRS-1:0]                  bc_valid,       // registered broadcast of the link writes
+  output logic [NUM_PAIRS-1:0][ADDR_W-1:0]      bc_cell,
+  output logic [NUM_PAIRS-1:0][ADDR_W-1:0]      bc_next,
+  output logic [NUM_PAIRS-1:0][INFO_W-1:0]      bc_info,
+  output logic [NUM_PAIRS-1:0]                  bc_named_written
 );
 
-  localparam logic [LINK_W-1:0] NEXT_MASK = LINK_W'({ADDR_W{1'b1}});
+  localparam int REQS = NUM_PORTS * 3;
+
+  // Held cell references
+  localparam logic [1:0] KIND_NONE = 2'd0;   // the queue had fewer cells since reset
+  localparam logic [1:0] KIND_ADDR = 2'd1;   // a written cell
+  localparam logic [1:0] KIND_OPEN = 2'd2;   // an unwritten last or second-to-last cell of an open TLP
 
   logic rst;
   assign rst = !rst_q;
@@ -42,46 +66,315 @@ module swc_bm_link_write
     return (3'(port) >= origin) ? 3'(port) - origin : 3'(port + NUM_PORTS) - origin;
   endfunction
 
-  // STATE
-  // Two late-next slots per ingress, in no order.
-  logic [NUM_PORTS-1:0][1:0]             pending_q;
-  logic [NUM_PORTS-1:0][1:0][ADDR_W-1:0] pending_cell_q;
-  logic [NUM_PORTS-1:0][1:0][ADDR_W-1:0] pending_addr_q;
-  logic [NUM_PORTS-1:0][1:0][2:0]        pending_pair_q;
-  logic [NUM_PORTS-1:0][1:0]             pending_fresh_q;    // the address is still in written_addr
-  logic [NUM_PAIRS-1:0]                  next_written_q;
-  logic [NUM_PAIRS-1:0][ADDR_W-1:0]      next_written_cell_q;
-  logic [NUM_PAIRS-1:0][ADDR_W-1:0]      next_written_addr_q;
-  logic [NUM_PORTS-1:0][1:0][2:0]        age_q;
-  logic [NUM_PORTS-1:0]                  older_q;            // slot loaded first while both wait
-  logic [NUM_PAIRS-1:0]                  priority_q;
-  logic [NUM_PAIRS-1:0][2:0]             priority_port_q;
-  logic [NUM_PAIRS-1:0]                  priority_slot_q;
-  logic [NUM_PAIRS-1:0][ROW_W-1:0]       priority_row_q;
+  function automatic logic [ADDR_W-1:0] resolve(input logic fresh, input logic [2:0] pair, input logic [ADDR_W-1:0] held,
+                                                input logic [NUM_PAIRS-1:0][ADDR_W-1:0] written);
+    logic [ADDR_W-1:0] addr;
+    addr = held;
+    for (int index = 0; index < NUM_PAIRS; index++) begin
+      if (fresh && pair == 3'(index))
+        addr = written[index];
+    end
+    return addr;
+  endfunction
 
-  // PENDING ADDRESSES
-  // A late next takes only the pair of its cell in the write cycle. The bank and row come from
-  // written_addr in the next cycle, which is also when the slot is first scheduled.
-  logic [NUM_PORTS-1:0][1:0][ADDR_W-1:0] pending_addr;
+  // STATE
+  // A reference to a cell held across cycles. A cell written in the current cycle is known by its
+  // pair and a fresh flag, and its bank and row are copied from written_addr in the next cycle.
+  // An open reference names the second-to-last (tail 0) or last (tail 1) cell of the TLP that an
+  // ingress has begun, and turns into the cell's address in the cycle that the cell is written.
+  logic [NUM_QUEUES-1:0][1:0][1:0]        queue_kind_q;     // [1]: last cell of the queue, [0]: the one before
+  logic [NUM_QUEUES-1:0][1:0][ADDR_W-1:0] queue_addr_q;
+  logic [NUM_QUEUES-1:0][1:0]             queue_fresh_q;
+  logic [NUM_QUEUES-1:0][1:0][2:0]        queue_pair_q;
+  logic [NUM_QUEUES-1:0][1:0][2:0]        queue_port_q;
+  logic [NUM_QUEUES-1:0][1:0]             queue_tail_q;
+
+  logic [NUM_PORTS-1:0][1:0]              pred_kind_q;      // predecessor of the ingress's next cell of its TLP
+  logic [NUM_PORTS-1:0][ADDR_W-1:0]       pred_addr_q;
+  logic [NUM_PORTS-1:0]                   pred_fresh_q;
+  logic [NUM_PORTS-1:0][2:0]              pred_pair_q;
+  logic [NUM_PORTS-1:0][2:0]              pred_port_q;
+  logic [NUM_PORTS-1:0]                   pred_tail_q;
+  logic [NUM_PORTS-1:0][ADDR_W-1:0]       last_addr_q;      // last cell written by the ingress
+  logic [NUM_PORTS-1:0]                   last_fresh_q;
+  logic [NUM_PORTS-1:0][2:0]              last_pair_q;
+  logic [NUM_PORTS-1:0][CELLS_W-1:0]      remaining_q;      // cells of the open TLP not yet written
+
+  logic [NUM_PORTS-1:0][1:0]              succ_q;           // entries owed by the open TLP's tail cells
+  logic [NUM_PORTS-1:0][1:0][ADDR_W-1:0]  succ_addr_q;
+  logic [NUM_PORTS-1:0][1:0]              succ_fresh_q;
+  logic [NUM_PORTS-1:0][1:0][2:0]         succ_pair_q;
+  logic [NUM_PORTS-1:0][1:0][INFO_W-1:0]  succ_info_q;
+
+  logic [NUM_PORTS-1:0][1:0]              slot_q;           // two link slots per ingress, in no order
+  logic [NUM_PORTS-1:0][1:0][ADDR_W-1:0]  slot_cell_q;      // cell whose entry is written
+  logic [NUM_PORTS-1:0][1:0][ADDR_W-1:0]  slot_named_q;     // cell that the entry names
+  logic [NUM_PORTS-1:0][1:0]              slot_fresh_q;
+  logic [NUM_PORTS-1:0][1:0][2:0]         slot_pair_q;
+  logic [NUM_PORTS-1:0][1:0][INFO_W-1:0]  slot_info_q;
+  logic [NUM_PORTS-1:0][1:0][2:0]         age_q;
+  logic [NUM_PORTS-1:0]                   older_q;          // slot loaded first while both wait
+  logic [NUM_PAIRS-1:0]                   priority_q;
+  logic [NUM_PAIRS-1:0][2:0]              priority_port_q;
+  logic [NUM_PAIRS-1:0]                   priority_slot_q;
+
+  // HEAD CELLS
+  // The position of a head cell in its TLP decides whether an open reference names it.
+  logic [NUM_PORTS-1:0] head_tail0;
+  logic [NUM_PORTS-1:0] head_tail1;
+  logic [NUM_PORTS-1:0] write_tail0;
+  logic [NUM_PORTS-1:0] write_tail1;
 
   always_comb begin
     for (int port = 0; port < NUM_PORTS; port++) begin
-      for (int slot = 0; slot < 2; slot++) begin
-        pending_addr[port][slot] = pending_addr_q[port][slot];
-        for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-          if (pending_fresh_q[port][slot] && pending_pair_q[port][slot] == 3'(pair))
-            pending_addr[port][slot] = written_addr[pair];
+      head_tail0[port] = cell_valid[port] && !cell_first[port] && remaining_q[port] == CELLS_W'(2);
+      head_tail1[port] = cell_valid[port] && !cell_first[port] && cell_last[port];
+      write_tail0[port] = pop[port] && head_tail0[port];
+      write_tail1[port] = pop[port] && head_tail1[port];
+    end
+  end
+
+  // PREDECESSOR OF EACH HEAD CELL
+  // A first cell follows the queue's second-to-last cell, any other cell the cell two before it in
+  // its TLP, which pred holds. An open predecessor at the head of its own FIFO makes the cell wait,
+  // so that the choice between slot and hand-off is made from registers.
+  logic [NUM_PORTS-1:0][1:0]        head_kind;
+  logic [NUM_PORTS-1:0][ADDR_W-1:0] head_pred;
+  logic [NUM_PORTS-1:0][2:0]        head_port;
+  logic [NUM_PORTS-1:0]             head_tail;
+
+  always_comb begin
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      head_kind[port] = pred_kind_q[port];
+      head_pred[port] = resolve(pred_fresh_q[port], pred_pair_q[port], pred_addr_q[port], written_addr);
+      head_port[port] = pred_port_q[port];
+      head_tail[port] = pred_tail_q[port];
+      if (cell_first[port]) begin
+        head_kind[port] = '0;
+        head_pred[port] = '0;
+        head_port[port] = '0;
+        head_tail[port] = 1'b0;
+        for (int queue = 0; queue < NUM_QUEUES; queue++) begin
+          if (cell_queue[port] == 5'(queue)) begin
+            head_kind[port] = queue_kind_q[queue][0];
+            head_pred[port] = resolve(queue_fresh_q[queue][0], queue_pair_q[queue][0], queue_addr_q[queue][0], written_addr);
+            head_port[port] = queue_port_q[queue][0];
+            head_tail[port] = queue_tail_q[queue][0];
+          end
+        end
+      end
+
+      cell_wait[port] = 1'b0;
+      for (int owner = 0; owner < NUM_PORTS; owner++) begin
+        if (head_kind[port] == KIND_OPEN && head_port[port] == 3'(owner))
+          cell_wait[port] = head_tail[port] ? head_tail1[owner] : head_tail0[owner];
+      end
+      cell_announce[port] = head_kind[port] == KIND_NONE;
+      cell_own[port] = (head_tail0[port] && succ_q[port][0]) || (head_tail1[port] && succ_q[port][1]);
+      cell_avoid[port] = last_pair_q[port];
+      cell_avoid_valid[port] = !cell_first[port];
+    end
+  end
+
+  // REFERENCES IN THE NEXT CYCLE
+  // Every held reference is completed if fresh, and turns into a fresh address when the open cell
+  // that it names is written now. A reference copied in this cycle passes through the same step.
+  logic [NUM_QUEUES-1:0][1:0][1:0]        queue_kind;
+  logic [NUM_QUEUES-1:0][1:0][ADDR_W-1:0] queue_addr;
+  logic [NUM_QUEUES-1:0][1:0]             queue_fresh;
+  logic [NUM_QUEUES-1:0][1:0][2:0]        queue_pair;
+  logic [NUM_PORTS-1:0][1:0]              pred_kind;
+  logic [NUM_PORTS-1:0][ADDR_W-1:0]       pred_addr;
+  logic [NUM_PORTS-1:0]                   pred_fresh;
+  logic [NUM_PORTS-1:0][2:0]              pred_pair;
+
+  always_comb begin
+    for (int queue = 0; queue < NUM_QUEUES; queue++) begin
+      for (int k = 0; k < 2; k++) begin
+        queue_kind[queue][k] = queue_kind_q[queue][k];
+        queue_addr[queue][k] = resolve(queue_fresh_q[queue][k], queue_pair_q[queue][k], queue_addr_q[queue][k], written_addr);
+        queue_fresh[queue][k] = 1'b0;
+        queue_pair[queue][k] = queue_pair_q[queue][k];
+        for (int owner = 0; owner < NUM_PORTS; owner++) begin
+          if (queue_kind_q[queue][k] == KIND_OPEN && queue_port_q[queue][k] == 3'(owner)
+              && (queue_tail_q[queue][k] ? write_tail1[owner] : write_tail0[owner])) begin
+            queue_kind[queue][k] = KIND_ADDR;
+            queue_fresh[queue][k] = 1'b1;
+            queue_pair[queue][k] = write_pair[owner];
+          end
+        end
+      end
+    end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      pred_kind[port] = pred_kind_q[port];
+      pred_addr[port] = resolve(pred_fresh_q[port], pred_pair_q[port], pred_addr_q[port], written_addr);
+      pred_fresh[port] = 1'b0;
+      pred_pair[port] = pred_pair_q[port];
+      for (int owner = 0; owner < NUM_PORTS; owner++) begin
+        if (pred_kind_q[port] == KIND_OPEN && pred_port_q[port] == 3'(owner)
+            && (pred_tail_q[port] ? write_tail1[owner] : write_tail0[owner])) begin
+          pred_kind[port] = KIND_ADDR;
+          pred_fresh[port] = 1'b1;
+          pred_pair[port] = write_pair[owner];
         end
       end
     end
   end
 
-  // AGED LATE NEXTS
-  // A read that repeats every cycle would hold a late next of the same row off for good, so a late
-  // next that has waited AGE_LIMIT cycles takes its row from the reads for one cycle. One aged slot
-  // per pair is picked from registers, older slot of the ingress first, then in rotating order, and
-  // holds the row in the next cycle.
-  // Bound: a late next is written at most 17 cycles after it enters its slot.
+  // QUEUE AND INGRESS UPDATES
+  // At most one first cell per queue is written in a cycle. A first cell takes the queue's last two
+  // cells as the predecessors of its cells 0 and 1, and leaves its own TLP's last two cells behind.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_kind_q <= '0;
+      queue_fresh_q <= '0;
+      pred_kind_q <= '0;
+      pred_fresh_q <= '0;
+      last_fresh_q <= '0;
+      remaining_q <= '0;
+    end else begin
+      for (int queue = 0; queue < NUM_QUEUES; queue++) begin
+        logic first_here;
+        logic [2:0] owner;
+        logic [CELLS_W-1:0] cells;
+        first_here = 1'b0;
+        owner = '0;
+        cells = '0;
+        for (int port = 0; port < NUM_PORTS; port++) begin
+          if (pop[port] && cell_first[port] && cell_queue[port] == 5'(queue)) begin
+            first_here = 1'b1;
+            owner = 3'(port);
+            cells = cell_cells[port];
+          end
+        end
+        queue_kind_q[queue] <= queue_kind[queue];
+        queue_fresh_q[queue] <= queue_fresh[queue];
+        queue_addr_q[queue] <= queue_addr[queue];
+        queue_pair_q[queue] <= queue_pair[queue];
+        if (first_here) begin
+          // one cell: the old last cell moves down, the new cell is last
+          if (cells == CELLS_W'(1)) begin
+            queue_kind_q[queue][0] <= queue_kind[queue][1];
+            queue_fresh_q[queue][0] <= queue_fresh[queue][1];
+            queue_addr_q[queue][0] <= queue_addr[queue][1];
+            queue_pair_q[queue][0] <= queue_pair[queue][1];
+            queue_port_q[queue][0] <= queue_port_q[queue][1];
+            queue_tail_q[queue][0] <= queue_tail_q[queue][1];
+            queue_kind_q[queue][1] <= KIND_ADDR;
+            queue_fresh_q[queue][1] <= 1'b1;
+            queue_pair_q[queue][1] <= write_pair[owner];
+          end else begin
+            queue_kind_q[queue][0] <= (cells == CELLS_W'(2)) ? KIND_ADDR : KIND_OPEN;
+            queue_fresh_q[queue][0] <= cells == CELLS_W'(2);
+            queue_pair_q[queue][0] <= write_pair[owner];
+            queue_port_q[queue][0] <= owner;
+            queue_tail_q[queue][0] <= 1'b0;
+            queue_kind_q[queue][1] <= KIND_OPEN;
+            queue_fresh_q[queue][1] <= 1'b0;
+            queue_port_q[queue][1] <= owner;
+            queue_tail_q[queue][1] <= 1'b1;
+          end
+        end
+      end
+
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        pred_kind_q[port] <= pred_kind[port];
+        pred_fresh_q[port] <= pred_fresh[port];
+        last_fresh_q[port] <= pop[port];
+        if (pop[port] && cell_first[port]) begin
+          remaining_q[port] <= cell_cells[port] - CELLS_W'(1);
+          for (int queue = 0; queue < NUM_QUEUES; queue++) begin
+            if (cell_queue[port] == 5'(queue)) begin
+              pred_kind_q[port] <= queue_kind[queue][1];
+              pred_fresh_q[port] <= queue_fresh[queue][1];
+            end
+          end
+        end else if (pop[port]) begin
+          remaining_q[port] <= remaining_q[port] - CELLS_W'(1);
+          pred_kind_q[port] <= KIND_ADDR;
+          pred_fresh_q[port] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      pred_addr_q[port] <= pred_addr[port];
+      pred_pair_q[port] <= pred_pair[port];
+      last_addr_q[port] <= resolve(last_fresh_q[port], last_pair_q[port], last_addr_q[port], written_addr);
+      if (pop[port] && cell_first[port]) begin
+        for (int queue = 0; queue < NUM_QUEUES; queue++) begin
+          if (cell_queue[port] == 5'(queue)) begin
+            pred_addr_q[port] <= queue_addr[queue][1];
+            pred_pair_q[port] <= queue_pair[queue][1];
+            pred_port_q[port] <= queue_port_q[queue][1];
+            pred_tail_q[port] <= queue_tail_q[queue][1];
+          end
+        end
+      end else if (pop[port]) begin
+        pred_addr_q[port] <= resolve(last_fresh_q[port], last_pair_q[port], last_addr_q[port], written_addr);
+        pred_pair_q[port] <= last_pair_q[port];
+      end
+      if (pop[port])
+        last_pair_q[port] <= write_pair[port];
+    end
+  end
+
+  // SUCCESSOR HAND-OFF
+  // A cell whose predecessor is an open cell of another ingress leaves its address and info with
+  // that ingress, which writes them as the predecessor's own entry together with the cell.
+  logic [NUM_PORTS-1:0][1:0] succ_set;
+  logic [NUM_PORTS-1:0][1:0][2:0] succ_from;
+
+  always_comb begin
+    for (int owner = 0; owner < NUM_PORTS; owner++) begin
+      for (int k = 0; k < 2; k++) begin
+        succ_set[owner][k] = 1'b0;
+        succ_from[owner][k] = '0;
+        for (int port = 0; port < NUM_PORTS; port++) begin
+          if (pop[port] && head_kind[port] == KIND_OPEN && head_port[port] == 3'(owner) && head_tail[port] == 1'(k)) begin
+            succ_set[owner][k] = 1'b1;
+            succ_from[owner][k] = 3'(port);
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      succ_q <= '0;
+      succ_fresh_q <= '0;
+    end else begin
+      for (int owner = 0; owner < NUM_PORTS; owner++) begin
+        for (int k = 0; k < 2; k++) begin
+          logic used;
+          used = (k == 0) ? write_tail0[owner] : write_tail1[owner];
+          succ_q[owner][k] <= succ_set[owner][k] || (succ_q[owner][k] && !used);
+          succ_fresh_q[owner][k] <= succ_set[owner][k];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int owner = 0; owner < NUM_PORTS; owner++) begin
+      for (int k = 0; k < 2; k++) begin
+        succ_addr_q[owner][k] <= resolve(succ_fresh_q[owner][k], succ_pair_q[owner][k], succ_addr_q[owner][k], written_addr);
+        if (succ_set[owner][k]) begin
+          succ_pair_q[owner][k] <= write_pair[succ_from[owner][k]];
+          succ_info_q[owner][k] <= cell_info[succ_from[owner][k]];
+        end
+      end
+    end
+  end
+
+  // AGED SLOTS
+  // A read that repeats every cycle would hold a slot of the same row off for good, so a slot that
+  // has waited AGE_LIMIT cycles takes the pair's link read port from the reads for one cycle. One
+  // aged slot per pair is picked from registers, older slot of the ingress first, then in rotating
+  // order, and goes in the next cycle.
   localparam logic [2:0] AGE_LIMIT = 3'd4;
 
   function automatic logic [3:0] order(input int port, input logic slot, input logic [2:0] origin);
@@ -94,12 +387,11 @@ module swc_bm_link_write
   logic [NUM_PAIRS-1:0]             candidate_found;
   logic [NUM_PAIRS-1:0][2:0]        candidate_port;
   logic [NUM_PAIRS-1:0]             candidate_slot;
-  logic [NUM_PAIRS-1:0][ROW_W-1:0]  candidate_row;
 
   always_comb begin
     for (int port = 0; port < NUM_PORTS; port++) begin
       for (int slot = 0; slot < 2; slot++) begin
-        aged[port][slot] = pending_q[port][slot] && age_q[port][slot] == AGE_LIMIT;
+        aged[port][slot] = slot_q[port][slot] && age_q[port][slot] == AGE_LIMIT;
       end
     end
 
@@ -115,8 +407,7 @@ module swc_bm_link_write
           end
         end
       end
-      block_en[pair] = priority_live[pair];
-      block_row[pair] = priority_row_q[pair];
+      link_block[pair] = priority_live[pair];
     end
 
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
@@ -124,19 +415,17 @@ module swc_bm_link_write
       candidate_found[pair] = 1'b0;
       candidate_port[pair] = '0;
       candidate_slot[pair] = 1'b0;
-      candidate_row[pair] = '0;
       best = '1;
       for (int port = 0; port < NUM_PORTS; port++) begin
         for (int slot = 0; slot < 2; slot++) begin
           logic [3:0] rank;
           rank = {distance(port, rotation), 1'(slot) != older_q[port]};
           if (aged[port][slot] && !forced[port][slot]
-              && pending_cell_q[port][slot][ADDR_W-1:ROW_W+1] == 3'(pair)
+              && slot_cell_q[port][slot][ADDR_W-1:ROW_W+1] == 3'(pair)
               && (!candidate_found[pair] || rank < best)) begin
             candidate_found[pair] = 1'b1;
             candidate_port[pair] = 3'(port);
             candidate_slot[pair] = 1'(slot);
-            candidate_row[pair] = pending_cell_q[port][slot][ROW_W-1:0];
             best = rank;
           end
         end
@@ -144,26 +433,30 @@ module swc_bm_link_write
     end
   end
 
-  // SCHEDULE
-  // Every late next waits at least one cycle in a slot. One per pair is scheduled from registers
-  // alone and holds the pair's link port ahead of the cells of the cycle. An aged slot that holds
-  // its row goes ahead of the others in its pair.
+  // SLOT SCHEDULE
+  // A slot waits at least one cycle after its load. One slot per pair is scheduled from registers
+  // alone, oldest slot of each ingress first and ingresses in rotating order, and holds the pair's
+  // link write port ahead of the cells of the cycle. An aged slot that holds its pair goes first.
   logic [NUM_PORTS-1:0][1:0]        scheduled;
+  logic [NUM_PORTS-1:0][1:0][ADDR_W-1:0] slot_named;
   logic [NUM_PAIRS-1:0]             slot_half;
   logic [NUM_PAIRS-1:0][ROW_W-1:0]  slot_row;
-  logic [NUM_PAIRS-1:0][ADDR_W-1:0] slot_addr;
+  logic [NUM_PAIRS-1:0][ADDR_W-1:0] slot_next;
+  logic [NUM_PAIRS-1:0][INFO_W-1:0] slot_info;
 
   always_comb begin
     for (int port = 0; port < NUM_PORTS; port++) begin
       for (int slot = 0; slot < 2; slot++) begin
         logic [2:0] own_pair;
-        own_pair = pending_cell_q[port][slot][ADDR_W-1:ROW_W+1];
-        scheduled[port][slot] = pending_q[port][slot];
+        own_pair = slot_cell_q[port][slot][ADDR_W-1:ROW_W+1];
+        slot_named[port][slot] = resolve(slot_fresh_q[port][slot], slot_pair_q[port][slot], slot_named_q[port][slot], written_addr);
+        scheduled[port][slot] = slot_q[port][slot];
         for (int other = 0; other < NUM_PORTS; other++) begin
           for (int other_slot = 0; other_slot < 2; other_slot++) begin
-            if ((other != port || other_slot != slot) && pending_q[other][other_slot]
-                && pending_cell_q[other][other_slot][ADDR_W-1:ROW_W+1] == own_pair
-                && order(other, 1'(other_slot), rotation) < order(port, 1'(slot), rotation))
+            if ((other != port || other_slot != slot) && slot_q[other][other_slot]
+                && slot_cell_q[other][other_slot][ADDR_W-1:ROW_W+1] == own_pair
+                && {distance(other, rotation), 1'(other_slot) != older_q[other]}
+                   < {distance(port, rotation), 1'(slot) != older_q[port]})
               scheduled[port][slot] = 1'b0;
           end
         end
@@ -172,53 +465,51 @@ module swc_bm_link_write
             scheduled[port][slot] = forced[port][slot];
         end
       end
-      pending_stall[port] = &pending_q[port] && !(|scheduled[port]);
+      pending_stall[port] = &slot_q[port] && !(|scheduled[port]);
     end
 
     link_busy = '0;
     slot_half = '0;
     slot_row = '0;
-    slot_addr = '0;
+    slot_next = '0;
+    slot_info = '0;
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
       for (int port = 0; port < NUM_PORTS; port++) begin
         for (int slot = 0; slot < 2; slot++) begin
-          if (scheduled[port][slot] && pending_cell_q[port][slot][ADDR_W-1:ROW_W+1] == 3'(pair)) begin
+          if (scheduled[port][slot] && slot_cell_q[port][slot][ADDR_W-1:ROW_W+1] == 3'(pair)) begin
             link_busy[pair] = 1'b1;
-            slot_half[pair] = slot_half[pair] | pending_cell_q[port][slot][ROW_W];
-            slot_row[pair] = slot_row[pair] | pending_cell_q[port][slot][ROW_W-1:0];
-            slot_addr[pair] = slot_addr[pair] | pending_addr[port][slot];
+            slot_half[pair] = slot_half[pair] | slot_cell_q[port][slot][ROW_W];
+            slot_row[pair] = slot_row[pair] | slot_cell_q[port][slot][ROW_W-1:0];
+            slot_next[pair] = slot_next[pair] | slot_named[port][slot];
+            slot_info[pair] = slot_info[pair] | slot_info_q[port][slot];
           end
         end
       end
     end
   end
 
-  // SAME-ROW HAZARD
-  // A scheduled late next whose row the pair reads now is dropped for this cycle and retried.
-  // Every request is compared with its pair's scheduled row ahead of the grant.
-  logic [NUM_PORTS-1:0][1:0] row_hit;
+  // SAME-ROW RULE
+  // A scheduled slot whose row the pair's link memory reads now stays for another cycle. Each
+  // request is compared with its pair's slot row ahead of the grants.
+  logic [REQS-1:0]           row_hit;
   logic [NUM_PAIRS-1:0]      hazard;
   logic [NUM_PAIRS-1:0]      slot_go;
   logic [NUM_PORTS-1:0][1:0] going;
 
   always_comb begin
-    for (int egress = 0; egress < NUM_PORTS; egress++) begin
-      for (int candidate = 0; candidate < 2; candidate++) begin
-        row_hit[egress][candidate] = 1'b0;
-        for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-          if (rd_addr[egress][candidate][ADDR_W-1:ROW_W+1] == 3'(pair))
-            row_hit[egress][candidate] = rd_addr[egress][candidate][ROW_W-1:0] == slot_row[pair];
-        end
+    for (int i = 0; i < REQS; i++) begin
+      row_hit[i] = 1'b0;
+      for (int pair = 0; pair < NUM_PAIRS; pair++) begin
+        if (read_bank[i][BANK_W-1:1] == 3'(pair))
+          row_hit[i] = read_row[i] == slot_row[pair];
       end
     end
 
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
       hazard[pair] = 1'b0;
-      for (int egress = 0; egress < NUM_PORTS; egress++) begin
-        for (int candidate = 0; candidate < 2; candidate++) begin
-          if (read_grant[egress][candidate][pair] && row_hit[egress][candidate])
-            hazard[pair] = 1'b1;
-        end
+      for (int i = 0; i < REQS; i++) begin
+        if (read_granted[i] && read_need[i] && read_bank[i][BANK_W-1:1] == 3'(pair) && row_hit[i])
+          hazard[pair] = 1'b1;
       end
       slot_go[pair] = link_busy[pair] && !hazard[pair];
     end
@@ -227,84 +518,111 @@ module swc_bm_link_write
       for (int slot = 0; slot < 2; slot++) begin
         going[port][slot] = 1'b0;
         for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-          if (scheduled[port][slot] && pending_cell_q[port][slot][ADDR_W-1:ROW_W+1] == 3'(pair))
+          if (scheduled[port][slot] && slot_cell_q[port][slot][ADDR_W-1:ROW_W+1] == 3'(pair))
             going[port][slot] = !hazard[pair];
         end
       end
-      pending_clear[port] = !(&pending_q[port]) || (|going[port]);
+      pending_clear[port] = !(&slot_q[port]) || (|going[port]);
+    end
+  end
+
+  // OWN ENTRIES
+  // A cell that owes the entry of a successor writes it into its own pair with the cell. Placement
+  // gives such a cell only a pair whose link port no slot holds, and cancels the cell when its row
+  // is read in the link memory.
+  logic [NUM_PAIRS-1:0]             own_en;
+  logic [NUM_PAIRS-1:0][ADDR_W-1:0] own_next;
+  logic [NUM_PAIRS-1:0][INFO_W-1:0] own_info;
+
+  always_comb begin
+    for (int pair = 0; pair < NUM_PAIRS; pair++) begin
+      own_en[pair] = 1'b0;
+      own_next[pair] = '0;
+      own_info[pair] = '0;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (write_port[pair] == 3'(port)) begin
+          own_en[pair] = write_en[pair] && cell_own[port];
+          own_next[pair] = resolve(succ_fresh_q[port][head_tail1[port]], succ_pair_q[port][head_tail1[port]],
+                                   succ_addr_q[port][head_tail1[port]], written_addr);
+          own_info[pair] = succ_info_q[port][head_tail1[port]];
+        end
+      end
     end
   end
 
   // PAIR PORTS
-  // The cell match keeps link-writing cells off busy pairs, so the port select needs no late term.
+  logic [NUM_PAIRS-1:0][ADDR_W-1:0] target;
+
   always_comb begin
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
       if (link_busy[pair]) begin
         lw_en[pair] = slot_go[pair];
         lw_half[pair] = slot_half[pair];
         lw_row[pair] = slot_row[pair];
-        lw_data[pair] = LINK_W'(slot_addr[pair]);
-        lw_mask[pair] = NEXT_MASK;
+        lw_data[pair] = {slot_info[pair], slot_next[pair]};
+        named_cell[pair] = slot_next[pair];
       end else begin
         lw_en[pair] = own_en[pair];
-        lw_half[pair] = own_half[pair];
-        lw_row[pair] = own_row[pair];
-        lw_data[pair] = own_data[pair];
-        lw_mask[pair] = own_mask[pair];
+        lw_half[pair] = write_half[pair];
+        lw_row[pair] = write_row[pair];
+        lw_data[pair] = {own_info[pair], own_next[pair]};
+        named_cell[pair] = own_next[pair];
       end
+      target[pair] = {3'(pair), lw_half[pair], lw_row[pair]};
     end
   end
 
   // BROADCAST
-  // Registered, so the egresses see a next one cycle after its link write. A read and a link write
-  // of one row never share a cycle, so the next_valid lookup with rd_valid already covers every
-  // link write up to the grant and the broadcast covers the rest.
+  // Registered here and shared by all six egresses. A named cell whose own entry another pair
+  // writes in the same cycle counts as written, since its egress cannot see that write yet.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      next_written_q <= '0;
-    end else begin
-      for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-        next_written_q[pair] <= slot_go[pair] || (own_en[pair] && own_mask[pair][LINK_NEXT_LSB]);
-      end
-    end
+    if (rst)
+      bc_valid <= '0;
+    else
+      bc_valid <= lw_en;
   end
 
   always_ff @(posedge clk) begin
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-      next_written_cell_q[pair] <= link_busy[pair] ? {3'(pair), slot_half[pair], slot_row[pair]}
-                                                   : {3'(pair), own_half[pair], own_row[pair]};
-      next_written_addr_q[pair] <= link_busy[pair] ? slot_addr[pair] : own_data[pair][ADDR_W-1:0];
+      logic beside;
+      beside = 1'b0;
+      for (int other = 0; other < NUM_PAIRS; other++) begin
+        if (other != pair && lw_en[other] && target[other] == named_cell[pair])
+          beside = 1'b1;
+      end
+      bc_cell[pair] <= target[pair];
+      bc_next[pair] <= named_cell[pair];
+      bc_info[pair] <= lw_data[pair][LINK_W-1:LINK_INFO_LSB];
+      bc_named_written[pair] <= named_written[pair] || beside;
     end
   end
 
-  assign next_written = next_written_q;
-  assign next_written_cell = next_written_cell_q;
-  assign next_written_addr = next_written_addr_q;
-
-  // PENDING SLOTS
-  // An ingress writes a cell only when one of its slots is empty or empties now, so a new late next
+  // SLOT LOADS
+  // An ingress writes a cell only when one of its slots is empty or empties now, so a new entry
   // always finds room. It takes slot 0 when that one is free at the edge.
+  logic [NUM_PORTS-1:0] slot_load;
   logic [NUM_PORTS-1:0] into_first;
 
   always_comb begin
     for (int port = 0; port < NUM_PORTS; port++) begin
-      into_first[port] = !pending_q[port][0] || going[port][0];
+      slot_load[port] = pop[port] && head_kind[port] == KIND_ADDR;
+      into_first[port] = !slot_q[port][0] || going[port][0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending_q <= '0;
-      pending_fresh_q <= '0;
+      slot_q <= '0;
+      slot_fresh_q <= '0;
       priority_q <= '0;
     end else begin
       for (int port = 0; port < NUM_PORTS; port++) begin
         for (int slot = 0; slot < 2; slot++) begin
-          pending_fresh_q[port][slot] <= next_valid[port] && into_first[port] == (slot == 0);
-          if (next_valid[port] && into_first[port] == (slot == 0))
-            pending_q[port][slot] <= 1'b1;
+          slot_fresh_q[port][slot] <= slot_load[port] && into_first[port] == (slot == 0);
+          if (slot_load[port] && into_first[port] == (slot == 0))
+            slot_q[port][slot] <= 1'b1;
           else if (going[port][slot])
-            pending_q[port][slot] <= 1'b0;
+            slot_q[port][slot] <= 1'b0;
         end
       end
       priority_q <= candidate_found;
@@ -312,23 +630,23 @@ module swc_bm_link_write
   end
 
   always_ff @(posedge clk) begin
-    pending_addr_q <= pending_addr;
     for (int port = 0; port < NUM_PORTS; port++) begin
       for (int slot = 0; slot < 2; slot++) begin
-        if (next_valid[port] && into_first[port] == (slot == 0)) begin
-          pending_cell_q[port][slot] <= next_cell[port];
-          pending_pair_q[port][slot] <= next_pair[port];
+        slot_named_q[port][slot] <= slot_named[port][slot];
+        if (slot_load[port] && into_first[port] == (slot == 0)) begin
+          slot_cell_q[port][slot] <= head_pred[port];
+          slot_pair_q[port][slot] <= write_pair[port];
+          slot_info_q[port][slot] <= cell_info[port];
           age_q[port][slot] <= '0;
         end else if (age_q[port][slot] != AGE_LIMIT) begin
           age_q[port][slot] <= age_q[port][slot] + 3'd1;
         end
       end
-      if (next_valid[port])
-        older_q[port] <= (pending_q[port][into_first[port]] && !going[port][into_first[port]]) ? into_first[port] : !into_first[port];
+      if (slot_load[port])
+        older_q[port] <= (slot_q[port][into_first[port]] && !going[port][into_first[port]]) ? into_first[port] : !into_first[port];
     end
     priority_port_q <= candidate_port;
     priority_slot_q <= candidate_slot;
-    priority_row_q <= candidate_row;
   end
 
 endmodule

@@ -1,167 +1,213 @@
-// Read arbitration of the egress cell requests over the bank pairs, in two rounds.
+// Read arbitration: egress requests matched to banks and link read ports in two grant-accept iterations.
 module swc_bm_read_arb
   import swc_pkg::*;
 #(
-  parameter int NUM_PAIRS = 4
+  parameter int NUM_BANKS = 8,
+  parameter int NUM_PAIRS = (NUM_BANKS + 1) / 2
 ) (
   input  logic                                  clk,
   input  logic                                  rst_q,          // registered reset of the buffer manager, active low
-  input  logic [NUM_PORTS-1:0][1:0]             rd_req,
-  input  logic [NUM_PORTS-1:0][1:0][ADDR_W-1:0] rd_addr,
-  input  logic [NUM_PAIRS-1:0]                  block_en,       // registered: this row of the pair takes a late next
-  input  logic [NUM_PAIRS-1:0][ROW_W-1:0]       block_row,
-  output logic [NUM_PORTS-1:0][1:0]             rd_gnt,
-  output logic [NUM_PORTS-1:0][1:0][NUM_PAIRS-1:0] read_grant,
-  output logic [NUM_PAIRS-1:0]                  pair_rd_en,
-  output logic [NUM_PAIRS-1:0]                  pair_rd_half,
-  output logic [NUM_PAIRS-1:0][ROW_W-1:0]       pair_rd_row,
+  input  logic [2:0]                            rotation,       // egress that goes first this cycle
+  input  logic [NUM_PORTS-1:0][2:0]             rd_req,
+  input  logic [NUM_PORTS-1:0][2:0][ADDR_W-1:0] rd_addr,
+  input  logic [NUM_PORTS-1:0][2:0]             rd_link_need,
+  input  logic [NUM_PORTS-1:0][2:0][1:0]        rd_same,        // previous request bit, plus one, that named the same cell
+  input  logic [NUM_PORTS-1:0]                  rd_urgent,
+  input  logic [NUM_PORTS-1:0]                  rd_dry,
+  input  logic [NUM_PAIRS-1:0]                  link_block,     // an aged link slot holds the pair's link port
+  output logic [NUM_PORTS-1:0][2:0]             grant,
+  output logic [NUM_BANKS-1:0]                  bank_rd_en,
+  output logic [NUM_BANKS-1:0][ROW_W-1:0]       bank_rd_row,
+  output logic [NUM_PAIRS-1:0]                  link_rd_en,
+  output logic [NUM_PAIRS-1:0]                  link_rd_half,
+  output logic [NUM_PAIRS-1:0][ROW_W-1:0]       link_rd_row,
   output logic [NUM_PORTS-1:0]                  rd_valid,
-  output logic [NUM_PORTS-1:0][2:0]             rxbar_sel
+  output logic [NUM_PORTS-1:0][1:0]             rd_which,
+  output logic [NUM_PORTS-1:0]                  rd_link_read,   // registered: the grant read the link memory
+  output logic [NUM_PORTS-1:0][BANK_W-1:0]      rxbar_sel
 );
+
+  localparam int REQS = NUM_PORTS * 3;
 
   logic rst;
   assign rst = !rst_q;
 
-  logic [NUM_PAIRS-1:0][2:0] pointer_q;
-
-  // PRIORITY
-  // ahead[pair][a][b]: egress a comes before egress b in the pair's round-robin order.
-  // It depends on registers only, which keeps it off the path from rd_addr.
-  logic [NUM_PAIRS-1:0][NUM_PORTS-1:0][NUM_PORTS-1:0] ahead;
+  // REQUEST FIELDS
+  // Request i is bit i%3 of egress i/3. A request that names the cell of a grant of the previous
+  // cycle is held back, since that read is still in flight.
+  logic [REQS-1:0]             valid;
+  logic [REQS-1:0]             need;
+  logic [REQS-1:0][BANK_W-1:0] bank;
+  logic [REQS-1:0][ROW_W-1:0]  row;
+  logic [REQS-1:0][1:0]        rank;
 
   always_comb begin
-    for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-      for (int a = 0; a < NUM_PORTS; a++) begin
-        for (int b = 0; b < NUM_PORTS; b++) begin
-          logic [2:0] distance_a;
-          logic [2:0] distance_b;
-          distance_a = (3'(a) >= pointer_q[pair]) ? 3'(a) - pointer_q[pair] : 3'(a) + 3'(NUM_PORTS) - pointer_q[pair];
-          distance_b = (3'(b) >= pointer_q[pair]) ? 3'(b) - pointer_q[pair] : 3'(b) + 3'(NUM_PORTS) - pointer_q[pair];
-          ahead[pair][a][b] = distance_a < distance_b;
-        end
+    for (int i = 0; i < REQS; i++) begin
+      int egress;
+      int index;
+      egress = i / 3;
+      index = i % 3;
+      valid[i] = rd_req[egress][index]
+                 && !(rd_valid[egress] && rd_same[egress][index] == rd_which[egress] + 2'd1);
+      need[i] = rd_link_need[egress][index];
+      bank[i] = rd_addr[egress][index][ADDR_W-1:ROW_W];
+      row[i] = rd_addr[egress][index][ROW_W-1:0];
+      if (index == 2)
+        rank[i] = rd_dry[egress] ? 2'd1 : 2'd3;
+      else
+        rank[i] = rd_urgent[egress] ? 2'd0 : 2'd2;
+    end
+  end
+
+  // ORDER
+  // precedes[j][i]: request j is walked ahead of request i. It depends only on registers, so it is
+  // ready precedes the bank compares.
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] ahead;
+  logic [REQS-1:0][REQS-1:0]           precedes;
+  logic [REQS-1:0][REQS-1:0]           same_pair;
+  logic [REQS-1:0][REQS-1:0]           same_bank;
+
+  function automatic logic [2:0] distance(input int port, input logic [2:0] origin);
+    return (3'(port) >= origin) ? 3'(port) - origin : 3'(port + NUM_PORTS) - origin;
+  endfunction
+
+  always_comb begin
+    for (int a = 0; a < NUM_PORTS; a++) begin
+      for (int b = 0; b < NUM_PORTS; b++) begin
+        ahead[a][b] = distance(a, rotation) < distance(b, rotation);
+      end
+    end
+    for (int j = 0; j < REQS; j++) begin
+      for (int i = 0; i < REQS; i++) begin
+        if (i / 3 == j / 3)
+          precedes[j][i] = j < i;
+        else
+          precedes[j][i] = rank[j] < rank[i] || (rank[j] == rank[i] && ahead[j/3][i/3]);
+        same_pair[j][i] = bank[j][BANK_W-1:1] == bank[i][BANK_W-1:1];
+        same_bank[j][i] = bank[j] == bank[i];
       end
     end
   end
 
-  // REQUESTS
-  // Reads go before the writes of the cycle, so a request depends on nothing but its own address.
-  // A read of a blocked row still ranks but gets no grant, which keeps the row compare beside the
-  // arbitration rather than ahead of it. The pair then reads nothing and the egress retries.
-  logic [NUM_PORTS-1:0][1:0][NUM_PAIRS-1:0] want;
-  logic [NUM_PORTS-1:0][1:0][NUM_PAIRS-1:0] blocked;
+  // MATCHING
+  // In each iteration every pair offers the best request to either of its banks, then the best
+  // request to its other bank from another egress that does not need the link port taken by the
+  // first. Every egress accepts its offer of the lowest bit, which is also the lowest rank.
+  function automatic logic [REQS-1:0] best(input logic [REQS-1:0] candidate, input logic [REQS-1:0][REQS-1:0] order,
+                                            input logic [REQS-1:0][REQS-1:0] pair_of);
+    logic [REQS-1:0] result;
+    for (int i = 0; i < REQS; i++) begin
+      result[i] = candidate[i];
+      for (int j = 0; j < REQS; j++) begin
+        if (j != i && candidate[j] && pair_of[j][i] && order[j][i])
+          result[i] = 1'b0;
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic logic [REQS-1:0] offers(input logic [REQS-1:0] candidate, input logic [REQS-1:0][REQS-1:0] order,
+                                              input logic [REQS-1:0][REQS-1:0] pair_of,
+                                              input logic [REQS-1:0][REQS-1:0] bank_of,
+                                              input logic [REQS-1:0] link);
+    logic [REQS-1:0] first;
+    logic [REQS-1:0] rest;
+    first = best(candidate, order, pair_of);
+    for (int i = 0; i < REQS; i++) begin
+      rest[i] = candidate[i] && !first[i];
+      for (int j = 0; j < REQS; j++) begin
+        if (first[j] && pair_of[j][i] && (bank_of[j][i] || j / 3 == i / 3 || (link[j] && link[i])))
+          rest[i] = 1'b0;
+      end
+    end
+    return first | best(rest, order, pair_of);
+  endfunction
+
+  function automatic logic [REQS-1:0] accept(input logic [REQS-1:0] offered);
+    logic [REQS-1:0] result;
+    for (int i = 0; i < REQS; i++) begin
+      result[i] = offered[i];
+      for (int j = (i / 3) * 3; j < i; j++) begin
+        if (offered[j])
+          result[i] = 1'b0;
+      end
+    end
+    return result;
+  endfunction
+
+  logic [REQS-1:0] candidate_first;
+  logic [REQS-1:0] grant_first;
+  logic [REQS-1:0] candidate_second;
+  logic [REQS-1:0] grant_second;
+  logic [REQS-1:0] granted;
 
   always_comb begin
-    for (int egress = 0; egress < NUM_PORTS; egress++) begin
-      for (int candidate = 0; candidate < 2; candidate++) begin
-        for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-          want[egress][candidate][pair] = rd_req[egress][candidate]
-                                          && rd_addr[egress][candidate][ADDR_W-1:ROW_W+1] == 3'(pair);
-          blocked[egress][candidate][pair] = block_en[pair] && rd_addr[egress][candidate][ROW_W-1:0] == block_row[pair];
-        end
+    for (int i = 0; i < REQS; i++) begin
+      candidate_first[i] = valid[i];
+      for (int p = 0; p < NUM_PAIRS; p++) begin
+        if (need[i] && link_block[p] && bank[i][BANK_W-1:1] == 3'(p))
+          candidate_first[i] = 1'b0;
       end
+    end
+    grant_first = accept(offers(candidate_first, precedes, same_pair, same_bank, need));
+
+    for (int i = 0; i < REQS; i++) begin
+      candidate_second[i] = candidate_first[i];
+      for (int j = 0; j < REQS; j++) begin
+        if (grant_first[j] && (j / 3 == i / 3 || same_bank[j][i] || (need[j] && need[i] && same_pair[j][i])))
+          candidate_second[i] = 1'b0;
+      end
+    end
+    grant_second = accept(offers(candidate_second, precedes, same_pair, same_bank, need));
+
+    granted = grant_first | grant_second;
+    for (int i = 0; i < REQS; i++) begin
+      grant[i / 3][i % 3] = granted[i];
     end
   end
 
-  // ROUND 1, CONTINUATIONS
-  logic [NUM_PORTS-1:0][NUM_PAIRS-1:0] grant_first;
-  logic [NUM_PORTS-1:0]                won_first;
-  logic [NUM_PAIRS-1:0]                pair_taken;
-
+  // BANK AND LINK PORTS
   always_comb begin
-    won_first = '0;
-    pair_taken = '0;
-    for (int egress = 0; egress < NUM_PORTS; egress++) begin
-      for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-        logic beaten;
-        beaten = 1'b0;
-        for (int other = 0; other < NUM_PORTS; other++) begin
-          if (other != egress && want[other][0][pair] && ahead[pair][other][egress])
-            beaten = 1'b1;
-        end
-        grant_first[egress][pair] = want[egress][0][pair] && !beaten && !blocked[egress][0][pair];
-        won_first[egress] = won_first[egress] | grant_first[egress][pair];
-        pair_taken[pair] = pair_taken[pair] | grant_first[egress][pair];
-      end
-    end
-  end
-
-  // ROUND 2, CLASS HEADS
-  logic [NUM_PORTS-1:0][NUM_PAIRS-1:0] want_second;
-  logic [NUM_PORTS-1:0][NUM_PAIRS-1:0] grant_second;
-
-  always_comb begin
-    for (int egress = 0; egress < NUM_PORTS; egress++) begin
-      for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-        want_second[egress][pair] = want[egress][1][pair] && !won_first[egress] && !pair_taken[pair];
-      end
-    end
-    for (int egress = 0; egress < NUM_PORTS; egress++) begin
-      for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-        logic beaten;
-        beaten = 1'b0;
-        for (int other = 0; other < NUM_PORTS; other++) begin
-          if (other != egress && want_second[other][pair] && ahead[pair][other][egress])
-            beaten = 1'b1;
-        end
-        grant_second[egress][pair] = want_second[egress][pair] && !beaten && !blocked[egress][1][pair];
-      end
-    end
-  end
-
-  // PAIR READ PORTS
-  logic [NUM_PAIRS-1:0][2:0] winner;
-
-  always_comb begin
-    pair_rd_en = '0;
-    pair_rd_half = '0;
-    pair_rd_row = '0;
-    winner = '0;
-    for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-      for (int egress = 0; egress < NUM_PORTS; egress++) begin
-        if (grant_first[egress][pair]) begin
-          pair_rd_en[pair] = 1'b1;
-          pair_rd_half[pair] = pair_rd_half[pair] | rd_addr[egress][0][ROW_W];
-          pair_rd_row[pair] = pair_rd_row[pair] | rd_addr[egress][0][ROW_W-1:0];
-          winner[pair] = winner[pair] | 3'(egress);
-        end
-        if (grant_second[egress][pair]) begin
-          pair_rd_en[pair] = 1'b1;
-          pair_rd_half[pair] = pair_rd_half[pair] | rd_addr[egress][1][ROW_W];
-          pair_rd_row[pair] = pair_rd_row[pair] | rd_addr[egress][1][ROW_W-1:0];
-          winner[pair] = winner[pair] | 3'(egress);
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      bank_rd_en[b] = 1'b0;
+      bank_rd_row[b] = '0;
+      for (int i = 0; i < REQS; i++) begin
+        if (granted[i] && bank[i] == BANK_W'(b)) begin
+          bank_rd_en[b] = 1'b1;
+          bank_rd_row[b] = bank_rd_row[b] | row[i];
         end
       end
     end
-  end
-
-  // EGRESS GRANTS
-  always_comb begin
-    for (int egress = 0; egress < NUM_PORTS; egress++) begin
-      rd_gnt[egress][0] = won_first[egress];
-      rd_gnt[egress][1] = |grant_second[egress];
-      read_grant[egress][0] = grant_first[egress];
-      read_grant[egress][1] = grant_second[egress];
+    for (int p = 0; p < NUM_PAIRS; p++) begin
+      link_rd_en[p] = 1'b0;
+      link_rd_half[p] = 1'b0;
+      link_rd_row[p] = '0;
+      for (int i = 0; i < REQS; i++) begin
+        if (granted[i] && need[i] && bank[i][BANK_W-1:1] == 3'(p)) begin
+          link_rd_en[p] = 1'b1;
+          link_rd_half[p] = link_rd_half[p] | bank[i][0];
+          link_rd_row[p] = link_rd_row[p] | row[i];
+        end
+      end
     end
   end
 
   // REGISTERED RESULTS
   always_ff @(posedge clk) begin
     if (rst) begin
-      pointer_q <= '0;
       rd_valid <= '0;
-      rxbar_sel <= '0;
     end else begin
-      for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-        if (pair_rd_en[pair])
-          pointer_q[pair] <= (winner[pair] == 3'(NUM_PORTS - 1)) ? 3'd0 : winner[pair] + 3'd1;
-      end
       for (int egress = 0; egress < NUM_PORTS; egress++) begin
-        rd_valid[egress] <= rd_gnt[egress][0] || rd_gnt[egress][1];
-        for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-          if (grant_first[egress][pair] || grant_second[egress][pair])
-            rxbar_sel[egress] <= 3'(pair);
-        end
+        rd_valid[egress] <= |granted[egress*3 +: 3];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int egress = 0; egress < NUM_PORTS; egress++) begin
+      rd_which[egress] <= granted[egress*3 + 1] ? 2'd1 : granted[egress*3 + 2] ? 2'd2 : 2'd0;
+      rd_link_read[egress] <= |(granted[egress*3 +: 3] & need[egress*3 +: 3]);
+      rxbar_sel[egress] <= granted[egress*3 + 1] ? bank[egress*3 + 1] : granted[egress*3 + 2] ? bank[egress*3 + 2] : bank[egress*3];
     end
   end
 

@@ -320,14 +320,25 @@ module swc_core #(
   logic [5:0] wcell_replaced_data;
   logic [6*CELL_W-1:0] wcell_data;
   logic [5:0] wcell_pop;
+  logic [5:0] adm_valid;
+  logic [6*3-1:0] adm_egress;
+  logic [6*2-1:0] adm_class;
+  logic [6*CELLS_W-1:0] adm_cells;
+  logic [5:0] adm_replaced;
 
   logic [6*3-1:0] tlp_new;
-  logic [6*3*ADDR_W-1:0] tlp_new_addr;
-  logic [6*2-1:0] rd_req;
-  logic [6*2*ADDR_W-1:0] rd_addr;
-  logic [6*2-1:0] rd_gnt;
+  logic [6*3-1:0] chain_new;
+  logic [6*3*ADDR_W-1:0] chain_new_addr;
+  logic [6*3*INFO_W-1:0] chain_new_info;
+  logic [6*3-1:0] rd_req;
+  logic [6*3*ADDR_W-1:0] rd_addr;
+  logic [6*3-1:0] rd_link_need;
+  logic [6*3*2-1:0] rd_same;
+  logic [5:0] rd_urgent;
+  logic [5:0] rd_dry;
+  logic [5:0] rd_refill_gnt;
   logic [5:0] rd_valid;
-  logic [5:0] rd_written;
+  logic [6*2-1:0] rd_which;
   logic [5:0] rd_next_valid;
   logic [5:0] free_valid;
   logic [6*ADDR_W-1:0] free_addr;
@@ -344,10 +355,11 @@ module swc_core #(
 
   logic [6*CELL_W-1:0] egress_data;
   logic [6*LINK_W-1:0] egress_link;
-  logic [6*3-1:0] rxbar_sel;
+  logic [6*BANK_W-1:0] rxbar_sel;
   logic [PAIRS*3-1:0] wxbar_sel;
   logic [PAIRS*CELL_W-1:0] pair_wr_data;
-  logic [PAIRS*CELL_W-1:0] pair_rd_data;
+  logic [PAIRS*2*CELL_W-1:0] pair_rd_data;
+  logic [NUM_BANKS*CELL_W-1:0] bank_rd_data;
   logic [PAIRS*LINK_W-1:0] pair_rd_link;
   logic [PAIRS-1:0] pair_wr_en;
   logic [PAIRS-1:0] pair_wr_half;
@@ -356,13 +368,16 @@ module swc_core #(
   logic [PAIRS-1:0] pair_lw_half;
   logic [PAIRS*ROW_W-1:0] pair_lw_row;
   logic [PAIRS*LINK_W-1:0] pair_lw_data;
-  logic [PAIRS*LINK_W-1:0] pair_lw_mask;
   logic [PAIRS-1:0] lw_valid;
   logic [PAIRS*ADDR_W-1:0] lw_cell;
   logic [PAIRS*ADDR_W-1:0] lw_next;
-  logic [PAIRS-1:0] pair_rd_en;
-  logic [PAIRS-1:0] pair_rd_half;
-  logic [PAIRS*ROW_W-1:0] pair_rd_row;
+  logic [PAIRS*INFO_W-1:0] lw_info;
+  logic [PAIRS-1:0] lw_named_written;
+  logic [NUM_BANKS-1:0] bank_rd_en;
+  logic [NUM_BANKS*ROW_W-1:0] bank_rd_row;
+  logic [PAIRS-1:0] pair_link_rd_en;
+  logic [PAIRS-1:0] pair_link_rd_half;
+  logic [PAIRS*ROW_W-1:0] pair_link_rd_row;
 
   logic [1:0] cfg_req_valid;
   logic [2*128-1:0] cfg_req_hdr;
@@ -424,6 +439,11 @@ module swc_core #(
       .wcell_replaced_data (wcell_replaced_data[port]),
       .wcell_data          (wcell_data[port*CELL_W +: CELL_W]),
       .wcell_pop           (wcell_pop[port]),
+      .adm_valid           (adm_valid[port]),
+      .adm_egress          (adm_egress[port*3 +: 3]),
+      .adm_class           (adm_class[port*2 +: 2]),
+      .adm_cells           (adm_cells[port*CELLS_W +: CELLS_W]),
+      .adm_replaced        (adm_replaced[port]),
       .cfg_req_valid       (cfg_valid),
       .cfg_req_hdr         (cfg_hdr),
       .cfg_req_data        (cfg_data),
@@ -499,6 +519,11 @@ module swc_core #(
     .wcell_replaced      (wcell_replaced),
     .wcell_replaced_data (wcell_replaced_data),
     .wcell_pop           (wcell_pop),
+    .adm_valid           (adm_valid),
+    .adm_egress          (adm_egress),
+    .adm_class           (adm_class),
+    .adm_cells           (adm_cells),
+    .adm_replaced        (adm_replaced),
     .wxbar_sel           (wxbar_sel),
     .pair_wr_en          (pair_wr_en),
     .pair_wr_half        (pair_wr_half),
@@ -507,21 +532,30 @@ module swc_core #(
     .pair_lw_half        (pair_lw_half),
     .pair_lw_row         (pair_lw_row),
     .pair_lw_data        (pair_lw_data),
-    .pair_lw_mask        (pair_lw_mask),
+    .bank_rd_en          (bank_rd_en),
+    .bank_rd_row         (bank_rd_row),
+    .pair_link_rd_en     (pair_link_rd_en),
+    .pair_link_rd_half   (pair_link_rd_half),
+    .pair_link_rd_row    (pair_link_rd_row),
+    .rxbar_sel           (rxbar_sel),
     .lw_valid            (lw_valid),
     .lw_cell             (lw_cell),
     .lw_next             (lw_next),
-    .pair_rd_en          (pair_rd_en),
-    .pair_rd_half        (pair_rd_half),
-    .pair_rd_row         (pair_rd_row),
-    .rxbar_sel           (rxbar_sel),
+    .lw_info             (lw_info),
+    .lw_named_written    (lw_named_written),
     .tlp_new             (tlp_new),
-    .tlp_new_addr        (tlp_new_addr),
+    .chain_new           (chain_new),
+    .chain_new_addr      (chain_new_addr),
+    .chain_new_info      (chain_new_info),
     .rd_req              (rd_req),
     .rd_addr             (rd_addr),
-    .rd_gnt              (rd_gnt),
+    .rd_link_need        (rd_link_need),
+    .rd_same             (rd_same),
+    .rd_urgent           (rd_urgent),
+    .rd_dry              (rd_dry),
+    .rd_refill_gnt       (rd_refill_gnt),
     .rd_valid            (rd_valid),
-    .rd_written          (rd_written),
+    .rd_which            (rd_which),
     .rd_next_valid       (rd_next_valid),
     .free_valid          (free_valid),
     .free_addr           (free_addr),
@@ -544,33 +578,50 @@ module swc_core #(
     .pair_data (pair_wr_data)
   );
 
+  // Bank b is half b%2 of pair b/2. With an odd bank count the last pair holds one bank.
+  logic [1:0] pair_rd_en [PAIRS];
+  logic [2*ROW_W-1:0] pair_rd_row [PAIRS];
+
+  for (genvar bank = 0; bank < 2 * PAIRS; bank++) begin : g_bank_port
+    if (bank < NUM_BANKS) begin : g_present
+      assign pair_rd_en[bank / 2][bank % 2] = bank_rd_en[bank];
+      assign pair_rd_row[bank / 2][(bank % 2)*ROW_W +: ROW_W] = bank_rd_row[bank*ROW_W +: ROW_W];
+      assign bank_rd_data[bank*CELL_W +: CELL_W] = pair_rd_data[bank*CELL_W +: CELL_W];
+    end else begin : g_absent
+      assign pair_rd_en[bank / 2][bank % 2] = 1'b0;
+      assign pair_rd_row[bank / 2][(bank % 2)*ROW_W +: ROW_W] = '0;
+    end
+  end
+
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
     swc_bank_pair #(
       .BANKS ((2 * pair + 1 < NUM_BANKS) ? 2 : 1)
     ) u_bank_pair (
-      .clk       (clk_group[BUFFER_GROUP]),
-      .test_mode (test_mode),
-      .wr_en     (pair_wr_en[pair]),
-      .wr_half   (pair_wr_half[pair]),
-      .wr_row    (pair_wr_row[pair*ROW_W +: ROW_W]),
-      .wr_data   (pair_wr_data[pair*CELL_W +: CELL_W]),
+      .clk          (clk_group[BUFFER_GROUP]),
+      .test_mode    (test_mode),
+      .wr_en        (pair_wr_en[pair]),
+      .wr_half      (pair_wr_half[pair]),
+      .wr_row       (pair_wr_row[pair*ROW_W +: ROW_W]),
+      .wr_data      (pair_wr_data[pair*CELL_W +: CELL_W]),
       .link_wr_en   (pair_lw_en[pair]),
       .link_wr_half (pair_lw_half[pair]),
       .link_wr_row  (pair_lw_row[pair*ROW_W +: ROW_W]),
       .link_wr_data (pair_lw_data[pair*LINK_W +: LINK_W]),
-      .link_wr_mask (pair_lw_mask[pair*LINK_W +: LINK_W]),
-      .rd_en     (pair_rd_en[pair]),
-      .rd_half   (pair_rd_half[pair]),
-      .rd_row    (pair_rd_row[pair*ROW_W +: ROW_W]),
-      .rd_data   (pair_rd_data[pair*CELL_W +: CELL_W]),
-      .rd_link   (pair_rd_link[pair*LINK_W +: LINK_W])
+      .rd_en        (pair_rd_en[pair]),
+      .rd_row       (pair_rd_row[pair]),
+      .link_rd_en   (pair_link_rd_en[pair]),
+      .link_rd_half (pair_link_rd_half[pair]),
+      .link_rd_row  (pair_link_rd_row[pair*ROW_W +: ROW_W]),
+      .rd_data      (pair_rd_data[pair*2*CELL_W +: 2*CELL_W]),
+      .rd_link      (pair_rd_link[pair*LINK_W +: LINK_W])
     );
   end
 
   swc_read_xbar #(
+    .BANKS (NUM_BANKS),
     .PAIRS (PAIRS)
   ) u_read_xbar (
-    .pair_data   (pair_rd_data),
+    .bank_data   (bank_rd_data),
     .pair_link   (pair_rd_link),
     .select      (rxbar_sel),
     .egress_data (egress_data),
@@ -598,16 +649,24 @@ module swc_core #(
       .cr_hdr           (port_cr_hdr[port*4 +: 4]),
       .cr_data          (port_cr_data[port*8 +: 8]),
       .tlp_new          (tlp_new[port*3 +: 3]),
-      .tlp_new_addr     (tlp_new_addr[port*3*ADDR_W +: 3*ADDR_W]),
-      .rd_req           (rd_req[port*2 +: 2]),
-      .rd_addr          (rd_addr[port*2*ADDR_W +: 2*ADDR_W]),
-      .rd_gnt           (rd_gnt[port*2 +: 2]),
+      .chain_new        (chain_new[port*3 +: 3]),
+      .chain_new_addr   (chain_new_addr[port*3*ADDR_W +: 3*ADDR_W]),
+      .chain_new_info   (chain_new_info[port*3*INFO_W +: 3*INFO_W]),
+      .rd_req           (rd_req[port*3 +: 3]),
+      .rd_addr          (rd_addr[port*3*ADDR_W +: 3*ADDR_W]),
+      .rd_link_need     (rd_link_need[port*3 +: 3]),
+      .rd_same          (rd_same[port*6 +: 6]),
+      .rd_urgent        (rd_urgent[port]),
+      .rd_dry           (rd_dry[port]),
+      .rd_refill_gnt    (rd_refill_gnt[port]),
       .rd_valid         (rd_valid[port]),
-      .rd_written       (rd_written[port]),
+      .rd_which         (rd_which[port*2 +: 2]),
       .rd_next_valid    (rd_next_valid[port]),
       .lw_valid         (lw_valid),
       .lw_cell          (lw_cell),
       .lw_next          (lw_next),
+      .lw_info          (lw_info),
+      .lw_named_written (lw_named_written),
       .rd_data          (egress_data[port*CELL_W +: CELL_W]),
       .rd_link          (egress_link[port*LINK_W +: LINK_W]),
       .free_valid       (free_valid[port]),

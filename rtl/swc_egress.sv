@@ -1,4 +1,4 @@
-// Egress port: link credits, class head cells, ordering scheduler, staging cells and the tx beat stream.
+// Egress port: link credits, class chains, ordering scheduler, staging cells and the tx beat stream.
 module swc_egress
   import swc_pkg::*;
 #(
@@ -23,12 +23,18 @@ module swc_egress
   input  logic [7:0]                           cr_data,
 
   input  logic [2:0]                           tlp_new,
-  input  logic [3*ADDR_W-1:0]                  tlp_new_addr,
-  output logic [1:0]                           rd_req,
-  output logic [2*ADDR_W-1:0]                  rd_addr,
-  input  logic [1:0]                           rd_gnt,
+  input  logic [2:0]                           chain_new,
+  input  logic [3*ADDR_W-1:0]                  chain_new_addr,
+  input  logic [3*INFO_W-1:0]                  chain_new_info,
+  output logic [2:0]                           rd_req,
+  output logic [3*ADDR_W-1:0]                  rd_addr,
+  output logic [2:0]                           rd_link_need,
+  output logic [5:0]                           rd_same,
+  output logic                                 rd_urgent,
+  output logic                                 rd_dry,
+  input  logic                                 rd_refill_gnt,  // late: the head refill is granted in this cycle
   input  logic                                 rd_valid,
-  input  logic                                 rd_written,
+  input  logic [1:0]                           rd_which,
   input  logic                                 rd_next_valid,
   input  logic [CELL_W-1:0]                    rd_data,
   input  logic [LINK_W-1:0]                    rd_link,
@@ -36,6 +42,8 @@ module swc_egress
   input  logic [(NUM_BANKS+1)/2-1:0]           lw_valid,
   input  logic [(NUM_BANKS+1)/2*ADDR_W-1:0]    lw_cell,
   input  logic [(NUM_BANKS+1)/2*ADDR_W-1:0]    lw_next,
+  input  logic [(NUM_BANKS+1)/2*INFO_W-1:0]    lw_info,
+  input  logic [(NUM_BANKS+1)/2-1:0]           lw_named_written,
 
   output logic                                 free_valid,
   output logic [ADDR_W-1:0]                    free_addr,
@@ -56,10 +64,15 @@ module swc_egress
   localparam int DATA_CREDIT_W = 12;
   localparam int WAITING_W = 10;
   localparam int STAGE_CELLS = 6;
-  localparam int STAGE_COUNT_W = 3;
-  localparam int FREE_DEPTH = 6;
+  localparam int FREE_DEPTH = 8;
   localparam int FREE_COUNT_W = 4;
-  localparam int FREE_SOURCES = 5;
+  localparam int POINTERS = NUM_CLASSES * NUM_CHAINS;
+  localparam int FREE_SOURCES = POINTERS + 1;
+  localparam int POS_W = 6;
+
+  localparam logic [1:0] EMPTY = 2'd0;
+  localparam logic [1:0] KNOWN = 2'd1;
+  localparam logic [1:0] AWAIT = 2'd2;
 
   // Round robin among three requesters, starting after the last winner.
   function automatic logic [2:0] round_robin(input logic [2:0] request, input logic [1:0] last);
@@ -80,12 +93,18 @@ module swc_egress
     endcase
   endfunction
 
-  // A TLP fits in one cell when it has no payload or at most four DWs of it.
-  function automatic logic one_cell(input logic [BEAT_W-1:0] header);
-    logic [9:0] length;
-    length = hdr_length(header);
-    return !hdr_has_data(header) || ((length[9:3] == 7'd0) && (length[2:0] != 3'd0) &&
-                                     !(length[2] && (length[1:0] != 2'd0)));
+  // Staging slot of the cell offset cells after the one in slot base.
+  function automatic logic [2:0] slot_after(input logic [2:0] base, input logic [POS_W-1:0] offset);
+    logic [POS_W:0] sum;
+    sum = (POS_W+1)'(base) + (POS_W+1)'(offset);
+    return 3'(sum % STAGE_CELLS);
+  endfunction
+
+  // Pointer a names a cell earlier in its queue than pointer b.
+  function automatic logic earlier(input logic [POS_W-1:0] a, input logic [POS_W-1:0] b);
+    logic [POS_W-1:0] difference;
+    difference = b - a;
+    return difference != '0 && !difference[POS_W-1];
   endfunction
 
   // RESET
@@ -99,89 +118,92 @@ module swc_egress
   // credit to pick path.
   logic [3:0] cr_hdr_q [NUM_CLASSES];
   logic [7:0] cr_data_q [NUM_CLASSES];
+  logic [NUM_CLASSES-1:0] cr_now;
 
   for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_credit_edge
-    logic returned;
-
-    assign returned = cr_valid && (cr_class == 2'(c));
+    assign cr_now[c] = cr_valid && (cr_class == 2'(c));
 
     always_ff @(posedge clk) begin
       if (!rst_q) begin
         cr_hdr_q[c] <= '0;
         cr_data_q[c] <= '0;
       end else begin
-        cr_hdr_q[c] <= returned ? cr_hdr : 4'd0;
-        cr_data_q[c] <= returned ? cr_data : 8'd0;
+        cr_hdr_q[c] <= cr_now[c] ? cr_hdr : 4'd0;
+        cr_data_q[c] <= cr_now[c] ? cr_data : 8'd0;
       end
     end
   end
 
-  // LATE NEXT BROADCAST
-  // The buffer manager registers the broadcast twice before it gets here, and the six egresses share
-  // the second register. It is decided after the reads of its cycle, so comparing it at once would
-  // close a loop through the read address.
-  logic [ADDR_W-1:0] late_cell [PAIRS];
-  logic [ADDR_W-1:0] late_next [PAIRS];
+  // BROADCAST LANES
+  logic [ADDR_W-1:0] lane_cell [PAIRS];
+  logic [ADDR_W-1:0] lane_next [PAIRS];
+  logic [INFO_W-1:0] lane_info [PAIRS];
 
-  for (genvar p = 0; p < PAIRS; p++) begin : g_late_next
-    assign late_cell[p] = lw_cell[p*ADDR_W +: ADDR_W];
-    assign late_next[p] = lw_next[p*ADDR_W +: ADDR_W];
+  for (genvar p = 0; p < PAIRS; p++) begin : g_lane
+    assign lane_cell[p] = lw_cell[p*ADDR_W +: ADDR_W];
+    assign lane_next[p] = lw_next[p*ADDR_W +: ADDR_W];
+    assign lane_info[p] = lw_info[p*INFO_W +: INFO_W];
   end
 
   // STATE DECLARATIONS
-  localparam int INFO_W = LINK_W - LINK_SOURCE_LSB;
+  // Pointer k is chain k%2 of class k/2.
+  logic [1:0]               ptr_state_q [POINTERS];
+  logic [ADDR_W-1:0]        ptr_addr_q [POINTERS];     // KNOWN: next cell to read, AWAIT: last cell read
+  logic [INFO_W-1:0]        ptr_info_q [POINTERS];
+  logic [POINTERS-1:0]      ptr_need_q;                // a read of the cell must read its entry
+  logic [POINTERS-1:0]      ptr_held_q;                // the entry of the cell was caught on the broadcast
+  logic [ADDR_W-1:0]        ptr_held_next_q [POINTERS];
+  logic [INFO_W-1:0]        ptr_held_info_q [POINTERS];
+  logic [POINTERS-1:0]      ptr_held_written_q;
+  logic [POS_W-1:0]         ptr_pos_q [POINTERS];      // place of the cell in its queue
+  logic [NUM_CLASSES-1:0]   chain_second_q;            // the next chain_new goes to chain 1
 
   logic [CELL_W-1:0]        head_cell [NUM_CLASSES];
-  logic [INFO_W-1:0]        head_info [NUM_CLASSES]; // link bits from the source field up
+  logic [INFO_W-1:0]        head_info_q [NUM_CLASSES];
+  logic [POS_W-1:0]         head_pos_q [NUM_CLASSES];
   logic [NUM_CLASSES-1:0]   head_valid_q;
-  logic [NUM_CLASSES-1:0]   head_hot_q;          // head may leave soon, so its successor is read ahead
-  logic [ADDR_W-1:0]        chain_ptr_q [NUM_CLASSES];
-  logic [NUM_CLASSES-1:0]   chain_valid_q;       // a TLP has been announced since reset
-  logic [NUM_CLASSES-1:0]   chain_await_q;       // pointer is the cell whose next is awaited
-  logic [NUM_CLASSES-1:0]   chain_held_q;        // pointer lies inside the head TLP or its continuation
-  logic [WAITING_W-1:0]     waiting_q [NUM_CLASSES]; // counts a head load one cycle late
-  logic [NUM_CLASSES-1:0]   took_q;
-  logic [NUM_CLASSES-1:0]   waiting_any_q;       // at least one TLP waits behind the head
-  logic [NUM_CLASSES-1:0]   waiting_many_q;      // at least two
-  logic [1:0]               refill_last_q;
-  logic [NUM_CLASSES-1:0]   single_guess_q;      // the class's last head fitted in one cell
 
   logic [HDR_CREDIT_W-1:0]  hdr_credit_q [NUM_CLASSES];
   logic [DATA_CREDIT_W-1:0] data_credit_q [NUM_CLASSES];
   logic [ORDER_W-1:0]       posted_announced_q;  // posted TLPs announced since reset
   logic [WAITING_W-1:0]     posted_pending_q;    // announced and not yet picked
-  logic                     posted_picked_q;
   logic [1:0]               pick_last_q;
+  logic [NUM_CLASSES-1:0]   pick_q;              // pick of the previous cycle
+  logic [1:0]               refill_last_q;
 
   logic [CELL_W-1:0]        stage_cell [STAGE_CELLS];
+  logic [STAGE_CELLS-1:0]   stage_valid_q;
   logic [STAGE_CELLS-1:0]   stage_first_q;
   logic [STAGE_CELLS-1:0]   stage_last_q;
   logic [STAGE_CELLS-1:0]   stage_two_q;
-  logic [STAGE_CELLS-1:0]   stage_write_q;       // one-hot
   logic [STAGE_CELLS-1:0]   stage_read_q;        // one-hot
-  logic [STAGE_COUNT_W-1:0] stage_count_q;
   logic                     stage_beat_q;        // next beat of the front cell
+  logic [2:0]               next_base_q;         // slot of the next picked TLP's first cell
 
   logic                     cont_active_q;       // cells of the committed TLP still to be read
-  logic                     cont_await_q;
-  logic [ADDR_W-1:0]        cont_ptr_q;
-  logic [CELLS_W-1:0]       cont_left_q;
-  logic                     cont_last_q;         // the next continuation cell ends the TLP
-  logic                     cont_odd_q;          // the last cell holds two beats
   logic [1:0]               cont_class_q;
+  logic [POS_W-1:0]         cont_pos_q;          // place of its first cell
+  logic [CELLS_W-1:0]       cont_cells_q;
+  logic [CELLS_W-1:0]       cont_left_q;         // cells still to arrive
+  logic [2:0]               cont_base_q;
+  logic                     cont_odd_q;          // the last cell holds two beats
   logic [2:0]               cont_src_q;
   logic                     cont_replaced_q;
   logic                     cont_replaced_data_q;
   logic [5:0]               cont_credits_q;
-  logic [CELLS_W-1:0]       cont_cells_q;
 
-  logic                     flight_q;            // a read was granted last cycle
-  logic                     flight_head_q;
-  logic                     flight_match_q;      // the head read still names the next first cell
-  logic                     flight_keep_q;       // the continuation read belongs to the committed TLP
-  logic [NUM_CLASSES-1:0]   flight_class_q;      // one-hot
-  logic [NUM_CLASSES-1:0]   flight_here_q;       // head read of this class arrives now
-  logic [ADDR_W-1:0]        flight_addr_q;
+  logic [2:0]               req_valid_q;
+  logic [ADDR_W-1:0]        req_addr_q [3];
+  logic [2:0]               req_need_q;
+  logic [1:0]               req_same_q [3];
+  logic [2:0]               req_ptr_q [3];       // pointer of each request bit
+  logic                     req_early_q;         // bits 0 and 1 read the head about to be picked
+  logic [2:0]               req_slot_q [2];
+  logic                     urgent_q;
+  logic                     dry_q;
+  logic [2:0]               prev_ptr_q [3];      // requests of the previous cycle, for the arrival
+  logic                     prev_early_q;
+  logic [2:0]               prev_slot_q [2];
 
   logic                     tx_valid_q;
   logic                     tx_sop_q;
@@ -207,11 +229,11 @@ module swc_egress
     assign head_credits[c] = hdr_data_credits(header);
     assign head_cells[c] = CELLS_W'((head_credits[c] + 9'd2) >> 1);
 
-    // Reads never pass an older posted TLP. Relaxed ordering lets only completions and requests with data pass.
+    // Reads never pass an older posted TLP. Relaxed ordering lets only completions pass.
     // The head waits while fewer posted TLPs were announced after its stamp than are still pending.
     // Both counts stay within the posted TLPs held in the buffer, so the compare never wraps, however
     // many posted TLPs have passed a blocked head.
-    assign stamp = head_info[c][LINK_ORDER_LSB-LINK_SOURCE_LSB +: ORDER_W];
+    assign stamp = head_info_q[c][INFO_ORDER_LSB +: ORDER_W];
     assign younger = posted_announced_q - stamp;
     // RO lets a completion pass older posted TLPs; a non-posted request needs ID-based ordering, not taken here
     assign may_pass = hdr_ro(header) && (c == int'(CLASS_CPL));
@@ -241,14 +263,56 @@ module swc_egress
                           (!head_has_data[c] || !margin[DATA_CREDIT_W+2]);
   end
 
-  // PICK
-  logic                     can_pick;
-  logic [NUM_CLASSES-1:0]   eligible;
-  logic [NUM_CLASSES-1:0]   pick;
-  logic                     pick_any;
-  logic [1:0]               pick_class;
+  // ARRIVAL
+  // The read granted in the previous cycle arrives now. rd_which names the request bit, whose
+  // pointer and slot were registered with it. A continuation is always kept, an early read only
+  // if its head was picked in the grant cycle, and a head refill only if the head register is
+  // free now and the cell is the class's next first cell.
+  logic [2:0]              arrive_ptr;
+  logic [1:0]              arrive_class;
+  logic                    arrive_refill;
+  logic                    arrive_early;
+  logic [2:0]              arrive_slot;
+  logic [ADDR_W-1:0]       arrive_addr;
+  logic [POS_W-1:0]        arrive_pos;
+  logic                    arrive_in_order;
+  logic                    keep_cont;
+  logic                    keep_head;
+  logic                    keep;
+  logic [POINTERS-1:0]     moving;
 
-  assign can_pick = !cont_active_q && (stage_count_q != STAGE_COUNT_W'(STAGE_CELLS));
+  logic                    can_pick;
+  logic [NUM_CLASSES-1:0]  eligible;
+  logic [NUM_CLASSES-1:0]  pick;
+  logic                    pick_any;
+  logic [1:0]              pick_class;
+  logic                    cont_final;
+
+  logic [2:0]              arrive_other;
+
+  assign arrive_ptr = (rd_which == 2'd2) ? prev_ptr_q[2] : (rd_which == 2'd1) ? prev_ptr_q[1] : prev_ptr_q[0];
+  assign arrive_class = arrive_ptr[2:1];
+  assign arrive_refill = rd_which == 2'd2;
+  assign arrive_early = !arrive_refill && prev_early_q;
+  assign arrive_slot = rd_which[0] ? prev_slot_q[1] : prev_slot_q[0];
+  assign arrive_addr = ptr_addr_q[arrive_ptr];
+  assign arrive_pos = ptr_pos_q[arrive_ptr];
+  assign arrive_other = arrive_ptr ^ 3'd1;
+  assign arrive_in_order = !earlier(ptr_pos_q[arrive_other], arrive_pos)
+                           || (ptr_state_q[arrive_other] == KNOWN && !ptr_info_q[arrive_other][INFO_FIRST_BIT]);
+  assign keep_cont = rd_valid && !arrive_refill && (!arrive_early || pick_q[arrive_class]);
+  assign keep_head = rd_valid && arrive_refill && arrive_in_order
+                     && (!head_valid_q[arrive_class] || pick[arrive_class]);
+  assign keep = keep_cont || keep_head;
+  assign cont_final = keep_cont && cont_left_q == CELLS_W'(1);
+
+  always_comb begin
+    for (int k = 0; k < POINTERS; k++)
+      moving[k] = keep && arrive_ptr == 3'(k);
+  end
+
+  // PICK
+  assign can_pick = (!cont_active_q || cont_final) && !(|(stage_valid_q & (STAGE_CELLS'(1) << next_base_q)));
   assign eligible = head_valid_q & credit_ok & head_order_ok & {NUM_CLASSES{can_pick}};
   assign pick = round_robin(eligible, pick_last_q);
   assign pick_any = |pick;
@@ -257,15 +321,18 @@ module swc_egress
   logic [INFO_W-1:0]        picked_info;
   logic [5:0]               picked_credits;
   logic [CELLS_W-1:0]       picked_cells;
+  logic [POS_W-1:0]         picked_pos;
 
   always_comb begin
     picked_info = '0;
     picked_credits = '0;
     picked_cells = '0;
+    picked_pos = '0;
     for (int c = 0; c < NUM_CLASSES; c++) begin
-      picked_info = picked_info | (head_info[c] & {INFO_W{pick[c]}});
+      picked_info = picked_info | (head_info_q[c] & {INFO_W{pick[c]}});
       picked_credits = picked_credits | (head_credits[c][5:0] & {6{pick[c]}});
       picked_cells = picked_cells | (head_cells[c] & {CELLS_W{pick[c]}});
+      picked_pos = picked_pos | (head_pos_q[c] & {POS_W{pick[c]}});
     end
   end
 
@@ -289,359 +356,250 @@ module swc_egress
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       pick_last_q <= 2'd2;
+      pick_q <= '0;
       posted_announced_q <= '0;
       posted_pending_q <= '0;
-      posted_picked_q <= 1'b0;
     end else begin
       if (pick_any)
         pick_last_q <= pick_class;
+      pick_q <= pick;
       if (tlp_new[CLASS_P])
         posted_announced_q <= posted_announced_q + 1'b1;
       posted_pending_q <= posted_pending_q + WAITING_W'(tlp_new[CLASS_P]) - WAITING_W'(pick[CLASS_P]);
-      posted_picked_q <= pick[CLASS_P];
     end
   end
 
-  // READ ARRIVALS
-  logic              arrive;
-  logic              arrive_cont;
-  logic              accept_cont;
-  logic              arrive_head;
-  logic              accept_head;
-  logic              arrive_single;
-  logic [ADDR_W-1:0] link_next;
+  // POINTERS
+  // A pointer moves one cycle after the grant of its cell, when the read arrives and is kept: to
+  // the entry read with the cell, to the entry held off the broadcast, or to the broadcast of this
+  // cycle. Without any of them it waits in AWAIT on the cell read. Every pointer watches the
+  // broadcast for its own cell and, once it holds that entry, for the cell the entry names.
+  logic [POINTERS-1:0]      lane_hit;
+  logic [ADDR_W-1:0]        lane_hit_next [POINTERS];
+  logic [INFO_W-1:0]        lane_hit_info [POINTERS];
+  logic [POINTERS-1:0]      lane_hit_written;
+  logic [POINTERS-1:0]      lane_held_hit;
+  logic [POINTERS-1:0]      resolved;            // an AWAIT pointer takes its entry now
+  logic [POINTERS-1:0]      entry_known;         // the arriving cell's entry is held now
 
-  assign arrive = flight_q && rd_valid;
-  assign arrive_cont = arrive && !flight_head_q;
-  assign accept_cont = arrive_cont && rd_written && flight_keep_q;
-  assign arrive_head = arrive && flight_head_q;
-  assign arrive_single = one_cell(rd_data[BEAT_W-1:0]);
-  assign link_next = rd_link[LINK_NEXT_LSB +: ADDR_W];
+  logic [1:0]               ptr_state_n [POINTERS];
+  logic [ADDR_W-1:0]        ptr_addr_n [POINTERS];
+  logic [INFO_W-1:0]        ptr_info_n [POINTERS];
+  logic [POINTERS-1:0]      ptr_need_n;
+  logic [POINTERS-1:0]      ptr_held_n;
+  logic [ADDR_W-1:0]        ptr_held_next_n [POINTERS];
+  logic [INFO_W-1:0]        ptr_held_info_n [POINTERS];
+  logic [POINTERS-1:0]      ptr_held_written_n;
+  logic [POS_W-1:0]         ptr_pos_n [POINTERS];
 
-  assign accept_head = arrive_head && rd_written && flight_match_q &&
-                       ((flight_class_q & (~head_valid_q | pick)) != '0);
+  for (genvar k = 0; k < POINTERS; k++) begin : g_pointer
+    localparam int CLASS = k / NUM_CHAINS;
+    localparam int CHAIN = k % NUM_CHAINS;
 
-  // Where the cell that follows an accepted arrival will come from: its next field if it was
-  // written before the read, otherwise the broadcast for the arriving cell.
-  logic [ADDR_W-1:0] follow_ptr;
-
-  assign follow_ptr = rd_next_valid ? link_next : flight_addr_q;
-
-  // POINTER RESOLUTION
-  // The three class chains and the continuation each watch the broadcast for the cell they wait on.
-  localparam int WATCHERS = NUM_CLASSES + 1;
-
-  logic [ADDR_W-1:0]   watch_cell [WATCHERS];
-  logic [WATCHERS-1:0] watch_match;
-  logic [ADDR_W-1:0]   watch_next [WATCHERS];
-
-  for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_watch_chain
-    assign watch_cell[c] = chain_ptr_q[c];
-  end
-
-  assign watch_cell[NUM_CLASSES] = cont_ptr_q;
-
-  for (genvar w = 0; w < WATCHERS; w++) begin : g_watch
-    logic [PAIRS-1:0] pair_match;
+    logic [PAIRS-1:0] hit;
+    logic [PAIRS-1:0] held_hit;
 
     for (genvar p = 0; p < PAIRS; p++) begin : g_pair
-      assign pair_match[p] = lw_valid[p] && (late_cell[p] == watch_cell[w]);
+      assign hit[p] = lw_valid[p] && (lane_cell[p] == ptr_addr_q[k]);
+      assign held_hit[p] = lw_valid[p] && (lane_cell[p] == ptr_held_next_q[k]);
     end
 
     always_comb begin
-      watch_next[w] = '0;
-      for (int p = 0; p < PAIRS; p++)
-        watch_next[w] = watch_next[w] | (late_next[p] & {ADDR_W{pair_match[p]}});
-    end
-
-    assign watch_match[w] = pair_match != '0;
-  end
-
-  logic [NUM_CLASSES-1:0] chain_hit;
-  logic [ADDR_W-1:0]      chain_resolved [NUM_CLASSES];
-  logic [NUM_CLASSES-1:0] chain_resolved_await;
-
-  for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_resolve
-    assign chain_hit[c] = chain_await_q[c] && watch_match[c];
-    assign chain_resolved[c] = chain_hit[c] ? watch_next[c] : chain_ptr_q[c];
-    assign chain_resolved_await[c] = chain_await_q[c] && !chain_hit[c];
-  end
-
-  logic              cont_hit;
-  logic [ADDR_W-1:0] cont_resolved;
-
-  assign cont_hit = cont_await_q && watch_match[NUM_CLASSES];
-  assign cont_resolved = watch_next[NUM_CLASSES];
-
-  // CONTINUATION READS
-  // While no TLP is being read, the second cell of the head most likely to be picked is read one
-  // cycle early. It is kept only if that head was picked at the edge before it arrives. A blocked
-  // head is woken by a credit return of its class or by a posted pick, which keeps credit to start
-  // at two cycles for TLPs of several cells.
-  logic                   cont_room;
-  logic [NUM_CLASSES-1:0] early_candidates;
-  logic [2:0]             early_class;
-  logic                   early_request;
-
-  for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_early
-    logic wake;
-
-    assign wake = head_hot_q[c] || (cr_hdr_q[c] != '0) || (cr_data_q[c] != '0) ||
-                  ((c != int'(CLASS_P)) && posted_picked_q);
-    assign early_candidates[c] = head_valid_q[c] && wake && chain_held_q[c] && !chain_await_q[c];
-  end
-
-  assign early_class = round_robin(early_candidates, pick_last_q);
-  assign early_request = (early_candidates != '0) && (stage_count_q <= STAGE_COUNT_W'(1));
-  assign cont_room = ({1'b0, stage_count_q} + {3'b000, flight_q && !flight_head_q}) <=
-                     (STAGE_COUNT_W+1)'(STAGE_CELLS - 1);
-
-  logic [ADDR_W-1:0] early_addr;
-
-  always_comb begin
-    early_addr = '0;
-    for (int c = 0; c < NUM_CLASSES; c++)
-      early_addr = early_addr | (chain_ptr_q[c] & {ADDR_W{early_class[c]}});
-  end
-
-  // NEXT CELL CHASE
-  // Only a select sits between the link data and the read address, since this path ends at the
-  // bank macro pins within the cycle. The next field itself is never qualified on the way.
-  assign rd_req[0] = cont_active_q ? (cont_room && (accept_cont ? (!cont_last_q && rd_next_valid) : !cont_await_q))
-                                   : early_request;
-  assign rd_addr[ADDR_W-1:0] = accept_cont ? link_next : cont_active_q ? cont_ptr_q : early_addr;
-
-  logic [ADDR_W-1:0] picked_ptr;
-  logic              picked_await;
-
-  always_comb begin
-    picked_ptr = '0;
-    picked_await = 1'b0;
-    for (int c = 0; c < NUM_CLASSES; c++) begin
-      picked_ptr = picked_ptr | (chain_resolved[c] & {ADDR_W{pick[c]}});
-      picked_await = picked_await || (chain_resolved_await[c] && pick[c]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_q) begin
-      cont_active_q <= 1'b0;
-      cont_await_q <= 1'b0;
-      cont_class_q <= CLASS_P;
-    end else if (pick_any) begin
-      cont_active_q <= picked_cells != CELLS_W'(1);
-      cont_await_q <= picked_await && (picked_cells != CELLS_W'(1));
-      cont_class_q <= pick_class;
-    end else if (accept_cont) begin
-      if (cont_last_q) begin
-        cont_active_q <= 1'b0;
-        cont_await_q <= 1'b0;
-      end else begin
-        cont_await_q <= !rd_next_valid;
-      end
-    end else if (cont_hit) begin
-      cont_await_q <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pick_any) begin
-      cont_ptr_q <= picked_ptr;
-      cont_left_q <= picked_cells - 1'b1;
-      cont_last_q <= picked_cells == CELLS_W'(2);
-      cont_odd_q <= picked_credits[0];
-    end else if (accept_cont) begin
-      cont_ptr_q <= follow_ptr;
-      cont_left_q <= cont_left_q - 1'b1;
-      cont_last_q <= cont_left_q == CELLS_W'(2);
-    end else if (cont_hit) begin
-      cont_ptr_q <= cont_resolved;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pick_any) begin
-      cont_src_q <= picked_info[0 +: 3];
-      cont_replaced_q <= picked_info[LINK_REPLACED_BIT-LINK_SOURCE_LSB];
-      cont_replaced_data_q <= picked_info[LINK_REPLACED_DATA_BIT-LINK_SOURCE_LSB];
-      cont_credits_q <= picked_credits;
-      cont_cells_q <= picked_cells;
-    end
-  end
-
-  // HEAD REFILL
-  // A class asks for its next first cell from the stored pointer, or chases the next field of a
-  // cell that ends a TLP and arrives now, so that short TLPs of one class can leave back to back.
-  logic [NUM_CLASSES-1:0] static_request;
-  logic [NUM_CLASSES-1:0] chase_request;
-  logic                   chase_go;
-  logic                   chase_win;
-  logic [2:0]             refill_win;
-
-  logic [NUM_CLASSES-1:0] static_win;
-  logic [NUM_CLASSES-1:0] chase_first;
-  logic [NUM_CLASSES-1:0] ahead [NUM_CLASSES];   // classes served before c in this round
-
-  always_comb begin
-    for (int c = 0; c < NUM_CLASSES; c++) begin
-      ahead[c] = '0;
-      for (int d = 0; d < NUM_CLASSES; d++) begin
-        int from_last_d;
-        int from_last_c;
-        from_last_d = (d - int'(refill_last_q) + 2 * NUM_CLASSES - 1) % NUM_CLASSES;
-        from_last_c = (c - int'(refill_last_q) + 2 * NUM_CLASSES - 1) % NUM_CLASSES;
-        ahead[c][d] = from_last_d < from_last_c;
+      lane_hit_next[k] = '0;
+      lane_hit_info[k] = '0;
+      lane_hit_written[k] = 1'b0;
+      for (int p = 0; p < PAIRS; p++) begin
+        lane_hit_next[k] = lane_hit_next[k] | (lane_next[p] & {ADDR_W{hit[p]}});
+        lane_hit_info[k] = lane_hit_info[k] | (lane_info[p] & {INFO_W{hit[p]}});
+        lane_hit_written[k] = lane_hit_written[k] | (lw_named_written[p] && hit[p]);
       end
     end
-  end
 
-  for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_refill
-    logic chase_head;
-    logic chase_cont;
+    assign lane_hit[k] = hit != '0;
+    assign lane_held_hit[k] = held_hit != '0;
+    assign resolved[k] = ptr_state_q[k] == AWAIT && lane_hit[k];
+    assign entry_known[k] = rd_next_valid || ptr_held_q[k] || lane_hit[k];
 
-    assign static_request[c] = chain_valid_q[c] && !chain_await_q[c] && !chain_held_q[c] &&
-                               waiting_any_q[c] && !flight_here_q[c] && (!head_valid_q[c] || head_hot_q[c]);
-    assign chase_head = flight_here_q[c] && rd_valid && flight_match_q && waiting_many_q[c] && single_guess_q[c];
-    assign chase_cont = arrive_cont && flight_keep_q && cont_last_q && (cont_class_q == 2'(c)) &&
-                        !head_valid_q[c] && waiting_any_q[c];
-    assign chase_request[c] = chase_head || chase_cont;
-    assign chase_first[c] = (static_request & ahead[c]) == '0;
-  end
+    always_comb begin
+      ptr_state_n[k] = ptr_state_q[k];
+      ptr_addr_n[k] = ptr_addr_q[k];
+      ptr_info_n[k] = ptr_info_q[k];
+      ptr_need_n[k] = ptr_need_q[k];
+      ptr_held_n[k] = ptr_held_q[k];
+      ptr_held_next_n[k] = ptr_held_next_q[k];
+      ptr_held_info_n[k] = ptr_held_info_q[k];
+      ptr_held_written_n[k] = ptr_held_written_q[k] || (ptr_held_q[k] && lane_held_hit[k]);
+      ptr_pos_n[k] = ptr_pos_q[k];
 
-  // The chase wins the address before the cell is seen, so the read data only gates the request. A
-  // head is chased past only when its class's last head fitted in one cell, which keeps the header
-  // decode off this path. A wrong guess reads the head's second cell, which is then dropped.
-  assign chase_go = rd_written && rd_next_valid;
-  assign static_win = round_robin(static_request, refill_last_q);
-  assign chase_win = (chase_request & chase_first) != '0;
-  assign refill_win = chase_win ? chase_request : static_win;
+      if (moving[k]) begin
+        ptr_pos_n[k] = ptr_pos_q[k] + POS_W'(NUM_CHAINS);
+        ptr_held_n[k] = 1'b0;
+        if (rd_next_valid) begin
+          ptr_state_n[k] = KNOWN;
+          ptr_addr_n[k] = rd_link[LINK_NEXT_LSB +: ADDR_W];
+          ptr_info_n[k] = rd_link[LINK_W-1:LINK_INFO_LSB];
+          ptr_need_n[k] = 1'b1;
+        end else if (ptr_held_q[k]) begin
+          ptr_state_n[k] = KNOWN;
+          ptr_addr_n[k] = ptr_held_next_q[k];
+          ptr_info_n[k] = ptr_held_info_q[k];
+          ptr_need_n[k] = ptr_held_written_q[k] || lane_held_hit[k];
+        end else if (lane_hit[k]) begin
+          ptr_state_n[k] = KNOWN;
+          ptr_addr_n[k] = lane_hit_next[k];
+          ptr_info_n[k] = lane_hit_info[k];
+          ptr_need_n[k] = lane_hit_written[k];
+        end else begin
+          ptr_state_n[k] = AWAIT;
+        end
+      end else if (resolved[k]) begin
+        ptr_state_n[k] = KNOWN;
+        ptr_addr_n[k] = lane_hit_next[k];
+        ptr_info_n[k] = lane_hit_info[k];
+        ptr_need_n[k] = lane_hit_written[k];
+        ptr_held_n[k] = 1'b0;
+      end else if (ptr_state_q[k] == KNOWN && !ptr_held_q[k] && lane_hit[k]) begin
+        ptr_held_n[k] = 1'b1;
+        ptr_held_next_n[k] = lane_hit_next[k];
+        ptr_held_info_n[k] = lane_hit_info[k];
+        ptr_held_written_n[k] = lane_hit_written[k];
+        ptr_need_n[k] = 1'b0;
+      end
 
-  logic [ADDR_W-1:0] refill_addr;
-
-  always_comb begin
-    refill_addr = '0;
-    for (int c = 0; c < NUM_CLASSES; c++)
-      refill_addr = refill_addr | (chain_ptr_q[c] & {ADDR_W{static_win[c]}});
-  end
-
-  assign rd_req[1] = chase_win ? chase_go : (static_win != '0);
-  assign rd_addr[2*ADDR_W-1:ADDR_W] = chase_win ? link_next : refill_addr;
-
-  logic [NUM_CLASSES-1:0] take_head;
-  logic [NUM_CLASSES-1:0] cont_end;
-
-  for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_chain
-    logic [WAITING_W-1:0] waiting_next;
-
-    assign take_head[c] = accept_head && flight_class_q[c];
-    assign cont_end[c] = accept_cont && cont_last_q && (cont_class_q == 2'(c));
-    assign waiting_next = waiting_q[c] - WAITING_W'(took_q[c]) + WAITING_W'(tlp_new[c]);
+      if (chain_new[CLASS] && chain_second_q[CLASS] == 1'(CHAIN)) begin
+        ptr_state_n[k] = KNOWN;
+        ptr_addr_n[k] = chain_new_addr[CLASS*ADDR_W +: ADDR_W];
+        ptr_info_n[k] = chain_new_info[CLASS*INFO_W +: INFO_W];
+        ptr_need_n[k] = 1'b0;
+        ptr_held_n[k] = 1'b0;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_q) begin
-        head_valid_q[c] <= 1'b0;
-        head_hot_q[c] <= 1'b1;
-        single_guess_q[c] <= 1'b1;
-        chain_valid_q[c] <= 1'b0;
-        chain_await_q[c] <= 1'b0;
-        chain_held_q[c] <= 1'b0;
-        waiting_q[c] <= '0;
-        took_q[c] <= 1'b0;
-        waiting_any_q[c] <= 1'b0;
-        waiting_many_q[c] <= 1'b0;
+        ptr_state_q[k] <= EMPTY;
+        ptr_need_q[k] <= 1'b0;
+        ptr_held_q[k] <= 1'b0;
+        ptr_pos_q[k] <= POS_W'(CHAIN);
       end else begin
-        head_valid_q[c] <= take_head[c] || (head_valid_q[c] && !pick[c]);
-        head_hot_q[c] <= !head_valid_q[c] || pick[c] || (credit_ok[c] && head_order_ok[c]);
-        if (take_head[c])
-          single_guess_q[c] <= arrive_single;
-        if (!chain_valid_q[c]) begin
-          chain_valid_q[c] <= tlp_new[c];
-        end else if (take_head[c] || cont_end[c]) begin
-          chain_await_q[c] <= !rd_next_valid;
-          chain_held_q[c] <= take_head[c] && !arrive_single;
-        end else if (pick[c] && chain_held_q[c]) begin
-          chain_await_q[c] <= 1'b0;
-        end else if (chain_hit[c]) begin
-          chain_await_q[c] <= 1'b0;
-        end
-        waiting_q[c] <= waiting_next;
-        took_q[c] <= take_head[c];
-        waiting_any_q[c] <= take_head[c] ? (waiting_next >= WAITING_W'(2)) : (waiting_next != '0);
-        waiting_many_q[c] <= take_head[c] ? (waiting_next >= WAITING_W'(3)) : (waiting_next >= WAITING_W'(2));
+        ptr_state_q[k] <= ptr_state_n[k];
+        ptr_need_q[k] <= ptr_need_n[k];
+        ptr_held_q[k] <= ptr_held_n[k];
+        ptr_pos_q[k] <= ptr_pos_n[k];
       end
     end
 
-    // The pointer passes to the continuation at the pick of a TLP of several cells, and comes back
-    // with the next field of its last cell.
     always_ff @(posedge clk) begin
-      if (!chain_valid_q[c])
-        chain_ptr_q[c] <= tlp_new_addr[c*ADDR_W +: ADDR_W];
-      else if (take_head[c] || cont_end[c])
-        chain_ptr_q[c] <= follow_ptr;
-      else if (chain_hit[c])
-        chain_ptr_q[c] <= chain_resolved[c];
+      ptr_addr_q[k] <= ptr_addr_n[k];
+      ptr_info_q[k] <= ptr_info_n[k];
+      ptr_held_next_q[k] <= ptr_held_next_n[k];
+      ptr_held_info_q[k] <= ptr_held_info_n[k];
+      ptr_held_written_q[k] <= ptr_held_written_n[k];
     end
+  end
 
+  always_ff @(posedge clk) begin
+    if (!rst_q)
+      chain_second_q <= '0;
+    else
+      chain_second_q <= chain_second_q | chain_new;
+  end
+
+  // HEAD REGISTERS
+  // A kept refill loads the head cell, with the info and place of the pointer that named it.
+  logic [NUM_CLASSES-1:0] head_load;
+  logic [NUM_CLASSES-1:0] head_valid_n;
+  logic [POS_W-1:0]       head_pos_n [NUM_CLASSES];
+
+  for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_head
     logic              head_clk;
     logic [CELL_W-1:0] cell_n;                   // inverted
-    logic [INFO_W-1:0] info_q;
+
+    assign head_load[c] = keep_head && arrive_class == 2'(c);
+    assign head_valid_n[c] = head_load[c] || (head_valid_q[c] && !pick[c]);
+    assign head_pos_n[c] = head_load[c] ? arrive_pos : head_pos_q[c];
+
+    always_ff @(posedge clk) begin
+      if (!rst_q)
+        head_valid_q[c] <= 1'b0;
+      else
+        head_valid_q[c] <= head_valid_n[c];
+    end
+
+    always_ff @(posedge clk) begin
+      head_pos_q[c] <= head_pos_n[c];
+      if (head_load[c])
+        head_info_q[c] <= ptr_info_q[arrive_ptr];
+    end
 
     swc_clock_gate u_head_gate (
       .clk         (clk_root),
-      .enable      (take_head[c] && !test_mode),
+      .enable      (head_load[c] && !test_mode),
       .test_enable (test_mode && cells_enable),
       .gated_clk   (head_clk)
     );
 
     // The head cell and the tx beat are held inverted. The scan flop has only an inverted output,
     // and in this polarity synthesis needs no inverter behind the 768 head bits and the 128 tx bits.
-    always_ff @(posedge head_clk) begin
+    always_ff @(posedge head_clk)
       cell_n <= ~rd_data;
-      info_q <= rd_link[LINK_W-1:LINK_SOURCE_LSB];
-    end
 
     assign head_cell[c] = ~cell_n;
-    assign head_info[c] = info_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_q)
-      refill_last_q <= 2'd2;
-    else if (rd_gnt[1])
-      refill_last_q <= index_of(refill_win);
-  end
+  // COMMITTED TLP
+  // A pick moves the head cell into staging at next_base and commits the TLP. Cell k goes to slot
+  // next_base + k, and the next TLP starts after its last cell.
+  logic [POS_W-1:0]   arrive_index;
+  logic               arrive_last;
+  logic               cont_active_n;
+  logic [1:0]         cont_class_n;
+  logic [POS_W-1:0]   cont_pos_n;
+  logic [CELLS_W-1:0] cont_cells_n;
+  logic [2:0]         cont_base_n;
+  logic [2:0]         next_base_n;
 
-  // GRANTED READ
-  // Whether a read will still be wanted on arrival is settled at the grant. A static refill and a
-  // chase from a finished continuation always name the next first cell. A chase from a head cell
-  // does so only if that cell was taken. A continuation read belongs to the committed TLP, and an
-  // early read only if its head was picked at the grant edge.
+  assign arrive_index = arrive_pos - cont_pos_q;
+  assign arrive_last = arrive_index == POS_W'(cont_cells_q - CELLS_W'(1));
+  assign cont_active_n = pick_any ? (picked_cells != CELLS_W'(1)) : (cont_active_q && !cont_final);
+  assign cont_class_n = pick_any ? pick_class : cont_class_q;
+  assign cont_pos_n = pick_any ? picked_pos : cont_pos_q;
+  assign cont_cells_n = pick_any ? picked_cells : cont_cells_q;
+  assign cont_base_n = pick_any ? next_base_q : cont_base_q;
+  assign next_base_n = pick_any ? slot_after(next_base_q, POS_W'(picked_cells)) : next_base_q;
+
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      flight_q <= 1'b0;
-      flight_head_q <= 1'b0;
-      flight_match_q <= 1'b0;
-      flight_keep_q <= 1'b0;
-      flight_here_q <= '0;
+      cont_active_q <= 1'b0;
+      cont_class_q <= CLASS_P;
+      next_base_q <= '0;
     end else begin
-      flight_here_q <= refill_win & {NUM_CLASSES{rd_gnt[1]}};
-      flight_q <= rd_gnt[0] || rd_gnt[1];
-      flight_head_q <= rd_gnt[1];
-      flight_match_q <= !(chase_win && arrive_head) || (accept_head && arrive_single);
-      flight_keep_q <= cont_active_q || ((pick & early_class) != '0);
+      cont_active_q <= cont_active_n;
+      cont_class_q <= cont_class_n;
+      next_base_q <= next_base_n;
     end
-    flight_class_q <= refill_win;
-    flight_addr_q <= rd_gnt[1] ? rd_addr[2*ADDR_W-1:ADDR_W] : rd_addr[ADDR_W-1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    cont_pos_q <= cont_pos_n;
+    cont_cells_q <= cont_cells_n;
+    cont_base_q <= cont_base_n;
+    if (pick_any) begin
+      cont_left_q <= picked_cells - CELLS_W'(1);
+      cont_odd_q <= picked_credits[0];
+      cont_src_q <= picked_info[INFO_SOURCE_LSB +: 3];
+      cont_replaced_q <= picked_info[INFO_REPLACED_BIT];
+      cont_replaced_data_q <= picked_info[INFO_REPLACED_DATA_BIT];
+      cont_credits_q <= picked_credits;
+    end else if (keep_cont) begin
+      cont_left_q <= cont_left_q - CELLS_W'(1);
+    end
   end
 
   // STAGING CELLS
-  logic                   stage_push;
-  logic                   stage_pop;
-  logic [CELL_W-1:0]      stage_in;
   logic [CELL_W-1:0]      head_pick_cell;
-  logic                   push_first;
-  logic                   push_last;
-  logic                   push_two;
+  logic [STAGE_CELLS-1:0] stage_pop;
+  logic [STAGE_CELLS-1:0] stage_valid_n;
 
   always_comb begin
     head_pick_cell = '0;
@@ -649,87 +607,96 @@ module swc_egress
       head_pick_cell = head_pick_cell | (head_cell[c] & {CELL_W{pick[c]}});
   end
 
-  // A pick and a continuation cell never meet: a pick waits until the committed TLP is fully read.
-  // Every cell holds two beats except a last cell of a TLP with an even number of data credits.
-  assign stage_push = pick_any || accept_cont;
-  assign stage_in = cont_active_q ? rd_data : head_pick_cell;
-  assign push_first = !cont_active_q;
-  assign push_last = cont_active_q ? cont_last_q : (picked_cells == CELLS_W'(1));
-  assign push_two = cont_active_q ? (!cont_last_q || cont_odd_q) : ((picked_cells != CELLS_W'(1)) || picked_credits[0]);
-
-  for (genvar k = 0; k < STAGE_CELLS; k++) begin : g_stage
+  for (genvar s = 0; s < STAGE_CELLS; s++) begin : g_stage
     logic              stage_clk;
-    logic              load;
+    logic              load_head;
+    logic              load_read;
     logic [CELL_W-1:0] cell_q;
 
-    assign load = stage_push && stage_write_q[k];
+    assign load_head = pick_any && next_base_q == 3'(s);
+    assign load_read = keep_cont && arrive_slot == 3'(s);
+    assign stage_valid_n[s] = load_head || load_read || (stage_valid_q[s] && !stage_pop[s]);
 
     swc_clock_gate u_stage_gate (
       .clk         (clk_root),
-      .enable      (load && !test_mode),
+      .enable      ((load_head || load_read) && !test_mode),
       .test_enable (test_mode && cells_enable),
       .gated_clk   (stage_clk)
     );
 
     always_ff @(posedge stage_clk)
-      cell_q <= stage_in;
+      cell_q <= load_head ? head_pick_cell : rd_data;
 
-    assign stage_cell[k] = cell_q;
+    assign stage_cell[s] = cell_q;
 
     always_ff @(posedge clk) begin
-      if (load) begin
-        stage_first_q[k] <= push_first;
-        stage_last_q[k] <= push_last;
-        stage_two_q[k] <= push_two;
+      if (!rst_q)
+        stage_valid_q[s] <= 1'b0;
+      else
+        stage_valid_q[s] <= stage_valid_n[s];
+    end
+
+    // Every cell holds two beats except a last cell of a TLP with an even number of data credits.
+    always_ff @(posedge clk) begin
+      if (load_head) begin
+        stage_first_q[s] <= 1'b1;
+        stage_last_q[s] <= picked_cells == CELLS_W'(1);
+        stage_two_q[s] <= (picked_cells != CELLS_W'(1)) || picked_credits[0];
+      end else if (load_read) begin
+        stage_first_q[s] <= 1'b0;
+        stage_last_q[s] <= arrive_last;
+        stage_two_q[s] <= !arrive_last || cont_odd_q;
       end
     end
   end
 
   // TX OUTPUT
+  logic                   front_valid;
   logic                   front_first;
   logic                   front_last;
   logic                   front_two;
+  logic                   second_ready;
   logic                   hold_start;
   logic                   tx_advance;
   logic                   tx_load;
   logic                   front_done;
   logic [BEAT_W-1:0]      front_beat;
   logic                   tx_clk;
+  logic [STAGE_CELLS-1:0] second_slot;
+  logic [STAGE_CELLS-1:0] arrive_hot;
 
+  assign second_slot = {stage_read_q[STAGE_CELLS-2:0], stage_read_q[STAGE_CELLS-1]};
+  assign arrive_hot = {STAGE_CELLS{keep_cont}} & (STAGE_CELLS'(1) << arrive_slot);
+  assign front_valid = (stage_valid_q & stage_read_q) != '0;
   assign front_first = (stage_first_q & stage_read_q) != '0;
   assign front_last = (stage_last_q & stage_read_q) != '0;
   assign front_two = (stage_two_q & stage_read_q) != '0;
+  assign second_ready = ((stage_valid_q | arrive_hot) & second_slot) != '0;
 
   // One select among the twelve staged beats, decoded from registers.
   always_comb begin
     front_beat = '0;
-    for (int k = 0; k < STAGE_CELLS; k++) begin
-      front_beat = front_beat | (stage_cell[k][BEAT_W-1:0] & {BEAT_W{stage_read_q[k] && !stage_beat_q}});
-      front_beat = front_beat | (stage_cell[k][CELL_W-1:BEAT_W] & {BEAT_W{stage_read_q[k] && stage_beat_q}});
+    for (int s = 0; s < STAGE_CELLS; s++) begin
+      front_beat = front_beat | (stage_cell[s][BEAT_W-1:0] & {BEAT_W{stage_read_q[s] && !stage_beat_q}});
+      front_beat = front_beat | (stage_cell[s][CELL_W-1:BEAT_W] & {BEAT_W{stage_read_q[s] && stage_beat_q}});
     end
   end
 
   // The first beat of a TLP of several cells waits until its second cell is staged or arriving, so
-  // that a lost continuation read idles the link between TLPs rather than inside one.
-  assign hold_start = front_first && !front_last && !stage_beat_q &&
-                      (stage_count_q == STAGE_COUNT_W'(1)) && !accept_cont;
+  // that a lost read idles the link between TLPs rather than inside one.
+  assign hold_start = front_first && !front_last && !stage_beat_q && !second_ready;
   assign tx_advance = !tx_valid_q || tx_ready;
-  assign tx_load = tx_advance && (stage_count_q != '0) && !hold_start;
+  assign tx_load = tx_advance && front_valid && !hold_start;
   assign front_done = stage_beat_q || !front_two;
-  assign stage_pop = tx_load && front_done;
+  assign stage_pop = stage_read_q & {STAGE_CELLS{tx_load && front_done}};
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      stage_write_q <= STAGE_CELLS'(1);
       stage_read_q <= STAGE_CELLS'(1);
-      stage_count_q <= '0;
       stage_beat_q <= 1'b0;
     end else begin
-      if (stage_push)
-        stage_write_q <= {stage_write_q[STAGE_CELLS-2:0], stage_write_q[STAGE_CELLS-1]};
-      if (stage_pop)
-        stage_read_q <= {stage_read_q[STAGE_CELLS-2:0], stage_read_q[STAGE_CELLS-1]};
-      stage_count_q <= stage_count_q + STAGE_COUNT_W'(stage_push) - STAGE_COUNT_W'(stage_pop);
+      if (tx_load && front_done)
+        stage_read_q <= second_slot;
       if (tx_load)
         stage_beat_q <= !front_done;
     end
@@ -764,12 +731,188 @@ module swc_egress
   assign tx_eop = tx_eop_q;
   assign tx_data = ~tx_data_n;
 
+  // REQUESTS
+  // The requests of the next cycle are registered from the state after this cycle's moves. A
+  // request whose cell was granted in this cycle is held back by the buffer manager through
+  // rd_same, since the grant is not known here before the edge.
+  logic [NUM_CLASSES-1:0] hot_n;            // the head may be picked in the next cycle
+  logic [NUM_CLASSES-1:0] early_candidate;
+  logic [2:0]             early_class;
+  logic [1:0]             read_class;
+  logic                   read_early;
+  logic [POS_W-1:0]       read_base_pos;
+  logic [2:0]             read_base_slot;
+  logic [1:0]             bit_valid;
+  logic [2:0]             bit_ptr [2];
+  logic [2:0]             bit_slot [2];
+
+  always_comb begin
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      logic [2:0] older;
+      older = 3'(2 * c) + (earlier(ptr_pos_n[2*c+1], ptr_pos_n[2*c]) ? 3'd1 : 3'd0);
+      hot_n[c] = head_load[c]
+                 || (head_valid_q[c] && !pick[c]
+                     && ((credit_ok[c] && head_order_ok[c]) || cr_now[c] || (c != int'(CLASS_P) && pick[CLASS_P])));
+      early_candidate[c] = head_valid_n[c] && hot_n[c] && !cont_active_n
+                           && ptr_state_n[older] == KNOWN && !ptr_info_n[older][INFO_FIRST_BIT]
+                           && ptr_pos_n[older] == head_pos_n[c] + POS_W'(1);
+    end
+    early_class = round_robin(early_candidate, pick_any ? pick_class : pick_last_q);
+
+    read_early = !cont_active_n;
+    read_class = cont_active_n ? cont_class_n : index_of(early_class);
+    read_base_pos = cont_active_n ? cont_pos_n : head_pos_n[read_class];
+    read_base_slot = cont_active_n ? cont_base_n : next_base_n;
+
+    for (int b = 0; b < 2; b++) begin
+      logic [2:0]       ptr;
+      logic [2:0]       mate;
+      logic [POS_W-1:0] index;
+      logic             older;
+      logic             in_tlp;
+      ptr = {read_class, 1'b0};
+      if (b == 1)
+        ptr = earlier(ptr_pos_n[{read_class, 1'b1}], ptr_pos_n[{read_class, 1'b0}]) ? {read_class, 1'b0} : {read_class, 1'b1};
+      else
+        ptr = earlier(ptr_pos_n[{read_class, 1'b1}], ptr_pos_n[{read_class, 1'b0}]) ? {read_class, 1'b1} : {read_class, 1'b0};
+      mate = ptr ^ 3'd1;
+      index = ptr_pos_n[ptr] - read_base_pos;
+      older = b == 0;
+      if (read_early)
+        in_tlp = early_class != '0 && !ptr_info_n[ptr][INFO_FIRST_BIT]
+                 && (index == POS_W'(1)
+                     || (index == POS_W'(2) && ptr_state_n[mate] == KNOWN && !ptr_info_n[mate][INFO_FIRST_BIT]));
+      else
+        in_tlp = index != '0 && index < POS_W'(cont_cells_n);
+      bit_ptr[b] = ptr;
+      bit_slot[b] = slot_after(read_base_slot, index);
+      bit_valid[b] = ptr_state_n[ptr] == KNOWN && in_tlp
+                     && (older || ptr_pos_n[ptr] == ptr_pos_n[mate] + POS_W'(1))
+                     && !stage_valid_n[bit_slot[b]];
+    end
+  end
+
+  // BEATS STAGED
+  logic [POS_W:0] beats_n;
+
+  always_comb begin
+    beats_n = '0;
+    for (int s = 0; s < STAGE_CELLS; s++) begin
+      if (stage_valid_n[s])
+        beats_n = beats_n + ((stage_two_q[s] || !stage_valid_q[s]) ? (POS_W+1)'(2) : (POS_W+1)'(1));
+    end
+  end
+
+  // HEAD REFILL REQUEST
+  // A class refills from the earlier of its pointers that names a first cell, once every earlier
+  // cell of its chains is known not to be one. When the refill of this cycle is granted, the next
+  // cycle asks for the class's following first cell instead, so that TLPs of one cell can leave
+  // one a cycle.
+  logic [NUM_CLASSES-1:0] refill_candidate;
+  logic [NUM_CLASSES-1:0] waiting_n;        // the head waits for credits alone on an idle egress
+  logic                   refill_spare;     // the refill is read ahead of such a head
+  logic [2:0]             refill_ptr [NUM_CLASSES];
+  logic [2:0]             refill_win;
+  logic [2:0]             refill_choice;
+  logic                   refill_valid;
+  logic [2:0]             follow_ptr;
+  logic                   follow_valid;
+  logic [2:0]             other_win;
+  logic [2:0]             other_choice;
+  logic [1:0]             granted_class;
+  logic                   granted_kept;     // the refill granted now may be kept on arrival
+
+  always_comb begin
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      logic [2:0] first;
+      logic [2:0] second;
+      first = earlier(ptr_pos_n[2*c+1], ptr_pos_n[2*c]) ? 3'(2 * c + 1) : 3'(2 * c);
+      second = first ^ 3'd1;
+      refill_ptr[c] = first;
+      refill_candidate[c] = 1'b0;
+      if (ptr_state_n[first] == KNOWN && ptr_info_n[first][INFO_FIRST_BIT]) begin
+        refill_candidate[c] = 1'b1;
+      end else if (ptr_state_n[first] == KNOWN && ptr_state_n[second] == KNOWN
+                   && ptr_info_n[second][INFO_FIRST_BIT]) begin
+        refill_ptr[c] = second;
+        refill_candidate[c] = 1'b1;
+      end
+      waiting_n[c] = head_valid_q[c] && !pick[c] && head_order_ok[c] && !credit_ok[c] && !cont_active_n
+                     && beats_n == '0;
+      refill_candidate[c] = refill_candidate[c] && (!head_valid_n[c] || (hot_n[c] && !cont_active_n) || waiting_n[c]);
+    end
+    refill_win = round_robin(refill_candidate, refill_last_q);
+    refill_valid = refill_win != '0;
+    refill_choice = refill_ptr[index_of(refill_win)];
+    refill_spare = (refill_win & head_valid_n & ~hot_n) != '0;
+
+    // the class's next first cell after a granted refill
+    granted_class = req_ptr_q[2][2:1];
+    follow_ptr = req_ptr_q[2] ^ 3'd1;
+    follow_valid = req_valid_q[2] && ptr_state_n[follow_ptr] == KNOWN && ptr_info_n[follow_ptr][INFO_FIRST_BIT]
+                   && earlier(ptr_pos_n[req_ptr_q[2]], ptr_pos_n[follow_ptr]);
+    other_win = round_robin(refill_candidate & ~(3'd1 << granted_class), refill_last_q);
+    other_choice = refill_ptr[index_of(other_win)];
+    granted_kept = !head_valid_n[granted_class] || cr_now[granted_class]
+                   || (pick[granted_class] ? hdr_left[granted_class] != '0 : hdr_sum[granted_class] != '0);
+  end
+
+  // REGISTERED REQUESTS
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      req_valid_q <= '0;
+      urgent_q <= 1'b1;
+      dry_q <= 1'b1;
+      refill_last_q <= 2'd2;
+    end else begin
+      req_valid_q[0] <= bit_valid[0];
+      req_valid_q[1] <= bit_valid[1];
+      if (rd_refill_gnt && granted_kept)
+        req_valid_q[2] <= follow_valid || other_win != '0;
+      else
+        req_valid_q[2] <= refill_valid;
+      urgent_q <= beats_n <= (POS_W+1)'(4);
+      dry_q <= beats_n == '0 && !(refill_spare && !(rd_refill_gnt && granted_kept));
+      if (keep_head)
+        refill_last_q <= arrive_class;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [2:0] bit2;
+    bit2 = (rd_refill_gnt && granted_kept) ? (follow_valid ? follow_ptr : other_choice) : refill_choice;
+    for (int b = 0; b < 2; b++) begin
+      req_ptr_q[b] <= bit_ptr[b];
+      req_addr_q[b] <= ptr_addr_n[bit_ptr[b]];
+      req_need_q[b] <= ptr_need_n[bit_ptr[b]];
+      req_slot_q[b] <= bit_slot[b];
+      req_same_q[b] <= (req_valid_q[0] && req_ptr_q[0] == bit_ptr[b]) ? 2'd1
+                     : (req_valid_q[1] && req_ptr_q[1] == bit_ptr[b]) ? 2'd2 : 2'd0;
+    end
+    req_ptr_q[2] <= bit2;
+    req_addr_q[2] <= ptr_addr_n[bit2];
+    req_need_q[2] <= ptr_need_n[bit2];
+    req_same_q[2] <= 2'd0;
+    req_early_q <= read_early;
+    prev_ptr_q <= req_ptr_q;
+    prev_early_q <= req_early_q;
+    prev_slot_q <= req_slot_q;
+  end
+
+  assign rd_req = req_valid_q;
+  assign rd_link_need = req_need_q;
+  assign rd_urgent = urgent_q;
+  assign rd_dry = dry_q;
+
+  for (genvar b = 0; b < 3; b++) begin : g_request
+    assign rd_addr[b*ADDR_W +: ADDR_W] = req_addr_q[b];
+    assign rd_same[b*2 +: 2] = req_same_q[b];
+  end
+
   // FREE QUEUE
-  // A cell is freed once its data and its next field are both held, so that no late next write can
-  // land in a cell that has been given out again. Frees come from an arrival, registered first to
-  // keep the pick off this logic, and from up to four pointers resolved by the broadcast in one
-  // cycle. They leave one per cycle. Every held cell waits on at most one pointer, so the queue
-  // never holds more than six.
+  // A cell is freed once its data and its own entry are both held, so that no link write can land
+  // in a cell that has been given out again. Frees come from an arrival, registered first, and
+  // from the pointers that the broadcast resolves in this cycle, and leave one per cycle.
   logic                    arrival_free_q;
   logic [ADDR_W-1:0]       arrival_free_addr_q;
   logic [FREE_SOURCES-1:0] free_push;
@@ -784,18 +927,16 @@ module swc_egress
     if (!rst_q)
       arrival_free_q <= 1'b0;
     else
-      arrival_free_q <= (accept_head || accept_cont) && rd_next_valid;
-    arrival_free_addr_q <= flight_addr_q;
+      arrival_free_q <= keep && entry_known[arrive_ptr];
+    arrival_free_addr_q <= arrive_addr;
   end
 
   assign free_push[0] = arrival_free_q;
   assign free_push_addr[0] = arrival_free_addr_q;
-  assign free_push[1] = cont_hit;
-  assign free_push_addr[1] = cont_ptr_q;
 
-  for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_free_source
-    assign free_push[2+c] = chain_hit[c];
-    assign free_push_addr[2+c] = chain_ptr_q[c];
+  for (genvar k = 0; k < POINTERS; k++) begin : g_free_source
+    assign free_push[1+k] = resolved[k] && !moving[k];
+    assign free_push_addr[1+k] = ptr_addr_q[k];
   end
 
   assign free_pop = free_count_q != '0;
@@ -803,14 +944,14 @@ module swc_egress
   // Source j goes to the first free entry plus the number of earlier sources pushing. The entry
   // offsets come from registers, so only the push bits arrive late.
   logic [FREE_COUNT_W-1:0] free_base;
-  logic [2:0]              push_rank [FREE_SOURCES+1];
+  logic [3:0]              push_rank [FREE_SOURCES+1];
 
   assign free_base = free_count_q - FREE_COUNT_W'(free_pop);
 
   always_comb begin
     push_rank[0] = '0;
     for (int j = 0; j < FREE_SOURCES; j++)
-      push_rank[j+1] = push_rank[j] + 3'(free_push[j]);
+      push_rank[j+1] = push_rank[j] + 4'(free_push[j]);
   end
 
   always_comb begin
@@ -839,10 +980,10 @@ module swc_egress
   assign free_addr = free_queue_q[0] & {ADDR_W{free_pop}};
 
   // DONE AND RELEASE
-  // Accounting and the credit release follow the data of the last cell, not its free, because the
-  // free of a last cell waits for the next TLP of the queue. The done event of a one-cell TLP is
-  // built from its head register in the cycle after the load, which keeps the header decode off
-  // the read data path.
+  // Accounting and the credit release follow the read of a TLP's last cell, not its free, because
+  // the free of the last cells waits for the next TLPs of the queue. The done event of a one-cell
+  // TLP is built from its head register in the cycle after the load, which keeps the header decode
+  // off the read data path.
   logic       done_head_q;
   logic       done_cont_q;
   logic [2:0] done_class_q;
@@ -854,6 +995,12 @@ module swc_egress
   logic [1:0] done_class_d;
   logic [1:0] release_class_d;
   logic [5:0] release_data_q;
+  logic [2:0] done_cont_src_q;
+  logic       done_cont_replaced_q;
+  logic       done_cont_replaced_data_q;
+  logic [5:0] done_cont_credits_q;
+  logic [4:0] done_cont_cells_q;
+  logic [1:0] done_cont_class_q;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -861,42 +1008,53 @@ module swc_egress
       done_cont_q <= 1'b0;
       done_class_q <= '0;
     end else begin
-      done_head_q <= accept_head && arrive_single;
-      done_cont_q <= accept_cont && cont_last_q;
-      done_class_q <= flight_class_q;
+      done_head_q <= keep_head;
+      done_cont_q <= cont_final;
+      done_class_q <= 3'd1 << arrive_class;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    done_cont_src_q <= cont_src_q;
+    done_cont_replaced_q <= cont_replaced_q;
+    done_cont_replaced_data_q <= cont_replaced_data_q;
+    done_cont_credits_q <= cont_credits_q;
+    done_cont_cells_q <= cont_cells_q;
+    done_cont_class_q <= cont_class_q;
   end
 
   logic [INFO_W-1:0]  done_head_info;
   logic [5:0]         done_head_credits;
   logic [CELLS_W-1:0] done_head_cells;
+  logic               done_head_single;
 
   always_comb begin
     done_head_info = '0;
     done_head_credits = '0;
     done_head_cells = '0;
     for (int c = 0; c < NUM_CLASSES; c++) begin
-      done_head_info = done_head_info | (head_info[c] & {INFO_W{done_class_q[c]}});
+      done_head_info = done_head_info | (head_info_q[c] & {INFO_W{done_class_q[c]}});
       done_head_credits = done_head_credits | (head_credits[c][5:0] & {6{done_class_q[c]}});
       done_head_cells = done_head_cells | (head_cells[c] & {CELLS_W{done_class_q[c]}});
     end
+    done_head_single = done_head_q && done_head_cells == CELLS_W'(1);
   end
 
   always_comb begin
-    if (done_head_q) begin
-      done_src_d = done_head_info[0 +: 3];
-      done_replaced_d = done_head_info[LINK_REPLACED_BIT-LINK_SOURCE_LSB];
-      done_replaced_data_d = done_head_info[LINK_REPLACED_DATA_BIT-LINK_SOURCE_LSB];
+    if (done_head_single) begin
+      done_src_d = done_head_info[INFO_SOURCE_LSB +: 3];
+      done_replaced_d = done_head_info[INFO_REPLACED_BIT];
+      done_replaced_data_d = done_head_info[INFO_REPLACED_DATA_BIT];
       done_credits_d = done_head_credits;
       done_cells_d = done_head_cells;
       done_class_d = index_of(done_class_q);
     end else begin
-      done_src_d = cont_src_q;
-      done_replaced_d = cont_replaced_q;
-      done_replaced_data_d = cont_replaced_data_q;
-      done_credits_d = cont_credits_q;
-      done_cells_d = cont_cells_q;
-      done_class_d = cont_class_q;
+      done_src_d = done_cont_src_q;
+      done_replaced_d = done_cont_replaced_q;
+      done_replaced_data_d = done_cont_replaced_data_q;
+      done_credits_d = done_cont_credits_q;
+      done_cells_d = done_cont_cells_q;
+      done_class_d = done_cont_class_q;
     end
   end
 
@@ -911,8 +1069,8 @@ module swc_egress
       done_queue_class <= '0;
       release_data_q <= '0;
     end else begin
-      done_valid <= done_head_q || done_cont_q;
-      if (done_head_q || done_cont_q) begin
+      done_valid <= done_head_single || done_cont_q;
+      if (done_head_single || done_cont_q) begin
         done_src <= done_src_d;
         done_pool <= release_class_d;
         done_cells <= done_cells_d;
@@ -933,31 +1091,14 @@ module swc_egress
   end
 
   // ASSERTIONS
-  logic [ADDR_W-1:0] flight_chain_addr;
-  logic              flight_chain_ready;
-
-  always_comb begin
-    flight_chain_addr = '0;
-    flight_chain_ready = 1'b0;
-    for (int c = 0; c < NUM_CLASSES; c++) begin
-      flight_chain_addr = flight_chain_addr | (chain_ptr_q[c] & {ADDR_W{flight_class_q[c]}});
-      flight_chain_ready = flight_chain_ready ||
-                           (chain_valid_q[c] && !chain_await_q[c] && !chain_held_q[c] && flight_class_q[c]);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      assert (!(rd_gnt[0] && rd_gnt[1]));
-      assert (!(rd_gnt[0] && !rd_req[0]) && !(rd_gnt[1] && !rd_req[1]));
-      assert (rd_valid == flight_q);
-      assert (flight_here_q == (flight_class_q & {NUM_CLASSES{flight_q && flight_head_q}}));
-      assert (!(pick_any && accept_cont));
-      assert (!(accept_cont && cont_await_q));
-      assert (!accept_head || (flight_chain_ready && (flight_addr_q == flight_chain_addr)));
-      assert (!accept_cont || (cont_active_q && (flight_addr_q == cont_ptr_q)));
+      assert (!(done_head_single && done_cont_q));
       assert (free_count_next <= FREE_COUNT_W'(FREE_DEPTH));
-      assert (!(stage_push && (stage_count_q == STAGE_COUNT_W'(STAGE_CELLS)) && !stage_pop));
+      assert (!(rd_valid && keep_cont && !(cont_active_q || pick_q != '0)));
+      assert (!(keep_cont && stage_valid_q[arrive_slot]));
+      assert (!(rd_valid && ptr_state_q[arrive_ptr] != KNOWN));
+      assert (!(pick_any && keep_cont && arrive_slot == next_base_q));
     end
   end
 

@@ -33,6 +33,12 @@ module swc_ingress
   output logic [255:0] wcell_data,
   input  logic         wcell_pop,
 
+  output logic         adm_valid,
+  output logic [2:0]   adm_egress,
+  output logic [1:0]   adm_class,
+  output logic [4:0]   adm_cells,
+  output logic         adm_replaced,
+
   output logic         cfg_req_valid,
   output logic [127:0] cfg_req_hdr,
   output logic [31:0]  cfg_req_data,
@@ -66,7 +72,7 @@ module swc_ingress
   localparam bit HOST = (PORT == 0) || (PORT == 3);
   localparam bit OWNER_CODE = (PORT == 3);                 // drive_owner value naming this host
   localparam int DRIVE_INDEX = (PORT < 3) ? PORT - 1 : PORT - 2;
-  localparam int SLOTS = 4;
+  localparam int SLOTS = 6;
 
   localparam logic [1:0] ACT_FORWARD = 2'd0;
   localparam logic [1:0] ACT_UR = 2'd1;
@@ -531,6 +537,23 @@ module swc_ingress
     end
   end
 
+  // ADMISSION REQUEST
+  // A first cell asks for admission in its first cycle in the FIFO, with the fields its slot takes.
+  // A configuration request's slot asks while it waits for its completion.
+  always_ff @(posedge clk) begin
+    if (!rst_q)
+      adm_valid <= 1'b0;
+    else
+      adm_valid <= (cell_done || cell_pending) && d_first;
+  end
+
+  always_ff @(posedge clk) begin
+    adm_egress <= (cur_action == ACT_FORWARD) ? cur_egress : 3'(PORT);
+    adm_class <= (cur_action == ACT_FORWARD) ? cur_class : CLASS_CPL;
+    adm_cells <= (cur_action == ACT_FORWARD) ? cur_cells : 5'd1;
+    adm_replaced <= cur_action != ACT_FORWARD;
+  end
+
   // CELL DATA
   logic [127:0] ur_header;
   logic [127:0] low_in;
@@ -646,14 +669,18 @@ module swc_ingress
 
     // Oldest pending slot, counted from the head.
     always_comb begin
-      if (|(slot_pending & head))
-        pend_slot = head;
-      else if (|(slot_pending & next_slot(head)))
-        pend_slot = next_slot(head);
-      else if (|(slot_pending & next_slot(next_slot(head))))
-        pend_slot = next_slot(next_slot(head));
-      else
-        pend_slot = next_slot(next_slot(next_slot(head)));
+      logic [SLOTS-1:0] probe;
+      logic             found;
+      probe = head;
+      found = 1'b0;
+      pend_slot = head;
+      for (int k = 0; k < SLOTS; k++) begin
+        if (!found && |(slot_pending & probe)) begin
+          pend_slot = probe;
+          found = 1'b1;
+        end
+        probe = next_slot(probe);
+      end
     end
 
     always_comb begin

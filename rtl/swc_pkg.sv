@@ -13,7 +13,7 @@ package swc_pkg;
   localparam int CELL_W = 256;
   localparam int LINK_W = 32;
   localparam int CELLS_W = 5;          // TLP length in cells, 1 to 17
-  localparam int STAMP_W = 14;
+  localparam int NUM_CHAINS = 2;       // interleaved chains per queue
 
   // CLASSES
   localparam logic [1:0] CLASS_P = 2'd0;
@@ -21,22 +21,23 @@ package swc_pkg;
   localparam logic [1:0] CLASS_CPL = 2'd2;
 
   // LINK ENTRY FIELDS
-  // The next field is written when the successor cell is placed; the rest with a TLP's first cell.
+  // The entry of a cell names the cell two places on in its queue and carries that cell's info.
   localparam int LINK_NEXT_LSB = 0;
   localparam int LINK_INFO_LSB = 10;
   localparam int LINK_SOURCE_LSB = 10;
   localparam int LINK_REPLACED_BIT = 13;
   localparam int LINK_REPLACED_DATA_BIT = 14;
+  localparam int LINK_FIRST_BIT = 15;
   localparam int LINK_ORDER_LSB = 16;
   localparam int ORDER_W = 16;         // posted-order stamp
-  // revision A fields, removed once every unit uses the ones above
-  localparam int LINK_LAST = 10;
-  localparam int LINK_TWO_BEATS = 11;
-  localparam int LINK_FIRST = 12;
-  localparam int LINK_REPLACED = 13;
-  localparam int LINK_REPLACED_DATA = 14;
-  localparam int LINK_SRC_LSB = 15;
-  localparam int LINK_STAMP_LSB = 18;
+  localparam int INFO_W = LINK_W - LINK_INFO_LSB;
+
+  // Field positions inside the info, which starts at the source field
+  localparam int INFO_SOURCE_LSB = LINK_SOURCE_LSB - LINK_INFO_LSB;
+  localparam int INFO_REPLACED_BIT = LINK_REPLACED_BIT - LINK_INFO_LSB;
+  localparam int INFO_REPLACED_DATA_BIT = LINK_REPLACED_DATA_BIT - LINK_INFO_LSB;
+  localparam int INFO_FIRST_BIT = LINK_FIRST_BIT - LINK_INFO_LSB;
+  localparam int INFO_ORDER_LSB = LINK_ORDER_LSB - LINK_INFO_LSB;
 
   // HEADER FIELDS OF DW0
   function automatic logic [2:0] hdr_fmt(input logic [127:0] beat);
@@ -77,14 +78,6 @@ package swc_pkg;
     if (kind == 5'b00000 && hdr_has_data(beat))
       return CLASS_P;
     return CLASS_NP;
-  endfunction
-
-  // INITIAL RESERVES
-  // Queue (egress, class) starts with cell number egress * 3 + class, spread across banks.
-  function automatic logic [ADDR_W-1:0] initial_reserve(input int egress, input int cls, input int banks);
-    int index;
-    index = egress * NUM_CLASSES + cls;
-    return {BANK_W'(index % banks), ROW_W'(index / banks)};
   endfunction
 
 endpackage
