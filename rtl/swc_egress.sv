@@ -300,11 +300,26 @@ module swc_egress
   assign arrive_other = arrive_ptr ^ 3'd1;
   assign arrive_in_order = !earlier(ptr_pos_q[arrive_other], arrive_pos)
                            || (ptr_state_q[arrive_other] == KNOWN && !ptr_info_q[arrive_other][INFO_FIRST_BIT]);
-  assign keep_cont = rd_valid && !arrive_refill && (!arrive_early || pick_q[arrive_class]);
+  // A read for the committed TLP is kept when its cell belongs to it, which covers an early read
+  // whose head was picked in the grant cycle. An early read whose head is picked now, with no pick
+  // in the grant cycle, is kept when its cell and slot match that head.
+  logic [POS_W-1:0] index_cont;
+  logic [POS_W-1:0] index_pick;
+  logic             kept_committed;
+  logic             kept_now;
+
+  assign index_cont = arrive_pos - cont_pos_q;
+  assign index_pick = arrive_pos - picked_pos;
+  assign kept_committed = rd_valid && !arrive_refill && cont_active_q && arrive_class == cont_class_q
+                          && index_cont != '0 && index_cont < POS_W'(cont_cells_q);
+  assign kept_now = rd_valid && arrive_early && !cont_active_q && pick[arrive_class] && pick_q == '0
+                    && index_pick != '0 && index_pick < POS_W'(picked_cells)
+                    && arrive_slot == slot_after(next_base_q, index_pick);
+  assign keep_cont = kept_committed || kept_now;
   assign keep_head = rd_valid && arrive_refill && arrive_in_order
                      && (!head_valid_q[arrive_class] || pick[arrive_class]);
   assign keep = keep_cont || keep_head;
-  assign cont_final = keep_cont && cont_left_q == CELLS_W'(1);
+  assign cont_final = kept_committed && cont_left_q == CELLS_W'(1);
 
   always_comb begin
     for (int k = 0; k < POINTERS; k++)
@@ -550,8 +565,10 @@ module swc_egress
   // COMMITTED TLP
   // A pick moves the head cell into staging at next_base and commits the TLP. Cell k goes to slot
   // next_base + k, and the next TLP starts after its last cell.
-  logic [POS_W-1:0]   arrive_index;
   logic               arrive_last;
+  logic               arrive_odd;
+  logic [CELLS_W-1:0] picked_left;
+  logic               pick_done;           // a TLP of two cells is read whole in its pick cycle
   logic               cont_active_n;
   logic [1:0]         cont_class_n;
   logic [POS_W-1:0]   cont_pos_n;
@@ -559,9 +576,12 @@ module swc_egress
   logic [2:0]         cont_base_n;
   logic [2:0]         next_base_n;
 
-  assign arrive_index = arrive_pos - cont_pos_q;
-  assign arrive_last = arrive_index == POS_W'(cont_cells_q - CELLS_W'(1));
-  assign cont_active_n = pick_any ? (picked_cells != CELLS_W'(1)) : (cont_active_q && !cont_final);
+  assign arrive_last = kept_now ? index_pick == POS_W'(picked_cells - CELLS_W'(1))
+                                : index_cont == POS_W'(cont_cells_q - CELLS_W'(1));
+  assign arrive_odd = kept_now ? picked_credits[0] : cont_odd_q;
+  assign picked_left = picked_cells - CELLS_W'(1) - CELLS_W'(kept_now);
+  assign pick_done = kept_now && picked_left == '0;
+  assign cont_active_n = pick_any ? (picked_left != '0) : (cont_active_q && !cont_final);
   assign cont_class_n = pick_any ? pick_class : cont_class_q;
   assign cont_pos_n = pick_any ? picked_pos : cont_pos_q;
   assign cont_cells_n = pick_any ? picked_cells : cont_cells_q;
@@ -585,7 +605,7 @@ module swc_egress
     cont_cells_q <= cont_cells_n;
     cont_base_q <= cont_base_n;
     if (pick_any) begin
-      cont_left_q <= picked_cells - CELLS_W'(1);
+      cont_left_q <= picked_left;
       cont_odd_q <= picked_credits[0];
       cont_src_q <= picked_info[INFO_SOURCE_LSB +: 3];
       cont_replaced_q <= picked_info[INFO_REPLACED_BIT];
@@ -645,7 +665,7 @@ module swc_egress
       end else if (load_read) begin
         stage_first_q[s] <= 1'b0;
         stage_last_q[s] <= arrive_last;
-        stage_two_q[s] <= !arrive_last || cont_odd_q;
+        stage_two_q[s] <= !arrive_last || arrive_odd;
       end
     end
   end
@@ -803,6 +823,24 @@ module swc_egress
     end
   end
 
+  // EARLY READ BEHIND A REFILL
+  // When the refill of an empty head is granted now, the next cycle reads the head's second cell
+  // early, so that it arrives in the cycle the head is picked.
+  logic [2:0] behind_ptr;
+  logic       behind_valid;
+  logic [2:0] behind_slot;
+
+  always_comb begin
+    logic [2:0] refilled;
+    refilled = req_ptr_q[2];
+    behind_ptr = refilled ^ 3'd1;
+    behind_slot = slot_after(next_base_n, POS_W'(1));
+    behind_valid = req_valid_q[2] && !head_valid_n[refilled[2:1]] && !cont_active_n
+                   && ptr_state_n[behind_ptr] == KNOWN && !ptr_info_n[behind_ptr][INFO_FIRST_BIT]
+                   && ptr_pos_n[behind_ptr] == ptr_pos_n[refilled] + POS_W'(1)
+                   && !stage_valid_n[behind_slot];
+  end
+
   // HEAD REFILL REQUEST
   // A class refills from the earlier of its pointers that names a first cell, once every earlier
   // cell of its chains is known not to be one. When the refill of this cycle is granted, the next
@@ -865,8 +903,13 @@ module swc_egress
       dry_q <= 1'b1;
       refill_last_q <= 2'd2;
     end else begin
-      req_valid_q[0] <= bit_valid[0];
-      req_valid_q[1] <= bit_valid[1];
+      if (rd_refill_gnt && behind_valid) begin
+        req_valid_q[0] <= 1'b1;
+        req_valid_q[1] <= 1'b0;
+      end else begin
+        req_valid_q[0] <= bit_valid[0];
+        req_valid_q[1] <= bit_valid[1];
+      end
       if (rd_refill_gnt && granted_kept)
         req_valid_q[2] <= follow_valid || other_win != '0;
       else
@@ -882,18 +925,20 @@ module swc_egress
     logic [2:0] bit2;
     bit2 = (rd_refill_gnt && granted_kept) ? (follow_valid ? follow_ptr : other_choice) : refill_choice;
     for (int b = 0; b < 2; b++) begin
-      req_ptr_q[b] <= bit_ptr[b];
-      req_addr_q[b] <= ptr_addr_n[bit_ptr[b]];
-      req_need_q[b] <= ptr_need_n[bit_ptr[b]];
-      req_slot_q[b] <= bit_slot[b];
-      req_same_q[b] <= (req_valid_q[0] && req_ptr_q[0] == bit_ptr[b]) ? 2'd1
-                     : (req_valid_q[1] && req_ptr_q[1] == bit_ptr[b]) ? 2'd2 : 2'd0;
+      logic [2:0] ptr;
+      ptr = (rd_refill_gnt && behind_valid && b == 0) ? behind_ptr : bit_ptr[b];
+      req_ptr_q[b] <= ptr;
+      req_addr_q[b] <= ptr_addr_n[ptr];
+      req_need_q[b] <= ptr_need_n[ptr];
+      req_slot_q[b] <= (rd_refill_gnt && behind_valid && b == 0) ? behind_slot : bit_slot[b];
+      req_same_q[b] <= (req_valid_q[0] && req_ptr_q[0] == ptr) ? 2'd1
+                     : (req_valid_q[1] && req_ptr_q[1] == ptr) ? 2'd2 : 2'd0;
     end
     req_ptr_q[2] <= bit2;
     req_addr_q[2] <= ptr_addr_n[bit2];
     req_need_q[2] <= ptr_need_n[bit2];
     req_same_q[2] <= 2'd0;
-    req_early_q <= read_early;
+    req_early_q <= read_early || (rd_refill_gnt && behind_valid);
     prev_ptr_q <= req_ptr_q;
     prev_early_q <= req_early_q;
     prev_slot_q <= req_slot_q;
@@ -1009,18 +1054,27 @@ module swc_egress
       done_class_q <= '0;
     end else begin
       done_head_q <= keep_head;
-      done_cont_q <= cont_final;
+      done_cont_q <= cont_final || pick_done;
       done_class_q <= 3'd1 << arrive_class;
     end
   end
 
   always_ff @(posedge clk) begin
-    done_cont_src_q <= cont_src_q;
-    done_cont_replaced_q <= cont_replaced_q;
-    done_cont_replaced_data_q <= cont_replaced_data_q;
-    done_cont_credits_q <= cont_credits_q;
-    done_cont_cells_q <= cont_cells_q;
-    done_cont_class_q <= cont_class_q;
+    if (pick_done) begin
+      done_cont_src_q <= picked_info[INFO_SOURCE_LSB +: 3];
+      done_cont_replaced_q <= picked_info[INFO_REPLACED_BIT];
+      done_cont_replaced_data_q <= picked_info[INFO_REPLACED_DATA_BIT];
+      done_cont_credits_q <= picked_credits;
+      done_cont_cells_q <= picked_cells;
+      done_cont_class_q <= pick_class;
+    end else begin
+      done_cont_src_q <= cont_src_q;
+      done_cont_replaced_q <= cont_replaced_q;
+      done_cont_replaced_data_q <= cont_replaced_data_q;
+      done_cont_credits_q <= cont_credits_q;
+      done_cont_cells_q <= cont_cells_q;
+      done_cont_class_q <= cont_class_q;
+    end
   end
 
   logic [INFO_W-1:0]  done_head_info;
@@ -1095,7 +1149,7 @@ module swc_egress
     if (rst_q) begin
       assert (!(done_head_single && done_cont_q));
       assert (free_count_next <= FREE_COUNT_W'(FREE_DEPTH));
-      assert (!(rd_valid && keep_cont && !(cont_active_q || pick_q != '0)));
+      assert (!(kept_committed && arrive_slot != slot_after(cont_base_q, index_cont)));
       assert (!(keep_cont && stage_valid_q[arrive_slot]));
       assert (!(rd_valid && ptr_state_q[arrive_ptr] != KNOWN));
       assert (!(pick_any && keep_cont && arrive_slot == next_base_q));
