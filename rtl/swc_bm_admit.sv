@@ -2,8 +2,7 @@
 module swc_bm_admit
   import swc_pkg::*;
 #(
-  parameter int NUM_BANKS = 8,
-  parameter int TAIL_CELLS = 2 * NUM_QUEUES
+  parameter int NUM_BANKS = 8
 ) (
   input  logic                                clk,
   input  logic                                rst_q,             // registered reset of the buffer manager, active low
@@ -21,12 +20,14 @@ module swc_bm_admit
   input  logic [NUM_PORTS-1:0][1:0]           done_pool,
   input  logic [NUM_PORTS-1:0][CELLS_W-1:0]   done_cells,
   input  logic [NUM_PORTS-1:0][1:0]           done_queue_class,
+  input  logic [4:0]                          tails_second,     // queues that hold a second tail cell
   output logic [NUM_PORTS-1:0]                admitted          // the oldest first cell in the FIFO may be written
 );
 
-  // Cells that are neither in a pool nor shared: the last two cells of every queue stay allocated
-  // until the next two cells of the queue name them.
-  localparam int CAPACITY = NUM_BANKS * ROWS - TAIL_CELLS;
+  // The last two cells of a queue stay allocated until the next two cells of the queue name them,
+  // and are no longer counted once their TLPs are read. One cell per queue is set aside for them,
+  // and one more for every queue whose egress holds two such cells.
+  localparam int CAPACITY = NUM_BANKS * ROWS - NUM_QUEUES;
   localparam int DEPTH = 6;           // requests per ingress, one per FIFO cell
   localparam int USED_W = 10;
   localparam int POOL_W = 9;
@@ -356,7 +357,8 @@ module swc_bm_admit
       end
       need_shift_q <= need_shift_next;
       pool_total_q <= pool_total;
-      shared_base_q <= base_clamp(room_t'(CAPACITY) - room_t'(pool_total_q) - room_t'(posted_used_next));
+      shared_base_q <= base_clamp(room_t'(CAPACITY) - room_t'(pool_total_q) - room_t'(posted_used_next)
+                                  - room_t'(tails_second));
       done_q <= done_valid;
     end
   end

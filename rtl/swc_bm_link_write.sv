@@ -42,8 +42,10 @@ module swc_bm_link_write
   output logic [NUM_PAIRS-1:0]                  lw_half,
   output logic [NUM_PAIRS-1:0][ROW_W-1:0]       lw_row,
   output logic [NUM_PAIRS-1:0][LINK_W-1:0]      lw_data,
-  output logic [NUM_PAIRS-1:0][ADDR_W-1:0]      named_cell,     // cell named by each pair's link write, for the map
-  input  logic [NUM_PAIRS-1:0]                  named_written,  // its entry was written before this cycle
+  output logic [NUM_PAIRS-1:0][ADDR_W-1:0]      slot_lookup,    // cell named by each pair's slot, for the map
+  input  logic [NUM_PAIRS-1:0]                  slot_lookup_written,
+  output logic [NUM_PORTS-1:0][ADDR_W-1:0]      own_lookup,     // cell named by each head cell's own entry
+  input  logic [NUM_PORTS-1:0]                  own_lookup_written,
 
   output logic [NUM_PAIRS-1:0]                  bc_valid,       // registered broadcast of the link writes
   output logic [NUM_PAIRS-1:0][ADDR_W-1:0]      bc_cell,
@@ -529,22 +531,29 @@ module swc_bm_link_write
   // OWN ENTRIES
   // A cell that owes the entry of a successor writes it into its own pair with the cell. Placement
   // gives such a cell only a pair whose link port no slot holds, and cancels the cell when its row
-  // is read in the link memory.
+  // is read in the link memory. The named cell of each head is looked up in the map ahead of the
+  // placement, and the pair only selects the result.
   logic [NUM_PAIRS-1:0]             own_en;
   logic [NUM_PAIRS-1:0][ADDR_W-1:0] own_next;
   logic [NUM_PAIRS-1:0][INFO_W-1:0] own_info;
+  logic [NUM_PAIRS-1:0]             own_written;
 
   always_comb begin
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      own_lookup[port] = resolve(succ_fresh_q[port][head_tail1[port]], succ_pair_q[port][head_tail1[port]],
+                                succ_addr_q[port][head_tail1[port]], written_addr);
+    end
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
       own_en[pair] = 1'b0;
       own_next[pair] = '0;
       own_info[pair] = '0;
+      own_written[pair] = 1'b0;
       for (int port = 0; port < NUM_PORTS; port++) begin
         if (write_port[pair] == 3'(port)) begin
           own_en[pair] = write_en[pair] && cell_own[port];
-          own_next[pair] = resolve(succ_fresh_q[port][head_tail1[port]], succ_pair_q[port][head_tail1[port]],
-                                   succ_addr_q[port][head_tail1[port]], written_addr);
+          own_next[pair] = own_lookup[port];
           own_info[pair] = succ_info_q[port][head_tail1[port]];
+          own_written[pair] = own_lookup_written[port];
         end
       end
     end
@@ -552,6 +561,8 @@ module swc_bm_link_write
 
   // PAIR PORTS
   logic [NUM_PAIRS-1:0][ADDR_W-1:0] target;
+  logic [NUM_PAIRS-1:0][ADDR_W-1:0] named_cell;
+  logic [NUM_PAIRS-1:0]             named_written;
 
   always_comb begin
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
@@ -561,20 +572,26 @@ module swc_bm_link_write
         lw_row[pair] = slot_row[pair];
         lw_data[pair] = {slot_info[pair], slot_next[pair]};
         named_cell[pair] = slot_next[pair];
+        named_written[pair] = slot_lookup_written[pair];
       end else begin
         lw_en[pair] = own_en[pair];
         lw_half[pair] = write_half[pair];
         lw_row[pair] = write_row[pair];
         lw_data[pair] = {own_info[pair], own_next[pair]};
         named_cell[pair] = own_next[pair];
+        named_written[pair] = own_written[pair];
       end
       target[pair] = {3'(pair), lw_half[pair], lw_row[pair]};
+      slot_lookup[pair] = slot_next[pair];
     end
   end
 
   // BROADCAST
   // Registered here and shared by all six egresses. A named cell whose own entry another pair
-  // writes in the same cycle counts as written, since its egress cannot see that write yet.
+  // writes in the same cycle counts as written, since its egress cannot see that write yet. A
+  // named cell is at least a cycle old, so only a slot can write its entry now. Any scheduled slot
+  // counts, also one that the same-row rule holds back, which at worst costs its egress a link
+  // read.
   always_ff @(posedge clk) begin
     if (rst)
       bc_valid <= '0;
@@ -587,7 +604,7 @@ module swc_bm_link_write
       logic beside;
       beside = 1'b0;
       for (int other = 0; other < NUM_PAIRS; other++) begin
-        if (other != pair && lw_en[other] && target[other] == named_cell[pair])
+        if (other != pair && link_busy[other] && {3'(other), slot_half[other], slot_row[other]} == named_cell[pair])
           beside = 1'b1;
       end
       bc_cell[pair] <= target[pair];

@@ -1,4 +1,4 @@
-// Entry-written map of the buffer cells, looked up for every link read and for the cell named by every link write.
+// Entry-written map of the buffer cells, looked up for every link read and for the cells that link writes name.
 module swc_bm_next_map
   import swc_pkg::*;
 #(
@@ -16,8 +16,10 @@ module swc_bm_next_map
   input  logic [NUM_PORTS-1:0][BANK_W-1:0]     read_bank,        // registered bank of each egress's grant
   input  logic [NUM_PORTS-1:0]                 read_link,        // registered: the grant read the link memory
   output logic [NUM_PORTS-1:0]                 read_next_valid,
-  input  logic [NUM_PAIRS-1:0][ADDR_W-1:0]     named_cell,
-  output logic [NUM_PAIRS-1:0]                 named_written
+  input  logic [NUM_PAIRS-1:0][ADDR_W-1:0]     slot_named,
+  output logic [NUM_PAIRS-1:0]                 slot_named_written,
+  input  logic [NUM_PORTS-1:0][ADDR_W-1:0]     own_named,
+  output logic [NUM_PORTS-1:0]                 own_named_written
 );
 
   logic rst;
@@ -85,7 +87,10 @@ module swc_bm_next_map
     end
 
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-      named_written[pair] = lookup(written_q, named_cell[pair]);
+      slot_named_written[pair] = lookup(written_q, slot_named[pair]);
+    end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      own_named_written[port] = lookup(written_q, own_named[port]);
     end
   end
 

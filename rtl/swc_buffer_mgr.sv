@@ -56,6 +56,7 @@ module swc_buffer_mgr
   input  logic [NUM_PORTS*3*2-1:0]                   rd_same,
   input  logic [NUM_PORTS-1:0]                       rd_urgent,
   input  logic [NUM_PORTS-1:0]                       rd_dry,
+  input  logic [NUM_PORTS*2-1:0]                     tail_pairs,
   output logic [NUM_PORTS-1:0]                       rd_refill_gnt,
   output logic [NUM_PORTS-1:0]                       rd_valid,
   output logic [NUM_PORTS*2-1:0]                     rd_which,
@@ -241,8 +242,10 @@ module swc_buffer_mgr
   logic [NUM_PAIRS-1:0]             lw_half;
   logic [NUM_PAIRS-1:0][ROW_W-1:0]  lw_row;
   logic [NUM_PAIRS-1:0][LINK_W-1:0] lw_data;
-  logic [NUM_PAIRS-1:0][ADDR_W-1:0] named_cell;
-  logic [NUM_PAIRS-1:0]             named_written;
+  logic [NUM_PAIRS-1:0][ADDR_W-1:0] slot_lookup;
+  logic [NUM_PAIRS-1:0]             slot_lookup_written;
+  logic [NUM_PORTS-1:0][ADDR_W-1:0] own_lookup;
+  logic [NUM_PORTS-1:0]             own_lookup_written;
   logic [NUM_PAIRS-1:0]             bc_valid;
   logic [NUM_PAIRS-1:0][ADDR_W-1:0] bc_cell;
   logic [NUM_PAIRS-1:0][ADDR_W-1:0] bc_next;
@@ -285,8 +288,10 @@ module swc_buffer_mgr
     .lw_half          (lw_half),
     .lw_row           (lw_row),
     .lw_data          (lw_data),
-    .named_cell       (named_cell),
-    .named_written    (named_written),
+    .slot_lookup         (slot_lookup),
+    .slot_lookup_written (slot_lookup_written),
+    .own_lookup          (own_lookup),
+    .own_lookup_written  (own_lookup_written),
     .bc_valid         (bc_valid),
     .bc_cell          (bc_cell),
     .bc_next          (bc_next),
@@ -476,6 +481,19 @@ module swc_buffer_mgr
   );
 
   // ADMISSION
+  logic [4:0] tails_second_q;
+
+  always_ff @(posedge clk) begin
+    logic [4:0] sum;
+    sum = '0;
+    for (int egress = 0; egress < NUM_PORTS; egress++)
+      sum = sum + 5'(tail_pairs[egress*2 +: 2]);
+    if (rst)
+      tails_second_q <= '0;
+    else
+      tails_second_q <= sum;
+  end
+
   swc_bm_admit #(
     .NUM_BANKS (NUM_BANKS)
   ) u_admit (
@@ -495,6 +513,7 @@ module swc_buffer_mgr
     .done_pool        (done_pool),
     .done_cells       (done_cells),
     .done_queue_class (done_queue_class),
+    .tails_second     (tails_second_q),
     .admitted         (admitted)
   );
 
@@ -521,8 +540,10 @@ module swc_buffer_mgr
     .read_bank       (read_bank_q),
     .read_link       (read_link_q),
     .read_next_valid (rd_next_valid),
-    .named_cell      (named_cell),
-    .named_written   (named_written)
+    .slot_named          (slot_lookup),
+    .slot_named_written  (slot_lookup_written),
+    .own_named           (own_lookup),
+    .own_named_written   (own_lookup_written)
   );
 
 endmodule

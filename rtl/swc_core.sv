@@ -336,6 +336,7 @@ module swc_core #(
   logic [6*3*2-1:0] rd_same;
   logic [5:0] rd_urgent;
   logic [5:0] rd_dry;
+  logic [6*2-1:0] tail_pairs;
   logic [5:0] rd_refill_gnt;
   logic [5:0] rd_valid;
   logic [6*2-1:0] rd_which;
@@ -553,6 +554,7 @@ module swc_core #(
     .rd_same             (rd_same),
     .rd_urgent           (rd_urgent),
     .rd_dry              (rd_dry),
+    .tail_pairs          (tail_pairs),
     .rd_refill_gnt       (rd_refill_gnt),
     .rd_valid            (rd_valid),
     .rd_which            (rd_which),
@@ -658,6 +660,7 @@ module swc_core #(
       .rd_same          (rd_same[port*6 +: 6]),
       .rd_urgent        (rd_urgent[port]),
       .rd_dry           (rd_dry[port]),
+      .tail_pairs       (tail_pairs[port*2 +: 2]),
       .rd_refill_gnt    (rd_refill_gnt[port]),
       .rd_valid         (rd_valid[port]),
       .rd_which         (rd_which[port*2 +: 2]),

@@ -32,6 +32,7 @@ module swc_egress
   output logic [5:0]                           rd_same,
   output logic                                 rd_urgent,
   output logic                                 rd_dry,
+  output logic [1:0]                           tail_pairs,    // classes whose two pointers both await their entries
   input  logic                                 rd_refill_gnt,  // late: the head refill is granted in this cycle
   input  logic                                 rd_valid,
   input  logic [1:0]                           rd_which,
@@ -937,7 +938,7 @@ module swc_egress
     req_ptr_q[2] <= bit2;
     req_addr_q[2] <= ptr_addr_n[bit2];
     req_need_q[2] <= ptr_need_n[bit2];
-    req_same_q[2] <= 2'd0;
+    req_same_q[2] <= (!rd_refill_gnt && req_valid_q[2] && req_ptr_q[2] == refill_choice) ? 2'd3 : 2'd0;
     req_early_q <= read_early || (rd_refill_gnt && behind_valid);
     prev_ptr_q <= req_ptr_q;
     prev_early_q <= req_early_q;
@@ -1023,6 +1024,22 @@ module swc_egress
   // The queue entries have no reset, so the address is forced to zero between frees.
   assign free_valid = free_pop;
   assign free_addr = free_queue_q[0] & {ADDR_W{free_pop}};
+
+  // HELD TAILS
+  // A pointer in AWAIT holds the cell that it read until the entry of that cell is written. The
+  // buffer manager sets one such cell per queue aside, and a second one for each class counted here.
+  logic [1:0] tail_pairs_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q)
+      tail_pairs_q <= '0;
+    else
+      tail_pairs_q <= 2'(ptr_state_q[0] == AWAIT && ptr_state_q[1] == AWAIT)
+                      + 2'(ptr_state_q[2] == AWAIT && ptr_state_q[3] == AWAIT)
+                      + 2'(ptr_state_q[4] == AWAIT && ptr_state_q[5] == AWAIT);
+  end
+
+  assign tail_pairs = tail_pairs_q;
 
   // DONE AND RELEASE
   // Accounting and the credit release follow the read of a TLP's last cell, not its free, because
