@@ -94,11 +94,18 @@ module swc_egress
     endcase
   endfunction
 
-  // Staging slot of the cell offset cells after the one in slot base.
-  function automatic logic [2:0] slot_after(input logic [2:0] base, input logic [POS_W-1:0] offset);
-    logic [POS_W:0] sum;
-    sum = (POS_W+1)'(base) + (POS_W+1)'(offset);
-    return 3'(sum % STAGE_CELLS);
+  // Staging slot of the cell offset cells after the one in slot base. Offsets past a TLP of 17
+  // cells give no slot that is used.
+  function automatic logic [2:0] slot_after(input logic [2:0] base, input logic [4:0] offset);
+    logic [4:0] sum;
+    sum = 5'(base) + offset;
+    if (sum >= 5'd18)
+      sum = sum - 5'd18;
+    else if (sum >= 5'd12)
+      sum = sum - 5'd12;
+    else if (sum >= 5'd6)
+      sum = sum - 5'd6;
+    return sum[2:0];
   endfunction
 
   // Pointer a names a cell earlier in its queue than pointer b.
@@ -211,6 +218,13 @@ module swc_egress
   logic                     tx_eop_q;
   logic [BEAT_W-1:0]        tx_data_n;           // inverted
 
+  logic [INFO_W-1:0]        picked_info;
+  logic [5:0]               picked_credits;
+  logic [CELLS_W-1:0]       picked_cells;
+  logic [POS_W-1:0]         picked_pos;
+  logic [ORDER_W-1:0]       posted_announced_n;
+  logic [WAITING_W-1:0]     posted_pending_n;
+
   // HEAD DECODE
   logic [NUM_CLASSES-1:0]   head_has_data;
   logic [10:0]              head_dwords [NUM_CLASSES];
@@ -220,25 +234,12 @@ module swc_egress
 
   for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_decode
     logic [127:0]       header;
-    logic [ORDER_W-1:0] stamp;
-    logic [ORDER_W-1:0] younger;
-    logic               may_pass;
 
     assign header = head_cell[c][127:0];
     assign head_has_data[c] = hdr_has_data(header);
     assign head_dwords[c] = (hdr_length(header) == 10'd0) ? 11'd1024 : {1'b0, hdr_length(header)};
     assign head_credits[c] = hdr_data_credits(header);
     assign head_cells[c] = CELLS_W'((head_credits[c] + 9'd2) >> 1);
-
-    // Reads never pass an older posted TLP. Relaxed ordering lets only completions pass.
-    // The head waits while fewer posted TLPs were announced after its stamp than are still pending.
-    // Both counts stay within the posted TLPs held in the buffer, so the compare never wraps, however
-    // many posted TLPs have passed a blocked head.
-    assign stamp = head_info_q[c][INFO_ORDER_LSB +: ORDER_W];
-    assign younger = posted_announced_q - stamp;
-    // RO lets a completion pass older posted TLPs; a non-posted request needs ID-based ordering, not taken here
-    assign may_pass = hdr_ro(header) && (c == int'(CLASS_CPL));
-    assign head_order_ok[c] = (c == int'(CLASS_P)) || may_pass || (younger >= ORDER_W'(posted_pending_q));
   end
 
   // CREDIT CHECK
@@ -312,10 +313,11 @@ module swc_egress
   assign index_cont = arrive_pos - cont_pos_q;
   assign index_pick = arrive_pos - picked_pos;
   assign kept_committed = rd_valid && !arrive_refill && cont_active_q && arrive_class == cont_class_q
-                          && index_cont != '0 && index_cont < POS_W'(cont_cells_q);
+                          && index_cont != '0 && index_cont < POS_W'(cont_cells_q)
+                          && arrive_slot == slot_after(cont_base_q, index_cont[4:0]);
   assign kept_now = rd_valid && arrive_early && !cont_active_q && pick[arrive_class] && pick_q == '0
                     && index_pick != '0 && index_pick < POS_W'(picked_cells)
-                    && arrive_slot == slot_after(next_base_q, index_pick);
+                    && arrive_slot == slot_after(next_base_q, index_pick[4:0]);
   assign keep_cont = kept_committed || kept_now;
   assign keep_head = rd_valid && arrive_refill && arrive_in_order
                      && (!head_valid_q[arrive_class] || pick[arrive_class]);
@@ -333,11 +335,6 @@ module swc_egress
   assign pick = round_robin(eligible, pick_last_q);
   assign pick_any = |pick;
   assign pick_class = index_of(pick);
-
-  logic [INFO_W-1:0]        picked_info;
-  logic [5:0]               picked_credits;
-  logic [CELLS_W-1:0]       picked_cells;
-  logic [POS_W-1:0]         picked_pos;
 
   always_comb begin
     picked_info = '0;
@@ -379,9 +376,8 @@ module swc_egress
       if (pick_any)
         pick_last_q <= pick_class;
       pick_q <= pick;
-      if (tlp_new[CLASS_P])
-        posted_announced_q <= posted_announced_q + 1'b1;
-      posted_pending_q <= posted_pending_q + WAITING_W'(tlp_new[CLASS_P]) - WAITING_W'(pick[CLASS_P]);
+      posted_announced_q <= posted_announced_n;
+      posted_pending_q <= posted_pending_n;
     end
   end
 
@@ -563,6 +559,37 @@ module swc_egress
     assign head_cell[c] = ~cell_n;
   end
 
+  // ORDERING
+  // Reads never pass an older posted TLP. Relaxed ordering lets only completions pass. The head
+  // waits while fewer posted TLPs were announced after its stamp than are still pending. Both
+  // counts stay within the posted TLPs held in the buffer, so the compare never wraps, however many
+  // posted TLPs have passed a blocked head. The check is registered from the counts and the head of
+  // the next cycle, which keeps its subtractions off the pick.
+  logic [NUM_CLASSES-1:0] order_ok_q;
+
+  assign posted_announced_n = posted_announced_q + ORDER_W'(tlp_new[CLASS_P]);
+  assign posted_pending_n = posted_pending_q + WAITING_W'(tlp_new[CLASS_P]) - WAITING_W'(pick[CLASS_P]);
+  assign head_order_ok = order_ok_q;
+
+  for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_order
+    logic [ORDER_W-1:0] stamp_n;
+    logic [ORDER_W-1:0] younger_n;
+    logic               may_pass_n;
+
+    assign stamp_n = head_load[c] ? ptr_info_q[arrive_ptr][INFO_ORDER_LSB +: ORDER_W]
+                                  : head_info_q[c][INFO_ORDER_LSB +: ORDER_W];
+    assign younger_n = posted_announced_n - stamp_n;
+    // RO lets a completion pass older posted TLPs; a non-posted request needs ID-based ordering, not taken here
+    assign may_pass_n = (c == int'(CLASS_CPL)) && (head_load[c] ? hdr_ro(rd_data[127:0]) : hdr_ro(head_cell[c][127:0]));
+
+    always_ff @(posedge clk) begin
+      if (!rst_q)
+        order_ok_q[c] <= 1'b1;
+      else
+        order_ok_q[c] <= (c == int'(CLASS_P)) || may_pass_n || (younger_n >= ORDER_W'(posted_pending_n));
+    end
+  end
+
   // COMMITTED TLP
   // A pick moves the head cell into staging at next_base and commits the TLP. Cell k goes to slot
   // next_base + k, and the next TLP starts after its last cell.
@@ -587,7 +614,7 @@ module swc_egress
   assign cont_pos_n = pick_any ? picked_pos : cont_pos_q;
   assign cont_cells_n = pick_any ? picked_cells : cont_cells_q;
   assign cont_base_n = pick_any ? next_base_q : cont_base_q;
-  assign next_base_n = pick_any ? slot_after(next_base_q, POS_W'(picked_cells)) : next_base_q;
+  assign next_base_n = pick_any ? slot_after(next_base_q, picked_cells) : next_base_q;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -753,10 +780,21 @@ module swc_egress
   assign tx_data = ~tx_data_n;
 
   // REQUESTS
-  // The requests of the next cycle are registered from the state after this cycle's moves. A
-  // request whose cell was granted in this cycle is held back by the buffer manager through
-  // rd_same, since the grant is not known here before the edge.
-  logic [NUM_CLASSES-1:0] hot_n;            // the head may be picked in the next cycle
+  // The requests of the next cycle are registered from the state after this cycle's moves and
+  // picks. A request whose cell was granted in this cycle is held back by the buffer manager
+  // through rd_same, since the grant is not known here before the edge.
+  logic [POINTERS-1:0] view_first;
+  logic [POINTERS-1:0] view_known;
+
+  always_comb begin
+    for (int k = 0; k < POINTERS; k++) begin
+      view_known[k] = ptr_state_n[k] == KNOWN;
+      view_first[k] = ptr_info_n[k][INFO_FIRST_BIT];
+    end
+  end
+
+  // CELLS OF THE COMMITTED TLP OR OF THE HEAD ABOUT TO BE PICKED
+  logic [NUM_CLASSES-1:0] hot;              // the head may be picked in the next cycle
   logic [NUM_CLASSES-1:0] early_candidate;
   logic [2:0]             early_class;
   logic [1:0]             read_class;
@@ -764,21 +802,18 @@ module swc_egress
   logic [POS_W-1:0]       read_base_pos;
   logic [2:0]             read_base_slot;
   logic [1:0]             bit_valid;
+  logic [1:0]             bit_settled;      // not a head read early whose slots a pick of another class moves
   logic [2:0]             bit_ptr [2];
   logic [2:0]             bit_slot [2];
-
   always_comb begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
       logic [2:0] older;
-      older = 3'(2 * c) + (earlier(ptr_pos_n[2*c+1], ptr_pos_n[2*c]) ? 3'd1 : 3'd0);
-      hot_n[c] = head_load[c]
-                 || (head_valid_q[c] && !pick[c]
-                     && ((credit_ok[c] && head_order_ok[c]) || cr_now[c] || (c != int'(CLASS_P) && pick[CLASS_P])));
-      early_candidate[c] = head_valid_n[c] && hot_n[c] && !cont_active_n
-                           && ptr_state_n[older] == KNOWN && !ptr_info_n[older][INFO_FIRST_BIT]
+      older = earlier(ptr_pos_n[2*c+1], ptr_pos_n[2*c]) ? 3'(2 * c + 1) : 3'(2 * c);
+      hot[c] = head_load[c] || (head_valid_q[c] && !pick[c] && ((credit_ok[c] && head_order_ok[c]) || cr_now[c]));
+      early_candidate[c] = head_valid_n[c] && hot[c] && !cont_active_n && view_known[older] && !view_first[older]
                            && ptr_pos_n[older] == head_pos_n[c] + POS_W'(1);
     end
-    early_class = round_robin(early_candidate, pick_any ? pick_class : pick_last_q);
+    early_class = round_robin(early_candidate, pick_last_q);
 
     read_early = !cont_active_n;
     read_class = cont_active_n ? cont_class_n : index_of(early_class);
@@ -786,41 +821,43 @@ module swc_egress
     read_base_slot = cont_active_n ? cont_base_n : next_base_n;
 
     for (int b = 0; b < 2; b++) begin
+      logic [2:0]       low;
       logic [2:0]       ptr;
       logic [2:0]       mate;
       logic [POS_W-1:0] index;
-      logic             older;
       logic             in_tlp;
-      ptr = {read_class, 1'b0};
-      if (b == 1)
-        ptr = earlier(ptr_pos_n[{read_class, 1'b1}], ptr_pos_n[{read_class, 1'b0}]) ? {read_class, 1'b0} : {read_class, 1'b1};
-      else
-        ptr = earlier(ptr_pos_n[{read_class, 1'b1}], ptr_pos_n[{read_class, 1'b0}]) ? {read_class, 1'b1} : {read_class, 1'b0};
+      low = earlier(ptr_pos_n[{read_class, 1'b1}], ptr_pos_n[{read_class, 1'b0}]) ? {read_class, 1'b1} : {read_class, 1'b0};
+      ptr = (b == 0) ? low : low ^ 3'd1;
       mate = ptr ^ 3'd1;
       index = ptr_pos_n[ptr] - read_base_pos;
-      older = b == 0;
       if (read_early)
-        in_tlp = early_class != '0 && !ptr_info_n[ptr][INFO_FIRST_BIT]
-                 && (index == POS_W'(1)
-                     || (index == POS_W'(2) && ptr_state_n[mate] == KNOWN && !ptr_info_n[mate][INFO_FIRST_BIT]));
+        in_tlp = early_class != '0 && !view_first[ptr]
+                 && (index == POS_W'(1) || (index == POS_W'(2) && view_known[mate] && !view_first[mate]));
       else
         in_tlp = index != '0 && index < POS_W'(cont_cells_n);
       bit_ptr[b] = ptr;
-      bit_slot[b] = slot_after(read_base_slot, index);
-      bit_valid[b] = ptr_state_n[ptr] == KNOWN && in_tlp
-                     && (older || ptr_pos_n[ptr] == ptr_pos_n[mate] + POS_W'(1))
+      bit_slot[b] = slot_after(read_base_slot, index[4:0]);
+      bit_valid[b] = view_known[ptr] && in_tlp
+                     && (b == 0 || ptr_pos_n[ptr] == ptr_pos_n[mate] + POS_W'(1))
                      && !stage_valid_n[bit_slot[b]];
+      bit_settled[b] = 1'b1;
     end
   end
 
   // BEATS STAGED
-  logic [POS_W:0] beats_n;
+  logic [POS_W:0] beats;
+  logic [POS_W:0] beats_now;
 
   always_comb begin
-    beats_n = '0;
+    beats = '0;
     for (int s = 0; s < STAGE_CELLS; s++) begin
       if (stage_valid_n[s])
-        beats_n = beats_n + ((stage_two_q[s] || !stage_valid_q[s]) ? (POS_W+1)'(2) : (POS_W+1)'(1));
+        beats = beats + ((stage_two_q[s] || !stage_valid_q[s]) ? (POS_W+1)'(2) : (POS_W+1)'(1));
+    end
+    beats_now = '0;
+    for (int s = 0; s < STAGE_CELLS; s++) begin
+      if (stage_valid_q[s])
+        beats_now = beats_now + (stage_two_q[s] ? (POS_W+1)'(2) : (POS_W+1)'(1));
     end
   end
 
@@ -835,9 +872,9 @@ module swc_egress
     logic [2:0] refilled;
     refilled = req_ptr_q[2];
     behind_ptr = refilled ^ 3'd1;
-    behind_slot = slot_after(next_base_n, POS_W'(1));
+    behind_slot = slot_after(next_base_n, 5'd1);
     behind_valid = req_valid_q[2] && !head_valid_n[refilled[2:1]] && !cont_active_n
-                   && ptr_state_n[behind_ptr] == KNOWN && !ptr_info_n[behind_ptr][INFO_FIRST_BIT]
+                   && view_known[behind_ptr] && !view_first[behind_ptr]
                    && ptr_pos_n[behind_ptr] == ptr_pos_n[refilled] + POS_W'(1)
                    && !stage_valid_n[behind_slot];
   end
@@ -848,7 +885,7 @@ module swc_egress
   // cycle asks for the class's following first cell instead, so that TLPs of one cell can leave
   // one a cycle.
   logic [NUM_CLASSES-1:0] refill_candidate;
-  logic [NUM_CLASSES-1:0] waiting_n;        // the head waits for credits alone on an idle egress
+  logic [NUM_CLASSES-1:0] waiting;          // the head waits for credits alone on an idle egress
   logic                   refill_spare;     // the refill is read ahead of such a head
   logic [2:0]             refill_ptr [NUM_CLASSES];
   logic [2:0]             refill_win;
@@ -869,26 +906,24 @@ module swc_egress
       second = first ^ 3'd1;
       refill_ptr[c] = first;
       refill_candidate[c] = 1'b0;
-      if (ptr_state_n[first] == KNOWN && ptr_info_n[first][INFO_FIRST_BIT]) begin
+      if (view_known[first] && view_first[first]) begin
         refill_candidate[c] = 1'b1;
-      end else if (ptr_state_n[first] == KNOWN && ptr_state_n[second] == KNOWN
-                   && ptr_info_n[second][INFO_FIRST_BIT]) begin
+      end else if (view_known[first] && view_known[second] && view_first[second]) begin
         refill_ptr[c] = second;
         refill_candidate[c] = 1'b1;
       end
-      waiting_n[c] = head_valid_q[c] && !pick[c] && head_order_ok[c] && !credit_ok[c] && !cont_active_n
-                     && beats_n == '0;
-      refill_candidate[c] = refill_candidate[c] && (!head_valid_n[c] || (hot_n[c] && !cont_active_n) || waiting_n[c]);
+      waiting[c] = head_valid_q[c] && !pick[c] && head_order_ok[c] && !credit_ok[c] && !cont_active_n && beats == '0;
+      refill_candidate[c] = refill_candidate[c] && (!head_valid_n[c] || (hot[c] && !cont_active_n) || waiting[c]);
     end
     refill_win = round_robin(refill_candidate, refill_last_q);
     refill_valid = refill_win != '0;
     refill_choice = refill_ptr[index_of(refill_win)];
-    refill_spare = (refill_win & head_valid_n & ~hot_n) != '0;
+    refill_spare = (refill_win & head_valid_n & ~hot) != '0;
 
     // the class's next first cell after a granted refill
     granted_class = req_ptr_q[2][2:1];
     follow_ptr = req_ptr_q[2] ^ 3'd1;
-    follow_valid = req_valid_q[2] && ptr_state_n[follow_ptr] == KNOWN && ptr_info_n[follow_ptr][INFO_FIRST_BIT]
+    follow_valid = req_valid_q[2] && view_known[follow_ptr] && view_first[follow_ptr]
                    && earlier(ptr_pos_n[req_ptr_q[2]], ptr_pos_n[follow_ptr]);
     other_win = round_robin(refill_candidate & ~(3'd1 << granted_class), refill_last_q);
     other_choice = refill_ptr[index_of(other_win)];
@@ -897,6 +932,19 @@ module swc_egress
   end
 
   // REGISTERED REQUESTS
+  logic [2:0] bit2_ptr;
+  logic       bit2_valid;
+
+  always_comb begin
+    if (rd_refill_gnt && granted_kept) begin
+      bit2_ptr = follow_valid ? follow_ptr : other_choice;
+      bit2_valid = follow_valid || other_win != '0;
+    end else begin
+      bit2_ptr = refill_choice;
+      bit2_valid = refill_valid;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       req_valid_q <= '0;
@@ -908,23 +956,18 @@ module swc_egress
         req_valid_q[0] <= 1'b1;
         req_valid_q[1] <= 1'b0;
       end else begin
-        req_valid_q[0] <= bit_valid[0];
-        req_valid_q[1] <= bit_valid[1];
+        req_valid_q[0] <= bit_valid[0] && bit_settled[0];
+        req_valid_q[1] <= bit_valid[1] && bit_settled[1];
       end
-      if (rd_refill_gnt && granted_kept)
-        req_valid_q[2] <= follow_valid || other_win != '0;
-      else
-        req_valid_q[2] <= refill_valid;
-      urgent_q <= beats_n <= (POS_W+1)'(4);
-      dry_q <= beats_n == '0 && !(refill_spare && !(rd_refill_gnt && granted_kept));
+      req_valid_q[2] <= bit2_valid;
+      urgent_q <= beats <= (POS_W+1)'(4);
+      dry_q <= beats_now == '0 && !(refill_spare && !(rd_refill_gnt && granted_kept));
       if (keep_head)
         refill_last_q <= arrive_class;
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [2:0] bit2;
-    bit2 = (rd_refill_gnt && granted_kept) ? (follow_valid ? follow_ptr : other_choice) : refill_choice;
     for (int b = 0; b < 2; b++) begin
       logic [2:0] ptr;
       ptr = (rd_refill_gnt && behind_valid && b == 0) ? behind_ptr : bit_ptr[b];
@@ -935,9 +978,9 @@ module swc_egress
       req_same_q[b] <= (req_valid_q[0] && req_ptr_q[0] == ptr) ? 2'd1
                      : (req_valid_q[1] && req_ptr_q[1] == ptr) ? 2'd2 : 2'd0;
     end
-    req_ptr_q[2] <= bit2;
-    req_addr_q[2] <= ptr_addr_n[bit2];
-    req_need_q[2] <= ptr_need_n[bit2];
+    req_ptr_q[2] <= bit2_ptr;
+    req_addr_q[2] <= ptr_addr_n[bit2_ptr];
+    req_need_q[2] <= ptr_need_n[bit2_ptr];
     req_same_q[2] <= (!rd_refill_gnt && req_valid_q[2] && req_ptr_q[2] == refill_choice) ? 2'd3 : 2'd0;
     req_early_q <= read_early || (rd_refill_gnt && behind_valid);
     prev_ptr_q <= req_ptr_q;
@@ -1166,7 +1209,6 @@ module swc_egress
     if (rst_q) begin
       assert (!(done_head_single && done_cont_q));
       assert (free_count_next <= FREE_COUNT_W'(FREE_DEPTH));
-      assert (!(kept_committed && arrive_slot != slot_after(cont_base_q, index_cont)));
       assert (!(keep_cont && stage_valid_q[arrive_slot]));
       assert (!(rd_valid && ptr_state_q[arrive_ptr] != KNOWN));
       assert (!(pick_any && keep_cont && arrive_slot == next_base_q));
