@@ -4,10 +4,10 @@ module swc_bank_pair #(
 ) (
   input  logic         clk,
   input  logic         test_mode,
-  input  logic         wr_en,
-  input  logic         wr_half,
-  input  logic [5:0]   wr_row,
+  input  logic [1:0]   wr_en,
+  input  logic [11:0]  wr_row,
   input  logic [255:0] wr_data,
+  input  logic         wr_deferred,    // the write holds the data of the previous cycle
   input  logic         link_wr_en,
   input  logic         link_wr_half,
   input  logic [5:0]   link_wr_row,
@@ -21,19 +21,31 @@ module swc_bank_pair #(
   output logic [31:0]  rd_link
 );
 
+  logic [255:0] data_q;
+  logic [255:0] bank_data;
   logic [1:0] bank_enable;
   logic [1:0] bank_write;
   logic [5:0] bank_row [2];
   logic [63:0] link_data;
   logic link_half_q;
 
+  // DEFERRED DATA
+  // The data of every cycle are kept for one more, for a write that the reads push into the next
+  // cycle.
+  always_ff @(posedge clk) begin
+    data_q <= wr_data;
+  end
+
+  assign bank_data = wr_deferred ? data_q : wr_data;
+
   // BANK CONTROL
-  // The buffer manager never reads a bank that it writes in the same cycle.
+  // The buffer manager never writes a bank that it reads in the same cycle. The row follows the
+  // read enable, which settles ahead of the write enable.
   always_comb begin
     for (int half = 0; half < 2; half++) begin
-      bank_write[half] = wr_en && (wr_half == 1'(half));
-      bank_enable[half] = bank_write[half] || rd_en[half];
-      bank_row[half] = bank_write[half] ? wr_row : rd_row[half*6 +: 6];
+      bank_write[half] = wr_en[half];
+      bank_enable[half] = wr_en[half] || rd_en[half];
+      bank_row[half] = rd_en[half] ? rd_row[half*6 +: 6] : wr_row[half*6 +: 6];
     end
   end
 
@@ -44,7 +56,7 @@ module swc_bank_pair #(
       .enable     (bank_enable[half]),
       .write      (bank_write[half]),
       .row        (bank_row[half]),
-      .write_data (wr_data),
+      .write_data (bank_data),
       .read_data  (rd_data[half*256 +: 256])
     );
   end

@@ -23,10 +23,16 @@ module swc_bm_link_write
   input  logic [NUM_PORTS-1:0]                  pop,            // late: the head cell is written
   input  logic [NUM_PORTS-1:0][2:0]             write_pair,     // pair matched to each head cell
   input  logic [NUM_PAIRS-1:0][ADDR_W-1:0]      written_addr,   // cell written in each pair in the previous cycle
-  input  logic [NUM_PAIRS-1:0]                  write_en,       // late: cell write of each pair
-  input  logic [NUM_PAIRS-1:0]                  write_half,
+  input  logic [NUM_PAIRS-1:0]                  write_en,       // the pair takes a cell, now or deferred
+  input  logic [NUM_PAIRS-1:0]                  write_half,     // late: bank and row of the cell
   input  logic [NUM_PAIRS-1:0][ROW_W-1:0]       write_row,
+  input  logic [NUM_PAIRS-1:0]                  own_half,       // bank and row of an own entry written now
+  input  logic [NUM_PAIRS-1:0][ROW_W-1:0]       own_row,
+  input  logic [NUM_PAIRS-1:0]                  own_now,        // late: the own entry is written now
   input  logic [NUM_PAIRS-1:0][2:0]             write_port,
+  input  logic [NUM_PAIRS-1:0]                  link_hold,      // an own entry of the previous cycle is written now
+  input  logic [NUM_PAIRS-1:0]                  link_hold_half,
+  input  logic [NUM_PAIRS-1:0][ROW_W-1:0]       link_hold_row,
 
   input  logic [NUM_PORTS*3-1:0]                read_granted,   // late: read grants and what they read
   input  logic [NUM_PORTS*3-1:0]                read_need,
@@ -35,13 +41,14 @@ module swc_bm_link_write
 
   output logic [NUM_PAIRS-1:0]                  link_busy,      // a slot holds the pair's link write port
   output logic [NUM_PAIRS-1:0]                  link_block,     // an aged slot holds the pair's link read port
-  output logic [NUM_PORTS-1:0]                  pending_stall,  // both slots full and neither goes
-  output logic [NUM_PORTS-1:0]                  pending_clear,  // late: the ingress may write a cell
+  output logic [NUM_PORTS-1:0]                  pending_stall,  // both slots full at the start of the cycle
 
   output logic [NUM_PAIRS-1:0]                  lw_en,
   output logic [NUM_PAIRS-1:0]                  lw_half,
   output logic [NUM_PAIRS-1:0][ROW_W-1:0]       lw_row,
   output logic [NUM_PAIRS-1:0][LINK_W-1:0]      lw_data,
+  output logic [NUM_PAIRS-1:0]                  entry_set,      // entries written now or by a deferred cell, for the map
+  output logic [NUM_PAIRS-1:0][ADDR_W-1:0]      entry_cell,
   output logic [NUM_PAIRS-1:0][ADDR_W-1:0]      slot_lookup,    // cell named by each pair's slot, for the map
   input  logic [NUM_PAIRS-1:0]                  slot_lookup_written,
   output logic [NUM_PORTS-1:0][ADDR_W-1:0]      own_lookup,     // cell named by each head cell's own entry
@@ -465,9 +472,11 @@ module swc_bm_link_write
         for (int pair = 0; pair < NUM_PAIRS; pair++) begin
           if (own_pair == 3'(pair) && priority_live[pair])
             scheduled[port][slot] = forced[port][slot];
+          if (own_pair == 3'(pair) && link_hold[pair])
+            scheduled[port][slot] = 1'b0;
         end
       end
-      pending_stall[port] = &slot_q[port] && !(|scheduled[port]);
+      pending_stall[port] = &slot_q[port];
     end
 
     link_busy = '0;
@@ -524,15 +533,13 @@ module swc_bm_link_write
             going[port][slot] = !hazard[pair];
         end
       end
-      pending_clear[port] = !(&slot_q[port]) || (|going[port]);
     end
   end
 
   // OWN ENTRIES
   // A cell that owes the entry of a successor writes it into its own pair with the cell. Placement
-  // gives such a cell only a pair whose link port no slot holds, and cancels the cell when its row
-  // is read in the link memory. The named cell of each head is looked up in the map ahead of the
-  // placement, and the pair only selects the result.
+  // gives such a cell only a pair whose link port no slot holds. The named cell of each head is
+  // looked up in the map ahead of the placement, and the pair only selects the result.
   logic [NUM_PAIRS-1:0]             own_en;
   logic [NUM_PAIRS-1:0][ADDR_W-1:0] own_next;
   logic [NUM_PAIRS-1:0][INFO_W-1:0] own_info;
@@ -560,30 +567,54 @@ module swc_bm_link_write
   end
 
   // PAIR PORTS
-  logic [NUM_PAIRS-1:0][ADDR_W-1:0] target;
+  // An own entry is announced and marked in the map in the cycle that its cell is placed, also
+  // when it is written in the next cycle. It then takes the link write port in that cycle, and its
+  // data are those of the cycle before, which entry_data_q keeps.
+  logic [NUM_PAIRS-1:0]             entry_en;
+  logic [NUM_PAIRS-1:0]             entry_half;
+  logic [NUM_PAIRS-1:0][ROW_W-1:0]  entry_row;
+  logic [NUM_PAIRS-1:0][LINK_W-1:0] entry_data;
+  logic [NUM_PAIRS-1:0][LINK_W-1:0] entry_data_q;
   logic [NUM_PAIRS-1:0][ADDR_W-1:0] named_cell;
   logic [NUM_PAIRS-1:0]             named_written;
 
   always_comb begin
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
       if (link_busy[pair]) begin
-        lw_en[pair] = slot_go[pair];
-        lw_half[pair] = slot_half[pair];
-        lw_row[pair] = slot_row[pair];
-        lw_data[pair] = {slot_info[pair], slot_next[pair]};
+        entry_en[pair] = slot_go[pair];
+        entry_half[pair] = slot_half[pair];
+        entry_row[pair] = slot_row[pair];
+        entry_data[pair] = {slot_info[pair], slot_next[pair]};
         named_cell[pair] = slot_next[pair];
         named_written[pair] = slot_lookup_written[pair];
       end else begin
-        lw_en[pair] = own_en[pair];
-        lw_half[pair] = write_half[pair];
-        lw_row[pair] = write_row[pair];
-        lw_data[pair] = {own_info[pair], own_next[pair]};
+        entry_en[pair] = own_en[pair];
+        entry_half[pair] = write_half[pair];
+        entry_row[pair] = write_row[pair];
+        entry_data[pair] = {own_info[pair], own_next[pair]};
         named_cell[pair] = own_next[pair];
         named_written[pair] = own_written[pair];
       end
-      target[pair] = {3'(pair), lw_half[pair], lw_row[pair]};
+      entry_set[pair] = entry_en[pair];
+      entry_cell[pair] = {3'(pair), entry_half[pair], entry_row[pair]};
       slot_lookup[pair] = slot_next[pair];
+
+      if (link_hold[pair]) begin
+        lw_en[pair] = 1'b1;
+        lw_half[pair] = link_hold_half[pair];
+        lw_row[pair] = link_hold_row[pair];
+        lw_data[pair] = entry_data_q[pair];
+      end else begin
+        lw_en[pair] = entry_en[pair] && (link_busy[pair] || own_now[pair]);
+        lw_half[pair] = link_busy[pair] ? slot_half[pair] : own_half[pair];
+        lw_row[pair] = link_busy[pair] ? slot_row[pair] : own_row[pair];
+        lw_data[pair] = entry_data[pair];
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_data_q <= entry_data;
   end
 
   // BROADCAST
@@ -596,7 +627,7 @@ module swc_bm_link_write
     if (rst)
       bc_valid <= '0;
     else
-      bc_valid <= lw_en;
+      bc_valid <= entry_en;
   end
 
   always_ff @(posedge clk) begin
@@ -607,9 +638,9 @@ module swc_bm_link_write
         if (other != pair && link_busy[other] && {3'(other), slot_half[other], slot_row[other]} == named_cell[pair])
           beside = 1'b1;
       end
-      bc_cell[pair] <= target[pair];
+      bc_cell[pair] <= entry_cell[pair];
       bc_next[pair] <= named_cell[pair];
-      bc_info[pair] <= lw_data[pair][LINK_W-1:LINK_INFO_LSB];
+      bc_info[pair] <= entry_data[pair][LINK_W-1:LINK_INFO_LSB];
       bc_named_written[pair] <= named_written[pair] || beside;
     end
   end
@@ -623,7 +654,7 @@ module swc_bm_link_write
   always_comb begin
     for (int port = 0; port < NUM_PORTS; port++) begin
       slot_load[port] = pop[port] && head_kind[port] == KIND_ADDR;
-      into_first[port] = !slot_q[port][0] || going[port][0];
+      into_first[port] = !slot_q[port][0];
     end
   end
 

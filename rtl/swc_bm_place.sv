@@ -7,30 +7,35 @@ module swc_bm_place
 ) (
   input  logic [2:0]                                  rotation,      // ingress that goes first this cycle
   input  logic [NUM_PORTS-1:0]                        cell_want,
+  input  logic [NUM_PORTS-1:0]                        cell_go,       // late: the matched cell may be written
   input  logic [NUM_PORTS-1:0]                        cell_own,      // the cell writes its own entry
   input  logic [NUM_PORTS-1:0][2:0]                   cell_avoid,    // pair of the previous cell of its TLP
   input  logic [NUM_PORTS-1:0]                        cell_avoid_valid,
-  input  logic [NUM_PORTS-1:0]                        port_ok,       // late: the ingress's link slots allow the write
   input  logic [NUM_BANKS-1:0]                        held_valid,
   input  logic [NUM_BANKS-1:0][ROW_W-1:0]             held_row,
   input  logic [NUM_PAIRS-1:0]                        prefer_high,
   input  logic [NUM_PAIRS-1:0][2:0]                   pair_order,
   input  logic [NUM_PAIRS-1:0]                        link_busy,
+  input  logic [NUM_PAIRS-1:0]                        pair_held,     // the pair writes a deferred cell now
+  input  logic [NUM_PORTS*3-1:0]                      read_valid,    // read requests
   input  logic [NUM_PORTS*3-1:0]                      read_granted,  // late: read grants and what they read
   input  logic [NUM_PORTS*3-1:0]                      read_need,
   input  logic [NUM_PORTS*3-1:0][BANK_W-1:0]          read_bank,
   input  logic [NUM_PORTS*3-1:0][ROW_W-1:0]           read_row,
-  input  logic [NUM_BANKS-1:0]                        bank_read,     // late: the bank is read
-  output logic [NUM_PAIRS-1:0]                        write_en,
-  output logic [NUM_PAIRS-1:0]                        write_half,
+  input  logic [NUM_BANKS-1:0]                        bank_read,     // late: the bank is read now
+  output logic [NUM_PAIRS-1:0]                        write_en,      // the pair takes a cell, now or deferred
+  output logic [NUM_PAIRS-1:0]                        write_half,    // late: bank and row of the cell
   output logic [NUM_PAIRS-1:0][ROW_W-1:0]             write_row,
+  output logic [NUM_PAIRS-1:0]                        write_defer,   // late: the cell is written in the next cycle
+  output logic [NUM_PAIRS-1:0]                        own_half,      // bank and row of an own entry written now
+  output logic [NUM_PAIRS-1:0][ROW_W-1:0]             own_row,
+  output logic [NUM_PAIRS-1:0]                        own_now,       // late: the own entry is written now
+  output logic [NUM_BANKS-1:0]                        bank_write,    // late: banks written now
   output logic [NUM_PAIRS-1:0][2:0]                   write_port,
   output logic [NUM_PORTS-1:0][2:0]                   write_pair,
   output logic [NUM_PORTS-1:0]                        pop,
   output logic [NUM_BANKS-1:0]                        taken
 );
-
-  localparam int REQS = NUM_PORTS * 3;
 
   function automatic logic bank_held(input logic [NUM_BANKS-1:0] valid, input int bank);
     return (bank < NUM_BANKS) ? valid[bank] : 1'b0;
@@ -44,101 +49,131 @@ module swc_bm_place
     return (3'(port) >= origin) ? 3'(port) - origin : 3'(port + NUM_PORTS) - origin;
   endfunction
 
-  // PAIRS IN RANK ORDER
-  // Position r holds pair pair_order[r]. The match works on positions, so that the choice of a
-  // pair is a priority over the bits in order.
-  logic [NUM_PAIRS-1:0][NUM_PAIRS-1:0] order_hot;      // [position][pair]
-  logic [NUM_PAIRS-1:0]                ranked_free;
-  logic [NUM_PAIRS-1:0]                ranked_busy;
-  logic [NUM_PORTS-1:0][NUM_PAIRS-1:0] ranked_avoid;
+  // PAIR SLOTS
+  // Pairs whose link port is free come first, each group in rank order, so that cells writing a
+  // link entry find one if any is left.
+  localparam int SLOT_W = 3;
+
+  logic [NUM_PAIRS-1:0]                eligible;
+  logic [NUM_PAIRS-1:0][NUM_PAIRS-1:0] ranked_before;
+  logic [NUM_PAIRS-1:0][SLOT_W-1:0]    pair_slot;
+  logic [SLOT_W-1:0]                   link_free_count;
 
   always_comb begin
-    for (int r = 0; r < NUM_PAIRS; r++) begin
-      ranked_free[r] = 1'b0;
-      ranked_busy[r] = 1'b0;
-      for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-        order_hot[r][pair] = pair_order[r] == 3'(pair);
-        if (order_hot[r][pair]) begin
-          ranked_free[r] = held_valid[2 * pair] || bank_held(held_valid, 2 * pair + 1);
-          ranked_busy[r] = link_busy[pair];
+    for (int pair = 0; pair < NUM_PAIRS; pair++) begin
+      eligible[pair] = (held_valid[2 * pair] || bank_held(held_valid, 2 * pair + 1)) && !pair_held[pair];
+      for (int other = 0; other < NUM_PAIRS; other++) begin
+        ranked_before[other][pair] = 1'b0;
+        for (int r = 0; r < NUM_PAIRS; r++) begin
+          for (int later = r + 1; later < NUM_PAIRS; later++) begin
+            if (pair_order[r] == 3'(other) && pair_order[later] == 3'(pair))
+              ranked_before[other][pair] = 1'b1;
+          end
         end
       end
-      for (int port = 0; port < NUM_PORTS; port++) begin
-        ranked_avoid[port][r] = cell_avoid_valid[port] && cell_avoid[port] == pair_order[r];
+    end
+
+    link_free_count = '0;
+    for (int pair = 0; pair < NUM_PAIRS; pair++) begin
+      link_free_count = link_free_count + SLOT_W'(eligible[pair] && !link_busy[pair]);
+    end
+
+    for (int pair = 0; pair < NUM_PAIRS; pair++) begin
+      pair_slot[pair] = link_busy[pair] ? link_free_count : '0;
+      for (int other = 0; other < NUM_PAIRS; other++) begin
+        if (ranked_before[other][pair] && eligible[other] && link_busy[other] == link_busy[pair])
+          pair_slot[pair] = pair_slot[pair] + SLOT_W'(1);
       end
     end
   end
 
-  // INGRESS ORDER
+  // INGRESS SLOTS
   // Cells that write their own entry go first, each group in the rotating order.
-  logic [NUM_PORTS-1:0][2:0] port_slot;
-  logic [2:0]                own_count;
+  logic [NUM_PORTS-1:0][SLOT_W-1:0] port_slot;
+  logic [SLOT_W-1:0]                own_count;
 
   always_comb begin
     own_count = '0;
     for (int port = 0; port < NUM_PORTS; port++) begin
-      own_count = own_count + 3'(cell_want[port] && cell_own[port]);
+      own_count = own_count + SLOT_W'(cell_want[port] && cell_own[port]);
     end
     for (int port = 0; port < NUM_PORTS; port++) begin
       port_slot[port] = cell_own[port] ? '0 : own_count;
       for (int other = 0; other < NUM_PORTS; other++) begin
         if (other != port && cell_want[other] && cell_own[other] == cell_own[port]
             && distance(other, rotation) < distance(port, rotation))
-          port_slot[port] = port_slot[port] + 3'd1;
+          port_slot[port] = port_slot[port] + SLOT_W'(1);
       end
     end
   end
 
   // MATCH
-  // The cells take pairs one after the other in ingress order, each the best remaining pair that is
-  // not the pair of its previous cell, or that pair when no other is left. The steps depend only
-  // on registers and run beside the read arbitration.
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] step_port;      // [step][port]
-  logic [NUM_PORTS-1:0][NUM_PAIRS-1:0] step_pick;      // [step][position]
+  // The cell of slot s takes the pair of slot s. Where a cell would take the pair of its previous
+  // cell, it changes places with the cell of the next slot, or takes the next pair if no cell has
+  // it, as long as neither ends up on its previous pair nor an entry-writing cell on a pair whose
+  // link port a slot holds. Changes go from the lowest slot up and never overlap.
+  logic [NUM_PAIRS-1:0][NUM_PORTS-1:0] slot_port;      // [slot][port]
+  logic [NUM_PAIRS-1:0][NUM_PAIRS-1:0] slot_pair;      // [slot][pair]
+  logic [NUM_PAIRS-1:0]                slot_cell;      // a cell holds the slot
+  logic [NUM_PAIRS-1:0]                slot_has_pair;
+  logic [NUM_PAIRS-1:0]                slot_own;
+  logic [NUM_PAIRS-1:0][NUM_PAIRS-1:0] slot_avoids;    // [slot][slot'] the cell of slot avoids the pair of slot'
+  logic [NUM_PAIRS-1:0]                slot_busy;
+  logic [NUM_PAIRS-1:0]                swap;
   logic [NUM_PORTS-1:0][NUM_PAIRS-1:0] assigned;       // [port][pair]
 
   always_comb begin
-    logic [NUM_PAIRS-1:0] available;
-    available = ranked_free;
-    for (int step = 0; step < NUM_PORTS; step++) begin
-      logic                 want;
-      logic                 own;
-      logic [NUM_PAIRS-1:0] avoid;
-      logic [NUM_PAIRS-1:0] allowed;
-      logic [NUM_PAIRS-1:0] preferred;
-      logic                 found;
-      want = 1'b0;
-      own = 1'b0;
-      avoid = '0;
+    for (int sl = 0; sl < NUM_PAIRS; sl++) begin
+      slot_cell[sl] = 1'b0;
+      slot_own[sl] = 1'b0;
+      slot_has_pair[sl] = 1'b0;
+      slot_busy[sl] = 1'b0;
       for (int port = 0; port < NUM_PORTS; port++) begin
-        step_port[step][port] = cell_want[port] && port_slot[port] == 3'(step);
-        want = want | step_port[step][port];
-        own = own | (step_port[step][port] && cell_own[port]);
-        avoid = avoid | (ranked_avoid[port] & {NUM_PAIRS{step_port[step][port]}});
+        slot_port[sl][port] = cell_want[port] && port_slot[port] == SLOT_W'(sl);
+        slot_cell[sl] = slot_cell[sl] | slot_port[sl][port];
+        slot_own[sl] = slot_own[sl] | (slot_port[sl][port] && cell_own[port]);
       end
-      allowed = available & ~(ranked_busy & {NUM_PAIRS{own}}) & {NUM_PAIRS{want}};
-      preferred = allowed & ~avoid;
-      step_pick[step] = '0;
-      found = 1'b0;
-      for (int r = 0; r < NUM_PAIRS; r++) begin
-        if (preferred[r] && !found) begin
-          step_pick[step][r] = 1'b1;
-          found = 1'b1;
+      for (int pair = 0; pair < NUM_PAIRS; pair++) begin
+        slot_pair[sl][pair] = eligible[pair] && pair_slot[pair] == SLOT_W'(sl);
+        slot_has_pair[sl] = slot_has_pair[sl] | slot_pair[sl][pair];
+        slot_busy[sl] = slot_busy[sl] | (slot_pair[sl][pair] && link_busy[pair]);
+      end
+    end
+    for (int sl = 0; sl < NUM_PAIRS; sl++) begin
+      for (int other = 0; other < NUM_PAIRS; other++) begin
+        slot_avoids[sl][other] = 1'b0;
+        for (int port = 0; port < NUM_PORTS; port++) begin
+          for (int pair = 0; pair < NUM_PAIRS; pair++) begin
+            if (slot_port[sl][port] && slot_pair[other][pair] && cell_avoid_valid[port] && cell_avoid[port] == 3'(pair))
+              slot_avoids[sl][other] = 1'b1;
+          end
         end
       end
-      if (!found)
-        step_pick[step] = allowed;
-      available = available & ~step_pick[step];
+    end
+
+    swap = '0;
+    for (int sl = 0; sl + 1 < NUM_PAIRS; sl++) begin
+      logic conflict;
+      logic legal;
+      conflict = (slot_cell[sl] && slot_avoids[sl][sl]) || (slot_cell[sl+1] && slot_avoids[sl+1][sl+1]);
+      legal = slot_cell[sl] && slot_has_pair[sl+1] && !slot_avoids[sl][sl+1] && !(slot_own[sl] && slot_busy[sl+1])
+              && !(slot_cell[sl+1] && (slot_avoids[sl+1][sl] || (slot_own[sl+1] && slot_busy[sl])));
+      swap[sl] = conflict && legal && !(sl > 0 && swap[sl-1]);
     end
 
     for (int port = 0; port < NUM_PORTS; port++) begin
       for (int pair = 0; pair < NUM_PAIRS; pair++) begin
         assigned[port][pair] = 1'b0;
-        for (int step = 0; step < NUM_PORTS; step++) begin
-          for (int r = 0; r < NUM_PAIRS; r++) begin
-            if (step_port[step][port] && step_pick[step][r] && order_hot[r][pair])
-              assigned[port][pair] = 1'b1;
-          end
+        for (int sl = 0; sl < NUM_PAIRS; sl++) begin
+          logic [NUM_PAIRS-1:0] target;
+          if (swap[sl])
+            target = (sl + 1 < NUM_PAIRS) ? slot_pair[(sl + 1 < NUM_PAIRS) ? sl + 1 : sl] : '0;
+          else if (sl > 0 && swap[(sl > 0) ? sl - 1 : 0])
+            target = slot_pair[(sl > 0) ? sl - 1 : 0];
+          else
+            target = slot_pair[sl];
+          if (slot_port[sl][port] && target[pair] && !(slot_own[sl] && link_busy[pair]))
+            assigned[port][pair] = 1'b1;
         end
       end
       write_pair[port] = '0;
@@ -152,69 +187,93 @@ module swc_bm_place
   // PAIR OWNERS
   logic [NUM_PAIRS-1:0] pair_matched;
   logic [NUM_PAIRS-1:0] pair_own;
-  logic [NUM_PAIRS-1:0] pair_port_ok;
 
   always_comb begin
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
       pair_matched[pair] = 1'b0;
       pair_own[pair] = 1'b0;
-      pair_port_ok[pair] = 1'b0;
       write_port[pair] = '0;
       for (int port = 0; port < NUM_PORTS; port++) begin
         if (assigned[port][pair]) begin
-          pair_matched[pair] = 1'b1;
+          pair_matched[pair] = pair_matched[pair] | cell_go[port];
           pair_own[pair] = pair_own[pair] | cell_own[port];
-          pair_port_ok[pair] = pair_port_ok[pair] | port_ok[port];
           write_port[pair] = write_port[pair] | 3'(port);
         end
       end
     end
   end
 
-  // LINK READ ROWS
-  // Each request's row is compared with the held rows of both banks of its pair ahead of the grant,
-  // so that only the grant selects the outcome.
-  logic [NUM_PAIRS-1:0][1:0] link_row_hit;
+  // OWN ENTRY BANK
+  // A cell that writes its own entry prefers a bank chosen ahead of the grants, so that the link
+  // write address does not wait for them. It is a bank with a free row that no request asks for
+  // if there is one, else the one with more free rows. Each request's row is compared with that
+  // bank's held row ahead of the grant. An own entry that cannot be written with its cell in that
+  // bank is written in the next cycle.
+  localparam int REQS = NUM_PORTS * 3;
+
+  logic [NUM_BANKS-1:0] wanted;
+  logic [NUM_PAIRS-1:0] fixed_half;
+  logic [NUM_PAIRS-1:0] link_row_hit;
 
   always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      wanted[bank] = 1'b0;
+      for (int i = 0; i < REQS; i++) begin
+        if (read_valid[i] && read_bank[i] == BANK_W'(bank))
+          wanted[bank] = 1'b1;
+      end
+    end
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-      for (int half = 0; half < 2; half++) begin
-        link_row_hit[pair][half] = 1'b0;
-        for (int i = 0; i < REQS; i++) begin
-          if (read_granted[i] && read_need[i] && read_bank[i][BANK_W-1:1] == 3'(pair)
-              && read_row[i] == bank_row(held_row, 2 * pair + half))
-            link_row_hit[pair][half] = 1'b1;
-        end
+      logic low_free;
+      logic high_free;
+      low_free = held_valid[2 * pair] && !wanted[2 * pair];
+      high_free = bank_held(held_valid, 2 * pair + 1) && !bank_held(wanted, 2 * pair + 1);
+      fixed_half[pair] = (low_free || high_free) ? high_free && (!low_free || prefer_high[pair])
+                         : bank_held(held_valid, 2 * pair + 1) && (!held_valid[2 * pair] || prefer_high[pair]);
+      own_half[pair] = fixed_half[pair];
+      own_row[pair] = fixed_half[pair] ? bank_row(held_row, 2 * pair + 1) : held_row[2 * pair];
+      link_row_hit[pair] = 1'b0;
+      for (int i = 0; i < REQS; i++) begin
+        if (read_granted[i] && read_need[i] && read_bank[i][BANK_W-1:1] == 3'(pair) && read_row[i] == own_row[pair])
+          link_row_hit[pair] = 1'b1;
       end
     end
   end
 
   // BANK SETTLE
   // The cell takes a bank of its pair that no read uses and that has a free row, the one with more
-  // free rows when both qualify. A cell that writes its own entry may not take the row that the
-  // pair's link memory reads now.
-  logic [NUM_PAIRS-1:0] cancel;
-
+  // free rows when both qualify, or the one chosen for its own entry. A cell that finds no such
+  // bank is written in the next cycle into the bank with more free rows, which the reads of that
+  // cycle leave alone, so that the match and everything that follows it never wait for the reads.
   always_comb begin
+    taken = '0;
+    bank_write = '0;
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
       logic low_ok;
       logic high_ok;
+      logic low_now;
+      logic high_now;
+      logic take_high;
       low_ok = held_valid[2 * pair] && !bank_read[2 * pair];
       high_ok = bank_held(held_valid, 2 * pair + 1) && !bank_held(bank_read, 2 * pair + 1);
-      write_half[pair] = high_ok && (!low_ok || prefer_high[pair]);
+      take_high = high_ok && (!low_ok || (pair_own[pair] ? fixed_half[pair] : prefer_high[pair]));
+      low_now = pair_matched[pair] && low_ok && !take_high;
+      high_now = pair_matched[pair] && take_high;
+      write_en[pair] = pair_matched[pair];
+      write_defer[pair] = pair_matched[pair] && !low_ok && !high_ok;
+      write_half[pair] = (low_ok || high_ok) ? take_high : fixed_half[pair];
+      own_now[pair] = pair_own[pair] && !link_row_hit[pair] && (fixed_half[pair] ? take_high : low_ok && !take_high);
       write_row[pair] = write_half[pair] ? bank_row(held_row, 2 * pair + 1) : held_row[2 * pair];
-      cancel[pair] = !(low_ok || high_ok) || (pair_own[pair] && link_row_hit[pair][write_half[pair]]);
-      write_en[pair] = pair_matched[pair] && !cancel[pair] && pair_port_ok[pair];
+      bank_write[2 * pair] = low_now;
+      taken[2 * pair] = pair_matched[pair] && !write_half[pair];
+      if (2 * pair + 1 < NUM_BANKS) begin
+        bank_write[(2 * pair + 1 < NUM_BANKS) ? 2 * pair + 1 : 0] = high_now;
+        taken[(2 * pair + 1 < NUM_BANKS) ? 2 * pair + 1 : 0] = pair_matched[pair] && write_half[pair];
+      end
     end
 
     for (int port = 0; port < NUM_PORTS; port++) begin
-      pop[port] = |(assigned[port] & ~cancel) && port_ok[port];
-    end
-
-    taken = '0;
-    for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-      if (write_en[pair])
-        taken[2 * pair + ((2 * pair + 1 < NUM_BANKS) ? int'(write_half[pair]) : 0)] = 1'b1;
+      pop[port] = |assigned[port] && cell_go[port];
     end
   end
 

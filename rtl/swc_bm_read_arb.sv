@@ -15,6 +15,9 @@ module swc_bm_read_arb
   input  logic [NUM_PORTS-1:0]                  rd_urgent,
   input  logic [NUM_PORTS-1:0]                  rd_dry,
   input  logic [NUM_PAIRS-1:0]                  link_block,     // an aged link slot holds the pair's link port
+  input  logic [NUM_BANKS-1:0]                  bank_hold,      // a deferred cell write holds the bank
+  input  logic [NUM_PAIRS-1:0]                  link_hold,      // a deferred own entry is written into the row
+  input  logic [NUM_PAIRS-1:0][ROW_W-1:0]       link_hold_row,
   output logic [NUM_PORTS-1:0][2:0]             grant,
   output logic [NUM_BANKS-1:0]                  bank_rd_en,
   output logic [NUM_BANKS-1:0][ROW_W-1:0]       bank_rd_row,
@@ -92,7 +95,18 @@ module swc_bm_read_arb
   // MATCHING
   // In each iteration every pair offers the best request to either of its banks, then the best
   // request to its other bank from another egress that does not need the link port taken by the
-  // first. Every egress accepts its offer of the lowest bit, which is also the lowest rank.
+  // first. Every egress accepts its offer of the lowest bit, which is also the lowest rank. The
+  // second offer is found for every request as if it were the first, in parallel with the first.
+  logic [REQS-1:0][REQS-1:0] compatible;    // [j][i]: i may be offered beside j in j's pair
+
+  always_comb begin
+    for (int j = 0; j < REQS; j++) begin
+      for (int i = 0; i < REQS; i++) begin
+        compatible[j][i] = i != j && same_pair[j][i] && !same_bank[j][i] && i / 3 != j / 3 && !(need[j] && need[i]);
+      end
+    end
+  end
+
   function automatic logic [REQS-1:0] best(input logic [REQS-1:0] candidate, input logic [REQS-1:0][REQS-1:0] order,
                                             input logic [REQS-1:0][REQS-1:0] pair_of);
     logic [REQS-1:0] result;
@@ -108,19 +122,16 @@ module swc_bm_read_arb
 
   function automatic logic [REQS-1:0] offers(input logic [REQS-1:0] candidate, input logic [REQS-1:0][REQS-1:0] order,
                                               input logic [REQS-1:0][REQS-1:0] pair_of,
-                                              input logic [REQS-1:0][REQS-1:0] bank_of,
-                                              input logic [REQS-1:0] link);
+                                              input logic [REQS-1:0][REQS-1:0] beside);
     logic [REQS-1:0] first;
-    logic [REQS-1:0] rest;
+    logic [REQS-1:0] second;
     first = best(candidate, order, pair_of);
-    for (int i = 0; i < REQS; i++) begin
-      rest[i] = candidate[i] && !first[i];
-      for (int j = 0; j < REQS; j++) begin
-        if (first[j] && pair_of[j][i] && (bank_of[j][i] || j / 3 == i / 3 || (link[j] && link[i])))
-          rest[i] = 1'b0;
-      end
+    second = '0;
+    for (int j = 0; j < REQS; j++) begin
+      if (first[j])
+        second = second | best(candidate & beside[j], order, pair_of);
     end
-    return first | best(rest, order, pair_of);
+    return first | second;
   endfunction
 
   function automatic logic [REQS-1:0] accept(input logic [REQS-1:0] offered);
@@ -136,9 +147,9 @@ module swc_bm_read_arb
   endfunction
 
   logic [REQS-1:0] candidate_first;
-  logic [REQS-1:0] grant_first;
+  logic [REQS-1:0] first;
   logic [REQS-1:0] candidate_second;
-  logic [REQS-1:0] grant_second;
+  logic [REQS-1:0] second;
   logic [REQS-1:0] granted;
 
   always_comb begin
@@ -147,20 +158,26 @@ module swc_bm_read_arb
       for (int p = 0; p < NUM_PAIRS; p++) begin
         if (need[i] && link_block[p] && bank[i][BANK_W-1:1] == 3'(p))
           candidate_first[i] = 1'b0;
+        if (need[i] && link_hold[p] && bank[i][BANK_W-1:1] == 3'(p) && row[i] == link_hold_row[p])
+          candidate_first[i] = 1'b0;
+      end
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        if (bank_hold[b] && bank[i] == BANK_W'(b))
+          candidate_first[i] = 1'b0;
       end
     end
-    grant_first = accept(offers(candidate_first, precedes, same_pair, same_bank, need));
+    first = accept(offers(candidate_first, precedes, same_pair, compatible));
 
     for (int i = 0; i < REQS; i++) begin
       candidate_second[i] = candidate_first[i];
       for (int j = 0; j < REQS; j++) begin
-        if (grant_first[j] && (j / 3 == i / 3 || same_bank[j][i] || (need[j] && need[i] && same_pair[j][i])))
+        if (first[j] && (j / 3 == i / 3 || same_bank[j][i] || (need[j] && need[i] && same_pair[j][i])))
           candidate_second[i] = 1'b0;
       end
     end
-    grant_second = accept(offers(candidate_second, precedes, same_pair, same_bank, need));
+    second = accept(offers(candidate_second, precedes, same_pair, compatible));
 
-    granted = grant_first | grant_second;
+    granted = first | second;
     for (int i = 0; i < REQS; i++) begin
       grant[i / 3][i % 3] = granted[i];
     end

@@ -26,9 +26,9 @@ module swc_buffer_mgr
   input  logic [NUM_PORTS-1:0]                       adm_replaced,
 
   output logic [(NUM_BANKS+1)/2*3-1:0]               wxbar_sel,
-  output logic [(NUM_BANKS+1)/2-1:0]                 pair_wr_en,
-  output logic [(NUM_BANKS+1)/2-1:0]                 pair_wr_half,
-  output logic [(NUM_BANKS+1)/2*ROW_W-1:0]           pair_wr_row,
+  output logic [NUM_BANKS-1:0]                       bank_wr_en,
+  output logic [NUM_BANKS*ROW_W-1:0]                 bank_wr_row,
+  output logic [(NUM_BANKS+1)/2-1:0]                 pair_wr_deferred,
   output logic [(NUM_BANKS+1)/2-1:0]                 pair_lw_en,
   output logic [(NUM_BANKS+1)/2-1:0]                 pair_lw_half,
   output logic [(NUM_BANKS+1)/2*ROW_W-1:0]           pair_lw_row,
@@ -148,6 +148,7 @@ module swc_buffer_mgr
   logic [NUM_PORTS-1:0][2:0][ADDR_W-1:0] req_addr;
   logic [NUM_PORTS-1:0][2:0]             req_need;
   logic [NUM_PORTS-1:0][2:0][1:0]        req_same;
+  logic [REQS-1:0]                       read_valid;
   logic [REQS-1:0]                       read_need;
   logic [REQS-1:0][BANK_W-1:0]           read_bank;
   logic [REQS-1:0][ROW_W-1:0]            read_row;
@@ -159,10 +160,27 @@ module swc_buffer_mgr
 
   always_comb begin
     for (int i = 0; i < REQS; i++) begin
+      read_valid[i] = req_valid[i / 3][i % 3];
       read_need[i] = req_need[i / 3][i % 3];
       read_bank[i] = req_addr[i / 3][i % 3][ADDR_W-1:ROW_W];
       read_row[i] = req_addr[i / 3][i % 3][ROW_W-1:0];
     end
+  end
+
+  // DEFERRED WRITES
+  // A cell that finds no bank in its cycle is written in the next one. Its bank is withheld from
+  // the reads of that cycle and its pair from placement. An own entry that is not written with its
+  // cell follows in the next cycle, when its link row is withheld from the link reads and its link
+  // port from the slots.
+  logic [NUM_PAIRS-1:0]            defer_q;
+  logic [NUM_PAIRS-1:0]            placed_half_q;     // bank and row of the cell placed in the previous cycle
+  logic [NUM_PAIRS-1:0][ROW_W-1:0] placed_row_q;
+  logic [NUM_PAIRS-1:0]            defer_own_q;
+  logic [NUM_BANKS-1:0]            bank_hold;
+
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      bank_hold[bank] = defer_q[bank / 2] && placed_half_q[bank / 2] == 1'(bank % 2);
   end
 
   // READ ARBITRATION
@@ -192,6 +210,9 @@ module swc_buffer_mgr
     .rd_urgent    (rd_urgent),
     .rd_dry       (rd_dry),
     .link_block   (link_block),
+    .bank_hold    (bank_hold),
+    .link_hold    (defer_own_q),
+    .link_hold_row (placed_row_q),
     .grant        (grant),
     .bank_rd_en   (bank_read),
     .bank_rd_row  (bank_read_row),
@@ -237,7 +258,12 @@ module swc_buffer_mgr
   logic [NUM_PAIRS-1:0][2:0]        write_port;
   logic [NUM_PAIRS-1:0]             link_busy;
   logic [NUM_PORTS-1:0]             pending_stall;
-  logic [NUM_PORTS-1:0]             pending_clear;
+  logic [NUM_PAIRS-1:0]             write_defer;
+  logic [NUM_PAIRS-1:0]             own_half;
+  logic [NUM_PAIRS-1:0][ROW_W-1:0]  own_row;
+  logic [NUM_PAIRS-1:0]             own_now;
+  logic [NUM_PAIRS-1:0]             entry_set;
+  logic [NUM_PAIRS-1:0][ADDR_W-1:0] entry_cell;
   logic [NUM_PAIRS-1:0]             lw_en;
   logic [NUM_PAIRS-1:0]             lw_half;
   logic [NUM_PAIRS-1:0][ROW_W-1:0]  lw_row;
@@ -275,7 +301,13 @@ module swc_buffer_mgr
     .write_en         (write_en),
     .write_half       (write_half),
     .write_row        (write_row),
+    .own_half         (own_half),
+    .own_row          (own_row),
+    .own_now          (own_now),
     .write_port       (write_port),
+    .link_hold        (defer_own_q),
+    .link_hold_half   (placed_half_q),
+    .link_hold_row    (placed_row_q),
     .read_granted     (read_granted),
     .read_need        (read_need),
     .read_bank        (read_bank),
@@ -283,11 +315,12 @@ module swc_buffer_mgr
     .link_busy        (link_busy),
     .link_block       (link_block),
     .pending_stall    (pending_stall),
-    .pending_clear    (pending_clear),
     .lw_en            (lw_en),
     .lw_half          (lw_half),
     .lw_row           (lw_row),
     .lw_data          (lw_data),
+    .entry_set        (entry_set),
+    .entry_cell       (entry_cell),
     .slot_lookup         (slot_lookup),
     .slot_lookup_written (slot_lookup_written),
     .own_lookup          (own_lookup),
@@ -314,10 +347,13 @@ module swc_buffer_mgr
   end
 
   // WRITE REQUESTS
-  // One first cell per queue per cycle, the first in the rotating order.
+  // The match takes the head cells that admission and the link slots allow. A cell whose
+  // predecessor is about to be written by another ingress, and a first cell behind another of its
+  // queue in the rotating order, are held back after the match, which leaves their pair unused
+  // for the cycle.
   logic [NUM_PORTS-1:0] admitted;
-  logic [NUM_PORTS-1:0] first_ready;
   logic [NUM_PORTS-1:0] cell_want;
+  logic [NUM_PORTS-1:0] cell_go;
 
   function automatic logic [2:0] distance(input int port, input logic [2:0] origin);
     return (3'(port) >= origin) ? 3'(port) - origin : 3'(port + NUM_PORTS) - origin;
@@ -325,21 +361,17 @@ module swc_buffer_mgr
 
   always_comb begin
     for (int port = 0; port < NUM_PORTS; port++) begin
-      first_ready[port] = wcell_valid[port] && wcell_first[port] && admitted[port] && !pending_stall[port]
-                          && !cell_wait[port];
+      cell_want[port] = wcell_valid[port] && !pending_stall[port] && (!wcell_first[port] || admitted[port]);
     end
     for (int port = 0; port < NUM_PORTS; port++) begin
       logic first_blocked;
       first_blocked = 1'b0;
       for (int other = 0; other < NUM_PORTS; other++) begin
-        if (other != port && first_ready[other] && cell_queue[other] == cell_queue[port]
+        if (other != port && cell_want[other] && wcell_first[other] && cell_queue[other] == cell_queue[port]
             && distance(other, rotation_q) < distance(port, rotation_q))
           first_blocked = 1'b1;
       end
-      if (wcell_first[port])
-        cell_want[port] = first_ready[port] && !first_blocked;
-      else
-        cell_want[port] = wcell_valid[port] && !pending_stall[port] && !cell_wait[port];
+      cell_go[port] = !cell_wait[port] && !(wcell_first[port] && first_blocked);
     end
   end
 
@@ -349,6 +381,7 @@ module swc_buffer_mgr
   logic [NUM_PAIRS-1:0]             prefer_high;
   logic [NUM_PAIRS-1:0][2:0]        pair_order;
   logic [NUM_BANKS-1:0]             taken;
+  logic [NUM_BANKS-1:0]             bank_write;
 
   swc_bm_place #(
     .NUM_BANKS (NUM_BANKS),
@@ -356,15 +389,17 @@ module swc_buffer_mgr
   ) u_place (
     .rotation         (rotation_q),
     .cell_want        (cell_want),
+    .cell_go          (cell_go),
     .cell_own         (cell_own),
     .cell_avoid       (cell_avoid),
     .cell_avoid_valid (cell_avoid_valid),
-    .port_ok          (pending_clear),
     .held_valid       (held_valid),
     .held_row         (held_row),
     .prefer_high      (prefer_high),
     .pair_order       (pair_order),
-    .link_busy        (link_busy),
+    .link_busy        (link_busy | defer_own_q),
+    .pair_held        (defer_q),
+    .read_valid       (read_valid),
     .read_granted     (read_granted),
     .read_need        (read_need),
     .read_bank        (read_bank),
@@ -373,20 +408,43 @@ module swc_buffer_mgr
     .write_en         (write_en),
     .write_half       (write_half),
     .write_row        (write_row),
+    .write_defer      (write_defer),
+    .own_half         (own_half),
+    .own_row          (own_row),
+    .own_now          (own_now),
+    .bank_write       (bank_write),
     .write_port       (write_port),
     .write_pair       (write_pair),
     .pop              (pop),
     .taken            (taken)
   );
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      defer_q <= '0;
+      defer_own_q <= '0;
+    end else begin
+      defer_q <= write_defer;
+      for (int pair = 0; pair < NUM_PAIRS; pair++)
+        defer_own_q[pair] <= write_en[pair] && cell_own[write_port[pair]] && !own_now[pair];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    placed_half_q <= write_half;
+    placed_row_q <= write_row;
+  end
+
   assign wcell_pop = pop;
 
   always_comb begin
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
       wxbar_sel[pair*3 +: 3] = write_port[pair];
-      pair_wr_en[pair] = write_en[pair];
-      pair_wr_half[pair] = write_half[pair];
-      pair_wr_row[pair*ROW_W +: ROW_W] = write_row[pair];
+      pair_wr_deferred[pair] = defer_q[pair];
+    end
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      bank_wr_en[bank] = bank_write[bank] || bank_hold[bank];
+      bank_wr_row[bank*ROW_W +: ROW_W] = bank_hold[bank] ? placed_row_q[bank / 2] : held_row[bank];
     end
   end
 
@@ -408,7 +466,7 @@ module swc_buffer_mgr
         if (cell_queue[port] == 5'(queue)) begin
           first_any[queue] = first_any[queue] | (pop[port] && wcell_first[port]);
           announce_any[queue] = announce_any[queue] | (pop[port] && cell_announce[port]);
-          if (cell_announce[port] && cell_want[port]) begin
+          if (cell_announce[port] && pop[port]) begin
             announce_pair[queue] = announce_pair[queue] | write_pair[port];
             announce_info[queue] = announce_info[queue] | cell_info[port];
           end
@@ -518,21 +576,14 @@ module swc_buffer_mgr
   );
 
   // ENTRY-WRITTEN MAP
-  logic [NUM_PAIRS-1:0][ADDR_W-1:0] link_target;
-
-  always_comb begin
-    for (int pair = 0; pair < NUM_PAIRS; pair++)
-      link_target[pair] = {3'(pair), lw_half[pair], lw_row[pair]};
-  end
-
   swc_bm_next_map #(
     .NUM_BANKS (NUM_BANKS),
     .NUM_PAIRS (NUM_PAIRS)
   ) u_next_map (
     .clk             (clk),
     .rst_q           (rst_q),
-    .set_valid       (lw_en),
-    .set_cell        (link_target),
+    .set_valid       (entry_set),
+    .set_cell        (entry_cell),
     .released        (released),
     .link_rd_en      (link_read),
     .link_rd_half    (link_read_half),

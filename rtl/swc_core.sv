@@ -362,9 +362,9 @@ module swc_core #(
   logic [PAIRS*2*CELL_W-1:0] pair_rd_data;
   logic [NUM_BANKS*CELL_W-1:0] bank_rd_data;
   logic [PAIRS*LINK_W-1:0] pair_rd_link;
-  logic [PAIRS-1:0] pair_wr_en;
-  logic [PAIRS-1:0] pair_wr_half;
-  logic [PAIRS*ROW_W-1:0] pair_wr_row;
+  logic [NUM_BANKS-1:0] bank_wr_en;
+  logic [PAIRS-1:0] pair_wr_deferred;
+  logic [NUM_BANKS*ROW_W-1:0] bank_wr_row;
   logic [PAIRS-1:0] pair_lw_en;
   logic [PAIRS-1:0] pair_lw_half;
   logic [PAIRS*ROW_W-1:0] pair_lw_row;
@@ -526,9 +526,9 @@ module swc_core #(
     .adm_cells           (adm_cells),
     .adm_replaced        (adm_replaced),
     .wxbar_sel           (wxbar_sel),
-    .pair_wr_en          (pair_wr_en),
-    .pair_wr_half        (pair_wr_half),
-    .pair_wr_row         (pair_wr_row),
+    .bank_wr_en          (bank_wr_en),
+    .bank_wr_row         (bank_wr_row),
+    .pair_wr_deferred    (pair_wr_deferred),
     .pair_lw_en          (pair_lw_en),
     .pair_lw_half        (pair_lw_half),
     .pair_lw_row         (pair_lw_row),
@@ -583,15 +583,21 @@ module swc_core #(
   // Bank b is half b%2 of pair b/2. With an odd bank count the last pair holds one bank.
   logic [1:0] pair_rd_en [PAIRS];
   logic [2*ROW_W-1:0] pair_rd_row [PAIRS];
+  logic [1:0] pair_wr_en [PAIRS];
+  logic [2*ROW_W-1:0] pair_wr_row [PAIRS];
 
   for (genvar bank = 0; bank < 2 * PAIRS; bank++) begin : g_bank_port
     if (bank < NUM_BANKS) begin : g_present
       assign pair_rd_en[bank / 2][bank % 2] = bank_rd_en[bank];
       assign pair_rd_row[bank / 2][(bank % 2)*ROW_W +: ROW_W] = bank_rd_row[bank*ROW_W +: ROW_W];
+      assign pair_wr_en[bank / 2][bank % 2] = bank_wr_en[bank];
+      assign pair_wr_row[bank / 2][(bank % 2)*ROW_W +: ROW_W] = bank_wr_row[bank*ROW_W +: ROW_W];
       assign bank_rd_data[bank*CELL_W +: CELL_W] = pair_rd_data[bank*CELL_W +: CELL_W];
     end else begin : g_absent
       assign pair_rd_en[bank / 2][bank % 2] = 1'b0;
       assign pair_rd_row[bank / 2][(bank % 2)*ROW_W +: ROW_W] = '0;
+      assign pair_wr_en[bank / 2][bank % 2] = 1'b0;
+      assign pair_wr_row[bank / 2][(bank % 2)*ROW_W +: ROW_W] = '0;
     end
   end
 
@@ -602,9 +608,9 @@ module swc_core #(
       .clk          (clk_group[BUFFER_GROUP]),
       .test_mode    (test_mode),
       .wr_en        (pair_wr_en[pair]),
-      .wr_half      (pair_wr_half[pair]),
-      .wr_row       (pair_wr_row[pair*ROW_W +: ROW_W]),
+      .wr_row       (pair_wr_row[pair]),
       .wr_data      (pair_wr_data[pair*CELL_W +: CELL_W]),
+      .wr_deferred  (pair_wr_deferred[pair]),
       .link_wr_en   (pair_lw_en[pair]),
       .link_wr_half (pair_lw_half[pair]),
       .link_wr_row  (pair_lw_row[pair*ROW_W +: ROW_W]),

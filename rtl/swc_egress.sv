@@ -206,11 +206,13 @@ module swc_egress
   logic [1:0]               req_same_q [3];
   logic [2:0]               req_ptr_q [3];       // pointer of each request bit
   logic                     req_early_q;         // bits 0 and 1 read the head about to be picked
+  logic [POS_W-1:0]         req_base_q;          // place of the first cell of the TLP that bits 0 and 1 read
   logic [2:0]               req_slot_q [2];
   logic                     urgent_q;
   logic                     dry_q;
   logic [2:0]               prev_ptr_q [3];      // requests of the previous cycle, for the arrival
   logic                     prev_early_q;
+  logic [POS_W-1:0]         prev_base_q;
   logic [2:0]               prev_slot_q [2];
 
   logic                     tx_valid_q;
@@ -302,22 +304,21 @@ module swc_egress
   assign arrive_other = arrive_ptr ^ 3'd1;
   assign arrive_in_order = !earlier(ptr_pos_q[arrive_other], arrive_pos)
                            || (ptr_state_q[arrive_other] == KNOWN && !ptr_info_q[arrive_other][INFO_FIRST_BIT]);
-  // A read for the committed TLP is kept when its cell belongs to it, which covers an early read
-  // whose head was picked in the grant cycle. An early read whose head is picked now, with no pick
-  // in the grant cycle, is kept when its cell and slot match that head.
-  logic [POS_W-1:0] index_cont;
-  logic [POS_W-1:0] index_pick;
+  // A read for the committed TLP is kept when it was asked for that TLP, which covers an early
+  // read whose head was picked in the grant cycle. An early read whose head is picked now, with no
+  // pick in the grant cycle, is kept when it was asked for that head. The place of the TLP's first
+  // cell registered with the request tells them apart.
+  logic [POS_W-1:0] arrive_base;
+  logic [POS_W-1:0] arrive_index;
   logic             kept_committed;
   logic             kept_now;
 
-  assign index_cont = arrive_pos - cont_pos_q;
-  assign index_pick = arrive_pos - picked_pos;
+  assign arrive_base = prev_base_q;
+  assign arrive_index = arrive_pos - arrive_base;
   assign kept_committed = rd_valid && !arrive_refill && cont_active_q && arrive_class == cont_class_q
-                          && index_cont != '0 && index_cont < POS_W'(cont_cells_q)
-                          && arrive_slot == slot_after(cont_base_q, index_cont[4:0]);
+                          && arrive_base == cont_pos_q;
   assign kept_now = rd_valid && arrive_early && !cont_active_q && pick[arrive_class] && pick_q == '0
-                    && index_pick != '0 && index_pick < POS_W'(picked_cells)
-                    && arrive_slot == slot_after(next_base_q, index_pick[4:0]);
+                    && arrive_base == head_pos_q[arrive_class];
   assign keep_cont = kept_committed || kept_now;
   assign keep_head = rd_valid && arrive_refill && arrive_in_order
                      && (!head_valid_q[arrive_class] || pick[arrive_class]);
@@ -604,8 +605,7 @@ module swc_egress
   logic [2:0]         cont_base_n;
   logic [2:0]         next_base_n;
 
-  assign arrive_last = kept_now ? index_pick == POS_W'(picked_cells - CELLS_W'(1))
-                                : index_cont == POS_W'(cont_cells_q - CELLS_W'(1));
+  assign arrive_last = arrive_index == POS_W'(CELLS_W'(kept_now ? picked_cells : cont_cells_q) - CELLS_W'(1));
   assign arrive_odd = kept_now ? picked_credits[0] : cont_odd_q;
   assign picked_left = picked_cells - CELLS_W'(1) - CELLS_W'(kept_now);
   assign pick_done = kept_now && picked_left == '0;
@@ -983,8 +983,10 @@ module swc_egress
     req_need_q[2] <= ptr_need_n[bit2_ptr];
     req_same_q[2] <= (!rd_refill_gnt && req_valid_q[2] && req_ptr_q[2] == refill_choice) ? 2'd3 : 2'd0;
     req_early_q <= read_early || (rd_refill_gnt && behind_valid);
+    req_base_q <= (rd_refill_gnt && behind_valid) ? ptr_pos_n[req_ptr_q[2]] : read_base_pos;
     prev_ptr_q <= req_ptr_q;
     prev_early_q <= req_early_q;
+    prev_base_q <= req_base_q;
     prev_slot_q <= req_slot_q;
   end
 
