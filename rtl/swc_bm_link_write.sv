@@ -2,11 +2,12 @@
 module swc_bm_link_write
   import swc_pkg::*;
 #(
-  parameter int NUM_PAIRS = 4
+  parameter int NUM_PAIRS = 4,
+  parameter int NUM_BANKS = 2 * NUM_PAIRS
 ) (
   input  logic                                  clk,
   input  logic                                  rst_q,          // registered reset of the buffer manager, active low
-  input  logic [2:0]                            rotation,
+  input  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]   ahead,          // [a][b]: ingress a comes before ingress b this cycle
 
   input  logic [NUM_PORTS-1:0]                  cell_valid,
   input  logic [NUM_PORTS-1:0]                  cell_first,
@@ -21,6 +22,7 @@ module swc_bm_link_write
   output logic [NUM_PORTS-1:0]                  cell_avoid_valid,
 
   input  logic [NUM_PORTS-1:0]                  pop,            // late: the head cell is written
+  input  logic [NUM_PORTS-1:0]                  first_pick,     // the first cell of its queue that may be written now
   input  logic [NUM_PORTS-1:0][2:0]             write_pair,     // pair matched to each head cell
   input  logic [NUM_PAIRS-1:0][ADDR_W-1:0]      written_addr,   // cell written in each pair in the previous cycle
   input  logic [NUM_PAIRS-1:0]                  write_en,       // the pair takes a cell, now or deferred
@@ -28,7 +30,6 @@ module swc_bm_link_write
   input  logic [NUM_PAIRS-1:0][ROW_W-1:0]       write_row,
   input  logic [NUM_PAIRS-1:0]                  own_half,       // bank and row of an own entry written now
   input  logic [NUM_PAIRS-1:0][ROW_W-1:0]       own_row,
-  input  logic [NUM_PAIRS-1:0]                  own_now,        // late: the own entry is written now
   input  logic [NUM_PAIRS-1:0][2:0]             write_port,
   input  logic [NUM_PAIRS-1:0]                  link_hold,      // an own entry of the previous cycle is written now
   input  logic [NUM_PAIRS-1:0]                  link_hold_half,
@@ -47,8 +48,9 @@ module swc_bm_link_write
   output logic [NUM_PAIRS-1:0]                  lw_half,
   output logic [NUM_PAIRS-1:0][ROW_W-1:0]       lw_row,
   output logic [NUM_PAIRS-1:0][LINK_W-1:0]      lw_data,
-  output logic [NUM_PAIRS-1:0]                  entry_set,      // entries written now or by a deferred cell, for the map
-  output logic [NUM_PAIRS-1:0][ADDR_W-1:0]      entry_cell,
+  input  logic [NUM_BANKS-1:0][ROW_W-1:0]       held_row,       // free row that a cell write takes in each bank
+  output logic [NUM_BANKS-1:0]                  entry_set,      // entries marked in the map, by bank
+  output logic [NUM_BANKS-1:0][ROW_W-1:0]       entry_row_set,
   output logic [NUM_PAIRS-1:0][ADDR_W-1:0]      slot_lookup,    // cell named by each pair's slot, for the map
   input  logic [NUM_PAIRS-1:0]                  slot_lookup_written,
   output logic [NUM_PORTS-1:0][ADDR_W-1:0]      own_lookup,     // cell named by each head cell's own entry
@@ -70,10 +72,6 @@ module swc_bm_link_write
 
   logic rst;
   assign rst = !rst_q;
-
-  function automatic logic [2:0] distance(input int port, input logic [2:0] origin);
-    return (3'(port) >= origin) ? 3'(port) - origin : 3'(port + NUM_PORTS) - origin;
-  endfunction
 
   function automatic logic [ADDR_W-1:0] resolve(input logic fresh, input logic [2:0] pair, input logic [ADDR_W-1:0] held,
                                                 input logic [NUM_PAIRS-1:0][ADDR_W-1:0] written);
@@ -250,8 +248,8 @@ module swc_bm_link_write
         owner = '0;
         cells = '0;
         for (int port = 0; port < NUM_PORTS; port++) begin
-          if (pop[port] && cell_first[port] && cell_queue[port] == 5'(queue)) begin
-            first_here = 1'b1;
+          if (first_pick[port] && cell_queue[port] == 5'(queue)) begin
+            first_here = pop[port];
             owner = 3'(port);
             cells = cell_cells[port];
           end
@@ -342,8 +340,8 @@ module swc_bm_link_write
         succ_set[owner][k] = 1'b0;
         succ_from[owner][k] = '0;
         for (int port = 0; port < NUM_PORTS; port++) begin
-          if (pop[port] && head_kind[port] == KIND_OPEN && head_port[port] == 3'(owner) && head_tail[port] == 1'(k)) begin
-            succ_set[owner][k] = 1'b1;
+          if (cell_valid[port] && head_kind[port] == KIND_OPEN && head_port[port] == 3'(owner) && head_tail[port] == 1'(k)) begin
+            succ_set[owner][k] = pop[port];
             succ_from[owner][k] = 3'(port);
           end
         end
@@ -386,16 +384,13 @@ module swc_bm_link_write
   // order, and goes in the next cycle.
   localparam logic [2:0] AGE_LIMIT = 3'd4;
 
-  function automatic logic [3:0] order(input int port, input logic slot, input logic [2:0] origin);
-    return {distance(port, origin), slot};
-  endfunction
-
   logic [NUM_PORTS-1:0][1:0]        aged;
   logic [NUM_PORTS-1:0][1:0]        forced;
   logic [NUM_PAIRS-1:0]             priority_live;
   logic [NUM_PAIRS-1:0]             candidate_found;
   logic [NUM_PAIRS-1:0][2:0]        candidate_port;
   logic [NUM_PAIRS-1:0]             candidate_slot;
+  logic [NUM_PAIRS-1:0][NUM_PORTS-1:0][1:0] candidate_best;
 
   always_comb begin
     for (int port = 0; port < NUM_PORTS; port++) begin
@@ -406,36 +401,37 @@ module swc_bm_link_write
 
     forced = '0;
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-      priority_live[pair] = 1'b0;
+      priority_live[pair] = priority_q[pair];
       for (int port = 0; port < NUM_PORTS; port++) begin
         for (int slot = 0; slot < 2; slot++) begin
-          if (priority_q[pair] && priority_port_q[pair] == 3'(port) && priority_slot_q[pair] == 1'(slot)
-              && aged[port][slot]) begin
-            priority_live[pair] = 1'b1;
+          if (priority_q[pair] && priority_port_q[pair] == 3'(port) && priority_slot_q[pair] == 1'(slot))
             forced[port][slot] = 1'b1;
-          end
         end
       end
-      link_block[pair] = priority_live[pair];
+      link_block[pair] = priority_q[pair];
     end
 
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-      logic [3:0] best;
       candidate_found[pair] = 1'b0;
       candidate_port[pair] = '0;
       candidate_slot[pair] = 1'b0;
-      best = '1;
       for (int port = 0; port < NUM_PORTS; port++) begin
         for (int slot = 0; slot < 2; slot++) begin
-          logic [3:0] rank;
-          rank = {distance(port, rotation), 1'(slot) != older_q[port]};
-          if (aged[port][slot] && !forced[port][slot]
-              && slot_cell_q[port][slot][ADDR_W-1:ROW_W+1] == 3'(pair)
-              && (!candidate_found[pair] || rank < best)) begin
+          logic best;
+          best = aged[port][slot] && !forced[port][slot] && slot_cell_q[port][slot][ADDR_W-1:ROW_W+1] == 3'(pair);
+          for (int other = 0; other < NUM_PORTS; other++) begin
+            for (int other_slot = 0; other_slot < 2; other_slot++) begin
+              if ((other != port || other_slot != slot) && aged[other][other_slot] && !forced[other][other_slot]
+                  && slot_cell_q[other][other_slot][ADDR_W-1:ROW_W+1] == 3'(pair)
+                  && (other == port ? 1'(other_slot) == older_q[port] : ahead[other][port]))
+                best = 1'b0;
+            end
+          end
+          candidate_best[pair][port][slot] = best;
+          if (best) begin
             candidate_found[pair] = 1'b1;
-            candidate_port[pair] = 3'(port);
-            candidate_slot[pair] = 1'(slot);
-            best = rank;
+            candidate_port[pair] = candidate_port[pair] | 3'(port);
+            candidate_slot[pair] = candidate_slot[pair] | 1'(slot);
           end
         end
       end
@@ -464,8 +460,7 @@ module swc_bm_link_write
           for (int other_slot = 0; other_slot < 2; other_slot++) begin
             if ((other != port || other_slot != slot) && slot_q[other][other_slot]
                 && slot_cell_q[other][other_slot][ADDR_W-1:ROW_W+1] == own_pair
-                && {distance(other, rotation), 1'(other_slot) != older_q[other]}
-                   < {distance(port, rotation), 1'(slot) != older_q[port]})
+                && (other == port ? 1'(other_slot) == older_q[port] : ahead[other][port]))
               scheduled[port][slot] = 1'b0;
           end
         end
@@ -479,7 +474,15 @@ module swc_bm_link_write
       pending_stall[port] = &slot_q[port];
     end
 
-    link_busy = '0;
+    for (int pair = 0; pair < NUM_PAIRS; pair++) begin
+      link_busy[pair] = 1'b0;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          if (slot_q[port][slot] && slot_cell_q[port][slot][ADDR_W-1:ROW_W+1] == 3'(pair))
+            link_busy[pair] = !link_hold[pair];
+        end
+      end
+    end
     slot_half = '0;
     slot_row = '0;
     slot_next = '0;
@@ -488,7 +491,6 @@ module swc_bm_link_write
       for (int port = 0; port < NUM_PORTS; port++) begin
         for (int slot = 0; slot < 2; slot++) begin
           if (scheduled[port][slot] && slot_cell_q[port][slot][ADDR_W-1:ROW_W+1] == 3'(pair)) begin
-            link_busy[pair] = 1'b1;
             slot_half[pair] = slot_half[pair] | slot_cell_q[port][slot][ROW_W];
             slot_row[pair] = slot_row[pair] | slot_cell_q[port][slot][ROW_W-1:0];
             slot_next[pair] = slot_next[pair] | slot_named[port][slot];
@@ -500,8 +502,9 @@ module swc_bm_link_write
   end
 
   // SAME-ROW RULE
-  // A scheduled slot whose row the pair's link memory reads now stays for another cycle. Each
-  // request is compared with its pair's slot row ahead of the grants.
+  // A link write whose row the pair's link memory reads now stays for another cycle, a slot in
+  // its place and an own entry as a late one. Each request is compared with the row its pair may
+  // write ahead of the grants.
   logic [REQS-1:0]           row_hit;
   logic [NUM_PAIRS-1:0]      hazard;
   logic [NUM_PAIRS-1:0]      slot_go;
@@ -512,7 +515,7 @@ module swc_bm_link_write
       row_hit[i] = 1'b0;
       for (int pair = 0; pair < NUM_PAIRS; pair++) begin
         if (read_bank[i][BANK_W-1:1] == 3'(pair))
-          row_hit[i] = read_row[i] == slot_row[pair];
+          row_hit[i] = read_row[i] == (link_busy[pair] ? slot_row[pair] : own_row[pair]);
       end
     end
 
@@ -567,9 +570,11 @@ module swc_bm_link_write
   end
 
   // PAIR PORTS
-  // An own entry is announced and marked in the map in the cycle that its cell is placed, also
-  // when it is written in the next cycle. It then takes the link write port in that cycle, and its
-  // data are those of the cycle before, which entry_data_q keeps.
+  // An own entry is announced and marked in the map in the cycle that its cell is placed. It is
+  // written at once into the bank chosen for it ahead of the grants. When its cell takes the other
+  // bank, that write lands in a free row that the map does not mark, and the entry is written
+  // again in the next cycle. It then takes the link write port, and its data are those of the cycle
+  // before, which entry_data_q keeps.
   logic [NUM_PAIRS-1:0]             entry_en;
   logic [NUM_PAIRS-1:0]             entry_half;
   logic [NUM_PAIRS-1:0][ROW_W-1:0]  entry_row;
@@ -595,8 +600,6 @@ module swc_bm_link_write
         named_cell[pair] = own_next[pair];
         named_written[pair] = own_written[pair];
       end
-      entry_set[pair] = entry_en[pair];
-      entry_cell[pair] = {3'(pair), entry_half[pair], entry_row[pair]};
       slot_lookup[pair] = slot_next[pair];
 
       if (link_hold[pair]) begin
@@ -605,7 +608,7 @@ module swc_bm_link_write
         lw_row[pair] = link_hold_row[pair];
         lw_data[pair] = entry_data_q[pair];
       end else begin
-        lw_en[pair] = entry_en[pair] && (link_busy[pair] || own_now[pair]);
+        lw_en[pair] = entry_en[pair] && !hazard[pair];
         lw_half[pair] = link_busy[pair] ? slot_half[pair] : own_half[pair];
         lw_row[pair] = link_busy[pair] ? slot_row[pair] : own_row[pair];
         lw_data[pair] = entry_data[pair];
@@ -615,6 +618,16 @@ module swc_bm_link_write
 
   always_ff @(posedge clk) begin
     entry_data_q <= entry_data;
+  end
+
+  // MAP MARKS
+  // The row of an own entry is the held row of the bank that the cell takes, so each bank marks
+  // its own held row and the late bank choice enters only as the enable.
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      entry_set[bank] = entry_en[bank / 2] && entry_half[bank / 2] == 1'(bank % 2);
+      entry_row_set[bank] = link_busy[bank / 2] ? slot_row[bank / 2] : held_row[bank];
+    end
   end
 
   // BROADCAST
@@ -638,7 +651,7 @@ module swc_bm_link_write
         if (other != pair && link_busy[other] && {3'(other), slot_half[other], slot_row[other]} == named_cell[pair])
           beside = 1'b1;
       end
-      bc_cell[pair] <= entry_cell[pair];
+      bc_cell[pair] <= {3'(pair), entry_half[pair], entry_row[pair]};
       bc_next[pair] <= named_cell[pair];
       bc_info[pair] <= entry_data[pair][LINK_W-1:LINK_INFO_LSB];
       bc_named_written[pair] <= named_written[pair] || beside;
@@ -673,7 +686,9 @@ module swc_bm_link_write
             slot_q[port][slot] <= 1'b0;
         end
       end
-      priority_q <= candidate_found;
+      // no priority for a picked slot that goes now
+      for (int pair = 0; pair < NUM_PAIRS; pair++)
+        priority_q[pair] <= |(candidate_best[pair] & going) ? 1'b0 : candidate_found[pair];
     end
   end
 

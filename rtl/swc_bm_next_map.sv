@@ -7,8 +7,8 @@ module swc_bm_next_map
 ) (
   input  logic                                 clk,
   input  logic                                 rst_q,            // registered reset of the buffer manager, active low
-  input  logic [NUM_PAIRS-1:0]                 set_valid,        // link writes of this cycle
-  input  logic [NUM_PAIRS-1:0][ADDR_W-1:0]     set_cell,
+  input  logic [NUM_BANKS-1:0]                 set_valid,        // entries marked in this cycle, by bank
+  input  logic [NUM_BANKS-1:0][ROW_W-1:0]      set_row,
   input  logic [NUM_BANKS-1:0][ROWS-1:0]       released,
   input  logic [NUM_PAIRS-1:0]                 link_rd_en,
   input  logic [NUM_PAIRS-1:0]                 link_rd_half,
@@ -41,8 +41,8 @@ module swc_bm_next_map
   logic [NUM_PAIRS-1:0][ROW_W-1:0]  read_row_q;
 
   // UPDATES
-  // Each pair sets only its own two banks. A cell is released only after its egress holds its
-  // entry, so a release never meets a set of the same cell.
+  // A cell is released only after its egress holds its entry, so a release never meets a set of
+  // the same cell.
   always_ff @(posedge clk) begin
     if (rst) begin
       written_q <= '0;
@@ -50,8 +50,7 @@ module swc_bm_next_map
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         for (int row = 0; row < ROWS; row++) begin
           logic set;
-          set = set_valid[bank / 2] && set_cell[bank / 2][ROW_W] == 1'(bank % 2)
-                && set_cell[bank / 2][ROW_W-1:0] == ROW_W'(row);
+          set = set_valid[bank] && set_row[bank] == ROW_W'(row);
           written_q[bank][row] <= (written_q[bank][row] || set) && !released[bank][row];
         end
       end

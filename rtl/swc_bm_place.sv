@@ -5,7 +5,7 @@ module swc_bm_place
   parameter int NUM_BANKS = 8,
   parameter int NUM_PAIRS = (NUM_BANKS + 1) / 2
 ) (
-  input  logic [2:0]                                  rotation,      // ingress that goes first this cycle
+  input  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]         ahead,         // [a][b]: ingress a comes before ingress b this cycle
   input  logic [NUM_PORTS-1:0]                        cell_want,
   input  logic [NUM_PORTS-1:0]                        cell_go,       // late: the matched cell may be written
   input  logic [NUM_PORTS-1:0]                        cell_own,      // the cell writes its own entry
@@ -32,6 +32,7 @@ module swc_bm_place
   output logic [NUM_PAIRS-1:0]                        own_now,       // late: the own entry is written now
   output logic [NUM_BANKS-1:0]                        bank_write,    // late: banks written now
   output logic [NUM_PAIRS-1:0][2:0]                   write_port,
+  output logic [NUM_PAIRS-1:0][NUM_PORTS-1:0]         write_select,  // write_port decoded
   output logic [NUM_PORTS-1:0][2:0]                   write_pair,
   output logic [NUM_PORTS-1:0]                        pop,
   output logic [NUM_BANKS-1:0]                        taken
@@ -43,10 +44,6 @@ module swc_bm_place
 
   function automatic logic [ROW_W-1:0] bank_row(input logic [NUM_BANKS-1:0][ROW_W-1:0] rows, input int bank);
     return (bank < NUM_BANKS) ? rows[bank] : '0;
-  endfunction
-
-  function automatic logic [2:0] distance(input int port, input logic [2:0] origin);
-    return (3'(port) >= origin) ? 3'(port) - origin : 3'(port + NUM_PORTS) - origin;
   endfunction
 
   // PAIR SLOTS
@@ -101,7 +98,7 @@ module swc_bm_place
       port_slot[port] = cell_own[port] ? '0 : own_count;
       for (int other = 0; other < NUM_PORTS; other++) begin
         if (other != port && cell_want[other] && cell_own[other] == cell_own[port]
-            && distance(other, rotation) < distance(port, rotation))
+            && ahead[other][port])
           port_slot[port] = port_slot[port] + SLOT_W'(1);
       end
     end
@@ -194,6 +191,7 @@ module swc_bm_place
       pair_own[pair] = 1'b0;
       write_port[pair] = '0;
       for (int port = 0; port < NUM_PORTS; port++) begin
+        write_select[pair][port] = assigned[port][pair];
         if (assigned[port][pair]) begin
           pair_matched[pair] = pair_matched[pair] | cell_go[port];
           pair_own[pair] = pair_own[pair] | cell_own[port];
@@ -262,7 +260,7 @@ module swc_bm_place
       write_en[pair] = pair_matched[pair];
       write_defer[pair] = pair_matched[pair] && !low_ok && !high_ok;
       write_half[pair] = (low_ok || high_ok) ? take_high : fixed_half[pair];
-      own_now[pair] = pair_own[pair] && !link_row_hit[pair] && (fixed_half[pair] ? take_high : low_ok && !take_high);
+      own_now[pair] = pair_own[pair] && !link_row_hit[pair] && (fixed_half[pair] ? high_ok : low_ok);
       write_row[pair] = write_half[pair] ? bank_row(held_row, 2 * pair + 1) : held_row[2 * pair];
       bank_write[2 * pair] = low_now;
       taken[2 * pair] = pair_matched[pair] && !write_half[pair];

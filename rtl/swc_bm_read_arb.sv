@@ -7,7 +7,7 @@ module swc_bm_read_arb
 ) (
   input  logic                                  clk,
   input  logic                                  rst_q,          // registered reset of the buffer manager, active low
-  input  logic [2:0]                            rotation,       // egress that goes first this cycle
+  input  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]   ahead,          // [a][b]: egress a comes before egress b this cycle
   input  logic [NUM_PORTS-1:0][2:0]             rd_req,
   input  logic [NUM_PORTS-1:0][2:0][ADDR_W-1:0] rd_addr,
   input  logic [NUM_PORTS-1:0][2:0]             rd_link_need,
@@ -16,7 +16,7 @@ module swc_bm_read_arb
   input  logic [NUM_PORTS-1:0]                  rd_dry,
   input  logic [NUM_PAIRS-1:0]                  link_block,     // an aged link slot holds the pair's link port
   input  logic [NUM_BANKS-1:0]                  bank_hold,      // a deferred cell write holds the bank
-  input  logic [NUM_PAIRS-1:0]                  link_hold,      // a deferred own entry is written into the row
+  input  logic [NUM_PAIRS-1:0]                  link_hold,      // a late own entry is written into the row
   input  logic [NUM_PAIRS-1:0][ROW_W-1:0]       link_hold_row,
   output logic [NUM_PORTS-1:0][2:0]             grant,
   output logic [NUM_BANKS-1:0]                  bank_rd_en,
@@ -65,21 +65,11 @@ module swc_bm_read_arb
   // ORDER
   // precedes[j][i]: request j is walked ahead of request i. It depends only on registers, so it is
   // ready precedes the bank compares.
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] ahead;
   logic [REQS-1:0][REQS-1:0]           precedes;
   logic [REQS-1:0][REQS-1:0]           same_pair;
   logic [REQS-1:0][REQS-1:0]           same_bank;
 
-  function automatic logic [2:0] distance(input int port, input logic [2:0] origin);
-    return (3'(port) >= origin) ? 3'(port) - origin : 3'(port + NUM_PORTS) - origin;
-  endfunction
-
   always_comb begin
-    for (int a = 0; a < NUM_PORTS; a++) begin
-      for (int b = 0; b < NUM_PORTS; b++) begin
-        ahead[a][b] = distance(a, rotation) < distance(b, rotation);
-      end
-    end
     for (int j = 0; j < REQS; j++) begin
       for (int i = 0; i < REQS; i++) begin
         if (i / 3 == j / 3)

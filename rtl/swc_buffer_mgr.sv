@@ -25,7 +25,7 @@ module swc_buffer_mgr
   input  logic [NUM_PORTS*CELLS_W-1:0]               adm_cells,
   input  logic [NUM_PORTS-1:0]                       adm_replaced,
 
-  output logic [(NUM_BANKS+1)/2*3-1:0]               wxbar_sel,
+  output logic [(NUM_BANKS+1)/2*NUM_PORTS-1:0]       wxbar_sel,
   output logic [NUM_BANKS-1:0]                       bank_wr_en,
   output logic [NUM_BANKS*ROW_W-1:0]                 bank_wr_row,
   output logic [(NUM_BANKS+1)/2-1:0]                 pair_wr_deferred,
@@ -108,6 +108,7 @@ module swc_buffer_mgr
 
   // STATE
   logic [2:0]                          rotation_q;         // port that goes first this cycle
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] ahead_q;            // [a][b]: port a comes before port b this cycle
   logic [NUM_PAIRS-1:0][ADDR_W-1:0]    written_addr_q;     // cell written in each pair in the previous cycle
   logic [NUM_PORTS-1:0][ORDER_W-1:0]   posted_count_q;     // posted first cells up to two cycles ago
   logic [NUM_PORTS-1:0]                posted_new_q;       // a posted first cell in the previous cycle
@@ -176,12 +177,7 @@ module swc_buffer_mgr
   logic [NUM_PAIRS-1:0]            placed_half_q;     // bank and row of the cell placed in the previous cycle
   logic [NUM_PAIRS-1:0][ROW_W-1:0] placed_row_q;
   logic [NUM_PAIRS-1:0]            defer_own_q;
-  logic [NUM_BANKS-1:0]            bank_hold;
-
-  always_comb begin
-    for (int bank = 0; bank < NUM_BANKS; bank++)
-      bank_hold[bank] = defer_q[bank / 2] && placed_half_q[bank / 2] == 1'(bank % 2);
-  end
+  logic [NUM_BANKS-1:0]            bank_hold;         // bank of a deferred cell
 
   // READ ARBITRATION
   logic [NUM_PORTS-1:0][2:0]        grant;
@@ -202,7 +198,7 @@ module swc_buffer_mgr
   ) u_read_arb (
     .clk          (clk),
     .rst_q        (rst_q),
-    .rotation     (rotation_q),
+    .ahead        (ahead_q),
     .rd_req       (req_valid),
     .rd_addr      (req_addr),
     .rd_link_need (req_need),
@@ -256,14 +252,18 @@ module swc_buffer_mgr
   logic [NUM_PAIRS-1:0]             write_half;
   logic [NUM_PAIRS-1:0][ROW_W-1:0]  write_row;
   logic [NUM_PAIRS-1:0][2:0]        write_port;
+  logic [NUM_PAIRS-1:0][NUM_PORTS-1:0] write_select;
   logic [NUM_PAIRS-1:0]             link_busy;
   logic [NUM_PORTS-1:0]             pending_stall;
+  logic [NUM_PORTS-1:0]             first_pick;
   logic [NUM_PAIRS-1:0]             write_defer;
   logic [NUM_PAIRS-1:0]             own_half;
   logic [NUM_PAIRS-1:0][ROW_W-1:0]  own_row;
   logic [NUM_PAIRS-1:0]             own_now;
-  logic [NUM_PAIRS-1:0]             entry_set;
-  logic [NUM_PAIRS-1:0][ADDR_W-1:0] entry_cell;
+  logic [NUM_BANKS-1:0]             entry_set;
+  logic [NUM_BANKS-1:0][ROW_W-1:0]  entry_row_set;
+  logic [NUM_BANKS-1:0]             held_valid;
+  logic [NUM_BANKS-1:0][ROW_W-1:0]  held_row;
   logic [NUM_PAIRS-1:0]             lw_en;
   logic [NUM_PAIRS-1:0]             lw_half;
   logic [NUM_PAIRS-1:0][ROW_W-1:0]  lw_row;
@@ -279,11 +279,12 @@ module swc_buffer_mgr
   logic [NUM_PAIRS-1:0]             bc_named_written;
 
   swc_bm_link_write #(
-    .NUM_PAIRS (NUM_PAIRS)
+    .NUM_PAIRS (NUM_PAIRS),
+    .NUM_BANKS (NUM_BANKS)
   ) u_link_write (
     .clk              (clk),
     .rst_q            (rst_q),
-    .rotation         (rotation_q),
+    .ahead            (ahead_q),
     .cell_valid       (wcell_valid),
     .cell_first       (wcell_first),
     .cell_last        (wcell_last),
@@ -296,6 +297,7 @@ module swc_buffer_mgr
     .cell_avoid       (cell_avoid),
     .cell_avoid_valid (cell_avoid_valid),
     .pop              (pop),
+    .first_pick       (first_pick),
     .write_pair       (write_pair),
     .written_addr     (written_addr_q),
     .write_en         (write_en),
@@ -303,7 +305,6 @@ module swc_buffer_mgr
     .write_row        (write_row),
     .own_half         (own_half),
     .own_row          (own_row),
-    .own_now          (own_now),
     .write_port       (write_port),
     .link_hold        (defer_own_q),
     .link_hold_half   (placed_half_q),
@@ -319,8 +320,9 @@ module swc_buffer_mgr
     .lw_half          (lw_half),
     .lw_row           (lw_row),
     .lw_data          (lw_data),
+    .held_row         (held_row),
     .entry_set        (entry_set),
-    .entry_cell       (entry_cell),
+    .entry_row_set    (entry_row_set),
     .slot_lookup         (slot_lookup),
     .slot_lookup_written (slot_lookup_written),
     .own_lookup          (own_lookup),
@@ -355,10 +357,6 @@ module swc_buffer_mgr
   logic [NUM_PORTS-1:0] cell_want;
   logic [NUM_PORTS-1:0] cell_go;
 
-  function automatic logic [2:0] distance(input int port, input logic [2:0] origin);
-    return (3'(port) >= origin) ? 3'(port) - origin : 3'(port + NUM_PORTS) - origin;
-  endfunction
-
   always_comb begin
     for (int port = 0; port < NUM_PORTS; port++) begin
       cell_want[port] = wcell_valid[port] && !pending_stall[port] && (!wcell_first[port] || admitted[port]);
@@ -368,16 +366,15 @@ module swc_buffer_mgr
       first_blocked = 1'b0;
       for (int other = 0; other < NUM_PORTS; other++) begin
         if (other != port && cell_want[other] && wcell_first[other] && cell_queue[other] == cell_queue[port]
-            && distance(other, rotation_q) < distance(port, rotation_q))
+            && ahead_q[other][port])
           first_blocked = 1'b1;
       end
       cell_go[port] = !cell_wait[port] && !(wcell_first[port] && first_blocked);
+      first_pick[port] = cell_want[port] && wcell_first[port] && !first_blocked;
     end
   end
 
   // PLACEMENT
-  logic [NUM_BANKS-1:0]             held_valid;
-  logic [NUM_BANKS-1:0][ROW_W-1:0]  held_row;
   logic [NUM_PAIRS-1:0]             prefer_high;
   logic [NUM_PAIRS-1:0][2:0]        pair_order;
   logic [NUM_BANKS-1:0]             taken;
@@ -387,7 +384,7 @@ module swc_buffer_mgr
     .NUM_BANKS (NUM_BANKS),
     .NUM_PAIRS (NUM_PAIRS)
   ) u_place (
-    .rotation         (rotation_q),
+    .ahead            (ahead_q),
     .cell_want        (cell_want),
     .cell_go          (cell_go),
     .cell_own         (cell_own),
@@ -414,6 +411,7 @@ module swc_buffer_mgr
     .own_now          (own_now),
     .bank_write       (bank_write),
     .write_port       (write_port),
+    .write_select     (write_select),
     .write_pair       (write_pair),
     .pop              (pop),
     .taken            (taken)
@@ -423,8 +421,11 @@ module swc_buffer_mgr
     if (rst) begin
       defer_q <= '0;
       defer_own_q <= '0;
+      bank_hold <= '0;
     end else begin
       defer_q <= write_defer;
+      for (int bank = 0; bank < NUM_BANKS; bank++)
+        bank_hold[bank] <= write_defer[bank / 2] && write_half[bank / 2] == 1'(bank % 2);
       for (int pair = 0; pair < NUM_PAIRS; pair++)
         defer_own_q[pair] <= write_en[pair] && cell_own[write_port[pair]] && !own_now[pair];
     end
@@ -439,7 +440,7 @@ module swc_buffer_mgr
 
   always_comb begin
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-      wxbar_sel[pair*3 +: 3] = write_port[pair];
+      wxbar_sel[pair*NUM_PORTS +: NUM_PORTS] = write_select[pair];
       pair_wr_deferred[pair] = defer_q[pair];
     end
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
@@ -476,16 +477,31 @@ module swc_buffer_mgr
   end
 
   // REGISTERS
+  // The rotating order is kept decoded, as a matrix of which port comes first.
+  logic [2:0] rotation_next;
+
+  assign rotation_next = (rotation_q == 3'(NUM_PORTS - 1)) ? 3'd0 : rotation_q + 3'd1;
+
+  function automatic logic [2:0] distance(input int port, input logic [2:0] origin);
+    return (3'(port) >= origin) ? 3'(port) - origin : 3'(port + NUM_PORTS) - origin;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (rst) begin
       rotation_q <= '0;
+      for (int a = 0; a < NUM_PORTS; a++)
+        for (int b = 0; b < NUM_PORTS; b++)
+          ahead_q[a][b] <= a < b;
       posted_count_q <= '0;
       posted_new_q <= '0;
       tlp_new_q <= '0;
       chain_new_q <= '0;
       release_valid_q <= '0;
     end else begin
-      rotation_q <= (rotation_q == 3'(NUM_PORTS - 1)) ? 3'd0 : rotation_q + 3'd1;
+      rotation_q <= rotation_next;
+      for (int a = 0; a < NUM_PORTS; a++)
+        for (int b = 0; b < NUM_PORTS; b++)
+          ahead_q[a][b] <= distance(a, rotation_next) < distance(b, rotation_next);
       for (int egress = 0; egress < NUM_PORTS; egress++) begin
         posted_count_q[egress] <= posted_count[egress];
         posted_new_q[egress] <= first_any[egress * NUM_CLASSES + int'(CLASS_P)];
@@ -583,7 +599,7 @@ module swc_buffer_mgr
     .clk             (clk),
     .rst_q           (rst_q),
     .set_valid       (entry_set),
-    .set_cell        (entry_cell),
+    .set_row         (entry_row_set),
     .released        (released),
     .link_rd_en      (link_read),
     .link_rd_half    (link_read_half),

@@ -357,7 +357,7 @@ module swc_core #(
   logic [6*CELL_W-1:0] egress_data;
   logic [6*LINK_W-1:0] egress_link;
   logic [6*BANK_W-1:0] rxbar_sel;
-  logic [PAIRS*3-1:0] wxbar_sel;
+  logic [PAIRS*6-1:0] wxbar_sel;
   logic [PAIRS*CELL_W-1:0] pair_wr_data;
   logic [PAIRS*2*CELL_W-1:0] pair_rd_data;
   logic [NUM_BANKS*CELL_W-1:0] bank_rd_data;

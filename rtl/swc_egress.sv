@@ -794,52 +794,106 @@ module swc_egress
   end
 
   // CELLS OF THE COMMITTED TLP OR OF THE HEAD ABOUT TO BE PICKED
+  // Each pointer's place is compared with the bases that the next cycle may use, from registers
+  // and with and without its move, and the moves, the pick and the arrival only select among the
+  // results. Both requests are formed for every class, once for the committed TLP and once for an
+  // early read of its head, and the class and kind select among them at the end.
   logic [NUM_CLASSES-1:0] hot;              // the head may be picked in the next cycle
   logic [NUM_CLASSES-1:0] early_candidate;
   logic [2:0]             early_class;
-  logic [1:0]             read_class;
   logic                   read_early;
   logic [POS_W-1:0]       read_base_pos;
-  logic [2:0]             read_base_slot;
   logic [1:0]             bit_valid;
   logic [1:0]             bit_settled;      // not a head read early whose slots a pick of another class moves
   logic [2:0]             bit_ptr [2];
   logic [2:0]             bit_slot [2];
+  logic [2:0]             early_base;       // staging slot of the head of the next cycle
+
+  logic [POINTERS-1:0]    after_mate;       // the pointer names the cell after its mate's in the next cycle
+  logic [POINTERS-1:0]    early_one;        // the pointer names cell 1 or 2 of its class's head
+  logic [POINTERS-1:0]    early_two;
+  logic [POINTERS-1:0]    cont_in;          // the pointer names a cell of the committed TLP after its first
+  logic [2:0]             cont_slot [POINTERS];
+  logic [NUM_CLASSES-1:0] high_older;       // the class's pointer of chain 1 is the older one
+
   always_comb begin
+    logic [2:0] base_after [NUM_CLASSES];
+    for (int c = 0; c < NUM_CLASSES; c++)
+      base_after[c] = slot_after(next_base_q, 5'(head_cells[c]));
+    early_base = next_base_q;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      if (pick[c])
+        early_base = base_after[c];
+    end
+
+    for (int k = 0; k < POINTERS; k++) begin
+      logic [2:0]       mate;
+      logic [POS_W-1:0] to_mate;
+      logic [POS_W-1:0] to_head;
+      logic [POS_W-1:0] to_cont;
+      logic [POS_W-1:0] step;
+      logic [POS_W-1:0] mate_n;
+      logic [POS_W-1:0] head_n;
+      logic [POS_W-1:0] cont_n;
+      logic [POS_W-1:0] pick_n;
+      mate = 3'(k) ^ 3'd1;
+      to_mate = ptr_pos_q[k] - ptr_pos_q[mate];
+      to_head = ptr_pos_q[k] - head_pos_q[k / NUM_CHAINS];
+      to_cont = ptr_pos_q[k] - cont_pos_q;
+      step = moving[k] ? POS_W'(NUM_CHAINS) : '0;
+      mate_n = moving[k] ? to_mate + POS_W'(NUM_CHAINS) : moving[mate] ? to_mate - POS_W'(NUM_CHAINS) : to_mate;
+      // the head loaded now was named by this pointer or by its mate, which moves
+      head_n = head_load[k / NUM_CHAINS] ? (moving[k] ? POS_W'(NUM_CHAINS) : to_mate) : to_head + step;
+      cont_n = to_cont + step;
+      pick_n = to_head + step;
+      after_mate[k] = mate_n == POS_W'(1);
+      if (k % NUM_CHAINS == 0)
+        high_older[k / NUM_CHAINS] = mate_n != '0 && !mate_n[POS_W-1];
+      early_one[k] = head_n == POS_W'(1);
+      early_two[k] = head_n == POS_W'(2);
+      if (pick_any) begin
+        cont_in[k] = pick_n != '0 && pick_n < POS_W'(head_cells[k / NUM_CHAINS]);
+        cont_slot[k] = slot_after(next_base_q, pick_n[4:0]);
+      end else begin
+        cont_in[k] = cont_n != '0 && cont_n < POS_W'(cont_cells_q);
+        cont_slot[k] = slot_after(cont_base_q, cont_n[4:0]);
+      end
+    end
+
     for (int c = 0; c < NUM_CLASSES; c++) begin
       logic [2:0] older;
-      older = earlier(ptr_pos_n[2*c+1], ptr_pos_n[2*c]) ? 3'(2 * c + 1) : 3'(2 * c);
+      older = high_older[c] ? 3'(2 * c + 1) : 3'(2 * c);
       hot[c] = head_load[c] || (head_valid_q[c] && !pick[c] && ((credit_ok[c] && head_order_ok[c]) || cr_now[c]));
       early_candidate[c] = head_valid_n[c] && hot[c] && !cont_active_n && view_known[older] && !view_first[older]
-                           && ptr_pos_n[older] == head_pos_n[c] + POS_W'(1);
+                           && early_one[older];
     end
     early_class = round_robin(early_candidate, pick_last_q);
 
     read_early = !cont_active_n;
-    read_class = cont_active_n ? cont_class_n : index_of(early_class);
-    read_base_pos = cont_active_n ? cont_pos_n : head_pos_n[read_class];
-    read_base_slot = cont_active_n ? cont_base_n : next_base_n;
-
+    read_base_pos = cont_active_n ? cont_pos_n : head_pos_n[index_of(early_class)];
     for (int b = 0; b < 2; b++) begin
-      logic [2:0]       low;
-      logic [2:0]       ptr;
-      logic [2:0]       mate;
-      logic [POS_W-1:0] index;
-      logic             in_tlp;
-      low = earlier(ptr_pos_n[{read_class, 1'b1}], ptr_pos_n[{read_class, 1'b0}]) ? {read_class, 1'b1} : {read_class, 1'b0};
-      ptr = (b == 0) ? low : low ^ 3'd1;
-      mate = ptr ^ 3'd1;
-      index = ptr_pos_n[ptr] - read_base_pos;
-      if (read_early)
-        in_tlp = early_class != '0 && !view_first[ptr]
-                 && (index == POS_W'(1) || (index == POS_W'(2) && view_known[mate] && !view_first[mate]));
-      else
-        in_tlp = index != '0 && index < POS_W'(cont_cells_n);
-      bit_ptr[b] = ptr;
-      bit_slot[b] = slot_after(read_base_slot, index[4:0]);
-      bit_valid[b] = view_known[ptr] && in_tlp
-                     && (b == 0 || ptr_pos_n[ptr] == ptr_pos_n[mate] + POS_W'(1))
-                     && !stage_valid_n[bit_slot[b]];
+      bit_valid[b] = 1'b0;
+      bit_ptr[b] = '0;
+      bit_slot[b] = '0;
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        logic [2:0] ptr;
+        logic [2:0] mate;
+        logic [2:0] early_slot;
+        logic       early_valid;
+        logic       cont_valid;
+        ptr = (high_older[c] == (b == 0)) ? 3'(2 * c + 1) : 3'(2 * c);
+        mate = ptr ^ 3'd1;
+        early_slot = early_two[ptr] ? slot_after(early_base, 5'd2) : slot_after(early_base, 5'd1);
+        early_valid = view_known[ptr] && !view_first[ptr] && (b == 0 || after_mate[ptr])
+                      && (early_one[ptr] || (early_two[ptr] && view_known[mate] && !view_first[mate]))
+                      && !stage_valid_n[early_slot];
+        cont_valid = view_known[ptr] && (b == 0 || after_mate[ptr]) && cont_in[ptr] && !stage_valid_n[cont_slot[ptr]];
+        if (cont_active_n ? cont_class_n == 2'(c) : early_class[c]) begin
+          bit_valid[b] = cont_active_n ? cont_valid : early_valid;
+          bit_ptr[b] = ptr;
+          bit_slot[b] = cont_active_n ? cont_slot[ptr] : early_slot;
+        end
+      end
       bit_settled[b] = 1'b1;
     end
   end
