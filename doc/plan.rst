@@ -407,6 +407,8 @@ held queue tails. It changes the following.
 * Admission judges a first cell when it enters the ingress FIFO, and the FIFO holds six cells.
 * Egress chain pointers are registers. They take a next field from the read data one cycle after
   the grant, and from the broadcast in the cycle it arrives.
+* A cell write is never cancelled. A cell whose pair has both banks read is written in the next
+  cycle, so that only the bank enables wait for the read grants.
 
 Revision C is specified for 8 banks. With 7 or 9 banks the odd pair holds one bank and serves one
 read per cycle, and nothing else changes.
@@ -423,16 +425,17 @@ Pair resources (revision C)
      - taken by
    * - bank 2p
      - one access
-     - one cell read, or the cell write of the pair
+     - one cell read, or the cell write of the pair, or a cell deferred from the previous cycle
    * - bank 2p+1
      - one access
-     - one cell read, or the cell write of the pair
+     - one cell read, or the cell write of the pair, or a cell deferred from the previous cycle
    * - link memory read port
      - one row
      - the one cell read of the pair that needs its entry
    * - link memory write port
      - one row, one masked half
-     - a link write from a slot, or the own entry of a cell written in the pair
+     - a link write from a slot, or the own entry of a cell placed in the pair in this cycle or
+       in the previous one
    * - write crossbar port
      - one cell
      - the cell write of the pair
@@ -440,7 +443,10 @@ Pair resources (revision C)
 A pair therefore does two reads, or one read and one write, or one write, in its banks. The
 same-row rule now concerns the link read only. A link write whose row equals the link-read row of
 its pair is not issued in that cycle, and a read that takes no entry never blocks a link write.
-The read crossbar joins the bank read ports (8 with 8 banks) to the six egresses.
+The one exception is an own entry written one cycle after its cell (see Link writes), whose row
+is withheld from the link reads of its pair in that cycle. The read crossbar joins the bank read
+ports (8 with 8 banks) to the six egresses. Each bank pair keeps a copy of its write data for one
+cycle, from which a deferred cell is written.
 
 Link entry (revision C)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -493,51 +499,78 @@ two cells it wrote of its current TLP. The entry is written in one of two ways.
 
 * Slot. If p is written, the entry (p, c and the info of c) goes into a link slot of the
   ingress that wrote c. A slot is written into p's pair at least one cycle after c. Each ingress
-  has two slots. One slot per pair is scheduled per cycle from registers, the oldest slot of each
-  ingress first, ingresses in rotating order, and it holds the link write port of that pair. A
-  slot whose row is read in its pair in that cycle stays for another cycle. An ingress writes a
-  cell only when one of its slots is empty or empties in the same cycle.
+  has two slots. One slot per pair is scheduled per cycle from registers, ingresses in rotating
+  order and the older slot of an ingress first, and any waiting slot holds the link write port of
+  that pair. A slot whose row is read in its pair in that cycle stays for another cycle. A slot
+  that has waited four cycles is picked from registers and takes the link read port of its pair
+  for one cycle, in which no read of the pair that needs the link memory is granted, so that a
+  read repeated every cycle cannot hold it off. An ingress writes a cell only when one of its
+  slots is empty at the start of the cycle.
 * Hand-off. If p is one of the last two cells of an open TLP at another ingress and is not yet
   written, the address and info of c go into that ingress's successor register
   (``successor_0`` for its TLP's second-to-last cell, ``successor_1`` for its last cell). The
-  entry is then written as the own entry of p, into p's own pair in the cycle p is written. Such
-  a cell takes only a pair whose link write port no slot holds. An open TLP owes at most two
-  entries, because only its last two cells can be predecessors of a later TLP.
+  entry is then written as the own entry of p, in p's own pair, in the cycle p is placed. Such a
+  cell takes only a pair whose link write port no slot and no late own entry holds. An open TLP
+  owes at most two entries, because only its last two cells can be predecessors of a later TLP.
+
+The row of an own entry must not wait for the read grants, so it is the held row of a bank chosen
+ahead of them: a bank of the pair with a free row that no read request of the cycle names, else
+the one with more free rows. The cell takes that bank when no read uses it. If the cell takes the
+other bank or is deferred, or the pair's link memory reads that row, the entry is written in the
+next cycle into its cell's row, as a late own entry, from registers. A write into the chosen
+bank's free row that its cell did not take does no harm. The map does not mark that row, so the
+entry is taken as unwritten until the cell later placed there gets its own.
 
 A cell whose predecessor is unwritten and at the head of another ingress FIFO waits, so that the
 choice between slot and hand-off is always made from registers. This replaces the rule of
 revision B that a first cell waits while the last cell of the queue's open TLP is at a FIFO head.
-A cell written in the current cycle gets its bank and row late in the cycle. Held addresses that
+The wait, like the rule of one first cell per queue and cycle, is applied after the pair match,
+which leaves the pair matched to the cell unused for the cycle. A cell written in the current
+cycle gets its bank and row late in the cycle. Held addresses that
 name it keep its pair and a fresh flag and are completed in the next cycle, as in revision B.
 
 In steady traffic every cell costs one link write, so the link write cap of revision B
 (4b / (6(n+1))) becomes the cell write cap 4b / (6n).
 
 The entry-written map holds one bit per cell. The bit is set at the end of the cycle in which the
-cell's own entry is written and cleared when the cell is freed. It gives ``rd_next_valid``,
-looked up at the registered row of every link read, and ``lw_named_written``, looked up for the
-named cell of every scheduled link write from the slot registers. A named cell whose entry is
+cell's own entry is written, or for an own entry in which its cell is placed, also when the entry
+follows in the next cycle (its row is not read then). It is cleared when the cell is freed. It
+gives ``rd_next_valid``, looked up at the registered row of every link read, and
+``lw_named_written``, looked up for the named cell of every scheduled link write from the slot
+registers. A named cell whose entry is
 written by another pair in the same cycle also counts as written.
 
 Every link write of cycle L is broadcast to all six egresses in cycle L+1 from registers in the
-buffer manager, on ``lw_valid``, ``lw_cell`` (p), ``lw_next`` (c), ``lw_info`` (bits [31:10] of
-the entry) and ``lw_named_written`` per pair.
+buffer manager, an own entry in the cycle after its cell is placed, on ``lw_valid``, ``lw_cell``
+(p), ``lw_next`` (c), ``lw_info`` (bits [31:10] of the entry) and ``lw_named_written`` per pair.
 
 Placement (revision C)
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The pair of every FIFO head cell is matched from registers, before the read grants.
+The pair of every FIFO head cell is matched from registers and the FIFO head fields, before the
+read grants. A head cell takes part when admission and the link slots allow it.
 
 * Cells that write their own entry (hand-off) go first and take only pairs whose link write port
   is free. The other cells follow. Within each group the ingresses take turns in rotating order.
-* Pairs are offered in this order: not the pair of the previous cell of the same TLP, then the
-  free count of the better bank from the registered ranking, ties to the lower pair.
-* Each pair takes at most one cell, and at most one first cell per queue is written per cycle.
+* Pairs whose link write port is free come first, each group in the order of the registered
+  ranking (free count of the better bank, ties to the lower pair). A pair that writes a deferred
+  cell takes no cell.
+* The cell of rank s takes the pair of rank s. A cell that would take the pair of its TLP's
+  previous cell trades places with the cell of the next rank, or takes the next pair if no cell
+  has it, when neither cell then lands on its previous pair and no own-entry cell on a pair whose
+  link write port is held. Trades go from the lowest rank up and never overlap.
+* Each pair takes at most one cell. The predecessor wait and the rule of one first cell per queue
+  are applied after the match and leave the pair unused.
 
-After the read grants the bank is settled. The cell takes a bank of its pair that no read uses
-and that has a free row, the one with more free rows if both qualify. If neither qualifies, or
-the cell writes its own entry and its row equals the link-read row of the pair, the write is
-cancelled late and the cell stays at the head of its FIFO. The pair stays taken for that cycle.
+The match pops the FIFO head and moves the link state, the queue tails, admission and the
+announcements on, whatever the read grants do. After the grants the bank is settled. The cell
+takes a bank of its pair that no read uses and that has a free row, the one with more free rows
+if both qualify, or for a cell with an own entry the bank chosen for that entry. If neither
+qualifies the cell is deferred. It is written in the next cycle into the bank with more free
+rows (for an own-entry cell the chosen bank), from the copy of the pair's write data, and that
+bank is withheld from the reads of that cycle and the pair from placement. A deferred cell is
+announced as if it were written at once. Its first read still follows the deferred write, because
+the announcement arrives in the cycle of that write and a read request is registered from it.
 
 The read-cycle booking of the first revision C draft is dropped, because once reads are per bank
 it gains nothing in the model (see Model figures).
@@ -546,8 +579,10 @@ Admission (revision C)
 ~~~~~~~~~~~~~~~~~~~~~~
 
 * In the first cycle a first cell is in its ingress FIFO slot, the ingress asserts ``adm_valid``
-  with the cell's egress, class and cell count, driven from the slot registers. The buffer manager
-  registers the request into an admission queue of that ingress, six entries deep.
+  with the cell's egress, class and cell count and ``adm_replaced``, driven from the slot
+  registers. The buffer manager registers the request into an admission queue of that ingress,
+  six entries deep. A request replaced by a completion is judged against the non-posted pool of
+  its ingress, as in revision B.
 * Every cycle the buffer manager judges the oldest undecided request of each ingress, from
   registers and by the rules of revision B (pools for non-posted and completion TLPs, dynamic
   thresholds for posted TLPs), and registers the decision. A refused posted request is judged
@@ -558,8 +593,11 @@ Admission (revision C)
 * Requests of several ingresses are judged together as in revision B. The cells admitted in the
   previous cycle are subtracted from free_shared through the registered term of revision B, so a
   queue may admit one TLP in every cycle.
-* free_shared sets 36 cells aside for the queue tails, two per queue (see Queue tails and frees),
-  instead of 18.
+* free_shared sets aside one cell per queue for the queue tails, as in revision B, and one more
+  for every class whose two egress pointers both await their entries (see Queue tails and frees).
+  Each egress counts such classes from registers on ``tail_pairs``, and the manager registers the
+  sum. A fixed 36 would refuse both TLPs of the two-TLP case of the ``threshold`` run, which
+  leaves room for exactly one 17-cell TLP with 18 tail cells set aside.
 
 Reads (revision C)
 ~~~~~~~~~~~~~~~~~~
@@ -576,9 +614,11 @@ egress also presents two state bits from which every request gets a rank.
    * - rank
      - requests
    * - 0
-     - bits 0 and 1 of an egress with ``rd_urgent`` set (four beats or fewer staged or in flight)
+     - bits 0 and 1 of an egress with ``rd_urgent`` set (four beats or fewer staged at the
+       start of the cycle)
    * - 1
-     - bit 2 of an egress with ``rd_dry`` set (nothing staged or in flight)
+     - bit 2 of an egress with ``rd_dry`` set (nothing staged at the start of the previous
+       cycle, and the refill not one read ahead of a head that waits for credits alone)
    * - 2
      - bits 0 and 1 of other egresses
    * - 3
@@ -600,6 +640,13 @@ every cycle, as in revision B. A grant in cycle n reads the bank (and the link m
 at the edge that ends cycle n, and the cell reaches the egress in cycle n+1. The cell writes of the
 cycle then settle their banks (see Placement).
 
+A request takes no part in the matching when it names the cell of a grant of the previous cycle,
+which the egress does not yet know of and marks on ``rd_same``, or when it reads a bank that
+writes a deferred cell. A request that needs the link memory also takes no part when an aged slot
+holds its pair's link read port, or when a late own entry writes its row. All of these come from
+registers, so the matching starts from registers. Of the grants, only that of bit 2 goes to the
+egress in the grant cycle (``rd_refill_gnt``). The rest follows on ``rd_valid`` and ``rd_which``.
+
 Queue tails and frees (revision C)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -607,16 +654,18 @@ An egress frees a cell when it holds both the cell's data and the cell's own ent
 read with ``rd_next_valid`` set, from an entry held off the broadcast, or from the broadcast that
 resolves an awaiting pointer. No link write can then land in a cell that has been given out
 again. Because an entry names the cell two places on, the last two cells of every queue stay
-allocated until the next two cells of the queue are written and their entries broadcast. The 18
-queues hold at most 36 such cells, and admission sets them aside. Frees leave the egress through
-the free queue of revision B, one per cycle.
+allocated until the next two cells of the queue are written and their entries broadcast. Such a
+cell has been read and its credits released, and an AWAIT pointer holds it. A class therefore
+holds two of them only while both of its pointers await, and at most one otherwise. Admission
+sets aside one cell per queue and one more per class whose pointers both await, which covers
+them all, 36 at most. Frees leave the egress through the free queue of revision B, one per cycle.
 
 Interfaces (revision C)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Signals are per ingress or per egress unless marked per pair or per class. Cycle n is the cycle of
-the cell write, the read grant or the link write. A signal valid in cycle n+1 comes from a register
-loaded at the edge that ends cycle n.
+the cell placement, the read grant or the link write. A deferred cell is written in cycle n+1. A
+signal valid in cycle n+1 comes from a register loaded at the edge that ends cycle n.
 
 Ingress to buffer manager:
 
@@ -648,15 +697,17 @@ Ingress to buffer manager:
    * - ``wcell_pop``
      - 1
      - to ingress
-     - the head cell is written in this cycle, late in the cycle after the read grants
+     - the head cell is placed in this cycle, from the match, before the read grants. The cell's
+       data stay in the slot until the edge, and the bank pair keeps a copy for a deferred write.
    * - ``adm_valid``
      - 1
      - to manager
      - a first cell is in its FIFO slot for the first cycle, from the slot registers
-   * - ``adm_egress``, ``adm_class``, ``adm_cells``
-     - 3, 2, 5
+   * - ``adm_egress``, ``adm_class``, ``adm_cells``, ``adm_replaced``
+     - 3, 2, 5, 1
      - to manager
-     - its egress, class and cell count, with ``adm_valid``
+     - its egress, class, cell count and whether a completion replaced the request, with
+       ``adm_valid``
 
 Buffer manager to egress, per egress:
 
@@ -698,14 +749,23 @@ Buffer manager to egress, per egress:
      - 3
      - to manager
      - per request bit, the read must also read the link entry
+   * - ``rd_same``
+     - 3 x 2
+     - to manager
+     - per request bit, the bit of the previous cycle plus one that named the same cell (0 for
+       none), from registers. The manager holds such a request back when that bit was granted.
    * - ``rd_urgent``, ``rd_dry``
      - 1, 1
      - to manager
      - rank state (see Reads), from registers
-   * - ``rd_gnt``
-     - 3
+   * - ``tail_pairs``
+     - 2
+     - to manager
+     - classes whose two pointers both await their entries, from registers
+   * - ``rd_refill_gnt``
+     - 1
      - to egress
-     - the request granted in cycle n, late in cycle n
+     - request bit 2 was granted in cycle n, late in cycle n
    * - ``rd_valid``, ``rd_which``
      - 1, 2
      - to egress
@@ -725,7 +785,8 @@ Buffer manager to egress, per egress:
    * - ``lw_valid``, ``lw_cell``, ``lw_next``
      - 1, 10, 10 per pair
      - to egress
-     - link write of cycle n into the entry of ``lw_cell``, naming ``lw_next``, valid in cycle n+1
+     - link write of cycle n into the entry of ``lw_cell``, naming ``lw_next``, valid in cycle n+1.
+       For an own entry n is the cycle its cell is placed.
    * - ``lw_info``
      - 22 per pair
      - to egress
@@ -744,9 +805,11 @@ Buffer manager to egress, per egress:
      - to manager
      - unchanged
 
-``rd_written`` of revision B is removed. The read crossbar select becomes a bank number per
-egress, and the manager drives per bank a read enable and row, and per pair a link read enable,
-row and half.
+``rd_written`` of revision B is removed, and ``rd_gnt`` gives way to ``rd_refill_gnt``, since the
+egress forms its next requests without the other grants of the cycle. The read crossbar select
+becomes a bank number per egress. The manager drives per bank a read enable and row and a write
+enable and row, per pair a link read enable, row and half and a deferred-write select, and the
+write crossbar select decoded, one ingress per pair.
 
 Corner cases (revision C)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -774,6 +837,11 @@ Corner cases (revision C)
   compares it at the pick as in revision B.
 * A granted read that is dropped (an early read whose pick does not come, or a head refill whose
   head is not picked) does not move its pointer.
+* A deferred cell. Its pair takes no cell in the next cycle, its bank serves no read, and if its
+  own entry has not gone yet the entry follows in the same cycle. Nothing else waits for it,
+  since its place in the queues, the link state and admission moved on when it was placed.
+* A late own entry. It holds its pair's link write port for a cycle, so slots of that pair wait
+  and placement gives the pair no own-entry cell.
 
 Units that change (revision C)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -785,24 +853,30 @@ Units that change (revision C)
    * - unit
      - change
    * - ``swc_ingress``
-     - six-cell FIFO, ``adm_valid`` and its fields when a first cell enters its slot
+     - six-cell FIFO, ``adm_valid`` and its fields, ``adm_replaced`` among them, when a first cell
+       enters its slot
    * - ``swc_bm_admit``
-     - a six-entry request queue per ingress, one decision per ingress per cycle, 36 tail cells
-       set aside
+     - a six-entry request queue per ingress, one decision per ingress per cycle, tail cells set
+       aside by the waiting pointers
    * - ``swc_bm_place``
-     - pair match without the booking, hand-off cells first, the predecessor wait, the bank
-       settled against per-bank reads and the link-read row
+     - pair match by rank without the booking, hand-off cells first, the predecessor wait after
+       the match, the bank settled against per-bank reads with deferral, the own-entry bank
    * - ``swc_bm_link_write``
      - predecessor two places back, slots with the named cell's info, two successor registers per
-       ingress, last two cells per queue and per ingress, ``lw_info`` and ``lw_named_written``
+       ingress, last two cells per queue and per ingress, ``lw_info`` and ``lw_named_written``,
+       late own entries, an aged slot taking its pair's link read port
    * - ``swc_bm_next_map``
      - becomes the entry-written map, with one lookup per link read and one per link write
    * - ``swc_bm_read_arb``
      - per-bank grant-accept matching with ranks and the link read port per pair
    * - ``swc_buffer_mgr``
-     - ``chain_new`` in place of ``tlp_new_addr``, per-bank read enables and rows
+     - ``chain_new`` in place of ``tlp_new_addr``, per-bank read and write enables and rows, the
+       deferred writes and late own entries
    * - ``swc_bank_pair``
-     - both banks read at once, link read row separate from the bank rows, no read select
+     - both banks read at once, link read row separate from the bank rows, no read select, a
+       copy of the write data for a deferred cell
+   * - ``swc_write_xbar``
+     - decoded select
    * - ``swc_read_xbar``
      - bank read ports instead of pair read ports
    * - ``swc_egress``
@@ -818,84 +892,104 @@ run. ``make buffer-model`` prints every run for both revisions and requires revi
 banks to meet every target and revision B to miss. The model differs from the RTL in these points:
 cells are freed a fixed three cycles after their read, the egress credit and ordering checks are
 reduced to credits, the one-cell guess of the head chase of revision B is left out, a slot is not
-aged (RB-2), and the ready free row of a bank is its lowest free row. Every figure below is a model
+aged (RB-2), the ready free row of a bank is its lowest free row, a write that finds no bank
+stays at its FIFO head where the RTL defers it, and the placement takes every wanting cell in
+turn where the RTL matches cells and pairs by rank. Every figure below is a model
 figure in % of port rate unless marked RTL. ``--phase`` shifts the start of every port and
 arbiter. The last column below, and the second figure of each pair in the table of weighed steps,
 are the lowest over phases 0 to 5.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 9 21 21 21
+   :widths: 26 8 8 20 20 18
 
    * - run
      - RTL, B, 8 banks
+     - RTL, C, 8 banks
      - model B, 7 / 8 / 9 banks
      - model C, 7 / 8 / 9 banks
      - model C, 8 banks, lowest of six phases
    * - ``workload`` lowest egress (target 99)
      - 91.1
+     - 99.3
      - 83.8 / 87.2 / 98.0
      - 92.7 / 99.8 / 99.8
      - 99.5
    * - ``workload`` idle inside TLPs, worst port (below 1%)
      - 1.25
+     - 0
      - 3.1 / 2.1 / 0.7
      - 3.0 / 0.10 / 0.05
      - 0.20
    * - ``sizes`` 1 beat (target 53.6)
      - 27.5
+     - 57.6
      - 25.8 / 26.3 / 30.2
      - 50.7 / 56.7 / 59.0
      - 55.7
    * - ``sizes`` 2 beats (target 99)
      - 55.3
+     - 99.8
      - 50.8 / 52.8 / 60.2
      - 99.7 / 99.5 / 99.7
      - 99.5
    * - ``sizes`` 3 beats (target 80.4)
      - 55
+     - 85.0
      - 53.2 / 54.0 / 62.8
      - 76.0 / 82.0 / 85.3
      - 82.0
    * - ``sizes`` 17 beats (target 99)
      - 93.6
+     - 99.3
      - 86.2 / 93.3 / 99.5
      - 95.8 / 99.5 / 99.5
      - 99.3
    * - ``smalltlp`` 1-beat and 2-beat streams (link rate 46 and 77)
      - 32.4, 65
+     - 100, 100
      - 33.4, 66.6
      - 100, 100
      - 100, 100
    * - ``bankstress`` ports over 1% idle
      - 1, 2, 4, 5
+     - none (lowest 98.0)
      - all / 2, 3, 4 / none
      - none / none / none
      - none
    * - longest gap inside a TLP, any run (bound 8 cycles)
      - 9
+     - 3
      - 9 / 4 / 3
      - 13 / 2 / 1
      - 3
    * - latency after reset, 1 / 2 / 3 / 17 beats (cycles, bound 13)
      - 10 / 11 / 13 / 13
+     - 10 / 11 / 11 / 11
      - 9 / 10 / 13 / 13
      - 9 / 10 / 10 / 10
      -
    * - latency after traffic, 1 / 2 / 3 / 17 beats (cycles, bound 13)
      -
+     -
      - 11 / 12 / 12 / 12
      - 10 / 11 / 11 / 11
      -
 
-With 8 banks revision C meets every target of the model at every start phase. The margins are
-small for 17-beat sizes (0.3 points) and 3-beat sizes (1.6 points). Revision B lands within about
-four points of the RTL at phase 0 and closer on average (``workload`` 90.6 over six phases against
-91.1). The model gives cut-through latency one cycle short of the RTL for TLPs of one cell and
-equal for TLPs of several cells, so after traffic a 2-beat TLP may reach 12 cycles in the RTL,
-within the bound of 13. With 7 banks the writes starve. Two reads in a pair leave it no bank for
-the write, the ingress FIFOs fill and cut-through egresses wait for cells not yet written, which
-gives the gap of 13 cycles. With 9 banks every target is met with margin.
+With 8 banks revision C meets every target of the model at every start phase. The margins are small
+for 17-beat sizes (0.3 points) and 3-beat sizes (1.6 points). Revision B lands within about four
+points of the RTL at phase 0 and closer on average (``workload`` 90.6 over six phases against 91.1).
+With 7 banks the writes starve. Two reads in a pair leave it no bank for the write, the ingress
+FIFOs fill and cut-through egresses wait for cells not yet written, which gives the gap of 13
+cycles. With 9 banks every target is met with margin.
+
+The RTL of revision C meets every target of the testbench at 8 banks, within 0.7 points of the model
+at phase 0 except for the short sizes, where it does better (57.6 against 56.7 for 1 beat, 85.0
+against 82.0 for 3 beats), because a cell that finds no bank is deferred by a cycle instead of
+waiting at its FIFO head for a new match. Its cut-through latency is one cycle longer than the
+model's, 10 cycles for 1 beat, 11 for 2, 3, 17 and 33 beats and 12 for 5 beats, within the bound of
+13. The ``workload`` margin is small (0.3 points) and moves by a few tenths with changes that move
+reads or writes by a cycle.
 
 The steps from the first draft of revision C were weighed in the model at 8 banks. The first
 draft was measured again after the model was corrected to send staged cells in cell order (the
@@ -1120,15 +1214,31 @@ outline fixed, utilization rises by about four points. The outer pairs send two 
 central channel instead of one, which adds about 264 wires to the worst east-west cut (2,036 of
 3,328 usable tracks, 61%).
 
+Synthesis of the RTL as built (``make synth``, 8 banks) gives 204,196 cells, 42,112 of them
+flops, against 112,357 and 32,619 for the frozen RTL and the ceiling of 224,000. That is about
+9,500 flops and 92,000 cells more than the frozen RTL, far above the estimate above. The first RTL
+of revision C gave 184,889 cells and missed the clock by 667 ps. The deferred writes, the requests
+formed for every class and the shorter paths that synthesis then builds add the rest. The
+estimate of the layout meets the clock of 1,176 ps with 6 ps to spare.
+
 The critical paths change as follows.
 
-* Read arbitration now starts from registers (pointers, need bits, rank bits, the rotation), runs
-  two grant-accept iterations and ends at the bank address and enable pins, with the bank choice
-  and late cancel of the writes after it. The chase from link memory output to the bank address
-  of revision B is gone.
-* The link memory output now ends at the egress pointer registers, through the read crossbar.
-* The broadcast runs from the buffer manager's registers through five compares per pointer into
-  the pointer registers of all six egresses.
+* Read arbitration starts from registers (request registers, rank bits, the rotation matrix, the
+  masks of deferred cells, late own entries and aged slots), runs two grant-accept iterations and
+  ends at the bank address and enable pins and at the link write enable, through the bank choice
+  of the writes and the same-row check. This is the longest path of the design. Synthesized by
+  itself, the arbiter takes about 850 ps from its input registers to the bank rows. Nothing else
+  waits for the grants except registers a few gates behind them.
+* Placement runs from the FIFO head fields, the link slots and the ranking into the write crossbar
+  select, the link state and the queue tails. The predecessor wait and the first-cell rule gate
+  the match only at its end.
+* The egress request registers are formed from the arrival, the pick and the pointer moves of
+  the cycle. The pointer places are compared with every base from registers, so that these
+  signals only select.
+* The chase from link memory output to the bank address of revision B is gone. The link memory
+  output ends at the egress pointer registers, through the read crossbar, and the broadcast runs
+  from the buffer manager's registers through five compares per pointer into the pointer registers
+  of all six egresses.
 
 Why revision C
 ~~~~~~~~~~~~~~
@@ -1376,17 +1486,31 @@ Requests
 
 * Bits 0 and 1. While a committed TLP has unread cells, they carry its next two unread cells in
   queue order, from the two pointers of its class, when KNOWN. While no TLP is being read, they
-  carry the next cells of the head about to be picked (the early read of revision B, now for two
-  cells). An early read is kept only if that head is picked in the grant cycle. Otherwise it is
-  dropped and its pointer does not move.
-* Bit 2. A head refill, for a class whose head register is empty, or full and picked in the same
-  cycle. It reads the class's next first cell, the KNOWN pointer with info.first set (the one at
-  the turn bit if both are). This may come before the last cells of the TLP being read, because
-  the cell goes to the head register and not to staging. Classes take turns in round robin. A
-  refill granted for a head that is then not picked is dropped and its pointer does not move.
+  carry cells 1 and 2 of the head that may be picked in the next cycle (the early read of
+  revision B, now for two cells). An early read is kept if its head is picked in the grant cycle,
+  or in the arrival cycle when no pick came in the grant cycle. Otherwise it is dropped and its
+  pointer does not move. In the cycle after the refill of an empty head is granted, bit 0 reads
+  that head's second cell, so that it arrives when the head can first be picked.
+* Bit 2. A head refill, for a class whose head register is empty, or full and likely to be picked
+  in the next cycle. It reads the class's next first cell, from the earlier of the class's
+  pointers that names a first cell, once every earlier cell of its chains is known not to be
+  one. This may come before the last cells of the TLP being read, because the cell goes to the
+  head register and not to staging. Classes take turns in round robin. When the refill of a cycle
+  is granted, the next cycle asks for the class's following first cell, so that one-cell TLPs of a
+  class can leave one per cycle. A refill is also read ahead of a head that waits for credits
+  alone on an egress with nothing staged, and such a refill does not set ``rd_dry``. A refill that
+  arrives while its class's head is full and not picked, or out of queue order, is dropped and its
+  pointer does not move.
 * ``rd_link_need`` of each bit is the need of its pointer. ``rd_urgent`` is set while four beats
-  or fewer are staged or in flight, and ``rd_dry`` while none are.
+  or fewer are staged at the start of the cycle, and ``rd_dry`` while none were at the start of
+  the previous one.
+* A request that names the cell granted in the previous cycle is marked on ``rd_same``, because
+  the egress learns of that grant only when the cell arrives.
 * A bit for cell k of the committed TLP is asserted only while the staging slot of cell k is free.
+
+The requests are formed for every class at once, from each pointer's place compared with every
+base that the next cycle may use (the committed TLP, the head, the head picked now), with and
+without the pointer's move. The arrival, the pick and the class only select among the results.
 
 Staging, picks and frees
 ~~~~~~~~~~~~~~~~~~~~~~~~
