@@ -30,7 +30,7 @@ module swc_bm_link_write
   input  logic [NUM_PAIRS-1:0][ROW_W-1:0]       write_row,
   input  logic [NUM_PAIRS-1:0]                  own_half,       // bank and row of an own entry written now
   input  logic [NUM_PAIRS-1:0][ROW_W-1:0]       own_row,
-  input  logic [NUM_PAIRS-1:0][2:0]             write_port,
+  input  logic [NUM_PAIRS-1:0][NUM_PORTS-1:0]   write_select,   // ingress of each pair's cell, decoded
   input  logic [NUM_PAIRS-1:0]                  link_hold,      // an own entry of the previous cycle is written now
   input  logic [NUM_PAIRS-1:0]                  link_hold_half,
   input  logic [NUM_PAIRS-1:0][ROW_W-1:0]       link_hold_row,
@@ -547,24 +547,29 @@ module swc_bm_link_write
   logic [NUM_PAIRS-1:0][ADDR_W-1:0] own_next;
   logic [NUM_PAIRS-1:0][INFO_W-1:0] own_info;
   logic [NUM_PAIRS-1:0]             own_written;
+  logic [NUM_PORTS-1:0]             own_beside;     // another pair's slot writes the entry of the named cell now
 
   always_comb begin
     for (int port = 0; port < NUM_PORTS; port++) begin
       own_lookup[port] = resolve(succ_fresh_q[port][head_tail1[port]], succ_pair_q[port][head_tail1[port]],
                                 succ_addr_q[port][head_tail1[port]], written_addr);
     end
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      own_beside[port] = 1'b0;
+      for (int other = 0; other < NUM_PAIRS; other++) begin
+        if (link_busy[other] && {3'(other), slot_half[other], slot_row[other]} == own_lookup[port])
+          own_beside[port] = 1'b1;
+      end
+    end
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-      own_en[pair] = 1'b0;
+      own_en[pair] = write_en[pair] && |(write_select[pair] & cell_own);
       own_next[pair] = '0;
       own_info[pair] = '0;
       own_written[pair] = 1'b0;
       for (int port = 0; port < NUM_PORTS; port++) begin
-        if (write_port[pair] == 3'(port)) begin
-          own_en[pair] = write_en[pair] && cell_own[port];
-          own_next[pair] = own_lookup[port];
-          own_info[pair] = succ_info_q[port][head_tail1[port]];
-          own_written[pair] = own_lookup_written[port];
-        end
+        own_next[pair] = own_next[pair] | (own_lookup[port] & {ADDR_W{write_select[pair][port]}});
+        own_info[pair] = own_info[pair] | (succ_info_q[port][head_tail1[port]] & {INFO_W{write_select[pair][port]}});
+        own_written[pair] = own_written[pair] | (write_select[pair][port] && (own_lookup_written[port] || own_beside[port]));
       end
     end
   end
@@ -648,19 +653,19 @@ module swc_bm_link_write
       logic beside;
       beside = 1'b0;
       for (int other = 0; other < NUM_PAIRS; other++) begin
-        if (other != pair && link_busy[other] && {3'(other), slot_half[other], slot_row[other]} == named_cell[pair])
+        if (other != pair && link_busy[other] && {3'(other), slot_half[other], slot_row[other]} == slot_next[pair])
           beside = 1'b1;
       end
       bc_cell[pair] <= {3'(pair), entry_half[pair], entry_row[pair]};
       bc_next[pair] <= named_cell[pair];
       bc_info[pair] <= entry_data[pair][LINK_W-1:LINK_INFO_LSB];
-      bc_named_written[pair] <= named_written[pair] || beside;
+      bc_named_written[pair] <= named_written[pair] || (link_busy[pair] && beside);
     end
   end
 
   // SLOT LOADS
-  // An ingress writes a cell only when one of its slots is empty or empties now, so a new entry
-  // always finds room. It takes slot 0 when that one is free at the edge.
+  // An ingress writes a cell only when one of its slots is empty at the start of the cycle, so a
+  // new entry always finds room. It takes slot 0 when that one is free.
   logic [NUM_PORTS-1:0] slot_load;
   logic [NUM_PORTS-1:0] into_first;
 
@@ -688,7 +693,7 @@ module swc_bm_link_write
       end
       // no priority for a picked slot that goes now
       for (int pair = 0; pair < NUM_PAIRS; pair++)
-        priority_q[pair] <= |(candidate_best[pair] & going) ? 1'b0 : candidate_found[pair];
+        priority_q[pair] <= candidate_found[pair] && !(|(candidate_best[pair] & scheduled) && !hazard[pair]);
     end
   end
 

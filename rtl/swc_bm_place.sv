@@ -31,8 +31,7 @@ module swc_bm_place
   output logic [NUM_PAIRS-1:0][ROW_W-1:0]             own_row,
   output logic [NUM_PAIRS-1:0]                        own_now,       // late: the own entry is written now
   output logic [NUM_BANKS-1:0]                        bank_write,    // late: banks written now
-  output logic [NUM_PAIRS-1:0][2:0]                   write_port,
-  output logic [NUM_PAIRS-1:0][NUM_PORTS-1:0]         write_select,  // write_port decoded
+  output logic [NUM_PAIRS-1:0][NUM_PORTS-1:0]         write_select,  // ingress of each pair's cell, one-hot
   output logic [NUM_PORTS-1:0][2:0]                   write_pair,
   output logic [NUM_PORTS-1:0]                        pop,
   output logic [NUM_BANKS-1:0]                        taken
@@ -189,13 +188,11 @@ module swc_bm_place
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
       pair_matched[pair] = 1'b0;
       pair_own[pair] = 1'b0;
-      write_port[pair] = '0;
       for (int port = 0; port < NUM_PORTS; port++) begin
         write_select[pair][port] = assigned[port][pair];
         if (assigned[port][pair]) begin
           pair_matched[pair] = pair_matched[pair] | cell_go[port];
           pair_own[pair] = pair_own[pair] | cell_own[port];
-          write_port[pair] = write_port[pair] | 3'(port);
         end
       end
     end

@@ -64,10 +64,13 @@ module swc_bm_read_arb
 
   // ORDER
   // precedes[j][i]: request j is walked ahead of request i. It depends only on registers, so it is
-  // ready precedes the bank compares.
+  // ready before the bank compares.
   logic [REQS-1:0][REQS-1:0]           precedes;
   logic [REQS-1:0][REQS-1:0]           same_pair;
   logic [REQS-1:0][REQS-1:0]           same_bank;
+  logic [NUM_BANKS-1:0][REQS-1:0]      in_bank;          // [b][i]: request i reads bank b
+  logic [REQS-1:0][NUM_BANKS-1:0]      bank_hot;
+  logic [NUM_PAIRS-1:0][REQS-1:0]      in_pair;
 
   always_comb begin
     for (int j = 0; j < REQS; j++) begin
@@ -80,6 +83,14 @@ module swc_bm_read_arb
         same_bank[j][i] = bank[j] == bank[i];
       end
     end
+    for (int i = 0; i < REQS; i++) begin
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        in_bank[b][i] = bank[i] == BANK_W'(b);
+        bank_hot[i][b] = in_bank[b][i];
+      end
+      for (int p = 0; p < NUM_PAIRS; p++)
+        in_pair[p][i] = bank[i][BANK_W-1:1] == 3'(p);
+    end
   end
 
   // MATCHING
@@ -87,39 +98,33 @@ module swc_bm_read_arb
   // request to its other bank from another egress that does not need the link port taken by the
   // first. Every egress accepts its offer of the lowest bit, which is also the lowest rank. The
   // second offer is found for every request as if it were the first, in parallel with the first.
-  logic [REQS-1:0][REQS-1:0] compatible;    // [j][i]: i may be offered beside j in j's pair
+  // The terms are plain AND and OR reductions over the request vector.
+  logic [REQS-1:0][REQS-1:0] beaten;        // [i][j]: j comes before i in i's pair
+  logic [REQS-1:0][REQS-1:0] beside;        // [j][i]: i may be offered beside j in j's pair
 
   always_comb begin
+    for (int i = 0; i < REQS; i++) begin
+      for (int j = 0; j < REQS; j++) begin
+        beaten[i][j] = j != i && same_pair[j][i] && precedes[j][i];
+      end
+    end
     for (int j = 0; j < REQS; j++) begin
       for (int i = 0; i < REQS; i++) begin
-        compatible[j][i] = i != j && same_pair[j][i] && !same_bank[j][i] && i / 3 != j / 3 && !(need[j] && need[i]);
+        beside[j][i] = i != j && same_pair[j][i] && !same_bank[j][i] && i / 3 != j / 3 && !(need[j] && need[i]);
       end
     end
   end
 
-  function automatic logic [REQS-1:0] best(input logic [REQS-1:0] candidate, input logic [REQS-1:0][REQS-1:0] order,
-                                            input logic [REQS-1:0][REQS-1:0] pair_of);
-    logic [REQS-1:0] result;
-    for (int i = 0; i < REQS; i++) begin
-      result[i] = candidate[i];
-      for (int j = 0; j < REQS; j++) begin
-        if (j != i && candidate[j] && pair_of[j][i] && order[j][i])
-          result[i] = 1'b0;
-      end
-    end
-    return result;
-  endfunction
-
-  function automatic logic [REQS-1:0] offers(input logic [REQS-1:0] candidate, input logic [REQS-1:0][REQS-1:0] order,
-                                              input logic [REQS-1:0][REQS-1:0] pair_of,
-                                              input logic [REQS-1:0][REQS-1:0] beside);
+  function automatic logic [REQS-1:0] offers(input logic [REQS-1:0] candidate);
     logic [REQS-1:0] first;
     logic [REQS-1:0] second;
-    first = best(candidate, order, pair_of);
-    second = '0;
-    for (int j = 0; j < REQS; j++) begin
-      if (first[j])
-        second = second | best(candidate & beside[j], order, pair_of);
+    for (int i = 0; i < REQS; i++)
+      first[i] = candidate[i] && !(|(candidate & beaten[i]));
+    for (int i = 0; i < REQS; i++) begin
+      logic [REQS-1:0] after;
+      for (int j = 0; j < REQS; j++)
+        after[j] = first[j] && beside[j][i] && !(|(candidate & beside[j] & beaten[i]));
+      second[i] = candidate[i] && |after;
     end
     return first | second;
   endfunction
@@ -127,45 +132,36 @@ module swc_bm_read_arb
   function automatic logic [REQS-1:0] accept(input logic [REQS-1:0] offered);
     logic [REQS-1:0] result;
     for (int i = 0; i < REQS; i++) begin
-      result[i] = offered[i];
-      for (int j = (i / 3) * 3; j < i; j++) begin
-        if (offered[j])
-          result[i] = 1'b0;
-      end
+      logic [REQS-1:0] lower;
+      for (int j = 0; j < REQS; j++)
+        lower[j] = j / 3 == i / 3 && j < i;
+      result[i] = offered[i] && !(|(offered & lower));
     end
     return result;
   endfunction
 
-  logic [REQS-1:0] candidate_first;
-  logic [REQS-1:0] first;
-  logic [REQS-1:0] candidate_second;
-  logic [REQS-1:0] second;
-  logic [REQS-1:0] granted;
+  logic [REQS-1:0]           candidate_first;
+  logic [REQS-1:0]           first;
+  logic [REQS-1:0]           candidate_second;
+  logic [REQS-1:0]           second;
+  logic [REQS-1:0]           granted;
+  logic [REQS-1:0][REQS-1:0] excludes;       // [i][j]: a grant to j takes what i needs
 
   always_comb begin
     for (int i = 0; i < REQS; i++) begin
-      candidate_first[i] = valid[i];
-      for (int p = 0; p < NUM_PAIRS; p++) begin
-        if (need[i] && link_block[p] && bank[i][BANK_W-1:1] == 3'(p))
-          candidate_first[i] = 1'b0;
-        if (need[i] && link_hold[p] && bank[i][BANK_W-1:1] == 3'(p) && row[i] == link_hold_row[p])
-          candidate_first[i] = 1'b0;
-      end
-      for (int b = 0; b < NUM_BANKS; b++) begin
-        if (bank_hold[b] && bank[i] == BANK_W'(b))
-          candidate_first[i] = 1'b0;
-      end
+      logic link_held;
+      link_held = 1'b0;
+      for (int p = 0; p < NUM_PAIRS; p++)
+        link_held = link_held | (in_pair[p][i] && (link_block[p] || (link_hold[p] && row[i] == link_hold_row[p])));
+      candidate_first[i] = valid[i] && !(need[i] && link_held) && !(|(bank_hold & bank_hot[i]));
+      for (int j = 0; j < REQS; j++)
+        excludes[i][j] = j / 3 == i / 3 || same_bank[j][i] || (need[j] && need[i] && same_pair[j][i]);
     end
-    first = accept(offers(candidate_first, precedes, same_pair, compatible));
+    first = accept(offers(candidate_first));
 
-    for (int i = 0; i < REQS; i++) begin
-      candidate_second[i] = candidate_first[i];
-      for (int j = 0; j < REQS; j++) begin
-        if (first[j] && (j / 3 == i / 3 || same_bank[j][i] || (need[j] && need[i] && same_pair[j][i])))
-          candidate_second[i] = 1'b0;
-      end
-    end
-    second = accept(offers(candidate_second, precedes, same_pair, compatible));
+    for (int i = 0; i < REQS; i++)
+      candidate_second[i] = candidate_first[i] && !(|(first & excludes[i]));
+    second = accept(offers(candidate_second));
 
     granted = first | second;
     for (int i = 0; i < REQS; i++) begin
@@ -176,25 +172,18 @@ module swc_bm_read_arb
   // BANK AND LINK PORTS
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      bank_rd_en[b] = 1'b0;
+      bank_rd_en[b] = |(granted & in_bank[b]);
       bank_rd_row[b] = '0;
-      for (int i = 0; i < REQS; i++) begin
-        if (granted[i] && bank[i] == BANK_W'(b)) begin
-          bank_rd_en[b] = 1'b1;
-          bank_rd_row[b] = bank_rd_row[b] | row[i];
-        end
-      end
+      for (int i = 0; i < REQS; i++)
+        bank_rd_row[b] = bank_rd_row[b] | (row[i] & {ROW_W{granted[i] && in_bank[b][i]}});
     end
     for (int p = 0; p < NUM_PAIRS; p++) begin
-      link_rd_en[p] = 1'b0;
+      link_rd_en[p] = |(granted & need & in_pair[p]);
       link_rd_half[p] = 1'b0;
       link_rd_row[p] = '0;
       for (int i = 0; i < REQS; i++) begin
-        if (granted[i] && need[i] && bank[i][BANK_W-1:1] == 3'(p)) begin
-          link_rd_en[p] = 1'b1;
-          link_rd_half[p] = link_rd_half[p] | bank[i][0];
-          link_rd_row[p] = link_rd_row[p] | row[i];
-        end
+        link_rd_half[p] = link_rd_half[p] | (bank[i][0] && granted[i] && need[i] && in_pair[p][i]);
+        link_rd_row[p] = link_rd_row[p] | (row[i] & {ROW_W{granted[i] && need[i] && in_pair[p][i]}});
       end
     end
   end

@@ -251,7 +251,6 @@ module swc_buffer_mgr
   logic [NUM_PAIRS-1:0]             write_en;
   logic [NUM_PAIRS-1:0]             write_half;
   logic [NUM_PAIRS-1:0][ROW_W-1:0]  write_row;
-  logic [NUM_PAIRS-1:0][2:0]        write_port;
   logic [NUM_PAIRS-1:0][NUM_PORTS-1:0] write_select;
   logic [NUM_PAIRS-1:0]             link_busy;
   logic [NUM_PORTS-1:0]             pending_stall;
@@ -305,7 +304,7 @@ module swc_buffer_mgr
     .write_row        (write_row),
     .own_half         (own_half),
     .own_row          (own_row),
-    .write_port       (write_port),
+    .write_select     (write_select),
     .link_hold        (defer_own_q),
     .link_hold_half   (placed_half_q),
     .link_hold_row    (placed_row_q),
@@ -410,7 +409,6 @@ module swc_buffer_mgr
     .own_row          (own_row),
     .own_now          (own_now),
     .bank_write       (bank_write),
-    .write_port       (write_port),
     .write_select     (write_select),
     .write_pair       (write_pair),
     .pop              (pop),
@@ -427,7 +425,7 @@ module swc_buffer_mgr
       for (int bank = 0; bank < NUM_BANKS; bank++)
         bank_hold[bank] <= write_defer[bank / 2] && write_half[bank / 2] == 1'(bank % 2);
       for (int pair = 0; pair < NUM_PAIRS; pair++)
-        defer_own_q[pair] <= write_en[pair] && cell_own[write_port[pair]] && !own_now[pair];
+        defer_own_q[pair] <= write_en[pair] && |(write_select[pair] & cell_own) && !own_now[pair];
     end
   end
 

@@ -115,6 +115,58 @@ module swc_egress
     return difference != '0 && !difference[POS_W-1];
   endfunction
 
+  // Selects by pointer or class number. Numbers past the last pointer or class give zero, so that
+  // no select reads past the end of its array.
+  function automatic logic bit6(input logic [POINTERS-1:0] v, input logic [2:0] k);
+    logic result;
+    result = 1'b0;
+    for (int n = 0; n < POINTERS; n++) begin
+      if (k == 3'(n))
+        result = v[n];
+    end
+    return result;
+  endfunction
+
+  function automatic logic bit3(input logic [NUM_CLASSES-1:0] v, input logic [1:0] c);
+    logic result;
+    result = 1'b0;
+    for (int n = 0; n < NUM_CLASSES; n++) begin
+      if (c == 2'(n))
+        result = v[n];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [POS_W-1:0] pos6(input logic [POS_W-1:0] a [POINTERS], input logic [2:0] k);
+    logic [POS_W-1:0] result;
+    result = '0;
+    for (int n = 0; n < POINTERS; n++) begin
+      if (k == 3'(n))
+        result = a[n];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [ADDR_W-1:0] addr6(input logic [ADDR_W-1:0] a [POINTERS], input logic [2:0] k);
+    logic [ADDR_W-1:0] result;
+    result = '0;
+    for (int n = 0; n < POINTERS; n++) begin
+      if (k == 3'(n))
+        result = a[n];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [POS_W-1:0] pos3(input logic [POS_W-1:0] a [NUM_CLASSES], input logic [1:0] c);
+    logic [POS_W-1:0] result;
+    result = '0;
+    for (int n = 0; n < NUM_CLASSES; n++) begin
+      if (c == 2'(n))
+        result = a[n];
+    end
+    return result;
+  endfunction
+
   // RESET
   logic rst_q;
 
@@ -252,12 +304,16 @@ module swc_egress
   (* keep *) logic [HDR_CREDIT_W-1:0]  hdr_left [NUM_CLASSES];
   (* keep *) logic [DATA_CREDIT_W-1:0] data_sum [NUM_CLASSES];
   (* keep *) logic [DATA_CREDIT_W-1:0] data_left [NUM_CLASSES];
+  logic [NUM_CLASSES-1:0]   hdr_left_some;
+  logic [NUM_CLASSES-1:0]   hdr_sum_some;
 
   for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_credit
     logic [DATA_CREDIT_W+2:0] margin;
 
     assign hdr_sum[c] = hdr_credit_q[c] + HDR_CREDIT_W'(cr_hdr_q[c]);
     assign hdr_left[c] = hdr_credit_q[c] + HDR_CREDIT_W'(cr_hdr_q[c]) - 1'b1;
+    assign hdr_sum_some[c] = hdr_sum[c] != '0;
+    assign hdr_left_some[c] = hdr_left[c] != '0;
     assign data_sum[c] = data_credit_q[c] + DATA_CREDIT_W'(cr_data_q[c]);
     assign data_left[c] = data_credit_q[c] + DATA_CREDIT_W'(cr_data_q[c]) - DATA_CREDIT_W'(head_credits[c]);
 
@@ -293,17 +349,29 @@ module swc_egress
   logic                    cont_final;
 
   logic [2:0]              arrive_other;
+  logic                    other_known_rest;   // the other pointer of the class names a later cell of a TLP
+  logic [INFO_W-1:0]       arrive_info;
 
   assign arrive_ptr = (rd_which == 2'd2) ? prev_ptr_q[2] : (rd_which == 2'd1) ? prev_ptr_q[1] : prev_ptr_q[0];
   assign arrive_class = arrive_ptr[2:1];
   assign arrive_refill = rd_which == 2'd2;
   assign arrive_early = !arrive_refill && prev_early_q;
   assign arrive_slot = rd_which[0] ? prev_slot_q[1] : prev_slot_q[0];
-  assign arrive_addr = ptr_addr_q[arrive_ptr];
-  assign arrive_pos = ptr_pos_q[arrive_ptr];
+  assign arrive_addr = addr6(ptr_addr_q, arrive_ptr);
+  assign arrive_pos = pos6(ptr_pos_q, arrive_ptr);
   assign arrive_other = arrive_ptr ^ 3'd1;
-  assign arrive_in_order = !earlier(ptr_pos_q[arrive_other], arrive_pos)
-                           || (ptr_state_q[arrive_other] == KNOWN && !ptr_info_q[arrive_other][INFO_FIRST_BIT]);
+  always_comb begin
+    other_known_rest = 1'b0;
+    arrive_info = '0;
+    for (int k = 0; k < POINTERS; k++) begin
+      if (arrive_other == 3'(k))
+        other_known_rest = ptr_state_q[k] == KNOWN && !ptr_info_q[k][INFO_FIRST_BIT];
+      if (arrive_ptr == 3'(k))
+        arrive_info = ptr_info_q[k];
+    end
+  end
+
+  assign arrive_in_order = !earlier(pos6(ptr_pos_q, arrive_other), arrive_pos) || other_known_rest;
   // A read for the committed TLP is kept when it was asked for that TLP, which covers an early
   // read whose head was picked in the grant cycle. An early read whose head is picked now, with no
   // pick in the grant cycle, is kept when it was asked for that head. The place of the TLP's first
@@ -317,11 +385,11 @@ module swc_egress
   assign arrive_index = arrive_pos - arrive_base;
   assign kept_committed = rd_valid && !arrive_refill && cont_active_q && arrive_class == cont_class_q
                           && arrive_base == cont_pos_q;
-  assign kept_now = rd_valid && arrive_early && !cont_active_q && pick[arrive_class] && pick_q == '0
-                    && arrive_base == head_pos_q[arrive_class];
+  assign kept_now = rd_valid && arrive_early && !cont_active_q && bit3(pick, arrive_class) && pick_q == '0
+                    && arrive_base == pos3(head_pos_q, arrive_class);
   assign keep_cont = kept_committed || kept_now;
   assign keep_head = rd_valid && arrive_refill && arrive_in_order
-                     && (!head_valid_q[arrive_class] || pick[arrive_class]);
+                     && (!bit3(head_valid_q, arrive_class) || bit3(pick, arrive_class));
   assign keep = keep_cont || keep_head;
   assign cont_final = kept_committed && cont_left_q == CELLS_W'(1);
 
@@ -542,7 +610,7 @@ module swc_egress
     always_ff @(posedge clk) begin
       head_pos_q[c] <= head_pos_n[c];
       if (head_load[c])
-        head_info_q[c] <= ptr_info_q[arrive_ptr];
+        head_info_q[c] <= arrive_info;
     end
 
     swc_clock_gate u_head_gate (
@@ -577,7 +645,7 @@ module swc_egress
     logic [ORDER_W-1:0] younger_n;
     logic               may_pass_n;
 
-    assign stamp_n = head_load[c] ? ptr_info_q[arrive_ptr][INFO_ORDER_LSB +: ORDER_W]
+    assign stamp_n = head_load[c] ? arrive_info[INFO_ORDER_LSB +: ORDER_W]
                                   : head_info_q[c][INFO_ORDER_LSB +: ORDER_W];
     assign younger_n = posted_announced_n - stamp_n;
     // RO lets a completion pass older posted TLPs; a non-posted request needs ID-based ordering, not taken here
@@ -876,22 +944,34 @@ module swc_egress
       bit_ptr[b] = '0;
       bit_slot[b] = '0;
       for (int c = 0; c < NUM_CLASSES; c++) begin
-        logic [2:0] ptr;
-        logic [2:0] mate;
+        logic       high;                   // the bit reads the class's pointer of chain 1
+        logic       known;
+        logic       first_cell;
+        logic       mate_known;
+        logic       mate_first;
+        logic       one;
+        logic       two;
         logic [2:0] early_slot;
+        logic [2:0] slot_cont;
         logic       early_valid;
         logic       cont_valid;
-        ptr = (high_older[c] == (b == 0)) ? 3'(2 * c + 1) : 3'(2 * c);
-        mate = ptr ^ 3'd1;
-        early_slot = early_two[ptr] ? slot_after(early_base, 5'd2) : slot_after(early_base, 5'd1);
-        early_valid = view_known[ptr] && !view_first[ptr] && (b == 0 || after_mate[ptr])
-                      && (early_one[ptr] || (early_two[ptr] && view_known[mate] && !view_first[mate]))
-                      && !stage_valid_n[early_slot];
-        cont_valid = view_known[ptr] && (b == 0 || after_mate[ptr]) && cont_in[ptr] && !stage_valid_n[cont_slot[ptr]];
+        high = high_older[c] == (b == 0);
+        known = high ? view_known[2*c+1] : view_known[2*c];
+        first_cell = high ? view_first[2*c+1] : view_first[2*c];
+        mate_known = high ? view_known[2*c] : view_known[2*c+1];
+        mate_first = high ? view_first[2*c] : view_first[2*c+1];
+        one = high ? early_one[2*c+1] : early_one[2*c];
+        two = high ? early_two[2*c+1] : early_two[2*c];
+        slot_cont = high ? cont_slot[2*c+1] : cont_slot[2*c];
+        early_slot = two ? slot_after(early_base, 5'd2) : slot_after(early_base, 5'd1);
+        early_valid = known && !first_cell && (b == 0 || (high ? after_mate[2*c+1] : after_mate[2*c]))
+                      && (one || (two && mate_known && !mate_first)) && !bit6(stage_valid_n, early_slot);
+        cont_valid = known && (b == 0 || (high ? after_mate[2*c+1] : after_mate[2*c]))
+                     && (high ? cont_in[2*c+1] : cont_in[2*c]) && !bit6(stage_valid_n, slot_cont);
         if (cont_active_n ? cont_class_n == 2'(c) : early_class[c]) begin
           bit_valid[b] = cont_active_n ? cont_valid : early_valid;
-          bit_ptr[b] = ptr;
-          bit_slot[b] = cont_active_n ? cont_slot[ptr] : early_slot;
+          bit_ptr[b] = high ? 3'(2 * c + 1) : 3'(2 * c);
+          bit_slot[b] = cont_active_n ? slot_cont : early_slot;
         end
       end
       bit_settled[b] = 1'b1;
@@ -927,10 +1007,10 @@ module swc_egress
     refilled = req_ptr_q[2];
     behind_ptr = refilled ^ 3'd1;
     behind_slot = slot_after(next_base_n, 5'd1);
-    behind_valid = req_valid_q[2] && !head_valid_n[refilled[2:1]] && !cont_active_n
-                   && view_known[behind_ptr] && !view_first[behind_ptr]
-                   && ptr_pos_n[behind_ptr] == ptr_pos_n[refilled] + POS_W'(1)
-                   && !stage_valid_n[behind_slot];
+    behind_valid = req_valid_q[2] && !bit3(head_valid_n, refilled[2:1]) && !cont_active_n
+                   && bit6(view_known, behind_ptr) && !bit6(view_first, behind_ptr)
+                   && pos6(ptr_pos_n, behind_ptr) == pos6(ptr_pos_n, refilled) + POS_W'(1)
+                   && !bit6(stage_valid_n, behind_slot);
   end
 
   // HEAD REFILL REQUEST
@@ -954,16 +1034,22 @@ module swc_egress
 
   always_comb begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
-      logic [2:0] first;
-      logic [2:0] second;
-      first = earlier(ptr_pos_n[2*c+1], ptr_pos_n[2*c]) ? 3'(2 * c + 1) : 3'(2 * c);
-      second = first ^ 3'd1;
-      refill_ptr[c] = first;
+      logic high;                           // the pointer of chain 1 is the earlier one
+      logic first_known;
+      logic first_first;
+      logic second_known;
+      logic second_first;
+      high = earlier(ptr_pos_n[2*c+1], ptr_pos_n[2*c]);
+      first_known = high ? view_known[2*c+1] : view_known[2*c];
+      first_first = high ? view_first[2*c+1] : view_first[2*c];
+      second_known = high ? view_known[2*c] : view_known[2*c+1];
+      second_first = high ? view_first[2*c] : view_first[2*c+1];
+      refill_ptr[c] = high ? 3'(2 * c + 1) : 3'(2 * c);
       refill_candidate[c] = 1'b0;
-      if (view_known[first] && view_first[first]) begin
+      if (first_known && first_first) begin
         refill_candidate[c] = 1'b1;
-      end else if (view_known[first] && view_known[second] && view_first[second]) begin
-        refill_ptr[c] = second;
+      end else if (first_known && second_known && second_first) begin
+        refill_ptr[c] = high ? 3'(2 * c) : 3'(2 * c + 1);
         refill_candidate[c] = 1'b1;
       end
       waiting[c] = head_valid_q[c] && !pick[c] && head_order_ok[c] && !credit_ok[c] && !cont_active_n && beats == '0;
@@ -977,12 +1063,12 @@ module swc_egress
     // the class's next first cell after a granted refill
     granted_class = req_ptr_q[2][2:1];
     follow_ptr = req_ptr_q[2] ^ 3'd1;
-    follow_valid = req_valid_q[2] && view_known[follow_ptr] && view_first[follow_ptr]
-                   && earlier(ptr_pos_n[req_ptr_q[2]], ptr_pos_n[follow_ptr]);
+    follow_valid = req_valid_q[2] && bit6(view_known, follow_ptr) && bit6(view_first, follow_ptr)
+                   && earlier(pos6(ptr_pos_n, req_ptr_q[2]), pos6(ptr_pos_n, follow_ptr));
     other_win = round_robin(refill_candidate & ~(3'd1 << granted_class), refill_last_q);
     other_choice = refill_ptr[index_of(other_win)];
-    granted_kept = !head_valid_n[granted_class] || cr_now[granted_class]
-                   || (pick[granted_class] ? hdr_left[granted_class] != '0 : hdr_sum[granted_class] != '0);
+    granted_kept = !bit3(head_valid_n, granted_class) || bit3(cr_now, granted_class)
+                   || (bit3(pick, granted_class) ? bit3(hdr_left_some, granted_class) : bit3(hdr_sum_some, granted_class));
   end
 
   // REGISTERED REQUESTS
@@ -1026,18 +1112,18 @@ module swc_egress
       logic [2:0] ptr;
       ptr = (rd_refill_gnt && behind_valid && b == 0) ? behind_ptr : bit_ptr[b];
       req_ptr_q[b] <= ptr;
-      req_addr_q[b] <= ptr_addr_n[ptr];
-      req_need_q[b] <= ptr_need_n[ptr];
+      req_addr_q[b] <= addr6(ptr_addr_n, ptr);
+      req_need_q[b] <= bit6(ptr_need_n, ptr);
       req_slot_q[b] <= (rd_refill_gnt && behind_valid && b == 0) ? behind_slot : bit_slot[b];
       req_same_q[b] <= (req_valid_q[0] && req_ptr_q[0] == ptr) ? 2'd1
                      : (req_valid_q[1] && req_ptr_q[1] == ptr) ? 2'd2 : 2'd0;
     end
     req_ptr_q[2] <= bit2_ptr;
-    req_addr_q[2] <= ptr_addr_n[bit2_ptr];
-    req_need_q[2] <= ptr_need_n[bit2_ptr];
+    req_addr_q[2] <= addr6(ptr_addr_n, bit2_ptr);
+    req_need_q[2] <= bit6(ptr_need_n, bit2_ptr);
     req_same_q[2] <= (!rd_refill_gnt && req_valid_q[2] && req_ptr_q[2] == refill_choice) ? 2'd3 : 2'd0;
     req_early_q <= read_early || (rd_refill_gnt && behind_valid);
-    req_base_q <= (rd_refill_gnt && behind_valid) ? ptr_pos_n[req_ptr_q[2]] : read_base_pos;
+    req_base_q <= (rd_refill_gnt && behind_valid) ? pos6(ptr_pos_n, req_ptr_q[2]) : read_base_pos;
     prev_ptr_q <= req_ptr_q;
     prev_early_q <= req_early_q;
     prev_base_q <= req_base_q;
@@ -1072,7 +1158,7 @@ module swc_egress
     if (!rst_q)
       arrival_free_q <= 1'b0;
     else
-      arrival_free_q <= keep && entry_known[arrive_ptr];
+      arrival_free_q <= keep && bit6(entry_known, arrive_ptr);
     arrival_free_addr_q <= arrive_addr;
   end
 
