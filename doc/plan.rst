@@ -1214,12 +1214,13 @@ outline fixed, utilization rises by about four points. The outer pairs send two 
 central channel instead of one, which adds about 264 wires to the worst east-west cut (2,036 of
 3,328 usable tracks, 61%).
 
-Synthesis of the RTL as built (``make synth``, 8 banks) gives 204,196 cells, 42,112 of them
+Synthesis of the RTL as built (``make synth``, 8 banks) gives 204,716 cells, 42,112 of them
 flops, against 112,357 and 32,619 for the frozen RTL and the ceiling of 224,000. That is about
 9,500 flops and 92,000 cells more than the frozen RTL, far above the estimate above. The first RTL
 of revision C gave 184,889 cells and missed the clock by 667 ps. The deferred writes, the requests
 formed for every class and the shorter paths that synthesis then builds add the rest. The
-estimate of the layout meets the clock of 1,176 ps with 6 ps to spare.
+estimate of the layout meets the clock of 1,176 ps with 5 ps to spare, and ``make equiv`` proves
+the netlist equal to the RTL.
 
 The critical paths change as follows.
 
