@@ -2441,16 +2441,222 @@ clock latency is planned against that hold and the read path.
 Protocol models
 ===============
 
-The ordering, credit-pool and buffer protocol is model-checked in Murphi at the smallest size at
-which requests collide. ``model/swc_messages.m`` checks the messages (ordering, credit pools,
-thresholds, deadlock), and any message that a state does not expect is an error.
-``model/swc_pipeline.m`` checks the buffer manager pipeline cycle by cycle, with only the stalls
-and bypasses stated here. ``make model`` runs both outside CI. What each model leaves out to stay
-under five minutes is listed in the model file.
+The ordering, credit-pool and buffer protocol of revision C is model-checked in Murphi at the
+smallest size at which requests collide. ``make model`` runs both models outside CI, each under a
+limit of five minutes, and then runs their broken copies (``FAULT`` set to 1 and up), each of
+which must report an error.
 
-Both models still describe revision A of the buffer manager. The pipeline model has the
-write-slot table, queue reserves, a three-cell FIFO and three staging cells, and the message
-model counts queue reserves. Placement at write time, the late next fields with their pending
-slots, the broadcast and the held queue tails are not model-checked yet. Until the models follow
-this specification, the testbench runs are the only check of these rules.
+Message model
+-------------
 
+``model/swc_messages.m`` follows the messages between a host, a drive and the core, and any
+message that a state does not expect is an error. Each ingress keeps an admission queue. Every
+admission cycle judges the oldest undecided request of each ingress together, by the pools and
+dynamic thresholds, and writes a TLP admitted in an earlier cycle. The cells of a TLP count as
+used from admission, and the last two cells of every queue stay allocated until two later cells
+of the queue are written. Admission sets aside one tail cell per queue and one more per queue that
+holds two. The model checks that:
+
+* every cell is free, a queue tail, or stored for exactly one TLP, and an allocation never finds
+  the buffer empty,
+* admission never takes the shared room below zero, and the tail cells never exceed the cells
+  set aside for them,
+* the ingress and egress credits balance, and a TLP passes an older posted TLP only where PCIe
+  allows it,
+* from every state the partners can stop and the switch drains.
+
+Pipeline model
+--------------
+
+``model/swc_pipeline.m`` runs the buffer manager and the egresses cycle by cycle. It has the free
+map, the link memory with the entry-written map, the link slots with their age, the successor
+registers, the last two cells per queue and per ingress, the pair match with the predecessor wait,
+deferred cells and late own entries, the per-bank reads with one link read per pair in two
+grant-accept iterations, the broadcast, the egress pointers with held entries and need bits, the
+head registers, staging by cell index and the frees. It has only the stalls and bypasses of this
+specification. Rotation, arrivals, tx_ready, the credits of egress 0 and the head that egress 0
+expects to pick are free choices in every cycle, and eight scenarios give the TLPs of each
+ingress. Ghost state checks that:
+
+* a cell is never allocated twice, never freed while a register, slot, lane or entry names it,
+  and never read before its bank holds it,
+* every link write lands once in the cell its slot was loaded for, never in a row read in that
+  cycle, and a link read never takes an entry that the map marks but the memory does not hold yet,
+* a read that skips the link memory finds the entry of its cell held or not yet written, and no
+  pointer awaits an entry that was already broadcast,
+* each head refill reads the first cell of the queue's next TLP, each staged cell is the expected
+  cell of the committed TLP, and tx sends each TLP's cells in order,
+* a non-posted TLP never passes an older posted TLP of its ingress,
+* the buffer does not stall. In a cycle in which every ingress that can send does, every staged
+  cell is taken and every credit that the partner may return comes back, something must be
+  placed, written, linked, read, picked, sent or caught on the broadcast. Four such cycles in a
+  row count as a deadlock. Once every TLP has left, only the last two cells of each queue may
+  still be allocated.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 12 12 12
+
+   * - model
+     - size
+     - states
+     - time (2 threads)
+     - result
+   * - messages
+     - host and drive, one request tag, TLPs of one or two cells, admission queues of two
+       (host) and one (drive), 12 cells, alpha 2
+     - 921,504
+     - 157 s
+     - no error
+   * - pipeline
+     - two ingresses, two egresses, three queues, two pairs of two banks with two rows, FIFOs
+       of two cells, three staging slots, TLPs of one to three cells, eight scenarios
+     - 514,093
+     - 190 s
+     - no error, with the first two rules of the findings below
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 50 30
+
+   * - model
+     - FAULT
+     - broken rule
+     - error reported
+   * - messages
+     - 1
+     - a read request with RO set passes an older posted TLP
+     - TLP passed an older posted TLP
+   * - messages
+     - 2
+     - a replaced request releases the credits of its completion
+     - credits released that were never taken
+   * - messages
+     - 3
+     - a dropped TLP releases no credits
+     - ingress credits and cell counts balance
+   * - messages
+     - 4
+     - a posted TLP need not fit the shared room (alpha 2)
+     - posted TLPs admitted past the shared room
+   * - messages
+     - 5
+     - one tail cell per queue, as in revision B
+     - queue tails fit the cells set aside
+   * - pipeline
+     - 1
+     - a cell is freed at its read, before its entry is held
+     - cell freed while named
+   * - pipeline
+     - 2
+     - a slot is written while its row is read
+     - read and write of one link row
+   * - pipeline
+     - 3
+     - an early read is kept although its head is not picked
+     - read ahead with no TLP committed
+   * - pipeline
+     - 4
+     - the move ignores the lane of the rd_valid cycle
+     - pointer awaits an entry already broadcast
+   * - pipeline
+     - 5
+     - a pointer loaded from the broadcast clears need
+     - read skipped the link memory for an entry written and not held
+   * - pipeline
+     - 6
+     - ``chain_new`` loads need clear (this text)
+     - read skipped the link memory for an entry written and not held
+   * - pipeline
+     - 7
+     - the held move ignores a lane of its own cycle (this text)
+     - read skipped the link memory for an entry written and not held
+   * - pipeline
+     - 8
+     - the refill takes any pointer with info.first and keeps it whenever its head is free
+       (first text)
+     - head refill read the wrong cell
+   * - pipeline
+     - 9
+     - an AWAIT pointer ignores the broadcast
+     - no progress: deadlock
+
+
+Findings
+--------
+
+The pipeline model found three faults in the text of this specification. Each is kept as a broken
+copy that shows the failing trace, and the model takes the rule given here.
+
+* The second cell of a queue since reset can write its own entry. Ingress A places the first
+  cell of a 3-cell TLP X on a fresh queue, and ingress B places a 1-cell TLP Y on the same queue
+  while X's second cell is still on A's rx. Y's predecessor is X's second cell, so its address
+  goes to A's successor register, and X's second cell writes the entry as its own in the cycle it
+  is placed. The entry is broadcast in the cycle in which ``chain_new`` loads the pointer with
+  need clear, so the pointer misses it, the read of that cell skips the link memory, and the
+  chain stops. The model sets need on ``chain_new`` when the announced cell writes its own entry
+  in that cycle (FAULT 6 is the rule as written).
+* A pointer that holds the entry of its cell (p names x) moves to x with need equal to
+  held_named_written. When the entry of x is broadcast in the cycle of that move, it sets
+  held_named_written one cycle too late, and the pointer lands on x with need clear although x's
+  entry is written. The model lets a lane of the move cycle that shows x's entry count (FAULT 7).
+* The first text of the head refill read "the KNOWN pointer with info.first set". With a 3-cell
+  TLP X and 1-cell TLPs Y and Z of one ingress in one queue, X's last cell wrote its entry early
+  by hand-off. One pointer reached Z while the other still held X's second cell and had not
+  learned Y, so Z was loaded as the head before Y (FAULT 8). The model checks the present rule,
+  the earlier pointer once every earlier cell is known not to be a first cell. The drop of a
+  refill that arrives out of queue order also suffices alone: with the first text of the request
+  and that drop, the model finds no error.
+
+No testbench run covers these cases yet.
+
+The message model also showed, at 10 cells, that posted traffic deadlocks when the pools and the
+tail cells leave no shared room: no posted TLP is admitted, and the tails wait for posted cells.
+The pool registers must therefore leave room for a TLP of 17 cells with every tail held, so the
+non-posted and completion pools of all ports together may hold at most 64 x NUM_BANKS - 36 - 17
+cells. With the defaults 296 cells of shared room remain.
+
+Decisions
+---------
+
+Where this specification leaves a choice open, the pipeline model takes the following.
+
+* Each ingress keeps the two cells before its next cell in queue order, loaded from the queue's
+  last two at a first cell, because the predecessor of cell 1 of a TLP is the queue's last cell
+  before it and is not among the cells the ingress wrote.
+* Each pointer carries the queue position of its cell. The egress needs it for the staging slot
+  of a cell, for whether a cell belongs to the committed TLP, and for the turn bit, which is the
+  older position.
+* A pointer whose read was granted in the previous cycle is not requested (``rd_same``).
+* The head that egress 0 expects to pick, for an early read or the refill of a full head, may be
+  either valid head. The read that follows the refill grant of an empty head is made only while
+  no TLP is being read.
+* A chained refill may take its pointer when the earlier pointer holds the first cell whose
+  refill is in flight. A refill arrives out of queue order when the other pointer still names an
+  older first cell, and it is dropped.
+* ``lw_named_written`` of an own entry is looked up for the cell in the successor register.
+  Between banks with equal free rows the lower bank is taken. A late own entry holds its pair's
+  link write port ahead of an aged slot.
+* In the message model a class whose two pointers both await is a queue holding two read cells,
+  and the count is used without the register stage of ``tail_pairs``.
+
+What the models leave out
+-------------------------
+
+The message model has no cycles inside the buffer. An admitted TLP is written whole in the next
+admission cycle, and a read cell is freed as soon as two later cells of its queue are written.
+
+The pipeline model leaves out the admission decisions (a first cell may be placed from the second
+cycle after it enters its FIFO and is never refused), the pools and thresholds, done events and
+credit release, beats (tx takes one cell a cycle), the first beat hold, the egress free queue (a
+cell is free at the end of the cycle in which its egress holds its data and entry), the
+one-cycle-old pair ranking and the trades of the pair match, the allocator's ready row (the lowest
+free row), the write of an own entry into a chosen row that its cell did not take, and the refill
+read ahead of a head waiting for credits alone. At this size it reaches no grant in the second
+grant-accept iteration, no late own entry, no slot old enough to take its pair's link read port
+and no read of a bank in the cycle of its deferred write, so these are checked by the testbench
+runs alone. For the same reason no broken copy of the deferral or the late own entry fails at
+this size.

@@ -4,8 +4,8 @@ MODEL_BUILD ?= build/model
 MODEL_TIMEOUT ?= 300
 RUMUR_FLAGS = --threads 2 --value-type int32_t
 MODEL_CFLAGS = -std=gnu11 -O2 -mcx16
-MESSAGE_FAULTS = 1 2 3 4
-PIPELINE_FAULTS = 1 2 3 4
+MESSAGE_FAULTS = 1 2 3 4 5
+PIPELINE_FAULTS = 1 2 3 4 5 6 7 8 9
 
 # Each model must pass as written, and each broken copy (FAULT set to N) must report an error.
 # A time-out counts as a failure either way.

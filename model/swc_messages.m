@@ -1,3 +1,10 @@
+-- Size: a host and a drive port, one request tag, TLPs of at most two cells, an admission queue
+-- of two requests at the host ingress and one at the drive.
+--
+-- Not modelled: cycles inside the buffer. An admitted TLP is written whole in the next
+-- admission cycle, and a read cell is freed as soon as two later cells of its queue are written.
+-- The timing of the link writes, the broadcast and the frees is in the pipeline model.
+
 -- CONSTANTS
 
 const
@@ -11,12 +18,13 @@ const
   NONPOSTED: 1;
   COMPLETION: 2;
 
-  CELLS: 10;
-  RESERVES: 6;
+  CELLS: 12;
+  QUEUES: 4;               -- queues that carry traffic: posted both ways, requests, completions
+  ADMIT_DEPTH: 2;          -- admission queue of the host ingress, the drive's holds one
   HOST_NP_POOL: 1;         -- the host sends no completions and the drive no requests
   DRIVE_CPL_POOL: 1;
   QUEUE_DEPTH: 3;
-  TAGS: 2;
+  TAGS: 1;
 
   -- credits advertised by the ingress (they match the pools) and by each link partner
   IN_HDR_P: 2;             -- the drive gets one posted credit of each kind
@@ -50,7 +58,8 @@ type
     replaced_data: boolean;
     dropped: boolean;
     tag: Tag;
-    stored: 0..2;            -- cells still in the buffer
+    stored: 0..2;            -- cells written and not yet read
+    admitted: boolean;
     stamp_wait: Count;       -- posted TLPs written to the egress before it and not yet picked
     done: boolean;
     older: Count;            -- older TLPs of its stream and class not yet delivered
@@ -78,11 +87,15 @@ var
   outstanding: array [Port] of array [Tag] of Kind;
   pending: array [Port] of Request;
 
-  -- ingress, one TLP at the head
-  arrival: array [Port] of Tlp;
+  -- ingress: TLPs in arrival order, the admitted ones first, and a dropped TLP
+  arrival: array [Port] of array [0..ADMIT_DEPTH-1] of Tlp;
+  arrivals: array [Port] of 0..ADMIT_DEPTH;
+  decided: array [Port] of 0..ADMIT_DEPTH;
+  dropping: array [Port] of Tlp;
 
   -- buffer manager
-  free_cells: 0..CELLS;    -- the queue reserves are not counted
+  free_cells: 0..CELLS;
+  held: array [Port] of array [Class] of 0..2;   -- tail cells read and not yet freed
   queue: array [Port] of array [Class] of Queue;
   queue_cells: array [Port] of array [Class] of Count;
   shared_used: Count;
@@ -177,9 +190,37 @@ begin
   return t.data;
 end;
 
+-- One tail cell per queue, and one more for a class whose two egress pointers both await their
+-- entries, that is a queue holding two read cells.
+function tails_set_aside(): 0..12;
+var n: 0..12;
+begin
+  n := QUEUES;
+  if FAULT != 5 then
+    for e: Port do
+      for c: Class do
+        if held[e][c] = 2 then n := n + 1; end;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function tails_held(): 0..12;
+var n: 0..12;
+begin
+  n := 0;
+  for e: Port do
+    for c: Class do
+      n := n + held[e][c];
+    end;
+  end;
+  return n;
+end;
+
 function free_shared(): Signed;
 begin
-  return CELLS - RESERVES - HOST_NP_POOL - DRIVE_CPL_POOL - shared_used;
+  return CELLS - tails_set_aside() - HOST_NP_POOL - DRIVE_CPL_POOL - shared_used;
 end;
 
 function is_empty(t: Tlp): boolean;
@@ -218,11 +259,46 @@ begin
   free_cells := free_cells - 1;
 end;
 
+-- Cells of queue (e, c) written and not yet read.
+function queue_unread(e: Port; c: Class): Count;
+var n: Count;
+begin
+  n := 0;
+  for i: 0..QUEUE_DEPTH-1 do
+    if i < queue[e][c].count then
+      n := n + queue[e][c].entry[i].stored;
+    end;
+  end;
+  if !is_empty(head[e][c]) then
+    if !isundefined(head[e][c].stored) then
+      n := n + head[e][c].stored;
+    end;
+  end;
+  return n;
+end;
+
+-- A link entry names the cell two places on, so a read cell is freed only once two later cells
+-- of its queue are written. The cells held are the last ones read.
+procedure settle_tails(e: Port; c: Class);
+var keep: 0..2;
+begin
+  keep := held[e][c];
+  if queue_unread(e, c) >= 2 then
+    keep := 0;
+  elsif queue_unread(e, c) = 1 & keep > 1 then
+    keep := 1;
+  end;
+  free_cells := free_cells + held[e][c] - keep;
+  held[e][c] := keep;
+end;
+
 procedure give_cell(var t: Tlp);
 begin
   assert t.stored > 0 "cell freed twice";
   t.stored := t.stored - 1;
-  free_cells := free_cells + 1;
+  assert held[t.egress][class_of(t.kind)] < 2 "third tail cell held";
+  held[t.egress][class_of(t.kind)] := held[t.egress][class_of(t.kind)] + 1;
+  settle_tails(t.egress, class_of(t.kind));
 end;
 
 procedure release(p: Port; c: Class; hdr: Credit; data: Credit);
@@ -284,7 +360,9 @@ begin
   c := class_of(t.kind);
   in_flight[t.source][t.egress][c] := in_flight[t.source][t.egress][c] - 1;
   for p: Port do
-    age(arrival[p], t);
+    for i: 0..ADMIT_DEPTH-1 do
+      age(arrival[p][i], t);
+    end;
     for q: Class do
       for i: 0..QUEUE_DEPTH-1 do
         age(queue[p][q].entry[i], t);
@@ -317,18 +395,40 @@ end;
 -- Partner p puts a TLP on its link into ingress p.
 procedure arrive(p: Port; var t: Tlp);
 begin
-  assert is_empty(arrival[p]) "ingress overrun";
   t.source := p;
   t.done := false;
+  t.admitted := false;
   if t.dropped then
+    assert is_empty(dropping[p]) "ingress overrun";
     t.older := 0;
     t.ahead := 0;
+    dropping[p] := t;
   else
+    assert arrivals[p] < ADMIT_DEPTH "ingress overrun";
     t.older := in_flight[p][t.egress][class_of(t.kind)];
     t.ahead := in_flight[p][t.egress][POSTED];
     in_flight[p][t.egress][class_of(t.kind)] := in_flight[p][t.egress][class_of(t.kind)] + 1;
+    arrival[p][arrivals[p]] := t;
+    arrivals[p] := arrivals[p] + 1;
   end;
-  arrival[p] := t;
+end;
+
+function can_receive(p: Port; drop: boolean): boolean;
+begin
+  if drop then return is_empty(dropping[p]); end;
+  if p = DRIVE then return arrivals[p] = 0; end;
+  return arrivals[p] < ADMIT_DEPTH;
+end;
+
+-- The oldest request of ingress p not yet admitted.
+function request_of(p: Port): Tlp;
+var t: Tlp;
+begin
+  undefine t;
+  if decided[p] < arrivals[p] then
+    t := arrival[p][decided[p]];
+  end;
+  return t;
 end;
 
 procedure queue_pop(e: Port; c: Class);
@@ -342,42 +442,62 @@ begin
   queue[e][c].count := queue[e][c].count - 1;
 end;
 
--- Write the TLP at the head of ingress p into its queue.
+-- Admission of the oldest request of ingress p: its cells count as used from now on.
 procedure admit(p: Port);
+var
+  t: Tlp;
+  c: Class;
+begin
+  t := arrival[p][decided[p]];
+  c := class_of(t.kind);
+  if c = POSTED then
+    shared_used := shared_used + t.cells;
+  elsif t.replaced | c = NONPOSTED then
+    np_used[p] := np_used[p] + t.cells;
+  else
+    cpl_used[p] := cpl_used[p] + t.cells;
+  end;
+  queue_cells[t.egress][c] := queue_cells[t.egress][c] + t.cells;
+  arrival[p][decided[p]].admitted := true;
+  decided[p] := decided[p] + 1;
+end;
+
+-- Write the oldest admitted TLP of ingress p into its queue.
+procedure write_tlp(p: Port);
 var
   t: Tlp;
   e: Port;
   c: Class;
 begin
-  t := arrival[p];
+  t := arrival[p][0];
   e := t.egress;
   c := class_of(t.kind);
-  undefine arrival[p];
+  for i: 0..ADMIT_DEPTH-2 do
+    arrival[p][i] := arrival[p][i + 1];
+  end;
+  undefine arrival[p][ADMIT_DEPTH-1];
+  arrivals[p] := arrivals[p] - 1;
+  decided[p] := decided[p] - 1;
 
-  -- the first cell is the queue reserve, and the queue takes a new one
   for k: 1..2 do
     if k <= t.cells then
       take_cell();
     end;
   end;
   t.stored := t.cells;
+  undefine t.admitted;
 
   if c = POSTED then
     posted_waiting[e] := posted_waiting[e] + 1;
     t.stamp_wait := 0;
-    shared_used := shared_used + t.cells;
-  elsif t.replaced | c = NONPOSTED then
-    t.stamp_wait := posted_waiting[e];
-    np_used[p] := np_used[p] + t.cells;
   else
     t.stamp_wait := posted_waiting[e];
-    cpl_used[p] := cpl_used[p] + t.cells;
   end;
-  queue_cells[e][c] := queue_cells[e][c] + t.cells;
 
   assert queue[e][c].count < QUEUE_DEPTH "model queue depth too small";
   queue[e][c].entry[queue[e][c].count] := t;
   queue[e][c].count := queue[e][c].count + 1;
+  settle_tails(e, c);
 end;
 
 -- Pool check of a non-posted or completion TLP, which must never have to wait.
@@ -404,7 +524,7 @@ begin
   if is_empty(t) then
     return false;
   end;
-  return !t.dropped & class_of(t.kind) = POSTED;
+  return class_of(t.kind) = POSTED;
 end;
 
 -- STARTSTATE
@@ -429,6 +549,7 @@ begin
       queue[p][c].count := 0;
       undefine queue[p][c].entry;
       queue_cells[p][c] := 0;
+      held[p][c] := 0;
       undefine head[p][c];
       for d: Port do
         in_flight[p][d][c] := 0;
@@ -437,13 +558,16 @@ begin
     undefine outstanding[p];
     undefine pending[p];
     undefine arrival[p];
+    undefine dropping[p];
+    arrivals[p] := 0;
+    decided[p] := 0;
     np_used[p] := 0;
     cpl_used[p] := 0;
     posted_waiting[p] := 0;
   end;
   shared_used := 0;
 
-  free_cells := CELLS - RESERVES;
+  free_cells := CELLS;
 end;
 
 -- The egress hands a TLP to partner p.
@@ -486,7 +610,7 @@ end;
 
 ruleset p: Port; size: 1..2; drop: boolean do
   rule "partner sends a posted write"
-    is_empty(arrival[p]) & tx_hdr[p][POSTED] >= 1 & tx_data[p][POSTED] >= 2 * size - 1
+    can_receive(p, drop) & tx_hdr[p][POSTED] >= 1 & tx_data[p][POSTED] >= 2 * size - 1
     & (p = HOST | (!drop & size = 1)) & (!drop | size = 1)
   ==>
   var t: Tlp;
@@ -510,7 +634,7 @@ end;
 -- bridge, which the ingress replaces with its completion.
 ruleset p: Port; with_data: boolean; to_switch: boolean; tag: Tag do
   rule "partner sends a request"
-    is_empty(arrival[p]) & isundefined(outstanding[p][tag])
+    can_receive(p, false) & isundefined(outstanding[p][tag])
     & tx_hdr[p][NONPOSTED] >= 1 & (!with_data | tx_data[p][NONPOSTED] >= 1)
     & (tag = 0 | !isundefined(outstanding[p][0]))
     & p = HOST
@@ -562,7 +686,7 @@ end;
 
 ruleset p: Port; ro: boolean do
   rule "partner sends a completion"
-    !isundefined(pending[p].kind) & is_empty(arrival[p]) & (p = DRIVE | !ro)
+    !isundefined(pending[p].kind) & can_receive(p, false) & (p = DRIVE | !ro)
     & tx_hdr[p][COMPLETION] >= 1
     & (pending[p].kind != MRD | tx_data[p][COMPLETION] >= 1)
   ==>
@@ -614,13 +738,13 @@ end;
 
 ruleset p: Port do
   rule "ingress drops an unrouted posted TLP"
-    !is_empty(arrival[p]) & arrival[p].dropped
+    !is_empty(dropping[p])
   ==>
   begin
     if FAULT != 3 then
-      release(p, POSTED, 1, arrival[p].data);
+      release(p, POSTED, 1, dropping[p].data);
     end;
-    undefine arrival[p];
+    undefine dropping[p];
   end;
 end;
 
@@ -643,42 +767,54 @@ end;
 
 -- ADMISSION
 
--- Both ingress heads are judged in one cycle. The port at the round-robin pointer sees the
--- whole shared space, the other sees it less the pointer port's posted request.
+-- The oldest undecided request of every ingress is judged in one cycle. The port at the
+-- round-robin pointer sees the whole shared space, the other sees it less the pointer port's
+-- posted request. A refused request is judged again later, and the requests behind it wait.
+-- A TLP admitted in an earlier cycle is written first, one per ingress.
 ruleset first: Port do
   rule "admission cycle"
-    exists p: Port do !is_empty(arrival[p]) & !arrival[p].dropped end
+    exists p: Port do arrivals[p] > 0 end
   ==>
   var
     limit: Signed;
     second: Port;
     take: array [Port] of boolean;
+    request: array [Port] of Tlp;
+    room: Signed;
   begin
     second := other(first);
     for p: Port do
+      if decided[p] > 0 then
+        write_tlp(p);
+      end;
+    end;
+    refill();
+    for p: Port do
+      request[p] := request_of(p);
+    end;
+    room := free_shared();
+    for p: Port do
       take[p] := false;
-      if !is_empty(arrival[p]) then
-        if !arrival[p].dropped then
-          if class_of(arrival[p].kind) = POSTED then
-            limit := free_shared();
-            if p = second & is_posted_request(arrival[first]) then
-              limit := limit - arrival[first].cells;
-            end;
-            take[p] := threshold_fits(arrival[p], limit);
-          else
-            if !pool_fits(arrival[p]) then
-              error "non-posted or completion TLP found its pool full";
-            end;
-            take[p] := true;
+      if !is_empty(request[p]) then
+        if class_of(request[p].kind) = POSTED then
+          limit := free_shared();
+          if p = second & is_posted_request(request[first]) then
+            limit := limit - request[first].cells;
           end;
+          take[p] := threshold_fits(request[p], limit);
+        else
+          if !pool_fits(request[p]) then
+            error "non-posted or completion TLP found its pool full";
+          end;
+          take[p] := true;
         end;
       end;
     end;
 
-    -- one first cell per queue per cycle
+    -- one TLP per queue per cycle
     if take[first] & take[second] then
-      if arrival[first].egress = arrival[second].egress
-         & class_of(arrival[first].kind) = class_of(arrival[second].kind) then
+      if request[first].egress = request[second].egress
+         & class_of(request[first].kind) = class_of(request[second].kind) then
         take[second] := false;
       end;
     end;
@@ -689,7 +825,10 @@ ruleset first: Port do
     if take[second] then
       admit(second);
     end;
-    refill();
+
+    -- The room may be short by a tail cell that a read added since, but admission never takes
+    -- it below zero.
+    assert free_shared() >= 0 | free_shared() = room "posted TLPs admitted past the shared room";
   end;
 end;
 
@@ -723,13 +862,14 @@ end;
 
 -- INVARIANTS
 
--- Every cell is free, a queue reserve, or held by exactly one TLP in the buffer.
+-- Every cell is free, a queue tail, or held by exactly one TLP in the buffer.
 function cells_balance(): boolean;
 var n: 0..CELLS;
 begin
-  n := free_cells + RESERVES;
+  n := free_cells;
   for e: Port do
     for c: Class do
+      n := n + held[e][c];
       for i: 0..QUEUE_DEPTH-1 do
         if i < queue[e][c].count then
           n := n + queue[e][c].entry[i].stored;
@@ -764,9 +904,19 @@ begin
   end;
 
   for p: Port do
-    if !is_empty(arrival[p]) then
-      hdr[p][entry_class(arrival[p])] := hdr[p][entry_class(arrival[p])] + 1;
-      data[p][entry_class(arrival[p])] := data[p][entry_class(arrival[p])] + entry_data(arrival[p]);
+    for i: 0..ADMIT_DEPTH-1 do
+      if i < arrivals[p] then
+        t := arrival[p][i];
+        hdr[p][entry_class(t)] := hdr[p][entry_class(t)] + 1;
+        data[p][entry_class(t)] := data[p][entry_class(t)] + entry_data(t);
+        if t.admitted then
+          used[p][entry_class(t)] := used[p][entry_class(t)] + t.cells;
+        end;
+      end;
+    end;
+    if !is_empty(dropping[p]) then
+      hdr[p][POSTED] := hdr[p][POSTED] + 1;
+      data[p][POSTED] := data[p][POSTED] + dropping[p].data;
     end;
   end;
 
@@ -831,12 +981,15 @@ invariant "ingress credits and cell counts balance"
 invariant "egress credits balance"
   egress_credits_balance();
 
+invariant "queue tails fit the cells set aside"
+  tails_held() <= tails_set_aside();
+
 -- DEADLOCK FREEDOM
 
 -- From every state the partners can stop sending and the switch then drains.
 liveness "switch drains"
   forall p: Port do
-    is_empty(arrival[p]) & isundefined(pending[p].kind)
+    arrivals[p] = 0 & is_empty(dropping[p]) & isundefined(pending[p].kind)
     & (forall c: Class do queue[p][c].count = 0 & is_empty(head[p][c]) end)
     & (forall k: Tag do isundefined(outstanding[p][k]) end)
   end;
