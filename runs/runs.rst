@@ -101,3 +101,13 @@ cause and the fix of each.
      - 0 (sign-off drc)
      - 73,349 (die)
      - ``R5_frozen_rtl.rst``
+   * - R6
+     - bfd2910
+     - routed, fill (trial on R5's placement)
+     - +34.6 (flow, SS)
+     - 0
+     - 0
+     - 1,763 (after repair)
+     - 0 (router)
+     - 73,349 (die)
+     - ``R6_hold_and_trunks.rst``
