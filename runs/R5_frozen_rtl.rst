@@ -22,7 +22,9 @@ global route, after its repair              WNS 0, TNS 0; 1,589 grid edges over 
                                             capacity, none over the raw capacity
 detailed route                              setup +22.9 ps, hold -6.2 ps (extracted)
 after the ECO round                         setup +22.9 ps, hold +5.9 ps; router violations 0
-hold buffers                                7,697 after the tree, 3,740 in the ECO round
+hold buffers                                28,622 after the tree (the repair's cap),
+                                            7,697 at global route, 3,740 in the ECO
+                                            round; 40,059 in all (counted in R6)
 standard cells in the routed design         176,193 (taps 7,134, fillers 211,832 aside)
 SLVT share                                  15.4% of cells, 10.6% of their area (at most 28%)
 ==========================================  ==================================================
