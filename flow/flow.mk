@@ -137,28 +137,87 @@ $(FLOW_DEF)/6_final.def: $(FLOW_DEF)/5_route.def
 	DB=$(FLOW_RESULTS)/6_final.odb DEF=$@ $(ROUTER_CMD) $(FLOW_DIR)/write_def.tcl
 
 # HAND-OFF VIEWS
-# GDS, netlist, LEF abstract, Liberty models at SS and FF, SPEF and the mode
-# SDCs, gathered in build/views. The models are timed in func mode.
-VIEW_DIR = $(FLOW_ROOT)/build/views
-VIEW_FAST_LIBS = $(shell MAKEFLAGS= $(ORFS_MAKE) -s print-FAST_LIB_FILES | sed "s/^[A-Z_]*: //")
+# Every view is written from the routed database into build/views. The
+# Liberty models and SPEF take the sign-off run's parasitics, so make signoff
+# must have run first.
+VIEW_DIR         = $(FLOW_ROOT)/build/views
+VIEW_READBACK    = $(VIEW_DIR)/readback
+VIEW_DB          = $(FLOW_RESULTS)/6_final.odb
+VIEW_SIGNOFF_DIR ?= $(FLOW_ROOT)/build/signoff/full
+VIEW_MODES       = func shift capture
+VIEW_CORNERS     = SS FF
+VIEW_SPEF_CORNERS = SS TT FF
+VIEW_THREADS     ?= 3
+VIEW_ROUTER      = $(OPENROAD_EXE) -exit -no_init -threads $(VIEW_THREADS)
+VIEW_FAST_LIBS   = $(shell MAKEFLAGS= $(ORFS_MAKE) -s print-FAST_LIB_FILES | sed "s/^[A-Z_]*: //")
+view_libs        = $(if $(filter FF,$(1)),$(VIEW_FAST_LIBS),$(FLOW_LIBS))
+view_mode        = $(word 1,$(subst _, ,$(1)))
+view_corner      = $(word 2,$(subst _, ,$(1)))
 
-views: $(FLOW_DEF)/6_final.def $(FLOW_DIR)/write_views.tcl
-	rm -rf $(VIEW_DIR)
-	mkdir -p $(VIEW_DIR)
-	grep -v "^set_driving_cell" $(FLOW_ROOT)/constraints/swc_core_func.sdc > $(VIEW_DIR)/model.sdc
-	for corner in slow fast; do \
-	  libs="$(FLOW_LIBS)"; [ $$corner = fast ] && libs="$(VIEW_FAST_LIBS)"; \
-	  CORNER=$$corner LIB_FILES="$$libs" DB=$(FLOW_RESULTS)/6_final.odb SDC=$(VIEW_DIR)/model.sdc \
-	    SPEF=$(FLOW_RESULTS)/6_final.spef VIEW_DIR=$(VIEW_DIR) \
-	    $(ROUTER_CMD) $(FLOW_DIR)/write_views.tcl > $(VIEW_DIR)/$$corner.log 2>&1 \
-	    || { tail -20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
-	done
-	rm $(VIEW_DIR)/model.sdc
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/swc_core.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEW_DIR)/swc_core.spef
-	cp $(FLOW_ROOT)/constraints/swc_core_func.sdc $(FLOW_ROOT)/constraints/swc_core_shift.sdc \
-		$(FLOW_ROOT)/constraints/swc_core_capture.sdc $(FLOW_ROOT)/doc/scan_chains.rpt $(VIEW_DIR)/
-	ls $(VIEW_DIR)
+VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/swc_core_$(mode)_$(corner).lib))
+VIEW_SPEFS  = $(foreach corner,$(VIEW_SPEF_CORNERS),$(VIEW_DIR)/swc_core_$(corner).spef)
+VIEW_SDCS   = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/swc_core_$(mode).sdc \
+	$(foreach corner,$(VIEW_SPEF_CORNERS),$(VIEW_DIR)/swc_core_$(mode)_$(corner).effective.sdc)) \
+	$(VIEW_DIR)/swc_core_shift_pins.tcl
+
+.PHONY: views views-gds views-physical views-models views-spef views-sdc
+
+views: views-gds views-physical views-models views-spef views-sdc
+
+views-gds: $(VIEW_DIR)/swc_core.gds
+views-physical: $(VIEW_DIR)/swc_core.lef
+views-models: $(VIEW_MODELS)
+views-spef: $(VIEW_SPEFS)
+views-sdc: $(VIEW_SDCS)
+
+# The SRAM macros stay empty cells in the GDS, referenced by name, so the
+# chip's merge must bring their layout.
+$(VIEW_DIR)/swc_core.gds: $(FLOW_DEF)/6_final.def
+	mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/6_final.gds $@
+
+# LEF abstract, the netlists and the database counts that the read-backs use.
+$(VIEW_DIR)/swc_core.lef: $(FLOW_DEF)/6_final.def $(FLOW_DIR)/write_views.tcl
+	mkdir -p $(VIEW_READBACK)
+	DB=$(VIEW_DB) VIEW_DIR=$(VIEW_DIR) $(VIEW_ROUTER) $(FLOW_DIR)/write_views.tcl \
+		> $(VIEW_DIR)/write_views.log 2>&1 || { tail -20 $(VIEW_DIR)/write_views.log; exit 1; }
+	tail -1 $(VIEW_DIR)/write_views.log
+
+# One session for each mode and corner.
+$(VIEW_DIR)/swc_core_%.lib: $(FLOW_DEF)/6_final.def $(FLOW_DIR)/write_model.tcl
+	mkdir -p $(@D)
+	grep -v "^set_driving_cell" $(FLOW_ROOT)/constraints/swc_core_$(call view_mode,$*).sdc > $(VIEW_DIR)/model_$*.sdc
+	MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) LIB_FILES="$(call view_libs,$(call view_corner,$*))" \
+		DB=$(VIEW_DB) SPEF=$(VIEW_SIGNOFF_DIR)/parasitics/$(call view_corner,$*).spef \
+		SDC=$(VIEW_DIR)/model_$*.sdc MODEL=$@.part \
+		$(VIEW_ROUTER) $(FLOW_DIR)/write_model.tcl > $(VIEW_DIR)/model_$*.log 2>&1 \
+		|| { tail -20 $(VIEW_DIR)/model_$*.log; exit 1; }
+	mv $@.part $@
+	rm $(VIEW_DIR)/model_$*.sdc
+
+$(VIEW_DIR)/swc_core_%.spef: $(VIEW_SIGNOFF_DIR)/parasitics/%.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+# Each mode's SDC as sign-off reads it, and the effective constraints that
+# sign-off wrote at each corner. The second needs no helper procedures and
+# names the clock reference pins that sign-off chose.
+$(VIEW_DIR)/swc_core_%.sdc: $(FLOW_ROOT)/constraints/swc_core_%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# The shift SDC sources this file from constraints/ under the working folder.
+$(VIEW_DIR)/swc_core_shift_pins.tcl: $(FLOW_ROOT)/constraints/swc_core_shift_pins.tcl
+	mkdir -p $(@D)
+	cp $< $@
+
+define view_effective_sdc
+$(VIEW_DIR)/swc_core_$(1)_$(2).effective.sdc: $(VIEW_SIGNOFF_DIR)/timing/$(1)/$(2)/effective.sdc
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_SPEF_CORNERS),\
+	$(eval $(call view_effective_sdc,$(mode),$(corner)))))
 
 # CHECKS
 FLOW_CHECK = LEF_FILES="$(FLOW_LEFS)" LIB_FILES="$(FLOW_LIBS)" $(FLOW_OPENROAD) $(FLOW_DIR)/floorplan_check.tcl
