@@ -160,15 +160,16 @@ VIEW_SDCS   = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/swc_core_$(mode).sdc \
 	$(foreach corner,$(VIEW_SPEF_CORNERS),$(VIEW_DIR)/swc_core_$(mode)_$(corner).effective.sdc)) \
 	$(VIEW_DIR)/swc_core_shift_pins.tcl
 
-.PHONY: views views-gds views-physical views-models views-spef views-sdc
+.PHONY: views views-gds views-physical views-models views-spef views-sdc scan-handoff
 
-views: views-gds views-physical views-models views-spef views-sdc
+views: views-gds views-physical views-models views-spef views-sdc scan-handoff
 
 views-gds: $(VIEW_DIR)/swc_core.gds
 views-physical: $(VIEW_DIR)/swc_core.lef
 views-models: $(VIEW_MODELS)
 views-spef: $(VIEW_SPEFS)
 views-sdc: $(VIEW_SDCS)
+scan-handoff: $(VIEW_DIR)/swc_core.scan
 
 # The SRAM macros stay empty cells in the GDS, referenced by name, so the
 # chip's merge must bring their layout.
@@ -218,6 +219,14 @@ $(VIEW_DIR)/swc_core_$(1)_$(2).effective.sdc: $(VIEW_SIGNOFF_DIR)/timing/$(1)/$(
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_SPEF_CORNERS),\
 	$(eval $(call view_effective_sdc,$(mode),$(corner)))))
+
+# Chains, groups, scan pins and register order, traced in the routed database.
+$(VIEW_DIR)/swc_core.scan: $(FLOW_DEF)/6_final.def $(FLOW_DIR)/scan_handoff.tcl $(FLOW_DIR)/scan_report.tcl
+	mkdir -p $(@D)
+	DB=$(VIEW_DB) STAGE=6_final LIB_FILES="$(FLOW_LIBS)" REPORT=$(VIEW_DIR)/scan_chains.rpt HANDOFF=$@ \
+		$(VIEW_ROUTER) $(FLOW_DIR)/scan_handoff.tcl > $(VIEW_DIR)/scan_handoff.log 2>&1 \
+		|| { grep -v "^read " $(VIEW_DIR)/scan_handoff.log | tail -20; exit 1; }
+	tail -1 $(VIEW_DIR)/scan_handoff.log
 
 # CHECKS
 FLOW_CHECK = LEF_FILES="$(FLOW_LEFS)" LIB_FILES="$(FLOW_LIBS)" $(FLOW_OPENROAD) $(FLOW_DIR)/floorplan_check.tcl
