@@ -137,9 +137,9 @@ $(FLOW_DEF)/6_final.def: $(FLOW_DEF)/5_route.def
 	DB=$(FLOW_RESULTS)/6_final.odb DEF=$@ $(ROUTER_CMD) $(FLOW_DIR)/write_def.tcl
 
 # HAND-OFF VIEWS
-# Every view is written from the routed database into build/views. The
-# Liberty models and SPEF take the sign-off run's parasitics, so make signoff
-# must have run first.
+# Every view is written from the routed database into build/views and read
+# back by a tool other than the one that wrote it. The Liberty models and SPEF
+# take the sign-off run's parasitics, so make signoff must have run first.
 VIEW_DIR         = $(FLOW_ROOT)/build/views
 VIEW_READBACK    = $(VIEW_DIR)/readback
 VIEW_DB          = $(FLOW_RESULTS)/6_final.odb
@@ -160,9 +160,10 @@ VIEW_SDCS   = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/swc_core_$(mode).sdc \
 	$(foreach corner,$(VIEW_SPEF_CORNERS),$(VIEW_DIR)/swc_core_$(mode)_$(corner).effective.sdc)) \
 	$(VIEW_DIR)/swc_core_shift_pins.tcl
 
-.PHONY: views views-gds views-physical views-models views-spef views-sdc scan-handoff
+.PHONY: views views-gds views-physical views-models views-spef views-sdc scan-handoff views-check views-check-bad
 
 views: views-gds views-physical views-models views-spef views-sdc scan-handoff
+	$(MAKE) --no-print-directory views-check
 
 views-gds: $(VIEW_DIR)/swc_core.gds
 views-physical: $(VIEW_DIR)/swc_core.lef
@@ -227,6 +228,87 @@ $(VIEW_DIR)/swc_core.scan: $(FLOW_DEF)/6_final.def $(FLOW_DIR)/scan_handoff.tcl 
 		$(VIEW_ROUTER) $(FLOW_DIR)/scan_handoff.tcl > $(VIEW_DIR)/scan_handoff.log 2>&1 \
 		|| { grep -v "^read " $(VIEW_DIR)/scan_handoff.log | tail -20; exit 1; }
 	tail -1 $(VIEW_DIR)/scan_handoff.log
+
+# READ-BACK
+# KLayout reads the GDS and the LEF, and OpenSTA the netlists, each corner's
+# SPEF, the models, the constraints and the scan hand-off file. What each
+# read is compared with the database in build/views/readback.rpt.
+VIEW_STA          = sta -no_init -no_splash -exit -threads $(VIEW_THREADS)
+VIEW_PYTHON      ?= $(or $(PYTHON_EXE),$(PYTHON))
+VIEW_KLAYOUT_TECH = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+VIEW_CHECK_DIR   ?= $(VIEW_DIR)
+VIEW_CHECK_OUT    = $(VIEW_CHECK_DIR)/readback
+VIEW_STA_ENV      = LIB_FILES="$(FLOW_LIBS)" NETLIST=$(VIEW_CHECK_DIR)/swc_core.v
+
+view_sta = $(2) RESULT=$(VIEW_CHECK_OUT)/$(1).txt $(VIEW_STA) $(FLOW_DIR)/$(3) > $(VIEW_CHECK_OUT)/$(1).log 2>&1 \
+	|| { tail -5 $(VIEW_CHECK_OUT)/$(1).log; echo "$(1): the read-back did not finish" > $(VIEW_CHECK_OUT)/$(1).failed; }
+
+.PHONY: views-check-layout views-check-netlist views-check-models views-check-sdc views-check-scan views-check-bad
+
+views-check:
+	mkdir -p $(VIEW_CHECK_OUT)
+	find $(VIEW_CHECK_OUT) -type f ! -name database.txt -delete
+	$(MAKE) --no-print-directory -k views-check-layout views-check-netlist views-check-models views-check-sdc \
+		views-check-scan
+	$(VIEW_PYTHON) $(FLOW_ROOT)/scripts/check_views.py $(VIEW_CHECK_DIR) $(VIEW_DIR)/readback/database.txt \
+		"$(VIEW_MODES)" "$(VIEW_CORNERS)" "$(VIEW_SPEF_CORNERS)" $(VIEW_CHECK_DIR)/readback.rpt
+
+views-check-layout:
+	mkdir -p $(VIEW_CHECK_OUT)
+	$(VIEW_PYTHON) $(FLOW_ROOT)/scripts/read_back_layout.py $(VIEW_CHECK_DIR)/swc_core.gds $(VIEW_CHECK_DIR)/swc_core.lef \
+		$(VIEW_KLAYOUT_TECH) $(VIEW_CHECK_OUT)/gds.txt $(VIEW_CHECK_OUT)/lef.txt > $(VIEW_CHECK_OUT)/layout.log 2>&1 \
+		|| { tail -5 $(VIEW_CHECK_OUT)/layout.log; echo "layout: the read-back did not finish" > $(VIEW_CHECK_OUT)/layout.failed; }
+
+views-check-netlist:
+	mkdir -p $(VIEW_CHECK_OUT)
+	$(call view_sta,netlist,$(VIEW_STA_ENV) SPEF_DIR=$(VIEW_CHECK_DIR) SPEF_CORNERS="$(VIEW_SPEF_CORNERS)",read_back_netlist.tcl)
+
+views-check-models:
+	mkdir -p $(VIEW_CHECK_OUT)
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+		$(call view_sta,model_$${mode}_$${corner},MODEL=$(VIEW_CHECK_DIR)/swc_core_$${mode}_$${corner}.lib \
+			MODE=$$mode CORNER=$$corner,read_back_model.tcl); \
+	done; done
+
+# Each mode's SDC is timed at SS with its SPEF, and each effective SDC is read
+# without parasitics. The modes can run side by side.
+views-check-sdc: $(addprefix views-check-sdc-,$(VIEW_MODES))
+
+views-check-sdc-%:
+	mkdir -p $(VIEW_CHECK_OUT)
+	$(call view_sta,sdc_$*,$(VIEW_STA_ENV) SDC=$(VIEW_CHECK_DIR)/swc_core_$*.sdc \
+		SPEF=$(VIEW_CHECK_DIR)/swc_core_SS.spef,read_back_sdc.tcl)
+	for corner in $(VIEW_SPEF_CORNERS); do \
+		$(call view_sta,effective_$*_$${corner},$(VIEW_STA_ENV) \
+			SDC=$(VIEW_CHECK_DIR)/swc_core_$*_$${corner}.effective.sdc,read_back_sdc.tcl); \
+	done
+
+views-check-scan:
+	mkdir -p $(VIEW_CHECK_OUT)
+	$(call view_sta,scan,LIB_FILES="$(FLOW_LIBS)" NETLIST=$(VIEW_CHECK_DIR)/swc_core_scan.v \
+		HANDOFF=$(VIEW_CHECK_DIR)/swc_core.scan,read_back_scan.tcl)
+
+# The read-back must fail on a LEF that lost a pin, on a hand-off file whose
+# chain 0 skips a register, and on a missing Liberty model. The other views
+# are linked from build/views unchanged, and only the layout, model and scan
+# read-backs are run on them.
+VIEW_BAD_DIR = $(VIEW_DIR)/bad
+views-check-bad:
+	rm -rf $(VIEW_BAD_DIR)
+	mkdir -p $(VIEW_BAD_DIR)
+	for view in $(VIEW_DIR)/swc_core*; do ln -s $$view $(VIEW_BAD_DIR)/; done
+	rm $(VIEW_BAD_DIR)/swc_core.lef $(VIEW_BAD_DIR)/swc_core.scan $(VIEW_BAD_DIR)/swc_core_capture_FF.lib
+	sed '/^  PIN pt_e_in\[7\]$$/,/^  END pt_e_in\[7\]$$/d' $(VIEW_DIR)/swc_core.lef > $(VIEW_BAD_DIR)/swc_core.lef
+	sed '0,/^  10 [+-] /{/^  10 [+-] /d}' $(VIEW_DIR)/swc_core.scan > $(VIEW_BAD_DIR)/swc_core.scan
+	$(MAKE) --no-print-directory -k views-check-layout views-check-models views-check-scan \
+		VIEW_CHECK_DIR=$(VIEW_BAD_DIR) > $(VIEW_BAD_DIR)/check.log 2>&1
+	! $(VIEW_PYTHON) $(FLOW_ROOT)/scripts/check_views.py $(VIEW_BAD_DIR) $(VIEW_DIR)/readback/database.txt \
+		"$(VIEW_MODES)" "$(VIEW_CORNERS)" "$(VIEW_SPEF_CORNERS)" $(VIEW_BAD_DIR)/readback.rpt > /dev/null
+	grep "^FAIL  \(lef\|scan\|model_capture\)" $(VIEW_BAD_DIR)/readback.rpt
+	grep -q "^FAIL  lef  *signal pins on M6 " $(VIEW_BAD_DIR)/readback.rpt
+	grep -q "^FAIL  scan hand-off  *mismatches " $(VIEW_BAD_DIR)/readback.rpt
+	grep -q "^FAIL  model_capture_FF  *read " $(VIEW_BAD_DIR)/readback.rpt
+	@echo "views-check-bad: the read-back failed on each bad view"
 
 # CHECKS
 FLOW_CHECK = LEF_FILES="$(FLOW_LEFS)" LIB_FILES="$(FLOW_LIBS)" $(FLOW_OPENROAD) $(FLOW_DIR)/floorplan_check.tcl
