@@ -73,10 +73,10 @@ ci-checks: $(FLOW_DEF)/3_place.def
 	$(OWN_CHECK) coverage $(MAKE) --no-print-directory coverage
 
 # LAYOUT
-# Clock tree, routing, the routed-design ECO, fill and GDS, the hand-off views, then the picture,
-# the chain report, the shift and capture tests on the routed netlist and the SLVT, utilization and clock
-# measurements.
-layout: finish views image scan-report scan-shift scan-capture measure
+# Clock tree, routing, the routed-design ECO, fill and GDS, then the picture, the chain report, the
+# shift and capture tests on the routed netlist and the SLVT, utilization and clock measurements.
+# The hand-off views follow sign-off, whose extracted parasitics they take.
+layout: finish image scan-report scan-shift scan-capture measure
 
 # SIGN-OFF
 # The main run judges every check on the routed design, with power on the functional workload. A
@@ -92,5 +92,6 @@ bumps: $(FLOW_DEF)/6_final.def
 	$(PYTHON) scripts/power_sources.py $< signoff/swc_core.bumps.toml
 
 # EVERYTHING
-# Every result from the committed files: the CI steps, the layout and both sign-off runs.
-all: ci layout signoff signoff-shift-power
+# Every result from the committed files: the CI steps, the layout, both sign-off runs and the
+# hand-off views with their read-back.
+all: ci layout signoff signoff-shift-power views views-check
