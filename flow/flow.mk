@@ -298,8 +298,8 @@ views-check-bad:
 	mkdir -p $(VIEW_BAD_DIR)
 	for view in $(VIEW_DIR)/swc_core*; do ln -s $$view $(VIEW_BAD_DIR)/; done
 	rm $(VIEW_BAD_DIR)/swc_core.lef $(VIEW_BAD_DIR)/swc_core.scan $(VIEW_BAD_DIR)/swc_core_capture_FF.lib
-	sed '/^  PIN pt_e_in\[7\]$$/,/^  END pt_e_in\[7\]$$/d' $(VIEW_DIR)/swc_core.lef > $(VIEW_BAD_DIR)/swc_core.lef
-	sed '0,/^  10 [+-] /{/^  10 [+-] /d}' $(VIEW_DIR)/swc_core.scan > $(VIEW_BAD_DIR)/swc_core.scan
+	sed -f $(FLOW_ROOT)/tests/cases/views/lef_missing_pin.sed $(VIEW_DIR)/swc_core.lef > $(VIEW_BAD_DIR)/swc_core.lef
+	sed -f $(FLOW_ROOT)/tests/cases/views/scan_skips_register.sed $(VIEW_DIR)/swc_core.scan > $(VIEW_BAD_DIR)/swc_core.scan
 	$(MAKE) --no-print-directory -k views-check-layout views-check-models views-check-scan \
 		VIEW_CHECK_DIR=$(VIEW_BAD_DIR) > $(VIEW_BAD_DIR)/check.log 2>&1
 	! $(VIEW_PYTHON) $(FLOW_ROOT)/scripts/check_views.py $(VIEW_BAD_DIR) $(VIEW_DIR)/readback/database.txt \
