@@ -132,31 +132,86 @@ IR must be rerun on the real views.
 Hand-off views
 ==============
 
+``make views`` writes every view of the routed block into ``build/views`` and ``make views-check``
+reads each one back with a tool other than the one that wrote it. The Liberty models and the SPEF
+use the parasitics that sign-off extracted, so ``make signoff`` must have run on the same database
+first. Whether the block is signed off, and which checks are still open, is stated in the README.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 34 18 48
 
-   * - view
+   * - file
+     - target
      - contents
-   * - GDS
-     - merged layout of the routed block, standard cells and macro abstracts included
-   * - LEF
-     - abstract of the block: outline, pins, routing blockages on M1 to M7, supply pins on M9
-   * - Liberty
-     - timing model of the block in func mode at SS and FF
-   * - netlist
-     - scan-stitched gate netlist of the routed block
-   * - SPEF
-     - parasitics of the routed block
-   * - SDC
-     - one constraint set per mode: func, shift and capture
-   * - scan report
-     - chains, groups, scan_in and scan_out pins, lengths and register order
-   * - reports
-     - timing per mode and corner, static IR drop in functional and shift modes
+   * - ``swc_core.gds``
+     - ``views-gds``
+     - layout of the block with the standard cells merged. The SRAM macros are placed as
+       references to the empty cells ``fakeram7_64x256`` and ``fakeregfile_64x64``, so the chip's
+       merge must bring their layout.
+   * - ``swc_core.lef``
+     - ``views-physical``
+     - abstract of the block: signal pins on M5 and M6 at the edges, obstruction over the whole
+       block on M1 to M7 and over the M8 straps, VDD and VSS pins on the M9 straps
+   * - ``swc_core.v``
+     - ``views-physical``
+     - routed, scan-stitched netlist without fill, decap and tap cells, for timing and simulation
+   * - ``swc_core_scan.v``
+     - ``views-physical``
+     - the same netlist with every placed instance, in which the chains are traced
+   * - ``swc_core_MODE_CORNER.lib``
+     - ``views-models``
+     - timing model for func, shift and capture at SS and FF
+   * - ``swc_core_CORNER.spef``
+     - ``views-spef``
+     - parasitics at SS, TT and FF
+   * - ``swc_core_MODE.sdc``
+     - ``views-sdc``
+     - each mode's constraints as sign-off reads them (shift also needs
+       ``swc_core_shift_pins.tcl``)
+   * - ``swc_core_MODE_CORNER.effective.sdc``
+     - ``views-sdc``
+     - the constraints that sign-off applied at each corner, in plain SDC and in ns
+   * - ``swc_core.scan``
+     - ``scan-handoff``
+     - chains, groups, scan pins, lengths and register order
 
-The Makefile builds every view from a clean checkout with the installed tools: ``make layout``
-routes the block and gathers the views in ``build/views``. The Liberty models are written one
-corner a session, from the func constraints without their driving cell, so that the fast model
-keeps the fast clock-to-output. Whether the block is signed off, and which checks are still open,
-is stated in the README.
+* Each Liberty model is written in a session of its own, one mode at one corner, from the mode's
+  SDC without its ``set_driving_cell``. With several corners loaded the fast model would carry the
+  slow clock-to-output, and a driving cell on the clock port would be counted into every arc.
+* The model writer leaves out path exceptions given with ``-to`` or ``-through`` an inner pin, and
+  warns when it does. None of the three mode SDCs has one at present.
+* The mode SDCs place the port budgets at the mean clock arrival with a procedure of the sign-off
+  command. A chip flow without that command should read the effective SDCs, which name the
+  reference pin that sign-off chose at each corner.
+* The kit has one set of extraction rules, so the three SPEF files are identical. The corner comes
+  from the Liberty that is read with them.
+
+The scan file gives one line for each chain and one for each register below it::
+
+    chain 0 group 0 scan_in scan_in[0] scan_out scan_out[0] length 2035 scan_out_polarity inverted
+      1 - u_buffer_mgr.u_next_map.next_valid_q[260]$_DFF_P_
+
+The registers are listed from scan_in. The sign gives the polarity of the register's QN against
+scan_in, because every scan flop drives QN only.
+
+Read-back
+---------
+
+``make views-check`` compares what each reader finds with counts taken from the routed database
+when the views were written, and writes ``build/views/readback.rpt`` with one PASS or FAIL line for
+each comparison. A read-back that cannot run to its end fails. ``make views-check-bad`` shows it
+failing on a LEF without one pin, on a scan file whose chain 0 skips a register and on a missing
+Liberty model.
+
+=====================  ========  =====================================================================
+view                   reader    compared
+=====================  ========  =====================================================================
+GDS                    KLayout   top cell, outline, instances of every master, pin labels on each layer
+LEF                    KLayout   size, pins and their layers, supply pins on M9, obstruction layers
+netlists               OpenSTA   instances, registers, ports, nets and pins on nets
+SPEF                   OpenSTA   every driver with a load is annotated, at each corner
+Liberty models         OpenSTA   ports, clock-to-output range, FF faster than SS in each mode
+SDC                    OpenSTA   clocks, setup and hold at SS; effective SDCs give the same clocks
+scan file              OpenSTA   every chain traced again in the scan netlist, register by register
+=====================  ========  =====================================================================
