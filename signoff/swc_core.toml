@@ -1,5 +1,9 @@
 include = ["signoff/swc_core.limits.toml", "signoff/swc_core.base.toml", "signoff/swc_core.bumps.toml"]
 
+# The constraint audit searches from each of the 2,825 port bits on its own, which takes 1 to 5 s
+# a bit in the sign-off timer at this size, against a one-hour limit on each timer session.
+patience = 3
+
 # POWER
 # The sustained workload's measuring window, in functional mode. The run
 # misses its rate goal, which the bench run judges, so the power run replays
