@@ -20,9 +20,12 @@ set top_width 2.0
 define_pdn_grid -name {core} -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
-add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
+# M5 and M7 straps are twice as dense as M6. At 5.4 and 12.5 um the central
+# channel, which holds the link memories and the crossbars, dropped 23 mV at
+# the workload's power, most of it on M4 to M7. M7 is already at its widest.
+add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.7} -offset {0.300}
 add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
-add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {5.706} -pitch {12.5} -offset {2.978}
+add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {2.581} -pitch {6.25} -offset {2.978}
 foreach {layer extent} [list M9 [$core dx] M8 [$core dy]] {
   set extent [expr {$extent / double($dbu)}]
   set count [expr {int(($extent - 2 * $top_width) / $rail_pitch) + 1}]
