@@ -79,6 +79,18 @@ foreach group {0 1 2 3} {
     }
 }
 
+# TX CLOCK GATES
+# Each egress gates its tx register from the ungated test clock with enable
+# tx_load && cells_enable and test enable test_mode && cells_enable. With
+# test_mode at 1 the gate opens on (tx_load && cells_enable) || cells_enable,
+# which is cells_enable alone, so tx_ready cannot change the gated clock in
+# shift and its path to the enable pin is false. The shift simulation toggles
+# tx_ready and asserts that each tx gate pulses exactly when its test enable is
+# high. Holding the enable low in test mode instead would leave the timer no
+# clock edge through the gate.
+set_false_path -from [get_ports {p0_tx_ready p1_tx_ready p2_tx_ready p3_tx_ready p4_tx_ready p5_tx_ready}] \
+    -to [get_pins -hierarchical *u_tx_gate*u_icg/ENA]
+
 # RESET
 # core_rst_n stays asynchronous in test modes. It reaches only the reset
 # synchronizer, which runs on the ungated test clock.

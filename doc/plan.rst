@@ -772,11 +772,17 @@ periods. It holds test_mode at 0, which keeps the clock mux on core_clk, so that
 repair a gating check on the mux that no mode has.
 
 The unit gates of the ingress and egress cell registers run on the ungated mux output, with
-enable ``x && !test_mode`` and test enable ``test_mode && cells_enable``. In functional mode
-cells_enable is 1 and the gate follows x. In the test modes the enable is held low by case
-analysis, so the gate opens on cells_enable alone and no input port (tx_ready among them) reaches
-a gate enable. Run R5 had the enable as ``x && cells_enable``, which left paths from the tx_ready
-inputs to the tx gates timed against every test-clock edge, 2.09 ns short at SS.
+enable ``x && cells_enable`` and test enable ``test_mode && cells_enable``. In the test modes the
+gate therefore opens on cells_enable alone. The shift SDC declares the paths from the tx_ready
+inputs to the enables of the egress tx gates false on that ground, since they would otherwise be
+timed against every test-clock edge (run R5: 2.09 ns short at SS). The shift simulation on the
+routed netlist toggles every tx_ready input through the shift and asserts that each tx gate pulses
+on exactly the edges on which its test enable is high.
+
+We tried to remove the exception by holding the enable low in the test modes (``x &&
+!test_mode``). Case analysis then removes the path, but with the enable held at 0 the sign-off
+timer passes no clock edge through the ICG at all: in capture mode 21,018 cell registers were left
+without a clock. The exception therefore stays.
 
 scan_en changes only while test_clk is stopped, at least one group period (10 ns) before the next
 test-clock edge. test_mode changes only with both clocks stopped, because the clock mux has no

@@ -91,7 +91,7 @@ foreach port {core_clk test_clk} {
     if {$index == 0 && $port_net ne [$bterm getNet]} {
       set x [expr {$x + $trunk_step / 4}]
     }
-    set buffer [odb::dbInst_create $block $trunk_master "${port}_trunk_${index}"]
+    set buffer [odb::dbInst_create $block $trunk_master "${port}_trunk_${index}_buf"]
     set net [odb::dbNet_create $block "${port}_trunk_${index}"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $driver_net

@@ -588,7 +588,7 @@ module swc_egress
 
     swc_clock_gate u_head_gate (
       .clk         (clk_root),
-      .enable      (take_head[c] && !test_mode),
+      .enable      (take_head[c] && cells_enable),
       .test_enable (test_mode && cells_enable),
       .gated_clk   (head_clk)
     );
@@ -666,7 +666,7 @@ module swc_egress
 
     swc_clock_gate u_stage_gate (
       .clk         (clk_root),
-      .enable      (load && !test_mode),
+      .enable      (load && cells_enable),
       .test_enable (test_mode && cells_enable),
       .gated_clk   (stage_clk)
     );
@@ -735,11 +735,9 @@ module swc_egress
     end
   end
 
-  // Test mode holds the functional enable low, so in shift and capture the gate follows the group
-  // enable alone and no port path reaches it.
   swc_clock_gate u_tx_gate (
     .clk         (clk_root),
-    .enable      (tx_load && !test_mode),
+    .enable      (tx_load && cells_enable),
     .test_enable (test_mode && cells_enable),
     .gated_clk   (tx_clk)
   );

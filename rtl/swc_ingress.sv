@@ -577,14 +577,14 @@ module swc_ingress
 
     swc_clock_gate u_low_gate (
       .clk        (clk_root),
-      .enable     (low_enable && !test_mode),
+      .enable     (low_enable && cells_enable),
       .test_enable(test_mode && cells_enable),
       .gated_clk  (low_clk)
     );
 
     swc_clock_gate u_high_gate (
       .clk        (clk_root),
-      .enable     (high_enable && !test_mode),
+      .enable     (high_enable && cells_enable),
       .test_enable(test_mode && cells_enable),
       .gated_clk  (high_clk)
     );
