@@ -21,11 +21,17 @@ define_pdn_grid -name {core} -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
 # M5 and M7 straps are twice as dense as M6. At 5.4 and 12.5 um the central
-# channel, which holds the link memories and the crossbars, dropped 23 mV at
-# the workload's power, most of it on M4 to M7. M7 is already at its widest.
+# channel, which holds the link memories and the crossbars, dropped over 20 mV
+# at the workload's power, most of it on M5 to M7. M7 is already at its widest.
 add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.7} -offset {0.300}
 add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
 add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {2.581} -pitch {6.25} -offset {2.978}
+# Halfway between the bump straps runs a pair of narrower straps, VDD and VSS
+# side by side, so that each rail has a strap at most 14 um from any point
+# and M7 carries current half as far as before. The bump points are written
+# from the widest straps only.
+set pair_width 1.8
+set pair_gap 1.2
 foreach {layer extent} [list M9 [$core dx] M8 [$core dy]] {
   set extent [expr {$extent / double($dbu)}]
   set count [expr {int(($extent - 2 * $top_width) / $rail_pitch) + 1}]
@@ -34,6 +40,10 @@ foreach {layer extent} [list M9 [$core dx] M8 [$core dy]] {
     -spacing [expr {$rail_pitch - $top_width}] -offset [expr {$first - $top_width / 2}] \
     -starts_with POWER
   utl::info FLW 940 [format "%s straps from %.3f um of the core, every %.1f um, VDD first" $layer $first $rail_pitch]
+  foreach {middle rail} [list [expr {$rail_pitch / 2}] POWER [expr {$rail_pitch * 1.5}] GROUND] {
+    add_pdn_stripe -grid {core} -layer $layer -width $pair_width -pitch $bump_pitch -spacing $pair_gap \
+      -offset [expr {$first + $middle - $pair_gap / 2 - $pair_width}] -starts_with $rail
+  }
 }
 add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}

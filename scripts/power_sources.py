@@ -24,12 +24,12 @@ def read_straps(path):
                 match = NET.match(line)
                 if match:
                     net = match.group(1)
-                for layer, _, x1, y1, x2, y2 in STRIPE.findall(line):
-                    x1, y1, x2, y2 = (int(value) for value in (x1, y1, x2, y2))
+                for layer, width, x1, y1, x2, y2 in STRIPE.findall(line):
+                    width, x1, y1, x2, y2 = (int(value) for value in (width, x1, y1, x2, y2))
                     if layer == "M9" and x1 == x2:
-                        straps.setdefault((net, layer), set()).add(x1)
+                        straps.setdefault((net, layer), {}).setdefault(width, set()).add(x1)
                     elif layer == "M8" and y1 == y2:
-                        straps.setdefault((net, layer), set()).add(y1)
+                        straps.setdefault((net, layer), {}).setdefault(width, set()).add(y1)
     if units is None:
         sys.exit(f"{path}: no UNITS line")
     return straps, units
@@ -45,8 +45,10 @@ def main():
         "[power]",
     ]
     for net in ("VDD", "VSS"):
-        columns = sorted(straps.get((net, "M9"), ()))
-        rows = sorted(straps.get((net, "M8"), ()))
+        # Bumps sit on the widest straps only. Narrower M8 straps between the bump rows carry
+        # current and get no bump.
+        columns = sorted(max(straps.get((net, "M9"), {0: ()}).items())[1])
+        rows = sorted(max(straps.get((net, "M8"), {0: ()}).items())[1])
         if not columns or not rows:
             sys.exit(f"{sys.argv[1]}: no M9 or M8 straps on {net}")
         points = [f'["M9", {x / units:.3f}, {y / units:.3f}]' for x in columns for y in rows]
