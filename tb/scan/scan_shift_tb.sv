@@ -14,6 +14,7 @@ module scan_shift_tb;
   logic scan_en = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
+  logic [5:0] tx_ready;
 
   swc_core dut (
     .core_clk   (1'b0),
@@ -22,13 +23,21 @@ module scan_shift_tb;
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in),
-    .scan_out   (scan_out)
+    .scan_out   (scan_out),
+    .p0_tx_ready (tx_ready[0]),
+    .p1_tx_ready (tx_ready[1]),
+    .p2_tx_ready (tx_ready[2]),
+    .p3_tx_ready (tx_ready[3]),
+    .p4_tx_ready (tx_ready[4]),
+    .p5_tx_ready (tx_ready[5])
   );
 
   `include "chain_taps.svh"
   `include "macro_taps.svh"
   `include "scan_protocol.svh"
   `include "sram_select.svh"
+  `include "tx_gate_taps.svh"
+  `include "tx_gates.svh"
 
   localparam int LOAD_SHIFTS = MAX_LENGTH + MARGIN;
   localparam int SHIFTS = LOAD_SHIFTS + MAX_LENGTH + MARGIN;
@@ -158,6 +167,7 @@ module scan_shift_tb;
                bits_checked[chain], bit_errors[chain], register_errors[chain], stray_edges[chain],
                idle_edges[chain]);
     report_srams();
+    report_tx_gates();
     if (errors == 0)
       $display("SCAN SHIFT PASS");
     else

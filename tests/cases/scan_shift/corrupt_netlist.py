@@ -13,6 +13,10 @@ STUCK_SHIFT = (12, 1200)
 
 SELECTED_BANK = "g_pair[1].u_bank_pair.g_bank[0].u_bank.u_ram"
 CLOSED_GATE = "u_clock_ctrl.u_gate_g3.u_icg"
+# Egress 5 keeps its tx data registers in another chain than the registers that its tx_load
+# reads. Where the tx data sits ahead of those in one chain (egress 2), the unknown gated clock
+# before the load keeps tx_load unknown for the whole test, and the gate shows only an unknown GCLK.
+TX_GATE = "g_egress[5].u_egress.u_tx_gate.u_icg"
 PHASE = ("u_clock_ctrl.phase[0]$_DFF_P_", "u_clock_ctrl.phase[1]$_DFF_P_")
 
 
@@ -54,7 +58,8 @@ def set_pin(text, name, pin, net):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["swap_scan_in", "wrong_group", "sram_select", "stuck_shift", "closed_gate"])
+    parser.add_argument("fault", choices=["swap_scan_in", "wrong_group", "sram_select", "tx_test_enable", "stuck_shift",
+                                           "closed_gate"])
     parser.add_argument("report", type=pathlib.Path)
     parser.add_argument("netlist", type=pathlib.Path)
     parser.add_argument("output", type=pathlib.Path)
@@ -81,6 +86,9 @@ def main():
     elif args.fault == "sram_select":
         text = set_pin(text, SELECTED_BANK, "ce_in", "1'b1")
         print(f"ce_in of {SELECTED_BANK} tied high")
+    elif args.fault == "tx_test_enable":
+        text = set_pin(text, TX_GATE, "SE", "1'b0")
+        print(f"SE of {TX_GATE} tied low, so its GCLK follows ENA")
     elif args.fault == "stuck_shift":
         stuck = register(*STUCK_SHIFT)
         text = set_pin(text, stuck, "SE", "1'b1")
