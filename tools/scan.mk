@@ -47,14 +47,15 @@ SCAN_SHIFT = POPPY=$(POPPY) PYTHON=$(PYTHON) SCAN_THREADS=$(SCAN_THREADS) SCAN_S
 scan-shift: $(NETLIST) $(SCAN_REPORT)
 	$(SCAN_SHIFT) $(SCAN_DIR)/shift $(NETLIST) $(SCAN_REPORT)
 
-# Each fault must make the shift test fail with its own kind of error: three
-# netlist faults, and a scan_en change 2.5 ns ahead of the next edge.
+# Each fault must make the shift test fail with its own kind of error: four
+# netlist faults, and a scan_en change 2.5 ns ahead of the next edge. The tx
+# gate fault ties one gate's SE low, so that its GCLK follows ENA and tx_ready.
 scan-shift-bad: $(NETLIST) $(SCAN_REPORT)
 	mkdir -p $(SCAN_DIR)/bad
 	! $(SCAN_SHIFT) $(SCAN_DIR)/bad/enable_setup $(NETLIST) $(SCAN_REPORT) +enable_setup=1.25 \
 		> $(SCAN_DIR)/bad/enable_setup.log || { echo "enable_setup was not caught"; exit 1; }
 	grep -q "^SCAN SHIFT FAIL" $(SCAN_DIR)/bad/enable_setup/shift.log
-	for fault in swap_scan_in wrong_group sram_select; do \
+	for fault in swap_scan_in wrong_group sram_select tx_test_enable; do \
 		$(PYTHON) $(SCAN_BAD_CASE)/corrupt_netlist.py $$fault $(SCAN_REPORT) $(NETLIST) $(SCAN_DIR)/bad/$$fault.v \
 			|| exit 1; \
 		! $(SCAN_SHIFT) $(SCAN_DIR)/bad/$$fault $(SCAN_DIR)/bad/$$fault.v $(SCAN_REPORT) \
@@ -65,6 +66,8 @@ scan-shift-bad: $(NETLIST) $(SCAN_REPORT)
 	grep -m1 "chain 5 (group 1) changed on edge 0" $(SCAN_DIR)/bad/wrong_group/shift.log
 	grep -m1 "after scan_en changed" $(SCAN_DIR)/bad/enable_setup/shift.log
 	grep -m1 "bank g_pair\[1\].u_bank_pair.g_bank\[0\].u_bank.u_ram selected at" $(SCAN_DIR)/bad/sram_select/shift.log
+	grep -m1 "tx gate g_egress\[5\].u_egress.u_tx_gate.u_icg pulsed on .* with ENA 1 and SE 0" \
+		$(SCAN_DIR)/bad/tx_test_enable/shift.log
 
 # CAPTURE
 # A pattern is shifted in, taken by one 10 ns capture period and shifted out,

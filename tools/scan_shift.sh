@@ -14,6 +14,7 @@ mkdir -p "$run_dir"
 "$python" tb/scan/cell_models.py "$FLOW_HOME/platforms/asap7/verilog/stdcell" "$run_dir/cells.v" "$netlist"
 "$python" tb/scan/chain_taps.py "$report" "$run_dir/chain_taps.svh"
 "$python" tb/scan/macro_taps.py "$netlist" "$run_dir/macro_taps.svh"
+"$python" tb/scan/tx_gate_taps.py "$netlist" "$run_dir/tx_gate_taps.svh"
 
 # Zero-delay run: the cell models' timing blocks are left out.
 status=0
