@@ -8,7 +8,9 @@ come from the first review and R2-1 to R2-6 from a second reading of the plan. R
 later by a cycle model of the buffer, and its fix is revision B of the buffer manager and egress,
 the current design. Revision B was reviewed the same way, from the requirements and this
 specification alone, and its findings are rows RB-1 to RB-7. Row MC-1 is a counterexample of the
-Murphi message model. Row TB-1 was found by the
+Murphi message model. Rows RC-1 to RC-16 come from a review of the proposed revision C
+(``doc/revision_c.rst``), from the requirements and that specification alone, with concrete cases
+worked by hand. Row TB-1 was found by the
 testbench once its routing run wrote a window ahead of a TLP on the same rx. The fixes are part of
 the design specification.
 
@@ -298,6 +300,126 @@ core-level testbench in the simulator.
      - ``threshold`` (two 17-cell posted writes in one cycle at alpha 2 and 4 with room for one),
        ``model/swc_messages.m``
      - Fixed.
+   * - RC-1
+     - serious
+     - A head refill takes the KNOWN pointer with info.first even when the other pointer, older in
+       queue order, is AWAIT or holds an unread cell: with one-cell posted TLPs from two ingresses,
+       a later TLP is picked first, the posted count reaches a read's stamp, and the read passes an
+       older posted TLP of its own host.
+     - Refill only the first cell at the queue position right after the committed TLP, and never
+       while the older chain waits. This needs a cell position per pointer (RC-10).
+     - ``doc/revision_c.rst``
+     - Open, against revision C (not on main).
+   * - RC-2
+     - serious
+     - A queue's second cell after reset is handed off and written with its own entry; chain_new and
+       the broadcast lane of that entry arrive in one cycle while the pointer is still EMPTY, so it
+       loads with need 0 and the read without the link waits for good.
+     - A chain_new load also takes a lane of its own cycle, or chain_new carries whether the entry
+       was written with the cell.
+     - ``doc/revision_c.rst``
+     - Open, against revision C (not on main).
+   * - RC-3
+     - serious
+     - A move through a held entry reads held_named_written before the lane of the same cycle sets
+       it, so the pointer becomes KNOWN with need 0 although its entry is written, and tx stops
+       inside the TLP.
+     - Every load takes the lanes of its own cycle into account.
+     - ``doc/revision_c.rst``
+     - Open, against revision C (not on main).
+   * - RC-4
+     - serious
+     - The head refill pipeline is not specified: read literally a TLP is requested twice, and with
+       in-flight reads masked a class gets one pick every two cycles, 0.50 beats per cycle for
+       1-beat TLPs against 0.536.
+     - State which pointers are masked while their read is in flight, when a second refill may issue
+       and when it is dropped.
+     - ``doc/revision_c.rst``
+     - Open, against revision C (not on main).
+   * - RC-5
+     - serious
+     - An egress waiting for credits repeats its early read with need 1 on one link row every cycle,
+       and a link slot for the same row never goes: the case of RB-2 returns, and the ageing of RB-2
+       is not in the revision C text.
+     - Write the ageing into the revision C link writes, and keep the entry of a dropped read as
+       held.
+     - ``doc/revision_c.rst``
+     - Open, against revision C (not on main).
+   * - RC-6
+     - serious
+     - Only the request nearest the round-robin pointer subtracts the cells admitted in the previous
+       cycle: with 40 cells free and 17 not yet counted, two 17-cell posted requests are both
+       admitted.
+     - Judge every request against free_shared less the previous cycle's admissions and the other
+       requests of the cycle.
+     - ``doc/revision_c.rst``
+     - Open, against revision C (not on main).
+   * - RC-7
+     - serious
+     - Rank decode, two grant-accept iterations, the row select, the write's bank choice and the
+       late cancel fall into one cycle with no timing budget.
+     - A budget in the timing plan and a trial synthesis and placement of the read arbiter with
+       placement.
+     - ``doc/revision_c.rst``
+     - Open, against revision C (not on main).
+   * - RC-8
+     - serious
+     - The Murphi models still describe revision A, so RC-1 to RC-3 are unchecked counterexamples.
+     - Model revision C at 2 ingresses, 1 egress, 1 class, 2 pairs.
+     - ``doc/revision_c.rst``
+     - Open, against revision C (not on main).
+   * - RC-9
+     - minor
+     - The rule that a queue admits nothing while its previous admission is uncounted was dropped,
+       so len(q) and pool use lag one cycle.
+     - len(q) and pool use include the previous cycle's admissions.
+     - ``doc/revision_c.rst``
+     - Open, against revision C (not on main).
+   * - RC-10
+     - minor
+     - A pointer has no cell position and the turn bit no update rule, so the next two unread cells
+       are undefined after an out-of-order read.
+     - A position per pointer, and release only after every cell is read.
+     - ``doc/revision_c.rst``
+     - Open, against revision C (not on main).
+   * - RC-11
+     - minor
+     - One queue may hold two open TLPs, while the per-queue state covers one.
+     - Define the record of an unwritten cell at another ingress.
+     - ``doc/revision_c.rst``
+     - Open, against revision C (not on main).
+   * - RC-12
+     - minor
+     - The corner cases say first two cells written, elsewhere queue order.
+     - First two cells in queue order.
+     - ``doc/revision_c.rst``
+     - Open, against revision C (not on main).
+   * - RC-13
+     - minor
+     - Counted as used until freed conflicts with admission counting and the 36 tail cells.
+     - Refer it to the free map.
+     - ``doc/revision_c.rst``
+     - Open, against revision C (not on main).
+   * - RC-14
+     - minor
+     - A hand-off cell has no progress bound against the link slots.
+     - Age hand-off cells.
+     - ``doc/revision_c.rst``
+     - Open, against revision C (not on main).
+   * - RC-15
+     - minor
+     - At 7 banks the model gives 92.7% on workload, 95.8% at 17 beats and a gap of 13 cycles,
+       against the requirement that full rate holds from 7 to 9 banks.
+     - List it as a miss, or restrict the range with a reason.
+     - ``doc/revision_c.rst``
+     - Open, against revision C (not on main).
+   * - RC-16
+     - minor
+     - The interface row for two ingresses into one queue and the cost section's cut figures are out
+       of date.
+     - Update both.
+     - ``doc/revision_c.rst``
+     - Open, against revision C (not on main).
    * - TB-1
      - serious
      - rx_ready is registered, and a configuration request closed rx only once its last beat was

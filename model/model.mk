@@ -15,7 +15,7 @@ define verify_model
 	timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$(2) > $(MODEL_BUILD)/$(2).log 2>&1 || true
 endef
 
-.PHONY: model check-model
+.PHONY: model check-model buffer-model
 
 model:
 	mkdir -p $(MODEL_BUILD)
@@ -53,3 +53,19 @@ check-model:
 	  if [ $$status -eq 0 ]; then echo "$$trace: bad trace accepted"; exit 1; fi; \
 	  case "$$result" in "check_trace: FAIL $$trace: "*) ;; *) echo "$$trace: the check did not run"; exit 1;; esac; \
 	done
+
+# BUFFER CYCLE MODEL
+
+# Prints every run at 7, 8 and 9 banks. Revision C must meet every target with 8 banks, and
+# revision B must be judged a miss, so that a judgement that passes everything is caught. A
+# crash also exits 1, so the miss only counts when the model got to the last run.
+buffer-model:
+	mkdir -p $(MODEL_BUILD)
+	python3 model/buffer_cycle.py --revision B
+	python3 model/buffer_cycle.py --revision C
+	python3 model/buffer_cycle.py --revision C --banks 8 --judge > $(MODEL_BUILD)/buffer_judge_c.log
+	python3 model/buffer_cycle.py --revision B --banks 8 --judge > $(MODEL_BUILD)/buffer_judge_b.log; \
+	  status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q "bankstress" $(MODEL_BUILD)/buffer_judge_b.log; then \
+	    echo "buffer-model: revision B was not judged a miss"; exit 1; \
+	  fi
