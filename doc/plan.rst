@@ -371,6 +371,10 @@ read uses, with reads first, six staging cells per egress and a four-cell ingres
 reached about 99% in the same model (97% with 7 banks). The cost is the late next field with its
 broadcast, a second link write for every first cell, and the 18 cells held at the queue tails.
 
+The RTL of revision B misses the rate targets (Access budget and rate held). Revision C, which
+meets them in the cycle model with 8 banks, is specified in ``doc/revision_c.rst`` and is not yet
+the RTL.
+
 Admission, credit pools and dynamic thresholds
 ----------------------------------------------
 
