@@ -46,21 +46,15 @@ proc scan_loads {net} {
   return $loads
 }
 
-# First buffer of the path from a register to the scan_out port.
+# The buffer that drives a scan_out port. Only its input moves to the chain's
+# new last register: a buffer further up may also drive functional loads.
 proc scan_out_buffer {index} {
   set net [[[ord::get_db_block] findBTerm "scan_out\[$index\]"] getNet]
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![scan_buffer [$driver getInst]]} {
-      utl::error FLW 983 "scan_out\[$index\] is not driven through buffers"
-    }
-    set input_net [[[$driver getInst] findITerm A] getNet]
-    set source [$input_net getFirstOutput]
-    if {$source ne "NULL" && [[$source getMTerm] getName] eq "QN"} {
-      return [[$driver getInst] findITerm A]
-    }
-    set net $input_net
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    utl::error FLW 983 "scan_out\[$index\] is not driven by a buffer"
   }
+  return [[$driver getInst] findITerm A]
 }
 
 # Serpentine through points {x y item}: east along the lower half, west along the upper.
