@@ -73,3 +73,8 @@ What went unchecked
 
 R6 is a flow trial on the frozen netlist and was not signed off. Its figures are the flow's own
 timing. The test_clk trunk of this run lost four of its stages to repair, as noted above.
+The re-stitch of this run moved the input of the first buffer on the path to each scan_out port,
+and where that buffer also drove functional loads it changed the function: sign-off's equivalence
+check of the next layout (R7) failed on seven registers for this reason. Only the port buffer
+moves since commit ``Move only the scan_out port buffer``; the hold figures above do not depend on
+it.
