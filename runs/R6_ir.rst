@@ -6,13 +6,13 @@ Run R5 dropped 6.03% on VDD and 5.07% on VSS at the functional workload's 152.2 
 the four link memories in the central channel. R5's record named two causes without separating
 them: the SRAM power model and the grid. This run fixes both.
 
-The layout was built on branch ``ir`` from commit f9b2c50 (the frozen RTL with the test-mode
+The layout was built from commit f9b2c50 (the frozen RTL with the test-mode
 clock-gate enables), synthesized afresh and taken from the floorplan to GDS with ``make finish``
-on 4 threads. Its power settings are those of commit 237b623 and its grid that of commit
-d068ca0. Sign-off ran ``--only power,ir`` for both workloads and ``--only drc,routing,grid`` on
+on 4 threads. Its power settings are those of commit 63374e4 and its grid that of commit
+7ad3fe1. Sign-off ran ``--only power,ir`` for both workloads and ``--only drc,routing,grid`` on
 that layout. The figures marked "own" below come from OpenROAD's grid analyzer run by hand on
 R5's routed database, with the grid rebuilt where stated, R5's instance power, the SRAM figures
-of commit 237b623 and the committed bump points. With R5's settings that analysis gave R5's
+of commit 63374e4 and the committed bump points. With R5's settings that analysis gave R5's
 42.2 mV exactly.
 
 SRAM power
@@ -167,7 +167,7 @@ shift              VSS     0.77% (5.4 mV)             not finished              
 =================  ======  =========================  =========================  ========
 
 R5's figures come from its power and IR re-runs (``R5_frozen_rtl.rst``). R6 IR's come from
-sign-off on the layout of commit d068ca0 with the settings of commit 237b623. Of the 123.8 mW,
+sign-off on the layout of commit 7ad3fe1 with the settings of commit 63374e4. Of the 123.8 mW,
 the SRAMs draw 45.2 mW (76.6 mW in R5). The access rates measured again in this run's activity
 came out the same as R5's. The drop map of the functional run is ``doc/ir_map.png``, written by
 ``scripts/ir_map.py``. The drop is now highest at the link memories themselves, where M5 takes

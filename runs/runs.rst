@@ -111,3 +111,13 @@ cause and the fix of each.
      - 0 (router)
      - 73,349 (die)
      - ``R6_hold_and_trunks.rst``
+   * - R6 IR
+     - 7ad3fe1
+     - routed, GDS; power and IR sign-off
+     - +2.5 (flow, SS)
+     - 0
+     - 0
+     - 3,384
+     - 0 (router)
+     - 73,349 (die)
+     - ``R6_ir.rst``
