@@ -167,7 +167,8 @@ shift              VSS     0.77% (5.4 mV)             not finished              
 =================  ======  =========================  =========================  ========
 
 R5's figures come from its power and IR re-runs (``R5_frozen_rtl.rst``). R6 IR's come from
-sign-off on the layout of commit 7ad3fe1 with the settings of commit 63374e4. Of the 123.8 mW,
+sign-off on the layout of commit f9b2c50 with the grid of commit 7ad3fe1 and the power settings
+of commit 63374e4. Of the 123.8 mW,
 the SRAMs draw 45.2 mW (76.6 mW in R5). The access rates measured again in this run's activity
 came out the same as R5's. The drop map of the functional run is ``doc/ir_map.png``, written by
 ``scripts/ir_map.py``. The drop is now highest at the link memories themselves, where M5 takes
