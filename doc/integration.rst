@@ -16,8 +16,31 @@ Clocks
   is used only while test_mode is high.
 * The block selects between the two with a plain mux, so test_mode may change only while both
   clocks are stopped.
-* Inside the block the selected clock passes four group clock gates. Insertion delay and skew at
-  the pins are given in the clock-tree report of the routed database.
+* Inside the block the selected clock passes four group clock gates. The chip must balance its
+  clock to the block against the insertion delays below (run R7, ``make measure``, latest rising
+  arrival at a register from the clock pin, extracted parasitics, no derate). Port budgets count
+  from the mean register arrival, so the chip's clock edge at the block's registers, not at its
+  pin, is what the budgets below refer to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - clock
+     - mean, SS
+     - latest, SS
+     - mean, FF
+     - latest, FF
+   * - ``core_clk``
+     - 574.5 ps
+     - 619.9 ps
+     - 344.8 ps
+     - 373.0 ps
+   * - ``test_clk``
+     - 580.2 ps
+     - 625.6 ps
+     - 346.4 ps
+     - 374.6 ps
 
 Reset
 =====
@@ -70,9 +93,8 @@ and FF with 10 ps uncertainty.
 Pins and floorplan
 ==================
 
-* The outline is a rectangle 1.6:1, long east-west, fixed at RTL freeze. Its size is given in the
-  design specification. The synthesized cell area is over three times the first estimate, so
-  the outline given there is provisional and will grow.
+* The outline is a rectangle 1.6:1, long east-west, fixed at RTL freeze: die 342.576 x 214.110
+  um (73,349 um2), as the design specification records. It does not change with later RTL.
 * Ports 0, 1 and 2 are on the south edge and ports 3, 4 and 5 on the north, west to east, each
   over its third of the edge. Ports 0 and 3 are the host ports.
 * The pass-through is on the west (``pt_w_in``, ``pt_w_out``) and east (``pt_e_in``,
@@ -94,10 +116,12 @@ Scan
 
 The block has 16 scan chains in four shift groups, four chains per group. Chain k of group g runs
 from ``scan_in[4g+k]`` to ``scan_out[4g+k]``. The chain lengths, groups and register order are in
-the scan report delivered with the netlist. Synthesis gives 33,405 flops, so a chain holds about
-2,090 registers and a full load takes about 8,360 test-clock edges (20.9 us). Every register is
-scanned except the reset synchronizer and the shift phase counter. The chains are balanced to within
-one register inside a group.
+the scan file delivered with the netlist (``swc_core.scan``, Hand-off views). The routed design
+has 32,615 scan registers in groups of 8,139, 8,236, 8,101 and 8,139, and chains of 2,025 to
+2,059 registers, so a full load takes 4 x 2,059 = 8,236 test-clock edges (20.6 us). Every register
+is scanned except the reset synchronizer and the shift phase counter. The chains are balanced to
+within one register inside a group, and after the clock tree they are stitched again leaf by leaf
+of the tree, so their order comes from the routed database only.
 
 Shift protocol:
 
