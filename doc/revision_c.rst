@@ -6,10 +6,13 @@ Revision C is the proposed next design of the shared buffer and egress. It answe
 of revision B (``workload``, ``bankstress``, ``sizes`` and ``smalltlp``) and was derived in the
 cycle model ``model/buffer_cycle.py`` (``make buffer-model``), which meets every rate target with
 8 banks. It is not the RTL on main: the RTL, the testbench figures and every layout figure of the
-README are those of revision B. A first RTL of revision C passes all twelve testbench runs, but its
-synthesis estimate (191,593 cells, the clock missed by 240 ps) does not yet fit the fixed outline,
-and the design review of this specification (rows RC-1 to RC-16 in the design review) has open
-serious findings. Both must close before revision C replaces revision B.
+README are those of revision B. An RTL of revision C, kept apart from the frozen RTL, passes all
+twelve testbench runs (``workload`` 99.3%, ``sizes`` 57.6, 99.8, 85.0 and 99.3%, ``smalltlp``
+100%, no ``bankstress`` port over 1% idle, cut-through at most 12 cycles). Its synthesis gives
+204,716 cells with 42,112 flops and meets the clock by 5 ps in the synthesis estimate, and its
+netlist is proved equal to it. It has not been laid out in the fixed outline, and the design review
+of this specification (rows RC-1 to RC-16 in the design review) has open serious findings that
+were not yet checked against it. Both must close before revision C replaces revision B.
 
 Buffer
 ======
