@@ -121,3 +121,13 @@ cause and the fix of each.
      - 0 (router)
      - 73,349 (die)
      - ``R6_ir.rst``
+   * - R7
+     - 2240a9b (sign-off at 45d826c)
+     - routed, GDS, sign-off in parts
+     - +12.7 (sign-off timer, func SS)
+     - 0
+     - 0
+     - 3,654 (after repair)
+     - 0 (router)
+     - 73,349 (die)
+     - ``R7_closure.rst``
