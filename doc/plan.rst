@@ -1349,19 +1349,29 @@ Power plan
 ==========
 
 * M1 and M2 followpin rails in every standard cell row.
-* M5 straps (0.12 um) and M6 straps (0.288 um) in VDD and VSS pairs every 5.4 um. Over the bank
-  columns the banks' own grid replaces the M6 pairs with pairs every 10.8 um, half as dense, to
-  keep east-west tracks, and joins them to the banks' M4 supply pins through M5.
+* M5 straps (0.12 um) in VDD and VSS pairs every 2.7 um, and M6 straps (0.288 um) in pairs every
+  5.4 um. Over the bank columns the banks' own grid replaces the M6 pairs with pairs every
+  10.8 um, half as dense, to keep east-west tracks, and joins them to the banks' M4 supply pins
+  through M5.
 * The link memories have no straps of their own. Their M4 supply pins join the core's M5 straps.
 * M7 straps (0.544 um) every 6.25 um, VDD and VSS in turn, over the whole core.
 * M8 and M9 straps (2 um) every 25 um, VDD and VSS in turn, centred on the core, so that each
   bump (50 um pitch per rail, the two rails offset by 25 um) sits where two straps of its rail
-  cross.
+  cross. Halfway between the bump straps a pair of 1.8 um straps, VDD beside VSS, runs on M8 and
+  on M9, so that M7 carries current at most 14 um.
+
+The M5 and M7 pitches were halved and the M8 and M9 pairs added after run R5, whose functional drop
+of 6.03% built up on M5 to M7 around the link memories (``runs/R6_ir.rst``). Run R7 drops 2.18%
+on VDD and 1.86% on VSS at 122.8 mW. The denser straps leave the clock nets fewer tracks, and R7's
+clock insertion at SS grew from 579 to 620 ps.
 
 Functional power comes from the testbench's sustained workload (``workload`` run) and shift power
 from random data shifted through every chain (``shift`` run). For IR each bank is modelled at
 4.0 mW and each link memory at 1.5 mW when accessed every cycle, in proportion to its access rate
-otherwise, and at leakage when deselected. These macro figures are estimates. Static IR drop must
+otherwise, and at leakage when deselected. These macro figures are estimates. The SRAM timing
+views already charge 2.30 mW a bank and 4.58 mW a link memory at 850 MHz, selected or not, so the
+sign-off settings add only the rest of the model (0.83 mW a bank at the workload's 0.782 accesses a
+cycle) and nothing to a link memory, whose view gives more than the model's 2.51 mW. Static IR drop must
 stay within 3% of the 0.7 V supply per rail at 1.25 times each workload's power. Static drop
 scales with current, so we hold it to 2.4% (16.8 mV) per rail at the workload's own power. Drop
 above the bumps belongs to the chip level, and the two add.
