@@ -111,6 +111,32 @@ held as 2.4% at the workload's own power, in both functional and shift modes. Th
 share of the chip's drop budget. Drop in the bump and package network above M9 comes on top and
 belongs to the chip.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - mode
+     - power
+     - static drop, VDD / VSS
+     - source
+   * - func (sustained workload)
+     - 122.8 mW
+     - 2.18% / 1.86% (15.3 / 13.0 mV)
+     - run R7, sign-off power and ir
+   * - shift (random data in every chain)
+     - 31.8 mW
+     - 0.95% / 0.77%
+     - run R5, on the grid before R7's denser straps
+
+The IR figures assume ideal supplies at 35 VDD and 28 VSS bump points, each rail on a 50 um grid
+and the two rails offset by 25 um, on the crossings of the widest M8 and M9 straps
+(``signoff/swc_core.bumps.toml``, written by ``make bumps`` from the routed design). At 1.25
+times its functional power the block takes about 2.7% of the 3% chip budget on VDD, so the chip
+has about 0.3% of the supply left for the bump and package network above it. The worst points are
+the four link memories in the central channel. The SRAM power is an estimate: 4.0 mW a bank and
+1.5 mW a link memory at one access a cycle, scaled by the measured access rates, counted once
+against what the timing views already charge.
+
 Scan
 ====
 
