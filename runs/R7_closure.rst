@@ -107,7 +107,7 @@ memories in the central channel remain the worst points, at 12.7 to 15.3 mV on V
 drops more than 4.9 mV.
 
 A run of the timing checks (``--only sdc,constrained,exceptions,slack,clocks,electrical,corners,
-parasitics``) passed ``corners``. Its constraint audit searched about 20 port bits a minute in
+parasitics``) passed ``corners``. Its constraint audit searched 12 to 20 port bits a minute in
 func mode, against 2,825 bits in each of the three modes, and sdc, constrained, exceptions, slack,
 clocks, electrical and parasitics had not reported when this record was written. Its timer
 reports give these worst slacks (ns), and no path fails in any mode or corner:
