@@ -16,8 +16,31 @@ Clocks
   is used only while test_mode is high.
 * The block selects between the two with a plain mux, so test_mode may change only while both
   clocks are stopped.
-* Inside the block the selected clock passes four group clock gates. Insertion delay and skew at
-  the pins are given in the clock-tree report of the routed database.
+* Inside the block the selected clock passes four group clock gates. The chip must balance its
+  clock to the block against the insertion delays below (run R7, ``make measure``, latest rising
+  arrival at a register from the clock pin, extracted parasitics, no derate). Port budgets count
+  from the mean register arrival, so the chip's clock edge at the block's registers, not at its
+  pin, is what the budgets below refer to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - clock
+     - mean, SS
+     - latest, SS
+     - mean, FF
+     - latest, FF
+   * - ``core_clk``
+     - 574.5 ps
+     - 619.9 ps
+     - 344.8 ps
+     - 373.0 ps
+   * - ``test_clk``
+     - 580.2 ps
+     - 625.6 ps
+     - 346.4 ps
+     - 374.6 ps
 
 Reset
 =====
@@ -70,9 +93,8 @@ and FF with 10 ps uncertainty.
 Pins and floorplan
 ==================
 
-* The outline is a rectangle 1.6:1, long east-west, fixed at RTL freeze. Its size is given in the
-  design specification. The synthesized cell area is over three times the first estimate, so
-  the outline given there is provisional and will grow.
+* The outline is a rectangle 1.6:1, long east-west, fixed at RTL freeze: die 342.576 x 214.110
+  um (73,349 um2), as the design specification records. It does not change with later RTL.
 * Ports 0, 1 and 2 are on the south edge and ports 3, 4 and 5 on the north, west to east, each
   over its third of the edge. Ports 0 and 3 are the host ports.
 * The pass-through is on the west (``pt_w_in``, ``pt_w_out``) and east (``pt_e_in``,
@@ -89,15 +111,43 @@ held as 2.4% at the workload's own power, in both functional and shift modes. Th
 share of the chip's drop budget. Drop in the bump and package network above M9 comes on top and
 belongs to the chip.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - mode
+     - power
+     - static drop, VDD / VSS
+     - source
+   * - func (sustained workload)
+     - 122.8 mW
+     - 2.18% / 1.86% (15.3 / 13.0 mV)
+     - run R7, sign-off power and ir
+   * - shift (random data in every chain)
+     - 31.8 mW
+     - 0.95% / 0.77%
+     - run R5, on the grid before R7's denser straps
+
+The IR figures assume ideal supplies at 35 VDD and 28 VSS bump points, each rail on a 50 um grid
+and the two rails offset by 25 um, on the crossings of the widest M8 and M9 straps
+(``signoff/swc_core.bumps.toml``, written by ``make bumps`` from the routed design). At 1.25
+times its functional power the block takes about 2.7% of the 3% chip budget on VDD, so the chip
+has about 0.3% of the supply left for the bump and package network above it. The worst points are
+the four link memories in the central channel. The SRAM power is an estimate: 4.0 mW a bank and
+1.5 mW a link memory at one access a cycle, scaled by the measured access rates, counted once
+against what the timing views already charge.
+
 Scan
 ====
 
 The block has 16 scan chains in four shift groups, four chains per group. Chain k of group g runs
 from ``scan_in[4g+k]`` to ``scan_out[4g+k]``. The chain lengths, groups and register order are in
-the scan report delivered with the netlist. Synthesis gives 33,405 flops, so a chain holds about
-2,090 registers and a full load takes about 8,360 test-clock edges (20.9 us). Every register is
-scanned except the reset synchronizer and the shift phase counter. The chains are balanced to within
-one register inside a group.
+the scan file delivered with the netlist (``swc_core.scan``, Hand-off views). The routed design
+has 32,615 scan registers in groups of 8,139, 8,236, 8,101 and 8,139, and chains of 2,025 to
+2,059 registers, so a full load takes 4 x 2,059 = 8,236 test-clock edges (20.6 us). Every register
+is scanned except the reset synchronizer and the shift phase counter. The chains are balanced to
+within one register inside a group, and after the clock tree they are stitched again leaf by leaf
+of the tree, so their order comes from the routed database only.
 
 Shift protocol:
 
@@ -132,31 +182,86 @@ IR must be rerun on the real views.
 Hand-off views
 ==============
 
+``make views`` writes every view of the routed block into ``build/views`` and ``make views-check``
+reads each one back with a tool other than the one that wrote it. The Liberty models and the SPEF
+use the parasitics that sign-off extracted, so ``make signoff`` must have run on the same database
+first. Whether the block is signed off, and which checks are still open, is stated in the README.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 34 18 48
 
-   * - view
+   * - file
+     - target
      - contents
-   * - GDS
-     - merged layout of the routed block, standard cells and macro abstracts included
-   * - LEF
-     - abstract of the block: outline, pins, routing blockages on M1 to M7, supply pins on M9
-   * - Liberty
-     - timing model of the block in func mode at SS and FF
-   * - netlist
-     - scan-stitched gate netlist of the routed block
-   * - SPEF
-     - parasitics of the routed block
-   * - SDC
-     - one constraint set per mode: func, shift and capture
-   * - scan report
-     - chains, groups, scan_in and scan_out pins, lengths and register order
-   * - reports
-     - timing per mode and corner, static IR drop in functional and shift modes
+   * - ``swc_core.gds``
+     - ``views-gds``
+     - layout of the block with the standard cells merged. The SRAM macros are placed as
+       references to the empty cells ``fakeram7_64x256`` and ``fakeregfile_64x64``, so the chip's
+       merge must bring their layout.
+   * - ``swc_core.lef``
+     - ``views-physical``
+     - abstract of the block: signal pins on M5 and M6 at the edges, obstruction over the whole
+       block on M1 to M7 and over the M8 straps, VDD and VSS pins on the M9 straps
+   * - ``swc_core.v``
+     - ``views-physical``
+     - routed, scan-stitched netlist without fill, decap and tap cells, for timing and simulation
+   * - ``swc_core_scan.v``
+     - ``views-physical``
+     - the same netlist with every placed instance, in which the chains are traced
+   * - ``swc_core_MODE_CORNER.lib``
+     - ``views-models``
+     - timing model for func, shift and capture at SS and FF
+   * - ``swc_core_CORNER.spef``
+     - ``views-spef``
+     - parasitics at SS, TT and FF
+   * - ``swc_core_MODE.sdc``
+     - ``views-sdc``
+     - each mode's constraints as sign-off reads them (shift also needs
+       ``swc_core_shift_pins.tcl``)
+   * - ``swc_core_MODE_CORNER.effective.sdc``
+     - ``views-sdc``
+     - the constraints that sign-off applied at each corner, in plain SDC and in ns
+   * - ``swc_core.scan``
+     - ``scan-handoff``
+     - chains, groups, scan pins, lengths and register order
 
-The Makefile builds every view from a clean checkout with the installed tools: ``make layout``
-routes the block and gathers the views in ``build/views``. The Liberty models are written one
-corner a session, from the func constraints without their driving cell, so that the fast model
-keeps the fast clock-to-output. Whether the block is signed off, and which checks are still open,
-is stated in the README.
+* Each Liberty model is written in a session of its own, one mode at one corner, from the mode's
+  SDC without its ``set_driving_cell``. With several corners loaded the fast model would carry the
+  slow clock-to-output, and a driving cell on the clock port would be counted into every arc.
+* The model writer leaves out path exceptions given with ``-to`` or ``-through`` an inner pin, and
+  warns when it does. None of the three mode SDCs has one at present.
+* The mode SDCs place the port budgets at the mean clock arrival with a procedure of the sign-off
+  command. A chip flow without that command should read the effective SDCs, which name the
+  reference pin that sign-off chose at each corner.
+* The kit has one set of extraction rules, so the three SPEF files are identical. The corner comes
+  from the Liberty that is read with them.
+
+The scan file gives one line for each chain and one for each register below it::
+
+    chain 0 group 0 scan_in scan_in[0] scan_out scan_out[0] length 2035 scan_out_polarity inverted
+      1 - u_buffer_mgr.u_next_map.next_valid_q[260]$_DFF_P_
+
+The registers are listed from scan_in. The sign gives the polarity of the register's QN against
+scan_in, because every scan flop drives QN only.
+
+Read-back
+---------
+
+``make views-check`` compares what each reader finds with counts taken from the routed database
+when the views were written, and writes ``build/views/readback.rpt`` with one PASS or FAIL line for
+each comparison. A read-back that cannot run to its end fails. ``make views-check-bad`` shows it
+failing on a LEF without one pin, on a scan file whose chain 0 skips a register and on a missing
+Liberty model.
+
+=====================  ========  =====================================================================
+view                   reader    compared
+=====================  ========  =====================================================================
+GDS                    KLayout   top cell, outline, instances of every master, pin labels on each layer
+LEF                    KLayout   size, pins and their layers, supply pins on M9, obstruction layers
+netlists               OpenSTA   instances, registers, ports, nets and pins on nets
+SPEF                   OpenSTA   every driver with a load is annotated, at each corner
+Liberty models         OpenSTA   ports, clock-to-output range, FF faster than SS in each mode
+SDC                    OpenSTA   clocks, setup and hold at SS; effective SDCs give the same clocks
+scan file              OpenSTA   every chain traced again in the scan netlist, register by register
+=====================  ========  =====================================================================

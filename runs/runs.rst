@@ -101,3 +101,33 @@ cause and the fix of each.
      - 0 (sign-off drc)
      - 73,349 (die)
      - ``R5_frozen_rtl.rst``
+   * - R6
+     - bfd2910
+     - routed, fill (trial on R5's placement)
+     - +34.6 (flow, SS)
+     - 0
+     - 0
+     - 1,763 (after repair)
+     - 0 (router)
+     - 73,349 (die)
+     - ``R6_hold_and_trunks.rst``
+   * - R6 IR
+     - 7ad3fe1
+     - routed, GDS; power and IR sign-off
+     - +2.5 (flow, SS)
+     - 0
+     - 0
+     - 3,384
+     - 0 (router)
+     - 73,349 (die)
+     - ``R6_ir.rst``
+   * - R7
+     - 2240a9b (sign-off at 45d826c)
+     - routed, GDS, sign-off in parts
+     - +12.7 (sign-off timer, func SS)
+     - 0
+     - 0
+     - 3,654 (after repair)
+     - 0 (router)
+     - 73,349 (die)
+     - ``R7_closure.rst``
