@@ -64,7 +64,8 @@
       "+test=routing",
       "+test=reset",
       "+test=passthru",
-      "+test=shift"
+      "+test=shift",
+      "+test=review"
     ]
   },
   "spec": "doc/plan.rst",

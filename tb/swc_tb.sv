@@ -202,6 +202,8 @@ module swc_tb;
   bit credits_in_reset;
   bit gap_check_on;
   bit concluded;
+  string case_note;                               // review row of the running case, put before errors
+  string review_case;                             // the one review case to run, or all
 
   // link layer toward the rx pins
   tlp_queue send_q[6];
@@ -212,6 +214,7 @@ module swc_tb;
   int rx_data_credits[6][3];
   int rx_seq[6];
   int rx_gap_pct[6];
+  int rx_pause_at[6];                             // beat of the current TLP held back, -1 for none
   int rx_tlps[6];
   int rx_beats[6];
   int rx_not_ready[6];
@@ -270,6 +273,8 @@ module swc_tb;
 
   // REPORTING
   function automatic void fail(string message);
+    if (case_note != "")
+      message = {case_note, ": ", message};
     errors++;
     if (errors == 1)
       first_error = message;
@@ -443,6 +448,7 @@ module swc_tb;
       credit_q[p].clear();
       port_up[p] = 0;
       generate_on[p] = 0;
+      rx_pause_at[p] = -1;
       for (int c = 0; c < 3; c++) begin
         rx_header_credits[p][c] = INGRESS_HEADER_CREDITS[c];
         rx_data_credits[p][c] = INGRESS_DATA_CREDITS[c];
@@ -505,6 +511,7 @@ module swc_tb;
       cr_data[p] = 8'd0;
       rx_seq[p] = 0;
       rx_gap_pct[p] = 0;
+      rx_pause_at[p] = -1;
       rx_tlps[p] = 0;
       rx_beats[p] = 0;
       rx_not_ready[p] = 0;
@@ -919,6 +926,8 @@ module swc_tb;
       rx_beat[p] = 0;
     end
     item = rx_current[p];
+    if (rx_beat[p] == rx_pause_at[p])
+      return;
     rx_valid[p] = 1'b1;
     rx_sop[p] = rx_beat[p] == 0;
     rx_eop[p] = rx_beat[p] == item.beats.size() - 1;
@@ -1955,6 +1964,238 @@ module swc_tb;
     figure("shift_cycles", 400);
   endtask
 
+  // REVIEW CASES
+  // Each case starts from reset, so that its queues are fresh, and names its review row in every
+  // error it reports.
+  task automatic review_restart(string row);
+    case_note = "";
+    reset_core(8);
+    configure_switch();
+    wait_idle(200, "review set-up");
+    case_note = row;
+    $display("INFO review case %s starts at cycle %0d", row, cycle);
+  endtask
+
+  task automatic review_finish(int limit);
+    wait_idle(limit, "review case");
+    for (int p = 0; p < 6; p++)
+      rx_pause_at[p] = -1;
+    case_note = "";
+  endtask
+
+  // The completion pools take all but the wanted free shared cells, as in the threshold run.
+  task automatic review_shared_room(int alpha_code, int free);
+    int completion_cells;
+    completion_cells = BUFFER_CELLS - 18 - 6 * 6 - free;
+    config_write(0, 0, 12'h104, 32'(alpha_code));
+    for (int p = 0; p < 6; p++)
+      config_write(0, 0, 12'h108 + 12'(4 * p), {16'h0, 8'(completion_cells / 6 + (p < completion_cells % 6)), 8'd6});
+    wait_idle(100, "review pools");
+  endtask
+
+  // RC-2: the second cell of a fresh queue writes its own entry by hand-off. Host 0 stops after
+  // the first cell of a 3-cell write X to drive 1, drive 2 sends a 1-cell message Y to drive 1,
+  // whose predecessor is X's unwritten second cell, and then X's second cell is written with Y's
+  // entry in the cycle that announces it.
+  task automatic review_chain_new();
+    tlp_item first;
+    tlp_item second;
+    for (int p = 0; p < 6; p++)
+      set_partner_credits(p, 24, 192, 12, 24, 24, 192);
+    set_partner_credits(1, 0, 0, 12, 24, 24, 192);
+    review_restart("RC-2");
+    first = memory_write(0, window_address(1, 0, 0), 16);
+    second = message(2, TYPE_MSG_ID, drive_id(1));
+    rx_pause_at[0] = 2;
+    send(0, first);
+    while (first.beats_in < 2)
+      @(posedge core_clk);
+    repeat (6) @(posedge core_clk);
+    send(2, second);
+    wait_delivered_in(second, 60, "message taken in");
+    repeat (10) @(posedge core_clk);
+    rx_pause_at[0] = -1;
+    repeat (40) @(posedge core_clk);
+    grant_credits(1, POSTED, 24, 192);
+    wait_delivered(first, 200, "3-cell write whose second cell announces the queue");
+    wait_delivered(second, 200, "message named by the announced cell's own entry");
+    review_finish(300);
+  endtask
+
+  // RC-6: admission in the cycle after a 17-cell posted TLP is admitted. Host 0 sends a 1-cell
+  // message and then a 17-cell write (Xb), drive 2 a 17-cell write (Wa) and drive 1 a 17-cell
+  // write (Vb), so that Xb and Vb are judged in the cycle after Wa is admitted and not yet counted.
+  // With 40 free shared cells only Wa and Xb fit. No egress has posted credits, so every
+  // admitted cell stays counted, and a 17-cell TLP comes in whole only when it is admitted.
+  task automatic review_pending_other();
+    tlp_item writes[3];
+    string names[3];
+    bit expected[3];
+    for (int p = 0; p < 6; p++)
+      set_partner_credits(p, 0, 0, 12, 24, 24, 192);
+    review_restart("RC-6");
+    review_shared_room(4, 40);
+    writes[0] = memory_write(2, window_address(1, 0, 0), 128);
+    writes[1] = memory_write(0, window_address(2, 0, 0), 128);
+    writes[2] = memory_write(1, host_address(0, 0), 128);
+    names = '{"Wa from port 2", "Xb from port 0", "Vb from port 1"};
+    expected = '{1, 1, 0};
+    send(0, message(0, TYPE_MSG_ID, drive_id(1)));
+    send(2, writes[0]);
+    send(0, writes[1]);
+    @(posedge core_clk);
+    send(1, writes[2]);
+    repeat (150) @(posedge core_clk);
+    for (int n = 0; n < 3; n++)
+      if ((writes[n].rx_end_cycle >= 0) != expected[n])
+        fail($sformatf("17-cell posted write %s %s with 40 free shared cells (%0d beats in)", names[n],
+                       expected[n] ? "was refused" : "was admitted", writes[n].beats_in));
+    for (int p = 0; p < 3; p++)
+      grant_credits(p, POSTED, 24, 192);
+    review_finish(600);
+  endtask
+
+  // RC-6, second form: the ingress whose request was admitted in the previous cycle asks again.
+  // Host 0 and drive 2 each send a 1-cell message to drive 1 and then a 17-cell write. Drive 2's
+  // message is admitted a cycle after host 0's, and its 17-cell write is judged in the next cycle
+  // together with host 0's. With 25 free shared cells only one of the two writes fits.
+  task automatic review_pending_self();
+    tlp_item writes[2];
+    int admitted;
+    for (int p = 0; p < 6; p++)
+      set_partner_credits(p, 0, 0, 12, 24, 24, 192);
+    review_restart("RC-6, own request");
+    review_shared_room(4, 25);
+    writes[0] = memory_write(0, window_address(2, 0, 0), 128);
+    writes[1] = memory_write(2, host_address(0, 0), 128);
+    send(0, message(0, TYPE_MSG_ID, drive_id(1)));
+    send(2, message(2, TYPE_MSG_ID, drive_id(1)));
+    send(0, writes[0]);
+    send(2, writes[1]);
+    repeat (150) @(posedge core_clk);
+    admitted = int'(writes[0].rx_end_cycle >= 0) + int'(writes[1].rx_end_cycle >= 0);
+    if (admitted != 1)
+      fail($sformatf("%0d of two 17-cell posted writes admitted with 25 free shared cells, one fits (beats in %0d and %0d)",
+                     admitted, writes[0].beats_in, writes[1].beats_in));
+    for (int p = 0; p < 3; p++)
+      grant_credits(p, POSTED, 24, 192);
+    review_finish(600);
+  endtask
+
+  // RC-5: a refill read ahead of a head that waits for credits repeats every cycle with its link
+  // read, on the row of the cell whose entry the next link slot writes. Host 0 stores 8 one-cell
+  // messages for drive 1 and 16 for drive 2, which get credits for 5 and 13. Each egress then keeps
+  // reading the entry of the cell after its waiting head, and one more message to each drive fills
+  // both link slots of host 0 with writes into those rows. A completion with RO from host 0 to
+  // drive 1 may pass the waiting posted TLPs, and it can only enter once a slot has gone.
+  // Drive 2 gets twice the messages so that the two rows fall in different pairs. In one pair the
+  // two reads would share the link read port and let each slot go in turn.
+  task automatic review_aged_slot();
+    tlp_item passing;
+    for (int p = 0; p < 6; p++)
+      set_partner_credits(p, 24, 192, 12, 24, 24, 192);
+    set_partner_credits(1, 0, 0, 12, 24, 24, 192);
+    set_partner_credits(2, 0, 0, 12, 24, 24, 192);
+    review_restart("RC-5");
+    hold_credits(1, POSTED);
+    hold_credits(2, POSTED);
+    for (int n = 0; n < 8; n++) begin
+      send(0, message(0, TYPE_MSG_ID, drive_id(1)));
+      send(0, message(0, TYPE_MSG_ID, drive_id(2)));
+      send(0, message(0, TYPE_MSG_ID, drive_id(2)));
+    end
+    repeat (60) @(posedge core_clk);
+    grant_credits(1, POSTED, 5, 0);
+    grant_credits(2, POSTED, 13, 0);
+    repeat (40) @(posedge core_clk);
+    send(0, message(0, TYPE_MSG_ID, drive_id(1)));
+    send(0, message(0, TYPE_MSG_ID, drive_id(2)));
+    passing = completion(0, drive_id(1), 4, 1);
+    send(0, passing);
+    wait_delivered(passing, 100, "completion with RO while both drives wait for posted credits");
+    release_credits(1, POSTED);
+    release_credits(2, POSTED);
+    grant_credits(1, POSTED, 24, 192);
+    grant_credits(2, POSTED, 24, 192);
+    review_finish(300);
+  endtask
+
+  // RC-3: a pointer that holds its cell's entry moves to the named cell in the cycle that the
+  // named cell's own entry is broadcast. One-cell TLPs on all six ports, each ingress feeding one
+  // egress of its virtual switch, keep the reads close behind the link writes.
+  task automatic review_held_move();
+    for (int p = 0; p < 6; p++)
+      set_partner_credits(p, 24, 192, 12, 24, 24, 192);
+    review_restart("RC-3");
+    start_generator(GEN_PERMUTE, 1, 6'b111111);
+    repeat (300) @(posedge core_clk);
+    stop_generator();
+    review_finish(400);
+  endtask
+
+  // RC-1: a head refill must take the class's next first cell in queue order. Host 0 stores
+  // triples of a 3-cell write X and 1-cell messages Y and Z for drive 1 while drive 1 gives no
+  // posted credits, and then releases them while the other ports load every bank with 17-beat
+  // writes. When a read of X's second cell loses its bank and X's third cell is read first, one
+  // pointer names Z while the other still names X's second cell, and Y must not be skipped.
+  task automatic review_refill_order();
+    for (int p = 0; p < 6; p++)
+      set_partner_credits(p, 24, 192, 12, 24, 24, 192);
+    set_partner_credits(1, 0, 0, 12, 24, 24, 192);
+    review_restart("RC-1");
+    hold_credits(1, POSTED);
+    for (int round = 0; round < 16; round++) begin
+      for (int n = 0; n < 8; n++) begin
+        send(0, memory_write(0, window_address(1, 0, 64 * n), 16));
+        send(0, message(0, TYPE_MSG_ID, drive_id(1)));
+        send(0, message(0, TYPE_MSG_ID, drive_id(1)));
+      end
+      start_generator(GEN_PERMUTE, 17, 6'b111110);
+      repeat (120) @(posedge core_clk);
+      release_credits(1, POSTED);
+      grant_credits(1, POSTED, 24, 192);
+      repeat (100) @(posedge core_clk);
+      stop_generator();
+      wait_idle(600, "review case");
+      hold_credits(1, POSTED);
+    end
+    release_credits(1, POSTED);
+    review_finish(400);
+  endtask
+
+  task automatic wait_delivered_in(tlp_item item, int limit, string what);
+    for (int k = 0; k < limit; k++) begin
+      if (item.rx_end_cycle >= 0)
+        return;
+      @(posedge core_clk);
+    end
+    fail($sformatf("%s not taken in within %0d cycles: %s", what, limit, item.describe()));
+  endtask
+
+  // +review_case=NAME runs one case, for the runs on broken copies of the RTL.
+  function automatic bit review_selected(string name);
+    return review_case == "" || review_case == name;
+  endfunction
+
+  task automatic test_review();
+    review_case = "";
+    void'($value$plusargs("review_case=%s", review_case));
+    start_core();
+    configure_switch();
+    if (review_selected("rc1"))
+      review_refill_order();
+    if (review_selected("rc2"))
+      review_chain_new();
+    if (review_selected("rc3"))
+      review_held_move();
+    if (review_selected("rc5"))
+      review_aged_slot();
+    if (review_selected("rc6"))
+      review_pending_other();
+    if (review_selected("rc6_own"))
+      review_pending_self();
+  endtask
+
   // MAIN
   localparam int WATCHDOG_CYCLES = 60000;
 
@@ -1978,6 +2219,7 @@ module swc_tb;
       "reset": test_reset();
       "passthru": test_passthru();
       "shift": test_shift();
+      "review": test_review();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     conclude();
