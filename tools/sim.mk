@@ -12,7 +12,7 @@ BENCH_TESTS := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.jso
 	print(" ".join(a.split("=", 1)[1] for a in d["bench"]["plusargs"]))' 2>/dev/null)
 CORE_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
 
-.PHONY: sim threshold-bad reset-check reset-check-bad coverage
+.PHONY: sim threshold-bad review-bad reset-check reset-check-bad coverage
 
 # BENCH RUNS
 # One log per run in four states. A run passes when its log ends in BENCH PASS.
@@ -49,6 +49,32 @@ threshold-bad:
 	  echo "threshold-bad: the threshold run passed on the broken RTL"; exit 1; \
 	fi
 	grep -m 2 "posted TLPs started in one cycle were admitted" $(THRESHOLD_BAD_DIR)/threshold.log
+
+# Each case of the review run must fail on a copy of the RTL that brings its fault back. A patch
+# named rcN_*.patch is run alone with +review_case=rcN, and its errors must name row RC-N.
+REVIEW_BAD_DIR = $(SIM_DIR)/review_bad
+REVIEW_BAD_PATCHES = $(sort $(wildcard tests/cases/review/*.patch))
+
+review-bad:
+	test -n "$(CORE_PERIOD_NS)" -a -n "$(REVIEW_BAD_PATCHES)" || { echo "review-bad: no clock in design.json or no patches"; exit 1; }
+	rm -rf $(REVIEW_BAD_DIR)
+	status=0; \
+	for patch_file in $(REVIEW_BAD_PATCHES); do \
+	  name=$$(basename $$patch_file .patch); case_name=$${name%%_*}; row=$$(echo $$case_name | sed 's/^rc/RC-/'); \
+	  copy=$(REVIEW_BAD_DIR)/$$name; \
+	  mkdir -p $$copy; cp -r rtl $$copy/; \
+	  patch -s -p1 -d $$copy < $$patch_file || { echo "review-bad: $$patch_file does not apply"; exit 1; }; \
+	  $(POPPY) sim $(addprefix $$copy/,$(RTL_FILES)) $(SIM_MODELS) $(BENCH_FILES) --top swc_tb --threads $(SIM_THREADS) \
+	    +test=review +review_case=$$case_name +period_ns=$(CORE_PERIOD_NS) > $$copy/review.log 2>&1; \
+	  if [ "$$(tail -1 $$copy/review.log)" = "BENCH PASS" ]; then \
+	    echo "review-bad: case $$case_name passed on $$patch_file"; status=1; \
+	  elif grep -q "^ERROR cycle [0-9]*: $$row: " $$copy/review.log; then \
+	    echo "$$name: $$(grep -m 1 "^ERROR cycle [0-9]*: $$row: " $$copy/review.log)"; \
+	  else \
+	    echo "review-bad: no $$row error on $$patch_file: $$(tail -1 $$copy/review.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 # FOUR-STATE RESET CHECK
 RESET_RTL ?= $(RTL_FILES)
