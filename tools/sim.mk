@@ -51,16 +51,24 @@ threshold-bad:
 	grep -m 2 "posted TLPs started in one cycle were admitted" $(THRESHOLD_BAD_DIR)/threshold.log
 
 # Each case of the review run must fail on a copy of the RTL that brings its fault back. A patch
-# named rcN_*.patch is run alone with +review_case=rcN, and its errors must name row RC-N.
+# is run alone with the longest case name of the bench that begins its own name (rc6_own for
+# rc6_own_*.patch, rc6 for rc6_*.patch), and its errors must name row RC-N of that case.
 REVIEW_BAD_DIR = $(SIM_DIR)/review_bad
 REVIEW_BAD_PATCHES = $(sort $(wildcard tests/cases/review/*.patch))
+REVIEW_CASES := $(shell sed -n 's/.*review_selected("\([a-z0-9_]*\)").*/\1/p' tb/swc_tb.sv)
 
 review-bad:
 	test -n "$(CORE_PERIOD_NS)" -a -n "$(REVIEW_BAD_PATCHES)" || { echo "review-bad: no clock in design.json or no patches"; exit 1; }
+	test -n "$(REVIEW_CASES)" || { echo "review-bad: no review cases in tb/swc_tb.sv"; exit 1; }
 	rm -rf $(REVIEW_BAD_DIR)
 	status=0; \
 	for patch_file in $(REVIEW_BAD_PATCHES); do \
-	  name=$$(basename $$patch_file .patch); case_name=$${name%%_*}; row=$$(echo $$case_name | sed 's/^rc/RC-/'); \
+	  name=$$(basename $$patch_file .patch); case_name=""; \
+	  for known in $(REVIEW_CASES); do \
+	    case $$name in $${known}_*) if [ $${#known} -gt $${#case_name} ]; then case_name=$$known; fi;; esac; \
+	  done; \
+	  test -n "$$case_name" || { echo "review-bad: no review case for $$patch_file"; exit 1; }; \
+	  row=$$(echo $$case_name | sed 's/^rc\([0-9]*\).*/RC-\1/'); \
 	  copy=$(REVIEW_BAD_DIR)/$$name; \
 	  mkdir -p $$copy; cp -r rtl $$copy/; \
 	  patch -s -p1 -d $$copy < $$patch_file || { echo "review-bad: $$patch_file does not apply"; exit 1; }; \
@@ -68,8 +76,8 @@ review-bad:
 	    +test=review +review_case=$$case_name +period_ns=$(CORE_PERIOD_NS) > $$copy/review.log 2>&1; \
 	  if [ "$$(tail -1 $$copy/review.log)" = "BENCH PASS" ]; then \
 	    echo "review-bad: case $$case_name passed on $$patch_file"; status=1; \
-	  elif grep -q "^ERROR cycle [0-9]*: $$row: " $$copy/review.log; then \
-	    echo "$$name: $$(grep -m 1 "^ERROR cycle [0-9]*: $$row: " $$copy/review.log)"; \
+	  elif grep -q "^ERROR cycle [0-9]*: $$row[:,] " $$copy/review.log; then \
+	    echo "$$name: $$(grep -m 1 "^ERROR cycle [0-9]*: $$row[:,] " $$copy/review.log)"; \
 	  else \
 	    echo "review-bad: no $$row error on $$patch_file: $$(tail -1 $$copy/review.log)"; status=1; \
 	  fi; \
