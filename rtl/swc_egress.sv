@@ -473,6 +473,20 @@ module swc_egress
   logic [POINTERS-1:0]      ptr_held_written_n;
   logic [POS_W-1:0]         ptr_pos_n [POINTERS];
 
+  // A cell announced with its own entry by hand-off has that entry on a lane in the cycle of
+  // chain_new, before the loaded pointer can watch for it, so the load sets need from this compare.
+  logic [NUM_CLASSES-1:0]   chain_new_written;
+
+  for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_chain_new
+    logic [PAIRS-1:0] hit;
+
+    for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+      assign hit[p] = lw_valid[p] && (lane_cell[p] == chain_new_addr[c*ADDR_W +: ADDR_W]);
+    end
+
+    assign chain_new_written[c] = hit != '0;
+  end
+
   for (genvar k = 0; k < POINTERS; k++) begin : g_pointer
     localparam int CLASS = k / NUM_CHAINS;
     localparam int CHAIN = k % NUM_CHAINS;
@@ -551,7 +565,7 @@ module swc_egress
         ptr_state_n[k] = KNOWN;
         ptr_addr_n[k] = chain_new_addr[CLASS*ADDR_W +: ADDR_W];
         ptr_info_n[k] = chain_new_info[CLASS*INFO_W +: INFO_W];
-        ptr_need_n[k] = 1'b0;
+        ptr_need_n[k] = chain_new_written[CLASS];
         ptr_held_n[k] = 1'b0;
       end
     end
