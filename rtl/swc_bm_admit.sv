@@ -97,8 +97,6 @@ module swc_bm_admit
       posted[port] = (pool_class[port] == CLASS_P);
       queue[port] = {entry_egress_q[port][0], entry_class_q[port][0]};
       weight[port] = (request[port] && posted[port]) ? request_cells[port] : '0;
-      if (pending_q[port] && pending_posted_q[port])
-        weight[port] = pending_cells_q[port];
       weight_total = weight_total + room_t'(weight[port]);
       if (pending_q[port] && pending_posted_q[port])
         pending_total = pending_total + room_t'(pending_cells_q[port]);
@@ -155,8 +153,10 @@ module swc_bm_admit
   // DECISIONS
   // The threshold test len + n <= alpha * room is scaled by four, (len + n) << shift <= room << 2 with
   // shift = 2 - log2(alpha), so that 1/4 and 1/2 stay exact. The queue lengths are kept pre-shifted.
-  // For a posted request that is not favored, room = base - total + n, and both tests are rearranged
-  // so that the only wide operand shared by all ports is base - total. A posted TLP must also fit in
+  // For a posted request that is not favored, room = base - pending - total + n, with the cells
+  // admitted at the last edge in pending and every posted request of the cycle in total, its own
+  // included. An ingress admitted at the last edge is in both. The tests are rearranged so that the
+  // only wide operand shared by all ports is base - pending - total. A posted TLP must also fit in
   // the room itself, because alpha above 1 would otherwise admit more cells than are free.
   logic [NUM_PORTS-1:0] fits;
   logic [NUM_PORTS-1:0] blocked;
@@ -164,7 +164,7 @@ module swc_bm_admit
   room_t                room_others;
   room_t                room_favored;
 
-  assign room_others = shared_base_q - weight_total;
+  assign room_others = shared_base_q - pending_total - weight_total;
   assign room_favored = shared_base_q - pending_total;
 
   always_comb begin
