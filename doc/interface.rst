@@ -152,10 +152,6 @@ leaves DW3 zero. The payload starts in beat 1. A TLP with data (fmt[1] = 1) has
 * Back-to-back TLPs of any size leave no idle cycle on tx when their cells are stored and the
   credits allow.
 
-Note that the design as built misses the last two rules. The idle bound fails in the sustained
-and bank-stress runs, and back-to-back TLPs of one class reach only 32.4% of port rate at 1 beat
-and 65% at 2 beats. The causes are given in the design specification.
-
 The link partner must not send a payload of more than 128 DW (512 bytes), and the number of beats
 must match the length field. The core checks neither, and its behaviour on such a TLP is
 undefined. It neither checks nor generates ECRC (TD), LCRC or sequence numbers.
@@ -612,9 +608,10 @@ read and write them. They read zero in the drive bridges.
      - RO
      - 0, saturates at 0xFFFF, cleared only by reset
 
-The sum of all pools must stay below the buffer's capacity less the cells that posted traffic
-needs. Pools should be changed only while the port's link is down, because they must match the
-credits that its link layer advertises.
+The non-posted and completion pools of all ports together may hold at most 64 x NUM_BANKS - 53
+cells (459 with 8 banks), which leaves room for one posted TLP of 17 cells while the buffer holds
+the 36 cells at its queue tails. Pools should be changed only while the port's link is down,
+because they must match the credits that its link layer advertises.
 
 Requests that meet
 ==================
@@ -626,18 +623,21 @@ Requests that meet
    * - case
      - outcome
    * - two ingress ports start TLPs into one queue (same egress and class) in the same cycle
-     - one is admitted in that cycle and the other at least two cycles later. The order between
-       them is free. Each TLP leaves whole, never interleaved with the other.
+     - one is admitted in that cycle and the other one cycle later at the earliest. The order
+       between them is free. Each TLP leaves whole, never interleaved with the other.
    * - TLPs from different ingress ports to one egress
      - order free, apart from the ordering rules between classes
    * - a read and a write to one bank in the same cycle
-     - never issued. The read goes first, and the write takes the other bank of the pair or waits
-       in the ingress cell FIFO. Nothing is lost, and rx_ready may drop when the FIFO fills.
-   * - a read and a link write to one link-memory row (the two banks of a pair, same row)
-     - never issued. The read goes first, and the link write waits at least one cycle.
+     - never issued. The read goes first, and the write takes the other bank of the pair, or is
+       written in the next cycle into a bank that then serves no read. Nothing is lost, and
+       rx_ready may drop when the FIFO fills.
+   * - a read that takes a link entry and a link write to one link-memory row (the two banks of a
+       pair, same row)
+     - never issued. The read goes first, and the link write waits at least one cycle. A link
+       write that has waited four cycles holds the pair's link reads off for one cycle.
    * - a TLP sent cut-through while its later cells are still arriving
-     - its beats leave in order. tx may pause inside the TLP while a later cell, or the link to
-       it, is not yet written.
+     - its beats leave in order. tx may pause inside the TLP while a later cell, or the link entry
+       that names it, is not yet written.
    * - a credit return in the cycle of a pick of the same class
      - both count. The counter becomes its value plus the return minus the pick. A return sampled
        at edge n is already counted by a pick at edge n+1.

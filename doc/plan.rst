@@ -7,8 +7,8 @@ ports (0 and 3) and four x4 NVMe drive ports (1, 2, 4, 5) exchange TLPs through 
 buffer held in eight single-port 64 x 256 SRAM banks. A 256-bit pass-through between the upstream
 PCS on the west and the non-transparent bridge on the east crosses the block. The block is one
 flat level in ASAP7 at 850 MHz (1.176 ns) with 12 SRAM macros and full scan in 16 chains that
-shift in four staggered groups. It was planned at about 52,000 standard cells, and synthesis now
-gives about 134,000 (see Cell count).
+shift in four staggered groups. It was planned at about 52,000 standard cells, and trial synthesis
+gives 201,460 (see Cell count).
 
 The ports, header fields and registers as seen from outside are specified in the interface
 document. This document covers how the core works, its budgets and its physical plan.
@@ -19,7 +19,8 @@ Data flow and units
 A TLP enters at one 128-bit beat per cycle. The ingress decodes its header, finds the egress port
 and the class (posted, non-posted or completion) and packs the beats into 32-byte cells of two
 beats. Every TLP starts a new cell, so a TLP of b beats takes ceil(b/2) cells. Cells are written
-into the shared buffer and linked into one queue per egress port and class, 18 queues in all.
+into the shared buffer and linked into one queue per egress port and class, 18 queues in all,
+each held as two interleaved chains.
 Each egress picks the next TLP among its three class heads under the PCIe ordering rules and the
 link partner's credits, then streams its cells out at one beat per cycle. A TLP starts cut-through
 as soon as its first cell is stored and the credits cover its whole length. The maximum payload is
@@ -37,7 +38,8 @@ as soon as its first cell is stored and the credits cover its whole length. The 
      - 6
      - 0
      - rx edge register, header decode, routing within the port's virtual switch, Unsupported
-       Request completions, drops, cell FIFO of four cells, credit release (``swc_ig_release``)
+       Request completions, drops, cell FIFO of six cells, admission requests, credit release
+       (``swc_ig_release``)
    * - ``swc_bridge_cfg``
      - 1
      - 0
@@ -46,8 +48,8 @@ as soon as its first cell is stored and the credits cover its whole length. The 
      - 1
      - 1
      - free-cell map and pair ranking (``swc_bm_alloc``), read arbitration (``swc_bm_read_arb``),
-       write placement (``swc_bm_place``), link writes (``swc_bm_link_write``), next-valid map
-       (``swc_bm_next_map``), admission (``swc_bm_admit``), queue tails, stamps
+       write placement (``swc_bm_place``), link writes (``swc_bm_link_write``), entry-written map
+       (``swc_bm_next_map``), admission (``swc_bm_admit``), queue tails, stamps, deferred writes
    * - ``swc_write_xbar``
      - 1
      - 1
@@ -55,17 +57,17 @@ as soon as its first cell is stored and the credits cover its whole length. The 
    * - ``swc_bank_pair``
      - 4
      - 1
-     - two ``swc_bank_ram`` and one ``swc_link_ram``, a cell write port, a link write port and a
-       read port
+     - two ``swc_bank_ram`` and one ``swc_link_ram``, a cell write port, a read port per bank, a
+       link read port and a link write port
    * - ``swc_read_xbar``
      - 1
      - 1
-     - pair read ports to the six egress units
+     - bank read ports and link read ports to the six egress units
    * - ``swc_egress``
      - 6
      - 2 (ports 0 to 2), 3 (ports 3 to 5)
-     - credit counters, class head registers and chain pointers, ordering scheduler, six staging
-       cells, free queue, tx register
+     - credit counters, class head registers, two chain pointers per class, read requests,
+       ordering scheduler, six staging cells, free queue, tx register
    * - ``swc_passthru``
      - 2
      - by slice
@@ -106,350 +108,24 @@ Memories
      - 4
      - one 32-bit link entry per cell of the pair's two banks
 
-``NUM_BANKS`` is 8 and may be set from 7 to 9 after trial synthesis. Bank b sits in pair b/2 as
-half b%2, and ``NUM_PAIRS`` is (NUM_BANKS+1)/2. With 7 or 9 banks the last pair holds a single
-bank. A cell address is {bank[3:0], row[5:0]}, 10 bits. Bank 2p keeps its link entries in bits
+``NUM_BANKS`` is 8 (see Bank count). Bank b sits in pair b/2 as half b%2, and ``NUM_PAIRS`` is
+(NUM_BANKS+1)/2. With 7 or 9 banks the last pair holds a single bank and serves one read per
+cycle. A cell address is {bank[3:0], row[5:0]}, 10 bits. Bank 2p keeps its link entries in bits
 [31:0] of link memory p and bank 2p+1 in bits [63:32], written through the mask.
 
 The buffer holds 64 x NUM_BANKS cells: 448, 512 or 576 for 7, 8 or 9 banks. The macro timing
 views are typical-only (218 ps clock to output, 50 ps setup and 50 ps hold on every input), so
 every figure in this document that rests on them is an estimate. We derate the macro arcs by 10%.
 
-Link entry
-----------
+Queues and link entries
+-----------------------
 
-Every cell has a 32-bit link entry. A first cell's own fields are written together with the cell.
-The next field of a cell is written later, once its successor has been placed (see Cell placement
-and links).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 18 72
-
-   * - bits
-     - field
-     - meaning
-   * - [9:0]
-     - next
-     - next cell of the queue: the TLP's next cell, or after its last cell the first cell of the
-       queue's next TLP
-   * - [12:10]
-     - src
-     - first cell only: ingress port
-   * - [13]
-     - replaced
-     - first cell only: a completion written in place of a request (configuration or UR)
-   * - [14]
-     - replaced_data
-     - first cell only: the replaced request carried data
-   * - [15]
-     - zero
-     - always 0
-   * - [31:16]
-     - stamp
-     - first cell of a non-posted or completion TLP: posted TLPs whose first cell was written to
-       the same egress in earlier cycles, modulo 2^16
-
-The entry has no last-cell or beat flags. The egress takes the TLP's cell count and the beats of
-its last cell from the length field of the header.
-
-Pair ports and the same-row rule
---------------------------------
-
-A pair performs one cell write and one cell read per cycle, in different banks, and one masked
-write of its link memory. The link memory has one read port and one write port, so the link write
-of a cycle is either the own entry of a cell written in that cycle or a late next field. The write
-crossbar joins six ingress cell buses to the pair write ports and the read crossbar joins the pair
-read ports to six egress units, each 256 bits wide.
-
-The link memory of a pair is shared by both banks, and a row holds the entries of both banks. A
-read and a write of the same link row in one cycle is never issued, because the register file
-gives no defined read data for it even when the written half is masked. Reads have priority, so
-the write gives way. A cell write that carries a link entry is cancelled when its row equals the
-row read in its pair, and the cell stays at the head of its ingress FIFO. A late next whose row is
-read stays in its pending slot for another cycle. The link memory model returns unknown data and
-flags an error if the rule is ever broken.
-
-Access budget and rate held
----------------------------
-
-With four pairs the buffer takes at most four cell writes, four cell reads and four link writes
-per cycle. Take one beat per cycle on all six ports and TLPs of b beats, each with n = ceil(b/2)
-cells. Such traffic needs 6n/b cell writes per cycle and as many reads. It also needs 6(n+1)/b
-link writes, because every cell gets its next field written into its predecessor and every first
-cell writes its own entry as well. Odd sizes waste half a cell, and short TLPs pay the second link
-write on every cell.
-
-The buffer is planned to sustain 3.25 cell writes and 3.25 cell reads per cycle (81% of the pair
-ports). The rest covers writes that find no usable bank in a cycle and reads that lose to another
-read of their pair. Each port must then hold min(1, 3.25 b / (6n)) beats per cycle, which is the
-target below. This is full rate for every even size and for every odd size from 13 beats. The Gen4
-x4 link delivers at most 63 Gb/s, or 9.26 bytes per core cycle. A TLP costs at least its header
-(12 bytes), its payload and 8 bytes of framing (STP token and LCRC), and the link rate below is
-the rate of the smallest TLP that occupies b beats at the pins.
-
-The link write ports have no such margin. Four link writes per cycle cap each port at
-4b / (6(n+1)) beats per cycle, and for TLPs of one to three beats this cap lies below both the
-target and the Gen4 x4 link rate. The ``sizes`` run measures the rate held. Every port carries
-one size (1, 2, 3 and 17 beats in turn) at one beat per cycle, each ingress feeding one egress of
-its virtual switch, and every egress must reach 99% of the target over the measured window.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 8 14 14 14 14 14 14
-
-   * - beats b
-     - cells n
-     - cell writes per cycle at full rate
-     - target per port (beats per cycle)
-     - Gen4 x4 link rate (beats per cycle)
-     - link write cap (beats per cycle)
-     - ``sizes`` run, lowest port (% of port rate)
-     - revision C, model, 8 banks (% of port rate)
-   * - 1
-     - 1
-     - 6.00
-     - 0.54
-     - 0.46
-     - 0.33
-     - 27.5
-     - 56.7
-   * - 2
-     - 1
-     - 3.00
-     - 1.00
-     - 0.77
-     - 0.67
-     - 55.3
-     - 99.5
-   * - 3
-     - 2
-     - 4.00
-     - 0.81
-     - 0.69
-     - 0.67
-     - 55
-     - 82.0
-   * - 4
-     - 2
-     - 3.00
-     - 1.00
-     - 0.66
-     - 0.89
-     -
-     -
-   * - 5
-     - 3
-     - 3.60
-     - 0.90
-     - 0.64
-     - 0.83
-     -
-     -
-   * - 17
-     - 9
-     - 3.18
-     - 1.00
-     - 0.60
-     - 1.00
-     - 93.6
-     - 99.5
-   * - 33
-     - 17
-     - 3.09
-     - 1.00
-     - 0.59
-     - 1.00
-     -
-     -
-
-Every measured size misses its target, and 1-, 2- and 3-beat TLPs also fall below the Gen4 x4 link
-rate. The short sizes are held back by the link write cap above, which is a property of the late
-next links and not of the RTL alone. The cycle model of the change gives about 0.31, 0.62 and 0.61
-for 1, 2 and 3 beats, close to the cap. The 3-beat stream also showed a gap of 9 cycles inside a TLP
-on port 0, over the bound of 8. At 17 beats the limit is reads that lose to another read of their
-pair, since a pair serves one read per cycle. In its unit testbench the buffer manager sustains 93%,
-96% and 100% of port rate with 7, 8 and 9 banks and 17-beat TLPs on all six ports, and the whole
-core reaches 93.6% with 8 banks. We keep 8 banks. The 9-bank build has not been run on the whole
-core. With 7 banks the last pair holds a single bank, so the buffer has 7 cell accesses per cycle
-against the 6.5 planned. With 9 banks a fifth pair adds a fifth link write port, which raises the
-link write cap by a quarter (0.42, 0.83 and 0.83 beats per cycle at 1, 2 and 3 beats), still short
-of the target at 1 and 2 beats.
-
-The drive-shelf mix (256-byte writes and completions of 17 beats with the 1-beat reads that go
-with them) needs about 3.23 cells per cycle at full rate, within the 3.25 planned. The sustained
-workload (``workload`` run) offers one beat per cycle on every ingress, spread so that every
-egress is offered one beat per cycle, with 256-byte memory writes, 256-byte completions and
-1-beat memory reads and ample credits. It prints ``port_rate_pct``, the lowest egress port's beats
-per cycle over the window after warm-up, which must be at least 99.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 12 12 12 12 12 12
-
-   * - egress port
-     - 0
-     - 1
-     - 2
-     - 3
-     - 4
-     - 5
-   * - ``workload`` rate (%)
-     - 98.3
-     - 93.1
-     - 91.9
-     - 97.8
-     - 93.8
-     - 91.1
-   * - revision C, model, 8 banks (%)
-     - 100.0
-     - 99.8
-     - 99.8
-     - 99.8
-     - 99.8
-     - 99.8
-
-``port_rate_pct`` is 91.1 against the target of 99, a miss. We attribute it to the two limits
-above: the 1-beat reads pay the second link write on every cell, and the 17-beat TLPs meet the
-read limit of the pairs. The same run also
-counts 24 idle cycles inside TLPs on port 5, over the 1% bound.
-
-Cell placement and links
-------------------------
-
-Placement keeps the writes of one cycle in distinct banks and link memories, after the memory
-assignment of the sliding-window switch ("Switch Architecture for Efficient Transfer of
-High-Volume Data in Distributed Computing Environment", Section III.A, the Temp array). We choose
-each cell's bank in the cycle it is written, among the banks that no read of that cycle uses.
-
-* ``swc_bm_alloc`` keeps one free row ready in every bank and ranks the pairs by the free count of
-  their better bank, ties going to the lower pair. The ranking is registered, so placement uses a
-  one-cycle-old ranking.
-* Reads are granted first (see Read arbitration).
-* The ingress FIFO head cells are matched to pairs from registers and the head fields alone.
-  Cells that write a link entry go first and take pairs whose link port is free, and among each
-  group the ingresses take turns in a rotating order. The pairs are offered in rank order.
-* The bank within the pair is settled after the read grants. If the pair is read, the write takes
-  the other bank. If that bank has no free row, or the cell writes a link entry and its row equals
-  the read row, the write is cancelled late and the cell stays in the FIFO. If the pair is not
-  read, the bank with more free cells is written.
-* At most one first cell per queue is written per cycle. A first cell also waits while the last
-  cell of the queue's open TLP is at the head of its ingress FIFO, so that the tail never closes
-  in the cycle that names its successor.
-
-Link entries are written in two ways.
-
-* Own entry. A first cell writes src, replaced, replaced_data and the stamp into its own pair in
-  the cycle of the cell write. A last cell whose successor is already known (below) writes its
-  next field in the same way.
-* Late next. Every other next field is written into the predecessor's pair from a pending slot of
-  the writing ingress. The predecessor is the ingress's previous cell of the same TLP, or for a
-  first cell the last cell of the queue's previous TLP. Each ingress has two slots. A late next
-  waits at least one cycle in its slot, so it is written at least one cycle after its successor's
-  cell. One slot per pair is scheduled per cycle from registers alone, and it holds that pair's
-  link port ahead of the cells of the cycle. An ingress writes a cell only when one of its slots
-  is empty or empties in the same cycle.
-
-When a first cell is written while the queue's previous TLP is still open at another ingress, its
-address is kept with that ingress (``successor``) and written as the next field of the open TLP's
-last cell, together with that cell.
-
-Every next field that is written is broadcast to all six egresses one cycle after the link write,
-on ``lw_valid``, ``lw_cell`` and ``lw_next`` per pair. The buffer manager also keeps a next-valid
-map of one bit per cell, set from the broadcast and cleared when the cell is freed. It is looked
-up at the registered read row and returned as ``rd_next_valid`` with the read data. A read and a
-link write of one row never share a cycle, so the lookup covers every link write up to the read,
-and the broadcast covers every later one. ``rd_written`` is tied to 1, because an egress only asks
-for a cell that it learned from ``tlp_new_addr``, from a valid next field or from the broadcast,
-all of which come after the cell's write.
-
-Queue tails
------------
-
-An egress frees a cell only when it holds both the cell's data and its next field, so that no late
-next can land in a cell that has been given out again. The last cell of a queue therefore stays
-allocated until the queue's next TLP arrives and names it. Admission keeps 18 cells out of the
-shared count for these tails, one per queue. After reset every queue is empty and every cell is
-free, and each egress class learns its first cell from ``tlp_new_addr``.
-
-Why the design moved away from allocation ahead
-------------------------------------------------
-
-Revision A of this design fixed each cell's bank one cell ahead, against a write-slot table of
-the pairs claimed for each write cycle, gave writes priority over reads, and kept one reserve cell
-per queue so that every link entry could be written complete with its cell. A written-cell map
-guarded reads that overtook their ingress. A cycle model of the buffer showed that this reached
-only about 68% of port rate per egress with 17-beat TLPs on all six ports (61% with 7 banks),
-because a read lost to a write in its bank in about 40% of cycles while a pair serves one read per
-cycle. Revision B, the current design, chooses the bank at write time among the banks that no
-read uses, with reads first, six staging cells per egress and a four-cell ingress FIFO. It
-reached about 99% in the same model (97% with 7 banks). The cost is the late next field with its
-broadcast, a second link write for every first cell, and the 18 cells held at the queue tails.
-
-Revision C
-----------
-
-Revision C is the next buffer design. The frozen RTL is revision B, and the sections above
-describe it. Revision C keeps the memories, the cell address, reads ahead of writes in every
-cycle, the bank choice after the read grants, the same-row rule, the link-write broadcast and the
-held queue tails. It changes the following.
-
-* Every cell costs exactly one link write. A link entry describes the cell that its next field
-  names, so a first cell writes no entry of its own.
-* Each queue is two interleaved chains. The entry of cell k of a queue names cell k+2 of the
-  same queue, counted across TLP boundaries in queue order.
-* Each bank is read on its own. A pair serves up to two cell reads per cycle, one per bank, and
-  at most one of them reads the link memory. A read needs the link memory only when its egress
-  does not hold the entry of the cell and the entry was already written when the egress learned
-  the cell.
-* Reads are ranked by how soon their egress runs dry and are matched to banks in two
-  grant-accept iterations.
-* Admission judges a first cell when it enters the ingress FIFO, and the FIFO holds six cells.
-* Egress chain pointers are registers. They take a next field from the read data one cycle after
-  the grant, and from the broadcast in the cycle it arrives.
-* A cell write is never cancelled. A cell whose pair has both banks read is written in the next
-  cycle, so that only the bank enables wait for the read grants.
-
-Revision C is specified for 8 banks. With 7 or 9 banks the odd pair holds one bank and serves one
-read per cycle, and nothing else changes.
-
-Pair resources (revision C)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 18 56
-
-   * - resource of pair p
-     - per cycle
-     - taken by
-   * - bank 2p
-     - one access
-     - one cell read, or the cell write of the pair, or a cell deferred from the previous cycle
-   * - bank 2p+1
-     - one access
-     - one cell read, or the cell write of the pair, or a cell deferred from the previous cycle
-   * - link memory read port
-     - one row
-     - the one cell read of the pair that needs its entry
-   * - link memory write port
-     - one row, one masked half
-     - a link write from a slot, or the own entry of a cell placed in the pair in this cycle or
-       in the previous one
-   * - write crossbar port
-     - one cell
-     - the cell write of the pair
-
-A pair therefore does two reads, or one read and one write, or one write, in its banks. The
-same-row rule now concerns the link read only. A link write whose row equals the link-read row of
-its pair is not issued in that cycle, and a read that takes no entry never blocks a link write.
-The one exception is an own entry written one cycle after its cell (see Link writes), whose row
-is withheld from the link reads of its pair in that cycle. The read crossbar joins the bank read
-ports (8 with 8 banks) to the six egresses. Each bank pair keeps a copy of its write data for one
-cycle, from which a deferred cell is written.
-
-Link entry (revision C)
-~~~~~~~~~~~~~~~~~~~~~~~
+Each queue is two interleaved chains. Queue order runs TLP by TLP in the order of their first-cell
+writes, and the link entry of cell k of a queue names cell k+2 of the same queue, across TLP
+boundaries. An entry also carries the info of the cell it names, so a first cell needs no entry of
+its own and every cell costs exactly one link write, into its predecessor two places before it.
+The first two cells of a queue after reset, in queue order, have no predecessor and are announced
+on ``chain_new`` instead.
 
 .. list-table::
    :header-rows: 1
@@ -466,7 +142,8 @@ Link entry (revision C)
      - named cell is a first cell: ingress port of its TLP
    * - [13]
      - replaced
-     - named cell is a first cell: a completion written in place of a request
+     - named cell is a first cell: a completion written in place of a request (configuration or
+       UR)
    * - [14]
      - replaced_data
      - named cell is a first cell: the replaced request carried data
@@ -475,137 +152,259 @@ Link entry (revision C)
      - the named cell is the first cell of a TLP
    * - [31:16]
      - stamp
-     - named cell is the first cell of a non-posted or completion TLP: its posted-order stamp
+     - named cell is the first cell of a non-posted or completion TLP: posted TLPs whose first
+       cell was written to the same egress in earlier cycles, modulo 2^16
 
-Bits [31:10] are the info of the named cell and are zero when it is not a first cell. The length
-of a TLP is taken from its header in the first cell, as before.
+Bits [31:10] are the info of the named cell and are zero when it is not a first cell. The entry has
+no last-cell or beat flags. The egress takes the TLP's cell count and the beats of its last cell
+from the length field of the header in the first cell.
 
-Link writes (revision C)
-~~~~~~~~~~~~~~~~~~~~~~~~
+Pair resources and the same-row rule
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - resource of pair p
+     - per cycle
+     - taken by
+   * - bank 2p, bank 2p+1
+     - one access each
+     - one cell read, or the cell write of the pair, or a cell deferred from the previous cycle
+   * - link memory read port
+     - one row
+     - the one cell read of the pair that needs its entry
+   * - link memory write port
+     - one row, one masked half
+     - a link write from a slot, or the own entry of a cell placed in the pair in this cycle or
+       in the previous one
+   * - write crossbar port
+     - one cell
+     - the cell write of the pair
+
+A pair therefore does two reads, or one read and one write, or one write, in its banks. A row of
+the link memory holds the entries of both banks of the pair. A read and a write of the same link
+row in one cycle is never issued, because the register file gives no defined read data for it
+even when the written half is masked. Link reads have priority. A link write whose row equals the
+link-read row of its pair waits a cycle, and a read that takes no entry never blocks a link write.
+The one exception is a late own entry (see Link writes), whose row is withheld from the link reads
+of its pair. The link memory model returns unknown data and flags an error if the rule is ever
+broken.
+
+The write crossbar joins the six ingress cell buses to the pair write ports with a decoded select,
+one ingress per pair. The read crossbar joins the bank read ports (8 with 8 banks) and the link
+read ports to the six egresses. Each pair keeps a copy of its write data for one cycle, from which
+a deferred cell is written.
+
+Access budget and rate held
+---------------------------
+
+With four pairs the buffer takes at most four cell writes, four link writes and eight cell reads
+per cycle, and at most four of the reads take a link entry. Take one beat per cycle on all six
+ports and TLPs of b beats, each with n = ceil(b/2) cells. Such traffic needs 6n/b cell writes per
+cycle, as many reads and as many link writes. Odd sizes waste half a cell.
+
+The buffer is planned to sustain 3.25 cell writes per cycle (81% of the write ports). The rest
+covers writes that find no usable bank in their pair. Each port must then hold
+min(1, 3.25 b / (6n)) beats per cycle, which is the target below. This is full rate for every even
+size and for every odd size from 13 beats. The four write ports cap each port at 4b / (6n) beats
+per cycle, above the target at every size. The Gen4 x4 link delivers at most 63 Gb/s, or 9.26
+bytes per core cycle. A TLP costs at least its header (12 bytes), its payload and 8 bytes of
+framing (STP token and LCRC), and the link rate below is the rate of the smallest TLP that occupies
+b beats at the pins.
+
+The ``sizes`` run measures the rate held. Every port carries one size (1, 2, 3 and 17 beats in
+turn) at one beat per cycle, each ingress feeding one egress of its virtual switch, and every
+egress must reach 99% of the target over the measured window. The figures below are trial figures
+of the RTL and of the cycle model (see Bank count). The final figures come from run R8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 14 14 14 14 14 14
+
+   * - beats b
+     - cells n
+     - cell writes per cycle at full rate
+     - target per port (beats per cycle)
+     - Gen4 x4 link rate (beats per cycle)
+     - write cap (beats per cycle)
+     - ``sizes`` run, lowest port, trial (% of port rate)
+     - model, 8 banks (% of port rate)
+   * - 1
+     - 1
+     - 6.00
+     - 0.54
+     - 0.46
+     - 0.67
+     - 57.6
+     - 56.7
+   * - 2
+     - 1
+     - 3.00
+     - 1.00
+     - 0.77
+     - 1.33
+     - 99.8
+     - 99.5
+   * - 3
+     - 2
+     - 4.00
+     - 0.81
+     - 0.69
+     - 1.00
+     - 85.0
+     - 82.0
+   * - 4
+     - 2
+     - 3.00
+     - 1.00
+     - 0.66
+     - 1.33
+     -
+     -
+   * - 5
+     - 3
+     - 3.60
+     - 0.90
+     - 0.64
+     - 1.11
+     -
+     -
+   * - 17
+     - 9
+     - 3.18
+     - 1.00
+     - 0.60
+     - 1.26
+     - 99.3
+     - 99.5
+   * - 33
+     - 17
+     - 3.09
+     - 1.00
+     - 0.59
+     - 1.29
+     -
+     -
+
+Every measured size meets its target. The short sizes are held by the writes, since six ingresses
+share four write ports, and by cells read just behind their writer, whose successors are known only
+from the broadcast. The margin is small at 17 beats (0.3 points).
+
+The drive-shelf mix (256-byte writes and completions of 17 beats with the 1-beat reads that go
+with them) needs about 3.23 cells per cycle at full rate, within the 3.25 planned. The sustained
+workload (``workload`` run) offers one beat per cycle on every ingress, spread so that every
+egress is offered one beat per cycle, with 256-byte memory writes, 256-byte completions and
+1-beat memory reads and ample credits. It prints ``port_rate_pct``, the lowest egress port's beats
+per cycle over the window after warm-up, which must be at least 99. The trial RTL gives 99.3 with no
+idle cycle inside a TLP (run R8 for the final figure). The margin moves by a few tenths with changes
+that move reads or writes by a cycle.
+
+Link writes
+-----------
 
 When cell c of queue q is written, its entry goes into its predecessor p, the cell two places
-before c in queue order. Queue order runs TLP by TLP in the order of their first-cell writes.
+before c in queue order.
 
 * For cell k of a TLP with k at least 2, p is cell k-2 of the same TLP, written earlier by the
   same ingress.
 * For cell 0 or 1 of a TLP, p is the second-to-last or the last cell of the queue before the TLP.
   With one-cell TLPs this may be a cell of the TLP before the previous one.
-* After reset the first two cells of a queue have no predecessor and are announced on
-  ``chain_new`` instead.
 
-The buffer manager keeps, per queue, the last two cells in queue order and the ingress and
-remaining cell count of its open TLP (first cell written, last not yet), and per ingress the last
-two cells it wrote of its current TLP. The entry is written in one of two ways.
+The buffer manager keeps, per queue, the last two cells in queue order. Either may be a cell not
+yet written, the second-to-last or last cell of a TLP open at an ingress (first cell written, last
+not yet), and is then held as that ingress and position. Per ingress it keeps the predecessor of
+its next cell, its last cell written and the cells of its open TLP still to be written. The entry
+is written in one of two ways.
 
-* Slot. If p is written, the entry (p, c and the info of c) goes into a link slot of the
-  ingress that wrote c. A slot is written into p's pair at least one cycle after c. Each ingress
-  has two slots. One slot per pair is scheduled per cycle from registers, ingresses in rotating
-  order and the older slot of an ingress first, and any waiting slot holds the link write port of
-  that pair. A slot whose row is read in its pair in that cycle stays for another cycle. A slot
-  that has waited four cycles is picked from registers and takes the link read port of its pair
-  for one cycle, in which no read of the pair that needs the link memory is granted, so that a
-  read repeated every cycle cannot hold it off. An ingress writes a cell only when one of its
-  slots is empty at the start of the cycle.
-* Hand-off. If p is one of the last two cells of an open TLP at another ingress and is not yet
-  written, the address and info of c go into that ingress's successor register
-  (``successor_0`` for its TLP's second-to-last cell, ``successor_1`` for its last cell). The
-  entry is then written as the own entry of p, in p's own pair, in the cycle p is placed. Such a
-  cell takes only a pair whose link write port no slot and no late own entry holds. An open TLP
-  owes at most two entries, because only its last two cells can be predecessors of a later TLP.
+* Slot. If p is written, the entry (p, c and the info of c) goes into a link slot of the ingress
+  that wrote c, and is written into p's pair at least one cycle after c. Each ingress has two
+  slots. Any waiting slot holds the link write port of its pair. One slot per pair is scheduled
+  per cycle from registers, ingresses in rotating order and the older slot of an ingress first. A
+  slot whose row is read in its pair in that cycle stays for another cycle. An ingress writes a
+  cell only when one of its slots is empty at the start of the cycle.
+* Hand-off. If p is one of the last two cells of a TLP open at another ingress and is not yet
+  written, the address and info of c go into that ingress's successor register (``successor_0``
+  for its TLP's second-to-last cell, ``successor_1`` for its last cell). The entry is then
+  written as the own entry of p, in p's own pair, in the cycle p is placed. An open TLP owes at
+  most two entries, because only its last two cells can be predecessors of a later TLP.
 
-The row of an own entry must not wait for the read grants, so it is the held row of a bank chosen
-ahead of them: a bank of the pair with a free row that no read request of the cycle names, else
-the one with more free rows. The cell takes that bank when no read uses it. If the cell takes the
-other bank or is deferred, or the pair's link memory reads that row, the entry is written in the
-next cycle into its cell's row, as a late own entry, from registers. A write into the chosen
-bank's free row that its cell did not take does no harm. The map does not mark that row, so the
-entry is taken as unwritten until the cell later placed there gets its own.
+A slot that has waited four cycles is aged. One aged slot per pair is picked from registers, in
+the same order, and in the next cycle it goes and holds the link read port of its pair, so that
+no read of the pair that needs its entry is granted. A read repeated every cycle on the same row
+therefore cannot hold a slot off.
+
+The row of an own entry must not wait for the read grants, so it is the ready row of a bank
+chosen ahead of them: a bank of the pair with a free row that no read request of the cycle names,
+else the one with more free rows. The cell takes that bank when no read uses it. If the cell takes
+the other bank or is deferred, or the pair's link memory reads that row, the entry is written in
+the next cycle into its cell's row, as a late own entry, from registers. A late own entry holds its
+pair's link write port ahead of the slots, aged ones included. A write into the chosen bank's free
+row that its cell did not take does no harm, because the map below does not mark that row.
 
 A cell whose predecessor is unwritten and at the head of another ingress FIFO waits, so that the
-choice between slot and hand-off is always made from registers. This replaces the rule of
-revision B that a first cell waits while the last cell of the queue's open TLP is at a FIFO head.
-The wait, like the rule of one first cell per queue and cycle, is applied after the pair match,
-which leaves the pair matched to the cell unused for the cycle. A cell written in the current
-cycle gets its bank and row late in the cycle. Held addresses that
-name it keep its pair and a fresh flag and are completed in the next cycle, as in revision B.
+choice between slot and hand-off is always made from registers. A cell placed in the current
+cycle gets its bank and row late in the cycle, so held references to it keep its pair and a fresh
+flag and take its address from the pair in the next cycle.
 
-In steady traffic every cell costs one link write, so the link write cap of revision B
-(4b / (6(n+1))) becomes the cell write cap 4b / (6n).
-
-The entry-written map holds one bit per cell. The bit is set at the end of the cycle in which the
-cell's own entry is written, or for an own entry in which its cell is placed, also when the entry
-follows in the next cycle (its row is not read then). It is cleared when the cell is freed. It
-gives ``rd_next_valid``, looked up at the registered row of every link read, and
-``lw_named_written``, looked up for the named cell of every scheduled link write from the slot
-registers. A named cell whose entry is
-written by another pair in the same cycle also counts as written.
+The entry-written map holds one bit per cell. It is set at the end of the cycle in which a slot
+writes the cell's entry, or for an own entry at the end of the cycle in which its cell is placed,
+also when the entry follows in the next cycle. It is cleared when the cell is freed. It gives
+``rd_next_valid``, looked up at the registered row of every link read, and ``lw_named_written``,
+looked up for the cell named by every link write. A named cell whose entry a scheduled slot of
+another pair writes in the same cycle also counts as written, even when the same-row rule holds
+that slot back, which at worst costs its egress a link read.
 
 Every link write of cycle L is broadcast to all six egresses in cycle L+1 from registers in the
 buffer manager, an own entry in the cycle after its cell is placed, on ``lw_valid``, ``lw_cell``
 (p), ``lw_next`` (c), ``lw_info`` (bits [31:10] of the entry) and ``lw_named_written`` per pair.
 
-Placement (revision C)
-~~~~~~~~~~~~~~~~~~~~~~
+Cell placement
+--------------
 
-The pair of every FIFO head cell is matched from registers and the FIFO head fields, before the
-read grants. A head cell takes part when admission and the link slots allow it.
+Placement keeps the writes of one cycle in distinct pairs, after the memory assignment of the
+sliding-window switch ("Switch Architecture for Efficient Transfer of High-Volume Data in
+Distributed Computing Environment", Section III.A, the Temp array). Each cell's pair is matched
+before the read grants, and its bank is settled after them among the banks of the pair that no
+read uses.
+
+``swc_bm_alloc`` keeps one ready free row in every bank, its lowest free row, and replaces it at
+the end of the cycle in which it is taken. It ranks the pairs by the free count of their better
+bank, ties going to the lower pair, and registers the ranking.
+
+The pair of every FIFO head cell is matched from registers and the head fields. A head cell takes
+part when admission allows it and one of its ingress's slots is empty.
 
 * Cells that write their own entry (hand-off) go first and take only pairs whose link write port
-  is free. The other cells follow. Within each group the ingresses take turns in rotating order.
-* Pairs whose link write port is free come first, each group in the order of the registered
-  ranking (free count of the better bank, ties to the lower pair). A pair that writes a deferred
-  cell takes no cell.
-* The cell of rank s takes the pair of rank s. A cell that would take the pair of its TLP's
-  previous cell trades places with the cell of the next rank, or takes the next pair if no cell
-  has it, when neither cell then lands on its previous pair and no own-entry cell on a pair whose
-  link write port is held. Trades go from the lowest rank up and never overlap.
-* Each pair takes at most one cell. The predecessor wait and the rule of one first cell per queue
-  are applied after the match and leave the pair unused.
+  no slot and no late own entry holds. The other cells follow. Within each group the ingresses
+  take turns in rotating order.
+* Pairs with a ready row come in two groups, those whose link write port is free first, each
+  group in rank order. A pair that writes a deferred cell takes no cell.
+* The cell of rank s takes the pair of rank s. When the cell of rank s or s+1 would take the pair
+  of its TLP's previous cell, the two cells trade pairs (or the cell of rank s takes the next pair
+  if no cell has it), provided neither then lands on its previous pair and no own-entry cell on a
+  pair whose link write port is held. Trades go from the lowest rank up and never overlap.
+* The predecessor wait and the rule of one first cell per queue, the first in rotating order, are
+  applied after the match and leave the matched pair unused for the cycle.
 
 The match pops the FIFO head and moves the link state, the queue tails, admission and the
-announcements on, whatever the read grants do. After the grants the bank is settled. The cell
-takes a bank of its pair that no read uses and that has a free row, the one with more free rows
-if both qualify, or for a cell with an own entry the bank chosen for that entry. If neither
-qualifies the cell is deferred. It is written in the next cycle into the bank with more free
-rows (for an own-entry cell the chosen bank), from the copy of the pair's write data, and that
-bank is withheld from the reads of that cycle and the pair from placement. A deferred cell is
-announced as if it were written at once. Its first read still follows the deferred write, because
-the announcement arrives in the cycle of that write and a read request is registered from it.
+announcements on, whatever the read grants do. After the grants the cell takes a bank of its pair
+that no read uses and that has a free row, the one with more free rows if both qualify (the lower
+bank on a tie), or for a cell with an own entry the bank chosen for that entry. If neither
+qualifies the cell is deferred. It is written in the next cycle into the bank with more free rows
+(for an own-entry cell the chosen bank), from the pair's copy of its write data, and that bank is
+withheld from the reads of that cycle and the pair from placement. A deferred cell is announced as
+if it were written at once. Its first read still follows the deferred write, because the
+announcement arrives in the cycle of that write and a read request is registered from it.
 
-The read-cycle booking of the first revision C draft is dropped, because once reads are per bank
-it gains nothing in the model (see Model figures).
-
-Admission (revision C)
-~~~~~~~~~~~~~~~~~~~~~~
-
-* In the first cycle a first cell is in its ingress FIFO slot, the ingress asserts ``adm_valid``
-  with the cell's egress, class and cell count and ``adm_replaced``, driven from the slot
-  registers. The buffer manager registers the request into an admission queue of that ingress,
-  six entries deep. A request replaced by a completion is judged against the non-posted pool of
-  its ingress, as in revision B.
-* Every cycle the buffer manager judges the oldest undecided request of each ingress, from
-  registers and by the rules of revision B (pools for non-posted and completion TLPs, dynamic
-  thresholds for posted TLPs), and registers the decision. A refused posted request is judged
-  again in the next cycle, and the requests behind it wait.
-* A first cell at the FIFO head is written only when its request is admitted. The earliest write
-  is therefore two cycles after it entered the FIFO, the same as in revision B for a cell that
-  enters an empty FIFO. Other cells need no admission.
-* Requests of several ingresses are judged together as in revision B. The cells admitted in the
-  previous cycle are subtracted from free_shared through the registered term of revision B, so a
-  queue may admit one TLP in every cycle.
-* free_shared sets aside one cell per queue for the queue tails, as in revision B, and one more
-  for every class whose two egress pointers both await their entries (see Queue tails and frees).
-  Each egress counts such classes from registers on ``tail_pairs``, and the manager registers the
-  sum. A fixed 36 would refuse both TLPs of the two-TLP case of the ``threshold`` run, which
-  leaves room for exactly one 17-cell TLP with 18 tail cells set aside.
-
-Reads (revision C)
-~~~~~~~~~~~~~~~~~~
+Reads
+-----
 
 Every egress presents up to three read requests per cycle, each with its address and a need-link
-bit. Bits 0 and 1 carry the next two unread cells of the TLP being read, or of the head about to
-be picked (bit 0 the older in queue order), and bit 2 a head refill (see Revision C egress). The
-egress also presents two state bits from which every request gets a rank.
+bit. Bits 0 and 1 carry the next two unread cells of the TLP being read, or of the head about to be
+picked (bit 0 the older in queue order), and bit 2 a head refill (see Requests). The egress also
+presents two state bits from which every request gets a rank.
 
 .. list-table::
    :header-rows: 1
@@ -631,14 +430,15 @@ The grants of a cycle come from two grant-accept iterations, both in the cycle o
    when its bank is neither granted nor offered yet, its egress has no other offer from this pair,
    and, if the request needs the link memory, the link read port of the pair is neither granted
    nor offered yet.
-2. Accept. Each egress accepts its offer of lowest rank, then of lowest request bit. The accepted
-   requests are granted and take their bank and, if needed, their link read port.
+2. Accept. Each egress accepts its offer of lowest request bit, which is also its offer of lowest
+   rank. The accepted requests are granted and take their bank and, if needed, their link read
+   port.
 
 The second iteration repeats both steps for egresses without a grant and the resources still
 free. An egress gets at most one grant per cycle. The rotating order starts one egress later in
-every cycle, as in revision B. A grant in cycle n reads the bank (and the link memory if needed)
-at the edge that ends cycle n, and the cell reaches the egress in cycle n+1. The cell writes of the
-cycle then settle their banks (see Placement).
+every cycle. A grant in cycle n reads the bank (and the link memory if needed) at the edge that
+ends cycle n, and the cell reaches the egress in cycle n+1. The cell writes of the cycle then
+settle their banks.
 
 A request takes no part in the matching when it names the cell of a grant of the previous cycle,
 which the egress does not yet know of and marks on ``rd_same``, or when it reads a bank that
@@ -647,21 +447,21 @@ holds its pair's link read port, or when a late own entry writes its row. All of
 registers, so the matching starts from registers. Of the grants, only that of bit 2 goes to the
 egress in the grant cycle (``rd_refill_gnt``). The rest follows on ``rd_valid`` and ``rd_which``.
 
-Queue tails and frees (revision C)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Queue tails and frees
+---------------------
 
 An egress frees a cell when it holds both the cell's data and the cell's own entry, from a link
 read with ``rd_next_valid`` set, from an entry held off the broadcast, or from the broadcast that
-resolves an awaiting pointer. No link write can then land in a cell that has been given out
-again. Because an entry names the cell two places on, the last two cells of every queue stay
-allocated until the next two cells of the queue are written and their entries broadcast. Such a
-cell has been read and its credits released, and an AWAIT pointer holds it. A class therefore
-holds two of them only while both of its pointers await, and at most one otherwise. Admission
-sets aside one cell per queue and one more per class whose pointers both await, which covers
-them all, 36 at most. Frees leave the egress through the free queue of revision B, one per cycle.
+resolves an awaiting pointer. No link write can then land in a cell that has been given out again.
+Because an entry names the cell two places on, the last two cells of every queue stay allocated
+until the next two cells of the queue are written and their entries broadcast. Such a cell has
+been read and its credits released, and an AWAIT pointer holds it. A class holds two of them only
+while both of its pointers await, and at most one otherwise. Admission sets aside one cell per
+queue and one more per class whose pointers both await, which covers them all, 36 at most. After
+reset every queue is empty and every cell is free.
 
-Interfaces (revision C)
-~~~~~~~~~~~~~~~~~~~~~~~
+Internal interfaces
+-------------------
 
 Signals are per ingress or per egress unless marked per pair or per class. Cycle n is the cycle of
 the cell placement, the read grant or the link write. A deferred cell is written in cycle n+1. A
@@ -680,16 +480,15 @@ Ingress to buffer manager:
    * - ``wcell_valid``, ``wcell_first``, ``wcell_last``
      - 1, 1, 1
      - to manager
-     - the FIFO head holds a complete cell, from registers, as in revision B
+     - the FIFO head holds a complete cell, from registers
    * - ``wcell_egress``, ``wcell_class``, ``wcell_cells``
      - 3, 2, 5
      - to manager
-     - head fields, as in revision B. The manager takes the cell count of an open TLP from its
-       first cell.
+     - head fields. The manager takes the cell count of an open TLP from its first cell.
    * - ``wcell_replaced``, ``wcell_replaced_data``
      - 1, 1
      - to manager
-     - head fields of a first cell, as in revision B
+     - head fields of a first cell
    * - ``wcell_data``
      - 256
      - to write crossbar
@@ -709,7 +508,7 @@ Ingress to buffer manager:
      - its egress, class, cell count and whether a completion replaced the request, with
        ``adm_valid``
 
-Buffer manager to egress, per egress:
+Buffer manager and egress:
 
 .. list-table::
    :header-rows: 1
@@ -722,33 +521,18 @@ Buffer manager to egress, per egress:
    * - ``tlp_new``
      - 3
      - to egress
-     - per class, a first cell of this egress was written in cycle n, valid in cycle n+1. It only
-       raises the count of waiting TLPs.
-   * - ``chain_new``
-     - 3
+     - per class, a first cell of this egress was placed in cycle n, valid in cycle n+1. The
+       egress counts the posted ones for the ordering check.
+   * - ``chain_new``, ``chain_new_addr``, ``chain_new_info``
+     - 3, 3 x 10, 3 x 22
      - to egress
-     - per class, one of the first two cells of the queue since reset was written in cycle n,
-       valid in cycle n+1
-   * - ``chain_new_addr``
-     - 3 x 10
-     - to egress
-     - per class, its address, with ``chain_new``
-   * - ``chain_new_info``
-     - 3 x 22
-     - to egress
-     - per class, its info (first, src, replaced, replaced_data, stamp as in the link entry)
-   * - ``rd_req``
-     - 3
+     - per class, one of the first two cells of the queue since reset was placed in cycle n, valid
+       in cycle n+1, with its address and info (first, src, replaced, replaced_data, stamp)
+   * - ``rd_req``, ``rd_addr``, ``rd_link_need``
+     - 3, 3 x 10, 3
      - to manager
-     - request bits 0, 1 (class being read) and 2 (head refill), from registers in cycle n
-   * - ``rd_addr``
-     - 3 x 10
-     - to manager
-     - one address per request bit
-   * - ``rd_link_need``
-     - 3
-     - to manager
-     - per request bit, the read must also read the link entry
+     - request bits 0, 1 (class being read) and 2 (head refill), their addresses and whether each
+       read must also read the link entry, from registers in cycle n
    * - ``rd_same``
      - 3 x 2
      - to manager
@@ -770,14 +554,11 @@ Buffer manager to egress, per egress:
      - 1, 2
      - to egress
      - a request was granted in cycle n and which bit, valid in cycle n+1
-   * - ``rd_data``
-     - 256
+   * - ``rd_data``, ``rd_link``
+     - 256, 32
      - to egress
-     - the cell, with ``rd_valid``
-   * - ``rd_link``
-     - 32
-     - to egress
-     - the cell's link entry, with ``rd_valid``, meaningful only when the request needed it
+     - the cell and its link entry, with ``rd_valid``. The entry is meaningful only when the
+       request needed it.
    * - ``rd_next_valid``
      - 1
      - to egress
@@ -785,474 +566,285 @@ Buffer manager to egress, per egress:
    * - ``lw_valid``, ``lw_cell``, ``lw_next``
      - 1, 10, 10 per pair
      - to egress
-     - link write of cycle n into the entry of ``lw_cell``, naming ``lw_next``, valid in cycle n+1.
-       For an own entry n is the cycle its cell is placed.
-   * - ``lw_info``
-     - 22 per pair
+     - link write of cycle n into the entry of ``lw_cell``, naming ``lw_next``, valid in cycle
+       n+1. For an own entry n is the cycle its cell is placed.
+   * - ``lw_info``, ``lw_named_written``
+     - 22, 1 per pair
      - to egress
-     - bits [31:10] of that entry, with ``lw_valid``
-   * - ``lw_named_written``
-     - 1 per pair
-     - to egress
-     - the entry of ``lw_next`` was written before cycle n or by another pair in cycle n, with
-       ``lw_valid``
+     - bits [31:10] of that entry, and whether the entry of ``lw_next`` counts as written (see
+       Link writes), with ``lw_valid``
    * - ``free_valid``, ``free_addr``
      - 1, 10
      - to manager
-     - unchanged
+     - a cell freed by the egress, one per cycle
    * - ``done_*``
      -
      - to manager
-     - unchanged
+     - the read of a TLP's last cell, for the admission counts and the credit release
 
-``rd_written`` of revision B is removed, and ``rd_gnt`` gives way to ``rd_refill_gnt``, since the
-egress forms its next requests without the other grants of the cycle. The read crossbar select
-becomes a bank number per egress. The manager drives per bank a read enable and row and a write
-enable and row, per pair a link read enable, row and half and a deferred-write select, and the
-write crossbar select decoded, one ingress per pair.
+The read crossbar select is a bank number per egress. The manager drives per bank a read enable
+and row and a write enable and row, and per pair a link read enable, row and half, a link write
+enable, row, half and data, a deferred-write select and the decoded write crossbar select.
 
-Corner cases (revision C)
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Corner cases
+------------
 
-* Queue empty after reset. The first two cells written to a queue have no predecessor. The
-  manager announces each on ``chain_new`` of its class, and the class's two pointers take them
-  in turn with ``need`` clear, since their entries are written only after later cells. From the
-  third cell on, every cell is named by an entry.
+* Queue empty after reset. The first two cells of a queue in queue order have no predecessor.
+  The manager announces each on ``chain_new`` of its class, and the class's two pointers take
+  them in turn with ``need`` clear, since their entries are written only after later cells. From
+  the third cell on, every cell is named by an entry.
 * A queue that drains later is not empty in this sense. Its last two cells stay allocated, both
   pointers of the class await their entries, and the next TLP's first two cells reach the egress
-  on the broadcast of those entries. ``tlp_new`` only counts the TLP.
-* Successor hand-off. If the first or second cell of a TLP Y is written while its predecessor,
-  one of the last two cells of an open TLP X at another ingress, is not written, the entry waits
-  in X's successor register and is written with that cell. A TLP of one cell can owe its entry to
+  on the broadcast of those entries.
+* Successor hand-off. If the first or second cell of a TLP Y is placed while its predecessor, one
+  of the last two cells of an open TLP X at another ingress, is not written, the entry waits in
+  X's successor register and is written with that cell. A TLP of one cell can owe its entry to
   the cell after next, so both successor registers can be filled by different TLPs.
 * A TLP of one cell. Its cell is first and last. The cells named by consecutive one-cell TLPs of a
-  class alternate between the two chains, so the next first cell is known two cycles after the
-  previous head read and one-cell TLPs of one class can leave every cycle.
-* The tail cells held. See Queue tails and frees. The cells are counted as used until freed, and
-  the credit release of a TLP still follows the read of its last cell.
-* Ordering stamp. The manager computes the stamp when the first cell is written (posted first
-  cells written earlier to that egress, modulo 2^16) and carries it with the cell's other info in
-  the slot or successor register, into the entry that names the cell, and on ``lw_info`` or
-  ``chain_new_info``. The egress holds it in the pointer and then in the head register, and
-  compares it at the pick as in revision B.
+  class alternate between the two chains, so one-cell TLPs of one class can leave every cycle.
+* Ordering stamp. The manager computes the stamp when the first cell is placed and carries it with
+  the cell's other info in the slot or successor register, into the entry that names the cell,
+  and on ``lw_info`` or ``chain_new_info``. The egress holds it in the pointer and then in the
+  head register.
 * A granted read that is dropped (an early read whose pick does not come, or a head refill whose
   head is not picked) does not move its pointer.
-* A deferred cell. Its pair takes no cell in the next cycle, its bank serves no read, and if its
-  own entry has not gone yet the entry follows in the same cycle. Nothing else waits for it,
-  since its place in the queues, the link state and admission moved on when it was placed.
+* A deferred cell. Its pair takes no cell in the next cycle and its bank serves no read. If its own
+  entry has not gone yet, the entry follows in the same cycle. Nothing else waits for it, since
+  its place in the queues, the link state and admission moved on when it was placed.
 * A late own entry. It holds its pair's link write port for a cycle, so slots of that pair wait
   and placement gives the pair no own-entry cell.
 
-Units that change (revision C)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - unit
-     - change
-   * - ``swc_ingress``
-     - six-cell FIFO, ``adm_valid`` and its fields, ``adm_replaced`` among them, when a first cell
-       enters its slot
-   * - ``swc_bm_admit``
-     - a six-entry request queue per ingress, one decision per ingress per cycle, tail cells set
-       aside by the waiting pointers
-   * - ``swc_bm_place``
-     - pair match by rank without the booking, hand-off cells first, the predecessor wait after
-       the match, the bank settled against per-bank reads with deferral, the own-entry bank
-   * - ``swc_bm_link_write``
-     - predecessor two places back, slots with the named cell's info, two successor registers per
-       ingress, last two cells per queue and per ingress, ``lw_info`` and ``lw_named_written``,
-       late own entries, an aged slot taking its pair's link read port
-   * - ``swc_bm_next_map``
-     - becomes the entry-written map, with one lookup per link read and one per link write
-   * - ``swc_bm_read_arb``
-     - per-bank grant-accept matching with ranks and the link read port per pair
-   * - ``swc_buffer_mgr``
-     - ``chain_new`` in place of ``tlp_new_addr``, per-bank read and write enables and rows, the
-       deferred writes and late own entries
-   * - ``swc_bank_pair``
-     - both banks read at once, link read row separate from the bank rows, no read select, a
-       copy of the write data for a deferred cell
-   * - ``swc_write_xbar``
-     - decoded select
-   * - ``swc_read_xbar``
-     - bank read ports instead of pair read ports
-   * - ``swc_egress``
-     - six pointers with held entries, three requests with need bits and rank bits, staging
-       slots by cell index, the early read of two cells, frees after the entry is held
-
-Model figures (revision C)
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Bank count
+----------
 
 ``model/buffer_cycle.py`` is a cycle model of the buffer and the egress with the testbench's
-traffic for ``workload``, ``sizes``, ``smalltlp`` (streams) and ``bankstress``, and a latency
-run. ``make buffer-model`` prints every run for both revisions and requires revision C with 8
-banks to meet every target and revision B to miss. The model differs from the RTL in these points:
-cells are freed a fixed three cycles after their read, the egress credit and ordering checks are
-reduced to credits, the one-cell guess of the head chase of revision B is left out, a slot is not
-aged (RB-2), the ready free row of a bank is its lowest free row, a write that finds no bank
-stays at its FIFO head where the RTL defers it, and the placement takes every wanting cell in
-turn where the RTL matches cells and pairs by rank. Every figure below is a model
-figure in % of port rate unless marked RTL. ``--phase`` shifts the start of every port and
-arbiter. The last column below, and the second figure of each pair in the table of weighed steps,
-are the lowest over phases 0 to 5.
+traffic for ``workload``, ``sizes``, ``smalltlp`` (streams) and ``bankstress``, and a latency run.
+``make buffer-model`` prints every run at 7, 8 and 9 banks. It requires 8 banks to meet every
+target and the model of revision B (see Earlier revisions) to miss, so that a judgement that passes
+everything is caught. The model differs from the RTL in these points: cells are freed a fixed three
+cycles after their read, the egress credit and ordering checks are reduced to credits, a slot is
+not aged, a write that finds no bank stays at its FIFO head where the RTL defers it, and placement
+takes every wanting cell in turn where the RTL matches cells and pairs by rank. ``--phase`` shifts
+the start of every port and arbiter. Figures are in % of port rate. The trial RTL column gives the
+testbench runs of the RTL at 8 banks (run R8 for the final figures).
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 8 8 20 20 18
+   :widths: 30 14 26 20
 
    * - run
-     - RTL, B, 8 banks
-     - RTL, C, 8 banks
-     - model B, 7 / 8 / 9 banks
-     - model C, 7 / 8 / 9 banks
-     - model C, 8 banks, lowest of six phases
+     - trial RTL, 8 banks
+     - model, 7 / 8 / 9 banks
+     - model, 8 banks, lowest of phases 0 to 5
    * - ``workload`` lowest egress (target 99)
-     - 91.1
      - 99.3
-     - 83.8 / 87.2 / 98.0
      - 92.7 / 99.8 / 99.8
      - 99.5
    * - ``workload`` idle inside TLPs, worst port (below 1%)
-     - 1.25
      - 0
-     - 3.1 / 2.1 / 0.7
      - 3.0 / 0.10 / 0.05
      - 0.20
    * - ``sizes`` 1 beat (target 53.6)
-     - 27.5
      - 57.6
-     - 25.8 / 26.3 / 30.2
      - 50.7 / 56.7 / 59.0
      - 55.7
    * - ``sizes`` 2 beats (target 99)
-     - 55.3
      - 99.8
-     - 50.8 / 52.8 / 60.2
      - 99.7 / 99.5 / 99.7
      - 99.5
    * - ``sizes`` 3 beats (target 80.4)
-     - 55
      - 85.0
-     - 53.2 / 54.0 / 62.8
      - 76.0 / 82.0 / 85.3
      - 82.0
    * - ``sizes`` 17 beats (target 99)
-     - 93.6
      - 99.3
-     - 86.2 / 93.3 / 99.5
      - 95.8 / 99.5 / 99.5
      - 99.3
    * - ``smalltlp`` 1-beat and 2-beat streams (link rate 46 and 77)
-     - 32.4, 65
      - 100, 100
-     - 33.4, 66.6
-     - 100, 100
+     - 100, 100 at each count
      - 100, 100
    * - ``bankstress`` ports over 1% idle
-     - 1, 2, 4, 5
      - none (lowest 98.0)
-     - all / 2, 3, 4 / none
      - none / none / none
      - none
    * - longest gap inside a TLP, any run (bound 8 cycles)
-     - 9
      - 3
-     - 9 / 4 / 3
      - 13 / 2 / 1
      - 3
    * - latency after reset, 1 / 2 / 3 / 17 beats (cycles, bound 13)
-     - 10 / 11 / 13 / 13
      - 10 / 11 / 11 / 11
-     - 9 / 10 / 13 / 13
-     - 9 / 10 / 10 / 10
-     -
-   * - latency after traffic, 1 / 2 / 3 / 17 beats (cycles, bound 13)
-     -
-     -
-     - 11 / 12 / 12 / 12
-     - 10 / 11 / 11 / 11
+     - 9 / 10 / 10 / 10 at 8 banks
      -
 
-With 8 banks revision C meets every target of the model at every start phase. The margins are small
-for 17-beat sizes (0.3 points) and 3-beat sizes (1.6 points). Revision B lands within about four
-points of the RTL at phase 0 and closer on average (``workload`` 90.6 over six phases against 91.1).
-With 7 banks the writes starve. Two reads in a pair leave it no bank for the write, the ingress
-FIFOs fill and cut-through egresses wait for cells not yet written, which gives the gap of 13
-cycles. With 9 banks every target is met with margin.
+We keep 8 banks. With 8 banks every target of the model is met at every start phase, and the RTL
+meets every target of the testbench. The RTL does better than the model on the short sizes (57.6
+against 56.7 for 1 beat, 85.0 against 82.0 for 3 beats), because a cell that finds no bank is
+deferred by a cycle instead of waiting at its FIFO head for a new match. With 9 banks every target
+is met with margin, at the area of a fifth pair. With 7 banks the writes starve: two reads in a
+pair leave it no bank for the write, the ingress FIFOs fill and cut-through egresses wait for cells
+not yet written, which gives the gap of 13 cycles. The design therefore misses full rate at 7
+banks (92.7% on ``workload`` and 95.8% at 17 beats in the model), and the bank count is not free
+from 7 to 9 as planned.
 
-The RTL of revision C meets every target of the testbench at 8 banks, within 0.7 points of the model
-at phase 0 except for the short sizes, where it does better (57.6 against 56.7 for 1 beat, 85.0
-against 82.0 for 3 beats), because a cell that finds no bank is deferred by a cycle instead of
-waiting at its FIFO head for a new match. Its cut-through latency is one cycle longer than the
-model's, 10 cycles for 1 beat, 11 for 2, 3, 17 and 33 beats and 12 for 5 beats, within the bound of
-13. The ``workload`` margin is small (0.3 points) and moves by a few tenths with changes that move
-reads or writes by a cycle.
-
-The steps from the first draft of revision C were weighed in the model at 8 banks. The first
-draft was measured again after the model was corrected to send staged cells in cell order (the
-long gaps of the draft came from cells sent out of order).
+Each choice of the design was weighed in the model at 8 banks by undoing it alone (phase 0 / lowest
+of six phases):
 
 .. list-table::
    :header-rows: 1
    :widths: 36 12 12 12 12 16
 
-   * - scheme (8 banks, phase 0 / lowest of six)
+   * - scheme
      - ``workload``
      - ``sizes`` 1
      - ``sizes`` 3
      - ``sizes`` 17
      - ``bankstress`` ports over 1%, phases with any
-   * - first draft (one read per pair, booking)
-     - 96.8 / 94.2
-     - 51.2 / 49.2
-     - 73.7 / 70.2
-     - 96.5 / 94.8
-     - 0, 1 of 6
-   * - reads per bank
-     - 99.2 / 99.0
-     - 57.3 / 55.5
-     - 83.2 / 83.2
-     - 99.5 / 99.3
-     - 0, 1 of 6
-   * - as above, skipping the link only for unwritten entries
-     - 97.9 / 97.5
-     - 51.0 / 48.5
-     - 65.8 / 65.8
-     - 99.2 / 99.0
-     - 0, 1 of 6
-   * - as above, skipping the link only for held entries
-     - 96.3 / 96.3
-     - 51.7 / 48.0
-     - 77.0 / 76.7
-     - 98.2 / 97.5
-     - 0, 1 of 6
-   * - reads per bank, ranked by urgency
-     - 99.5 / 99.1
-     - 57.0 / 55.7
-     - 85.3 / 81.3
-     - 99.3 / 99.3
-     - 0, none
-   * - and two grant-accept iterations
-     - 99.5 / 99.3
-     - 57.0 / 55.7
-     - 85.3 / 81.3
-     - 99.3 / 99.3
-     - 0, none
-   * - and no booking
-     - 99.3 / 99.3
-     - 57.0 / 55.7
-     - 82.5 / 82.5
-     - 99.5 / 99.2
-     - 0, none
-   * - and pointers loaded from the broadcast at once (revision C)
+   * - the design
      - 99.8 / 99.5
      - 56.7 / 55.7
      - 82.0 / 82.0
      - 99.5 / 99.3
      - 0, none
-   * - revision C, one grant-accept iteration
+   * - one grant-accept iteration
      - 96.4 / 95.3
      - 56.7 / 55.7
      - 84.5 / 82.3
      - 99.7 / 99.2
      - 6, 6 of 6
-   * - revision C, one read per pair
+   * - one read per pair
      - 98.5 / 97.5
      - 52.0 / 50.7
      - 73.8 / 73.8
      - 98.2 / 97.8
      - 0, none
-   * - revision C, a pair with a write serves one read
+   * - a pair with a write serves one read
      - 98.7 / 98.4
      - 51.3 / 49.0
      - 77.0 / 76.0
      - 99.7 / 99.0
      - 0, none
-   * - revision C, a cell named by a held entry always reads the link
+   * - a cell named by a held entry always reads the link
      - 99.5 / 99.2
      - 52.7 / 52.5
      - 81.3 / 80.5
      - 98.3 / 98.3
      - 0, none
-   * - revision C, head refills with continuations instead of ranks
+   * - head refills ranked with the continuations
      - 99.5 / 99.3
      - 56.2 / 54.5
      - 84.5 / 82.8
      - 99.7 / 99.3
      - 0, none
-   * - revision C, three cells offered per continuation
+   * - three cells offered per continuation
      - 99.5 / 99.2
      - 56.7 / 55.7
      - 82.0 / 82.0
      - 99.2 / 99.2
      - 0, none
-   * - revision C, eight-cell FIFO
+   * - eight-cell FIFO
      - 99.5 / 99.5
      - 56.7 / 55.7
      - 80.2 / 80.2
      - 99.5 / 99.3
      - 0, none
-   * - revision C, four-cell FIFO
+   * - four-cell FIFO
      - 98.5 / 98.5
      - 56.3 / 56.3
      - 84.5 / 83.0
      - 99.5 / 99.3
      - 0, none
-   * - revision C, with booking
+   * - pairs booked for read cycles ahead
      - 99.6 / 99.3
      - 56.7 / 55.7
      - 82.8 / 82.8
      - 99.5 / 99.5
      - 0, none
 
-``make buffer-model`` and ``--reasons N`` show why cycles are lost. For the first draft and for
-revision C with 8 banks, idle tx cycles (all six ports over the measured window) and stalled rx
-cycles count as follows.
+``make buffer-model`` with ``--reasons N`` shows why cycles are lost. At 8 banks, idle tx cycles
+(all six ports over the measured window) and stalled rx cycles count as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 12 12 12 12 12
 
-   * - cause, first draft / revision C
+   * - cause
      - ``workload``
      - ``sizes`` 1
      - ``sizes`` 3
      - ``sizes`` 17
      - ``bankstress``
    * - tx idle, read lost to another egress
-     - 166 / 3
-     - 1,689 / 767
-     - 408 / 74
-     - 42 / 4
-     - 147 / 34
+     - 3
+     - 767
+     - 74
+     - 4
+     - 34
    * - tx idle, next address not yet known (entry unwritten or on the broadcast)
-     - 1 / 7
-     - 7 / 587
-     - 10 / 180
-     - 0 / 3
-     - 0 / 0
+     - 7
+     - 587
+     - 180
+     - 3
+     - 0
    * - tx idle, read latency (pick to first beat, chain of first cells)
-     - 64 / 12
-     - 4 / 165
-     - 374 / 255
-     - 10 / 1
-     - 58 / 60
+     - 12
+     - 165
+     - 255
+     - 1
+     - 60
    * - rx stalled, write found no pair
-     - 0 / 5
-     - 27 / 790
-     - 5 / 221
-     - 0 / 0
-     - 130 / 65
+     - 5
+     - 790
+     - 221
+     - 0
+     - 65
    * - rx stalled, both banks of the write pair read
-     - 0 / 4
-     - 0 / 293
-     - 0 / 200
-     - 0 / 0
-     - 65 / 32
+     - 4
+     - 293
+     - 200
+     - 0
+     - 32
    * - rx stalled, link slots full
-     - 0 / 1
-     - 115 / 432
-     - 105 / 80
-     - 0 / 0
-     - 3 / 10
-   * - rx stalled, ingress credits (TLPs held between rx and release)
-     - 0 / 0
-     - 1,522 / 0
-     - 351 / 0
-     - 0 / 0
-     - 0 / 0
+     - 1
+     - 432
+     - 80
+     - 0
+     - 10
 
-In the first draft reads lost to another egress dominate, and the ingress credits run out behind
-the slow egresses. In revision C the short sizes are held by the writes (six ingresses share four
-write ports) and by cells read just behind their writer, whose successors are known only from
-the broadcast. 1-beat TLPs cannot fill the port in any case, since their target is 54%.
+Earlier revisions
+-----------------
 
-Cost (revision C)
-~~~~~~~~~~~~~~~~~
+Revision A of this design fixed each cell's bank one cell ahead, against a write-slot table of
+the pairs claimed for each write cycle, gave writes priority over reads, and kept one reserve cell
+per queue so that every link entry could be written complete with its cell. A written-cell map
+guarded reads that overtook their ingress. A cycle model of the buffer showed that this reached
+only about 68% of port rate per egress with 17-beat TLPs on all six ports (61% with 7 banks),
+because a read lost to a write in its bank in about 40% of cycles while a pair serves one read per
+cycle.
 
-Against the frozen RTL, estimated from the register counts:
+Revision B chose the bank at write time among the banks that no read uses, with reads first, six
+staging cells per egress and a four-cell ingress FIFO. Each link entry named the next cell of its
+queue and was written late from a pending slot, and every first cell wrote an entry of its own as
+well. Its RTL, frozen and laid out through run R7, missed every rate on the bench: ``workload``
+91.1%, ``sizes`` 27.5, 55.3, 55 and 93.6% for 1, 2, 3 and 17 beats, ``smalltlp`` 32.4% and 65%,
+``bankstress`` over 1% idle on four ports, and a gap of 9 cycles inside a TLP. The causes were
+these.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 12 38
+* The second link write of every first cell capped 1- to 3-beat TLPs at 4b / (6(n+1)) beats per
+  cycle, below both the target and the Gen4 x4 link rate.
+* A pair served one read per cycle, so reads of different egresses collided on it, which held
+  17-beat TLPs and ``workload`` below target.
+* A one-cell head learned its successor only from the broadcast of a late next, written at least a
+  cycle after the successor's cell, so a class read close behind its writer sent about one TLP
+  every three cycles.
+* Admission judged a first cell one cycle after it reached the FIFO head, so a TLP of n cells held
+  the head for n + 2 cycles.
 
-   * - change
-     - flops
-     - other logic
-   * - ingress FIFO of six cells instead of four
-     - +3,070
-     - clock gates
-   * - two chain pointers per class (69 bits each, 36 in all) instead of one pointer per class and
-       the continuation pointer
-     - +2,200
-     - a second broadcast compare per pointer, about 2,500 cells
-   * - link slots with the info of the named cell, two successor registers per ingress, the last
-       two cells per queue and per ingress
-     - +800
-     -
-   * - admission queues, six requests of 10 bits per ingress
-     - +360
-     - about 500 cells
-   * - per-bank read arbiter with ranks and two iterations
-     -
-     - about 2,000 cells
-   * - read crossbar from 8 bank ports instead of 4 pair ports
-     -
-     - about +3,800 cells, while the pair read select (3,748 cells) goes away
-   * - ``lw_named_written``, one map lookup per pair
-     - +5
-     - about 3,000 cells
-   * - booking table and next-read counters of the first draft, dropped
-     - -100
-     -
-
-That is about 6,300 flops and 16,000 cells more, well under the ceiling of 224,000 cells. With the
-outline fixed, utilization rises by about four points. The outer pairs send two read buses to the
-central channel instead of one, which adds about 264 wires to the worst east-west cut (2,036 of
-3,328 usable tracks, 61%).
-
-Synthesis of the RTL as built (``make synth``, 8 banks) gives 204,716 cells, 42,112 of them
-flops, against 112,357 and 32,619 for the frozen RTL and the ceiling of 224,000. That is about
-9,500 flops and 92,000 cells more than the frozen RTL, far above the estimate above. The first RTL
-of revision C gave 184,889 cells and missed the clock by 667 ps. The deferred writes, the requests
-formed for every class and the shorter paths that synthesis then builds add the rest. The
-estimate of the layout meets the clock of 1,176 ps with 5 ps to spare, and ``make equiv`` proves
-the netlist equal to the RTL.
-
-The critical paths change as follows.
-
-* Read arbitration starts from registers (request registers, rank bits, the rotation matrix, the
-  masks of deferred cells, late own entries and aged slots), runs two grant-accept iterations and
-  ends at the bank address and enable pins and at the link write enable, through the bank choice
-  of the writes and the same-row check. This is the longest path of the design. Synthesized by
-  itself, the arbiter takes about 850 ps from its input registers to the bank rows. Nothing else
-  waits for the grants except registers a few gates behind them.
-* Placement runs from the FIFO head fields, the link slots and the ranking into the write crossbar
-  select, the link state and the queue tails. The predecessor wait and the first-cell rule gate
-  the match only at its end.
-* The egress request registers are formed from the arrival, the pick and the pointer moves of
-  the cycle. The pointer places are compared with every base from registers, so that these
-  signals only select.
-* The chase from link memory output to the bank address of revision B is gone. The link memory
-  output ends at the egress pointer registers, through the read crossbar, and the broadcast runs
-  from the buffer manager's registers through five compares per pointer into the pointer registers
-  of all six egresses.
-
-Why revision C
-~~~~~~~~~~~~~~
-
-Revision B pays a second link write for every first cell, which caps 1- to 3-beat TLPs below the
-Gen4 x4 link rate, and its pairs serve one read per cycle, so reads of different egresses collide
-on the pair's single read port. Revision C writes one entry per cell, gives each egress two known
-next cells per class, and reads each bank on its own. A read needs the pair's single link read
-port only for stored cells whose entry the egress could not see on the broadcast, so behind the
-writer a pair can serve two egresses at once. Ranking reads by the beats their egress has staged
-gives the read to the egress that would go idle. The next field read now names a cell that is
-needed two cells later, so the pointers can be registers and the chase from link memory output
-to read address no longer has to close in one cycle.
+Revision C, the design above, writes one entry per cell, gives each egress two known next cells
+per class, reads each bank on its own, ranks reads by the beats their egress has staged and admits
+a first cell when it enters the FIFO. The next field read names a cell needed two cells later, so
+the egress pointers are registers and the chase from link memory output to read address no
+longer has to close in one cycle.
 
 Admission, credit pools and dynamic thresholds
 ----------------------------------------------
@@ -1261,8 +853,9 @@ Ingress flow control toward each link partner uses PCIe credits, which the core 
 ``pN_rel_*`` as the TLPs leave the buffer. Each port has a pool of cells for non-posted TLPs and
 one for completions, set by registers to cover the credits that its link layer advertises
 (defaults 6 and 24 cells). A non-posted or completion TLP is admitted while its port's pool has
-room for its cells. Since the link partner stays within the advertised credits, such a TLP never
-waits at the ingress for room.
+room for its cells. A request replaced by a completion is judged against the non-posted pool of
+its ingress. Since the link partner stays within the advertised credits, such a TLP never waits at
+the ingress for room.
 
 A pool covers h header credits and d data credits when it holds at least h + floor(d/2) cells,
 because a TLP with k data credits has 1 + k beats and therefore ceil((1+k)/2) cells. A TLP with at
@@ -1274,35 +867,55 @@ credits with 32 data credits.
 Posted TLPs share the rest of the buffer by dynamic thresholds, after Choudhury and Hahne
 ("Dynamic Queue Length Thresholds for Shared-Memory Packet Switches"). Let
 
-   free_shared = 64 x NUM_BANKS - 18 - sum over ports of max(np_pool, np_used) - sum over ports
-   of max(cpl_pool, cpl_used) - posted cells in use.
+   free_shared = 64 x NUM_BANKS - 18 - held_pairs - sum over ports of max(np_pool, np_used) - sum
+   over ports of max(cpl_pool, cpl_used) - posted cells in use.
 
-The 18 cells are the queue tails.
+The 18 cells and held_pairs, the sum of ``tail_pairs`` over the egresses, cover the queue tails
+(see Queue tails and frees). The manager registers the sum, and free_shared itself is registered.
+A fixed 36 would refuse both TLPs of the two-TLP case of the ``threshold`` run, which leaves room
+for exactly one 17-cell TLP with 18 tail cells set aside.
 
 A posted TLP of n cells to queue q is admitted when n <= free_shared and either
 len(q) + n <= alpha x free_shared or q is empty. The first term matters for alpha above 1: two
 posted requests judged in one cycle could otherwise each pass the alpha term against room for
-only one (a counterexample of the message model, covered by the ``threshold`` run). Alpha is a power of two from 1/4 to 4 (default 1), compared
-exactly. The cells count as used from admission until the egress has read the TLP's last cell,
-so an admitted TLP always finishes. A posted TLP that is refused waits at the head of its
-ingress FIFO (and the TLPs behind it wait too), which PCIe allows.
+only one (a counterexample of the message model, covered by the ``threshold`` run). Alpha is a
+power of two from 1/4 to 4 (default 1), compared exactly. The cells count as used from admission
+until the egress has read the TLP's last cell, so an admitted TLP always finishes. A posted TLP
+that is refused waits in its ingress FIFO (and the TLPs behind it wait too), which PCIe allows.
 
-A first cell is judged one cycle after it reaches the head of its ingress FIFO, from registered
-head fields, and can be written in the cycle after the decision. Several requests in one cycle
-are judged together. The posted request nearest the round-robin pointer is judged against
-free_shared less the cells admitted in the previous cycle that are not yet counted. Every other
-posted request is judged against free_shared less the cells of all other posted requests of the
-cycle. At most one
-TLP per queue is admitted per cycle, and none while the queue's previous admission is not yet
-counted. With the defaults and 8 banks, free_shared is 494 - 180 = 314 cells when the buffer is
-empty. At alpha = 1/4 one queue may then hold 78 posted cells, more than a maximum-size TLP of 17.
+* In the first cycle a first cell is in its ingress FIFO slot, the ingress asserts ``adm_valid``
+  with the cell's egress, class, cell count and ``adm_replaced``, driven from the slot registers.
+  The buffer manager registers the request into an admission queue of that ingress, six entries
+  deep.
+* Every cycle the manager judges the oldest undecided request of each ingress, from registers,
+  and registers the decision. A refused request is judged again in the next cycle, and the
+  requests behind it wait.
+* A first cell at the FIFO head is written only when its request is admitted. The earliest write
+  is therefore two cycles after it entered the FIFO. Other cells need no admission.
+* At most one TLP per queue is admitted per cycle. Among requests to one queue only the one
+  nearest the round-robin pointer is judged, and the others wait for the next cycle. A queue may
+  admit a TLP in every cycle, because len(q), the emptiness of q and the pool use include the
+  cells admitted in the previous cycle, which the registered counts do not hold yet.
+* The posted request nearest the round-robin pointer is judged against free_shared less the
+  posted cells admitted in the previous cycle. Every other posted request of n cells is judged
+  against free_shared + n - W, where W sums over the ingresses the posted TLP admitted in the
+  previous cycle or, for an ingress without one, its posted request of the cycle. The pointer
+  moves past that request when it is admitted.
+
+Note that an ingress that admitted a posted TLP in the previous cycle and whose next posted request
+is not nearest the pointer is weighed by the earlier TLP alone, so its new request is not counted
+against free_shared. Two decisions of one cycle can then admit more posted cells than free_shared
+holds. No run covers this case, and it is open.
+
+With the defaults and 8 banks, free_shared is 494 - 180 = 314 cells when the buffer is empty. At
+alpha = 1/4 one queue may then hold 78 posted cells, more than a maximum-size TLP of 17.
 
 Credit release
 --------------
 
 * A forwarded TLP releases one header credit and ceil(length/4) data credits of its class when the
   egress has read its last cell. The release does not wait for the free of that cell, which is
-  held until the queue's next TLP arrives.
+  held until two later cells of its queue are written.
 * A dropped TLP releases its own credits when its last beat is discarded at the ingress.
 * A request replaced by a completion (configuration request or Unsupported Request) keeps its
   non-posted credits until the egress has read its completion's cell. It then releases one
@@ -1318,106 +931,32 @@ Head registers and staging cells
 --------------------------------
 
 Each egress keeps, per class, the first cell of the class's next TLP in a head register, together
-with the src, replaced and stamp fields of its link entry. A returned credit can then start a
-waiting TLP two cycles later. A TLP is picked when its head register is full, its credits cover
-one header credit and ceil(length/4) data credits, and the ordering rules allow it. Among
-eligible classes the pick is round robin. The pick takes the credits from the counters and moves
-the head cell into the staging cells, six cells that hold only cells of TLPs the scheduler has
-committed to send. The TLP's cell count and the beats of its last cell come from the header
+with the info (src, replaced flags and stamp) of the pointer that named it. A returned credit can
+then start a waiting TLP two cycles later. A TLP is picked when its head register is full, its
+credits cover one header credit and ceil(length/4) data credits, and the ordering rules allow it.
+Among eligible classes the pick is round robin. The pick takes the credits from the counters and
+moves the head cell into the staging cells, six cells that hold only cells of TLPs the scheduler
+has committed to send. The TLP's cell count and the beats of its last cell come from the header
 length. Its other cells are read into staging as room allows, and tx streams beats from the
 staging front.
 
-A following TLP is never read ahead into staging. A blocked read request therefore cannot hold
+Cell k of the committed TLP goes to slot (base + k) mod 6, where base is the slot of its first
+cell, so a cell read out of order waits in its slot and tx streams beats in cell order. A
+following TLP is never read ahead into staging. A blocked read request therefore cannot hold
 staging room that a posted TLP needs to pass it. The next TLP is picked once every cell of the
-committed TLP has been read into staging. Beat 0 of a TLP of several cells stays in staging until
-its second cell is staged or arriving, so that a late continuation read idles tx between TLPs
-rather than inside one.
+committed TLP has been read into staging or is arriving, and the slot of its first cell is free.
+Beat 0 of a TLP of several cells stays in staging until its second cell is staged or arriving, so
+that a late read idles tx between TLPs rather than inside one.
 
-Class chains
-------------
-
-Each class follows its queue through a chain pointer and a count of waiting TLPs, which
-``tlp_new`` raises.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 86
-
-   * - state
-     - meaning
-   * - EMPTY
-     - after reset, until the class's first ``tlp_new``, whose ``tlp_new_addr`` it takes
-   * - KNOWN
-     - the address of the class's next first cell
-   * - AWAIT
-     - the address of a cell whose next field was not valid when it was read. The egress watches
-       the broadcast from the cycle of ``rd_valid`` on and takes ``lw_next`` when ``lw_cell``
-       matches.
-
-A held flag marks a pointer that lies inside the head TLP, at its second cell. It passes to the
-continuation at the pick and comes back with the next field of the TLP's last cell. The
-broadcast is registered on entry, because it is decided after the reads of its cycle and would
-otherwise close a loop through the read address.
-
-A class refills its head register from its pointer while TLPs are waiting. When a head cell that
-ends a TLP arrives with a valid next field, that field drives the refill read of the class's next
-head in the same cycle (the head chase). The header decode is too slow for this path, so each
-class keeps a one-cell guess, set when its last head fitted in one cell. A wrong guess reads the
-head's second cell, which is dropped. The continuation chase works the same way: the next field
-read at edge n drives the read address for edge n+1, so an egress can read one cell per cycle,
-twice what one port needs, and a read lost to another egress is made up. When the next field is
-not yet valid, the chase waits for the broadcast.
-
-Frees and done
+Chain pointers
 --------------
 
-A cell is freed only when the egress holds both its data and its next field, from the read or from
-the broadcast. Frees pass through a free queue of six entries and leave one per cycle. The done
-event (``done_*``) and the credit release of a TLP follow the data of its last cell, not its
-free, because the free of a last cell waits for the queue's next TLP.
-
-tx_valid may drop inside a TLP when a continuation read waits for its next field or loses its
-pair to another egress. With rx free of gaps, idle cycles inside TLPs must stay below 1% of the
-beats sent on every port, and no single gap may exceed 8 cycles. The ``bankstress`` run fills the
-buffer from every ingress while no egress may send, then releases every egress in one cycle.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - ``bankstress``
-     - target
-     - measured
-   * - lowest egress rate
-     - no bound
-     - 93%
-   * - idle cycles inside TLPs
-     - below 1% of beats on every port
-     - over 1% on ports 1, 2, 4 and 5 (16 to 20 cycles against about 1,310 beats)
-   * - longest gap inside a TLP
-     - 8 cycles
-     - 3 cycles
-
-The idle bound is missed. The idle cycles come from continuation reads that lose their pair to
-another egress, and from reads of cells still being written, whose next field is pending.
-
-Read arbitration
-----------------
-
-Each egress offers up to two reads per cycle: candidate 0 continues the TLP it is sending and
-candidate 1 refills a class head. Reads are arbitrated per pair before any write of the cycle, so
-a request depends only on its own address. First, round robin among candidate-0 requests to the
-pair. Second, for pairs still free, round robin among candidate-1 requests of egresses that won
-nothing in the first round. An egress is granted at most one read per cycle, and its data, link
-and ``rd_next_valid`` arrive one cycle after the grant.
-
-Revision C egress
------------------
-
-Each class follows its queue with two chain pointers, one per interleaved chain, and a turn bit
-that marks the pointer holding the older of the next two cells in queue order. The pointers of the
-class being sent also serve its continuation, so an egress has six pointers and no separate
-continuation pointer. Every pointer is a register.
+Each class follows its queue with two chain pointers, one per interleaved chain. The pointers of
+the class being sent also serve its continuation, so an egress has six pointers and no separate
+continuation pointer. Every pointer is a register and carries the place of its cell in the queue,
+which decides the older of the two pointers, the staging slot of a cell and whether a cell belongs
+to the committed TLP. A class learns of its TLPs only through its pointers, from the first flag of
+the info.
 
 .. list-table::
    :header-rows: 1
@@ -1448,24 +987,22 @@ continuation pointer. Every pointer is a register.
    * - held_named_written
      - 1
      - the entry of held_next is already written
+   * - place
+     - 6
+     - place of the cell in its queue, modulo 64
 
-States and loads
-~~~~~~~~~~~~~~~~
-
-* EMPTY after reset. The first ``chain_new`` of the class loads the pointer at the turn bit, the
-  second the other pointer, each KNOWN with ``chain_new_addr``, ``chain_new_info`` and need
-  clear.
+* EMPTY after reset. The first ``chain_new`` of the class loads the pointer of chain 0, the second
+  the pointer of chain 1, each KNOWN with ``chain_new_addr``, ``chain_new_info`` and need clear.
 * A granted read of a KNOWN pointer's cell moves the pointer at the end of cycle n+1, where n is
   the grant cycle, so the named cell can be requested from cycle n+2:
 
   * with the link read and ``rd_next_valid`` set, to the next field and info of ``rd_link``, with
     need set,
   * without the link read and with held set, to held_next and held_info, with need equal to
-    held_named_written,
+    held_named_written, or set when a lane of the same cycle shows the entry of held_next,
+  * else, when a lane of the same cycle shows the entry of the cell, to ``lw_next`` and
+    ``lw_info`` at once, with need equal to ``lw_named_written``,
   * otherwise to AWAIT on the cell read.
-
-  A broadcast lane that shows the entry of the cell in the cycle of ``rd_valid`` counts as held
-  for this move, so the pointer takes ``lw_next`` at once instead of waiting in AWAIT.
 
 * An AWAIT pointer loads from a broadcast lane whose ``lw_cell`` equals addr, at the end of the
   cycle in which ``lw_valid`` is seen, so the named cell can be requested in the next cycle. It
@@ -1477,31 +1014,36 @@ States and loads
 
 These rules keep need exact. A pointer loaded from the read data assumes the entry of its cell
 written and clears need only when it catches that entry. A pointer loaded from the broadcast or
-from a held entry knows from ``lw_named_written`` (and the second compare) whether the entry
-of its cell was written before it could watch for it, and catches every later write. A read that
+from a held entry knows from ``lw_named_written`` (and the second compare) whether the entry of
+its cell was written before it could watch for it, and catches every later write. A read that
 skips the link memory therefore always finds the entry of its cell either held or not yet
-written.
+written. The one case these rules miss is a second cell since reset that writes its own entry in
+the cycle it is placed (see Findings). The broadcast enters each egress without a register, and
+each pointer compares its addr and held_next with every lane.
 
 Requests
-~~~~~~~~
+--------
+
+The requests are registered at the end of each cycle from the pointers, heads and staging as they
+will stand in the next cycle.
 
 * Bits 0 and 1. While a committed TLP has unread cells, they carry its next two unread cells in
   queue order, from the two pointers of its class, when KNOWN. While no TLP is being read, they
-  carry cells 1 and 2 of the head that may be picked in the next cycle (the early read of
-  revision B, now for two cells). An early read is kept if its head is picked in the grant cycle,
-  or in the arrival cycle when no pick came in the grant cycle. Otherwise it is dropped and its
-  pointer does not move. In the cycle after the refill of an empty head is granted, bit 0 reads
-  that head's second cell, so that it arrives when the head can first be picked.
+  carry cells 1 and 2 of the head that may be picked in the next cycle (the early read). An early
+  read is kept if its head is picked in the grant cycle, or in the arrival cycle when no pick came
+  in the grant cycle. Otherwise it is dropped and its pointer does not move. In the cycle after the
+  refill of an empty head is granted, bit 0 reads that head's second cell, so that it arrives when
+  the head can first be picked.
 * Bit 2. A head refill, for a class whose head register is empty, or full and likely to be picked
-  in the next cycle. It reads the class's next first cell, from the earlier of the class's
-  pointers that names a first cell, once every earlier cell of its chains is known not to be
-  one. This may come before the last cells of the TLP being read, because the cell goes to the
-  head register and not to staging. Classes take turns in round robin. When the refill of a cycle
-  is granted, the next cycle asks for the class's following first cell, so that one-cell TLPs of a
-  class can leave one per cycle. A refill is also read ahead of a head that waits for credits
-  alone on an egress with nothing staged, and such a refill does not set ``rd_dry``. A refill that
-  arrives while its class's head is full and not picked, or out of queue order, is dropped and its
-  pointer does not move.
+  in the next cycle while no TLP is being read. It reads the class's next first cell, from the
+  earlier of the class's pointers that names a first cell, once every earlier cell of its chains
+  is known not to be one. This may come before the last cells of the TLP being read, because the
+  cell goes to the head register and not to staging. Classes take turns in round robin. When the
+  refill of a cycle is granted, the next cycle asks for the class's following first cell, so that
+  one-cell TLPs of a class can leave one per cycle. A refill is also read ahead of a head that
+  waits for credits alone on an egress with nothing staged, and such a refill does not set
+  ``rd_dry``. A refill that arrives while its class's head is full and not picked, or out of queue
+  order, is dropped and its pointer does not move.
 * ``rd_link_need`` of each bit is the need of its pointer. ``rd_urgent`` is set while four beats
   or fewer are staged at the start of the cycle, and ``rd_dry`` while none were at the start of
   the previous one.
@@ -1513,21 +1055,37 @@ The requests are formed for every class at once, from each pointer's place compa
 base that the next cycle may use (the committed TLP, the head, the head picked now), with and
 without the pointer's move. The arrival, the pick and the class only select among the results.
 
-Staging, picks and frees
-~~~~~~~~~~~~~~~~~~~~~~~~
+Frees and done
+--------------
 
-Staging keeps six cells of TLPs the scheduler has committed to send. Cell k of the committed TLP
-goes to slot (base + k) mod 6, where base is the slot of its first cell, so a cell read out of
-order waits in its slot and tx streams beats in cell order. The first cell comes from the head
-register at the pick. Beat 0 of a TLP of several cells waits until its second cell is staged or
-arriving, as in revision B. The pick, the credit check, the ordering rules with the stamp, the
-posted pick count and the done event are as in revision B, and the stamp of a head comes from the
-info of the pointer that named it.
+A cell is freed when the egress holds its data and its own entry (see Queue tails and frees). For a
+cell read with its link entry and ``rd_next_valid`` set, or read while its entry was held or shown
+on a lane, that is one cycle after the arrival. Otherwise the free waits until the broadcast
+resolves the AWAIT pointer. Frees pass through a free queue of eight entries, fed by the arrival
+and by the six pointers, and leave one per cycle. The done event (``done_*``) and the credit
+release of a TLP follow the data of its last cell, not its free.
 
-A cell is freed when the egress holds its data and its own entry (see Queue tails and frees). For
-a cell read with its link entry and ``rd_next_valid`` set, or read while its entry was held, that
-is at once. Otherwise the free waits until the broadcast resolves the AWAIT pointer. Frees pass
-through the free queue of six entries, one per cycle.
+tx_valid may drop inside a TLP when a read waits for its address or loses its bank to another
+egress. With rx free of gaps, idle cycles inside TLPs must stay below 1% of the beats sent on
+every port, and no single gap may exceed 8 cycles. The ``bankstress`` run fills the buffer from
+every ingress while no egress may send, then releases every egress in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``bankstress``
+     - target
+     - trial RTL (run R8 for the final figure)
+   * - lowest egress rate
+     - no bound
+     - 98.0%
+   * - idle cycles inside TLPs
+     - below 1% of beats on every port
+     - below 1% on every port
+   * - longest gap inside a TLP, any run
+     - 8 cycles
+     - 3 cycles
 
 Ordering
 --------
@@ -1547,11 +1105,13 @@ Express Base Specification, Section 2.4 (Transaction Ordering), by TLP type:
 
 "Older" is counted per egress by the order in which first cells are written. Each non-posted and
 completion first cell carries a stamp, the count of posted TLPs written earlier to its egress. The
-egress counts posted picks, and a non-posted or completion TLP without a pass right may be picked
-only when the posted pick count has reached its stamp (modulo 2^16, compared by the sign of the
-difference). TLPs from one ingress keep their arrival order, because the cell FIFO is in order.
-TLPs from different ingresses have no defined order among themselves. All traffic classes share
-one virtual channel.
+egress counts the posted TLPs announced to it on ``tlp_new`` and those announced but not yet
+picked. A non-posted or completion head without a pass right waits while fewer posted TLPs were
+announced after its stamp than are still pending. Both counts stay within the posted TLPs held in
+the buffer, so the compare never wraps, however many posted TLPs pass a blocked head. The check is
+registered from the counts and the head of the next cycle. TLPs from one ingress keep their
+arrival order, because the cell FIFO is in order. TLPs from different ingresses have no defined
+order among themselves. All traffic classes share one virtual channel.
 
 Credits to start and back-to-back TLPs
 --------------------------------------
@@ -1562,17 +1122,15 @@ starts a waiting TLP two cycles after it is presented, provided the TLP's head r
 and tx was idle. The credit counters, the pick, the head registers, the staging cells and the tx
 register are one unit (``swc_egress``) placed as one block, with no register between the pick and
 the tx register. The tx register drives the pins directly, and the port's output budget covers the
-route. While no TLP is being read, the second cell of the head most likely to be picked is read
-one cycle early, so the two cycles also hold for TLPs of several cells. The ``latency`` run
-measures ``credit_start_cycles`` at 2 for every class.
+route. While no TLP is being read, cells 1 and 2 of the head most likely to be picked are read
+early, so the two cycles also hold for TLPs of several cells. The ``latency`` run measures
+``credit_start_cycles`` at 2 for every class.
 
 Back-to-back TLPs of one class must leave no idle cycle on tx when their cells and credits allow.
-The design misses this for one-cell TLPs. The ``smalltlp`` run sends back-to-back TLPs of one
-class on one port and measures 32.4% of port rate for 1-beat TLPs and 65% for 2-beat TLPs,
-against 99%. A one-cell head arrives with a valid next field only if the next TLP's first cell was
-named more than a cycle before the read. The late next is written at least one cycle after the
-successor's cell and reaches the egress one cycle later through the broadcast, so a class read
-close behind its writer waits in AWAIT and gets about one TLP every three cycles.
+The ``smalltlp`` run sends back-to-back TLPs of one class on one port. The trial RTL holds 100% of
+port rate for 1-beat and for 2-beat TLPs (run R8 for the final figures), because consecutive
+one-cell TLPs of a class alternate between the two chains and a granted refill is followed by the
+refill of the class's next first cell in the next cycle.
 
 Routing and virtual switches
 ============================
@@ -1622,7 +1180,8 @@ Latency budget
 ==============
 
 Edge 0 is the core_clk edge at which beat 0 of a TLP transfers at the rx pins. The table gives
-the uncontended path of a 1-beat TLP into an empty queue, to an idle egress with credits.
+the uncontended path of a 1-beat TLP into a queue that is empty since reset, to an idle egress with
+credits.
 
 .. list-table::
    :header-rows: 1
@@ -1642,22 +1201,22 @@ the uncontended path of a 1-beat TLP into an empty queue, to an idle egress with
      - route resolved, the cell in its FIFO slot and valid at the FIFO head
    * - 3
      - buffer manager
-     - admission request registered from the head fields
+     - admission request registered from ``adm_valid``
    * - 4
      - buffer manager
      - admission decision registered
    * - 5
      - buffer manager, bank pair
-     - cell and own link entry written, FIFO pops, ``tlp_new`` and ``tlp_new_addr`` registered
+     - cell written, FIFO pops, ``tlp_new`` and ``chain_new`` registered
    * - 6
      - egress
-     - waiting count and chain pointer registered
+     - chain pointer and head refill request registered
    * - 7
-     - egress, buffer manager
-     - head refill granted, bank and link memory read
+     - buffer manager, bank pair
+     - head refill granted, bank read
    * - 8
      - egress
-     - cell and link fields in the class head register
+     - cell in the class head register
    * - 9
      - egress
      - pick registered, head cell in staging
@@ -1665,10 +1224,10 @@ the uncontended path of a 1-beat TLP into an empty queue, to an idle egress with
      - egress
      - beat 0 in the tx register, tx_valid and tx_sop at the pins
 
-A 2-beat TLP completes its cell one edge later and takes 11 cycles. A TLP of several cells takes
-13, because its beat 0 waits until the second cell is staged or arriving, and the address of the
-second cell reaches the egress through a late next field. The ``latency`` run prints the worst case
-as ``cut_through_cycles`` and the credit path as ``credit_start_cycles``.
+A 2-beat TLP completes its cell one edge later and takes 11 cycles. A TLP of several cells reads
+its second cell early behind the head refill, so that beat 0 need not wait for it. The ``latency``
+run prints the worst case as ``cut_through_cycles`` and the credit path as
+``credit_start_cycles``.
 
 .. list-table::
    :header-rows: 1
@@ -1676,7 +1235,7 @@ as ``cut_through_cycles`` and the credit path as ``credit_start_cycles``.
 
    * - ``latency`` run
      - beats
-     - measured (cycles)
+     - trial RTL (cycles)
      - limit (cycles)
    * - cut-through, one cell
      - 1
@@ -1687,16 +1246,23 @@ as ``cut_through_cycles`` and the credit path as ``credit_start_cycles``.
      - 11
      - 13
    * - cut-through, several cells
-     - 3, 5, 17, 33
+     - 3, 17, 33
+     - 11
      - 13
+   * - cut-through, several cells
+     - 5
+     - 12
      - 13
    * - credit to start, every class
      -
      - 2
      - 2
 
-Both figures pass, but TLPs of several cells now use the whole budget. No stage is left for
-placement to add a register in the route compare or after either crossbar.
+The final figures come from run R8. The ``latency`` run measures queues used for the first time
+since reset. A queue that has carried traffic learns its next first cell from the broadcast of an
+entry rather than from ``chain_new``, which costs one cycle more in the cycle model (10, 11, 11 and
+11 cycles for 1, 2, 3 and 17 beats against 9, 10, 10 and 10 after reset). No run measures that
+case in the RTL, and at 5 beats it would reach the limit of 13.
 
 Reset
 =====
@@ -1710,18 +1276,19 @@ in reset from the second edge. tx_valid and rel_valid are then low, and returned
 ignored. A reset discards everything in flight, with no completion for requests that were inside
 the core:
 
-* every queue, the cell FIFOs, head registers, staging cells, class chains and free queues, and
-  the pending late nexts
-* the free map, which restarts with every cell free, and the next-valid map, which restarts clear
+* every queue, the cell FIFOs, admission queues, head registers, staging cells, chain pointers and
+  free queues, and the link slots and successor registers
+* the free map, which restarts with every cell free, and the entry-written map, which restarts
+  clear
 * egress credit counters, which restart at zero
 * release accumulators, so unreleased credits are lost
-* pool and threshold use counts, posted stamps and pick counts
+* pool and threshold use counts, posted stamps and the egress posted counts
 * bridge registers, switch registers and drop counters, which return to their reset values
 
-Bank and link memory contents are not cleared. After reset an egress reads only cells announced
-by ``tlp_new_addr``, and it uses a next field only when the next-valid map or the broadcast shows
-that it was written since reset. The pass-through has no reset. It keeps forwarding during and
-after a reset of the core.
+Bank and link memory contents are not cleared. After reset an egress reads only cells announced on
+``chain_new`` or named by an entry, and it uses an entry only when the entry-written map or the
+broadcast shows that it was written since reset. The pass-through has no reset. It keeps forwarding
+during and after a reset of the core.
 
 Let edge R1 be the first core_clk edge at which core_rst_n is sampled high. rx_ready rises after
 edge R3 and the units leave reset at edge R4, the first edge at which a transfer can be taken.
@@ -1803,78 +1370,30 @@ registers in order, generated from the routed design by ``flow/scan_report.tcl``
 modes. The main test-mode risk is hold between groups fed from one test-clock tree, which shows in
 capture and at group boundaries.
 
-One full load takes L group edges of 10 ns each, L being the longest chain. The frozen RTL has
-32,619 flops, all of them scan registers except the four of the reset synchronizer and the phase
-counter. The groups hold 8,139, 8,236, 8,101 and 8,139 registers (within 1.7%), in chains of
-2,025 to 2,059, so a load takes about 20.6 us.
+One full load takes L group edges of 10 ns each, L being the longest chain. Every flop is a scan
+register except the four of the reset synchronizer and the phase counter. The trial netlist has
+42,112 flops, so the chains hold about 2,630 registers and a load takes about 26.3 us. The group
+and chain counts come from run R8. Revision B's netlist (32,619 flops) gave groups of 8,101 to
+8,236 registers, within 1.7%.
 
 Cell count
 ==========
 
-Synthesis of the frozen RTL gives 112,357 cells, 111,700 without buffers and ties, and 32,619
-flops. The plan assumed about 52,000 cells and 18,000 flops, and the ceiling is 104,000 cells,
-so the core misses its cell count by about 7,700 cells. The table gives the units before the
-trim described below, from a synthesis that keeps the hierarchy.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 10 16 14 20
-
-   * - unit
-     - count
-     - cells
-     - flops
-     - inverters
-   * - egress
-     - 6
-     - 44,310
-     - 17,862
-     - 6,948
-   * - crossbars (core level)
-     - 1
-     - 20,883
-     - 0
-     - 4,802
-   * - ingress, without credit release
-     - 6
-     - 17,023
-     - 8,622
-     - 1,939
-   * - credit release
-     - 6
-     - 6,652
-     - 1,566
-     - 1,143
-   * - buffer manager (all parts)
-     - 1
-     - 20,243
-     - 3,035
-     - 3,842
-   * - bridge registers
-     - 1
-     - 4,214
-     - 1,196
-     - 722
-   * - bank pair read select
-     - 4
-     - 3,748
-     - 4
-     - 102
-   * - pass-through
-     - 2
-     - 1,536
-     - 1,024
-     - 512
+The plan assumed about 52,000 cells and 18,000 flops. The ceiling on synthesized cells is
+224,000, twice the count of revision B's frozen RTL with 8 banks (112,357 cells and 32,619
+flops). Trial synthesis of the RTL (``make synth``, 8 banks) gives 201,460 cells, 42,112 of them
+flops. The final count comes from run R8.
 
 The flops come mostly from cell-wide registers. Each egress holds nine 256-bit cells (six staging
-and three head cells) and each ingress a FIFO of four, about 20,000 flops in cell registers alone.
+and three head cells) and each ingress a FIFO of six, about 23,000 flops in cell registers alone.
 Every ASAP7 scan-capable flop has only a QN output, so a flop whose output feeds true logic brings
-an inverter. The trim holds such registers inverted where the next stage can read QN directly,
-picks the egress tx beat with one 12-way select, compares each ingress address once per window,
-and registers the late-next broadcast and the release amounts once in the buffer manager. It
-saved about 7,000 cells with the same bench results. Fewer staging cells or FIFO entries lose
-rate (a workload rate of 90.5% with five staging cells and 87.1% with three FIFO entries), and
-the bank count does not move the count. The remaining miss is open.
+an inverter. The head cells, the tx beat and other wide registers are therefore held inverted where
+the next stage can read QN directly. Against revision B the flops rise by about 9,500, from the
+six-cell FIFOs, the two pointers per class with their held entries, the link slots and successor
+registers with the info of the named cell, and the admission queues. Most of the added logic comes
+from the requests formed for every class at once, the per-bank read arbiter with its two
+iterations, the read crossbar from eight bank ports, the deferred writes and the map lookups for
+``lw_named_written``.
 
 Floorplan
 =========
@@ -1882,10 +1401,11 @@ Floorplan
 Outline
 -------
 
-The outline is a rectangle 1.6:1, long east-west, at 48% starting utilization (standard cells,
-tap cells and macros over the core area). It was fixed at RTL freeze from the synthesized area
-of the frozen RTL, with every register counted as the scan flop that replaces it, and it stays
-fixed from then on. ``make outline`` derives it from the netlist.
+The outline is a rectangle 1.6:1, long east-west, at 48% starting utilization (standard cells, tap
+cells and macros over the core area). It was fixed at RTL freeze from the synthesized area of the
+frozen RTL of revision B, with every register counted as the scan flop that replaces it, and it
+stays fixed from then on, for revision C too. ``make outline`` derives it from the netlist. The
+table gives revision B's figures. The utilization of revision C in this outline comes from run R8.
 
 .. list-table::
    :header-rows: 1
@@ -1936,7 +1456,7 @@ Macro placement
   strip of rows between an outer column and the edge would be too narrow for taps and the grid.
 * All four link memories sit back to back in the middle of the central channel, the inner pairs'
   below mid-height and the outer pairs' above it. A link memory talks only to the buffer manager
-  and the egress chase logic, and with the outer two in the side channels those paths were the
+  and the egress pointers, and with the outer two in the side channels those paths were the
   worst of the first placement (run R1 in ``runs/``: moving them took placed TNS from -32.8 ns
   to -7.3 ns and WNS from -124 ps to -86 ps on the same netlist).
 * Every macro has its pins on one long edge (the west edge in R0). West columns are mirrored (MY)
@@ -1944,7 +1464,7 @@ Macro placement
   the east), so that the read-data pins of both banks of a column meet at mid-height.
 * The central channel holds both crossbars, the buffer manager, the cell-wide parts of every
   ingress (cell FIFOs) and egress (head and staging cells) and the four link memories. The side
-  channels hold the outer pairs' read select and the hold buffers of their bank inputs.
+  channels hold the hold buffers of the outer pairs' bank inputs.
 * Each port is meant to keep its rx edge register and header decode near its pins and to run a
   beat-wide bus to the centre, with its tx register at its pins. The pass-through is meant to have
   stage 1 at the entry edge and stage 2 at the exit edge, so that the one flop-to-flop path
@@ -2093,28 +1613,29 @@ worst cut, through an inner bank column (pair 0 or pair 1), is:
      - count
    * - pins of ports 0 and 3 (or 2 and 5) outside the central channel, 223 each
      - 446
-   * - outer pair's bank write port (256 data, 8 control) and read port (256 data after the read
-       select in the side channel, 8 control)
-     - 528
+   * - outer pair's bank write port (256 data, 8 control) and both bank read ports (512 data,
+       8 control)
+     - 784
    * - pass-through, 256 each way
      - 512
    * - scan, clocks, reset and test control
      - 37
    * - total
-     - 1,523
+     - 1,779
 
-The worst cut needs 34% of its usable tracks. The link memories sit in the central channel, so
+The worst cut needs 40% of its usable tracks. The link memories sit in the central channel, so
 their ports cross no bank column. A cut through an outer column carries the pass-through, the test
 pins and at most 162 pins of the two corner ports, about 711 wires. Cuts through the channels have
 every layer and are not limiting.
 
-The routed R5 design crosses the middle of the pair 0 column with 2,445 nets in 2,714 wire
-segments: 588 on M2, 931 on M4 and 563 on M6 in the bands, and 632 on M6 over the banks. That is
-60% of the usable tracks, and 67% over the banks. The middle of the pair 1 column carries 2,091
-segments. Beyond the wires of the table, the west cut carries 532 nets of the buffer manager,
-which the placer spread along the south band under the bank columns, and wiring of egress units 0
-and 3, which it placed partly in the g2 channel and over the pair 0 column. Global routing of R5
-had 1,589 grid edges over the derated capacity and none over the raw capacity.
+The routed R5 design, of revision B with one read bus per outer pair, crosses the middle of the
+pair 0 column with 2,445 nets in 2,714 wire segments: 588 on M2, 931 on M4 and 563 on M6 in the
+bands, and 632 on M6 over the banks. That is 60% of the usable tracks, and 67% over the banks. The
+middle of the pair 1 column carries 2,091 segments. Beyond the wires of the table, the west cut
+carries 532 nets of the buffer manager, which the placer spread along the south band under the bank
+columns, and wiring of egress units 0 and 3, which it placed partly in the g2 channel and over the
+pair 0 column. Global routing of R5 had 1,589 grid edges over the derated capacity and none over
+the raw capacity.
 
 Placed density
 --------------
@@ -2395,11 +1916,11 @@ macro's pin load (25 fF a pin) off the register leaves. A link memory is clocked
 registers around it, and its inputs get their hold margin from the flow's repair.
 
 A bank is clocked two buffer stages after the registers around it, about 80 ps at SS. At global
-route the paths into the banks were the longest in the design (write placement and pending cells
-into the bank address, enable and data, and the next-cell chase from the link memories), 65 ps
-short, while bank read data had about 180 ps to spare. The lag also widens the hold margin of the
-bank inputs. The flow variables ``BANK_CLOCK_LEAD`` (-2) and ``LINK_CLOCK_LEAD`` (0) set these
-offsets in buffer stages.
+route of revision B the paths into the banks were the longest in the design (write placement and
+pending cells into the bank address, enable and data, and the next-cell chase from the link
+memories), 65 ps short, while bank read data had about 180 ps to spare. The lag also widens the
+hold margin of the bank inputs. The flow variables ``BANK_CLOCK_LEAD`` (-2) and ``LINK_CLOCK_LEAD``
+(0) set these offsets in buffer stages.
 
 Clock limits
 ------------
@@ -2434,30 +1955,43 @@ Timing plan
 
 The expected critical paths, each with its budget at SS after the 35 ps uncertainty:
 
-* Next-cell chase: link memory clock to output (240 ps with the 10% derate), pair half select,
-  read crossbar, egress address select, both read arbitration rounds, then the bank choice, late
-  cancel and same-row compare of the pair's write, and macro address and enable setup (50 ps).
-  About 850 ps remains for logic and wire.
-* Write placement: the pair match runs from registers and the FIFO head fields, so that only the
-  bank choice and the late cancel wait for the read grants. The write crossbar select and macro
-  data setup (50 ps) follow, about 1,040 ps after the register clock to output.
-* Late next scheduling, from registers only, and its same-row check against the read grants.
+* Read arbitration starts from registers (request registers, rank bits, the rotation matrix, the
+  masks of deferred cells, late own entries and aged slots), runs two grant-accept iterations and
+  ends at the bank address and enable pins and at the link write enable, through the bank choice
+  of the writes and the same-row check. This is the longest path of the design. Synthesized by
+  itself, the arbiter takes about 850 ps from its input registers to the bank rows, and macro
+  address and enable setup (50 ps) follow. Nothing else waits for the grants except registers a
+  few gates behind them.
+* Write placement runs from the FIFO head fields, the link slots and the ranking into the write
+  crossbar select, the link state and the queue tails. Only the bank enables wait for the read
+  grants, since a cell whose pair has no usable bank is written in the next cycle. The predecessor
+  wait and the first-cell rule gate the match only at its end. Macro data setup (50 ps) follows
+  the crossbar.
+* Link slot scheduling and the own-entry row, from registers only, and their same-row check
+  against the read grants.
+* The egress request registers, formed from the arrival, the pick and the pointer moves of the
+  cycle. The pointer places are compared with every base from registers, so that these signals
+  only select.
+* The broadcast, from the buffer manager's registers through five compares per pointer into the
+  pointer registers of all six egresses. The link memory output ends at the same registers,
+  through the read crossbar.
 * Credit to start: credit register, counter sum and compare, round robin, head-cell select into
   staging.
-* Read crossbar: bank clock to output (240 ps derated), pair select, crossbar into the head and
-  staging registers.
-* Pair ranking, registered so that placement uses a one-cycle-old ranking.
+* Read crossbar: bank clock to output (240 ps derated), the select among eight bank ports, into
+  the head and staging registers.
+* Pair ranking, registered so that placement uses a registered ranking.
 * Synchronous reset fan-out, one register stage per unit.
 
 LVT is the main flavour, with SLVT at most 28% of the cells. The placed-timing target before
 routing is WNS no worse than -59 ps (5% of the period) at SS with scan flops, clock gates, 5% OCV
 and the uncertainty in. Every macro data input needs about 50 ps of hold at each corner. The SRAM
-clock latency is planned against that hold and the read path.
+clock latency is planned against that hold and the read path. Placed and routed timing of this
+RTL comes from run R8.
 
 Protocol models
 ===============
 
-The ordering, credit-pool and buffer protocol of revision C is model-checked in Murphi at the
+The ordering, credit-pool and buffer protocol of the design is model-checked in Murphi at the
 smallest size at which requests collide. ``make model`` runs both models outside CI, each under a
 limit of five minutes, and then runs their broken copies (``FAULT`` set to 1 and up), each of
 which must report an error.
@@ -2584,16 +2118,16 @@ Results
      - read skipped the link memory for an entry written and not held
    * - pipeline
      - 6
-     - ``chain_new`` loads need clear (this text)
+     - ``chain_new`` loads need clear (the RTL)
      - read skipped the link memory for an entry written and not held
    * - pipeline
      - 7
-     - the held move ignores a lane of its own cycle (this text)
+     - the held move ignores a lane of its own cycle (earlier text)
      - read skipped the link memory for an entry written and not held
    * - pipeline
      - 8
      - the refill takes any pointer with info.first and keeps it whenever its head is free
-       (first text)
+       (earlier text)
      - head refill read the wrong cell
    * - pipeline
      - 9
@@ -2604,8 +2138,9 @@ Results
 Findings
 --------
 
-The pipeline model found three faults in the text of this specification. Each is kept as a broken
-copy that shows the failing trace, and the model takes the rule given here.
+The pipeline model found three faults in earlier texts of this specification. Each is kept as a
+broken copy that shows the failing trace. The RTL and this text follow the fixed rule for the
+second and third, and not yet for the first.
 
 * The second cell of a queue since reset can write its own entry. Ingress A places the first
   cell of a 3-cell TLP X on a fresh queue, and ingress B places a 1-cell TLP Y on the same queue
@@ -2614,16 +2149,18 @@ copy that shows the failing trace, and the model takes the rule given here.
   is placed. The entry is broadcast in the cycle in which ``chain_new`` loads the pointer with
   need clear, so the pointer misses it, the read of that cell skips the link memory, and the
   chain stops. The model sets need on ``chain_new`` when the announced cell writes its own entry
-  in that cycle (FAULT 6 is the rule as written).
+  in that cycle. The RTL still loads need clear, as FAULT 6 does, so this fault is open in the
+  RTL.
 * A pointer that holds the entry of its cell (p names x) moves to x with need equal to
   held_named_written. When the entry of x is broadcast in the cycle of that move, it sets
   held_named_written one cycle too late, and the pointer lands on x with need clear although x's
-  entry is written. The model lets a lane of the move cycle that shows x's entry count (FAULT 7).
+  entry is written. The model, the RTL and Chain pointers let a lane of the move cycle that shows
+  x's entry count (FAULT 7 is the earlier rule).
 * The first text of the head refill read "the KNOWN pointer with info.first set". With a 3-cell
   TLP X and 1-cell TLPs Y and Z of one ingress in one queue, X's last cell wrote its entry early
   by hand-off. One pointer reached Z while the other still held X's second cell and had not
-  learned Y, so Z was loaded as the head before Y (FAULT 8). The model checks the present rule,
-  the earlier pointer once every earlier cell is known not to be a first cell. The drop of a
+  learned Y, so Z was loaded as the head before Y (FAULT 8). The model and the RTL take the present
+  rule, the earlier pointer once every earlier cell is known not to be a first cell. The drop of a
   refill that arrives out of queue order also suffices alone: with the first text of the request
   and that drop, the model finds no error.
 
