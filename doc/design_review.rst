@@ -3,21 +3,25 @@ swc_core design review
 ======================
 
 The plan was reviewed before design work, from the requirements and the plan alone. Concrete
-cases were worked through it by hand, and each finding below is a case that failed. The rows DR-1 to DR-11
-come from the first review and R2-1 to R2-6 from a second reading of the plan. Row CM-1 was found
-later by a cycle model of the buffer, and its fix is revision B of the buffer manager and egress,
-the current design. Revision B was reviewed the same way, from the requirements and this
-specification alone, and its findings are rows RB-1 to RB-7. Row MC-1 is a counterexample of the
-Murphi message model. Rows RC-1 to RC-16 come from a review of the proposed revision C
-(``doc/revision_c.rst``), from the requirements and that specification alone, with concrete cases
-worked by hand. Row TB-1 was found by the
-testbench once its routing run wrote a window ahead of a TLP on the same rx. The fixes are part of
-the design specification.
+cases were worked through it by hand, and each finding below is a case that failed. The rows DR-1
+to DR-11 come from the first review and R2-1 to R2-6 from a second reading of the plan. Row CM-1
+was found later by a cycle model of the buffer, and its fix was revision B of the buffer manager
+and egress. Revision B was reviewed the same way, from the requirements and its specification
+alone, and its findings are rows RB-1 to RB-7. Row MC-1 is a counterexample of the Murphi message
+model. Rows RC-1 to RC-16 come from a review of the proposal for revision C, from the requirements
+and that proposal alone, with concrete cases worked by hand. Revision C has since been built and
+is the current design, and its proposal is folded into the design specification. Each RC row was
+then worked through the RTL. Row TB-1 was found by the testbench once its routing run wrote a
+window ahead of a TLP on the same rx. The fixes are part of the design specification.
 
-The column "covered by" names the testbench run (``+test=...``), model or report that covers each
-case. The column "state" gives the result on the current RTL: fixed, already handled, or open. An
-open case is also listed as a miss in the design specification. Run results are from the
-core-level testbench in the simulator.
+The column "covered by" names the testbench run (``+test=...``), model, report or section of the
+design specification that covers each case. The ``review`` run has a directed case for each RC
+row whose fault could be driven from the ports (rc1, rc2, rc3, rc5, rc6 and rc6_own), and
+``make review-bad`` shows each case fail on a patch in ``tests/cases/review`` that brings its
+fault back. The column "state" gives the result on the current RTL: fixed (and with what),
+already handled, open (and what remains), or listed, which is a known limitation stated in the
+design specification. Where a row was checked only by reading the RTL, the state says so. Run
+results are from the core-level testbench in the simulator.
 
 .. list-table::
    :header-rows: 1
@@ -267,9 +271,12 @@ core-level testbench in the simulator.
      - A TLP's pool and shared cells count as free at its last cell's read, while its other cells
        still wait in the egress free queue (up to 36 cells), so a non-posted TLP admitted within
        its pool can wait a few cycles for a free row.
-     - None yet. Count a cell until it leaves the free queue, or keep 36 more cells aside.
-     - not covered by a run
-     - Open.
+     - None yet. Count a cell until it reaches the free map, or keep cells aside for the free
+       queues.
+     - not covered by a run, specification (Corner cases)
+     - Listed, checked by reading the RTL of revision C. The done event frees admission room once
+       every cell of the TLP is read, while its cells reach the free map through the egress free
+       queue of eight entries, one per cycle. Corner cases states it as a known limitation.
    * - RB-5
      - minor
      - The drive-shelf mix figure rests on a ratio of writes to completions and reads that the
@@ -287,10 +294,12 @@ core-level testbench in the simulator.
      - minor
      - The documents did not say how one late next is chosen per pair among up to twelve pending
        slots, nor how a bank's ready free row is replaced in the cycle after a write to it.
-     - Aged slots go in rotating ingress order, oldest slot of an ingress first. The ready-row
-       update is not yet described.
-     - unit testbench of the buffer manager (every cell allocated once until freed)
-     - Open in the documents.
+     - Aged slots go in rotating ingress order, oldest slot of an ingress first. A bank's ready row
+       is replaced at the end of the cycle it is taken by the lowest row of the free map as the map
+       stood at the start of that cycle.
+     - none (documents), specification (Link writes, Cell placement)
+     - Fixed in the documents. Cell placement describes the ready-row update as the allocator does
+       it, and the ranking from free counts that lag the writes.
    * - MC-1
      - serious
      - With alpha 2 or 4, two posted TLPs to different queues judged in one cycle each passed
@@ -306,27 +315,39 @@ core-level testbench in the simulator.
        queue order, is AWAIT or holds an unread cell: with one-cell posted TLPs from two ingresses,
        a later TLP is picked first, the posted count reaches a read's stamp, and the read passes an
        older posted TLP of its own host.
-     - Refill only the first cell at the queue position right after the committed TLP, and never
-       while the older chain waits. This needs a cell position per pointer (RC-10).
-     - ``doc/revision_c.rst``
-     - Open, against revision C (not on main).
+     - In the specification a refill reads the first cell of the earlier pointer once every earlier
+       cell of its chains is known not to be a first cell, each pointer has a place (RC-10), and a
+       refill that arrives out of queue order is dropped. The RTL checks only the cell of the
+       earlier pointer, both for the refill and for the drop.
+     - ``review`` run, case rc1 (``make review-bad``), pipeline model (FAULT 8), specification
+       (Requests, Findings)
+     - Open. rc1 passes, and fails on the earlier rule of any first cell. The RTL is weaker than the
+       specification: with the earlier pointer at place 26, not a first cell, and the later at 29, a
+       first cell, the refill can pass a first cell at 28 that is not yet known. rc1 reaches that
+       state, with the refill granted while the read of bit 0 lost its bank, and saw no reordering
+       in 16 rounds. Findings in the specification states the gap.
    * - RC-2
      - serious
      - A queue's second cell after reset is handed off and written with its own entry; chain_new and
        the broadcast lane of that entry arrive in one cycle while the pointer is still EMPTY, so it
        loads with need 0 and the read without the link waits for good.
-     - A chain_new load also takes a lane of its own cycle, or chain_new carries whether the entry
-       was written with the cell.
-     - ``doc/revision_c.rst``
-     - Open, against revision C (not on main).
+     - A ``chain_new`` load compares ``chain_new_addr`` with every broadcast lane of its own cycle
+       and sets need from that. An entry is never written before its cell, and an entry written with
+       its cell is on a lane in the ``chain_new`` cycle.
+     - ``review`` run, case rc2 (``make review-bad``), pipeline model (FAULT 6), specification
+       (Chain pointers)
+     - Fixed in ``swc_egress``. rc2 failed before the fix and passes now. Chain pointers and Corner
+       cases state the rule as built.
    * - RC-3
      - serious
      - A move through a held entry reads held_named_written before the lane of the same cycle sets
        it, so the pointer becomes KNOWN with need 0 although its entry is written, and tx stops
        inside the TLP.
      - Every load takes the lanes of its own cycle into account.
-     - ``doc/revision_c.rst``
-     - Open, against revision C (not on main).
+     - ``review`` run, case rc3 (``make review-bad``), pipeline model (FAULT 7), specification
+       (Chain pointers)
+     - Already handled. The move from a held entry sets need from held_named_written or a lane of
+       the same cycle that shows the entry of held_next, as Chain pointers states. rc3 passes.
    * - RC-4
      - serious
      - The head refill pipeline is not specified: read literally a TLP is requested twice, and with
@@ -334,8 +355,11 @@ core-level testbench in the simulator.
        1-beat TLPs against 0.536.
      - State which pointers are masked while their read is in flight, when a second refill may issue
        and when it is dropped.
-     - ``doc/revision_c.rst``
-     - Open, against revision C (not on main).
+     - ``smalltlp``, specification (Requests)
+     - Fixed in the specification. Requests states the early read and when it is kept, ``rd_same``
+       for a cell granted in the previous cycle, the refill of the class's next first cell after a
+       granted refill, and when a refill is dropped. Stored back-to-back 1-beat TLPs reach 100% of
+       port rate on ``smalltlp``.
    * - RC-5
      - serious
      - An egress waiting for credits repeats its early read with need 1 on one link row every cycle,
@@ -343,83 +367,120 @@ core-level testbench in the simulator.
        is not in the revision C text.
      - Write the ageing into the revision C link writes, and keep the entry of a dropped read as
        held.
-     - ``doc/revision_c.rst``
-     - Open, against revision C (not on main).
+     - ``review`` run, case rc5 (``make review-bad``), specification (Link writes)
+     - Open in part. A slot that has waited four cycles takes its pair's link read port for one
+       cycle, as Link writes states, and rc5 passes. Keeping the entry of a dropped read as held is
+       not built and not tested. Corner cases states that such an entry is not kept.
    * - RC-6
      - serious
      - Only the request nearest the round-robin pointer subtracts the cells admitted in the previous
        cycle: with 40 cells free and 17 not yet counted, two 17-cell posted requests are both
        admitted.
-     - Judge every request against free_shared less the previous cycle's admissions and the other
-       requests of the cycle.
-     - ``doc/revision_c.rst``
-     - Open, against revision C (not on main).
+     - The request nearest the round-robin pointer is judged against free_shared less the posted
+       cells admitted in the previous cycle. Every other posted request is judged against that room
+       less every posted request of the cycle, its own included, plus its own cells.
+     - ``review`` run, cases rc6 and rc6_own (``make review-bad``), ``threshold``, specification
+       (Admission)
+     - Fixed. The case of the row was already handled, and rc6 passes. A second form was not: an
+       ingress admitted in the previous cycle was weighed by that TLP alone, and its new request was
+       left out. With host 0 and drive 2 each sending a 1-cell message to drive 1 and then a 17-cell
+       write, and 25 free shared cells, both writes were admitted. ``swc_bm_admit`` now takes
+       room_others = shared_base_q - pending_total - weight_total, and the room of the nearest
+       request is unchanged. rc6_own failed before and passes now. Admission states the rule as
+       built.
    * - RC-7
      - serious
      - Rank decode, two grant-accept iterations, the row select, the write's bank choice and the
        late cancel fall into one cycle with no timing budget.
      - A budget in the timing plan and a trial synthesis and placement of the read arbiter with
        placement.
-     - ``doc/revision_c.rst``
-     - Open, against revision C (not on main).
+     - placed-timing report of the read arbiter (run R8)
+     - Open. The Timing plan names the arbiter path as the longest of the design and gives its
+       synthesized delay alone (about 850 ps to the bank rows), but no budget per stage. The arbiter
+       path is among the failing paths of the trial placement of revision C. Placed timing is not
+       yet reported.
    * - RC-8
      - serious
      - The Murphi models still describe revision A, so RC-1 to RC-3 are unchecked counterexamples.
      - Model revision C at 2 ingresses, 1 egress, 1 class, 2 pairs.
-     - ``doc/revision_c.rst``
-     - Open, against revision C (not on main).
+     - ``make model`` (both models and their broken copies), specification (Protocol models)
+     - Fixed. Not an RTL fault. Both Murphi models describe revision C. The pipeline model found the
+       faults of RC-1 to RC-3 in earlier texts and keeps each as a broken copy (FAULT 6 to 8).
    * - RC-9
      - minor
      - The rule that a queue admits nothing while its previous admission is uncounted was dropped,
        so len(q) and pool use lag one cycle.
      - len(q) and pool use include the previous cycle's admissions.
-     - ``doc/revision_c.rst``
-     - Open, against revision C (not on main).
+     - specification (Admission), ``review`` run, case rc6 for the shared room
+     - Fixed, checked by reading the RTL. len(q), the emptiness of q and the pool use add the cells
+       admitted in the previous cycle, and the shared room subtracts them. Admission states this.
+       rc6 judges requests in the cycle after an admission. No run aims at len(q) or the pools in
+       that cycle.
    * - RC-10
      - minor
      - A pointer has no cell position and the turn bit no update rule, so the next two unread cells
        are undefined after an out-of-order read.
      - A position per pointer, and release only after every cell is read.
-     - ``doc/revision_c.rst``
-     - Open, against revision C (not on main).
+     - specification (Chain pointers, Frees and done)
+     - Fixed, checked by reading the RTL. Every pointer has a 6-bit place, c for chain c after reset
+       and two more at every move, from which the older pointer, the staging slot and the TLP of a
+       cell follow. The done event and the credit release wait until every cell of the TLP has
+       arrived, counted down from its cell count. No case aims at this.
    * - RC-11
      - minor
      - One queue may hold two open TLPs, while the per-queue state covers one.
-     - Define the record of an unwritten cell at another ingress.
-     - ``doc/revision_c.rst``
-     - Open, against revision C (not on main).
+     - An unwritten cell is held as an open reference, its ingress and tail 0 or tail 1 of that
+       ingress's open TLP. Each ingress keeps its own predecessor, remaining count and two successor
+       registers.
+     - ``review`` run, case rc2 (a predecessor that is an unwritten cell of a TLP open at another
+       ingress), specification (Link writes)
+     - Already handled, checked by reading the RTL. An ingress has at most one open TLP, so open
+       TLPs of several ingresses in one queue are held apart. Link writes now gives this state in a
+       table. rc2 passes.
    * - RC-12
      - minor
      - The corner cases say first two cells written, elsewhere queue order.
      - First two cells in queue order.
-     - ``doc/revision_c.rst``
-     - Open, against revision C (not on main).
+     - specification (Queues and link entries, Corner cases)
+     - Fixed in the specification, which says the first two cells in queue order in both places. The
+       RTL announces a cell whose predecessor reference is empty, which is one of the first two
+       cells in queue order (checked by reading).
    * - RC-13
      - minor
      - Counted as used until freed conflicts with admission counting and the 36 tail cells.
-     - Refer it to the free map.
-     - ``doc/revision_c.rst``
-     - Open, against revision C (not on main).
+     - Admission counts a TLP's cells from admission until every cell is read, and the queue tails
+       by 18 cells and one more per class whose pointers both await.
+     - specification (Queue tails and frees, Admission)
+     - Fixed in the specification, checked by reading the RTL. The phrase "counted as used until
+       freed" is gone. The gap between the admission count and the free map is RB-4.
    * - RC-14
      - minor
      - A hand-off cell has no progress bound against the link slots.
-     - Age hand-off cells.
-     - ``doc/revision_c.rst``
-     - Open, against revision C (not on main).
+     - None yet. Age hand-off cells as slots are aged.
+     - not covered by a run, specification (Corner cases)
+     - Listed, checked by reading the RTL. A hand-off cell takes only a pair whose link write port
+       no slot and no late own entry holds, and has no age. Corner cases states it as a known
+       limitation.
    * - RC-15
      - minor
      - At 7 banks the model gives 92.7% on workload, 95.8% at 17 beats and a gap of 13 cycles,
        against the requirement that full rate holds from 7 to 9 banks.
-     - List it as a miss, or restrict the range with a reason.
-     - ``doc/revision_c.rst``
-     - Open, against revision C (not on main).
+     - Listed as a miss. The bank count stays at 8.
+     - ``make buffer-model`` (cycle model at 7, 8 and 9 banks), specification (Memories, Bank count)
+     - Listed. Memories and Bank count state that 7 banks miss full rate against the requirement
+       (92.7% on the workload in the cycle model). Not run on the RTL, since the testbench is fixed
+       at 8 banks.
    * - RC-16
      - minor
      - The interface row for two ingresses into one queue and the cost section's cut figures are out
        of date.
-     - Update both.
-     - ``doc/revision_c.rst``
-     - Open, against revision C (not on main).
+     - Both updated with the design specification.
+     - none (documents)
+     - Fixed in the documents. The interface row gives one admission per queue per cycle, the other
+       a cycle later at the earliest, and each TLP whole, as the RTL does (checked by reading). The
+       cut table of the specification counts both read buses of an outer pair (1,779 wires against
+       4,495 usable tracks, 40%), and its figures add up. The cell count there is a trial figure,
+       and the final one comes from run R8.
    * - TB-1
      - serious
      - rx_ready is registered, and a configuration request closed rx only once its last beat was

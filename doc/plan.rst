@@ -113,9 +113,14 @@ Memories
 cycle. A cell address is {bank[3:0], row[5:0]}, 10 bits. Bank 2p keeps its link entries in bits
 [31:0] of link memory p and bank 2p+1 in bits [63:32], written through the mask.
 
-The buffer holds 64 x NUM_BANKS cells: 448, 512 or 576 for 7, 8 or 9 banks. The macro timing
-views are typical-only (218 ps clock to output, 50 ps setup and 50 ps hold on every input), so
-every figure in this document that rests on them is an estimate. We derate the macro arcs by 10%.
+The buffer holds 64 x NUM_BANKS cells: 448, 512 or 576 for 7, 8 or 9 banks. The RTL builds with
+7 or 9 banks as well, but in the cycle model only 8 and 9 meet the rates. With 7 banks the design
+misses full rate, against the requirement that it hold from 7 to 9 banks, and the cycle model gives
+92.7% of port rate on the sustained workload (see Bank count). The testbench runs only at 8 banks.
+
+The macro timing views are typical-only (218 ps clock to output, 50 ps setup and 50 ps hold on
+every input), so every figure in this document that rests on them is an estimate. We derate the
+macro arcs by 10%.
 
 Queues and link entries
 -----------------------
@@ -312,11 +317,41 @@ before c in queue order.
 * For cell 0 or 1 of a TLP, p is the second-to-last or the last cell of the queue before the TLP.
   With one-cell TLPs this may be a cell of the TLP before the previous one.
 
-The buffer manager keeps, per queue, the last two cells in queue order. Either may be a cell not
-yet written, the second-to-last or last cell of a TLP open at an ingress (first cell written, last
-not yet), and is then held as that ingress and position. Per ingress it keeps the predecessor of
-its next cell, its last cell written and the cells of its open TLP still to be written. The entry
-is written in one of two ways.
+A TLP is open at its ingress from the write of its first cell to the write of its last. An ingress
+has at most one open TLP, because its FIFO is in order, but one queue can hold open TLPs of several
+ingresses. A cell not yet written is therefore held as an open reference, the ingress and tail 0
+(the second-to-last cell of its open TLP) or tail 1 (the last cell). The reference turns into the
+cell's address in the cycle that ingress writes the cell. The buffer manager keeps this state:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - state
+     - per
+     - contents
+   * - last two cells
+     - queue
+     - the second-to-last and the last cell in queue order, each an address, an open reference,
+       or none while the queue has had fewer cells since reset
+   * - predecessor
+     - ingress
+     - the predecessor of the next cell of its open TLP, an address or an open reference. A first
+       cell takes the queue's second-to-last cell instead and loads this with the queue's last.
+   * - last cell
+     - ingress
+     - the last cell the ingress wrote, the predecessor of the cell after next
+   * - remaining
+     - ingress
+     - cells of its open TLP still to be written, from the cell count of the first cell
+   * - successor 0, successor 1
+     - ingress
+     - address and info of a later cell whose entry tail 0 or tail 1 of the open TLP owes
+   * - two link slots
+     - ingress
+     - p, c, the info of c and the slot's age
+
+The entry is written in one of two ways.
 
 * Slot. If p is written, the entry (p, c and the info of c) goes into a link slot of the ingress
   that wrote c, and is written into p's pair at least one cycle after c. Each ingress has two
@@ -325,8 +360,8 @@ is written in one of two ways.
   slot whose row is read in its pair in that cycle stays for another cycle. An ingress writes a
   cell only when one of its slots is empty at the start of the cycle.
 * Hand-off. If p is one of the last two cells of a TLP open at another ingress and is not yet
-  written, the address and info of c go into that ingress's successor register (``successor_0``
-  for its TLP's second-to-last cell, ``successor_1`` for its last cell). The entry is then
+  written, the address and info of c go into that ingress's successor register (successor 0
+  for its TLP's second-to-last cell, successor 1 for its last cell). The entry is then
   written as the own entry of p, in p's own pair, in the cycle p is placed. An open TLP owes at
   most two entries, because only its last two cells can be predecessors of a later TLP.
 
@@ -369,9 +404,20 @@ Distributed Computing Environment", Section III.A, the Temp array). Each cell's 
 before the read grants, and its bank is settled after them among the banks of the pair that no
 read uses.
 
-``swc_bm_alloc`` keeps one ready free row in every bank, its lowest free row, and replaces it at
-the end of the cycle in which it is taken. It ranks the pairs by the free count of their better
-bank, ties going to the lower pair, and registers the ranking.
+``swc_bm_alloc`` keeps the free map and, outside it, one ready row per bank. A cell written into
+the bank takes its ready row, in the cycle of the write or, for a deferred cell, in the cycle it
+was placed. At the end of that cycle the bank takes as its new ready row the lowest row of the free
+map as the map stood at the start of the cycle, and removes it from the map. The search runs from
+the map registers alone, so the late write only selects between the old and the new row. A row
+freed in the same cycle enters the map at that edge and is not a candidate until the next cycle.
+A bank whose map is empty holds no ready row, takes no cell and looks again in every cycle. A cell
+freed by an egress enters the map at the end of the cycle after the free, since the manager
+registers the free, and can be taken as a ready row in the cycle after that.
+
+The allocator also counts the free cells of every bank, its ready row included, from the frees and
+from the writes of the previous cycle. It ranks the pairs by the free count of their better bank,
+ties going to the lower pair, and registers the ranking and the better bank of each pair. The
+ranking that placement uses therefore leaves out the writes of the two cycles before.
 
 The pair of every FIFO head cell is matched from registers and the head fields. A head cell takes
 part when admission allows it and one of its ingress's slots is empty.
@@ -580,7 +626,7 @@ Buffer manager and egress:
    * - ``done_*``
      -
      - to manager
-     - the read of a TLP's last cell, for the admission counts and the credit release
+     - every cell of a TLP has been read, for the admission counts and the credit release
 
 The read crossbar select is a bank number per egress. The manager drives per bank a read enable
 and row and a write enable and row, and per pair a link read enable, row and half, a link write
@@ -591,8 +637,10 @@ Corner cases
 
 * Queue empty after reset. The first two cells of a queue in queue order have no predecessor.
   The manager announces each on ``chain_new`` of its class, and the class's two pointers take
-  them in turn with ``need`` clear, since their entries are written only after later cells. From
-  the third cell on, every cell is named by an entry.
+  them in turn. The first cell's entry is written only after later cells, but the second cell can
+  write its own entry by hand-off in the cycle it is placed, so each load takes need from the
+  lanes of its own cycle (see Chain pointers). From the third cell on, every cell is named by an
+  entry.
 * A queue that drains later is not empty in this sense. Its last two cells stay allocated, both
   pointers of the class await their entries, and the next TLP's first two cells reach the egress
   on the broadcast of those entries.
@@ -607,12 +655,28 @@ Corner cases
   and on ``lw_info`` or ``chain_new_info``. The egress holds it in the pointer and then in the
   head register.
 * A granted read that is dropped (an early read whose pick does not come, or a head refill whose
-  head is not picked) does not move its pointer.
+  head is not picked) does not move its pointer. A link entry read with it is not kept, so the
+  repeated read needs the link read port again.
 * A deferred cell. Its pair takes no cell in the next cycle and its bank serves no read. If its own
   entry has not gone yet, the entry follows in the same cycle. Nothing else waits for it, since
   its place in the queues, the link state and admission moved on when it was placed.
 * A late own entry. It holds its pair's link write port for a cycle, so slots of that pair wait
   and placement gives the pair no own-entry cell.
+
+Two known limitations of the design remain. Neither is covered by a testbench run.
+
+* A cell that writes its own entry (hand-off) has no progress bound. It takes only a pair whose
+  link write port no slot and no late own entry holds, and unlike a slot it does not age. While
+  waiting slots of the other ingresses hold the link write port of every pair with a ready row,
+  the cell stays at its FIFO head and its ingress stops, and so does every egress that waits for
+  the entry it carries. No bound on that wait has been worked out.
+* Admission room comes back before the cells. A TLP stops counting in admission at its done
+  event, once every cell has been read. Its cells return to the free map only after the egress
+  holds their entries and they have passed its free queue (eight entries, one leaving per cycle)
+  and the manager's free register. For some cycles admission can therefore count more free cells
+  than the free map and the ready rows hold. A TLP admitted then, a non-posted or completion TLP
+  within its pool included, can find no pair with a ready row and wait at its FIFO head until
+  cells return. No cell is lost, but the pools do not guarantee that such a TLP never waits.
 
 Bank count
 ----------
@@ -854,8 +918,8 @@ Ingress flow control toward each link partner uses PCIe credits, which the core 
 one for completions, set by registers to cover the credits that its link layer advertises
 (defaults 6 and 24 cells). A non-posted or completion TLP is admitted while its port's pool has
 room for its cells. A request replaced by a completion is judged against the non-posted pool of
-its ingress. Since the link partner stays within the advertised credits, such a TLP never waits at
-the ingress for room.
+its ingress. Since the link partner stays within the advertised credits, such a TLP is never
+refused. It can still wait briefly for a free row (see Corner cases).
 
 A pool covers h header credits and d data credits when it holds at least h + floor(d/2) cells,
 because a TLP with k data credits has 1 + k beats and therefore ceil((1+k)/2) cells. A TLP with at
@@ -879,9 +943,9 @@ A posted TLP of n cells to queue q is admitted when n <= free_shared and either
 len(q) + n <= alpha x free_shared or q is empty. The first term matters for alpha above 1: two
 posted requests judged in one cycle could otherwise each pass the alpha term against room for
 only one (a counterexample of the message model, covered by the ``threshold`` run). Alpha is a
-power of two from 1/4 to 4 (default 1), compared exactly. The cells count as used from admission
-until the egress has read the TLP's last cell, so an admitted TLP always finishes. A posted TLP
-that is refused waits in its ingress FIFO (and the TLPs behind it wait too), which PCIe allows.
+power of two from 1/4 to 4 (default 1), compared exactly. The cells of a TLP count as used from
+admission until the egress has read every cell of it, so an admitted TLP always finishes. A posted
+TLP that is refused waits in its ingress FIFO (and the TLPs behind it wait too), which PCIe allows.
 
 * In the first cycle a first cell is in its ingress FIFO slot, the ingress asserts ``adm_valid``
   with the cell's egress, class, cell count and ``adm_replaced``, driven from the slot registers.
@@ -892,20 +956,21 @@ that is refused waits in its ingress FIFO (and the TLPs behind it wait too), whi
   requests behind it wait.
 * A first cell at the FIFO head is written only when its request is admitted. The earliest write
   is therefore two cycles after it entered the FIFO. Other cells need no admission.
+* An admission enters the registered counts (len(q), pool use and posted cells in use, and so
+  free_shared) only at the end of the cycle after its decision. The decisions of that cycle add
+  it themselves: len(q), the emptiness of q and the pool use include the cells admitted in the
+  previous cycle, and the posted room is taken less those cells (P below). A queue may therefore
+  admit a TLP in every cycle.
 * At most one TLP per queue is admitted per cycle. Among requests to one queue only the one
-  nearest the round-robin pointer is judged, and the others wait for the next cycle. A queue may
-  admit a TLP in every cycle, because len(q), the emptiness of q and the pool use include the
-  cells admitted in the previous cycle, which the registered counts do not hold yet.
-* The posted request nearest the round-robin pointer is judged against free_shared less the
-  posted cells admitted in the previous cycle. Every other posted request of n cells is judged
-  against free_shared + n - W, where W sums over the ingresses the posted TLP admitted in the
-  previous cycle or, for an ingress without one, its posted request of the cycle. The pointer
-  moves past that request when it is admitted.
-
-Note that an ingress that admitted a posted TLP in the previous cycle and whose next posted request
-is not nearest the pointer is weighed by the earlier TLP alone, so its new request is not counted
-against free_shared. Two decisions of one cycle can then admit more posted cells than free_shared
-holds. No run covers this case, and it is open.
+  nearest the round-robin pointer is judged, and the others wait for the next cycle.
+* The posted request nearest the round-robin pointer is judged against free_shared - P, where P
+  is the posted cells admitted in the previous cycle. Every other posted request of n cells is
+  judged against free_shared - P - W + n, where W sums the posted requests of the cycle at every
+  ingress, its own and the nearest one included. Both the test n <= room and the alpha test use
+  this room. A request other than the nearest is therefore admitted only if every posted request
+  of the cycle fits together, so the decisions of one cycle never admit more posted cells than
+  the room holds. The pointer moves past the nearest request when it is admitted and stays on it
+  otherwise.
 
 With the defaults and 8 banks, free_shared is 494 - 180 = 314 cells when the buffer is empty. At
 alpha = 1/4 one queue may then hold 78 posted cells, more than a maximum-size TLP of 17.
@@ -914,8 +979,8 @@ Credit release
 --------------
 
 * A forwarded TLP releases one header credit and ceil(length/4) data credits of its class when the
-  egress has read its last cell. The release does not wait for the free of that cell, which is
-  held until two later cells of its queue are written.
+  egress has read every cell of it. The release does not wait for the free of its last cells,
+  which are held until two later cells of its queue are written.
 * A dropped TLP releases its own credits when its last beat is discarded at the ingress.
 * A request replaced by a completion (configuration request or Unsupported Request) keeps its
   non-posted credits until the egress has read its completion's cell. It then releases one
@@ -989,10 +1054,19 @@ the info.
      - the entry of held_next is already written
    * - place
      - 6
-     - place of the cell in its queue, modulo 64
+     - place of the cell in its queue, modulo 64. It is c for the pointer of chain c after reset,
+       and every move adds two.
+
+Of two pointers, the older is the one whose place is behind the other's by 1 to 31, modulo 64,
+which holds while the two places are less than 32 apart.
 
 * EMPTY after reset. The first ``chain_new`` of the class loads the pointer of chain 0, the second
-  the pointer of chain 1, each KNOWN with ``chain_new_addr``, ``chain_new_info`` and need clear.
+  the pointer of chain 1, each KNOWN with ``chain_new_addr`` and ``chain_new_info``. Need is set
+  when a lane of the same cycle shows the entry of ``chain_new_addr``, and clear otherwise. The
+  second cell of a queue can write its own entry by hand-off in the cycle it is placed, and that
+  entry is broadcast in the cycle of ``chain_new``, before the pointer can watch for it. An entry
+  is never written before its cell, and one written with its cell is on a lane in the cycle of
+  ``chain_new``, so the compare finds every entry that the pointer would otherwise miss.
 * A granted read of a KNOWN pointer's cell moves the pointer at the end of cycle n+1, where n is
   the grant cycle, so the named cell can be requested from cycle n+2:
 
@@ -1017,9 +1091,9 @@ written and clears need only when it catches that entry. A pointer loaded from t
 from a held entry knows from ``lw_named_written`` (and the second compare) whether the entry of
 its cell was written before it could watch for it, and catches every later write. A read that
 skips the link memory therefore always finds the entry of its cell either held or not yet
-written. The one case these rules miss is a second cell since reset that writes its own entry in
-the cycle it is placed (see Findings). The broadcast enters each egress without a register, and
-each pointer compares its addr and held_next with every lane.
+written. A pointer loaded from ``chain_new`` knows the same from the lane compare of its load
+cycle. The broadcast enters each egress without a register, and each pointer compares its addr
+and held_next with every lane, and each class compares ``chain_new_addr`` with every lane.
 
 Requests
 --------
@@ -1037,13 +1111,13 @@ will stand in the next cycle.
 * Bit 2. A head refill, for a class whose head register is empty, or full and likely to be picked
   in the next cycle while no TLP is being read. It reads the class's next first cell, from the
   earlier of the class's pointers that names a first cell, once every earlier cell of its chains
-  is known not to be one. This may come before the last cells of the TLP being read, because the
-  cell goes to the head register and not to staging. Classes take turns in round robin. When the
-  refill of a cycle is granted, the next cycle asks for the class's following first cell, so that
-  one-cell TLPs of a class can leave one per cycle. A refill is also read ahead of a head that
-  waits for credits alone on an egress with nothing staged, and such a refill does not set
-  ``rd_dry``. A refill that arrives while its class's head is full and not picked, or out of queue
-  order, is dropped and its pointer does not move.
+  is known not to be one (the RTL checks less, see Findings). This may come before the last cells
+  of the TLP being read, because the cell goes to the head register and not to staging. Classes
+  take turns in round robin. When the refill of a cycle is granted, the next cycle asks for the
+  class's following first cell, so that one-cell TLPs of a class can leave one per cycle. A
+  refill is also read ahead of a head that waits for credits alone on an egress with nothing
+  staged, and such a refill does not set ``rd_dry``. A refill that arrives while its class's head
+  is full and not picked, or out of queue order, is dropped and its pointer does not move.
 * ``rd_link_need`` of each bit is the need of its pointer. ``rd_urgent`` is set while four beats
   or fewer are staged at the start of the cycle, and ``rd_dry`` while none were at the start of
   the previous one.
@@ -1062,8 +1136,10 @@ A cell is freed when the egress holds its data and its own entry (see Queue tail
 cell read with its link entry and ``rd_next_valid`` set, or read while its entry was held or shown
 on a lane, that is one cycle after the arrival. Otherwise the free waits until the broadcast
 resolves the AWAIT pointer. Frees pass through a free queue of eight entries, fed by the arrival
-and by the six pointers, and leave one per cycle. The done event (``done_*``) and the credit
-release of a TLP follow the data of its last cell, not its free.
+and by the six pointers, and leave one per cycle. The two chains can deliver the cells of a TLP out
+of order, so the egress counts down the cells still to arrive from the cell count at the pick. The
+done event (``done_*``) and the credit release follow the arrival that ends the count, not the
+free of any cell.
 
 tx_valid may drop inside a TLP when a read waits for its address or loses its bank to another
 egress. With rx free of gaps, idle cycles inside TLPs must stay below 1% of the beats sent on
@@ -2118,7 +2194,7 @@ Results
      - read skipped the link memory for an entry written and not held
    * - pipeline
      - 6
-     - ``chain_new`` loads need clear (the RTL)
+     - ``chain_new`` loads need clear (earlier RTL)
      - read skipped the link memory for an entry written and not held
    * - pipeline
      - 7
@@ -2139,18 +2215,19 @@ Findings
 --------
 
 The pipeline model found three faults in earlier texts of this specification. Each is kept as a
-broken copy that shows the failing trace. The RTL and this text follow the fixed rule for the
-second and third, and not yet for the first.
+broken copy that shows the failing trace. The model and this text follow the fixed rule for all
+three, and the RTL for the first two. The ``review`` testbench run has a case for each (rc2, rc3
+and rc1), and ``make review-bad`` shows each case fail on a copy of the RTL with the earlier rule.
 
 * The second cell of a queue since reset can write its own entry. Ingress A places the first
   cell of a 3-cell TLP X on a fresh queue, and ingress B places a 1-cell TLP Y on the same queue
   while X's second cell is still on A's rx. Y's predecessor is X's second cell, so its address
   goes to A's successor register, and X's second cell writes the entry as its own in the cycle it
-  is placed. The entry is broadcast in the cycle in which ``chain_new`` loads the pointer with
-  need clear, so the pointer misses it, the read of that cell skips the link memory, and the
-  chain stops. The model sets need on ``chain_new`` when the announced cell writes its own entry
-  in that cycle. The RTL still loads need clear, as FAULT 6 does, so this fault is open in the
-  RTL.
+  is placed. The entry is broadcast in the cycle in which ``chain_new`` loads the pointer, so a
+  load with need clear misses it, the read of that cell skips the link memory, and the chain
+  stops (FAULT 6). The model sets need on ``chain_new`` when the announced cell writes its own
+  entry in that cycle. The RTL compares ``chain_new_addr`` with the lanes of the load cycle,
+  which sets need in that case too (see Chain pointers).
 * A pointer that holds the entry of its cell (p names x) moves to x with need equal to
   held_named_written. When the entry of x is broadcast in the cycle of that move, it sets
   held_named_written one cycle too late, and the pointer lands on x with need clear although x's
@@ -2159,12 +2236,19 @@ second and third, and not yet for the first.
 * The first text of the head refill read "the KNOWN pointer with info.first set". With a 3-cell
   TLP X and 1-cell TLPs Y and Z of one ingress in one queue, X's last cell wrote its entry early
   by hand-off. One pointer reached Z while the other still held X's second cell and had not
-  learned Y, so Z was loaded as the head before Y (FAULT 8). The model and the RTL take the present
-  rule, the earlier pointer once every earlier cell is known not to be a first cell. The drop of a
+  learned Y, so Z was loaded as the head before Y (FAULT 8). The model takes the present rule,
+  the earlier pointer once every earlier cell is known not to be a first cell. The drop of a
   refill that arrives out of queue order also suffices alone: with the first text of the request
   and that drop, the model finds no error.
 
-No testbench run covers these cases yet.
+The RTL checks less than the third rule. It refills from the later pointer when the earlier one
+is KNOWN and names a cell that is not a first cell, without regard to the cells between them, and
+it keeps an arriving refill whenever the other pointer is not older or is KNOWN and names no first
+cell. With the earlier pointer at place 26 and the later one at place 29, cell 28 is not yet known
+and may be a first cell that the refill passes. The rc1 case reaches this state (place 26 not a
+first cell, place 29 a first cell, the refill granted while the read of bit 0 lost its bank) and
+found no reordering in 16 rounds, but no run or model shows that the state cannot lead to one.
+This is open in the RTL.
 
 The message model also showed, at 10 cells, that posted traffic deadlocks when the pools and the
 tail cells leave no shared room: no posted TLP is admitted, and the tails wait for posted cells.
