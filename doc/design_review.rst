@@ -41,45 +41,59 @@ results are from the core-level testbench in the simulator.
        TLP and a cut-through egress ran dry. Placing writes after the reads of the same cycle also
        missed the period by about 180 ps.
      - The first fix (a write-slot table, writes before reads) fell short of rate, see CM-1. Reads
-       now go first, and each cell's bank is chosen in its write cycle among the banks that no
-       read uses. Only the bank within the pair waits for the read grants, which keeps the rest
-       of the placement off the read path.
+       now go first. Each cell's pair is matched from registers before the read grants, and only
+       its bank is settled after them, among the banks of the pair that no read uses. This keeps
+       the rest of the placement off the read path. In revision C a cell whose pair has no usable
+       bank is deferred by a cycle.
      - ``workload`` (port_rate_pct at least 99), ``bankstress`` (idle bound), placed-timing
-       report of the write placement path
-     - Open. ``workload`` 91.1. ``bankstress`` 93.8%, with idle cycles inside TLPs over 1% on
-       ports 1, 2, 4 and 5. Placed timing of revision B is not yet reported.
+       report of the write placement path (run R8)
+     - Fixed on the bench in revision C. ``workload`` gives 99.3 and ``bankstress`` 98.0% on its
+       lowest port, with no port over 1% idle inside TLPs and a longest tx gap inside a TLP of 1
+       cycle. Open for timing, since placed timing of the write placement path is not yet
+       reported. Revision B gave 91.1 and 93.8%, with ports 1, 2, 4 and 5 over 1% idle.
    * - DR-2
      - serious
      - Every TLP starts a new cell. 1-beat TLPs at full rate need six writes and six reads per
        cycle against four, and 3-beat TLPs need exactly four. The budget held only for whole
        cells.
-     - The specification states the target rate for each TLP size. It is full rate for even sizes
-       and from 13 beats. Revision B adds a second link write for every first cell, which caps 1-
-       to 3-beat TLPs below the target and below the Gen4 x4 link rate.
+     - The specification states the target rate for each TLP size (Access budget and rate held).
+       It is full rate for even sizes and from 13 beats. Revision B added a second link write for
+       every first cell, which capped 1- to 3-beat TLPs below the target and below the Gen4 x4
+       link rate. Revision C writes one link entry per cell.
      - ``sizes`` (1, 2, 3 and 17 beats against the table)
-     - Open. 27.5%, 55.3%, 55% and 93.6% for 1, 2, 3 and 17 beats, against 53.5%, 99%, 80.2% and
-       99%. The 3-beat stream also has a 9-cycle gap inside a TLP.
+     - Fixed in revision C. ``sizes`` gives 57.6%, 99.8%, 85.0% and 99.3% for 1, 2, 3 and 17
+       beats, against 53.6%, 99%, 80.4% and 99%, and passes its gap bound. The margin at 17 beats
+       is 0.3 points. Revision B gave 27.5%, 55.3%, 55% and 93.6%, with a 9-cycle gap inside a
+       3-beat TLP.
    * - DR-3
      - serious
      - With one head register per class and nothing behind it, back-to-back 2-beat TLPs of one
        class reached 67% of port rate and 1-beat TLPs 33%.
-     - The next TLP is picked as soon as the committed TLP is fully read into staging. A one-cell
-       head's next field drives the next head refill in the cycle it arrives, when it is valid.
-     - ``smalltlp`` (no idle cycle on tx between back-to-back 1- and 2-beat TLPs)
-     - Open. 32.4% at 1 beat and 65% at 2 beats. The late next is rarely written when the head
-       arrives, so the class chain waits for the broadcast.
+     - The next TLP is picked as soon as the committed TLP is fully read into staging. In revision
+       C consecutive one-cell TLPs of a class alternate between the class's two chains, and a
+       granted head refill is followed in the next cycle by the refill of the class's next first
+       cell (Requests).
+     - ``smalltlp`` (back-to-back 1- and 2-beat TLPs of one class, stored and streamed, each at
+       99% of port rate or more)
+     - Fixed in revision C. ``smalltlp`` gives 100% of port rate in all four streams. Revision B
+       gave 32.4% at 1 beat and 65% at 2 beats, because the late next was rarely written when the
+       head arrived and the class chain waited for the broadcast.
    * - DR-4
      - serious
      - The fallback of two next-cell addresses per link entry could not be filled with
        allocation one cell ahead and one reserve per queue. A two-cycle chase moves exactly one
        cell every two cycles, so a lost read is never made up.
-     - The one-cycle chase stays, and the fallback is withdrawn, because revision B allocates no
-       cell ahead. A read lost to another egress is made up through six staging cells, and a
-       next field that is not yet written comes from the broadcast.
-     - placed-timing report of the chase path, ``workload``
-     - Fallback withdrawn. The chase timing is open, since placed timing of revision B is not yet
+     - Revision B withdrew the fallback, because it allocates no cell ahead, and kept the
+       one-cycle chase. Revision C gives each egress two known next cells per class, so the next
+       field read names a cell needed two cells later, and the egress pointers are registers. A
+       read lost to another egress is made up through six staging cells, and a next field that is
+       not yet written comes from the broadcast.
+     - placed-timing report of the link memory output and the broadcast into the egress pointers
+       (run R8), ``workload``
+     - Fixed in revision C. The fallback and the one-cycle chase are both gone, and ``workload``
+       gives 99.3 (91.1 on revision B). The link memory output still ends at the pointer
+       registers of every egress through the read crossbar, and its placed timing is not yet
        reported.
-       ``workload`` 91.1, open with DR-1.
    * - DR-5
      - serious
      - A host sends one-cell reads to a drive that holds its non-posted credits at zero. Reads
@@ -106,12 +120,16 @@ results are from the core-level testbench in the simulator.
      - A north-south cut through a middle bank column had to carry every ingress bus, every
        pair read bus and the pass-through, 3,072 wires against about 2,950 usable east-west
        tracks.
-     - One central channel holds both crossbars and the cell-wide logic, and the ports run
-       beat-wide buses to it. The worst cut now carries 1,772 wires, the link write port
-       included, against 3,328 usable tracks.
-     - global-route congestion of the first placement, track table in the specification
-     - Open until a placement of revision B is reported. The track table still rests on the first
-       area estimate.
+     - One central channel holds both crossbars, the link memories and the cell-wide logic, and
+       the ports run beat-wide buses to it. The worst cut, through an inner bank column, carries
+       1,779 wires against 4,495 usable tracks (40%). It counts the write port and both read ports
+       of the outer pair. The first count was 1,772 wires against 3,328 usable tracks.
+     - global-route congestion of a placement of revision C (run R8), specification (East-west
+       tracks per cut)
+     - Open until a placement of revision C is reported. The track table now rests on the outline
+       fixed from revision B. The routed R5 design of revision B, with one read bus per outer
+       pair, used 60% of the usable tracks across the pair 0 column (67% over the banks), and its
+       global route had 1,589 grid edges over the derated capacity and none over the raw capacity.
    * - DR-8
      - minor
      - Every macro input needs about 50 ps of hold (up to 13,000 hold buffers), and about 15,000
@@ -119,8 +137,11 @@ results are from the core-level testbench in the simulator.
      - Wide enabled registers are clock-gated, the SRAM clock latency is planned, and channel
        area is kept beside the macro input pins.
      - cell count of the first synthesis, hold buffers counted after the first clock tree
-     - Open. Synthesis gives about 134,000 cells and 33,405 flops, over the ceiling of 104,000
-       cells. Every ASAP7 scan-capable flop has only a QN output, so most flops bring an inverter.
+     - Open. Trial synthesis of revision C gives 201,460 cells, 42,112 of them flops, under the
+       ceiling of 224,000 cells in Cell count. Every ASAP7 scan-capable flop has only a QN output,
+       so wide registers are held inverted where the next stage can read QN. Hold buffers after
+       the first clock tree of revision C are not yet reported (run R8). The first synthesis gave
+       about 134,000 cells and 33,405 flops, over the ceiling of 104,000 cells set then.
    * - DR-9
      - minor
      - At alpha = 1/4 a posted TLP of many cells could never be admitted, because the threshold
@@ -164,12 +185,15 @@ results are from the core-level testbench in the simulator.
        egress asks for one random bank per cycle, a pair serves a read with probability about
        0.61, which gives 2.4 reads per cycle against the 3.2 needed.
      - The cycle model confirmed the case (CM-1). Reads now go first and writes avoid the banks
-       being read. Each egress still offers two candidates, and six staging cells cover a read
-       that is refused.
-     - ``sizes`` (17 beats) and ``workload``, unit testbench of the buffer manager at 7, 8 and 9
+       being read. Revision C reads each bank on its own, so a pair serves two reads, or a read and
+       a write, in a cycle. Each egress offers up to three requests, ranked by the beats it has
+       staged, and six staging cells cover a read that is refused.
+     - ``sizes`` (17 beats) and ``workload`` at 8 banks, ``make buffer-model`` at 7, 8 and 9
        banks
-     - Open. 93.6% at 17 beats and ``workload`` 91.1 with 8 banks. The buffer manager alone
-       reaches 93%, 96% and 100% with 7, 8 and 9 banks.
+     - Fixed in revision C at 8 banks. ``sizes`` gives 99.3% at 17 beats and ``workload`` 99.3.
+       The cycle model gives 95.8%, 99.5% and 99.5% at 17 beats with 7, 8 and 9 banks, and the
+       miss at 7 banks is RC-15. The testbench runs at 8 banks only. Revision B gave 93.6% and
+       91.1, and its buffer manager alone reached 93%, 96% and 100% with 7, 8 and 9 banks.
    * - R2-3
      - serious
      - The plan had a register after the pick in the central egress and another at the pins, so a
@@ -201,9 +225,11 @@ results are from the core-level testbench in the simulator.
      - Reads go first. A cell write that carries a link entry is cancelled, and a late next waits
        in its slot, when its row equals the row read in its pair. The link memory model returns
        unknown data and flags the collision.
-     - ``bankstress`` and ``workload`` with the link memory model's check
-     - Already handled. Neither run flags a collision. Their failures are the rate and idle
-       bounds. The pipeline model still checks revision A only.
+     - ``bankstress`` and ``workload`` with the link memory model's check, ``make model``
+       (pipeline model, FAULT 2)
+     - Already handled. Both runs pass on revision C and the link memory model flags no
+       collision. The pipeline model describes revision C and checks the rule, and its broken
+       copy (FAULT 2) reports a read and write of one link row.
    * - R2-6
      - serious
      - A dropped posted TLP never had cells, so nothing released its credits, and after as many
@@ -224,24 +250,30 @@ results are from the core-level testbench in the simulator.
      - Revision B: reads first in two rounds, each write in a bank that no read uses, late next
        links with a broadcast to the egresses, six staging cells per egress and a four-cell
        ingress FIFO. Queue reserves, the write-slot table and the written-cell map are gone. The
-       same model gives about 99% (97% with 7 banks).
-     - unit testbench of the buffer manager, ``sizes`` (17 beats), ``workload``
-     - Fixed at unit level: 93%, 96% and 100% with 7, 8 and 9 banks. Open on the whole core:
-       93.6% at 17 beats and ``workload`` 91.1. The fix brings DR-2 and DR-3 back open.
+       same model gives about 99% (97% with 7 banks). Revision C keeps reads first and six staging
+       cells, writes one link entry per cell and reads each bank on its own.
+     - unit testbench of the buffer manager (revision B), ``make buffer-model``, ``sizes`` (17
+       beats), ``workload``
+     - Fixed in revision C. At 8 banks ``sizes`` gives 99.3% at 17 beats and ``workload`` 99.3,
+       and the cycle model 99.5% at 17 beats. Revision B reached 93%, 96% and 100% with 7, 8 and
+       9 banks at unit level, but only 93.6% at 17 beats and 91.1 on the whole core, and it
+       brought DR-2 and DR-3 back open. Both are fixed in revision C.
    * - RB-1
      - serious
      - Admission is judged one cycle after a first cell reaches the FIFO head, so a TLP of n cells
        holds the head for n + 2 cycles. Back-to-back 1-, 2- and 3-beat TLPs on one ingress are
        then capped at 0.33, 0.67 and 0.75 beats per cycle, under the stated rates, and one queue
        admits a TLP only every second cycle.
-     - None yet. The fix is to judge the FIFO entry behind the head from registered fields, so
-       that a first cell is admitted when it reaches the head. A trial RTL that offers admission
-       the oldest first cell not yet admitted, ahead of the head, lifted the 1- and 2-beat streams
-       of ``smalltlp`` to 75.4% and 100%, but lowered the 17-beat rate of ``sizes`` from 93.6% to
-       89.8% for a cause not found, and added about 1,750 cells and eight cells of depth to the
-       admission path. It was not taken.
+     - None in revision B. The fix is to judge the FIFO entry behind the head from registered
+       fields, so that a first cell is admitted when it reaches the head. A trial RTL that offers
+       admission the oldest first cell not yet admitted, ahead of the head, lifted the 1- and 2-beat
+       streams of ``smalltlp`` to 75.4% and 100%, but lowered the 17-beat rate of ``sizes`` from
+       93.6% to 89.8% for a cause not found, and added about 1,750 cells and eight cells of depth to
+       the admission path. It was not taken. Revision C admits a first cell when it enters the FIFO.
      - ``smalltlp``, ``sizes``
-     - Open. ``smalltlp`` measures 32.4% and 65%, which are the caps.
+     - Fixed in revision C. ``smalltlp`` gives 100% of port rate in all four streams, and
+       ``sizes`` 57.6%, 99.8% and 85.0% for 1, 2 and 3 beats and 99.3% at 17 beats. Revision B
+       measured 32.4% and 65% on ``smalltlp``, which were the caps.
    * - RB-2
      - serious
      - An egress that waits for credits reads the second cell of its likely head every cycle.
