@@ -56,7 +56,11 @@ module swc_bm_alloc
 
   // REFILL
   // The lowest free row is found from the registers alone, so the late write of the held row
-  // only selects between the two.
+  // only selects between the two. The search runs in groups of eight rows, the lowest group with a
+  // free row picking the first free row of its group, so that it is a few gates deep.
+  localparam int GROUP = 8;
+  localparam int GROUPS = ROWS / GROUP;
+
   logic [NUM_BANKS-1:0][ROWS-1:0]  lowest_hot;
   logic [NUM_BANKS-1:0][ROW_W-1:0] lowest_row;
   logic [NUM_BANKS-1:0]            found;
@@ -68,16 +72,31 @@ module swc_bm_alloc
 
   always_comb begin
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      logic seen;
-      seen = 1'b0;
+      logic [GROUPS-1:0] group_any;
+      logic [GROUPS-1:0] group_first;
+      logic [ROWS-1:0]   row_first;
+
+      for (int group = 0; group < GROUPS; group++)
+        group_any[group] = |free_map_q[bank][group*GROUP +: GROUP];
+
+      for (int group = 0; group < GROUPS; group++) begin
+        group_first[group] = group_any[group];
+        for (int lower = 0; lower < group; lower++)
+          group_first[group] = group_first[group] && !group_any[lower];
+      end
+
+      for (int row = 0; row < ROWS; row++) begin
+        row_first[row] = free_map_q[bank][row];
+        for (int lower = row - row % GROUP; lower < row; lower++)
+          row_first[row] = row_first[row] && !free_map_q[bank][lower];
+      end
+
       lowest_row[bank] = '0;
       for (int row = 0; row < ROWS; row++) begin
-        lowest_hot[bank][row] = free_map_q[bank][row] && !seen;
-        if (free_map_q[bank][row] && !seen)
-          lowest_row[bank] = ROW_W'(row);
-        seen = seen | free_map_q[bank][row];
+        lowest_hot[bank][row] = row_first[row] && group_first[row / GROUP];
+        lowest_row[bank] = lowest_row[bank] | (ROW_W'(row) & {ROW_W{lowest_hot[bank][row]}});
       end
-      found[bank] = seen;
+      found[bank] = |group_any;
 
       refill[bank] = taken[bank] || !held_valid_q[bank];
       free_map_next[bank] = (free_map_q[bank] & ~(refill[bank] ? lowest_hot[bank] : '0)) | released[bank];
