@@ -193,22 +193,28 @@ module swc_ingress
   end
 
   // WINDOW AND BUS COMPARES
+  // a >= b, from the carry out of a - b, which a parallel prefix finds
+  function automatic logic at_least(input logic [43:0] a, input logic [43:0] b);
+    logic [43:0] generate_bits;
+    logic [43:0] propagate_bits;
+    generate_bits = a & ~b;
+    propagate_bits = ~(a ^ b);
+    for (int span = 1; span < 44; span = span * 2) begin
+      for (int bit_index = 43; bit_index >= span; bit_index--) begin
+        generate_bits[bit_index] = generate_bits[bit_index] | (propagate_bits[bit_index] & generate_bits[bit_index - span]);
+        propagate_bits[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index - span];
+      end
+    end
+    return generate_bits[43] | propagate_bits[43];
+  endfunction
+
   logic [3:0] mem_hit;
   logic [3:0] pref_hit;
   logic [3:0] bus_hit;
   logic [3:0] sec_equal;
   logic [3:0] device_hit;
 
-  // The address is formed once from either header form and then compared with every window. A
-  // 4 DW address above 4 GB is in no memory window.
-  logic [11:0] mem_address;
-  logic        mem_reach;
-  logic [43:0] pref_address;
-
-  assign mem_address = four_dw ? dw3_top : dw2[31:20];
-  assign mem_reach = !four_dw || dw2 == 32'd0;
-  assign pref_address = four_dw ? {dw2, dw3_top} : {32'd0, dw2[31:20]};
-
+  // A 4 DW address above 4 GB is in no memory window.
   for (genvar k = 0; k < 4; k++) begin : g_drive
     localparam int P = (k < 2) ? k + 1 : k + 2;
     logic [11:0] mem_base;
@@ -225,8 +231,18 @@ module swc_ingress
     assign sec_bus = br_sec_bus[8*P +: 8];
     assign sub_bus = br_sub_bus[8*P +: 8];
 
-    assign mem_hit[k] = mem_reach && mem_address >= mem_base && mem_address <= mem_limit;
-    assign pref_hit[k] = pref_address >= pref_base && pref_address <= pref_limit;
+    // Both header forms are compared and the form bit selects, which keeps it off the compares.
+    logic mem_hit_short;
+    logic mem_hit_long;
+    logic pref_hit_short;
+    logic pref_hit_long;
+
+    assign mem_hit_short = at_least(44'(dw2[31:20]), 44'(mem_base)) && at_least(44'(mem_limit), 44'(dw2[31:20]));
+    assign mem_hit_long = dw2 == 32'd0 && at_least(44'(dw3_top), 44'(mem_base)) && at_least(44'(mem_limit), 44'(dw3_top));
+    assign pref_hit_short = at_least(44'(dw2[31:20]), pref_base) && at_least(pref_limit, 44'(dw2[31:20]));
+    assign pref_hit_long = at_least({dw2, dw3_top}, pref_base) && at_least(pref_limit, {dw2, dw3_top});
+    assign mem_hit[k] = four_dw ? mem_hit_long : mem_hit_short;
+    assign pref_hit[k] = four_dw ? pref_hit_long : pref_hit_short;
     assign bus_hit[k] = (bus >= sec_bus) && (bus <= sub_bus);
     assign sec_equal[k] = bus == sec_bus;
     assign device_hit[k] = device == 5'(P);
