@@ -115,6 +115,22 @@ module swc_egress
     return difference != '0 && !difference[POS_W-1];
   endfunction
 
+  // Sign bit of x + y, its carry found by a parallel prefix.
+  function automatic logic sum_sign(input logic [DATA_CREDIT_W+2:0] x, input logic [DATA_CREDIT_W+2:0] y);
+    localparam int W = DATA_CREDIT_W + 3;
+    logic [W-2:0] generate_bits;
+    logic [W-2:0] propagate_bits;
+    generate_bits = x[W-2:0] & y[W-2:0];
+    propagate_bits = x[W-2:0] ^ y[W-2:0];
+    for (int span = 1; span < W - 1; span = span * 2) begin
+      for (int bit_index = W - 2; bit_index >= span; bit_index--) begin
+        generate_bits[bit_index] = generate_bits[bit_index] | (propagate_bits[bit_index] & generate_bits[bit_index - span]);
+        propagate_bits[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index - span];
+      end
+    end
+    return x[W-1] ^ y[W-1] ^ generate_bits[W-2];
+  endfunction
+
   // Selects by pointer or class number. Numbers past the last pointer or class give zero, so that
   // no select reads past the end of its array.
   function automatic logic bit6(input logic [POINTERS-1:0] v, input logic [2:0] k);
@@ -308,7 +324,6 @@ module swc_egress
   logic [NUM_CLASSES-1:0]   hdr_sum_some;
 
   for (genvar c = 0; c < NUM_CLASSES; c++) begin : g_credit
-    logic [DATA_CREDIT_W+2:0] margin;
 
     assign hdr_sum[c] = hdr_credit_q[c] + HDR_CREDIT_W'(cr_hdr_q[c]);
     assign hdr_left[c] = hdr_credit_q[c] + HDR_CREDIT_W'(cr_hdr_q[c]) - 1'b1;
@@ -318,9 +333,23 @@ module swc_egress
     assign data_left[c] = data_credit_q[c] + DATA_CREDIT_W'(cr_data_q[c]) - DATA_CREDIT_W'(head_credits[c]);
 
     // Four DWs per data credit, so the payload fits when it is at most four times the credits.
-    assign margin = {1'b0, data_credit_q[c], 2'b00} + {5'd0, cr_data_q[c], 2'b00} - {4'd0, head_dwords[c]};
+    // Only the sign of the margin is needed. The three terms are reduced to two and the sign is
+    // taken from a prefix carry, which keeps the credit sum off a ripple carry chain.
+    logic [DATA_CREDIT_W+2:0] term_a;
+    logic [DATA_CREDIT_W+2:0] term_b;
+    logic [DATA_CREDIT_W+2:0] term_c;
+    logic [DATA_CREDIT_W+2:0] partial_sum;
+    logic [DATA_CREDIT_W+2:0] partial_carry;
+
+    assign term_a = {1'b0, data_credit_q[c], 2'b00};
+    assign term_b = {5'd0, cr_data_q[c], 2'b00};
+    assign term_c = ~{4'd0, head_dwords[c]};
+    assign partial_sum = term_a ^ term_b ^ term_c;
+    assign partial_carry = {(term_a[DATA_CREDIT_W+1:0] & term_b[DATA_CREDIT_W+1:0])
+                            | (term_a[DATA_CREDIT_W+1:0] & term_c[DATA_CREDIT_W+1:0])
+                            | (term_b[DATA_CREDIT_W+1:0] & term_c[DATA_CREDIT_W+1:0]), 1'b1};
     assign credit_ok[c] = ((hdr_credit_q[c] != '0) || (cr_hdr_q[c] != '0)) &&
-                          (!head_has_data[c] || !margin[DATA_CREDIT_W+2]);
+                          (!head_has_data[c] || !sum_sign(partial_sum, partial_carry));
   end
 
   // ARRIVAL
@@ -677,12 +706,45 @@ module swc_egress
   assign arrive_odd = kept_now ? picked_credits[0] : cont_odd_q;
   assign picked_left = picked_cells - CELLS_W'(1) - CELLS_W'(kept_now);
   assign pick_done = kept_now && picked_left == '0;
-  assign cont_active_n = pick_any ? (picked_left != '0) : (cont_active_q && !cont_final);
   assign cont_class_n = pick_any ? pick_class : cont_class_q;
   assign cont_pos_n = pick_any ? picked_pos : cont_pos_q;
   assign cont_cells_n = pick_any ? picked_cells : cont_cells_q;
   assign cont_base_n = pick_any ? next_base_q : cont_base_q;
-  assign next_base_n = pick_any ? slot_after(next_base_q, picked_cells) : next_base_q;
+
+  // Per class, from registers, so that the pick only selects
+  logic [NUM_CLASSES-1:0] kept_if_picked;   // an early read of the class's head arrives and is kept
+  logic [NUM_CLASSES-1:0] left_if_picked;   // cells stay to be read after the pick
+  logic [2:0]             base_after [NUM_CLASSES];
+  logic [2:0]             behind_after [NUM_CLASSES];
+  logic [2:0]             second_after [NUM_CLASSES];
+  logic [2:0]             next_base_plus1;  // slots of cells 1 and 2 of the head of the next cycle
+  logic [2:0]             next_base_plus2;
+  logic                   committed_left;
+
+  always_comb begin
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      kept_if_picked[c] = rd_valid && arrive_early && !cont_active_q && arrive_class == 2'(c) && pick_q == '0
+                          && arrive_base == head_pos_q[c];
+      left_if_picked[c] = head_cells[c] != (kept_if_picked[c] ? CELLS_W'(2) : CELLS_W'(1));
+      base_after[c] = slot_after(next_base_q, 5'(head_cells[c]));
+      behind_after[c] = slot_after(base_after[c], 5'd1);
+      second_after[c] = slot_after(base_after[c], 5'd2);
+    end
+    next_base_plus1 = pick_any ? '0 : slot_after(next_base_q, 5'd1);
+    next_base_plus2 = pick_any ? '0 : slot_after(next_base_q, 5'd2);
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      next_base_plus1 = next_base_plus1 | (behind_after[c] & {3{pick[c]}});
+      next_base_plus2 = next_base_plus2 | (second_after[c] & {3{pick[c]}});
+    end
+    committed_left = 1'b0;
+    next_base_n = pick_any ? '0 : next_base_q;
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      committed_left = committed_left | (pick[c] && left_if_picked[c]);
+      next_base_n = next_base_n | (base_after[c] & {3{pick[c]}});
+    end
+  end
+
+  assign cont_active_n = pick_any ? committed_left : (cont_active_q && !cont_final);
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -714,8 +776,10 @@ module swc_egress
 
   // STAGING CELLS
   logic [CELL_W-1:0]      head_pick_cell;
-  logic [STAGE_CELLS-1:0] stage_pop;
   logic [STAGE_CELLS-1:0] stage_valid_n;
+  logic [STAGE_CELLS-1:0] stage_stay;          // staged in the next cycle whatever the port does
+  logic [STAGE_CELLS-1:0] stage_front;         // the front cell, gone in the next cycle if it leaves now
+  logic                   front_leaves;        // late: the last beat of the front cell goes out now
 
   always_comb begin
     head_pick_cell = '0;
@@ -731,7 +795,9 @@ module swc_egress
 
     assign load_head = pick_any && next_base_q == 3'(s);
     assign load_read = keep_cont && arrive_slot == 3'(s);
-    assign stage_valid_n[s] = load_head || load_read || (stage_valid_q[s] && !stage_pop[s]);
+    assign stage_stay[s] = load_head || load_read || (stage_valid_q[s] && !stage_read_q[s]);
+    assign stage_front[s] = stage_valid_q[s] && stage_read_q[s] && !(load_head || load_read);
+    assign stage_valid_n[s] = stage_stay[s] || (stage_front[s] && !front_leaves);
 
     swc_clock_gate u_stage_gate (
       .clk         (clk_root),
@@ -804,7 +870,7 @@ module swc_egress
   assign tx_advance = !tx_valid_q || tx_ready;
   assign tx_load = tx_advance && front_valid && !hold_start;
   assign front_done = stage_beat_q || !front_two;
-  assign stage_pop = stage_read_q & {STAGE_CELLS{tx_load && front_done}};
+  assign front_leaves = tx_load && front_done;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -873,7 +939,6 @@ module swc_egress
   logic [1:0]             bit_settled;      // not a head read early whose slots a pick of another class moves
   logic [2:0]             bit_ptr [2];
   logic [2:0]             bit_slot [2];
-  logic [2:0]             early_base;       // staging slot of the head of the next cycle
 
   logic [POINTERS-1:0]    after_mate;       // the pointer names the cell after its mate's in the next cycle
   logic [POINTERS-1:0]    early_one;        // the pointer names cell 1 or 2 of its class's head
@@ -883,15 +948,6 @@ module swc_egress
   logic [NUM_CLASSES-1:0] high_older;       // the class's pointer of chain 1 is the older one
 
   always_comb begin
-    logic [2:0] base_after [NUM_CLASSES];
-    for (int c = 0; c < NUM_CLASSES; c++)
-      base_after[c] = slot_after(next_base_q, 5'(head_cells[c]));
-    early_base = next_base_q;
-    for (int c = 0; c < NUM_CLASSES; c++) begin
-      if (pick[c])
-        early_base = base_after[c];
-    end
-
     for (int k = 0; k < POINTERS; k++) begin
       logic [2:0]       mate;
       logic [POS_W-1:0] to_mate;
@@ -961,11 +1017,11 @@ module swc_egress
         one = high ? early_one[2*c+1] : early_one[2*c];
         two = high ? early_two[2*c+1] : early_two[2*c];
         slot_cont = high ? cont_slot[2*c+1] : cont_slot[2*c];
-        early_slot = two ? slot_after(early_base, 5'd2) : slot_after(early_base, 5'd1);
+        early_slot = two ? next_base_plus2 : next_base_plus1;
         early_valid = known && !first_cell && (b == 0 || (high ? after_mate[2*c+1] : after_mate[2*c]))
-                      && (one || (two && mate_known && !mate_first)) && !bit6(stage_valid_n, early_slot);
+                      && (one || (two && mate_known && !mate_first)) && !(bit6(stage_stay, early_slot) || (bit6(stage_front, early_slot) && !front_leaves));
         cont_valid = known && (b == 0 || (high ? after_mate[2*c+1] : after_mate[2*c]))
-                     && (high ? cont_in[2*c+1] : cont_in[2*c]) && !bit6(stage_valid_n, slot_cont);
+                     && (high ? cont_in[2*c+1] : cont_in[2*c]) && !(bit6(stage_stay, slot_cont) || (bit6(stage_front, slot_cont) && !front_leaves));
         if (cont_active_n ? cont_class_n == 2'(c) : early_class[c]) begin
           bit_valid[b] = cont_active_n ? cont_valid : early_valid;
           bit_ptr[b] = high ? 3'(2 * c + 1) : 3'(2 * c);
@@ -977,19 +1033,56 @@ module swc_egress
   end
 
   // BEATS STAGED
-  logic [POS_W:0] beats;
+  // The front cell is counted apart, since whether it leaves is known late from the port.
+  logic [POS_W:0] beats_stay;
+  logic [1:0]     front_beats;
   logic [POS_W:0] beats_now;
+  logic           urgent_stay;
+  logic           urgent_keep;
+  logic           staged_none;          // late: nothing staged in the next cycle
 
   always_comb begin
-    beats = '0;
+    beats_stay = '0;
+    front_beats = '0;
     for (int s = 0; s < STAGE_CELLS; s++) begin
-      if (stage_valid_n[s])
-        beats = beats + ((stage_two_q[s] || !stage_valid_q[s]) ? (POS_W+1)'(2) : (POS_W+1)'(1));
+      if (stage_stay[s])
+        beats_stay = beats_stay + ((stage_two_q[s] || !stage_valid_q[s]) ? (POS_W+1)'(2) : (POS_W+1)'(1));
+      if (stage_front[s])
+        front_beats = front_beats | (stage_two_q[s] ? 2'd2 : 2'd1);
     end
+    urgent_stay = beats_stay <= (POS_W+1)'(4);
+    urgent_keep = beats_stay + (POS_W+1)'(front_beats) <= (POS_W+1)'(4);
+    staged_none = beats_stay == '0 && (front_beats == '0 || front_leaves);
     beats_now = '0;
     for (int s = 0; s < STAGE_CELLS; s++) begin
       if (stage_valid_q[s])
         beats_now = beats_now + (stage_two_q[s] ? (POS_W+1)'(2) : (POS_W+1)'(1));
+    end
+  end
+
+  // NEXT POINTER ORDER
+  // The two pointers of a class are compared after this cycle's move from their registered
+  // distance, once for each move, and the move only selects.
+  logic [NUM_CLASSES-1:0] next_high_older;  // pointer 2c+1 names the earlier cell after the move
+  logic [NUM_CLASSES-1:0] next_low_older;
+  logic [NUM_CLASSES-1:0] next_high_after;  // pointer 2c+1 names the cell right after pointer 2c's
+  logic [NUM_CLASSES-1:0] next_low_after;
+
+  always_comb begin
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      logic [POS_W-1:0] distance [3];       // place of pointer 2c less that of 2c+1: no move, 2c moves, 2c+1 moves
+      logic [3:0]       order [3];
+      distance[0] = ptr_pos_q[2*c] - ptr_pos_q[2*c+1];
+      distance[1] = distance[0] + POS_W'(NUM_CHAINS);
+      distance[2] = distance[0] - POS_W'(NUM_CHAINS);
+      for (int m = 0; m < 3; m++) begin
+        order[m][0] = earlier('0, distance[m]);
+        order[m][1] = earlier(distance[m], '0);
+        order[m][2] = distance[m] == '1;
+        order[m][3] = distance[m] == POS_W'(1);
+      end
+      {next_low_after[c], next_high_after[c], next_low_older[c], next_high_older[c]}
+        = moving[2*c] ? order[1] : moving[2*c+1] ? order[2] : order[0];
     end
   end
 
@@ -1004,11 +1097,11 @@ module swc_egress
     logic [2:0] refilled;
     refilled = req_ptr_q[2];
     behind_ptr = refilled ^ 3'd1;
-    behind_slot = slot_after(next_base_n, 5'd1);
+    behind_slot = next_base_plus1;
     behind_valid = req_valid_q[2] && !bit3(head_valid_n, refilled[2:1]) && !cont_active_n
                    && bit6(view_known, behind_ptr) && !bit6(view_first, behind_ptr)
-                   && pos6(ptr_pos_n, behind_ptr) == pos6(ptr_pos_n, refilled) + POS_W'(1)
-                   && !bit6(stage_valid_n, behind_slot);
+                   && (refilled[0] ? bit3(next_low_after, refilled[2:1]) : bit3(next_high_after, refilled[2:1]))
+                   && !(bit6(stage_stay, behind_slot) || (bit6(stage_front, behind_slot) && !front_leaves));
   end
 
   // HEAD REFILL REQUEST
@@ -1016,19 +1109,34 @@ module swc_egress
   // cell of its chains is known not to be one. When the refill of this cycle is granted, the next
   // cycle asks for the class's following first cell instead, so that TLPs of one cell can leave
   // one a cycle.
-  logic [NUM_CLASSES-1:0] refill_candidate;
-  logic [NUM_CLASSES-1:0] waiting;          // the head waits for credits alone on an idle egress
-  logic                   refill_spare;     // the refill is read ahead of such a head
+  // The choice is made for both outcomes of the staging count (index 1: nothing staged), which
+  // the port's ready settles late, and for both outcomes of the refill grant. Pointers are
+  // selected one-hot, so that the late terms only pick among addresses that are already formed.
+  logic [NUM_CLASSES-1:0] refill_base;      // the class may refill, the idle-head case aside
+  logic [NUM_CLASSES-1:0] waiting;          // the head waits for credits alone, staging aside
+  logic [NUM_CLASSES-1:0] refill_candidate [2];
   logic [2:0]             refill_ptr [NUM_CLASSES];
-  logic [2:0]             refill_win;
-  logic [2:0]             refill_choice;
-  logic                   refill_valid;
+  logic [2:0]             refill_win [2];
+  logic [2:0]             refill_choice [2];
+  logic                   refill_valid [2];
+  logic                   refill_spare [2]; // the refill is read ahead of a waiting head
+  logic [POINTERS-1:0]    refill_hot [2];
   logic [2:0]             follow_ptr;
   logic                   follow_valid;
-  logic [2:0]             other_win;
-  logic [2:0]             other_choice;
+  logic [2:0]             other_win [2];
+  logic [2:0]             other_choice [2];
+  logic [POINTERS-1:0]    other_hot [2];
   logic [1:0]             granted_class;
   logic                   granted_kept;     // the refill granted now may be kept on arrival
+
+  function automatic logic [POINTERS-1:0] pointer_hot(input logic [2:0] win, input logic [2:0] ptr [NUM_CLASSES]);
+    logic [POINTERS-1:0] result;
+    logic [2:0]          class_hot;         // no winner reads as class 0, as index_of does
+    class_hot = (win == '0) ? 3'b001 : win;
+    for (int k = 0; k < POINTERS; k++)
+      result[k] = class_hot[k / NUM_CHAINS] && ptr[k / NUM_CHAINS] == 3'(k);
+    return result;
+  endfunction
 
   always_comb begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
@@ -1037,50 +1145,117 @@ module swc_egress
       logic first_first;
       logic second_known;
       logic second_first;
-      high = earlier(ptr_pos_n[2*c+1], ptr_pos_n[2*c]);
+      high = next_high_older[c];
       first_known = high ? view_known[2*c+1] : view_known[2*c];
       first_first = high ? view_first[2*c+1] : view_first[2*c];
       second_known = high ? view_known[2*c] : view_known[2*c+1];
       second_first = high ? view_first[2*c] : view_first[2*c+1];
       refill_ptr[c] = high ? 3'(2 * c + 1) : 3'(2 * c);
-      refill_candidate[c] = 1'b0;
+      refill_base[c] = 1'b0;
       if (first_known && first_first) begin
-        refill_candidate[c] = 1'b1;
+        refill_base[c] = 1'b1;
       end else if (first_known && second_known && second_first) begin
         refill_ptr[c] = high ? 3'(2 * c) : 3'(2 * c + 1);
-        refill_candidate[c] = 1'b1;
+        refill_base[c] = 1'b1;
       end
-      waiting[c] = head_valid_q[c] && !pick[c] && head_order_ok[c] && !credit_ok[c] && !cont_active_n && beats == '0;
-      refill_candidate[c] = refill_candidate[c] && (!head_valid_n[c] || (hot[c] && !cont_active_n) || waiting[c]);
+      waiting[c] = head_valid_q[c] && !pick[c] && head_order_ok[c] && !credit_ok[c] && !cont_active_n;
     end
-    refill_win = round_robin(refill_candidate, refill_last_q);
-    refill_valid = refill_win != '0;
-    refill_choice = refill_ptr[index_of(refill_win)];
-    refill_spare = (refill_win & head_valid_n & ~hot) != '0;
+
+    granted_class = req_ptr_q[2][2:1];
+    for (int none = 0; none < 2; none++) begin
+      for (int c = 0; c < NUM_CLASSES; c++)
+        refill_candidate[none][c] = refill_base[c]
+                                    && (!head_valid_n[c] || (hot[c] && !cont_active_n) || (waiting[c] && none == 1));
+      refill_win[none] = round_robin(refill_candidate[none], refill_last_q);
+      refill_valid[none] = refill_win[none] != '0;
+      refill_choice[none] = refill_ptr[index_of(refill_win[none])];
+      refill_spare[none] = (refill_win[none] & head_valid_n & ~hot) != '0;
+      refill_hot[none] = pointer_hot(refill_win[none], refill_ptr);
+      other_win[none] = round_robin(refill_candidate[none] & ~(3'd1 << granted_class), refill_last_q);
+      other_choice[none] = refill_ptr[index_of(other_win[none])];
+      other_hot[none] = pointer_hot(other_win[none], refill_ptr);
+    end
 
     // the class's next first cell after a granted refill
-    granted_class = req_ptr_q[2][2:1];
     follow_ptr = req_ptr_q[2] ^ 3'd1;
     follow_valid = req_valid_q[2] && bit6(view_known, follow_ptr) && bit6(view_first, follow_ptr)
-                   && earlier(pos6(ptr_pos_n, req_ptr_q[2]), pos6(ptr_pos_n, follow_ptr));
-    other_win = round_robin(refill_candidate & ~(3'd1 << granted_class), refill_last_q);
-    other_choice = refill_ptr[index_of(other_win)];
+                   && (req_ptr_q[2][0] ? bit3(next_high_older, granted_class) : bit3(next_low_older, granted_class));
     granted_kept = !bit3(head_valid_n, granted_class) || bit3(cr_now, granted_class)
                    || (bit3(pick, granted_class) ? bit3(hdr_left_some, granted_class) : bit3(hdr_sum_some, granted_class));
   end
 
   // REGISTERED REQUESTS
-  logic [2:0] bit2_ptr;
-  logic       bit2_valid;
+  // Each register takes its value for every outcome of the late terms, which then select.
+  logic                   refill_taken;     // late: the refill granted now is kept
+  logic [2:0]             bit2_ptr [2][2];  // [taken][none]
+  logic                   bit2_valid [2][2];
+  logic [POINTERS-1:0]    bit2_hot [2][2];
+  logic [ADDR_W-1:0]      bit2_addr [2][2];
+  logic                   bit2_need [2][2];
+  logic [1:0]             bit2_same [2];    // [none], for a refill not granted
+  logic [POINTERS-1:0]    follow_hot;
+  logic [2:0]             bit2_ptr_n;
+  logic                   bit2_valid_n;
+  logic [ADDR_W-1:0]      bit2_addr_n;
+  logic                   bit2_need_n;
+  logic [1:0]             bit2_same_n;
+  logic                   dry_n;
+
+  assign refill_taken = rd_refill_gnt && granted_kept;
 
   always_comb begin
-    if (rd_refill_gnt && granted_kept) begin
-      bit2_ptr = follow_valid ? follow_ptr : other_choice;
-      bit2_valid = follow_valid || other_win != '0;
-    end else begin
-      bit2_ptr = refill_choice;
-      bit2_valid = refill_valid;
+    for (int k = 0; k < POINTERS; k++)
+      follow_hot[k] = follow_ptr == 3'(k);
+    for (int none = 0; none < 2; none++) begin
+      bit2_ptr[1][none] = follow_valid ? follow_ptr : other_choice[none];
+      bit2_valid[1][none] = follow_valid || other_win[none] != '0;
+      bit2_hot[1][none] = follow_valid ? follow_hot : other_hot[none];
+      bit2_ptr[0][none] = refill_choice[none];
+      bit2_valid[0][none] = refill_valid[none];
+      bit2_hot[0][none] = refill_hot[none];
+      bit2_same[none] = (req_valid_q[2] && req_ptr_q[2] == refill_choice[none]) ? 2'd3 : 2'd0;
+      for (int taken = 0; taken < 2; taken++) begin
+        bit2_addr[taken][none] = '0;
+        bit2_need[taken][none] = 1'b0;
+        for (int k = 0; k < POINTERS; k++) begin
+          bit2_addr[taken][none] = bit2_addr[taken][none] | (ptr_addr_n[k] & {ADDR_W{bit2_hot[taken][none][k]}});
+          bit2_need[taken][none] = bit2_need[taken][none] | (ptr_need_n[k] && bit2_hot[taken][none][k]);
+        end
+      end
     end
+
+    bit2_ptr_n = bit2_ptr[refill_taken][staged_none];
+    bit2_valid_n = bit2_valid[refill_taken][staged_none];
+    bit2_addr_n = bit2_addr[refill_taken][staged_none];
+    bit2_need_n = bit2_need[refill_taken][staged_none];
+    bit2_same_n = rd_refill_gnt ? 2'd0 : bit2_same[staged_none];
+    dry_n = beats_now == '0 && !(refill_spare[staged_none] && !refill_taken);
+  end
+
+  // Bits 0 and 1 take the pointer behind a granted refill or their own, both formed ahead.
+  logic                   behind_taken;     // late: bit 0 reads behind the refill granted now
+  logic [ADDR_W-1:0]      bit_addr [2];
+  logic                   bit_need [2];
+  logic [1:0]             bit_same [2];
+  logic [ADDR_W-1:0]      behind_addr;
+  logic                   behind_need;
+  logic [1:0]             behind_same;
+
+  assign behind_taken = rd_refill_gnt && behind_valid;
+
+  function automatic logic [1:0] same_bit(input logic [1:0] valid, input logic [2:0] prev [3], input logic [2:0] ptr);
+    return (valid[0] && prev[0] == ptr) ? 2'd1 : (valid[1] && prev[1] == ptr) ? 2'd2 : 2'd0;
+  endfunction
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bit_addr[b] = addr6(ptr_addr_n, bit_ptr[b]);
+      bit_need[b] = bit6(ptr_need_n, bit_ptr[b]);
+      bit_same[b] = same_bit(req_valid_q[1:0], req_ptr_q, bit_ptr[b]);
+    end
+    behind_addr = addr6(ptr_addr_n, behind_ptr);
+    behind_need = bit6(ptr_need_n, behind_ptr);
+    behind_same = same_bit(req_valid_q[1:0], req_ptr_q, behind_ptr);
   end
 
   always_ff @(posedge clk) begin
@@ -1090,38 +1265,38 @@ module swc_egress
       dry_q <= 1'b1;
       refill_last_q <= 2'd2;
     end else begin
-      if (rd_refill_gnt && behind_valid) begin
+      if (behind_taken) begin
         req_valid_q[0] <= 1'b1;
         req_valid_q[1] <= 1'b0;
       end else begin
         req_valid_q[0] <= bit_valid[0] && bit_settled[0];
         req_valid_q[1] <= bit_valid[1] && bit_settled[1];
       end
-      req_valid_q[2] <= bit2_valid;
-      urgent_q <= beats <= (POS_W+1)'(4);
-      dry_q <= beats_now == '0 && !(refill_spare && !(rd_refill_gnt && granted_kept));
+      req_valid_q[2] <= bit2_valid_n;
+      urgent_q <= front_leaves ? urgent_stay : urgent_keep;
+      dry_q <= dry_n;
       if (keep_head)
         refill_last_q <= arrive_class;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      logic [2:0] ptr;
-      ptr = (rd_refill_gnt && behind_valid && b == 0) ? behind_ptr : bit_ptr[b];
-      req_ptr_q[b] <= ptr;
-      req_addr_q[b] <= addr6(ptr_addr_n, ptr);
-      req_need_q[b] <= bit6(ptr_need_n, ptr);
-      req_slot_q[b] <= (rd_refill_gnt && behind_valid && b == 0) ? behind_slot : bit_slot[b];
-      req_same_q[b] <= (req_valid_q[0] && req_ptr_q[0] == ptr) ? 2'd1
-                     : (req_valid_q[1] && req_ptr_q[1] == ptr) ? 2'd2 : 2'd0;
-    end
-    req_ptr_q[2] <= bit2_ptr;
-    req_addr_q[2] <= addr6(ptr_addr_n, bit2_ptr);
-    req_need_q[2] <= bit6(ptr_need_n, bit2_ptr);
-    req_same_q[2] <= (!rd_refill_gnt && req_valid_q[2] && req_ptr_q[2] == refill_choice) ? 2'd3 : 2'd0;
-    req_early_q <= read_early || (rd_refill_gnt && behind_valid);
-    req_base_q <= (rd_refill_gnt && behind_valid) ? pos6(ptr_pos_n, req_ptr_q[2]) : read_base_pos;
+    req_ptr_q[0] <= behind_taken ? behind_ptr : bit_ptr[0];
+    req_addr_q[0] <= behind_taken ? behind_addr : bit_addr[0];
+    req_need_q[0] <= behind_taken ? behind_need : bit_need[0];
+    req_slot_q[0] <= behind_taken ? behind_slot : bit_slot[0];
+    req_same_q[0] <= behind_taken ? behind_same : bit_same[0];
+    req_ptr_q[1] <= bit_ptr[1];
+    req_addr_q[1] <= bit_addr[1];
+    req_need_q[1] <= bit_need[1];
+    req_slot_q[1] <= bit_slot[1];
+    req_same_q[1] <= bit_same[1];
+    req_ptr_q[2] <= bit2_ptr_n;
+    req_addr_q[2] <= bit2_addr_n;
+    req_need_q[2] <= bit2_need_n;
+    req_same_q[2] <= bit2_same_n;
+    req_early_q <= read_early || behind_taken;
+    req_base_q <= behind_taken ? pos6(ptr_pos_n, req_ptr_q[2]) : read_base_pos;
     prev_ptr_q <= req_ptr_q;
     prev_early_q <= req_early_q;
     prev_base_q <= req_base_q;
