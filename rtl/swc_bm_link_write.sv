@@ -13,7 +13,7 @@ module swc_bm_link_write
   input  logic [NUM_PORTS-1:0]                  cell_first,
   input  logic [NUM_PORTS-1:0]                  cell_last,
   input  logic [NUM_PORTS-1:0][CELLS_W-1:0]     cell_cells,
-  input  logic [NUM_PORTS-1:0][4:0]             cell_queue,
+  input  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0]  cell_queue,     // one-hot
   input  logic [NUM_PORTS-1:0][INFO_W-1:0]      cell_info,      // info of the head cell for the entry that names it
   output logic [NUM_PORTS-1:0]                  cell_wait,      // the predecessor is at the head of another FIFO
   output logic [NUM_PORTS-1:0]                  cell_own,       // the head cell writes its own entry
@@ -162,7 +162,7 @@ module swc_bm_link_write
         head_port[port] = '0;
         head_tail[port] = 1'b0;
         for (int queue = 0; queue < NUM_QUEUES; queue++) begin
-          if (cell_queue[port] == 5'(queue)) begin
+          if (cell_queue[port][queue]) begin
             head_kind[port] = queue_kind_q[queue][0];
             head_pred[port] = resolve(queue_fresh_q[queue][0], queue_pair_q[queue][0], queue_addr_q[queue][0], written_addr);
             head_port[port] = queue_port_q[queue][0];
@@ -248,7 +248,7 @@ module swc_bm_link_write
         owner = '0;
         cells = '0;
         for (int port = 0; port < NUM_PORTS; port++) begin
-          if (first_pick[port] && cell_queue[port] == 5'(queue)) begin
+          if (first_pick[port] && cell_queue[port][queue]) begin
             first_here = pop[port];
             owner = 3'(port);
             cells = cell_cells[port];
@@ -291,7 +291,7 @@ module swc_bm_link_write
         if (pop[port] && cell_first[port]) begin
           remaining_q[port] <= cell_cells[port] - CELLS_W'(1);
           for (int queue = 0; queue < NUM_QUEUES; queue++) begin
-            if (cell_queue[port] == 5'(queue)) begin
+            if (cell_queue[port][queue]) begin
               pred_kind_q[port] <= queue_kind[queue][1];
               pred_fresh_q[port] <= queue_fresh[queue][1];
             end
@@ -312,7 +312,7 @@ module swc_bm_link_write
       last_addr_q[port] <= resolve(last_fresh_q[port], last_pair_q[port], last_addr_q[port], written_addr);
       if (pop[port] && cell_first[port]) begin
         for (int queue = 0; queue < NUM_QUEUES; queue++) begin
-          if (cell_queue[port] == 5'(queue)) begin
+          if (cell_queue[port][queue]) begin
             pred_addr_q[port] <= queue_addr[queue][1];
             pred_pair_q[port] <= queue_pair[queue][1];
             pred_port_q[port] <= queue_port_q[queue][1];

@@ -45,15 +45,33 @@ module swc_bm_place
     return (bank < NUM_BANKS) ? rows[bank] : '0;
   endfunction
 
+  // Count of six bits, one-hot, from two groups of three, so that no carry chain is built
+  function automatic logic [6:0] count_hot(input logic [5:0] bits);
+    logic [3:0] low;
+    logic [3:0] high;
+    logic [6:0] result;
+    low[0] = !bits[0] && !bits[1] && !bits[2];
+    low[1] = (bits[0] ^ bits[1] ^ bits[2]) && !(bits[0] && bits[1] && bits[2]);
+    low[2] = (bits[0] && bits[1] && !bits[2]) || (bits[0] && !bits[1] && bits[2]) || (!bits[0] && bits[1] && bits[2]);
+    low[3] = bits[0] && bits[1] && bits[2];
+    high[0] = !bits[3] && !bits[4] && !bits[5];
+    high[1] = (bits[3] ^ bits[4] ^ bits[5]) && !(bits[3] && bits[4] && bits[5]);
+    high[2] = (bits[3] && bits[4] && !bits[5]) || (bits[3] && !bits[4] && bits[5]) || (!bits[3] && bits[4] && bits[5]);
+    high[3] = bits[3] && bits[4] && bits[5];
+    result = '0;
+    for (int a = 0; a < 4; a++)
+      for (int b = 0; b < 4; b++)
+        result[a + b] = result[a + b] | (low[a] && high[b]);
+    return result;
+  endfunction
+
   // PAIR SLOTS
   // Pairs whose link port is free come first, each group in rank order, so that cells writing a
   // link entry find one if any is left.
-  localparam int SLOT_W = 3;
 
   logic [NUM_PAIRS-1:0]                eligible;
   logic [NUM_PAIRS-1:0][NUM_PAIRS-1:0] ranked_before;
-  logic [NUM_PAIRS-1:0][SLOT_W-1:0]    pair_slot;
-  logic [SLOT_W-1:0]                   link_free_count;
+  logic [NUM_PAIRS-1:0][6:0]           pair_slot;        // one-hot
 
   always_comb begin
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
@@ -69,37 +87,32 @@ module swc_bm_place
       end
     end
 
-    link_free_count = '0;
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-      link_free_count = link_free_count + SLOT_W'(eligible[pair] && !link_busy[pair]);
-    end
-
-    for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-      pair_slot[pair] = link_busy[pair] ? link_free_count : '0;
+      logic [5:0] earlier_set;
+      earlier_set = '0;
       for (int other = 0; other < NUM_PAIRS; other++) begin
-        if (ranked_before[other][pair] && eligible[other] && link_busy[other] == link_busy[pair])
-          pair_slot[pair] = pair_slot[pair] + SLOT_W'(1);
+        if (other != pair)
+          earlier_set[other] = eligible[other] && ((!link_busy[other] && link_busy[pair])
+                                              || (link_busy[other] == link_busy[pair] && ranked_before[other][pair]));
       end
+      pair_slot[pair] = count_hot(earlier_set);
     end
   end
 
   // INGRESS SLOTS
   // Cells that write their own entry go first, each group in the rotating order.
-  logic [NUM_PORTS-1:0][SLOT_W-1:0] port_slot;
-  logic [SLOT_W-1:0]                own_count;
+  logic [NUM_PORTS-1:0][6:0] port_slot;        // one-hot
 
   always_comb begin
-    own_count = '0;
     for (int port = 0; port < NUM_PORTS; port++) begin
-      own_count = own_count + SLOT_W'(cell_want[port] && cell_own[port]);
-    end
-    for (int port = 0; port < NUM_PORTS; port++) begin
-      port_slot[port] = cell_own[port] ? '0 : own_count;
+      logic [5:0] earlier_set;
+      earlier_set = '0;
       for (int other = 0; other < NUM_PORTS; other++) begin
-        if (other != port && cell_want[other] && cell_own[other] == cell_own[port]
-            && ahead[other][port])
-          port_slot[port] = port_slot[port] + SLOT_W'(1);
+        if (other != port)
+          earlier_set[other] = cell_want[other] && ((cell_own[other] && !cell_own[port])
+                                               || (cell_own[other] == cell_own[port] && ahead[other][port]));
       end
+      port_slot[port] = count_hot(earlier_set);
     end
   end
 
@@ -125,12 +138,12 @@ module swc_bm_place
       slot_has_pair[sl] = 1'b0;
       slot_busy[sl] = 1'b0;
       for (int port = 0; port < NUM_PORTS; port++) begin
-        slot_port[sl][port] = cell_want[port] && port_slot[port] == SLOT_W'(sl);
+        slot_port[sl][port] = cell_want[port] && port_slot[port][sl];
         slot_cell[sl] = slot_cell[sl] | slot_port[sl][port];
         slot_own[sl] = slot_own[sl] | (slot_port[sl][port] && cell_own[port]);
       end
       for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-        slot_pair[sl][pair] = eligible[pair] && pair_slot[pair] == SLOT_W'(sl);
+        slot_pair[sl][pair] = eligible[pair] && pair_slot[pair][sl];
         slot_has_pair[sl] = slot_has_pair[sl] | slot_pair[sl][pair];
         slot_busy[sl] = slot_busy[sl] | (slot_pair[sl][pair] && link_busy[pair]);
       end

@@ -95,7 +95,7 @@ module swc_buffer_mgr
   logic [NUM_PORTS-1:0][2:0]         cell_egress;
   logic [NUM_PORTS-1:0][1:0]         cell_class;
   logic [NUM_PORTS-1:0][CELLS_W-1:0] cell_cells;
-  logic [NUM_PORTS-1:0][4:0]         cell_queue;
+  logic [NUM_PORTS-1:0][NUM_QUEUES-1:0] cell_queue;     // one-hot
 
   assign cell_egress = wcell_egress;
   assign cell_class = wcell_class;
@@ -103,7 +103,8 @@ module swc_buffer_mgr
 
   always_comb begin
     for (int port = 0; port < NUM_PORTS; port++)
-      cell_queue[port] = 5'(int'(cell_egress[port]) * NUM_CLASSES + int'(cell_class[port]));
+      for (int queue = 0; queue < NUM_QUEUES; queue++)
+        cell_queue[port][queue] = cell_egress[port] == 3'(queue / NUM_CLASSES) && cell_class[port] == 2'(queue % NUM_CLASSES);
   end
 
   // STATE
@@ -364,8 +365,8 @@ module swc_buffer_mgr
       logic first_blocked;
       first_blocked = 1'b0;
       for (int other = 0; other < NUM_PORTS; other++) begin
-        if (other != port && cell_want[other] && wcell_first[other] && cell_queue[other] == cell_queue[port]
-            && ahead_q[other][port])
+        if (other != port && cell_want[other] && wcell_first[other] && cell_egress[other] == cell_egress[port]
+            && cell_class[other] == cell_class[port] && ahead_q[other][port])
           first_blocked = 1'b1;
       end
       cell_go[port] = !cell_wait[port] && !(wcell_first[port] && first_blocked);
@@ -462,7 +463,7 @@ module swc_buffer_mgr
       announce_pair[queue] = '0;
       announce_info[queue] = '0;
       for (int port = 0; port < NUM_PORTS; port++) begin
-        if (cell_queue[port] == 5'(queue)) begin
+        if (cell_queue[port][queue]) begin
           first_any[queue] = first_any[queue] | (pop[port] && wcell_first[port]);
           announce_any[queue] = announce_any[queue] | (pop[port] && cell_announce[port]);
           if (cell_announce[port] && pop[port]) begin
