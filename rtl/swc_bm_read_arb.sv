@@ -145,6 +145,8 @@ module swc_bm_read_arb
   logic [REQS-1:0]           candidate_second;
   logic [REQS-1:0]           second;
   logic [REQS-1:0]           granted;
+  logic [REQS-1:0]           offered_second;
+  logic [REQS-1:0]           engaged;        // granted, or offered in the second iteration
   logic [REQS-1:0][REQS-1:0] excludes;       // [i][j]: a grant to j takes what i needs
 
   always_comb begin
@@ -161,21 +163,26 @@ module swc_bm_read_arb
 
     for (int i = 0; i < REQS; i++)
       candidate_second[i] = candidate_first[i] && !(|(first & excludes[i]));
-    second = accept(offers(candidate_second));
+    offered_second = offers(candidate_second);
+    second = accept(offered_second);
 
     granted = first | second;
+    engaged = first | offered_second;
     for (int i = 0; i < REQS; i++) begin
       grant[i / 3][i % 3] = granted[i];
     end
   end
 
   // BANK AND LINK PORTS
+  // A bank offered in the second iteration is read and kept from the cell writes whether or not
+  // its offer is accepted, so that the bank ports do not wait for the last accept. An offer that
+  // is not accepted reads the bank to no use.
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      bank_rd_en[b] = |(granted & in_bank[b]);
+      bank_rd_en[b] = |(engaged & in_bank[b]);
       bank_rd_row[b] = '0;
       for (int i = 0; i < REQS; i++)
-        bank_rd_row[b] = bank_rd_row[b] | (row[i] & {ROW_W{granted[i] && in_bank[b][i]}});
+        bank_rd_row[b] = bank_rd_row[b] | (row[i] & {ROW_W{engaged[i] && in_bank[b][i]}});
     end
     for (int p = 0; p < NUM_PAIRS; p++) begin
       link_rd_en[p] = |(granted & need & in_pair[p]);

@@ -177,6 +177,7 @@ module swc_buffer_mgr
   logic [NUM_PAIRS-1:0]            defer_q;
   logic [NUM_PAIRS-1:0]            placed_half_q;     // bank and row of the cell placed in the previous cycle
   logic [NUM_PAIRS-1:0][ROW_W-1:0] placed_row_q;
+  logic [NUM_PAIRS-1:0][ROW_W-1:0] hold_row_q;        // copy of placed_row_q for the read requests alone
   logic [NUM_PAIRS-1:0]            defer_own_q;
   logic [NUM_BANKS-1:0]            bank_hold;         // bank of a deferred cell
 
@@ -209,7 +210,7 @@ module swc_buffer_mgr
     .link_block   (link_block),
     .bank_hold    (bank_hold),
     .link_hold    (defer_own_q),
-    .link_hold_row (placed_row_q),
+    .link_hold_row (hold_row_q),
     .grant        (grant),
     .bank_rd_en   (bank_read),
     .bank_rd_row  (bank_read_row),
@@ -433,6 +434,7 @@ module swc_buffer_mgr
   always_ff @(posedge clk) begin
     placed_half_q <= write_half;
     placed_row_q <= write_row;
+    hold_row_q <= write_row;
   end
 
   assign wcell_pop = pop;
