@@ -129,6 +129,15 @@ module swc_bm_read_arb
     return first | second;
   endfunction
 
+  // The first iteration offers only the best request of each pair, which keeps the matching
+  // short enough for the bank ports. The second offer of a pair waits for the second iteration.
+  function automatic logic [REQS-1:0] best_offers(input logic [REQS-1:0] candidate);
+    logic [REQS-1:0] first;
+    for (int i = 0; i < REQS; i++)
+      first[i] = candidate[i] && !(|(candidate & beaten[i]));
+    return first;
+  endfunction
+
   function automatic logic [REQS-1:0] accept(input logic [REQS-1:0] offered);
     logic [REQS-1:0] result;
     for (int i = 0; i < REQS; i++) begin
@@ -159,7 +168,7 @@ module swc_bm_read_arb
       for (int j = 0; j < REQS; j++)
         excludes[i][j] = j / 3 == i / 3 || same_bank[j][i] || (need[j] && need[i] && same_pair[j][i]);
     end
-    first = accept(offers(candidate_first));
+    first = accept(best_offers(candidate_first));
 
     for (int i = 0; i < REQS; i++)
       candidate_second[i] = candidate_first[i] && !(|(first & excludes[i]));
