@@ -115,6 +115,7 @@ module swc_bm_link_write
 
   logic [NUM_PORTS-1:0][1:0]              slot_q;           // two link slots per ingress, in no order
   logic [NUM_PORTS-1:0][1:0][ADDR_W-1:0]  slot_cell_q;      // cell whose entry is written
+  logic [NUM_PORTS-1:0][1:0][NUM_PAIRS-1:0] slot_home_q;    // its pair, one-hot
   logic [NUM_PORTS-1:0][1:0][ADDR_W-1:0]  slot_named_q;     // cell that the entry names
   logic [NUM_PORTS-1:0][1:0]              slot_fresh_q;
   logic [NUM_PORTS-1:0][1:0][2:0]         slot_pair_q;
@@ -418,11 +419,11 @@ module swc_bm_link_write
       for (int port = 0; port < NUM_PORTS; port++) begin
         for (int slot = 0; slot < 2; slot++) begin
           logic best;
-          best = aged[port][slot] && !forced[port][slot] && slot_cell_q[port][slot][ADDR_W-1:ROW_W+1] == 3'(pair);
+          best = aged[port][slot] && !forced[port][slot] && slot_home_q[port][slot][pair];
           for (int other = 0; other < NUM_PORTS; other++) begin
             for (int other_slot = 0; other_slot < 2; other_slot++) begin
               if ((other != port || other_slot != slot) && aged[other][other_slot] && !forced[other][other_slot]
-                  && slot_cell_q[other][other_slot][ADDR_W-1:ROW_W+1] == 3'(pair)
+                  && slot_home_q[other][other_slot][pair]
                   && (other == port ? 1'(other_slot) == older_q[port] : ahead[other][port]))
                 best = 1'b0;
             end
@@ -452,22 +453,20 @@ module swc_bm_link_write
   always_comb begin
     for (int port = 0; port < NUM_PORTS; port++) begin
       for (int slot = 0; slot < 2; slot++) begin
-        logic [2:0] own_pair;
-        own_pair = slot_cell_q[port][slot][ADDR_W-1:ROW_W+1];
         slot_named[port][slot] = resolve(slot_fresh_q[port][slot], slot_pair_q[port][slot], slot_named_q[port][slot], written_addr);
         scheduled[port][slot] = slot_q[port][slot];
         for (int other = 0; other < NUM_PORTS; other++) begin
           for (int other_slot = 0; other_slot < 2; other_slot++) begin
             if ((other != port || other_slot != slot) && slot_q[other][other_slot]
-                && slot_cell_q[other][other_slot][ADDR_W-1:ROW_W+1] == own_pair
+                && |(slot_home_q[other][other_slot] & slot_home_q[port][slot])
                 && (other == port ? 1'(other_slot) == older_q[port] : ahead[other][port]))
               scheduled[port][slot] = 1'b0;
           end
         end
         for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-          if (own_pair == 3'(pair) && priority_live[pair])
+          if (slot_home_q[port][slot][pair] && priority_live[pair])
             scheduled[port][slot] = forced[port][slot];
-          if (own_pair == 3'(pair) && link_hold[pair])
+          if (slot_home_q[port][slot][pair] && link_hold[pair])
             scheduled[port][slot] = 1'b0;
         end
       end
@@ -478,7 +477,7 @@ module swc_bm_link_write
       link_busy[pair] = 1'b0;
       for (int port = 0; port < NUM_PORTS; port++) begin
         for (int slot = 0; slot < 2; slot++) begin
-          if (slot_q[port][slot] && slot_cell_q[port][slot][ADDR_W-1:ROW_W+1] == 3'(pair))
+          if (slot_q[port][slot] && slot_home_q[port][slot][pair])
             link_busy[pair] = !link_hold[pair];
         end
       end
@@ -490,7 +489,7 @@ module swc_bm_link_write
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
       for (int port = 0; port < NUM_PORTS; port++) begin
         for (int slot = 0; slot < 2; slot++) begin
-          if (scheduled[port][slot] && slot_cell_q[port][slot][ADDR_W-1:ROW_W+1] == 3'(pair)) begin
+          if (scheduled[port][slot] && slot_home_q[port][slot][pair]) begin
             slot_half[pair] = slot_half[pair] | slot_cell_q[port][slot][ROW_W];
             slot_row[pair] = slot_row[pair] | slot_cell_q[port][slot][ROW_W-1:0];
             slot_next[pair] = slot_next[pair] | slot_named[port][slot];
@@ -532,7 +531,7 @@ module swc_bm_link_write
       for (int slot = 0; slot < 2; slot++) begin
         going[port][slot] = 1'b0;
         for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-          if (scheduled[port][slot] && slot_cell_q[port][slot][ADDR_W-1:ROW_W+1] == 3'(pair))
+          if (scheduled[port][slot] && slot_home_q[port][slot][pair])
             going[port][slot] = !hazard[pair];
         end
       end
@@ -703,6 +702,8 @@ module swc_bm_link_write
         slot_named_q[port][slot] <= slot_named[port][slot];
         if (slot_load[port] && into_first[port] == (slot == 0)) begin
           slot_cell_q[port][slot] <= head_pred[port];
+          for (int pair = 0; pair < NUM_PAIRS; pair++)
+            slot_home_q[port][slot][pair] <= head_pred[port][ADDR_W-1:ROW_W+1] == 3'(pair);
           slot_pair_q[port][slot] <= write_pair[port];
           slot_info_q[port][slot] <= cell_info[port];
           age_q[port][slot] <= '0;

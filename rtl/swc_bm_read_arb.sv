@@ -37,7 +37,9 @@ module swc_bm_read_arb
 
   // REQUEST FIELDS
   // Request i is bit i%3 of egress i/3. A request that names the cell of a grant of the previous
-  // cycle is held back, since that read is still in flight.
+  // cycle is held back, since that read is still in flight. The grants are kept one-hot for this,
+  // beside their encoded form for the egress.
+  logic [NUM_PORTS-1:0][2:0] granted_q;
   logic [REQS-1:0]             valid;
   logic [REQS-1:0]             need;
   logic [REQS-1:0][BANK_W-1:0] bank;
@@ -51,7 +53,9 @@ module swc_bm_read_arb
       egress = i / 3;
       index = i % 3;
       valid[i] = rd_req[egress][index]
-                 && !(rd_valid[egress] && rd_same[egress][index] == rd_which[egress] + 2'd1);
+                 && !((rd_same[egress][index] == 2'd1 && granted_q[egress][0])
+                      || (rd_same[egress][index] == 2'd2 && granted_q[egress][1])
+                      || (rd_same[egress][index] == 2'd3 && granted_q[egress][2]));
       need[i] = rd_link_need[egress][index];
       bank[i] = rd_addr[egress][index][ADDR_W-1:ROW_W];
       row[i] = rd_addr[egress][index][ROW_W-1:0];
@@ -208,9 +212,11 @@ module swc_bm_read_arb
   always_ff @(posedge clk) begin
     if (rst) begin
       rd_valid <= '0;
+      granted_q <= '0;
     end else begin
       for (int egress = 0; egress < NUM_PORTS; egress++) begin
         rd_valid[egress] <= |granted[egress*3 +: 3];
+        granted_q[egress] <= granted[egress*3 +: 3];
       end
     end
   end
