@@ -37,7 +37,9 @@ module swc_bm_read_arb
 
   // REQUEST FIELDS
   // Request i is bit i%3 of egress i/3. A request that names the cell of a grant of the previous
-  // cycle is held back, since that read is still in flight.
+  // cycle is held back, since that read is still in flight. The grants are kept one-hot for this,
+  // beside their encoded form for the egress.
+  logic [NUM_PORTS-1:0][2:0] granted_q;
   logic [REQS-1:0]             valid;
   logic [REQS-1:0]             need;
   logic [REQS-1:0][BANK_W-1:0] bank;
@@ -51,7 +53,9 @@ module swc_bm_read_arb
       egress = i / 3;
       index = i % 3;
       valid[i] = rd_req[egress][index]
-                 && !(rd_valid[egress] && rd_same[egress][index] == rd_which[egress] + 2'd1);
+                 && !((rd_same[egress][index] == 2'd1 && granted_q[egress][0])
+                      || (rd_same[egress][index] == 2'd2 && granted_q[egress][1])
+                      || (rd_same[egress][index] == 2'd3 && granted_q[egress][2]));
       need[i] = rd_link_need[egress][index];
       bank[i] = rd_addr[egress][index][ADDR_W-1:ROW_W];
       row[i] = rd_addr[egress][index][ROW_W-1:0];
@@ -129,6 +133,15 @@ module swc_bm_read_arb
     return first | second;
   endfunction
 
+  // The first iteration offers only the best request of each pair, which keeps the matching
+  // short enough for the bank ports. The second offer of a pair waits for the second iteration.
+  function automatic logic [REQS-1:0] best_offers(input logic [REQS-1:0] candidate);
+    logic [REQS-1:0] first;
+    for (int i = 0; i < REQS; i++)
+      first[i] = candidate[i] && !(|(candidate & beaten[i]));
+    return first;
+  endfunction
+
   function automatic logic [REQS-1:0] accept(input logic [REQS-1:0] offered);
     logic [REQS-1:0] result;
     for (int i = 0; i < REQS; i++) begin
@@ -145,6 +158,8 @@ module swc_bm_read_arb
   logic [REQS-1:0]           candidate_second;
   logic [REQS-1:0]           second;
   logic [REQS-1:0]           granted;
+  logic [REQS-1:0]           offered_second;
+  logic [REQS-1:0]           engaged;        // granted, or offered in the second iteration
   logic [REQS-1:0][REQS-1:0] excludes;       // [i][j]: a grant to j takes what i needs
 
   always_comb begin
@@ -157,25 +172,30 @@ module swc_bm_read_arb
       for (int j = 0; j < REQS; j++)
         excludes[i][j] = j / 3 == i / 3 || same_bank[j][i] || (need[j] && need[i] && same_pair[j][i]);
     end
-    first = accept(offers(candidate_first));
+    first = accept(best_offers(candidate_first));
 
     for (int i = 0; i < REQS; i++)
       candidate_second[i] = candidate_first[i] && !(|(first & excludes[i]));
-    second = accept(offers(candidate_second));
+    offered_second = offers(candidate_second);
+    second = accept(offered_second);
 
     granted = first | second;
+    engaged = first | offered_second;
     for (int i = 0; i < REQS; i++) begin
       grant[i / 3][i % 3] = granted[i];
     end
   end
 
   // BANK AND LINK PORTS
+  // A bank offered in the second iteration is read and kept from the cell writes whether or not
+  // its offer is accepted, so that the bank ports do not wait for the last accept. An offer that
+  // is not accepted reads the bank to no use.
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
-      bank_rd_en[b] = |(granted & in_bank[b]);
+      bank_rd_en[b] = |(engaged & in_bank[b]);
       bank_rd_row[b] = '0;
       for (int i = 0; i < REQS; i++)
-        bank_rd_row[b] = bank_rd_row[b] | (row[i] & {ROW_W{granted[i] && in_bank[b][i]}});
+        bank_rd_row[b] = bank_rd_row[b] | (row[i] & {ROW_W{engaged[i] && in_bank[b][i]}});
     end
     for (int p = 0; p < NUM_PAIRS; p++) begin
       link_rd_en[p] = |(granted & need & in_pair[p]);
@@ -192,9 +212,11 @@ module swc_bm_read_arb
   always_ff @(posedge clk) begin
     if (rst) begin
       rd_valid <= '0;
+      granted_q <= '0;
     end else begin
       for (int egress = 0; egress < NUM_PORTS; egress++) begin
         rd_valid[egress] <= |granted[egress*3 +: 3];
+        granted_q[egress] <= granted[egress*3 +: 3];
       end
     end
   end
