@@ -134,6 +134,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement
+
+# CLOCK ARRIVALS BY GATE
+source [file join [file dirname [info script]] clock_arrivals.tcl]
+clock_arrival_table [clock_gate_arrivals] "clock arrivals by gate after the tree"
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -99,7 +99,7 @@ $(FLOW_DEF)/3_place.def: $(FLOW_DEF)/2_floorplan.def $(FLOW_DIR)/scan_stitch.tcl
 # with propagated clocks.
 cts: $(FLOW_DEF)/4_cts.def
 
-$(FLOW_DEF)/4_cts.def: $(FLOW_DEF)/3_place.def $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_tree_post.tcl \
+$(FLOW_DEF)/4_cts.def: $(FLOW_DEF)/3_place.def $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_tree_post.tcl $(FLOW_DIR)/clock_arrivals.tcl \
 		$(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/scan_enable_tree.tcl
 	rm -f $(FLOW_RESULTS)/4_1_cts.odb
 	$(ORFS_MAKE) do-cts
