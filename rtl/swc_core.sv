@@ -138,20 +138,20 @@ module swc_core #(
   // Control registers take a group clock. Cell-wide registers sit behind their own clock gates,
   // which run from the root clock with the group enable folded in, so that no register is behind
   // two gates in series (simulation and the clock tree both see one gate level). The assignment
-  // evens out the register count per shift group (8,101 to 8,236 registers in the synthesized
+  // evens out the register count per shift group (10,538 to 10,547 registers in the synthesized
   // netlist) and keeps each unit's two parts together where it can. Lists run from port 5 down to
   // port 0.
-  localparam logic [11:0] INGRESS_GROUP = {2'd1, 2'd1, 2'd0, 2'd3, 2'd2, 2'd3};
-  localparam logic [11:0] INGRESS_CELLS_GROUP = {2'd1, 2'd1, 2'd0, 2'd3, 2'd2, 2'd3};
-  localparam logic [11:0] EGRESS_GROUP = {2'd0, 2'd3, 2'd2, 2'd3, 2'd2, 2'd2};
-  localparam logic [11:0] EGRESS_CELLS_GROUP = {2'd0, 2'd1, 2'd1, 2'd3, 2'd2, 2'd2};
-  localparam logic [1:0] BRIDGE_GROUP = 2'd3;
+  localparam logic [11:0] INGRESS_GROUP = {2'd3, 2'd3, 2'd1, 2'd2, 2'd2, 2'd0};
+  localparam logic [11:0] INGRESS_CELLS_GROUP = {2'd3, 2'd3, 2'd1, 2'd2, 2'd2, 2'd0};
+  localparam logic [11:0] EGRESS_GROUP = {2'd0, 2'd0, 2'd3, 2'd2, 2'd1, 2'd1};
+  localparam logic [11:0] EGRESS_CELLS_GROUP = {2'd3, 2'd2, 2'd3, 2'd2, 2'd1, 2'd1};
+  localparam logic [1:0] BRIDGE_GROUP = 2'd1;
   localparam logic [1:0] BUFFER_GROUP = 2'd0;
   // 64-bit pass-through pieces, one per slice and stage
-  localparam logic [7:0] PT_EAST_ENTRY_GROUPS = {2'd0, 2'd0, 2'd3, 2'd2};
-  localparam logic [7:0] PT_EAST_EXIT_GROUPS = {2'd3, 2'd0, 2'd0, 2'd0};
-  localparam logic [7:0] PT_WEST_ENTRY_GROUPS = {2'd3, 2'd3, 2'd3, 2'd2};
-  localparam logic [7:0] PT_WEST_EXIT_GROUPS = {2'd0, 2'd0, 2'd2, 2'd2};
+  localparam logic [7:0] PT_EAST_ENTRY_GROUPS = {2'd2, 2'd1, 2'd3, 2'd2};
+  localparam logic [7:0] PT_EAST_EXIT_GROUPS = {2'd3, 2'd2, 2'd1, 2'd3};
+  localparam logic [7:0] PT_WEST_ENTRY_GROUPS = {2'd1, 2'd3, 2'd2, 2'd1};
+  localparam logic [7:0] PT_WEST_EXIT_GROUPS = {2'd0, 2'd1, 2'd3, 2'd2};
 
   // CLOCKS AND RESET
   logic [3:0] clk_group;
