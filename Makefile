@@ -5,6 +5,7 @@ SHELL := /bin/bash
 CONFIG := signoff/swc_core.toml
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 include tools/sim.mk
@@ -81,9 +82,10 @@ layout: finish image scan-report scan-shift scan-capture measure
 
 # SIGN-OFF
 # The main run judges every check on the routed design, with power on the functional workload. A
-# second run judges power and IR drop on the shift workload.
+# second run judges power and IR drop on the shift workload. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv, which the record check compares later runs with.
 signoff: $(FLOW_DEF)/6_final.def
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full
 
 signoff-shift-power: $(FLOW_DEF)/6_final.def
 	$(SIGNOFF) run signoff/swc_core_shift.toml --only lock,power,ir -j $(SIGNOFF_JOBS) --out build/signoff/shift_power
