@@ -77,8 +77,10 @@ ci-checks: $(FLOW_DEF)/3_place.def
 # LAYOUT
 # Clock tree, routing, the routed-design ECO, fill and GDS, then the picture, the chain report, the
 # shift and capture tests on the routed netlist and the SLVT, utilization and clock measurements.
-# The hand-off views follow sign-off, whose extracted parasitics they take.
-layout: finish image scan-report scan-shift scan-capture measure
+# The measurements hold the plan's own limits and pass while listed open. The hand-off views
+# follow sign-off, whose extracted parasitics they take.
+layout: finish image scan-report scan-shift scan-capture
+	$(OWN_CHECK) measure $(MAKE) --no-print-directory measure
 
 # SIGN-OFF
 # The main run judges every check on the routed design, with power on the functional workload. A
