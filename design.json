@@ -64,8 +64,7 @@
       "+test=routing",
       "+test=reset",
       "+test=passthru",
-      "+test=shift",
-      "+test=review"
+      "+test=shift"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2196,6 +2196,14 @@ module swc_tb;
       review_pending_self();
   endtask
 
+  // The ordering run goes on with the review cases, from a fresh bench and a core reset.
+  task automatic review_from_reset();
+    wait_idle(400, "ordering run");
+    init_bench();
+    assert_reset();
+    test_review();
+  endtask
+
   // MAIN
   localparam int WATCHDOG_CYCLES = 60000;
 
@@ -2209,7 +2217,10 @@ module swc_tb;
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
-      "ordering": test_ordering();
+      "ordering": begin
+        test_ordering();
+        review_from_reset();
+      end
       "bankstress": test_bankstress();
       "sizes": test_sizes();
       "smalltlp": test_smalltlp();
