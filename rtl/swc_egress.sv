@@ -309,7 +309,9 @@ module swc_egress
     assign head_has_data[c] = hdr_has_data(header);
     assign head_dwords[c] = (hdr_length(header) == 10'd0) ? 11'd1024 : {1'b0, hdr_length(header)};
     assign head_credits[c] = hdr_data_credits(header);
-    assign head_cells[c] = CELLS_W'((head_credits[c] + 9'd2) >> 1);
+    // Half the data credits, rounded down, plus one, taken straight from the low length bits so
+    // that the count does not wait for the credit sum.
+    assign head_cells[c] = head_has_data[c] ? CELLS_W'((8'(hdr_length(header)) + 8'd11) >> 3) : CELLS_W'(1);
   end
 
   // CREDIT CHECK
