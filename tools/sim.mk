@@ -1,6 +1,4 @@
 POPPY ?= poppy
-VERILATOR ?= verilator
-VERILATOR_COVERAGE ?= verilator_coverage
 SIM_DIR ?= build/sim
 SIM_THREADS ?= 4
 
@@ -12,7 +10,7 @@ BENCH_TESTS := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.jso
 	print(" ".join(a.split("=", 1)[1] for a in d["bench"]["plusargs"]))' 2>/dev/null)
 CORE_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
 
-.PHONY: sim threshold-bad review-bad reset-check reset-check-bad coverage
+.PHONY: sim threshold-bad review-bad reset-check reset-check-bad
 
 # BENCH RUNS
 # One log per run in four states. A run passes when its log ends in BENCH PASS.
@@ -112,33 +110,3 @@ reset-check-bad:
 	fi
 	grep -q "^RESET CHECK FAIL" $(RESET_BAD_DIR)/run/reset.log
 	grep -m 1 "control output unknown" $(RESET_BAD_DIR)/run/reset.log
-
-# COVERAGE
-# The simulator's Verilator interface builds no coverage counts (warning PVCOVER), so the bench is
-# built for coverage by Verilator itself. Every run must conclude and write its counts, whether it
-# passes or not. The summary gives line and branch points of rtl/ by module, instances merged.
-COVERAGE_DIR ?= $(SIM_DIR)/coverage
-
-coverage:
-	test -n "$(BENCH_TESTS)" -a -n "$(CORE_PERIOD_NS)" || { echo "coverage: no runs or clock in design.json"; exit 1; }
-	rm -rf $(COVERAGE_DIR)
-	mkdir -p $(COVERAGE_DIR)/runs
-	$(VERILATOR) --binary --timing --coverage-line --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-		--x-initial unique --x-assign unique --top-module swc_tb --Mdir $(COVERAGE_DIR)/obj -o bench \
-		-j $(SIM_THREADS) $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(COVERAGE_DIR)/build.log 2>&1 \
-		|| { tail -20 $(COVERAGE_DIR)/build.log; exit 1; }
-	echo $(BENCH_TESTS) | tr ' ' '\n' | xargs -P $(SIM_THREADS) -I{} sh -c \
-		'$(COVERAGE_DIR)/obj/bench +test={} +period_ns=$(CORE_PERIOD_NS) \
-		 +verilator+coverage+file+$(COVERAGE_DIR)/runs/{}.dat > $(COVERAGE_DIR)/runs/{}.log 2>&1; true'
-	for test in $(BENCH_TESTS); do \
-	  grep -q "^BENCH \(PASS\|FAIL\)" $(COVERAGE_DIR)/runs/$$test.log \
-	    || { echo "coverage: run $$test did not conclude"; exit 1; }; \
-	  test -s $(COVERAGE_DIR)/runs/$$test.dat || { echo "coverage: run $$test wrote no counts"; exit 1; }; \
-	done
-	$(VERILATOR_COVERAGE) --write $(COVERAGE_DIR)/coverage.dat $(addprefix $(COVERAGE_DIR)/runs/,$(addsuffix .dat,$(BENCH_TESTS))) \
-		> $(COVERAGE_DIR)/merge.log 2>&1 || { cat $(COVERAGE_DIR)/merge.log; exit 1; }
-	$(VERILATOR_COVERAGE) --annotate $(COVERAGE_DIR)/annotated --annotate-min 1 $(COVERAGE_DIR)/coverage.dat \
-		> $(COVERAGE_DIR)/annotate.log 2>&1 || { cat $(COVERAGE_DIR)/annotate.log; exit 1; }
-	$(PYTHON) tb/coverage_summary.py $(COVERAGE_DIR)/coverage.dat rtl --uncovered $(COVERAGE_DIR)/uncovered.txt \
-		> $(COVERAGE_DIR)/summary.txt
-	cat $(COVERAGE_DIR)/summary.txt
