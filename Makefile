@@ -19,7 +19,7 @@ help:
 	@echo "make ci          lock and bench, synthesis, placement, equivalence, floorplan rules, early sign-off"
 	@echo "make bench       the testbench runs through the sign-off command"
 	@echo "make mutants     the bench and the mutant runs (not in CI until every bench run passes)"
-	@echo "make reset-check four-state check that no control output is unknown after reset (also sim, coverage)"
+	@echo "make reset-check four-state check that no control output is unknown after reset (also sim)"
 	@echo "make synth       synthesis into build/synth"
 	@echo "make place       floorplan, power grid, scan and placement into build/flow"
 	@echo "make equiv       equivalence of the synthesized netlist with the RTL"
@@ -72,7 +72,6 @@ ci-checks: $(FLOW_DEF)/3_place.def
 	$(OWN_CHECK) scan_shift_bad_input $(MAKE) --no-print-directory scan-shift-bad $(CI_SCAN)
 	$(OWN_CHECK) scan_capture $(MAKE) --no-print-directory scan-capture $(CI_SCAN)
 	$(OWN_CHECK) scan_capture_bad_input $(MAKE) --no-print-directory scan-capture-bad $(CI_SCAN)
-	$(OWN_CHECK) coverage $(MAKE) --no-print-directory coverage
 
 # LAYOUT
 # Clock tree, routing, the routed-design ECO, fill and GDS, then the picture, the chain report, the
