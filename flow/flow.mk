@@ -313,9 +313,12 @@ views-check-bad:
 # CHECKS
 FLOW_CHECK = LEF_FILES="$(FLOW_LEFS)" LIB_FILES="$(FLOW_LIBS)" $(FLOW_OPENROAD) $(FLOW_DIR)/floorplan_check.tcl
 
+# Both stages are checked before the target fails, so that one miss does not hide the other's.
 floorplan-check: $(FLOW_DEF)/2_floorplan.def $(FLOW_DEF)/3_place.def
-	DEF=$(FLOW_DEF)/2_floorplan.def STAGE=floorplan FLOW_CONFIG=$(FLOW_DIR)/config.mk $(FLOW_CHECK)
-	DEF=$(FLOW_DEF)/3_place.def STAGE=placed FLOW_CONFIG=$(FLOW_DIR)/config.mk $(FLOW_CHECK)
+	status=0; \
+	DEF=$(FLOW_DEF)/2_floorplan.def STAGE=floorplan FLOW_CONFIG=$(FLOW_DIR)/config.mk $(FLOW_CHECK) || status=1; \
+	DEF=$(FLOW_DEF)/3_place.def STAGE=placed FLOW_CONFIG=$(FLOW_DIR)/config.mk $(FLOW_CHECK) || status=1; \
+	exit $$status
 
 # The check must fail on a layout with a flipped bank and a misplaced pin,
 # under settings that allow signals on M9.
