@@ -269,23 +269,14 @@ module swc_bm_admit
   logic [12:0]                      pool_total_q;
   logic [2:0]                       need_shift_next;
 
-  logic [NUM_PORTS-1:0][USED_W-1:0] posted_in;
-  logic [NUM_PORTS-1:0][USED_W-1:0] posted_out;
-  logic [USED_W-1:0]                posted_added;
-  logic [USED_W-1:0]                posted_removed;
-  room_t                            shared_rest;       // shared room before the posted use
-
-  // The posted cells in and out are summed as trees, since done_q arrives at the end of a long
-  // chain of adds otherwise.
   always_comb begin
+    posted_used_next = posted_used_q;
     for (int port = 0; port < NUM_PORTS; port++) begin
-      posted_in[port] = (pending_q[port] && pending_posted_q[port]) ? USED_W'(pending_cells_q[port]) : '0;
-      posted_out[port] = (done_q[port] && done_pool_q[port] == CLASS_P) ? USED_W'(done_cells_q[port]) : '0;
+      if (pending_q[port] && pending_posted_q[port])
+        posted_used_next = posted_used_next + USED_W'(pending_cells_q[port]);
+      if (done_q[port] && done_pool_q[port] == CLASS_P)
+        posted_used_next = posted_used_next - USED_W'(done_cells_q[port]);
     end
-    posted_added = (posted_in[0] + posted_in[1]) + (posted_in[2] + posted_in[3]) + (posted_in[4] + posted_in[5]);
-    posted_removed = (posted_out[0] + posted_out[1]) + (posted_out[2] + posted_out[3]) + (posted_out[4] + posted_out[5]);
-    posted_used_next = posted_used_q + posted_added - posted_removed;
-    shared_rest = room_t'(CAPACITY) - room_t'(pool_total_q) - room_t'(tails_second);
 
     for (int port = 0; port < NUM_PORTS; port++) begin
       np_used_next[port] = np_used_q[port];
@@ -366,7 +357,8 @@ module swc_bm_admit
       end
       need_shift_q <= need_shift_next;
       pool_total_q <= pool_total;
-      shared_base_q <= base_clamp(shared_rest - room_t'(posted_used_next));
+      shared_base_q <= base_clamp(room_t'(CAPACITY) - room_t'(pool_total_q) - room_t'(posted_used_next)
+                                  - room_t'(tails_second));
       done_q <= done_valid;
     end
   end

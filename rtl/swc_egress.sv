@@ -309,9 +309,7 @@ module swc_egress
     assign head_has_data[c] = hdr_has_data(header);
     assign head_dwords[c] = (hdr_length(header) == 10'd0) ? 11'd1024 : {1'b0, hdr_length(header)};
     assign head_credits[c] = hdr_data_credits(header);
-    // Half the data credits, rounded down, plus one, taken straight from the low length bits so
-    // that the count does not wait for the credit sum.
-    assign head_cells[c] = head_has_data[c] ? CELLS_W'((8'(hdr_length(header)) + 8'd11) >> 3) : CELLS_W'(1);
+    assign head_cells[c] = CELLS_W'((head_credits[c] + 9'd2) >> 1);
   end
 
   // CREDIT CHECK
@@ -946,6 +944,16 @@ module swc_egress
   // and with and without its move, and the moves, the pick and the arrival only select among the
   // results. Both requests are formed for every class, once for the committed TLP and once for an
   // early read of its head, and the class and kind select among them at the end.
+  logic [NUM_CLASSES-1:0] hot;              // the head may be picked in the next cycle
+  logic [NUM_CLASSES-1:0] early_candidate;
+  logic [2:0]             early_class;
+  logic                   read_early;
+  logic [POS_W-1:0]       read_base_pos;
+  logic [1:0]             bit_valid;
+  logic [1:0]             bit_settled;      // not a head read early whose slots a pick of another class moves
+  logic [2:0]             bit_ptr [2];
+  logic [2:0]             bit_slot [2];
+
   logic [POINTERS-1:0]    after_mate;       // the pointer names the cell after its mate's in the next cycle
   logic [POINTERS-1:0]    early_one;        // the pointer names cell 1 or 2 of its class's head
   logic [POINTERS-1:0]    early_two;
@@ -986,6 +994,55 @@ module swc_egress
         cont_in[k] = cont_n != '0 && cont_n < POS_W'(cont_cells_q);
         cont_slot[k] = slot_after(cont_base_q, cont_n[4:0]);
       end
+    end
+
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      logic [2:0] older;
+      older = high_older[c] ? 3'(2 * c + 1) : 3'(2 * c);
+      hot[c] = head_load[c] || (head_valid_q[c] && !pick[c] && ((credit_ok[c] && head_order_ok[c]) || cr_now[c]));
+      early_candidate[c] = head_valid_n[c] && hot[c] && !cont_active_n && view_known[older] && !view_first[older]
+                           && early_one[older];
+    end
+    early_class = round_robin(early_candidate, pick_last_q);
+
+    read_early = !cont_active_n;
+    read_base_pos = cont_active_n ? cont_pos_n : head_pos_n[index_of(early_class)];
+    for (int b = 0; b < 2; b++) begin
+      bit_valid[b] = 1'b0;
+      bit_ptr[b] = '0;
+      bit_slot[b] = '0;
+      for (int c = 0; c < NUM_CLASSES; c++) begin
+        logic       high;                   // the bit reads the class's pointer of chain 1
+        logic       known;
+        logic       first_cell;
+        logic       mate_known;
+        logic       mate_first;
+        logic       one;
+        logic       two;
+        logic [2:0] early_slot;
+        logic [2:0] slot_cont;
+        logic       early_valid;
+        logic       cont_valid;
+        high = high_older[c] == (b == 0);
+        known = high ? view_known[2*c+1] : view_known[2*c];
+        first_cell = high ? view_first[2*c+1] : view_first[2*c];
+        mate_known = high ? view_known[2*c] : view_known[2*c+1];
+        mate_first = high ? view_first[2*c] : view_first[2*c+1];
+        one = high ? early_one[2*c+1] : early_one[2*c];
+        two = high ? early_two[2*c+1] : early_two[2*c];
+        slot_cont = high ? cont_slot[2*c+1] : cont_slot[2*c];
+        early_slot = two ? next_base_plus2 : next_base_plus1;
+        early_valid = known && !first_cell && (b == 0 || (high ? after_mate[2*c+1] : after_mate[2*c]))
+                      && (one || (two && mate_known && !mate_first)) && !(bit6(stage_stay, early_slot) || (bit6(stage_front, early_slot) && !front_leaves));
+        cont_valid = known && (b == 0 || (high ? after_mate[2*c+1] : after_mate[2*c]))
+                     && (high ? cont_in[2*c+1] : cont_in[2*c]) && !(bit6(stage_stay, slot_cont) || (bit6(stage_front, slot_cont) && !front_leaves));
+        if (cont_active_n ? cont_class_n == 2'(c) : early_class[c]) begin
+          bit_valid[b] = cont_active_n ? cont_valid : early_valid;
+          bit_ptr[b] = high ? 3'(2 * c + 1) : 3'(2 * c);
+          bit_slot[b] = cont_active_n ? slot_cont : early_slot;
+        end
+      end
+      bit_settled[b] = 1'b1;
     end
   end
 
@@ -1071,14 +1128,20 @@ module swc_egress
   // selected one-hot, so that the late terms only pick among addresses that are already formed.
   logic [NUM_CLASSES-1:0] refill_base;      // the class may refill, the idle-head case aside
   logic [NUM_CLASSES-1:0] waiting;          // the head waits for credits alone, staging aside
+  logic [NUM_CLASSES-1:0] refill_candidate [2];
   logic [2:0]             refill_ptr [NUM_CLASSES];
+  logic [2:0]             refill_win [2];
+  logic [2:0]             refill_choice [2];
+  logic                   refill_valid [2];
+  logic                   refill_spare [2]; // the refill is read ahead of a waiting head
+  logic [POINTERS-1:0]    refill_hot [2];
   logic [2:0]             follow_ptr;
   logic                   follow_valid;
-  logic [POINTERS-1:0]    follow_hot;
+  logic [2:0]             other_win [2];
+  logic [2:0]             other_choice [2];
+  logic [POINTERS-1:0]    other_hot [2];
   logic [1:0]             granted_class;
-  logic                   granted_kept;     // the refill granted now may be kept, a credit returned now aside
-  logic [NUM_CLASSES-1:0] ready_hot;        // the head may be picked in the next cycle, a credit returned now aside
-  logic [NUM_CLASSES-1:0] credit_hot;       // the head becomes hot if a credit of its class is returned now
+  logic                   granted_kept;     // the refill granted now may be kept on arrival
 
   function automatic logic [POINTERS-1:0] pointer_hot(input logic [2:0] win, input logic [2:0] ptr [NUM_CLASSES]);
     logic [POINTERS-1:0] result;
@@ -1087,10 +1150,6 @@ module swc_egress
     for (int k = 0; k < POINTERS; k++)
       result[k] = class_hot[k / NUM_CHAINS] && ptr[k / NUM_CHAINS] == 3'(k);
     return result;
-  endfunction
-
-  function automatic logic [1:0] same_bit(input logic [1:0] valid, input logic [2:0] prev [3], input logic [2:0] ptr);
-    return (valid[0] && prev[0] == ptr) ? 2'd1 : (valid[1] && prev[1] == ptr) ? 2'd2 : 2'd0;
   endfunction
 
   always_comb begin
@@ -1114,240 +1173,100 @@ module swc_egress
         refill_base[c] = 1'b1;
       end
       waiting[c] = head_valid_q[c] && !pick[c] && head_order_ok[c] && !credit_ok[c] && !cont_active_n;
-      ready_hot[c] = head_load[c] || (head_valid_q[c] && !pick[c] && credit_ok[c] && head_order_ok[c]);
-      credit_hot[c] = head_load[c] || (head_valid_q[c] && !pick[c]);
     end
 
     granted_class = req_ptr_q[2][2:1];
+    for (int none = 0; none < 2; none++) begin
+      for (int c = 0; c < NUM_CLASSES; c++)
+        refill_candidate[none][c] = refill_base[c]
+                                    && (!head_valid_n[c] || (hot[c] && !cont_active_n) || (waiting[c] && none == 1));
+      refill_win[none] = round_robin(refill_candidate[none], refill_last_q);
+      refill_valid[none] = refill_win[none] != '0;
+      refill_choice[none] = refill_ptr[index_of(refill_win[none])];
+      refill_spare[none] = (refill_win[none] & head_valid_n & ~hot) != '0;
+      refill_hot[none] = pointer_hot(refill_win[none], refill_ptr);
+      other_win[none] = round_robin(refill_candidate[none] & ~(3'd1 << granted_class), refill_last_q);
+      other_choice[none] = refill_ptr[index_of(other_win[none])];
+      other_hot[none] = pointer_hot(other_win[none], refill_ptr);
+    end
 
     // the class's next first cell after a granted refill
     follow_ptr = req_ptr_q[2] ^ 3'd1;
     follow_valid = req_valid_q[2] && bit6(view_known, follow_ptr) && bit6(view_first, follow_ptr)
                    && (req_ptr_q[2][0] ? bit3(next_high_older, granted_class) : bit3(next_low_older, granted_class));
-    for (int k = 0; k < POINTERS; k++)
-      follow_hot[k] = follow_ptr == 3'(k);
-    granted_kept = !bit3(head_valid_n, granted_class)
+    granted_kept = !bit3(head_valid_n, granted_class) || bit3(cr_now, granted_class)
                    || (bit3(pick, granted_class) ? bit3(hdr_left_some, granted_class) : bit3(hdr_sum_some, granted_class));
   end
 
-  // REQUESTS FOR EACH CREDIT RETURN
-  // The credit return port settles late, so every request is formed for no return (case 0) and
-  // for a return of each class (case c+1), and the port selects at the register.
-  localparam int CASES = NUM_CLASSES + 1;
-
-  logic [1:0]             case_valid [CASES];
-  logic [2:0]             case_ptr [CASES][2];
-  logic [2:0]             case_slot [CASES][2];
-  logic [ADDR_W-1:0]      case_addr [CASES][2];
-  logic                   case_need [CASES][2];
-  logic [1:0]             case_same [CASES][2];
-  logic [POS_W-1:0]       case_base [CASES];
-  logic                   case_bit2_valid [CASES];
-  logic [2:0]             case_bit2_ptr [CASES];
-  logic [ADDR_W-1:0]      case_bit2_addr [CASES];
-  logic                   case_bit2_need [CASES];
-  logic [1:0]             case_bit2_same [CASES];
-  logic                   case_dry [CASES];
-
-  for (genvar o = 0; o < CASES; o++) begin : g_case
-    logic [NUM_CLASSES-1:0] hot;            // the head may be picked in the next cycle
-    logic [NUM_CLASSES-1:0] early_candidate;
-    logic [2:0]             early_class;
-    logic [POS_W-1:0]       read_base_pos;
-    logic [1:0]             bit_valid;
-    logic [1:0]             bit_settled;    // not a head read early whose slots a pick of another class moves
-    logic [2:0]             bit_ptr [2];
-    logic [2:0]             bit_slot [2];
-
-    always_comb begin
-      for (int c = 0; c < NUM_CLASSES; c++)
-        hot[c] = ready_hot[c] || (credit_hot[c] && o == c + 1);
-
-      for (int c = 0; c < NUM_CLASSES; c++) begin
-        logic [2:0] older;
-        older = high_older[c] ? 3'(2 * c + 1) : 3'(2 * c);
-        early_candidate[c] = head_valid_n[c] && hot[c] && !cont_active_n && view_known[older] && !view_first[older]
-                             && early_one[older];
-      end
-      early_class = round_robin(early_candidate, pick_last_q);
-
-      read_base_pos = cont_active_n ? cont_pos_n : head_pos_n[index_of(early_class)];
-      for (int b = 0; b < 2; b++) begin
-        bit_valid[b] = 1'b0;
-        bit_ptr[b] = '0;
-        bit_slot[b] = '0;
-        for (int c = 0; c < NUM_CLASSES; c++) begin
-          logic       high;                   // the bit reads the class's pointer of chain 1
-          logic       known;
-          logic       first_cell;
-          logic       mate_known;
-          logic       mate_first;
-          logic       one;
-          logic       two;
-          logic [2:0] early_slot;
-          logic [2:0] slot_cont;
-          logic       early_valid;
-          logic       cont_valid;
-          high = high_older[c] == (b == 0);
-          known = high ? view_known[2*c+1] : view_known[2*c];
-          first_cell = high ? view_first[2*c+1] : view_first[2*c];
-          mate_known = high ? view_known[2*c] : view_known[2*c+1];
-          mate_first = high ? view_first[2*c] : view_first[2*c+1];
-          one = high ? early_one[2*c+1] : early_one[2*c];
-          two = high ? early_two[2*c+1] : early_two[2*c];
-          slot_cont = high ? cont_slot[2*c+1] : cont_slot[2*c];
-          early_slot = two ? next_base_plus2 : next_base_plus1;
-          early_valid = known && !first_cell && (b == 0 || (high ? after_mate[2*c+1] : after_mate[2*c]))
-                        && (one || (two && mate_known && !mate_first)) && !(bit6(stage_stay, early_slot) || (bit6(stage_front, early_slot) && !front_leaves));
-          cont_valid = known && (b == 0 || (high ? after_mate[2*c+1] : after_mate[2*c]))
-                       && (high ? cont_in[2*c+1] : cont_in[2*c]) && !(bit6(stage_stay, slot_cont) || (bit6(stage_front, slot_cont) && !front_leaves));
-          if (cont_active_n ? cont_class_n == 2'(c) : early_class[c]) begin
-            bit_valid[b] = cont_active_n ? cont_valid : early_valid;
-            bit_ptr[b] = high ? 3'(2 * c + 1) : 3'(2 * c);
-            bit_slot[b] = cont_active_n ? slot_cont : early_slot;
-          end
-        end
-        bit_settled[b] = 1'b1;
-      end
-    end
-
-    logic [NUM_CLASSES-1:0] refill_candidate [2];
-    logic [2:0]             refill_win [2];
-    logic [2:0]             refill_choice [2];
-    logic                   refill_valid [2];
-    logic                   refill_spare [2]; // the refill is read ahead of a waiting head
-    logic [POINTERS-1:0]    refill_hot [2];
-    logic [2:0]             other_win [2];
-    logic [2:0]             other_choice [2];
-    logic [POINTERS-1:0]    other_hot [2];
-
-    always_comb begin
-      for (int none = 0; none < 2; none++) begin
-        for (int c = 0; c < NUM_CLASSES; c++)
-          refill_candidate[none][c] = refill_base[c]
-                                      && (!head_valid_n[c] || (hot[c] && !cont_active_n) || (waiting[c] && none == 1));
-        refill_win[none] = round_robin(refill_candidate[none], refill_last_q);
-        refill_valid[none] = refill_win[none] != '0;
-        refill_choice[none] = refill_ptr[index_of(refill_win[none])];
-        refill_spare[none] = (refill_win[none] & head_valid_n & ~hot) != '0;
-        refill_hot[none] = pointer_hot(refill_win[none], refill_ptr);
-        other_win[none] = round_robin(refill_candidate[none] & ~(3'd1 << granted_class), refill_last_q);
-        other_choice[none] = refill_ptr[index_of(other_win[none])];
-        other_hot[none] = pointer_hot(other_win[none], refill_ptr);
-      end
-    end
-
-    // Each register takes its value for every outcome of the late terms, which then select.
-    logic                refill_taken;      // late: the refill granted now is kept
-    logic [2:0]          bit2_ptr [2][2];   // [taken][none]
-    logic                bit2_valid [2][2];
-    logic [POINTERS-1:0] bit2_hot [2][2];
-    logic [ADDR_W-1:0]   bit2_addr [2][2];
-    logic                bit2_need [2][2];
-    logic [1:0]          bit2_same [2];     // [none], for a refill not granted
-
-    assign refill_taken = rd_refill_gnt && (granted_kept || (o != 0 && granted_class == 2'(o - 1)));
-
-    always_comb begin
-      for (int none = 0; none < 2; none++) begin
-        bit2_ptr[1][none] = follow_valid ? follow_ptr : other_choice[none];
-        bit2_valid[1][none] = follow_valid || other_win[none] != '0;
-        bit2_hot[1][none] = follow_valid ? follow_hot : other_hot[none];
-        bit2_ptr[0][none] = refill_choice[none];
-        bit2_valid[0][none] = refill_valid[none];
-        bit2_hot[0][none] = refill_hot[none];
-        bit2_same[none] = (req_valid_q[2] && req_ptr_q[2] == refill_choice[none]) ? 2'd3 : 2'd0;
-        for (int taken = 0; taken < 2; taken++) begin
-          bit2_addr[taken][none] = '0;
-          bit2_need[taken][none] = 1'b0;
-          for (int k = 0; k < POINTERS; k++) begin
-            bit2_addr[taken][none] = bit2_addr[taken][none] | (ptr_addr_n[k] & {ADDR_W{bit2_hot[taken][none][k]}});
-            bit2_need[taken][none] = bit2_need[taken][none] | (ptr_need_n[k] && bit2_hot[taken][none][k]);
-          end
-        end
-      end
-    end
-
-    assign case_bit2_ptr[o] = bit2_ptr[refill_taken][staged_none];
-    assign case_bit2_valid[o] = bit2_valid[refill_taken][staged_none];
-    assign case_bit2_addr[o] = bit2_addr[refill_taken][staged_none];
-    assign case_bit2_need[o] = bit2_need[refill_taken][staged_none];
-    assign case_bit2_same[o] = rd_refill_gnt ? 2'd0 : bit2_same[staged_none];
-    assign case_dry[o] = beats_now == '0 && !(refill_spare[staged_none] && !refill_taken);
-
-    assign case_valid[o] = bit_valid & bit_settled;
-    assign case_base[o] = read_base_pos;
-    for (genvar b = 0; b < 2; b++) begin : g_bit
-      assign case_ptr[o][b] = bit_ptr[b];
-      assign case_slot[o][b] = bit_slot[b];
-      assign case_addr[o][b] = addr6(ptr_addr_n, bit_ptr[b]);
-      assign case_need[o][b] = bit6(ptr_need_n, bit_ptr[b]);
-      assign case_same[o][b] = same_bit(req_valid_q[1:0], req_ptr_q, bit_ptr[b]);
-    end
-  end
-
-  // CREDIT RETURN SELECT
-  logic [CASES-1:0]       credit_case;      // one-hot
-  logic [1:0]             bit_valid;
-  logic [2:0]             bit_ptr [2];
-  logic [2:0]             bit_slot [2];
-  logic [ADDR_W-1:0]      bit_addr [2];
-  logic                   bit_need [2];
-  logic [1:0]             bit_same [2];
-  logic [POS_W-1:0]       read_base_pos;
-  logic                   bit2_valid_n;
+  // REGISTERED REQUESTS
+  // Each register takes its value for every outcome of the late terms, which then select.
+  logic                   refill_taken;     // late: the refill granted now is kept
+  logic [2:0]             bit2_ptr [2][2];  // [taken][none]
+  logic                   bit2_valid [2][2];
+  logic [POINTERS-1:0]    bit2_hot [2][2];
+  logic [ADDR_W-1:0]      bit2_addr [2][2];
+  logic                   bit2_need [2][2];
+  logic [1:0]             bit2_same [2];    // [none], for a refill not granted
+  logic [POINTERS-1:0]    follow_hot;
   logic [2:0]             bit2_ptr_n;
+  logic                   bit2_valid_n;
   logic [ADDR_W-1:0]      bit2_addr_n;
   logic                   bit2_need_n;
   logic [1:0]             bit2_same_n;
   logic                   dry_n;
 
-  assign credit_case = {cr_now, cr_now == '0};
+  assign refill_taken = rd_refill_gnt && granted_kept;
 
   always_comb begin
-    bit_valid = '0;
-    read_base_pos = '0;
-    bit2_valid_n = 1'b0;
-    bit2_ptr_n = '0;
-    bit2_addr_n = '0;
-    bit2_need_n = 1'b0;
-    bit2_same_n = '0;
-    dry_n = 1'b0;
-    for (int b = 0; b < 2; b++) begin
-      bit_ptr[b] = '0;
-      bit_slot[b] = '0;
-      bit_addr[b] = '0;
-      bit_need[b] = 1'b0;
-      bit_same[b] = '0;
-    end
-    for (int o = 0; o < CASES; o++) begin
-      bit_valid = bit_valid | (case_valid[o] & {2{credit_case[o]}});
-      read_base_pos = read_base_pos | (case_base[o] & {POS_W{credit_case[o]}});
-      bit2_valid_n = bit2_valid_n | (case_bit2_valid[o] && credit_case[o]);
-      bit2_ptr_n = bit2_ptr_n | (case_bit2_ptr[o] & {3{credit_case[o]}});
-      bit2_addr_n = bit2_addr_n | (case_bit2_addr[o] & {ADDR_W{credit_case[o]}});
-      bit2_need_n = bit2_need_n | (case_bit2_need[o] && credit_case[o]);
-      bit2_same_n = bit2_same_n | (case_bit2_same[o] & {2{credit_case[o]}});
-      dry_n = dry_n | (case_dry[o] && credit_case[o]);
-      for (int b = 0; b < 2; b++) begin
-        bit_ptr[b] = bit_ptr[b] | (case_ptr[o][b] & {3{credit_case[o]}});
-        bit_slot[b] = bit_slot[b] | (case_slot[o][b] & {3{credit_case[o]}});
-        bit_addr[b] = bit_addr[b] | (case_addr[o][b] & {ADDR_W{credit_case[o]}});
-        bit_need[b] = bit_need[b] | (case_need[o][b] && credit_case[o]);
-        bit_same[b] = bit_same[b] | (case_same[o][b] & {2{credit_case[o]}});
+    for (int k = 0; k < POINTERS; k++)
+      follow_hot[k] = follow_ptr == 3'(k);
+    for (int none = 0; none < 2; none++) begin
+      bit2_ptr[1][none] = follow_valid ? follow_ptr : other_choice[none];
+      bit2_valid[1][none] = follow_valid || other_win[none] != '0;
+      bit2_hot[1][none] = follow_valid ? follow_hot : other_hot[none];
+      bit2_ptr[0][none] = refill_choice[none];
+      bit2_valid[0][none] = refill_valid[none];
+      bit2_hot[0][none] = refill_hot[none];
+      bit2_same[none] = (req_valid_q[2] && req_ptr_q[2] == refill_choice[none]) ? 2'd3 : 2'd0;
+      for (int taken = 0; taken < 2; taken++) begin
+        bit2_addr[taken][none] = '0;
+        bit2_need[taken][none] = 1'b0;
+        for (int k = 0; k < POINTERS; k++) begin
+          bit2_addr[taken][none] = bit2_addr[taken][none] | (ptr_addr_n[k] & {ADDR_W{bit2_hot[taken][none][k]}});
+          bit2_need[taken][none] = bit2_need[taken][none] | (ptr_need_n[k] && bit2_hot[taken][none][k]);
+        end
       end
     end
+
+    bit2_ptr_n = bit2_ptr[refill_taken][staged_none];
+    bit2_valid_n = bit2_valid[refill_taken][staged_none];
+    bit2_addr_n = bit2_addr[refill_taken][staged_none];
+    bit2_need_n = bit2_need[refill_taken][staged_none];
+    bit2_same_n = rd_refill_gnt ? 2'd0 : bit2_same[staged_none];
+    dry_n = beats_now == '0 && !(refill_spare[staged_none] && !refill_taken);
   end
 
   // Bits 0 and 1 take the pointer behind a granted refill or their own, both formed ahead.
   logic                   behind_taken;     // late: bit 0 reads behind the refill granted now
+  logic [ADDR_W-1:0]      bit_addr [2];
+  logic                   bit_need [2];
+  logic [1:0]             bit_same [2];
   logic [ADDR_W-1:0]      behind_addr;
   logic                   behind_need;
   logic [1:0]             behind_same;
 
   assign behind_taken = rd_refill_gnt && behind_valid;
 
+  function automatic logic [1:0] same_bit(input logic [1:0] valid, input logic [2:0] prev [3], input logic [2:0] ptr);
+    return (valid[0] && prev[0] == ptr) ? 2'd1 : (valid[1] && prev[1] == ptr) ? 2'd2 : 2'd0;
+  endfunction
+
   always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bit_addr[b] = addr6(ptr_addr_n, bit_ptr[b]);
+      bit_need[b] = bit6(ptr_need_n, bit_ptr[b]);
+      bit_same[b] = same_bit(req_valid_q[1:0], req_ptr_q, bit_ptr[b]);
+    end
     behind_addr = addr6(ptr_addr_n, behind_ptr);
     behind_need = bit6(ptr_need_n, behind_ptr);
     behind_same = same_bit(req_valid_q[1:0], req_ptr_q, behind_ptr);
@@ -1364,8 +1283,8 @@ module swc_egress
         req_valid_q[0] <= 1'b1;
         req_valid_q[1] <= 1'b0;
       end else begin
-        req_valid_q[0] <= bit_valid[0];
-        req_valid_q[1] <= bit_valid[1];
+        req_valid_q[0] <= bit_valid[0] && bit_settled[0];
+        req_valid_q[1] <= bit_valid[1] && bit_settled[1];
       end
       req_valid_q[2] <= bit2_valid_n;
       urgent_q <= front_leaves ? urgent_stay : urgent_keep;
@@ -1390,7 +1309,7 @@ module swc_egress
     req_addr_q[2] <= bit2_addr_n;
     req_need_q[2] <= bit2_need_n;
     req_same_q[2] <= bit2_same_n;
-    req_early_q <= !cont_active_n || behind_taken;
+    req_early_q <= read_early || behind_taken;
     req_base_q <= behind_taken ? pos6(ptr_pos_n, req_ptr_q[2]) : read_base_pos;
     prev_ptr_q <= req_ptr_q;
     prev_early_q <= req_early_q;
