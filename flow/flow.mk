@@ -71,7 +71,7 @@ shift-pins: $(FLOW_WORK)/swc_core_shift_pins.tcl
 shift-pins-check: $(FLOW_WORK)/swc_core_shift_pins.tcl
 	diff -u $(SHIFT_PINS) $< || { echo "$(SHIFT_PINS) is out of date: make shift-pins"; exit 1; }
 
-# The check must fail on a copy with the port 0 rx pins moved to group 0.
+# The check must fail on a copy with the port 0 rx pins moved to group 1.
 shift-pins-check-bad: $(FLOW_WORK)/swc_core_shift_pins.tcl
 	sed -f $(FLOW_ROOT)/tests/cases/shift_pins/moved_port.sed $(SHIFT_PINS) > $(FLOW_WORK)/shift_pins_moved.tcl
 	! diff -q $(FLOW_WORK)/shift_pins_moved.tcl $< > /dev/null || { echo "the moved pins were not caught"; exit 1; }
