@@ -15,7 +15,7 @@ module scan_capture_tb;
   wire [CHAINS-1:0] scan_out;
 
   // FUNCTIONAL INPUTS
-  // Random and held through the test, so that no D is unknown for want of an input.
+  // Random and held through each pattern, so that no D is unknown for want of an input.
   logic [5:0] rx_valid;
   logic [5:0] rx_sop;
   logic [5:0] rx_eop;
@@ -73,6 +73,10 @@ module scan_capture_tb;
   int unknown_data [CHAINS];
   int group_moves [GROUPS];
   int group_changes [GROUPS];
+  int pattern_index;
+  localparam int MAX_PATTERNS = 16;
+  int moves_log [MAX_PATTERNS][GROUPS];
+  int changes_log [MAX_PATTERNS][GROUPS];
 
   // Four test-clock edges, group g shifting on edge g.
   task automatic shift_cycle();
@@ -123,15 +127,15 @@ module scan_capture_tb;
     end
     for (int group = 0; group < GROUPS; group++)
       if (group_moves[group] != group_changes[group])
-        error($sformatf("group %0d missed the capture edge: %0d registers changed, %0d had a new D", group,
-                        group_moves[group], group_changes[group]));
+        error($sformatf("pattern %0d: group %0d missed the capture edge: %0d registers changed, %0d had a new D",
+                        pattern_index, group, group_moves[group], group_changes[group]));
 
     for (int chain = 0; chain < CHAINS; chain++)
       for (int position = 0; position < CHAIN_LENGTH[chain]; position++)
         if (chain_state[chain][position] !== ~data[chain][position]) begin
           capture_errors[chain]++;
-          error($sformatf("chain %0d register %0d has QN %b after the capture edge, expected %b from its D of %b",
-                          chain, position, chain_state[chain][position], ~data[chain][position],
+          error($sformatf("pattern %0d: chain %0d register %0d has QN %b after the capture edge, expected %b from its D of %b",
+                          pattern_index, chain, position, chain_state[chain][position], ~data[chain][position],
                           data[chain][position]));
         end
   endtask
@@ -149,8 +153,8 @@ module scan_capture_tb;
         expected = ~data[chain][position] ^ CHAIN_POLARITY[chain][position] ^ CHAIN_INVERTED[chain];
         if (scan_out[chain] !== expected) begin
           unload_errors[chain]++;
-          error($sformatf("chain %0d register %0d unloads %b, expected %b from its D of %b", chain, position,
-                          scan_out[chain], expected, data[chain][position]));
+          error($sformatf("pattern %0d: chain %0d register %0d unloads %b, expected %b from its D of %b",
+                          pattern_index, chain, position, scan_out[chain], expected, data[chain][position]));
         end
       end
       scan_in = '0;
@@ -158,23 +162,14 @@ module scan_capture_tb;
     end
   endtask
 
-  initial begin
-    int seed;
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    void'($urandom(seed));
-    for (int chain = 0; chain < CHAINS; chain++) begin
+  // PATTERNS
+  // Each pattern draws its own load and port inputs. A register that captures the wrong input,
+  // such as one left in shift, is seen only where that input differs from its D, which a single
+  // random pattern misses for about half of such registers; several patterns shrink that share.
+  task automatic draw_pattern();
+    for (int chain = 0; chain < CHAINS; chain++)
       for (int position = 0; position < MAX_LENGTH; position++)
         pattern[chain][position] = 1'($urandom);
-      load_errors[chain] = 0;
-      capture_errors[chain] = 0;
-      unload_errors[chain] = 0;
-      unknown_data[chain] = 0;
-    end
-    for (int group = 0; group < GROUPS; group++) begin
-      group_moves[group] = 0;
-      group_changes[group] = 0;
-    end
     for (int port = 0; port < 6; port++) begin
       rx_valid[port] = 1'($urandom);
       rx_sop[port] = 1'($urandom);
@@ -190,29 +185,61 @@ module scan_capture_tb;
       pt_w_in[32 * word +: 32] = $urandom;
       pt_e_in[32 * word +: 32] = $urandom;
     end
+  endtask
+
+  initial begin
+    int seed;
+    int patterns;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("patterns=%d", patterns))
+      patterns = 4;
+    if (patterns < 1 || patterns > MAX_PATTERNS)
+      $fatal(1, "patterns must be 1 to %0d, got %0d", MAX_PATTERNS, patterns);
+    void'($urandom(seed));
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      load_errors[chain] = 0;
+      capture_errors[chain] = 0;
+      unload_errors[chain] = 0;
+      unknown_data[chain] = 0;
+    end
 
     // One edge with scan_en low clears the phase counter.
+    draw_pattern();
     #(ENABLE_SETTLE);
     clock_pulse();
 
-    change_enable(1'b1);
-    load();
-    change_enable(1'b0);
-    capture();
-    change_enable(1'b1);
-    unload();
-    change_enable(1'b0);
+    for (pattern_index = 0; pattern_index < patterns; pattern_index++) begin
+      if (pattern_index > 0)
+        draw_pattern();
+      for (int group = 0; group < GROUPS; group++) begin
+        group_moves[group] = 0;
+        group_changes[group] = 0;
+      end
+      change_enable(1'b1);
+      load();
+      change_enable(1'b0);
+      capture();
+      change_enable(1'b1);
+      unload();
+      change_enable(1'b0);
+      for (int group = 0; group < GROUPS; group++) begin
+        moves_log[pattern_index][group] = group_moves[group];
+        changes_log[pattern_index][group] = group_changes[group];
+      end
+    end
 
     // SUMMARY
-    $display("seed %0d, load and unload of %0d shifts each, one capture period of %0.1f ns", seed, MAX_LENGTH,
-             2.0 * CAPTURE_HALF_PERIOD);
-    $display("chain  group  length  unknown D  load errors  capture errors  unload errors");
+    $display("seed %0d, %0d patterns, each a load and unload of %0d shifts and one capture period of %0.1f ns",
+             seed, patterns, MAX_LENGTH, 2.0 * CAPTURE_HALF_PERIOD);
+    $display("chain  group  length  unknown D (all patterns)  load errors  capture errors  unload errors");
     for (int chain = 0; chain < CHAINS; chain++)
-      $display("%5d  %5d  %6d  %9d  %11d  %14d  %13d", chain, CHAIN_GROUP[chain], CHAIN_LENGTH[chain],
+      $display("%5d  %5d  %6d  %24d  %11d  %14d  %13d", chain, CHAIN_GROUP[chain], CHAIN_LENGTH[chain],
                unknown_data[chain], load_errors[chain], capture_errors[chain], unload_errors[chain]);
-    for (int group = 0; group < GROUPS; group++)
-      $display("group %0d: %0d registers changed at the capture edge, %0d had a D unlike their loaded value",
-               group, group_moves[group], group_changes[group]);
+    for (int index = 0; index < patterns; index++)
+      for (int group = 0; group < GROUPS; group++)
+        $display("pattern %0d group %0d: %0d registers changed at the capture edge, %0d had a D unlike their loaded value",
+                 index, group, moves_log[index][group], changes_log[index][group]);
     report_srams();
     if (errors == 0)
       $display("SCAN CAPTURE PASS");
