@@ -70,8 +70,10 @@ scan-shift-bad: $(NETLIST) $(SCAN_REPORT)
 		$(SCAN_DIR)/bad/tx_test_enable/shift.log
 
 # CAPTURE
-# A pattern is shifted in, taken by one 10 ns capture period and shifted out,
-# and every register must unload the value of its own D pin before the edge.
+# Four random patterns are each shifted in, taken by one 10 ns capture period
+# and shifted out, and every register must unload the value of its own D pin
+# before the edge. One pattern missed a register left in shift whose scan
+# input happened to equal its D (run R8's placed netlist, seed 1).
 SCAN_CAPTURE = POPPY=$(POPPY) PYTHON=$(PYTHON) SCAN_THREADS=$(SCAN_THREADS) SCAN_SEED=$(SCAN_SEED) \
 	tools/scan_capture.sh
 
