@@ -47,7 +47,7 @@ results are from the core-level testbench in the simulator.
        bank is deferred by a cycle.
      - ``workload`` (port_rate_pct at least 99), ``bankstress`` (idle bound), placed-timing
        report of the write placement path (run R8)
-     - Fixed on the bench in revision C. ``workload`` gives 99.3 and ``bankstress`` 98.0% on its
+     - Fixed on the bench in revision C. ``workload`` gives 99.1 and ``bankstress`` 98.0% on its
        lowest port, with no port over 1% idle inside TLPs and a longest tx gap inside a TLP of 1
        cycle. Open for timing, since placed timing of the write placement path is not yet
        reported. Revision B gave 91.1 and 93.8%, with ports 1, 2, 4 and 5 over 1% idle.
@@ -61,9 +61,9 @@ results are from the core-level testbench in the simulator.
        every first cell, which capped 1- to 3-beat TLPs below the target and below the Gen4 x4
        link rate. Revision C writes one link entry per cell.
      - ``sizes`` (1, 2, 3 and 17 beats against the table)
-     - Fixed in revision C. ``sizes`` gives 57.6%, 99.8%, 85.0% and 99.3% for 1, 2, 3 and 17
+     - Fixed in revision C. ``sizes`` gives 57.6%, 99.8%, 85.6% and 99.5% for 1, 2, 3 and 17
        beats, against 53.6%, 99%, 80.4% and 99%, and passes its gap bound. The margin at 17 beats
-       is 0.3 points. Revision B gave 27.5%, 55.3%, 55% and 93.6%, with a 9-cycle gap inside a
+       is 0.5 points. Revision B gave 27.5%, 55.3%, 55% and 93.6%, with a 9-cycle gap inside a
        3-beat TLP.
    * - DR-3
      - serious
@@ -91,7 +91,7 @@ results are from the core-level testbench in the simulator.
      - placed-timing report of the link memory output and the broadcast into the egress pointers
        (run R8), ``workload``
      - Fixed in revision C. The fallback and the one-cycle chase are both gone, and ``workload``
-       gives 99.3 (91.1 on revision B). The link memory output still ends at the pointer
+       gives 99.1 (91.1 on revision B). The link memory output still ends at the pointer
        registers of every egress through the read crossbar, and its placed timing is not yet
        reported.
    * - DR-5
@@ -190,7 +190,7 @@ results are from the core-level testbench in the simulator.
        staged, and six staging cells cover a read that is refused.
      - ``sizes`` (17 beats) and ``workload`` at 8 banks, ``make buffer-model`` at 7, 8 and 9
        banks
-     - Fixed in revision C at 8 banks. ``sizes`` gives 99.3% at 17 beats and ``workload`` 99.3.
+     - Fixed in revision C at 8 banks. ``sizes`` gives 99.5% at 17 beats and ``workload`` 99.1.
        The cycle model gives 95.8%, 99.5% and 99.5% at 17 beats with 7, 8 and 9 banks, and the
        miss at 7 banks is RC-15. The testbench runs at 8 banks only. Revision B gave 93.6% and
        91.1, and its buffer manager alone reached 93%, 96% and 100% with 7, 8 and 9 banks.
@@ -254,7 +254,7 @@ results are from the core-level testbench in the simulator.
        cells, writes one link entry per cell and reads each bank on its own.
      - unit testbench of the buffer manager (revision B), ``make buffer-model``, ``sizes`` (17
        beats), ``workload``
-     - Fixed in revision C. At 8 banks ``sizes`` gives 99.3% at 17 beats and ``workload`` 99.3,
+     - Fixed in revision C. At 8 banks ``sizes`` gives 99.5% at 17 beats and ``workload`` 99.1,
        and the cycle model 99.5% at 17 beats. Revision B reached 93%, 96% and 100% with 7, 8 and
        9 banks at unit level, but only 93.6% at 17 beats and 91.1 on the whole core, and it
        brought DR-2 and DR-3 back open. Both are fixed in revision C.
@@ -272,7 +272,7 @@ results are from the core-level testbench in the simulator.
        the admission path. It was not taken. Revision C admits a first cell when it enters the FIFO.
      - ``smalltlp``, ``sizes``
      - Fixed in revision C. ``smalltlp`` gives 100% of port rate in all four streams, and
-       ``sizes`` 57.6%, 99.8% and 85.0% for 1, 2 and 3 beats and 99.3% at 17 beats. Revision B
+       ``sizes`` 57.6%, 99.8% and 85.6% for 1, 2 and 3 beats and 99.5% at 17 beats. Revision B
        measured 32.4% and 65% on ``smalltlp``, which were the caps.
    * - RB-2
      - serious

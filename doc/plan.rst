@@ -221,8 +221,8 @@ b beats at the pins.
 
 The ``sizes`` run measures the rate held. Every port carries one size (1, 2, 3 and 17 beats in
 turn) at one beat per cycle, each ingress feeding one egress of its virtual switch, and every
-egress must reach 99% of the target over the measured window. The figures below are trial figures
-of the RTL and of the cycle model (see Bank count). The final figures come from run R8.
+egress must reach 99% of the target over the measured window. The RTL figures below come from the
+sign-off bench check of run R9, and the model's from the cycle model (see Bank count).
 
 .. list-table::
    :header-rows: 1
@@ -234,7 +234,7 @@ of the RTL and of the cycle model (see Bank count). The final figures come from 
      - target per port (beats per cycle)
      - Gen4 x4 link rate (beats per cycle)
      - write cap (beats per cycle)
-     - ``sizes`` run, lowest port, trial (% of port rate)
+     - ``sizes`` run, lowest port, RTL (% of port rate)
      - model, 8 banks (% of port rate)
    * - 1
      - 1
@@ -258,7 +258,7 @@ of the RTL and of the cycle model (see Bank count). The final figures come from 
      - 0.81
      - 0.69
      - 1.00
-     - 85.0
+     - 85.6
      - 82.0
    * - 4
      - 2
@@ -282,7 +282,7 @@ of the RTL and of the cycle model (see Bank count). The final figures come from 
      - 1.00
      - 0.60
      - 1.26
-     - 99.3
+     - 99.5
      - 99.5
    * - 33
      - 17
@@ -295,15 +295,15 @@ of the RTL and of the cycle model (see Bank count). The final figures come from 
 
 Every measured size meets its target. The short sizes are held by the writes, since six ingresses
 share four write ports, and by cells read just behind their writer, whose successors are known only
-from the broadcast. The margin is small at 17 beats (0.3 points).
+from the broadcast. The margin is small at 17 beats (0.5 points).
 
 The drive-shelf mix (256-byte writes and completions of 17 beats with the 1-beat reads that go
 with them) needs about 3.23 cells per cycle at full rate, within the 3.25 planned. The sustained
 workload (``workload`` run) offers one beat per cycle on every ingress, spread so that every
 egress is offered one beat per cycle, with 256-byte memory writes, 256-byte completions and
 1-beat memory reads and ample credits. It prints ``port_rate_pct``, the lowest egress port's beats
-per cycle over the window after warm-up, which must be at least 99. The trial RTL gives 99.3 with no
-idle cycle inside a TLP (run R8 for the final figure). The margin moves by a few tenths with changes
+per cycle over the window after warm-up, which must be at least 99. The RTL gives 99.1 with no
+idle cycle inside a TLP (run R9). The margin moves by a few tenths with changes
 that move reads or writes by a cycle.
 
 Link writes
@@ -689,19 +689,19 @@ everything is caught. The model differs from the RTL in these points: cells are 
 cycles after their read, the egress credit and ordering checks are reduced to credits, a slot is
 not aged, a write that finds no bank stays at its FIFO head where the RTL defers it, and placement
 takes every wanting cell in turn where the RTL matches cells and pairs by rank. ``--phase`` shifts
-the start of every port and arbiter. Figures are in % of port rate. The trial RTL column gives the
-testbench runs of the RTL at 8 banks (run R8 for the final figures).
+the start of every port and arbiter. Figures are in % of port rate. The RTL column gives the
+testbench runs of the RTL at 8 banks (sign-off bench check of run R9).
 
 .. list-table::
    :header-rows: 1
    :widths: 30 14 26 20
 
    * - run
-     - trial RTL, 8 banks
+     - RTL, 8 banks
      - model, 7 / 8 / 9 banks
      - model, 8 banks, lowest of phases 0 to 5
    * - ``workload`` lowest egress (target 99)
-     - 99.3
+     - 99.1
      - 92.7 / 99.8 / 99.8
      - 99.5
    * - ``workload`` idle inside TLPs, worst port (below 1%)
@@ -717,11 +717,11 @@ testbench runs of the RTL at 8 banks (run R8 for the final figures).
      - 99.7 / 99.5 / 99.7
      - 99.5
    * - ``sizes`` 3 beats (target 80.4)
-     - 85.0
+     - 85.6
      - 76.0 / 82.0 / 85.3
      - 82.0
    * - ``sizes`` 17 beats (target 99)
-     - 99.3
+     - 99.5
      - 95.8 / 99.5 / 99.5
      - 99.3
    * - ``smalltlp`` 1-beat and 2-beat streams (link rate 46 and 77)
@@ -743,7 +743,7 @@ testbench runs of the RTL at 8 banks (run R8 for the final figures).
 
 We keep 8 banks. With 8 banks every target of the model is met at every start phase, and the RTL
 meets every target of the testbench. The RTL does better than the model on the short sizes (57.6
-against 56.7 for 1 beat, 85.0 against 82.0 for 3 beats), because a cell that finds no bank is
+against 56.7 for 1 beat, 85.6 against 82.0 for 3 beats), because a cell that finds no bank is
 deferred by a cycle instead of waiting at its FIFO head for a new match. With 9 banks every target
 is met with margin, at the area of a fifth pair. With 7 banks the writes starve: two reads in a
 pair leave it no bank for the write, the ingress FIFOs fill and cut-through egresses wait for cells
@@ -1152,7 +1152,7 @@ every ingress while no egress may send, then releases every egress in one cycle.
 
    * - ``bankstress``
      - target
-     - trial RTL (run R8 for the final figure)
+     - RTL (run R9)
    * - lowest egress rate
      - no bound
      - 98.0%
@@ -1203,8 +1203,8 @@ early, so the two cycles also hold for TLPs of several cells. The ``latency`` ru
 ``credit_start_cycles`` at 2 for every class.
 
 Back-to-back TLPs of one class must leave no idle cycle on tx when their cells and credits allow.
-The ``smalltlp`` run sends back-to-back TLPs of one class on one port. The trial RTL holds 100% of
-port rate for 1-beat and for 2-beat TLPs (run R8 for the final figures), because consecutive
+The ``smalltlp`` run sends back-to-back TLPs of one class on one port. The RTL holds 100% of
+port rate for 1-beat and for 2-beat TLPs (run R9), because consecutive
 one-cell TLPs of a class alternate between the two chains and a granted refill is followed by the
 refill of the class's next first cell in the next cycle.
 
@@ -1311,7 +1311,7 @@ run prints the worst case as ``cut_through_cycles`` and the credit path as
 
    * - ``latency`` run
      - beats
-     - trial RTL (cycles)
+     - RTL (cycles)
      - limit (cycles)
    * - cut-through, one cell
      - 1
@@ -1334,7 +1334,7 @@ run prints the worst case as ``cut_through_cycles`` and the credit path as
      - 2
      - 2
 
-The final figures come from run R8. The ``latency`` run measures queues used for the first time
+The RTL figures come from the sign-off bench check of run R9. The ``latency`` run measures queues used for the first time
 since reset. A queue that has carried traffic learns its next first cell from the broadcast of an
 entry rather than from ``chain_new``, which costs one cycle more in the cycle model (10, 11, 11 and
 11 cycles for 1, 2, 3 and 17 beats against 9, 10, 10 and 10 after reset). No run measures that
