@@ -83,7 +83,7 @@ shift-pins-check-bad: $(FLOW_WORK)/swc_core_shift_pins.tcl
 # measure of what placement can reach. The clock tree starts from 3_place.
 place: $(FLOW_DEF)/3_place.def
 
-$(FLOW_DEF)/3_place.def: $(FLOW_DEF)/2_floorplan.def $(FLOW_DIR)/scan_stitch.tcl
+$(FLOW_DEF)/3_place.def: $(FLOW_DEF)/2_floorplan.def $(FLOW_DIR)/scan_stitch.tcl $(ROUTER_SETTINGS)
 	rm -f $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_RESULTS)/3_6_place_repair_timing.odb
 	$(ORFS_MAKE) place place_repair_timing
 	DB=$(FLOW_RESULTS)/3_3_place_gp.odb DEF=$(FLOW_DEF)/3_3_place_gp.def $(ROUTER_CMD) $(FLOW_DIR)/write_def.tcl
