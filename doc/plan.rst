@@ -1447,18 +1447,19 @@ modes. The main test-mode risk is hold between groups fed from one test-clock tr
 capture and at group boundaries.
 
 One full load takes L group edges of 10 ns each, L being the longest chain. Every flop is a scan
-register except the four of the reset synchronizer and the phase counter. The trial netlist has
-42,112 flops, so the chains hold about 2,630 registers and a load takes about 26.3 us. The group
-and chain counts come from run R8. Revision B's netlist (32,619 flops) gave groups of 8,101 to
-8,236 registers, within 1.7%.
+register except the four of the reset synchronizer and the phase counter. The synthesized
+netlist has 42,166 flops and 42,162 scan registers: in run R9 the groups hold 10,547, 10,539,
+10,538 and 10,538 registers (within 0.09%) and the chains 2,634 to 2,637, so a load takes 2,637
+group edges, 26.4 us. Revision B's netlist (32,619 flops) gave groups of 8,101 to 8,236
+registers, within 1.7%.
 
 Cell count
 ==========
 
 The plan assumed about 52,000 cells and 18,000 flops. The ceiling on synthesized cells is
 224,000, twice the count of revision B's frozen RTL with 8 banks (112,357 cells and 32,619
-flops). Trial synthesis of the RTL (``make synth``, 8 banks) gives 201,460 cells, 42,112 of them
-flops. The final count comes from run R8.
+flops). Synthesis of the RTL (``make synth``, 8 banks, run R9) gives 194,809 cells, 42,166 of them
+flops.
 
 The flops come mostly from cell-wide registers. Each egress holds nine 256-bit cells (six staging
 and three head cells) and each ingress a FIFO of six, about 23,000 flops in cell registers alone.
@@ -1481,7 +1482,9 @@ The outline is a rectangle 1.6:1, long east-west, at 48% starting utilization (s
 cells and macros over the core area). It was fixed at RTL freeze from the synthesized area of the
 frozen RTL of revision B, with every register counted as the scan flop that replaces it, and it
 stays fixed from then on, for revision C too. ``make outline`` derives it from the netlist. The
-table gives revision B's figures. The utilization of revision C in this outline comes from run R8.
+table gives revision B's figures. Revision C fills this outline to 64.3% at the floorplan and
+74.1% routed (run R9), against the 48% the outline was sized for; the outline stays as the area
+goal, and the floorplan utilization is listed open.
 
 .. list-table::
    :header-rows: 1
@@ -1924,6 +1927,18 @@ take whatever room is left. The rest has no reason in the data flow:
   The placer put 745 of the 1,024 pass-through registers in the east third of the core and 41 in
   the west third, so the west inputs cross the die before their first register.
 
+Revision C, routed in run R9 (``make placement-map`` on ``6_final``), has 20,950 um2 of standard
+cells in the north half against 18,708 in the south, and fills 75.3% of the free sites in the north
+half against 67.4% in the south (79.1% and 66.8% in the channel halves). The densest squares,
+92 and 93% of their free sites, lie north of mid-height and west of the centre (x = 86 to 171
+um, y = 128 to 171 um): the red in the picture. The pattern of R5 holds and is stronger. The ingress units of
+every port, ports 0 to 2 too, sit 66 to 85% in the north half (revision C's six-cell FIFOs and
+slot registers, the cell storage of the write side); the buffer manager (7,613 um2) sits 85% in
+the south half; egress units 0 to 2 and 5 sit mostly south, 3 and 4 mostly north. Hold buffers add
+2,245 um2 in the north half against 415 in the south. The cause is the one above: the cell
+storage goes to the crossbars and the bank data pins at mid-height, and the buffer manager takes
+the room that is left, which is the south.
+
 We would change flow/floorplan.tcl as follows. Neither change has been made or run.
 
 * After the macros, place the pass-through registers beside their pins and fix them: stage 1
@@ -2061,8 +2076,13 @@ The expected critical paths, each with its budget at SS after the 35 ps uncertai
 LVT is the main flavour, with SLVT at most 28% of the cells. The placed-timing target before
 routing is WNS no worse than -59 ps (5% of the period) at SS with scan flops, clock gates, 5% OCV
 and the uncertainty in. Every macro data input needs about 50 ps of hold at each corner. The SRAM
-clock latency is planned against that hold and the read path. Placed and routed timing of this
-RTL comes from run R8.
+clock latency is planned against that hold and the read path. In run R9 (the router's timing,
+SS, func) this RTL met the clock after placement with 42.2 ps to spare, and missed it by 92.9 ps
+after the clock tree, 105.6 ps at global route and 70.1 ps on the routed design after the ECO
+round (TNS -43.8 ns, 1,945 failing endpoints), with hold met by 5.1 ps at FF. The failing paths
+run from the egress request registers, the ingress head registers and the buffer manager's
+registers to the bank and link-memory pins, and from the bank outputs to the egress staging and
+head cells; the README gives sign-off's figures.
 
 Protocol models
 ===============
