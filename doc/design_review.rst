@@ -46,11 +46,14 @@ results are from the core-level testbench in the simulator.
        the rest of the placement off the read path. In revision C a cell whose pair has no usable
        bank is deferred by a cycle.
      - ``workload`` (port_rate_pct at least 99), ``bankstress`` (idle bound), placed-timing
-       report of the write placement path (run R8)
+       report of the write placement path (run R9)
      - Fixed on the bench in revision C. ``workload`` gives 99.1 and ``bankstress`` 98.0% on its
        lowest port, with no port over 1% idle inside TLPs and a longest tx gap inside a TLP of 1
-       cycle. Open for timing, since placed timing of the write placement path is not yet
-       reported. Revision B gave 91.1 and 93.8%, with ports 1, 2, 4 and 5 over 1% idle.
+       cycle. Revision B gave 91.1 and 93.8%, with ports 1, 2, 4 and 5 over 1% idle. Open for
+       timing: on the routed design of run R9 (the router's timing, SS, func, extracted
+       parasitics) the bank address pins miss by up to 58.0 ps (47 of 48 pins), the write and
+       chip enables by 59.6 ps (15 of 16) and the write data by 61.3 ps (359 of 2,048); listed
+       with the setup miss.
    * - DR-2
      - serious
      - Every TLP starts a new cell. 1-beat TLPs at full rate need six writes and six reads per
@@ -89,11 +92,12 @@ results are from the core-level testbench in the simulator.
        read lost to another egress is made up through six staging cells, and a next field that is
        not yet written comes from the broadcast.
      - placed-timing report of the link memory output and the broadcast into the egress pointers
-       (run R8), ``workload``
+       (run R9), ``workload``
      - Fixed in revision C. The fallback and the one-cycle chase are both gone, and ``workload``
        gives 99.1 (91.1 on revision B). The link memory output still ends at the pointer
-       registers of every egress through the read crossbar, and its placed timing is not yet
-       reported.
+       registers of every egress through the read crossbar. On the routed design of run R9 the
+       egress pointer registers meet the clock with 98.6 ps to spare at SS (the router's timing,
+       extracted parasitics).
    * - DR-5
      - serious
      - A host sends one-cell reads to a drive that holds its non-posted credits at zero. Reads
@@ -124,12 +128,15 @@ results are from the core-level testbench in the simulator.
        the ports run beat-wide buses to it. The worst cut, through an inner bank column, carries
        1,779 wires against 4,495 usable tracks (40%). It counts the write port and both read ports
        of the outer pair. The first count was 1,772 wires against 3,328 usable tracks.
-     - global-route congestion of a placement of revision C (run R8), specification (East-west
-       tracks per cut)
-     - Open until a placement of revision C is reported. The track table now rests on the outline
-       fixed from revision B. The routed R5 design of revision B, with one read bus per outer
-       pair, used 60% of the usable tracks across the pair 0 column (67% over the banks), and its
-       global route had 1,589 grid edges over the derated capacity and none over the raw capacity.
+     - global-route congestion of revision C (run R9), specification (East-west tracks per cut)
+     - Fixed for routing. The track table rests on the outline fixed from revision B. The
+       placement of revision C in run R9 has its worst cut at x = 71.6 um, 4,295 nets for 8,149
+       free tracks (53%, the floorplan rule allows 75%). Its global route had 14,024 grid edges
+       over the derated capacity (6,034 on M6, 4,079 on M4) and a tightest area at 133% of what
+       detailed routing can fill, at (254, 119) um; detailed routing ended with no
+       violation. The routed R5 design of revision B, with one read bus per outer pair, used 60%
+       of the usable tracks across the pair 0 column, and its global route had 1,589 grid edges
+       over the derated capacity.
    * - DR-8
      - minor
      - Every macro input needs about 50 ps of hold (up to 13,000 hold buffers), and about 15,000
@@ -137,11 +144,13 @@ results are from the core-level testbench in the simulator.
      - Wide enabled registers are clock-gated, the SRAM clock latency is planned, and channel
        area is kept beside the macro input pins.
      - cell count of the first synthesis, hold buffers counted after the first clock tree
-     - Open. Trial synthesis of revision C gives 201,460 cells, 42,112 of them flops, under the
-       ceiling of 224,000 cells in Cell count. Every ASAP7 scan-capable flop has only a QN output,
-       so wide registers are held inverted where the next stage can read QN. Hold buffers after
-       the first clock tree of revision C are not yet reported (run R8). The first synthesis gave
-       about 134,000 cells and 33,405 flops, over the ceiling of 104,000 cells set then.
+     - Open for hold buffers. Synthesis of revision C gives 194,809 cells, 42,166 of them flops,
+       under the ceiling of 224,000 cells in Cell count. Every ASAP7 scan-capable flop has only a
+       QN output, so wide registers are held inverted where the next stage can read QN. Run R9
+       inserted 611 hold buffers at placement, 16,944 after the first clock tree and 16,567 at
+       global route, and its routed design holds 30,292 (R8: 18,274); the breakdown by step and
+       by source is in the record of run R9. The first synthesis gave about 134,000 cells and
+       33,405 flops, over the ceiling of 104,000 cells set then.
    * - DR-9
      - minor
      - At alpha = 1/4 a posted TLP of many cells could never be admitted, because the threshold
@@ -426,11 +435,13 @@ results are from the core-level testbench in the simulator.
        late cancel fall into one cycle with no timing budget.
      - A budget in the timing plan and a trial synthesis and placement of the read arbiter with
        placement.
-     - placed-timing report of the read arbiter (run R8)
+     - routed-timing report of the read arbiter (run R9)
      - Open. The Timing plan names the arbiter path as the longest of the design and gives its
        synthesized delay alone (about 850 ps to the bank rows), but no budget per stage. The arbiter
-       path is among the failing paths of the trial placement of revision C. Placed timing is not
-       yet reported.
+       path was among the failing paths of the first placements of revision C; after the RTL
+       rounds of the Timing plan, the arbiter's own registers miss by up to 29.2 ps (2 of 66) on
+       the routed design of run R9, and the bank address pins that its grants select by up to
+       58.0 ps (the router's timing, SS, func); listed with the setup miss.
    * - RC-8
      - serious
      - The Murphi models still describe revision A, so RC-1 to RC-3 are unchecked counterexamples.
@@ -511,8 +522,8 @@ results are from the core-level testbench in the simulator.
      - Fixed in the documents. The interface row gives one admission per queue per cycle, the other
        a cycle later at the earliest, and each TLP whole, as the RTL does (checked by reading). The
        cut table of the specification counts both read buses of an outer pair (1,779 wires against
-       4,495 usable tracks, 40%), and its figures add up. The cell count there is a trial figure,
-       and the final one comes from run R8.
+       4,495 usable tracks, 40%), and its figures add up. Cell count gives the synthesized
+       count of run R9.
    * - TB-1
      - serious
      - rx_ready is registered, and a configuration request closed rx only once its last beat was
