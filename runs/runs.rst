@@ -131,3 +131,23 @@ cause and the fix of each.
      - 0 (router)
      - 73,349 (die)
      - ``R7_closure.rst``
+   * - R8
+     - 08294e9
+     - routed, GDS, sign-off in parts
+     - -154.2 (flow, SS, after the ECO round)
+     - -167.4
+     - 0
+     - not kept
+     - 0 (router)
+     - 73,349 (die)
+     - ``R8_revision_c.rst``
+   * - R9
+     - 564fed1
+     - routed, GDS, whole sign-off
+     - -70.1 (flow, SS, after the ECO round)
+     - -43.8
+     - 0
+     - 14,024 (before repair)
+     - 0 (sign-off drc, 154 windows)
+     - 73,349 (die)
+     - ``R9_repair_settings.rst``
