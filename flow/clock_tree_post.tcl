@@ -6,8 +6,10 @@
 # stages after the registers around it: its read data had about 180 ps to
 # spare at global route, while the paths into it (write placement, and the
 # next-cell chase from the link memories) are the longest in the design.
-# The lag also adds to the hold margin of the bank inputs, which other macro
-# inputs get from hold repair. BANK_CLOCK_LEAD and LINK_CLOCK_LEAD count
+# The lag adds to the hold margin of the paths from the bank outputs, and
+# takes as much from the bank inputs, whose hold comes from hold repair
+# (in run R9 the repair at global route began at the bank write data, 99.8 ps
+# short). BANK_CLOCK_LEAD and LINK_CLOCK_LEAD count
 # buffer levels up the tree from the leaf's input; -N hangs a chain of N
 # buffers on the leaf's output.
 set block [ord::get_db_block]
