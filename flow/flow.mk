@@ -370,7 +370,27 @@ MEASURE_BANK_LAG_MIN_PS   ?= 10
 MEASURE_BANK_LAG_MAX_PS   ?= 120
 MEASURE_LINK_OFFSET_MAX_PS ?= 40
 
-.PHONY: measure measure-vt measure-util measure-clock measure-clock-slow measure-clock-fast measure-bad
+.PHONY: measure measure-vt measure-util measure-clock measure-clock-slow measure-clock-fast measure-bad mode-timing
+
+# TIMING BY MODE AND CORNER
+# One timer session for each mode at each corner on the routed design, with
+# the parasitics of the last sign-off run, into mode_timing.rpt. It reports
+# figures and judges nothing: sign-off's timer checks do that.
+MODE_TIMING_MODES   ?= func shift capture
+MODE_TIMING_CORNERS ?= SS TT FF
+MODE_TIMING_SPEF    ?= $(VIEW_SIGNOFF_DIR)/parasitics/SS.spef
+mode-timing: $(FLOW_DEF)/6_final.def
+	mkdir -p $(MEASURE_DIR)
+	rm -f $(MEASURE_DIR)/mode_timing.rpt
+	for mode in $(MODE_TIMING_MODES); do for corner in $(MODE_TIMING_CORNERS); do \
+	  case $$corner in FF) libs="$(MEASURE_FAST_LIBS)";; TT) libs="$(subst _SS_,_TT_,$(FLOW_LIBS))";; *) libs="$(FLOW_LIBS)";; esac; \
+	  log=$(MEASURE_DIR)/mode_timing_$${mode}_$${corner}.log; \
+	  DEF=$< LEF_FILES="$(FLOW_LEFS)" LIB_FILES="$$libs" SDC=$(FLOW_ROOT)/constraints/swc_core_$$mode.sdc \
+	    SPEF=$(MODE_TIMING_SPEF) MODE=$$mode CORNER=$$corner REPORT=$(MEASURE_DIR)/mode_timing.rpt \
+	    $(FLOW_OPENROAD) -threads $(MEASURE_THREADS) $(FLOW_DIR)/mode_timing.tcl > $$log 2>&1 \
+	    || { tail -n 3 $$log; exit 1; }; \
+	done; done
+	cat $(MEASURE_DIR)/mode_timing.rpt
 
 # A measurement passes only if its script exits cleanly and its report ends in PASS.
 define measure_run
