@@ -17,7 +17,7 @@ Clocks
 * The block selects between the two with a plain mux, so test_mode may change only while both
   clocks are stopped.
 * Inside the block the selected clock passes four group clock gates. The chip must balance its
-  clock to the block against the insertion delays below (run R7, ``make measure``, latest rising
+  clock to the block against the insertion delays below (run R9, ``make measure``, latest rising
   arrival at a register from the clock pin, extracted parasitics, no derate). Port budgets count
   from the mean register arrival, so the chip's clock edge at the block's registers, not at its
   pin, is what the budgets below refer to.
@@ -32,15 +32,15 @@ Clocks
      - mean, FF
      - latest, FF
    * - ``core_clk``
-     - 574.5 ps
-     - 619.9 ps
-     - 344.8 ps
-     - 373.0 ps
+     - 650.0 ps
+     - 712.1 ps
+     - 392.2 ps
+     - 439.0 ps
    * - ``test_clk``
-     - 580.2 ps
-     - 625.6 ps
-     - 346.4 ps
-     - 374.6 ps
+     - 661.6 ps
+     - 723.8 ps
+     - 398.0 ps
+     - 444.8 ps
 
 Reset
 =====
@@ -124,9 +124,9 @@ belongs to the chip.
      - 2.18% / 1.86% (15.3 / 13.0 mV)
      - run R7, sign-off power and ir
    * - shift (random data in every chain)
-     - 31.8 mW
-     - 0.95% / 0.77%
-     - run R5, on the grid before R7's denser straps
+     - 43.4 mW
+     - 0.43% / 0.47% (3.0 / 3.3 mV)
+     - run R9, sign-off power and ir
 
 The IR figures assume ideal supplies at 35 VDD and 28 VSS bump points, each rail on a 50 um grid
 and the two rails offset by 25 um, on the crossings of the widest M8 and M9 straps
@@ -143,9 +143,9 @@ Scan
 The block has 16 scan chains in four shift groups, four chains per group. Chain k of group g runs
 from ``scan_in[4g+k]`` to ``scan_out[4g+k]``. The chain lengths, groups and register order are in
 the scan file delivered with the netlist (``swc_core.scan``, Hand-off views). The routed design
-has 32,615 scan registers in groups of 8,139, 8,236, 8,101 and 8,139, and chains of 2,025 to
-2,059 registers, so a full load takes 4 x 2,059 = 8,236 test-clock edges (20.6 us). Every register
-is scanned except the reset synchronizer and the shift phase counter. The chains are balanced to
+of run R9 has 42,162 scan registers in groups of 10,547, 10,539, 10,538 and 10,538, and chains of
+2,634 to 2,637 registers, so a full load takes 4 x 2,637 = 10,548 test-clock edges (26.4 us).
+Every register is scanned except the reset synchronizer and the shift phase counter. The chains are balanced to
 within one register inside a group, and after the clock tree they are stitched again leaf by leaf
 of the tree, so their order comes from the routed database only.
 

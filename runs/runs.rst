@@ -143,7 +143,7 @@ cause and the fix of each.
      - ``R8_revision_c.rst``
    * - R9
      - 564fed1
-     - routed, GDS, whole sign-off
+     - routed, GDS, sign-off in parts
      - -70.1 (flow, SS, after the ECO round)
      - -43.8
      - 0
