@@ -242,7 +242,14 @@ capture    +5.203 ns                   +5.381 ns   +5.475 ns   +16.5 /       +2.
                                                                +10.0 ps
 =========  ==========================  ==========  ==========  ============  ============
 
-The worst func path at SS ends at ``g_egress[3].u_egress.req_addr_q[2][9]``.
+The worst func path at SS starts at the port ``p3_cr_class[1]`` and ends at
+``g_egress[3].u_egress.req_addr_q[2][9]``; the worst between registers misses by 53.7 ps
+(``u_buffer_mgr.u_link_write.older_q[0]``) and the worst output by 38.6 ps (``pt_w_out[168]``).
+
+OpenROAD's timer (``make mode-timing``, same SDC and parasitics) read func at SS as met by 16.4 ps
+(hold +24.2 ps, worst setup end a tx clock-gate enable), but reported no path from
+``p3_cr_class[1]`` to that register, so its figure may leave the port paths out. Why the two
+timers differ by 70 ps between registers was not found.
 
 Before and after by class
 -------------------------
