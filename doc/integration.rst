@@ -120,9 +120,9 @@ belongs to the chip.
      - static drop, VDD / VSS
      - source
    * - func (sustained workload)
-     - 122.8 mW
-     - 2.18% / 1.86% (15.3 / 13.0 mV)
-     - run R7, sign-off power and ir
+     - 159.0 mW
+     - 2.25% / 2.01% (15.8 / 14.1 mV)
+     - run R9, sign-off power and ir
    * - shift (random data in every chain)
      - 43.4 mW
      - 0.43% / 0.47% (3.0 / 3.3 mV)
@@ -131,8 +131,8 @@ belongs to the chip.
 The IR figures assume ideal supplies at 35 VDD and 28 VSS bump points, each rail on a 50 um grid
 and the two rails offset by 25 um, on the crossings of the widest M8 and M9 straps
 (``signoff/swc_core.bumps.toml``, written by ``make bumps`` from the routed design). At 1.25
-times its functional power the block takes about 2.7% of the 3% chip budget on VDD, so the chip
-has about 0.3% of the supply left for the bump and package network above it. The worst points are
+times its functional power the block takes about 2.8% of the 3% chip budget on VDD, so the chip
+has about 0.2% of the supply left for the bump and package network above it. The worst points are
 the four link memories in the central channel. The SRAM power is an estimate: 4.0 mW a bank and
 1.5 mW a link memory at one access a cycle, scaled by the measured access rates, counted once
 against what the timing views already charge.

@@ -226,7 +226,17 @@ workload):
           drop/VDD 0.42543 % (at most 2.4), 2.98 mV at g_pair[3].u_bank_pair.u_link.u_ram
           drop/VSS 0.474 % (at most 2.4), 3.32 mV at clkbuf_leaf_0__067601_
 
-The functional workload's run had not finished when this record was written.
+    functional workload (signoff run signoff/swc_core.toml --only lock,power,ir):
+    PASS  power        3 of 3 items passed (159 mW on the run +test=workload +activity_only,
+                       mode func, corner TT)
+    PASS  ir           2 of 2 items passed
+          drop/VDD 2.2539 % (at most 2.4), 15.8 mV at g_pair[3].u_bank_pair.u_link.u_ram
+          drop/VSS 2.0116 % (at most 2.4), 14.1 mV at g_pair[2].u_bank_pair.u_link.u_ram
+
+The functional power rose from R7's 122.8 mW (revision B) to 159.0 mW, and the drop from 2.18% to
+2.25% on VDD, still under 2.4%. The worst points are again the link memories in the central
+channel. The drop map is ``doc/ir_map.png`` (``scripts/ir_map.py`` on this run's ``ir``
+folder).
 
 The router's timer, one session for each mode and corner, with the mode's SDC, sign-off's
 extracted parasitics and propagated clocks (the inferred gating check on the clock mux left out):
@@ -269,7 +279,8 @@ utilization, routed         71.3%                           74.1%
 SLVT share                  16.98%                          22.58%
 clock, latest / spread SS   654.0 / 71.5 ps                 712.1 / 86.4 ps
 DRC                         M4.W.5 markers in one window    clean in 154 windows
-IR, shift VDD / VSS         not run                         0.43% / 0.47%
+IR, func VDD / VSS          not run                         2.25% / 2.01% (159.0 mW)
+IR, shift VDD / VSS         not run                         0.43% / 0.47% (43.4 mW)
 ==========================  ==============================  ==============================
 
 What went unchecked
