@@ -171,8 +171,7 @@ Sign-off
 --------
 
 The whole run (``make signoff SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` at commit 564fed1,
-started as soon as the layout's final database was written) reported these checks in its first
-two hours:
+started as soon as the layout's final database was written) reported these checks:
 
 ::
 
@@ -199,14 +198,17 @@ two hours:
             note: 218591 markers lie in 15 rules that stock blocks break too, and are not judged
     FAIL  mutants      1 of 2 items passed
             fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+    PASS  lvs          7 of 7 items passed
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins,
+            and no device was extracted
 
 The drc check passed every rule it judges in the windows it drew, and failed only on the pending
 row left from R8's markers, which is now removed. The six survivors of the mutant draw are listed
 in ``signoff/pending``.
 
-The timer checks (sdc, constrained, exceptions, slack, clocks, electrical, corners, parasitics)
-and routing, lvs, macros, power, ir, goals, levels, faults and record had not reported when this
-record was written. The run extracted its parasitics in 20 minutes and then ran its timer
+The run was stopped after 3 hours 32 minutes so that this record could be written. The timer
+checks (sdc, constrained, exceptions, slack, clocks, electrical, corners, parasitics) and routing,
+macros, power, ir, goals, levels, faults and record had not reported. The run extracted its parasitics in 20 minutes and then ran its timer
 sessions, one mode at one corner each, mostly one at a time: each held about 16 GB and took
 about an hour (shift at FF: 58 minutes), so that the eight sessions alone need five to eight
 hours on this machine. The constraint audit searches from each of the 2,825 port bits on its own,
