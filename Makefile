@@ -7,6 +7,19 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 
+# STAGE INPUTS
+# A build step depends on a checksum of each committed file that it reads. The checksum file is
+# rewritten only when the content differs, so a fresh checkout or a touched file redoes nothing.
+# A dry run (make -n) cannot tell, and lists every step behind a checksum.
+STAMP_DIR := build/stamps
+content = $(patsubst %,$(STAMP_DIR)/%.sum,$(patsubst $(CURDIR)/%,%,$(abspath $(1))))
+
+$(STAMP_DIR)/%.sum: % FORCE
+	@mkdir -p $(@D)
+	@sha1sum $< | cmp -s - $@ || sha1sum $< > $@
+
+FORCE:
+
 include tools/tools.mk
 include tools/sim.mk
 include flow/flow.mk

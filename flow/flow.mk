@@ -28,13 +28,14 @@ ifeq ($(SYNTH_NETLIST),$(FLOW_ROOT)/build/synth/swc_core.v)
 $(SYNTH_NETLIST): $(SYNTH_DIR)/swc_core.v ;
 endif
 
+# A netlist or SDC that comes out unchanged keeps its date, so the layout stands.
 $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
 	mkdir -p $(@D)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
-$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(call content,$(FLOW_SDC))
 	mkdir -p $(@D)
-	cp $< $@
+	cmp -s $(FLOW_SDC) $@ || cp $(FLOW_SDC) $@
 
 # OUTLINE
 outline: $(SYNTH_NETLIST)
@@ -44,9 +45,9 @@ outline: $(SYNTH_NETLIST)
 floorplan: $(FLOW_DEF)/2_floorplan.def
 
 $(FLOW_DEF)/2_floorplan.def: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc \
-		$(FLOW_DIR)/config.mk $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/floorplan.tcl \
+		$(call content,$(FLOW_DIR)/config.mk $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/floorplan.tcl \
 		$(FLOW_DIR)/tapcell.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan_swap.tcl \
-		$(FLOW_DIR)/scan_groups.tcl
+		$(FLOW_DIR)/scan_groups.tcl)
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 	$(ORFS_MAKE) floorplan
 	mkdir -p $(@D)
@@ -60,7 +61,7 @@ SHIFT_PINS = $(FLOW_ROOT)/constraints/swc_core_shift_pins.tcl
 
 .PHONY: shift-pins shift-pins-check shift-pins-check-bad
 
-$(FLOW_WORK)/swc_core_shift_pins.tcl: $(FLOW_DEF)/2_floorplan.def $(FLOW_DIR)/shift_pin_groups.tcl
+$(FLOW_WORK)/swc_core_shift_pins.tcl: $(FLOW_DEF)/2_floorplan.def $(call content,$(FLOW_DIR)/shift_pin_groups.tcl)
 	DB=$(FLOW_RESULTS)/2_floorplan.odb OUT=$@ LIB_FILES="$(FLOW_LIBS)" $(ROUTER_CMD) \
 		$(FLOW_DIR)/shift_pin_groups.tcl > $(FLOW_WORK)/shift_pins.log 2>&1 \
 		|| { tail -5 $(FLOW_WORK)/shift_pins.log; exit 1; }
@@ -83,7 +84,7 @@ shift-pins-check-bad: $(FLOW_WORK)/swc_core_shift_pins.tcl
 # measure of what placement can reach. The clock tree starts from 3_place.
 place: $(FLOW_DEF)/3_place.def
 
-$(FLOW_DEF)/3_place.def: $(FLOW_DEF)/2_floorplan.def $(FLOW_DIR)/scan_stitch.tcl $(ROUTER_SETTINGS)
+$(FLOW_DEF)/3_place.def: $(FLOW_DEF)/2_floorplan.def $(call content,$(FLOW_DIR)/scan_stitch.tcl $(ROUTER_SETTINGS))
 	rm -f $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_RESULTS)/3_6_place_repair_timing.odb
 	$(ORFS_MAKE) place place_repair_timing
 	DB=$(FLOW_RESULTS)/3_3_place_gp.odb DEF=$(FLOW_DEF)/3_3_place_gp.def $(ROUTER_CMD) $(FLOW_DIR)/write_def.tcl
@@ -99,8 +100,8 @@ $(FLOW_DEF)/3_place.def: $(FLOW_DEF)/2_floorplan.def $(FLOW_DIR)/scan_stitch.tcl
 # with propagated clocks.
 cts: $(FLOW_DEF)/4_cts.def
 
-$(FLOW_DEF)/4_cts.def: $(FLOW_DEF)/3_place.def $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_tree_post.tcl $(FLOW_DIR)/clock_arrivals.tcl \
-		$(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/scan_enable_tree.tcl
+$(FLOW_DEF)/4_cts.def: $(FLOW_DEF)/3_place.def $(call content,$(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_tree_post.tcl \
+		$(FLOW_DIR)/clock_arrivals.tcl $(FLOW_DIR)/scan_reorder.tcl $(FLOW_DIR)/scan_enable_tree.tcl)
 	rm -f $(FLOW_RESULTS)/4_1_cts.odb
 	$(ORFS_MAKE) do-cts
 	DB=$(FLOW_RESULTS)/4_cts.odb DEF=$@ $(ROUTER_CMD) $(FLOW_DIR)/write_def.tcl
@@ -119,7 +120,7 @@ route: $(FLOW_DEF)/5_route.def
 
 # The last setup and hold misses are repaired on the routed design, with
 # extracted parasitics, before the filler cells go in.
-$(FLOW_DEF)/5_route.def: $(FLOW_DEF)/5_1_grt.def $(ECO_SCRIPT)
+$(FLOW_DEF)/5_route.def: $(FLOW_DEF)/5_1_grt.def $(call content,$(ECO_SCRIPT))
 	rm -f $(FLOW_RESULTS)/5_2_route.odb
 	$(ORFS_MAKE) do-5_2_route
 	mv $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_unrepaired.odb
@@ -179,14 +180,14 @@ $(VIEW_DIR)/swc_core.gds: $(FLOW_DEF)/6_final.def
 	cp $(FLOW_RESULTS)/6_final.gds $@
 
 # LEF abstract, the netlists and the database counts that the read-backs use.
-$(VIEW_DIR)/swc_core.lef: $(FLOW_DEF)/6_final.def $(FLOW_DIR)/write_views.tcl
+$(VIEW_DIR)/swc_core.lef: $(FLOW_DEF)/6_final.def $(call content,$(FLOW_DIR)/write_views.tcl)
 	mkdir -p $(VIEW_READBACK)
 	DB=$(VIEW_DB) VIEW_DIR=$(VIEW_DIR) $(VIEW_ROUTER) $(FLOW_DIR)/write_views.tcl \
 		> $(VIEW_DIR)/write_views.log 2>&1 || { tail -20 $(VIEW_DIR)/write_views.log; exit 1; }
 	tail -1 $(VIEW_DIR)/write_views.log
 
 # One session for each mode and corner.
-$(VIEW_DIR)/swc_core_%.lib: $(FLOW_DEF)/6_final.def $(FLOW_DIR)/write_model.tcl
+$(VIEW_DIR)/swc_core_%.lib: $(FLOW_DEF)/6_final.def $(call content,$(FLOW_DIR)/write_model.tcl)
 	mkdir -p $(@D)
 	grep -v "^set_driving_cell" $(FLOW_ROOT)/constraints/swc_core_$(call view_mode,$*).sdc > $(VIEW_DIR)/model_$*.sdc
 	MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) LIB_FILES="$(call view_libs,$(call view_corner,$*))" \
@@ -222,7 +223,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_SPEF_CORNERS),\
 	$(eval $(call view_effective_sdc,$(mode),$(corner)))))
 
 # Chains, groups, scan pins and register order, traced in the routed database.
-$(VIEW_DIR)/swc_core.scan: $(FLOW_DEF)/6_final.def $(FLOW_DIR)/scan_handoff.tcl $(FLOW_DIR)/scan_report.tcl
+$(VIEW_DIR)/swc_core.scan: $(FLOW_DEF)/6_final.def $(call content,$(FLOW_DIR)/scan_handoff.tcl $(FLOW_DIR)/scan_report.tcl)
 	mkdir -p $(@D)
 	DB=$(VIEW_DB) STAGE=6_final LIB_FILES="$(FLOW_LIBS)" REPORT=$(VIEW_DIR)/scan_chains.rpt HANDOFF=$@ \
 		$(VIEW_ROUTER) $(FLOW_DIR)/scan_handoff.tcl > $(VIEW_DIR)/scan_handoff.log 2>&1 \
@@ -339,7 +340,7 @@ flow-early: $(FLOW_DEF)/3_place.def
 # PICTURE
 image: $(FLOW_ROOT)/doc/layout.png
 
-$(FLOW_ROOT)/doc/layout.png: $(FLOW_DEF)/6_final.def $(FLOW_DIR)/save_image.tcl
+$(FLOW_ROOT)/doc/layout.png: $(FLOW_DEF)/6_final.def $(call content,$(FLOW_DIR)/save_image.tcl)
 	DEF=$< IMAGE=$@ LEF_FILES="$(FLOW_LEFS)" QT_QPA_PLATFORM=offscreen \
 	openroad -gui -no_splash $(FLOW_DIR)/save_image.tcl
 
