@@ -27,7 +27,7 @@ synth: $(SYNTH_DIR)/swc_core.v $(SYNTH_DIR)/swc_core.sdc
 # netlist and the equivalence reference built from different sources.
 SYNTH_RTL = $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES)))
 
-$(SYNTH_DIR)/swc_core.v: $(RTL_FILES) tools/synth.tcl constraints/swc_core_flow.sdc
+$(SYNTH_DIR)/swc_core.v: $(call content,$(RTL_FILES) tools/synth.tcl constraints/swc_core_flow.sdc)
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/rtl
 	mkdir -p $(SYNTH_DIR)/rtl
 	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
@@ -35,9 +35,9 @@ $(SYNTH_DIR)/swc_core.v: $(RTL_FILES) tools/synth.tcl constraints/swc_core_flow.
 		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
 
-$(SYNTH_DIR)/swc_core.sdc: constraints/swc_core_flow.sdc
+$(SYNTH_DIR)/swc_core.sdc: $(call content,constraints/swc_core_flow.sdc)
 	mkdir -p $(SYNTH_DIR)
-	cp $< $@
+	cp constraints/swc_core_flow.sdc $@
 
 # EQUIVALENCE
 # The netlist is compared in functional mode with the RTL that synthesis read.
