@@ -374,9 +374,13 @@ MEASURE_LINK_OFFSET_MAX_PS ?= 40
 .PHONY: measure measure-vt measure-util measure-clock measure-clock-slow measure-clock-fast measure-bad mode-timing
 
 # TIMING BY MODE AND CORNER
-# One timer session for each mode at each corner on the routed design, with
-# the parasitics of the last sign-off run, into mode_timing.rpt. It reports
-# figures and judges nothing: sign-off's timer checks do that.
+# One session of the router's timer for each mode at each corner on the routed
+# design, with the parasitics of the last sign-off run, into mode_timing.rpt.
+# It reports figures and judges nothing: sign-off's timer checks do that. On
+# run R9 it read func at SS within 3 ps of sign-off's own session, in half a
+# minute a session against sign-off's hour. An OpenROAD session with the same
+# inputs left the port paths of some registers unconstrained and read +28 ps,
+# for a reason not found, so it is not used.
 MODE_TIMING_MODES   ?= func shift capture
 MODE_TIMING_CORNERS ?= SS TT FF
 MODE_TIMING_SPEF    ?= $(VIEW_SIGNOFF_DIR)/parasitics/SS.spef
@@ -388,7 +392,7 @@ mode-timing: $(FLOW_DEF)/6_final.def
 	  log=$(MEASURE_DIR)/mode_timing_$${mode}_$${corner}.log; \
 	  DEF=$< LEF_FILES="$(FLOW_LEFS)" LIB_FILES="$$libs" SDC=$(FLOW_ROOT)/constraints/swc_core_$$mode.sdc \
 	    SPEF=$(MODE_TIMING_SPEF) MODE=$$mode CORNER=$$corner REPORT=$(MEASURE_DIR)/mode_timing.rpt \
-	    $(FLOW_OPENROAD) -threads $(MEASURE_THREADS) $(FLOW_DIR)/mode_timing.tcl > $$log 2>&1 \
+	    $(OPENROAD_EXE) -exit -no_init -threads $(MEASURE_THREADS) $(FLOW_DIR)/mode_timing.tcl > $$log 2>&1 \
 	    || { tail -n 3 $$log; exit 1; }; \
 	done; done
 	cat $(MEASURE_DIR)/mode_timing.rpt

@@ -1,8 +1,8 @@
 # TIMING BY MODE AND CORNER
 # One session for one mode at one corner: the mode's SDC, the parasitics that
 # sign-off extracted from the routed design, propagated clocks. It appends one
-# line of figures to REPORT and prints the worst path of each group. These are
-# the router's timer's figures, not sign-off's.
+# line of figures to REPORT and prints the worst path of each group. The
+# figures come from a session of our own and judge nothing.
 #
 # The timer infers a clock-gating check on the clock mux, where test_clk and
 # core_clk meet. test_mode changes only while both clocks are stopped (the
@@ -20,10 +20,14 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 read_def $::env(DEF)
-read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+set_operating_conditions -analysis_type on_chip_variation
+
+# The parasitics are read after the SDC, since a load that the SDC sets on a
+# port after the parasitics are read is not timed until they are read again.
+read_spef $::env(SPEF)
 
 # The clock mux drives the group gates through clock buffers only.
 set block [ord::get_db_block]
