@@ -37,10 +37,13 @@ module swc_tb;
     end
   end
 
+  real test_period_ns;
+
   initial begin
     test_clk = 1'b0;
+    test_period_ns = SHIFT_PERIOD_NS;
     forever begin
-      #(SHIFT_PERIOD_NS / 2.0);
+      #(test_period_ns / 2.0);
       test_clk = test_clock_on ? ~test_clk : 1'b0;
     end
   end
@@ -1931,9 +1934,125 @@ module swc_tb;
       fail("pass-through checked for too few cycles");
   endtask
 
+  // SCAN GROUPS AT THE PINS
+  // Shift groups of the registers behind each output, as the scan chain report lists them.
+  // Pass-through exit slices: pt_e_out slices 0 to 3, then pt_w_out slices 0 to 3.
+  localparam int PASSTHRU_EXIT_GROUP[8] = '{3, 1, 2, 3, 2, 3, 1, 0};
+  localparam int TX_GROUP[6] = '{1, 1, 2, 3, 0, 0};           // tx_valid, tx_sop, tx_eop
+  localparam int TX_DATA_GROUP[6] = '{1, 1, 2, 3, 2, 3};
+  localparam int INGRESS_GROUP[6] = '{0, 2, 2, 1, 3, 3};      // rx_ready and rel_*
+
+  logic [511:0] shift_passthru;
+  logic [3:0]   shift_tx_control[6];
+  beat_t        shift_tx_data[6];
+  logic [15:0]  shift_ingress[6];
+  int           shift_tx_rises[6];
+
+  function automatic void shift_snapshot();
+    shift_passthru = {pt_w_out, pt_e_out};
+    for (int p = 0; p < 6; p++) begin
+      shift_tx_control[p] = {tx_valid[p], tx_sop[p], tx_eop[p], 1'b0};
+      shift_tx_data[p] = tx_data[p];
+      shift_ingress[p] = {rx_ready[p], rel_valid[p], rel_class[p], rel_hdr[p], rel_data[p]};
+    end
+  endfunction
+
+  function automatic void shift_drive_inputs();
+    scan_in = 16'($urandom());
+    for (int k = 0; k < 8; k++) begin
+      pt_w_in[32 * k +: 32] = $urandom();
+      pt_e_in[32 * k +: 32] = $urandom();
+    end
+  endfunction
+
+  // An output that moves on a shift edge of another group has a register clocked out of turn.
+  function automatic void shift_moved(string what, int group, int edge_index, int burst, bit moved);
+    if (moved && edge_index % 4 != group)
+      fail($sformatf("%s changed on edge %0d of shift burst %0d, its group %0d shifts on edges 4k+%0d",
+                     what, edge_index, burst, group, group));
+  endfunction
+
+  // Edge n of a burst is the n-th test-clock edge after scan_en rose, counted from 0.
+  task automatic shift_burst(int edges, int burst, int credit_edge);
+    logic [511:0] passthru;
+    bit moved;
+    test_period_ns = SHIFT_PERIOD_NS;
+    shift_snapshot();
+    test_clock_on = 1;
+    for (int n = 0; n < edges; n++) begin
+      @(negedge test_clk);
+      passthru = {pt_w_out, pt_e_out};
+      for (int s = 0; s < 8; s++) begin
+        moved = passthru[64 * s +: 64] !== shift_passthru[64 * s +: 64];
+        shift_moved($sformatf("%s slice %0d", s < 4 ? "pt_e_out" : "pt_w_out", s % 4), PASSTHRU_EXIT_GROUP[s], n,
+                    burst, moved);
+        if (!moved && n >= 4 && n % 4 == PASSTHRU_EXIT_GROUP[s])
+          fail($sformatf("%s slice %0d kept its value on edge %0d of shift burst %0d", s < 4 ? "pt_e_out" : "pt_w_out",
+                         s % 4, n, burst));
+      end
+      for (int p = 0; p < 6; p++) begin
+        if (tx_valid[p] === 1'b1 && shift_tx_control[p][3] === 1'b0)
+          shift_tx_rises[p]++;
+        shift_moved($sformatf("port %0d tx_valid, sop or eop", p), TX_GROUP[p], n, burst,
+                    {tx_valid[p], tx_sop[p], tx_eop[p], 1'b0} !== shift_tx_control[p]);
+        shift_moved($sformatf("port %0d tx_data", p), TX_DATA_GROUP[p], n, burst, tx_data[p] !== shift_tx_data[p]);
+        shift_moved($sformatf("port %0d rx_ready or rel", p), INGRESS_GROUP[p], n, burst,
+                    {rx_ready[p], rel_valid[p], rel_class[p], rel_hdr[p], rel_data[p]} !== shift_ingress[p]);
+      end
+      shift_snapshot();
+      if (n > 0 && $isunknown({scan_out, pt_e_out, pt_w_out}))
+        fail($sformatf("outputs unknown in shift after %0d test clocks", n));
+      for (int p = 0; p < 6; p++)
+        if (n > 0 && $isunknown({rx_ready[p], tx_valid[p], tx_sop[p], tx_eop[p], rel_valid[p]}))
+          fail($sformatf("port %0d control outputs unknown in shift after %0d test clocks", p, n));
+
+      // One posted credit on every port, held over one group period so that each egress samples it once
+      for (int p = 0; p < 6; p++) begin
+        cr_valid[p] = n >= credit_edge - 1 && n < credit_edge + 3;
+        cr_class[p] = 2'd0;
+        cr_hdr[p] = 4'd1;
+        cr_data[p] = 8'd1;
+      end
+      shift_drive_inputs();
+    end
+    test_clock_on = 0;
+  endtask
+
+  // In capture every register takes every edge, so the pass-through moves its data two edges on.
+  task automatic capture_burst(int edges);
+    logic [255:0] west_in[$];
+    logic [255:0] east_in[$];
+    test_period_ns = 10.0;
+    west_in.push_back(pt_w_in);
+    east_in.push_back(pt_e_in);
+    test_clock_on = 1;
+    for (int n = 0; n < edges; n++) begin
+      @(negedge test_clk);
+      if (n > 0 && (pt_e_out !== west_in[n - 1] || pt_w_out !== east_in[n - 1]))
+        fail($sformatf("pass-through in capture edge %0d: pt_e_out %064h, expected %064h", n, pt_e_out,
+                       west_in[n - 1]));
+      shift_drive_inputs();
+      west_in.push_back(pt_w_in);
+      east_in.push_back(pt_e_in);
+    end
+    test_clock_on = 0;
+  endtask
+
+  // Each egress holds a two-beat posted write that waits for credits. Its credit comes in shift,
+  // so that the write leaves on the edges of that egress's own group.
   task automatic test_shift();
+    for (int p = 0; p < 6; p++)
+      set_partner_credits(p, 0, 0, 12, 24, 24, 192);
     start_core();
-    repeat (10) @(posedge core_clk);
+    configure_switch();
+    for (int p = 0; p < 6; p++) begin
+      if (switch_model::is_drive(permute_target(p)))
+        send(p, memory_write(p, window_address(permute_target(p), 0, 64 * p), 4));
+      else
+        send(p, memory_write(p, host_address(0, 64 * p), 4));
+    end
+    repeat (60) @(posedge core_clk);
+
     // Scan shift runs on the test clock alone; the functional clock stops low.
     bench_live = 0;
     core_clock_on = 0;
@@ -1941,27 +2060,27 @@ module swc_tb;
       rx_valid[p] = 1'b0;
       cr_valid[p] = 1'b0;
       tx_ready[p] = 1'b1;
+      shift_tx_rises[p] = 0;
     end
     #(period_ns * 2);
     test_mode = 1'b1;
     scan_en = 1'b1;
     #12.0;
-    test_clock_on = 1;
-    for (int n = 0; n < 400; n++) begin
-      @(negedge test_clk);
-      scan_in = 16'($urandom());
-      for (int k = 0; k < 8; k++) begin
-        pt_w_in[32 * k +: 32] = $urandom();
-        pt_e_in[32 * k +: 32] = $urandom();
-      end
-      if (n > 0 && $isunknown({scan_out, pt_e_out, pt_w_out}))
-        fail($sformatf("outputs unknown in shift after %0d test clocks", n));
-      for (int p = 0; p < 6; p++)
-        if (n > 0 && $isunknown({rx_ready[p], tx_valid[p], tx_sop[p], tx_eop[p], rel_valid[p]}))
-          fail($sformatf("port %0d control outputs unknown in shift after %0d test clocks", p, n));
-    end
-    test_clock_on = 0;
-    figure("shift_cycles", 400);
+    shift_burst(402, 0, 41);
+    for (int p = 0; p < 6; p++)
+      if (shift_tx_rises[p] == 0)
+        fail($sformatf("port %0d tx_valid never rose in shift", p));
+
+    // Capture, then shift again: the phase counter starts over at group 0.
+    #12.0;
+    scan_en = 1'b0;
+    #12.0;
+    capture_burst(8);
+    #12.0;
+    scan_en = 1'b1;
+    #12.0;
+    shift_burst(40, 1, 1000);
+    figure("shift_cycles", 442);
   endtask
 
   // REVIEW CASES
