@@ -1425,6 +1425,77 @@ module swc_tb;
         endcase
     end
     finish_traffic(3000, "mixed classes");
+
+    // held heads of every egress, from a fresh core whose egresses have no posted credits
+    for (int p = 0; p < 6; p++) begin
+      credit_delay[p] = 2;
+      tx_ready_pct[p] = 100;
+      set_partner_credits(p, 0, 0, 12, 24, 24, 192);
+    end
+    reset_core(8);
+    configure_switch();
+    for (int p = 0; p < 6; p++)
+      hold_credits(p, POSTED);
+    for (int delay = 0; delay < 2; delay++) begin
+      posted_fence(0, delay);
+      posted_fence(1, delay);
+    end
+    for (int p = 0; p < 6; p++)
+      release_credits(p, POSTED);
+    wait_idle(400, "posted fences");
+  endtask
+
+  // One TLP of a class from port source to the egress that the permutation gives it
+  function automatic tlp_item fence_tlp(int source, int klass, int step);
+    int target;
+    target = permute_target(source);
+    case (klass)
+      POSTED: begin
+        if (switch_model::is_drive(target))
+          return memory_write(source, window_address(target, 0, 64 * step), 4);
+        return memory_write(source, host_address(0, 64 * step), 4);
+      end
+      NONPOSTED: begin
+        if (switch_model::is_drive(target))
+          return memory_read(source, window_address(target, 1, 64 * step), 1);
+        return memory_read(source, host_address(1, 64 * step), 1);
+      end
+      default: return completion(source, switch_model::is_drive(target) ? drive_id(target) : HOST_ID, 4);
+    endcase
+  endfunction
+
+  // Every egress gets a posted write W0, reads and completions, a second write W1 and a read and
+  // a completion behind it, with one (second_chain) or two of each class between the writes, so
+  // that the last read and completion sit on the other or on the same chain of their queue. Only
+  // W0 gets a credit. The TLPs behind W1 then wait in their chains while the ones ahead leave, and
+  // must still wait for W1 once they reach the head. The credit comes delay cycles late, so that
+  // both parities of that wait are covered.
+  task automatic posted_fence(bit second_chain, int delay);
+    int order[$];
+    tlp_item item;
+    tlp_item fenced[$];
+    if (second_chain)
+      order = '{POSTED, NONPOSTED, COMPLETION, POSTED, NONPOSTED, COMPLETION};
+    else
+      order = '{POSTED, NONPOSTED, COMPLETION, NONPOSTED, COMPLETION, POSTED, NONPOSTED, COMPLETION};
+    for (int p = 0; p < 6; p++)
+      foreach (order[n]) begin
+        item = fence_tlp(p, order[n], n);
+        send(p, item);
+        if (n >= order.size() - 2)
+          fenced.push_back(item);
+      end
+    repeat (60) @(posedge core_clk);
+
+    for (int p = 0; p < 6; p++)
+      grant_credits(p, POSTED, 1, 1, cycle + delay);
+    repeat (80) @(posedge core_clk);
+    foreach (fenced[n])
+      expect_held(fenced[n], "request or completion behind a posted write without credits");
+
+    for (int p = 0; p < 6; p++)
+      grant_credits(p, POSTED, 1, 1);
+    wait_idle(300, "posted fence");
   endtask
 
   task automatic test_bankstress();
