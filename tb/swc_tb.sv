@@ -1930,11 +1930,74 @@ module swc_tb;
     wait_idle(400, "window write");
     config_read(3, 3, 12'h120, value);
 
+    routing_window_edges();
+
     // The trace must hold every release.
     wait_credits_home(200);
     for (int p = 0; p < 6; p++)
       $display("INFO port %0d drops expected %0d", p, model.drops[p]);
   endtask
+
+  // Window edges. Every drive gets windows whose base is odd and whose limit is even in 1 MB
+  // units, so that an address one unit outside a window differs from its edge in bit 20 alone and
+  // each compare is decided by the carry from its lowest bit. The four ownerships put every drive
+  // in the virtual switch of every other port once.
+  localparam logic [43:0] EDGE_PREFETCH_BASE = 44'h3_0001;
+  localparam logic [11:0] EDGE_MEMORY_BASE = 12'h901;
+  localparam int EDGE_SPAN = 17;                    // limit less base, 1 MB units
+  localparam int EDGE_STEP = 32;                    // between the windows of two drives
+
+  task automatic routing_window_edges();
+    int drives[4];
+    logic [3:0] owners[4];
+    logic [43:0] base;
+    logic [43:0] limit;
+    logic [11:0] low;
+    drives = '{1, 2, 4, 5};
+    owners = '{4'hC, 4'h3, 4'h5, 4'h6};
+    for (int p = 0; p < 6; p++)
+      credit_delay[p] = 2;
+    foreach (drives[j]) begin
+      base = EDGE_PREFETCH_BASE + 44'(EDGE_STEP * j);
+      limit = base + 44'(EDGE_SPAN);
+      low = EDGE_MEMORY_BASE + 12'(EDGE_STEP * j);
+      config_write(model.host_of(drives[j]), drives[j], 12'h020, {low + 12'(EDGE_SPAN), 4'h0, low, 4'h0});
+      config_write(model.host_of(drives[j]), drives[j], 12'h024, {limit[11:0], 4'h1, base[11:0], 4'h1});
+      config_write(model.host_of(drives[j]), drives[j], 12'h028, base[43:12]);
+      config_write(model.host_of(drives[j]), drives[j], 12'h02C, limit[43:12]);
+    end
+
+    foreach (owners[n]) begin
+      config_write(0, 0, 12'h100, 32'(owners[n]));
+      for (int p = 0; p < 6; p++)
+        foreach (drives[j])
+          if (drives[j] != p && model.host_of(drives[j]) == model.host_of(p))
+            send_window_edges(p, j);
+      wait_idle(2000, "window edges");
+    end
+    config_write(0, 0, 12'h100, 32'h0000_000C);
+  endtask
+
+  // Both sides of both edges of the prefetchable window (64-bit addresses) and of the memory
+  // window (32-bit addresses) of drive number index
+  function automatic void send_window_edges(int port, int index);
+    logic [43:0] base;
+    logic [43:0] limit;
+    logic [11:0] low;
+    logic [11:0] high;
+    base = EDGE_PREFETCH_BASE + 44'(EDGE_STEP * index);
+    limit = base + 44'(EDGE_SPAN);
+    low = EDGE_MEMORY_BASE + 12'(EDGE_STEP * index);
+    high = low + 12'(EDGE_SPAN);
+    send(port, memory_write(port, {base - 44'd1, 20'hFFFFC}, 1));
+    send(port, memory_write(port, {base, 20'h00000}, 1));
+    send(port, memory_write(port, {limit, 20'hFFFFC}, 1));
+    send(port, memory_write(port, {limit + 44'd1, 20'h00000}, 1));
+    send(port, memory_write(port, {32'h0, low - 12'd1, 20'hFFFFC}, 1));
+    send(port, memory_write(port, {32'h0, low, 20'h00000}, 1));
+    send(port, memory_write(port, {32'h0, high, 20'hFFFFC}, 1));
+    send(port, memory_write(port, {32'h0, high + 12'd1, 20'h00000}, 1));
+  endfunction
 
   task automatic test_reset();
     logic [31:0] value;
