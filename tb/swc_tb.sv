@@ -2449,10 +2449,17 @@ module swc_tb;
       review_pending_self();
   endtask
 
-  // The ordering run goes on with the review cases, from a fresh bench and a core reset.
+  // The ordering run goes on with the review cases, from a fresh bench and a core reset. The
+  // errors of the ordering part are carried over, since a fresh bench starts its count at zero.
   task automatic review_from_reset();
+    int ordering_errors;
+    string ordering_first;
     wait_idle(400, "ordering run");
+    ordering_errors = errors;
+    ordering_first = first_error;
     init_bench();
+    errors = ordering_errors;
+    first_error = ordering_first;
     assert_reset();
     test_review();
   endtask
