@@ -1475,9 +1475,9 @@ module swc_tb;
     tlp_item item;
     tlp_item fenced[$];
     if (second_chain)
-      order = '{POSTED, NONPOSTED, COMPLETION, POSTED, NONPOSTED, COMPLETION};
+      order = {POSTED, NONPOSTED, COMPLETION, POSTED, NONPOSTED, COMPLETION};
     else
-      order = '{POSTED, NONPOSTED, COMPLETION, NONPOSTED, COMPLETION, POSTED, NONPOSTED, COMPLETION};
+      order = {POSTED, NONPOSTED, COMPLETION, NONPOSTED, COMPLETION, POSTED, NONPOSTED, COMPLETION};
     for (int p = 0; p < 6; p++)
       foreach (order[n]) begin
         item = fence_tlp(p, order[n], n);
