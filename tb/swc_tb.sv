@@ -1698,6 +1698,11 @@ module swc_tb;
     hold_credits(1, POSTED);
     hold_credits(2, POSTED);
     configure_switch();
+
+    // alpha and the pools written above are back at their reset values
+    config_read(3, 3, 12'h104, value);
+    for (int p = 0; p < 6; p++)
+      config_read(3, 3, 12'h108 + 12'(4 * p), value);
     threshold_pair(3, 30);
     threshold_pair(4, 24);
   endtask
