@@ -1650,6 +1650,77 @@ module swc_tb;
     foreach (reads[n])
       wait_delivered(reads[n], 400, "read after credits return");
     finish_traffic(1000, "non-posted block");
+
+    // admission queues of every ingress, then the pools and the shared room they leave
+    for (int round = 0; round < 6; round++) begin
+      queue_behind_read(0, round);
+      queue_behind_read(3, round);
+    end
+    wait_credits_home(200);
+    shared_room_whole(3);
+    shared_room_whole(0);
+  endtask
+
+  // Sizes in cells of the posted writes behind the held read, one round a row (0 ends a row).
+  // Each place of an admission queue takes a TLP of another size than the place held before.
+  localparam int QUEUE_ROUNDS[6][5] = '{'{1, 0, 0, 0, 0}, '{1, 1, 1, 1, 2}, '{1, 1, 1, 1, 0},
+                                         '{2, 1, 1, 1, 0}, '{1, 1, 1, 1, 1}, '{3, 2, 0, 0, 0}};
+
+  // The three ports of the virtual switch of host hold a read at the front of their admission
+  // queues, with their non-posted pools at zero, and queue posted writes behind it. The other
+  // host sets the pools, since it needs its own pool for the completions.
+  task automatic queue_behind_read(int host, int round);
+    int ports[3];
+    int setter;
+    if (host == 0)
+      ports = '{0, 1, 2};
+    else
+      ports = '{3, 4, 5};
+    setter = 3 - host;
+    foreach (ports[n])
+      config_write(setter, setter, 12'h108 + 12'(4 * ports[n]), 32'h0000_1800);
+    foreach (ports[n]) begin
+      send(ports[n], fence_tlp(ports[n], NONPOSTED, round));
+      for (int k = 0; k < 5 && QUEUE_ROUNDS[round][k] != 0; k++)
+        send(ports[n], sized_tlp(ports[n], permute_target(ports[n]), 2 * QUEUE_ROUNDS[round][k], 8 * round + k));
+    end
+    repeat (40) @(posedge core_clk);
+    foreach (ports[n])
+      config_write(setter, setter, 12'h108 + 12'(4 * ports[n]), 32'h0000_1806);
+    wait_idle(400, "TLPs behind a held read");
+  endtask
+
+  // The pools may hold 64 x NUM_BANKS - 53 cells together, which leaves room for one posted TLP of
+  // 17 cells however many cells the queue tails hold. With every other pool at zero, completion
+  // pools of that size must therefore let a 17-cell posted write in whole. A cell still counted
+  // in a pool or in the shared use after the traffic above, or one counted too few, keeps it out.
+  // The setter keeps one non-posted cell for its own completions.
+  task automatic shared_room_whole(int setter);
+    localparam int CELLS = 17;
+    int bulk;
+    int ports[3];
+    tlp_item write;
+    bulk = BUFFER_CELLS - 53 - 1;
+    if (setter == 3)
+      ports = '{0, 1, 2};
+    else
+      ports = '{3, 4, 5};
+    for (int p = 0; p < 6; p++)
+      if (p != ports[0] && p != ports[1] && p != ports[2])
+        config_write(setter, setter, 12'h108 + 12'(4 * p), p == setter ? 32'h0000_0001 : 32'h0);
+    foreach (ports[n])
+      config_write(setter, setter, 12'h108 + 12'(4 * ports[n]), {16'h0, 8'(bulk / 3 + (n < bulk % 3)), 8'h00});
+    wait_idle(100, "pools for the shared room");
+
+    write = memory_write(1, window_address(2, 0, 0), 128);
+    send(1, write);
+    repeat (100) @(posedge core_clk);
+    if (write.rx_end_cycle < 0)
+      fail($sformatf("a %0d-cell posted write was refused with the pools at their greatest total (%0d beats in)",
+                     CELLS, write.beats_in));
+    wait_idle(200, "posted write into the shared room");
+    for (int p = 0; p < 6; p++)
+      config_write(setter, setter, 12'h108 + 12'(4 * p), 32'h0000_1806);
   endtask
 
   task automatic test_threshold();
