@@ -1609,6 +1609,32 @@ module swc_tb;
         fail($sformatf("back-to-back %0d-beat TLPs of one class at %0.1f%% of port rate", sizes[k], rate));
       finish_traffic(500, "back-to-back small TLPs");
     end
+
+    // Stored one-beat reads leave back to back on every egress. Each port sends three to each of
+    // the two other ports of its virtual switch, and each egress then gets the credits for its six
+    // reads alone.
+    for (int p = 0; p < 6; p++)
+      set_partner_credits(p, 24, 192, 0, 0, 24, 192);
+    reset_core(8);
+    configure_switch();
+    for (int p = 0; p < 6; p++)
+      hold_credits(p, NONPOSTED);
+    for (int n = 0; n < 3; n++)
+      for (int p = 0; p < 6; p++)
+        for (int target = 0; target < 6; target++)
+          if (target != p && model.host_of(target) == model.host_of(p))
+            send(p, switch_model::is_drive(target) ? memory_read(p, window_address(target, n[0], 64 * n), 1)
+                                                   : memory_read(p, host_address(n[0], 64 * n), 1));
+    repeat (80) @(posedge core_clk);
+    for (int p = 0; p < 6; p++) begin
+      grant_credits(p, NONPOSTED, 6, 0);
+      burst_rate(p, 6, rate);
+      if (rate < 99.0)
+        fail($sformatf("stored back-to-back 1-beat reads left port %0d at %0.1f%% of port rate", p, rate));
+    end
+    for (int p = 0; p < 6; p++)
+      release_credits(p, NONPOSTED);
+    wait_idle(200, "stored reads");
   endtask
 
   task automatic test_npblock();
