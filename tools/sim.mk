@@ -10,7 +10,7 @@ BENCH_TESTS := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.jso
 	print(" ".join(a.split("=", 1)[1] for a in d["bench"]["plusargs"]))' 2>/dev/null)
 CORE_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
 
-.PHONY: sim threshold-bad review-bad reset-check reset-check-bad
+.PHONY: sim threshold-bad review-bad bench-faults reset-check reset-check-bad
 
 # BENCH RUNS
 # One log per run in four states. A run passes when its log ends in BENCH PASS.
@@ -78,6 +78,35 @@ review-bad:
 	    echo "$$name: $$(grep -m 1 "^ERROR cycle [0-9]*: $$row[:,] " $$copy/review.log)"; \
 	  else \
 	    echo "review-bad: no $$row error on $$patch_file: $$(tail -1 $$copy/review.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Each patch in tests/cases/bench_faults brings back a fault that only a check of the bench sees
+# at the ports. A patch is run alone with the bench run that begins its name (shift for
+# shift_*.patch), and that run must end in an error of the bench. The RTL's assertions are left
+# out, as the mutant runs of sign-off leave them out, so that the bench alone has to catch it.
+BENCH_FAULTS_DIR = $(SIM_DIR)/bench_faults
+BENCH_FAULT_PATCHES = $(sort $(wildcard tests/cases/bench_faults/*.patch))
+
+bench-faults:
+	test -n "$(CORE_PERIOD_NS)" -a -n "$(BENCH_FAULT_PATCHES)" || { echo "bench-faults: no clock in design.json or no patches"; exit 1; }
+	rm -rf $(BENCH_FAULTS_DIR)
+	status=0; \
+	for patch_file in $(BENCH_FAULT_PATCHES); do \
+	  name=$$(basename $$patch_file .patch); test=$${name%%_*}; \
+	  case " $(BENCH_TESTS) " in *" $$test "*) ;; *) echo "bench-faults: no bench run $$test for $$patch_file"; exit 1;; esac; \
+	  copy=$(BENCH_FAULTS_DIR)/$$name; \
+	  mkdir -p $$copy; cp -r rtl $$copy/; \
+	  patch -s -p1 -d $$copy < $$patch_file || { echo "bench-faults: $$patch_file does not apply"; exit 1; }; \
+	  $(POPPY) sim $(addprefix $$copy/,$(RTL_FILES)) $(SIM_MODELS) $(BENCH_FILES) --top swc_tb --threads $(SIM_THREADS) \
+	    --no-assert +test=$$test +period_ns=$(CORE_PERIOD_NS) > $$copy/$$test.log 2>&1; \
+	  if [ "$$(tail -1 $$copy/$$test.log)" = "BENCH PASS" ]; then \
+	    echo "bench-faults: run $$test passed on $$patch_file"; status=1; \
+	  elif grep -q "^ERROR cycle" $$copy/$$test.log; then \
+	    echo "$$name: $$(grep -m 1 "^ERROR cycle" $$copy/$$test.log)"; \
+	  else \
+	    echo "bench-faults: run $$test on $$patch_file ended without an error of the bench: $$(tail -1 $$copy/$$test.log)"; status=1; \
 	  fi; \
 	done; \
 	exit $$status
