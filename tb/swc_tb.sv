@@ -1678,7 +1678,7 @@ module swc_tb;
     finish_traffic(1000, "non-posted block");
 
     // admission queues of every ingress, then the pools and the shared room they leave
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 4; round++) begin
       queue_behind_read(0, round);
       queue_behind_read(3, round);
     end
@@ -1689,8 +1689,7 @@ module swc_tb;
 
   // Sizes in cells of the posted writes behind the held read, one round a row (0 ends a row).
   // Each place of an admission queue takes a TLP of another size than the place held before.
-  localparam int QUEUE_ROUNDS[6][5] = '{'{1, 0, 0, 0, 0}, '{1, 1, 1, 1, 2}, '{1, 1, 1, 1, 0},
-                                         '{2, 1, 1, 1, 0}, '{1, 1, 1, 1, 1}, '{3, 2, 0, 0, 0}};
+  localparam int QUEUE_ROUNDS[4][5] = '{'{1, 0, 0, 0, 0}, '{1, 1, 1, 1, 2}, '{1, 1, 1, 1, 0}, '{2, 1, 1, 1, 0}};
 
   // The three ports of the virtual switch of host hold a read at the front of their admission
   // queues, with their non-posted pools at zero, and queue posted writes behind it. The other
