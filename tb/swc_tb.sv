@@ -37,10 +37,13 @@ module swc_tb;
     end
   end
 
+  real test_period_ns;
+
   initial begin
     test_clk = 1'b0;
+    test_period_ns = SHIFT_PERIOD_NS;
     forever begin
-      #(SHIFT_PERIOD_NS / 2.0);
+      #(test_period_ns / 2.0);
       test_clk = test_clock_on ? ~test_clk : 1'b0;
     end
   end
@@ -1422,6 +1425,77 @@ module swc_tb;
         endcase
     end
     finish_traffic(3000, "mixed classes");
+
+    // held heads of every egress, from a fresh core whose egresses have no posted credits
+    for (int p = 0; p < 6; p++) begin
+      credit_delay[p] = 2;
+      tx_ready_pct[p] = 100;
+      set_partner_credits(p, 0, 0, 12, 24, 24, 192);
+    end
+    reset_core(8);
+    configure_switch();
+    for (int p = 0; p < 6; p++)
+      hold_credits(p, POSTED);
+    for (int delay = 0; delay < 2; delay++) begin
+      posted_fence(0, delay);
+      posted_fence(1, delay);
+    end
+    for (int p = 0; p < 6; p++)
+      release_credits(p, POSTED);
+    wait_idle(400, "posted fences");
+  endtask
+
+  // One TLP of a class from port source to the egress that the permutation gives it
+  function automatic tlp_item fence_tlp(int source, int klass, int step);
+    int target;
+    target = permute_target(source);
+    case (klass)
+      POSTED: begin
+        if (switch_model::is_drive(target))
+          return memory_write(source, window_address(target, 0, 64 * step), 4);
+        return memory_write(source, host_address(0, 64 * step), 4);
+      end
+      NONPOSTED: begin
+        if (switch_model::is_drive(target))
+          return memory_read(source, window_address(target, 1, 64 * step), 1);
+        return memory_read(source, host_address(1, 64 * step), 1);
+      end
+      default: return completion(source, switch_model::is_drive(target) ? drive_id(target) : HOST_ID, 4);
+    endcase
+  endfunction
+
+  // Every egress gets a posted write W0, reads and completions, a second write W1 and a read and
+  // a completion behind it, with one (second_chain) or two of each class between the writes, so
+  // that the last read and completion sit on the other or on the same chain of their queue. Only
+  // W0 gets a credit. The TLPs behind W1 then wait in their chains while the ones ahead leave, and
+  // must still wait for W1 once they reach the head. The credit comes delay cycles late, so that
+  // both parities of that wait are covered.
+  task automatic posted_fence(bit second_chain, int delay);
+    int order[$];
+    tlp_item item;
+    tlp_item fenced[$];
+    if (second_chain)
+      order = {POSTED, NONPOSTED, COMPLETION, POSTED, NONPOSTED, COMPLETION};
+    else
+      order = {POSTED, NONPOSTED, COMPLETION, NONPOSTED, COMPLETION, POSTED, NONPOSTED, COMPLETION};
+    for (int p = 0; p < 6; p++)
+      foreach (order[n]) begin
+        item = fence_tlp(p, order[n], n);
+        send(p, item);
+        if (n >= order.size() - 2)
+          fenced.push_back(item);
+      end
+    repeat (60) @(posedge core_clk);
+
+    for (int p = 0; p < 6; p++)
+      grant_credits(p, POSTED, 1, 1, cycle + delay);
+    repeat (80) @(posedge core_clk);
+    foreach (fenced[n])
+      expect_held(fenced[n], "request or completion behind a posted write without credits");
+
+    for (int p = 0; p < 6; p++)
+      grant_credits(p, POSTED, 1, 1);
+    wait_idle(300, "posted fence");
   endtask
 
   task automatic test_bankstress();
@@ -1535,6 +1609,32 @@ module swc_tb;
         fail($sformatf("back-to-back %0d-beat TLPs of one class at %0.1f%% of port rate", sizes[k], rate));
       finish_traffic(500, "back-to-back small TLPs");
     end
+
+    // Stored one-beat reads leave back to back on every egress. Each port sends three to each of
+    // the two other ports of its virtual switch, and each egress then gets the credits for its six
+    // reads alone.
+    for (int p = 0; p < 6; p++)
+      set_partner_credits(p, 24, 192, 0, 0, 24, 192);
+    reset_core(8);
+    configure_switch();
+    for (int p = 0; p < 6; p++)
+      hold_credits(p, NONPOSTED);
+    for (int n = 0; n < 3; n++)
+      for (int p = 0; p < 6; p++)
+        for (int target = 0; target < 6; target++)
+          if (target != p && model.host_of(target) == model.host_of(p))
+            send(p, switch_model::is_drive(target) ? memory_read(p, window_address(target, n[0], 64 * n), 1)
+                                                   : memory_read(p, host_address(n[0], 64 * n), 1));
+    repeat (80) @(posedge core_clk);
+    for (int p = 0; p < 6; p++) begin
+      grant_credits(p, NONPOSTED, 6, 0);
+      burst_rate(p, 6, rate);
+      if (rate < 99.0)
+        fail($sformatf("stored back-to-back 1-beat reads left port %0d at %0.1f%% of port rate", p, rate));
+    end
+    for (int p = 0; p < 6; p++)
+      release_credits(p, NONPOSTED);
+    wait_idle(200, "stored reads");
   endtask
 
   task automatic test_npblock();
@@ -1576,6 +1676,76 @@ module swc_tb;
     foreach (reads[n])
       wait_delivered(reads[n], 400, "read after credits return");
     finish_traffic(1000, "non-posted block");
+
+    // admission queues of every ingress, then the pools and the shared room they leave
+    for (int round = 0; round < 4; round++) begin
+      queue_behind_read(0, round);
+      queue_behind_read(3, round);
+    end
+    wait_credits_home(200);
+    shared_room_whole(3);
+    shared_room_whole(0);
+  endtask
+
+  // Sizes in cells of the posted writes behind the held read, one round a row (0 ends a row).
+  // Each place of an admission queue takes a TLP of another size than the place held before.
+  localparam int QUEUE_ROUNDS[4][5] = '{'{1, 0, 0, 0, 0}, '{1, 1, 1, 1, 2}, '{1, 1, 1, 1, 0}, '{2, 1, 1, 1, 0}};
+
+  // The three ports of the virtual switch of host hold a read at the front of their admission
+  // queues, with their non-posted pools at zero, and queue posted writes behind it. The other
+  // host sets the pools, since it needs its own pool for the completions.
+  task automatic queue_behind_read(int host, int round);
+    int ports[3];
+    int setter;
+    if (host == 0)
+      ports = '{0, 1, 2};
+    else
+      ports = '{3, 4, 5};
+    setter = 3 - host;
+    foreach (ports[n])
+      config_write(setter, setter, 12'h108 + 12'(4 * ports[n]), 32'h0000_1800);
+    foreach (ports[n]) begin
+      send(ports[n], fence_tlp(ports[n], NONPOSTED, round));
+      for (int k = 0; k < 5 && QUEUE_ROUNDS[round][k] != 0; k++)
+        send(ports[n], sized_tlp(ports[n], permute_target(ports[n]), 2 * QUEUE_ROUNDS[round][k], 8 * round + k));
+    end
+    repeat (40) @(posedge core_clk);
+    foreach (ports[n])
+      config_write(setter, setter, 12'h108 + 12'(4 * ports[n]), 32'h0000_1806);
+    wait_idle(400, "TLPs behind a held read");
+  endtask
+
+  // The pools may hold 64 x NUM_BANKS - 53 cells together, which leaves room for one posted TLP of
+  // 17 cells however many cells the queue tails hold. With every other pool at zero, completion
+  // pools of that size must therefore let a 17-cell posted write in whole. A cell still counted
+  // in a pool or in the shared use after the traffic above, or one counted too few, keeps it out.
+  // The setter keeps one non-posted cell for its own completions.
+  task automatic shared_room_whole(int setter);
+    localparam int CELLS = 17;
+    int bulk;
+    int ports[3];
+    tlp_item write;
+    bulk = BUFFER_CELLS - 53 - 1;
+    if (setter == 3)
+      ports = '{0, 1, 2};
+    else
+      ports = '{3, 4, 5};
+    for (int p = 0; p < 6; p++)
+      if (p != ports[0] && p != ports[1] && p != ports[2])
+        config_write(setter, setter, 12'h108 + 12'(4 * p), p == setter ? 32'h0000_0001 : 32'h0);
+    foreach (ports[n])
+      config_write(setter, setter, 12'h108 + 12'(4 * ports[n]), {16'h0, 8'(bulk / 3 + (n < bulk % 3)), 8'h00});
+    wait_idle(100, "pools for the shared room");
+
+    write = memory_write(1, window_address(2, 0, 0), 128);
+    send(1, write);
+    repeat (100) @(posedge core_clk);
+    if (write.rx_end_cycle < 0)
+      fail($sformatf("a %0d-cell posted write was refused with the pools at their greatest total (%0d beats in)",
+                     CELLS, write.beats_in));
+    wait_idle(200, "posted write into the shared room");
+    for (int p = 0; p < 6; p++)
+      config_write(setter, setter, 12'h108 + 12'(4 * p), 32'h0000_1806);
   endtask
 
   task automatic test_threshold();
@@ -1624,6 +1794,11 @@ module swc_tb;
     hold_credits(1, POSTED);
     hold_credits(2, POSTED);
     configure_switch();
+
+    // alpha and the pools written above are back at their reset values
+    config_read(3, 3, 12'h104, value);
+    for (int p = 0; p < 6; p++)
+      config_read(3, 3, 12'h108 + 12'(4 * p), value);
     threshold_pair(3, 30);
     threshold_pair(4, 24);
   endtask
@@ -1856,11 +2031,74 @@ module swc_tb;
     wait_idle(400, "window write");
     config_read(3, 3, 12'h120, value);
 
+    routing_window_edges();
+
     // The trace must hold every release.
     wait_credits_home(200);
     for (int p = 0; p < 6; p++)
       $display("INFO port %0d drops expected %0d", p, model.drops[p]);
   endtask
+
+  // Window edges. Every drive gets windows whose base is odd and whose limit is even in 1 MB
+  // units, so that an address one unit outside a window differs from its edge in bit 20 alone and
+  // each compare is decided by the carry from its lowest bit. The four ownerships put every drive
+  // in the virtual switch of every other port once.
+  localparam logic [43:0] EDGE_PREFETCH_BASE = 44'h3_0001;
+  localparam logic [11:0] EDGE_MEMORY_BASE = 12'h901;
+  localparam int EDGE_SPAN = 17;                    // limit less base, 1 MB units
+  localparam int EDGE_STEP = 32;                    // between the windows of two drives
+
+  task automatic routing_window_edges();
+    int drives[4];
+    logic [3:0] owners[4];
+    logic [43:0] base;
+    logic [43:0] limit;
+    logic [11:0] low;
+    drives = '{1, 2, 4, 5};
+    owners = '{4'hC, 4'h3, 4'h5, 4'h6};
+    for (int p = 0; p < 6; p++)
+      credit_delay[p] = 2;
+    foreach (drives[j]) begin
+      base = EDGE_PREFETCH_BASE + 44'(EDGE_STEP * j);
+      limit = base + 44'(EDGE_SPAN);
+      low = EDGE_MEMORY_BASE + 12'(EDGE_STEP * j);
+      config_write(model.host_of(drives[j]), drives[j], 12'h020, {low + 12'(EDGE_SPAN), 4'h0, low, 4'h0});
+      config_write(model.host_of(drives[j]), drives[j], 12'h024, {limit[11:0], 4'h1, base[11:0], 4'h1});
+      config_write(model.host_of(drives[j]), drives[j], 12'h028, base[43:12]);
+      config_write(model.host_of(drives[j]), drives[j], 12'h02C, limit[43:12]);
+    end
+
+    foreach (owners[n]) begin
+      config_write(0, 0, 12'h100, 32'(owners[n]));
+      for (int p = 0; p < 6; p++)
+        foreach (drives[j])
+          if (drives[j] != p && model.host_of(drives[j]) == model.host_of(p))
+            send_window_edges(p, j);
+      wait_idle(2000, "window edges");
+    end
+    config_write(0, 0, 12'h100, 32'h0000_000C);
+  endtask
+
+  // Both sides of both edges of the prefetchable window (64-bit addresses) and of the memory
+  // window (32-bit addresses) of drive number index
+  function automatic void send_window_edges(int port, int index);
+    logic [43:0] base;
+    logic [43:0] limit;
+    logic [11:0] low;
+    logic [11:0] high;
+    base = EDGE_PREFETCH_BASE + 44'(EDGE_STEP * index);
+    limit = base + 44'(EDGE_SPAN);
+    low = EDGE_MEMORY_BASE + 12'(EDGE_STEP * index);
+    high = low + 12'(EDGE_SPAN);
+    send(port, memory_write(port, {base - 44'd1, 20'hFFFFC}, 1));
+    send(port, memory_write(port, {base, 20'h00000}, 1));
+    send(port, memory_write(port, {limit, 20'hFFFFC}, 1));
+    send(port, memory_write(port, {limit + 44'd1, 20'h00000}, 1));
+    send(port, memory_write(port, {32'h0, low - 12'd1, 20'hFFFFC}, 1));
+    send(port, memory_write(port, {32'h0, low, 20'h00000}, 1));
+    send(port, memory_write(port, {32'h0, high, 20'hFFFFC}, 1));
+    send(port, memory_write(port, {32'h0, high + 12'd1, 20'h00000}, 1));
+  endfunction
 
   task automatic test_reset();
     logic [31:0] value;
@@ -1931,9 +2169,125 @@ module swc_tb;
       fail("pass-through checked for too few cycles");
   endtask
 
+  // SCAN GROUPS AT THE PINS
+  // Shift groups of the registers behind each output, as the scan chain report lists them.
+  // Pass-through exit slices: pt_e_out slices 0 to 3, then pt_w_out slices 0 to 3.
+  localparam int PASSTHRU_EXIT_GROUP[8] = '{3, 1, 2, 3, 2, 3, 1, 0};
+  localparam int TX_GROUP[6] = '{1, 1, 2, 3, 0, 0};           // tx_valid, tx_sop, tx_eop
+  localparam int TX_DATA_GROUP[6] = '{1, 1, 2, 3, 2, 3};
+  localparam int INGRESS_GROUP[6] = '{0, 2, 2, 1, 3, 3};      // rx_ready and rel_*
+
+  logic [511:0] shift_passthru;
+  logic [3:0]   shift_tx_control[6];
+  beat_t        shift_tx_data[6];
+  logic [15:0]  shift_ingress[6];
+  int           shift_tx_rises[6];
+
+  function automatic void shift_snapshot();
+    shift_passthru = {pt_w_out, pt_e_out};
+    for (int p = 0; p < 6; p++) begin
+      shift_tx_control[p] = {tx_valid[p], tx_sop[p], tx_eop[p], 1'b0};
+      shift_tx_data[p] = tx_data[p];
+      shift_ingress[p] = {rx_ready[p], rel_valid[p], rel_class[p], rel_hdr[p], rel_data[p]};
+    end
+  endfunction
+
+  function automatic void shift_drive_inputs();
+    scan_in = 16'($urandom());
+    for (int k = 0; k < 8; k++) begin
+      pt_w_in[32 * k +: 32] = $urandom();
+      pt_e_in[32 * k +: 32] = $urandom();
+    end
+  endfunction
+
+  // An output that moves on a shift edge of another group has a register clocked out of turn.
+  function automatic void shift_moved(string what, int group, int edge_index, int burst, bit moved);
+    if (moved && edge_index % 4 != group)
+      fail($sformatf("%s changed on edge %0d of shift burst %0d, its group %0d shifts on edges 4k+%0d",
+                     what, edge_index, burst, group, group));
+  endfunction
+
+  // Edge n of a burst is the n-th test-clock edge after scan_en rose, counted from 0.
+  task automatic shift_burst(int edges, int burst, int credit_edge);
+    logic [511:0] passthru;
+    bit moved;
+    test_period_ns = SHIFT_PERIOD_NS;
+    shift_snapshot();
+    test_clock_on = 1;
+    for (int n = 0; n < edges; n++) begin
+      @(negedge test_clk);
+      passthru = {pt_w_out, pt_e_out};
+      for (int s = 0; s < 8; s++) begin
+        moved = passthru[64 * s +: 64] !== shift_passthru[64 * s +: 64];
+        shift_moved($sformatf("%s slice %0d", s < 4 ? "pt_e_out" : "pt_w_out", s % 4), PASSTHRU_EXIT_GROUP[s], n,
+                    burst, moved);
+        if (!moved && n >= 4 && n % 4 == PASSTHRU_EXIT_GROUP[s])
+          fail($sformatf("%s slice %0d kept its value on edge %0d of shift burst %0d", s < 4 ? "pt_e_out" : "pt_w_out",
+                         s % 4, n, burst));
+      end
+      for (int p = 0; p < 6; p++) begin
+        if (tx_valid[p] === 1'b1 && shift_tx_control[p][3] === 1'b0)
+          shift_tx_rises[p]++;
+        shift_moved($sformatf("port %0d tx_valid, sop or eop", p), TX_GROUP[p], n, burst,
+                    {tx_valid[p], tx_sop[p], tx_eop[p], 1'b0} !== shift_tx_control[p]);
+        shift_moved($sformatf("port %0d tx_data", p), TX_DATA_GROUP[p], n, burst, tx_data[p] !== shift_tx_data[p]);
+        shift_moved($sformatf("port %0d rx_ready or rel", p), INGRESS_GROUP[p], n, burst,
+                    {rx_ready[p], rel_valid[p], rel_class[p], rel_hdr[p], rel_data[p]} !== shift_ingress[p]);
+      end
+      shift_snapshot();
+      if (n > 0 && $isunknown({scan_out, pt_e_out, pt_w_out}))
+        fail($sformatf("outputs unknown in shift after %0d test clocks", n));
+      for (int p = 0; p < 6; p++)
+        if (n > 0 && $isunknown({rx_ready[p], tx_valid[p], tx_sop[p], tx_eop[p], rel_valid[p]}))
+          fail($sformatf("port %0d control outputs unknown in shift after %0d test clocks", p, n));
+
+      // One posted credit on every port, held over one group period so that each egress samples it once
+      for (int p = 0; p < 6; p++) begin
+        cr_valid[p] = n >= credit_edge - 1 && n < credit_edge + 3;
+        cr_class[p] = 2'd0;
+        cr_hdr[p] = 4'd1;
+        cr_data[p] = 8'd1;
+      end
+      shift_drive_inputs();
+    end
+    test_clock_on = 0;
+  endtask
+
+  // In capture every register takes every edge, so the pass-through moves its data two edges on.
+  task automatic capture_burst(int edges);
+    logic [255:0] west_in[$];
+    logic [255:0] east_in[$];
+    test_period_ns = 10.0;
+    west_in.push_back(pt_w_in);
+    east_in.push_back(pt_e_in);
+    test_clock_on = 1;
+    for (int n = 0; n < edges; n++) begin
+      @(negedge test_clk);
+      if (n > 0 && (pt_e_out !== west_in[n - 1] || pt_w_out !== east_in[n - 1]))
+        fail($sformatf("pass-through in capture edge %0d: pt_e_out %064h, expected %064h", n, pt_e_out,
+                       west_in[n - 1]));
+      shift_drive_inputs();
+      west_in.push_back(pt_w_in);
+      east_in.push_back(pt_e_in);
+    end
+    test_clock_on = 0;
+  endtask
+
+  // Each egress holds a two-beat posted write that waits for credits. Its credit comes in shift,
+  // so that the write leaves on the edges of that egress's own group.
   task automatic test_shift();
+    for (int p = 0; p < 6; p++)
+      set_partner_credits(p, 0, 0, 12, 24, 24, 192);
     start_core();
-    repeat (10) @(posedge core_clk);
+    configure_switch();
+    for (int p = 0; p < 6; p++) begin
+      if (switch_model::is_drive(permute_target(p)))
+        send(p, memory_write(p, window_address(permute_target(p), 0, 64 * p), 4));
+      else
+        send(p, memory_write(p, host_address(0, 64 * p), 4));
+    end
+    repeat (60) @(posedge core_clk);
+
     // Scan shift runs on the test clock alone; the functional clock stops low.
     bench_live = 0;
     core_clock_on = 0;
@@ -1941,27 +2295,27 @@ module swc_tb;
       rx_valid[p] = 1'b0;
       cr_valid[p] = 1'b0;
       tx_ready[p] = 1'b1;
+      shift_tx_rises[p] = 0;
     end
     #(period_ns * 2);
     test_mode = 1'b1;
     scan_en = 1'b1;
     #12.0;
-    test_clock_on = 1;
-    for (int n = 0; n < 400; n++) begin
-      @(negedge test_clk);
-      scan_in = 16'($urandom());
-      for (int k = 0; k < 8; k++) begin
-        pt_w_in[32 * k +: 32] = $urandom();
-        pt_e_in[32 * k +: 32] = $urandom();
-      end
-      if (n > 0 && $isunknown({scan_out, pt_e_out, pt_w_out}))
-        fail($sformatf("outputs unknown in shift after %0d test clocks", n));
-      for (int p = 0; p < 6; p++)
-        if (n > 0 && $isunknown({rx_ready[p], tx_valid[p], tx_sop[p], tx_eop[p], rel_valid[p]}))
-          fail($sformatf("port %0d control outputs unknown in shift after %0d test clocks", p, n));
-    end
-    test_clock_on = 0;
-    figure("shift_cycles", 400);
+    shift_burst(402, 0, 41);
+    for (int p = 0; p < 6; p++)
+      if (shift_tx_rises[p] == 0)
+        fail($sformatf("port %0d tx_valid never rose in shift", p));
+
+    // Capture, then shift again: the phase counter starts over at group 0.
+    #12.0;
+    scan_en = 1'b0;
+    #12.0;
+    capture_burst(8);
+    #12.0;
+    scan_en = 1'b1;
+    #12.0;
+    shift_burst(40, 1, 1000);
+    figure("shift_cycles", 442);
   endtask
 
   // REVIEW CASES
@@ -2196,10 +2550,17 @@ module swc_tb;
       review_pending_self();
   endtask
 
-  // The ordering run goes on with the review cases, from a fresh bench and a core reset.
+  // The ordering run goes on with the review cases, from a fresh bench and a core reset. The
+  // errors of the ordering part are carried over, since a fresh bench starts its count at zero.
   task automatic review_from_reset();
+    int ordering_errors;
+    string ordering_first;
     wait_idle(400, "ordering run");
+    ordering_errors = errors;
+    ordering_first = first_error;
     init_bench();
+    errors = ordering_errors;
+    first_error = ordering_first;
     assert_reset();
     test_review();
   endtask
