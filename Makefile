@@ -79,6 +79,7 @@ ci-checks: $(FLOW_DEF)/3_place.def
 	$(OWN_CHECK) reset_check_bad_input $(MAKE) --no-print-directory reset-check-bad
 	$(OWN_CHECK) threshold_bad_input $(MAKE) --no-print-directory threshold-bad
 	$(OWN_CHECK) review_bad_input $(MAKE) --no-print-directory review-bad
+	$(OWN_CHECK) bench_faults $(MAKE) --no-print-directory bench-faults
 	$(OWN_CHECK) scan_report $(MAKE) --no-print-directory scan-report $(CI_SCAN)
 	$(OWN_CHECK) scan_report_bad_input $(MAKE) --no-print-directory scan-report-bad $(CI_SCAN)
 	$(OWN_CHECK) scan_shift $(MAKE) --no-print-directory scan-shift $(CI_SCAN)
