@@ -36,36 +36,36 @@ as soon as its first cell is stored and the credits cover its whole length. The 
      - job
    * - ``swc_ingress``
      - 6
-     - 0
+     - by port: 0, 2, 2, 1, 3, 3 for ports 0 to 5
      - rx edge register, header decode, routing within the port's virtual switch, Unsupported
        Request completions, drops, cell FIFO of six cells, admission requests, credit release
        (``swc_ig_release``)
    * - ``swc_bridge_cfg``
      - 1
-     - 0
+     - 1
      - six Type 1 bridge register sets, configuration completions, switch registers, drop counters
    * - ``swc_buffer_mgr``
      - 1
-     - 1
+     - 0
      - free-cell map and pair ranking (``swc_bm_alloc``), read arbitration (``swc_bm_read_arb``),
        write placement (``swc_bm_place``), link writes (``swc_bm_link_write``), entry-written map
        (``swc_bm_next_map``), admission (``swc_bm_admit``), queue tails, stamps, deferred writes
    * - ``swc_write_xbar``
      - 1
-     - 1
+     - none (no registers)
      - six ingress cell buses to the pair write ports
    * - ``swc_bank_pair``
      - 4
-     - 1
+     - 0
      - two ``swc_bank_ram`` and one ``swc_link_ram``, a cell write port, a read port per bank, a
        link read port and a link write port
    * - ``swc_read_xbar``
      - 1
-     - 1
+     - none (no registers)
      - bank read ports and link read ports to the six egress units
    * - ``swc_egress``
      - 6
-     - 2 (ports 0 to 2), 3 (ports 3 to 5)
+     - by port: control 1, 1, 2, 3, 0, 0 and cell registers 1, 1, 2, 3, 2, 3 for ports 0 to 5
      - credit counters, class head registers, two chain pointers per class, read requests,
        ordering scheduler, six staging cells, free queue, tx register
    * - ``swc_passthru``
