@@ -150,4 +150,4 @@ cause and the fix of each.
      - 14,024 (before repair)
      - 0 (sign-off drc, 154 windows)
      - 73,349 (die)
-     - ``R9_repair_settings.rst``
+     - ``R9_repair_settings.rst``, ``R9_signoff_parts.rst``
