@@ -239,8 +239,8 @@ first. Whether the block is signed off, and which checks are still open, is stat
 
 The scan file gives one line for each chain and one for each register below it::
 
-    chain 0 group 0 scan_in scan_in[0] scan_out scan_out[0] length 2035 scan_out_polarity inverted
-      1 - u_buffer_mgr.u_next_map.next_valid_q[260]$_DFF_P_
+    chain 0 group 0 scan_in scan_in[0] scan_out scan_out[0] length 2637 scan_out_polarity inverted
+      1 - u_buffer_mgr.u_link_write.queue_addr_q[310]$_DFFE_PP_
 
 The registers are listed from scan_in. The sign gives the polarity of the register's QN against
 scan_in, because every scan flop drives QN only.
@@ -265,3 +265,7 @@ Liberty models         OpenSTA   ports, clock-to-output range, FF faster than SS
 SDC                    OpenSTA   clocks, setup and hold at SS; effective SDCs give the same clocks
 scan file              OpenSTA   every chain traced again in the scan netlist, register by register
 =====================  ========  =====================================================================
+
+The setup and hold figures of the SDC read-back only show that the constraints read. On run R9 the
+func read-back reads +16.4 ps of setup at SS, while sign-off's own timer session reads -71.6 ps
+on the same views; the cause of the difference was not found.
