@@ -234,6 +234,9 @@ first. Whether the block is signed off, and which checks are still open, is stat
 * The mode SDCs place the port budgets at the mean clock arrival with a procedure of the sign-off
   command. A chip flow without that command should read the effective SDCs, which name the
   reference pin that sign-off chose at each corner.
+* The effective SDCs give times in ns and carry no ``set_units`` line, while the kit's Liberty
+  is in ps. Read them after ``set_cmd_units -time ns``, or a timer takes the 1.176 ns period as
+  1.176 ps (seen on run R9: -1,044 ps of setup at SS in func).
 * The kit has one set of extraction rules, so the three SPEF files are identical. The corner comes
   from the Liberty that is read with them.
 
