@@ -203,8 +203,9 @@ started as soon as the layout's final database was written) reported these check
             and no device was extracted
 
 The drc check passed every rule it judges in the windows it drew, and failed only on the pending
-row left from R8's markers, which is now removed. The six survivors of the mutant draw are listed
-in ``signoff/pending``.
+row left from R8's markers, which is now removed. The bench checks written later for the six
+survivors of the mutant draw, and the run that passes both mutant bars with them, are in
+``R9_signoff_parts.rst``.
 
 The run was stopped after 3 hours 32 minutes so that this record could be written. The timer
 checks (sdc, constrained, exceptions, slack, clocks, electrical, corners, parasitics) and routing,
@@ -292,4 +293,4 @@ What went unchecked
 * The hand-off views were written except the effective SDCs, which come from the timer sessions;
   the read-back was not run.
 * The hold-buffer growth and the clock's lateness against R8 are analysed above but not fixed.
-* The mutant survivors have no new tests yet.
+* The mutant survivors had no new tests in this run (see ``R9_signoff_parts.rst``).
