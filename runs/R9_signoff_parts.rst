@@ -171,9 +171,11 @@ views-check``::
     PASS  model_*                six Liberty models, 2,825 ports, FF faster than SS
     PASS  scan hand-off          16 chains, 42,162 registers traced, 0 mismatches
     PASS  sdc_func               core_clk, setup and hold ps at SS 16.4 / 24.2
-    FAIL  effective_*            eight effective SDCs missing (sessions not finished)
-    FAIL  sdc_shift, sdc_capture the read-backs were stopped to free memory
-    VIEWS READ-BACK FAIL (11)
+    PASS  sdc_capture            test_clk, setup and hold ps at SS 5292.6 / 33.2
+    PASS  effective_func_SS, effective_capture_FF   one clock, as the mode SDC
+    FAIL  effective_*            the others missing (sessions not finished) or not read
+    FAIL  sdc_shift              the read-back was stopped to free memory
+    VIEWS READ-BACK FAIL (9)
 
 The func SDC read-back is an OpenSTA session of our own and reads +16.4 ps where sign-off reads
 -71.6 ps; like the OpenROAD session above, it shows that the SDC reads and nothing about slack.
