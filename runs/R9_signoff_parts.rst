@@ -75,6 +75,8 @@ capture, FF        47 min     +5.4805 ns                        +2.8 ps      1 p
 func, TT           49 min     +68.8 ps                          +11.7 ps     4 pins, at most
                                                                              353 ps
 shift, FF          52 min     +1.4131 ns                        +2.8 ps      1 pin, 325 ps
+capture, TT        56 min     +5.3862 ns                        +11.7 ps     4 pins, at most
+                                                                             353 ps
 =================  =========  ================================  ===========  ===================
 
 The worst func path at SS, from sign-off's report::
