@@ -76,6 +76,13 @@ Port timing
      - 500 ps
      - 500 ps
      - of the 1.176 ns period, 4 fF load, driven by a BUFx4 equivalent
+   * - ``pN_cr_valid``, ``pN_cr_class``, ``pN_tx_ready``; on ports 0 and 3 also ``pN_rx_valid``,
+       ``pN_rx_sop``, ``pN_rx_eop`` and the Fmt and Type bits of ``pN_rx_data``
+     - 500 ps
+     - (inputs only)
+     - logic inside the block before the first register: the egress pick and request logic
+       (``pN_cr_*``), the tx register, its clock gate enable and the staging state
+       (``pN_tx_ready``), and rx_ready on the host ports (rx)
    * - ``pt_*``
      - 620 ps
      - 620 ps
@@ -85,10 +92,11 @@ Port timing
      - 4 ns
      - of the 10 ns group period
 
-The budgets are the external share of the cycle. Inside the block every input goes straight into
-a register and every output comes straight from one, so the block's share is a register and the
-route to its pin. Hold is checked at SS
-and FF with 10 ps uncertainty.
+The budgets are the external share of the cycle. Every output comes straight from a register,
+and every input not in the second row goes straight into one. The inputs in the second row feed
+logic inside the block before their first register, which the rest of the cycle after their
+500 ps budget is spent on, so the chip must not give them more than 500 ps. Hold is checked at
+SS and FF with 10 ps uncertainty.
 
 Pins and floorplan
 ==================
@@ -151,18 +159,21 @@ of the tree, so their order comes from the routed database only.
 
 Shift protocol:
 
-1. With test_clk stopped, set test_mode high, then scan_en high.
-2. Wait at least one group period (10 ns) before the first test_clk edge.
-3. Clock test_clk at 2.5 ns. Group 0 shifts on the first edge, group 1 on the second, group 2 on
+1. Before the first shift after power-up, give one test_clk edge with test_mode high and scan_en
+   low.
+2. With test_clk stopped, set test_mode high, then scan_en high.
+3. Wait at least one group period (10 ns) before the first test_clk edge.
+4. Clock test_clk at 2.5 ns. Group 0 shifts on the first edge, group 1 on the second, group 2 on
    the third, group 3 on the fourth, then group 0 again. No two groups shift on the same edge,
    which keeps the tester supply within its limit. A chain of L registers needs 4L edges.
-4. Stop test_clk, and at least 10 ns later drop scan_en for capture.
-5. Capture with test_clk at 10 ns. Every register takes the same edge.
-6. Stop test_clk, and at least 10 ns later raise scan_en for the next shift.
+5. Stop test_clk, and at least 10 ns later drop scan_en for capture.
+6. Capture with test_clk at 10 ns. Every register takes the same edge.
+7. Stop test_clk, and at least 10 ns later raise scan_en for the next shift.
 
 scan_en may change only while test_clk is stopped, at least one group period before the next
 edge, because the shift order depends on it reaching the phase counter and all four gate latches
-first. The phase counter clears while scan_en is low, so every shift starts at group 0.
+first. The phase counter has no reset. It clears on each clock edge while scan_en is low, so a
+shift that follows such an edge starts at group 0.
 
 In both test modes every SRAM is deselected, so the bank and link memory outputs carry unknown
 data. Pattern generation must treat the registers that capture them as unknown. The pass-through

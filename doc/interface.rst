@@ -140,6 +140,7 @@ A TLP is a header beat followed by its payload beats. A beat is 128 bits, four D
 them, so byte 0 of the DW is in bits [31:24]. The header always fills beat 0, and a 3DW header
 leaves DW3 zero. The payload starts in beat 1. A TLP with data (fmt[1] = 1) has
 1 + ceil(length/4) beats, any other TLP has one beat. sop marks beat 0 and eop the last beat.
+The DWs of the last beat after the payload are forwarded as received.
 
 * A beat transfers at a rising edge of core_clk at which both valid and ready are high.
 * valid may drop between the beats of a TLP, on rx and on tx.
@@ -160,8 +161,8 @@ Header fields used
 ------------------
 
 The core reads these fields and forwards every TLP bit unchanged, except that a Type 1
-configuration request converted to Type 0 has bit 24 of DW0 cleared. A converted request with
-TD set therefore carries a stale ECRC.
+configuration request converted to Type 0 has bit 24 of DW0 cleared. The streams carry no TLP
+digest, whatever TD says, and TD is forwarded as received.
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +266,10 @@ A release beat carries one class, chosen round robin among classes with anything
 with min(accumulated, 15) header credits and min(accumulated, 255) data credits. Either amount
 may be zero. At most one beat leaves per cycle, and ``pN_rel_valid`` is low when nothing is
 accumulated. Credits accumulated when a reset lands are lost.
+
+Credits are on rel at the latest 8 cycles after the last beat of the forwarded TLP, or of the
+completion that replaced a request, has been on tx, and 16 cycles after the last rx beat of a
+dropped TLP (and, for the data credits beyond one of a replaced request, of that request).
 
 The link layer must advertise, per class, no more credits than the core can hold. For the
 non-posted and completion classes of port N, a pool of P cells covers h header and d data credits
@@ -404,7 +409,8 @@ Test pins and modes
      - 1
      - 1
      - test_clk at 2.5 ns, each group shifts on one edge in four: group 0 on the first edge after
-       scan_en rises, group g on edges 4k+g+1
+       scan_en rises, group g on edges 4k+g+1, once a clock edge with scan_en low has cleared the
+       phase counter
    * - capture
      - 1
      - 0
@@ -610,8 +616,9 @@ read and write them. They read zero in the drive bridges.
 
 The non-posted and completion pools of all ports together may hold at most 64 x NUM_BANKS - 53
 cells (459 with 8 banks), which leaves room for one posted TLP of 17 cells while the buffer holds
-the 36 cells at its queue tails. Pools should be changed only while the port's link is down,
-because they must match the credits that its link layer advertises.
+the 36 cells at its queue tails. A pool may be raised at any time and lowered only while the
+port's link is down, because its link layer must never hold credits that the pool does not
+cover.
 
 Requests that meet
 ==================
@@ -648,8 +655,10 @@ Requests that meet
    * - a configuration write to a window, bus number or ownership while traffic uses it
      - a TLP whose header was decoded before the write keeps its route, one decoded after uses
        the new value. TLPs that follow the write on the same host's rx are decoded after it,
-       because rx stays closed until the write's completion is in the cell FIFO. For TLPs on
-       other ports the order is free.
+       because rx stays closed until the write's completion is in the cell FIFO. A TLP on another
+       port whose beat 0 transfers before the write's beat 0 uses the old value, and one whose
+       beat 0 transfers after the write's completion has left on tx uses the new value. Between
+       them the order is free.
    * - a write to alpha or a pool while traffic uses it
      - admissions from the next cycle use the new value. A pool lowered below its use stays
        counted until the use drains below it.

@@ -220,8 +220,9 @@ framing (STP token and LCRC), and the link rate below is the rate of the smalles
 b beats at the pins.
 
 The ``sizes`` run measures the rate held. Every port carries one size (1, 2, 3 and 17 beats in
-turn) at one beat per cycle, each ingress feeding one egress of its virtual switch, and every
-egress must reach 99% of the target over the measured window. The RTL figures below come from the
+turn) at one beat per cycle: posted TLPs, an ID-routed message for 1 beat and memory writes
+otherwise, with ingress 0 to 5 feeding egress 1, 2, 0, 4, 5 and 3. Every egress must reach 99% of
+the target over the measured window. The RTL figures below come from the
 sign-off bench check of run R9, and the model's from the cycle model (see Bank count).
 
 .. list-table::
@@ -301,7 +302,11 @@ The drive-shelf mix (256-byte writes and completions of 17 beats with the 1-beat
 with them) needs about 3.23 cells per cycle at full rate, within the 3.25 planned. The sustained
 workload (``workload`` run) offers one beat per cycle on every ingress, spread so that every
 egress is offered one beat per cycle, with 256-byte memory writes, 256-byte completions and
-1-beat memory reads and ample credits. It prints ``port_rate_pct``, the lowest egress port's beats
+1-beat memory reads and ample credits. Each host sends in turn a 256-byte write and a 256-byte
+read to its first drive, then the same to its second. Each drive sends in turn a 256-byte
+completion to its host, a 256-byte write to the other drive, a 256-byte write to its host and a
+256-byte write to the other drive. The same traffic is the functional power workload. It prints
+``port_rate_pct``, the lowest egress port's beats
 per cycle over the window after warm-up, which must be at least 99. The RTL gives 99.1 with no
 idle cycle inside a TLP (run R9). The margin moves by a few tenths with changes
 that move reads or writes by a cycle.
@@ -1143,7 +1148,8 @@ free of any cell.
 
 tx_valid may drop inside a TLP when a read waits for its address or loses its bank to another
 egress. With rx free of gaps, idle cycles inside TLPs must stay below 1% of the beats sent on
-every port, and no single gap may exceed 8 cycles. The ``bankstress`` run fills the buffer from
+every port. For a TLP whose own rx beats came without a gap, no single gap inside it on tx may
+exceed 8 cycles. The ``bankstress`` run fills the buffer from
 every ingress while no egress may send, then releases every egress in one cycle.
 
 .. list-table::

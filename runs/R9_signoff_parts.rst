@@ -94,9 +94,10 @@ left after the 500 ps budget shrinks to about 530 ps for 25 cells of logic throu
 The worst path between registers misses by 49.2 ps, from ``u_buffer_mgr.hold_row_q[10]`` to
 ``u_buffer_mgr.u_link_write.older_q[3]``.
 
-The slew misses are on nets that are constant in every mode: the test enables of the egress head
-and stage clock gates and the select input of the clock mux, each driven by a chain of INVx1 and
-INVx2 repeaters that setup repair put there. Sign-off's timer reads them at up to 462 ps (for
+The slew misses are on the test enables of the egress head and stage clock gates and the select
+input of the clock mux, each driven by a chain of INVx1 and INVx2 repeaters that setup repair put
+there. The test enables are test_mode and the unit's group enable, so they are constant in func
+and capture and pulse in shift for one test-clock period in four. The mux select is constant. Sign-off's timer reads them at up to 462 ps (for
 example 462 ps at ``load_slew195092/A``); the router's timer, on the same parasitics and SDC,
 reads 179 ps there, 110 to 258 ps on the others, so neither the flow's repair nor the ECO round
 saw them. OpenSTA alone, with the flow's SDC instead of func's, also reads 462 ps, so the SDC is
