@@ -363,7 +363,10 @@ The entry is written in one of two ways.
   written, the address and info of c go into that ingress's successor register (successor 0
   for its TLP's second-to-last cell, successor 1 for its last cell). The entry is then
   written as the own entry of p, in p's own pair, in the cycle p is placed. An open TLP owes at
-  most two entries, because only its last two cells can be predecessors of a later TLP.
+  most two entries, because only its last two cells can be predecessors of a later TLP. Only the
+  cell placed in the cycle fills a successor register. A first cell that waits behind the first
+  cell picked for its queue names the same p, and it takes the queue's new last cells as its
+  predecessors once that cell is written.
 
 A slot that has waited four cycles is aged. One aged slot per pair is picked from registers, in
 the same order, and in the next cycle it goes and holds the link read port of its pair, so that

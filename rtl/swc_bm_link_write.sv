@@ -331,7 +331,9 @@ module swc_bm_link_write
 
   // SUCCESSOR HAND-OFF
   // A cell whose predecessor is an open cell of another ingress leaves its address and info with
-  // that ingress, which writes them as the predecessor's own entry together with the cell.
+  // that ingress, which writes them as the predecessor's own entry together with the cell. A first
+  // cell that waits behind the picked first cell of its queue names the same predecessor, so only
+  // a cell that may be written now is matched, and the late pop enters only as the set.
   logic [NUM_PORTS-1:0][1:0] succ_set;
   logic [NUM_PORTS-1:0][1:0][2:0] succ_from;
 
@@ -341,7 +343,8 @@ module swc_bm_link_write
         succ_set[owner][k] = 1'b0;
         succ_from[owner][k] = '0;
         for (int port = 0; port < NUM_PORTS; port++) begin
-          if (cell_valid[port] && head_kind[port] == KIND_OPEN && head_port[port] == 3'(owner) && head_tail[port] == 1'(k)) begin
+          if (cell_valid[port] && (first_pick[port] || !cell_first[port])
+              && head_kind[port] == KIND_OPEN && head_port[port] == 3'(owner) && head_tail[port] == 1'(k)) begin
             succ_set[owner][k] = pop[port];
             succ_from[owner][k] = 3'(port);
           end
@@ -716,6 +719,18 @@ module swc_bm_link_write
     end
     priority_port_q <= candidate_port;
     priority_slot_q <= candidate_slot;
+  end
+
+  // CHECKS
+  // A cell placed with an open predecessor must be the one that the hand-off took.
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        if (pop[port] && head_kind[port] == KIND_OPEN) begin
+          assert (succ_from[head_port[port]][head_tail[port]] == 3'(port));
+        end
+      end
+    end
   end
 
 endmodule
