@@ -2319,4 +2319,6 @@ read ahead of a head waiting for credits alone. At this size it reaches no grant
 grant-accept iteration, no late own entry, no slot old enough to take its pair's link read port
 and no read of a bank in the cycle of its deferred write, so these are checked by the testbench
 runs alone. For the same reason no broken copy of the deferral or the late own entry fails at
-this size.
+this size. The model fills a successor register only from a placed cell, but with two ingresses
+no other first cell can name the same open cell, so the choice between a placed and a waiting
+cell is not reached.
