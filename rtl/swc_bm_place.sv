@@ -65,6 +65,33 @@ module swc_bm_place
     return result;
   endfunction
 
+  // READ DEMAND
+  localparam int REQS = NUM_PORTS * 3;
+
+  logic [NUM_BANKS-1:0] wanted;                          // a read request names the bank
+
+  always_comb begin
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      wanted[bank] = 1'b0;
+      for (int i = 0; i < REQS; i++) begin
+        if (read_valid[i] && read_bank[i] == BANK_W'(bank))
+          wanted[bank] = 1'b1;
+      end
+    end
+  end
+
+  // SINGLE-BANK PAIR
+  // With an odd bank count the last pair has one bank for its reads and its writes. The pair sits
+  // out a cycle in which a read request names that bank while the pair ranks last, because a cell
+  // placed then is mostly deferred and takes the next cycle's read of the fullest bank.
+  logic last_open;
+
+  if (NUM_BANKS % 2 == 1) begin : g_single_bank
+    assign last_open = !(wanted[NUM_BANKS-1] && pair_order[NUM_PAIRS-1] == 3'(NUM_PAIRS - 1));
+  end else begin : g_two_banks
+    assign last_open = 1'b1;
+  end
+
   // PAIR SLOTS
   // Pairs whose link port is free come first, each group in rank order, so that cells writing a
   // link entry find one if any is left.
@@ -75,7 +102,8 @@ module swc_bm_place
 
   always_comb begin
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-      eligible[pair] = (held_valid[2 * pair] || bank_held(held_valid, 2 * pair + 1)) && !pair_held[pair];
+      eligible[pair] = (held_valid[2 * pair] || bank_held(held_valid, 2 * pair + 1)) && !pair_held[pair]
+                       && (pair < NUM_PAIRS - 1 || last_open);
       for (int other = 0; other < NUM_PAIRS; other++) begin
         ranked_before[other][pair] = 1'b0;
         for (int r = 0; r < NUM_PAIRS; r++) begin
@@ -217,20 +245,10 @@ module swc_bm_place
   // if there is one, else the one with more free rows. Each request's row is compared with that
   // bank's held row ahead of the grant. An own entry that cannot be written with its cell in that
   // bank is written in the next cycle.
-  localparam int REQS = NUM_PORTS * 3;
-
-  logic [NUM_BANKS-1:0] wanted;
   logic [NUM_PAIRS-1:0] fixed_half;
   logic [NUM_PAIRS-1:0] link_row_hit;
 
   always_comb begin
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      wanted[bank] = 1'b0;
-      for (int i = 0; i < REQS; i++) begin
-        if (read_valid[i] && read_bank[i] == BANK_W'(bank))
-          wanted[bank] = 1'b1;
-      end
-    end
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
       logic low_free;
       logic high_free;
