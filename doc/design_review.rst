@@ -197,12 +197,13 @@ results are from the core-level testbench in the simulator.
        being read. Revision C reads each bank on its own, so a pair serves two reads, or a read and
        a write, in a cycle. Each egress offers up to three requests, ranked by the beats it has
        staged, and six staging cells cover a read that is refused.
-     - ``sizes`` (17 beats) and ``workload`` at 8 banks, ``make buffer-model`` at 7, 8 and 9
-       banks
-     - Fixed in revision C at 8 banks. ``sizes`` gives 99.5% at 17 beats and ``workload`` 99.1.
-       The cycle model gives 95.8%, 99.5% and 99.5% at 17 beats with 7, 8 and 9 banks, and the
-       miss at 7 banks is RC-15. The testbench runs at 8 banks only. Revision B gave 93.6% and
-       91.1, and its buffer manager alone reached 93%, 96% and 100% with 7, 8 and 9 banks.
+     - ``sizes`` (17 beats) and ``workload`` at 7, 8 and 9 banks, ``make buffer-model`` at 7, 8
+       and 9 banks
+     - Fixed in revision C at 8 and 9 banks. ``sizes`` gives 99.5% at 17 beats and ``workload``
+       99.1 at 8 banks, and 99.1% and 99.7 at 9 banks. At 7 banks they give 95.5% and 90.3, and
+       the miss is RC-15. The cycle model gives 95.8%, 99.5% and 99.5% at 17 beats with 7, 8 and
+       9 banks. Revision B gave 93.6% and 91.1, and its buffer manager alone reached 93%, 96% and
+       100% with 7, 8 and 9 banks.
    * - R2-3
      - serious
      - The plan had a register after the pick in the central egress and another at the pins, so a
@@ -508,11 +509,15 @@ results are from the core-level testbench in the simulator.
      - minor
      - At 7 banks the model gives 92.7% on workload, 95.8% at 17 beats and a gap of 13 cycles,
        against the requirement that full rate holds from 7 to 9 banks.
-     - Listed as a miss. The bank count stays at 8.
-     - ``make buffer-model`` (cycle model at 7, 8 and 9 banks), specification (Memories, Bank count)
-     - Listed. Memories and Bank count state that 7 banks miss full rate against the requirement
-       (92.7% on the workload in the cycle model). Not run on the RTL, since the testbench is fixed
-       at 8 banks.
+     - Listed as a miss. The bank count stays at 8. The single bank of the last pair takes no
+       cell while a read names it and the pair ranks last (Cell placement), which brings every
+       even size to its target at 7 banks.
+     - the testbench runs and every size from 1 to 33 beats on the RTL at 7, 8 and 9 banks,
+       ``make buffer-model``, specification (Memories, Bank count)
+     - Listed. At 7 banks every odd size stays under its target (51.5% against 53.6 at 1 beat,
+       76.6 against 80.4 at 3, 95.9 at 17 and 98.8 at 33 against 99.0), ``workload`` gives 90.3%
+       with a gap of 9 cycles, and the stored one-beat reads of ``smalltlp`` leave one port at
+       75.0%. 9 banks meet every target. Memories and Bank count state the miss.
    * - RC-16
      - minor
      - The interface row for two ingresses into one queue and the cost section's cut figures are out

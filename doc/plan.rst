@@ -114,9 +114,9 @@ cycle. A cell address is {bank[3:0], row[5:0]}, 10 bits. Bank 2p keeps its link 
 [31:0] of link memory p and bank 2p+1 in bits [63:32], written through the mask.
 
 The buffer holds 64 x NUM_BANKS cells: 448, 512 or 576 for 7, 8 or 9 banks. The RTL builds with
-7 or 9 banks as well, but in the cycle model only 8 and 9 meet the rates. With 7 banks the design
-misses full rate, against the requirement that it hold from 7 to 9 banks, and the cycle model gives
-92.7% of port rate on the sustained workload (see Bank count). The testbench runs only at 8 banks.
+7 or 9 banks as well. With 9 banks it meets every rate target. With 7 banks it misses full rate,
+against the requirement that it hold from 7 to 9 banks: the sustained workload gets 90.3% of port
+rate and every odd TLP size stays under its target (see Bank count).
 
 The macro timing views are typical-only (218 ps clock to output, 50 ps setup and 50 ps hold on
 every input), so every figure in this document that rests on them is an estimate. We derate the
@@ -427,6 +427,9 @@ part when admission allows it and one of its ingress's slots is empty.
   take turns in rotating order.
 * Pairs with a ready row come in two groups, those whose link write port is free first, each
   group in rank order. A pair that writes a deferred cell takes no cell.
+* With 7 or 9 banks the last pair holds a single bank. It takes no cell in a cycle in which a read
+  request names that bank while the pair ranks last, because such a cell is mostly deferred into a
+  read of the fullest bank. When the pair ranks higher it takes cells as the others do.
 * The cell of rank s takes the pair of rank s. When the cell of rank s or s+1 would take the pair
   of its TLP's previous cell, the two cells trade pairs (or the cell of rank s takes the next pair
   if no cell has it), provided neither then lands on its previous pair and no own-entry cell on a
@@ -688,68 +691,133 @@ target and the model of revision B (see Earlier revisions) to miss, so that a ju
 everything is caught. The model differs from the RTL in these points: cells are freed a fixed three
 cycles after their read, the egress credit and ordering checks are reduced to credits, a slot is
 not aged, a write that finds no bank stays at its FIFO head where the RTL defers it, and placement
-takes every wanting cell in turn where the RTL matches cells and pairs by rank. ``--phase`` shifts
-the start of every port and arbiter. Figures are in % of port rate. The RTL column gives the
-testbench runs of the RTL at 8 banks (sign-off bench check of run R9).
+takes every wanting cell in turn where the RTL matches cells and pairs by rank. The model also
+lets the single bank of the last pair take cells as any pair does. ``--phase`` shifts the start of
+every port and arbiter. Figures are in % of port rate. The RTL columns give the testbench runs of
+the RTL, at 8 banks from the sign-off bench check of run R9, and at 7 and 9 banks from the same
+runs in the simulator with the core built at that bank count.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 26 20
+   :widths: 28 12 16 24 20
 
    * - run
      - RTL, 8 banks
+     - RTL, 7 / 9 banks
      - model, 7 / 8 / 9 banks
      - model, 8 banks, lowest of phases 0 to 5
    * - ``workload`` lowest egress (target 99)
      - 99.1
+     - 90.3 / 99.7
      - 92.7 / 99.8 / 99.8
      - 99.5
    * - ``workload`` idle inside TLPs, worst port (below 1%)
      - 0
+     - 2.3 / 0
      - 3.0 / 0.10 / 0.05
      - 0.20
    * - ``sizes`` 1 beat (target 53.6)
      - 57.6
+     - 50.0 / 56.6
      - 50.7 / 56.7 / 59.0
      - 55.7
    * - ``sizes`` 2 beats (target 99)
      - 99.8
+     - 99.6 / 99.5
      - 99.7 / 99.5 / 99.7
      - 99.5
    * - ``sizes`` 3 beats (target 80.4)
      - 85.6
+     - 75.3 / 93.0
      - 76.0 / 82.0 / 85.3
      - 82.0
    * - ``sizes`` 17 beats (target 99)
      - 99.5
+     - 95.5 / 99.1
      - 95.8 / 99.5 / 99.5
      - 99.3
    * - ``smalltlp`` 1-beat and 2-beat streams (link rate 46 and 77)
      - 100, 100
+     - 100, 100 at both
      - 100, 100 at each count
      - 100, 100
    * - ``bankstress`` ports over 1% idle
      - none (lowest 98.0)
+     - none (lowest 94.9) / none (lowest 99.5)
      - none / none / none
      - none
    * - longest gap inside a TLP, any run (bound 8 cycles)
      - 3
+     - 9 / 2
      - 13 / 2 / 1
      - 3
    * - latency after reset, 1 / 2 / 3 / 17 beats (cycles, bound 13)
      - 10 / 11 / 11 / 11
+     - 10 / 11 / 11 / 11 at both
      - 9 / 10 / 10 / 10 at 8 banks
      -
 
 We keep 8 banks. With 8 banks every target of the model is met at every start phase, and the RTL
 meets every target of the testbench. The RTL does better than the model on the short sizes (57.6
 against 56.7 for 1 beat, 85.6 against 82.0 for 3 beats), because a cell that finds no bank is
-deferred by a cycle instead of waiting at its FIFO head for a new match. With 9 banks every target
-is met with margin, at the area of a fifth pair. With 7 banks the writes starve: two reads in a
-pair leave it no bank for the write, the ingress FIFOs fill and cut-through egresses wait for cells
-not yet written, which gives the gap of 13 cycles. The design therefore misses full rate at 7
-banks (92.7% on ``workload`` and 95.8% at 17 beats in the model), and the bank count is not free
-from 7 to 9 as planned.
+deferred by a cycle instead of waiting at its FIFO head for a new match. With 9 banks the RTL meets
+every target at every size, at the area of a fifth pair. With 7 banks it misses full rate, and the
+bank count is not free from 7 to 9 as planned:
+
+* Every odd size stays under its target, from 51.5% against 53.6 at 1 beat and 76.6 against 80.4
+  at 3 beats to 98.8 against 99.0 at 33 beats. Every even size meets its target.
+* ``workload`` gives 90.3% against 99, with a gap of 9 cycles inside a TLP against the bound of 8.
+* In the ``smalltlp`` run the stored one-beat reads leave port 1 at 75.0% against 99, because one
+  head refill loses its bank for a cycle to the refill of an egress that waits for credits.
+
+The writes limit 7 banks. A pair whose two banks are both read defers its cell and takes no cell
+in the next cycle, so the four write ports carry about 3.1 cells per cycle, under the 3.18 that
+17-beat TLPs need.
+
+The table below gives every size from 1 to 33 beats on the RTL with the traffic of the ``sizes``
+run. Each size is measured over 3,000 cycles after 300 cycles of warm-up, and the buffer drains
+between sizes. The rate is the lowest egress in % of port rate, the target is 99% of
+min(1, 3.25b / (6n)), and the gap is the longest idle run inside a TLP on tx over the stream and
+its drain, in cycles. ``workload`` gives 90.3, 99.1 and 99.7% with longest gaps of 9, 3 and 1
+cycles at 7, 8 and 9 banks.
+
+=====  ======  =======  ===  =======  ===  =======  ===
+beats  target  7 banks  gap  8 banks  gap  9 banks  gap
+=====  ======  =======  ===  =======  ===  =======  ===
+1      53.6    51.5     0    58.3     0    57.1     0
+2      99.0    99.9     0    99.8     0    99.9     0
+3      80.4    76.6     0    86.5     0    87.5     0
+4      99.0    99.8     0    99.9     0    99.8     0
+5      89.4    85.6     5    96.3     2    99.2     0
+6      99.0    99.5     2    99.7     3    99.9     0
+7      93.8    89.7     4    99.6     0    99.8     0
+8      99.0    99.7     4    99.8     1    99.8     0
+9      96.5    91.9     4    99.7     3    99.8     0
+10     99.0    99.7     2    99.8     0    99.9     0
+11     98.3    93.6     4    99.7     1    99.8     0
+12     99.0    99.4     2    99.9     1    99.8     0
+13     99.0    94.6     5    99.9     2    99.9     0
+14     99.0    99.8     2    99.8     2    99.8     0
+15     99.0    95.7     4    99.8     0    99.9     1
+16     99.0    99.6     2    99.9     0    99.8     0
+17     99.0    95.9     4    99.9     1    99.8     1
+18     99.0    99.7     2    99.8     1    99.8     1
+19     99.0    97.1     4    99.9     2    99.8     0
+20     99.0    99.8     2    99.8     1    99.9     0
+21     99.0    97.3     4    99.9     2    99.8     0
+22     99.0    99.6     2    99.9     1    99.9     0
+23     99.0    97.3     5    99.9     1    99.9     1
+24     99.0    99.7     2    99.8     1    99.9     1
+25     99.0    97.3     4    99.9     2    99.8     0
+26     99.0    99.8     2    99.8     1    99.9     0
+27     99.0    98.1     5    99.9     1    99.8     0
+28     99.0    99.7     1    99.9     1    99.8     1
+29     99.0    98.6     3    99.8     1    99.9     1
+30     99.0    99.7     4    99.9     1    99.9     1
+31     99.0    98.8     4    99.8     1    99.8     0
+32     99.0    99.8     2    99.9     0    99.9     1
+33     99.0    98.8     4    99.9     2    99.9     1
+=====  ======  =======  ===  =======  ===  =======  ===
 
 Each choice of the design was weighed in the model at 8 banks by undoing it alone (phase 0 / lowest
 of six phases):
