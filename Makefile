@@ -30,7 +30,7 @@ include tools/scan.mk
 
 help:
 	@echo "make ci          lock and bench, synthesis, placement, equivalence, floorplan rules, early sign-off"
-	@echo "make bench       the testbench runs through the sign-off command"
+	@echo "make bench       the testbench runs and their coverage through the sign-off command"
 	@echo "make mutants     the bench and the mutant runs (not in CI until every bench run passes)"
 	@echo "make reset-check four-state check that no control output is unknown after reset (also sim)"
 	@echo "make synth       synthesis into build/synth"
@@ -50,7 +50,7 @@ lock:
 	$(SIGNOFF) lock
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
