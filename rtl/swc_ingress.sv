@@ -534,10 +534,11 @@ module swc_ingress
       end
     end
 
-    // Control fields follow every beat into the fill slot, which holds no finished cell, so the
-    // route stays out of the load enable. The beat that finishes the cell leaves its values.
+    // Control fields load with the slot data, on every kept beat, and the beat that finishes the
+    // cell leaves its values. A discarded beat must not load them: a replaced request has moved the
+    // fill pointer at its header, onto the FIFO head when the FIFO is full.
     always_ff @(posedge clk) begin
-      if (d_valid && fill_here) begin
+      if (keep_beat && fill_here) begin
         slot_first[i] <= d_first;
         slot_last[i] <= d_eop || cur_action != ACT_FORWARD;
         slot_two_beats[i] <= d_odd && cur_action == ACT_FORWARD;
