@@ -187,10 +187,15 @@ TD set therefore carries a stale ECRC.
      - attr[1] (RO) for ordering, attr[0] (NS): both copied into generated completions
    * - 0
      - [9:0]
-     - length in DW (0 means 1024): data credits and cells
+     - length in DW (0 means 1024): data credits, cells and the byte count of an Unsupported
+       Request
    * - 1
      - [31:16], [15:8]
      - requests: requester ID and tag, copied into generated completions
+   * - 1
+     - [7:4], [3:0]
+     - memory reads: last and first DW byte enables, for the byte count and lower address of an
+       Unsupported Request
    * - 2
      - [31:2]
      - memory requests with a 3DW header: address [31:2]
@@ -288,7 +293,7 @@ request.
      - configuration read
      - configuration write
    * - fmt, type
-     - 000, 01010 (Cpl)
+     - 000, 01010 (Cpl), or 01011 (CplLk) for an MRdLk
      - 010, 01010 (CplD)
      - 000, 01010 (Cpl)
    * - length
@@ -312,7 +317,7 @@ request.
      - 000
      - 000
    * - BCM, byte count
-     - 0, 4
+     - 0, by request (below)
      - 0, 4
      - 0, 4
    * - requester ID, tag
@@ -320,7 +325,7 @@ request.
      - copied from the request
      - copied from the request
    * - lower address
-     - 0
+     - by request (below)
      - 0
      - 0
    * - beats
@@ -330,8 +335,34 @@ request.
 
 The completer ID of a bridge is {its primary bus number, device, function 0}. The device is 0 for
 the host bridges and the port number for a drive bridge. An Unsupported Request at a host port is
-answered by that host's bridge, and at a drive port by that drive's bridge. Unused DWs of a
-generated completion are zero.
+answered by that host's bridge, and at a drive port by that drive's bridge.
+
+Unused DWs of a generated completion are zero. An Unsupported Request carries the byte count and
+lower address that the request would have had with a Successful Completion (PCI Express Base
+Specification, 2.2.9 and 2.3.1.1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - request
+     - byte count
+     - lower address
+   * - MRd, MRdLk
+     - from the first enabled byte to the last, 0 for 4,096
+     - address [6:2] and the first enabled byte
+   * - FetchAdd, Swap
+     - 4 x length (operand size)
+     - 0
+   * - CAS
+     - 2 x length (operand size)
+     - 0
+   * - any other request
+     - 4
+     - 0
+
+For example, an MRd of length 563 at 0x71C8468C with first BE 1000 and last BE 1100 is answered
+with byte count 2,249 and lower address 0x0F.
 
 A configuration write completes with the completer ID that the target bridge had when the request
 arrived, so a write that changes the primary bus number is answered with the old number.

@@ -15,7 +15,11 @@ TYPE_IO = 0b00010
 TYPE_CFG0 = 0b00100
 TYPE_CFG1 = 0b00101
 TYPE_CPL = 0b01010
-TYPE_ATOMICS = (0b01100, 0b01101, 0b01110)
+TYPE_CPL_LOCKED = 0b01011
+TYPE_FETCH_ADD = 0b01100
+TYPE_SWAP = 0b01101
+TYPE_CAS = 0b01110
+TYPE_ATOMICS = (TYPE_FETCH_ADD, TYPE_SWAP, TYPE_CAS)
 
 STATUS_SC = 0b000
 STATUS_UR = 0b001
@@ -104,6 +108,10 @@ class Header:
         return bits(dword(self.beat, 1), 3, 0)
 
     @property
+    def last_be(self):
+        return bits(dword(self.beat, 1), 7, 4)
+
+    @property
     def address(self):
         if self.four_dw:
             return (dword(self.beat, 2) << 32) | (dword(self.beat, 3) & 0xFFFFFFFC)
@@ -140,6 +148,10 @@ class Header:
     @property
     def is_config(self):
         return self.type in (TYPE_CFG0, TYPE_CFG1)
+
+    @property
+    def is_read(self):
+        return self.type in (TYPE_MEM, TYPE_MEM_LOCKED) and not self.has_data
 
     @property
     def is_completion(self):
@@ -423,6 +435,28 @@ def byte_swap(value):
     return int.from_bytes(value.to_bytes(4, "big"), "little")
 
 
+def unsupported_fields(request):
+    """Byte count and lower address of an Unsupported Request completion (PCI Express Base
+    Specification, 2.2.9 and 2.3.1.1): a read gets those of a Successful Completion, an AtomicOp its
+    operand size, and any other request 4 and 0."""
+    if request.is_read:
+        last_be = request.first_be if request.length == 1 else request.last_be
+        enabled = [byte for byte in range(4) if request.first_be >> byte & 1]
+        first = enabled[0] if enabled else 0
+        if request.length == 1 and not enabled:
+            count = 1
+        else:
+            last = max([byte for byte in range(4) if last_be >> byte & 1], default=0)
+            count = 4 * (request.length - 1) + last - first + 1
+        lower = (request.address & 0x7C) | first
+        return count % 4096, lower
+    if request.type in (TYPE_FETCH_ADD, TYPE_SWAP):
+        return 4 * request.length, 0
+    if request.type == TYPE_CAS:
+        return 2 * request.length, 0
+    return 4, 0
+
+
 # OUTCOMES
 
 @dataclass
@@ -449,17 +483,19 @@ class Outcome:
 
     @staticmethod
     def unsupported(header, bridge, port):
-        return Outcome.completion(header, bridge.completer_id(), port, STATUS_UR, None)
+        count, lower = unsupported_fields(header)
+        kind = TYPE_CPL_LOCKED if header.type == TYPE_MEM_LOCKED and header.is_read else TYPE_CPL
+        return Outcome.completion(header, bridge.completer_id(), port, STATUS_UR, None, count, lower, kind)
 
     @staticmethod
-    def completion(request, completer, port, status, value):
+    def completion(request, completer, port, status, value, byte_count=4, lower_address=0, kind=TYPE_CPL):
         with_value = value is not None
         fmt = 0b010 if with_value else 0b000
-        dw0 = (fmt << 29) | (TYPE_CPL << 24) | (request.t9 << 23) | (request.tc << 20) | (request.t8 << 19)
+        dw0 = (fmt << 29) | (kind << 24) | (request.t9 << 23) | (request.tc << 20) | (request.t8 << 19)
         dw0 |= (bits(request.attr, 2, 2) << 18) | (bits(request.attr, 1, 0) << 12)
         dw0 |= 1 if with_value else 0
-        dw1 = (completer << 16) | (status << 13) | 4
-        dw2 = (request.requester << 16) | (request.tag << 8)
+        dw1 = (completer << 16) | (status << 13) | byte_count
+        dw2 = (request.requester << 16) | (request.tag << 8) | lower_address
         beat = dw0 | (dw1 << 32) | (dw2 << 64)
         data_beat = byte_swap(value) if with_value else None
         return Outcome("completion", port, beat, data_beat, NONPOSTED, 1,

@@ -248,6 +248,68 @@ module swc_ingress
     assign device_hit[k] = device == 5'(P);
   end
 
+  // UNSUPPORTED REQUEST FIELDS
+  // A read gets the byte count and lower address of a Successful Completion, an AtomicOp its
+  // operand size, any other request 4 and 0. They are registered with the header, so the
+  // arithmetic stays off the FIFO write.
+  logic        is_read;
+  logic        is_locked_read;
+  logic        is_fetch_swap;
+  logic        is_cas;
+  logic [9:0]  length;
+  logic        length_one;
+  logic [3:0]  first_enables;
+  logic [3:0]  end_enables;
+  logic [1:0]  first_skip;              // disabled bytes ahead of the first enabled one
+  logic [1:0]  end_skip;                // disabled bytes after the last enabled one
+  logic [11:0] read_bytes;
+  logic [4:0]  address_low;             // address [6:2]
+  logic [11:0] ur_byte_count;
+  logic [6:0]  ur_lower_address;
+
+  assign is_read = kind[4:1] == 4'b0000 && !hdr_has_data(rx_q_data);
+  assign is_locked_read = kind == 5'b00001 && !hdr_has_data(rx_q_data);
+  assign is_fetch_swap = kind[4:1] == 4'b0110;
+  assign is_cas = kind == 5'b01110;
+  assign length = hdr_length(rx_q_data);
+  assign length_one = length == 10'd1;
+  assign first_enables = rx_q_data[35:32];
+  assign end_enables = length_one ? first_enables : rx_q_data[39:36];
+  assign address_low = four_dw ? rx_q_data[102:98] : rx_q_data[70:66];
+
+  // A one-DW read without enabled bytes counts one byte: 4 - 0 - 3.
+  always_comb begin
+    casez (first_enables)
+      4'b???1: first_skip = 2'd0;
+      4'b??10: first_skip = 2'd1;
+      4'b?100: first_skip = 2'd2;
+      4'b1000: first_skip = 2'd3;
+      default: first_skip = 2'd0;
+    endcase
+    casez (end_enables)
+      4'b1???: end_skip = 2'd0;
+      4'b01??: end_skip = 2'd1;
+      4'b001?: end_skip = 2'd2;
+      default: end_skip = 2'd3;
+    endcase
+  end
+
+  // Length 0 stands for 1,024 DW, and the 12-bit count wraps 4,096 bytes to 0 as the field requires.
+  assign read_bytes = {length, 2'b00} - 12'(3'(first_skip) + 3'(end_skip));
+
+  always_comb begin
+    ur_byte_count = 12'd4;
+    ur_lower_address = 7'd0;
+    if (is_read) begin
+      ur_byte_count = read_bytes;
+      ur_lower_address = {address_low, first_skip};
+    end else if (is_fetch_swap) begin
+      ur_byte_count = {length, 2'b00};
+    end else if (is_cas) begin
+      ur_byte_count = {1'b0, length, 1'b0};
+    end
+  end
+
   // DECODE REGISTER
   logic         d_valid;
   logic         d_sop;
@@ -273,6 +335,9 @@ module swc_ingress
   logic [4:0]   d_cells;
   logic [2:0]   d_owner_host;
   logic [7:0]   d_pri_bus;
+  logic         d_locked;
+  logic [11:0]  d_byte_count;
+  logic [6:0]   d_lower_address;
 
   always_ff @(posedge clk) begin
     if (!rst_q)
@@ -305,6 +370,9 @@ module swc_ingress
     d_cells <= 5'((credits >> 1) + 9'd1);
     d_owner_host <= owner_host;
     d_pri_bus <= br_pri_bus[8*PORT +: 8];
+    d_locked <= is_locked_read;
+    d_byte_count <= ur_byte_count;
+    d_lower_address <= ur_lower_address;
   end
 
   // The beat and the cell slots are held inverted. The scan flop has only an inverted output, and
@@ -583,16 +651,17 @@ module swc_ingress
       beat_in[24] = 1'b0;
   end
 
-  // Unsupported Request completion: tag bits, TC and attributes copied, byte count 4.
+  // Unsupported Request completion, CplLk for a locked read
   always_comb begin
     ur_header = 128'd0;
-    ur_header[28:24] = 5'b01010;
+    ur_header[28:24] = d_locked ? 5'b01011 : 5'b01010;
     ur_header[23:18] = d_data[23:18];
     ur_header[13:12] = d_data[13:12];
     ur_header[63:48] = {d_pri_bus, HOST ? 5'd0 : 5'(PORT), 3'd0};
     ur_header[47:45] = 3'b001;
-    ur_header[43:32] = 12'd4;
+    ur_header[43:32] = d_byte_count;
     ur_header[95:72] = d_data[63:40];
+    ur_header[70:64] = d_lower_address;
   end
 
   always_comb begin

@@ -540,8 +540,43 @@ package swc_tb_pkg;
       return item;
     endfunction
 
-    function tlp_item unsupported(int port, beat_t head);
-      return generated(completer_id(port), head, 3'b001, 0, 0);
+    // A read is answered with the byte count and lower address of a Successful Completion, from
+    // its first to its last enabled byte, an AtomicOp with its operand size, any other request
+    // with 4 and 0. A locked read gets CplLk.
+    function tlp_item unsupported(int bridge, beat_t head);
+      tlp_item item;
+      logic [4:0] kind;
+      logic [3:0] first_enables;
+      logic [3:0] last_enables;
+      int length;
+      int first_byte;
+      int last_byte;
+      item = generated(completer_id(bridge), head, 3'b001, 0, 0);
+      kind = tlp_type(head);
+      length = tlp_length(head);
+      if (kind[4:1] == 4'b0000 && !tlp_has_data(head)) begin
+        first_enables = head[35:32];
+        last_enables = length == 1 ? first_enables : head[39:36];
+        first_byte = 0;
+        while (first_enables != 4'h0 && !first_enables[first_byte])
+          first_byte++;
+        last_byte = 3;
+        while (last_byte > 0 && !last_enables[last_byte])
+          last_byte--;
+        // A one-DW read with no byte enabled counts one byte.
+        if (length == 1 && first_enables == 4'h0)
+          item.beats[0][43:32] = 12'd1;
+        else
+          item.beats[0][43:32] = 12'(4 * (length - 1) + last_byte - first_byte + 1);
+        item.beats[0][70:64] = {tlp_address(head)[6:2], 2'(first_byte)};
+        if (kind == 5'b00001)
+          item.beats[0][28:24] = 5'b01011;
+      end else if (kind == 5'b01100 || kind == 5'b01101) begin
+        item.beats[0][43:32] = 12'(4 * length);
+      end else if (kind == 5'b01110) begin
+        item.beats[0][43:32] = 12'(2 * length);
+      end
+      return item;
     endfunction
 
     // ROUTING
