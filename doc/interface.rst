@@ -311,7 +311,7 @@ request.
    * - completer ID
      - answering bridge
      - target bridge
-     - target bridge
+     - bus and device of the write, function 0
    * - status
      - 001
      - 000
@@ -332,10 +332,6 @@ request.
      - 1
      - 2, register value in DW0 of beat 1
      - 1
-
-The completer ID of a bridge is {its primary bus number, device, function 0}. The device is 0 for
-the host bridges and the port number for a drive bridge. An Unsupported Request at a host port is
-answered by that host's bridge, and at a drive port by that drive's bridge.
 
 Unused DWs of a generated completion are zero. An Unsupported Request carries the byte count and
 lower address that the request would have had with a Successful Completion (PCI Express Base
@@ -364,8 +360,19 @@ Specification, 2.2.9 and 2.3.1.1):
 For example, an MRd of length 563 at 0x71C8468C with first BE 1000 and last BE 1100 is answered
 with byte count 2,249 and lower address 0x0F.
 
-A configuration write completes with the completer ID that the target bridge had when the request
-arrived, so a write that changes the primary bus number is answered with the old number.
+Completer ID
+------------
+
+Each bridge captures the bus and device numbers (DW2 [31:19]) of every configuration write that
+it completes, and holds zero after reset. A host reaches a drive bridge with Type 1 requests to
+its internal bus, which are Type 0 requests on that bus, so the drive bridge captures the internal
+bus and its port number. Every completion that a bridge generates carries {captured bus, captured
+device, function 0}. A configuration write is answered with the bus and device numbers that it
+carries, which are also the numbers that it captures.
+
+An Unsupported Request for a Type 1 request to the internal bus is answered by the drive bridge
+of the virtual switch whose port number is the device, if there is one (see Routing). Every other
+Unsupported Request is answered by the bridge of the port that received the request.
 
 Routing
 =======
@@ -593,10 +600,10 @@ Bridge header (every bridge)
      - RW
      - 0x00000000
 
-The bus numbers and windows of the drive bridges route traffic. Of an upstream bridge only the
-primary bus number (completer ID) and the secondary bus number (internal bus) are used, and its
-windows are stored but do not route. The bridges have no capability list, no I/O window and no
-BARs.
+The secondary and subordinate bus numbers and the windows of the drive bridges route traffic. Of
+an upstream bridge only the secondary bus number (internal bus) is used, and its windows are
+stored but do not route. The primary bus numbers are stored and read back only. The bridges have
+no capability list, no I/O window and no BARs.
 
 Switch registers (upstream bridges only)
 ----------------------------------------
@@ -676,9 +683,10 @@ Requests that meet
      - all are accumulated and released on later rel beats
    * - configuration requests from both hosts in the same cycle
      - both are answered, in a free order
-   * - a configuration write to a window, bus number or ownership while traffic uses it
-     - a TLP whose header was decoded before the write keeps its route, one decoded after uses
-       the new value. TLPs that follow the write on the same host's rx are decoded after it,
+   * - a configuration write to a window, bus number or ownership, or one that a bridge captures,
+       while traffic uses them
+     - a TLP whose header was decoded before the write keeps its route, and the completer ID of
+       its Unsupported Request, and one decoded after uses the new values. TLPs that follow the write on the same host's rx are decoded after it,
        because rx stays closed until the write's completion is in the cell FIFO. For TLPs on
        other ports the order is free.
    * - a write to alpha or a pool while traffic uses it

@@ -42,7 +42,7 @@ model:
 # TRACE CHECK
 
 BENCH_TRACE ?= tests/cases/routing_trace.log
-BAD_TRACES = tests/cases/routing_trace_read_passes_write.log tests/cases/routing_trace_completer_new_bus.log
+BAD_TRACES = tests/cases/routing_trace_read_passes_write.log tests/cases/routing_trace_completer_primary_bus.log
 
 # A bad trace counts only when the check reads it and reports a mismatch. A missing file or a
 # crash is an error of its own.

@@ -240,13 +240,10 @@ class Bridge:
     mem_limit: int = 0
     pref_base: int = 0         # address bits 63:20
     pref_limit: int = 0
-
-    @property
-    def device(self):
-        return 0 if self.port in HOSTS else self.port
+    bus_device: int = 0        # bus and device of the last configuration write it completed
 
     def completer_id(self):
-        return (self.primary << 8) | (self.device << 3)
+        return self.bus_device << 3
 
     def in_memory_window(self, address):
         if address >> 32:
@@ -376,10 +373,13 @@ class Switch:
         if header.type == TYPE_CFG1:
             bus = header.target_bus
             if bus == self.bridges[host].secondary:
+                # A drive bridge on the internal bus answers for itself, also with Unsupported Request.
                 device = header.target_device
-                if device in drives and header.target_function == 0:
-                    return self._configure(host, device, header, data_beat)
-                return Outcome.unsupported(header, self.bridges[host], host)
+                if device not in drives:
+                    return Outcome.unsupported(header, self.bridges[host], host)
+                if header.target_function != 0:
+                    return Outcome.unsupported(header, self.bridges[device], host)
+                return self._configure(host, device, header, data_beat)
             for bridge in bridges:
                 if bridge.claims_bus(bus):
                     beat = header.beat
@@ -419,15 +419,16 @@ class Switch:
         return Outcome.drop(header)
 
     def _configure(self, port, bridge_port, header, data_beat):
-        # A write to the primary bus completes with the number the bridge had when it arrived.
-        completer = self.bridges[bridge_port].completer_id()
+        bridge = self.bridges[bridge_port]
         if header.has_data:
             if data_beat is None:
                 raise ValueError("configuration write without its data beat")
+            # The write captures its bus and device numbers and is answered with them.
+            bridge.bus_device = (header.target_bus << 5) | header.target_device
             self.write_register(bridge_port, header.register, byte_swap(dword(data_beat, 0)), header.first_be)
-            return Outcome.completion(header, completer, port, STATUS_SC, None)
+            return Outcome.completion(header, bridge.completer_id(), port, STATUS_SC, None)
         value = self.read_register(bridge_port, header.register)
-        return Outcome.completion(header, completer, port, STATUS_SC, value)
+        return Outcome.completion(header, bridge.completer_id(), port, STATUS_SC, value)
 
 
 def byte_swap(value):

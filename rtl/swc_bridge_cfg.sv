@@ -25,7 +25,7 @@ module swc_bridge_cfg
 
   input  logic [5:0]   drop_pulse,
 
-  output logic [47:0]  br_pri_bus,
+  output logic [77:0]  br_completer,          // captured bus and device of each bridge
   output logic [47:0]  br_sec_bus,
   output logic [47:0]  br_sub_bus,
   output logic [71:0]  br_mem_base,
@@ -92,6 +92,7 @@ module swc_bridge_cfg
   logic        req_write;
   logic [31:0] req_data;
   logic [2:0]  req_bridge;
+  logic [12:0] req_bus_device;
 
   always_ff @(posedge clk) begin
     if (!rst_q)
@@ -109,6 +110,7 @@ module swc_bridge_cfg
     req_index <= grant[1] ? cfg_req_hdr[128 + 66 +: 10] : cfg_req_hdr[66 +: 10];
     req_data <= grant[1] ? cfg_req_data[32 +: 32] : cfg_req_data[0 +: 32];
     req_bridge <= grant[1] ? cfg_req_bridge[3 +: 3] : cfg_req_bridge[0 +: 3];
+    req_bus_device <= grant[1] ? cfg_req_hdr[128 + 83 +: 13] : cfg_req_hdr[83 +: 13];
   end
 
   logic req_upstream;
@@ -124,6 +126,7 @@ module swc_bridge_cfg
   logic [11:0] mem_limit_q [NUM_PORTS];
   logic [43:0] pref_base_q [NUM_PORTS];
   logic [43:0] pref_limit_q [NUM_PORTS];
+  logic [12:0] completer_q [NUM_PORTS];  // bus and device of the last write completed
 
   // SWITCH REGISTERS
   logic [3:0]  owner_q;
@@ -141,6 +144,7 @@ module swc_bridge_cfg
   logic [11:0] sel_mem_limit;
   logic [43:0] sel_pref_base;
   logic [43:0] sel_pref_limit;
+  logic [12:0] sel_completer;
   logic [31:0] read_value;
 
   always_comb begin
@@ -152,6 +156,7 @@ module swc_bridge_cfg
     sel_mem_limit = 12'd0;
     sel_pref_base = 44'd0;
     sel_pref_limit = 44'd0;
+    sel_completer = 13'd0;
     for (int b = 0; b < NUM_PORTS; b++) begin
       if (req_bridge == 3'(b)) begin
         sel_command = command_q[b];
@@ -162,6 +167,7 @@ module swc_bridge_cfg
         sel_mem_limit = mem_limit_q[b];
         sel_pref_base = pref_base_q[b];
         sel_pref_limit = pref_limit_q[b];
+        sel_completer = completer_q[b];
       end
     end
   end
@@ -239,7 +245,16 @@ module swc_bridge_cfg
       end
     end
 
-    assign br_pri_bus[8*b +: 8] = pri_q[b];
+    // Every write that reaches a bridge is a Type 0 write on its bus, also one sent as Type 1 to
+    // the internal bus, and the bridge completes it.
+    always_ff @(posedge clk) begin
+      if (!rst_q)
+        completer_q[b] <= 13'd0;
+      else if (here)
+        completer_q[b] <= req_bus_device;
+    end
+
+    assign br_completer[13*b +: 13] = completer_q[b];
     assign br_sec_bus[8*b +: 8] = sec_q[b];
     assign br_sub_bus[8*b +: 8] = sub_q[b];
     assign br_mem_base[12*b +: 12] = mem_base_q[b];
@@ -310,7 +325,7 @@ module swc_bridge_cfg
   always_ff @(posedge clk) begin
     cpl_data_q <= !req_write;
     cpl_attributes_q <= req_attributes;
-    cpl_completer_q <= {sel_pri, req_upstream ? 5'd0 : 5'(req_bridge), 3'd0};
+    cpl_completer_q <= {req_write ? req_bus_device : sel_completer, 3'd0};   // a write answers with its own numbers
     cpl_requester_q <= req_requester;
     cpl_payload_q <= swap_bytes(read_value);
   end

@@ -390,7 +390,7 @@ module swc_core #(
   logic [1:0] cfg_cpl_two_beats;
   logic [5:0] drop_pulse;
 
-  logic [47:0] br_pri_bus;
+  logic [77:0] br_completer;
   logic [47:0] br_sec_bus;
   logic [47:0] br_sub_bus;
   logic [71:0] br_mem_base;
@@ -454,7 +454,7 @@ module swc_core #(
       .cfg_cpl_beats       (HOST ? cfg_cpl_beats[HOST_INDEX*CELL_W +: CELL_W] : '0),
       .cfg_cpl_two_beats   (HOST ? cfg_cpl_two_beats[HOST_INDEX] : 1'b0),
       .drop_pulse          (drop_pulse[port]),
-      .br_pri_bus          (br_pri_bus),
+      .br_completer        (br_completer),
       .br_sec_bus          (br_sec_bus),
       .br_sub_bus          (br_sub_bus),
       .br_mem_base         (br_mem_base),
@@ -490,7 +490,7 @@ module swc_core #(
     .cfg_cpl_beats     (cfg_cpl_beats),
     .cfg_cpl_two_beats (cfg_cpl_two_beats),
     .drop_pulse        (drop_pulse),
-    .br_pri_bus        (br_pri_bus),
+    .br_completer      (br_completer),
     .br_sec_bus        (br_sec_bus),
     .br_sub_bus        (br_sub_bus),
     .br_mem_base       (br_mem_base),

@@ -53,7 +53,7 @@ module swc_ingress
 
   // Each ingress reads only the slices of its own virtual switch.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [47:0]  br_pri_bus,
+  input  logic [77:0]  br_completer,         // bus and device of each bridge
   input  logic [47:0]  br_sec_bus,
   input  logic [47:0]  br_sub_bus,
   input  logic [71:0]  br_mem_base,
@@ -248,6 +248,30 @@ module swc_ingress
     assign device_hit[k] = device == 5'(P);
   end
 
+  logic own_sec_bus;
+
+  assign own_sec_bus = bus == br_sec_bus[8*PORT +: 8];
+
+  // ANSWERING BRIDGE
+  // A Type 1 request to the internal bus is answered by the drive bridge that it names. Every
+  // other request that this port answers carries the numbers of the port's own bridge.
+  logic [12:0] answer_completer;
+
+  if (HOST) begin : g_host_answer
+    logic [3:0] answer_drive;
+
+    always_comb begin
+      answer_drive = 4'd0;
+      if (is_cfg1 && own_sec_bus)
+        answer_drive = in_switch & device_hit;
+      answer_completer = (answer_drive == 4'd0) ? br_completer[13*PORT +: 13] : 13'd0;
+      for (int k = 0; k < 4; k++)
+        answer_completer = answer_completer | ({13{answer_drive[k]}} & br_completer[13*((k < 2) ? k + 1 : k + 2) +: 13]);
+    end
+  end else begin : g_drive_answer
+    assign answer_completer = br_completer[13*PORT +: 13];
+  end
+
   // UNSUPPORTED REQUEST FIELDS
   // A read gets the byte count and lower address of a Successful Completion, an AtomicOp its
   // operand size, any other request 4 and 0. They are registered with the header, so the
@@ -334,7 +358,7 @@ module swc_ingress
   logic [8:0]   d_credits;
   logic [4:0]   d_cells;
   logic [2:0]   d_owner_host;
-  logic [7:0]   d_pri_bus;
+  logic [12:0]  d_completer;
   logic         d_locked;
   logic [11:0]  d_byte_count;
   logic [6:0]   d_lower_address;
@@ -363,13 +387,13 @@ module swc_ingress
     d_id_routed <= id_routed;
     d_cfg0 <= is_cfg0;
     d_cfg1 <= is_cfg1;
-    d_own_sec <= bus == br_sec_bus[8*PORT +: 8];
+    d_own_sec <= own_sec_bus;
     d_func0 <= func_number == 3'd0;
     d_class <= tlp_class;
     d_credits <= credits;
     d_cells <= 5'((credits >> 1) + 9'd1);
     d_owner_host <= owner_host;
-    d_pri_bus <= br_pri_bus[8*PORT +: 8];
+    d_completer <= answer_completer;
     d_locked <= is_locked_read;
     d_byte_count <= ur_byte_count;
     d_lower_address <= ur_lower_address;
@@ -657,7 +681,7 @@ module swc_ingress
     ur_header[28:24] = d_locked ? 5'b01011 : 5'b01010;
     ur_header[23:18] = d_data[23:18];
     ur_header[13:12] = d_data[13:12];
-    ur_header[63:48] = {d_pri_bus, HOST ? 5'd0 : 5'(PORT), 3'd0};
+    ur_header[63:48] = {d_completer, 3'd0};
     ur_header[47:45] = 3'b001;
     ur_header[43:32] = d_byte_count;
     ur_header[95:72] = d_data[63:40];

@@ -352,6 +352,7 @@ package swc_tb_pkg;
 
   class switch_model;
     logic [7:0] primary_bus[NUM_PORTS];
+    logic [12:0] captured[NUM_PORTS];         // bus and device of the last configuration write
     logic [7:0] secondary_bus[NUM_PORTS];
     logic [7:0] subordinate_bus[NUM_PORTS];
     logic [11:0] memory_base[NUM_PORTS];
@@ -373,6 +374,7 @@ package swc_tb_pkg;
     function void reset();
       for (int p = 0; p < NUM_PORTS; p++) begin
         primary_bus[p] = 0;
+        captured[p] = 0;
         secondary_bus[p] = 0;
         subordinate_bus[p] = 0;
         memory_base[p] = 12'hFFF;
@@ -409,9 +411,7 @@ package swc_tb_pkg;
     endfunction
 
     function logic [15:0] completer_id(int port);
-      logic [4:0] device;
-      device = is_drive(port) ? 5'(port) : 5'd0;
-      return {primary_bus[port], device, 3'b000};
+      return {captured[port], 3'b000};
     endfunction
 
     function bit in_windows(int port, logic [63:0] address);
@@ -525,15 +525,13 @@ package swc_tb_pkg;
       offset = {head[75:72], head[71:66], 2'b00};
       write = tlp_has_data(head);
       if (write) begin
+        captured[bridge] = head[95:83];
         item = generated(completer_id(bridge), head, 3'b000, 0, 0);
         for (int k = 0; k < 4; k++)
           if (head[32 + k])
             enables[8 * k +: 8] = 8'hFF;
         value = (register_read(bridge, offset) & ~enables) | (config_payload(payload[31:0]) & enables);
         register_write(bridge, offset, value);
-        // The completer's primary bus may be taken before or after a write of its own bus register.
-        if (offset == 12'h018)
-          item.masks[0][63:56] = 8'h00;
       end else begin
         item = generated(completer_id(bridge), head, 3'b000, 1, register_read(bridge, offset));
       end
@@ -619,12 +617,13 @@ package swc_tb_pkg;
         end
         expected.egress = ingress;
       end else if (kind == TYPE_CFG1 && bus == secondary_bus[ingress]) begin
+        // A drive bridge named on the internal bus answers for itself, also with Unsupported Request.
         drive = int'(head[87:83]);
         if (is_drive(drive) && host_of(drive) == ingress && head[82:80] == 3'b000) begin
           expected = local_completion(drive, head, payload);
           last_kind = ROUTE_LOCAL;
         end else begin
-          expected = unsupported(ingress, head);
+          expected = unsupported(is_drive(drive) && host_of(drive) == ingress ? drive : ingress, head);
           last_kind = ROUTE_UNSUPPORTED;
         end
         expected.egress = ingress;
