@@ -370,9 +370,10 @@ bus and its port number. Every completion that a bridge generates carries {captu
 device, function 0}. A configuration write is answered with the bus and device numbers that it
 carries, which are also the numbers that it captures.
 
-An Unsupported Request for a Type 1 request to the internal bus is answered by the drive bridge
-of the virtual switch whose port number is the device, if there is one (see Routing). Every other
-Unsupported Request is answered by the bridge of the port that received the request.
+An Unsupported Request for a Type 1 request is answered by the drive bridge that the request
+reaches (see Routing). That is the drive of the virtual switch whose port number is the device on
+the internal bus, or the drive whose secondary bus is the target bus. Every other Unsupported
+Request is answered by the bridge of the port that received the request.
 
 Routing
 =======
@@ -404,8 +405,9 @@ secondary <= b <= subordinate. A window with base above limit is empty.
        Unsupported Request
      - Unsupported Request
    * - other Type 1 configuration request
-     - drive whose bus range contains the bus, converted to Type 0 when the bus equals its
-       secondary bus, else Unsupported Request
+     - drive whose bus range contains the bus. When the bus equals its secondary bus, device 0 is
+       converted to Type 0 and any other device gets an Unsupported Request from that drive's
+       bridge. A bus in no range gets an Unsupported Request.
      - Unsupported Request
    * - any other TLP (I/O, other messages)
      - unmatched
@@ -603,7 +605,7 @@ Bridge header (every bridge)
 The secondary and subordinate bus numbers and the windows of the drive bridges route traffic. Of
 an upstream bridge only the secondary bus number (internal bus) is used, and its windows are
 stored but do not route. The primary bus numbers are stored and read back only. The bridges have
-no capability list, no I/O window and no BARs.
+no capability list, no I/O window and no BARs, and none forwards ARI.
 
 Switch registers (upstream bridges only)
 ----------------------------------------

@@ -384,6 +384,9 @@ class Switch:
                 if bridge.claims_bus(bus):
                     beat = header.beat
                     if bus == bridge.secondary:
+                        # Only device 0 sits on a drive's link.
+                        if header.target_device != 0:
+                            return Outcome.unsupported(header, bridge, host)
                         beat = with_dword(beat, 0, header.dw0 & ~(1 << 24))
                     return Outcome.forward(Header(beat), bridge.port, original=header)
             return self._unmatched(host, header)

@@ -253,8 +253,9 @@ module swc_ingress
   assign own_sec_bus = bus == br_sec_bus[8*PORT +: 8];
 
   // ANSWERING BRIDGE
-  // A Type 1 request to the internal bus is answered by the drive bridge that it names. Every
-  // other request that this port answers carries the numbers of the port's own bridge.
+  // A Type 1 request to the internal bus is answered by the drive bridge that it names, and one to
+  // a drive's secondary bus by that drive's bridge. Every other request that this port answers
+  // carries the numbers of the port's own bridge.
   logic [12:0] answer_completer;
 
   if (HOST) begin : g_host_answer
@@ -262,8 +263,8 @@ module swc_ingress
 
     always_comb begin
       answer_drive = 4'd0;
-      if (is_cfg1 && own_sec_bus)
-        answer_drive = in_switch & device_hit;
+      if (is_cfg1)
+        answer_drive = own_sec_bus ? (in_switch & device_hit) : (lowest_onehot(in_switch & bus_hit) & sec_equal);
       answer_completer = (answer_drive == 4'd0) ? br_completer[13*PORT +: 13] : 13'd0;
       for (int k = 0; k < 4; k++)
         answer_completer = answer_completer | ({13{answer_drive[k]}} & br_completer[13*((k < 2) ? k + 1 : k + 2) +: 13]);
@@ -346,7 +347,8 @@ module swc_ingress
   logic         d_addr_any;
   logic         d_id_any;
   logic         d_device_any;
-  logic [3:0]   d_sec_equal;
+  logic [3:0]   d_convert_hit;
+  logic [3:0]   d_refuse_hit;
   logic [3:0]   d_device_hit;
   logic         d_addr_routed;
   logic         d_id_routed;
@@ -381,7 +383,8 @@ module swc_ingress
     d_addr_any <= |(in_switch & (mem_hit | pref_hit));
     d_id_any <= |(in_switch & bus_hit);
     d_device_any <= |(in_switch & device_hit);
-    d_sec_equal <= sec_equal;
+    d_convert_hit <= sec_equal & {4{device == 5'd0}};
+    d_refuse_hit <= sec_equal & {4{device != 5'd0}};
     d_device_hit <= in_switch & device_hit;
     d_addr_routed <= addr_routed;
     d_id_routed <= id_routed;
@@ -438,7 +441,9 @@ module swc_ingress
           route_bridge = lowest_drive(d_device_hit);
         end else if (d_id_any) begin
           route_egress = lowest_drive(d_id_hit);
-          route_convert = |(lowest_onehot(d_id_hit) & d_sec_equal);
+          route_convert = |(lowest_onehot(d_id_hit) & d_convert_hit);
+          if (|(lowest_onehot(d_id_hit) & d_refuse_hit))
+            route_action = ACT_UR;
         end else begin
           route_action = ACT_UR;
         end

@@ -627,6 +627,11 @@ package swc_tb_pkg;
           last_kind = ROUTE_UNSUPPORTED;
         end
         expected.egress = ingress;
+      end else if (kind == TYPE_CFG1 && drive >= 0 && bus == secondary_bus[drive] && head[87:83] != 5'd0) begin
+        // Only device 0 sits on a drive's link.
+        expected = unsupported(drive, head);
+        expected.egress = ingress;
+        last_kind = ROUTE_UNSUPPORTED;
       end else if (drive >= 0) begin
         expected = sent.copy();
         expected.egress = drive;
