@@ -1229,7 +1229,10 @@ Host ingress h:
   whose device number equals its port number (1, 2, 4, 5), if that drive belongs to host h and the
   function is 0. Otherwise they get an Unsupported Request.
 * Other Type 1 configuration requests go to the drive whose bus range contains the bus, converted
-  to Type 0 (type 00101 to 00100) when the bus equals that drive's secondary bus.
+  to Type 0 (type 00101 to 00100) when the bus equals that drive's secondary bus and the device is
+  0. With another device on that bus the drive's bridge answers Unsupported Request, because a
+  downstream port that does not forward ARI has only device 0 on its link (PCI Express Base
+  Specification, 7.3.1).
 * Anything else, and anything that matches no drive, is unmatched. An unmatched non-posted
   request (including every I/O request, since the bridges have no I/O window) gets an Unsupported
   Request completion back to port h. An unmatched posted TLP or completion is dropped and counted.
@@ -1245,9 +1248,14 @@ Drive ingress d, in the virtual switch of host h:
 Configuration requests for the bridges are answered by ``swc_bridge_cfg``. The answer is written
 into the buffer by the same ingress, for its own egress, in the cell that the request would have
 used (a replaced TLP). A host ingress closes rx after a configuration request's last beat until the
-completion is in its cell FIFO, so one request per host is outstanding. Completions that the
-switch generates carry completer ID {primary bus of the answering bridge, device, function 0},
-with device 0 for a host bridge and the port number for a drive bridge.
+completion is in its cell FIFO, so one request per host is outstanding. Each bridge captures the
+bus and device numbers of the configuration writes that it completes, and every completion that it
+generates carries them as completer ID, with function 0. The interface document gives the fields
+of each generated completion.
+
+An Unsupported Request completion takes its byte count, lower address and completer ID from
+registers loaded at header decode, beside the window compares, so that the cell FIFO write sees
+only a select between the beat and the completion header.
 
 Routing registers are read at header decode. A TLP routed before a register write keeps its
 route, and a TLP decoded after it uses the new value.
