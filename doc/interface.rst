@@ -188,10 +188,15 @@ digest, whatever TD says, and TD is forwarded as received.
      - attr[1] (RO) for ordering, attr[0] (NS): both copied into generated completions
    * - 0
      - [9:0]
-     - length in DW (0 means 1024): data credits and cells
+     - length in DW (0 means 1024): data credits, cells and the byte count of an Unsupported
+       Request
    * - 1
      - [31:16], [15:8]
      - requests: requester ID and tag, copied into generated completions
+   * - 1
+     - [7:4], [3:0]
+     - memory reads: last and first DW byte enables, for the byte count and lower address of an
+       Unsupported Request
    * - 2
      - [31:2]
      - memory requests with a 3DW header: address [31:2]
@@ -293,7 +298,7 @@ request.
      - configuration read
      - configuration write
    * - fmt, type
-     - 000, 01010 (Cpl)
+     - 000, 01010 (Cpl), or 01011 (CplLk) for an MRdLk
      - 010, 01010 (CplD)
      - 000, 01010 (Cpl)
    * - length
@@ -311,13 +316,13 @@ request.
    * - completer ID
      - answering bridge
      - target bridge
-     - target bridge
+     - bus and device of the write, function 0
    * - status
      - 001
      - 000
      - 000
    * - BCM, byte count
-     - 0, 4
+     - 0, by request (below)
      - 0, 4
      - 0, 4
    * - requester ID, tag
@@ -325,7 +330,7 @@ request.
      - copied from the request
      - copied from the request
    * - lower address
-     - 0
+     - by request (below)
      - 0
      - 0
    * - beats
@@ -333,13 +338,47 @@ request.
      - 2, register value in DW0 of beat 1
      - 1
 
-The completer ID of a bridge is {its primary bus number, device, function 0}. The device is 0 for
-the host bridges and the port number for a drive bridge. An Unsupported Request at a host port is
-answered by that host's bridge, and at a drive port by that drive's bridge. Unused DWs of a
-generated completion are zero.
+Unused DWs of a generated completion are zero. An Unsupported Request carries the byte count and
+lower address that the request would have had with a Successful Completion (PCI Express Base
+Specification, 2.2.9 and 2.3.1.1):
 
-A configuration write completes with the completer ID that the target bridge had when the request
-arrived, so a write that changes the primary bus number is answered with the old number.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - request
+     - byte count
+     - lower address
+   * - MRd, MRdLk
+     - from the first enabled byte to the last, 0 for 4,096
+     - address [6:2] and the first enabled byte
+   * - FetchAdd, Swap
+     - 4 x length (operand size)
+     - 0
+   * - CAS
+     - 2 x length (operand size)
+     - 0
+   * - any other request
+     - 4
+     - 0
+
+For example, an MRd of length 563 at 0x71C8468C with first BE 1000 and last BE 1100 is answered
+with byte count 2,249 and lower address 0x0F.
+
+Completer ID
+------------
+
+Each bridge captures the bus and device numbers (DW2 [31:19]) of every configuration write that
+it completes, and holds zero after reset. A host reaches a drive bridge with Type 1 requests to
+its internal bus, which are Type 0 requests on that bus, so the drive bridge captures the internal
+bus and its port number. Every completion that a bridge generates carries {captured bus, captured
+device, function 0}. A configuration write is answered with the bus and device numbers that it
+carries, which are also the numbers that it captures.
+
+An Unsupported Request for a Type 1 request is answered by the drive bridge that the request
+reaches (see Routing). That is the drive of the virtual switch whose port number is the device on
+the internal bus, or the drive whose secondary bus is the target bus. Every other Unsupported
+Request is answered by the bridge of the port that received the request.
 
 Routing
 =======
@@ -371,8 +410,9 @@ secondary <= b <= subordinate. A window with base above limit is empty.
        Unsupported Request
      - Unsupported Request
    * - other Type 1 configuration request
-     - drive whose bus range contains the bus, converted to Type 0 when the bus equals its
-       secondary bus, else Unsupported Request
+     - drive whose bus range contains the bus. When the bus equals its secondary bus, device 0 is
+       converted to Type 0 and any other device gets an Unsupported Request from that drive's
+       bridge. A bus in no range gets an Unsupported Request.
      - Unsupported Request
    * - any other TLP (I/O, other messages)
      - unmatched
@@ -568,10 +608,10 @@ Bridge header (every bridge)
      - RW
      - 0x00000000
 
-The bus numbers and windows of the drive bridges route traffic. Of an upstream bridge only the
-primary bus number (completer ID) and the secondary bus number (internal bus) are used, and its
-windows are stored but do not route. The bridges have no capability list, no I/O window and no
-BARs.
+The secondary and subordinate bus numbers and the windows of the drive bridges route traffic. Of
+an upstream bridge only the secondary bus number (internal bus) is used, and its windows are
+stored but do not route. The primary bus numbers are stored and read back only. The bridges have
+no capability list, no I/O window and no BARs, and none forwards ARI.
 
 Switch registers (upstream bridges only)
 ----------------------------------------
@@ -652,13 +692,14 @@ Requests that meet
      - all are accumulated and released on later rel beats
    * - configuration requests from both hosts in the same cycle
      - both are answered, in a free order
-   * - a configuration write to a window, bus number or ownership while traffic uses it
-     - a TLP whose header was decoded before the write keeps its route, one decoded after uses
-       the new value. TLPs that follow the write on the same host's rx are decoded after it,
-       because rx stays closed until the write's completion is in the cell FIFO. A TLP on another
-       port whose beat 0 transfers before the write's beat 0 uses the old value, and one whose
-       beat 0 transfers after the write's completion has left on tx uses the new value. Between
-       them the order is free.
+   * - a configuration write to a window, bus number or ownership, or one that a bridge captures,
+       while traffic uses them
+     - a TLP whose header was decoded before the write keeps its route, and the completer ID of
+       its Unsupported Request, and one decoded after uses the new values. TLPs that follow the
+       write on the same host's rx are decoded after it, because rx stays closed until the
+       write's completion is in the cell FIFO. A TLP on another port whose beat 0 transfers
+       before the write's beat 0 uses the old value, and one whose beat 0 transfers after the
+       write's completion has left on tx uses the new value. Between them the order is free.
    * - a write to alpha or a pool while traffic uses it
      - admissions from the next cycle use the new value. A pool lowered below its use stays
        counted until the use drains below it.

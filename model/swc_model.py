@@ -15,7 +15,11 @@ TYPE_IO = 0b00010
 TYPE_CFG0 = 0b00100
 TYPE_CFG1 = 0b00101
 TYPE_CPL = 0b01010
-TYPE_ATOMICS = (0b01100, 0b01101, 0b01110)
+TYPE_CPL_LOCKED = 0b01011
+TYPE_FETCH_ADD = 0b01100
+TYPE_SWAP = 0b01101
+TYPE_CAS = 0b01110
+TYPE_ATOMICS = (TYPE_FETCH_ADD, TYPE_SWAP, TYPE_CAS)
 
 STATUS_SC = 0b000
 STATUS_UR = 0b001
@@ -104,6 +108,10 @@ class Header:
         return bits(dword(self.beat, 1), 3, 0)
 
     @property
+    def last_be(self):
+        return bits(dword(self.beat, 1), 7, 4)
+
+    @property
     def address(self):
         if self.four_dw:
             return (dword(self.beat, 2) << 32) | (dword(self.beat, 3) & 0xFFFFFFFC)
@@ -140,6 +148,10 @@ class Header:
     @property
     def is_config(self):
         return self.type in (TYPE_CFG0, TYPE_CFG1)
+
+    @property
+    def is_read(self):
+        return self.type in (TYPE_MEM, TYPE_MEM_LOCKED) and not self.has_data
 
     @property
     def is_completion(self):
@@ -228,13 +240,10 @@ class Bridge:
     mem_limit: int = 0
     pref_base: int = 0         # address bits 63:20
     pref_limit: int = 0
-
-    @property
-    def device(self):
-        return 0 if self.port in HOSTS else self.port
+    bus_device: int = 0        # bus and device of the last configuration write it completed
 
     def completer_id(self):
-        return (self.primary << 8) | (self.device << 3)
+        return self.bus_device << 3
 
     def in_memory_window(self, address):
         if address >> 32:
@@ -364,14 +373,20 @@ class Switch:
         if header.type == TYPE_CFG1:
             bus = header.target_bus
             if bus == self.bridges[host].secondary:
+                # A drive bridge on the internal bus answers for itself, also with Unsupported Request.
                 device = header.target_device
-                if device in drives and header.target_function == 0:
-                    return self._configure(host, device, header, data_beat)
-                return Outcome.unsupported(header, self.bridges[host], host)
+                if device not in drives:
+                    return Outcome.unsupported(header, self.bridges[host], host)
+                if header.target_function != 0:
+                    return Outcome.unsupported(header, self.bridges[device], host)
+                return self._configure(host, device, header, data_beat)
             for bridge in bridges:
                 if bridge.claims_bus(bus):
                     beat = header.beat
                     if bus == bridge.secondary:
+                        # Only device 0 sits on a drive's link.
+                        if header.target_device != 0:
+                            return Outcome.unsupported(header, bridge, host)
                         beat = with_dword(beat, 0, header.dw0 & ~(1 << 24))
                     return Outcome.forward(Header(beat), bridge.port, original=header)
             return self._unmatched(host, header)
@@ -407,20 +422,43 @@ class Switch:
         return Outcome.drop(header)
 
     def _configure(self, port, bridge_port, header, data_beat):
-        # A write to the primary bus completes with the number the bridge had when it arrived.
-        completer = self.bridges[bridge_port].completer_id()
+        bridge = self.bridges[bridge_port]
         if header.has_data:
             if data_beat is None:
                 raise ValueError("configuration write without its data beat")
+            # The write captures its bus and device numbers and is answered with them.
+            bridge.bus_device = (header.target_bus << 5) | header.target_device
             self.write_register(bridge_port, header.register, byte_swap(dword(data_beat, 0)), header.first_be)
-            return Outcome.completion(header, completer, port, STATUS_SC, None)
+            return Outcome.completion(header, bridge.completer_id(), port, STATUS_SC, None)
         value = self.read_register(bridge_port, header.register)
-        return Outcome.completion(header, completer, port, STATUS_SC, value)
+        return Outcome.completion(header, bridge.completer_id(), port, STATUS_SC, value)
 
 
 def byte_swap(value):
     """Payload DWs carry byte 0 in bits 31:24, and register byte 0 is bits 7:0."""
     return int.from_bytes(value.to_bytes(4, "big"), "little")
+
+
+def unsupported_fields(request):
+    """Byte count and lower address of an Unsupported Request completion (PCI Express Base
+    Specification, 2.2.9 and 2.3.1.1): a read gets those of a Successful Completion, an AtomicOp its
+    operand size, and any other request 4 and 0."""
+    if request.is_read:
+        last_be = request.first_be if request.length == 1 else request.last_be
+        enabled = [byte for byte in range(4) if request.first_be >> byte & 1]
+        first = enabled[0] if enabled else 0
+        if request.length == 1 and not enabled:
+            count = 1
+        else:
+            last = max([byte for byte in range(4) if last_be >> byte & 1], default=0)
+            count = 4 * (request.length - 1) + last - first + 1
+        lower = (request.address & 0x7C) | first
+        return count % 4096, lower
+    if request.type in (TYPE_FETCH_ADD, TYPE_SWAP):
+        return 4 * request.length, 0
+    if request.type == TYPE_CAS:
+        return 2 * request.length, 0
+    return 4, 0
 
 
 # OUTCOMES
@@ -449,17 +487,19 @@ class Outcome:
 
     @staticmethod
     def unsupported(header, bridge, port):
-        return Outcome.completion(header, bridge.completer_id(), port, STATUS_UR, None)
+        count, lower = unsupported_fields(header)
+        kind = TYPE_CPL_LOCKED if header.type == TYPE_MEM_LOCKED and header.is_read else TYPE_CPL
+        return Outcome.completion(header, bridge.completer_id(), port, STATUS_UR, None, count, lower, kind)
 
     @staticmethod
-    def completion(request, completer, port, status, value):
+    def completion(request, completer, port, status, value, byte_count=4, lower_address=0, kind=TYPE_CPL):
         with_value = value is not None
         fmt = 0b010 if with_value else 0b000
-        dw0 = (fmt << 29) | (TYPE_CPL << 24) | (request.t9 << 23) | (request.tc << 20) | (request.t8 << 19)
+        dw0 = (fmt << 29) | (kind << 24) | (request.t9 << 23) | (request.tc << 20) | (request.t8 << 19)
         dw0 |= (bits(request.attr, 2, 2) << 18) | (bits(request.attr, 1, 0) << 12)
         dw0 |= 1 if with_value else 0
-        dw1 = (completer << 16) | (status << 13) | 4
-        dw2 = (request.requester << 16) | (request.tag << 8)
+        dw1 = (completer << 16) | (status << 13) | byte_count
+        dw2 = (request.requester << 16) | (request.tag << 8) | lower_address
         beat = dw0 | (dw1 << 32) | (dw2 << 64)
         data_beat = byte_swap(value) if with_value else None
         return Outcome("completion", port, beat, data_beat, NONPOSTED, 1,

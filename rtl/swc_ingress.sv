@@ -53,7 +53,7 @@ module swc_ingress
 
   // Each ingress reads only the slices of its own virtual switch.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [47:0]  br_pri_bus,
+  input  logic [77:0]  br_completer,         // bus and device of each bridge
   input  logic [47:0]  br_sec_bus,
   input  logic [47:0]  br_sub_bus,
   input  logic [71:0]  br_mem_base,
@@ -248,6 +248,93 @@ module swc_ingress
     assign device_hit[k] = device == 5'(P);
   end
 
+  logic own_sec_bus;
+
+  assign own_sec_bus = bus == br_sec_bus[8*PORT +: 8];
+
+  // ANSWERING BRIDGE
+  // A Type 1 request to the internal bus is answered by the drive bridge that it names, and one to
+  // a drive's secondary bus by that drive's bridge. Every other request that this port answers
+  // carries the numbers of the port's own bridge.
+  logic [12:0] answer_completer;
+
+  if (HOST) begin : g_host_answer
+    logic [3:0] answer_drive;
+
+    always_comb begin
+      answer_drive = 4'd0;
+      if (is_cfg1)
+        answer_drive = own_sec_bus ? (in_switch & device_hit) : (lowest_onehot(in_switch & bus_hit) & sec_equal);
+      answer_completer = (answer_drive == 4'd0) ? br_completer[13*PORT +: 13] : 13'd0;
+      for (int k = 0; k < 4; k++)
+        answer_completer = answer_completer | ({13{answer_drive[k]}} & br_completer[13*((k < 2) ? k + 1 : k + 2) +: 13]);
+    end
+  end else begin : g_drive_answer
+    assign answer_completer = br_completer[13*PORT +: 13];
+  end
+
+  // UNSUPPORTED REQUEST FIELDS
+  // A read gets the byte count and lower address of a Successful Completion, an AtomicOp its
+  // operand size, any other request 4 and 0. They are registered with the header, so the
+  // arithmetic stays off the FIFO write.
+  logic        is_read;
+  logic        is_locked_read;
+  logic        is_fetch_swap;
+  logic        is_cas;
+  logic [9:0]  length;
+  logic        length_one;
+  logic [3:0]  first_enables;
+  logic [3:0]  end_enables;
+  logic [1:0]  first_skip;              // disabled bytes ahead of the first enabled one
+  logic [1:0]  end_skip;                // disabled bytes after the last enabled one
+  logic [11:0] read_bytes;
+  logic [4:0]  address_low;             // address [6:2]
+  logic [11:0] ur_byte_count;
+  logic [6:0]  ur_lower_address;
+
+  assign is_read = kind[4:1] == 4'b0000 && !hdr_has_data(rx_q_data);
+  assign is_locked_read = kind == 5'b00001 && !hdr_has_data(rx_q_data);
+  assign is_fetch_swap = kind[4:1] == 4'b0110;
+  assign is_cas = kind == 5'b01110;
+  assign length = hdr_length(rx_q_data);
+  assign length_one = length == 10'd1;
+  assign first_enables = rx_q_data[35:32];
+  assign end_enables = length_one ? first_enables : rx_q_data[39:36];
+  assign address_low = four_dw ? rx_q_data[102:98] : rx_q_data[70:66];
+
+  // A one-DW read without enabled bytes counts one byte: 4 - 0 - 3.
+  always_comb begin
+    casez (first_enables)
+      4'b???1: first_skip = 2'd0;
+      4'b??10: first_skip = 2'd1;
+      4'b?100: first_skip = 2'd2;
+      4'b1000: first_skip = 2'd3;
+      default: first_skip = 2'd0;
+    endcase
+    casez (end_enables)
+      4'b1???: end_skip = 2'd0;
+      4'b01??: end_skip = 2'd1;
+      4'b001?: end_skip = 2'd2;
+      default: end_skip = 2'd3;
+    endcase
+  end
+
+  // Length 0 stands for 1,024 DW, and the 12-bit count wraps 4,096 bytes to 0 as the field requires.
+  assign read_bytes = {length, 2'b00} - 12'(3'(first_skip) + 3'(end_skip));
+
+  always_comb begin
+    ur_byte_count = 12'd4;
+    ur_lower_address = 7'd0;
+    if (is_read) begin
+      ur_byte_count = read_bytes;
+      ur_lower_address = {address_low, first_skip};
+    end else if (is_fetch_swap) begin
+      ur_byte_count = {length, 2'b00};
+    end else if (is_cas) begin
+      ur_byte_count = {1'b0, length, 1'b0};
+    end
+  end
+
   // DECODE REGISTER
   logic         d_valid;
   logic         d_sop;
@@ -260,7 +347,8 @@ module swc_ingress
   logic         d_addr_any;
   logic         d_id_any;
   logic         d_device_any;
-  logic [3:0]   d_sec_equal;
+  logic [3:0]   d_convert_hit;
+  logic [3:0]   d_refuse_hit;
   logic [3:0]   d_device_hit;
   logic         d_addr_routed;
   logic         d_id_routed;
@@ -272,7 +360,10 @@ module swc_ingress
   logic [8:0]   d_credits;
   logic [4:0]   d_cells;
   logic [2:0]   d_owner_host;
-  logic [7:0]   d_pri_bus;
+  logic [12:0]  d_completer;
+  logic         d_locked;
+  logic [11:0]  d_byte_count;
+  logic [6:0]   d_lower_address;
 
   always_ff @(posedge clk) begin
     if (!rst_q)
@@ -292,19 +383,23 @@ module swc_ingress
     d_addr_any <= |(in_switch & (mem_hit | pref_hit));
     d_id_any <= |(in_switch & bus_hit);
     d_device_any <= |(in_switch & device_hit);
-    d_sec_equal <= sec_equal;
+    d_convert_hit <= sec_equal & {4{device == 5'd0}};
+    d_refuse_hit <= sec_equal & {4{device != 5'd0}};
     d_device_hit <= in_switch & device_hit;
     d_addr_routed <= addr_routed;
     d_id_routed <= id_routed;
     d_cfg0 <= is_cfg0;
     d_cfg1 <= is_cfg1;
-    d_own_sec <= bus == br_sec_bus[8*PORT +: 8];
+    d_own_sec <= own_sec_bus;
     d_func0 <= func_number == 3'd0;
     d_class <= tlp_class;
     d_credits <= credits;
     d_cells <= 5'((credits >> 1) + 9'd1);
     d_owner_host <= owner_host;
-    d_pri_bus <= br_pri_bus[8*PORT +: 8];
+    d_completer <= answer_completer;
+    d_locked <= is_locked_read;
+    d_byte_count <= ur_byte_count;
+    d_lower_address <= ur_lower_address;
   end
 
   // The beat and the cell slots are held inverted. The scan flop has only an inverted output, and
@@ -346,7 +441,9 @@ module swc_ingress
           route_bridge = lowest_drive(d_device_hit);
         end else if (d_id_any) begin
           route_egress = lowest_drive(d_id_hit);
-          route_convert = |(lowest_onehot(d_id_hit) & d_sec_equal);
+          route_convert = |(lowest_onehot(d_id_hit) & d_convert_hit);
+          if (|(lowest_onehot(d_id_hit) & d_refuse_hit))
+            route_action = ACT_UR;
         end else begin
           route_action = ACT_UR;
         end
@@ -534,10 +631,11 @@ module swc_ingress
       end
     end
 
-    // Control fields follow every beat into the fill slot, which holds no finished cell, so the
-    // route stays out of the load enable. The beat that finishes the cell leaves its values.
+    // Control fields load with the slot data, on every kept beat, and the beat that finishes the
+    // cell leaves its values. A discarded beat must not load them: a replaced request has moved the
+    // fill pointer at its header, onto the FIFO head when the FIFO is full.
     always_ff @(posedge clk) begin
-      if (d_valid && fill_here) begin
+      if (keep_beat && fill_here) begin
         slot_first[i] <= d_first;
         slot_last[i] <= d_eop || cur_action != ACT_FORWARD;
         slot_two_beats[i] <= d_odd && cur_action == ACT_FORWARD;
@@ -582,16 +680,17 @@ module swc_ingress
       beat_in[24] = 1'b0;
   end
 
-  // Unsupported Request completion: tag bits, TC and attributes copied, byte count 4.
+  // Unsupported Request completion, CplLk for a locked read
   always_comb begin
     ur_header = 128'd0;
-    ur_header[28:24] = 5'b01010;
+    ur_header[28:24] = d_locked ? 5'b01011 : 5'b01010;
     ur_header[23:18] = d_data[23:18];
     ur_header[13:12] = d_data[13:12];
-    ur_header[63:48] = {d_pri_bus, HOST ? 5'd0 : 5'(PORT), 3'd0};
+    ur_header[63:48] = {d_completer, 3'd0};
     ur_header[47:45] = 3'b001;
-    ur_header[43:32] = 12'd4;
+    ur_header[43:32] = d_byte_count;
     ur_header[95:72] = d_data[63:40];
+    ur_header[70:64] = d_lower_address;
   end
 
   always_comb begin

@@ -352,6 +352,7 @@ package swc_tb_pkg;
 
   class switch_model;
     logic [7:0] primary_bus[NUM_PORTS];
+    logic [12:0] captured[NUM_PORTS];         // bus and device of the last configuration write
     logic [7:0] secondary_bus[NUM_PORTS];
     logic [7:0] subordinate_bus[NUM_PORTS];
     logic [11:0] memory_base[NUM_PORTS];
@@ -373,6 +374,7 @@ package swc_tb_pkg;
     function void reset();
       for (int p = 0; p < NUM_PORTS; p++) begin
         primary_bus[p] = 0;
+        captured[p] = 0;
         secondary_bus[p] = 0;
         subordinate_bus[p] = 0;
         memory_base[p] = 12'hFFF;
@@ -409,9 +411,7 @@ package swc_tb_pkg;
     endfunction
 
     function logic [15:0] completer_id(int port);
-      logic [4:0] device;
-      device = is_drive(port) ? 5'(port) : 5'd0;
-      return {primary_bus[port], device, 3'b000};
+      return {captured[port], 3'b000};
     endfunction
 
     function bit in_windows(int port, logic [63:0] address);
@@ -525,23 +525,56 @@ package swc_tb_pkg;
       offset = {head[75:72], head[71:66], 2'b00};
       write = tlp_has_data(head);
       if (write) begin
+        captured[bridge] = head[95:83];
         item = generated(completer_id(bridge), head, 3'b000, 0, 0);
         for (int k = 0; k < 4; k++)
           if (head[32 + k])
             enables[8 * k +: 8] = 8'hFF;
         value = (register_read(bridge, offset) & ~enables) | (config_payload(payload[31:0]) & enables);
         register_write(bridge, offset, value);
-        // The completer's primary bus may be taken before or after a write of its own bus register.
-        if (offset == 12'h018)
-          item.masks[0][63:56] = 8'h00;
       end else begin
         item = generated(completer_id(bridge), head, 3'b000, 1, register_read(bridge, offset));
       end
       return item;
     endfunction
 
-    function tlp_item unsupported(int port, beat_t head);
-      return generated(completer_id(port), head, 3'b001, 0, 0);
+    // A read is answered with the byte count and lower address of a Successful Completion, from
+    // its first to its last enabled byte, an AtomicOp with its operand size, any other request
+    // with 4 and 0. A locked read gets CplLk.
+    function tlp_item unsupported(int bridge, beat_t head);
+      tlp_item item;
+      logic [4:0] kind;
+      logic [3:0] first_enables;
+      logic [3:0] last_enables;
+      int length;
+      int first_byte;
+      int last_byte;
+      item = generated(completer_id(bridge), head, 3'b001, 0, 0);
+      kind = tlp_type(head);
+      length = tlp_length(head);
+      if (kind[4:1] == 4'b0000 && !tlp_has_data(head)) begin
+        first_enables = head[35:32];
+        last_enables = length == 1 ? first_enables : head[39:36];
+        first_byte = 0;
+        while (first_enables != 4'h0 && !first_enables[first_byte])
+          first_byte++;
+        last_byte = 3;
+        while (last_byte > 0 && !last_enables[last_byte])
+          last_byte--;
+        // A one-DW read with no byte enabled counts one byte.
+        if (length == 1 && first_enables == 4'h0)
+          item.beats[0][43:32] = 12'd1;
+        else
+          item.beats[0][43:32] = 12'(4 * (length - 1) + last_byte - first_byte + 1);
+        item.beats[0][70:64] = {tlp_address(head)[6:2], 2'(first_byte)};
+        if (kind == 5'b00001)
+          item.beats[0][28:24] = 5'b01011;
+      end else if (kind == 5'b01100 || kind == 5'b01101) begin
+        item.beats[0][43:32] = 12'(4 * length);
+      end else if (kind == 5'b01110) begin
+        item.beats[0][43:32] = 12'(2 * length);
+      end
+      return item;
     endfunction
 
     // ROUTING
@@ -584,15 +617,21 @@ package swc_tb_pkg;
         end
         expected.egress = ingress;
       end else if (kind == TYPE_CFG1 && bus == secondary_bus[ingress]) begin
+        // A drive bridge named on the internal bus answers for itself, also with Unsupported Request.
         drive = int'(head[87:83]);
         if (is_drive(drive) && host_of(drive) == ingress && head[82:80] == 3'b000) begin
           expected = local_completion(drive, head, payload);
           last_kind = ROUTE_LOCAL;
         end else begin
-          expected = unsupported(ingress, head);
+          expected = unsupported(is_drive(drive) && host_of(drive) == ingress ? drive : ingress, head);
           last_kind = ROUTE_UNSUPPORTED;
         end
         expected.egress = ingress;
+      end else if (kind == TYPE_CFG1 && drive >= 0 && bus == secondary_bus[drive] && head[87:83] != 5'd0) begin
+        // Only device 0 sits on a drive's link.
+        expected = unsupported(drive, head);
+        expected.egress = ingress;
+        last_kind = ROUTE_UNSUPPORTED;
       end else if (drive >= 0) begin
         expected = sent.copy();
         expected.egress = drive;
