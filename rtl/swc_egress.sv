@@ -377,8 +377,7 @@ module swc_egress
   logic [1:0]              pick_class;
   logic                    cont_final;
 
-  logic [2:0]              arrive_other;
-  logic                    other_known_rest;   // the other pointer of the class names a later cell of a TLP
+  logic [POINTERS-1:0]     in_order;           // a refill read from the pointer may be kept
   logic [INFO_W-1:0]       arrive_info;
 
   assign arrive_ptr = (rd_which == 2'd2) ? prev_ptr_q[2] : (rd_which == 2'd1) ? prev_ptr_q[1] : prev_ptr_q[0];
@@ -388,19 +387,40 @@ module swc_egress
   assign arrive_slot = rd_which[0] ? prev_slot_q[1] : prev_slot_q[0];
   assign arrive_addr = addr6(ptr_addr_q, arrive_ptr);
   assign arrive_pos = pos6(ptr_pos_q, arrive_ptr);
-  assign arrive_other = arrive_ptr ^ 3'd1;
   always_comb begin
-    other_known_rest = 1'b0;
     arrive_info = '0;
     for (int k = 0; k < POINTERS; k++) begin
-      if (arrive_other == 3'(k))
-        other_known_rest = ptr_state_q[k] == KNOWN && !ptr_info_q[k][INFO_FIRST_BIT];
       if (arrive_ptr == 3'(k))
         arrive_info = ptr_info_q[k];
     end
   end
 
-  assign arrive_in_order = !earlier(pos6(ptr_pos_q, arrive_other), arrive_pos) || other_known_rest;
+  // A refill that passes its mate is kept only when every cell of the mate's chain before it is
+  // known to be no first cell. The mate's cell and held entry show this for two cells at most, and
+  // the committed TLP's length for the cells up to its end.
+  always_comb begin
+    for (int k = 0; k < POINTERS; k++) begin
+      logic [2:0]       mate;
+      logic [POS_W-1:0] lead;
+      logic [POS_W-1:0] own_offset;       // places after the committed TLP's first cell
+      logic [POS_W-1:0] mate_offset;
+      logic             mate_clear;
+      logic             held_clear;
+      logic             ends_committed;
+      mate = 3'(k) ^ 3'd1;
+      lead = ptr_pos_q[k] - ptr_pos_q[mate];
+      own_offset = ptr_pos_q[k] - cont_pos_q;
+      mate_offset = ptr_pos_q[mate] - cont_pos_q;
+      mate_clear = ptr_state_q[mate] == KNOWN && !ptr_info_q[mate][INFO_FIRST_BIT];
+      held_clear = ptr_held_q[mate] && !ptr_held_info_q[mate][INFO_FIRST_BIT];
+      ends_committed = cont_class_q == 2'(k / NUM_CHAINS) && own_offset == POS_W'(cont_cells_q)
+                       && mate_offset != '0 && mate_offset < POS_W'(cont_cells_q);
+      in_order[k] = !earlier(ptr_pos_q[mate], ptr_pos_q[k]) || (mate_clear && lead == POS_W'(1))
+                    || (mate_clear && held_clear && lead == POS_W'(3)) || ends_committed;
+    end
+  end
+
+  assign arrive_in_order = bit6(in_order, arrive_ptr);
   // A read for the committed TLP is kept when it was asked for that TLP, which covers an early
   // read whose head was picked in the grant cycle. An early read whose head is picked now, with no
   // pick in the grant cycle, is kept when it was asked for that head. The place of the TLP's first
@@ -958,6 +978,7 @@ module swc_egress
   logic [POINTERS-1:0]    early_one;        // the pointer names cell 1 or 2 of its class's head
   logic [POINTERS-1:0]    early_two;
   logic [POINTERS-1:0]    cont_in;          // the pointer names a cell of the committed TLP after its first
+  logic [POINTERS-1:0]    cont_end;         // the pointer names the cell right after the committed TLP's last
   logic [2:0]             cont_slot [POINTERS];
   logic [NUM_CLASSES-1:0] high_older;       // the class's pointer of chain 1 is the older one
 
@@ -989,9 +1010,11 @@ module swc_egress
       early_two[k] = head_n == POS_W'(2);
       if (pick_any) begin
         cont_in[k] = pick_n != '0 && pick_n < POS_W'(head_cells[k / NUM_CHAINS]);
+        cont_end[k] = pick_n == POS_W'(head_cells[k / NUM_CHAINS]);
         cont_slot[k] = slot_after(next_base_q, pick_n[4:0]);
       end else begin
         cont_in[k] = cont_n != '0 && cont_n < POS_W'(cont_cells_q);
+        cont_end[k] = cont_n == POS_W'(cont_cells_q);
         cont_slot[k] = slot_after(cont_base_q, cont_n[4:0]);
       end
     end
@@ -1078,25 +1101,43 @@ module swc_egress
   // The two pointers of a class are compared after this cycle's move from their registered
   // distance, once for each move, and the move only selects.
   logic [NUM_CLASSES-1:0] next_high_older;  // pointer 2c+1 names the earlier cell after the move
-  logic [NUM_CLASSES-1:0] next_low_older;
   logic [NUM_CLASSES-1:0] next_high_after;  // pointer 2c+1 names the cell right after pointer 2c's
   logic [NUM_CLASSES-1:0] next_low_after;
+  logic [NUM_CLASSES-1:0] next_high_third;  // pointer 2c+1 names the third cell after pointer 2c's
+  logic [NUM_CLASSES-1:0] next_low_third;
 
   always_comb begin
     for (int c = 0; c < NUM_CLASSES; c++) begin
       logic [POS_W-1:0] distance [3];       // place of pointer 2c less that of 2c+1: no move, 2c moves, 2c+1 moves
-      logic [3:0]       order [3];
+      logic [4:0]       order [3];
       distance[0] = ptr_pos_q[2*c] - ptr_pos_q[2*c+1];
       distance[1] = distance[0] + POS_W'(NUM_CHAINS);
       distance[2] = distance[0] - POS_W'(NUM_CHAINS);
       for (int m = 0; m < 3; m++) begin
         order[m][0] = earlier('0, distance[m]);
-        order[m][1] = earlier(distance[m], '0);
-        order[m][2] = distance[m] == '1;
-        order[m][3] = distance[m] == POS_W'(1);
+        order[m][1] = distance[m] == '1;
+        order[m][2] = distance[m] == POS_W'(1);
+        order[m][3] = distance[m] == POS_W'(-3);
+        order[m][4] = distance[m] == POS_W'(3);
       end
-      {next_low_after[c], next_high_after[c], next_low_older[c], next_high_older[c]}
+      {next_low_third[c], next_high_third[c], next_low_after[c], next_high_after[c], next_high_older[c]}
         = moving[2*c] ? order[1] : moving[2*c+1] ? order[2] : order[0];
+    end
+  end
+
+  // POINTER PAST ITS MATE
+  // Set when the cells of the mate's chain between the mate's cell and the pointer's own are known
+  // to be no first cells: the pointer is one place past its mate, or three with the mate's held
+  // entry naming no first cell. The mate's own cell is left to the user, since a following refill
+  // may pass the first cell whose refill is in flight there.
+  logic [POINTERS-1:0] past_mate;
+
+  always_comb begin
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      past_mate[2*c] = next_low_after[c]
+                       || (next_low_third[c] && ptr_held_n[2*c+1] && !ptr_held_info_n[2*c+1][INFO_FIRST_BIT]);
+      past_mate[2*c+1] = next_high_after[c]
+                         || (next_high_third[c] && ptr_held_n[2*c] && !ptr_held_info_n[2*c][INFO_FIRST_BIT]);
     end
   end
 
@@ -1119,8 +1160,10 @@ module swc_egress
   end
 
   // HEAD REFILL REQUEST
-  // A class refills from the earlier of its pointers that names a first cell, once every earlier
-  // cell of its chains is known not to be one. When the refill of this cycle is granted, the next
+  // A class refills from the earlier of its pointers when it names a first cell. The later pointer
+  // is taken only while the earlier one is KNOWN on a cell that is no first cell and every cell
+  // between them is known to be none: it is past its mate, or it names the cell right after the
+  // committed TLP that the earlier pointer is in. When the refill of this cycle is granted, the next
   // cycle asks for the class's following first cell instead, so that TLPs of one cell can leave
   // one a cycle.
   // The choice is made for both outcomes of the staging count (index 1: nothing staged), which
@@ -1159,16 +1202,19 @@ module swc_egress
       logic first_first;
       logic second_known;
       logic second_first;
+      logic passed_known;                   // the later pointer may be taken
       high = next_high_older[c];
       first_known = high ? view_known[2*c+1] : view_known[2*c];
       first_first = high ? view_first[2*c+1] : view_first[2*c];
       second_known = high ? view_known[2*c] : view_known[2*c+1];
       second_first = high ? view_first[2*c] : view_first[2*c+1];
+      passed_known = first_known && ((high ? past_mate[2*c] : past_mate[2*c+1])
+                     || (cont_class_n == 2'(c) && (high ? cont_in[2*c+1] && cont_end[2*c] : cont_in[2*c] && cont_end[2*c+1])));
       refill_ptr[c] = high ? 3'(2 * c + 1) : 3'(2 * c);
       refill_base[c] = 1'b0;
       if (first_known && first_first) begin
         refill_base[c] = 1'b1;
-      end else if (first_known && second_known && second_first) begin
+      end else if (second_known && second_first && passed_known) begin
         refill_ptr[c] = high ? 3'(2 * c) : 3'(2 * c + 1);
         refill_base[c] = 1'b1;
       end
@@ -1193,7 +1239,7 @@ module swc_egress
     // the class's next first cell after a granted refill
     follow_ptr = req_ptr_q[2] ^ 3'd1;
     follow_valid = req_valid_q[2] && bit6(view_known, follow_ptr) && bit6(view_first, follow_ptr)
-                   && (req_ptr_q[2][0] ? bit3(next_high_older, granted_class) : bit3(next_low_older, granted_class));
+                   && bit6(past_mate, follow_ptr);
     granted_kept = !bit3(head_valid_n, granted_class) || bit3(cr_now, granted_class)
                    || (bit3(pick, granted_class) ? bit3(hdr_left_some, granted_class) : bit3(hdr_sum_some, granted_class));
   end
