@@ -356,17 +356,13 @@ results are from the core-level testbench in the simulator.
        queue order, is AWAIT or holds an unread cell: with one-cell posted TLPs from two ingresses,
        a later TLP is picked first, the posted count reaches a read's stamp, and the read passes an
        older posted TLP of its own host.
-     - In the specification a refill reads the first cell of the earlier pointer once every earlier
-       cell of its chains is known not to be a first cell, each pointer has a place (RC-10), and a
-       refill that arrives out of queue order is dropped. The RTL checks only the cell of the
-       earlier pointer, both for the refill and for the drop.
+     - A refill reads the first cell of the earlier pointer, and that of the later pointer only when
+       every cell that it passes is known not to be a first cell. Each pointer has a place (RC-10),
+       and a refill that arrives out of queue order is dropped.
      - ``review`` run, case rc1 (``make review-bad``), pipeline model (FAULT 8), specification
        (Requests, Findings)
-     - Open. rc1 passes, and fails on the earlier rule of any first cell. The RTL is weaker than the
-       specification: with the earlier pointer at place 26, not a first cell, and the later at 29, a
-       first cell, the refill can pass a first cell at 28 that is not yet known. rc1 reaches that
-       state, with the refill granted while the read of bit 0 lost its bank, and saw no reordering
-       in 16 rounds. Findings in the specification states the gap.
+     - Fixed in ``swc_egress``, for the refill, the following refill and the drop, as Requests
+       states. rc1 passes, and fails on the earlier rule of any first cell.
    * - RC-2
      - serious
      - A queue's second cell after reset is handed off and written with its own entry; chain_new and

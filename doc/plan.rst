@@ -1109,15 +1109,29 @@ will stand in the next cycle.
   refill of an empty head is granted, bit 0 reads that head's second cell, so that it arrives when
   the head can first be picked.
 * Bit 2. A head refill, for a class whose head register is empty, or full and likely to be picked
-  in the next cycle while no TLP is being read. It reads the class's next first cell, from the
-  earlier of the class's pointers that names a first cell, once every earlier cell of its chains
-  is known not to be one (the RTL checks less, see Findings). This may come before the last cells
-  of the TLP being read, because the cell goes to the head register and not to staging. Classes
-  take turns in round robin. When the refill of a cycle is granted, the next cycle asks for the
-  class's following first cell, so that one-cell TLPs of a class can leave one per cycle. A
-  refill is also read ahead of a head that waits for credits alone on an egress with nothing
-  staged, and such a refill does not set ``rd_dry``. A refill that arrives while its class's head
-  is full and not picked, or out of queue order, is dropped and its pointer does not move.
+  in the next cycle while no TLP is being read. It reads the class's next first cell. This may
+  come before the last cells of the TLP being read, because the cell goes to the head register
+  and not to staging. Classes take turns in round robin. The refill takes the earlier of the
+  class's pointers when that one names a first cell. It takes the later pointer, when that one
+  names a first cell, only if the earlier pointer is KNOWN on a cell that is not a first cell and
+  every cell of the earlier pointer's chain between the two is known not to be one. This is known
+  in three cases:
+
+  * the later pointer is one place after the earlier one,
+  * it is three places after it, and the earlier pointer's held entry names no first cell,
+  * it names the cell right after the committed TLP of its class, and the earlier pointer names a
+    cell of that TLP after its first.
+
+  When the refill of a cycle is granted, the next cycle asks for the class's following first
+  cell, so that one-cell TLPs of a class can leave one per cycle. It is read from the other
+  pointer of the class, when that one names a first cell one place after the granted cell, or
+  three places after it with the granted pointer's held entry naming no first cell. A refill is
+  also read ahead of a head that waits for credits alone on an egress with nothing staged, and
+  such a refill does not set ``rd_dry``. A refill that arrives while its class's head is full and
+  not picked, or out of queue order, is dropped and its pointer does not move. It is in queue
+  order when the other pointer of its class is later, or when one of the three cases holds in the
+  arrival cycle. In the third case the arrival does not need the other pointer KNOWN, because the
+  committed TLP's length alone shows that its cells are not first cells.
 * ``rd_link_need`` of each bit is the need of its pointer. ``rd_urgent`` is set while four beats
   or fewer are staged at the start of the cycle, and ``rd_dry`` while none were at the start of
   the previous one.
@@ -2235,9 +2249,9 @@ Findings
 --------
 
 The pipeline model found three faults in earlier texts of this specification. Each is kept as a
-broken copy that shows the failing trace. The model and this text follow the fixed rule for all
-three, and the RTL for the first two. The ``review`` testbench run has a case for each (rc2, rc3
-and rc1), and ``make review-bad`` shows each case fail on a copy of the RTL with the earlier rule.
+broken copy that shows the failing trace. The model, this text and the RTL follow the fixed rule
+for all three. The ``review`` testbench run has a case for each (rc2, rc3 and rc1), and
+``make review-bad`` shows each case fail on a copy of the RTL with the earlier rule.
 
 * The second cell of a queue since reset can write its own entry. Ingress A places the first
   cell of a 3-cell TLP X on a fresh queue, and ingress B places a 1-cell TLP Y on the same queue
@@ -2261,14 +2275,7 @@ and rc1), and ``make review-bad`` shows each case fail on a copy of the RTL with
   refill that arrives out of queue order also suffices alone: with the first text of the request
   and that drop, the model finds no error.
 
-The RTL checks less than the third rule. It refills from the later pointer when the earlier one
-is KNOWN and names a cell that is not a first cell, without regard to the cells between them, and
-it keeps an arriving refill whenever the other pointer is not older or is KNOWN and names no first
-cell. With the earlier pointer at place 26 and the later one at place 29, cell 28 is not yet known
-and may be a first cell that the refill passes. The rc1 case reaches this state (place 26 not a
-first cell, place 29 a first cell, the refill granted while the read of bit 0 lost its bank) and
-found no reordering in 16 rounds, but no run or model shows that the state cannot lead to one.
-This is open in the RTL.
+The RTL takes the third rule both in the request and on arrival, as Requests states.
 
 The message model also showed, at 10 cells, that posted traffic deadlocks when the pools and the
 tail cells leave no shared room: no posted TLP is admitted, and the tails wait for posted cells.
