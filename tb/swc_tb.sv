@@ -11,6 +11,7 @@ module swc_tb;
   localparam int INGRESS_DATA_CREDITS[3] = '{256, 6, 32};
 
   localparam real SHIFT_PERIOD_NS = 2.5;
+  localparam string PCIE = "PCI Express Base Specification";
 
   typedef enum int {GEN_OFF, GEN_WORKLOAD, GEN_PERMUTE, GEN_SINGLE, GEN_PAIRS, GEN_BACKGROUND} generator_t;
 
@@ -798,6 +799,69 @@ module swc_tb;
       end
   endfunction
 
+  // A completion that the core generates for a request of port p leaves on p with the request's
+  // requester ID and tag. When its fields differ from the expected ones, each differing field is
+  // reported with its rule, and the completion counts as delivered.
+  function automatic int match_generated(int p, tlp_item got);
+    tlp_item expected;
+    beat_t want;
+    beat_t have;
+    beat_t fields;
+    bit rest_same;
+    string answer;
+    for (int n = 0; n < expect_q[p][p][COMPLETION].size(); n++) begin
+      expected = expect_q[p][p][COMPLETION].at(n);
+      if (expected.source == null || expected.beats[0][95:72] != got.beats[0][95:72])
+        continue;
+      want = expected.beats[0];
+      have = got.beats[0];
+      answer = $sformatf("port %0d %s completion of %s", p, want[47:45] == 3'b001 ? "UR" : "SC",
+                         request_text(expected.source.beats[0]));
+      if (have[31:24] != want[31:24])
+        fail($sformatf("%s: fmt and type %08b, expected %08b, CplLk for MRdLk (%s, Table 2-3)", answer,
+                       have[31:24], want[31:24], PCIE));
+      if (have[63:48] != want[63:48])
+        fail($sformatf("%s: completer ID %04h, expected %04h, from the bridge's last configuration write (%s, 2.2.9)",
+                       answer, have[63:48], want[63:48], PCIE));
+      if (have[47:45] != want[47:45])
+        fail($sformatf("%s: status %03b, expected %03b", answer, have[47:45], want[47:45]));
+      if (have[43:32] != want[43:32])
+        fail($sformatf("%s: byte count %0d, expected %0d, %s", answer, have[43:32], want[43:32],
+                       byte_count_rule(expected.source.beats[0])));
+      if (have[70:64] != want[70:64])
+        fail($sformatf("%s: lower address %02h, expected %02h, %s (%s, 2.2.9)", answer, have[70:64], want[70:64],
+                       tlp_memory_read(expected.source.beats[0]) ? "the first enabled byte" : "zero", PCIE));
+
+      // every other bit, and the data of a read completion
+      fields = '1;
+      fields[31:24] = '0;
+      fields[63:45] = '0;
+      fields[43:32] = '0;
+      fields[70:64] = '0;
+      rest_same = got.beats.size() == expected.beats.size() && ((have ^ want) & expected.masks[0] & fields) == '0;
+      for (int k = 1; rest_same && k < got.beats.size(); k++)
+        rest_same = ((got.beats[k] ^ expected.beats[k]) & expected.masks[k]) == '0;
+      if (!rest_same)
+        fail($sformatf("%s: %0d beats from header %032h, expected %0d beats from %032h", answer, got.beats.size(),
+                       have, expected.beats.size(), want));
+
+      expect_q[p][p][COMPLETION].remove(n);
+      expected.source.delivered = 1;
+      expected.source.tx_cycle = got.tx_cycle;
+      expected.source.response = got;
+      return p;
+    end
+    return -1;
+  endfunction
+
+  function automatic string byte_count_rule(beat_t request);
+    if (tlp_memory_read(request))
+      return $sformatf("the bytes left as for a Successful Completion (%s, 2.3.1.1)", PCIE);
+    if (tlp_atomic(request))
+      return $sformatf("the AtomicOp operand size (%s, 2.2.9)", PCIE);
+    return $sformatf("4 for this request (%s, 2.2.9)", PCIE);
+  endfunction
+
   function automatic void match_tx(int p, tlp_item got);
     int klass;
     int hit;
@@ -828,6 +892,8 @@ module swc_tb;
                 hit = i;
               end
       end
+      if (hit < 0 && klass == COMPLETION)
+        hit = match_generated(p, got);
       if (hit < 0) begin
         fail($sformatf("port %0d sent a TLP that was never sent in or was changed: %s", p, got.describe()));
         for (int i = 0; i < 6; i++)

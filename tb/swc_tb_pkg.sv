@@ -10,14 +10,18 @@ package swc_tb_pkg;
   localparam int COMPLETION = 2;
 
   localparam logic [4:0] TYPE_MEM = 5'b00000;
+  localparam logic [4:0] TYPE_MEM_LOCKED = 5'b00001;
   localparam logic [4:0] TYPE_IO = 5'b00010;
   localparam logic [4:0] TYPE_CFG0 = 5'b00100;
   localparam logic [4:0] TYPE_CFG1 = 5'b00101;
   localparam logic [4:0] TYPE_CPL = 5'b01010;
+  localparam logic [4:0] TYPE_CPL_LOCKED = 5'b01011;
   localparam logic [4:0] TYPE_MSG_RC = 5'b10000;
   localparam logic [4:0] TYPE_MSG_ADDRESS = 5'b10001;
   localparam logic [4:0] TYPE_MSG_ID = 5'b10010;
   localparam logic [4:0] TYPE_FETCH_ADD = 5'b01100;
+  localparam logic [4:0] TYPE_SWAP = 5'b01101;
+  localparam logic [4:0] TYPE_CAS = 5'b01110;
 
   localparam logic [15:0] HOST_ID = 16'h0000;
 
@@ -86,6 +90,84 @@ package swc_tb_pkg;
     if (b[29])
       return {b[95:64], b[127:98], 2'b00};
     return {32'h0, b[95:66], 2'b00};
+  endfunction
+
+  function automatic bit tlp_atomic(beat_t b);
+    return tlp_type(b) == TYPE_FETCH_ADD || tlp_type(b) == TYPE_SWAP || tlp_type(b) == TYPE_CAS;
+  endfunction
+
+  function automatic bit tlp_memory_read(beat_t b);
+    return !tlp_has_data(b) && (tlp_type(b) == TYPE_MEM || tlp_type(b) == TYPE_MEM_LOCKED);
+  endfunction
+
+  function automatic logic [3:0] first_be(beat_t b);
+    return b[35:32];
+  endfunction
+
+  function automatic logic [3:0] last_be(beat_t b);
+    return b[39:36];
+  endfunction
+
+  function automatic int lowest_enabled(logic [3:0] enables);
+    for (int k = 0; k < 4; k++)
+      if (enables[k])
+        return k;
+    return 0;
+  endfunction
+
+  function automatic int highest_enabled(logic [3:0] enables);
+    for (int k = 3; k >= 0; k--)
+      if (enables[k])
+        return k;
+    return 0;
+  endfunction
+
+  // Byte count of the one completion that would answer a whole request with Successful
+  // Completion. The field holds 4096 as zero.
+  function automatic logic [11:0] request_byte_count(beat_t b);
+    int length;
+    length = tlp_length(b);
+    if (tlp_memory_read(b)) begin
+      if (length == 1)
+        return 12'(highest_enabled(first_be(b)) - lowest_enabled(first_be(b)) + 1);
+      return 12'(4 * length - lowest_enabled(first_be(b)) - (3 - highest_enabled(last_be(b))));
+    end
+    if (tlp_type(b) == TYPE_CAS)
+      return 12'(2 * length);
+    if (tlp_atomic(b))
+      return 12'(4 * length);
+    return 12'd4;
+  endfunction
+
+  function automatic logic [6:0] request_lower_address(beat_t b);
+    logic [63:0] address;
+    if (!tlp_memory_read(b))
+      return 7'd0;
+    address = tlp_address(b);
+    return {address[6:2], 2'(lowest_enabled(first_be(b)))};
+  endfunction
+
+  function automatic string request_text(beat_t b);
+    string name;
+    case (tlp_type(b))
+      TYPE_MEM: name = "MRd";
+      TYPE_MEM_LOCKED: name = "MRdLk";
+      TYPE_IO: name = tlp_has_data(b) ? "IOWr" : "IORd";
+      TYPE_CFG0: name = tlp_has_data(b) ? "CfgWr0" : "CfgRd0";
+      TYPE_CFG1: name = tlp_has_data(b) ? "CfgWr1" : "CfgRd1";
+      TYPE_FETCH_ADD: name = "FetchAdd";
+      TYPE_SWAP: name = "Swap";
+      TYPE_CAS: name = "CAS";
+      default: name = $sformatf("type %05b", tlp_type(b));
+    endcase
+    if (tlp_memory_read(b))
+      return $sformatf("%s length %0d, BE %04b/%04b, address %0h", name, tlp_length(b), first_be(b), last_be(b),
+                       tlp_address(b));
+    if (tlp_atomic(b))
+      return $sformatf("%s length %0d", name, tlp_length(b));
+    if (tlp_type(b) == TYPE_CFG0 || tlp_type(b) == TYPE_CFG1)
+      return $sformatf("%s bus %02h device %0d function %0d", name, b[95:88], b[87:83], b[82:80]);
+    return name;
   endfunction
 
   function automatic string class_name(int klass);
@@ -359,6 +441,7 @@ package swc_tb_pkg;
     logic [43:0] prefetch_base[NUM_PORTS];
     logic [43:0] prefetch_limit[NUM_PORTS];
     logic [15:0] command[NUM_PORTS];
+    logic [15:0] captured_id[NUM_PORTS];          // bus and device of the last configuration write completed
     logic [3:0] owner;
     logic [2:0] alpha;
     logic [7:0] np_pool[NUM_PORTS];
@@ -380,6 +463,7 @@ package swc_tb_pkg;
         prefetch_base[p] = '1;
         prefetch_limit[p] = '0;
         command[p] = 0;
+        captured_id[p] = 0;
         np_pool[p] = 6;
         cpl_pool[p] = 24;
         drops[p] = 0;
@@ -409,9 +493,7 @@ package swc_tb_pkg;
     endfunction
 
     function logic [15:0] completer_id(int port);
-      logic [4:0] device;
-      device = is_drive(port) ? 5'(port) : 5'd0;
-      return {primary_bus[port], device, 3'b000};
+      return captured_id[port];
     endfunction
 
     function bit in_windows(int port, logic [63:0] address);
@@ -525,23 +607,30 @@ package swc_tb_pkg;
       offset = {head[75:72], head[71:66], 2'b00};
       write = tlp_has_data(head);
       if (write) begin
+        // A write's own completion already carries the bus and device that it supplies.
+        captured_id[bridge] = {head[95:88], head[87:83], 3'b000};
         item = generated(completer_id(bridge), head, 3'b000, 0, 0);
         for (int k = 0; k < 4; k++)
           if (head[32 + k])
             enables[8 * k +: 8] = 8'hFF;
         value = (register_read(bridge, offset) & ~enables) | (config_payload(payload[31:0]) & enables);
         register_write(bridge, offset, value);
-        // The completer's primary bus may be taken before or after a write of its own bus register.
-        if (offset == 12'h018)
-          item.masks[0][63:56] = 8'h00;
       end else begin
         item = generated(completer_id(bridge), head, 3'b000, 1, register_read(bridge, offset));
       end
       return item;
     endfunction
 
-    function tlp_item unsupported(int port, beat_t head);
-      return generated(completer_id(port), head, 3'b001, 0, 0);
+    // The byte count and lower address are those of a Successful Completion, and a locked read
+    // gets CplLk.
+    function tlp_item unsupported(int bridge, beat_t head);
+      tlp_item item;
+      item = generated(completer_id(bridge), head, 3'b001, 0, 0);
+      item.beats[0][43:32] = request_byte_count(head);
+      item.beats[0][70:64] = request_lower_address(head);
+      if (tlp_type(head) == TYPE_MEM_LOCKED)
+        item.beats[0][28:24] = TYPE_CPL_LOCKED;
+      return item;
     endfunction
 
     // ROUTING
@@ -593,6 +682,11 @@ package swc_tb_pkg;
           last_kind = ROUTE_UNSUPPORTED;
         end
         expected.egress = ingress;
+      end else if (drive >= 0 && kind == TYPE_CFG1 && bus == secondary_bus[drive] && head[87:83] != 5'd0) begin
+        // Only device 0 sits on a drive's link, so its bridge answers every other device.
+        expected = unsupported(drive, head);
+        expected.egress = ingress;
+        last_kind = ROUTE_UNSUPPORTED;
       end else if (drive >= 0) begin
         expected = sent.copy();
         expected.egress = drive;
