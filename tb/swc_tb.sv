@@ -13,7 +13,8 @@ module swc_tb;
   localparam real SHIFT_PERIOD_NS = 2.5;
   localparam string PCIE = "PCI Express Base Specification";
 
-  typedef enum int {GEN_OFF, GEN_WORKLOAD, GEN_PERMUTE, GEN_SINGLE, GEN_PAIRS, GEN_BACKGROUND} generator_t;
+  typedef enum int {GEN_OFF, GEN_WORKLOAD, GEN_PERMUTE, GEN_SINGLE, GEN_PAIRS, GEN_BACKGROUND, GEN_SMALL} generator_t;
+  typedef enum int {UNMATCHED_IO_WRITE, UNMATCHED_FETCH_ADD, UNMATCHED_CONFIG_WRITE} unmatched_t;
 
   // CLOCKS AND RESET
   real period_ns;
@@ -266,6 +267,12 @@ module swc_tb;
   bit generate_on[6];
   int generate_step[6];
   int generate_size;
+  unmatched_t unmatched_kind;
+  bit [5:0] unmatched_ports;                      // ports that put unmatched requests into GEN_SMALL
+  int unmatched_sent[6];
+  int unmatched_last_slot[6];                     // requests after which rx_ready fell
+  int unmatched_watch[6];                         // cycle at which rx_ready shows the FIFO full
+  bit rx_stall_seen[6];
   int generated[6];
   logic [7:0] tag_next[6];
   logic [7:0] config_tag[6];
@@ -532,6 +539,10 @@ module swc_tb;
       port_up_cycle[p] = 0;
       generate_step[p] = 0;
       generated[p] = 0;
+      unmatched_sent[p] = 0;
+      unmatched_last_slot[p] = 0;
+      unmatched_watch[p] = -1;
+      rx_stall_seen[p] = 0;
       tag_next[p] = 8'h00;
       config_tag[p] = 8'hC0;
       set_partner_credits(p, 24, 192, 12, 24, 24, 192);
@@ -625,8 +636,12 @@ module swc_tb;
       sample_release(p);
     if (rx_valid[p] && rx_ready[p])
       sample_rx(p);
-    if (rx_valid[p] && !rx_ready[p])
+    if (rx_valid[p] && !rx_ready[p]) begin
       rx_not_ready[p]++;
+      rx_stall_seen[p] = 1;
+    end
+    if (cycle == unmatched_watch[p] && !rx_ready[p])
+      unmatched_last_slot[p]++;
     sample_tx(p);
     if (cr_valid[p]) begin
       credit_sample_cycle[p] = cycle;
@@ -690,6 +705,8 @@ module swc_tb;
     rx_presenting[p] = 0;
     rx_beat[p]++;
     if (rx_beat[p] == item.beats.size()) begin
+      if (item.note == "unmatched")
+        unmatched_watch[p] = cycle + 1;
       item.rx_end_cycle = cycle;
       rx_current[p] = null;
       rx_beat[p] = 0;
@@ -1049,9 +1066,17 @@ module swc_tb;
   endfunction
 
   // TRAFFIC PATTERNS
+  // In GEN_SMALL a port of unmatched_ports sends its unmatched request next after rx_ready held
+  // back one of its beats, so that the request's header tends to take the FIFO's last free slot.
   function automatic void refill(int p);
     if (generator == GEN_OFF || !generate_on[p])
       return;
+    if (generator == GEN_SMALL && unmatched_ports[p] && rx_stall_seen[p] && rx_current[p] == null &&
+        rx_header_credits[p][NONPOSTED] >= 1 && rx_data_credits[p][NONPOSTED] >= 1) begin
+      send_q[p].push_front(unmatched_request(p, generate_step[p]));
+      generate_step[p]++;
+      rx_stall_seen[p] = 0;
+    end
     while (send_q[p].size() < 3) begin
       send_q[p].push(next_generated(p, generate_step[p]));
       generate_step[p]++;
@@ -1114,6 +1139,11 @@ module swc_tb;
           return sized_tlp(p, step[0] ? first + 1 : first, generate_size, step);
         return sized_tlp(p, step[0] ? host : peer_of(p), generate_size, step);
       end
+      GEN_SMALL: begin
+        if (!switch_model::is_drive(p))
+          return sized_tlp(p, step[0] ? first + 1 : first, $urandom_range(1, 3), step);
+        return sized_tlp(p, step[0] ? host : peer_of(p), $urandom_range(1, 3), step);
+      end
       default: begin
         if (!switch_model::is_drive(p)) begin
           if (step % 3 == 2)
@@ -1125,6 +1155,25 @@ module swc_tb;
         return memory_write(p, host_address(step[1], step * 64), 16);
       end
     endcase
+  endfunction
+
+  // A non-posted request with one payload beat that no window or bus range claims
+  function automatic tlp_item unmatched_request(int p, int step);
+    tlp_item item;
+    unmatched_sent[p]++;
+    case (unmatched_kind)
+      UNMATCHED_IO_WRITE:
+        item = make_io(requester_of(p), next_tag(p), 1, 32'h0000_2000 + 32'(4 * step), signature(p));
+      UNMATCHED_FETCH_ADD: begin
+        item = make_memory(requester_of(p), next_tag(p), 1, host_address(step[1], 8 * step), 1, 0,
+                           signature(p));
+        item.beats[0][28:24] = TYPE_FETCH_ADD;
+      end
+      default:
+        item = make_config(requester_of(p), next_tag(p), step[1], 1, 8'd1, 5'(p), 3'd0, 12'h004, signature(p));
+    endcase
+    item.note = "unmatched";
+    return item;
   endfunction
 
   function automatic void start_generator(generator_t kind, int beats, bit [5:0] ports);
@@ -2616,18 +2665,96 @@ module swc_tb;
       review_pending_self();
   endtask
 
-  // The ordering run goes on with the review cases, from a fresh bench and a core reset. The
-  // errors of the ordering part are carried over, since a fresh bench starts its count at zero.
-  task automatic review_from_reset();
-    int ordering_errors;
-    string ordering_first;
-    wait_idle(400, "ordering run");
-    ordering_errors = errors;
-    ordering_first = first_error;
+  // UNSUPPORTED REQUESTS AT A FULL CELL FIFO
+  // Every port sends 1- to 3-beat posted writes within its virtual switch at one beat per cycle,
+  // and the named ports slip in a request with one payload beat that nothing claims. At full rate
+  // the FIFOs fill for a few cycles at a time, with a first or a later cell at the head. With 24
+  // shared cells admission holds a first cell at the head for many cycles.
+  localparam int URFULL_CYCLES = 300;
+
+  task automatic urfull_phase(string name, bit last_slot_needed);
+    int sent;
+    int last_slot;
+    case_note = $sformatf("Routing, UR at a full cell FIFO (%s)", name);
+    for (int p = 0; p < 6; p++) begin
+      unmatched_sent[p] = 0;
+      unmatched_last_slot[p] = 0;
+      rx_stall_seen[p] = 0;
+    end
+    start_generator(GEN_SMALL, 0, 6'b111111);
+    repeat (URFULL_CYCLES) @(posedge core_clk);
+    stop_generator();
+    wait_idle(600, name);
+    sent = 0;
+    last_slot = 0;
+    for (int p = 0; p < 6; p++) begin
+      sent += unmatched_sent[p];
+      last_slot += unmatched_last_slot[p];
+    end
+    $display("INFO %s: %0d unmatched requests, %0d of them followed by rx_ready low, ended at cycle %0d", name, sent,
+             last_slot, cycle);
+    if (last_slot_needed && last_slot == 0)
+      fail("no unmatched request took the last free slot of its cell FIFO");
+    case_note = "";
+  endtask
+
+  task automatic urfull_kind(unmatched_t kind, bit [5:0] ports, string name);
+    unmatched_kind = kind;
+    unmatched_ports = ports;
+    urfull_phase($sformatf("%s, full rate", name), 0);
+
+    review_shared_room(0, 24);
+    urfull_phase($sformatf("%s, 24 shared cells", name), 1);
+    unmatched_ports = 0;
+  endtask
+
+  // +case=NAME runs one case of the urfull run.
+  function automatic bit case_selected(string name);
+    string wanted;
+    if (!$value$plusargs("case=%s", wanted))
+      return 1;
+    return wanted == name;
+  endfunction
+
+  // A later kind starts from reset, which gives back the shared room that the kind before took.
+  task automatic urfull_restart();
+    reset_core(8);
+    configure_switch();
+  endtask
+
+  task automatic test_urfull();
+    start_core();
+    configure_switch();
+    if (case_selected("iowr"))
+      urfull_kind(UNMATCHED_IO_WRITE, 6'b001001, "IOWr at a host");
+    if (case_selected("fetchadd")) begin
+      urfull_restart();
+      urfull_kind(UNMATCHED_FETCH_ADD, 6'b001001, "FetchAdd at a host");
+    end
+    if (case_selected("cfgwr")) begin
+      urfull_restart();
+      urfull_kind(UNMATCHED_CONFIG_WRITE, 6'b110110, "CfgWr at a drive");
+    end
+    wait_credits_home(200);
+  endtask
+
+  // A run that goes on from a fresh bench and a core reset carries over the errors of the part
+  // before, since a fresh bench starts its count at zero.
+  task automatic restart_bench(string part);
+    int part_errors;
+    string part_first;
+    wait_idle(400, $sformatf("%s run", part));
+    $display("INFO %s part ended at cycle %0d", part, cycle);
+    part_errors = errors;
+    part_first = first_error;
     init_bench();
-    errors = ordering_errors;
-    first_error = ordering_first;
+    errors = part_errors;
+    first_error = part_first;
     assert_reset();
+  endtask
+
+  task automatic review_from_reset();
+    restart_bench("ordering");
     test_review();
   endtask
 
@@ -2653,7 +2780,12 @@ module swc_tb;
       "smalltlp": test_smalltlp();
       "npblock": test_npblock();
       "threshold": test_threshold();
-      "routing": test_routing();
+      "routing": begin
+        test_routing();
+        restart_bench("routing");
+        test_urfull();
+      end
+      "urfull": test_urfull();
       "reset": test_reset();
       "passthru": test_passthru();
       "shift": test_shift();

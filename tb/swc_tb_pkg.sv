@@ -301,6 +301,10 @@ package swc_tb_pkg;
       items.push_back(item);
     endfunction
 
+    function void push_front(tlp_item item);
+      items.push_front(item);
+    endfunction
+
     function tlp_item pop();
       return items.pop_front();
     endfunction
