@@ -2708,7 +2708,7 @@ module swc_tb;
     unmatched_ports = 0;
   endtask
 
-  // +case=NAME runs one case of the urfull run.
+  // +case=NAME runs one case of the urfull or cplfields run.
   function automatic bit case_selected(string name);
     string wanted;
     if (!$value$plusargs("case=%s", wanted))
@@ -2735,6 +2735,139 @@ module swc_tb;
       urfull_restart();
       urfull_kind(UNMATCHED_CONFIG_WRITE, 6'b110110, "CfgWr at a drive");
     end
+    wait_credits_home(200);
+  endtask
+
+  // COMPLETION FIELDS
+  // The scoreboard names each field of a generated completion that differs from the switch model.
+  task automatic answered(int port, tlp_item request, int limit = 200);
+    send(port, request);
+    wait_delivered(request, limit, $sformatf("completion of %s from port %0d", request_text(request.beats[0]), port));
+  endtask
+
+  function automatic tlp_item read_request(int port, bit locked, logic [63:0] address, int length,
+                                           logic [3:0] first, logic [3:0] last);
+    tlp_item item;
+    item = make_memory(requester_of(port), next_tag(port), 0, address, length, 0, 0);
+    item.beats[0][35:32] = first;
+    item.beats[0][39:36] = last;
+    if (locked)
+      item.beats[0][28:24] = TYPE_MEM_LOCKED;
+    return item;
+  endfunction
+
+  function automatic tlp_item atomic_request(int port, logic [4:0] kind, logic [63:0] address, int length);
+    tlp_item item;
+    item = make_memory(requester_of(port), next_tag(port), 1, address, length, 0, signature(port));
+    item.beats[0][28:24] = kind;
+    return item;
+  endfunction
+
+  // Completer IDs from reset on. Host 0 supplies bus AA and device 12 to its bridge, then bus 33
+  // and device 5 with a write that sets its internal bus to 5C, and reaches drive 1's bridge as
+  // device 1 on bus 5C. Drive 1's primary bus is set to 47, so that it differs from what its
+  // bridge captures. Host 3's bridge keeps zero.
+  task automatic completer_cases();
+    logic [31:0] value;
+    answered(1, make_config(drive_id(1), next_tag(1), 0, 0, 8'd0, 5'd0, 3'd0, 12'h000, 0));
+    answered(0, make_io(HOST_ID, next_tag(0), 0, 32'h1000, 0));
+
+    config_access(0, 0, 1, 8'hAA, 5'h12, 12'h004, 32'h0000_0006, value);
+    config_access(0, 0, 0, 8'h00, 5'h00, 12'h004, 0, value);
+    answered(0, make_io(HOST_ID, next_tag(0), 0, 32'h1004, 0));
+    answered(3, make_io(HOST_ID, next_tag(3), 0, 32'h1008, 0));
+
+    config_access(0, 0, 1, 8'h33, 5'h05, 12'h018, 32'h0060_5C00, value);
+    answered(0, read_request(0, 0, 64'h4000_0000, 1, 4'b1111, 4'b0000));
+
+    config_access(0, 1, 1, 8'h5C, 5'd1, 12'h018, 32'h0004_0247, value);
+    config_access(0, 1, 0, 8'h5C, 5'd1, 12'h018, 0, value);
+    answered(1, make_config(drive_id(1), next_tag(1), 1, 1, 8'h5C, 5'd1, 3'd0, 12'h004, 32'h6));
+    answered(1, make_config(drive_id(1), next_tag(1), 0, 0, 8'h00, 5'd0, 3'd0, 12'h018, 0));
+  endtask
+
+  // Drive 1's bridge holds buses 02 to 04. On its secondary bus only device 0 is forwarded, as
+  // Type 0, and every other device gets UR from drive 1's bridge on port 0. A request that is
+  // sent on to the drive gets no completion, so the wait for one is kept short.
+  task automatic device_cases();
+    logic [31:0] value;
+    int forwarded;
+    config_write(0, 0, 12'h018, 32'h0005_0100);
+    config_write(0, 1, 12'h018, 32'h0004_0201);
+    forwarded = tx_tlps[1];
+    case_note = $sformatf("device numbers on drive 1's link (%s, 7.3.1)", PCIE);
+    answered(0, make_config(HOST_ID, next_tag(0), 1, 1, 8'h02, 5'd2, 3'd0, 12'h010, 32'hFFFF_FFFF), 40);
+    answered(0, make_config(HOST_ID, next_tag(0), 1, 0, 8'h02, 5'd1, 3'd0, 12'h000, 0), 40);
+    answered(0, make_config(HOST_ID, next_tag(0), 1, 0, 8'h02, 5'd31, 3'd0, 12'h000, 0), 40);
+    answered(0, make_config(HOST_ID, next_tag(0), 1, 1, 8'h02, 5'd16, 3'd7, 12'h004, 32'h6), 40);
+    if (tx_tlps[1] != forwarded)
+      fail($sformatf("%0d configuration requests to devices 1 to 31 of bus 02 left on port 1",
+                     tx_tlps[1] - forwarded));
+
+    answered(0, make_config(HOST_ID, next_tag(0), 1, 1, 8'h02, 5'd0, 3'd0, 12'h010, 32'hFFFF_FFFF));
+    answered(0, make_config(HOST_ID, next_tag(0), 1, 0, 8'h02, 5'd0, 3'd5, 12'h000, 0));
+    answered(0, make_config(HOST_ID, next_tag(0), 1, 0, 8'h03, 5'd9, 3'd0, 12'h000, 0));
+    config_read(0, 1, 12'h018, value);
+    case_note = "";
+  endtask
+
+  // Reads of every byte-enable form and AtomicOps, none in a window. Each completes with UR. The
+  // first requests cover one rule each, so that every rule shows before the error limit.
+  task automatic unsupported_cases(int port);
+    tlp_item items[$];
+    items.push_back(read_request(port, 0, 64'h71C8_468C, 563, 4'b1000, 4'b1100));
+    items.push_back(read_request(port, 1, 64'h20_0000_0300, 16, 4'b1110, 4'b0111));
+    items.push_back(atomic_request(port, TYPE_CAS, 64'h4000_0440, 8));
+    items.push_back(atomic_request(port, TYPE_FETCH_ADD, 64'h20_0000_0408, 2));
+    items.push_back(atomic_request(port, TYPE_SWAP, 64'h20_0000_0418, 2));
+    items.push_back(read_request(port, 0, 64'h4000_0044, 1, 4'b0110, 4'b0000));
+    items.push_back(read_request(port, 0, 64'h4000_0034, 1, 4'b0101, 4'b0000));
+    items.push_back(read_request(port, 0, 64'h4000_0020, 2, 4'b1010, 4'b0101));
+    items.push_back(read_request(port, 0, 64'h4000_0010, 1, 4'b1111, 4'b0000));
+    items.push_back(read_request(port, 0, 64'h4000_007C, 1, 4'b1000, 4'b0000));
+    items.push_back(read_request(port, 0, 64'h4000_0008, 1, 4'b0000, 4'b0000));
+    items.push_back(read_request(port, 0, 64'h4000_0030, 1, 4'b1001, 4'b0000));
+    items.push_back(read_request(port, 0, 64'h4000_0038, 1, 4'b1010, 4'b0000));
+    items.push_back(read_request(port, 0, 64'h4000_0058, 2, 4'b1100, 4'b0011));
+    items.push_back(read_request(port, 0, 64'h4000_0064, 3, 4'b1110, 4'b0001));
+    items.push_back(read_request(port, 0, 64'h20_0000_0034, 4, 4'b1100, 4'b0011));
+    items.push_back(read_request(port, 0, 64'h4000_1000, 1024, 4'b1111, 4'b1111));
+    items.push_back(read_request(port, 0, 64'h4000_2000, 128, 4'b1111, 4'b1111));
+    items.push_back(read_request(port, 1, 64'h4000_0204, 1, 4'b1111, 4'b0000));
+    items.push_back(atomic_request(port, TYPE_FETCH_ADD, 64'h4000_0400, 1));
+    items.push_back(atomic_request(port, TYPE_SWAP, 64'h4000_0410, 1));
+    items.push_back(atomic_request(port, TYPE_CAS, 64'h4000_0420, 2));
+    items.push_back(atomic_request(port, TYPE_CAS, 64'h20_0000_0430, 4));
+    foreach (items[n])
+      send(port, items[n]);
+    foreach (items[n])
+      wait_delivered(items[n], 300, $sformatf("completion of %s from port %0d", request_text(items[n].beats[0]),
+                                              port));
+  endtask
+
+  // Each case starts from reset, where every completer ID is zero.
+  task automatic test_cplfields();
+    tlp_item example;
+    example = read_request(0, 0, 64'h71C8_468C, 563, 4'b1000, 4'b1100);
+    if (request_byte_count(example.beats[0]) != 12'd2249 || request_lower_address(example.beats[0]) != 7'h0F)
+      fail($sformatf("the bench's own rule gives byte count %0d and lower address %02h for %s, not 2249 and 0F",
+                     request_byte_count(example.beats[0]), request_lower_address(example.beats[0]),
+                     request_text(example.beats[0])));
+    start_core();
+    if (case_selected("reads")) begin
+      unsupported_cases(0);
+      unsupported_cases(3);
+      wait_idle(200, "unsupported reads and AtomicOps");
+    end
+    if (case_selected("completer")) begin
+      reset_core(8);
+      completer_cases();
+    end
+    if (case_selected("devices")) begin
+      reset_core(8);
+      device_cases();
+    end
+    wait_idle(200, "completion fields");
     wait_credits_home(200);
   endtask
 
@@ -2784,8 +2917,11 @@ module swc_tb;
         test_routing();
         restart_bench("routing");
         test_urfull();
+        restart_bench("urfull");
+        test_cplfields();
       end
       "urfull": test_urfull();
+      "cplfields": test_cplfields();
       "reset": test_reset();
       "passthru": test_passthru();
       "shift": test_shift();
