@@ -11,8 +11,10 @@ module swc_tb;
   localparam int INGRESS_DATA_CREDITS[3] = '{256, 6, 32};
 
   localparam real SHIFT_PERIOD_NS = 2.5;
+  localparam string PCIE = "PCI Express Base Specification";
 
-  typedef enum int {GEN_OFF, GEN_WORKLOAD, GEN_PERMUTE, GEN_SINGLE, GEN_PAIRS, GEN_BACKGROUND} generator_t;
+  typedef enum int {GEN_OFF, GEN_WORKLOAD, GEN_PERMUTE, GEN_SINGLE, GEN_PAIRS, GEN_BACKGROUND, GEN_SMALL} generator_t;
+  typedef enum int {UNMATCHED_IO_WRITE, UNMATCHED_FETCH_ADD, UNMATCHED_CONFIG_WRITE} unmatched_t;
 
   // CLOCKS AND RESET
   real period_ns;
@@ -265,6 +267,12 @@ module swc_tb;
   bit generate_on[6];
   int generate_step[6];
   int generate_size;
+  unmatched_t unmatched_kind;
+  bit [5:0] unmatched_ports;                      // ports that put unmatched requests into GEN_SMALL
+  int unmatched_sent[6];
+  int unmatched_last_slot[6];                     // requests after which rx_ready fell
+  int unmatched_watch[6];                         // cycle at which rx_ready shows the FIFO full
+  bit rx_stall_seen[6];
   int generated[6];
   logic [7:0] tag_next[6];
   logic [7:0] config_tag[6];
@@ -531,6 +539,10 @@ module swc_tb;
       port_up_cycle[p] = 0;
       generate_step[p] = 0;
       generated[p] = 0;
+      unmatched_sent[p] = 0;
+      unmatched_last_slot[p] = 0;
+      unmatched_watch[p] = -1;
+      rx_stall_seen[p] = 0;
       tag_next[p] = 8'h00;
       config_tag[p] = 8'hC0;
       set_partner_credits(p, 24, 192, 12, 24, 24, 192);
@@ -624,8 +636,12 @@ module swc_tb;
       sample_release(p);
     if (rx_valid[p] && rx_ready[p])
       sample_rx(p);
-    if (rx_valid[p] && !rx_ready[p])
+    if (rx_valid[p] && !rx_ready[p]) begin
       rx_not_ready[p]++;
+      rx_stall_seen[p] = 1;
+    end
+    if (cycle == unmatched_watch[p] && !rx_ready[p])
+      unmatched_last_slot[p]++;
     sample_tx(p);
     if (cr_valid[p]) begin
       credit_sample_cycle[p] = cycle;
@@ -689,6 +705,8 @@ module swc_tb;
     rx_presenting[p] = 0;
     rx_beat[p]++;
     if (rx_beat[p] == item.beats.size()) begin
+      if (item.note == "unmatched")
+        unmatched_watch[p] = cycle + 1;
       item.rx_end_cycle = cycle;
       rx_current[p] = null;
       rx_beat[p] = 0;
@@ -798,6 +816,69 @@ module swc_tb;
       end
   endfunction
 
+  // A completion that the core generates for a request of port p leaves on p with the request's
+  // requester ID and tag. When its fields differ from the expected ones, each differing field is
+  // reported with its rule, and the completion counts as delivered.
+  function automatic int match_generated(int p, tlp_item got);
+    tlp_item expected;
+    beat_t want;
+    beat_t have;
+    beat_t fields;
+    bit rest_same;
+    string answer;
+    for (int n = 0; n < expect_q[p][p][COMPLETION].size(); n++) begin
+      expected = expect_q[p][p][COMPLETION].at(n);
+      if (expected.source == null || expected.beats[0][95:72] != got.beats[0][95:72])
+        continue;
+      want = expected.beats[0];
+      have = got.beats[0];
+      answer = $sformatf("port %0d %s completion of %s", p, want[47:45] == 3'b001 ? "UR" : "SC",
+                         request_text(expected.source.beats[0]));
+      if (have[31:24] != want[31:24])
+        fail($sformatf("%s: fmt and type %08b, expected %08b, CplLk for MRdLk (%s, Table 2-3)", answer,
+                       have[31:24], want[31:24], PCIE));
+      if (have[63:48] != want[63:48])
+        fail($sformatf("%s: completer ID %04h, expected %04h, from the bridge's last configuration write (%s, 2.2.9)",
+                       answer, have[63:48], want[63:48], PCIE));
+      if (have[47:45] != want[47:45])
+        fail($sformatf("%s: status %03b, expected %03b", answer, have[47:45], want[47:45]));
+      if (have[43:32] != want[43:32])
+        fail($sformatf("%s: byte count %0d, expected %0d, %s", answer, have[43:32], want[43:32],
+                       byte_count_rule(expected.source.beats[0])));
+      if (have[70:64] != want[70:64])
+        fail($sformatf("%s: lower address %02h, expected %02h, %s (%s, 2.2.9)", answer, have[70:64], want[70:64],
+                       tlp_memory_read(expected.source.beats[0]) ? "the first enabled byte" : "zero", PCIE));
+
+      // every other bit, and the data of a read completion
+      fields = '1;
+      fields[31:24] = '0;
+      fields[63:45] = '0;
+      fields[43:32] = '0;
+      fields[70:64] = '0;
+      rest_same = got.beats.size() == expected.beats.size() && ((have ^ want) & expected.masks[0] & fields) == '0;
+      for (int k = 1; rest_same && k < got.beats.size(); k++)
+        rest_same = ((got.beats[k] ^ expected.beats[k]) & expected.masks[k]) == '0;
+      if (!rest_same)
+        fail($sformatf("%s: %0d beats from header %032h, expected %0d beats from %032h", answer, got.beats.size(),
+                       have, expected.beats.size(), want));
+
+      expect_q[p][p][COMPLETION].remove(n);
+      expected.source.delivered = 1;
+      expected.source.tx_cycle = got.tx_cycle;
+      expected.source.response = got;
+      return p;
+    end
+    return -1;
+  endfunction
+
+  function automatic string byte_count_rule(beat_t request);
+    if (tlp_memory_read(request))
+      return $sformatf("the bytes left as for a Successful Completion (%s, 2.3.1.1)", PCIE);
+    if (tlp_atomic(request))
+      return $sformatf("the AtomicOp operand size (%s, 2.2.9)", PCIE);
+    return $sformatf("4 for this request (%s, 2.2.9)", PCIE);
+  endfunction
+
   function automatic void match_tx(int p, tlp_item got);
     int klass;
     int hit;
@@ -828,6 +909,8 @@ module swc_tb;
                 hit = i;
               end
       end
+      if (hit < 0 && klass == COMPLETION)
+        hit = match_generated(p, got);
       if (hit < 0) begin
         fail($sformatf("port %0d sent a TLP that was never sent in or was changed: %s", p, got.describe()));
         for (int i = 0; i < 6; i++)
@@ -983,9 +1066,17 @@ module swc_tb;
   endfunction
 
   // TRAFFIC PATTERNS
+  // In GEN_SMALL a port of unmatched_ports sends its unmatched request next after rx_ready held
+  // back one of its beats, so that the request's header tends to take the FIFO's last free slot.
   function automatic void refill(int p);
     if (generator == GEN_OFF || !generate_on[p])
       return;
+    if (generator == GEN_SMALL && unmatched_ports[p] && rx_stall_seen[p] && rx_current[p] == null &&
+        rx_header_credits[p][NONPOSTED] >= 1 && rx_data_credits[p][NONPOSTED] >= 1) begin
+      send_q[p].push_front(unmatched_request(p, generate_step[p]));
+      generate_step[p]++;
+      rx_stall_seen[p] = 0;
+    end
     while (send_q[p].size() < 3) begin
       send_q[p].push(next_generated(p, generate_step[p]));
       generate_step[p]++;
@@ -1048,6 +1139,11 @@ module swc_tb;
           return sized_tlp(p, step[0] ? first + 1 : first, generate_size, step);
         return sized_tlp(p, step[0] ? host : peer_of(p), generate_size, step);
       end
+      GEN_SMALL: begin
+        if (!switch_model::is_drive(p))
+          return sized_tlp(p, step[0] ? first + 1 : first, $urandom_range(1, 3), step);
+        return sized_tlp(p, step[0] ? host : peer_of(p), $urandom_range(1, 3), step);
+      end
       default: begin
         if (!switch_model::is_drive(p)) begin
           if (step % 3 == 2)
@@ -1059,6 +1155,25 @@ module swc_tb;
         return memory_write(p, host_address(step[1], step * 64), 16);
       end
     endcase
+  endfunction
+
+  // A non-posted request with one payload beat that no window or bus range claims
+  function automatic tlp_item unmatched_request(int p, int step);
+    tlp_item item;
+    unmatched_sent[p]++;
+    case (unmatched_kind)
+      UNMATCHED_IO_WRITE:
+        item = make_io(requester_of(p), next_tag(p), 1, 32'h0000_2000 + 32'(4 * step), signature(p));
+      UNMATCHED_FETCH_ADD: begin
+        item = make_memory(requester_of(p), next_tag(p), 1, host_address(step[1], 8 * step), 1, 0,
+                           signature(p));
+        item.beats[0][28:24] = TYPE_FETCH_ADD;
+      end
+      default:
+        item = make_config(requester_of(p), next_tag(p), step[1], 1, 8'd1, 5'(p), 3'd0, 12'h004, signature(p));
+    endcase
+    item.note = "unmatched";
+    return item;
   endfunction
 
   function automatic void start_generator(generator_t kind, int beats, bit [5:0] ports);
@@ -2550,18 +2665,229 @@ module swc_tb;
       review_pending_self();
   endtask
 
-  // The ordering run goes on with the review cases, from a fresh bench and a core reset. The
-  // errors of the ordering part are carried over, since a fresh bench starts its count at zero.
-  task automatic review_from_reset();
-    int ordering_errors;
-    string ordering_first;
-    wait_idle(400, "ordering run");
-    ordering_errors = errors;
-    ordering_first = first_error;
+  // UNSUPPORTED REQUESTS AT A FULL CELL FIFO
+  // Every port sends 1- to 3-beat posted writes within its virtual switch at one beat per cycle,
+  // and the named ports slip in a request with one payload beat that nothing claims. At full rate
+  // the FIFOs fill for a few cycles at a time, with a first or a later cell at the head. With 24
+  // shared cells admission holds a first cell at the head for many cycles.
+  localparam int URFULL_CYCLES = 300;
+
+  task automatic urfull_phase(string name, bit last_slot_needed);
+    int sent;
+    int last_slot;
+    case_note = $sformatf("Routing, UR at a full cell FIFO (%s)", name);
+    for (int p = 0; p < 6; p++) begin
+      unmatched_sent[p] = 0;
+      unmatched_last_slot[p] = 0;
+      rx_stall_seen[p] = 0;
+    end
+    start_generator(GEN_SMALL, 0, 6'b111111);
+    repeat (URFULL_CYCLES) @(posedge core_clk);
+    stop_generator();
+    wait_idle(600, name);
+    sent = 0;
+    last_slot = 0;
+    for (int p = 0; p < 6; p++) begin
+      sent += unmatched_sent[p];
+      last_slot += unmatched_last_slot[p];
+    end
+    $display("INFO %s: %0d unmatched requests, %0d of them followed by rx_ready low, ended at cycle %0d", name, sent,
+             last_slot, cycle);
+    if (last_slot_needed && last_slot == 0)
+      fail("no unmatched request took the last free slot of its cell FIFO");
+    case_note = "";
+  endtask
+
+  task automatic urfull_kind(unmatched_t kind, bit [5:0] ports, string name);
+    unmatched_kind = kind;
+    unmatched_ports = ports;
+    urfull_phase($sformatf("%s, full rate", name), 0);
+
+    review_shared_room(0, 24);
+    urfull_phase($sformatf("%s, 24 shared cells", name), 1);
+    unmatched_ports = 0;
+  endtask
+
+  // +case=NAME runs one case of the urfull or cplfields run.
+  function automatic bit case_selected(string name);
+    string wanted;
+    if (!$value$plusargs("case=%s", wanted))
+      return 1;
+    return wanted == name;
+  endfunction
+
+  // A later kind starts from reset, which gives back the shared room that the kind before took.
+  task automatic urfull_restart();
+    reset_core(8);
+    configure_switch();
+  endtask
+
+  task automatic test_urfull();
+    start_core();
+    configure_switch();
+    if (case_selected("iowr"))
+      urfull_kind(UNMATCHED_IO_WRITE, 6'b001001, "IOWr at a host");
+    if (case_selected("fetchadd")) begin
+      urfull_restart();
+      urfull_kind(UNMATCHED_FETCH_ADD, 6'b001001, "FetchAdd at a host");
+    end
+    if (case_selected("cfgwr")) begin
+      urfull_restart();
+      urfull_kind(UNMATCHED_CONFIG_WRITE, 6'b110110, "CfgWr at a drive");
+    end
+    wait_credits_home(200);
+  endtask
+
+  // COMPLETION FIELDS
+  // The scoreboard names each field of a generated completion that differs from the switch model.
+  task automatic answered(int port, tlp_item request, int limit = 200);
+    send(port, request);
+    wait_delivered(request, limit, $sformatf("completion of %s from port %0d", request_text(request.beats[0]), port));
+  endtask
+
+  function automatic tlp_item read_request(int port, bit locked, logic [63:0] address, int length,
+                                           logic [3:0] first, logic [3:0] last);
+    tlp_item item;
+    item = make_memory(requester_of(port), next_tag(port), 0, address, length, 0, 0);
+    item.beats[0][35:32] = first;
+    item.beats[0][39:36] = last;
+    if (locked)
+      item.beats[0][28:24] = TYPE_MEM_LOCKED;
+    return item;
+  endfunction
+
+  function automatic tlp_item atomic_request(int port, logic [4:0] kind, logic [63:0] address, int length);
+    tlp_item item;
+    item = make_memory(requester_of(port), next_tag(port), 1, address, length, 0, signature(port));
+    item.beats[0][28:24] = kind;
+    return item;
+  endfunction
+
+  // Completer IDs from reset on. Host 0 supplies bus AA and device 12 to its bridge, then bus 33
+  // and device 5 with a write that sets its internal bus to 5C, and reaches drive 1's bridge as
+  // device 1 on bus 5C. Drive 1's primary bus is set to 47, so that it differs from what its
+  // bridge captures. Host 3's bridge keeps zero.
+  task automatic completer_cases();
+    logic [31:0] value;
+    answered(1, make_config(drive_id(1), next_tag(1), 0, 0, 8'd0, 5'd0, 3'd0, 12'h000, 0));
+    answered(0, make_io(HOST_ID, next_tag(0), 0, 32'h1000, 0));
+
+    config_access(0, 0, 1, 8'hAA, 5'h12, 12'h004, 32'h0000_0006, value);
+    config_access(0, 0, 0, 8'h00, 5'h00, 12'h004, 0, value);
+    answered(0, make_io(HOST_ID, next_tag(0), 0, 32'h1004, 0));
+    answered(3, make_io(HOST_ID, next_tag(3), 0, 32'h1008, 0));
+
+    config_access(0, 0, 1, 8'h33, 5'h05, 12'h018, 32'h0060_5C00, value);
+    answered(0, read_request(0, 0, 64'h4000_0000, 1, 4'b1111, 4'b0000));
+
+    config_access(0, 1, 1, 8'h5C, 5'd1, 12'h018, 32'h0004_0247, value);
+    config_access(0, 1, 0, 8'h5C, 5'd1, 12'h018, 0, value);
+    answered(1, make_config(drive_id(1), next_tag(1), 1, 1, 8'h5C, 5'd1, 3'd0, 12'h004, 32'h6));
+    answered(1, make_config(drive_id(1), next_tag(1), 0, 0, 8'h00, 5'd0, 3'd0, 12'h018, 0));
+  endtask
+
+  // Drive 1's bridge holds buses 02 to 04. On its secondary bus only device 0 is forwarded, as
+  // Type 0, and every other device gets UR from drive 1's bridge on port 0. A request that is
+  // sent on to the drive gets no completion, so the wait for one is kept short.
+  task automatic device_cases();
+    logic [31:0] value;
+    int forwarded;
+    config_write(0, 0, 12'h018, 32'h0005_0100);
+    config_write(0, 1, 12'h018, 32'h0004_0201);
+    forwarded = tx_tlps[1];
+    case_note = $sformatf("device numbers on drive 1's link (%s, 7.3.1)", PCIE);
+    answered(0, make_config(HOST_ID, next_tag(0), 1, 1, 8'h02, 5'd2, 3'd0, 12'h010, 32'hFFFF_FFFF), 40);
+    answered(0, make_config(HOST_ID, next_tag(0), 1, 0, 8'h02, 5'd1, 3'd0, 12'h000, 0), 40);
+    answered(0, make_config(HOST_ID, next_tag(0), 1, 0, 8'h02, 5'd31, 3'd0, 12'h000, 0), 40);
+    answered(0, make_config(HOST_ID, next_tag(0), 1, 1, 8'h02, 5'd16, 3'd7, 12'h004, 32'h6), 40);
+    if (tx_tlps[1] != forwarded)
+      fail($sformatf("%0d configuration requests to devices 1 to 31 of bus 02 left on port 1",
+                     tx_tlps[1] - forwarded));
+
+    answered(0, make_config(HOST_ID, next_tag(0), 1, 1, 8'h02, 5'd0, 3'd0, 12'h010, 32'hFFFF_FFFF));
+    answered(0, make_config(HOST_ID, next_tag(0), 1, 0, 8'h02, 5'd0, 3'd5, 12'h000, 0));
+    answered(0, make_config(HOST_ID, next_tag(0), 1, 0, 8'h03, 5'd9, 3'd0, 12'h000, 0));
+    config_read(0, 1, 12'h018, value);
+    case_note = "";
+  endtask
+
+  // Reads of every byte-enable form and AtomicOps, none in a window. Each completes with UR. The
+  // first requests cover one rule each, so that every rule shows before the error limit.
+  task automatic unsupported_cases(int port);
+    tlp_item items[$];
+    items.push_back(read_request(port, 0, 64'h71C8_468C, 563, 4'b1000, 4'b1100));
+    items.push_back(read_request(port, 1, 64'h20_0000_0300, 16, 4'b1110, 4'b0111));
+    items.push_back(atomic_request(port, TYPE_CAS, 64'h4000_0440, 8));
+    items.push_back(atomic_request(port, TYPE_FETCH_ADD, 64'h20_0000_0408, 2));
+    items.push_back(atomic_request(port, TYPE_SWAP, 64'h20_0000_0418, 2));
+    items.push_back(read_request(port, 0, 64'h4000_0044, 1, 4'b0110, 4'b0000));
+    items.push_back(read_request(port, 0, 64'h4000_0034, 1, 4'b0101, 4'b0000));
+    items.push_back(read_request(port, 0, 64'h4000_0020, 2, 4'b1010, 4'b0101));
+    items.push_back(read_request(port, 0, 64'h4000_0010, 1, 4'b1111, 4'b0000));
+    items.push_back(read_request(port, 0, 64'h4000_007C, 1, 4'b1000, 4'b0000));
+    items.push_back(read_request(port, 0, 64'h4000_0008, 1, 4'b0000, 4'b0000));
+    items.push_back(read_request(port, 0, 64'h4000_0030, 1, 4'b1001, 4'b0000));
+    items.push_back(read_request(port, 0, 64'h4000_0038, 1, 4'b1010, 4'b0000));
+    items.push_back(read_request(port, 0, 64'h4000_0058, 2, 4'b1100, 4'b0011));
+    items.push_back(read_request(port, 0, 64'h4000_0064, 3, 4'b1110, 4'b0001));
+    items.push_back(read_request(port, 0, 64'h20_0000_0034, 4, 4'b1100, 4'b0011));
+    items.push_back(read_request(port, 0, 64'h4000_1000, 1024, 4'b1111, 4'b1111));
+    items.push_back(read_request(port, 0, 64'h4000_2000, 128, 4'b1111, 4'b1111));
+    items.push_back(read_request(port, 1, 64'h4000_0204, 1, 4'b1111, 4'b0000));
+    items.push_back(atomic_request(port, TYPE_FETCH_ADD, 64'h4000_0400, 1));
+    items.push_back(atomic_request(port, TYPE_SWAP, 64'h4000_0410, 1));
+    items.push_back(atomic_request(port, TYPE_CAS, 64'h4000_0420, 2));
+    items.push_back(atomic_request(port, TYPE_CAS, 64'h20_0000_0430, 4));
+    foreach (items[n])
+      send(port, items[n]);
+    foreach (items[n])
+      wait_delivered(items[n], 300, $sformatf("completion of %s from port %0d", request_text(items[n].beats[0]),
+                                              port));
+  endtask
+
+  // Each case starts from reset, where every completer ID is zero.
+  task automatic test_cplfields();
+    tlp_item example;
+    example = read_request(0, 0, 64'h71C8_468C, 563, 4'b1000, 4'b1100);
+    if (request_byte_count(example.beats[0]) != 12'd2249 || request_lower_address(example.beats[0]) != 7'h0F)
+      fail($sformatf("the bench's own rule gives byte count %0d and lower address %02h for %s, not 2249 and 0F",
+                     request_byte_count(example.beats[0]), request_lower_address(example.beats[0]),
+                     request_text(example.beats[0])));
+    start_core();
+    if (case_selected("reads")) begin
+      unsupported_cases(0);
+      unsupported_cases(3);
+      wait_idle(200, "unsupported reads and AtomicOps");
+    end
+    if (case_selected("completer")) begin
+      reset_core(8);
+      completer_cases();
+    end
+    if (case_selected("devices")) begin
+      reset_core(8);
+      device_cases();
+    end
+    wait_idle(200, "completion fields");
+    wait_credits_home(200);
+  endtask
+
+  // A run that goes on from a fresh bench and a core reset carries over the errors of the part
+  // before, since a fresh bench starts its count at zero.
+  task automatic restart_bench(string part);
+    int part_errors;
+    string part_first;
+    wait_idle(400, $sformatf("%s run", part));
+    $display("INFO %s part ended at cycle %0d", part, cycle);
+    part_errors = errors;
+    part_first = first_error;
     init_bench();
-    errors = ordering_errors;
-    first_error = ordering_first;
+    errors = part_errors;
+    first_error = part_first;
     assert_reset();
+  endtask
+
+  task automatic review_from_reset();
+    restart_bench("ordering");
     test_review();
   endtask
 
@@ -2587,7 +2913,15 @@ module swc_tb;
       "smalltlp": test_smalltlp();
       "npblock": test_npblock();
       "threshold": test_threshold();
-      "routing": test_routing();
+      "routing": begin
+        test_routing();
+        restart_bench("routing");
+        test_urfull();
+        restart_bench("urfull");
+        test_cplfields();
+      end
+      "urfull": test_urfull();
+      "cplfields": test_cplfields();
       "reset": test_reset();
       "passthru": test_passthru();
       "shift": test_shift();
