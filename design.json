@@ -62,8 +62,7 @@
       "+test=npblock",
       "+test=threshold",
       "+test=routing",
-      "+test=reset",
-      "+test=passthru",
+      "+test=reset,passthru",
       "+test=shift"
     ]
   },

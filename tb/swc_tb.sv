@@ -798,10 +798,20 @@ module swc_tb;
       end
   endfunction
 
+  // The rule that a TLP broke by leaving ahead of an older one of its ingress and class
+  function automatic string order_rule(tlp_item passed, tlp_item got);
+    if (got.klass() == POSTED)
+      return "a posted request must not pass a posted request (PCI Express Base Specification, 2.4)";
+    if (got.klass() == COMPLETION && passed.klass() == COMPLETION && got.beats[0][95:72] == passed.beats[0][95:72])
+      return "completions of one transaction must not pass each other (PCI Express Base Specification, 2.4)";
+    return "TLPs of one ingress and class leave in arrival order (plan, Ordering)";
+  endfunction
+
   function automatic void match_tx(int p, tlp_item got);
     int klass;
     int hit;
     tlp_item expected;
+    tlp_item older;
     klass = got.klass();
     hit = -1;
     for (int i = 0; i < 6 && hit < 0; i++)
@@ -812,8 +822,10 @@ module swc_tb;
       for (int i = 0; i < 6; i++)
         for (int n = 1; n < expect_q[i][p][klass].size(); n++)
           if (hit < 0 && expect_q[i][p][klass].at(n).same_as(got)) begin
-            fail($sformatf("port %0d TLP from port %0d left ahead of %0d older %s TLPs of its class: %s",
-                           p, i, n, class_name(klass), got.describe()));
+            older = expect_q[i][p][klass].at(0);
+            fail($sformatf("port %0d %s TLP %0d from port %0d left before its older TLP %0d (%0d passed), against %s: %s",
+                           p, class_name(klass), expect_q[i][p][klass].at(n).seq, i, older.seq, n,
+                           order_rule(older, got), got.describe()));
             expect_q[i][p][klass].remove(n);
             hit = i;
           end
@@ -840,7 +852,10 @@ module swc_tb;
     expected = expect_q[hit][p][klass].pop();
     if (klass != POSTED && !tlp_may_pass_posted(got.beats[0]) && expect_q[hit][p][POSTED].size() != 0 &&
         expect_q[hit][p][POSTED].at(0).seq < expected.seq)
-      fail($sformatf("port %0d %s TLP passed an older posted TLP from port %0d: %s", p, class_name(klass), hit,
+      fail($sformatf("port %0d %s TLP %0d passed older posted TLP %0d from port %0d, against %s: %s", p,
+                     class_name(klass), expected.seq, expect_q[hit][p][POSTED].at(0).seq, hit,
+                     klass == COMPLETION ? "a completion without RO must not pass a posted request (PCI Express Base Specification, 2.4)"
+                                         : "a request must not pass a posted request (plan, Ordering)",
                      got.describe()));
     if (expected.source != null) begin
       expected.source.delivered = 1;
@@ -2550,32 +2565,28 @@ module swc_tb;
       review_pending_self();
   endtask
 
-  // The ordering run goes on with the review cases, from a fresh bench and a core reset. The
-  // errors of the ordering part are carried over, since a fresh bench starts its count at zero.
-  task automatic review_from_reset();
-    int ordering_errors;
-    string ordering_first;
-    wait_idle(400, "ordering run");
-    ordering_errors = errors;
-    ordering_first = first_error;
+  // Runs of one simulation each start from a fresh bench and a core reset. The errors of the
+  // runs before are carried over, since a fresh bench starts its count at zero.
+  task automatic restart_bench(string what);
+    int carried_errors;
+    string carried_first;
+    wait_idle(400, what);
+    carried_errors = errors;
+    carried_first = first_error;
     init_bench();
-    errors = ordering_errors;
-    first_error = ordering_first;
+    errors = carried_errors;
+    first_error = carried_first;
     assert_reset();
+  endtask
+
+  // The ordering run goes on with the review cases.
+  task automatic review_from_reset();
+    restart_bench("ordering run");
     test_review();
   endtask
 
-  // MAIN
-  localparam int WATCHDOG_CYCLES = 60000;
-
-  initial begin
-    bench_live = 0;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    void'($urandom(32'h5A17));
-    verbose = $test$plusargs("verbose");
-    init_bench();
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
       "ordering": begin
@@ -2592,8 +2603,34 @@ module swc_tb;
       "passthru": test_passthru();
       "shift": test_shift();
       "review": test_review();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // MAIN
+  localparam int WATCHDOG_CYCLES = 60000;
+
+  // +test= takes one run or several separated by commas.
+  initial begin
+    string names[$];
+    int from;
+    bench_live = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($urandom(32'h5A17));
+    verbose = $test$plusargs("verbose");
+    init_bench();
+    from = 0;
+    for (int k = 0; k <= test_name.len(); k++)
+      if (k == test_name.len() || test_name[k] == ",") begin
+        names.push_back(test_name.substr(from, k - 1));
+        from = k + 1;
+      end
+    foreach (names[k]) begin
+      if (k > 0)
+        restart_bench($sformatf("%s run", names[k - 1]));
+      run_test(names[k]);
+    end
     conclude();
   end
 
