@@ -63,7 +63,8 @@
       "+test=threshold",
       "+test=routing",
       "+test=reset,passthru",
-      "+test=shift"
+      "+test=shift",
+      "+test=handoff,inorder"
     ]
   },
   "spec": "doc/plan.rst",

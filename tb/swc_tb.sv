@@ -4,6 +4,7 @@ module swc_tb;
   import swc_tb_pkg::*;
 
   localparam int TX_GAP_BOUND = 8;
+  localparam int STALL_BOUND = 64;
   localparam int MAX_ERRORS = 20;
   localparam int BUFFER_CELLS = 512;              // 64 cells per bank, NUM_BANKS of the core
 
@@ -12,7 +13,7 @@ module swc_tb;
 
   localparam real SHIFT_PERIOD_NS = 2.5;
 
-  typedef enum int {GEN_OFF, GEN_WORKLOAD, GEN_PERMUTE, GEN_SINGLE, GEN_PAIRS, GEN_BACKGROUND} generator_t;
+  typedef enum int {GEN_OFF, GEN_WORKLOAD, GEN_PERMUTE, GEN_SINGLE, GEN_PAIRS, GEN_BACKGROUND, GEN_SHORT} generator_t;
 
   // CLOCKS AND RESET
   real period_ns;
@@ -204,6 +205,7 @@ module swc_tb;
   bit verbose;
   bit credits_in_reset;
   bit gap_check_on;
+  bit stall_check_on;
   bit concluded;
   string case_note;                               // review row of the running case, put before errors
   string review_case;                             // the one review case to run, or all
@@ -240,6 +242,7 @@ module swc_tb;
   logic tx_held_eop[6];
   int tx_gap[6];
   int tx_gap_max;
+  int tx_stall[6];
   int tx_idle_inside[6];
   int partner_header[6][3];
   int partner_data[6][3];
@@ -262,6 +265,9 @@ module swc_tb;
 
   // traffic generation
   generator_t generator;
+  int unsigned draw_state;
+  bit short_completions;
+  bit ready_by_draw;
   bit generate_on[6];
   int generate_step[6];
   int generate_size;
@@ -448,6 +454,7 @@ module swc_tb;
       tx_sop_seen[p] = 0;
       tx_stalled[p] = 0;
       tx_gap[p] = 0;
+      tx_stall[p] = 0;
       credit_q[p].clear();
       port_up[p] = 0;
       generate_on[p] = 0;
@@ -481,11 +488,14 @@ module swc_tb;
     trace_on = 0;
     credits_in_reset = 0;
     gap_check_on = 0;
+    stall_check_on = 0;
     cycle = 0;
     tx_gap_max = 0;
     credit_start_delay = 4;
     generator = GEN_OFF;
     generate_size = 17;
+    short_completions = 0;
+    ready_by_draw = 0;
     passthru_valid_from = 3;
     reset_fall_cycle = 0;
     reset_release_cycle = 1 << 30;
@@ -725,6 +735,13 @@ module swc_tb;
 
     if (!tx_valid[p] && tx_current[p] == null && stored_waiting(p))
       tx_waiting_idle[p]++;
+    if (stall_check_on && !tx_valid[p] && tx_current[p] == null && stored_waiting(p)) begin
+      tx_stall[p]++;
+      if (tx_stall[p] == STALL_BOUND)
+        fail($sformatf("port %0d idle for %0d cycles with a stored TLP and its credits", p, STALL_BOUND));
+    end else begin
+      tx_stall[p] = 0;
+    end
     if (!(tx_valid[p] && tx_ready[p]))
       return;
     beat = tx_data[p];
@@ -883,7 +900,7 @@ module swc_tb;
         refill(p);
         drive_rx(p);
         drive_credit(p);
-        tx_ready[p] = tx_ready_pct[p] >= 100 || $urandom_range(0, 99) < tx_ready_pct[p];
+        tx_ready[p] = tx_ready_pct[p] >= 100 || (ready_by_draw ? draw(0, 99) : $urandom_range(0, 99)) < tx_ready_pct[p];
       end
       drive_passthru();
     end
@@ -1032,9 +1049,26 @@ module swc_tb;
     return memory_write(p, host_address(step[0], step * 512), length);
   endfunction
 
+  // Sizes and targets come from this generator rather than $urandom, so that a seed gives the same
+  // traffic in every simulator.
+  function automatic int draw(int low, int high);
+    draw_state = draw_state * 32'd1103515245 + 32'd12345;
+    return low + int'((draw_state >> 16) % 32'(high - low + 1));
+  endfunction
+
+  // Completions from port p to target carry one requester ID and tag, as the parts of one read.
+  function automatic tlp_item transaction_completion(int p, int target, int beats);
+    logic [15:0] requester;
+    requester = switch_model::is_drive(target) ? drive_id(target) : HOST_ID;
+    return make_completion(requester_of(p), requester, 8'h40 + 8'(p), beats == 1 ? 0 : 4 * (beats - 1), 0,
+                           signature(p));
+  endfunction
+
   function automatic tlp_item next_generated(int p, int step);
     int host;
     int first;
+    int target;
+    int beats;
     host = switch_model::is_drive(p) ? model.host_of(p) : p;
     first = host + 1;
     case (generator)
@@ -1062,6 +1096,16 @@ module swc_tb;
         if (!switch_model::is_drive(p))
           return sized_tlp(p, step[0] ? first + 1 : first, generate_size, step);
         return sized_tlp(p, step[0] ? host : peer_of(p), generate_size, step);
+      end
+      GEN_SHORT: begin
+        if (!switch_model::is_drive(p))
+          target = draw(0, 1) != 0 ? first + 1 : first;
+        else
+          target = draw(0, 1) != 0 ? host : peer_of(p);
+        beats = draw(1, 5);
+        if (short_completions && draw(0, 2) == 0)
+          return transaction_completion(p, target, beats);
+        return sized_tlp(p, target, beats, step);
       end
       default: begin
         if (!switch_model::is_drive(p)) begin
@@ -2184,6 +2228,109 @@ module swc_tb;
       fail("pass-through checked for too few cycles");
   endtask
 
+  // HAND-OFF
+  // With every drive in host 0's virtual switch, drives 1, 4 and 5 start posted writes of 9 to 33
+  // beats to drive 2 in one cycle, so that first cells of two ingresses can name the same unwritten
+  // cell of the third in the posted queue of egress 2. Then host 0's configuration reads meet
+  // completions of drives 1 and 2 in host 0's completion queue. Each seed is a round from reset.
+  // The completion rounds are not judged on rate, because the completion credits that the pools
+  // advertise at rx keep the drives below it.
+  localparam int HANDOFF_POSTED_SEEDS[2] = '{1, 2};
+  localparam int HANDOFF_COMPLETION_SEEDS[2] = '{4, 5};
+  localparam int HANDOFF_WRITES = 10;
+  localparam int HANDOFF_READS = 40;
+  localparam logic [11:0] HANDOFF_READ_OFFSETS[4] = '{12'h000, 12'h008, 12'h018, 12'h020};
+
+  task automatic handoff_round(int round);
+    if (round == 0)
+      start_core();
+    else
+      reset_core(8);
+    configure_switch();
+  endtask
+
+  task automatic handoff_posted(int round, int seed);
+    int drives[3];
+    string what;
+    real rate;
+    int port;
+    drives = '{1, 4, 5};
+    what = $sformatf("posted writes to drive 2, seed %0d", seed);
+    handoff_round(round);
+    config_write(0, 0, 12'h100, 32'h0);
+    draw_state = seed;
+    for (int n = 0; n < HANDOFF_WRITES; n++)
+      foreach (drives[k])
+        send(drives[k], sized_tlp(drives[k], 2, draw(9, 33), n));
+    $display("INFO %s start at cycle %0d", what, cycle);
+    measure_rate(60, 400, 6'b000100, rate, port);
+    rate = $floor(rate * 10.0) / 10.0;
+    figure($sformatf("handoff_rate_seed%0d_pct", seed), rate);
+    if (rate < 99.0)
+      fail($sformatf("%s: egress 2 at %0.1f%% of port rate while three ingresses feed it, under 99%%", what, rate));
+    wait_idle(1200, what);
+  endtask
+
+  task automatic handoff_completions(int round, int seed);
+    tlp_item item;
+    string what;
+    int beats;
+    what = $sformatf("configuration reads and completions to host 0, seed %0d", seed);
+    handoff_round(round);
+    draw_state = seed;
+    for (int n = 0; n < HANDOFF_READS; n++) begin
+      item = make_config(HOST_ID, config_tag[0], 0, 0, 8'd0, 5'd0, 3'd0, HANDOFF_READ_OFFSETS[n % 4], 0);
+      config_tag[0] = config_tag[0] == 8'hFF ? 8'hC0 : config_tag[0] + 8'h01;
+      send(0, item);
+      for (int d = 1; d < 3; d++) begin
+        beats = draw(1, 9);
+        send(d, completion(d, HOST_ID, beats == 1 ? 0 : 4 * (beats - 1)));
+      end
+    end
+    $display("INFO %s start at cycle %0d", what, cycle);
+    wait_idle(1200, what);
+  endtask
+
+  task automatic test_handoff();
+    stall_check_on = 1;
+    foreach (HANDOFF_POSTED_SEEDS[k])
+      handoff_posted(k, HANDOFF_POSTED_SEEDS[k]);
+    foreach (HANDOFF_COMPLETION_SEEDS[k])
+      handoff_completions($size(HANDOFF_POSTED_SEEDS) + k, HANDOFF_COMPLETION_SEEDS[k]);
+    wait_credits_home(200);
+  endtask
+
+  // IN-CLASS ORDER
+  // Every port sends 1- to 5-beat posted TLPs to the two other ports of its virtual switch at one
+  // beat per cycle. After a reset, completions of one requester ID and tag per ingress and egress
+  // join them while every link partner takes tx beats at 80%. Both parts draw their traffic, and
+  // the second its tx_ready as well, from seeds of their own, so that they run alike in every
+  // simulator.
+  localparam int INORDER_POSTED_SEED = 8;
+  localparam int INORDER_MIXED_SEED = 73;
+  localparam int INORDER_CYCLES = 1500;
+
+  task automatic test_inorder();
+    stall_check_on = 1;
+    start_core();
+    configure_switch();
+    draw_state = INORDER_POSTED_SEED;
+    start_generator(GEN_SHORT, 0, 6'b111111);
+    repeat (INORDER_CYCLES) @(posedge core_clk);
+    finish_traffic(1000, "short posted TLPs");
+
+    reset_core(8);
+    configure_switch();
+    draw_state = INORDER_MIXED_SEED;
+    short_completions = 1;
+    ready_by_draw = 1;
+    for (int p = 0; p < 6; p++)
+      tx_ready_pct[p] = 80;
+    start_generator(GEN_SHORT, 0, 6'b111111);
+    repeat (INORDER_CYCLES) @(posedge core_clk);
+    finish_traffic(1000, "short posted TLPs and completions");
+  endtask
+
   // SCAN GROUPS AT THE PINS
   // Shift groups of the registers behind each output, as the scan chain report lists them.
   // Pass-through exit slices: pt_e_out slices 0 to 3, then pt_w_out slices 0 to 3.
@@ -2603,6 +2750,8 @@ module swc_tb;
       "passthru": test_passthru();
       "shift": test_shift();
       "review": test_review();
+      "handoff": test_handoff();
+      "inorder": test_inorder();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
