@@ -1,12 +1,14 @@
 `timescale 1ns/1ps
 
-module swc_tb;
+module swc_tb #(
+  parameter int NUM_BANKS = 8                     // must equal the core's own, which the bench leaves alone
+);
   import swc_tb_pkg::*;
 
   localparam int TX_GAP_BOUND = 8;
   localparam int STALL_BOUND = 64;
   localparam int MAX_ERRORS = 20;
-  localparam int BUFFER_CELLS = 512;              // 64 cells per bank, NUM_BANKS of the core
+  localparam int BUFFER_CELLS = 64 * NUM_BANKS;
 
   localparam int INGRESS_HEADER_CREDITS[3] = '{32, 6, 8};
   localparam int INGRESS_DATA_CREDITS[3] = '{256, 6, 32};
@@ -199,6 +201,7 @@ module swc_tb;
   string test_name;
   switch_model model;
   int errors;
+  int error_limit;
   string first_error;
   bit bench_live;
   bit trace_on;
@@ -242,6 +245,9 @@ module swc_tb;
   logic tx_held_eop[6];
   int tx_gap[6];
   int tx_gap_max;
+  int tx_gap_in_tlp[6];
+  int tx_gap_whole_rx_max;
+  int tx_gap_whole_rx_port;
   int tx_stall[6];
   int tx_idle_inside[6];
   int partner_header[6][3];
@@ -287,9 +293,9 @@ module swc_tb;
     errors++;
     if (errors == 1)
       first_error = message;
-    if (errors <= MAX_ERRORS)
+    if (errors <= error_limit)
       $display("ERROR cycle %0d: %s", cycle, message);
-    if (errors == MAX_ERRORS)
+    if (errors == error_limit)
       conclude();
   endfunction
 
@@ -454,6 +460,7 @@ module swc_tb;
       tx_sop_seen[p] = 0;
       tx_stalled[p] = 0;
       tx_gap[p] = 0;
+      tx_gap_in_tlp[p] = 0;
       tx_stall[p] = 0;
       credit_q[p].clear();
       port_up[p] = 0;
@@ -488,9 +495,11 @@ module swc_tb;
     trace_on = 0;
     credits_in_reset = 0;
     gap_check_on = 0;
+    error_limit = MAX_ERRORS;
     stall_check_on = 0;
     cycle = 0;
     tx_gap_max = 0;
+    tx_gap_whole_rx_max = 0;
     credit_start_delay = 4;
     generator = GEN_OFF;
     generate_size = 17;
@@ -729,6 +738,8 @@ module swc_tb;
       tx_idle_inside[p]++;
       if (tx_gap[p] > tx_gap_max)
         tx_gap_max = tx_gap[p];
+      if (tx_gap[p] > tx_gap_in_tlp[p])
+        tx_gap_in_tlp[p] = tx_gap[p];
       if (gap_check_on && tx_gap[p] == TX_GAP_BOUND + 1)
         fail($sformatf("port %0d tx idle for more than %0d cycles inside a TLP", p, TX_GAP_BOUND));
     end
@@ -759,6 +770,7 @@ module swc_tb;
       tx_expected_beats[p] = tlp_beats(beat);
       tx_sop_seen[p] = 0;
       tx_sop_cycle[p] = cycle;
+      tx_gap_in_tlp[p] = 0;
       klass = tlp_class(beat);
       partner_header[p][klass] -= 1;
       partner_data[p][klass] -= tlp_data_credits(beat);
@@ -824,6 +836,16 @@ module swc_tb;
     return "TLPs of one ingress and class leave in arrival order (plan, Ordering)";
   endfunction
 
+  // the longest tx gap inside TLPs whose rx had none
+  function automatic void note_gap(int p, tlp_item sent);
+    if (sent == null || sent.rx_end_cycle - sent.rx_cycle != sent.beats.size() - 1)
+      return;
+    if (tx_gap_in_tlp[p] > tx_gap_whole_rx_max) begin
+      tx_gap_whole_rx_max = tx_gap_in_tlp[p];
+      tx_gap_whole_rx_port = p;
+    end
+  endfunction
+
   function automatic void match_tx(int p, tlp_item got);
     int klass;
     int hit;
@@ -843,6 +865,7 @@ module swc_tb;
             fail($sformatf("port %0d %s TLP %0d from port %0d left before its older TLP %0d (%0d passed), against %s: %s",
                            p, class_name(klass), expect_q[i][p][klass].at(n).seq, i, older.seq, n,
                            order_rule(older, got), got.describe()));
+            note_gap(p, expect_q[i][p][klass].at(n).source);
             expect_q[i][p][klass].remove(n);
             hit = i;
           end
@@ -874,6 +897,7 @@ module swc_tb;
                      klass == COMPLETION ? "a completion without RO must not pass a posted request (PCI Express Base Specification, 2.4)"
                                          : "a request must not pass a posted request (plan, Ordering)",
                      got.describe()));
+    note_gap(p, expected.source);
     if (expected.source != null) begin
       expected.source.delivered = 1;
       expected.source.tx_cycle = got.tx_cycle;
@@ -2331,6 +2355,37 @@ module swc_tb;
     finish_traffic(1000, "short posted TLPs and completions");
   endtask
 
+  // BANK COUNTS
+  // Every size from 1 to 33 beats on all six ports, each ingress feeding one egress. Each size
+  // that misses the rate target or the gap bound gives one error, and the error limit is raised so
+  // that every size is still measured at a bank count that misses most of them.
+  task automatic test_banks();
+    real lowest;
+    real target;
+    int port;
+    error_limit = 100;
+    start_core();
+    configure_switch();
+    for (int beats = 1; beats <= 33; beats++) begin
+      case_note = $sformatf("%0d banks, %0d-beat TLPs", NUM_BANKS, beats);
+      tx_gap_whole_rx_max = 0;
+      target = $floor(990.0 * held_rate(beats)) / 10.0;
+      start_generator(GEN_PERMUTE, beats, 6'b111111);
+      measure_rate(200, 800, 6'b111111, lowest, port);
+      lowest = $floor(lowest * 10.0) / 10.0;
+      if (lowest < target)
+        fail($sformatf("port %0d at %0.1f%% of port rate, %0.1f points under the target of %0.1f%%", port, lowest,
+                       target - lowest, target));
+      finish_traffic(2000, $sformatf("%0d-beat streams", beats));
+      if (tx_gap_whole_rx_max > TX_GAP_BOUND)
+        fail($sformatf("port %0d tx idle for %0d cycles inside a TLP whose rx had no gap, over the bound of %0d",
+                       tx_gap_whole_rx_port, tx_gap_whole_rx_max, TX_GAP_BOUND));
+      figure($sformatf("banks_rate_%0dbeat_pct", beats), lowest);
+      figure($sformatf("banks_gap_%0dbeat_cycles", beats), tx_gap_whole_rx_max);
+    end
+    case_note = "";
+  endtask
+
   // SCAN GROUPS AT THE PINS
   // Shift groups of the registers behind each output, as the scan chain report lists them.
   // Pass-through exit slices: pt_e_out slices 0 to 3, then pt_w_out slices 0 to 3.
@@ -2752,6 +2807,7 @@ module swc_tb;
       "review": test_review();
       "handoff": test_handoff();
       "inorder": test_inorder();
+      "banks": test_banks();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
