@@ -10,7 +10,7 @@ BENCH_TESTS := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.jso
 	print(" ".join(a.split("=", 1)[1] for a in d["bench"]["plusargs"]))' 2>/dev/null)
 CORE_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])' 2>/dev/null)
 
-.PHONY: sim threshold-bad review-bad bench-faults reset-check reset-check-bad
+.PHONY: sim bench-banks threshold-bad review-bad bench-faults reset-check reset-check-bad
 
 # BENCH RUNS
 # One log per run in four states. A run passes when its log ends in BENCH PASS.
@@ -27,6 +27,36 @@ sim:
 	  else \
 	    echo "FAIL $$test: $$(grep -m1 '^BENCH FAIL\|ERROR' $(SIM_DIR)/bench/$$test.log)"; status=1; \
 	  fi; \
+	done; \
+	exit $$status
+
+# BANK COUNTS
+# The banks and workload runs at 7 and 9 banks, one log each. The bench may not set the core's
+# parameters, so each count runs on a copy of the RTL whose top takes it as its default, and the
+# bench's own NUM_BANKS follows through the top's parameter option.
+BANKS_DIR = $(SIM_DIR)/banks
+BANK_COUNTS = 7 9
+BANK_RUNS = banks workload
+
+bench-banks:
+	test -n "$(CORE_PERIOD_NS)" || { echo "bench-banks: no clock in design.json"; exit 1; }
+	rm -rf $(BANKS_DIR)
+	status=0; \
+	for banks in $(BANK_COUNTS); do \
+	  copy=$(BANKS_DIR)/$$banks; \
+	  mkdir -p $$copy; cp -r rtl $$copy/; \
+	  sed -i "s/^\(  parameter int NUM_BANKS = \)[0-9]*$$/\1$$banks/" $$copy/rtl/swc_core.sv; \
+	  grep -q "^  parameter int NUM_BANKS = $$banks$$" $$copy/rtl/swc_core.sv || \
+	    { echo "bench-banks: the copy of swc_core.sv does not take $$banks banks"; exit 1; }; \
+	  for test in $(BANK_RUNS); do \
+	    $(POPPY) sim $(addprefix $$copy/,$(RTL_FILES)) $(SIM_MODELS) $(BENCH_FILES) --top swc_tb -G NUM_BANKS=$$banks \
+	      --threads $(SIM_THREADS) +test=$$test +period_ns=$(CORE_PERIOD_NS) > $$copy/$$test.log 2>&1; \
+	    if [ $$? -eq 0 ] && [ "$$(tail -1 $$copy/$$test.log)" = "BENCH PASS" ]; then \
+	      echo "PASS $$test at $$banks banks"; \
+	    else \
+	      echo "FAIL $$test at $$banks banks: $$(tail -1 $$copy/$$test.log)"; grep "^ERROR" $$copy/$$test.log; status=1; \
+	    fi; \
+	  done; \
 	done; \
 	exit $$status
 
