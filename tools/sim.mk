@@ -125,7 +125,7 @@ bench-faults:
 	status=0; \
 	for patch_file in $(BENCH_FAULT_PATCHES); do \
 	  name=$$(basename $$patch_file .patch); test=$${name%%_*}; \
-	  case " $(BENCH_TESTS) " in *" $$test "*) ;; *) echo "bench-faults: no bench run $$test for $$patch_file"; exit 1;; esac; \
+	  case " $(subst $(comma), ,$(BENCH_TESTS)) " in *" $$test "*) ;; *) echo "bench-faults: no bench run $$test for $$patch_file"; exit 1;; esac; \
 	  copy=$(BENCH_FAULTS_DIR)/$$name; \
 	  mkdir -p $$copy; cp -r rtl $$copy/; \
 	  patch -s -p1 -d $$copy < $$patch_file || { echo "bench-faults: $$patch_file does not apply"; exit 1; }; \
