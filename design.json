@@ -62,9 +62,9 @@
       "+test=npblock",
       "+test=threshold",
       "+test=routing",
-      "+test=reset",
-      "+test=passthru",
-      "+test=shift"
+      "+test=reset,passthru",
+      "+test=shift",
+      "+test=handoff,inorder"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,11 +1,14 @@
 `timescale 1ns/1ps
 
-module swc_tb;
+module swc_tb #(
+  parameter int NUM_BANKS = 8                     // must equal the core's own, which the bench leaves alone
+);
   import swc_tb_pkg::*;
 
   localparam int TX_GAP_BOUND = 8;
+  localparam int STALL_BOUND = 64;
   localparam int MAX_ERRORS = 20;
-  localparam int BUFFER_CELLS = 512;              // 64 cells per bank, NUM_BANKS of the core
+  localparam int BUFFER_CELLS = 64 * NUM_BANKS;
 
   localparam int INGRESS_HEADER_CREDITS[3] = '{32, 6, 8};
   localparam int INGRESS_DATA_CREDITS[3] = '{256, 6, 32};
@@ -13,7 +16,7 @@ module swc_tb;
   localparam real SHIFT_PERIOD_NS = 2.5;
   localparam string PCIE = "PCI Express Base Specification";
 
-  typedef enum int {GEN_OFF, GEN_WORKLOAD, GEN_PERMUTE, GEN_SINGLE, GEN_PAIRS, GEN_BACKGROUND, GEN_SMALL} generator_t;
+  typedef enum int {GEN_OFF, GEN_WORKLOAD, GEN_PERMUTE, GEN_SINGLE, GEN_PAIRS, GEN_BACKGROUND, GEN_SMALL, GEN_SHORT} generator_t;
   typedef enum int {UNMATCHED_IO_WRITE, UNMATCHED_FETCH_ADD, UNMATCHED_CONFIG_WRITE} unmatched_t;
 
   // CLOCKS AND RESET
@@ -200,12 +203,14 @@ module swc_tb;
   string test_name;
   switch_model model;
   int errors;
+  int error_limit;
   string first_error;
   bit bench_live;
   bit trace_on;
   bit verbose;
   bit credits_in_reset;
   bit gap_check_on;
+  bit stall_check_on;
   bit concluded;
   string case_note;                               // review row of the running case, put before errors
   string review_case;                             // the one review case to run, or all
@@ -242,6 +247,10 @@ module swc_tb;
   logic tx_held_eop[6];
   int tx_gap[6];
   int tx_gap_max;
+  int tx_gap_in_tlp[6];
+  int tx_gap_whole_rx_max;
+  int tx_gap_whole_rx_port;
+  int tx_stall[6];
   int tx_idle_inside[6];
   int partner_header[6][3];
   int partner_data[6][3];
@@ -264,6 +273,9 @@ module swc_tb;
 
   // traffic generation
   generator_t generator;
+  int unsigned draw_state;
+  bit short_completions;
+  bit ready_by_draw;
   bit generate_on[6];
   int generate_step[6];
   int generate_size;
@@ -289,9 +301,9 @@ module swc_tb;
     errors++;
     if (errors == 1)
       first_error = message;
-    if (errors <= MAX_ERRORS)
+    if (errors <= error_limit)
       $display("ERROR cycle %0d: %s", cycle, message);
-    if (errors == MAX_ERRORS)
+    if (errors == error_limit)
       conclude();
   endfunction
 
@@ -456,6 +468,8 @@ module swc_tb;
       tx_sop_seen[p] = 0;
       tx_stalled[p] = 0;
       tx_gap[p] = 0;
+      tx_gap_in_tlp[p] = 0;
+      tx_stall[p] = 0;
       credit_q[p].clear();
       port_up[p] = 0;
       generate_on[p] = 0;
@@ -489,11 +503,16 @@ module swc_tb;
     trace_on = 0;
     credits_in_reset = 0;
     gap_check_on = 0;
+    error_limit = MAX_ERRORS;
+    stall_check_on = 0;
     cycle = 0;
     tx_gap_max = 0;
+    tx_gap_whole_rx_max = 0;
     credit_start_delay = 4;
     generator = GEN_OFF;
     generate_size = 17;
+    short_completions = 0;
+    ready_by_draw = 0;
     passthru_valid_from = 3;
     reset_fall_cycle = 0;
     reset_release_cycle = 1 << 30;
@@ -737,12 +756,21 @@ module swc_tb;
       tx_idle_inside[p]++;
       if (tx_gap[p] > tx_gap_max)
         tx_gap_max = tx_gap[p];
+      if (tx_gap[p] > tx_gap_in_tlp[p])
+        tx_gap_in_tlp[p] = tx_gap[p];
       if (gap_check_on && tx_gap[p] == TX_GAP_BOUND + 1)
         fail($sformatf("port %0d tx idle for more than %0d cycles inside a TLP", p, TX_GAP_BOUND));
     end
 
     if (!tx_valid[p] && tx_current[p] == null && stored_waiting(p))
       tx_waiting_idle[p]++;
+    if (stall_check_on && !tx_valid[p] && tx_current[p] == null && stored_waiting(p)) begin
+      tx_stall[p]++;
+      if (tx_stall[p] == STALL_BOUND)
+        fail($sformatf("port %0d idle for %0d cycles with a stored TLP and its credits", p, STALL_BOUND));
+    end else begin
+      tx_stall[p] = 0;
+    end
     if (!(tx_valid[p] && tx_ready[p]))
       return;
     beat = tx_data[p];
@@ -760,6 +788,7 @@ module swc_tb;
       tx_expected_beats[p] = tlp_beats(beat);
       tx_sop_seen[p] = 0;
       tx_sop_cycle[p] = cycle;
+      tx_gap_in_tlp[p] = 0;
       klass = tlp_class(beat);
       partner_header[p][klass] -= 1;
       partner_data[p][klass] -= tlp_data_credits(beat);
@@ -879,10 +908,30 @@ module swc_tb;
     return $sformatf("4 for this request (%s, 2.2.9)", PCIE);
   endfunction
 
+  // The rule that a TLP broke by leaving ahead of an older one of its ingress and class
+  function automatic string order_rule(tlp_item passed, tlp_item got);
+    if (got.klass() == POSTED)
+      return "a posted request must not pass a posted request (PCI Express Base Specification, 2.4)";
+    if (got.klass() == COMPLETION && passed.klass() == COMPLETION && got.beats[0][95:72] == passed.beats[0][95:72])
+      return "completions of one transaction must not pass each other (PCI Express Base Specification, 2.4)";
+    return "TLPs of one ingress and class leave in arrival order (plan, Ordering)";
+  endfunction
+
+  // the longest tx gap inside TLPs whose rx had none
+  function automatic void note_gap(int p, tlp_item sent);
+    if (sent == null || sent.rx_end_cycle - sent.rx_cycle != sent.beats.size() - 1)
+      return;
+    if (tx_gap_in_tlp[p] > tx_gap_whole_rx_max) begin
+      tx_gap_whole_rx_max = tx_gap_in_tlp[p];
+      tx_gap_whole_rx_port = p;
+    end
+  endfunction
+
   function automatic void match_tx(int p, tlp_item got);
     int klass;
     int hit;
     tlp_item expected;
+    tlp_item older;
     klass = got.klass();
     hit = -1;
     for (int i = 0; i < 6 && hit < 0; i++)
@@ -893,8 +942,11 @@ module swc_tb;
       for (int i = 0; i < 6; i++)
         for (int n = 1; n < expect_q[i][p][klass].size(); n++)
           if (hit < 0 && expect_q[i][p][klass].at(n).same_as(got)) begin
-            fail($sformatf("port %0d TLP from port %0d left ahead of %0d older %s TLPs of its class: %s",
-                           p, i, n, class_name(klass), got.describe()));
+            older = expect_q[i][p][klass].at(0);
+            fail($sformatf("port %0d %s TLP %0d from port %0d left before its older TLP %0d (%0d passed), against %s: %s",
+                           p, class_name(klass), expect_q[i][p][klass].at(n).seq, i, older.seq, n,
+                           order_rule(older, got), got.describe()));
+            note_gap(p, expect_q[i][p][klass].at(n).source);
             expect_q[i][p][klass].remove(n);
             hit = i;
           end
@@ -923,8 +975,12 @@ module swc_tb;
     expected = expect_q[hit][p][klass].pop();
     if (klass != POSTED && !tlp_may_pass_posted(got.beats[0]) && expect_q[hit][p][POSTED].size() != 0 &&
         expect_q[hit][p][POSTED].at(0).seq < expected.seq)
-      fail($sformatf("port %0d %s TLP passed an older posted TLP from port %0d: %s", p, class_name(klass), hit,
+      fail($sformatf("port %0d %s TLP %0d passed older posted TLP %0d from port %0d, against %s: %s", p,
+                     class_name(klass), expected.seq, expect_q[hit][p][POSTED].at(0).seq, hit,
+                     klass == COMPLETION ? "a completion without RO must not pass a posted request (PCI Express Base Specification, 2.4)"
+                                         : "a request must not pass a posted request (plan, Ordering)",
                      got.describe()));
+    note_gap(p, expected.source);
     if (expected.source != null) begin
       expected.source.delivered = 1;
       expected.source.tx_cycle = got.tx_cycle;
@@ -951,7 +1007,7 @@ module swc_tb;
         refill(p);
         drive_rx(p);
         drive_credit(p);
-        tx_ready[p] = tx_ready_pct[p] >= 100 || $urandom_range(0, 99) < tx_ready_pct[p];
+        tx_ready[p] = tx_ready_pct[p] >= 100 || (ready_by_draw ? draw(0, 99) : $urandom_range(0, 99)) < tx_ready_pct[p];
       end
       drive_passthru();
     end
@@ -1108,9 +1164,26 @@ module swc_tb;
     return memory_write(p, host_address(step[0], step * 512), length);
   endfunction
 
+  // Sizes and targets come from this generator rather than $urandom, so that a seed gives the same
+  // traffic in every simulator.
+  function automatic int draw(int low, int high);
+    draw_state = draw_state * 32'd1103515245 + 32'd12345;
+    return low + int'((draw_state >> 16) % 32'(high - low + 1));
+  endfunction
+
+  // Completions from port p to target carry one requester ID and tag, as the parts of one read.
+  function automatic tlp_item transaction_completion(int p, int target, int beats);
+    logic [15:0] requester;
+    requester = switch_model::is_drive(target) ? drive_id(target) : HOST_ID;
+    return make_completion(requester_of(p), requester, 8'h40 + 8'(p), beats == 1 ? 0 : 4 * (beats - 1), 0,
+                           signature(p));
+  endfunction
+
   function automatic tlp_item next_generated(int p, int step);
     int host;
     int first;
+    int target;
+    int beats;
     host = switch_model::is_drive(p) ? model.host_of(p) : p;
     first = host + 1;
     case (generator)
@@ -1143,6 +1216,16 @@ module swc_tb;
         if (!switch_model::is_drive(p))
           return sized_tlp(p, step[0] ? first + 1 : first, $urandom_range(1, 3), step);
         return sized_tlp(p, step[0] ? host : peer_of(p), $urandom_range(1, 3), step);
+      end
+      GEN_SHORT: begin
+        if (!switch_model::is_drive(p))
+          target = draw(0, 1) != 0 ? first + 1 : first;
+        else
+          target = draw(0, 1) != 0 ? host : peer_of(p);
+        beats = draw(1, 5);
+        if (short_completions && draw(0, 2) == 0)
+          return transaction_completion(p, target, beats);
+        return sized_tlp(p, target, beats, step);
       end
       default: begin
         if (!switch_model::is_drive(p)) begin
@@ -2284,6 +2367,140 @@ module swc_tb;
       fail("pass-through checked for too few cycles");
   endtask
 
+  // HAND-OFF
+  // With every drive in host 0's virtual switch, drives 1, 4 and 5 start posted writes of 9 to 33
+  // beats to drive 2 in one cycle, so that first cells of two ingresses can name the same unwritten
+  // cell of the third in the posted queue of egress 2. Then host 0's configuration reads meet
+  // completions of drives 1 and 2 in host 0's completion queue. Each seed is a round from reset.
+  // The completion rounds are not judged on rate, because the completion credits that the pools
+  // advertise at rx keep the drives below it.
+  localparam int HANDOFF_POSTED_SEEDS[2] = '{1, 2};
+  localparam int HANDOFF_COMPLETION_SEEDS[2] = '{4, 5};
+  localparam int HANDOFF_WRITES = 10;
+  localparam int HANDOFF_READS = 40;
+  localparam logic [11:0] HANDOFF_READ_OFFSETS[4] = '{12'h000, 12'h008, 12'h018, 12'h020};
+
+  task automatic handoff_round(int round);
+    if (round == 0)
+      start_core();
+    else
+      reset_core(8);
+    configure_switch();
+  endtask
+
+  task automatic handoff_posted(int round, int seed);
+    int drives[3];
+    string what;
+    real rate;
+    int port;
+    drives = '{1, 4, 5};
+    what = $sformatf("posted writes to drive 2, seed %0d", seed);
+    handoff_round(round);
+    config_write(0, 0, 12'h100, 32'h0);
+    draw_state = seed;
+    for (int n = 0; n < HANDOFF_WRITES; n++)
+      foreach (drives[k])
+        send(drives[k], sized_tlp(drives[k], 2, draw(9, 33), n));
+    $display("INFO %s start at cycle %0d", what, cycle);
+    measure_rate(60, 400, 6'b000100, rate, port);
+    rate = $floor(rate * 10.0) / 10.0;
+    figure($sformatf("handoff_rate_seed%0d_pct", seed), rate);
+    if (rate < 99.0)
+      fail($sformatf("%s: egress 2 at %0.1f%% of port rate while three ingresses feed it, under 99%%", what, rate));
+    wait_idle(1200, what);
+  endtask
+
+  task automatic handoff_completions(int round, int seed);
+    tlp_item item;
+    string what;
+    int beats;
+    what = $sformatf("configuration reads and completions to host 0, seed %0d", seed);
+    handoff_round(round);
+    draw_state = seed;
+    for (int n = 0; n < HANDOFF_READS; n++) begin
+      item = make_config(HOST_ID, config_tag[0], 0, 0, 8'd0, 5'd0, 3'd0, HANDOFF_READ_OFFSETS[n % 4], 0);
+      config_tag[0] = config_tag[0] == 8'hFF ? 8'hC0 : config_tag[0] + 8'h01;
+      send(0, item);
+      for (int d = 1; d < 3; d++) begin
+        beats = draw(1, 9);
+        send(d, completion(d, HOST_ID, beats == 1 ? 0 : 4 * (beats - 1)));
+      end
+    end
+    $display("INFO %s start at cycle %0d", what, cycle);
+    wait_idle(1200, what);
+  endtask
+
+  task automatic test_handoff();
+    stall_check_on = 1;
+    foreach (HANDOFF_POSTED_SEEDS[k])
+      handoff_posted(k, HANDOFF_POSTED_SEEDS[k]);
+    foreach (HANDOFF_COMPLETION_SEEDS[k])
+      handoff_completions($size(HANDOFF_POSTED_SEEDS) + k, HANDOFF_COMPLETION_SEEDS[k]);
+    wait_credits_home(200);
+  endtask
+
+  // IN-CLASS ORDER
+  // Every port sends 1- to 5-beat posted TLPs to the two other ports of its virtual switch at one
+  // beat per cycle. After a reset, completions of one requester ID and tag per ingress and egress
+  // join them while every link partner takes tx beats at 80%. Both parts draw their traffic, and
+  // the second its tx_ready as well, from seeds of their own, so that they run alike in every
+  // simulator.
+  localparam int INORDER_POSTED_SEED = 8;
+  localparam int INORDER_MIXED_SEED = 73;
+  localparam int INORDER_CYCLES = 1500;
+
+  task automatic test_inorder();
+    stall_check_on = 1;
+    start_core();
+    configure_switch();
+    draw_state = INORDER_POSTED_SEED;
+    start_generator(GEN_SHORT, 0, 6'b111111);
+    repeat (INORDER_CYCLES) @(posedge core_clk);
+    finish_traffic(1000, "short posted TLPs");
+
+    reset_core(8);
+    configure_switch();
+    draw_state = INORDER_MIXED_SEED;
+    short_completions = 1;
+    ready_by_draw = 1;
+    for (int p = 0; p < 6; p++)
+      tx_ready_pct[p] = 80;
+    start_generator(GEN_SHORT, 0, 6'b111111);
+    repeat (INORDER_CYCLES) @(posedge core_clk);
+    finish_traffic(1000, "short posted TLPs and completions");
+  endtask
+
+  // BANK COUNTS
+  // Every size from 1 to 33 beats on all six ports, each ingress feeding one egress. Each size
+  // that misses the rate target or the gap bound gives one error, and the error limit is raised so
+  // that every size is still measured at a bank count that misses most of them.
+  task automatic test_banks();
+    real lowest;
+    real target;
+    int port;
+    error_limit = 100;
+    start_core();
+    configure_switch();
+    for (int beats = 1; beats <= 33; beats++) begin
+      case_note = $sformatf("%0d banks, %0d-beat TLPs", NUM_BANKS, beats);
+      tx_gap_whole_rx_max = 0;
+      target = $floor(990.0 * held_rate(beats)) / 10.0;
+      start_generator(GEN_PERMUTE, beats, 6'b111111);
+      measure_rate(200, 800, 6'b111111, lowest, port);
+      lowest = $floor(lowest * 10.0) / 10.0;
+      if (lowest < target)
+        fail($sformatf("port %0d at %0.1f%% of port rate, %0.1f points under the target of %0.1f%%", port, lowest,
+                       target - lowest, target));
+      finish_traffic(2000, $sformatf("%0d-beat streams", beats));
+      if (tx_gap_whole_rx_max > TX_GAP_BOUND)
+        fail($sformatf("port %0d tx idle for %0d cycles inside a TLP whose rx had no gap, over the bound of %0d",
+                       tx_gap_whole_rx_port, tx_gap_whole_rx_max, TX_GAP_BOUND));
+      figure($sformatf("banks_rate_%0dbeat_pct", beats), lowest);
+      figure($sformatf("banks_gap_%0dbeat_cycles", beats), tx_gap_whole_rx_max);
+    end
+    case_note = "";
+  endtask
+
   // SCAN GROUPS AT THE PINS
   // Shift groups of the registers behind each output, as the scan chain report lists them.
   // Pass-through exit slices: pt_e_out slices 0 to 3, then pt_w_out slices 0 to 3.
@@ -2871,37 +3088,28 @@ module swc_tb;
     wait_credits_home(200);
   endtask
 
-  // A run that goes on from a fresh bench and a core reset carries over the errors of the part
-  // before, since a fresh bench starts its count at zero.
-  task automatic restart_bench(string part);
-    int part_errors;
-    string part_first;
-    wait_idle(400, $sformatf("%s run", part));
-    $display("INFO %s part ended at cycle %0d", part, cycle);
-    part_errors = errors;
-    part_first = first_error;
+  // Runs of one simulation each start from a fresh bench and a core reset. The errors of the
+  // runs before are carried over, since a fresh bench starts its count at zero.
+  task automatic restart_bench(string what);
+    int carried_errors;
+    string carried_first;
+    wait_idle(400, what);
+    carried_errors = errors;
+    carried_first = first_error;
     init_bench();
-    errors = part_errors;
-    first_error = part_first;
+    errors = carried_errors;
+    first_error = carried_first;
     assert_reset();
   endtask
 
+  // The ordering run goes on with the review cases.
   task automatic review_from_reset();
-    restart_bench("ordering");
+    restart_bench("ordering run");
     test_review();
   endtask
 
-  // MAIN
-  localparam int WATCHDOG_CYCLES = 60000;
-
-  initial begin
-    bench_live = 0;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    void'($urandom(32'h5A17));
-    verbose = $test$plusargs("verbose");
-    init_bench();
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
       "ordering": begin
@@ -2926,8 +3134,37 @@ module swc_tb;
       "passthru": test_passthru();
       "shift": test_shift();
       "review": test_review();
-      default: fail($sformatf("unknown test %s", test_name));
+      "handoff": test_handoff();
+      "inorder": test_inorder();
+      "banks": test_banks();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // MAIN
+  localparam int WATCHDOG_CYCLES = 60000;
+
+  // +test= takes one run or several separated by commas.
+  initial begin
+    string names[$];
+    int from;
+    bench_live = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($urandom(32'h5A17));
+    verbose = $test$plusargs("verbose");
+    init_bench();
+    from = 0;
+    for (int k = 0; k <= test_name.len(); k++)
+      if (k == test_name.len() || test_name[k] == ",") begin
+        names.push_back(test_name.substr(from, k - 1));
+        from = k + 1;
+      end
+    foreach (names[k]) begin
+      if (k > 0)
+        restart_bench($sformatf("%s run", names[k - 1]));
+      run_test(names[k]);
+    end
     conclude();
   end
 
