@@ -80,6 +80,8 @@ ci-checks: $(FLOW_DEF)/3_place.def
 	$(OWN_CHECK) threshold_bad_input $(MAKE) --no-print-directory threshold-bad
 	$(OWN_CHECK) review_bad_input $(MAKE) --no-print-directory review-bad
 	$(OWN_CHECK) bench_faults $(MAKE) --no-print-directory bench-faults
+	$(OWN_CHECK) bench_banks_9 $(MAKE) --no-print-directory bench-banks BANK_COUNTS=9 BANKS_DIR=build/sim/banks_9
+	$(OWN_CHECK) bench_banks_7 $(MAKE) --no-print-directory bench-banks BANK_COUNTS=7 BANKS_DIR=build/sim/banks_7
 	$(OWN_CHECK) scan_report $(MAKE) --no-print-directory scan-report $(CI_SCAN)
 	$(OWN_CHECK) scan_report_bad_input $(MAKE) --no-print-directory scan-report-bad $(CI_SCAN)
 	$(OWN_CHECK) scan_shift $(MAKE) --no-print-directory scan-shift $(CI_SCAN)
