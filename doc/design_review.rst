@@ -200,7 +200,7 @@ results are from the core-level testbench in the simulator.
      - ``sizes`` (17 beats) and ``workload`` at 7, 8 and 9 banks, ``make buffer-model`` at 7, 8
        and 9 banks
      - Fixed in revision C at 8 and 9 banks. ``sizes`` gives 99.5% at 17 beats and ``workload``
-       99.1 at 8 banks, and 99.1% and 99.7 at 9 banks. At 7 banks they give 95.5% and 90.3, and
+       99.1 at 8 banks, and 99.1% and 99.7 at 9 banks. At 7 banks they give 95.5% and 90.6, and
        the miss is RC-15. The cycle model gives 95.8%, 99.5% and 99.5% at 17 beats with 7, 8 and
        9 banks. Revision B gave 93.6% and 91.1, and its buffer manager alone reached 93%, 96% and
        100% with 7, 8 and 9 banks.
@@ -507,11 +507,12 @@ results are from the core-level testbench in the simulator.
        against the requirement that full rate holds from 7 to 9 banks.
      - Listed as a miss. The bank count stays at 8. The single bank of the last pair takes no
        cell while a read names it and the pair ranks last (Cell placement), which brings every
-       even size to its target at 7 banks.
+       even size but 16 beats to its target at 7 banks.
      - the testbench runs and every size from 1 to 33 beats on the RTL at 7, 8 and 9 banks,
        ``make buffer-model``, specification (Memories, Bank count)
-     - Listed. At 7 banks every odd size stays under its target (51.5% against 53.6 at 1 beat,
-       76.6 against 80.4 at 3, 95.9 at 17 and 98.8 at 33 against 99.0), ``workload`` gives 90.3%
+     - Listed. At 7 banks every odd size stays under its target (50.7% against 53.6 at 1 beat,
+       76.7 against 80.4 at 3, 95.6 at 17 and 98.5 at 33 against 99.0), 16 beats gives 98.8%,
+       ``workload`` gives 90.6%
        with a gap of 9 cycles, and the stored one-beat reads of ``smalltlp`` leave one port at
        75.0%. 9 banks meet every target. Memories and Bank count state the miss.
    * - RC-16

@@ -115,7 +115,7 @@ cycle. A cell address is {bank[3:0], row[5:0]}, 10 bits. Bank 2p keeps its link 
 
 The buffer holds 64 x NUM_BANKS cells: 448, 512 or 576 for 7, 8 or 9 banks. The RTL builds with
 7 or 9 banks as well. With 9 banks it meets every rate target. With 7 banks it misses full rate,
-against the requirement that it hold from 7 to 9 banks: the sustained workload gets 90.3% of port
+against the requirement that it hold from 7 to 9 banks: the sustained workload gets 90.6% of port
 rate and every odd TLP size stays under its target (see Bank count).
 
 The macro timing views are typical-only (218 ps clock to output, 50 ps setup and 50 ps hold on
@@ -716,12 +716,12 @@ runs in the simulator with the core built at that bank count.
      - model, 8 banks, lowest of phases 0 to 5
    * - ``workload`` lowest egress (target 99)
      - 99.1
-     - 90.3 / 99.7
+     - 90.6 / 99.7
      - 92.7 / 99.8 / 99.8
      - 99.5
    * - ``workload`` idle inside TLPs, worst port (below 1%)
      - 0
-     - 2.3 / 0
+     - 2.1 / 0
      - 3.0 / 0.10 / 0.05
      - 0.20
    * - ``sizes`` 1 beat (target 53.6)
@@ -772,9 +772,10 @@ deferred by a cycle instead of waiting at its FIFO head for a new match. With 9 
 every target at every size, at the area of a fifth pair. With 7 banks it misses full rate, and the
 bank count is not free from 7 to 9 as planned:
 
-* Every odd size stays under its target, from 51.5% against 53.6 at 1 beat and 76.6 against 80.4
-  at 3 beats to 98.8 against 99.0 at 33 beats. Every even size meets its target.
-* ``workload`` gives 90.3% against 99, with a gap of 9 cycles inside a TLP against the bound of 8.
+* Every odd size stays under its target, from 50.7% against 53.6 at 1 beat and 76.7 against 80.4
+  at 3 beats to 98.5 against 99.0 at 33 beats, and so does 16 beats (98.8). Every other even size
+  meets its target.
+* ``workload`` gives 90.6% against 99, with a gap of 9 cycles inside a TLP against the bound of 8.
 * In the ``smalltlp`` run the stored one-beat reads leave port 1 at 75.0% against 99, because one
   head refill loses its bank for a cycle to the refill of an egress that waits for credits.
 
@@ -782,49 +783,50 @@ The writes limit 7 banks. A pair whose two banks are both read defers its cell a
 in the next cycle, so the four write ports carry about 3.1 cells per cycle, under the 3.18 that
 17-beat TLPs need.
 
-The table below gives every size from 1 to 33 beats on the RTL with the traffic of the ``sizes``
-run. Each size is measured over 3,000 cycles after 300 cycles of warm-up, and the buffer drains
-between sizes. The rate is the lowest egress in % of port rate, the target is 99% of
-min(1, 3.25b / (6n)), and the gap is the longest idle run inside a TLP on tx over the stream and
-its drain, in cycles. ``workload`` gives 90.3, 99.1 and 99.7% with longest gaps of 9, 3 and 1
-cycles at 7, 8 and 9 banks.
+The table below gives every size from 1 to 33 beats on the RTL, from the testbench's ``banks``
+run (``make bench-banks BANK_COUNTS="7 8 9"``), which sends the traffic of the ``sizes`` run one
+size after another. Each size is measured over 800 cycles after 200 cycles of warm-up, and the
+buffer drains between sizes. The rate is the lowest egress in % of port rate, the target is 99%
+of min(1, 3.25b / (6n)) rounded down to a tenth, and the gap is the longest idle run on tx inside
+a TLP whose rx had none, over the stream and its drain, in cycles. ``workload`` gives 90.6, 99.2
+and 99.7% with longest gaps of 9, 1 and 1 cycles at 7, 8 and 9 banks.
 
 =====  ======  =======  ===  =======  ===  =======  ===
 beats  target  7 banks  gap  8 banks  gap  9 banks  gap
 =====  ======  =======  ===  =======  ===  =======  ===
-1      53.6    51.5     0    58.3     0    57.1     0
-2      99.0    99.9     0    99.8     0    99.9     0
-3      80.4    76.6     0    86.5     0    87.5     0
-4      99.0    99.8     0    99.9     0    99.8     0
-5      89.4    85.6     5    96.3     2    99.2     0
-6      99.0    99.5     2    99.7     3    99.9     0
-7      93.8    89.7     4    99.6     0    99.8     0
-8      99.0    99.7     4    99.8     1    99.8     0
-9      96.5    91.9     4    99.7     3    99.8     0
-10     99.0    99.7     2    99.8     0    99.9     0
-11     98.3    93.6     4    99.7     1    99.8     0
-12     99.0    99.4     2    99.9     1    99.8     0
-13     99.0    94.6     5    99.9     2    99.9     0
-14     99.0    99.8     2    99.8     2    99.8     0
-15     99.0    95.7     4    99.8     0    99.9     1
-16     99.0    99.6     2    99.9     0    99.8     0
-17     99.0    95.9     4    99.9     1    99.8     1
-18     99.0    99.7     2    99.8     1    99.8     1
-19     99.0    97.1     4    99.9     2    99.8     0
-20     99.0    99.8     2    99.8     1    99.9     0
-21     99.0    97.3     4    99.9     2    99.8     0
-22     99.0    99.6     2    99.9     1    99.9     0
-23     99.0    97.3     5    99.9     1    99.9     1
-24     99.0    99.7     2    99.8     1    99.9     1
-25     99.0    97.3     4    99.9     2    99.8     0
-26     99.0    99.8     2    99.8     1    99.9     0
-27     99.0    98.1     5    99.9     1    99.8     0
-28     99.0    99.7     1    99.9     1    99.8     1
-29     99.0    98.6     3    99.8     1    99.9     1
-30     99.0    99.7     4    99.9     1    99.9     1
-31     99.0    98.8     4    99.8     1    99.8     0
-32     99.0    99.8     2    99.9     0    99.9     1
-33     99.0    98.8     4    99.9     2    99.9     1
+1      53.6    50.7     0    58.0     0    57.0     0
+2      99.0    99.6     0    99.7     0    99.7     0
+3      80.4    76.7     0    84.3     0    93.1     0
+4      99.0    99.7     0    99.7     0    99.7     0
+5      89.3    84.3     3    94.8     2    99.5     0
+6      99.0    99.0     1    99.7     1    99.6     1
+7      93.8    88.5     4    98.5     0    99.6     0
+8      99.0    99.6     0    99.7     0    99.6     0
+9      96.5    91.8     4    99.6     0    99.7     0
+10     99.0    99.5     3    99.5     0    99.5     0
+11     98.3    92.8     3    99.1     2    99.7     0
+12     99.0    99.5     1    99.6     1    99.6     1
+13     99.0    93.8     5    99.8     1    99.6     0
+14     99.0    99.5     2    99.6     0    99.6     0
+15     99.0    94.5     3    99.6     1    99.7     0
+16     99.0    98.8     2    99.5     0    99.7     0
+17     99.0    95.6     2    99.7     1    99.6     0
+18     99.0    99.1     2    99.5     1    99.3     0
+19     99.0    95.6     3    99.6     1    99.7     1
+20     99.0    99.3     2    99.6     1    99.6     2
+21     99.0    97.2     2    99.6     1    99.5     0
+22     99.0    99.3     2    99.7     1    99.5     0
+23     99.0    97.5     2    99.2     2    99.7     0
+24     99.0    99.3     2    99.6     2    99.5     0
+25     99.0    97.2     2    99.7     2    99.6     1
+26     99.0    99.1     2    99.6     2    99.5     0
+27     99.0    97.7     4    99.5     1    99.8     0
+28     99.0    99.2     1    99.6     2    99.7     0
+29     99.0    97.6     2    99.6     2    99.6     0
+30     99.0    99.3     2    99.6     2    99.6     1
+31     99.0    98.6     2    99.6     0    99.5     0
+32     99.0    99.3     3    99.7     1    99.7     1
+33     99.0    98.5     2    99.7     0    99.5     0
 =====  ======  =======  ===  =======  ===  =======  ===
 
 Each choice of the design was weighed in the model at 8 banks by undoing it alone (phase 0 / lowest
