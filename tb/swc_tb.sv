@@ -2698,11 +2698,20 @@ module swc_tb;
     case_note = "";
   endtask
 
+  // Each later kind starts from reset, which gives back the shared room that the kind before took.
+  task automatic urfull_restart();
+    reset_core(8);
+    configure_switch();
+  endtask
+
   task automatic urfull_kind(unmatched_t kind, bit [5:0] ports, string name);
     unmatched_kind = kind;
     unmatched_ports = ports;
     urfull_phase($sformatf("%s, full rate", name), 0);
 
+    // A switch that kept TLPs would hold the pool writes for ever, so it is reset first.
+    if (!traffic_idle())
+      urfull_restart();
     review_shared_room(0, 24);
     urfull_phase($sformatf("%s, 24 shared cells", name), 1);
     unmatched_ports = 0;
@@ -2715,12 +2724,6 @@ module swc_tb;
       return 1;
     return wanted == name;
   endfunction
-
-  // A later kind starts from reset, which gives back the shared room that the kind before took.
-  task automatic urfull_restart();
-    reset_core(8);
-    configure_switch();
-  endtask
 
   task automatic test_urfull();
     start_core();
