@@ -17,7 +17,7 @@ Clocks
 * The block selects between the two with a plain mux, so test_mode may change only while both
   clocks are stopped.
 * Inside the block the selected clock passes four group clock gates. The chip must balance its
-  clock to the block against the insertion delays below (run R9, ``make measure``, latest rising
+  clock to the block against the insertion delays below (run R10, ``make measure``, latest rising
   arrival at a register from the clock pin, extracted parasitics, no derate). Port budgets count
   from the mean register arrival, so the chip's clock edge at the block's registers, not at its
   pin, is what the budgets below refer to.
@@ -32,15 +32,15 @@ Clocks
      - mean, FF
      - latest, FF
    * - ``core_clk``
-     - 650.0 ps
-     - 712.1 ps
-     - 392.2 ps
-     - 439.0 ps
+     - 603.8 ps
+     - 660.4 ps
+     - 358.1 ps
+     - 402.3 ps
    * - ``test_clk``
-     - 661.6 ps
-     - 723.8 ps
-     - 398.0 ps
-     - 444.8 ps
+     - 615.7 ps
+     - 672.4 ps
+     - 363.9 ps
+     - 408.1 ps
 
 Reset
 =====
@@ -151,8 +151,8 @@ Scan
 The block has 16 scan chains in four shift groups, four chains per group. Chain k of group g runs
 from ``scan_in[4g+k]`` to ``scan_out[4g+k]``. The chain lengths, groups and register order are in
 the scan file delivered with the netlist (``swc_core.scan``, Hand-off views). The routed design
-of run R9 has 42,162 scan registers in groups of 10,547, 10,539, 10,538 and 10,538, and chains of
-2,634 to 2,637 registers, so a full load takes 4 x 2,637 = 10,548 test-clock edges (26.4 us).
+of run R10 has 42,411 scan registers in groups of 10,576, 10,659, 10,588 and 10,588, and chains of
+2,644 to 2,665 registers, so a full load takes 4 x 2,665 = 10,660 test-clock edges (26.65 us).
 Every register is scanned except the reset synchronizer and the shift phase counter. The chains are balanced to
 within one register inside a group, and after the clock tree they are stitched again leaf by leaf
 of the tree, so their order comes from the routed database only.
@@ -253,8 +253,8 @@ first. Whether the block is signed off, and which checks are still open, is stat
 
 The scan file gives one line for each chain and one for each register below it::
 
-    chain 0 group 0 scan_in scan_in[0] scan_out scan_out[0] length 2637 scan_out_polarity inverted
-      1 - u_buffer_mgr.u_link_write.queue_addr_q[310]$_DFFE_PP_
+    chain 0 group 0 scan_in scan_in[0] scan_out scan_out[0] length 2644 scan_out_polarity true
+      1 - u_buffer_mgr.u_alloc.free_map_q[415]$_DFF_P_
 
 The registers are listed from scan_in. The sign gives the polarity of the register's QN against
 scan_in, because every scan flop drives QN only.

@@ -223,7 +223,7 @@ The ``sizes`` run measures the rate held. Every port carries one size (1, 2, 3 a
 turn) at one beat per cycle: posted TLPs, an ID-routed message for 1 beat and memory writes
 otherwise, with ingress 0 to 5 feeding egress 1, 2, 0, 4, 5 and 3. Every egress must reach 99% of
 the target over the measured window. The RTL figures below come from the
-sign-off bench check of run R9, and the model's from the cycle model (see Bank count).
+sign-off bench check of run R10, and the model's from the cycle model (see Bank count).
 
 .. list-table::
    :header-rows: 1
@@ -307,8 +307,8 @@ read to its first drive, then the same to its second. Each drive sends in turn a
 completion to its host, a 256-byte write to the other drive, a 256-byte write to its host and a
 256-byte write to the other drive. The same traffic is the functional power workload. It prints
 ``port_rate_pct``, the lowest egress port's beats
-per cycle over the window after warm-up, which must be at least 99. The RTL gives 99.1 with no
-idle cycle inside a TLP (run R9). The margin moves by a few tenths with changes
+per cycle over the window after warm-up, which must be at least 99. The RTL gives 99.2 (run R10).
+Port 4 has one idle cycle inside a TLP. The margin moves by a few tenths with changes
 that move reads or writes by a cycle.
 
 Link writes
@@ -702,7 +702,7 @@ not aged, a write that finds no bank stays at its FIFO head where the RTL defers
 takes every wanting cell in turn where the RTL matches cells and pairs by rank. The model also
 lets the single bank of the last pair take cells as any pair does. ``--phase`` shifts the start of
 every port and arbiter. Figures are in % of port rate. The RTL columns give the testbench runs of
-the RTL, at 8 banks from the sign-off bench check of run R9, and at 7 and 9 banks from the same
+the RTL, at 8 banks from the sign-off bench check of run R10, and at 7 and 9 banks from the same
 runs in the simulator with the core built at that bank count.
 
 .. list-table::
@@ -715,12 +715,12 @@ runs in the simulator with the core built at that bank count.
      - model, 7 / 8 / 9 banks
      - model, 8 banks, lowest of phases 0 to 5
    * - ``workload`` lowest egress (target 99)
-     - 99.1
+     - 99.2
      - 90.6 / 99.7
      - 92.7 / 99.8 / 99.8
      - 99.5
    * - ``workload`` idle inside TLPs, worst port (below 1%)
-     - 0
+     - 0.05
      - 2.1 / 0
      - 3.0 / 0.10 / 0.05
      - 0.20
@@ -1245,7 +1245,7 @@ every ingress while no egress may send, then releases every egress in one cycle.
 
    * - ``bankstress``
      - target
-     - RTL (run R9)
+     - RTL (run R10)
    * - lowest egress rate
      - no bound
      - 98.0%
@@ -1297,7 +1297,7 @@ early, so the two cycles also hold for TLPs of several cells. The ``latency`` ru
 
 Back-to-back TLPs of one class must leave no idle cycle on tx when their cells and credits allow.
 The ``smalltlp`` run sends back-to-back TLPs of one class on one port. The RTL holds 100% of
-port rate for 1-beat and for 2-beat TLPs (run R9), because consecutive
+port rate for 1-beat and for 2-beat TLPs (run R10), because consecutive
 one-cell TLPs of a class alternate between the two chains and a granted refill is followed by the
 refill of the class's next first cell in the next cycle.
 
@@ -1435,7 +1435,7 @@ run prints the worst case as ``cut_through_cycles`` and the credit path as
      - 2
      - 2
 
-The RTL figures come from the sign-off bench check of run R9. The ``latency`` run measures queues used for the first time
+The RTL figures come from the sign-off bench check of run R10. The ``latency`` run measures queues used for the first time
 since reset. A queue that has carried traffic learns its next first cell from the broadcast of an
 entry rather than from ``chain_new``, which costs one cycle more in the cycle model (10, 11, 11 and
 11 cycles for 1, 2, 3 and 17 beats against 9, 10, 10 and 10 after reset). No run measures that
@@ -1549,9 +1549,9 @@ capture and at group boundaries.
 
 One full load takes L group edges of 10 ns each, L being the longest chain. Every flop is a scan
 register except the four of the reset synchronizer and the phase counter. The synthesized
-netlist has 42,166 flops and 42,162 scan registers: in run R9 the groups hold 10,547, 10,539,
-10,538 and 10,538 registers (within 0.09%) and the chains 2,634 to 2,637, so a load takes 2,637
-group edges, 26.4 us. Revision B's netlist (32,619 flops) gave groups of 8,101 to 8,236
+netlist has 42,415 flops and 42,411 scan registers: in run R10 the groups hold 10,576, 10,659,
+10,588 and 10,588 registers (within 0.78%) and the chains 2,644 to 2,665, so a load takes 2,665
+group edges, 26.65 us. Revision B's netlist (32,619 flops) gave groups of 8,101 to 8,236
 registers, within 1.7%.
 
 Cell count
@@ -1559,7 +1559,7 @@ Cell count
 
 The plan assumed about 52,000 cells and 18,000 flops. The ceiling on synthesized cells is
 224,000, twice the count of revision B's frozen RTL with 8 banks (112,357 cells and 32,619
-flops). Synthesis of the RTL (``make synth``, 8 banks, run R9) gives 194,809 cells, 42,166 of them
+flops). Synthesis of the RTL (``make synth``, 8 banks, run R10) gives 199,273 cells, 42,415 of them
 flops.
 
 The flops come mostly from cell-wide registers. Each egress holds nine 256-bit cells (six staging
@@ -1583,8 +1583,8 @@ The outline is a rectangle 1.6:1, long east-west, at 48% starting utilization (s
 cells and macros over the core area). It was fixed at RTL freeze from the synthesized area of the
 frozen RTL of revision B, with every register counted as the scan flop that replaces it, and it
 stays fixed from then on, for revision C too. ``make outline`` derives it from the netlist. The
-table gives revision B's figures. Revision C fills this outline to 64.3% at the floorplan and
-74.1% routed (run R9), against the 48% the outline was sized for; the outline stays as the area
+table gives revision B's figures. Revision C fills this outline to 64.9% at the floorplan and
+74.0% routed (run R10), against the 48% the outline was sized for; the outline stays as the area
 goal, and the floorplan utilization is listed open.
 
 .. list-table::
@@ -2178,12 +2178,12 @@ LVT is the main flavour, with SLVT at most 28% of the cells. The placed-timing t
 routing is WNS no worse than -59 ps (5% of the period) at SS with scan flops, clock gates, 5% OCV
 and the uncertainty in. Every macro data input needs about 50 ps of hold at each corner. The SRAM
 clock latency is planned against that hold and the read path. In run R9 (the router's timing,
-SS, func) this RTL met the clock after placement with 42.2 ps to spare, and missed it by 92.9 ps
-after the clock tree, 105.6 ps at global route and 70.1 ps on the routed design after the ECO
-round (TNS -43.8 ns, 1,945 failing endpoints), with hold met by 5.1 ps at FF. The failing paths
-run from the egress request registers, the ingress head registers and the buffer manager's
-registers to the bank and link-memory pins, and from the bank outputs to the egress staging and
-head cells; the README gives sign-off's figures.
+SS, func) the design met the clock after placement with 42.2 ps to spare, and missed it by 92.9
+ps after the clock tree and 105.6 ps at global route. On the routed design of run R10 the router
+misses it by 143.6 ps after the ECO round (TNS -167.0 ns, 2,542 failing endpoints), with hold met
+by 5.2 ps. The failing paths run from the ingress head registers, the egress request registers and
+the buffer manager's registers to the bank and link-memory pins, the link write and the
+buffer manager's maps. The README gives sign-off's figures.
 
 Protocol models
 ===============
