@@ -360,10 +360,11 @@ results are from the core-level testbench in the simulator.
      - A refill reads the first cell of the earlier pointer, and that of the later pointer only when
        every cell that it passes is known not to be a first cell. Each pointer has a place (RC-10),
        and a refill that arrives out of queue order is dropped.
-     - ``review`` run, case rc1 (``make review-bad``), pipeline model (FAULT 8), specification
-       (Requests, Findings)
+     - ``review`` run, case rc1 (``make review-bad``), ``inorder`` run (``make bench-faults``),
+       pipeline model (FAULT 8), specification (Requests, Findings)
      - Fixed in ``swc_egress``, for the refill, the following refill and the drop, as Requests
-       states. rc1 passes, and fails on the earlier rule of any first cell.
+       states. rc1 and ``inorder`` pass. rc1 fails on the earlier rule of any first cell, and
+       ``inorder`` on the rule that took the later pointer whatever lay between.
    * - RC-2
      - serious
      - A queue's second cell after reset is handed off and written with its own entry; chain_new and
