@@ -9,7 +9,9 @@ import sys
 SWAPPED = ((1, 500), (6, 900))
 MOVED = (5, 700)
 CLOCK_DONOR = (0, 0)
-STUCK_SHIFT = (12, 1200)
+# A pass-through register is clocked at every capture edge and takes its D from a pin, so a scan
+# enable stuck high shows in any stitching. A register behind a unit clock gate may see no edge.
+STUCK_SHIFT = "u_passthru_east.stage_entry[107]$_DFF_P_"
 
 SELECTED_BANK = "g_pair[1].u_bank_pair.g_bank[0].u_bank.u_ram"
 CLOSED_GATE = "u_clock_ctrl.u_gate_g3.u_icg"
@@ -90,9 +92,10 @@ def main():
         text = set_pin(text, TX_GATE, "SE", "1'b0")
         print(f"SE of {TX_GATE} tied low, so its GCLK follows ENA")
     elif args.fault == "stuck_shift":
-        stuck = register(*STUCK_SHIFT)
+        stuck = STUCK_SHIFT
+        chain, position = next((c, names.index(stuck)) for c, names in chains.items() if stuck in names)
         text = set_pin(text, stuck, "SE", "1'b1")
-        print(f"scan enable of {stuck} tied high")
+        print(f"scan enable of {stuck} tied high, chain {chain} register {position}")
     else:
         # The gate keeps its shift phase, phase == 3, which NOR of the two inverted phase bits
         # gives, and loses the open state that scan_en low gives it in capture.
