@@ -87,10 +87,12 @@ scan-capture-bad: $(NETLIST) $(SCAN_REPORT)
 	mkdir -p $(SCAN_DIR)/capture_bad
 	for fault in stuck_shift closed_gate; do \
 		$(PYTHON) $(SCAN_BAD_CASE)/corrupt_netlist.py $$fault $(SCAN_REPORT) $(NETLIST) $(SCAN_DIR)/capture_bad/$$fault.v \
-			|| exit 1; \
+			> $(SCAN_DIR)/capture_bad/$$fault.fault || exit 1; \
+		cat $(SCAN_DIR)/capture_bad/$$fault.fault; \
 		! $(SCAN_CAPTURE) $(SCAN_DIR)/capture_bad/$$fault $(SCAN_DIR)/capture_bad/$$fault.v $(SCAN_REPORT) \
 			> $(SCAN_DIR)/capture_bad/$$fault.log || { echo "$$fault was not caught"; exit 1; }; \
 		grep -q "^SCAN CAPTURE FAIL" $(SCAN_DIR)/capture_bad/$$fault/capture.log || { echo "$$fault: no result"; exit 1; }; \
 	done
-	grep -m1 "chain 12 register 1200 unloads" $(SCAN_DIR)/capture_bad/stuck_shift/capture.log
+	where=$$(sed -n 's/.*, \(chain [0-9]* register [0-9]*\)$$/\1/p' $(SCAN_DIR)/capture_bad/stuck_shift.fault); \
+	test -n "$$where" && grep -m1 "$$where unloads" $(SCAN_DIR)/capture_bad/stuck_shift/capture.log
 	grep -m1 "group 3 missed the capture edge" $(SCAN_DIR)/capture_bad/closed_gate/capture.log
