@@ -151,3 +151,13 @@ cause and the fix of each.
      - 0 (sign-off drc, 154 windows)
      - 73,349 (die)
      - ``R9_repair_settings.rst``, ``R9_signoff_parts.rst``
+   * - R10
+     - 862abbd
+     - routed, GDS, sign-off in parts
+     - -143.6 (flow, SS, after the ECO round); -130.3 (sign-off timer)
+     - -167.0 (flow); -130.8 (sign-off)
+     - 0
+     - 10,824 (after repair)
+     - 0 (router)
+     - 73,349 (die)
+     - ``R10_port_rule_mends.rst``
