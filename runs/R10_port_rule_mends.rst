@@ -164,6 +164,7 @@ mode     corner  setup        hold       slew over 320 ps
 =======  ======  ===========  =========  ==================================
 func     SS      -130.3 ps    +11.5 ps   15 pins, at most 412 ps
 func     TT      +110.9 ps    +12.3 ps   none
+func     FF      +178.8 ps    +2.1 ps    none
 shift    SS      +1.158 ns    +17.7 ps   15 pins, at most 412 ps
 shift    TT      +1.446 ns    +12.3 ps   none
 shift    FF      +1.569 ns    +2.1 ps    none
@@ -200,4 +201,4 @@ capture edge, and ``make scan-capture-bad`` was run again alone and passed (chai
 1412 unloads 0, expected 1). The whole ``make ci`` was not run again on a clean checkout.
 
 Not run on R10: power and IR drop of both workloads, the hand-off views and their read-back, and
-the capture and func FF timer sessions of sign-off where the table above has none.
+sign-off's three capture timer sessions.
