@@ -168,6 +168,7 @@ func     FF      +178.8 ps    +2.1 ps    none
 shift    SS      +1.158 ns    +17.7 ps   15 pins, at most 412 ps
 shift    TT      +1.446 ns    +12.3 ps   none
 shift    FF      +1.569 ns    +2.1 ps    none
+capture  FF      +5.488 ns    +2.1 ps    none
 =======  ======  ===========  =========  ==================================
 
 The func SS miss is 2,140 of 87,545 setup endpoints, TNS -130.8 ns, and its worst
@@ -201,4 +202,4 @@ capture edge, and ``make scan-capture-bad`` was run again alone and passed (chai
 1412 unloads 0, expected 1). The whole ``make ci`` was not run again on a clean checkout.
 
 Not run on R10: power and IR drop of both workloads, the hand-off views and their read-back, and
-sign-off's three capture timer sessions.
+sign-off's capture timer sessions at SS and TT.
