@@ -67,7 +67,11 @@ early: $(FLOW_DEF)/3_place.def
 OWN_CHECK = scripts/own_check.sh
 CI_SCAN = SCAN_STAGE=3_place SCAN_REPORT=build/scan/scan_chains_3_place.rpt
 
-ci: bench synth place ci-checks early
+# The bench, the checks on the placed design and the early sign-off check run side by side. The
+# trace check reads the routing run's log that the bench writes, so it follows them.
+ci:
+	$(MAKE) --no-print-directory -j 3 bench ci-checks early
+	$(OWN_CHECK) trace $(MAKE) --no-print-directory check-model BENCH_TRACE="build/signoff/bench/bench/run.test=routing.log"
 
 ci-checks: $(FLOW_DEF)/3_place.def
 	$(OWN_CHECK) equiv $(MAKE) --no-print-directory equiv
@@ -75,7 +79,6 @@ ci-checks: $(FLOW_DEF)/3_place.def
 	$(OWN_CHECK) floorplan_check_bad_input $(MAKE) --no-print-directory floorplan-check-bad
 	$(OWN_CHECK) shift_pins $(MAKE) --no-print-directory shift-pins-check
 	$(OWN_CHECK) shift_pins_bad_input $(MAKE) --no-print-directory shift-pins-check-bad
-	$(OWN_CHECK) trace $(MAKE) --no-print-directory check-model BENCH_TRACE="build/signoff/bench/bench/run.test=routing.log"
 	$(OWN_CHECK) reset_check $(MAKE) --no-print-directory reset-check
 	$(OWN_CHECK) reset_check_bad_input $(MAKE) --no-print-directory reset-check-bad
 	$(OWN_CHECK) threshold_bad_input $(MAKE) --no-print-directory threshold-bad

@@ -12,8 +12,9 @@ include $(FLOW_ROOT)/tools/flow.mk
 # The netlist comes from our own synthesis step, so the stock flow is told
 # that its synthesis outputs are up to date. It does not see changes to this
 # directory either, so each target below removes the first database that it
-# must rebuild.
-ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# must rebuild. Its steps run one at a time, also when make runs other targets
+# beside it.
+ORFS_MAKE = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) \
 	SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) SDC_FILE=$(FLOW_SDC) NUM_CORES=$(FLOW_THREADS) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
