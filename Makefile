@@ -33,7 +33,7 @@ help:
 	@echo "make bench       the testbench runs and their coverage through the sign-off command"
 	@echo "make mutants     the bench and the mutant runs (not in CI until every bench run passes)"
 	@echo "make reset-check four-state check that no control output is unknown after reset (also sim)"
-	@echo "make bench-banks the banks and workload runs at 7 and 9 banks (BANK_COUNTS)"
+	@echo "make bench-banks the banks, workload and mixes runs at 7 and 9 banks (BANK_COUNTS)"
 	@echo "make synth       synthesis into build/synth"
 	@echo "make place       floorplan, power grid, scan and placement into build/flow"
 	@echo "make equiv       equivalence of the synthesized netlist with the RTL"

@@ -305,11 +305,15 @@ egress is offered one beat per cycle, with 256-byte memory writes, 256-byte comp
 1-beat memory reads and ample credits. Each host sends in turn a 256-byte write and a 256-byte
 read to its first drive, then the same to its second. Each drive sends in turn a 256-byte
 completion to its host, a 256-byte write to the other drive, a 256-byte write to its host and a
-256-byte write to the other drive. The same traffic is the functional power workload. It prints
-``port_rate_pct``, the lowest egress port's beats
-per cycle over the window after warm-up, which must be at least 99. The RTL gives 99.2 (run R10).
-Port 4 has one idle cycle inside a TLP. The margin moves by a few tenths with changes
-that move reads or writes by a cycle.
+256-byte write to the other drive. The same traffic is the functional power workload. The
+addresses, the memory or prefetchable window and the relaxed-ordering bit of each TLP are drawn
+from a seed (``+draw=N``, draw 1 by default), and the RO bit of completions moves the rate. The
+window runs 16,000 cycles from 3,000 cycles after the traffic starts, by which time the queues have
+filled. Every egress must carry at least 99% of port rate over it, and the run prints
+``port_rate_pct``, the lowest egress port's beats per cycle in percent. The RTL gives 98.6 at
+draw 1 and 98.2 to 98.6 over draws 1 to 6, at a drive port each time, with up to 10 idle cycles
+inside TLPs at one port. The margin moves by a few tenths with changes that move reads or writes
+by a cycle.
 
 Link writes
 -----------

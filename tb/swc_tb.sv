@@ -13,10 +13,19 @@ module swc_tb #(
   localparam int INGRESS_HEADER_CREDITS[3] = '{32, 6, 8};
   localparam int INGRESS_DATA_CREDITS[3] = '{256, 6, 32};
 
+  // RATE WINDOWS
+  localparam int WARMUP_CYCLES = 3000;
+  localparam int RATE_WINDOW_CYCLES = 16000;
+  localparam real FULL_RATE_PCT = 99.0;
+  // the buffer model's workload rate at 7 banks (the plan, Bank count)
+  localparam real SEVEN_BANK_FLOOR_PCT = 92.7;
+  localparam int WORKLOAD_DRAW = 1;
+  localparam int MIX_DRAWS[2] = '{1, 2};
+
   localparam real SHIFT_PERIOD_NS = 2.5;
   localparam string PCIE = "PCI Express Base Specification";
 
-  typedef enum int {GEN_OFF, GEN_WORKLOAD, GEN_PERMUTE, GEN_SINGLE, GEN_PAIRS, GEN_BACKGROUND, GEN_SMALL, GEN_SHORT} generator_t;
+  typedef enum int {GEN_OFF, GEN_WORKLOAD, GEN_WRITES, GEN_PERMUTE, GEN_SINGLE, GEN_PAIRS, GEN_BACKGROUND, GEN_SMALL, GEN_SHORT} generator_t;
   typedef enum int {UNMATCHED_IO_WRITE, UNMATCHED_FETCH_ADD, UNMATCHED_CONFIG_WRITE} unmatched_t;
 
   // CLOCKS AND RESET
@@ -252,6 +261,7 @@ module swc_tb #(
   int tx_gap_whole_rx_port;
   int tx_stall[6];
   int tx_idle_inside[6];
+  real egress_rate[6];                            // of the last rate window, in % of port rate
   int partner_header[6][3];
   int partner_data[6][3];
   int partner_init_header[6][3];
@@ -1179,6 +1189,24 @@ module swc_tb #(
                            signature(p));
   endfunction
 
+  // A 256-byte access drawn inside one 4 KB page of a drive's memory or prefetchable window, or of
+  // the host's space above or below 4 GB
+  function automatic logic [63:0] drawn_window(int drive);
+    bit prefetch;
+    prefetch = draw(0, 1) != 0;
+    return window_address(drive, prefetch, 4096 * draw(0, 255) + 4 * draw(0, 960));
+  endfunction
+
+  function automatic logic [63:0] drawn_host();
+    bit wide;
+    wide = draw(0, 1) != 0;
+    return host_address(wide, 4096 * draw(0, 255) + 4 * draw(0, 960));
+  endfunction
+
+  function automatic bit drawn_ro();
+    return draw(0, 1) != 0;
+  endfunction
+
   function automatic tlp_item next_generated(int p, int step);
     int host;
     int first;
@@ -1189,19 +1217,29 @@ module swc_tb #(
     case (generator)
       GEN_WORKLOAD: begin
         if (!switch_model::is_drive(p)) begin
-          case (step % 4)
-            0: return memory_write(p, window_address(first, step[2], step * 256), 64);
-            1: return memory_read(p, window_address(first, step[2], step * 256), 64);
-            2: return memory_write(p, window_address(first + 1, step[2], step * 256), 64);
-            default: return memory_read(p, window_address(first + 1, step[2], step * 256), 64);
-          endcase
+          target = step % 4 < 2 ? first : first + 1;
+          if (step % 2 == 0)
+            return memory_write(p, drawn_window(target), 64, drawn_ro());
+          return memory_read(p, drawn_window(target), 64, drawn_ro());
         end
         case (step % 4)
-          0: return completion(p, HOST_ID, 64);
-          1: return memory_write(p, window_address(peer_of(p), step[2], step * 256), 64);
-          2: return memory_write(p, host_address(step[2], step * 256), 64);
-          default: return memory_write(p, window_address(peer_of(p), step[2], step * 256), 64);
+          0: return completion(p, HOST_ID, 64, drawn_ro());
+          2: return memory_write(p, drawn_host(), 64, drawn_ro());
+          default: return memory_write(p, drawn_window(peer_of(p)), 64, drawn_ro());
         endcase
+      end
+      // A host sends a 1-beat read in every four TLPs and a drive alternates completions and
+      // writes. Both split their beats evenly between the other two ports of the switch.
+      GEN_WRITES: begin
+        if (!switch_model::is_drive(p)) begin
+          target = (step + step / 4) % 2 == 0 ? first : first + 1;
+          if (step % 4 == 3)
+            return memory_read(p, drawn_window(target), 64, drawn_ro());
+          return memory_write(p, drawn_window(target), 64, drawn_ro());
+        end
+        if (step % 2 == 0)
+          return completion(p, HOST_ID, 64, drawn_ro());
+        return memory_write(p, drawn_window(peer_of(p)), 64, drawn_ro());
       end
       GEN_PERMUTE:
         return sized_tlp(p, permute_target(p), generate_size, step);
@@ -1444,6 +1482,7 @@ module swc_tb #(
       if (!egresses[p])
         continue;
       rate = 100.0 * real'(tx_beats[p] - start[p]) / real'(window);
+      egress_rate[p] = rate;
       $display("INFO port %0d egress rate %0.1f%%, idle between TLPs with a stored TLP waiting %0d cycles, idle inside TLPs %0d cycles",
                p, rate, tx_waiting_idle[p] - start_idle[p], tx_idle_inside[p] - start_inside[p]);
       if (rate < lowest) begin
@@ -1454,26 +1493,42 @@ module swc_tb #(
   endtask
 
   // TESTS
+  // The draw of addresses and fields, +draw=N for another than the run's own
+  function automatic int unsigned traffic_draw(int unsigned own);
+    int unsigned seed;
+    seed = own;
+    void'($value$plusargs("draw=%d", seed));
+    return seed;
+  endfunction
+
   task automatic test_workload();
     real lowest;
     int port;
+    bit judged;
     // The power runs replay this traffic on the netlist for its activity alone; the rate goal and
     // the gap bound are judged by the bench run itself.
-    gap_check_on = !$test$plusargs("activity_only");
+    judged = !$test$plusargs("activity_only");
+    gap_check_on = judged;
     start_core();
     configure_switch();
+    draw_state = traffic_draw(WORKLOAD_DRAW);
+    $display("INFO workload draw %0d", draw_state);
     start_generator(GEN_WORKLOAD, 17, 6'b111111);
-    repeat (400) @(posedge core_clk);
+    repeat (WARMUP_CYCLES) @(posedge core_clk);
     figure("window_start_ns", $floor($realtime));
-    measure_rate(0, 2000, 6'b111111, lowest, port);
+    measure_rate(0, RATE_WINDOW_CYCLES, 6'b111111, lowest, port);
     figure("window_end_ns", $floor($realtime));
     lowest = $floor(lowest * 10.0) / 10.0;
     figure("port_rate_pct", lowest);
     figure("cycles", real'(cycle));
-    if (lowest < 99.0 && $test$plusargs("activity_only"))
-      $display("INFO port %0d egress rate %0.1f%% under the 99%% goal, not judged in this run", port, lowest);
-    else if (lowest < 99.0)
-      fail($sformatf("port %0d egress rate %0.1f%% under the 99%% goal", port, lowest));
+    for (int p = 0; p < 6; p++) begin
+      if (egress_rate[p] >= FULL_RATE_PCT)
+        continue;
+      if (judged)
+        fail($sformatf("port %0d egress rate %0.2f%% under the 99%% goal", p, egress_rate[p]));
+      else
+        $display("INFO port %0d egress rate %0.2f%% under the 99%% goal, not judged in this run", p, egress_rate[p]);
+    end
     finish_traffic(3000, "workload");
   endtask
 
@@ -2501,6 +2556,51 @@ module swc_tb #(
     case_note = "";
   endtask
 
+  // SUSTAINED MIXES
+  // The workload and the write-heavy mix, each from a core reset and for each draw of addresses
+  // and fields. Every case is measured, so the error limit is raised.
+  task automatic test_mixes();
+    generator_t mixes[2];
+    string names[2];
+    int draws[$];
+    real floor_pct;
+    real lowest;
+    int port;
+    mixes = '{GEN_WORKLOAD, GEN_WRITES};
+    names = '{"workload", "writes"};
+    if ($test$plusargs("draw="))
+      draws.push_back(traffic_draw(0));
+    else
+      foreach (MIX_DRAWS[k])
+        draws.push_back(traffic_draw(MIX_DRAWS[k]));
+    floor_pct = NUM_BANKS == 7 ? SEVEN_BANK_FLOOR_PCT : FULL_RATE_PCT;
+    error_limit = 100;
+    start_core();
+    foreach (mixes[m])
+      foreach (draws[d]) begin
+        if (m + d > 0)
+          reset_core(8);
+        configure_switch();
+        case_note = $sformatf("%0d banks, %s mix, draw %0d", NUM_BANKS, names[m], draws[d]);
+        tx_gap_whole_rx_max = 0;
+        draw_state = draws[d];
+        start_generator(mixes[m], 17, 6'b111111);
+        repeat (WARMUP_CYCLES) @(posedge core_clk);
+        measure_rate(0, RATE_WINDOW_CYCLES, 6'b111111, lowest, port);
+        finish_traffic(3000, case_note);
+        $display("INFO %s: lowest egress port %0d at %0.2f%%, longest gap inside a TLP %0d cycles", case_note, port,
+                 lowest, tx_gap_whole_rx_max);
+        if (lowest < floor_pct)
+          fail($sformatf("port %0d at %0.2f%% of port rate, under the floor of %0.1f%%", port, lowest, floor_pct));
+        if (tx_gap_whole_rx_max > TX_GAP_BOUND)
+          fail($sformatf("port %0d tx idle for %0d cycles inside a TLP whose rx had no gap, over the bound of %0d",
+                         tx_gap_whole_rx_port, tx_gap_whole_rx_max, TX_GAP_BOUND));
+        figure($sformatf("mixes_%s_draw%0d_rate_pct", names[m], draws[d]), $floor(lowest * 10.0) / 10.0);
+        figure($sformatf("mixes_%s_draw%0d_gap_cycles", names[m], draws[d]), tx_gap_whole_rx_max);
+      end
+    case_note = "";
+  endtask
+
   // SCAN GROUPS AT THE PINS
   // Shift groups of the registers behind each output, as the scan chain report lists them.
   // Pass-through exit slices: pt_e_out slices 0 to 3, then pt_w_out slices 0 to 3.
@@ -3140,12 +3240,14 @@ module swc_tb #(
       "handoff": test_handoff();
       "inorder": test_inorder();
       "banks": test_banks();
+      "mixes": test_mixes();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
   // MAIN
   localparam int WATCHDOG_CYCLES = 60000;
+  localparam int MIXES_WATCHDOG_CYCLES = 100000;
 
   // +test= takes one run or several separated by commas.
   initial begin
@@ -3172,9 +3274,11 @@ module swc_tb #(
   end
 
   initial begin
+    int limit;
     #1;
-    #(period_ns * WATCHDOG_CYCLES);
-    fail($sformatf("watchdog after %0d cycles", WATCHDOG_CYCLES));
+    limit = test_name == "mixes" ? MIXES_WATCHDOG_CYCLES : WATCHDOG_CYCLES;
+    #(period_ns * limit);
+    fail($sformatf("watchdog after %0d cycles", limit));
     conclude();
   end
 
