@@ -31,12 +31,14 @@ sim:
 	exit $$status
 
 # BANK COUNTS
-# The banks and workload runs at 7 and 9 banks, one log each. The bench may not set the core's
-# parameters, so each count runs on a copy of the RTL whose top takes it as its default, and the
-# bench's own NUM_BANKS follows through the top's parameter option.
+# The banks, workload and mixes runs at 7 and 9 banks, one log each. The bench may not set the
+# core's parameters, so each count runs on a copy of the RTL whose top takes it as its default, and
+# the bench's own NUM_BANKS follows through the top's parameter option. BANK_PLUSARGS goes to every
+# run, for example +draw=5 for another draw of addresses and fields.
 BANKS_DIR = $(SIM_DIR)/banks
 BANK_COUNTS = 7 9
-BANK_RUNS = banks workload
+BANK_RUNS = banks workload mixes
+BANK_PLUSARGS ?=
 
 bench-banks:
 	test -n "$(CORE_PERIOD_NS)" || { echo "bench-banks: no clock in design.json"; exit 1; }
@@ -50,7 +52,7 @@ bench-banks:
 	    { echo "bench-banks: the copy of swc_core.sv does not take $$banks banks"; exit 1; }; \
 	  for test in $(BANK_RUNS); do \
 	    $(POPPY) sim $(addprefix $$copy/,$(RTL_FILES)) $(SIM_MODELS) $(BENCH_FILES) --top swc_tb -G NUM_BANKS=$$banks \
-	      --threads $(SIM_THREADS) +test=$$test +period_ns=$(CORE_PERIOD_NS) > $$copy/$$test.log 2>&1; \
+	      --threads $(SIM_THREADS) +test=$$test $(BANK_PLUSARGS) +period_ns=$(CORE_PERIOD_NS) > $$copy/$$test.log 2>&1; \
 	    if [ $$? -eq 0 ] && [ "$$(tail -1 $$copy/$$test.log)" = "BENCH PASS" ]; then \
 	      echo "PASS $$test at $$banks banks"; \
 	    else \
