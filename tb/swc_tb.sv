@@ -1229,7 +1229,7 @@ module swc_tb #(
         endcase
       end
       // A host sends a 1-beat read in every four TLPs and a drive alternates completions and
-      // writes. Both split their beats evenly between the other two ports of the switch.
+      // writes. Every class of an ingress is split evenly between the two other ports of its switch.
       GEN_WRITES: begin
         if (!switch_model::is_drive(p)) begin
           target = (step + step / 4) % 2 == 0 ? first : first + 1;
@@ -1237,9 +1237,12 @@ module swc_tb #(
             return memory_read(p, drawn_window(target), 64, drawn_ro());
           return memory_write(p, drawn_window(target), 64, drawn_ro());
         end
-        if (step % 2 == 0)
-          return completion(p, HOST_ID, 64, drawn_ro());
-        return memory_write(p, drawn_window(peer_of(p)), 64, drawn_ro());
+        case (step % 4)
+          0: return completion(p, HOST_ID, 64, drawn_ro());
+          1: return memory_write(p, drawn_window(peer_of(p)), 64, drawn_ro());
+          2: return completion(p, drive_id(peer_of(p)), 64, drawn_ro());
+          default: return memory_write(p, drawn_host(), 64, drawn_ro());
+        endcase
       end
       GEN_PERMUTE:
         return sized_tlp(p, permute_target(p), generate_size, step);
@@ -2557,8 +2560,9 @@ module swc_tb #(
   endtask
 
   // SUSTAINED MIXES
-  // The workload and the write-heavy mix, each from a core reset and for each draw of addresses
-  // and fields. Every case is measured, so the error limit is raised.
+  // The workload and the write-heavy mix for each draw of addresses and fields. Every case starts
+  // from a fresh bench and a core reset, so that it runs as the workload run does, and every case
+  // is measured, so the error limit is raised.
   task automatic test_mixes();
     generator_t mixes[2];
     string names[2];
@@ -2574,12 +2578,12 @@ module swc_tb #(
       foreach (MIX_DRAWS[k])
         draws.push_back(traffic_draw(MIX_DRAWS[k]));
     floor_pct = NUM_BANKS == 7 ? SEVEN_BANK_FLOOR_PCT : FULL_RATE_PCT;
-    error_limit = 100;
-    start_core();
     foreach (mixes[m])
       foreach (draws[d]) begin
         if (m + d > 0)
-          reset_core(8);
+          restart_bench(case_note);
+        error_limit = 100;
+        start_core();
         configure_switch();
         case_note = $sformatf("%0d banks, %s mix, draw %0d", NUM_BANKS, names[m], draws[d]);
         tx_gap_whole_rx_max = 0;
