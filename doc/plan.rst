@@ -792,8 +792,9 @@ run (``make bench-banks BANK_COUNTS="7 8 9"``), which sends the traffic of the `
 size after another. Each size is measured over 800 cycles after 200 cycles of warm-up, and the
 buffer drains between sizes. The rate is the lowest egress in % of port rate, the target is 99%
 of min(1, 3.25b / (6n)) rounded down to a tenth, and the gap is the longest idle run on tx inside
-a TLP whose rx had none, over the stream and its drain, in cycles. ``workload`` gives 90.6, 99.2
-and 99.7% with longest gaps of 9, 1 and 1 cycles at 7, 8 and 9 banks.
+a TLP whose rx had none, over the stream and its drain, in cycles. Over its window of 16,000
+cycles after 3,000 of warm-up, ``workload`` gives 90.5, 98.6 and 99.7% at draw 1 with longest
+gaps of 9, 3 and 1 cycles at 7, 8 and 9 banks.
 
 =====  ======  =======  ===  =======  ===  =======  ===
 beats  target  7 banks  gap  8 banks  gap  9 banks  gap

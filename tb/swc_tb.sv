@@ -20,7 +20,7 @@ module swc_tb #(
   // the buffer model's workload rate at 7 banks (the plan, Bank count)
   localparam real SEVEN_BANK_FLOOR_PCT = 92.7;
   localparam int WORKLOAD_DRAW = 1;
-  localparam int MIX_DRAWS[2] = '{1, 2};
+  localparam int MIX_DRAWS[2] = '{2, 3};                  // draw 1 is the workload run's
 
   localparam real SHIFT_PERIOD_NS = 2.5;
   localparam string PCIE = "PCI Express Base Specification";
