@@ -307,13 +307,12 @@ read to its first drive, then the same to its second. Each drive sends in turn a
 completion to its host, a 256-byte write to the other drive, a 256-byte write to its host and a
 256-byte write to the other drive. The same traffic is the functional power workload. The
 addresses, the memory or prefetchable window and the relaxed-ordering bit of each TLP are drawn
-from a seed (``+draw=N``, draw 1 by default), and the RO bit of completions moves the rate. The
-window runs 16,000 cycles from 3,000 cycles after the traffic starts, by which time the queues have
-filled. Every egress must carry at least 99% of port rate over it, and the run prints
-``port_rate_pct``, the lowest egress port's beats per cycle in percent. The RTL gives 98.6 at
-draw 1 and 98.2 to 98.6 over draws 1 to 6, at a drive port each time, with up to 10 idle cycles
-inside TLPs at one port. The margin moves by a few tenths with changes that move reads or writes
-by a cycle.
+from a seed (``+draw=N``, draw 1 by default). The window runs 16,000 cycles from 3,000 cycles
+after the traffic starts, by which time the queues have filled. Every egress must carry at least
+99% of port rate over it, and the run prints ``port_rate_pct``, the lowest egress port's beats per
+cycle in percent. The RTL gives 99.7 at every draw from 1 to 6, at a drive port each time, with up
+to 4 idle cycles inside TLPs at one port. The six draws give the same figures. The margin moves by
+a few tenths with changes that move reads or writes by a cycle.
 
 Link writes
 -----------
@@ -477,8 +476,9 @@ presents two state bits from which every request gets a rank.
      - bits 0 and 1 of an egress with ``rd_urgent`` set (four beats or fewer staged at the
        start of the cycle)
    * - 1
-     - bit 2 of an egress with ``rd_dry`` set (nothing staged at the start of the previous
-       cycle, and the refill not one read ahead of a head that waits for credits alone)
+     - bit 2 of an egress with ``rd_dry`` set (at the start of the previous cycle nothing
+       staged, or six beats or fewer with the committed TLP read whole, and the refill not one
+       read ahead of a head that waits for credits alone)
    * - 2
      - bits 0 and 1 of other egresses
    * - 3
@@ -776,8 +776,8 @@ deferred by a cycle instead of waiting at its FIFO head for a new match. With 9 
 every target at every size, at the area of a fifth pair. With 7 banks it misses full rate, and the
 bank count is not free from 7 to 9 as planned:
 
-* Every odd size stays under its target, from 50.7% against 53.6 at 1 beat and 76.7 against 80.4
-  at 3 beats to 98.5 against 99.0 at 33 beats, and so does 16 beats (98.8). Every other even size
+* Every odd size stays under its target, from 51.5% against 53.6 at 1 beat and 76.0 against 80.4
+  at 3 beats to 98.0 against 99.0 at 33 beats, and so does 6 beats (98.8). Every other even size
   meets its target.
 * ``workload`` gives 90.6% against 99, with a gap of 9 cycles inside a TLP against the bound of 8.
 * In the ``smalltlp`` run the stored one-beat reads leave port 1 at 75.0% against 99, because one
@@ -793,45 +793,45 @@ size after another. Each size is measured over 800 cycles after 200 cycles of wa
 buffer drains between sizes. The rate is the lowest egress in % of port rate, the target is 99%
 of min(1, 3.25b / (6n)) rounded down to a tenth, and the gap is the longest idle run on tx inside
 a TLP whose rx had none, over the stream and its drain, in cycles. Over its window of 16,000
-cycles after 3,000 of warm-up, ``workload`` gives 90.5, 98.6 and 99.7% at draw 1 with longest
-gaps of 9, 3 and 1 cycles at 7, 8 and 9 banks.
+cycles after 3,000 of warm-up, ``workload`` gives 90.5, 99.7 and 99.9% at draw 1 with longest
+gaps of 10, 3 and 1 cycles at 7, 8 and 9 banks.
 
 =====  ======  =======  ===  =======  ===  =======  ===
 beats  target  7 banks  gap  8 banks  gap  9 banks  gap
 =====  ======  =======  ===  =======  ===  =======  ===
-1      53.6    50.7     0    58.0     0    57.0     0
-2      99.0    99.6     0    99.7     0    99.7     0
-3      80.4    76.7     0    84.3     0    93.1     0
-4      99.0    99.7     0    99.7     0    99.7     0
-5      89.3    84.3     3    94.8     2    99.5     0
-6      99.0    99.0     1    99.7     1    99.6     1
-7      93.8    88.5     4    98.5     0    99.6     0
-8      99.0    99.6     0    99.7     0    99.6     0
-9      96.5    91.8     4    99.6     0    99.7     0
-10     99.0    99.5     3    99.5     0    99.5     0
-11     98.3    92.8     3    99.1     2    99.7     0
-12     99.0    99.5     1    99.6     1    99.6     1
-13     99.0    93.8     5    99.8     1    99.6     0
-14     99.0    99.5     2    99.6     0    99.6     0
-15     99.0    94.5     3    99.6     1    99.7     0
-16     99.0    98.8     2    99.5     0    99.7     0
-17     99.0    95.6     2    99.7     1    99.6     0
-18     99.0    99.1     2    99.5     1    99.3     0
-19     99.0    95.6     3    99.6     1    99.7     1
-20     99.0    99.3     2    99.6     1    99.6     2
-21     99.0    97.2     2    99.6     1    99.5     0
-22     99.0    99.3     2    99.7     1    99.5     0
-23     99.0    97.5     2    99.2     2    99.7     0
-24     99.0    99.3     2    99.6     2    99.5     0
-25     99.0    97.2     2    99.7     2    99.6     1
-26     99.0    99.1     2    99.6     2    99.5     0
-27     99.0    97.7     4    99.5     1    99.8     0
-28     99.0    99.2     1    99.6     2    99.7     0
-29     99.0    97.6     2    99.6     2    99.6     0
-30     99.0    99.3     2    99.6     2    99.6     1
-31     99.0    98.6     2    99.6     0    99.5     0
-32     99.0    99.3     3    99.7     1    99.7     1
-33     99.0    98.5     2    99.7     0    99.5     0
+1      53.6    51.5     0    57.7     0    63.0     0
+2      99.0    99.5     0    99.8     0    99.8     0
+3      80.4    76.0     0    84.6     0    92.2     0
+4      99.0    99.5     0    99.7     0    99.7     0
+5      89.3    84.2     3    96.3     1    99.7     0
+6      99.0    98.8     2    99.3     1    99.8     0
+7      93.8    89.3     4    99.3     1    99.8     0
+8      99.0    99.7     1    99.6     1    100.0    0
+9      96.5    89.3     4    99.3     3    99.8     1
+10     99.0    99.5     3    99.7     0    99.7     0
+11     98.3    91.1     2    99.6     1    99.7     0
+12     99.0    99.1     2    99.7     1    99.8     0
+13     99.0    91.5     2    99.7     1    99.7     1
+14     99.0    99.5     3    99.7     3    99.7     0
+15     99.0    94.0     2    99.5     0    99.7     2
+16     99.0    99.7     2    99.6     1    99.7     0
+17     99.0    95.5     3    99.6     1    99.7     0
+18     99.0    99.3     3    99.7     2    99.6     1
+19     99.0    97.5     6    99.7     1    99.8     1
+20     99.0    99.6     2    99.8     1    99.7     0
+21     99.0    97.0     5    99.6     1    99.7     0
+22     99.0    99.6     2    99.7     0    99.8     0
+23     99.0    95.7     4    99.7     1    99.7     0
+24     99.0    99.5     2    99.5     1    99.6     1
+25     99.0    96.5     4    99.7     2    99.8     0
+26     99.0    99.5     2    99.8     2    99.8     1
+27     99.0    97.5     2    99.7     2    99.6     1
+28     99.0    99.5     1    99.7     0    99.8     0
+29     99.0    97.1     2    99.5     1    99.8     0
+30     99.0    99.2     2    99.8     1    99.8     1
+31     99.0    97.5     3    99.6     1    99.8     1
+32     99.0    99.7     1    99.7     0    99.7     0
+33     99.0    98.0     3    99.5     1    99.8     0
 =====  ======  =======  ===  =======  ===  =======  ===
 
 Each choice of the design was weighed in the model at 8 banks by undoing it alone (phase 0 / lowest
@@ -1217,7 +1217,8 @@ will stand in the next cycle.
   committed TLP's length alone shows that its cells are not first cells.
 * ``rd_link_need`` of each bit is the need of its pointer. ``rd_urgent`` is set while four beats
   or fewer are staged at the start of the cycle, and ``rd_dry`` while none were at the start of
-  the previous one.
+  the previous one, or six or fewer with every cell of the committed TLP read. A refill granted
+  then reaches tx four cycles later, about when the last staged beats leave.
 * A request that names the cell granted in the previous cycle is marked on ``rd_same``, because
   the egress learns of that grant only when the cell arrives.
 * A bit for cell k of the committed TLP is asserted only while the staging slot of cell k is free.

@@ -70,6 +70,7 @@ module swc_egress
   localparam int POINTERS = NUM_CLASSES * NUM_CHAINS;
   localparam int FREE_SOURCES = POINTERS + 1;
   localparam int POS_W = 6;
+  localparam int DRY_BEATS = 6;     // staged beats at which a refill ranks high
 
   localparam logic [1:0] EMPTY = 2'd0;
   localparam logic [1:0] KNOWN = 2'd1;
@@ -1289,7 +1290,10 @@ module swc_egress
     bit2_addr_n = bit2_addr[refill_taken][staged_none];
     bit2_need_n = bit2_need[refill_taken][staged_none];
     bit2_same_n = rd_refill_gnt ? 2'd0 : bit2_same[staged_none];
-    dry_n = beats_now == '0 && !(refill_spare[staged_none] && !refill_taken);
+    // A refill ranks high once the committed TLP is read whole and DRY_BEATS or fewer beats are
+    // staged. Its grant takes four cycles to reach tx, so waiting for an empty staging idles the link.
+    dry_n = (beats_now == '0 || (beats_now <= (POS_W+1)'(DRY_BEATS) && !cont_active_q))
+            && !(refill_spare[staged_none] && !refill_taken);
   end
 
   // Bits 0 and 1 take the pointer behind a granted refill or their own, both formed ahead.
