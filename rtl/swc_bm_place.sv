@@ -81,13 +81,38 @@ module swc_bm_place
   end
 
   // SINGLE-BANK PAIR
-  // With an odd bank count the last pair has one bank for its reads and its writes. The pair sits
-  // out a cycle in which a read request names that bank while the pair ranks last, because a cell
-  // placed then is mostly deferred and takes the next cycle's read of the fullest bank.
+  // With an odd bank count the last pair has one bank for its reads and its writes. While it ranks
+  // last, the pair sits out a cycle in which SIT_OUT_READS read requests name that bank, because a
+  // cell placed then is mostly deferred and holds the fullest bank from the next cycle's reads.
+  // At 7 banks the writes are the limit, so one request is not enough: the bank is then read in
+  // only about half of those cycles, and no second request waits for it in the next.
+  localparam int SIT_OUT_READS = (NUM_BANKS < 8) ? 2 : 1;
+
   logic last_open;
 
   if (NUM_BANKS % 2 == 1) begin : g_single_bank
-    assign last_open = !(wanted[NUM_BANKS-1] && pair_order[NUM_PAIRS-1] == 3'(NUM_PAIRS - 1));
+    logic last_ranked;
+    logic single_busy;
+
+    assign last_ranked = pair_order[NUM_PAIRS-1] == 3'(NUM_PAIRS - 1);
+
+    if (SIT_OUT_READS > 1) begin : g_two_reads
+      always_comb begin
+        logic seen;
+        seen = 1'b0;
+        single_busy = 1'b0;
+        for (int i = 0; i < REQS; i++) begin
+          if (read_valid[i] && read_bank[i] == BANK_W'(NUM_BANKS - 1)) begin
+            single_busy = single_busy | seen;
+            seen = 1'b1;
+          end
+        end
+      end
+    end else begin : g_one_read
+      assign single_busy = wanted[NUM_BANKS-1];
+    end
+
+    assign last_open = !(single_busy && last_ranked);
   end else begin : g_two_banks
     assign last_open = 1'b1;
   end
