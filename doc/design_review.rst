@@ -506,16 +506,17 @@ results are from the core-level testbench in the simulator.
      - minor
      - At 7 banks the model gives 92.7% on workload, 95.8% at 17 beats and a gap of 13 cycles,
        against the requirement that full rate holds from 7 to 9 banks.
-     - Listed as a miss. The bank count stays at 8. The single bank of the last pair takes no
-       cell while a read names it and the pair ranks last (Cell placement), which brings every
-       even size but 16 beats to its target at 7 banks.
+     - Listed as a miss. The bank count stays at 8. While the last pair ranks last, its single
+       bank takes no cell when read requests name it, one at 9 banks and two at 7 (Cell
+       placement), which brings every even size and the odd sizes from 29 beats to their targets
+       at 7 banks.
      - the testbench runs and every size from 1 to 33 beats on the RTL at 7, 8 and 9 banks,
        ``make buffer-model``, specification (Memories, Bank count)
-     - Listed. At 7 banks every odd size stays under its target (50.7% against 53.6 at 1 beat,
-       76.7 against 80.4 at 3, 95.6 at 17 and 98.5 at 33 against 99.0), 16 beats gives 98.8%,
-       ``workload`` gives 90.6%
-       with a gap of 9 cycles, and the stored one-beat reads of ``smalltlp`` leave one port at
-       75.0%. 9 banks meet every target. Memories and Bank count state the miss.
+     - Listed. At 7 banks every odd size from 1 to 27 beats stays under its target (51.3% against
+       53.6 at 1 beat, 76.7 against 80.4 at 3, 97.0 at 17 and 98.7 at 27 against 99.0),
+       ``workload`` gives 91.9% with a gap of 12 cycles, and ``mixes`` gives 91.9% on the
+       workload mix against the model's 92.7. 9 banks meet every target. Memories and Bank count
+       state the miss.
    * - RC-16
      - minor
      - The interface row for two ingresses into one queue and the cost section's cut figures are out

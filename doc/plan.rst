@@ -115,8 +115,9 @@ cycle. A cell address is {bank[3:0], row[5:0]}, 10 bits. Bank 2p keeps its link 
 
 The buffer holds 64 x NUM_BANKS cells: 448, 512 or 576 for 7, 8 or 9 banks. The RTL builds with
 7 or 9 banks as well. With 9 banks it meets every rate target. With 7 banks it misses full rate,
-against the requirement that it hold from 7 to 9 banks: the sustained workload gets 90.6% of port
-rate and every odd TLP size stays under its target (see Bank count).
+against the requirement that it hold from 7 to 9 banks: the sustained workload gets 91.9% of port
+rate, under the buffer model's 92.7%, and every odd TLP size up to 27 beats stays under its target
+(see Bank count).
 
 The macro timing views are typical-only (218 ps clock to output, 50 ps setup and 50 ps hold on
 every input), so every figure in this document that rests on them is an estimate. We derate the
@@ -439,9 +440,12 @@ part when admission allows it and one of its ingress's slots is empty.
   take turns in rotating order.
 * Pairs with a ready row come in two groups, those whose link write port is free first, each
   group in rank order. A pair that writes a deferred cell takes no cell.
-* With 7 or 9 banks the last pair holds a single bank. It takes no cell in a cycle in which a read
-  request names that bank while the pair ranks last, because such a cell is mostly deferred into a
-  read of the fullest bank. When the pair ranks higher it takes cells as the others do.
+* With 7 or 9 banks the last pair holds a single bank. While the pair ranks last it takes no cell
+  in a cycle in which read requests name that bank, one request at 9 banks and two at 7, because
+  such a cell is mostly deferred and holds the fullest bank from the next cycle's reads. At 7 banks
+  the writes are the limit, and with a single request the bank is read in only about half of the
+  cycles, so the pair keeps taking cells then. When the pair ranks higher it takes cells as the
+  others do.
 * The cell of rank s takes the pair of rank s. When the cell of rank s or s+1 would take the pair
   of its TLP's previous cell, the two cells trade pairs (or the cell of rank s takes the next pair
   if no cell has it), provided neither then lands on its previous pair and no own-entry cell on a
@@ -720,17 +724,17 @@ runs in the simulator with the core built at that bank count.
      - model, 8 banks, lowest of phases 0 to 5
    * - ``workload`` lowest egress (target 99)
      - 99.2
-     - 90.6 / 99.7
+     - 91.9 / 99.7
      - 92.7 / 99.8 / 99.8
      - 99.5
    * - ``workload`` idle inside TLPs, worst port (below 1%)
      - 0.05
-     - 2.1 / 0
+     - 2.0 / 0
      - 3.0 / 0.10 / 0.05
      - 0.20
    * - ``sizes`` 1 beat (target 53.6)
      - 57.6
-     - 50.0 / 56.6
+     - 51.8 / 56.6
      - 50.7 / 56.7 / 59.0
      - 55.7
    * - ``sizes`` 2 beats (target 99)
@@ -740,12 +744,12 @@ runs in the simulator with the core built at that bank count.
      - 99.5
    * - ``sizes`` 3 beats (target 80.4)
      - 85.6
-     - 75.3 / 93.0
+     - 75.6 / 93.0
      - 76.0 / 82.0 / 85.3
      - 82.0
    * - ``sizes`` 17 beats (target 99)
      - 99.5
-     - 95.5 / 99.1
+     - 97.3 / 99.1
      - 95.8 / 99.5 / 99.5
      - 99.3
    * - ``smalltlp`` 1-beat and 2-beat streams (link rate 46 and 77)
@@ -755,12 +759,12 @@ runs in the simulator with the core built at that bank count.
      - 100, 100
    * - ``bankstress`` ports over 1% idle
      - none (lowest 98.0)
-     - none (lowest 94.9) / none (lowest 99.5)
+     - none (lowest 93.3) / none (lowest 99.5)
      - none / none / none
      - none
    * - longest gap inside a TLP, any run (bound 8 cycles)
      - 3
-     - 9 / 2
+     - 12 / 2
      - 13 / 2 / 1
      - 3
    * - latency after reset, 1 / 2 / 3 / 17 beats (cycles, bound 13)
@@ -776,61 +780,71 @@ deferred by a cycle instead of waiting at its FIFO head for a new match. With 9 
 every target at every size, at the area of a fifth pair. With 7 banks it misses full rate, and the
 bank count is not free from 7 to 9 as planned:
 
-* Every odd size stays under its target, from 50.7% against 53.6 at 1 beat and 76.7 against 80.4
-  at 3 beats to 98.5 against 99.0 at 33 beats, and so does 16 beats (98.8). Every other even size
-  meets its target.
-* ``workload`` gives 90.6% against 99, with a gap of 9 cycles inside a TLP against the bound of 8.
-* In the ``smalltlp`` run the stored one-beat reads leave port 1 at 75.0% against 99, because one
-  head refill loses its bank for a cycle to the refill of an egress that waits for credits.
+* Every odd size from 1 to 27 beats stays under its target, from 51.3% against 53.6 at 1 beat and
+  76.7 against 80.4 at 3 beats to 98.7 against 99.0 at 27 beats. 29, 31 and 33 beats and every
+  even size meet their targets.
+* ``workload`` gives 91.9% against 99, with a gap of 12 cycles inside a TLP against the bound of
+  8, while the buffer fills.
+* The ``mixes`` run gives 91.9% at both draws on the workload mix, against the buffer model's
+  92.7%, and 94.0 and 93.8% on the write mix, with a longest gap of 9 cycles inside a TLP whose rx
+  had none.
+* ``bankstress`` drains its full buffer at 93.3% on the lowest egress.
 
 The writes limit 7 banks. A pair whose two banks are both read defers its cell and takes no cell
-in the next cycle, so the four write ports carry about 3.1 cells per cycle, under the 3.18 that
-17-beat TLPs need.
+in the next cycle, so the four write ports carry about 3.0 cells per cycle on the workload mix,
+under the 3.23 that it needs. Each two-bank pair takes a cell in about 83% of the cycles and loses
+12% to its deferrals, and the single bank is busy in about 98% of the cycles, half of them with
+writes, so keeping it out less often cannot raise the rate further. Even a rule that kept the
+single bank out in exactly the cycles in which it is read gave 92.0% on the workload mix in
+simulation. Placement shares the cells evenly among the ingresses, and a host needs 10 cells for
+18 beats against a drive's 9 for 17, so the host ingresses run at about 90% and the drive egresses,
+which take half of their beats from a host, at about 92%. The gaps over the bound at 7 banks come
+from reads that need the link port of a two-bank pair while a link slot holds it, not from the
+single bank.
 
 The table below gives every size from 1 to 33 beats on the RTL, from the testbench's ``banks``
 run (``make bench-banks BANK_COUNTS="7 8 9"``), which sends the traffic of the ``sizes`` run one
 size after another. Each size is measured over 800 cycles after 200 cycles of warm-up, and the
 buffer drains between sizes. The rate is the lowest egress in % of port rate, the target is 99%
 of min(1, 3.25b / (6n)) rounded down to a tenth, and the gap is the longest idle run on tx inside
-a TLP whose rx had none, over the stream and its drain, in cycles. ``workload`` gives 90.6, 99.2
-and 99.7% with longest gaps of 9, 1 and 1 cycles at 7, 8 and 9 banks.
+a TLP whose rx had none, over the stream and its drain, in cycles.
 
 =====  ======  =======  ===  =======  ===  =======  ===
 beats  target  7 banks  gap  8 banks  gap  9 banks  gap
 =====  ======  =======  ===  =======  ===  =======  ===
-1      53.6    50.7     0    58.0     0    57.0     0
+1      53.6    51.3     0    58.0     0    57.0     0
 2      99.0    99.6     0    99.7     0    99.7     0
 3      80.4    76.7     0    84.3     0    93.1     0
-4      99.0    99.7     0    99.7     0    99.7     0
-5      89.3    84.3     3    94.8     2    99.5     0
-6      99.0    99.0     1    99.7     1    99.6     1
-7      93.8    88.5     4    98.5     0    99.6     0
-8      99.0    99.6     0    99.7     0    99.6     0
-9      96.5    91.8     4    99.6     0    99.7     0
-10     99.0    99.5     3    99.5     0    99.5     0
-11     98.3    92.8     3    99.1     2    99.7     0
-12     99.0    99.5     1    99.6     1    99.6     1
-13     99.0    93.8     5    99.8     1    99.6     0
-14     99.0    99.5     2    99.6     0    99.6     0
-15     99.0    94.5     3    99.6     1    99.7     0
-16     99.0    98.8     2    99.5     0    99.7     0
-17     99.0    95.6     2    99.7     1    99.6     0
-18     99.0    99.1     2    99.5     1    99.3     0
-19     99.0    95.6     3    99.6     1    99.7     1
-20     99.0    99.3     2    99.6     1    99.6     2
-21     99.0    97.2     2    99.6     1    99.5     0
-22     99.0    99.3     2    99.7     1    99.5     0
-23     99.0    97.5     2    99.2     2    99.7     0
-24     99.0    99.3     2    99.6     2    99.5     0
-25     99.0    97.2     2    99.7     2    99.6     1
-26     99.0    99.1     2    99.6     2    99.5     0
-27     99.0    97.7     4    99.5     1    99.8     0
-28     99.0    99.2     1    99.6     2    99.7     0
-29     99.0    97.6     2    99.6     2    99.6     0
-30     99.0    99.3     2    99.6     2    99.6     1
-31     99.0    98.6     2    99.6     0    99.5     0
-32     99.0    99.3     3    99.7     1    99.7     1
-33     99.0    98.5     2    99.7     0    99.5     0
+4      99.0    99.5     0    99.7     0    99.7     0
+5      89.3    85.6     3    94.8     2    99.5     0
+6      99.0    99.3     2    99.7     1    99.6     1
+7      93.8    89.5     2    98.5     0    99.6     0
+8      99.0    99.6     1    99.7     0    99.6     0
+9      96.5    93.0     5    99.6     0    99.7     0
+10     99.0    99.5     1    99.5     0    99.5     0
+11     98.3    94.0     3    99.1     2    99.7     0
+12     99.0    99.3     1    99.6     1    99.6     1
+13     99.0    94.1     4    99.8     1    99.6     0
+14     99.0    99.6     2    99.6     0    99.6     0
+15     99.0    96.3     3    99.6     1    99.7     0
+16     99.0    99.3     3    99.5     0    99.7     0
+17     99.0    97.0     3    99.7     1    99.6     0
+18     99.0    99.5     2    99.5     1    99.3     0
+19     99.0    98.5     2    99.6     1    99.7     1
+20     99.0    99.3     3    99.6     1    99.6     2
+21     99.0    98.1     2    99.6     1    99.5     0
+22     99.0    99.6     3    99.7     1    99.5     0
+23     99.0    98.1     3    99.2     2    99.7     0
+24     99.0    99.3     1    99.6     2    99.5     0
+25     99.0    98.8     2    99.7     2    99.6     1
+26     99.0    99.6     2    99.6     2    99.5     0
+27     99.0    98.7     3    99.5     1    99.8     0
+28     99.0    99.5     1    99.6     2    99.7     0
+29     99.0    99.0     2    99.6     2    99.6     0
+30     99.0    99.7     1    99.6     2    99.6     1
+31     99.0    99.0     2    99.6     0    99.5     0
+32     99.0    99.7     2    99.7     1    99.7     1
+33     99.0    99.2     2    99.7     0    99.5     0
 =====  ======  =======  ===  =======  ===  =======  ===
 
 Each choice of the design was weighed in the model at 8 banks by undoing it alone (phase 0 / lowest
