@@ -153,7 +153,11 @@ module swc_bm_place
   end
 
   // INGRESS SLOTS
-  // Cells that write their own entry go first, each group in the rotating order.
+  // Cells that write their own entry go first, each group in the rotating order. Below 8 banks an
+  // own-entry cell beyond the pairs with a free link port goes last instead. Its slot would meet a
+  // link-busy pair that it cannot take, and that pair would stay unused with cells left waiting.
+  localparam bit SURPLUS_LAST = (NUM_BANKS % 2 == 1) && (NUM_BANKS < 8);
+
   logic [NUM_PORTS-1:0][6:0] port_slot;        // one-hot
 
   always_comb begin
@@ -166,6 +170,39 @@ module swc_bm_place
                                                || (cell_own[other] == cell_own[port] && ahead[other][port]));
       end
       port_slot[port] = count_hot(earlier_set);
+    end
+
+    if (SURPLUS_LAST) begin
+      logic [NUM_PORTS-1:0][6:0] own_first_slot;
+      logic [NUM_PORTS-1:0][1:0] group;            // own entry with a free link port, none, own without
+      logic [5:0]                free_set;
+      logic [6:0]                free_count;       // one-hot
+
+      free_set = '0;
+      for (int pair = 0; pair < NUM_PAIRS; pair++)
+        free_set[pair] = eligible[pair] && !link_busy[pair];
+      free_count = count_hot(free_set);
+      own_first_slot = port_slot;
+
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        logic fits;
+        fits = 1'b0;
+        for (int slot = 0; slot < 7; slot++)
+          for (int count = slot + 1; count < 7; count++)
+            fits = fits | (own_first_slot[port][slot] && free_count[count]);
+        group[port] = !cell_own[port] ? 2'd1 : (fits ? 2'd0 : 2'd2);
+      end
+
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        logic [5:0] earlier_set;
+        earlier_set = '0;
+        for (int other = 0; other < NUM_PORTS; other++) begin
+          if (other != port)
+            earlier_set[other] = cell_want[other] && (group[other] < group[port]
+                                                 || (group[other] == group[port] && ahead[other][port]));
+        end
+        port_slot[port] = count_hot(earlier_set);
+      end
     end
   end
 
