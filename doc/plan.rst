@@ -115,9 +115,9 @@ cycle. A cell address is {bank[3:0], row[5:0]}, 10 bits. Bank 2p keeps its link 
 
 The buffer holds 64 x NUM_BANKS cells: 448, 512 or 576 for 7, 8 or 9 banks. The RTL builds with
 7 or 9 banks as well. With 9 banks it meets every rate target. With 7 banks it misses full rate,
-against the requirement that it hold from 7 to 9 banks: the sustained workload gets 91.9% of port
-rate, under the buffer model's 92.7%, and every odd TLP size up to 27 beats stays under its target
-(see Bank count).
+against the requirement that it hold from 7 to 9 banks: the sustained workload gets 93.7% of port
+rate, above the buffer model's 92.7% but under the 99% target, and every odd TLP size up to 27 beats
+stays under its target (see Bank count).
 
 The macro timing views are typical-only (218 ps clock to output, 50 ps setup and 50 ps hold on
 every input), so every figure in this document that rests on them is an estimate. We derate the
@@ -438,6 +438,11 @@ part when admission allows it and one of its ingress's slots is empty.
 * Cells that write their own entry (hand-off) go first and take only pairs whose link write port
   no slot and no late own entry holds. The other cells follow. Within each group the ingresses
   take turns in rotating order.
+* Below 8 banks the own-entry cells go first only as far as there are pairs whose link write port
+  is free. The others among them go after the cells without an own entry. They would otherwise
+  meet link-busy pairs that they cannot take, and those pairs would stay unused while cells
+  without an own entry wait. At 7 banks this keeps the two-bank pairs from standing idle in 2 to
+  4% of the cycles, where the writes are the limit.
 * Pairs with a ready row come in two groups, those whose link write port is free first, each
   group in rank order. A pair that writes a deferred cell takes no cell.
 * With 7 or 9 banks the last pair holds a single bank. While the pair ranks last it takes no cell
@@ -724,12 +729,12 @@ runs in the simulator with the core built at that bank count.
      - model, 8 banks, lowest of phases 0 to 5
    * - ``workload`` lowest egress (target 99)
      - 99.2
-     - 91.9 / 99.7
+     - 93.7 / 99.7
      - 92.7 / 99.8 / 99.8
      - 99.5
    * - ``workload`` idle inside TLPs, worst port (below 1%)
      - 0.05
-     - 2.0 / 0
+     - 1.3 / 0
      - 3.0 / 0.10 / 0.05
      - 0.20
    * - ``sizes`` 1 beat (target 53.6)
@@ -759,12 +764,12 @@ runs in the simulator with the core built at that bank count.
      - 100, 100
    * - ``bankstress`` ports over 1% idle
      - none (lowest 98.0)
-     - none (lowest 93.3) / none (lowest 99.5)
+     - none (lowest 92.7) / none (lowest 99.5)
      - none / none / none
      - none
    * - longest gap inside a TLP, any run (bound 8 cycles)
      - 3
-     - 12 / 2
+     - 13 / 2
      - 13 / 2 / 1
      - 3
    * - latency after reset, 1 / 2 / 3 / 17 beats (cycles, bound 13)
@@ -783,22 +788,22 @@ bank count is not free from 7 to 9 as planned:
 * Every odd size from 1 to 27 beats stays under its target, from 51.3% against 53.6 at 1 beat and
   76.7 against 80.4 at 3 beats to 98.7 against 99.0 at 27 beats. 29, 31 and 33 beats and every
   even size meet their targets.
-* ``workload`` gives 91.9% against 99, with a gap of 12 cycles inside a TLP against the bound of
-  8, while the buffer fills.
-* The ``mixes`` run gives 91.9% at both draws on the workload mix, against the buffer model's
-  92.7%, and 94.0 and 93.8% on the write mix, with a longest gap of 9 cycles inside a TLP whose rx
-  had none.
-* ``bankstress`` drains its full buffer at 93.3% on the lowest egress.
+* ``workload`` gives 93.7% against 99, and 1.3% of the cycles idle inside TLPs on the worst port
+  against 1%. Draws 3 and 5 have a gap of 9 cycles inside a TLP.
+* The ``mixes`` run gives 93.7 and 93.8% on the workload mix, above the buffer model's 92.7%, and
+  94.8% at both draws on the write mix. The write mix has gaps of 13 and 9 cycles inside a TLP
+  whose rx had none, against the bound of 8. Draws 3 to 5 give 93.4 to 93.9% on the workload mix
+  and 94.8 to 95.1% on the write mix, with a gap of 9 cycles on the write mix at draw 3.
+* ``bankstress`` drains its full buffer at 92.7% on the lowest egress.
 
 The writes limit 7 banks. A pair whose two banks are both read defers its cell and takes no cell
-in the next cycle, so the four write ports carry about 3.0 cells per cycle on the workload mix,
-under the 3.23 that it needs. Each two-bank pair takes a cell in about 83% of the cycles and loses
+in the next cycle, so the four write ports carry about 3.05 cells per cycle on the workload mix,
+under the 3.23 that it needs. Each two-bank pair takes a cell in about 85% of the cycles and loses
 12% to its deferrals, and the single bank is busy in about 98% of the cycles, half of them with
-writes, so keeping it out less often cannot raise the rate further. Even a rule that kept the
-single bank out in exactly the cycles in which it is read gave 92.0% on the workload mix in
-simulation. Placement shares the cells evenly among the ingresses, and a host needs 10 cells for
-18 beats against a drive's 9 for 17, so the host ingresses run at about 90% and the drive egresses,
-which take half of their beats from a host, at about 92%. The gaps over the bound at 7 banks come
+writes, so keeping it out less often cannot raise the rate further. Placement shares the cells
+evenly among the ingresses, and a host needs 10 cells for 18 beats against a drive's 9 for 17, so
+the host ingresses run at about 92% against 95% for the drives, and the drive egresses, which take
+half of their beats from a host, stay lowest at about 94%. The gaps over the bound at 7 banks come
 from reads that need the link port of a two-bank pair while a link slot holds it, not from the
 single bank.
 
