@@ -509,14 +509,15 @@ results are from the core-level testbench in the simulator.
      - Listed as a miss. The bank count stays at 8. While the last pair ranks last, its single
        bank takes no cell when read requests name it, one at 9 banks and two at 7 (Cell
        placement), which brings every even size and the odd sizes from 29 beats to their targets
-       at 7 banks.
+       at 7 banks. Below 8 banks the own-entry cells that find no pair with a free link write port
+       go after the other cells, so that link-busy pairs do not stand idle.
      - the testbench runs and every size from 1 to 33 beats on the RTL at 7, 8 and 9 banks,
        ``make buffer-model``, specification (Memories, Bank count)
      - Listed. At 7 banks every odd size from 1 to 27 beats stays under its target (51.3% against
        53.6 at 1 beat, 76.7 against 80.4 at 3, 97.0 at 17 and 98.7 at 27 against 99.0),
-       ``workload`` gives 91.9% with a gap of 12 cycles, and ``mixes`` gives 91.9% on the
-       workload mix against the model's 92.7. 9 banks meet every target. Memories and Bank count
-       state the miss.
+       ``workload`` gives 93.7%, and ``mixes`` gives 93.7 and 93.8% on the workload mix, above
+       the model's 92.7, with gaps of up to 13 cycles on the write mix. 9 banks meet every
+       target. Memories and Bank count state the miss.
    * - RC-16
      - minor
      - The interface row for two ingresses into one queue and the cost section's cut figures are out
