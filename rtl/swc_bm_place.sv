@@ -81,13 +81,38 @@ module swc_bm_place
   end
 
   // SINGLE-BANK PAIR
-  // With an odd bank count the last pair has one bank for its reads and its writes. The pair sits
-  // out a cycle in which a read request names that bank while the pair ranks last, because a cell
-  // placed then is mostly deferred and takes the next cycle's read of the fullest bank.
+  // With an odd bank count the last pair has one bank for its reads and its writes. While it ranks
+  // last, the pair sits out a cycle in which SIT_OUT_READS read requests name that bank, because a
+  // cell placed then is mostly deferred and holds the fullest bank from the next cycle's reads.
+  // At 7 banks the writes are the limit, so one request is not enough: the bank is then read in
+  // only about half of those cycles, and no second request waits for it in the next.
+  localparam int SIT_OUT_READS = (NUM_BANKS < 8) ? 2 : 1;
+
   logic last_open;
 
   if (NUM_BANKS % 2 == 1) begin : g_single_bank
-    assign last_open = !(wanted[NUM_BANKS-1] && pair_order[NUM_PAIRS-1] == 3'(NUM_PAIRS - 1));
+    logic last_ranked;
+    logic single_busy;
+
+    assign last_ranked = pair_order[NUM_PAIRS-1] == 3'(NUM_PAIRS - 1);
+
+    if (SIT_OUT_READS > 1) begin : g_two_reads
+      always_comb begin
+        logic seen;
+        seen = 1'b0;
+        single_busy = 1'b0;
+        for (int i = 0; i < REQS; i++) begin
+          if (read_valid[i] && read_bank[i] == BANK_W'(NUM_BANKS - 1)) begin
+            single_busy = single_busy | seen;
+            seen = 1'b1;
+          end
+        end
+      end
+    end else begin : g_one_read
+      assign single_busy = wanted[NUM_BANKS-1];
+    end
+
+    assign last_open = !(single_busy && last_ranked);
   end else begin : g_two_banks
     assign last_open = 1'b1;
   end
@@ -128,7 +153,11 @@ module swc_bm_place
   end
 
   // INGRESS SLOTS
-  // Cells that write their own entry go first, each group in the rotating order.
+  // Cells that write their own entry go first, each group in the rotating order. Below 8 banks an
+  // own-entry cell beyond the pairs with a free link port goes last instead. Its slot would meet a
+  // link-busy pair that it cannot take, and that pair would stay unused with cells left waiting.
+  localparam bit SURPLUS_LAST = (NUM_BANKS % 2 == 1) && (NUM_BANKS < 8);
+
   logic [NUM_PORTS-1:0][6:0] port_slot;        // one-hot
 
   always_comb begin
@@ -141,6 +170,39 @@ module swc_bm_place
                                                || (cell_own[other] == cell_own[port] && ahead[other][port]));
       end
       port_slot[port] = count_hot(earlier_set);
+    end
+
+    if (SURPLUS_LAST) begin
+      logic [NUM_PORTS-1:0][6:0] own_first_slot;
+      logic [NUM_PORTS-1:0][1:0] group;            // own entry with a free link port, none, own without
+      logic [5:0]                free_set;
+      logic [6:0]                free_count;       // one-hot
+
+      free_set = '0;
+      for (int pair = 0; pair < NUM_PAIRS; pair++)
+        free_set[pair] = eligible[pair] && !link_busy[pair];
+      free_count = count_hot(free_set);
+      own_first_slot = port_slot;
+
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        logic fits;
+        fits = 1'b0;
+        for (int slot = 0; slot < 7; slot++)
+          for (int count = slot + 1; count < 7; count++)
+            fits = fits | (own_first_slot[port][slot] && free_count[count]);
+        group[port] = !cell_own[port] ? 2'd1 : (fits ? 2'd0 : 2'd2);
+      end
+
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        logic [5:0] earlier_set;
+        earlier_set = '0;
+        for (int other = 0; other < NUM_PORTS; other++) begin
+          if (other != port)
+            earlier_set[other] = cell_want[other] && (group[other] < group[port]
+                                                 || (group[other] == group[port] && ahead[other][port]));
+        end
+        port_slot[port] = count_hot(earlier_set);
+      end
     end
   end
 
