@@ -115,9 +115,9 @@ cycle. A cell address is {bank[3:0], row[5:0]}, 10 bits. Bank 2p keeps its link 
 
 The buffer holds 64 x NUM_BANKS cells: 448, 512 or 576 for 7, 8 or 9 banks. The RTL builds with
 7 or 9 banks as well. With 9 banks it meets every rate target. With 7 banks it misses full rate,
-against the requirement that it hold from 7 to 9 banks: the sustained workload gets 93.7% of port
-rate, above the buffer model's 92.7% but under the 99% target, and every odd TLP size up to 27 beats
-stays under its target (see Bank count).
+against the requirement that it hold from 7 to 9 banks: the sustained workload gets 93.5% of port
+rate, above the buffer model's 92.7% but under the 99% target, and 13 of the 33 TLP sizes stay
+under their targets (see Bank count).
 
 The macro timing views are typical-only (218 ps clock to output, 50 ps setup and 50 ps hold on
 every input), so every figure in this document that rests on them is an estimate. We derate the
@@ -223,8 +223,8 @@ b beats at the pins.
 The ``sizes`` run measures the rate held. Every port carries one size (1, 2, 3 and 17 beats in
 turn) at one beat per cycle: posted TLPs, an ID-routed message for 1 beat and memory writes
 otherwise, with ingress 0 to 5 feeding egress 1, 2, 0, 4, 5 and 3. Every egress must reach 99% of
-the target over the measured window. The RTL figures below come from the
-sign-off bench check of run R10, and the model's from the cycle model (see Bank count).
+the target over the measured window. The RTL figures below come from the testbench run of the
+RTL (``make sim``), and the model's from the cycle model (see Bank count).
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +244,7 @@ sign-off bench check of run R10, and the model's from the cycle model (see Bank 
      - 0.54
      - 0.46
      - 0.67
-     - 57.6
+     - 57.3
      - 56.7
    * - 2
      - 1
@@ -252,7 +252,7 @@ sign-off bench check of run R10, and the model's from the cycle model (see Bank 
      - 1.00
      - 0.77
      - 1.33
-     - 99.8
+     - 99.5
      - 99.5
    * - 3
      - 2
@@ -260,7 +260,7 @@ sign-off bench check of run R10, and the model's from the cycle model (see Bank 
      - 0.81
      - 0.69
      - 1.00
-     - 85.6
+     - 86.3
      - 82.0
    * - 4
      - 2
@@ -284,7 +284,7 @@ sign-off bench check of run R10, and the model's from the cycle model (see Bank 
      - 1.00
      - 0.60
      - 1.26
-     - 99.5
+     - 99.3
      - 99.5
    * - 33
      - 17
@@ -297,7 +297,7 @@ sign-off bench check of run R10, and the model's from the cycle model (see Bank 
 
 Every measured size meets its target. The short sizes are held by the writes, since six ingresses
 share four write ports, and by cells read just behind their writer, whose successors are known only
-from the broadcast. The margin is small at 17 beats (0.5 points).
+from the broadcast. The margin is small at 17 beats (0.3 points).
 
 The drive-shelf mix (256-byte writes and completions of 17 beats with the 1-beat reads that go
 with them) needs about 3.23 cells per cycle at full rate, within the 3.25 planned. The sustained
@@ -312,7 +312,8 @@ from a seed (``+draw=N``, draw 1 by default). The window runs 16,000 cycles from
 after the traffic starts, by which time the queues have filled. Every egress must carry at least
 99% of port rate over it, and the run prints ``port_rate_pct``, the lowest egress port's beats per
 cycle in percent. The RTL gives 99.7 at every draw from 1 to 6, at a drive port each time, with up
-to 4 idle cycles inside TLPs at one port. The six draws give the same figures. The margin moves by
+to 4 idle cycles inside TLPs at one port (``make sim`` at draw 1, and ``make bench-banks`` with
+``BANK_PLUSARGS=+draw=N`` at the others). The six draws give the same figures. The margin moves by
 a few tenths with changes that move reads or writes by a cycle.
 
 Link writes
@@ -715,8 +716,9 @@ not aged, a write that finds no bank stays at its FIFO head where the RTL defers
 takes every wanting cell in turn where the RTL matches cells and pairs by rank. The model also
 lets the single bank of the last pair take cells as any pair does. ``--phase`` shifts the start of
 every port and arbiter. Figures are in % of port rate. The RTL columns give the testbench runs of
-the RTL, at 8 banks from the sign-off bench check of run R10, and at 7 and 9 banks from the same
-runs in the simulator with the core built at that bank count.
+the RTL, at 8 banks from ``make sim``, and at 7 and 9 banks from the same runs with the core built
+at that bank count (``make bench-banks BANK_COUNTS="7 9"``, with ``BANK_RUNS`` naming the runs that
+it does not make by default).
 
 .. list-table::
    :header-rows: 1
@@ -728,33 +730,33 @@ runs in the simulator with the core built at that bank count.
      - model, 7 / 8 / 9 banks
      - model, 8 banks, lowest of phases 0 to 5
    * - ``workload`` lowest egress (target 99)
-     - 99.2
-     - 93.7 / 99.7
+     - 99.7
+     - 93.5 / 99.9
      - 92.7 / 99.8 / 99.8
      - 99.5
-   * - ``workload`` idle inside TLPs, worst port (below 1%)
-     - 0.05
-     - 1.3 / 0
+   * - ``workload`` idle inside TLPs over the window, worst port (below 1%)
+     - 0.03
+     - 1.5 / 0
      - 3.0 / 0.10 / 0.05
      - 0.20
    * - ``sizes`` 1 beat (target 53.6)
-     - 57.6
-     - 51.8 / 56.6
+     - 57.3
+     - 50.8 / 62.1
      - 50.7 / 56.7 / 59.0
      - 55.7
    * - ``sizes`` 2 beats (target 99)
-     - 99.8
-     - 99.6 / 99.5
+     - 99.5
+     - 99.6 / 99.8
      - 99.7 / 99.5 / 99.7
      - 99.5
    * - ``sizes`` 3 beats (target 80.4)
-     - 85.6
-     - 75.6 / 93.0
+     - 86.3
+     - 76.5 / 94.5
      - 76.0 / 82.0 / 85.3
      - 82.0
    * - ``sizes`` 17 beats (target 99)
-     - 99.5
-     - 97.3 / 99.1
+     - 99.3
+     - 97.0 / 99.6
      - 95.8 / 99.5 / 99.5
      - 99.3
    * - ``smalltlp`` 1-beat and 2-beat streams (link rate 46 and 77)
@@ -763,13 +765,13 @@ runs in the simulator with the core built at that bank count.
      - 100, 100 at each count
      - 100, 100
    * - ``bankstress`` ports over 1% idle
-     - none (lowest 98.0)
-     - none (lowest 92.7) / none (lowest 99.5)
+     - none (lowest 99.5)
+     - port 4 (lowest 96.0) / none (lowest 99.9)
      - none / none / none
      - none
    * - longest gap inside a TLP, any run (bound 8 cycles)
-     - 3
-     - 13 / 2
+     - 4
+     - 17 / 2
      - 13 / 2 / 1
      - 3
    * - latency after reset, 1 / 2 / 3 / 17 beats (cycles, bound 13)
@@ -779,77 +781,80 @@ runs in the simulator with the core built at that bank count.
      -
 
 We keep 8 banks. With 8 banks every target of the model is met at every start phase, and the RTL
-meets every target of the testbench. The RTL does better than the model on the short sizes (57.6
-against 56.7 for 1 beat, 85.6 against 82.0 for 3 beats), because a cell that finds no bank is
+meets every target of the testbench. The RTL does better than the model on the short sizes (57.3
+against 56.7 for 1 beat, 86.3 against 82.0 for 3 beats), because a cell that finds no bank is
 deferred by a cycle instead of waiting at its FIFO head for a new match. With 9 banks the RTL meets
 every target at every size, at the area of a fifth pair. With 7 banks it misses full rate, and the
 bank count is not free from 7 to 9 as planned:
 
-* Every odd size from 1 to 27 beats stays under its target, from 51.3% against 53.6 at 1 beat and
-  76.7 against 80.4 at 3 beats to 98.7 against 99.0 at 27 beats. 29, 31 and 33 beats and every
-  even size meet their targets.
-* ``workload`` gives 93.7% against 99, and 1.3% of the cycles idle inside TLPs on the worst port
-  against 1%. Draws 3 and 5 have a gap of 9 cycles inside a TLP.
-* The ``mixes`` run gives 93.7 and 93.8% on the workload mix, above the buffer model's 92.7%, and
-  94.8% at both draws on the write mix. The write mix has gaps of 13 and 9 cycles inside a TLP
-  whose rx had none, against the bound of 8. Draws 3 to 5 give 93.4 to 93.9% on the workload mix
-  and 94.8 to 95.1% on the write mix, with a gap of 9 cycles on the write mix at draw 3.
-* ``bankstress`` drains its full buffer at 92.7% on the lowest egress.
+* 13 of the 33 sizes of the ``banks`` run stay under their targets: every odd size from 1 to 21
+  beats, 25 beats and 6 beats. They range from 51.2% against 53.6 at 1 beat and 75.1 against 80.4
+  at 3 beats to 98.6 against 99.0 at 25 beats. The ``sizes`` run gives 50.8, 99.6, 76.5 and 97.0%
+  for 1, 2, 3 and 17 beats.
+* ``workload`` gives 93.5% against 99 at draw 1, with 1.5% of the beats idle inside TLPs on the
+  worst port against 1%. Draws 1 to 6 give 93.4 to 93.6%, and draws 3, 4 and 5 have gaps of 13, 9
+  and 15 cycles inside a TLP.
+* The ``mixes`` run gives 93.6 and 93.5% on the workload mix at draws 2 and 3, above the buffer
+  model's 92.7%, and 94.9 and 95.0% on the write mix. Inside a TLP whose rx had none it leaves gaps
+  of 13 cycles on the workload mix at draw 3 and of 17 and 9 cycles on the write mix, against the
+  bound of 8. Draws 4 to 6 give 93.4 to 93.6% on the workload mix and 94.7 to 95.0% on the write
+  mix, with gaps over the bound at every draw of the write mix and at draw 4 of the workload mix.
+* ``bankstress`` drains its full buffer at 96.0% on the lowest egress. Port 4 is idle inside TLPs
+  for 14 cycles against 1,326 beats, over the bound of 1%.
 
 The writes limit 7 banks. A pair whose two banks are both read defers its cell and takes no cell
-in the next cycle, so the four write ports carry about 3.05 cells per cycle on the workload mix,
-under the 3.23 that it needs. Each two-bank pair takes a cell in about 85% of the cycles and loses
-12% to its deferrals, and the single bank is busy in about 98% of the cycles, half of them with
-writes, so keeping it out less often cannot raise the rate further. Placement shares the cells
-evenly among the ingresses, and a host needs 10 cells for 18 beats against a drive's 9 for 17, so
-the host ingresses run at about 92% against 95% for the drives, and the drive egresses, which take
-half of their beats from a host, stay lowest at about 94%. The gaps over the bound at 7 banks come
-from reads that need the link port of a two-bank pair while a link slot holds it, not from the
-single bank.
+in the next cycle, so the four write ports carry about 3.04 cells per cycle on the workload, under
+the 3.23 that it needs at full rate. Placement shares the cells evenly among the ingresses, and a
+host needs 10 cells for 18 beats against a drive's 9 for 17, so the host ingresses run at about 92%
+against 95 to 96% for the drives. The drive egresses, which take half of their beats from a host,
+stay lowest at 93.6 to 93.9%. The gaps over the bound at 7 banks come from reads that need the
+link port of a two-bank pair while a link slot holds it, not from the single bank.
 
 The table below gives every size from 1 to 33 beats on the RTL, from the testbench's ``banks``
 run (``make bench-banks BANK_COUNTS="7 8 9"``), which sends the traffic of the ``sizes`` run one
 size after another. Each size is measured over 800 cycles after 200 cycles of warm-up, and the
 buffer drains between sizes. The rate is the lowest egress in % of port rate, the target is 99%
 of min(1, 3.25b / (6n)) rounded down to a tenth, and the gap is the longest idle run on tx inside
-a TLP whose rx had none, over the stream and its drain, in cycles.
+a TLP whose rx had none, over the stream and its drain, in cycles. Over its window of 16,000
+cycles after 3,000 of warm-up, ``workload`` gives 93.5, 99.7 and 99.9% at draw 1 with longest
+gaps of 7, 3 and 1 cycles at 7, 8 and 9 banks.
 
 =====  ======  =======  ===  =======  ===  =======  ===
 beats  target  7 banks  gap  8 banks  gap  9 banks  gap
 =====  ======  =======  ===  =======  ===  =======  ===
-1      53.6    51.3     0    58.0     0    57.0     0
-2      99.0    99.6     0    99.7     0    99.7     0
-3      80.4    76.7     0    84.3     0    93.1     0
+1      53.6    51.2     0    57.7     0    63.0     0
+2      99.0    99.3     0    99.8     0    99.8     0
+3      80.4    75.1     0    84.6     0    92.2     0
 4      99.0    99.5     0    99.7     0    99.7     0
-5      89.3    85.6     3    94.8     2    99.5     0
-6      99.0    99.3     2    99.7     1    99.6     1
-7      93.8    89.5     2    98.5     0    99.6     0
-8      99.0    99.6     1    99.7     0    99.6     0
-9      96.5    93.0     5    99.6     0    99.7     0
-10     99.0    99.5     1    99.5     0    99.5     0
-11     98.3    94.0     3    99.1     2    99.7     0
-12     99.0    99.3     1    99.6     1    99.6     1
-13     99.0    94.1     4    99.8     1    99.6     0
-14     99.0    99.6     2    99.6     0    99.6     0
-15     99.0    96.3     3    99.6     1    99.7     0
-16     99.0    99.3     3    99.5     0    99.7     0
-17     99.0    97.0     3    99.7     1    99.6     0
-18     99.0    99.5     2    99.5     1    99.3     0
-19     99.0    98.5     2    99.6     1    99.7     1
-20     99.0    99.3     3    99.6     1    99.6     2
-21     99.0    98.1     2    99.6     1    99.5     0
-22     99.0    99.6     3    99.7     1    99.5     0
-23     99.0    98.1     3    99.2     2    99.7     0
-24     99.0    99.3     1    99.6     2    99.5     0
-25     99.0    98.8     2    99.7     2    99.6     1
-26     99.0    99.6     2    99.6     2    99.5     0
-27     99.0    98.7     3    99.5     1    99.8     0
-28     99.0    99.5     1    99.6     2    99.7     0
-29     99.0    99.0     2    99.6     2    99.6     0
-30     99.0    99.7     1    99.6     2    99.6     1
-31     99.0    99.0     2    99.6     0    99.5     0
-32     99.0    99.7     2    99.7     1    99.7     1
-33     99.0    99.2     2    99.7     0    99.5     0
+5      89.3    85.8     3    96.3     1    99.7     0
+6      99.0    97.1     2    99.3     1    99.8     0
+7      93.8    89.1     3    99.3     1    99.8     0
+8      99.0    99.7     1    99.6     1    100.0    0
+9      96.5    92.6     2    99.3     3    99.8     1
+10     99.0    99.8     1    99.7     0    99.7     0
+11     98.3    93.3     5    99.6     1    99.7     0
+12     99.0    99.2     2    99.7     1    99.8     0
+13     99.0    93.7     4    99.7     1    99.7     1
+14     99.0    99.7     1    99.7     3    99.7     0
+15     99.0    94.1     4    99.5     0    99.7     2
+16     99.0    99.6     1    99.6     1    99.7     0
+17     99.0    97.3     5    99.6     1    99.7     0
+18     99.0    99.7     1    99.7     2    99.6     1
+19     99.0    97.3     2    99.7     1    99.8     1
+20     99.0    99.6     2    99.8     1    99.7     0
+21     99.0    97.7     4    99.6     1    99.7     0
+22     99.0    99.5     1    99.7     0    99.8     0
+23     99.0    99.1     3    99.7     1    99.7     0
+24     99.0    99.2     2    99.5     1    99.6     1
+25     99.0    98.6     2    99.7     2    99.8     0
+26     99.0    99.5     2    99.8     2    99.8     1
+27     99.0    99.1     2    99.7     2    99.6     1
+28     99.0    99.8     3    99.7     0    99.8     0
+29     99.0    99.0     3    99.5     1    99.8     0
+30     99.0    99.3     2    99.8     1    99.8     1
+31     99.0    99.5     3    99.6     1    99.8     1
+32     99.0    99.7     2    99.7     0    99.7     0
+33     99.0    99.1     5    99.5     1    99.8     0
 =====  ======  =======  ===  =======  ===  =======  ===
 
 Each choice of the design was weighed in the model at 8 banks by undoing it alone (phase 0 / lowest
@@ -1269,16 +1274,16 @@ every ingress while no egress may send, then releases every egress in one cycle.
 
    * - ``bankstress``
      - target
-     - RTL (run R10)
+     - RTL (``make sim``)
    * - lowest egress rate
      - no bound
-     - 98.0%
+     - 99.5%
    * - idle cycles inside TLPs
      - below 1% of beats on every port
      - below 1% on every port
    * - longest gap inside a TLP, any run
      - 8 cycles
-     - 3 cycles
+     - 4 cycles
 
 Ordering
 --------
@@ -1321,7 +1326,7 @@ early, so the two cycles also hold for TLPs of several cells. The ``latency`` ru
 
 Back-to-back TLPs of one class must leave no idle cycle on tx when their cells and credits allow.
 The ``smalltlp`` run sends back-to-back TLPs of one class on one port. The RTL holds 100% of
-port rate for 1-beat and for 2-beat TLPs (run R10), because consecutive
+port rate for 1-beat and for 2-beat TLPs (``make sim``), because consecutive
 one-cell TLPs of a class alternate between the two chains and a granted refill is followed by the
 refill of the class's next first cell in the next cycle.
 
@@ -1459,10 +1464,11 @@ run prints the worst case as ``cut_through_cycles`` and the credit path as
      - 2
      - 2
 
-The RTL figures come from the sign-off bench check of run R10. The ``latency`` run measures queues used for the first time
-since reset. A queue that has carried traffic learns its next first cell from the broadcast of an
-entry rather than from ``chain_new``, which costs one cycle more in the cycle model (10, 11, 11 and
-11 cycles for 1, 2, 3 and 17 beats against 9, 10, 10 and 10 after reset). No run measures that
+The RTL figures come from the testbench run of the RTL (``make sim``). The ``latency`` run
+measures queues used for the first time since reset. A queue that has carried traffic learns its
+next first cell from the broadcast of an entry rather than from ``chain_new``, which costs one
+cycle more in the cycle model (10, 11, 11 and 11 cycles for 1, 2, 3 and 17 beats against 9, 10, 10
+and 10 after reset). No run measures that
 case in the RTL, and at 5 beats it would reach the limit of 13.
 
 Reset
