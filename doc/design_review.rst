@@ -513,11 +513,12 @@ results are from the core-level testbench in the simulator.
        go after the other cells, so that link-busy pairs do not stand idle.
      - the testbench runs and every size from 1 to 33 beats on the RTL at 7, 8 and 9 banks,
        ``make buffer-model``, specification (Memories, Bank count)
-     - Listed. At 7 banks every odd size from 1 to 27 beats stays under its target (51.3% against
-       53.6 at 1 beat, 76.7 against 80.4 at 3, 97.0 at 17 and 98.7 at 27 against 99.0),
-       ``workload`` gives 93.7%, and ``mixes`` gives 93.7 and 93.8% on the workload mix, above
-       the model's 92.7, with gaps of up to 13 cycles on the write mix. 9 banks meet every
-       target. Memories and Bank count state the miss.
+     - Listed. At 7 banks 13 of the 33 sizes stay under their targets, the odd sizes from 1 to 21
+       beats, 25 beats and 6 beats (51.2% against 53.6 at 1 beat, 75.1 against 80.4 at 3, 97.3 at
+       17 and 97.1 at 6 against 99.0). ``workload`` gives 93.5%, and ``mixes`` gives 93.6 and
+       93.5% on the workload mix, above the model's 92.7, with gaps of up to 17 cycles inside a
+       TLP. ``bankstress`` leaves port 4 over 1% idle inside TLPs. 9 banks meet every target.
+       Memories and Bank count state the miss.
    * - RC-16
      - minor
      - The interface row for two ingresses into one queue and the cost section's cut figures are out
