@@ -47,9 +47,9 @@ results are from the core-level testbench in the simulator.
        bank is deferred by a cycle.
      - ``workload`` (port_rate_pct at least 99), ``bankstress`` (idle bound), placed-timing
        report of the write placement path (run R9)
-     - Fixed on the bench in revision C. ``workload`` gives 99.1 and ``bankstress`` 98.0% on its
-       lowest port, with no port over 1% idle inside TLPs and a longest tx gap inside a TLP of 1
-       cycle. Revision B gave 91.1 and 93.8%, with ports 1, 2, 4 and 5 over 1% idle. Open for
+     - Fixed on the bench in revision C. ``workload`` gives 99.7 and ``bankstress`` 99.5% on its
+       lowest port, with no port over 1% idle inside TLPs and longest tx gaps inside a TLP of 3 and
+       4 cycles. Revision B gave 91.1 and 93.8%, with ports 1, 2, 4 and 5 over 1% idle. Open for
        timing: on the routed design of run R9 (the router's timing, SS, func, extracted
        parasitics) the bank address pins miss by up to 58.0 ps (47 of 48 pins), the write and
        chip enables by 59.6 ps (15 of 16) and the write data by 61.3 ps (359 of 2,048); listed
@@ -64,9 +64,9 @@ results are from the core-level testbench in the simulator.
        every first cell, which capped 1- to 3-beat TLPs below the target and below the Gen4 x4
        link rate. Revision C writes one link entry per cell.
      - ``sizes`` (1, 2, 3 and 17 beats against the table)
-     - Fixed in revision C. ``sizes`` gives 57.6%, 99.8%, 85.6% and 99.5% for 1, 2, 3 and 17
+     - Fixed in revision C. ``sizes`` gives 57.3%, 99.5%, 86.3% and 99.3% for 1, 2, 3 and 17
        beats, against 53.6%, 99%, 80.4% and 99%, and passes its gap bound. The margin at 17 beats
-       is 0.5 points. Revision B gave 27.5%, 55.3%, 55% and 93.6%, with a 9-cycle gap inside a
+       is 0.3 points. Revision B gave 27.5%, 55.3%, 55% and 93.6%, with a 9-cycle gap inside a
        3-beat TLP.
    * - DR-3
      - serious
@@ -94,7 +94,7 @@ results are from the core-level testbench in the simulator.
      - placed-timing report of the link memory output and the broadcast into the egress pointers
        (run R9), ``workload``
      - Fixed in revision C. The fallback and the one-cycle chase are both gone, and ``workload``
-       gives 99.1 (91.1 on revision B). The link memory output still ends at the pointer
+       gives 99.7 (91.1 on revision B). The link memory output still ends at the pointer
        registers of every egress through the read crossbar. On the routed design of run R9 the
        egress pointer registers meet the clock with 98.6 ps to spare at SS (the router's timing,
        extracted parasitics).
@@ -199,8 +199,8 @@ results are from the core-level testbench in the simulator.
        staged, and six staging cells cover a read that is refused.
      - ``sizes`` (17 beats) and ``workload`` at 7, 8 and 9 banks, ``make buffer-model`` at 7, 8
        and 9 banks
-     - Fixed in revision C at 8 and 9 banks. ``sizes`` gives 99.5% at 17 beats and ``workload``
-       99.1 at 8 banks, and 99.1% and 99.7 at 9 banks. At 7 banks they give 95.5% and 90.6, and
+     - Fixed in revision C at 8 and 9 banks. ``sizes`` gives 99.3% at 17 beats and ``workload``
+       99.7 at 8 banks, and 99.6% and 99.9 at 9 banks. At 7 banks they give 97.0% and 93.5, and
        the miss is RC-15. The cycle model gives 95.8%, 99.5% and 99.5% at 17 beats with 7, 8 and
        9 banks. Revision B gave 93.6% and 91.1, and its buffer manager alone reached 93%, 96% and
        100% with 7, 8 and 9 banks.
@@ -264,7 +264,7 @@ results are from the core-level testbench in the simulator.
        cells, writes one link entry per cell and reads each bank on its own.
      - unit testbench of the buffer manager (revision B), ``make buffer-model``, ``sizes`` (17
        beats), ``workload``
-     - Fixed in revision C. At 8 banks ``sizes`` gives 99.5% at 17 beats and ``workload`` 99.1,
+     - Fixed in revision C. At 8 banks ``sizes`` gives 99.3% at 17 beats and ``workload`` 99.7,
        and the cycle model 99.5% at 17 beats. Revision B reached 93%, 96% and 100% with 7, 8 and
        9 banks at unit level, but only 93.6% at 17 beats and 91.1 on the whole core, and it
        brought DR-2 and DR-3 back open. Both are fixed in revision C.
@@ -282,7 +282,7 @@ results are from the core-level testbench in the simulator.
        the admission path. It was not taken. Revision C admits a first cell when it enters the FIFO.
      - ``smalltlp``, ``sizes``
      - Fixed in revision C. ``smalltlp`` gives 100% of port rate in all four streams, and
-       ``sizes`` 57.6%, 99.8% and 85.6% for 1, 2 and 3 beats and 99.5% at 17 beats. Revision B
+       ``sizes`` 57.3%, 99.5% and 86.3% for 1, 2 and 3 beats and 99.3% at 17 beats. Revision B
        measured 32.4% and 65% on ``smalltlp``, which were the caps.
    * - RB-2
      - serious
