@@ -63,6 +63,7 @@ export SETUP_SLACK_MARGIN = 0
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL     = $(FLOW_DIR)/fastroute.tcl
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -48,7 +48,7 @@ floorplan: $(FLOW_DEF)/2_floorplan.def
 $(FLOW_DEF)/2_floorplan.def: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc \
 		$(call content,$(FLOW_DIR)/config.mk $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/floorplan.tcl \
 		$(FLOW_DIR)/tapcell.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/scan_swap.tcl \
-		$(FLOW_DIR)/scan_groups.tcl)
+		$(FLOW_DIR)/scan_groups.tcl $(FLOW_DIR)/fastroute.tcl)
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 	$(ORFS_MAKE) floorplan
 	mkdir -p $(@D)
