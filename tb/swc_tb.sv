@@ -2363,6 +2363,7 @@ module swc_tb #(
     tlp_item writes[4];
     start_core();
     configure_switch();
+    draw_state = WORKLOAD_DRAW;
     start_generator(GEN_WORKLOAD, 17, 6'b111111);
     repeat (300) @(posedge core_clk);
 
