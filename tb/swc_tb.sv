@@ -1496,7 +1496,7 @@ module swc_tb #(
   endtask
 
   // TESTS
-  // The draw of addresses and fields, +draw=N for another than the run's own
+  // Seed of the drawn addresses and fields: the run's own unless +draw=N gives another
   function automatic int unsigned traffic_draw(int unsigned own);
     int unsigned seed;
     seed = own;
