@@ -161,3 +161,23 @@ cause and the fix of each.
      - 0 (router)
      - 73,349 (die)
      - ``R10_port_rule_mends.rst``
+   * - R11a
+     - 1ca8aa5
+     - routed, GDS (kept only for the reserve comparison)
+     - -103.4 (flow, SS, after the ECO round)
+     - -79.9 (flow)
+     - 0
+     - 12,259 (before repair)
+     - 0 (router)
+     - 73,349 (die)
+     - ``R11_route_reserve.rst``
+   * - R11
+     - 05375de
+     - routed, GDS, sign-off in parts
+     - -69.8 (flow, SS, after the ECO round); -53.6 (sign-off timer)
+     - -8.0 (flow); -2.33 (sign-off)
+     - 0
+     - 899 (before repair)
+     - 0 (router)
+     - 73,349 (die)
+     - ``R11_route_reserve.rst``
