@@ -17,7 +17,7 @@ Clocks
 * The block selects between the two with a plain mux, so test_mode may change only while both
   clocks are stopped.
 * Inside the block the selected clock passes four group clock gates. The chip must balance its
-  clock to the block against the insertion delays below (run R10, ``make measure``, latest rising
+  clock to the block against the insertion delays below (run R11, ``make measure``, latest rising
   arrival at a register from the clock pin, extracted parasitics, no derate). Port budgets count
   from the mean register arrival, so the chip's clock edge at the block's registers, not at its
   pin, is what the budgets below refer to.
@@ -32,15 +32,15 @@ Clocks
      - mean, FF
      - latest, FF
    * - ``core_clk``
-     - 603.8 ps
-     - 660.4 ps
-     - 358.1 ps
-     - 402.3 ps
+     - 622.2 ps
+     - 663.0 ps
+     - 374.3 ps
+     - 402.8 ps
    * - ``test_clk``
-     - 615.7 ps
-     - 672.4 ps
-     - 363.9 ps
-     - 408.1 ps
+     - 633.1 ps
+     - 673.9 ps
+     - 378.9 ps
+     - 407.4 ps
 
 Reset
 =====
@@ -151,7 +151,7 @@ Scan
 The block has 16 scan chains in four shift groups, four chains per group. Chain k of group g runs
 from ``scan_in[4g+k]`` to ``scan_out[4g+k]``. The chain lengths, groups and register order are in
 the scan file delivered with the netlist (``swc_core.scan``, Hand-off views). The routed design
-of run R10 has 42,411 scan registers in groups of 10,576, 10,659, 10,588 and 10,588, and chains of
+of run R11 has 42,411 scan registers in groups of 10,576, 10,659, 10,588 and 10,588, and chains of
 2,644 to 2,665 registers, so a full load takes 4 x 2,665 = 10,660 test-clock edges (26.65 us).
 Every register is scanned except the reset synchronizer and the shift phase counter. The chains are balanced to
 within one register inside a group, and after the clock tree they are stitched again leaf by leaf

@@ -1579,7 +1579,7 @@ capture and at group boundaries.
 
 One full load takes L group edges of 10 ns each, L being the longest chain. Every flop is a scan
 register except the four of the reset synchronizer and the phase counter. The synthesized
-netlist has 42,415 flops and 42,411 scan registers: in run R10 the groups hold 10,576, 10,659,
+netlist has 42,415 flops and 42,411 scan registers: in run R11 the groups hold 10,576, 10,659,
 10,588 and 10,588 registers (within 0.78%) and the chains 2,644 to 2,665, so a load takes 2,665
 group edges, 26.65 us. Revision B's netlist (32,619 flops) gave groups of 8,101 to 8,236
 registers, within 1.7%.
@@ -1589,7 +1589,7 @@ Cell count
 
 The plan assumed about 52,000 cells and 18,000 flops. The ceiling on synthesized cells is
 224,000, twice the count of revision B's frozen RTL with 8 banks (112,357 cells and 32,619
-flops). Synthesis of the RTL (``make synth``, 8 banks, run R10) gives 199,273 cells, 42,415 of them
+flops). Synthesis of the RTL (``make synth``, 8 banks, run R11) gives 200,709 cells, 42,415 of them
 flops.
 
 The flops come mostly from cell-wide registers. Each egress holds nine 256-bit cells (six staging
@@ -1613,8 +1613,8 @@ The outline is a rectangle 1.6:1, long east-west, at 48% starting utilization (s
 cells and macros over the core area). It was fixed at RTL freeze from the synthesized area of the
 frozen RTL of revision B, with every register counted as the scan flop that replaces it, and it
 stays fixed from then on, for revision C too. ``make outline`` derives it from the netlist. The
-table gives revision B's figures. Revision C fills this outline to 64.9% at the floorplan and
-74.0% routed (run R10), against the 48% the outline was sized for; the outline stays as the area
+table gives revision B's figures. Revision C fills this outline to 65.1% at the floorplan and
+73.9% routed (run R11), against the 48% the outline was sized for; the outline stays as the area
 goal, and the floorplan utilization is listed open.
 
 .. list-table::
@@ -1758,7 +1758,10 @@ wires run straight. The test pins, both clocks and the reset (37 pins) take the 
 west edge on M6, one per 0.4 um from y = 99.9 to 114.3 um. The side pins are on M6 because the
 outer bank columns stand on the core edge and block M1 to M4 behind most of them.
 
-The router uses M2 to M7 for signals, with M1 left to the cells, and M8 and M9 carry power.
+The router uses M2 to M7 for signals, with M1 left to the cells, and M8 and M9 carry power. Global
+routing keeps 15% of the tracks of every layer in reserve (``flow/fastroute.tcl``). With the
+platform's 25% its routes detoured round gcells that detailed routing later filled without a
+violation, and its repairs worked on delays that the routed design did not have (run R11).
 
 East-west tracks per cut
 ------------------------
@@ -2207,13 +2210,13 @@ The expected critical paths, each with its budget at SS after the 35 ps uncertai
 LVT is the main flavour, with SLVT at most 28% of the cells. The placed-timing target before
 routing is WNS no worse than -59 ps (5% of the period) at SS with scan flops, clock gates, 5% OCV
 and the uncertainty in. Every macro data input needs about 50 ps of hold at each corner. The SRAM
-clock latency is planned against that hold and the read path. In run R9 (the router's timing,
-SS, func) the design met the clock after placement with 42.2 ps to spare, and missed it by 92.9
-ps after the clock tree and 105.6 ps at global route. On the routed design of run R10 the router
-misses it by 143.6 ps after the ECO round (TNS -167.0 ns, 2,542 failing endpoints), with hold met
-by 5.2 ps. The failing paths run from the ingress head registers, the egress request registers and
-the buffer manager's registers to the bank and link-memory pins, the link write and the
-buffer manager's maps. The README gives sign-off's figures.
+clock latency is planned against that hold and the read path. In run R11 (the router's timing,
+SS, func) the design missed the clock by 13.5 ps after the clock tree and by 88.4 ps at the end of
+global routing. On the routed design the router misses it by 69.8 ps after the ECO round (TNS
+-8.0 ns, 705 failing endpoints), with hold met by 5.2 ps. The failing paths run from the ingress
+head registers to the link write's predecessor registers and the bank write data, and from the
+egress request registers to the bank and link-memory pins and the buffer manager's maps. The
+README gives sign-off's figures.
 
 Protocol models
 ===============
