@@ -245,4 +245,10 @@ Item by item against the requirements
   the gap bound inside TLPs (9 to 17 cycles against 8). The sizes at 7 banks are better than on
   513016b at most sizes, but worse at 3 beats (75.1 against 76.7%) and 6 beats (97.1 against
   99.0%, now under its target); with the 7-bank placement rules alone the banks run stayed at
-  95.1% of target or more at every size, so the loss came in with the refill rank.
+  95.1% of target or more at every size, so the loss came in with the refill rank. The run
+  measures each size over one window of 800 cycles, and the slowest port moves by 0.4 to 1.2
+  points at odd sizes with the start of the window. Averaged over six windows, and over one
+  window of 4,000 cycles (77.5% at 3 beats, 99.6% at 6 beats), the merged RTL was at or above
+  513016b at every size (a probe with extra windows, outside the repository). In the first window
+  at 3 beats the refills that rank high rose from 344 to 1,286 grants per 1,000 cycles and read
+  the single bank 186 times instead of 60, and 26 fewer cells were written.
