@@ -177,6 +177,17 @@ again with fewer sessions side by side.
     PASS  gatesim      24 of 24 items passed, 5832 s
     PASS  coverage     3 of 3 items passed, 6490 s
     PASS  bench        16 of 16 items passed, 6840 s
+    PASS  rtl          7 of 7 items passed, 7665 s
+    PASS  mutants      2 of 2 items passed, 10615 s
+            note: survivor 1 (all): rtl/swc_egress.sv:464: bit 3 of 'head_info_q[c]' stuck at 0
+            note: survivor 95 (control): rtl/swc_egress.sv:142: ptr_info_n[27] stuck at 0, follow_valid
+            note: survivor 98 (control): rtl/swc_bm_link_write.sv:183: cell_first[3] stuck at 1, cell_avoid_valid
+            note: survivor 101 (control): rtl/swc_bridge_cfg.sv:285: u_bridge_cfg.rst_q stuck at 1
+            note: survivor 107 (control): rtl/swc_bm_place.sv:274: 'slot_port[sl][port] && target[pair]' stuck at 0
+    PASS  goals        5 of 5 items passed, 0 s
+
+The mutant draws give 29 of 30 over all modules and 16 of 20 in control logic, three more control
+mutants being equivalent. Survivor 98 is new against R10's draw.
 
 The bench figures of that run: port rate 99.7% over the window from 3,879 to 22,695 ns,
 cut-through 12 cycles, credit start 2 cycles, bankstress 99.5%.
@@ -189,9 +200,18 @@ it was stopped::
     PASS  lvs          7 of 7 items passed, 551 s
     PASS  macros       11 of 11 items passed, 1322 s
 
+``--only lock,routing,macros,drc,levels,faults,antenna -j 2`` (``build/signoff/layout_checks``)::
+
+    N/A   antenna      the kit has no antenna rules
+    PASS  macros       11 of 11 items passed, 976 s
+    PASS  routing      6 of 6 items passed, 3029 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+The drc check of that run had not reported when the session that ran it ended.
+
 ``--only lock,parasitics,corners,sdc,constrained,exceptions,slack,clocks,electrical -j 2``
 (``build/signoff/timing``) extracted the parasitics and ran two timer sessions at a time, 25 to
-45 minutes each. The sessions that finished read (worst setup and hold over every path group,
+45 minutes each. The sessions read (worst setup and hold over every path group,
 from each session's ``sta.tsv``, and the slew report):
 
 =======  ======  ============  =========  ==================================
@@ -202,11 +222,15 @@ func     TT      +144.4 ps     +11.5 ps   none
 func     FF      +199.0 ps     +2.8 ps    none
 shift    SS      +1.240 ns     +12.9 ps   41 pins, at most 385.7 ps
 shift    TT      +1.456 ns     +11.5 ps   none
-shift    FF      not finished
-capture  SS      not finished
-capture  TT      not finished
-capture  FF      not finished
+shift    FF      +1.505 ns     +2.8 ps    none
+capture  SS      +5.258 ns     +12.9 ps   41 pins, at most 385.7 ps
+capture  TT      +5.427 ns     +11.5 ps   none
+capture  FF      +5.516 ns     +2.8 ps    none
 =======  ======  ============  =========  ==================================
+
+Of that run's checks, parasitics and corners passed, and slack (62 of 63 items) and electrical
+stood open on their rows of the open list; sdc, constrained, exceptions and clocks had not
+reported when the session that ran it ended.
 
 The func SS miss is 197 of 87,545 setup endpoints, TNS -2.33 ns. Its worst path runs from
 ``g_ingress[2].u_ingress.head[4]`` to ``u_buffer_mgr.u_link_write.pred_fresh_q[0]``, and most of
