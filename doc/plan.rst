@@ -438,6 +438,11 @@ part when admission allows it and one of its ingress's slots is empty.
 * Cells that write their own entry (hand-off) go first and take only pairs whose link write port
   no slot and no late own entry holds. The other cells follow. Within each group the ingresses
   take turns in rotating order.
+* Below 8 banks an ingress whose cell could go in a cycle but got no pair comes first within its
+  group in the next cycle, and the rotating order holds among such ingresses and among the
+  others. At 7 banks fewer pairs than head cells are free in most cycles, and with the rotating
+  order alone one ingress could fall behind the others for hundreds of cycles. The order is
+  registered, as the rotating order is.
 * Below 8 banks the own-entry cells go first only as far as there are pairs whose link write port
   is free. The others among them go after the cells without an own entry. They would otherwise
   meet link-busy pairs that they cannot take, and those pairs would stay unused while cells
@@ -455,7 +460,7 @@ part when admission allows it and one of its ingress's slots is empty.
   of its TLP's previous cell, the two cells trade pairs (or the cell of rank s takes the next pair
   if no cell has it), provided neither then lands on its previous pair and no own-entry cell on a
   pair whose link write port is held. Trades go from the lowest rank up and never overlap.
-* The predecessor wait and the rule of one first cell per queue, the first in rotating order, are
+* The predecessor wait and the rule of one first cell per queue, the first in placement order, are
   applied after the match and leave the matched pair unused for the cycle.
 
 The match pops the FIFO head and moves the link state, the queue tails, admission and the

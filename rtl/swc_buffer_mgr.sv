@@ -110,6 +110,7 @@ module swc_buffer_mgr
   // STATE
   logic [2:0]                          rotation_q;         // port that goes first this cycle
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0] ahead_q;            // [a][b]: port a comes before port b this cycle
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] place_ahead;        // [a][b]: port a is placed before port b this cycle
   logic [NUM_PAIRS-1:0][ADDR_W-1:0]    written_addr_q;     // cell written in each pair in the previous cycle
   logic [NUM_PORTS-1:0][ORDER_W-1:0]   posted_count_q;     // posted first cells up to two cycles ago
   logic [NUM_PORTS-1:0]                posted_new_q;       // a posted first cell in the previous cycle
@@ -352,7 +353,7 @@ module swc_buffer_mgr
   // WRITE REQUESTS
   // The match takes the head cells that admission and the link slots allow. A cell whose
   // predecessor is about to be written by another ingress, and a first cell behind another of its
-  // queue in the rotating order, are held back after the match, which leaves their pair unused
+  // queue in the placement order, are held back after the match, which leaves their pair unused
   // for the cycle.
   logic [NUM_PORTS-1:0] admitted;
   logic [NUM_PORTS-1:0] cell_want;
@@ -367,7 +368,7 @@ module swc_buffer_mgr
       first_blocked = 1'b0;
       for (int other = 0; other < NUM_PORTS; other++) begin
         if (other != port && cell_want[other] && wcell_first[other] && cell_egress[other] == cell_egress[port]
-            && cell_class[other] == cell_class[port] && ahead_q[other][port])
+            && cell_class[other] == cell_class[port] && place_ahead[other][port])
           first_blocked = 1'b1;
       end
       cell_go[port] = !cell_wait[port] && !(wcell_first[port] && first_blocked);
@@ -385,7 +386,7 @@ module swc_buffer_mgr
     .NUM_BANKS (NUM_BANKS),
     .NUM_PAIRS (NUM_PAIRS)
   ) u_place (
-    .ahead            (ahead_q),
+    .ahead            (place_ahead),
     .cell_want        (cell_want),
     .cell_go          (cell_go),
     .cell_own         (cell_own),
@@ -511,6 +512,31 @@ module swc_buffer_mgr
       chain_new_q <= announce_any;
       release_valid_q <= free_valid;
     end
+  end
+
+  // PLACEMENT ORDER
+  // Below 8 banks fewer pairs than head cells are free in most cycles, and the rotating order
+  // alone lets one ingress fall behind the others for hundreds of cycles. An ingress whose cell
+  // could go and got no pair therefore comes first in the next cycle.
+  if (NUM_BANKS < 8) begin : g_waited_first
+    logic [NUM_PORTS-1:0] waited;
+
+    assign waited = cell_want & cell_go & ~pop;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        for (int a = 0; a < NUM_PORTS; a++)
+          for (int b = 0; b < NUM_PORTS; b++)
+            place_ahead[a][b] <= a < b;
+      end else begin
+        for (int a = 0; a < NUM_PORTS; a++)
+          for (int b = 0; b < NUM_PORTS; b++)
+            place_ahead[a][b] <= (waited[a] && !waited[b])
+                                 || (waited[a] == waited[b] && distance(a, rotation_next) < distance(b, rotation_next));
+      end
+    end
+  end else begin : g_rotating
+    assign place_ahead = ahead_q;
   end
 
   always_ff @(posedge clk) begin
