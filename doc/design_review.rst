@@ -200,7 +200,7 @@ results are from the core-level testbench in the simulator.
      - ``sizes`` (17 beats) and ``workload`` at 7, 8 and 9 banks, ``make buffer-model`` at 7, 8
        and 9 banks
      - Fixed in revision C at 8 and 9 banks. ``sizes`` gives 99.3% at 17 beats and ``workload``
-       99.7 at 8 banks, and 99.6% and 99.9 at 9 banks. At 7 banks they give 97.0% and 93.5, and
+       99.7 at 8 banks, and 99.6% and 99.9 at 9 banks. At 7 banks they give 99.1% and 94.0, and
        the miss is RC-15. The cycle model gives 95.8%, 99.5% and 99.5% at 17 beats with 7, 8 and
        9 banks. Revision B gave 93.6% and 91.1, and its buffer manager alone reached 93%, 96% and
        100% with 7, 8 and 9 banks.
@@ -508,16 +508,17 @@ results are from the core-level testbench in the simulator.
        against the requirement that full rate holds from 7 to 9 banks.
      - Listed as a miss. The bank count stays at 8. While the last pair ranks last, its single
        bank takes no cell when read requests name it, one at 9 banks and two at 7 (Cell
-       placement), which brings every even size and the odd sizes from 29 beats to their targets
-       at 7 banks. Below 8 banks the own-entry cells that find no pair with a free link write port
-       go after the other cells, so that link-busy pairs do not stand idle.
+       placement). Below 8 banks the own-entry cells that find no pair with a free link write port
+       go after the other cells, so that link-busy pairs do not stand idle, and an ingress whose
+       cell got no pair goes first in the next cycle, so that no ingress falls behind. At 7 banks
+       this brings every even size and the odd sizes 19, 21 and 25 to 33 beats to their targets.
      - the testbench runs and every size from 1 to 33 beats on the RTL at 7, 8 and 9 banks,
        ``make buffer-model``, specification (Memories, Bank count)
-     - Listed. At 7 banks 13 of the 33 sizes stay under their targets, the odd sizes from 1 to 21
-       beats, 25 beats and 6 beats (51.2% against 53.6 at 1 beat, 75.1 against 80.4 at 3, 97.3 at
-       17 and 97.1 at 6 against 99.0). ``workload`` gives 93.5%, and ``mixes`` gives 93.6 and
-       93.5% on the workload mix, above the model's 92.7, with gaps of up to 17 cycles inside a
-       TLP. ``bankstress`` leaves port 4 over 1% idle inside TLPs. 9 banks meet every target.
+     - Listed. At 7 banks 10 of the 33 sizes stay under their targets, the odd sizes from 1 to 17
+       beats and 23 beats (51.8% against 53.6 at 1 beat, 77.3 against 80.4 at 3, 96.8 at 17 and
+       98.6 at 23 against 99.0). ``workload`` gives 94.0% with a gap of 12 cycles inside a TLP, and
+       ``mixes`` gives 94.0% on the workload mix at both of its draws, above the model's 92.7, with
+       gaps of at most 8 cycles; other draws leave gaps of 9 cycles. 9 banks meet every target.
        Memories and Bank count state the miss.
    * - RC-16
      - minor

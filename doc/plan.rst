@@ -115,8 +115,8 @@ cycle. A cell address is {bank[3:0], row[5:0]}, 10 bits. Bank 2p keeps its link 
 
 The buffer holds 64 x NUM_BANKS cells: 448, 512 or 576 for 7, 8 or 9 banks. The RTL builds with
 7 or 9 banks as well. With 9 banks it meets every rate target. With 7 banks it misses full rate,
-against the requirement that it hold from 7 to 9 banks: the sustained workload gets 93.5% of port
-rate, above the buffer model's 92.7% but under the 99% target, and 13 of the 33 TLP sizes stay
+against the requirement that it hold from 7 to 9 banks: the sustained workload gets 94.0% of port
+rate, above the buffer model's 92.7% but under the 99% target, and 10 of the 33 TLP sizes stay
 under their targets (see Bank count).
 
 The macro timing views are typical-only (218 ps clock to output, 50 ps setup and 50 ps hold on
@@ -736,12 +736,12 @@ it does not make by default).
      - model, 8 banks, lowest of phases 0 to 5
    * - ``workload`` lowest egress (target 99)
      - 99.7
-     - 93.5 / 99.9
+     - 94.0 / 99.9
      - 92.7 / 99.8 / 99.8
      - 99.5
    * - ``workload`` idle inside TLPs over the window, worst port (below 1%)
      - 0.03
-     - 1.5 / 0
+     - 1.4 / 0
      - 3.0 / 0.10 / 0.05
      - 0.20
    * - ``sizes`` 1 beat (target 53.6)
@@ -792,27 +792,26 @@ deferred by a cycle instead of waiting at its FIFO head for a new match. With 9 
 every target at every size, at the area of a fifth pair. With 7 banks it misses full rate, and the
 bank count is not free from 7 to 9 as planned:
 
-* 13 of the 33 sizes of the ``banks`` run stay under their targets: every odd size from 1 to 21
-  beats, 25 beats and 6 beats. They range from 51.2% against 53.6 at 1 beat and 75.1 against 80.4
-  at 3 beats to 98.6 against 99.0 at 25 beats. The ``sizes`` run gives 50.8, 99.6, 76.5 and 97.0%
-  for 1, 2, 3 and 17 beats.
-* ``workload`` gives 93.5% against 99 at draw 1, with 1.5% of the beats idle inside TLPs on the
-  worst port against 1%. Draws 1 to 6 give 93.4 to 93.6%, and draws 3, 4 and 5 have gaps of 13, 9
-  and 15 cycles inside a TLP.
-* The ``mixes`` run gives 93.6 and 93.5% on the workload mix at draws 2 and 3, above the buffer
-  model's 92.7%, and 94.9 and 95.0% on the write mix. Inside a TLP whose rx had none it leaves gaps
-  of 13 cycles on the workload mix at draw 3 and of 17 and 9 cycles on the write mix, against the
-  bound of 8. Draws 4 to 6 give 93.4 to 93.6% on the workload mix and 94.7 to 95.0% on the write
-  mix, with gaps over the bound at every draw of the write mix and at draw 4 of the workload mix.
-* ``bankstress`` drains its full buffer at 96.0% on the lowest egress. Port 4 is idle inside TLPs
-  for 14 cycles against 1,326 beats, over the bound of 1%.
+* 10 of the 33 sizes of the ``banks`` run stay under their targets: every odd size from 1 to 17
+  beats, and 23 beats. They range from 51.8% against 53.6 at 1 beat and 77.3 against 80.4 at 3
+  beats to 98.6 against 99.0 at 23 beats. The ``sizes`` run gives 51.3, 99.1, 77.1 and 99.1% for
+  1, 2, 3 and 17 beats.
+* ``workload`` gives 94.0% against 99 at draw 1, with 1.4% of the beats idle inside TLPs on the
+  worst port against 1%. Draws 1 to 6 give 94.0 to 94.2%, and draws 1 and 4 have gaps of 12 and 9
+  cycles inside a TLP.
+* The ``mixes`` run gives 94.0% on the workload mix at draws 2 and 3, above the buffer model's
+  92.7%, and 95.2 and 95.4% on the write mix, with gaps of at most 8 cycles inside a TLP whose rx
+  had none, so it passes. Draws 4 to 6 give 94.1 to 94.3% on the workload mix and 95.2 to 95.6% on
+  the write mix, with gaps of 9 cycles, over the bound of 8, at draw 4 of both mixes and draw 5 of
+  the write mix.
+* ``bankstress`` drains its full buffer at 97.5% on the lowest egress and passes.
 
 The writes limit 7 banks. A pair whose two banks are both read defers its cell and takes no cell
-in the next cycle, so the four write ports carry about 3.04 cells per cycle on the workload, under
+in the next cycle, so the four write ports carry about 3.06 cells per cycle on the workload, under
 the 3.23 that it needs at full rate. Placement shares the cells evenly among the ingresses, and a
-host needs 10 cells for 18 beats against a drive's 9 for 17, so the host ingresses run at about 92%
+host needs 10 cells for 18 beats against a drive's 9 for 17, so the host ingresses run at about 93%
 against 95 to 96% for the drives. The drive egresses, which take half of their beats from a host,
-stay lowest at 93.6 to 93.9%. The gaps over the bound at 7 banks come from reads that need the
+stay lowest at 94.0 to 94.4%. The gaps over the bound at 7 banks come from reads that need the
 link port of a two-bank pair while a link slot holds it, not from the single bank.
 
 The table below gives every size from 1 to 33 beats on the RTL, from the testbench's ``banks``
@@ -821,45 +820,45 @@ size after another. Each size is measured over 800 cycles after 200 cycles of wa
 buffer drains between sizes. The rate is the lowest egress in % of port rate, the target is 99%
 of min(1, 3.25b / (6n)) rounded down to a tenth, and the gap is the longest idle run on tx inside
 a TLP whose rx had none, over the stream and its drain, in cycles. Over its window of 16,000
-cycles after 3,000 of warm-up, ``workload`` gives 93.5, 99.7 and 99.9% at draw 1 with longest
-gaps of 7, 3 and 1 cycles at 7, 8 and 9 banks.
+cycles after 3,000 of warm-up, ``workload`` gives 94.0, 99.7 and 99.9% at draw 1 with longest
+gaps of 12, 3 and 1 cycles at 7, 8 and 9 banks.
 
 =====  ======  =======  ===  =======  ===  =======  ===
 beats  target  7 banks  gap  8 banks  gap  9 banks  gap
 =====  ======  =======  ===  =======  ===  =======  ===
-1      53.6    51.2     0    57.7     0    63.0     0
-2      99.0    99.3     0    99.8     0    99.8     0
-3      80.4    75.1     0    84.6     0    92.2     0
-4      99.0    99.5     0    99.7     0    99.7     0
-5      89.3    85.8     3    96.3     1    99.7     0
-6      99.0    97.1     2    99.3     1    99.8     0
-7      93.8    89.1     3    99.3     1    99.8     0
-8      99.0    99.7     1    99.6     1    100.0    0
-9      96.5    92.6     2    99.3     3    99.8     1
-10     99.0    99.8     1    99.7     0    99.7     0
-11     98.3    93.3     5    99.6     1    99.7     0
-12     99.0    99.2     2    99.7     1    99.8     0
-13     99.0    93.7     4    99.7     1    99.7     1
-14     99.0    99.7     1    99.7     3    99.7     0
-15     99.0    94.1     4    99.5     0    99.7     2
-16     99.0    99.6     1    99.6     1    99.7     0
-17     99.0    97.3     5    99.6     1    99.7     0
+1      53.6    51.8     0    57.7     0    63.0     0
+2      99.0    99.5     0    99.8     0    99.8     0
+3      80.4    77.3     0    84.6     0    92.2     0
+4      99.0    99.3     0    99.7     0    99.7     0
+5      89.3    85.7     2    96.3     1    99.7     0
+6      99.0    99.6     2    99.3     1    99.8     0
+7      93.8    90.1     2    99.3     1    99.8     0
+8      99.0    99.6     1    99.6     1    100.0    0
+9      96.5    93.8     5    99.3     3    99.8     1
+10     99.0    99.3     1    99.7     0    99.7     0
+11     98.3    95.1     3    99.6     1    99.7     0
+12     99.0    99.7     1    99.7     1    99.8     0
+13     99.0    95.6     3    99.7     1    99.7     1
+14     99.0    99.6     1    99.7     3    99.7     0
+15     99.0    96.7     3    99.5     0    99.7     2
+16     99.0    99.7     2    99.6     1    99.7     0
+17     99.0    96.8     3    99.6     1    99.7     0
 18     99.0    99.7     1    99.7     2    99.6     1
-19     99.0    97.3     2    99.7     1    99.8     1
-20     99.0    99.6     2    99.8     1    99.7     0
-21     99.0    97.7     4    99.6     1    99.7     0
-22     99.0    99.5     1    99.7     0    99.8     0
-23     99.0    99.1     3    99.7     1    99.7     0
-24     99.0    99.2     2    99.5     1    99.6     1
-25     99.0    98.6     2    99.7     2    99.8     0
-26     99.0    99.5     2    99.8     2    99.8     1
-27     99.0    99.1     2    99.7     2    99.6     1
-28     99.0    99.8     3    99.7     0    99.8     0
-29     99.0    99.0     3    99.5     1    99.8     0
+19     99.0    99.1     1    99.7     1    99.8     1
+20     99.0    99.2     2    99.8     1    99.7     0
+21     99.0    99.3     1    99.6     1    99.7     0
+22     99.0    99.7     1    99.7     0    99.8     0
+23     99.0    98.6     3    99.7     1    99.7     0
+24     99.0    99.3     2    99.5     1    99.6     1
+25     99.0    99.5     4    99.7     2    99.8     0
+26     99.0    99.6     2    99.8     2    99.8     1
+27     99.0    99.5     2    99.7     2    99.6     1
+28     99.0    99.8     1    99.7     0    99.8     0
+29     99.0    99.5     2    99.5     1    99.8     0
 30     99.0    99.3     2    99.8     1    99.8     1
-31     99.0    99.5     3    99.6     1    99.8     1
-32     99.0    99.7     2    99.7     0    99.7     0
-33     99.0    99.1     5    99.5     1    99.8     0
+31     99.0    99.5     2    99.6     1    99.8     1
+32     99.0    99.6     2    99.7     0    99.7     0
+33     99.0    99.3     2    99.5     1    99.8     0
 =====  ======  =======  ===  =======  ===  =======  ===
 
 Each choice of the design was weighed in the model at 8 banks by undoing it alone (phase 0 / lowest

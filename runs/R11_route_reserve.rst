@@ -3,8 +3,9 @@ R11: the refill rank, the 7-bank placement rules and the global-routing reserve
 
 Run R11 laid out the RTL of commit 1ca8aa5 with the flow of commit 05375de, from synthesis to GDS
 with ``make layout`` on 7 threads on an empty build folder. The later commits on main change the
-testbench, the documents and CI, and no input of the layout. It is the run that the README, the
-layout picture and the chain report come from.
+testbench, the documents and CI, and the RTL only in logic that is generated below 8 banks, whose
+synthesis gives the same netlist, byte for byte. It is the run that the README, the layout
+picture and the chain report come from.
 
 Cause
 -----
@@ -276,3 +277,24 @@ Item by item against the requirements
   513016b at every size (a probe with extra windows, outside the repository). In the first window
   at 3 beats the refills that rank high rose from 344 to 1,286 grants per 1,000 cycles and read
   the single bank 186 times instead of 60, and 26 fewer cells were written.
+
+  A later change, generated only below 8 banks, puts an ingress whose cell could go and got no
+  pair first in the next cycle. With about 3.1 pairs free per cycle for about 5 head cells, the
+  rotating order had let single ingresses fall behind over the 800-cycle window (at 6 beats
+  ingress 4 got 389 of the 400 cells it needed), while the total write rate was that of 513016b.
+  The 8-bank netlist is unchanged, so R11 stands. At 7 banks (``make bench-banks``):
+
+  ======================================  ===========  ===========  ===========
+  figure                                  513016b      R11 RTL      now
+  ======================================  ===========  ===========  ===========
+  sizes under target in ``banks``         18 of 33     13 of 33     10 of 33
+  ``banks``, 3 / 6 beats                  76.7 / 99.0  75.1 / 97.1  77.3 / 99.6
+  ``workload``, draw 1                    90.5         93.5         94.0
+  ``mixes``, workload mix, draws 2 / 3    90.8 / 90.6  93.6 / 93.5  94.0 / 94.0
+  ``mixes``, longest gap in a TLP         10           17           8
+  ======================================  ===========  ===========  ===========
+
+  The ``banks`` figure is now lower than on 513016b at 2, 4, 10 and 20 beats, by 0.1 to 0.4
+  points, each still over its target; averaged over six window starts it is at or above at every
+  size. The ``mixes`` run now passes at 7 banks. Draws 4 and 5 of it still leave gaps of 9 cycles,
+  and ``workload`` one of 12.
