@@ -256,7 +256,39 @@ and FF lines are not extracted at their corner)::
 beside these runs. Its own checks passed, with the floorplan utilization and the 7-bank rates
 printed as open.
 
-Not run on R11: power and IR drop of both workloads, and the hand-off views and their read-back.
+R11 was built again from an empty build folder at commit 711a1fc (``make layout`` on 7 threads)
+and came out exactly as before: the ECO round ended at -69.78 ps, TNS -7.99 ns, hold +5.21 ps,
+and the picture and the chain report were unchanged. The runs below read that database from main
+at commit e326f08, whose RTL change is generated below 8 banks only.
+
+``--only lock,drc,lvs,grid,macros,routing,placement,antenna,levels,faults,frozen,rebuilt,record -j 2``::
+
+    PASS  grid         7 of 7 items passed, 251 s
+    PASS  placement    4 of 4 items passed, 286 s
+    PASS  macros       11 of 11 items passed, 326 s
+    PASS  lvs          7 of 7 items passed, 913 s
+    PASS  routing      6 of 6 items passed, 5209 s
+    PASS  drc          3 of 3 items passed, 9074 s
+            note: the deck ran on 154 of the die's 770 windows; --seed draws others
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for swc_core
+
+``--only lock,design,bench,coverage,gatesim,size,equiv,rtl,structure,crossings,goals,mutants -j 4``::
+
+    PASS  design 14 of 14, size 2 of 2, structure 6 of 6, crossings 6 of 6, equiv 6 of 6
+    PASS  gatesim      24 of 24 items passed, 11281 s
+    PASS  coverage     3 of 3 items passed, 11360 s
+    PASS  rtl          7 of 7 items passed, 12611 s
+    ERROR bench        verilator had not finished after 180 minutes
+    ERROR mutants      verilator had not finished after 180 minutes
+    ERROR goals        no bench figure measured
+
+The bench and mutant builds ran beside the timer sessions, the layout checks and the power run.
+The timing run again reported parasitics and corners passing and slack (-53.6 ps, 197 endpoints)
+and electrical (41 pins) open, with the same figures; its sdc, constrained, exceptions and clocks
+checks, and the power and IR run, had not reported when this record was written.
+
+Not run on R11: the hand-off views and their read-back.
 
 Item by item against the requirements
 -------------------------------------
