@@ -305,6 +305,10 @@ module swc_tb #(
   int passthru_valid_from;
 
   // REPORTING
+  // The run ends from one process once the error limit is reached, so that fail() stays small at
+  // each of its calls.
+  bit conclude_due;
+
   function automatic void fail(string message);
     if (case_note != "")
       message = {case_note, ": ", message};
@@ -314,7 +318,7 @@ module swc_tb #(
     if (errors <= error_limit)
       $display("ERROR cycle %0d: %s", cycle, message);
     if (errors == error_limit)
-      conclude();
+      conclude_due = 1;
   endfunction
 
   function automatic void figure(string name, real value);
@@ -324,6 +328,11 @@ module swc_tb #(
       $display("FIGURE %s %0.1f", name, value);
   endfunction
 
+  initial begin
+    wait (conclude_due);
+    conclude();
+  end
+
   function automatic void conclude();
     if (concluded)
       return;
@@ -332,7 +341,7 @@ module swc_tb #(
     if (gap_check_on)
       for (int p = 0; p < 6; p++)
         if (tx_beats[p] != 0 && 100 * tx_idle_inside[p] >= tx_beats[p]) begin
-          // counted here rather than through fail(), which calls this function
+          // counted here rather than through fail(), which ends the run through this function
           errors++;
           if (errors == 1)
             first_error = $sformatf("port %0d tx idle inside TLPs for %0d cycles against %0d beats, 1%% allowed",
@@ -1389,18 +1398,52 @@ module swc_tb #(
   endtask
 
   // CONFIGURATION
+  // Each port has one process that makes its configuration accesses, and config_access hands the
+  // request to it and waits for the answer. The access is then elaborated once a port rather than
+  // at every call, which keeps the bench build small where tasks are inlined at their calls.
+  typedef struct packed {
+    bit type1;
+    bit write;
+    logic [7:0] bus;
+    logic [4:0] device;
+    logic [11:0] offset;
+    logic [31:0] value;
+  } config_request_t;
+
+  config_request_t config_request[6];
+  bit config_start[6];
+  bit config_done[6];
+  logic [31:0] config_data[6];
+
   task automatic config_access(int host, bit type1, bit write, logic [7:0] bus, logic [4:0] device,
                                logic [11:0] offset, logic [31:0] value, output logic [31:0] data);
-    tlp_item item;
-    item = make_config(HOST_ID, config_tag[host], type1, write, bus, device, 3'd0, offset, value);
-    config_tag[host] = config_tag[host] == 8'hFF ? 8'hC0 : config_tag[host] + 8'h01;
-    item.note = "configuration";
-    send(host, item);
-    wait_delivered(item, 400, $sformatf("configuration completion for port %0d", host));
-    data = 0;
-    if (item.response != null && item.response.beats.size() > 1)
-      data = config_payload(item.response.beats[1][31:0]);
+    if (config_start[host] || config_done[host])
+      fail($sformatf("two configuration accesses at once from port %0d", host));
+    config_request[host] = '{type1, write, bus, device, offset, value};
+    config_start[host] = 1;
+    wait (config_done[host]);
+    config_done[host] = 0;
+    data = config_data[host];
   endtask
+
+  for (genvar h = 0; h < 6; h++) begin : g_config
+    initial forever begin : serve
+      tlp_item item;
+      wait (config_start[h]);
+      item = make_config(HOST_ID, config_tag[h], config_request[h].type1, config_request[h].write,
+                         config_request[h].bus, config_request[h].device, 3'd0, config_request[h].offset,
+                         config_request[h].value);
+      config_tag[h] = config_tag[h] == 8'hFF ? 8'hC0 : config_tag[h] + 8'h01;
+      item.note = "configuration";
+      send(h, item);
+      wait_delivered(item, 400, $sformatf("configuration completion for port %0d", h));
+      config_data[h] = 0;
+      if (item.response != null && item.response.beats.size() > 1)
+        config_data[h] = config_payload(item.response.beats[1][31:0]);
+      config_start[h] = 0;
+      config_done[h] = 1;
+    end
+  end
 
   task automatic config_write(int host, int bridge, logic [11:0] offset, logic [31:0] value);
     logic [31:0] unused;
@@ -3210,45 +3253,171 @@ module swc_tb #(
     assert_reset();
   endtask
 
-  // The ordering run goes on with the review cases.
-  task automatic review_from_reset();
-    restart_bench("ordering run");
-    test_review();
-  endtask
+  // Each run is a process of its own, which run_test starts and waits for. The bench's processes
+  // then stay small where a build inlines every task at its calls. The ordering run goes on with
+  // the review cases, and the routing run with the urfull and cplfields runs, each from a reset.
+  localparam int RUN_COUNT = 19;
+  bit run_go[RUN_COUNT];
+
+  function automatic int run_index(string name);
+    case (name)
+      "workload": return 0;
+      "latency": return 1;
+      "ordering": return 2;
+      "bankstress": return 3;
+      "sizes": return 4;
+      "smalltlp": return 5;
+      "npblock": return 6;
+      "threshold": return 7;
+      "routing": return 8;
+      "urfull": return 9;
+      "cplfields": return 10;
+      "reset": return 11;
+      "passthru": return 12;
+      "shift": return 13;
+      "review": return 14;
+      "handoff": return 15;
+      "inorder": return 16;
+      "banks": return 17;
+      "mixes": return 18;
+      default: return -1;
+    endcase
+  endfunction
 
   task automatic run_test(string name);
-    case (name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "ordering": begin
-        test_ordering();
-        review_from_reset();
-      end
-      "bankstress": test_bankstress();
-      "sizes": test_sizes();
-      "smalltlp": test_smalltlp();
-      "npblock": test_npblock();
-      "threshold": test_threshold();
-      "routing": begin
-        test_routing();
-        restart_bench("routing");
-        test_urfull();
-        restart_bench("urfull");
-        test_cplfields();
-      end
-      "urfull": test_urfull();
-      "cplfields": test_cplfields();
-      "reset": test_reset();
-      "passthru": test_passthru();
-      "shift": test_shift();
-      "review": test_review();
-      "handoff": test_handoff();
-      "inorder": test_inorder();
-      "banks": test_banks();
-      "mixes": test_mixes();
-      default: fail($sformatf("unknown test %s", name));
-    endcase
+    int index;
+    index = run_index(name);
+    if (index < 0) begin
+      fail($sformatf("unknown test %s", name));
+      return;
+    end
+    run_go[index] = 1;
+    wait (!run_go[index]);
   endtask
+
+  initial forever begin
+    wait (run_go[0]);
+    test_workload();
+    run_go[0] = 0;
+  end
+
+  initial forever begin
+    wait (run_go[1]);
+    test_latency();
+    run_go[1] = 0;
+  end
+
+  initial forever begin
+    wait (run_go[2]);
+    begin
+      test_ordering();
+      restart_bench("ordering run");
+      run_test("review");
+    end
+    run_go[2] = 0;
+  end
+
+  initial forever begin
+    wait (run_go[3]);
+    test_bankstress();
+    run_go[3] = 0;
+  end
+
+  initial forever begin
+    wait (run_go[4]);
+    test_sizes();
+    run_go[4] = 0;
+  end
+
+  initial forever begin
+    wait (run_go[5]);
+    test_smalltlp();
+    run_go[5] = 0;
+  end
+
+  initial forever begin
+    wait (run_go[6]);
+    test_npblock();
+    run_go[6] = 0;
+  end
+
+  initial forever begin
+    wait (run_go[7]);
+    test_threshold();
+    run_go[7] = 0;
+  end
+
+  initial forever begin
+    wait (run_go[8]);
+    begin
+      test_routing();
+      restart_bench("routing");
+      run_test("urfull");
+      restart_bench("urfull");
+      run_test("cplfields");
+    end
+    run_go[8] = 0;
+  end
+
+  initial forever begin
+    wait (run_go[9]);
+    test_urfull();
+    run_go[9] = 0;
+  end
+
+  initial forever begin
+    wait (run_go[10]);
+    test_cplfields();
+    run_go[10] = 0;
+  end
+
+  initial forever begin
+    wait (run_go[11]);
+    test_reset();
+    run_go[11] = 0;
+  end
+
+  initial forever begin
+    wait (run_go[12]);
+    test_passthru();
+    run_go[12] = 0;
+  end
+
+  initial forever begin
+    wait (run_go[13]);
+    test_shift();
+    run_go[13] = 0;
+  end
+
+  initial forever begin
+    wait (run_go[14]);
+    test_review();
+    run_go[14] = 0;
+  end
+
+  initial forever begin
+    wait (run_go[15]);
+    test_handoff();
+    run_go[15] = 0;
+  end
+
+  initial forever begin
+    wait (run_go[16]);
+    test_inorder();
+    run_go[16] = 0;
+  end
+
+  initial forever begin
+    wait (run_go[17]);
+    test_banks();
+    run_go[17] = 0;
+  end
+
+  initial forever begin
+    wait (run_go[18]);
+    test_mixes();
+    run_go[18] = 0;
+  end
 
   // MAIN
   localparam int WATCHDOG_CYCLES = 60000;
