@@ -26,12 +26,13 @@ include flow/flow.mk
 include tools/scan.mk
 -include model/model.mk
 
-.PHONY: help lock bench mutants early ci ci-checks layout signoff signoff-shift-power bumps all
+.PHONY: help lock bench mutants function early ci ci-checks layout signoff signoff-shift-power bumps all
 
 help:
-	@echo "make ci          lock and bench, synthesis, placement, equivalence, floorplan rules, early sign-off"
+	@echo "make ci          lock, bench, coverage and mutants, synthesis, placement, equivalence, floorplan rules, early sign-off"
 	@echo "make bench       the testbench runs and their coverage through the sign-off command"
-	@echo "make mutants     the bench and the mutant runs (not in CI until every bench run passes)"
+	@echo "make mutants     the bench and the mutant runs"
+	@echo "make function    the bench, its coverage and the mutant runs in one sign-off run (CI's)"
 	@echo "make reset-check four-state check that no control output is unknown after reset (also sim)"
 	@echo "make bench-banks the banks, workload and mixes runs at 7 and 9 banks (BANK_COUNTS)"
 	@echo "make synth       synthesis into build/synth"
@@ -56,6 +57,9 @@ bench:
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
 
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
 # CONSTRAINTS ON THE PLACED DESIGN
 early: $(FLOW_DEF)/3_place.def
 	$(SIGNOFF) run $(CONFIG) --early $< -j $(SIGNOFF_JOBS) --out build/signoff/early
@@ -67,11 +71,12 @@ early: $(FLOW_DEF)/3_place.def
 OWN_CHECK = scripts/own_check.sh
 CI_SCAN = SCAN_STAGE=3_place SCAN_REPORT=build/scan/scan_chains_3_place.rpt
 
-# The bench, the checks on the placed design and the early sign-off check run side by side. The
-# trace check reads the routing run's log that the bench writes, so it follows them.
+# The bench with its coverage and mutant runs, the checks on the placed design and the early
+# sign-off check run side by side. The trace check reads the routing run's log that the bench
+# writes, so it follows them.
 ci:
-	$(MAKE) --no-print-directory -j 3 bench ci-checks early
-	$(OWN_CHECK) trace $(MAKE) --no-print-directory check-model BENCH_TRACE="build/signoff/bench/bench/run.test=routing.log"
+	$(MAKE) --no-print-directory -j 3 function ci-checks early
+	$(OWN_CHECK) trace $(MAKE) --no-print-directory check-model BENCH_TRACE="build/signoff/function/bench/run.test=routing.log"
 
 ci-checks: $(FLOW_DEF)/3_place.def
 	$(OWN_CHECK) equiv $(MAKE) --no-print-directory equiv
