@@ -181,3 +181,13 @@ cause and the fix of each.
      - 0 (router)
      - 73,349 (die)
      - ``R11_route_reserve.rst``
+   * - B1
+     - 407dd32
+     - ``make ci`` on a clean clone (bench build)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``B1_bench_build.rst``
