@@ -288,6 +288,31 @@ The timing run again reported parasitics and corners passing and slack (-53.6 ps
 and electrical (41 pins) open, with the same figures; its sdc, constrained, exceptions and clocks
 checks, and the power and IR run, had not reported when this record was written.
 
+R11 was built a third time from an empty build folder at commit 407dd32 (``make layout`` on 7
+threads, 107 minutes beside ``make ci`` and sign-off's gate-level bench) and again came out
+exactly as before: the ECO round ended at -69.78 ps, hold +5.21 ps, and the picture and the chain
+report were unchanged. With the bench of b884409, whose runs and configuration accesses have
+processes of their own (``runs/B1_bench_build.rst``), these sign-off runs read it:
+
+``make function`` at 407dd32 (inside ``make ci``)::
+
+    PASS  bench        16 of 16 items passed, 1175 s
+    PASS  coverage     3 of 3 items passed, 1250 s
+    PASS  mutants      2 of 2 items passed, 2125 s
+            29 of 30, and 16 of 20 in control logic (3 others proved equivalent); survivors 1, 95,
+            98, 101 and 107, as before
+
+``--only lock,gatesim -j 4``::
+
+    PASS  gatesim      24 of 24 items passed, 2731 s
+
+``--only lock,design,bench,placement,macros,goals -j 4``::
+
+    PASS  placement    4 of 4 items passed, 134 s
+    PASS  bench        16 of 16 items passed, 752 s
+    PASS  macros       11 of 11 items passed, 839 s
+    PASS  goals        5 of 5 items passed
+
 Not run on R11: the hand-off views and their read-back.
 
 Item by item against the requirements
