@@ -746,22 +746,22 @@ it does not make by default).
      - 0.20
    * - ``sizes`` 1 beat (target 53.6)
      - 57.3
-     - 50.8 / 62.1
+     - 51.3 / 62.1
      - 50.7 / 56.7 / 59.0
      - 55.7
    * - ``sizes`` 2 beats (target 99)
      - 99.5
-     - 99.6 / 99.8
+     - 99.1 / 99.8
      - 99.7 / 99.5 / 99.7
      - 99.5
    * - ``sizes`` 3 beats (target 80.4)
      - 86.3
-     - 76.5 / 94.5
+     - 77.1 / 94.5
      - 76.0 / 82.0 / 85.3
      - 82.0
    * - ``sizes`` 17 beats (target 99)
      - 99.3
-     - 97.0 / 99.6
+     - 99.1 / 99.6
      - 95.8 / 99.5 / 99.5
      - 99.3
    * - ``smalltlp`` 1-beat and 2-beat streams (link rate 46 and 77)
@@ -771,12 +771,12 @@ it does not make by default).
      - 100, 100
    * - ``bankstress`` ports over 1% idle
      - none (lowest 99.5)
-     - port 4 (lowest 96.0) / none (lowest 99.9)
+     - none (lowest 97.5) / none (lowest 99.9)
      - none / none / none
      - none
    * - longest gap inside a TLP, any run (bound 8 cycles)
      - 4
-     - 17 / 2
+     - 12 / 2
      - 13 / 2 / 1
      - 3
    * - latency after reset, 1 / 2 / 3 / 17 beats (cycles, bound 13)
@@ -794,17 +794,17 @@ bank count is not free from 7 to 9 as planned:
 
 * 10 of the 33 sizes of the ``banks`` run stay under their targets: every odd size from 1 to 17
   beats, and 23 beats. They range from 51.8% against 53.6 at 1 beat and 77.3 against 80.4 at 3
-  beats to 98.6 against 99.0 at 23 beats. The ``sizes`` run gives 51.3, 99.1, 77.1 and 99.1% for
-  1, 2, 3 and 17 beats.
-* ``workload`` gives 94.0% against 99 at draw 1, with 1.4% of the beats idle inside TLPs on the
-  worst port against 1%. Draws 1 to 6 give 94.0 to 94.2%, and draws 1 and 4 have gaps of 12 and 9
-  cycles inside a TLP.
+  beats to 98.6 against 99.0 at 23 beats. The ``sizes`` run, which measures 600 cycles of each
+  size straight after the previous size without a drain, leaves 1 and 3 beats under their targets
+  and meets them at 2 and 17 beats.
+* ``workload`` misses its rate at every draw: draws 1 to 6 give 94.0 to 94.2%, and draws 1 and 4
+  have gaps of 12 and 9 cycles inside a TLP.
 * The ``mixes`` run gives 94.0% on the workload mix at draws 2 and 3, above the buffer model's
   92.7%, and 95.2 and 95.4% on the write mix, with gaps of at most 8 cycles inside a TLP whose rx
   had none, so it passes. Draws 4 to 6 give 94.1 to 94.3% on the workload mix and 95.2 to 95.6% on
   the write mix, with gaps of 9 cycles, over the bound of 8, at draw 4 of both mixes and draw 5 of
   the write mix.
-* ``bankstress`` drains its full buffer at 97.5% on the lowest egress and passes.
+* ``bankstress``, ``smalltlp`` and ``latency`` pass.
 
 The writes limit 7 banks. A pair whose two banks are both read defers its cell and takes no cell
 in the next cycle, so the four write ports carry about 3.06 cells per cycle on the workload, under
